@@ -1,0 +1,548 @@
+Kasos-EFC interface
+===================
+
+Kasos-EFC receives cluster packets from ten strip chips, sorts them by
+trigger into events and sends one 256-bit frame every 64 core cycles on
+eight uplink lanes. This manual gives what is seen at the ports and in the
+registers. Everything here can be checked at the pins, and a testbench
+needs nothing else.
+
+Ports
+-----
+
+Every signal port passes through a pad cell of the pad ring. Inputs use
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - Port
+     - Dir
+     - Side
+     - Function
+   * - ``lane_in[9:0]``
+     - in
+     - west
+     - Strip-chip lanes, 80.16 Mb/s, sampled on the rising edge of ``rx_clk``.
+   * - ``rx_clk``
+     - in
+     - west
+     - Lane clock returned from the hybrid, 80.16 MHz.
+   * - ``up_data[7:0]``
+     - out
+     - east
+     - Uplink lanes, one frame bit per ``up_clk`` cycle on each lane.
+   * - ``up_clk_out``
+     - out
+     - east
+     - Forwarded uplink clock, 60.12 MHz. ``up_data`` changes after its rising edge.
+   * - ``clk_core``
+     - in
+     - south
+     - Core clock, 120.24 MHz.
+   * - ``clk_bc``
+     - in
+     - south
+     - Bunch-crossing clock, 40.08 MHz.
+   * - ``cmd[1:0]``
+     - in
+     - south
+     - Command bus, sampled on the rising edge of ``clk_bc``.
+   * - ``rst_n``
+     - in
+     - south
+     - Chip reset, active low, asynchronous.
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - north
+     - SPI slave, mode 0, up to 10 MHz.
+   * - ``spi_miso``
+     - out
+     - north
+     - SPI data out. Low while ``spi_cs_n`` is high.
+   * - ``scan_clk``
+     - in
+     - north
+     - Tester clock for shift and for capture of the slow domains.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - north
+     - Test controls. ``test_mode`` must be low in operation.
+   * - ``scan_in[3:0]``
+     - in
+     - north
+     - Scan chain inputs.
+   * - ``scan_out[3:0]``
+     - out
+     - north
+     - Scan chain outputs. Low in functional mode.
+
+Lane packets
+------------
+
+A lane idles low. A strip chip sends exactly one packet for every trigger,
+also when it has no cluster. Bits are sent most significant first, one per
+``rx_clk`` cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Field
+     - Bits
+     - Meaning
+   * - start
+     - 1
+     - Always 1.
+   * - tag
+     - 4
+     - The strip chip's bunch-crossing number of the trigger.
+   * - count
+     - 4
+     - Number of clusters N, 0 to 15.
+   * - header parity
+     - 1
+     - Even parity over tag and count (the XOR of those eight bits).
+   * - clusters
+     - 12 N
+     - N cluster positions of 12 bits each.
+   * - cluster parity
+     - 1
+     - Even parity over all cluster bits. Sent also for N = 0, as 0.
+
+A packet is therefore 11 + 12 N bits long. At least one low bit must follow
+it before the next start bit. The strip address of a cluster is the cluster
+position plus the lane's ``CHIP_OFFSET`` register, modulo 2^16, as in the
+address expansion of the LHCb Upstream Tracker TELL40 data processing paper
+(section III.A, Input Blocks).
+
+After ``rst_n`` or a lane's soft reset ends, the receiver ignores the lane
+until it has seen 16 consecutive low bits, so that it never starts inside a
+packet.
+
+Queue words
+-----------
+
+Each lane has a queue of 256 words of 32 bits. The receiver writes one
+header word per packet and one word per cluster. The fragment's last word
+is written one bit time after the cluster parity bit and carries the
+cluster parity result. For N = 0 the header word is that last word.
+
+.. list-table:: Header word
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Content
+   * - 31
+     - 1 (header)
+   * - 30
+     - dropped: the clusters were not stored, because the queue had no room for N + 1 words
+   * - 29
+     - header parity error
+   * - 28
+     - cluster parity error (valid where the header is the last word)
+   * - 27:16
+     - 0
+   * - 15:8
+     - lost: number of packets before this one that found the queue without room for a single word, up to 255
+   * - 7:4
+     - tag
+   * - 3:0
+     - count N as received
+
+.. list-table:: Cluster word
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Content
+   * - 31
+     - 0 (cluster)
+   * - 30
+     - last cluster of the fragment
+   * - 29
+     - 0
+   * - 28
+     - cluster parity error (valid on the last cluster)
+   * - 27:16
+     - cluster position as received
+   * - 15:0
+     - strip address
+
+A queue never overflows. The receiver stores a fragment's clusters only
+when the queue has room for all N + 1 words, and otherwise writes the
+header alone with the dropped flag. When there is not even room for the
+header, the packet is counted in the receiver, and the count is written
+into the ``lost`` field of the next header that is written. The room is
+judged on ``rx_clk`` from a delayed copy of the read pointer, so it is never
+overstated.
+
+Commands
+--------
+
+``cmd[0]`` carries triggers. Every ``clk_bc`` cycle in which ``cmd[0]`` is
+sampled high is one trigger, for the bunch crossing of that cycle.
+Triggers in consecutive cycles are separate triggers.
+
+``cmd[1]`` carries serial commands, most significant bit first. A command
+is a start bit (1), a 3-bit code and an even parity bit over the code. The
+receiver looks for the next start bit in the cycle after the parity bit. A
+command whose parity is wrong is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Code
+     - Name
+     - Action
+   * - 001
+     - BCR
+     - Bunch-crossing counter reset. The cycle after the one in which the parity bit is sampled has bunch-crossing number 0.
+   * - others
+     - none
+     - Ignored.
+
+The bunch-crossing counter counts ``clk_bc`` cycles modulo 16. ``rst_n``
+sets it to 0, so that the first cycle sampled after the reset has ended has
+number 0, and BCR sets it as above.
+
+Events
+------
+
+The event table holds up to ``EVENTS`` events in flight, in trigger order.
+Each trigger that finds a free entry opens an event with:
+
+* the extended tag, the 8-bit count of triggers since ``rst_n`` (the first
+  trigger has extended tag 0);
+* the bunch crossing, the trigger's bunch-crossing number plus
+  ``BC_OFFSET``, modulo 16, which the headers of the strip chips must carry;
+* the truncated flag, set when truncation is active as the event opens.
+
+A trigger that finds the table full is an overflow. Its extended tag is
+used up all the same, so later tags stay correct, ``OVERFLOW_COUNT``
+counts it, and its bunch crossing is added to the late list of every lane
+(below), so that the strip chips' answers to it are dropped.
+
+An event leaves the table when its last frame is handed to the uplink.
+
+Fragments
+~~~~~~~~~
+
+Lane *i* takes its fragments in queue order. Its current event *k* is the
+oldest event in the table that lane *i* has not closed. Each lane keeps a
+late list of up to ``EVENTS`` bunch crossings: those of events that it
+closed as missing or with a mismatch, and those of overflowed triggers.
+When the list is full the oldest entry is overwritten. A header with tag
+*t* is handled by the first rule that applies:
+
+#. A header with a parity error is accepted for *k*, with the mismatch
+   flag.
+#. *t* equals the bunch crossing of *k*. The fragment is accepted for *k*.
+#. *t* is in the late list. The fragment is a late fragment. It is read,
+   dropped and counted in ``LATE_COUNT``, and the entry leaves the list.
+#. *t* equals the bunch crossing of a later event *k* + *j* in the table,
+   the nearest such event first. Lane *i* is marked missing for events *k*
+   to *k* + *j* - 1, which go into its late list, and the fragment is
+   accepted for *k* + *j*.
+#. Otherwise, if the lane has a current event, the fragment is accepted
+   for *k* with the mismatch flag, and the bunch crossing of *k* goes into
+   the late list, so that the real fragment of *k* is dropped as late
+   when it comes.
+#. With no current event, the header waits until an event opens.
+
+A lane with no fragment for its current event *k* when ``TIMEOUT`` core
+cycles have passed since *k* opened is marked missing for *k*, and *k* goes
+into its late list. A fragment whose header has the dropped flag is
+accepted as above, but its clusters are lost, so the lane is also marked
+missing for that event. The ``lost`` field of a header is added to
+``DROPPED_COUNT``.
+
+Truncation
+~~~~~~~~~~
+
+Truncation follows the hysteresis of the LHCb Upstream Tracker TELL40 data
+processing paper (section III.E, Back-pressure mechanism). It is raised in
+the cycle after the fill of some queue exceeds ``TRUNC_HIGH``, and cleared
+in the cycle after the fills of all queues are below ``TRUNC_LOW``. The
+fragments of an event that opened while it was raised are read and
+dropped, and the event is sent as one frame with no clusters and the
+truncated flag.
+
+Lane soft reset
+~~~~~~~~~~~~~~~
+
+While bit *i* of ``LANE_RESET`` is 1, lane *i*'s receiver ignores
+``lane_in[i]``, its queue is emptied and its reader marks lane *i* missing
+for every open event, without waiting for ``TIMEOUT``. Events marked so go
+into the late list. The late list is kept across the reset, so the first
+packets after the release that answer triggers from before it are dropped
+as late.
+
+Merge order
+~~~~~~~~~~~
+
+The merge tree sends events in trigger order, one event at a time. Within
+an event, the clusters of one lane keep their queue order. How the
+clusters of different lanes interleave depends on queue fill and is free.
+
+Frames
+------
+
+A frame is sent every 64 core cycles, whether an event is ready or not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Frame bits
+     - Content
+   * - 255:248
+     - extended tag of the event (0 in an idle frame)
+   * - 247
+     - continued: more frames of this event follow
+   * - 246
+     - truncated
+   * - 245
+     - mismatch: some lane's fragment had a tag mismatch or a parity error
+   * - 244
+     - missing: some lane's fragment is missing, dropped or lost to overflow
+   * - 243:240
+     - count: clusters in this frame, 0 to 14, or 15 in an idle frame
+   * - 239:16
+     - cluster slots 0 to 13, slot *s* in bits 239 - 16 *s* down to 224 - 16 *s*; unused slots are 0
+   * - 15:0
+     - CRC-16, polynomial 0x1021, preset 0xFFFF, not reflected and with no final XOR, over bits 255 down to 16, most significant first
+
+An event with more than 14 clusters takes several frames. Every frame but
+the last has continued = 1, 14 clusters, and mismatch = missing = 0. The
+last frame has continued = 0 and the final mismatch and missing flags.
+An event with no cluster is sent as one frame with count 0. An idle frame
+has header 0x000F, all slots 0 and its CRC.
+
+The framer collects the clusters of the event at the head of the table.
+It closes a frame every 64 core cycles. At the close it sends an event
+frame when it holds 14 clusters or the whole rest of the event, and an
+idle frame otherwise. A word taken by the framer at the close edge is in
+that frame.
+
+Uplink timing
+~~~~~~~~~~~~~
+
+``up_clk`` is ``clk_core`` divided by 2. Lane *j* carries frame bits
+32 *j* + 31 down to 32 *j*, most significant first, so a frame takes
+exactly 32 ``up_clk`` cycles, and the first bit of a frame closed at core
+edge *E* is launched at the ``up_clk`` rising edge 32 core cycles after *E*.
+The far end receives on the rising edge of ``up_clk_out`` and aligns on
+the CRC.
+
+Queue latency
+~~~~~~~~~~~~~
+
+With no contention, a cluster written to lane *i*'s queue is taken by the
+framer within 12 core cycles of the ``rx_clk`` edge that wrote it. That
+edge is the one that samples the bit after the cluster parity bit, for the
+last cluster of a fragment.
+
+SPI
+---
+
+The port is an SPI slave in mode 0: ``spi_sck`` idles low, ``spi_mosi`` is
+sampled on its rising edge and ``spi_miso`` changes after its falling edge.
+A transfer is 32 bits with ``spi_cs_n`` low, most significant bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Content
+   * - 31
+     - 1 for a write, 0 for a read
+   * - 30:24
+     - register address
+   * - 23:16
+     - turnaround, ignored
+   * - 15:0
+     - write data; ignored in a read, in which ``spi_miso`` carries the register value, bit 15 first
+
+The value read is taken between the 8th and the 16th rising edge of
+``spi_sck``. A write takes effect within 8 core cycles after the 32nd
+rising edge. A transfer cut short by ``spi_cs_n`` rising writes nothing,
+and bits after the 32nd are ignored. ``spi_cs_n`` must stay high for at
+least one ``spi_sck`` period between transfers. ``clk_core`` must run
+during a transfer.
+
+Registers
+---------
+
+All registers are 16 bits wide. Reading an unused address returns 0, and
+writing it has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 10 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x4B45
+     - Chip identifier.
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x0000
+     - Bit 0 holds the command receiver in soft reset, bit 1 the uplink serializer.
+   * - 0x02
+     - ``LANE_RESET``
+     - RW
+     - 0x0000
+     - Bit *i* holds lane *i* in soft reset.
+   * - 0x03
+     - ``TIMEOUT``
+     - RW
+     - 0x0800
+     - Missing-fragment timeout in core cycles.
+   * - 0x04
+     - ``TRUNC_HIGH``
+     - RW
+     - 0x00C0
+     - Bits 8:0, high queue threshold in words.
+   * - 0x05
+     - ``TRUNC_LOW``
+     - RW
+     - 0x0080
+     - Bits 8:0, low queue threshold in words.
+   * - 0x06
+     - ``BC_OFFSET``
+     - RW
+     - 0x0000
+     - Bits 3:0, added to each trigger's bunch crossing.
+   * - 0x07
+     - ``EVENTS``
+     - R
+     - EVENTS
+     - Size of the event table.
+   * - 0x10 to 0x19
+     - ``CHIP_OFFSET0`` to ``9``
+     - RW
+     - 0x0000
+     - Strip offset of lane 0 to 9.
+   * - 0x20
+     - ``STATUS``
+     - R
+     -
+     - Bit 0 truncation active, bits 12:8 events in the table.
+   * - 0x21
+     - ``TRIGGER_COUNT``
+     - R
+     - 0x0000
+     - Bits 7:0, extended tag that the next trigger will get.
+   * - 0x22
+     - ``OVERFLOW_COUNT``
+     - R/C
+     - 0x0000
+     - Triggers that found the table full.
+   * - 0x23
+     - ``MISMATCH_COUNT``
+     - R/C
+     - 0x0000
+     - Fragments accepted with a tag mismatch (rule 5).
+   * - 0x24
+     - ``MISSING_COUNT``
+     - R/C
+     - 0x0000
+     - Lanes marked missing, one per lane and event.
+   * - 0x25
+     - ``LATE_COUNT``
+     - R/C
+     - 0x0000
+     - Fragments dropped by the late list.
+   * - 0x26
+     - ``PARITY_COUNT``
+     - R/C
+     - 0x0000
+     - Header and cluster parity errors, one each.
+   * - 0x27
+     - ``DROPPED_COUNT``
+     - R/C
+     - 0x0000
+     - Fragments with the dropped flag, plus the ``lost`` fields.
+   * - 0x28
+     - ``TRUNCATED_COUNT``
+     - R/C
+     - 0x0000
+     - Events opened while truncation was active.
+   * - 0x30 to 0x39
+     - ``FILL0`` to ``9``
+     - R
+     - 0x0000
+     - Bits 8:0, words in queue 0 to 9.
+
+The counters (R/C) count every occurrence, also several in one cycle, and
+stop at 0xFFFF. Any write to a counter clears it. An occurrence in the
+cycle of that write is not counted. The configuration registers take
+effect in the cycle after the write, except ``CHIP_OFFSET``, which may only
+be written while the lane is held in soft reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Everything, registers included. Each clock domain leaves reset
+       on its own clock, two cycles after ``rst_n`` rises.
+   * - lane *i* (``LANE_RESET``)
+     - Receiver *i* and both sides of queue *i*. Reader *i* marks the lane
+       missing for every open event. Other lanes go on.
+   * - command receiver (``CONTROL`` bit 0)
+     - The serial command deframer only. Triggers, the trigger count and
+       the bunch-crossing counter are not affected, so no trigger is lost.
+   * - uplink serializer (``CONTROL`` bit 1)
+     - ``up_data`` is held low and no frame is handed over, so events wait
+       in the table. ``up_clk_out`` runs on. After the release the first
+       frame starts at the next frame boundary.
+   * - SPI (``spi_cs_n`` high)
+     - Ends the transfer and clears the bit counter.
+
+No port takes a transfer while the logic behind it is in reset: a lane in
+soft reset ignores its input, the deframer ignores ``cmd[1]``, and the SPI
+port ignores ``spi_sck`` while ``rst_n`` is low.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Counter write in a cycle in which the counter counts
+     - The counter is cleared, and that cycle's occurrences are lost.
+   * - Several lanes count one counter in one cycle
+     - Every occurrence is counted.
+   * - Trigger while the table is full
+     - Overflow, as above.
+   * - Trigger in the cycle in which the framer frees an entry
+     - The trigger sees the table before the entry is freed.
+   * - Two lanes with data for one event
+     - The interleaving is free; each lane's order is kept.
+   * - ``LANE_RESET`` set while a packet is arriving
+     - The packet is lost, and the lane is marked missing for its event.
+   * - ``TRUNC_HIGH`` or ``TRUNC_LOW`` written while truncation is active
+     - The new values apply from the next cycle.
+   * - BCR and trigger in the same cycle
+     - The trigger gets the bunch crossing of that cycle, counted before the reset.

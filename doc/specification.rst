@@ -1,0 +1,560 @@
+Kasos-EFC specification
+=======================
+
+Kasos-EFC is the event-fragment concentrator of a strip-tracker endcap
+module. One chip sits on each hybrid. It reads ten binary strip chips over
+1-bit lanes at 80.16 Mb/s, stores their cluster packets in ten queues,
+sorts the fragments into events by trigger, merges them through a tree of
+two-input nodes, and sends one 256-bit frame every 64 cycles of its
+120.24 MHz core clock on eight uplink lanes. It is one flat chip on IHP
+SG13G2 with its pad ring and seal ring, about 32,000 placed standard cells
+and ten two-port 256x32 SRAMs. What is seen at the ports and registers is
+given in the interface manual (``interface.rst``). This document gives the
+design behind it.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   lane_in[9:0]  -> lane_receiver (rx_clk) -> queue SRAM port A
+   queue SRAM port B (clk_core) -> fragment_reader x10 -> merge_node x9 -> framer
+   framer -> uplink_serializer (up_clk) -> up_data[7:0]
+   cmd[1:0] (clk_bc) -> command_receiver -> command_fifo -> event_table (clk_core)
+   spi_* (sck) -> spi_port -> register_file (clk_core)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 8 58
+
+   * - Unit
+     - Clock
+     - Count
+     - Function
+   * - ``lane_receiver``
+     - rx_clk
+     - 10
+     - Captures the lane, frames packets, checks parity, adds the chip offset, checks room, writes the queue.
+   * - ``lane_queue``, ``queue_ram``
+     - rx_clk, clk_core
+     - 10
+     - SRAM queue, write pointer on rx_clk, read pointer on clk_core, Gray pointers across, fill level.
+   * - ``fragment_reader``
+     - clk_core
+     - 10
+     - Reads the queue head, matches tags to events, keeps the late list, drops truncated and late fragments, emits markers.
+   * - ``merge_node``
+     - clk_core
+     - 9
+     - Two inputs with 4-word buffers, one output register, event-ordered, grants the fuller input.
+   * - ``event_table``
+     - clk_core
+     - 1
+     - ``EVENTS`` entries in trigger order, tag extension, timeouts, overflow, truncation hysteresis.
+   * - ``framer``
+     - clk_core
+     - 1
+     - 64-cycle frame slots, 14 clusters a frame, CRC-16, idle frames.
+   * - ``event_builder``
+     - clk_core, rx_clk
+     - 1
+     - Holds the queues, readers, tree, event table and framer.
+   * - ``uplink_serializer``
+     - up_clk
+     - 1
+     - Eight 32-bit shift registers, one bit a lane each ``up_clk`` cycle.
+   * - ``command_receiver``, ``command_fifo``
+     - clk_bc, clk_core
+     - 1
+     - Trigger detector, bunch-crossing counter, command deframer, 4-entry Gray FIFO into clk_core.
+   * - ``spi_port``, ``register_file``
+     - sck, clk_core
+     - 1
+     - SPI mode 0 slave, toggle handshake into clk_core, registers and status counters.
+   * - ``clock_controller``
+     - per clock
+     - 2
+     - Controller A on clk_core, B on rx_clk.
+   * - ``clock_gate``, ``clock_mux``, ``synchronizer``, ``reset_synchronizer``
+     -
+     -
+     - Wrappers around ``sg13g2_slgcp_1``, ``sg13g2_mux2_2``, the two-stage synchronizer and reset release.
+
+Lanes and queues
+----------------
+
+A lane packet carries at most 15 clusters, 11 + 12 N bits, and the receiver
+writes N + 1 words. The longest packet, 191 bits, therefore writes one word
+every 12 ``rx_clk`` cycles at most, so the write port is idle most of the
+time and one port suffices for each queue.
+
+The receiver decides at the header whether the clusters fit. It compares
+N + 1 with the free words, computed on rx_clk from the read pointer after
+its synchronizer. That copy of the read pointer is older than the real
+one, so the free count is low by a few words at most, and the queue
+cannot overflow. A fragment that does not fit leaves its header with the
+dropped flag, so the reader still sees one header for every packet. Only
+when not even the header fits is the packet counted instead, and the
+count goes into the next header written (the ``lost`` field). The queue
+therefore never holds part of a fragment, whatever the trigger rate.
+
+The chip offset is added in the receiver. ``CHIP_OFFSET`` is written in
+the core domain and read in the rx domain without a synchronizer, so it
+may only change while the lane is held in soft reset.
+
+The capture register and the start detector run on ``rx_ao``, the
+receiver's framing and write logic on ``rx_lane[i]``. The start detector
+keeps a few bits of lane history, so the gated part of the receiver sees
+the whole packet after its gate opens.
+
+Events
+------
+
+The event table holds ``EVENTS`` entries in trigger order. An entry holds
+the extended tag (the 8-bit trigger count, as the tag extension in the
+LHCb Upstream Tracker TELL40 data processing paper, section III.A), the
+bunch crossing plus ``BC_OFFSET``, the time at which it opened for the
+missing-fragment timeout, and the truncated flag. The table gives every
+reader the bunch crossings of all entries, and its own timeout flag for
+each entry, so that the timeout needs one comparator an entry rather than
+one a reader.
+
+Each reader is at its own current event, the oldest entry that it has not
+closed. The rules by which it matches a header to an event are those of
+the interface manual (Events, Fragments). The reader compares the tag with
+every open entry at once and takes the nearest match, so one lost packet
+or several cost only missing marks, never a lasting shift. The late list
+keeps, for each lane, the bunch crossings of the events it closed as
+missing or with a mismatch, and of overflowed triggers. A packet that
+comes after its event was closed, a false packet on an idle lane, and the
+answers to overflowed triggers are dropped by it. Its depth is
+``EVENTS``, so it covers every event that can be in flight.
+
+A trigger that finds the table full is entered in every late list, so the
+strip chips' answers to it are dropped by tag. An earlier form of this
+plan dropped them by count, which a lost packet turned into the loss of a
+later good fragment, and a dead lane into a stop of all output.
+
+The bunch-crossing tags are 4 bits wide, so events 16 crossings apart
+carry the same tag. The nearest match is taken, and a lane that is behind
+by more than the nearest repeat of a tag is realigned through the late
+list after one more event.
+
+Truncation
+~~~~~~~~~~
+
+The table raises truncation when the fill of some queue exceeds
+``TRUNC_HIGH`` and clears it when every fill is below ``TRUNC_LOW``. The
+fill levels are computed on clk_core from the synchronized write pointers,
+so they lag the queues by two to three core cycles. Truncated events are
+still read at one word a cycle, so the queues drain at the full read rate
+while truncation is raised.
+
+Merge tree
+----------
+
+Every fragment ends with a marker word that carries the lane's flags for
+the event. A merge node grants the fuller of its inputs whose head is a
+data word. When both heads are markers, it sends one marker with the
+flags combined and takes both. An event is therefore complete at the root
+when its marker leaves, and the framer closes the event on it.
+
+The tree has five leaf nodes (lanes 0-1, 2-3, 4-5, 6-7, 8-9), one node
+over leaves 0 and 1, one over leaves 2 and 3, one over those two, and a
+root over that node and leaf 4. Lanes 0 to 7 pass four nodes and lanes 8
+and 9 two.
+
+An input buffer that is empty passes the child's output register straight
+to the grant mux, so an uncontended word costs one register a level. The
+fill compare, the grant and the 32-bit output mux close in one core cycle,
+with the output register the only register on that path.
+
+Queue latency
+~~~~~~~~~~~~~
+
+The latency is counted from the rx_clk edge that writes a word to the core
+edge at which the framer takes it, with nothing contending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Stage
+     - Core cycles
+   * - Write pointer through its synchronizer
+     - 2 to 3
+   * - Reader: SRAM read and header check
+     - 2
+   * - Four merge node levels
+     - 4
+   * - Framer
+     - 1
+   * - Total, against a limit of 12
+     - 9 to 10
+
+Frames
+------
+
+The framer collects the clusters of the event at the head of the table
+into 14 slots and closes a frame every 64 core cycles. It stops taking
+words once it holds 14 clusters or the event's last marker, until the
+close. An idle frame is a constant, so the frame register and its CRC run
+only while there is an event, and idle frames cost the slot counter
+alone.
+
+The CRC is computed over the 240 bits of header and slots after the
+close, 16 bits a cycle. The frame is handed to the serializer 32 core
+cycles after the close, at an ``up_clk`` rising edge, so the CRC and the
+hand-over fit well within the slot. The serializer sends lane *j*'s 32
+bits most significant first, one bit each ``up_clk`` cycle, so one frame
+takes exactly 32 ``up_clk`` cycles and the uplink carries
+8 x 60.12 = 481 Mb/s.
+
+A frame holds at most 14 clusters, so the uplink carries at most 14
+clusters every 64 core cycles, 26.3 million clusters a second. An event
+with more clusters takes several frames. A lane's marker can arrive after
+the first frames of its event have left, so mismatch and missing are
+final only in the frame with continued = 0.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 12 48
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Domain
+   * - ``clk_core``
+     - pad ``clk_core``, controller A
+     - 8.3167
+     - readers, merge tree, event table, framer, register file
+   * - ``rx_clk``
+     - pad ``rx_clk``, controller B
+     - 12.475
+     - lane receivers, SRAM write ports
+   * - ``up_clk``
+     - divide-by-2 register after controller A
+     - 16.633
+     - uplink serializer
+   * - ``up_clk_out``
+     - output port ``up_clk_out``
+     - 16.633
+     - forwarded clock
+   * - ``clk_bc``
+     - pad ``clk_bc``
+     - 24.95
+     - command receiver
+   * - ``sck``
+     - pad ``spi_sck``
+     - 100
+     - SPI port
+   * - ``scan_clk``
+     - pad ``scan_clk``
+     - 40
+     - every register in shift, clk_bc and sck registers in capture
+
+Every crossing is asynchronous except clk_core to up_clk, which is
+synchronous 2:1. The divider resets to 1 with the frame slot counter, so
+``up_clk`` rises at the core edges after which the slot counter is even.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Mode
+     - Case analysis
+     - Clocking
+   * - ``func``
+     - test_mode = 0
+     - Every clock at its functional period.
+   * - ``shift``
+     - test_mode = 1, scan_en = 1
+     - Both controllers pass scan_clk. up_clk bypasses the divider. The clk_bc and sck registers are muxed to scan_clk. Every chain shifts at 25 MHz.
+   * - ``capture``
+     - test_mode = 1, scan_en = 0
+     - Each controller passes exactly two pulses of its functional clock. up_clk follows clk_core through the bypass. The clk_bc and sck registers capture on scan_clk.
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+A controller is a pulse gate on the functional clock followed by a plain
+switch between scan_clk and the gated functional clock. In functional mode
+the pulse gate is open and the switch passes the functional clock.
+
+In test mode the switch follows scan_en. It may only change while both of
+its inputs are low, which the design and the tester ensure together:
+
+* the pulse gate is closed whenever scan_en moves;
+* the tester holds scan_clk low for one scan_clk period before and one
+  after each edge of scan_en, two periods around the edge in all;
+* scan_en stays low for at least 80 ns in each capture, so that both
+  pulse windows have closed before it rises;
+* test_mode changes only while scan_en is low, and the functional clocks
+  run throughout test mode.
+
+This tester protocol is part of the specification. When scan_en falls, a
+synchronizer on the functional clock opens the pulse gate for exactly two
+functional cycles, after the switch has moved. In shift, scan_clk passes
+pulse for pulse, as it does through the plain test muxes of the clk_bc and
+sck registers, so every chain shifts on the same edges. The controllers'
+own registers are not scanned.
+
+Root gates
+~~~~~~~~~~
+
+Idle standard-cell power must be at most 15% of the full-load power, so
+clock gates sit right after each controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Gate
+     - Feeds
+     - Enabled when
+   * - ``core_ao``
+     - event table intake, frame slot counter and idle frame, up_clk divider, pointer synchronizers, status counters, gate enables
+     - always
+   * - ``core_data``
+     - fragment readers, SRAM read clocks, merge tree, framer assembly
+     - an event is in the table, a queue is not empty, or a frame is being handed over
+   * - ``core_regs``
+     - configuration registers written over SPI
+     - from the SPI request until its handshake has finished
+   * - ``rx_ao``
+     - lane capture registers and start detectors
+     - always
+   * - ``rx_lane[i]``
+     - lane *i* receiver and SRAM *i* write clock
+     - lane *i* is in a packet or has a write pending
+
+Each gate is a ``clock_gate`` (``sg13g2_slgcp_1``) whose test enable is
+``test_mode``, so every gate is open in test mode. The enables come
+straight from registers, because a gate at the root sees its clock about
+2 ns before the registers that drive its enable. The uplink serializer
+runs in idle, since idle frames are sent.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and released in each domain by a
+``reset_synchronizer``. In test mode the synchronizers are bypassed, so
+that the tester controls every reset directly. The soft resets of the
+lanes, the command deframer and the uplink serializer are bits of the
+register file. What each reset alone does is given in the interface
+manual. The lane soft reset enters the rx domain through the lane's own
+reset synchronizer, together with ``rst_n``, so a lane is released on its
+own clock.
+
+Scan
+----
+
+There are four chains, ``scan_in[3:0]`` to ``scan_out[3:0]``, stitched by
+location and grouped by clock. Chain 0 starts with the rx_clk registers,
+chain 3 with the up_clk, clk_bc and sck registers, and clk_core segments
+fill every chain to within 10% of a quarter of the scan flops. A lockup
+latch sits at each change of clock. No chain ends on a synchronizer's
+first stage. The scan ports stand in the RTL, with the outputs tied low,
+and the flow replaces every flop but the controllers' with a scan flop.
+
+Floorplan
+---------
+
+The die is square. The core side is
+
+.. math::
+
+   \sqrt{(A_{cells} + 10 \times 96\,267\ \mu m^2) / 0.52}
+
+where *A*\ :sub:`cells` is the standard-cell area of the first synthesis
+with scan flops, and 96,267 um\ :sup:`2` is the area of one SRAM
+(702.83 x 136.97 um). The die adds on each side the pad ring (180 um),
+the bond pad and seal ring offset (140 um) and a 30 um core margin.
+
+.. code-block:: text
+
+    +------------------------------------------------------------+
+    | north pads: SPI, test                                      |
+    |  +----+--------------------------+-----------------+----+  |
+    |  |    | SRAM 9 (R0, pins down)   |                 |    |  |
+    |  | rx | channel 4: lanes 8, 9    |  merge tree     | up |  |
+    | W|    | SRAM 8 (MX, pins up)     |  event table    | ser|E |
+    |  |lane| ...                      |  framer         |    |  |
+    |  | rx | SRAM 1 (R0)              |  register file  |    |  |
+    |  |    | channel 0: lanes 0, 1    |                 |    |  |
+    |  |    | SRAM 0 (MX)              |                 |    |  |
+    |  +----+--------------------------+-----------------+----+  |
+    | south pads: clocks, command, reset                         |
+    +------------------------------------------------------------+
+
+The SRAMs form one column about 120 um in from the west core edge, in five
+facing pairs. Pair *j* holds lanes 2\ *j* and 2\ *j* + 1, the upper SRAM in
+R0 with its pins down and the lower in MX with its pins up, across a
+channel. The backs of neighbouring pairs are 10 um apart under a placement
+blockage. The channel height is what the core height leaves:
+
+.. math::
+
+   h_{channel} = (H_{core} - 10 \times 136.97 - 40 - 20) / 5
+
+where 40 um are the four 10 um gaps between pairs and 20 um the margins at
+the top and bottom of the column. The channel must be at least 60 um, and
+the floorplan script stops if it is not. Each channel has a 15 um halo on
+each SRAM and a placement band of at least 30 um between them. The band
+holds the pair's ``B_DOUT`` capture registers and ``A_DIN`` registers,
+because a ``B_DOUT`` pin drives at most 0.064 pF, about 300 um of wire.
+Outside the band, soft placement blockages keep other logic out of the
+channel, since logic there overflows global routing at the channel
+mouths.
+
+The strip west of the column holds the lane receivers, each lane's capture
+register within 100 um of its pad. Write data enters each channel from the
+west and read data leaves it to the east, where the fragment readers and
+the leaf node of the pair sit at the channel's mouth. The tree converges
+towards the framer in the east half, and the serializer lines the east
+edge. The SRAMs block Metal1 to Metal4, so signals cross them on Metal5
+only.
+
+Pads
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Side
+     - Ports
+     - Pad cells
+   * - West
+     - ``lane_in[9:0]`` in pairs level with their channel, ``rx_clk`` in the middle
+     - ``sg13g2_IOPadIn``
+   * - East
+     - ``up_data[7:0]``, ``up_clk_out`` in the middle
+     - ``sg13g2_IOPadOut16mA``
+   * - South
+     - ``clk_core`` below controller A, ``clk_bc``, ``cmd[1:0]``, ``rst_n``
+     - ``sg13g2_IOPadIn``
+   * - North
+     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA``
+
+Every side also has two core supply pairs (``sg13g2_IOPadVdd``,
+``sg13g2_IOPadVss``) and one I/O supply pair, with I/O fillers between
+abutting supply pads.
+
+Clock placement
+~~~~~~~~~~~~~~~
+
+Controller A and its root gates sit at the centre of the clk_core sinks,
+with the clk_core pad on the south side below them and one buffered trunk
+between. Controller B sits at the west edge next to the rx_clk pad. The
+lane capture registers share one balanced branch of ``rx_ao``.
+
+.. list-table:: clk_core insertion budget at the slow corner
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - ns
+   * - Pad
+     - 0.3
+   * - Trunk
+     - 0.5
+   * - Controller
+     - 0.6
+   * - Gate
+     - 0.3
+   * - Tree to the SRAM clock pins and registers
+     - 1.5
+   * - Margin
+     - 0.3
+   * - Total, against 3.5
+     - 3.5
+
+Power grid
+----------
+
+Metal1 rails feed the rows. Metal5 straps run across the rows and over the
+SRAMs, where they cross the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins. ``VDDARRAY!`` is on VDD. TopMetal1 and TopMetal2 straps and
+a core ring on TopMetal1 and TopMetal2 join the grid to the core supply
+pads. The static IR drop must be at most 2% on each rail at full-load
+power, fed from the supply pads only.
+
+Interfaces
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - Interface
+     - Clock at its pin
+     - Input delay min, max (ns)
+     - Output delay min, max (ns)
+   * - ``lane_in``
+     - ``rx_clk``
+     - 1.2, 6.2
+     -
+   * - ``up_data``
+     - ``up_clk_out``
+     -
+     - 1.0, 7.5
+   * - ``cmd``
+     - ``clk_bc``
+     - 2.0, 12.0
+     -
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``sck``
+     - 0, 40% of the period
+     -
+   * - ``spi_miso``
+     - ``sck``
+     -
+     - 0, 40% of the period
+   * - ``scan_in``, ``scan_en``
+     - ``scan_clk`` (shift)
+     - 0, 25% of the period
+     -
+   * - ``scan_out``
+     - ``scan_clk`` (shift)
+     -
+     - 0, 25% of the period
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs see a 5 pF board load.
+The lane interface is source-synchronous. With the capture registers 1.5
+to 3.5 ns behind the ``rx_clk`` pin, hold repair puts 2.0 to 2.6 ns of
+delay cells on each lane input at the slow corner, and setup keeps over
+4 ns. ``up_clk_out`` is forwarded in phase with ``up_clk``, and the 1.0 ns
+output hold is met with delay on the ``up_data`` paths.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Target
+   * - Setup, all modes, slow corner (1.08 V, 125 C)
+     - met, with 3% of each period as uncertainty and 5% derates
+   * - Hold, all modes, slow and fast corners
+     - met, with 50 ps uncertainty
+   * - Insertion delay from the pad, clk_core and rx_clk
+     - at most 3.5 ns, SRAM clock pins included
+   * - Skew
+     - at most 0.7 ns a domain, 0.5 ns at the lane capture registers
+   * - SRAM read
+     - 5.32 ns clock to output, captured directly into a register, about 1.5 ns slack
+   * - Merge node grant
+     - fill compare, grant and mux in one cycle
+   * - Idle standard-cell power
+     - at most 15% of full load
+   * - Static IR drop
+     - at most 2% on each rail
+   * - Starting utilization
+     - 52%

@@ -1,0 +1,114 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+
+cd "$(dirname "$0")/.."
+
+build=build/controllers
+seeds="1 2 3 4 5 6"
+captures=300
+sources="rtl/clock_gate.sv rtl/clock_mux.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv rtl/clock_controller.sv"
+
+fail() {
+    echo "$1"
+    if [ $# -gt 1 ]; then
+        grep -m 3 '%Error' "$2"
+    fi
+    echo "CONTROLLERS FAIL"
+    exit 1
+}
+
+# tools and kit models
+command -v verilator > /dev/null || fail "verilator not found"
+verilator --version | grep -q '^Verilator 5\.' || fail "Verilator 5 required, found: $(verilator --version)"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+[ -f "$cells/sg13g2_stdcell.v" ] && [ -f "$cells/sg13g2_udp.v" ] || fail "kit cell models missing in $cells"
+models="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
+
+rm -rf "$build"
+mkdir -p "$build" || fail "cannot create $build"
+printf '`verilator_config\nlint_off -file "%s/*"\n' "$cells" > "$build/kit.vlt"
+
+# lint
+for top in clock_controller reset_synchronizer; do
+    timeout 300 verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps "$build/kit.vlt" $models $sources \
+        --top-module $top > "$build/lint_$top.log" 2>&1 \
+        || fail "lint of $top failed, see $build/lint_$top.log" "$build/lint_$top.log"
+done
+
+# build
+timeout 900 verilator --binary --timing -j 2 -Wno-SPECIFYIGN -Wno-ZERODLY --timescale 1ns/1ps "$build/kit.vlt" \
+    $models $sources tb/clock_controller_tb.sv --top-module clock_controller_tb -Mdir "$build/obj" \
+    > "$build/build.log" 2>&1 || fail "build failed, see $build/build.log" "$build/build.log"
+bench=$build/obj/Vclock_controller_tb
+[ -x "$bench" ] || fail "no bench binary"
+
+# runs
+status=0
+rows=""
+for seed in $seeds; do
+    log=$build/seed_$seed.log
+    timeout 60 "$bench" +seed=$seed > "$log" 2>&1
+    code=$?
+    if [ $code -ne 0 ]; then
+        echo "seed $seed: bench exited with $code, see $log"
+        status=1
+    fi
+    if [ "$(grep -c '^BENCH PASS$' "$log")" -ne 1 ] || grep -q -e '^BENCH FAIL' -e '^ERROR' "$log"; then
+        echo "seed $seed: bench did not pass, see $log"
+        grep -m 4 -e '^ERROR' -e '^BENCH FAIL' "$log"
+        status=1
+    fi
+    if [ "$(grep -c '^RESULT ' "$log")" -ne 2 ]; then
+        echo "seed $seed: expected two RESULT lines, see $log"
+        status=1
+    fi
+    rows+=$(grep '^RESULT ' "$log")$'\n'
+done
+
+# table and figure checks
+table=$(printf '%s' "$rows" | awk -v captures=$captures '
+    BEGIN {
+        bad = 0
+        printf "%-4s %-4s %-9s %-8s %-8s %-18s %-9s %-11s %-11s %-7s %s\n", "ctrl", "seed", "period_ns", "captures", "pulses", "narrowest_ns/half", "scan_ns", "shift", "functional", "phases", "result"
+    }
+    /^RESULT / {
+        delete f
+        for (i = 2; i <= NF; i++) {
+            split($i, kv, "=")
+            f[kv[1]] = kv[2]
+        }
+        ok = 1
+        split("controller seed period_ns captures pulses_min pulses_max narrowest_ns half_ns narrowest_scan_ns shift_passed shift_expected shift_functional stray functional_passed functional_expected functional_mismatch phase_bins errors", keys, " ")
+        for (k in keys) {
+            if (!(keys[k] in f)) {
+                print "missing field " keys[k] " in: " $0
+                ok = 0
+            }
+        }
+        if (f["captures"] + 0 != captures || f["pulses_min"] + 0 != 2 || f["pulses_max"] + 0 != 2) ok = 0
+        if (f["narrowest_ns"] + 0.002 < f["half_ns"] || f["narrowest_scan_ns"] + 0.002 < 20.0) ok = 0
+        if (f["shift_passed"] + 0 != f["shift_expected"] + 0 || f["shift_expected"] + 0 == 0) ok = 0
+        if (f["shift_functional"] + 0 != 0 || f["stray"] + 0 != 0 || f["errors"] + 0 != 0) ok = 0
+        if (f["functional_passed"] + 0 != f["functional_expected"] + 0 || f["functional_expected"] + 0 == 0 || f["functional_mismatch"] + 0 != 0) ok = 0
+        split(f["phase_bins"], bins, "/")
+        if (bins[2] == "" || bins[1] + 0 != bins[2] + 0) ok = 0
+        if (!ok) bad = 1
+        printf "%-4s %-4s %-9s %-8s %-8s %-18s %-9s %-11s %-11s %-7s %s\n", f["controller"], f["seed"], f["period_ns"], f["captures"], f["pulses_min"] ".." f["pulses_max"], f["narrowest_ns"] "/" f["half_ns"], f["narrowest_scan_ns"], f["shift_passed"] "/" f["shift_expected"], f["functional_passed"] "/" f["functional_expected"], f["phase_bins"], ok ? "ok" : "FAIL"
+        rows++
+    }
+    END {
+        if (rows == 0) bad = 1
+        exit bad
+    }')
+table_status=$?
+echo "$table" | head -n 1
+echo "$table" | tail -n +2 | sort -s -k1,1
+[ $table_status -eq 0 ] || status=1
+[ "$(printf '%s' "$rows" | grep -c '^RESULT ')" -eq $((2 * $(echo $seeds | wc -w))) ] || status=1
+
+if [ $status -ne 0 ]; then
+    echo "CONTROLLERS FAIL"
+    exit 1
+fi
+echo "CONTROLLERS PASS"
