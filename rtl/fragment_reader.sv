@@ -1,0 +1,457 @@
+module fragment_reader #(
+  parameter int EVENTS = 16
+) (
+  input  logic                clock,
+  input  logic                reset_n,
+  input  logic                lane_reset,
+
+  input  logic                queue_not_empty,
+  input  logic [31:0]         queue_data,
+  output logic                queue_read,
+
+  input  logic [4:0]          event_count,
+  input  logic [4*EVENTS-1:0] event_bc,
+  input  logic [EVENTS-1:0]   event_truncated,
+  input  logic [4:0]          expired_count,
+  input  logic                event_open,
+  input  logic                retire,
+  input  logic                overflow_valid,
+  input  logic [3:0]          overflow_bc,
+
+  input  logic [2:0]          parent_count,
+  output logic                out_valid,
+  output logic [18:0]         out_data,
+
+  output logic                busy,
+  output logic                waiting,
+  output logic                count_mismatch,
+  output logic                count_missing,
+  output logic                count_late,
+  output logic [1:0]          count_parity,
+  output logic [8:0]          count_dropped
+);
+
+  typedef enum logic [2:0] {
+    STATE_FETCH,
+    STATE_HEADER,
+    STATE_CHECK,
+    STATE_SKIP,
+    STATE_FORWARD,
+    STATE_FINAL,
+    STATE_RESET
+  } state_t;
+
+  state_t            state;
+  state_t            state_next;
+  logic [4:0]        current;
+  logic [4:0]        target;
+  logic [3:0]        remaining;
+  logic              accepted;
+  logic              forward;
+  logic              flag_mismatch;
+  logic              flag_missing;
+  logic              flag_insert;
+
+  logic              issued;
+  logic              issued_forward;
+  logic              issued_last;
+  logic              captured;
+  logic              captured_forward;
+  logic              captured_last;
+
+  logic              check_ok;
+  logic              checked_valid;
+  logic              checked_match;
+  logic [EVENTS-1:0] later_match;
+
+  logic [3:0]        late_bc [EVENTS];
+  logic [EVENTS-1:0] late_valid;
+
+  logic              word_header;
+  logic              word_dropped;
+  logic              header_error;
+  logic              cluster_error;
+  logic [7:0]        word_lost;
+  logic [3:0]        word_tag;
+  logic [3:0]        word_count;
+  logic              header_last;
+  logic [3:0]        header_remaining;
+
+  logic [3:0]        current_bc;
+  logic              current_truncated;
+  logic              current_valid;
+  logic              current_expired;
+  logic [3:0]        pending_words;
+  logic              space;
+
+  logic [EVENTS-1:0] late_match;
+  logic [EVENTS-1:0] late_oldest;
+  logic              late_hit;
+  logic [4:0]        later_first;
+
+  logic              marker;
+  logic              marker_mismatch;
+  logic              marker_missing;
+  logic              marker_insert;
+  logic              decide;
+  logic              decide_late;
+  logic              decide_skip;
+  logic              accept;
+  logic              accept_error;
+  logic              accept_insert;
+  logic              pipe_out;
+  logic              current_back;
+  logic              target_back;
+
+  logic              list_insert;
+  logic [3:0]        list_bc;
+  logic [EVENTS-1:0] list_remove;
+  logic [EVENTS-1:0] list_kept;
+  logic [EVENTS-1:0] list_shift;
+
+  // queue word fields
+  assign word_header = queue_data[31];
+  assign word_dropped = queue_data[30];
+  assign header_error = queue_data[29];
+  assign cluster_error = queue_data[28];
+  assign word_lost = queue_data[15:8];
+  assign word_tag = queue_data[7:4];
+  assign word_count = queue_data[3:0];
+  assign header_last = word_dropped | (word_count == 4'd0);
+  assign header_remaining = word_dropped ? 4'd0 : word_count;
+
+  // current event
+  always_comb begin
+    current_bc = 4'd0;
+    current_truncated = 1'b0;
+    for (int e = 0; e < EVENTS; e++) begin
+      if (current == 5'(e)) begin
+        current_bc = event_bc[4*e +: 4];
+        current_truncated = event_truncated[e];
+      end
+    end
+  end
+
+  assign current_valid = current < event_count;
+  assign current_expired = current < expired_count;
+
+  // room in the parent buffer for every word already on its way
+  assign pending_words = {1'b0, parent_count} + {3'd0, out_valid} + {3'd0, captured_forward} + {3'd0, issued_forward};
+  assign space = pending_words < 4'd4;
+
+  // tag search against the table, registered
+  // the result is used only when the table did not change at the edge that took it
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      check_ok <= 1'b0;
+      checked_valid <= 1'b0;
+      checked_match <= 1'b0;
+      later_match <= '0;
+    end else begin
+      check_ok <= ~event_open & ~retire;
+      checked_valid <= current_valid;
+      checked_match <= current_valid & (current_bc == word_tag);
+      for (int e = 0; e < EVENTS; e++) begin
+        later_match[e] <= (event_bc[4*e +: 4] == word_tag) & (5'(e) > current) & (5'(e) < event_count);
+      end
+    end
+  end
+
+  always_comb begin
+    later_first = 5'd0;
+    for (int e = EVENTS - 1; e >= 0; e--) begin
+      if (later_match[e]) begin
+        later_first = 5'(e);
+      end
+    end
+  end
+
+  // late list search, oldest entry at the highest index
+  always_comb begin
+    late_hit = 1'b0;
+    for (int x = EVENTS - 1; x >= 0; x--) begin
+      late_match[x] = late_valid[x] & (late_bc[x] == word_tag);
+      late_oldest[x] = late_match[x] & ~late_hit;
+      late_hit = late_hit | late_match[x];
+    end
+  end
+
+  // sequence
+  always_comb begin
+    state_next = state;
+    queue_read = 1'b0;
+    marker = 1'b0;
+    marker_mismatch = 1'b0;
+    marker_missing = 1'b0;
+    marker_insert = 1'b0;
+    decide = 1'b0;
+    decide_late = 1'b0;
+    decide_skip = 1'b0;
+    accept = 1'b0;
+    accept_error = 1'b0;
+    accept_insert = 1'b0;
+
+    case (state)
+      STATE_FETCH: begin
+        if (!issued && !captured) begin
+          if (queue_not_empty) begin
+            queue_read = 1'b1;
+            state_next = STATE_HEADER;
+          end else if (current_valid && current_expired && space && !overflow_valid) begin
+            marker = 1'b1;
+            marker_missing = 1'b1;
+            marker_insert = 1'b1;
+          end
+        end
+      end
+
+      STATE_HEADER: begin
+        if (captured) begin
+          state_next = word_header ? STATE_CHECK : STATE_FETCH;
+        end
+      end
+
+      // a header with a parity error is never matched against the late list or later events,
+      // because its tag cannot be trusted
+      STATE_CHECK: begin
+        if (check_ok) begin
+          if (header_error) begin
+            if (checked_valid) begin
+              decide = 1'b1;
+              accept = 1'b1;
+              accept_error = 1'b1;
+            end
+          end else if (checked_match) begin
+            decide = 1'b1;
+            accept = 1'b1;
+          end else if (late_hit) begin
+            if (!overflow_valid) begin
+              decide = 1'b1;
+              decide_late = 1'b1;
+              state_next = (header_remaining != 4'd0) ? STATE_FORWARD : STATE_FETCH;
+            end
+          end else if (later_match != '0) begin
+            decide = 1'b1;
+            decide_skip = 1'b1;
+            state_next = STATE_SKIP;
+          end else if (checked_valid) begin
+            decide = 1'b1;
+            accept = 1'b1;
+            accept_error = 1'b1;
+            accept_insert = 1'b1;
+          end
+        end
+      end
+
+      STATE_SKIP: begin
+        if (current == target) begin
+          accept = 1'b1;
+        end else if (space && !overflow_valid) begin
+          marker = 1'b1;
+          marker_missing = 1'b1;
+          marker_insert = 1'b1;
+        end
+      end
+
+      STATE_FORWARD: begin
+        if (remaining != 4'd0) begin
+          queue_read = queue_not_empty & (space | ~forward);
+        end else if (!issued) begin
+          state_next = accepted ? STATE_FINAL : STATE_FETCH;
+        end
+      end
+
+      STATE_FINAL: begin
+        if (space && !(flag_insert && overflow_valid)) begin
+          marker = 1'b1;
+          marker_mismatch = flag_mismatch;
+          marker_missing = flag_missing;
+          marker_insert = flag_insert;
+          state_next = STATE_FETCH;
+        end
+      end
+
+      default: begin
+        if (!lane_reset) begin
+          state_next = STATE_FETCH;
+        end else if (current_valid && space && !overflow_valid) begin
+          marker = 1'b1;
+          marker_missing = 1'b1;
+          marker_insert = 1'b1;
+        end
+      end
+    endcase
+
+    if (accept) begin
+      if (decide) begin
+        state_next = (header_remaining != 4'd0) ? STATE_FORWARD : STATE_FINAL;
+      end else begin
+        state_next = (remaining != 4'd0) ? STATE_FORWARD : STATE_FINAL;
+      end
+    end
+
+    // lane soft reset drops whatever the lane was doing
+    if (lane_reset && state != STATE_RESET) begin
+      state_next = STATE_RESET;
+      queue_read = 1'b0;
+      marker = 1'b0;
+      marker_insert = 1'b0;
+      decide = 1'b0;
+      decide_late = 1'b0;
+      decide_skip = 1'b0;
+      accept = 1'b0;
+    end
+  end
+
+  assign pipe_out = captured_forward & ~lane_reset;
+  assign current_back = retire & (current != 5'd0);
+  assign target_back = retire & (target != 5'd0);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= STATE_FETCH;
+      current <= 5'd0;
+      target <= 5'd0;
+      remaining <= 4'd0;
+      accepted <= 1'b0;
+      forward <= 1'b0;
+      flag_mismatch <= 1'b0;
+      flag_missing <= 1'b0;
+      flag_insert <= 1'b0;
+    end else begin
+      state <= state_next;
+      current <= current + {4'd0, marker} - {4'd0, current_back};
+
+      if (decide_skip) begin
+        target <= later_first - {4'd0, retire};
+      end else begin
+        target <= target - {4'd0, target_back};
+      end
+
+      if (decide) begin
+        remaining <= header_remaining;
+      end else if (queue_read && state == STATE_FORWARD) begin
+        remaining <= remaining - 4'd1;
+      end
+
+      if (decide) begin
+        accepted <= ~decide_late;
+        flag_missing <= word_dropped;
+        flag_insert <= accept_insert;
+        flag_mismatch <= accept_error | (header_last & cluster_error);
+      end else if (captured_last && cluster_error && !lane_reset) begin
+        flag_mismatch <= 1'b1;
+      end
+
+      if (accept) begin
+        forward <= ~current_truncated;
+      end else if (decide_late) begin
+        forward <= 1'b0;
+      end
+    end
+  end
+
+  // read pipeline: sram read, capture, output
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      issued <= 1'b0;
+      issued_forward <= 1'b0;
+      issued_last <= 1'b0;
+      captured <= 1'b0;
+      captured_forward <= 1'b0;
+      captured_last <= 1'b0;
+    end else begin
+      issued <= queue_read;
+      issued_forward <= queue_read & forward & (state == STATE_FORWARD);
+      issued_last <= queue_read & (state == STATE_FORWARD) & (remaining == 4'd1);
+      captured <= issued & ~lane_reset;
+      captured_forward <= issued_forward & ~lane_reset;
+      captured_last <= issued_last & ~lane_reset;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+      out_data <= 19'd0;
+    end else begin
+      out_valid <= marker | pipe_out;
+      if (marker) begin
+        out_data <= {1'b1, marker_mismatch, marker_missing, 16'd0};
+      end else if (pipe_out) begin
+        out_data <= {3'b000, queue_data[15:0]};
+      end
+    end
+  end
+
+  // status pulses
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      count_mismatch <= 1'b0;
+      count_missing <= 1'b0;
+      count_late <= 1'b0;
+      count_parity <= 2'd0;
+      count_dropped <= 9'd0;
+    end else begin
+      count_mismatch <= decide & accept_insert;
+      count_missing <= marker & marker_missing;
+      count_late <= decide_late;
+      if (decide) begin
+        count_parity <= {1'b0, header_error} + {1'b0, header_last & cluster_error};
+        count_dropped <= {1'b0, word_lost} + {8'd0, word_dropped};
+      end else begin
+        count_parity <= {1'b0, captured_last & cluster_error & ~lane_reset};
+        count_dropped <= 9'd0;
+      end
+    end
+  end
+
+  // late list, newest entry at index 0
+  // an insert shifts the entries up to the first free one, so the oldest entry falls out only
+  // when the list is full; inserts and removals never share a cycle, and neither do two inserts
+  assign list_insert = overflow_valid | marker_insert;
+  assign list_bc = overflow_valid ? overflow_bc : current_bc;
+  assign list_remove = decide_late ? late_oldest : '0;
+  assign list_kept = late_valid & ~list_remove;
+
+  assign list_shift[0] = 1'b1;
+
+  for (genvar x = 1; x < EVENTS; x++) begin : g_shift
+    assign list_shift[x] = list_shift[x-1] & late_valid[x-1];
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      late_valid <= '0;
+      for (int x = 0; x < EVENTS; x++) begin
+        late_bc[x] <= 4'd0;
+      end
+    end else begin
+      if (list_insert) begin
+        late_bc[0] <= list_bc;
+        late_valid[0] <= 1'b1;
+        for (int x = 1; x < EVENTS; x++) begin
+          if (list_shift[x]) begin
+            late_bc[x] <= late_bc[x-1];
+            late_valid[x] <= late_valid[x-1];
+          end
+        end
+      end else begin
+        late_valid <= list_kept;
+      end
+    end
+  end
+
+  // clock request
+  // a header that waits for an event holds nothing that can change until the table does,
+  // and neither do the queue words behind it
+  assign waiting = (state == STATE_CHECK) & check_ok & ~checked_valid & (header_error | ~late_hit);
+  assign busy = ~((state == STATE_FETCH) & ~issued & ~captured) & ~waiting
+              | out_valid
+              | count_mismatch
+              | count_missing
+              | count_late
+              | (count_parity != 2'd0)
+              | (count_dropped != 9'd0);
+
+endmodule
