@@ -23,29 +23,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.3167, "target_ns": 8.3167},
-    {"port": "rx_clk", "period_ns": 12.475, "target_ns": 12.475},
-    {"port": "clk_bc", "period_ns": 24.95, "target_ns": 24.95},
-    {"port": "spi_sck", "period_ns": 100.0, "target_ns": 100.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 12.475,
+      "target_ns": 12.475
+    },
+    {
+      "port": "clk_bc",
+      "period_ns": 24.95,
+      "target_ns": 24.95
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "kasos_efc_tb",
-    "files": ["tb/kasos_efc_tb.sv"],
+    "files": [
+      "tb/kasos_efc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=idle",
+      "+test=overload",
+      "+test=errors",
+      "+test=resets",
+      "+test=status",
+      "+test=flags",
+      "+test=align",
+      "+test=bcoffset",
+      "+test=fullqueue",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/kasos_efc_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/kasos_efc/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "LHCb Upstream Tracker TELL40 data processing gateware, sections III.A and III.E",
-    "Development of a Read-Out Receiver Card for Fast Processing of Detector Data"
-  ]}
+  "flow": {
+    "config": "flow/kasos_efc/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "LHCb Upstream Tracker TELL40 data processing gateware, sections III.A and III.E",
+      "Development of a Read-Out Receiver Card for Fast Processing of Detector Data"
+    ]
+  }
 }

@@ -39,3 +39,45 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 reason = "scan chains are stitched by the flow after synthesis; the RTL ties scan_out low"
 stage = "layout"
+
+# test-mode port budgets that the specification leaves open; the tester drives and strobes on scan_clk
+[[timing.port]]
+name = ["lane_in*", "cmd*", "spi_mosi", "spi_cs_n"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["up_data*", "up_clk_out", "spi_miso"]
+modes = ["shift"]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["lane_in*"]
+modes = ["capture"]
+input_ns = [1.2, 6.2]
+
+[[timing.port]]
+name = ["cmd*", "spi_mosi", "spi_cs_n"]
+modes = ["capture"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["capture"]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["up_data*"]
+modes = ["capture"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.0]
+
+[[timing.clock]]
+name = ["up_clk_out"]
+modes = ["capture"]
+period_ns = 8.3167
+uncertainty_ns = [0.05, 0.2495]

@@ -1,0 +1,1232 @@
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from kasos_efc_model import (  # noqa: E402
+    CORE_PERIOD, CORNERS, LANES, Ambiguous, Corner, Model, Scenario, Window, bc_after, bc_edge, rx_after, rx_edge,
+)
+
+REG_MASK = {0x01: 0x0003, 0x02: 0x03FF, 0x04: 0x01FF, 0x05: 0x01FF, 0x06: 0x000F, 0x20: 0x1F01, 0x21: 0x00FF}
+for _a in range(0x30, 0x3A):
+    REG_MASK[_a] = 0x01FF
+
+CHECK_CODE = {"exact": 0, "model": 0, "range": 1, "stat": 2, "capture": 3, "none": 4, "variant": 5,
+              "linear": 6}
+STAT_EVENTS, STAT_TRUNCATED, STAT_SKIPPED, STAT_MISSING, STAT_MISMATCH = range(5)
+MODE_EXACT, MODE_ANY, MODE_FREE = 0, 1, 2
+
+RESET_HIGH = 100.0
+SPI_GAP = 150.0
+
+
+# stimulus helpers
+
+class StripChips:
+    """Answers each trigger on every lane, one packet after the other."""
+
+    def __init__(self, scenario, offset=0):
+        self.scenario = scenario
+        self.next_free = [0] * LANES
+        self.offset = offset
+
+    def send(self, lane, earliest_ns, tag, clusters, **kw):
+        start = max(rx_after(earliest_ns), self.next_free[lane])
+        p = self.scenario.packet(lane, start, tag, clusters, **kw)
+        self.next_free[lane] = p.end + 1
+        return p
+
+    def idle_until(self, lane, edge):
+        self.next_free[lane] = max(self.next_free[lane], edge)
+
+
+def bunch_crossing(scenario, cycle):
+    """The chip's bunch-crossing number for a trigger in this clk_bc cycle (nominal timing)."""
+    model = Model(scenario, CORNERS[0])
+    model.power_on()
+    model.build_schedule()
+    saved = scenario.triggers
+    scenario.triggers = [cycle]
+    try:
+        result = model.bc_pass()
+    finally:
+        scenario.triggers = saved
+    return result[0][1] if result else None
+
+
+class Sequencer:
+    """Keeps SPI accesses in order and apart."""
+
+    def __init__(self, scenario, time):
+        self.scenario = scenario
+        self.time = time
+
+    def at(self, time):
+        self.time = max(self.time, time)
+        return self
+
+    def write(self, address, data, **kw):
+        access = self.scenario.write(self.time, address, data, **kw)
+        self.time = access.end + SPI_GAP
+        return access
+
+    def read(self, address, **kw):
+        access = self.scenario.read(self.time, address, **kw)
+        self.time = access.end + SPI_GAP
+        return access
+
+    def wait(self, ns):
+        self.time += ns
+        return self
+
+
+def base(name):
+    scenario = Scenario(name)
+    scenario.reset(0.0, RESET_HIGH)
+    return scenario
+
+
+def positions(rng, count, lane=None, lane_ranges=False):
+    if lane_ranges:
+        low = 0x100 * lane
+        return [low + rng.randrange(0x100) for _ in range(count)]
+    return [rng.randrange(0x1000) for _ in range(count)]
+
+
+# records
+
+def record(fields):
+    value = 0
+    for msb, lsb, v in fields:
+        width = msb - lsb + 1
+        assert 0 <= v < (1 << width), (msb, lsb, v)
+        value |= v << lsb
+    return f"{value:064x}"
+
+
+def stimulus_records(scenario):
+    lines = []
+    timed = []
+    for p in scenario.packets:
+        fields = [(255, 248, 0x01), (247, 216, p.start), (215, 212, p.lane), (211, 208, p.tag),
+                  (207, 204, p.count), (203, 203, p.hpar), (202, 202, p.cpar)]
+        for j, position in enumerate(p.clusters):
+            fields.append((179 - 12 * j, 168 - 12 * j, position))
+        timed.append((rx_edge(p.start), 1, record(fields)))
+    for c in scenario.triggers:
+        timed.append((bc_edge(c), 2, record([(255, 248, 0x02), (247, 216, c)])))
+    for c, bits in scenario.commands:
+        value = 0
+        for b in bits:
+            value = (value << 1) | b
+        value <<= 16 - len(bits)
+        timed.append((bc_edge(c), 3, record([(255, 248, 0x03), (247, 216, c), (215, 208, len(bits)),
+                                             (207, 192, value)])))
+    for low, high in scenario.resets:
+        if low > 0:
+            timed.append((low, 4, record([(255, 248, 0x10), (247, 216, int(round(low))), (215, 215, 0)])))
+        timed.append((high, 4, record([(255, 248, 0x10), (247, 216, int(round(high))), (215, 215, 1)])))
+    # every hold of the uplink serializer gets its decoder windows
+    windows = list(scenario.windows)
+    held = None
+    for access in sorted(scenario.spi, key=lambda o: o.time):
+        if access.write and access.address == 0x01 and access.bits >= 32 and not access.relative:
+            if access.data & 2 and held is None:
+                held = access.rise(31)
+            elif not access.data & 2 and held is not None:
+                release = access.rise(31)
+                windows.append(Window(held - 20.0, True, 1))
+                windows.append(Window(release + 118 * CORE_PERIOD, False, 1))
+                windows.append(Window(held + 8 * CORE_PERIOD + 120.0, True, 2))
+                windows.append(Window(release - 20.0, False, 2))
+                held = None
+    for w in windows:
+        timed.append((w.time, 5, record([(255, 248, 0x12), (247, 216, int(round(w.time))),
+                                         (215, 215, int(w.begin)), (214, 208, w.kind)])))
+    timed.sort(key=lambda x: (x[0], x[1]))
+    lines += [t[2] for t in timed]
+    return lines
+
+
+def spi_record(access, expect, mask, check):
+    delta = access.delta & 0xFFFF
+    return record([(255, 248, 0x11), (247, 216, int(round(access.time))), (215, 215, int(access.write)),
+                   (214, 208, access.address), (207, 192, access.data & 0xFFFF), (191, 176, expect & 0xFFFF),
+                   (175, 160, mask & 0xFFFF), (159, 156, CHECK_CODE[check]), (155, 152, int(access.relative)),
+                   (151, 144, access.bits), (143, 136, access.stat), (135, 128, int(access.half)), (127, 112, delta),
+                   (111, 104, access.variant)])
+
+
+def event_records(event, optional=False, care=(1, 1, 1), modes=None, variant=0, empty_missing=False):
+    modes = modes or [MODE_EXACT] * LANES
+    if event.get("lost_seen"):
+        # the manual does not say whether a header's lost field flags its own event
+        care = (care[0], care[1], 0)
+    counts = [len(c) if modes[i] == MODE_EXACT else 0 for i, c in enumerate(event["clusters"])]
+    # the testbench tells the lanes apart by address
+    owners = {}
+    for i, addresses in enumerate(event["clusters"]):
+        for address in addresses:
+            if owners.setdefault(address, i) != i:
+                raise Ambiguous(f"event {event['tag']}: address 0x{address:04x} on lanes {owners[address]} and {i}")
+    fields = [(255, 248, 0x20), (247, 240, event["tag"]), (239, 239, int(optional)),
+              (238, 238, int(event["truncated"])), (237, 237, int(event["mismatch"])), (236, 236, int(event["missing"])),
+              (235, 235, care[0]), (234, 234, care[1]), (233, 233, care[2]), (232, 229, variant),
+              (228, 228, int(empty_missing))]
+    for i in range(LANES):
+        fields.append((201 + 2 * i, 200 + 2 * i, modes[i]))
+        fields.append((163 + 4 * i, 160 + 4 * i, counts[i]))
+    lines = [record(fields)]
+    for i in range(LANES):
+        if counts[i]:
+            f = [(255, 248, 0x21), (247, 244, i)]
+            for j, address in enumerate(event["clusters"][i]):
+                f.append((239 - 16 * j, 224 - 16 * j, address))
+            lines.append(record(f))
+    return lines
+
+
+# model runs
+
+def compare(name, results, ignore_events=False, scenario=None):
+    reference = results[0]
+    # an event cut by a reset in one corner is optional in all
+    for other in results[1:]:
+        seen = {(e["epoch"], e["tag"]): e["seen"] for e in other["events"]}
+        for e in reference["events"]:
+            if not seen.get((e["epoch"], e["tag"]), False):
+                e["seen"] = False
+        for e in other["events"]:
+            e["seen"] = e["seen"] and any(r["epoch"] == e["epoch"] and r["tag"] == e["tag"] and r["seen"]
+                                          for r in reference["events"])
+    for corner, other in zip(CORNERS[1:], results[1:]):
+        if not ignore_events:
+            a = [(e["tag"], e["truncated"], e["mismatch"], e["missing"], e["clusters"], e["seen"], e["epoch"])
+                 for e in reference["events"]]
+            b = [(e["tag"], e["truncated"], e["mismatch"], e["missing"], e["clusters"], e["seen"], e["epoch"])
+                 for e in other["events"]]
+            if a != b:
+                for x, y in zip(a, b):
+                    if x != y:
+                        raise Ambiguous(f"{name}: corner {corner.name} gives {y} where nominal gives {x}")
+                raise Ambiguous(f"{name}: corner {corner.name} gives {len(b)} events, nominal {len(a)}")
+        checked = {id(access) for access in scenario.spi if access.check == "model"} if scenario is not None else None
+        for key, value in reference["reads"].items():
+            if checked is not None and key not in checked:
+                continue
+            if other["reads"].get(key) != value and value is not None:
+                raise Ambiguous(f"{name}: corner {corner.name} reads {other['reads'].get(key)} where nominal "
+                                f"reads {value}")
+
+
+def run_corners(scenario, corners=None):
+    results = []
+    for corner in corners or CORNERS:
+        results.append(Model(scenario, corner).run().result())
+    return results
+
+
+def write_case(out, scenario, results, event_lines=None, flags=0, extra=None, stimulus=True):
+    nominal = results[0]
+    lines = stimulus_records(scenario) if stimulus else [l for l in stimulus_records(scenario) if l[:2] in ("10", "12")]
+    lines += extra or []
+    spi_lines = []
+    for access in sorted(scenario.spi, key=lambda o: o.time):
+        if access.write:
+            spi_lines.append((access.time, spi_record(access, 0, 0, "none" if access.check == "model" else access.check)))
+            continue
+        check = access.check
+        expect, mask = access.expect, access.mask
+        if check == "model":
+            value = nominal["reads"][id(access)]
+            if value is None:
+                check, expect, mask = "none", 0, 0
+            else:
+                expect = value
+                mask = REG_MASK.get(access.address, 0xFFFF) & access.mask
+        spi_lines.append((access.time, spi_record(access, expect, mask, check)))
+    lines += [s[1] for s in spi_lines]
+    if event_lines is None:
+        event_lines = []
+        for event in nominal["events"]:
+            event_lines += event_records(event, optional=not event["seen"])
+    lines += event_lines
+    header = record([(255, 248, 0x00), (247, 216, len(lines) + 1), (215, 184, int(round(scenario.end_time))),
+                     (183, 176, flags)])
+    path = os.path.join(out, f"{scenario.name}.hex")
+    with open(path, "w") as f:
+        f.write(f"// generated by model/cases.py ({scenario.name}); regenerate with scripts/gen_cases.sh --write\n")
+        f.write(header + "\n")
+        for line in lines:
+            f.write(line + "\n")
+    return path
+
+
+def standard(out, scenario, flags=0):
+    results = run_corners(scenario)
+    compare(scenario.name, results, scenario=scenario)
+    path = write_case(out, scenario, results, flags=flags)
+    nominal = results[0]
+    shown = sum(1 for e in nominal["events"] if e["seen"])
+    return f"{path}: {len(nominal['events'])} events ({shown} seen), {len(scenario.spi)} SPI, notes {len(nominal['notes'])}"
+
+
+# runs
+
+def configure_offsets(host, offsets):
+    host.write(0x02, 0x3FF)
+    for lane, value in enumerate(offsets):
+        host.write(0x10 + lane, value)
+    host.write(0x02, 0x000)
+
+
+def case_workload(out):
+    rng = random.Random(101)
+    scenario = base("workload")
+    host = Sequencer(scenario, 300.0)
+    offsets = [0x1000 * lane + 0x80 * rng.randrange(8) for lane in range(LANES)]
+    configure_offsets(host, offsets)
+    chips = StripChips(scenario)
+    cycle = bc_after(host.time + 2000.0)
+    scenario.notes.append(f"traffic from {bc_edge(cycle):.0f} ns")
+    latency = [700.0 + 40.0 * lane for lane in range(LANES)]
+    for k in range(110):
+        scenario.trigger(cycle)
+        bc = bunch_crossing(scenario, cycle)
+        for lane in range(LANES):
+            mean = 1.3 if lane not in (4, 5) else 2.2
+            n = min(15, sum(1 for _ in range(40) if rng.random() < mean / 40))
+            if rng.random() < 0.03:
+                n = 15
+            chips.send(lane, bc_edge(cycle) + latency[lane], bc, positions(rng, n))
+        cycle += 30 + int(rng.expovariate(1 / 45.0))
+    last = max(p.end for p in scenario.packets)
+    host.at(rx_edge(last) + 6000.0)
+    for address in (0x21, 0x22, 0x23, 0x24, 0x25, 0x26, 0x27, 0x28, 0x20):
+        host.read(address)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
+def case_idle(out):
+    scenario = base("idle")
+    host = Sequencer(scenario, 90000.0)
+    host.read(0x20)
+    host.read(0x21)
+    host.read(0x30)
+    scenario.finish(host.time + 2000.0)
+    return standard(out, scenario)
+
+
+def bc_zero():
+    return bc_after(RESET_HIGH) + 2
+
+
+def cycle_with_bc(cycle, bc, zero=None):
+    """First clk_bc cycle at or after this one whose bunch crossing is bc (no BCR since the reset)."""
+    zero = bc_zero() if zero is None else zero
+    while (cycle - zero) % 16 != bc:
+        cycle += 1
+    return cycle
+
+
+def respond(scenario, chips, cycle, rng, counts=None, lanes=range(LANES), latency=600.0, tag=None, lane_ranges=True,
+            skip=(), **kw):
+    bc = bunch_crossing(scenario, cycle) if tag is None else tag
+    sent = {}
+    for lane in lanes:
+        if lane in skip:
+            continue
+        n = counts[lane] if isinstance(counts, (list, tuple)) else (counts if counts is not None else rng.randrange(4))
+        sent[lane] = chips.send(lane, bc_edge(cycle) + latency + 25.0 * lane, bc,
+                                positions(rng, n, lane, lane_ranges), **kw)
+    return bc, sent
+
+
+def case_latency(out):
+    rng = random.Random(11)
+    scenario = base("latency")
+    chips = StripChips(scenario)
+    trials = []
+    cycle = bc_after(4000.0)
+    for lane in range(LANES):
+        for _ in range(12):
+            position = 0x100 * lane + rng.randrange(0x100)
+            trials.append((lane, position))
+            scenario.trigger(cycle)
+            bc = bunch_crossing(scenario, cycle)
+            for i in range(LANES):
+                chips.send(i, bc_edge(cycle) + 600.0, bc, [position] if i == lane else [])
+            cycle += 120
+    scenario.finish(bc_edge(cycle) + 20000.0)
+    results = run_corners(scenario)
+    compare(scenario.name, results, scenario=scenario)
+    extra = [record([(255, 248, 0x30), (247, 244, lane), (243, 232, position), (231, 200, bc_zero())])
+             for lane, position in trials]
+    event_lines = []
+    for event in results[0]["events"]:
+        event_lines += event_records(event)
+    scenario.finish(600000.0)
+    path = write_case(out, scenario, results, event_lines=event_lines, extra=extra, stimulus=False)
+    return f"{path}: {len(trials)} trials"
+
+
+def case_overload(out):
+    rng = random.Random(23)
+    scenario = base("overload")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 0.0)
+    zero = bc_zero()
+
+    # truncation thresholds against a queue that waits for events
+    start = rx_after(3000.0)
+    for k in range(10):
+        p = scenario.packet(0, start, k, [0x000 + rng.randrange(0x100) for _ in range(15)])
+        start = p.end + 1
+    chips.idle_until(0, start)
+    host.at(rx_edge(start) + 1000.0)
+    host.read(0x30, check="capture", stat=0)
+    host.read(0x20)
+    host.write(0x04, 0, relative=True, stat=0, delta=0)
+    host.read(0x20)
+    host.write(0x04, 0, relative=True, stat=0, delta=-1)
+    host.read(0x20)
+    host.write(0x04, 0, relative=True, stat=0, delta=10)
+    host.read(0x20)
+    host.write(0x05, 0, relative=True, stat=0, delta=0)
+    host.read(0x20)
+    host.write(0x05, 0, relative=True, stat=0, delta=1)
+    host.read(0x20)
+    host.write(0x05, 0, relative=True, stat=0, delta=0)
+    host.read(0x20)
+    host.write(0x04, 0, relative=True, stat=0, delta=-1)
+    host.read(0x20)
+    # one event opened while truncation is raised
+    cycle = cycle_with_bc(bc_after(host.time + 500.0), 0, zero)
+    scenario.trigger(cycle)
+    for lane in range(1, LANES):
+        chips.send(lane, bc_edge(cycle) + 600.0, 0, positions(rng, 3, lane, True))
+    host.at(bc_edge(cycle) + 6000.0)
+    host.read(0x20)
+    host.read(0x28)
+    host.write(0x04, 0x00C0)
+    host.write(0x05, 0x0080)
+    host.write(0x02, 0x0001)
+    host.write(0x02, 0x0000)
+    host.read(0x30)
+    host.read(0x20)
+
+    # sustained overload, every lane N = 15, one trigger every 97 clk_bc cycles
+    host.write(0x03, 0xFFFF)
+    cycle = bc_after(host.time + 1000.0)
+    serial = 0
+    first = cycle
+    for k in range(70):
+        scenario.trigger(cycle)
+        bc = bunch_crossing(scenario, cycle)
+        for lane in range(LANES):
+            clusters = [0x100 * lane + (serial & 0xFF)] + [0x100 * lane + rng.randrange(0x100) for _ in range(14)]
+            chips.send(lane, bc_edge(cycle) + 400.0, bc, clusters)
+        serial += 1
+        cycle += 97
+    overload_end = bc_edge(cycle)
+    t = bc_edge(first) + 3000.0
+    lane = 0
+    host.at(t)
+    while host.time < overload_end + 60000.0:
+        host.read(0x30 + lane, check="range", expect=0, mask=256)
+        host.read(0x20, check="none")
+        lane = (lane + 1) % LANES
+    drained = host.time + 40000.0
+
+    # after the overload, open checks first, then lane resets and exact checks
+    host.at(drained)
+    for a in range(0x30, 0x3A):
+        host.read(a, check="range", expect=0, mask=256)
+    cycle = bc_after(host.time + 500.0)
+    for k in range(6):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=2)
+        cycle += 160
+    host.at(bc_edge(cycle) + 8000.0)
+    host.write(0x02, 0x03FF)
+    host.write(0x02, 0x0000)
+    host.write(0x03, 0x0800)
+    cycle = bc_after(host.time + 1500.0)
+    exact_from = cycle
+    for k in range(12):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng)
+        cycle += 60 + rng.randrange(40)
+    host.at(bc_edge(cycle) + 8000.0)
+    host.read(0x22, check="stat", stat=STAT_SKIPPED, expect=0)
+    host.read(0x28, check="stat", stat=STAT_TRUNCATED, expect=0)
+    host.read(0x27, check="range", expect=1, mask=0xFFFF)
+    host.read(0x20)
+    for a in range(0x30, 0x3A):
+        host.read(a)
+    scenario.finish(host.time + 1000.0)
+    scenario.lane_id_shift = 8
+    scenario.strict = False
+
+    results = run_corners(scenario)
+    compare(scenario.name, results, ignore_events=True, scenario=scenario)
+    nominal = results[0]
+    trigger_order = sorted(scenario.triggers)
+    by_trigger = {e["trigger"]: e for e in nominal["events"]}
+    lines = []
+    for k, c in enumerate(trigger_order):
+        tag = k & 0xFF
+        if c < first:
+            lines += event_records(by_trigger[c])
+        elif c < exact_from:
+            blank = dict(tag=tag, truncated=False, mismatch=False, missing=False, clusters=[[]] * LANES)
+            lines += event_records(blank, optional=c < first + 97 * 70, care=(0, 0, 0), modes=[MODE_ANY] * LANES,
+                                   empty_missing=True)
+        else:
+            event = by_trigger[c]
+            lines += event_records(event)
+    # every corner must agree on the exact part
+    for corner, other in zip(CORNERS[1:], results[1:]):
+        a = [(e["tag"], e["mismatch"], e["missing"], e["clusters"]) for e in nominal["events"]
+             if e["trigger"] >= exact_from]
+        b = [(e["tag"], e["mismatch"], e["missing"], e["clusters"]) for e in other["events"]
+             if e["trigger"] >= exact_from]
+        if a != b:
+            raise Ambiguous(f"overload: corner {corner.name} differs after the lane resets")
+    path = write_case(out, scenario, results, event_lines=lines, flags=8)
+    truncated = sum(1 for item in nominal["events"] if item["truncated"])
+    return f"{path}: {len(trigger_order)} triggers, {len(nominal['events'])} events, {truncated} truncated (nominal)"
+
+
+def case_errors(out):
+    rng = random.Random(31)
+    scenario = base("errors")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    zero = bc_zero()
+    host.write(0x03, 0x0200)
+    cycle = bc_after(host.time + 1000.0)
+
+    # parity errors: header, cluster, empty fragment, both
+    scenario.trigger(cycle)
+    bc = bunch_crossing(scenario, cycle)
+    for lane in range(LANES):
+        packet = chips.send(lane, bc_edge(cycle) + 600.0, bc, positions(rng, 3 if lane == 3 else 2, lane, True))
+        if lane == 2:
+            packet.hpar ^= 1
+        if lane == 3:
+            packet.cpar ^= 1
+    cycle += 200
+    scenario.trigger(cycle)
+    bc = bunch_crossing(scenario, cycle)
+    for lane in range(LANES):
+        if lane == 4:
+            chips.send(lane, bc_edge(cycle) + 600.0, bc, [], cpar=1)
+        elif lane == 6:
+            p = chips.send(lane, bc_edge(cycle) + 600.0, bc, positions(rng, 1, lane, True))
+            p.hpar ^= 1
+            p.cpar ^= 1
+        elif lane == 1:
+            # one tag bit flipped, parity left as sent
+            p = chips.send(lane, bc_edge(cycle) + 600.0, bc, positions(rng, 2, lane, True))
+            p.tag ^= 4
+        else:
+            chips.send(lane, bc_edge(cycle) + 600.0, bc, positions(rng, 1, lane, True))
+    cycle += 200
+
+    # a fragment delayed past the timeout: bunch crossings 3, 7, 12, 2
+    a = cycle_with_bc(cycle, 3, zero)
+    b = cycle_with_bc(a + 80, 7, zero)
+    c = cycle_with_bc(b + 16, 12, zero)
+    d = cycle_with_bc(c + 16, 2, zero)
+    for k, trig in enumerate((a, b, c, d)):
+        scenario.trigger(trig)
+    timeout_ns = 0x200 * CORE_PERIOD
+    for k, trig in enumerate((a, b, c, d)):
+        bc = bunch_crossing(scenario, trig)
+        for lane in range(LANES):
+            when = bc_edge(trig) + 600.0 + 20.0 * lane
+            if lane == 5:
+                when = max(when, bc_edge(a) + timeout_ns + 800.0)
+            chips.send(lane, when, bc, positions(rng, 2, lane, True))
+    cycle = d + 400
+
+    # a valid header carrying the tag of the next event, and one carrying no event's tag
+    trig = [cycle + 12 * k for k in range(5)]
+    for t in trig:
+        scenario.trigger(t)
+    bcs = [bunch_crossing(scenario, t) for t in trig]
+    for k, t in enumerate(trig):
+        for lane in range(LANES):
+            tag = bcs[k]
+            if lane == 8 and k == 0:
+                tag = bcs[1]
+            if lane == 9 and k == 2:
+                tag = (bcs[2] + 1) & 15
+            chips.send(lane, bc_edge(t) + 700.0, tag, positions(rng, 1 + (k + lane) % 3, lane, True))
+    cycle = trig[-1] + 400
+
+    # missing fragments: one found by the timeout, one by the next header
+    m = [cycle, cycle + 300, cycle + 600, cycle + 620, cycle + 900]
+    for t in m:
+        scenario.trigger(t)
+    for k, t in enumerate(m):
+        bc = bunch_crossing(scenario, t)
+        for lane in range(LANES):
+            if lane == 7 and k in (0, 2):
+                continue
+            chips.send(lane, bc_edge(t) + 600.0, bc, positions(rng, 1, lane, True))
+    cycle = m[-1] + 400
+
+    # table overflow: twenty triggers in a row, answered later
+    host.at(bc_edge(cycle) - 4000.0)
+    host.write(0x03, 0x0800)
+    cycle = bc_after(host.time + 500.0)
+    for k in range(20):
+        scenario.trigger(cycle + k)
+    for k in range(20):
+        bc = bunch_crossing(scenario, cycle + k)
+        for lane in range(LANES):
+            chips.send(lane, bc_edge(cycle) + 1500.0, bc, positions(rng, 1, lane, True))
+    cycle += 20 + 600
+    for k in range(6):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng)
+        cycle += 70
+    host.at(bc_edge(cycle) + 8000.0)
+    for address in range(0x20, 0x29):
+        host.read(address)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
+def case_status(out):
+    rng = random.Random(41)
+    scenario = base("status")
+    chips = StripChips(scenario)
+    zero = bc_zero()
+    timeout_ns = 0x800 * CORE_PERIOD
+
+    # a queue filled before its events open: dropped fragment, truncation
+    lane = 9
+    start = rx_after(2000.0)
+    sizes = [15] * 16 + [15]
+    sizes[3] = 9
+    sizes[12] = 11
+    tags = []
+    for k, n in enumerate(sizes):
+        tag = (k + 3) & 15
+        tags.append(tag)
+        p = scenario.packet(lane, start, tag, positions(rng, n, lane, True))
+        start = p.end + 1
+    chips.idle_until(lane, start)
+    cycle = cycle_with_bc(bc_after(rx_edge(start) + 1000.0), tags[0], zero)
+    for k in range(len(sizes)):
+        scenario.trigger(cycle)
+        bc = bunch_crossing(scenario, cycle)
+        assert bc == tags[k]
+        for other in range(LANES):
+            if other != lane:
+                chips.send(other, bc_edge(cycle) + 600.0, bc, positions(rng, 1, other, True))
+        cycle += 81 if k < len(sizes) - 1 else 80
+    # the lost or dropped packet is followed by a normal one
+    cycle += 200
+    scenario.trigger(cycle)
+    respond(scenario, chips, cycle, rng, counts=1)
+    cycle += 300
+
+    # table overflow
+    for k in range(18):
+        scenario.trigger(cycle + k)
+    for k in range(18):
+        bc = bunch_crossing(scenario, cycle + k)
+        for other in range(LANES):
+            chips.send(other, bc_edge(cycle) + 1500.0, bc, positions(rng, 0, other, True))
+    cycle += 18 + 400
+
+    # every lane times out at once, then every late fragment arrives together
+    scenario.trigger(cycle)
+    bc = bunch_crossing(scenario, cycle)
+    for other in range(LANES):
+        chips.send(other, bc_edge(cycle) + timeout_ns + 2000.0, bc, positions(rng, 1, other, True))
+        chips.next_free[other] = scenario.packets[-1].end + 1
+    cycle = bc_after(bc_edge(cycle) + timeout_ns + 4000.0)
+
+    # parity errors and mismatches on every lane together
+    scenario.trigger(cycle)
+    bc = bunch_crossing(scenario, cycle)
+    for other in range(LANES):
+        p = chips.send(other, bc_edge(cycle) + 600.0, bc, positions(rng, 2, other, True))
+        p.hpar ^= 1
+    cycle += 200
+    scenario.trigger(cycle)
+    bc = bunch_crossing(scenario, cycle)
+    for other in range(LANES):
+        chips.send(other, bc_edge(cycle) + 600.0, (bc + 9) & 15, positions(rng, 1, other, True))
+    cycle += 200
+    scenario.trigger(cycle)
+    bc = bunch_crossing(scenario, cycle)
+    for other in range(LANES):
+        packet = chips.send(other, bc_edge(cycle) + 600.0, bc, positions(rng, 2, other, True))
+        if other % 2:
+            packet.cpar ^= 1
+    cycle += 200
+    for k in range(4):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng)
+        cycle += 70
+
+    host = Sequencer(scenario, bc_edge(cycle) + 10000.0)
+    for address in (0x20, 0x21, 0x22, 0x23, 0x24, 0x25, 0x26, 0x27, 0x28):
+        host.read(address)
+    for address in range(0x22, 0x29):
+        host.write(address, 0xFFFF)
+        host.read(address)
+    host.read(0x21)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
+def case_flags(out):
+    rng = random.Random(53)
+    scenario = base("flags")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    host.write(0x03, 0x0300)
+    timeout_ns = 0x300 * CORE_PERIOD
+    cycle = bc_after(host.time + 1000.0)
+
+    # cluster totals around the frame size
+    for counts in ([0] * 10, [14] + [0] * 9, [15] + [0] * 9, [7, 7] + [0] * 8, [8, 7] + [0] * 8,
+                   [14, 14] + [0] * 8, [15, 14] + [0] * 8, [15, 13] + [0] * 8, [15] * 10, [1] * 10):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=list(counts))
+        cycle += 260
+
+    # thirty clusters on lanes 0 and 1, lane 5 answers last with a wrong tag
+    scenario.trigger(cycle)
+    bc = bunch_crossing(scenario, cycle)
+    for lane in range(LANES):
+        if lane in (0, 1):
+            chips.send(lane, bc_edge(cycle) + 300.0, bc, positions(rng, 15, lane, True))
+        elif lane == 5:
+            chips.send(lane, bc_edge(cycle) + 3500.0, (bc + 5) & 15, positions(rng, 2, lane, True))
+        else:
+            chips.send(lane, bc_edge(cycle) + 300.0, bc, [])
+    cycle += 300
+
+    # forty clusters arrive early, lane 6 never answers
+    scenario.trigger(cycle)
+    bc = bunch_crossing(scenario, cycle)
+    for lane in range(LANES):
+        if lane in (0, 1, 2):
+            chips.send(lane, bc_edge(cycle) + 300.0, bc, positions(rng, 15 if lane < 2 else 10, lane, True))
+        elif lane != 6:
+            chips.send(lane, bc_edge(cycle) + 300.0, bc, [])
+    cycle = bc_after(bc_edge(cycle) + timeout_ns + 3000.0)
+
+    # a header parity error in a long event
+    scenario.trigger(cycle)
+    bc = bunch_crossing(scenario, cycle)
+    for lane in range(LANES):
+        p = chips.send(lane, bc_edge(cycle) + 300.0 + (2500.0 if lane == 8 else 0.0), bc,
+                       positions(rng, 15 if lane < 3 else 0, lane, True))
+        if lane == 8:
+            p.hpar ^= 1
+    cycle += 400
+
+    # truncated events: a lane holding headers that wait for events keeps truncation raised
+    host.at(bc_edge(cycle) + 4000.0)
+    host.write(0x04, 0x0000)
+    host.write(0x05, 0x0000)
+    start = rx_after(host.time + 200.0)
+    p = scenario.packet(9, max(start, chips.next_free[9]), 4, [0x900 + j for j in range(15)])
+    chips.idle_until(9, p.end + 1)
+    cycle = bc_after(rx_edge(p.end) + 3000.0)
+    for k in range(3):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=5, lanes=range(9))
+        cycle += 200
+    host.at(bc_edge(cycle) + 4000.0)
+    host.write(0x02, 0x0200)
+    host.write(0x02, 0x0000)
+    host.write(0x04, 0x00C0)
+    host.write(0x05, 0x0080)
+    cycle = bc_after(host.time + 1000.0)
+    for k in range(6):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=[rng.randrange(16) for _ in range(LANES)])
+        cycle += 400
+    host.at(bc_edge(cycle) + 12000.0)
+    for address in range(0x20, 0x29):
+        host.read(address)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
+def case_align(out):
+    rng = random.Random(61)
+    scenario = base("align")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    zero = bc_zero()
+    host.write(0x03, 0x0300)
+
+    # a false packet on an idle lane: start, tag 0, count 0, parities right
+    p = scenario.packet(3, rx_after(host.time + 500.0), 0, [])
+    chips.idle_until(3, p.end + 1)
+    cycle = cycle_with_bc(bc_after(rx_edge(p.end) + 1000.0), 5, zero)
+    for k in range(5):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng)
+        cycle += 90
+    # the same with the next event at bunch crossing 0
+    p = scenario.packet(3, max(chips.next_free[3], rx_after(bc_edge(cycle) + 2000.0)), 0, [])
+    chips.idle_until(3, p.end + 1)
+    cycle = cycle_with_bc(bc_after(rx_edge(p.end) + 1000.0), 0, zero)
+    for k in range(5):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng)
+        cycle += 90
+
+    # two lost packets in a row, before and after their timeouts
+    for gap in (41, 301):
+        trig = [cycle + gap * k for k in range(5)]
+        for t in trig:
+            scenario.trigger(t)
+        for k, t in enumerate(trig):
+            respond(scenario, chips, t, rng, skip=(4,) if k in (1, 2) else ())
+        cycle = trig[-1] + 400
+
+    # overflow with the uplink held; lane 2 loses its packet for the overflowed trigger
+    host.at(bc_edge(cycle) + 3000.0)
+    host.write(0x01, 0x0002)
+    host.write(0x03, 0xFFFF)
+    cycle = bc_after(host.time + 500.0)
+    trig = [cycle + 30 * k for k in range(18)]
+    for t in trig:
+        scenario.trigger(t)
+    for k, t in enumerate(trig):
+        respond(scenario, chips, t, rng, counts=1, skip=(2,) if k == 16 else ())
+    host.at(bc_edge(trig[-1]) + 4000.0)
+    host.read(0x20)
+    host.read(0x22)
+    host.write(0x01, 0x0000)
+    host.wait(15000.0)
+    host.write(0x03, 0x0800)
+    cycle = bc_after(host.time + 1000.0)
+    for k in range(6):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng)
+        cycle += 80
+
+    # a dead lane does not stop the events, then it comes back
+    host.at(bc_edge(cycle) + 2000.0)
+    host.write(0x03, 0x0100)
+    cycle = bc_after(host.time + 500.0)
+    for k in range(12):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, skip=(8,) if k < 8 else ())
+        cycle += 120
+    host.at(bc_edge(cycle) + 8000.0)
+    for address in range(0x20, 0x29):
+        host.read(address)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
+def case_bcoffset(out):
+    rng = random.Random(71)
+    scenario = base("bcoffset")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    for offset in range(16):
+        host.write(0x06, offset)
+        cycle = bc_after(host.time + 300.0)
+        # strip-chip counters reset with the chip's BCR
+        zero_cycle = scenario.bcr(cycle + offset % 3)
+        base_cycle = zero_cycle + 7 * offset
+        for k in range(3):
+            t = base_cycle + 37 * k + (offset * 5 + k) % 16
+            scenario.trigger(t)
+            bc = (bunch_crossing(scenario, t) + offset) & 15
+            respond(scenario, chips, t, rng, tag=bc, counts=1)
+        last = base_cycle + 37 * 2 + 20
+        host.at(bc_edge(last) + 3000.0)
+
+    # BCR and a trigger in the same cycle, a BCR with bad parity, another command code
+    host.write(0x06, 0x0003)
+    cycle = bc_after(host.time + 300.0)
+    parity_cycle = cycle + 4
+    scenario.bcr(cycle)
+    for t in (parity_cycle - 1, parity_cycle, parity_cycle + 1):
+        scenario.trigger(t)
+        respond(scenario, chips, t, rng, tag=(bunch_crossing(scenario, t) + 3) & 15, counts=1)
+    cycle = parity_cycle + 60
+    # ignored commands go where a wrong reset would move the bunch crossings
+    while (cycle + 5 - (parity_cycle + 1)) % 16 in (0, 15, 1):
+        cycle += 1
+    scenario.bcr(cycle, good=False)
+    scenario.command(cycle + 8, [1, 0, 1, 1, 0])
+    for k in range(3):
+        t = cycle + 20 + 11 * k
+        scenario.trigger(t)
+        respond(scenario, chips, t, rng, tag=(bunch_crossing(scenario, t) + 3) & 15, counts=1)
+    host.at(bc_edge(cycle + 60) + 3000.0)
+    for address in (0x06, 0x20, 0x21, 0x23, 0x24, 0x25):
+        host.read(address)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
+def fullqueue_scenario():
+    rng = random.Random(83)
+    scenario = base("fullqueue")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    zero = bc_zero()
+    host.write(0x04, 0x01FF)
+    host.write(0x03, 0x0400)
+    lane = 0
+    start = rx_after(host.time + 500.0)
+    tags = [(k + 5) & 15 for k in range(23)]
+    for k in range(15):
+        p = scenario.packet(lane, start, tags[k], positions(rng, 15, lane, True))
+        start = p.end + 1
+    host.at(rx_edge(start) + 1000.0)
+    host.read(0x30, check="variant", expect=237, mask=4)
+    start = rx_after(host.time + 500.0)
+    p = scenario.packet(lane, start, tags[15], positions(rng, 15, lane, True))
+    start = p.end + 1
+    for k in range(16, 21):
+        p = scenario.packet(lane, start, tags[k], [])
+        start = p.end + 1
+    p = scenario.packet(lane, start, tags[21], positions(rng, 2, lane, True))
+    start = p.end + 1
+    p = scenario.packet(lane, start, tags[22], positions(rng, 5, lane, True))
+    start = p.end + 1
+    chips.idle_until(lane, start)
+    host.at(rx_edge(start) + 1000.0)
+    host.read(0x30)
+    host.read(0x27)
+    cycle = cycle_with_bc(bc_after(host.time + 500.0), tags[0], zero)
+    for k in range(23):
+        assert bunch_crossing(scenario, cycle) == tags[k]
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=1, lanes=range(1, LANES))
+        cycle += 81
+    for k in range(3):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=2)
+        cycle += 90
+    host.at(bc_edge(cycle) + 10000.0)
+    for address in (0x20, 0x22, 0x24, 0x25, 0x27, 0x30):
+        host.read(address)
+    scenario.finish(host.time + 500.0)
+    return scenario
+
+
+def case_fullqueue(out):
+    scenario = fullqueue_scenario()
+    lines = []
+    summary = []
+    per_variant = []
+    first = None
+    for variant, hold in ((1, 3), (2, 2), (3, 1), (4, 0)):
+        corners = [Corner(**{**c.__dict__, "hold_words": hold}) for c in CORNERS]
+        results = run_corners(scenario, corners)
+        compare(f"fullqueue hold {hold}", results, scenario=scenario)
+        first = first or results
+        per_variant.append(results[0]["reads"])
+        for event in results[0]["events"]:
+            lines += event_records(event, variant=variant)
+        dropped = [v for access, v in ((access, results[0]["reads"][id(access)]) for access in scenario.spi if not access.write)
+                   if access.address == 0x27]
+        summary.append(f"hold {hold}: DROPPED_COUNT {dropped}")
+    for access in scenario.spi:
+        if not access.write and access.check == "model" and len({pv[id(access)] for pv in per_variant}) > 1:
+            values = [pv[id(access)] for pv in per_variant]
+            step = values[1] - values[0]
+            if all(values[k] == values[0] + k * step for k in range(len(values))):
+                access.check = "linear"
+                access.expect = values[0] - step
+                access.mask = step & 0xFFFF
+            else:
+                access.check = "none"
+    path = write_case(out, scenario, first, event_lines=lines)
+    return f"{path}: " + "; ".join(summary)
+
+
+def case_resets(out):
+    rng = random.Random(107)
+    scenario = base("resets")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    trig_spacing = 60
+
+    def traffic(first, until_ns, skip_lane=None):
+        c = first
+        while bc_edge(c) < until_ns:
+            scenario.trigger(c)
+            respond(scenario, chips, c, rng, skip=(skip_lane,) if skip_lane is not None else ())
+            c += trig_spacing + rng.randrange(20)
+        return c
+
+    cycle = traffic(bc_after(2000.0), 12000.0)
+
+    # lane 3 soft reset while its packet header comes in
+    host.at(bc_edge(cycle) + 1000.0)
+    t32 = host.time + 63 * 50.0
+    s = rx_after(t32 - 20.5)
+    host.at(rx_edge(s) + 16.0 - 63 * 50.0)
+    t32 = host.time + 63 * 50.0
+    assert rx_edge(s) <= t32 - 12.4
+    hit = max(cycle, bc_after(rx_edge(s) - 1500.0))
+    scenario.trigger(hit)
+    bc = bunch_crossing(scenario, hit)
+    for lane in range(LANES):
+        if lane == 3:
+            assert chips.next_free[3] <= s
+            chips.next_free[3] = s
+            chips.send(3, 0.0, bc, positions(rng, 3, 3, True))
+        else:
+            chips.send(lane, bc_edge(hit) + 500.0 + 20 * lane, bc, positions(rng, 2, lane, True))
+    host.write(0x02, 0x0008)
+    # triggers while the lane is held; its packet for the first one is lost in the reset
+    held = [bc_after(t32 + 200.0), bc_after(t32 + 1200.0)]
+    for k, c in enumerate(held):
+        scenario.trigger(c)
+        bc = bunch_crossing(scenario, c)
+        for lane in range(LANES):
+            if lane == 3:
+                continue
+            chips.send(lane, bc_edge(c) + 500.0 + 20 * lane, bc, positions(rng, 2, lane, True))
+    p = chips.send(3, bc_edge(held[0]) + 500.0, bunch_crossing(scenario, held[0]), positions(rng, 1, 3, True))
+    release = host.write(0x02, 0x0000)
+    r32 = release.rise(31)
+    assert rx_edge(p.end) < r32
+    after = bc_after(r32 + 8 * CORE_PERIOD) + 2
+    first_start = rx_after(r32 + 8 * CORE_PERIOD) + 3 + 16
+    chips.next_free[3] = first_start
+    # the first packet after the release answers a trigger from before it and is dropped as late
+    chips.send(3, 0.0, bunch_crossing(scenario, held[1]), positions(rng, 2, 3, True))
+    scenario.trigger(after)
+    respond(scenario, chips, after, rng)
+    cycle = traffic(after + trig_spacing, bc_edge(after) + 8000.0)
+
+    # every other lane alone, with a trigger held across the reset and a packet at the first edge allowed
+    for lane in (0, 1, 2, 4, 5, 6, 7, 8, 9):
+        host.at(bc_edge(cycle) + 300.0)
+        hold = host.write(0x02, 1 << lane)
+        h32 = hold.rise(31)
+        chips.idle_until(lane, rx_after(h32 + 200.0))
+        held = bc_after(h32 + 300.0)
+        scenario.trigger(held)
+        respond(scenario, chips, held, rng, counts=2, skip=(lane,))
+        release = host.write(0x02, 0x0000)
+        r32 = release.rise(31)
+        assert rx_edge(chips.next_free[lane]) < r32
+        chips.next_free[lane] = rx_after(r32 + 8 * CORE_PERIOD) + 3 + 16
+        chips.send(lane, 0.0, bunch_crossing(scenario, held), positions(rng, 1, lane, True))
+        after = bc_after(r32 + 8 * CORE_PERIOD) + 2
+        scenario.trigger(after)
+        respond(scenario, chips, after, rng)
+        cycle = traffic(after + trig_spacing, bc_edge(after) + 3000.0)
+
+    # command receiver soft reset with triggers and a BCR while it is held
+    host.at(bc_edge(cycle) + 500.0)
+    hold = host.write(0x01, 0x0001)
+    h32 = hold.rise(31)
+    c = bc_after(h32 + 300.0)
+    for t in (c, c + 1, c + 2, c + 40, c + 90):
+        scenario.trigger(t)
+        respond(scenario, chips, t, rng, counts=1)
+    ignored = c + 20
+    while (ignored + 5 - bc_zero()) % 16 in (0, 15, 1):
+        ignored += 1
+    scenario.bcr(ignored)
+    scenario.bcr(ignored + 43)
+    release = host.write(0x01, 0x0000)
+    r32 = release.rise(31)
+    assert bc_edge(c + 95) < r32 - 200.0
+    bcr_cycle = bc_after(r32 + 8 * CORE_PERIOD) + 3
+    zero_cycle = scenario.bcr(bcr_cycle)
+    for t in (zero_cycle - 1, zero_cycle, zero_cycle + 1, zero_cycle + 23):
+        scenario.trigger(t)
+        respond(scenario, chips, t, rng, counts=1)
+    cycle = traffic(zero_cycle + 80, bc_edge(zero_cycle) + 8000.0)
+
+    # uplink serializer soft reset, events wait in the table
+    host.at(bc_edge(cycle) + 6000.0)
+    hold = host.write(0x01, 0x0002)
+    h32 = hold.rise(31)
+    c = bc_after(h32 + 500.0)
+    for t in (c, c + 50):
+        scenario.trigger(t)
+        respond(scenario, chips, t, rng, counts=4)
+    host.wait(3000.0)
+    host.read(0x20)
+    release = host.write(0x01, 0x0000)
+    r32 = release.rise(31)
+    cycle = traffic(bc_after(r32 + 3000.0), r32 + 10000.0)
+
+    # SPI: a transfer cut short, then one with extra bits
+    host.at(bc_edge(cycle) + 3000.0)
+    cut = host.write(0x03, 0x1234, bits=20)
+    host.time = cut.end + 100.0
+    host.read(0x03)
+    host.write(0x05, 0x0071, bits=40)
+    host.read(0x05)
+    host.write(0x05, 0x0080)
+    for address in range(0x20, 0x29):
+        host.read(address)
+
+    # chip reset in the middle of traffic
+    cycle = traffic(bc_after(host.time + 500.0), host.time + 6000.0)
+    low = bc_edge(cycle - trig_spacing) + 700.0
+    high = low + 4000.0
+    scenario.reset(low, high)
+    scenario.window(low - 10.0, high + 6000.0, 0)
+    # the strip chips stop, but packets already started run on
+    for lane in range(LANES):
+        for p in list(scenario.packets):
+            if p.lane == lane and rx_edge(p.start) > low:
+                scenario.packets.remove(p)
+        last = max([p.end for p in scenario.packets if p.lane == lane] + [0])
+        chips.next_free[lane] = last + 1
+    host.at(low + 200.0)
+    host.write(0x03, 0x0111)
+    first_trigger = bc_after(high) + 2
+    scenario.trigger(first_trigger)
+    first_lane_start = rx_after(high) + 2 + 16
+    for lane in range(LANES):
+        if lane == 5:
+            assert chips.next_free[5] <= first_lane_start
+            chips.next_free[5] = first_lane_start
+            chips.send(5, 0.0, 0, positions(rng, 2, 5, True))
+        elif lane == 7:
+            # one edge too early: only 15 low bits since the reset ended, so this packet is ignored
+            assert chips.next_free[7] <= first_lane_start - 1
+            scenario.packet(7, first_lane_start - 1, 0, [])
+            chips.next_free[7] = first_lane_start + 40
+            chips.send(7, bc_edge(first_trigger) + 2500.0, 0, positions(rng, 1, 7, True))
+        else:
+            chips.send(lane, bc_edge(first_trigger) + 2500.0, 0, positions(rng, 1, lane, True))
+    host.at(high + 10.0)
+    host.read(0x00)
+    host.write(0x03, 0x0600)
+    host.read(0x03)
+    cycle = traffic(first_trigger + 130, host.time + 12000.0)
+    host.at(bc_edge(cycle) + 8000.0)
+    for address in (0x03, 0x21, 0x22, 0x23, 0x24, 0x25, 0x26, 0x27, 0x28):
+        host.read(address)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
+def case_registers(out):
+    scenario = base("registers")
+    host = Sequencer(scenario, 300.0)
+    defined = [0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07] + list(range(0x10, 0x1A)) + \
+        list(range(0x20, 0x29)) + list(range(0x30, 0x3A))
+    for a in defined:
+        host.read(a)
+    host.write(0x03, 0xA5C3)
+    host.read(0x03)
+    host.write(0x03, 0x5A3C)
+    host.read(0x03)
+    host.write(0x04, 0x01A5)
+    host.read(0x04)
+    host.write(0x05, 0x005A)
+    host.read(0x05)
+    host.write(0x06, 0x0009)
+    host.read(0x06)
+    host.write(0x06, 0x0006)
+    host.read(0x06)
+    host.write(0x02, 0x02AA)
+    host.read(0x02)
+    host.write(0x02, 0x03FF)
+    host.read(0x02)
+    for lane in range(LANES):
+        host.write(0x10 + lane, (0x1357 * (lane + 1)) & 0xFFFF)
+    for lane in range(LANES):
+        host.read(0x10 + lane)
+    host.write(0x02, 0x0155)
+    host.read(0x02)
+    host.write(0x02, 0x0000)
+    host.write(0x01, 0x0002)
+    host.read(0x01)
+    host.write(0x01, 0x0001)
+    host.read(0x01)
+    host.write(0x01, 0x0000)
+    host.read(0x01)
+    for a in (0x00, 0x07, 0x20, 0x21, 0x30, 0x39):
+        host.write(a, 0xFFFF)
+        host.read(a)
+    unused = [a for a in range(0x80) if a not in defined]
+    for a in unused[::3]:
+        host.write(a, 0xFFFF)
+    for a in unused:
+        host.read(a)
+    for a in defined:
+        host.read(a)
+    # slower transfers
+    for a in (0x00, 0x03, 0x15):
+        host.read(a, half=120.0)
+    host.write(0x03, 0x0321, half=90.0)
+    host.read(0x03, half=250.0)
+
+    # offsets reach the strip addresses
+    rng = random.Random(97)
+    chips = StripChips(scenario)
+    cycle = bc_after(host.time + 500.0)
+    for k in range(4):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=2, lane_ranges=False)
+        cycle += 80
+    host.at(bc_edge(cycle) + 6000.0)
+    host.read(0x21)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
+CASES = {
+    "workload": case_workload,
+    "latency": case_latency,
+    "idle": case_idle,
+    "overload": case_overload,
+    "errors": case_errors,
+    "resets": case_resets,
+    "status": case_status,
+    "flags": case_flags,
+    "align": case_align,
+    "bcoffset": case_bcoffset,
+    "fullqueue": case_fullqueue,
+    "registers": case_registers,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
+                                                      "cases"))
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    failed = False
+    for name, fn in CASES.items():
+        if args.only and name not in args.only:
+            continue
+        try:
+            print(fn(args.out))
+        except Ambiguous as exc:
+            print(f"AMBIGUOUS {name}: {exc}")
+            failed = True
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,843 @@
+`timescale 1ns/1ps
+
+module kasos_efc_tb;
+
+  localparam real RX_PERIOD = 12.475;
+  localparam real BC_PERIOD = 24.95;
+  localparam real CORE_PHASE = 4.0;
+  localparam real RX_PHASE = 6.1;
+  localparam real BC_PHASE = 7.3;
+  localparam int RECORDS = 32768;
+  localparam int MAX_CLUSTERS = 512;
+  localparam int MAX_ERRORS = 20;
+
+  localparam logic [7:0] REC_HEADER = 8'h00;
+  localparam logic [7:0] REC_PACKET = 8'h01;
+  localparam logic [7:0] REC_TRIGGER = 8'h02;
+  localparam logic [7:0] REC_COMMAND = 8'h03;
+  localparam logic [7:0] REC_RESET = 8'h10;
+  localparam logic [7:0] REC_SPI = 8'h11;
+  localparam logic [7:0] REC_WINDOW = 8'h12;
+  localparam logic [7:0] REC_EVENT = 8'h20;
+  localparam logic [7:0] REC_CLUSTERS = 8'h21;
+  localparam logic [7:0] REC_TRIAL = 8'h30;
+
+  real core_period = 8.3167;
+  string test = "workload";
+  string case_path;
+
+  logic [255:0] records [0:RECORDS-1];
+  int record_count;
+  real end_time;
+  logic [7:0] case_flags;
+
+  // ports
+  logic        clk_core = 1'b0;
+  logic        rx_clk = 1'b0;
+  logic        clk_bc = 1'b0;
+  logic [9:0]  lane_drive = '0;
+  logic [1:0]  cmd_drive = '0;
+  logic        rst_n = 1'b0;
+  logic        spi_sck = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  wire  [7:0]  up_data;
+  wire         up_clk_out;
+  wire         spi_miso;
+  wire  [3:0]  scan_out;
+
+  kasos_efc dut (
+    .lane_in   (lane_drive),
+    .rx_clk    (rx_clk),
+    .up_data   (up_data),
+    .up_clk_out(up_clk_out),
+    .clk_core  (clk_core),
+    .clk_bc    (clk_bc),
+    .cmd       (cmd_drive),
+    .rst_n     (rst_n),
+    .spi_sck   (spi_sck),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .scan_clk  (1'b0),
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .scan_in   (4'b0000),
+    .scan_out  (scan_out)
+  );
+
+  // errors
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("BENCH FAIL %0t: %s", $time, text);
+    if (errors == MAX_ERRORS)
+      $display("BENCH FAIL further errors not shown");
+  endfunction
+
+  // case file
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", core_period));
+    case_path = {"tests/cases/", test, ".hex"};
+    record_count = 0;
+    $readmemh(case_path, records);
+    if (records[0][255:248] !== REC_HEADER || $isunknown(records[0][247:216])) begin
+      $display("BENCH FAIL cannot read %s", case_path);
+      $finish;
+    end
+    record_count = int'(records[0][247:216]);
+    end_time = real'(records[0][215:184]);
+    case_flags = records[0][183:176];
+    $display("case %s: %0d records, end at %0.0f ns, clk_core %0.4f ns", case_path, record_count, end_time,
+             core_period);
+  end
+
+  // clocks, each edge placed on its own absolute grid
+  initial begin
+    #1;
+    for (longint n = 0; ; n++) begin
+      #(CORE_PHASE + n * core_period - $realtime) clk_core = 1'b1;
+      #(CORE_PHASE + (n + 0.5) * core_period - $realtime) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #1;
+    for (longint k = 0; ; k++) begin
+      #(RX_PHASE + k * RX_PERIOD - $realtime) rx_clk = 1'b1;
+      #(RX_PHASE + (k + 0.5) * RX_PERIOD - $realtime) rx_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1;
+    for (longint c = 0; ; c++) begin
+      #(BC_PHASE + c * BC_PERIOD - $realtime) clk_bc = 1'b1;
+      #(BC_PHASE + (c + 0.5) * BC_PERIOD - $realtime) clk_bc = 1'b0;
+    end
+  end
+
+  function automatic real rx_fall_before(longint k);
+    return RX_PHASE + (k - 0.5) * RX_PERIOD;
+  endfunction
+
+  function automatic real bc_fall_before(longint c);
+    return BC_PHASE + (c - 0.5) * BC_PERIOD;
+  endfunction
+
+  task automatic wait_until(real t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  // lane packets, each bit set up at the falling edge before its sampling edge
+  task automatic send_packet(int lane, longint start, logic [3:0] tag, logic [3:0] count, logic hpar, logic cpar,
+                             logic [179:0] clusters);
+    logic bits [0:191];
+    int length;
+    length = 11 + 12 * int'(count);
+    bits[0] = 1'b1;
+    for (int b = 0; b < 4; b++) bits[1 + b] = tag[3 - b];
+    for (int b = 0; b < 4; b++) bits[5 + b] = count[3 - b];
+    bits[9] = hpar;
+    for (int j = 0; j < int'(count); j++)
+      for (int b = 0; b < 12; b++)
+        bits[10 + 12 * j + b] = clusters[179 - 12 * j - b];
+    bits[10 + 12 * int'(count)] = cpar;
+    for (int j = 0; j < length; j++) begin
+      wait_until(rx_fall_before(start + j));
+      lane_drive[lane] = bits[j];
+    end
+    wait_until(rx_fall_before(start + length));
+    lane_drive[lane] = 1'b0;
+  endtask
+
+  for (genvar lane = 0; lane < 10; lane++) begin : g_lane
+    initial begin
+      #2;
+      if (test != "latency") begin
+        for (int r = 1; r < record_count; r++) begin
+          if (records[r][255:248] == REC_PACKET && int'(records[r][215:212]) == lane)
+            send_packet(lane, longint'(records[r][247:216]), records[r][211:208], records[r][207:204],
+                        records[r][203], records[r][202], records[r][179:0]);
+        end
+      end
+    end
+  end
+
+  // triggers on cmd[0], serial commands on cmd[1]
+  int first_trigger_time = 0;
+
+  task automatic send_trigger(longint cycle);
+    wait_until(bc_fall_before(cycle));
+    cmd_drive[0] = 1'b1;
+    wait_until(bc_fall_before(cycle + 1));
+    cmd_drive[0] = 1'b0;
+  endtask
+
+  initial begin
+    #2;
+    if (test != "latency") begin
+      for (int r = 1; r < record_count; r++)
+        if (records[r][255:248] == REC_TRIGGER) begin
+          if (first_trigger_time == 0)
+            first_trigger_time = int'(bc_fall_before(longint'(records[r][247:216])));
+          send_trigger(longint'(records[r][247:216]));
+        end
+    end
+  end
+
+  initial begin
+    longint cycle;
+    int length;
+    logic [15:0] pattern;
+    #2;
+    for (int r = 1; r < record_count; r++) begin
+      if (records[r][255:248] == REC_COMMAND) begin
+        cycle = longint'(records[r][247:216]);
+        length = int'(records[r][215:208]);
+        pattern = records[r][207:192];
+        for (int j = 0; j < length; j++) begin
+          wait_until(bc_fall_before(cycle + j));
+          cmd_drive[1] = pattern[15 - j];
+        end
+        wait_until(bc_fall_before(cycle + length));
+        cmd_drive[1] = 1'b0;
+      end
+    end
+  end
+
+  // chip reset
+  real reset_release = 0.0;
+  bit  reset_acted = 1'b0;
+
+  initial begin
+    #2;
+    for (int r = 1; r < record_count; r++) begin
+      if (records[r][255:248] == REC_RESET) begin
+        wait_until(real'(records[r][247:216]));
+        rst_n = records[r][215];
+        if (rst_n) begin
+          reset_release = $realtime;
+          reset_acted = 1'b1;
+        end
+      end
+    end
+  end
+
+  // SPI master, mode 0
+  logic [15:0] variables [0:15];
+  int          variant = 0;
+  real         cs_rise_time = 0.0;
+
+  task automatic spi_transfer(logic write, logic [6:0] address, logic [15:0] data, int bits, real half,
+                              output logic [15:0] value);
+    logic [31:0] word;
+    word = {write, address, 8'h00, data};
+    value = '0;
+    spi_cs_n = 1'b0;
+    spi_mosi = word[31];
+    for (int j = 0; j < bits; j++) begin
+      #(half);
+      if (j >= 16 && j < 32)
+        value[31 - j] = spi_miso;
+      spi_sck = 1'b1;
+      #(half);
+      spi_sck = 1'b0;
+      spi_mosi = (j + 1 < 32) ? word[30 - j] : 1'b0;
+    end
+    #(half);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    cs_rise_time = $realtime;
+  endtask
+
+  function automatic string register_name(logic [6:0] address);
+    case (address)
+      7'h00: return "ID";
+      7'h01: return "CONTROL";
+      7'h02: return "LANE_RESET";
+      7'h03: return "TIMEOUT";
+      7'h04: return "TRUNC_HIGH";
+      7'h05: return "TRUNC_LOW";
+      7'h06: return "BC_OFFSET";
+      7'h07: return "EVENTS";
+      7'h20: return "STATUS";
+      7'h21: return "TRIGGER_COUNT";
+      7'h22: return "OVERFLOW_COUNT";
+      7'h23: return "MISMATCH_COUNT";
+      7'h24: return "MISSING_COUNT";
+      7'h25: return "LATE_COUNT";
+      7'h26: return "PARITY_COUNT";
+      7'h27: return "DROPPED_COUNT";
+      7'h28: return "TRUNCATED_COUNT";
+      default: begin
+        if (address >= 7'h10 && address <= 7'h19) return $sformatf("CHIP_OFFSET%0d", address - 7'h10);
+        if (address >= 7'h30 && address <= 7'h39) return $sformatf("FILL%0d", address - 7'h30);
+        return $sformatf("address 0x%02h", address);
+      end
+    endcase
+  endfunction
+
+  int stat_values [0:4];
+
+  initial begin
+    logic [255:0] rec;
+    logic [15:0] value;
+    logic [15:0] data;
+    logic [15:0] expect_value;
+    logic [15:0] mask;
+    #2;
+    for (int r = 1; r < record_count; r++) begin
+      rec = records[r];
+      if (rec[255:248] == REC_SPI) begin
+        wait_until(real'(rec[247:216]));
+        data = rec[207:192];
+        if (rec[155:152] == 4'd1)
+          data = variables[rec[139:136]] + rec[127:112];
+        if (spi_miso !== 1'b0 && reset_acted && rst_n)
+          fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
+        spi_transfer(rec[215], rec[214:208], data, int'(rec[151:144]), real'(rec[135:128]), value);
+        expect_value = rec[191:176];
+        mask = rec[175:160];
+        case (rec[159:156])
+          4'd0: if ((value & mask) !== (expect_value & mask))
+                  fail($sformatf("read %s = 0x%04h, expected 0x%04h (mask 0x%04h)", register_name(rec[214:208]),
+                                 value, expect_value, mask));
+          4'd1: if (value < expect_value || value > mask)
+                  fail($sformatf("read %s = %0d, expected %0d to %0d", register_name(rec[214:208]), value,
+                                 expect_value, mask));
+          4'd2: if (int'(value) != stat_values[rec[139:136]] + int'($signed(rec[191:176])))
+                  fail($sformatf("read %s = %0d, but the uplink showed %0d (statistic %0d, offset %0d)",
+                                 register_name(rec[214:208]), value, stat_values[rec[139:136]], rec[139:136],
+                                 $signed(rec[191:176])));
+          4'd3: variables[rec[139:136]] = value;
+          4'd5: begin
+            variant = int'(value) - int'(expect_value) + 1;
+            if (variant < 1 || variant > int'(mask)) begin
+              fail($sformatf("read %s = %0d is outside the modeled range %0d to %0d", register_name(rec[214:208]),
+                             value, expect_value, int'(expect_value) + int'(mask) - 1));
+              variant = 1;
+            end
+            $display("%0t: %s = %0d selects expected variant %0d", $time, register_name(rec[214:208]), value,
+                     variant);
+          end
+          4'd6: if (int'(value) != int'(expect_value) + variant * int'($signed(mask)))
+                  fail($sformatf("read %s = %0d, expected %0d for variant %0d", register_name(rec[214:208]), value,
+                                 int'(expect_value) + variant * int'($signed(mask)), variant));
+          default: ;
+        endcase
+        #20;
+        if (spi_miso !== 1'b0 && rst_n)
+          fail($sformatf("spi_miso is %b after the transfer", spi_miso));
+      end
+    end
+  end
+
+  // outputs that stay low
+  initial begin
+    #2;
+    forever begin
+      #997;
+      if (reset_acted && rst_n && $realtime > reset_release + 100.0) begin
+        if (scan_out !== 4'b0000)
+          fail($sformatf("scan_out is %b in functional mode", scan_out));
+        if (spi_cs_n && $realtime > cs_rise_time + 20.0 && spi_miso !== 1'b0)
+          fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
+      end
+    end
+  end
+
+  // CRC-16, polynomial 0x1021, preset 0xFFFF, over frame bits 255 down to 16
+  function automatic logic [15:0] frame_crc(logic [255:0] frame);
+    logic [15:0] crc;
+    logic feedback;
+    crc = 16'hFFFF;
+    for (int b = 255; b >= 16; b--) begin
+      feedback = crc[15] ^ frame[b];
+      crc = {crc[14:0], 1'b0};
+      if (feedback) crc = crc ^ 16'h1021;
+    end
+    return crc;
+  endfunction
+
+  logic [255:0] idle_frame;
+
+  initial begin
+    idle_frame = '0;
+    idle_frame[255:240] = 16'h000F;
+    idle_frame[15:0] = frame_crc(idle_frame);
+  end
+
+  // uplink windows: a chip reset (kind 0), a serializer reset (kind 1), up_data held low (kind 2)
+  bit window_reset = 1'b0;
+  bit window_uplink = 1'b0;
+  bit window_low = 1'b0;
+
+  initial begin
+    #2;
+    for (int r = 1; r < record_count; r++) begin
+      if (records[r][255:248] == REC_WINDOW) begin
+        wait_until(real'(records[r][247:216]));
+        case (records[r][214:208])
+          7'd0: window_reset = records[r][215];
+          7'd1: window_uplink = records[r][215];
+          7'd2: window_low = records[r][215];
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // uplink decoder, sampling each bit in the middle of its up_clk cycle
+  logic [31:0] lane_shift [0:7];
+  bit          locked = 1'b0;
+  int          bit_position = 0;
+  real         first_frame_time = 0.0;
+  real         last_frame_time = 0.0;
+  int          frames_counted = 0;
+  int          idle_frames = 0;
+  int          event_frames = 0;
+  real         grid_close = 0.0;
+
+  // event under assembly
+  bit          in_event = 1'b0;
+  logic [7:0]  event_tag;
+  bit          event_truncated;
+  logic [15:0] event_clusters [0:MAX_CLUSTERS-1];
+  int          event_cluster_count;
+  int          event_frame_count;
+
+  // last event seen, for the latency and power window figures
+  real         last_event_close = 0.0;
+  int          last_event_time = 0;
+
+  function automatic logic [255:0] assembled();
+    logic [255:0] frame;
+    for (int j = 0; j < 8; j++)
+      frame[32 * j +: 32] = lane_shift[j];
+    return frame;
+  endfunction
+
+  always @(negedge up_clk_out) begin
+    if (reset_acted && rst_n && $realtime > reset_release + 50.0) begin
+      for (int j = 0; j < 8; j++)
+        lane_shift[j] = {lane_shift[j][30:0], up_data[j]};
+      if (window_low && up_data !== 8'h00)
+        fail($sformatf("up_data is %h while the serializer is held in reset", up_data));
+      if (!locked) begin
+        if (assembled() === idle_frame) begin
+          locked = 1'b1;
+          bit_position = 0;
+          frame_received(assembled(), $realtime - 31 * 2 * core_period);
+        end
+      end else begin
+        bit_position++;
+        if (bit_position == 32) begin
+          bit_position = 0;
+          frame_received(assembled(), $realtime - 31 * 2 * core_period);
+        end
+      end
+    end else if (locked && !rst_n) begin
+      locked = 1'b0;
+      drop_event("chip reset");
+    end
+  end
+
+  function automatic void drop_event(string why);
+    if (in_event)
+      $display("%0t: event 0x%02h dropped after %0d frames (%s)", $time, event_tag, event_frame_count, why);
+    in_event = 1'b0;
+  endfunction
+
+  // first_sample is the time at which the frame's first bit was sampled; it was launched one core cycle
+  // earlier, 32 core cycles after the frame closed
+  function automatic void frame_received(logic [255:0] frame, real first_sample);
+    logic [15:0] header;
+    int count;
+    real close;
+    close = first_sample - 33 * core_period;
+    if (frame_crc(frame) !== frame[15:0] || $isunknown(frame)) begin
+      if (window_reset || window_uplink) begin
+        drop_event("frame broken inside a reset window");
+        if (window_reset)
+          locked = 1'b0;
+        return;
+      end
+      fail($sformatf("frame CRC 0x%04h, computed 0x%04h (frame %h)", frame[15:0], frame_crc(frame), frame));
+      drop_event("bad frame");
+      locked = 1'b0;
+      return;
+    end
+    header = frame[255:240];
+    count = int'(header[3:0]);
+    grid_close = close;
+    if (frames_counted == 0)
+      first_frame_time = first_sample;
+    last_frame_time = first_sample;
+    frames_counted++;
+    if (count == 15) begin
+      idle_frames++;
+      if (frame !== idle_frame)
+        fail($sformatf("idle count with header 0x%04h or slots not zero (frame %h)", header, frame));
+      return;
+    end
+    event_frames++;
+    for (int s = count; s < 14; s++)
+      if (frame[239 - 16 * s -: 16] !== 16'h0000)
+        fail($sformatf("event 0x%02h: unused slot %0d is 0x%04h", header[15:8], s, frame[239 - 16 * s -: 16]));
+    if (header[7]) begin
+      if (count != 14)
+        fail($sformatf("event 0x%02h: continued frame with %0d clusters", header[15:8], count));
+      if (header[5] || header[4])
+        fail($sformatf("event 0x%02h: continued frame with mismatch %b missing %b", header[15:8], header[5],
+                       header[4]));
+    end
+    if (in_event && header[15:8] != event_tag) begin
+      fail($sformatf("event 0x%02h interrupted by a frame of event 0x%02h", event_tag, header[15:8]));
+      in_event = 1'b0;
+    end
+    if (!in_event) begin
+      in_event = 1'b1;
+      event_tag = header[15:8];
+      event_truncated = header[6];
+      event_cluster_count = 0;
+      event_frame_count = 0;
+    end else if (header[6] != event_truncated) begin
+      fail($sformatf("event 0x%02h: truncated flag changes between frames", event_tag));
+    end
+    if (header[6] && (count != 0 || header[7]))
+      fail($sformatf("event 0x%02h: truncated with %0d clusters, continued %b", event_tag, count, header[7]));
+    for (int s = 0; s < count; s++) begin
+      if (event_cluster_count < MAX_CLUSTERS)
+        event_clusters[event_cluster_count] = frame[239 - 16 * s -: 16];
+      event_cluster_count++;
+    end
+    event_frame_count++;
+    if (!header[7]) begin
+      in_event = 1'b0;
+      last_event_close = close;
+      last_event_time = int'($realtime);
+      check_event(event_tag, header[6], header[5], header[4]);
+    end
+  endfunction
+
+  // expected events
+  int expect_pointer = 1;
+  int last_packet [0:9];
+  int skipped = 0;
+
+  initial begin
+    for (int i = 0; i < 10; i++) last_packet[i] = 0;
+    for (int k = 0; k < 5; k++) stat_values[k] = 0;
+    for (int j = 0; j < 8; j++) lane_shift[j] = '0;
+  end
+
+  function automatic int next_expected();
+    while (expect_pointer < record_count) begin
+      if (records[expect_pointer][255:248] == REC_EVENT) begin
+        if (records[expect_pointer][232:229] == 0 || int'(records[expect_pointer][232:229]) == variant)
+          return expect_pointer;
+      end
+      expect_pointer++;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [15:0] expected_cluster(int event_record, int lane, int j);
+    int r;
+    r = event_record + 1;
+    while (r < record_count && records[r][255:248] == REC_CLUSTERS) begin
+      if (int'(records[r][247:244]) == lane)
+        return records[r][239 - 16 * j -: 16];
+      r++;
+    end
+    return 16'hxxxx;
+  endfunction
+
+  // a cluster of an open-mode lane must belong to one whole packet of that lane
+  function automatic int match_packet(int lane, logic [15:0] list [0:15], int n);
+    for (int r = 1; r < record_count; r++) begin
+      if (records[r][255:248] == REC_PACKET && int'(records[r][215:212]) == lane && r > last_packet[lane]
+          && int'(records[r][207:204]) == n) begin
+        bit same;
+        same = 1'b1;
+        for (int j = 0; j < n; j++)
+          if (16'(records[r][179 - 12 * j -: 12]) != list[j])
+            same = 1'b0;
+        if (same)
+          return r;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void check_event(logic [7:0] tag, logic truncated, logic mismatch, logic missing);
+    int r;
+    logic [255:0] e;
+    int expected_count [0:9];
+    int taken [0:9];
+    logic [15:0] open_list [0:9][0:15];
+    int open_count [0:9];
+    int mode [0:9];
+    int total;
+    int lane;
+    stat_values[0]++;
+    if (truncated) stat_values[1]++;
+    if (missing) stat_values[3]++;
+    if (mismatch) stat_values[4]++;
+    forever begin
+      r = next_expected();
+      if (r < 0) begin
+        fail($sformatf("event 0x%02h (%0d clusters) not expected", tag, event_cluster_count));
+        return;
+      end
+      e = records[r];
+      if (e[247:240] == tag)
+        break;
+      if (e[239]) begin
+        skipped++;
+        stat_values[2]++;
+        expect_pointer++;
+        continue;
+      end
+      fail($sformatf("event 0x%02h seen where event 0x%02h was expected", tag, e[247:240]));
+      expect_pointer++;
+      return;
+    end
+    expect_pointer++;
+    if (e[235] && truncated != e[238])
+      fail($sformatf("event 0x%02h: truncated %b, expected %b", tag, truncated, e[238]));
+    if (e[234] && mismatch != e[237])
+      fail($sformatf("event 0x%02h: mismatch %b, expected %b", tag, mismatch, e[237]));
+    if (e[233] && missing != e[236])
+      fail($sformatf("event 0x%02h: missing %b, expected %b", tag, missing, e[236]));
+    total = 0;
+    for (int i = 0; i < 10; i++) begin
+      mode[i] = int'(e[201 + 2 * i -: 2]);
+      expected_count[i] = int'(e[163 + 4 * i -: 4]);
+      taken[i] = 0;
+      open_count[i] = 0;
+      if (mode[i] == 0) total += expected_count[i];
+    end
+    for (int k = 0; k < event_cluster_count && k < MAX_CLUSTERS; k++) begin
+      logic [15:0] address;
+      address = event_clusters[k];
+      lane = -1;
+      for (int i = 0; i < 10; i++)
+        if (mode[i] == 0 && taken[i] < expected_count[i] && expected_cluster(r, i, taken[i]) == address)
+          lane = i;
+      if (lane >= 0) begin
+        taken[lane]++;
+        continue;
+      end
+      lane = int'(address >> case_flags[3:0]);
+      if (case_flags[3:0] != 0 && lane < 10 && mode[lane] == 1) begin
+        if (open_count[lane] < 16)
+          open_list[lane][open_count[lane]] = address;
+        open_count[lane]++;
+        continue;
+      end
+      if (case_flags[3:0] == 0 || lane >= 10 || mode[lane] != 2)
+        fail($sformatf("event 0x%02h: cluster %0d (0x%04h) out of order or not expected", tag, k, address));
+    end
+    for (int i = 0; i < 10; i++) begin
+      if (mode[i] == 0 && taken[i] != expected_count[i])
+        fail($sformatf("event 0x%02h: lane %0d gave %0d of %0d clusters", tag, i, taken[i], expected_count[i]));
+      if (mode[i] == 1 && open_count[i] > 0) begin
+        logic [15:0] list [0:15];
+        int p;
+        for (int j = 0; j < 16; j++) list[j] = open_list[i][j];
+        p = (open_count[i] <= 15) ? match_packet(i, list, open_count[i]) : -1;
+        if (p < 0)
+          fail($sformatf("event 0x%02h: lane %0d clusters (%0d, first 0x%04h) are no whole packet of that lane",
+                         tag, i, open_count[i], open_list[i][0]));
+        else
+          last_packet[i] = p;
+      end
+      if (mode[i] == 1 && open_count[i] == 0 && e[228] && !truncated && !missing)
+        fail($sformatf("event 0x%02h: lane %0d has no clusters but missing is 0", tag, i));
+    end
+    if ((case_flags[3:0] == 0) && event_cluster_count != total)
+      fail($sformatf("event 0x%02h: %0d clusters, expected %0d", tag, event_cluster_count, total));
+  endfunction
+
+  // queue latency: the framer's take is not visible at the ports, so it is found from the frame timing. A frame
+  // closed at core edge E holds every word taken at or before E, and its first bit leaves at the up_clk edge
+  // E + 32. For each lane and each of the two phases that rx_clk edges take against the core grid, a lone
+  // one-cluster fragment (the other lanes answer with empty packets well before) is written d core cycles
+  // before a frame close, and d is bisected for the smallest value at which the event still goes out in that
+  // frame. The latency is the number of core edges from that write to E.
+  bit  latency_done = 1'b0;
+  int  latency_worst = 0;
+
+  task automatic latency_trial(int lane, logic [11:0] position, int whole, int phase, longint bc_zero,
+                               output bit made, output real measured);
+    real close, first_close, write_time, ahead;
+    longint write_edge, trigger_cycle, other_start, lane_start;
+    logic [3:0] tag;
+    bit found;
+    first_close = grid_close;
+    while (first_close < $realtime + 1800.0)
+      first_close += 64 * core_period;
+    found = 1'b0;
+    // rx edges sit 1.5 core cycles apart, so the parity of the edge index sets the phase against the core grid,
+    // and a few frame closes in a row offer every whole number of cycles for either parity
+    for (int k = 0; k < 12 && !found; k++) begin
+      close = first_close + 64 * k * core_period;
+      for (int j = -3; j <= 3 && !found; j++) begin
+        write_edge = longint'($floor((close - (whole + 0.5) * core_period - RX_PHASE) / RX_PERIOD)) + j;
+        write_time = RX_PHASE + write_edge * RX_PERIOD;
+        ahead = (close - write_time) / core_period;
+        if (int'($floor(ahead)) == whole && int'(write_edge % 2) == phase) begin
+          found = 1'b1;
+          measured = ahead;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("latency: no rx edge %0d core cycles (phase %0d) before a frame close", whole, phase));
+      made = 1'b0;
+      measured = whole;
+      return;
+    end
+    trigger_cycle = longint'($floor((close - 110 * core_period - BC_PHASE) / BC_PERIOD));
+    tag = 4'((trigger_cycle - bc_zero) % 16);
+    other_start = longint'($floor((BC_PHASE + trigger_cycle * BC_PERIOD + 120.0 - RX_PHASE) / RX_PERIOD)) + 1;
+    lane_start = write_edge - 23;
+    fork
+      send_trigger(trigger_cycle);
+    join_none
+    for (int i = 0; i < 10; i++) begin
+      automatic int target = i;
+      automatic logic [179:0] content = '0;
+      if (i == lane) begin
+        content[179:168] = position;
+        fork
+          send_packet(target, lane_start, tag, 4'd1, ^{tag, 4'd1}, ^position, content);
+        join_none
+      end else begin
+        fork
+          send_packet(target, other_start, tag, 4'd0, ^{tag, 4'd0}, 1'b0, content);
+        join_none
+      end
+    end
+    wait_until(close + 170 * core_period);
+    made = (last_event_close - close < core_period / 2) && (close - last_event_close < core_period / 2);
+    if (!made && !(last_event_close - (close + 64 * core_period) < core_period / 2
+                   && (close + 64 * core_period) - last_event_close < core_period / 2))
+      fail($sformatf("latency: lane %0d trial event went out at %0.1f ns, frame closes %0.1f and %0.1f", lane,
+                     last_event_close, close, close + 64 * core_period));
+  endtask
+
+  initial begin
+    longint bc_zero;
+    int trial;
+    int lane;
+    logic [11:0] position;
+    bit made;
+    real measured;
+    int low, high, middle;
+    real best;
+    int lane_latency;
+    #2;
+    if (test == "latency") begin
+      wait (locked && frames_counted > 2);
+      trial = 1;
+      for (lane = 0; lane < 10; lane++) begin
+        lane_latency = 0;
+        for (int phase = 0; phase < 2; phase++) begin
+          low = 0;
+          high = 31;
+          best = 99.0;
+          for (int step = 0; step < 6; step++) begin
+            while (trial < record_count && records[trial][255:248] != REC_TRIAL) trial++;
+            if (trial >= record_count || int'(records[trial][247:244]) != lane) begin
+              fail("latency: trial records out of step");
+              break;
+            end
+            bc_zero = longint'(records[trial][231:200]);
+            position = records[trial][243:232];
+            trial++;
+            middle = (step < 5) ? (low + high) / 2 : high;
+            latency_trial(lane, position, middle, phase, bc_zero, made, measured);
+            if (made)
+              $display("lane %0d phase %0d: a word written %0.2f core cycles before a frame close makes it", lane,
+                       phase, measured);
+            else
+              $display("lane %0d phase %0d: a word written %0.2f core cycles before a frame close misses it", lane,
+                       phase, measured);
+            if (step < 5) begin
+              if (made) begin
+                high = middle;
+                best = measured;
+              end else
+                low = middle + 1;
+            end else if (!made) begin
+              fail($sformatf("latency: lane %0d makes no frame even %0.2f core cycles ahead", lane, measured));
+              best = 99.0;
+            end else
+              best = measured;
+          end
+          if (int'($ceil(best)) > lane_latency)
+            lane_latency = int'($ceil(best));
+        end
+        $display("lane %0d queue latency %0d core cycles", lane, lane_latency);
+        if (lane_latency > latency_worst)
+          latency_worst = lane_latency;
+      end
+      $display("FIGURE queue_latency_cycles %0d", latency_worst);
+      if (latency_worst > 12)
+        fail($sformatf("queue latency %0d core cycles, over 12", latency_worst));
+      latency_done = 1'b1;
+    end
+  end
+
+  // end of the case
+  initial begin
+    int r;
+    #2;
+    if (test == "latency")
+      wait (latency_done);
+    else
+      wait_until(end_time);
+    if (in_event && !window_reset)
+      fail($sformatf("event 0x%02h unfinished at the end (%0d frames)", event_tag, event_frame_count));
+    forever begin
+      r = next_expected();
+      if (r < 0) break;
+      if (!records[r][239])
+        fail($sformatf("event 0x%02h expected but never seen", records[r][247:240]));
+      else
+        skipped++;
+      expect_pointer++;
+    end
+    if (frames_counted < 2)
+      fail("uplink never locked");
+    $display("frames %0d (idle %0d, event %0d), events %0d, optional events absent %0d", frames_counted,
+             idle_frames, event_frames, stat_values[0], skipped);
+    if (test == "workload" && frames_counted > 1) begin
+      $display("FIGURE frame_cycles %0.3f",
+               (last_frame_time - first_frame_time) / (frames_counted - 1) / core_period);
+      $display("FIGURE workload_from_ns %0d", first_trigger_time);
+      $display("FIGURE workload_to_ns %0d", last_event_time);
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #5;
+    wait_until(end_time + 50000.0);
+    $display("BENCH FAIL watchdog at %0t", $time);
+    $finish;
+  end
+
+endmodule
