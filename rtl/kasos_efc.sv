@@ -1,5 +1,5 @@
 module kasos_efc #(
-  parameter int EVENTS = 16
+  parameter int EVENTS = 12
 ) (
   input  logic [9:0] lane_in,
   input  logic       rx_clk,
