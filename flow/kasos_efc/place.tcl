@@ -1,0 +1,81 @@
+source flow/kasos_efc/setup.tcl
+source flow/lib/flow.tcl
+
+load_stage $build_dir/2_floorplan.odb
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set ::clock_tree_built 0
+read_mode_constraints $sdc_dir/func.sdc
+unset_propagated_clock [all_clocks]
+
+# channel port registers
+# Each SRAM's B_DOUT capture registers take the row next to its halo and its A_DIN registers the row after,
+# each register level with its pin, so that no B_DOUT net leaves the channel.
+set band_registers {}
+foreach sram [instances_of $sram_master] {
+  set upper [expr {[$sram getOrient] eq "R0"}]
+  set sram_box [$sram getBBox]
+  set band_edge [expr {$upper ? [$sram_box yMin] - [dbu $sram_halo_um] : [$sram_box yMax] + [dbu $sram_halo_um]}]
+  set rows [rows_inside [$sram_box xMin] [$sram_box xMax] $band_edge $upper 2]
+  foreach bus {B_DOUT A_DIN} row $rows {
+    set registers [port_registers $sram $bus]
+    set used [used_pins $sram $bus]
+    if {[llength $registers] != $used} {
+      puts "WARNING: [$sram getName] has [llength $registers] registers on $used connected $bus pins"
+    }
+    place_in_row $registers $row
+    lappend band_registers {*}[lmap entry $registers { lindex $entry 0 }]
+  }
+}
+foreach inst $band_registers {
+  $inst setPlacementStatus FIRM
+}
+puts "[llength $band_registers] channel port registers placed"
+
+# global placement
+global_placement -routability_driven -timing_driven -density $place_density -pad_left 1 -pad_right 1
+foreach inst $band_registers {
+  $inst setPlacementStatus PLACED
+}
+
+# ties next to their loads
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+set shared 0
+foreach sram [instances_of $sram_master] {
+  incr shared [share_ties $sram]
+}
+puts "$shared tie cells shared at the SRAMs"
+
+# electrical repair
+# The functional constraints hold test_mode and scan_en low, and a constant net is never repaired, so they
+# are released for this step to get their buffer trees.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $test_controls]
+repair_design
+set_case_analysis 0 [get_ports $test_controls]
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+set missing [unconnected_supply_pins]
+if {[llength $missing] > 0} {
+  fatal "[llength $missing] supply pins without a net: [lrange $missing 0 9]"
+}
+
+file mkdir $build_dir/reports
+report_design_area
+report_cell_usage -file $build_dir/reports/3_place_cells.rpt
+save_stage $build_dir/3_place.odb
+write_layout_boxes $build_dir/3_place.boxes
+
+# congestion estimate
+# These adjustments are set here only, because the placer reads them too and would spread the cells.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/reports/3_place_congestion.rpt

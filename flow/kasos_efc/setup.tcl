@@ -1,0 +1,71 @@
+set design kasos_efc
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set events [expr {[info exists ::env(EVENTS)] ? $::env(EVENTS) : ""}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+
+# kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform/lef/sg13g2_stdcell.lef \
+  $platform/lef/sg13g2_io.lef \
+  $platform/lef/bondpad_70x70.lef \
+  $kit/sg13g2_sram/lef/$sram_master.lef]
+
+# the platform copy of the standard-cell Liberty is the one that sign-off reads
+set corner_libs [dict create \
+  slow [list \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
+  fast [list \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
+
+# synthesis
+set synth_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_antennanp}
+set synth_period_ps 8317
+set enable_gate sg13g2_slgcp_1
+set enable_gate_min_registers 4
+
+# floorplan
+set utilization 0.52
+set pad_ring_um 180
+set bond_offset_um 140
+set core_margin_um 30
+set column_offset_um 120
+set column_end_um 10
+set back_gap_um 10
+set sram_halo_um 15
+set min_channel_um 60
+set min_band_um 30
+set supply_pad_gap_um 10
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# scan
+set scan_excluded {u_controller_a u_controller_b}
+set scan_chains 4
+
+# power grid
+set core_ring_width 10.0
+set core_ring_spacing 4.0
+set core_ring_offset 4.5
+set metal5_strap_width 2.2
+set sram_strap_pitch 25.2
+set topmetal1_strap_width 4.0
+set topmetal2_strap_width 8.0
+set top_strap_pitch 75.6
+
+# placement and routing
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set max_supply_layer TopMetal2
+set place_density 0.60
+set test_controls {test_mode scan_en}
