@@ -91,3 +91,8 @@ clean-flow:
 # layout picture of the placed design for the documents
 layout-image: place
 	cp $(REPORTS)/3_place.png doc/layout_place.png
+
+# the test command of the README and of CI
+.PHONY: test
+test:
+	scripts/ci_test.sh

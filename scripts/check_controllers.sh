@@ -3,10 +3,11 @@ set -u -o pipefail
 
 cd "$(dirname "$0")/.."
 
-build=build/controllers
+build=${CONTROLLER_BUILD:-build/controllers}
 seeds="1 2 3 4 5 6"
 captures=300
-sources="rtl/clock_gate.sv rtl/clock_mux.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv rtl/clock_controller.sv"
+rtl=${CONTROLLER_RTL:-rtl}
+sources="$rtl/clock_gate.sv $rtl/clock_mux.sv $rtl/synchronizer.sv $rtl/reset_synchronizer.sv $rtl/clock_controller.sv"
 
 fail() {
     echo "$1"

@@ -2,6 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+cases=${CASES_DIR:-$root/tests/cases}
 fresh=$(mktemp -d)
 trap 'rm -rf "$fresh"' EXIT
 
@@ -16,12 +17,12 @@ fi
 status=0
 for file in "$fresh"/*.hex; do
   name=$(basename "$file")
-  if ! cmp -s "$file" "$root/tests/cases/$name"; then
+  if ! cmp -s "$file" "$cases/$name"; then
     echo "tests/cases/$name differs from the model's output"
     status=1
   fi
 done
-for file in "$root"/tests/cases/*.hex; do
+for file in "$cases"/*.hex; do
   if [ ! -e "$fresh/$(basename "$file")" ]; then
     echo "tests/cases/$(basename "$file") is not made by the model"
     status=1

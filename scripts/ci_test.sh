@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# The test command: function checks, the flow through placement, the early sign-off run on the placed
+# database, and the project's own checks. Every step runs; the run fails if any step fails.
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$(date +%s)
+    if "$@"; then
+        echo "=== $name passed ($(( $(date +%s) - start )) s)"
+        passed=$((passed + 1))
+    else
+        echo "=== $name FAILED ($(( $(date +%s) - start )) s)"
+        failed=$((failed + 1))
+        failures="$failures $name"
+    fi
+}
+
+step signoff_function signoff run signoff/kasos_efc.toml --only lock,design,bench -j 8 --out build/signoff/ci_function
+step flow make ci-flow
+step signoff_early signoff run signoff/kasos_efc.toml --early build/kasos_efc/3_place.odb -j 8 --out build/signoff/ci_early
+step controllers scripts/check_controllers.sh
+step cases scripts/gen_cases.sh
+step selftest scripts/selftest.sh
+
+[ -z "$failures" ] || echo "failed steps:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
