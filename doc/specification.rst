@@ -360,6 +360,35 @@ latch sits at each change of clock. No chain ends on a synchronizer's
 first stage. The scan ports stand in the RTL, with the outputs tied low,
 and the flow replaces every flop but the controllers' with a scan flop.
 
+Size
+----
+
+``EVENTS`` sets the size of the event table and of every lane's late
+list, and nothing else. It was set from the first synthesis of the full
+RTL, to the value whose placed design comes nearest to 32,000 standard
+cells (runs r03 and r05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``EVENTS``
+     - Synthesized cells
+     - Placed standard cells
+     - Scanned cell area (um2)
+   * - 16
+     - 31,300
+     - 37,538
+     - 665,431
+   * - 12
+     - 30,263
+     - 35,246
+     - 636,152
+
+Even the smallest size the specification accepts places about 3,200
+cells more than planned, so ``EVENTS`` is 12. The frame rate does not
+depend on it. At 12 the core side is 1,753.92 um, the die 2,454 um square
+and each SRAM channel 64.84 um high, with a 34.84 um placement band.
+
 Floorplan
 ---------
 

@@ -1,0 +1,15 @@
+Runs
+====
+
+``runs.csv`` holds one row per run that decided something: the stage
+reached, setup slack per mode at the slow corner (ideal clocks before the
+clock tree), hold slack, global-route overflow, DRC count, placed
+standard cells and scanned standard-cell area. The records below give the
+cause and the fix of each.
+
+* ``r01_column_guard.rst``: the SRAM column does not fit a small core.
+* ``r02_power_grid.rst``: Metal5 straps in the core grid.
+* ``r03_first_placement.rst``: the first placement of the full RTL and the choice of ``EVENTS``.
+* ``r04_timing_driven.rst``: timing-driven placement and shared tie cells.
+* ``r05_events12.rst``: placement at ``EVENTS`` = 12.
+* ``r06_latency.rst``: the queue latency run.
