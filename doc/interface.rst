@@ -171,6 +171,10 @@ cluster parity result. For N = 0 the header word is that last word.
    * - 15:0
      - strip address
 
+Each word is written on the ``rx_clk`` edge after its last bit, and the
+fragment's last word on the edge that samples the bit after the cluster
+parity bit.
+
 A queue never overflows. The receiver stores a fragment's clusters only
 when the queue has room for all N + 1 words, and otherwise writes the
 header alone with the dropped flag. When there is not even room for the
@@ -399,7 +403,7 @@ writing it has no effect.
      - ``CONTROL``
      - RW
      - 0x0000
-     - Bit 0 holds the command receiver in soft reset, bit 1 the uplink serializer.
+     - Bit 0 holds the command receiver in soft reset, bit 1 holds the uplink.
    * - 0x02
      - ``LANE_RESET``
      - RW
@@ -510,10 +514,12 @@ Resets
    * - command receiver (``CONTROL`` bit 0)
      - The serial command deframer only. Triggers, the trigger count and
        the bunch-crossing counter are not affected, so no trigger is lost.
-   * - uplink serializer (``CONTROL`` bit 1)
+   * - uplink hold (``CONTROL`` bit 1)
      - ``up_data`` is held low and no frame is handed over, so events wait
-       in the table. ``up_clk_out`` runs on. After the release the first
-       frame starts at the next frame boundary.
+       in the table. ``up_clk_out`` runs on. The hold acts only at frame
+       boundaries: a frame that has started is always sent whole, and the
+       hold and its release take effect at the first frame boundary at
+       least two core cycles after the write.
    * - SPI (``spi_cs_n`` high)
      - Ends the transfer and clears the bit counter.
 

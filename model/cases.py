@@ -139,7 +139,7 @@ def stimulus_records(scenario):
                 release = access.rise(31)
                 windows.append(Window(held - 20.0, True, 1))
                 windows.append(Window(release + 118 * CORE_PERIOD, False, 1))
-                windows.append(Window(held + 8 * CORE_PERIOD + 120.0, True, 2))
+                windows.append(Window(held + 76 * CORE_PERIOD + 120.0, True, 2))
                 windows.append(Window(release - 20.0, False, 2))
                 held = None
     for w in windows:

@@ -36,6 +36,7 @@ module event_builder #(
 
   output logic         data_active,
   output logic         frame_load,
+  output logic         frame_hold,
   output logic         frame_idle,
   output logic [255:0] frame_data
 );
@@ -43,6 +44,7 @@ module event_builder #(
   logic [9:0]         queue_not_empty;
   logic [9:0]         queue_read;
   logic [9:0]         queue_pending;
+  logic [9:0]         lane_request;
   logic [319:0]       queue_data;
 
   logic [4*EVENTS-1:0] event_bc;
@@ -205,20 +207,25 @@ module event_builder #(
     .uplink_hold(uplink_hold),
     .retire(retire),
     .frame_load(frame_load),
+    .frame_hold(frame_hold),
     .frame_idle(frame_idle),
     .frame_data(frame_data)
   );
 
   // data clock request
   // any word in the tree or the framer belongs to an event in the table, so the table count
-  // covers them; the readers report what they hold besides
+  // covers them; the readers report what they hold besides. Each lane's request is registered
+  // next to its reader first, because the readers lie along the whole SRAM column, and the
+  // extra cycle only keeps the clock a cycle longer or starts it a cycle later
   assign queue_pending = queue_not_empty & ~reader_waiting;
 
   always_ff @(posedge ao_clock or negedge reset_n) begin
     if (!reset_n) begin
+      lane_request <= 10'd0;
       data_active <= 1'b0;
     end else begin
-      data_active <= (events_in_table != 5'd0) | (queue_pending != 10'd0) | (reader_busy != 10'd0) | (lane_reset != 10'd0);
+      lane_request <= queue_pending | reader_busy | lane_reset;
+      data_active <= (events_in_table != 5'd0) | (lane_request != 10'd0);
     end
   end
 

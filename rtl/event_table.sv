@@ -30,7 +30,6 @@ module event_table #(
   output logic                count_truncated
 );
 
-  logic        intake_valid;
   logic [3:0]  intake_bc;
   logic [7:0]  intake_tag;
 
@@ -40,8 +39,8 @@ module event_table #(
   logic [16:0] entry_stamp [EVENTS];
 
   logic [16:0] stamp;
-  logic        table_full;
   logic        head_leaves;
+  logic [4:0]  count_next;
   logic [4:0]  write_index;
 
   logic [1:0]  scan_step;
@@ -61,12 +60,10 @@ module event_table #(
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      intake_valid <= 1'b0;
       intake_bc <= 4'd0;
       intake_tag <= 8'd0;
       trigger_count <= 8'd0;
     end else begin
-      intake_valid <= trigger_valid;
       if (trigger_valid) begin
         intake_bc <= trigger_bc + bc_offset;
         intake_tag <= trigger_count;
@@ -76,20 +73,24 @@ module event_table #(
   end
 
   // open or overflow
-  assign table_full = event_count == 5'(EVENTS);
-  assign event_open = intake_valid & ~table_full;
-  assign overflow_valid = intake_valid & table_full;
+  // both strobes are registers, decided on the count that the table will have when the
+  // trigger is taken, because every reader's late list hangs on them
   assign overflow_bc = intake_bc;
   assign head_leaves = retire & (event_count != 5'd0);
+  assign count_next = event_count + {4'd0, event_open} - {4'd0, head_leaves};
   assign write_index = event_count - {4'd0, head_leaves};
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       event_count <= 5'd0;
+      event_open <= 1'b0;
+      overflow_valid <= 1'b0;
       count_overflow <= 1'b0;
       count_truncated <= 1'b0;
     end else begin
-      event_count <= event_count + {4'd0, event_open} - {4'd0, head_leaves};
+      event_count <= count_next;
+      event_open <= trigger_valid & (count_next != 5'(EVENTS));
+      overflow_valid <= trigger_valid & (count_next == 5'(EVENTS));
       count_overflow <= overflow_valid;
       count_truncated <= event_open & truncation_active;
     end

@@ -59,23 +59,29 @@ module fragment_reader #(
   logic              captured_forward;
   logic              captured_last;
 
+  logic              header_dropped;
+  logic              header_error;
+  logic              header_cluster_error;
+  logic [7:0]        header_lost;
+  logic [3:0]        header_count;
+  logic              header_last;
+  logic [3:0]        header_remaining;
+
+  logic [EVENTS-1:0] bc_equal;
+  logic [EVENTS-1:0] current_select;
+  logic [EVENTS-1:0] later_window;
   logic              check_ok;
   logic              checked_valid;
   logic              checked_match;
   logic [EVENTS-1:0] later_match;
+  logic [EVENTS-1:0] late_match;
 
   logic [3:0]        late_bc [EVENTS];
   logic [EVENTS-1:0] late_valid;
 
   logic              word_header;
-  logic              word_dropped;
-  logic              header_error;
   logic              cluster_error;
-  logic [7:0]        word_lost;
   logic [3:0]        word_tag;
-  logic [3:0]        word_count;
-  logic              header_last;
-  logic [3:0]        header_remaining;
 
   logic [3:0]        current_bc;
   logic              current_truncated;
@@ -84,7 +90,6 @@ module fragment_reader #(
   logic [3:0]        pending_words;
   logic              space;
 
-  logic [EVENTS-1:0] late_match;
   logic [EVENTS-1:0] late_oldest;
   logic              late_hit;
   logic [4:0]        later_first;
@@ -93,6 +98,8 @@ module fragment_reader #(
   logic              marker_mismatch;
   logic              marker_missing;
   logic              marker_insert;
+  logic              marker_valid;
+  logic [1:0]        marker_flags;
   logic              decide;
   logic              decide_late;
   logic              decide_skip;
@@ -111,14 +118,30 @@ module fragment_reader #(
 
   // queue word fields
   assign word_header = queue_data[31];
-  assign word_dropped = queue_data[30];
-  assign header_error = queue_data[29];
   assign cluster_error = queue_data[28];
-  assign word_lost = queue_data[15:8];
   assign word_tag = queue_data[7:4];
-  assign word_count = queue_data[3:0];
-  assign header_last = word_dropped | (word_count == 4'd0);
-  assign header_remaining = word_dropped ? 4'd0 : word_count;
+
+  // header fields, held while the header is checked
+  // the capture register holds the header as well, but it sits at the SRAM, so the decision
+  // takes these local copies
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      header_dropped <= 1'b0;
+      header_error <= 1'b0;
+      header_cluster_error <= 1'b0;
+      header_lost <= 8'd0;
+      header_count <= 4'd0;
+    end else if (state == STATE_HEADER) begin
+      header_dropped <= queue_data[30];
+      header_error <= queue_data[29];
+      header_cluster_error <= queue_data[28];
+      header_lost <= queue_data[15:8];
+      header_count <= queue_data[3:0];
+    end
+  end
+
+  assign header_last = header_dropped | (header_count == 4'd0);
+  assign header_remaining = header_dropped ? 4'd0 : header_count;
 
   // current event
   always_comb begin
@@ -136,23 +159,34 @@ module fragment_reader #(
   assign current_expired = current < expired_count;
 
   // room in the parent buffer for every word already on its way
-  assign pending_words = {1'b0, parent_count} + {3'd0, out_valid} + {3'd0, captured_forward} + {3'd0, issued_forward};
+  assign pending_words = {1'b0, parent_count} + {3'd0, out_valid} + {3'd0, issued_forward};
   assign space = pending_words < 4'd4;
 
-  // tag search against the table, registered
-  // the result is used only when the table did not change at the edge that took it
+  // tag search against the table and the late list, registered
+  // the result is used only when neither changed at the edge that took it. The tag comes
+  // last, from the capture register, so it meets each entry's compare and nothing before it
+  always_comb begin
+    for (int e = 0; e < EVENTS; e++) begin
+      bc_equal[e] = event_bc[4*e +: 4] == word_tag;
+      current_select[e] = current == 5'(e);
+      later_window[e] = (5'(e) > current) & (5'(e) < event_count);
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       check_ok <= 1'b0;
       checked_valid <= 1'b0;
       checked_match <= 1'b0;
       later_match <= '0;
+      late_match <= '0;
     end else begin
-      check_ok <= ~event_open & ~retire;
+      check_ok <= ~event_open & ~retire & ~overflow_valid;
       checked_valid <= current_valid;
-      checked_match <= current_valid & (current_bc == word_tag);
-      for (int e = 0; e < EVENTS; e++) begin
-        later_match[e] <= (event_bc[4*e +: 4] == word_tag) & (5'(e) > current) & (5'(e) < event_count);
+      checked_match <= current_valid & ((bc_equal & current_select) != '0);
+      later_match <= bc_equal & later_window;
+      for (int x = 0; x < EVENTS; x++) begin
+        late_match[x] <= late_valid[x] & (late_bc[x] == word_tag);
       end
     end
   end
@@ -166,11 +200,10 @@ module fragment_reader #(
     end
   end
 
-  // late list search, oldest entry at the highest index
+  // oldest matching late entry, at the highest index
   always_comb begin
     late_hit = 1'b0;
     for (int x = EVENTS - 1; x >= 0; x--) begin
-      late_match[x] = late_valid[x] & (late_bc[x] == word_tag);
       late_oldest[x] = late_match[x] & ~late_hit;
       late_hit = late_hit | late_match[x];
     end
@@ -207,7 +240,11 @@ module fragment_reader #(
 
       STATE_HEADER: begin
         if (captured) begin
-          state_next = word_header ? STATE_CHECK : STATE_FETCH;
+          if (word_header) begin
+            state_next = STATE_CHECK;
+          end else begin
+            state_next = STATE_FETCH;
+          end
         end
       end
 
@@ -228,7 +265,11 @@ module fragment_reader #(
             if (!overflow_valid) begin
               decide = 1'b1;
               decide_late = 1'b1;
-              state_next = (header_remaining != 4'd0) ? STATE_FORWARD : STATE_FETCH;
+              if (header_remaining != 4'd0) begin
+                state_next = STATE_FORWARD;
+              end else begin
+                state_next = STATE_FETCH;
+              end
             end
           end else if (later_match != '0) begin
             decide = 1'b1;
@@ -253,11 +294,22 @@ module fragment_reader #(
         end
       end
 
+      // the marker leaves right behind the last word, with that word's parity result
       STATE_FORWARD: begin
         if (remaining != 4'd0) begin
           queue_read = queue_not_empty & (space | ~forward);
         end else if (!issued) begin
-          state_next = accepted ? STATE_FINAL : STATE_FETCH;
+          if (!accepted) begin
+            state_next = STATE_FETCH;
+          end else if (space && !(flag_insert && overflow_valid)) begin
+            marker = 1'b1;
+            marker_mismatch = flag_mismatch | (captured_last & cluster_error);
+            marker_missing = flag_missing;
+            marker_insert = flag_insert;
+            state_next = STATE_FETCH;
+          end else begin
+            state_next = STATE_FINAL;
+          end
         end
       end
 
@@ -284,9 +336,15 @@ module fragment_reader #(
 
     if (accept) begin
       if (decide) begin
-        state_next = (header_remaining != 4'd0) ? STATE_FORWARD : STATE_FINAL;
+        if (header_remaining != 4'd0) begin
+          state_next = STATE_FORWARD;
+        end else begin
+          state_next = STATE_FINAL;
+        end
+      end else if (remaining != 4'd0) begin
+        state_next = STATE_FORWARD;
       end else begin
-        state_next = (remaining != 4'd0) ? STATE_FORWARD : STATE_FINAL;
+        state_next = STATE_FINAL;
       end
     end
 
@@ -303,7 +361,6 @@ module fragment_reader #(
     end
   end
 
-  assign pipe_out = captured_forward & ~lane_reset;
   assign current_back = retire & (current != 5'd0);
   assign target_back = retire & (target != 5'd0);
 
@@ -336,9 +393,9 @@ module fragment_reader #(
 
       if (decide) begin
         accepted <= ~decide_late;
-        flag_missing <= word_dropped;
+        flag_missing <= header_dropped;
         flag_insert <= accept_insert;
-        flag_mismatch <= accept_error | (header_last & cluster_error);
+        flag_mismatch <= accept_error | (header_last & header_cluster_error);
       end else if (captured_last && cluster_error && !lane_reset) begin
         flag_mismatch <= 1'b1;
       end
@@ -351,7 +408,7 @@ module fragment_reader #(
     end
   end
 
-  // read pipeline: sram read, capture, output
+  // read pipeline: sram read, then the capture register, which is also the output for cluster words
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       issued <= 1'b0;
@@ -370,19 +427,22 @@ module fragment_reader #(
     end
   end
 
+  // output
+  // a marker never meets a cluster word, and the merge node builds the markers it sends from the
+  // flag bits alone, so the marker word carries whatever the capture register holds below them
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      out_valid <= 1'b0;
-      out_data <= 19'd0;
+      marker_valid <= 1'b0;
+      marker_flags <= 2'b00;
     end else begin
-      out_valid <= marker | pipe_out;
-      if (marker) begin
-        out_data <= {1'b1, marker_mismatch, marker_missing, 16'd0};
-      end else if (pipe_out) begin
-        out_data <= {3'b000, queue_data[15:0]};
-      end
+      marker_valid <= marker;
+      marker_flags <= marker ? {marker_mismatch, marker_missing} : 2'b00;
     end
   end
+
+  assign pipe_out = captured_forward & ~lane_reset;
+  assign out_valid = marker_valid | pipe_out;
+  assign out_data = {marker_valid, marker_flags, queue_data[15:0]};
 
   // status pulses
   always_ff @(posedge clock or negedge reset_n) begin
@@ -397,8 +457,8 @@ module fragment_reader #(
       count_missing <= marker & marker_missing;
       count_late <= decide_late;
       if (decide) begin
-        count_parity <= {1'b0, header_error} + {1'b0, header_last & cluster_error};
-        count_dropped <= {1'b0, word_lost} + {8'd0, word_dropped};
+        count_parity <= {1'b0, header_error} + {1'b0, header_last & header_cluster_error};
+        count_dropped <= {1'b0, header_lost} + {8'd0, header_dropped};
       end else begin
         count_parity <= {1'b0, captured_last & cluster_error & ~lane_reset};
         count_dropped <= 9'd0;

@@ -13,6 +13,7 @@ module framer (
   output logic         retire,
 
   output logic         frame_load,
+  output logic         frame_hold,
   output logic         frame_idle,
   output logic [255:0] frame_data
 );
@@ -48,11 +49,14 @@ module framer (
 
   // frame slots, on the always-on clock
   // the slot counter wraps at the close edge; the serializer loads on the up_clk edge
-  // 32 core cycles later, which frame_load brackets by one core cycle on each side
+  // 32 core cycles later, which frame_load brackets by one core cycle on each side.
+  // The uplink hold is taken at the hand-off only, so a frame handed over is always sent
+  // whole, and a held slot is sent all low while a pending frame waits for the release
   always_ff @(posedge ao_clock or negedge reset_n) begin
     if (!reset_n) begin
       slot <= 6'd0;
       frame_load <= 1'b0;
+      frame_hold <= 1'b0;
       frame_idle <= 1'b1;
       handover <= 1'b0;
       retire <= 1'b0;
@@ -60,7 +64,8 @@ module framer (
       slot <= slot + 6'd1;
       frame_load <= (slot == 6'd30) | (slot == 6'd31);
       if (slot == 6'd30) begin
-        frame_idle <= ~frame_pending | uplink_hold;
+        frame_hold <= uplink_hold;
+        frame_idle <= ~frame_pending;
         handover <= frame_pending & ~uplink_hold;
         retire <= frame_pending & frame_last & ~uplink_hold;
       end else begin

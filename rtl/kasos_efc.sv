@@ -3,8 +3,8 @@ module kasos_efc #(
 ) (
   input  logic [9:0] lane_in,
   input  logic       rx_clk,
-  output logic [7:0] up_data,
-  output logic       up_clk_out,
+  output wire  [7:0] up_data,
+  output wire        up_clk_out,
   input  logic       clk_core,
   input  logic       clk_bc,
   input  logic [1:0] cmd,
@@ -12,12 +12,12 @@ module kasos_efc #(
   input  logic       spi_sck,
   input  logic       spi_cs_n,
   input  logic       spi_mosi,
-  output logic       spi_miso,
+  output wire        spi_miso,
   input  logic       scan_clk,
   input  logic       scan_en,
   input  logic       test_mode,
   input  logic [3:0] scan_in,
-  output logic [3:0] scan_out
+  output wire  [3:0] scan_out
 );
 
   logic [9:0]   lane_in_p2c;
@@ -51,7 +51,6 @@ module kasos_efc #(
   logic         core_reset_n;
   logic         bc_reset_n;
   logic         up_reset_n;
-  logic         up_reset_request_n;
   logic [9:0]   lane_reset_n;
 
   logic         data_active;
@@ -96,6 +95,7 @@ module kasos_efc #(
   logic [89:0]  fill;
 
   logic         frame_load;
+  logic         frame_hold;
   logic         frame_idle;
   logic [255:0] frame_data;
 
@@ -221,22 +221,20 @@ module kasos_efc #(
     end
   end
 
+  // the test branch taps the root ahead of core_ao, which passes every pulse in test mode, so that the
+  // forwarded clock does not hang on the core_ao net and its hundreds of loads
   clock_mux u_up_clk_mux (
     .clock_0(up_divider),
-    .clock_1(core_ao_clock),
+    .clock_1(core_root_clock),
     .select(test_mode_p2c),
     .clock_out(up_clock)
   );
 
   assign up_clk_out_c2p = up_clock;
 
-  // the uplink soft reset is asserted at once and released on up_clk. In test mode only
-  // rst_n resets the serializer, so that scan data cannot reset it
-  assign up_reset_request_n = rst_n_p2c & (test_mode_p2c | ~uplink_reset);
-
   reset_synchronizer u_reset_up (
     .clock(up_clock),
-    .reset_n(up_reset_request_n),
+    .reset_n(rst_n_p2c),
     .test_mode(test_mode_p2c),
     .reset_n_out(up_reset_n)
   );
@@ -340,6 +338,7 @@ module kasos_efc #(
   spi_port u_spi_port (
     .sck_clock(sck_clock),
     .reset_n(rst_n_p2c),
+    .test_mode(test_mode_p2c),
     .cs_n(spi_cs_n_p2c),
     .mosi(spi_mosi_p2c),
     .miso(spi_miso_c2p),
@@ -419,6 +418,7 @@ module kasos_efc #(
     .fill(fill),
     .data_active(data_active),
     .frame_load(frame_load),
+    .frame_hold(frame_hold),
     .frame_idle(frame_idle),
     .frame_data(frame_data)
   );
@@ -427,6 +427,7 @@ module kasos_efc #(
     .clock(up_clock),
     .reset_n(up_reset_n),
     .frame_load(frame_load),
+    .frame_hold(frame_hold),
     .frame_idle(frame_idle),
     .frame_data(frame_data),
     .up_data(up_data_c2p)

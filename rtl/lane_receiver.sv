@@ -31,17 +31,22 @@ module lane_receiver (
   logic        header_error;
   logic        store;
   logic        dropped;
-  logic        header_ready;
-  logic        cluster_ready;
   logic [7:0]  lost_count;
+  logic [31:0] write_word;
+  logic        write_last;
 
   logic        in_packet;
   logic [3:0]  count;
   logic        room_for_fragment;
   logic        room_for_header;
-  logic        parity_error;
-  logic        last_word;
+  logic        header_done;
+  logic        cluster_done;
+  logic        cluster_last;
   logic        header_write;
+  logic        dropped_write;
+  logic        cluster_write;
+  logic [11:0] position;
+  logic [15:0] offset;
   logic [15:0] strip_address;
 
   // capture and history
@@ -91,8 +96,9 @@ module lane_receiver (
   assign count = header_shift[3:0];
   assign room_for_fragment = free_words > {5'd0, count};
   assign room_for_header = free_words != 9'd0;
-  assign parity_error = cluster_parity ^ lane_capture;
-  assign last_word = field == FIELD_PARITY;
+  assign header_done = in_packet & (field == FIELD_HEADER) & (bit_count == 4'd8);
+  assign cluster_done = in_packet & (field == FIELD_CLUSTER) & (bit_count == 4'd11);
+  assign cluster_last = clusters_left == 4'd1;
 
   // framing
   always_ff @(posedge lane_clock or negedge reset_n) begin
@@ -107,11 +113,7 @@ module lane_receiver (
       header_error <= 1'b0;
       store <= 1'b0;
       dropped <= 1'b0;
-      header_ready <= 1'b0;
-      cluster_ready <= 1'b0;
     end else begin
-      header_ready <= 1'b0;
-      cluster_ready <= 1'b0;
       if (in_packet) begin
         receiving <= 1'b1;
         bit_count <= bit_count + 4'd1;
@@ -121,7 +123,6 @@ module lane_receiver (
               header_error <= ^{header_shift, lane_capture};
               store <= room_for_fragment;
               dropped <= room_for_header & ~room_for_fragment;
-              header_ready <= room_for_fragment;
               clusters_left <= count;
               bit_count <= 4'd0;
               field <= (count == 4'd0) ? FIELD_PARITY : FIELD_CLUSTER;
@@ -133,7 +134,6 @@ module lane_receiver (
             cluster_shift <= {cluster_shift[10:0], lane_capture};
             cluster_parity <= cluster_parity ^ lane_capture;
             if (bit_count == 4'd11) begin
-              cluster_ready <= store;
               bit_count <= 4'd0;
               clusters_left <= clusters_left - 4'd1;
               if (clusters_left == 4'd1) begin
@@ -154,29 +154,55 @@ module lane_receiver (
     end
   end
 
-  // queue words
-  // a cluster word is written on the edge after its last bit, which for the last cluster
-  // is the edge that takes the cluster parity bit
-  assign header_write = header_ready | (last_word & dropped);
-  assign strip_address = {4'd0, cluster_shift} + chip_offset;
+  // chip offset copy
+  // CHIP_OFFSET changes only while the lane is held in reset, so it is copied without a
+  // synchronizer, and the crossing from the core domain ends in a register, not in the adder
+  always_ff @(posedge lane_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      offset <= 16'd0;
+    end else begin
+      offset <= chip_offset;
+    end
+  end
 
+  // queue words
+  // a word is registered on the edge that takes its last bit and written on the next one, which
+  // for the last word is the edge that samples the bit after the cluster parity bit. Its parity
+  // result is formed from the parity bit in the capture register as the SRAM takes the word
+  assign header_write = header_done & room_for_fragment;
+  assign dropped_write = cluster_done & cluster_last & dropped;
+  assign cluster_write = cluster_done & store;
+  assign position = {cluster_shift[10:0], lane_capture};
+  assign strip_address = {4'd0, position} + offset;
+
+  // the word is loaded whether or not it is written, so that the room check, which comes
+  // through the read pointer synchronizer, drives only the write enable and the lost count
   always_ff @(posedge lane_clock or negedge reset_n) begin
     if (!reset_n) begin
       write_enable <= 1'b0;
-      write_data <= 32'd0;
+      write_last <= 1'b0;
+      write_word <= 32'd0;
       lost_count <= 8'd0;
     end else begin
-      write_enable <= header_write | cluster_ready;
-      if (header_write) begin
-        write_data <= {1'b1, dropped, header_error, last_word & parity_error, 12'd0, lost_count, header_shift};
-        lost_count <= 8'd0;
-      end else if (cluster_ready) begin
-        write_data <= {1'b0, last_word, 1'b0, last_word & parity_error, cluster_shift, strip_address};
+      write_enable <= header_write | dropped_write | cluster_write;
+      if (header_done) begin
+        write_last <= count == 4'd0;
+        write_word <= {1'b1, 1'b0, ^{header_shift, lane_capture}, 1'b0, 12'd0, lost_count, header_shift};
+      end else if (dropped_write) begin
+        write_last <= 1'b1;
+        write_word <= {1'b1, 1'b1, header_error, 1'b0, 12'd0, lost_count, header_shift};
+      end else if (cluster_done) begin
+        write_last <= cluster_last;
+        write_word <= {1'b0, cluster_last, 1'b0, 1'b0, position, strip_address};
       end
-      if (in_packet && field == FIELD_HEADER && bit_count == 4'd8 && !room_for_header && lost_count != 8'hFF) begin
+      if (header_write || dropped_write) begin
+        lost_count <= 8'd0;
+      end else if (header_done && !room_for_header && lost_count != 8'hFF) begin
         lost_count <= lost_count + 8'd1;
       end
     end
   end
+
+  assign write_data = {write_word[31:29], write_last & (cluster_parity ^ lane_capture), write_word[27:0]};
 
 endmodule

@@ -51,12 +51,7 @@ module merge_node #(
   assign merge = out_ready & (head_valid == 2'b11) & (head_marker == 2'b11);
   assign load = grant[0] | grant[1] | merge;
 
-  always_comb begin
-    merged_marker = '0;
-    merged_marker[MARKER] = 1'b1;
-    merged_marker[MISMATCH] = head[0][MISMATCH] | head[1][MISMATCH];
-    merged_marker[MISSING] = head[0][MISSING] | head[1][MISSING];
-  end
+  assign merged_marker = {1'b1, head[0][MISMATCH] | head[1][MISMATCH], head[0][MISSING] | head[1][MISSING], (WIDTH - 3)'(0)};
 
   assign load_data = merge ? merged_marker : (grant[0] ? head[0] : head[1]);
 

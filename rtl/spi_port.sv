@@ -1,6 +1,7 @@
 module spi_port (
   input  logic        sck_clock,
   input  logic        reset_n,
+  input  logic        test_mode,
   input  logic        cs_n,
   input  logic        mosi,
   output logic        miso,
@@ -23,8 +24,9 @@ module spi_port (
   logic        last_edge;
   logic        data_phase;
 
-  // cs_n high ends the transfer at once, whatever sck does
-  assign transfer_reset_n = reset_n & ~cs_n;
+  // cs_n high ends the transfer at once, whatever sck does. In test mode only reset_n resets
+  // the transfer, so that scan controls these registers
+  assign transfer_reset_n = reset_n & (test_mode | ~cs_n);
 
   assign header_edge = bit_count == 6'd7;
   assign last_edge = bit_count == 6'd31;

@@ -2,6 +2,7 @@ module uplink_serializer (
   input  logic         clock,
   input  logic         reset_n,
   input  logic         frame_load,
+  input  logic         frame_hold,
   input  logic         frame_idle,
   input  logic [255:0] frame_data,
   output logic [7:0]   up_data
@@ -31,6 +32,8 @@ module uplink_serializer (
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
+        lane_shift <= 32'd0;
+      end else if (frame_load && frame_hold) begin
         lane_shift <= 32'd0;
       end else if (frame_load) begin
         lane_shift <= frame_word[32*j+:32];
