@@ -238,15 +238,18 @@ Fragments
 Lane *i* takes its fragments in queue order. Its current event *k* is the
 oldest event in the table that lane *i* has not closed. Each lane keeps a
 late list of up to ``EVENTS`` bunch crossings: those of events that it
-closed as missing or with a mismatch, and those of overflowed triggers.
-When the list is full the oldest entry is overwritten. A header with tag
+closed as missing by rule 4, by the timeout or by a lane reset, those of
+events that it closed with a mismatch by rule 5, and those of overflowed
+triggers. When the list is full the oldest entry is overwritten. A header with tag
 *t* is handled by the first rule that applies:
 
 #. A header with a parity error is accepted for *k*, with the mismatch
-   flag.
+   flag. Its tag is not used for any other rule, and with no current
+   event it waits.
 #. *t* equals the bunch crossing of *k*. The fragment is accepted for *k*.
 #. *t* is in the late list. The fragment is a late fragment. It is read,
-   dropped and counted in ``LATE_COUNT``, and the entry leaves the list.
+   dropped and counted in ``LATE_COUNT``, and the entry leaves the list
+   (the oldest one where the tag is there twice).
 #. *t* equals the bunch crossing of a later event *k* + *j* in the table,
    the nearest such event first. Lane *i* is marked missing for events *k*
    to *k* + *j* - 1, which go into its late list, and the fragment is
@@ -259,7 +262,9 @@ When the list is full the oldest entry is overwritten. A header with tag
 
 A lane with no fragment for its current event *k* when ``TIMEOUT`` core
 cycles have passed since *k* opened is marked missing for *k*, and *k* goes
-into its late list. A fragment whose header has the dropped flag is
+into its late list. The timeout acts only while the lane's queue is
+empty, so a header already queued is always judged by the rules first.
+A word that is not a header where a header is expected is skipped. A fragment whose header has the dropped flag is
 accepted as above, but its clusters are lost, so the lane is also marked
 missing for that event. The ``lost`` field of a header is added to
 ``DROPPED_COUNT``.
@@ -273,7 +278,9 @@ the cycle after the fill of some queue exceeds ``TRUNC_HIGH``, and cleared
 in the cycle after the fills of all queues are below ``TRUNC_LOW``. The
 fragments of an event that opened while it was raised are read and
 dropped, and the event is sent as one frame with no clusters and the
-truncated flag.
+truncated flag. That frame also carries the lanes' final mismatch and
+missing flags. ``PARITY_COUNT`` and ``DROPPED_COUNT`` count the
+fragments of truncated events and late fragments too.
 
 Lane soft reset
 ~~~~~~~~~~~~~~~
@@ -283,7 +290,9 @@ While bit *i* of ``LANE_RESET`` is 1, lane *i*'s receiver ignores
 for every open event, without waiting for ``TIMEOUT``. Events marked so go
 into the late list. The late list is kept across the reset, so the first
 packets after the release that answer triggers from before it are dropped
-as late.
+as late. Clusters of a fragment that the reset cut and that had already
+left the queue stay in their event, which is marked missing for the
+lane.
 
 Merge order
 ~~~~~~~~~~~
@@ -324,7 +333,9 @@ An event with more than 14 clusters takes several frames. Every frame but
 the last has continued = 1, 14 clusters, and mismatch = missing = 0. The
 last frame has continued = 0 and the final mismatch and missing flags.
 An event with no cluster is sent as one frame with count 0. An idle frame
-has header 0x000F, all slots 0 and its CRC.
+has header 0x000F, all slots 0 and its CRC. An event of exactly 14
+clusters whose last marker reaches the framer after the close is sent as
+a continued frame of 14 clusters and a last frame with count 0.
 
 The framer collects the clusters of the event at the head of the table.
 It closes a frame every 64 core cycles. At the close it sends an event

@@ -173,7 +173,11 @@ Queue latency
 ~~~~~~~~~~~~~
 
 The latency is counted from the rx_clk edge that writes a word to the core
-edge at which the framer takes it, with nothing contending.
+edge at which the framer takes it, with nothing contending. The receiver
+registers each word on the edge that takes its last bit, so the SRAM
+writes it on the next edge. Only the cluster parity error bit of the last
+word is a short combinational function of the capture register into the
+SRAM's data input.
 
 .. list-table::
    :header-rows: 1
@@ -183,14 +187,27 @@ edge at which the framer takes it, with nothing contending.
      - Core cycles
    * - Write pointer through its synchronizer
      - 2 to 3
-   * - Reader: SRAM read and header check
-     - 2
-   * - Four merge node levels
+   * - SRAM read, issued from the synchronized pointer compare
+     - 1
+   * - ``B_DOUT`` capture register, from which cluster words leave the reader
+     - 1
+   * - Four merge node levels (two for lanes 8 and 9)
      - 4
    * - Framer
      - 1
    * - Total, against a limit of 12
      - 9 to 10
+
+The fragment's marker follows its last word by one cycle. The testbench's
+latency run, which can only see a frame once its marker has been taken,
+measures 10 core cycles on lanes 0 to 7 and 8 on lanes 8 and 9 in a
+simulation without delays, so a synchronizer that takes its third cycle
+gives 11.
+
+The header check takes three cycles: the late-list compare and the
+compare of the tag with every table entry are registered before the
+rules are applied. Headers are rare next to clusters, so this costs no
+throughput.
 
 Frames
 ------
@@ -203,7 +220,10 @@ only while there is an event, and idle frames cost the slot counter
 alone.
 
 The CRC is computed over the 240 bits of header and slots after the
-close, 16 bits a cycle. The frame is handed to the serializer 32 core
+close, 16 bits a cycle. In the merge tree a word keeps only the 19 bits
+that reach the frame (marker, mismatch, missing and the 16-bit strip
+address); the other bits of the 32-bit queue word are dropped at the
+reader. The frame is handed to the serializer 32 core
 cycles after the close, at an ``up_clk`` rising edge, so the CRC and the
 hand-over fit well within the slot. The serializer sends lane *j*'s 32
 bits most significant first, one bit each ``up_clk`` cycle, so one frame
@@ -343,8 +363,10 @@ Resets
 ``rst_n`` is asserted asynchronously and released in each domain by a
 ``reset_synchronizer``. In test mode the synchronizers are bypassed, so
 that the tester controls every reset directly. The soft resets of the
-lanes, the command deframer and the uplink serializer are bits of the
-register file. What each reset alone does is given in the interface
+lanes and the command deframer and the uplink hold are bits of the
+register file. The uplink hold acts at frame boundaries through the
+framer, which then hands over an all-low slot, so the serializer is reset
+by ``rst_n`` alone and is never cut inside a frame. What each reset alone does is given in the interface
 manual. The lane soft reset enters the rx domain through the lane's own
 reset synchronizer, together with ``rst_n``, so a lane is released on its
 own clock.

@@ -13,3 +13,4 @@ cause and the fix of each.
 * ``r04_timing_driven.rst``: timing-driven placement and shared tie cells.
 * ``r05_events12.rst``: placement at ``EVENTS`` = 12.
 * ``r06_latency.rst``: the queue latency run.
+* ``r07_rtl_fixes.rst``: latency and timing fixes in the RTL, and the first clean-checkout CI run.

@@ -4,3 +4,4 @@ r02,2026-12-20,,skeleton,floorplan,,,,,,,,,,PDN-0179 with Metal5 straps in the c
 r03,2026-12-20,4e2edc3,16,place,-4.86,-3558.42,-5.16,-4.86,-0.68,0,,37671,665431,first placement of the full RTL
 r04,2026-12-20,4e2edc3,16,place,-1.20,-1.20,-5.16,-1.20,-0.68,0,,37538,665431,timing-driven placement and shared ties
 r05,2026-12-20,36e83c2,12,place,1.19,0,-5.08,0.09,-0.68,0,,35246,636152,EVENTS 12
+r07,2026-12-20,3aa5f56,12,place,1.09,0,2.18,1.09,-0.68,0,,35262,652576,RTL fixes and up_clk test branch ahead of core_ao; clean-checkout make test
