@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it, given only the requirements and the plan. Each finding below comes
 with the case that shows it. A second reading of the plan and the
-requirements gave findings R2-1 to R2-5. The state column says what has
-been run on the design as it stands.
+requirements gave findings R2-1 to R2-5. The state column gives the
+result on the design of commit 3aa5f56: the testbench runs through
+``signoff run --only bench``, the controller testbench through
+``scripts/check_controllers.sh`` and the floorplan through run r07.
 
 .. list-table::
    :header-rows: 1
@@ -22,94 +24,94 @@ been run on the design as it stands.
      - serious
      - Status counters and sticky flags on ``core_ao``; ``core_regs`` clocks only the configuration registers, from the SPI request until the handshake ends.
      - bench run ``status``
-     - see below
+     - passes on the RTL
    * - DR-2
      - A lone word pays the pointer synchronizer, the reader, two registers a node level and the framer: 13 to 14 core cycles against 12.
      - serious
      - Latency counted from the write; an empty node input buffer passes the child's register straight to the grant mux; not-empty from the synchronized pointer compare. Budget 9 to 10 cycles.
      - bench run ``latency`` (``queue_latency_cycles``, goal at most 12)
-     - see below
+     - passes on the RTL, 10 cycles
    * - DR-3
      - Lane 5's packet for event 40 arrives after the timeout and is taken as a mismatched event 41, and every later fragment of the lane lands one event late. A flipped tag bit or a lane reset starts the same slip.
      - serious
      - Late list of the bunch crossings of closed events in each reader; a header parity bit; a header with a parity error is never used to look ahead.
      - bench run ``errors``, ``resets``
-     - see below
+     - passes on the RTL
    * - DR-4
      - A synchronizing clock switch after the pulse gate lets the pulse window close before the switch moves, so no functional pulse passes; in shift the switch swallows scan_clk pulses that the plain muxes pass, and chain 3 slips by two bits.
      - serious
      - Pulse gate ahead of a plain switch that moves only while both inputs are low, by design and by the tester protocol; the pulse window opens after the switch has moved.
      - controller testbench; scan shift simulation
-     - see below
+     - controller testbench passes; scan shift simulation not run yet
    * - DR-5
      - All lanes at N = 15 above 420 kHz of triggers: truncated fragments are still written and the fill would reach about 565 of 256 words.
      - serious
      - Clusters are stored only when all N + 1 words fit, else the header alone with the dropped flag.
      - bench run ``overload``
-     - see below
+     - passes on the RTL
    * - DR-6
      - Triggers during a command receiver soft reset are answered by every strip chip, so all lanes fall two events behind.
      - serious
      - The trigger path, trigger count and bunch-crossing counter are reset by ``rst_n`` only, and the soft reset clears the serial command deframer alone (see R2-4).
      - bench run ``resets``
-     - see below
+     - passes on the RTL
    * - DR-7
      - Ten SRAMs with 80 um channels and 10 um gaps make a 1,809.7 um column in a core of about 1,800 um.
      - serious
      - The channel height is what the core leaves, at least 60 um, and the floorplan script stops when the column does not fit.
      - floorplan stage; CI floorplan check
-     - see below
+     - met: 66.57 um channels (run r07)
    * - DR-8
      - A ``B_DOUT`` pin drives at most 0.064 pF; with the channel all halo the nearest register is about 700 um away, twice the limit.
      - serious
      - 15 um halos and a placement band of at least 30 um in each channel for the pair's ``B_DOUT`` and ``A_DIN`` registers.
      - electrical check after placement and at sign-off
-     - see below
+     - open: band in place, B_DOUT load not yet checked
    * - DR-9
      - With N = 3 the parity bit arrives 36 rx_clk cycles after the header word was written.
      - minor
      - A header parity bit after tag and count, and a cluster parity bit at the end whose result goes in the fragment's last word.
      - bench run ``errors``
-     - see below
+     - passes on the RTL
    * - DR-10
      - An event with 30 clusters on lane 0 and a mismatch on lane 5: frames 1 and 2 leave before lane 5's marker.
      - minor
      - Mismatch and missing are final only in the frame with continued = 0, and 0 in continued frames.
      - bench run ``flags``
-     - see below
+     - passes on the RTL
    * - DR-11
      - One chain a clock domain gives chains of about 1,000, 5,000 and 360 flops.
      - minor
      - Chains grouped by clock and topped up with clk_core segments behind lockup latches, each within 10% of a quarter.
      - CI floorplan and scan check; scan shift simulation
-     - see below
+     - open: chains not stitched yet
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious
      - A header is compared with every open event, nearest first, and the skipped events are marked missing; an event closed by a mismatched fragment enters the late list, so its real fragment is dropped.
-     - bench run ``realign``
-     - see below
+     - bench run ``align``
+     - passes on the RTL
    * - R2-2
      - Overflow drops by count: a lost packet for an overflowed trigger makes the reader drop a later good fragment, and a dead lane never delivers the fragment to drop, so the reader waits for ever and all output stops.
      - serious
      - Overflowed triggers enter every late list by bunch crossing; fragments are dropped only by tag, and the timeout closes events of a dead lane.
-     - bench run ``realign``
-     - see below
+     - bench run ``align``
+     - passes on the RTL
    * - R2-3
      - Nothing aligns the bunch-crossing counter with the strip chips' counters. With an offset of 3, events 3 crossings apart take each other's fragments without a mismatch flag.
      - serious
      - ``BC_OFFSET`` register added to each trigger's bunch crossing, and the BCR command.
      - bench run ``bcoffset`` (every offset)
-     - see below
+     - passes on the RTL
    * - R2-4
      - A command receiver soft reset clears ``command_fifo`` with a decoded trigger still inside, which then has neither an entry nor an overflow, and all lanes fall one event behind.
      - serious
      - The soft reset clears the serial command deframer only; the trigger path and ``command_fifo`` keep running.
      - bench run ``resets``
-     - see below
+     - passes on the RTL
    * - R2-5
      - A full queue has no room for the header of a dropped fragment, and the plan gives no rule for it.
      - serious
      - The packet is counted in the receiver and the count is written into the ``lost`` field of the next header; ``DROPPED_COUNT`` adds it.
-     - bench run ``overload``
-     - see below
+     - bench run ``fullqueue``
+     - passes on the RTL
