@@ -66,7 +66,7 @@ result on the design of commit 3aa5f56: the testbench runs through
      - serious
      - 15 um halos and a placement band of at least 30 um in each channel for the pair's ``B_DOUT`` and ``A_DIN`` registers.
      - electrical check after placement and at sign-off
-     - open: band in place, B_DOUT load not yet checked
+     - met at placement: worst B_DOUT load 0.0074 pF against 0.064 pF (report_net on run r07, placement parasitics); sign-off electrical check not run yet
    * - DR-9
      - With N = 3 the parity bit arrives 36 rx_clk cycles after the header word was written.
      - minor
