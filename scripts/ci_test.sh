@@ -28,6 +28,7 @@ step signoff_function signoff run signoff/kasos_efc.toml --only lock,design,benc
 step flow make ci-flow
 step signoff_early signoff run signoff/kasos_efc.toml --early build/kasos_efc/3_place.odb -j 8 --out build/signoff/ci_early
 step controllers scripts/check_controllers.sh
+step reset_x scripts/check_reset_x.sh
 step cases scripts/gen_cases.sh
 step selftest scripts/selftest.sh
 

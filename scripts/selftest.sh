@@ -53,6 +53,19 @@ else
         env CONTROLLER_RTL=$work/rtl CONTROLLER_BUILD=$work/controllers scripts/check_controllers.sh
 fi
 
+# four-state check on a framer whose slot counter is never reset
+mkdir -p "$work/rtl_x"
+cp rtl/*.sv "$work/rtl_x/"
+# deliberate test bug: the slot counter keeps its power-up value
+sed -i 's/      slot <= 6'"'"'d0;/      slot <= slot;/' "$work/rtl_x/framer.sv"
+if cmp -s rtl/framer.sv "$work/rtl_x/framer.sv"; then
+    echo "FAIL  check_reset_x: the fault could not be planted"
+    failed=$((failed + 1))
+else
+    expect_failure check_reset_x "RESET_X FAIL" \
+        env RESET_X_RTL=$work/rtl_x RESET_X_BUILD=$work/reset_x scripts/check_reset_x.sh
+fi
+
 # case check against a case file with one record changed
 cp -r tests/cases "$work/cases"
 sed -i '3s/^1/7/' "$work/cases/idle.hex"
