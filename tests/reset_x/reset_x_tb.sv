@@ -55,6 +55,7 @@ module reset_x_tb;
     known("spi_miso", spi_miso, 1);
     known("scan_out", scan_out, 4);
     known("frame_data", dut.u_event_builder.frame_data, 256);
+    known("frame_load", dut.u_event_builder.frame_load, 1);
     known("frame_idle", dut.u_event_builder.frame_idle, 1);
     known("frame_hold", dut.u_event_builder.frame_hold, 1);
     known("data_active", dut.data_active, 1);
