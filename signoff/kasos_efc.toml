@@ -71,11 +71,6 @@ name = ["up_data*"]
 modes = ["capture"]
 output_ns = [0.0, 0.0]
 
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func", "capture"]
-output_ns = [0.0, 0.0]
-
 [[timing.clock]]
 name = ["up_clk_out"]
 modes = ["capture"]
