@@ -60,7 +60,7 @@ Every signal port passes through a pad cell of the pad ring. Inputs use
    * - ``spi_miso``
      - out
      - north
-     - SPI data out. Low while ``spi_cs_n`` is high.
+     - SPI data out. Low while ``spi_cs_n`` is high in functional mode.
    * - ``scan_clk``
      - in
      - north

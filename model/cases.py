@@ -1,4 +1,5 @@
 import argparse
+import multiprocessing
 import os
 import random
 import sys
@@ -6,7 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from kasos_efc_model import (  # noqa: E402
-    CORE_PERIOD, CORNERS, LANES, Ambiguous, Corner, Model, Scenario, Window, bc_after, bc_edge, rx_after, rx_edge,
+    CORE_PERIOD, CORNERS, EVENTS, LANES, Ambiguous, Corner, Model, Scenario, Window, bc_after, bc_edge, rx_after,
+    rx_edge,
 )
 
 REG_MASK = {0x01: 0x0003, 0x02: 0x03FF, 0x04: 0x01FF, 0x05: 0x01FF, 0x06: 0x000F, 0x20: 0x1F01, 0x21: 0x00FF}
@@ -14,7 +16,7 @@ for _a in range(0x30, 0x3A):
     REG_MASK[_a] = 0x01FF
 
 CHECK_CODE = {"exact": 0, "model": 0, "range": 1, "stat": 2, "capture": 3, "none": 4, "variant": 5,
-              "linear": 6}
+              "linear": 6, "table": 7}
 STAT_EVENTS, STAT_TRUNCATED, STAT_SKIPPED, STAT_MISSING, STAT_MISMATCH = range(5)
 MODE_EXACT, MODE_ANY, MODE_FREE = 0, 1, 2
 
@@ -124,7 +126,11 @@ def stimulus_records(scenario):
         value <<= 16 - len(bits)
         timed.append((bc_edge(c), 3, record([(255, 248, 0x03), (247, 216, c), (215, 208, len(bits)),
                                              (207, 192, value)])))
+    for low, high in scenario.scans:
+        timed.append((low, 4, record([(255, 248, 0x13), (247, 216, int(round(low))), (215, 184, int(round(high)))])))
     for low, high in scenario.resets:
+        if (low, high) in scenario.scans:
+            continue
         if low > 0:
             timed.append((low, 4, record([(255, 248, 0x10), (247, 216, int(round(low))), (215, 215, 0)])))
         timed.append((high, 4, record([(255, 248, 0x10), (247, 216, int(round(high))), (215, 215, 1)])))
@@ -152,11 +158,15 @@ def stimulus_records(scenario):
 
 def spi_record(access, expect, mask, check):
     delta = access.delta & 0xFFFF
-    return record([(255, 248, 0x11), (247, 216, int(round(access.time))), (215, 215, int(access.write)),
-                   (214, 208, access.address), (207, 192, access.data & 0xFFFF), (191, 176, expect & 0xFFFF),
-                   (175, 160, mask & 0xFFFF), (159, 156, CHECK_CODE[check]), (155, 152, int(access.relative)),
-                   (151, 144, access.bits), (143, 136, access.stat), (135, 128, int(access.half)), (127, 112, delta),
-                   (111, 104, access.variant)])
+    fields = [(255, 248, 0x11), (247, 216, int(round(access.time))), (215, 215, int(access.write)),
+              (214, 208, access.address), (207, 192, access.data & 0xFFFF), (191, 176, expect & 0xFFFF),
+              (175, 160, mask & 0xFFFF), (159, 156, CHECK_CODE[check]), (155, 152, int(access.relative)),
+              (151, 144, access.bits), (143, 136, access.stat), (135, 128, int(access.half)), (127, 112, delta),
+              (111, 104, access.variant)]
+    # a value for each expected variant, the first in 103:88
+    for v, value in enumerate(getattr(access, "table", [])):
+        fields.append((103 - 16 * v, 88 - 16 * v, value & 0xFFFF))
+    return record(fields)
 
 
 def event_records(event, optional=False, care=(1, 1, 1), modes=None, variant=0, empty_missing=False):
@@ -264,9 +274,33 @@ def write_case(out, scenario, results, event_lines=None, flags=0, extra=None, st
     return path
 
 
+def intend(scenario, cycle, **flags):
+    """Records what a directed event is built to show, so that the model confirms the stimulus."""
+    if not hasattr(scenario, "intents"):
+        scenario.intents = []
+    scenario.intents.append((cycle, flags))
+
+
+def confirm(scenario, nominal):
+    by_trigger = {e["trigger"]: e for e in nominal["events"]}
+    for cycle, flags in getattr(scenario, "intents", []):
+        event = by_trigger.get(cycle)
+        if event is None:
+            raise Ambiguous(f"{scenario.name}: the trigger at clk_bc edge {cycle} opens no event")
+        for name, value in flags.items():
+            if name == "clusters":
+                got = [len(c) for c in event["clusters"]]
+            else:
+                got = event[name]
+            if got != value:
+                raise Ambiguous(f"{scenario.name}: event {event['tag']} (clk_bc edge {cycle}) has {name} {got}, "
+                                f"the stimulus was built for {value}")
+
+
 def standard(out, scenario, flags=0):
     results = run_corners(scenario)
     compare(scenario.name, results, scenario=scenario)
+    confirm(scenario, results[0])
     path = write_case(out, scenario, results, flags=flags)
     nominal = results[0]
     shown = sum(1 for e in nominal["events"] if e["seen"])
@@ -596,6 +630,29 @@ def case_errors(out):
         scenario.trigger(cycle)
         respond(scenario, chips, cycle, rng)
         cycle += 70
+
+    # one lane at a time: header parity, tag mismatch, cluster parity on an empty and on a full fragment
+    cycle += 300
+    for lane in range(LANES):
+        for kind in ("header", "tag", "empty", "cluster"):
+            scenario.trigger(cycle)
+            bc = bunch_crossing(scenario, cycle)
+            for other in range(LANES):
+                when = bc_edge(cycle) + 600.0 + 20.0 * other
+                if other != lane:
+                    chips.send(other, when, bc, positions(rng, 1, other, True))
+                elif kind == "header":
+                    p = chips.send(lane, when, bc, positions(rng, 2, lane, True))
+                    p.hpar ^= 1
+                elif kind == "tag":
+                    chips.send(lane, when, (bc + 9) & 15, positions(rng, 2, lane, True))
+                elif kind == "empty":
+                    chips.send(lane, when, bc, [], cpar=1)
+                else:
+                    p = chips.send(lane, when, bc, positions(rng, 3, lane, True))
+                    p.cpar ^= 1
+            intend(scenario, cycle, mismatch=True, missing=False)
+            cycle += 110
     host.at(bc_edge(cycle) + 8000.0)
     for address in range(0x20, 0x29):
         host.read(address)
@@ -831,6 +888,48 @@ def case_align(out):
         scenario.trigger(cycle)
         respond(scenario, chips, cycle, rng, skip=(8,) if k < 8 else ())
         cycle += 120
+
+    # every lane in turn: a skip over three events, a late fragment from the middle of the late list,
+    # a skip over one event, then a late fragment for the oldest entry, which must still be listed
+    host.at(bc_edge(cycle) + 4000.0)
+    host.write(0x03, 0x0800)
+    cycle = bc_after(host.time + 1000.0)
+    for lane in range(LANES):
+        first = [cycle + k for k in range(4)]
+        later = [cycle + 88, cycle + 89]
+        for t in first + later:
+            scenario.trigger(t)
+        tag = {t: bunch_crossing(scenario, t) for t in first + later}
+        for t in first:
+            respond(scenario, chips, t, rng, counts=1, skip=(lane,))
+        chips.send(lane, bc_edge(first[3]) + 600.0, tag[first[3]], positions(rng, 2, lane, True))
+        chips.send(lane, bc_edge(first[3]) + 600.0, tag[first[1]], positions(rng, 1, lane, True))
+        for t in later:
+            respond(scenario, chips, t, rng, counts=1, skip=(lane,))
+        chips.send(lane, bc_edge(later[1]) + 600.0, tag[later[1]], positions(rng, 2, lane, True))
+        chips.send(lane, bc_edge(later[1]) + 600.0, tag[first[0]], positions(rng, 1, lane, True))
+        for t in first[:3] + later[:1]:
+            intend(scenario, t, missing=True, mismatch=False)
+        for t in (first[3], later[1]):
+            intend(scenario, t, missing=False, mismatch=False)
+        cycle += 200
+
+    # every lane in turn skips eleven events, so that the nearest later event sits at the end of a full table
+    for lane in range(LANES):
+        group = [cycle + k for k in range(EVENTS)]
+        for t in group:
+            scenario.trigger(t)
+        for t in group[:-1]:
+            respond(scenario, chips, t, rng, counts=1, skip=(lane,))
+            intend(scenario, t, missing=True, mismatch=False)
+        respond(scenario, chips, group[-1], rng, counts=[2] * LANES)
+        intend(scenario, group[-1], missing=False, mismatch=False, clusters=[2] * LANES)
+        cycle += 440
+    for k in range(3):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng)
+        intend(scenario, cycle, missing=False, mismatch=False)
+        cycle += 80
     host.at(bc_edge(cycle) + 8000.0)
     for address in range(0x20, 0x29):
         host.read(address)
@@ -890,41 +989,54 @@ def fullqueue_scenario():
     zero = bc_zero()
     host.write(0x04, 0x01FF)
     host.write(0x03, 0x0400)
-    lane = 0
-    start = rx_after(host.time + 500.0)
-    tags = [(k + 5) & 15 for k in range(23)]
-    for k in range(15):
-        p = scenario.packet(lane, start, tags[k], positions(rng, 15, lane, True))
-        start = p.end + 1
-    host.at(rx_edge(start) + 1000.0)
+
+    # every queue filled to 240 words before any event opens
+    tail = [12, 5, 4, 0, 0, 0, 2, 5, 1]
+    tags = [(k + 5) & 15 for k in range(15 + len(tail))]
+    start = [rx_after(host.time + 500.0) + 3 * lane for lane in range(LANES)]
+    for lane in range(LANES):
+        for k in range(15):
+            p = scenario.packet(lane, start[lane], tags[k], positions(rng, 15, lane, True))
+            start[lane] = p.end + 1
+    host.at(rx_edge(max(start)) + 1000.0)
     host.read(0x30, check="variant", expect=237, mask=4)
-    start = rx_after(host.time + 500.0)
-    p = scenario.packet(lane, start, tags[15], positions(rng, 15, lane, True))
-    start = p.end + 1
-    for k in range(16, 21):
-        p = scenario.packet(lane, start, tags[k], [])
-        start = p.end + 1
-    p = scenario.packet(lane, start, tags[21], positions(rng, 2, lane, True))
-    start = p.end + 1
-    p = scenario.packet(lane, start, tags[22], positions(rng, 5, lane, True))
-    start = p.end + 1
-    chips.idle_until(lane, start)
-    host.at(rx_edge(start) + 1000.0)
-    host.read(0x30)
+    for lane in range(1, LANES):
+        host.read(0x30 + lane)
+
+    # then a fragment that fits, two that can only be dropped (the second with a header parity error), empty
+    # ones up to the full queue, and packets that are lost. The words that the waiting reader holds move these
+    # borders by a few, which the variants cover
+    first = rx_after(host.time + 500.0)
+    for lane in range(LANES):
+        start[lane] = first + 3 * lane
+        for j, n in enumerate(tail):
+            p = scenario.packet(lane, start[lane], tags[15 + j], positions(rng, n, lane, True))
+            if j == 2:
+                p.hpar ^= 1
+            start[lane] = p.end + 1
+        chips.idle_until(lane, start[lane])
+    host.at(rx_edge(max(start)) + 1000.0)
+    for lane in range(LANES):
+        host.read(0x30 + lane)
     host.read(0x27)
+    host.read(0x20)
+
+    # the events, far enough apart that the table never overflows
     cycle = cycle_with_bc(bc_after(host.time + 500.0), tags[0], zero)
-    for k in range(23):
+    for k in range(len(tags)):
+        cycle = cycle_with_bc(cycle, tags[k], zero)
         assert bunch_crossing(scenario, cycle) == tags[k]
         scenario.trigger(cycle)
-        respond(scenario, chips, cycle, rng, counts=1, lanes=range(1, LANES))
-        cycle += 81
+        cycle += 250 if k < 16 else 81
     for k in range(3):
         scenario.trigger(cycle)
         respond(scenario, chips, cycle, rng, counts=2)
         cycle += 90
     host.at(bc_edge(cycle) + 10000.0)
-    for address in (0x20, 0x22, 0x24, 0x25, 0x27, 0x30):
+    for address in (0x20, 0x22, 0x23, 0x24, 0x25, 0x26, 0x27, 0x28):
         host.read(address)
+    for lane in range(LANES):
+        host.read(0x30 + lane)
     scenario.finish(host.time + 500.0)
     return scenario
 
@@ -954,6 +1066,9 @@ def case_fullqueue(out):
                 access.check = "linear"
                 access.expect = values[0] - step
                 access.mask = step & 0xFFFF
+            elif all(v is not None for v in values):
+                access.check = "table"
+                access.table = values
             else:
                 access.check = "none"
     path = write_case(out, scenario, first, event_lines=lines)
@@ -1035,6 +1150,30 @@ def case_resets(out):
         scenario.trigger(after)
         respond(scenario, chips, after, rng)
         cycle = traffic(after + trig_spacing, bc_edge(after) + 3000.0)
+
+    # every lane released in the middle of a packet: the rest of it, with rising edges in it, must be
+    # ignored until 16 low bits have passed
+    stripes = [0x5A5, 0xA5A, 0x6B6, 0x969, 0x5AD, 0xB52, 0x4B4, 0xD2D, 0x2D2, 0x6A9, 0x956, 0x35A, 0xCA5, 0x5C3,
+               0xA3C]
+    for lane in range(LANES):
+        host.at(bc_edge(cycle) + 300.0)
+        hold = host.write(0x02, 1 << lane)
+        h32 = hold.rise(31)
+        held = bc_after(h32 + 300.0)
+        scenario.trigger(held)
+        respond(scenario, chips, held, rng, counts=2, skip=(lane,))
+        release = host.write(0x02, 0x0000)
+        r32 = release.rise(31)
+        # the release lands in the first third of the packet, with every corner's timing
+        chips.idle_until(lane, rx_after(r32 - 700.0))
+        cut = chips.send(lane, 0.0, bunch_crossing(scenario, held), list(stripes))
+        assert h32 + 400.0 < rx_edge(cut.start) < r32 - 500.0 and r32 + 800.0 < rx_edge(cut.end - 60)
+        after = bc_after(rx_edge(cut.end) + 400.0)
+        scenario.trigger(after)
+        respond(scenario, chips, after, rng, counts=2, latency=300.0)
+        intend(scenario, held, missing=True, mismatch=False)
+        intend(scenario, after, missing=False, mismatch=False, clusters=[2] * LANES)
+        cycle = traffic(after + trig_spacing, bc_edge(after) + 2500.0)
 
     # command receiver soft reset with triggers and a BCR while it is held
     host.at(bc_edge(cycle) + 500.0)
@@ -1179,6 +1318,14 @@ def case_registers(out):
     host.write(0x03, 0x0321, half=90.0)
     host.read(0x03, half=250.0)
 
+    # thresholds of 256 words and more, read back after a write to the other one
+    host.write(0x05, 0x01C3)
+    host.write(0x04, 0x0100)
+    host.read(0x05)
+    host.read(0x04)
+    host.write(0x05, 0x0100)
+    host.read(0x05)
+
     # offsets reach the strip addresses
     rng = random.Random(97)
     chips = StripChips(scenario)
@@ -1186,6 +1333,36 @@ def case_registers(out):
     for k in range(4):
         scenario.trigger(cycle)
         respond(scenario, chips, cycle, rng, counts=2, lane_ranges=False)
+        cycle += 80
+
+    # with both thresholds at 256 no fill can raise truncation, even with a header waiting in every queue
+    # as each event opens
+    for k in range(6):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=k % 3, lane_ranges=False, latency=-1800.0,
+                tag=bunch_crossing(scenario, cycle))
+        intend(scenario, cycle, truncated=False)
+        cycle += 90
+    host.at(bc_edge(cycle) + 6000.0)
+    host.read(0x20)
+    host.read(0x28)
+    host.read(0x21)
+
+    # a test-mode session with shift and capture, then a chip reset and normal operation again
+    low = host.time + 2000.0
+    high = low + 3600.0
+    scenario.scan(low, high)
+    scenario.window(low - 10.0, high + 6000.0, 0)
+    host.at(high + 200.0)
+    host.read(0x00)
+    host.read(0x04)
+    host.read(0x21)
+    chips = StripChips(scenario)
+    cycle = bc_after(high + 2500.0)
+    for k in range(3):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=2)
+        intend(scenario, cycle, truncated=False, mismatch=False, missing=False, clusters=[2] * LANES)
         cycle += 80
     host.at(bc_edge(cycle) + 6000.0)
     host.read(0x21)
@@ -1209,22 +1386,32 @@ CASES = {
 }
 
 
+def build(name, out):
+    try:
+        return name, CASES[name](out), False
+    except Ambiguous as exc:
+        return name, f"AMBIGUOUS {name}: {exc}", True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
                                                       "cases"))
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    names = [name for name in CASES if not args.only or name in args.only]
+    # the slowest cases first, so that the pool finishes together
+    names.sort(key=lambda name: name != "fullqueue")
+    with multiprocessing.Pool(max(1, min(args.jobs, len(names)))) as pool:
+        results = pool.starmap(build, [(name, args.out) for name in names])
     failed = False
-    for name, fn in CASES.items():
-        if args.only and name not in args.only:
-            continue
-        try:
-            print(fn(args.out))
-        except Ambiguous as exc:
-            print(f"AMBIGUOUS {name}: {exc}")
-            failed = True
+    for name in CASES:
+        for done, text, bad in results:
+            if done == name:
+                print(text)
+                failed = failed or bad
     sys.exit(1 if failed else 0)
 
 

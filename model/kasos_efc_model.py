@@ -136,6 +136,7 @@ class Scenario:
         self.triggers = []
         self.commands = []
         self.resets = []
+        self.scans = []
         self.spi = []
         self.windows = []
         self.end_time = None
@@ -162,6 +163,11 @@ class Scenario:
 
     def reset(self, low, high):
         self.resets.append((low, high))
+
+    def scan(self, low, high):
+        # a test-mode session ends with a chip reset, so the model sees one reset over all of it
+        self.resets.append((low, high))
+        self.scans.append((low, high))
 
     def write(self, time, address, data, **kw):
         access = Spi(time, True, address, data, **kw)
@@ -890,10 +896,8 @@ class Model:
         lane.late.append((bc, why))
 
     def late_take(self, lane, tag):
-        for j, (bc, why) in enumerate(lane.late):
+        for j, (bc, _) in enumerate(lane.late):
             if bc == tag:
-                if why in ("parity", "dropped"):
-                    self.note(f"lane {lane.index}: late match on an entry from a {why} fragment (tag {tag})")
                 del lane.late[j]
                 return True
         return False
@@ -1050,7 +1054,7 @@ class Model:
         tag = word.tag
         if word.hpar_error:
             self.count("parity")
-            self.accept(lane, word, current, mismatch=True, why="parity")
+            self.accept(lane, word, current, mismatch=True)
             return
         if tag == current.bc:
             self.accept(lane, word, current)
@@ -1073,22 +1077,19 @@ class Model:
             return
         self.count("mismatch")
         self.late_add(lane, current.bc, "mismatch")
-        self.accept(lane, word, current, mismatch=True, why=None)
+        self.accept(lane, word, current, mismatch=True)
 
-    def accept(self, lane, word, e, mismatch=False, why=None):
+    def accept(self, lane, word, e, mismatch=False):
         i = lane.index
         if word.lost:
             e.lost_seen = True
         e.state[i] = "acc"
         if mismatch:
             e.mismatch = True
-            if why == "parity":
-                self.late_add(lane, e.bc, "parity")
         if word.dropped:
             e.missing = True
             self.count("missing")
             self.count("dropped")
-            self.late_add(lane, e.bc, "dropped")
         if word.stored:
             lane.state = "body"
             lane.body_event = e

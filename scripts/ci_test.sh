@@ -24,7 +24,7 @@ step() {
     fi
 }
 
-step signoff_function signoff run signoff/kasos_efc.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+step signoff_function signoff run signoff/kasos_efc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step flow make ci-flow
 step signoff_early signoff run signoff/kasos_efc.toml --early build/kasos_efc/3_place.odb -j 8 --out build/signoff/ci_early
 step controllers scripts/check_controllers.sh

@@ -10,6 +10,7 @@ module kasos_efc_tb;
   localparam int RECORDS = 32768;
   localparam int MAX_CLUSTERS = 512;
   localparam int MAX_ERRORS = 20;
+  localparam real SCAN_PERIOD = 40.0;
 
   localparam logic [7:0] REC_HEADER = 8'h00;
   localparam logic [7:0] REC_PACKET = 8'h01;
@@ -18,6 +19,7 @@ module kasos_efc_tb;
   localparam logic [7:0] REC_RESET = 8'h10;
   localparam logic [7:0] REC_SPI = 8'h11;
   localparam logic [7:0] REC_WINDOW = 8'h12;
+  localparam logic [7:0] REC_SCAN = 8'h13;
   localparam logic [7:0] REC_EVENT = 8'h20;
   localparam logic [7:0] REC_CLUSTERS = 8'h21;
   localparam logic [7:0] REC_TRIAL = 8'h30;
@@ -41,6 +43,9 @@ module kasos_efc_tb;
   logic        spi_sck = 1'b0;
   logic        spi_cs_n = 1'b1;
   logic        spi_mosi = 1'b0;
+  logic        scan_clk = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
   wire  [7:0]  up_data;
   wire         up_clk_out;
   wire         spi_miso;
@@ -59,9 +64,9 @@ module kasos_efc_tb;
     .spi_cs_n  (spi_cs_n),
     .spi_mosi  (spi_mosi),
     .spi_miso  (spi_miso),
-    .scan_clk  (1'b0),
-    .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .scan_clk  (scan_clk),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
     .scan_in   (4'b0000),
     .scan_out  (scan_out)
   );
@@ -228,6 +233,70 @@ module kasos_efc_tb;
     end
   end
 
+  // test mode as the tester runs it: scan_en moves only with scan_clk held low for a period on each side,
+  // shift passes scan_clk pulse for pulse and each capture gives exactly two clk_core pulses, all seen on
+  // up_clk_out. The session ends in a chip reset.
+  bit scan_session = 1'b0;
+  int up_clk_pulses = 0;
+
+  always @(posedge up_clk_out)
+    up_clk_pulses++;
+
+  task automatic expect_pulses(string phase, int from, int expected);
+    if (up_clk_pulses - from != expected)
+      fail($sformatf("test mode %s: %0d pulses on up_clk_out, expected %0d", phase, up_clk_pulses - from, expected));
+  endtask
+
+  task automatic scan_pulse();
+    #(SCAN_PERIOD / 2) scan_clk = 1'b1;
+    #(SCAN_PERIOD / 2) scan_clk = 1'b0;
+  endtask
+
+  task automatic scan_run(real low, real high);
+    int from;
+    int shifts [3] = '{1, 7, 13};
+    wait_until(low);
+    scan_session = 1'b1;
+    test_mode = 1'b1;
+    #(4 * SCAN_PERIOD);
+    from = up_clk_pulses;
+    #(4 * SCAN_PERIOD);
+    expect_pulses("entry", from, 0);
+    for (int round = 0; round < 3; round++) begin
+      from = up_clk_pulses;
+      scan_en = 1'b1;
+      #(SCAN_PERIOD);
+      for (int p = 0; p < shifts[round]; p++)
+        scan_pulse();
+      #(SCAN_PERIOD);
+      expect_pulses($sformatf("shift %0d", round), from, shifts[round]);
+      from = up_clk_pulses;
+      scan_en = 1'b0;
+      #(SCAN_PERIOD);
+      // a scan_clk pulse for the clk_bc and sck registers, which must not reach up_clk_out
+      scan_pulse();
+      #(2 * SCAN_PERIOD);
+      expect_pulses($sformatf("capture %0d", round), from, 2);
+    end
+    from = up_clk_pulses;
+    #(4 * SCAN_PERIOD);
+    expect_pulses("after the last capture", from, 0);
+    test_mode = 1'b0;
+    #(4 * SCAN_PERIOD);
+    rst_n = 1'b0;
+    wait_until(high);
+    rst_n = 1'b1;
+    reset_release = $realtime;
+    scan_session = 1'b0;
+  endtask
+
+  initial begin
+    #2;
+    for (int r = 1; r < record_count; r++)
+      if (records[r][255:248] == REC_SCAN)
+        scan_run(real'(records[r][247:216]), real'(records[r][215:184]));
+  end
+
   // SPI master, mode 0
   logic [15:0] variables [0:15];
   int          variant = 0;
@@ -328,6 +397,9 @@ module kasos_efc_tb;
           4'd6: if (int'(value) != int'(expect_value) + variant * int'($signed(mask)))
                   fail($sformatf("read %s = %0d, expected %0d for variant %0d", register_name(rec[214:208]), value,
                                  int'(expect_value) + variant * int'($signed(mask)), variant));
+          4'd7: if (value !== rec[103 - 16 * (variant - 1) -: 16])
+                  fail($sformatf("read %s = %0d, expected %0d for variant %0d", register_name(rec[214:208]), value,
+                                 rec[103 - 16 * (variant - 1) -: 16], variant));
           default: ;
         endcase
         #20;
@@ -342,7 +414,8 @@ module kasos_efc_tb;
     #2;
     forever begin
       #997;
-      if (reset_acted && rst_n && $realtime > reset_release + 100.0) begin
+      // in test mode the sck registers run on scan_clk, so both checks hold in functional mode only
+      if (reset_acted && rst_n && !scan_session && $realtime > reset_release + 100.0) begin
         if (scan_out !== 4'b0000)
           fail($sformatf("scan_out is %b in functional mode", scan_out));
         if (spi_cs_n && $realtime > cs_rise_time + 20.0 && spi_miso !== 1'b0)
@@ -423,7 +496,7 @@ module kasos_efc_tb;
   endfunction
 
   always @(negedge up_clk_out) begin
-    if (reset_acted && rst_n && $realtime > reset_release + 50.0) begin
+    if (reset_acted && rst_n && !scan_session && $realtime > reset_release + 50.0) begin
       for (int j = 0; j < 8; j++)
         lane_shift[j] = {lane_shift[j][30:0], up_data[j]};
       if (window_low && up_data !== 8'h00)
@@ -441,9 +514,9 @@ module kasos_efc_tb;
           frame_received(assembled(), $realtime - 31 * 2 * core_period);
         end
       end
-    end else if (locked && !rst_n) begin
+    end else if (locked && (!rst_n || scan_session)) begin
       locked = 1'b0;
-      drop_event("chip reset");
+      drop_event(scan_session ? "test mode" : "chip reset");
     end
   end
 
