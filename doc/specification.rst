@@ -609,3 +609,73 @@ Timing targets
      - at most 2% on each rail
    * - Starting utilization
      - 52%
+
+Verification
+------------
+
+The reference model (``model/``) is written from the interface manual.
+It replays a test case on the testbench's clock grids and gives the
+expected events and register values. Where the manual leaves timing free
+(latencies, buffer depths, frame phase, handshake delays), it runs five
+settings and writes a case only when all five agree. The testbench
+(``tb/kasos_efc_tb.sv``) drives the ports from the case files in
+``tests/cases``, locks onto the uplink by an exact idle frame, checks the
+CRC and structure of every frame and compares each event lane by lane,
+in order, with the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - All lanes busy; the frame period (``frame_cycles``) and the activity for power.
+   * - ``latency``
+     - A lone one-cluster fragment per lane, swept against the frame close; ``queue_latency_cycles``.
+   * - ``idle``
+     - No trigger, idle frames only; the idle power window.
+   * - ``overload``
+     - All lanes at 15 clusters above the frame rate, truncation entry and exit (DR-5).
+   * - ``errors``
+     - Parity errors (DR-9), a late fragment and a flipped tag (DR-3), mismatches, missing fragments and overflow, on every lane.
+   * - ``resets``
+     - Each reset alone in mid-traffic, each followed by an access in the first allowed cycle (DR-6, R2-4).
+   * - ``status``
+     - Counters changed with no SPI access, then read (DR-1).
+   * - ``flags``
+     - Flags per frame for events of 0 to 150 clusters (DR-10).
+   * - ``align``
+     - False packets, lost packets, overflow drops by tag, a dead lane, long skips (R2-1, R2-2).
+   * - ``bcoffset``
+     - Strip-chip counters at every offset, BCR (R2-3).
+   * - ``fullqueue``
+     - Full queues on every lane, the dropped flag and the ``lost`` field (R2-5).
+   * - ``registers``
+     - The register map, thresholds of 256 and more, and a test-mode session that counts the pulses on ``up_clk_out`` per the tester protocol.
+
+The clock controllers have a testbench of their own
+(``tb/clock_controller_tb.sv``, ``scripts/check_controllers.sh``), which
+changes scan_en at random phase against each functional clock.
+
+Seven of the mutants that sign-off draws survive. Each was examined, and
+none changes what the ports show:
+
+* the lane receiver's ``start_pulse`` and ``dropped`` and the reader's
+  ``issued`` without their reset, because their inputs hold them at the
+  reset value from the first clock edge inside the reset, or the first
+  use rewrites them;
+* controller B's scan-enable synchronizer without its reset, which is
+  cleared at the first rx_clk edge in reset, and rx_clk reaches no port
+  in test mode;
+* the event table's truncated flags without their reset, since every
+  entry is written when its event opens;
+* ``in_packet`` stuck at 1 in the receiver's cluster-done term, which the
+  cluster field already implies;
+* the tie-break of merge node 1 between two equally full inputs, because
+  the interleaving of lanes is free.
+
+The testbench's clocks are frequency-locked at their nominal periods, so
+the crossings see only a few phase relations and no metastability. The
+overload run is held to invariants, not to exact events, because its
+outcome depends on timing that the manual leaves free.
