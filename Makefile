@@ -10,7 +10,7 @@ export BUILD_DIR SDC_DIR EVENTS
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place check-floorplan ci-flow flow-rebuild clean-flow layout-image
+.PHONY: synth floorplan place check-floorplan cts grt route eco finish gds signoff ci-flow flow-rebuild clean-flow layout-image
 .DELETE_ON_ERROR:
 
 # A stage runs again when the content of its inputs changes, never for a date. Each key hashes the
@@ -26,18 +26,52 @@ OPENROAD_VERSION := $(shell openroad -version)
 
 SYNTH_KEY := $(call key,$(RTL) flow/synth.tcl $(SETUP),EVENTS=$(EVENTS) $(YOSYS_VERSION))
 FLOORPLAN_KEY := $(call key,flow/$(DESIGN)/floorplan.tcl $(SETUP) $(LIBRARY),$(SYNTH_KEY) $(OPENROAD_VERSION))
-PLACE_KEY := $(call key,flow/$(DESIGN)/place.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(FLOORPLAN_KEY))
+PLACE_KEY := $(call key,flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(FLOORPLAN_KEY))
 CHECK_KEY := $(call key,scripts/check_floorplan.tcl $(SETUP),$(PLACE_KEY))
+CTS_KEY := $(call key,flow/$(DESIGN)/clock.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(PLACE_KEY))
+GRT_KEY := $(call key,flow/$(DESIGN)/route.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(CTS_KEY))
+ROUTE_KEY := $(call key,flow/$(DESIGN)/detail_route.tcl $(SETUP) $(LIBRARY),$(GRT_KEY))
+ECO_ROUNDS := func:slow,fast:design capture:fast:hold func:fast:hold shift:fast:hold func:typ:hold func:slow:setup,hold
+ECO_KEY := $(call key,flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ROUTE_KEY) $(ECO_ROUNDS))
+FINISH_KEY := $(call key,flow/$(DESIGN)/finish.tcl flow/lib/stream_gds.py flow/lib/fill_active.py $(SETUP) $(LIBRARY),$(ECO_KEY))
 
 # a stamp without its database counts for nothing
 $(if $(wildcard $(BUILD_DIR)/1_synth.v),,$(shell rm -f $(STAMPS)/synth.*))
 $(if $(wildcard $(BUILD_DIR)/2_floorplan.odb),,$(shell rm -f $(STAMPS)/floorplan.*))
 $(if $(wildcard $(BUILD_DIR)/3_place.odb),,$(shell rm -f $(STAMPS)/place.*))
+$(if $(wildcard $(BUILD_DIR)/4_cts.odb),,$(shell rm -f $(STAMPS)/cts.*))
+$(if $(wildcard $(BUILD_DIR)/5_1_grt.odb),,$(shell rm -f $(STAMPS)/grt.*))
+$(if $(wildcard $(BUILD_DIR)/5_route.odb),,$(shell rm -f $(STAMPS)/route.*))
+$(if $(wildcard $(BUILD_DIR)/5_eco.odb),,$(shell rm -f $(STAMPS)/eco.*))
+$(if $(wildcard $(BUILD_DIR)/6_final.gds),,$(shell rm -f $(STAMPS)/finish.*))
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 place: $(STAMPS)/place.$(PLACE_KEY)
 check-floorplan: $(STAMPS)/check.$(CHECK_KEY)
+cts: $(STAMPS)/cts.$(CTS_KEY)
+grt: $(STAMPS)/grt.$(GRT_KEY)
+route: $(STAMPS)/route.$(ROUTE_KEY)
+eco: $(STAMPS)/eco.$(ECO_KEY)
+finish gds: $(STAMPS)/finish.$(FINISH_KEY)
+
+# one openroad session: log name, environment, script
+define session
+	@start=$$(date +%s); \
+	$(2) openroad -no_init -exit $(3) > $(BUILD_DIR)/$(1).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$(1).time
+endef
+
+# a timing report of each mode, side by side with two threads each: stage, parasitics
+define mode_timing
+	@status=0; \
+	for mode in $(MODES); do \
+	  STAGE=$(1) MODE=$$mode THREADS=2 CLOCKS_PROPAGATED=1 PARASITICS=$(2) openroad -no_init -exit flow/lib/timing.tcl > $(BUILD_DIR)/$(1)_$$mode.log 2>&1 & \
+	done; \
+	for job in $(MODES); do wait -n || status=1; done; \
+	for mode in $(MODES); do tail -3 $(BUILD_DIR)/$(1)_$$mode.log | grep -E "^$(1)|ERROR" ; done; \
+	exit $$status
+endef
 
 $(STAMPS)/synth.$(SYNTH_KEY):
 	@mkdir -p $(STAMPS) $(REPORTS)
@@ -79,6 +113,67 @@ $(STAMPS)/check.$(CHECK_KEY): | $(STAMPS)/place.$(PLACE_KEY)
 	@grep -q "^check_floorplan: PASS" $(REPORTS)/check_floorplan.rpt
 	touch $@
 
+# Clock tree, then timing repair one mode and one corner at a time, as sign-off times them: with both corners
+# loaded, up_clk takes its divider's slow latency at the fast corner too. Shift gets its own hold repair,
+# since the scan hops are timed only there.
+$(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
+	rm -f $(STAMPS)/cts.* $(BUILD_DIR)/4_*.odb $(REPORTS)/4_*
+	$(call session,4_1_tree,,flow/$(DESIGN)/clock.tcl)
+	$(call session,4_2_setup,STAGE_IN=4_1_tree STAGE_OUT=4_2_setup MODE=func CORNER=slow CHECKS=setup,flow/lib/repair.tcl)
+	$(call session,4_3_capture,STAGE_IN=4_2_setup STAGE_OUT=4_3_capture MODE=capture CORNER=slow CHECKS=setup,flow/lib/repair.tcl)
+	$(call session,4_4_hold,STAGE_IN=4_3_capture STAGE_OUT=4_4_hold MODE=func CORNER=fast CHECKS=hold,flow/lib/repair.tcl)
+	$(call session,4_5_shift,STAGE_IN=4_4_hold STAGE_OUT=4_5_shift MODE=shift CORNER=fast CHECKS=hold,flow/lib/repair.tcl)
+	$(call session,4_6_capture,STAGE_IN=4_5_shift STAGE_OUT=4_6_capture MODE=capture CORNER=fast CHECKS=hold,flow/lib/repair.tcl)
+	$(call session,4_cts,STAGE_IN=4_6_capture STAGE_OUT=4_cts MODE=func CORNER=slow CHECKS="setup hold",flow/lib/repair.tcl)
+	@cat $(REPORTS)/4_cts_clocks_tree.rpt
+	$(call mode_timing,4_cts,placement)
+	touch $@
+
+# global route, stopping on overflow, with the repair and antenna diodes that precede detailed routing
+$(STAMPS)/grt.$(GRT_KEY): | $(STAMPS)/cts.$(CTS_KEY)
+	rm -f $(STAMPS)/grt.* $(BUILD_DIR)/5_1_grt.odb
+	$(call session,5_1_grt,,flow/$(DESIGN)/route.tcl)
+	@grep -E "^Total  |GRT-0018" $(BUILD_DIR)/5_1_grt.log | tail -2
+	touch $@
+
+$(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/grt.$(GRT_KEY)
+	rm -f $(STAMPS)/route.* $(BUILD_DIR)/5_route.odb
+	$(call session,5_route,,flow/$(DESIGN)/detail_route.tcl)
+	@grep -E "DRT-0199|Number of violations|ANT-" $(BUILD_DIR)/5_route.log | tail -4
+	touch $@
+
+# ECO on the routed database, one mode and corner a round, each with extracted parasitics and rerouting only
+# what it changed; a round with nothing to mend passes the database on
+$(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco.* $(BUILD_DIR)/5_eco*.odb
+	@input=5_route; index=1; \
+	for round in $(ECO_ROUNDS); do \
+	  IFS=: read mode corner check <<< "$$round"; \
+	  output=5_eco_$$index; start=$$(date +%s); \
+	  STAGE_IN=$$input STAGE_OUT=$$output MODE=$$mode CORNER=$$corner CHECKS=$$check \
+	    openroad -no_init -exit flow/$(DESIGN)/eco.tcl > $(BUILD_DIR)/$$output.log 2>&1 || { tail -30 $(BUILD_DIR)/$$output.log; exit 1; }; \
+	  echo "$$output $$round $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$$output.time; \
+	  input=$$output; index=$$((index + 1)); \
+	done; \
+	cp $(BUILD_DIR)/$$input.odb $(BUILD_DIR)/5_eco.odb
+	touch $@
+
+$(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/eco.$(ECO_KEY)
+	rm -f $(STAMPS)/finish.* $(BUILD_DIR)/6_*
+	$(call session,6_final,,flow/$(DESIGN)/finish.tcl)
+	$(call mode_timing,6_final,extraction)
+	touch $@
+
+# Sign-off reads the paths in signoff/$(DESIGN).toml, so it runs on the default build folder only.
+# The own checks and their self-tests run even when sign-off fails, so that one run gives every figure.
+signoff: finish
+	@test "$(BUILD_DIR)" = "build/$(DESIGN)" || { echo "make signoff needs BUILD_DIR=build/$(DESIGN)"; exit 1; }
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN)_make || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	SELFTEST_SIMULATIONS=1 scripts/selftest.sh || status=1; \
+	exit $$status
+
 ci-flow: check-floorplan
 	@cat $(REPORTS)/*.time
 
@@ -96,3 +191,32 @@ layout-image: place
 .PHONY: test
 test:
 	scripts/ci_test.sh
+
+# The project's own checks of the targets that sign-off does not measure, each on the newest database of the
+# build folder. own-checks runs all four and fails if any fails.
+OWN_CHECKS := check-utilization check-clocks check-scan check-power
+.PHONY: own-checks $(OWN_CHECKS)
+
+define own_check
+	@mkdir -p $(REPORTS)
+	@start=$$(date +%s); $(2) > $(REPORTS)/$(1).rpt 2>&1; status=$$?; \
+	if grep -q '^database' $(REPORTS)/$(1).rpt; then sed -n '/^database/,$$p' $(REPORTS)/$(1).rpt; \
+	else tail -20 $(REPORTS)/$(1).rpt; fi | grep -v -e '^\[INFO' -e '^\[WARNING'; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$(1).time; \
+	exit $$status
+endef
+
+check-utilization:
+	$(call own_check,check_utilization,openroad -no_init -exit scripts/check_utilization.tcl)
+
+check-clocks:
+	$(call own_check,check_clocks,openroad -no_init -exit scripts/check_clocks.tcl)
+
+check-scan:
+	$(call own_check,check_scan,scripts/check_scan.sh)
+
+check-power:
+	$(call own_check,check_power,scripts/check_power.sh)
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status

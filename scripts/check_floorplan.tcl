@@ -10,7 +10,10 @@ set specified [dict create \
   sram RM_IHPSG13_2P_256x32_c2_bm_bist \
   scan_excluded {u_controller_a u_controller_b} \
   chains 4 \
-  chain_tolerance 0.10]
+  chain_tolerance 0.10 \
+  chain_heads {rx_clk {} {} {up_clk clk_bc sck}} \
+  clock_roots {rx_clk u_controller_b.u_switch.u_cell clk_core u_controller_a.u_switch.u_cell up_clk u_up_clk_mux.u_cell
+    clk_bc u_bc_clk_mux.u_cell sck u_sck_mux.u_cell}]
 
 set failures 0
 proc result {ok item detail} {
@@ -406,57 +409,245 @@ result [expr {[llength $plain] == 0 && $scan > 0}] "scan flops" \
   [expr {[llength $plain] == 0 ? "$scan scan flops, every flop outside the controllers" : "[llength $plain] plain flops, such as [lrange $plain 0 2]"}]
 
 # chains, traced from the scan_in pads through SCD pins
-set lengths {}
+# A scan flop belongs to the clock root that reaches its clock pin through gates and buffers.
+set roots [dict get $specified clock_roots]
+set root_insts {}
+foreach {clock name} $roots {
+  lappend root_insts [$block findInst $name]
+}
+set domain_of [dict create]
+foreach {clock name} $roots {
+  set inst [$block findInst $name]
+  set queue [expr {$inst eq "NULL" ? {} : [list [[$inst findITerm X] getNet]]}]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$inst in $root_insts} continue
+      if {([string match sg13g2_sdf* $master] && $pin eq "CLK") || ([string match sg13g2_dllrq* $master] && $pin eq "GATE_N")} {
+        dict set domain_of $inst $clock
+      } elseif {[regexp {^sg13g2_(slgcp|lgcp|buf|inv|dlygate)} $master] && $pin in {CLK A}} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
+# scan pins reached from a net through buffers, inverters, delay cells and lockup latches
+proc scan_successors {net} {
+  set found {}
+  set stack [list [list $net 0 {}]]
+  set seen [dict create]
+  while {[llength $stack] > 0} {
+    set stack [lassign $stack entry]
+    lassign $entry net inversions latches
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+        lappend found [list $inst $inversions $latches]
+      } elseif {[string match sg13g2_IOPadOut* $master] && [string match u_pad_scan_out_* [$inst getName]]} {
+        lappend found [list $inst $inversions $latches]
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dllrq)} $master] && $pin in {A D}} {
+        set more_inversions [expr {$inversions + [string match sg13g2_inv* $master]}]
+        set more_latches [expr {[string match sg13g2_dllrq* $master] ? [concat $latches [list $inst]] : $latches}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend stack [list [$output getNet] $more_inversions $more_latches]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops [masters_like $block sg13g2_sdf*]
 set stitched 0
-foreach flop [masters_like $block sg13g2_sdf*] {
+foreach flop $scan_flops {
   if {[[$flop findITerm SCD] getNet] ne "NULL"} {
     set stitched 1
     break
   }
 }
 if {!$stitched} {
-  puts [format "SKIP  %-24s %s" "scan chains" "not stitched yet: no SCD pin is connected, so chain count and length are not judged"]
+  result 0 "scan chains" "not stitched: no SCD pin is connected"
 } else {
+  set chains {}
+  set broken {}
+  set in_chain [dict create]
   for {set chain 0} {$chain < [dict get $specified chains]} {incr chain} {
     set pad [$block findInst u_pad_scan_in_$chain]
     set net [expr {$pad eq "NULL" ? "NULL" : [[$pad findITerm p2c] getNet]}]
-    set length 0
-    set seen [dict create]
-    while {$net ne "NULL"} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SCD" && ![dict exists $seen $inst]} {
-          dict set seen $inst 1
-          incr length
-          set next [[$inst findITerm Q] getNet]
-          break
-        } elseif {[[$iterm getMTerm] getIoType] eq "INPUT" && ![dict exists $seen $inst] &&
-                  [regexp {^sg13g2_(buf|inv|dllrq|dlygate)} [[$inst getMaster] getName]]} {
-          # through buffers and lockup latches
-          dict set seen $inst 1
-          foreach candidate [$inst getITerms] {
-            if {[[$candidate getMTerm] getIoType] eq "OUTPUT"} {
-              set next [$candidate getNet]
-            }
-          }
-          break
-        }
+    set hops {}
+    set ended 0
+    while {1} {
+      set next [scan_successors $net]
+      if {[llength $next] != 1} {
+        lappend broken "chain $chain: [llength $next] scan successors after [llength $hops] flops"
+        break
       }
-      set net $next
+      lassign [lindex $next 0] inst inversions latches
+      if {$inversions % 2} {
+        lappend broken "chain $chain inverts before [$inst getName]"
+      }
+      if {[string match u_pad_scan_out_* [$inst getName]]} {
+        if {[$inst getName] ne "u_pad_scan_out_$chain"} {
+          lappend broken "chain $chain ends at [$inst getName]"
+        }
+        set ended 1
+        break
+      }
+      if {[dict exists $in_chain $inst]} {
+        lappend broken "chain $chain meets [$inst getName] again"
+        break
+      }
+      dict set in_chain $inst $chain
+      lappend hops [list $inst $latches]
+      set net [[$inst findITerm Q] getNet]
     }
-    lappend lengths $length
+    if {!$ended} {
+      lappend broken "chain $chain does not reach u_pad_scan_out_$chain"
+    }
+    lappend chains $hops
   }
-  set quarter [expr {$scan / double([dict get $specified chains])}]
+  set lengths [lmap hops $chains { llength $hops }]
+  set total [expr [join $lengths +]]
+  set unscanned [expr {[llength $scan_flops] - [dict size $in_chain]}]
+  result [expr {[llength $broken] == 0 && $unscanned == 0}] "scan chains" \
+    [expr {[llength $broken] == 0 && $unscanned == 0 ? "[llength $chains] chains from scan_in to scan_out through all [llength $scan_flops] scan flops" : \
+    "[join [lrange $broken 0 3] {, }][expr {$unscanned ? ", $unscanned scan flops on no chain" : ""}]"}]
+
+  set quarter [expr {[llength $scan_flops] / double([dict get $specified chains])}]
   set balanced 1
   foreach length $lengths {
     if {abs($length - $quarter) > [dict get $specified chain_tolerance] * $quarter} {
       set balanced 0
     }
   }
-  set total [expr [join $lengths +]]
-  result [expr {$balanced && $total == $scan}] "scan chains" \
-    [format "lengths %s for %d scan flops (quarter %.0f +- 10%%)" $lengths $scan $quarter]
+  result $balanced "scan chain balance" [format "lengths %s for %d scan flops (quarter %.0f +- 10%%)" $lengths [llength $scan_flops] $quarter]
+
+  # a lockup latch, open on the launching clock, at every change of clock and nowhere else
+  set changes 0
+  set faults {}
+  set chain -1
+  foreach hops $chains {
+    incr chain
+    set previous ""
+    foreach hop $hops {
+      lassign $hop flop latches
+      set clock [expr {[dict exists $domain_of $flop] ? [dict get $domain_of $flop] : "none"}]
+      if {$clock eq "none"} {
+        lappend faults "[$flop getName] has no clock root"
+      }
+      if {$previous ne ""} {
+        set launch [dict get $domain_of $previous]
+        if {$launch ne $clock} {
+          incr changes
+          if {[llength $latches] != 1} {
+            lappend faults "chain $chain: $launch to $clock at [$flop getName] through [llength $latches] latches"
+          }
+        } elseif {[llength $latches] > 0} {
+          lappend faults "chain $chain: latch within $clock at [$flop getName]"
+        }
+        foreach latch $latches {
+          set gate [expr {[dict exists $domain_of $latch] ? [dict get $domain_of $latch] : "none"}]
+          set reset [[$latch findITerm RESET_B] getNet]
+          set tied 0
+          if {$reset ne "NULL"} {
+            foreach iterm [$reset getITerms] {
+              if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+                set tied 1
+              }
+            }
+          }
+          if {$gate ne $launch || !$tied} {
+            lappend faults "[$latch getName] opens on $gate, launch $launch, reset [expr {$tied ? "high" : "not tied high"}]"
+          }
+        }
+      }
+      set previous $flop
+    }
+  }
+  result [expr {[llength $faults] == 0}] "scan lockup latches" \
+    [expr {[llength $faults] == 0 ? "$changes clock changes, each through one latch on the launching clock" : [join [lrange $faults 0 3] {, }]}]
+
+  # chain 0 opens with every rx_clk flop, chain 3 with every up_clk, clk_bc and sck flop, clk_core fills the rest
+  set heads [dict get $specified chain_heads]
+  set faults {}
+  set chain -1
+  foreach hops $chains {
+    incr chain
+    set wanted [lindex $heads $chain]
+    set head {}
+    set rest {}
+    foreach hop $hops {
+      set clock [dict get $domain_of [lindex $hop 0]]
+      if {[llength $rest] == 0 && $clock ne "clk_core"} {
+        lappend head $clock
+      } else {
+        lappend rest $clock
+      }
+    }
+    foreach clock [lsort -unique $head] {
+      if {$clock ni $wanted} {
+        lappend faults "chain $chain opens with $clock"
+      }
+    }
+    foreach clock [lsort -unique $rest] {
+      if {$clock ne "clk_core"} {
+        lappend faults "chain $chain holds $clock after clk_core"
+      }
+    }
+    foreach clock $wanted {
+      set count 0
+      dict for {flop flop_clock} $domain_of {
+        if {$flop_clock eq $clock && [string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+          incr count
+        }
+      }
+      if {[llength [lsearch -all $head $clock]] != $count} {
+        lappend faults "chain $chain opens with [llength [lsearch -all $head $clock]] of $count $clock flops"
+      }
+    }
+  }
+  result [expr {[llength $faults] == 0}] "scan chain grouping" \
+    [expr {[llength $faults] == 0 ? "chain 0 opens with rx_clk, chain 3 with up_clk, clk_bc and sck, clk_core fills every chain" : [join [lrange $faults 0 3] {, }]}]
+
+  # ends, and the controllers kept out
+  set faults {}
+  set chain -1
+  foreach hops $chains {
+    incr chain
+    set last [lindex $hops end 0]
+    if {$last ne "" && [string match *stage_1* [$last getName]]} {
+      lappend faults "chain $chain ends on [$last getName]"
+    }
+    foreach hop $hops {
+      set flop [lindex $hop 0]
+      foreach prefix [dict get $specified scan_excluded] {
+        if {[string match "$prefix.*" [$flop getName]]} {
+          lappend faults "chain $chain holds [$flop getName]"
+        }
+      }
+    }
+  }
+  result [expr {[llength $faults] == 0}] "scan chain ends" \
+    [expr {[llength $faults] == 0 ? "no chain ends on a synchronizer's first stage, no controller register scanned" : [join [lrange $faults 0 3] {, }]}]
 }
 
 # routing layers

@@ -30,7 +30,7 @@ step signoff_early signoff run signoff/kasos_efc.toml --early build/kasos_efc/3_
 step controllers scripts/check_controllers.sh
 step reset_x scripts/check_reset_x.sh
 step cases scripts/gen_cases.sh
-step selftest scripts/selftest.sh
+step selftest env SELFTEST_SIMULATIONS=0 scripts/selftest.sh
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"

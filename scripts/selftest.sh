@@ -76,5 +76,77 @@ else
     expect_failure gen_cases "differs from the model" env CASES_DIR=$work/cases scripts/gen_cases.sh
 fi
 
+# the own checks of the targets take the newest database of the build folder
+build=${BUILD_DIR:-build/kasos_efc}
+newest=""
+for stage in 6_final 5_eco 5_route 5_1_grt 4_cts 3_place; do
+    if [ -f "$build/$stage.odb" ]; then
+        newest=$stage
+        break
+    fi
+done
+
+# utilization check on a floorplan without its SRAMs
+mkdir -p "$work/no_srams"
+GOOD_DB=$build/2_floorplan.odb BAD_DB=$work/no_srams/2_floorplan.odb openroad -no_init -exit tests/faults/drop_srams.tcl \
+    > "$work/drop_srams.log" 2>&1
+if [ -z "$newest" ] || ! grep -q "^removing" "$work/drop_srams.log" || [ ! -f "$work/no_srams/2_floorplan.odb" ]; then
+    echo "FAIL  check_utilization: the fault could not be planted, see $work/drop_srams.log"
+    failed=$((failed + 1))
+else
+    ln -sf "$(cd "$build" && pwd)/$newest.odb" "$work/no_srams/$newest.odb"
+    expect_failure check_utilization "^start .*FAIL" \
+        env BUILD_DIR=$work/no_srams openroad -no_init -exit scripts/check_utilization.tcl
+fi
+
+# clock check on a database whose lane 0 capture register is clocked three delay cells late
+mkdir -p "$work/late_clock"
+if [ -n "$newest" ]; then
+    GOOD_DB=$build/$newest.odb BAD_DB=$work/late_clock/$newest.odb openroad -no_init -exit tests/faults/delay_lane_clock.tcl \
+        > "$work/delay_lane_clock.log" 2>&1
+fi
+if [ -z "$newest" ] || ! grep -q "^delaying" "$work/delay_lane_clock.log" || [ ! -f "$work/late_clock/$newest.odb" ]; then
+    echo "FAIL  check_clocks: the fault could not be planted in ${newest:-no database}, see $work/delay_lane_clock.log"
+    failed=$((failed + 1))
+else
+    expect_failure check_clocks "^lane capture .*FAIL" \
+        env BUILD_DIR=$work/late_clock STAGE=$newest openroad -no_init -exit scripts/check_clocks.tcl
+fi
+
+# The scan and power checks simulate the whole netlist, which takes about a quarter of an hour, so the
+# test command leaves their self-tests to make own-checks (SELFTEST_SIMULATIONS=1).
+if [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
+    # scan check on a database whose first flop of chain 1 never shifts
+    mkdir -p "$work/stuck_chain"
+    if [ -n "$newest" ]; then
+        GOOD_DB=$build/$newest.odb BAD_DB=$work/stuck_chain/$newest.odb openroad -no_init -exit tests/faults/hold_scan_enable.tcl \
+            > "$work/hold_scan_enable.log" 2>&1
+    fi
+    if [ -z "$newest" ] || ! grep -q "^tying" "$work/hold_scan_enable.log" || [ ! -f "$work/stuck_chain/$newest.odb" ]; then
+        echo "FAIL  check_scan: the fault could not be planted in ${newest:-no database}, see $work/hold_scan_enable.log"
+        failed=$((failed + 1))
+    else
+        expect_failure check_scan "^1 .*FAIL" \
+            env BUILD_DIR=$work/stuck_chain STAGE=$newest SCAN_BUILD=$work/scan scripts/check_scan.sh
+    fi
+
+    # power check on a database whose core_data and rx_lane gates are held open
+    mkdir -p "$work/open_gates"
+    if [ -n "$newest" ]; then
+        GOOD_DB=$build/$newest.odb BAD_DB=$work/open_gates/$newest.odb openroad -no_init -exit tests/faults/open_root_gates.tcl \
+            > "$work/open_root_gates.log" 2>&1
+    fi
+    if [ -z "$newest" ] || [ "$(grep -c "^holding" "$work/open_root_gates.log")" -ne 11 ] || [ ! -f "$work/open_gates/$newest.odb" ]; then
+        echo "FAIL  check_power: the fault could not be planted in ${newest:-no database}, see $work/open_root_gates.log"
+        failed=$((failed + 1))
+    else
+        expect_failure check_power "^idle standard-cell power .*FAIL" \
+            env BUILD_DIR=$work/open_gates STAGE=$newest POWER_BUILD=$work/power scripts/check_power.sh
+    fi
+
+else
+    echo "NOTE  check_scan, check_power: self-tests not run here (SELFTEST_SIMULATIONS=0); make own-checks runs them"
+fi
+
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -40,6 +40,9 @@ foreach inst $band_registers {
   $inst setPlacementStatus PLACED
 }
 
+# scan chains by location
+source flow/kasos_efc/scan.tcl
+
 # ties next to their loads
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO

@@ -25,7 +25,13 @@ set corner_libs [dict create \
   fast [list \
     $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-    $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
+    $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib] \
+  typ [list \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]]
+# sessions that repair across corners load these two; the typical corner is checked on its own
+set flow_corners {slow fast}
 
 # synthesis
 set synth_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
@@ -69,3 +75,32 @@ set max_signal_layer Metal5
 set max_supply_layer TopMetal2
 set place_density 0.60
 set test_controls {test_mode scan_en}
+
+# clock tree and repair
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 300
+set trunk_buffers 2
+set clock_skew_window 0.55
+set shift_alignment 3.2
+set setup_margin 0.05
+set hold_margin 0.05
+
+# routing
+set metal2_adjustment 0.65
+set metal3_adjustment 0.45
+set upper_adjustment 0.10
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set port_delay_cell sg13g2_dlygate4sd1_1
+
+# final layout
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set cell_gds [list \
+  $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $kit/sg13g2_io/gds/sg13g2_io.gds \
+  $platform/gds/bondpad_70x70.gds \
+  $kit/sg13g2_sram/gds/$sram_master.gds]
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_.*}

@@ -19,12 +19,16 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
-proc read_libraries {} {
-  global corner_libs threads
+# A session with one corner loaded sees a divided clock's latency at that corner alone, as sign-off does.
+proc read_libraries {{corners {}}} {
+  global corner_libs flow_corners threads
   set_thread_count $threads
-  define_corners {*}[dict keys $corner_libs]
-  dict for {corner libs} $corner_libs {
-    foreach lib $libs {
+  if {[llength $corners] == 0} {
+    set corners $flow_corners
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] {
       read_liberty -corner $corner $lib
     }
   }
@@ -39,8 +43,8 @@ proc read_views {} {
   read_libraries
 }
 
-proc load_stage {path} {
-  read_libraries
+proc load_stage {path {corners {}}} {
+  read_libraries $corners
   read_db $path
 }
 
@@ -450,4 +454,408 @@ proc share_ties {macro} {
     }
   }
   return $removed
+}
+
+proc instances_named {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# flops and SRAMs reached from a clock root cell through gates, buffers and muxes
+proc clock_sinks {root} {
+  set queue [list [net_of $root X]]
+  set seen [dict create]
+  set sinks {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_flop $inst] || [string match RM_IHPSG13* $master]} {
+        lappend sinks $inst
+      } elseif {[regexp {lgcp|buf|inv|mux2} $master] && [[$iterm getMTerm] getName] in {CLK A A0 A1}} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $sinks]
+}
+
+# Cells moved to one spot for the legalizer to spread, with the gates that serve only them.
+proc move_cluster {cells spot} {
+  set members [dict create]
+  foreach cell $cells {
+    dict set members $cell 1
+  }
+  for {set round 0} {$round < 2} {incr round} {
+    foreach cell [dict keys $members] {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+          set inst [$driver getInst]
+          if {![$driver isOutputSignal] || [dict exists $members $inst] || [is_flop $inst] ||
+              [[$inst getMaster] getType] ne "CORE"} continue
+          set private 1
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+              set private 0
+            }
+          }
+          if {$private} {
+            dict set members $inst 1
+          }
+        }
+      }
+    }
+  }
+  foreach cell [dict keys $members] {
+    $cell setLocation {*}$spot
+    $cell setPlacementStatus PLACED
+  }
+  return [dict keys $members]
+}
+
+# Latest clock arrival at every register and SRAM clock pin, counted from the clock's port, of the edge that
+# reaches the pin first. The controllers' own registers sit before the tree and are left out.
+proc report_clock_insertion {path {excluded {}}} {
+  global sram_master scan_excluded
+  set pins [all_registers -clock_pins]
+  foreach sram [get_cells -filter "ref_name == $sram_master" *] {
+    lappend pins {*}[get_pins -of_objects $sram -filter "name == A_CLK || name == B_CLK"]
+  }
+  set arrivals [dict create]
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set skip 0
+    foreach pattern [concat [lmap prefix $scan_excluded { string cat $prefix .* }] $excluded] {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {$skip} continue
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {[llength $clocks] == 0} continue
+    set arrival [clock_arrival $pin]
+    foreach clock $clocks {
+      dict lappend arrivals $clock [list $arrival $name]
+    }
+    if {[string match *u_lane_receiver.lane_capture_reg/* $name]} {
+      dict lappend arrivals "rx_clk lane capture" [list $arrival $name]
+    }
+  }
+  set lines [list [format "%-20s %6s %9s %9s %7s  %s" group sinks earliest latest skew "latest sink"]]
+  dict for {group entries} $arrivals {
+    set sorted [lsort -real -index 0 $entries]
+    lassign [lindex $sorted 0] earliest
+    lassign [lindex $sorted end] latest latest_name
+    lappend lines [format "%-20s %6d %9.3f %9.3f %7.3f  %s" $group [llength $entries] $earliest $latest \
+      [expr {$latest - $earliest}] $latest_name]
+  }
+  set file [open $path w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts [join $lines "\n"]
+}
+
+# Buffers that the tree builder put between a driver pin and the cells it feeds, where those sit beside it.
+proc remove_tree_buffers {inst pin} {
+  set names {}
+  set queue [list [net_of $inst $pin]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clkbuf_* [$load getName]]} {
+        lappend names [$load getName]
+        lappend queue [net_of $load X]
+      }
+    }
+  }
+  # remove_buffers with no names takes out every buffer in the design
+  if {[llength $names] > 0} {
+    remove_buffers {*}[lmap name $names { get_cells $name }]
+  }
+  return [llength $names]
+}
+
+# a strong buffer right at a weak clock gate's output, to drive the wire to the tree's root
+proc buffer_clock_output {inst pin} {
+  set net [net_of $inst $pin]
+  set box [$inst getBBox]
+  set buffer [insert_buffer -net [$net getName] \
+    -buffer_cell sg13g2_buf_16 -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+    -buffer_name [$inst getName]_drive -net_name [$inst getName]_drive]
+  return $buffer
+}
+
+# Skew repair after the tree
+# The tree builder balances each gated branch on its own, so the gated registers and SRAMs of a clock arrive
+# up to a gate and a subtree later than the free ones. Early branches get delay cells at the highest pin whose
+# registers all arrive early, until every register lies within the window below the latest one.
+set clock_delay_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_2 0.1}
+
+proc clock_sink_pins {} {
+  global sram_master scan_excluded
+  set pins [all_registers -clock_pins]
+  foreach sram [get_cells -filter "ref_name == $sram_master" *] {
+    lappend pins {*}[get_pins -of_objects $sram -filter "name == A_CLK || name == B_CLK"]
+  }
+  set kept {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set skip 0
+    foreach prefix $scan_excluded {
+      if {[string match "$prefix.*" $name]} {
+        set skip 1
+      }
+    }
+    if {!$skip} {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
+
+proc clock_arrival {pin} {
+  return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc subtree_sinks {iterm} {
+  global balance_sinks balance_kept balance_subtrees
+  if {[dict exists $balance_subtrees $iterm]} {
+    return [dict get $balance_subtrees $iterm]
+  }
+  set found {}
+  if {[dict exists $balance_sinks $iterm] || [dict exists $balance_kept $iterm]} {
+    set found [list $iterm]
+  } elseif {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|mux2|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+    foreach output [[$iterm getInst] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend found {*}[subtree_sinks $load]
+        }
+      }
+    }
+  }
+  dict set balance_subtrees $iterm $found
+  return $found
+}
+
+proc sink_range {sinks} {
+  global balance_sinks
+  set low 1e9
+  set high -1e9
+  foreach sink $sinks {
+    if {![dict exists $balance_sinks $sink]} continue
+    set arrival [clock_arrival [dict get $balance_sinks $sink]]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [list $low $high]
+}
+
+# Delay cells have slow edges, so a register or SRAM clock pin behind them gets a buffer of its own last.
+proc delay_clock_pin {iterm sinks low high} {
+  global clock_delay_cells balance_count
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set box [$iterm getBBox]
+  set location [list [microns [$box xMin]] [microns [$box yMin]]]
+  set sink [expr {[llength $sinks] == 1 && [lindex $sinks 0] eq $iterm}]
+  set slow_edge 0
+  for {set step 0} {$step < 12} {incr step} {
+    lassign [sink_range $sinks] first last
+    set need [expr {$low + 0.05 - $first}]
+    set room [expr {$high - 0.05 - $last - ($sink ? 0.12 : 0.0)}]
+    if {$need <= 0} break
+    set chosen ""
+    foreach {cell delay} $clock_delay_cells {
+      if {$delay <= min($need + 0.1, $room)} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} break
+    insert_buffer -buffer_cell $chosen -load_pins $pin -location $location \
+      -buffer_name clock_delay_${balance_count}_ -net_name clock_delay_${balance_count}_
+    incr balance_count
+    set slow_edge [string match *dlygate* $chosen]
+  }
+  if {$sink && $slow_edge} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+      -buffer_name clock_delay_${balance_count}_ -net_name clock_delay_${balance_count}_
+    incr balance_count
+  }
+}
+
+# In shift every chain runs on scan_clk, so the registers at ports of a short tree (clk_bc) would clock far
+# ahead of the others. Delay cells after the tree's root bring its latest register up to the target.
+proc align_clock {clock root pin target} {
+  global clock_delay_cells balance_count
+  set sinks {}
+  foreach sink [clock_sink_pins] {
+    if {$clock in [lmap item [get_property $sink clocks] { get_name $item }]} {
+      lappend sinks $sink
+    }
+  }
+  set net [net_of $root $pin]
+  set box [$root getBBox]
+  for {set step 0} {$step < 12} {incr step} {
+    set last [tcl::mathfunc::max {*}[lmap sink $sinks { clock_arrival $sink }]]
+    set need [expr {$target - $last}]
+    set chosen ""
+    foreach {cell delay} $clock_delay_cells {
+      if {$delay <= $need + 0.05} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} break
+    insert_buffer -net [$net getName] -buffer_cell $chosen -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+      -buffer_name clock_delay_${balance_count}_ -net_name clock_delay_${balance_count}_
+    incr balance_count
+  }
+  puts [format "%s: latest register at %.3f ns" $clock [tcl::mathfunc::max {*}[lmap sink $sinks { clock_arrival $sink }]]]
+}
+
+proc balance_net {net low high} {
+  global balance_kept
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sinks [subtree_sinks $iterm]
+    lassign [sink_range $sinks] first last
+    if {$first >= $low} continue
+    set kept 0
+    foreach sink $sinks {
+      if {[dict exists $balance_kept $sink]} {
+        set kept 1
+        break
+      }
+    }
+    if {!$kept && $last - $first <= $high - $low - 0.1} {
+      delay_clock_pin $iterm $sinks $low $high
+    } else {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          balance_net [$output getNet] $low $high
+        }
+      }
+    }
+  }
+}
+
+# Registers of the clocks in kept, derived from this one, are not delayed with it, nor is the divider that
+# feeds the derived clock's mux.
+proc balance_clock {clock root pin window {kept {}} {kept_mux ""}} {
+  global balance_sinks balance_kept balance_subtrees balance_count
+  set balance_sinks [dict create]
+  set balance_kept [dict create]
+  set balance_subtrees [dict create]
+  if {![info exists balance_count]} {
+    set balance_count 0
+  }
+  set latest -1e9
+  foreach sink [clock_sink_pins] {
+    set clocks [lmap item [get_property $sink clocks] { get_name $item }]
+    if {$clock in $clocks} {
+      dict set balance_sinks [sta::sta_to_db_pin $sink] $sink
+      set latest [expr {max($latest, [clock_arrival $sink])}]
+    } else {
+      foreach name $clocks {
+        if {$name in $kept} {
+          dict set balance_kept [sta::sta_to_db_pin $sink] 1
+        }
+      }
+    }
+  }
+  if {$kept_mux ne ""} {
+    foreach sink [dict keys $balance_sinks] {
+      set queue [list [net_of [$sink getInst] Q]]
+      for {set level 0} {$level < 3 && [llength $queue] > 0} {incr level} {
+        set next {}
+        foreach net $queue {
+          if {$net eq "NULL"} continue
+          foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            if {[[$load getInst] getName] eq $kept_mux} {
+              dict unset balance_sinks $sink
+              dict set balance_kept $sink 1
+            } elseif {[regexp {^sg13g2_(buf|inv)} [[[$load getInst] getMaster] getName]]} {
+              lappend next [net_of [$load getInst] [expr {[string match sg13g2_inv* [[[$load getInst] getMaster] getName]] ? "Y" : "X"}]]
+            }
+          }
+        }
+        set queue $next
+      }
+    }
+  }
+  set before $balance_count
+  balance_net [net_of $root $pin] [expr {$latest - $window}] $latest
+  lassign [sink_range [dict keys $balance_sinks]] first last
+  puts [format "%s: %d delay cells, sinks %.3f to %.3f ns" $clock [expr {$balance_count - $before}] $first $last]
+}
+
+# The SRAM abstract has no antenna areas, so neither the router nor check_antennas sees the gates behind its
+# pins. Each net into a macro gets a diode beside the pin, and each gate that a macro drives gets one too.
+# Nets held by tie cells are left alone, since the tie's diffusion already discharges them.
+proc protect_macro_pins {master diode} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $diode]
+  set count 0
+  foreach macro [instances_of $master] {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} continue
+      set targets {}
+      if {[$iterm isInputSignal]} {
+        lappend targets $iterm
+      } else {
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal] && [$other getInst] ne $macro} {
+            lappend targets $other
+          }
+        }
+      }
+      foreach target $targets {
+        set cell [odb::dbInst_create $block $diode_master macro_diode_$count]
+        [$cell findITerm A] connect $net
+        set box [$target getBBox]
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Nets that the functional constraints hold constant are never repaired, so test_mode and scan_en are released
+# for the electrical repair to get their buffer trees.
+proc repair_design_all {} {
+  global test_controls
+  unset_case_analysis [get_ports $test_controls]
+  repair_design
+  set_case_analysis 0 [get_ports $test_controls]
 }

@@ -11,11 +11,17 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set ::clock_tree_built [expr {[info exists ::env(CLOCKS_PROPAGATED)] && $::env(CLOCKS_PROPAGATED)}]
 read_mode_constraints $sdc_dir/$mode.sdc
-if {!$::clock_tree_built} {
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+} else {
   unset_propagated_clock [all_clocks]
 }
 check_constrained $mode $report_dir/${stage}_${mode}_unconstrained.rpt
-estimate_parasitics -placement
+switch [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}] {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  extraction { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+}
 
 set report $report_dir/${stage}_${mode}.rpt
 close [open $report w]

@@ -1,0 +1,111 @@
+source flow/kasos_efc/setup.tcl
+source flow/lib/flow.tcl
+
+load_stage $build_dir/3_place.odb
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set ::clock_tree_built 0
+read_mode_constraints $sdc_dir/func.sdc
+unset_propagated_clock [all_clocks]
+
+# clock roots
+# Controller A and the core gates go to the centre of the clk_core sinks, above the clk_core pad, and
+# controller B with the rx_ao gate to the west core edge beside the rx_clk pad.
+set core_sinks [clock_sinks [$block findInst u_controller_a.u_switch.u_cell]]
+set x 0.0
+set y 0.0
+foreach sink $core_sinks {
+  set box [$sink getBBox]
+  set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+}
+set core_centre [list [expr {round($x / [llength $core_sinks])}] [expr {round($y / [llength $core_sinks])}]]
+set root_cells [move_cluster [concat [instances_named u_controller_a.*] \
+  [instances_named {u_gate_core_ao.* u_gate_core_data.* u_gate_core_regs.*}]] $core_centre]
+
+set pad_box [[$block findInst u_pad_rx_clk] getBBox]
+set rx_spot [list [expr {[[$block getCoreArea] xMin] + [dbu 2]}] [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]]
+lappend root_cells {*}[move_cluster [concat [instances_named u_controller_b.*] [instances_named u_gate_rx_ao.*]] $rx_spot]
+puts [format "clk_core root at %.0f %.0f um over %d sinks, rx_clk root at %.0f %.0f um" \
+  [microns [lindex $core_centre 0]] [microns [lindex $core_centre 1]] [llength $core_sinks] \
+  [microns [lindex $rx_spot 0]] [microns [lindex $rx_spot 1]]]
+
+# clk_core trunk
+# The pad drives a buffer at the core edge, and a second one halfway up drives the controller.
+set pad_box [[$block findInst u_pad_clk_core] getBBox]
+set trunk_x [microns [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]]
+set trunk_start [microns [expr {[[$block getCoreArea] yMin] + [dbu 2]}]]
+set trunk_end [microns [lindex $core_centre 1]]
+set net [net_of [$block findInst u_pad_clk_core] p2c]
+for {set i 0} {$i < $trunk_buffers} {incr i} {
+  set y [expr {$trunk_start + $i * ($trunk_end - $trunk_start) / $trunk_buffers}]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -location [list $trunk_x $y] \
+    -buffer_name clock_trunk_${i}_ -net_name clock_trunk_${i}_]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set net [net_of $buffer X]
+  lappend root_cells $buffer
+}
+detailed_placement
+
+# The tree builder would move the roots to its own root buffers, so they are held in place until the repair is done.
+foreach cell $root_cells {
+  $cell setPlacementStatus FIRM
+}
+
+# tree
+# The kit's Liberty allows a fanout of 8, on clock nets too, so leaf clusters hold 8 sinks at most.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none
+
+# roots
+# The switch and the rx_clk pad sit beside the cells they feed, so the buffers that the tree builder put
+# after them only add delay. The root gates are weak and get a strong buffer each.
+remove_tree_buffers [$block findInst u_controller_a.u_switch.u_cell] X
+remove_tree_buffers [$block findInst u_pad_rx_clk] p2c
+foreach gate {u_gate_core_ao.u_cell u_gate_core_data.u_cell u_gate_core_regs.u_cell u_gate_rx_ao.u_cell} {
+  buffer_clock_output [$block findInst $gate] GCLK
+}
+
+# propagated clocks
+# The up_clk divider is the source of up_clk, and like the controllers' own registers it is left out of the
+# clk_core figures.
+set clock_sources {u_up_clk_mux.*}
+set ::clock_tree_built 1
+read_mode_constraints $sdc_dir/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+file mkdir $build_dir/reports
+report_clock_insertion $build_dir/reports/4_cts_clocks_built.rpt $clock_sources
+
+# skew
+balance_clock clk_core [$block findInst u_controller_a.u_switch.u_cell] X $clock_skew_window up_clk u_up_clk_mux.u_cell
+balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window
+# The sck tree stays short, since spi_miso leaves on the falling edge with 10 ns for the tree, the register
+# and the pad into 5 pF.
+align_clock clk_bc [$block findInst u_bc_clk_mux.u_cell] X $shift_alignment
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_clock_insertion $build_dir/reports/4_cts_clocks_balanced.rpt $clock_sources
+
+# electrical repair, timing repair follows one mode and corner at a time
+repair_design_all
+foreach cell $root_cells {
+  $cell setPlacementStatus PLACED
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_insertion $build_dir/reports/4_cts_clocks_tree.rpt $clock_sources
+
+global_connect
+set missing [unconnected_supply_pins]
+if {[llength $missing] > 0} {
+  fatal "[llength $missing] supply pins without a net: [lrange $missing 0 9]"
+}
+report_design_area
+save_stage $build_dir/4_1_tree.odb

@@ -1,0 +1,119 @@
+source flow/kasos_efc/setup.tcl
+source flow/lib/flow.tcl
+
+# one mode at one corner on the routed database, with parasitics extracted in a session of their own
+set mode $::env(MODE)
+set corners [split $::env(CORNER) ,]
+set checks [split $::env(CHECKS) ,]
+set stage_in $::env(STAGE_IN)
+if {![file exists $build_dir/$stage_in.spef] || [file mtime $build_dir/$stage_in.spef] < [file mtime $build_dir/$stage_in.odb]} {
+  exec env STAGE=$stage_in openroad -no_init -exit flow/lib/extract.tcl > $build_dir/${stage_in}_extract.log 2>@ stderr
+}
+load_stage $build_dir/$stage_in.odb $corners
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set ::clock_tree_built 1
+read_mode_constraints $sdc_dir/$mode.sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/$stage_in.spef
+}
+puts "$mode at $corners, routed"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+set hold_slack [sta::worst_slack_cmd min]
+set setup_slack [sta::worst_slack_cmd max]
+set failing [expr {("hold" in $checks && $hold_slack < 0) || ("setup" in $checks && $setup_slack < 0)}]
+if {"design" in $checks} {
+  tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set failing [expr {$failing || [string match *VIOLATED* $electrical]}]
+}
+if {!$failing} {
+  puts "nothing to mend"
+  save_stage $build_dir/$::env(STAGE_OUT).odb
+  exit
+}
+
+# connections before the change
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+}
+
+# Only the new cells may move, so that the rest of the routing stands.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+# repair_design works on estimated parasitics only, and with none it takes every wire as free
+if {"design" in $checks} {
+  estimate_parasitics -placement
+  repair_design_all
+}
+if {"setup" in $checks} {
+  repair_timing -setup -setup_margin 0 -verbose
+}
+if {"hold" in $checks} {
+  repair_timing -hold -hold_margin 0 -verbose
+
+  # Hold at an output port is a path on which the clock is the data, and repair_timing leaves it, so delay
+  # cells go in front of the pad.
+  # Path objects go stale once the netlist changes, so the port names are taken first.
+  set ports {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[string first / $name] < 0} {
+      lappend ports $name
+    }
+  }
+  set count 0
+  foreach port [lsort -unique $ports] {
+    set pad [pad_of_port [$block findBTerm $port]]
+    if {$pad eq ""} continue
+    set pin [get_pins [$pad getName]/c2p]
+    set box [[$pad findITerm c2p] getBBox]
+    for {set step 0} {$step < 4 && [get_property $pin slack_min] < 0} {incr step} {
+      insert_buffer -buffer_cell $port_delay_cell -load_pins $pin -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+        -buffer_name port_delay_${count}_ -net_name port_delay_${count}_
+      incr count
+    }
+  }
+  puts "$count delay cells in front of output pads"
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The router keeps the old wires of a net whose pins changed, so those are taken out.
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "$changed nets changed"
+global_route -end_incremental -congestion_report_file $build_dir/reports/$::env(STAGE_OUT)_congestion.rpt
+set route_options [list -output_drc $build_dir/reports/$::env(STAGE_OUT)_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/reports/$::env(STAGE_OUT)_antennas.rpt] > 0} {incr round} {
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build_dir/reports/$::env(STAGE_OUT)_antennas.rpt
+global_connect
+save_stage $build_dir/$::env(STAGE_OUT).odb

@@ -1,0 +1,143 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+export BUILD_DIR=${BUILD_DIR:-build/kasos_efc}
+work=${POWER_BUILD:-build/power}
+limit_pct=15
+runs="idle workload"
+
+fail() {
+    echo "$1"
+    echo "POWER FAIL"
+    exit 1
+}
+
+# tools and kit models
+for tool in openroad verilator python3; do
+    command -v $tool > /dev/null || fail "$tool not found"
+done
+verilator --version | grep -q '^Verilator 5\.' || fail "Verilator 5 required, found: $(verilator --version)"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cells=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_io/verilog/sg13g2_io.v
+        $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+        $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+for model in $cells $models; do
+    [ -f "$model" ] || fail "kit model missing: $model"
+done
+for run in $runs; do
+    [ -f tests/cases/$run.hex ] || fail "no case tests/cases/$run.hex"
+done
+
+rm -rf "$work"
+mkdir -p "$work" || fail "cannot create $work"
+work=$(cd "$work" && pwd)
+
+# netlist of the newest database
+NETLIST=$work/netlist.v OLDEST_STAGE=3_place openroad -no_init -exit scripts/write_netlist.tcl > "$work/netlist.log" 2>&1 \
+    || fail "$(grep -m1 '^cannot' "$work/netlist.log" || echo "cannot write the netlist, see $work/netlist.log")"
+grep '^database ' "$work/netlist.log" || fail "no netlist written, see $work/netlist.log"
+stage=$(awk '/^stage /{print $2}' "$work/netlist.log")
+
+# Verilator leaves the delayed copies of $recrem undriven, which holds every flop of the kit's models in reset.
+# A copy of the models without their specify blocks takes each input directly.
+awk '/^[ \t]*specify/ { skip = 1 } !skip { print } /^[ \t]*endspecify/ { skip = 0 }' "$cells" \
+    | sed -E 's/delayed_([A-Za-z0-9_]+)/\1/g' > "$work/cells.v"
+grep -q 'delayed_\|specify' "$work/cells.v" && fail "the copy of $cells still has timing checks"
+
+# Bench on the netlist. The power tool reads activity by cell pin, so the cells' port lines are traced and nothing
+# else of the models. Verilator stops with an internal error when it traces the bench's own variables, so tracing
+# is also off in the bench file outside the lines of the dut instance.
+read first last < <(awk '/^ *kasos_efc dut *\(/ { first = NR } first && !last && /\);/ { last = NR } END { print first + 0, last + 0 }' \
+    tb/kasos_efc_tb.sv)
+[ "$first" -gt 1 ] && [ "$last" -gt "$first" ] || fail "no dut instance found in tb/kasos_efc_tb.sv"
+{
+    printf '`verilator_config\n'
+    printf 'lint_off -file "%s/*"\nlint_off -file "%s/*"\n' "$kit" "$work"
+    printf 'tracing_off -file "%s/*"\ntracing_off -file "%s"\n' "$kit" "$work/cells.v"
+    awk '/^[ \t]*(input|output)[ \t]/ { printf "tracing_on -file \"%s\" -lines %d\n", FILENAME, FNR }' "$work/cells.v"
+    printf 'tracing_off -file "tb/kasos_efc_tb.sv" -lines 1-%d\n' $((first - 1))
+    printf 'tracing_off -file "tb/kasos_efc_tb.sv" -lines %d-1000000\n' $((last + 1))
+} > "$work/trace.vlt"
+timeout 3600 verilator --binary --timing --trace --trace-underscore -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps \
+    +define+FUNCTIONAL "$work/trace.vlt" $models "$work/cells.v" "$work/netlist.v" tb/kasos_efc_tb.sv \
+    tests/power/power_bench.sv --top-module power_bench -Mdir "$work/obj" > "$work/build.log" 2>&1 \
+    || fail "build failed, see $work/build.log"
+bench=$work/obj/Vpower_bench
+[ -x "$bench" ] || fail "no bench binary"
+
+for run in $runs; do
+    timeout 3600 "$bench" +test=$run +vcd="$work/${run}_run.vcd" > "$work/$run.log" 2>&1 &
+done
+status=0
+for run in $runs; do
+    wait -n || status=1
+done
+for run in $runs; do
+    if ! grep -q '^BENCH PASS' "$work/$run.log" || grep -q '^BENCH FAIL' "$work/$run.log"; then
+        echo "$run run on the netlist did not pass, see $work/$run.log"
+        grep -m 4 '^BENCH FAIL' "$work/$run.log"
+        status=1
+    fi
+done
+
+# activity windows: the workload's from the bench, idle from 5 us after reset to the first SPI access
+figure() {
+    awk -v key="$2" '($1 == "FIGURE" || $1 == "WINDOW") && $2 == key { value = $3 } END { if (value == "") exit 1; print value }' "$1"
+}
+idle_from=$(figure "$work/idle.log" idle_from_ns) || fail "no idle window in $work/idle.log"
+idle_to=$(figure "$work/idle.log" idle_to_ns || figure "$work/idle.log" run_end_ns) || fail "no idle window end in $work/idle.log"
+workload_from=$(figure "$work/workload.log" workload_from_ns) || fail "no FIGURE workload_from_ns in $work/workload.log"
+workload_to=$(figure "$work/workload.log" workload_to_ns) || fail "no FIGURE workload_to_ns in $work/workload.log"
+python3 scripts/vcd_window.py "$work/idle_run.vcd" "$idle_from" "$idle_to" "$work/idle.vcd" || fail "cannot cut the idle window"
+python3 scripts/vcd_window.py "$work/workload_run.vcd" "$workload_from" "$workload_to" "$work/workload.vcd" \
+    || fail "cannot cut the workload window"
+rm -f "$work/idle_run.vcd" "$work/workload_run.vcd"
+
+# power at the typical corner, one session a run
+for run in $runs; do
+    STAGE=$stage LABEL=$run VCD=$work/$run.vcd VCD_SCOPE=power_bench/bench/dut openroad -no_init -exit \
+        scripts/measure_power.tcl > "$work/${run}_power.log" 2>&1 \
+        || fail "$(grep -m1 '^cannot' "$work/${run}_power.log" || echo "power of the $run run failed, see $work/${run}_power.log")"
+    grep -q "^POWER $run " "$work/${run}_power.log" || fail "no power figure in $work/${run}_power.log"
+done
+
+grep -h '^database ' "$work/idle_power.log"
+awk -v limit=$limit_pct -v idle_window="$idle_from to $idle_to ns" -v workload_window="$workload_from to $workload_to ns" \
+    -v bench_status=$status '
+    /^POWER / {
+        for (i = 3; i <= NF; i++) {
+            split($i, kv, "=")
+            value[$2, kv[1]] = kv[2]
+        }
+        seen[$2] = 1
+    }
+    END {
+        if (!seen["idle"] || !seen["workload"] || value["workload", "cells_mw"] <= 0) {
+            print "missing power figures"
+            exit 1
+        }
+        printf "%-9s %-22s %10s %10s %10s %10s %10s %10s %10s\n", "run", "window", "cells_mW", "seq_mW", "comb_mW", "clock_mW", "macro_mW", "pad_mW", "annotated"
+        split("idle workload", names, " ")
+        for (n = 1; n <= 2; n++) {
+            run = names[n]
+            printf "%-9s %-22s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %9.1f%%\n", run, run == "idle" ? idle_window : workload_window, \
+                value[run, "cells_mw"], value[run, "sequential_mw"], value[run, "combinational_mw"], value[run, "clock_mw"], \
+                value[run, "macro_mw"], value[run, "pad_mw"], value[run, "annotated_pct"]
+        }
+        ratio = 100 * value["idle", "cells_mw"] / value["workload", "cells_mw"]
+        ok = ratio <= limit
+        printf "idle standard-cell power %.1f%% of full load, limit %d%%: %s\n", ratio, limit, ok ? "ok" : "FAIL"
+        if (bench_status != 0) print "the figures come from bench runs that did not pass"
+        exit !(ok && bench_status == 0)
+    }' "$work/idle_power.log" "$work/workload_power.log"
+result=$?
+
+echo "cells: sequential, combinational and clock groups of report_power, typical corner; macros and pads are left out"
+if [ $result -ne 0 ]; then
+    echo "POWER FAIL"
+    exit 1
+fi
+echo "POWER PASS"
