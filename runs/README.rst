@@ -14,3 +14,5 @@ cause and the fix of each.
 * ``r05_events12.rst``: placement at ``EVENTS`` = 12.
 * ``r06_latency.rst``: the queue latency run.
 * ``r07_rtl_fixes.rst``: latency and timing fixes in the RTL, and the first clean-checkout CI run.
+* ``r08_first_layout.rst``: the first pass through clock tree, routing and finish, with scan chains.
+* ``r09_scan_at_placement.rst``: the chains stitched in the placement stage of the committed flow.

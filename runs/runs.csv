@@ -5,3 +5,5 @@ r03,2026-12-20,4e2edc3,16,place,-4.86,-3558.42,-5.16,-4.86,-0.68,0,,37671,665431
 r04,2026-12-20,4e2edc3,16,place,-1.20,-1.20,-5.16,-1.20,-0.68,0,,37538,665431,timing-driven placement and shared ties
 r05,2026-12-20,36e83c2,12,place,1.19,0,-5.08,0.09,-0.68,0,,35246,636152,EVENTS 12
 r07,2026-12-20,3aa5f56,12,place,1.09,0,2.18,1.09,-0.68,0,,35262,652576,RTL fixes and up_clk test branch ahead of core_ao; clean-checkout make test
+r08,2026-12-20,1534f96 netlist,12,finish (GDS),-0.31,,,-0.31,-0.15,0,0,,,first routed layout on the netlist before the r07 RTL fixes; sign-off timing in a scratch configuration
+r09,2026-12-20,f3822be,12,place,1.07,0,2.18,1.07,,0,,,,scan chains stitched at placement; clean copy passes ci-flow and the early run
