@@ -5,9 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in
 it, given only the requirements and the plan. Each finding below comes
 with the case that shows it. A second reading of the plan and the
 requirements gave findings R2-1 to R2-5. The state column gives the
-result on the design of commit 3aa5f56: the testbench runs through
-``signoff run --only bench``, the controller testbench through
-``scripts/check_controllers.sh`` and the floorplan through run r07.
+result on the design of commit 3aa5f56 and later: the testbench runs
+through ``signoff run --only bench``, the controller testbench through
+``scripts/check_controllers.sh``, the floorplan and chains through runs
+r07 and r09, and the scan simulation through run r08.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +43,7 @@ result on the design of commit 3aa5f56: the testbench runs through
      - serious
      - Pulse gate ahead of a plain switch that moves only while both inputs are low, by design and by the tester protocol; the pulse window opens after the switch has moved.
      - controller testbench; scan shift simulation
-     - controller testbench passes; scan shift simulation not run yet
+     - controller testbench passes; scan shift simulation flushes chains 0 to 2, chain 3 open on the older netlist (run r08)
    * - DR-5
      - All lanes at N = 15 above 420 kHz of triggers: truncated fragments are still written and the fill would reach about 565 of 256 words.
      - serious
@@ -84,7 +85,7 @@ result on the design of commit 3aa5f56: the testbench runs through
      - minor
      - Chains grouped by clock and topped up with clk_core segments behind lockup latches, each within 10% of a quarter.
      - CI floorplan and scan check; scan shift simulation
-     - open: chains not stitched yet
+     - chains met at placement: 1,732 to 1,733 flops each (run r09); scan shift simulation open (run r08)
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious
