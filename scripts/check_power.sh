@@ -41,11 +41,15 @@ NETLIST=$work/netlist.v OLDEST_STAGE=3_place openroad -no_init -exit scripts/wri
 grep '^database ' "$work/netlist.log" || fail "no netlist written, see $work/netlist.log"
 stage=$(awk '/^stage /{print $2}' "$work/netlist.log")
 
-# Verilator leaves the delayed copies of $recrem undriven, which holds every flop of the kit's models in reset.
-# A copy of the models without their specify blocks takes each input directly.
+# Verilator leaves the delayed copies of $recrem undriven, which holds every flop of the kit's models in reset, so a
+# copy of the models without their specify blocks takes each input directly. With zero delays a bit then runs
+# through a flop whose clock arrives some deltas later behind the tree, and the workload fails, so every flop and
+# latch output gets 50 ps. Clock cells keep zero delay.
 awk '/^[ \t]*specify/ { skip = 1 } !skip { print } /^[ \t]*endspecify/ { skip = 0 }' "$cells" \
-    | sed -E 's/delayed_([A-Za-z0-9_]+)/\1/g' > "$work/cells.v"
+    | sed -E -e 's/delayed_([A-Za-z0-9_]+)/\1/g' -e 's/^\tbuf \(Q, int_fwire_IQ\);/\tbuf #0.05 (Q, int_fwire_IQ);/' \
+        -e 's/^\tnot \(int_fwire_IQN, int_fwire_IQ\);/\tnot #0.05 (int_fwire_IQN, int_fwire_IQ);/' > "$work/cells.v"
 grep -q 'delayed_\|specify' "$work/cells.v" && fail "the copy of $cells still has timing checks"
+[ "$(grep -c '#0.05' "$work/cells.v")" -gt 0 ] || fail "no flop output found in $cells"
 
 # Bench on the netlist. The power tool reads activity by cell pin, so the cells' port lines are traced and nothing
 # else of the models. Verilator stops with an internal error when it traces the bench's own variables, so tracing

@@ -113,7 +113,7 @@ else
         env BUILD_DIR=$work/late_clock STAGE=$newest openroad -no_init -exit scripts/check_clocks.tcl
 fi
 
-# The scan and power checks simulate the whole netlist, which takes about a quarter of an hour, so the
+# The scan and power checks simulate the whole netlist, which takes about 40 minutes together, so the
 # test command leaves their self-tests to make own-checks (SELFTEST_SIMULATIONS=1).
 if [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
     # scan check on a database whose first flop of chain 1 never shifts
