@@ -31,7 +31,8 @@ CHECK_KEY := $(call key,scripts/check_floorplan.tcl $(SETUP),$(PLACE_KEY))
 CTS_KEY := $(call key,flow/$(DESIGN)/clock.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(PLACE_KEY))
 GRT_KEY := $(call key,flow/$(DESIGN)/route.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(CTS_KEY))
 ROUTE_KEY := $(call key,flow/$(DESIGN)/detail_route.tcl $(SETUP) $(LIBRARY),$(GRT_KEY))
-ECO_ROUNDS := func:slow,fast:design capture:fast:hold func:fast:hold shift:fast:hold func:typ:hold func:slow:setup,hold
+ECO_ROUNDS := func:slow,fast:design capture:fast:hold func:fast:hold shift:fast:hold func:typ:hold func:slow:setup,hold \
+  func:slow:setup shift:fast:hold shift:typ:hold func:fast:hold capture:fast:hold
 ECO_KEY := $(call key,flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ROUTE_KEY) $(ECO_ROUNDS))
 FINISH_KEY := $(call key,flow/$(DESIGN)/finish.tcl flow/lib/stream_gds.py flow/lib/fill_active.py $(SETUP) $(LIBRARY),$(ECO_KEY))
 
@@ -161,6 +162,7 @@ $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 $(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/finish.* $(BUILD_DIR)/6_*
 	$(call session,6_final,,flow/$(DESIGN)/finish.tcl)
+	$(call session,6_final_extract,STAGE=6_final,flow/lib/extract.tcl)
 	$(call mode_timing,6_final,extraction)
 	touch $@
 

@@ -443,14 +443,15 @@ foreach {clock name} $roots {
   }
 }
 
-# scan pins reached from a net through buffers, inverters, delay cells and lockup latches
+# scan pins reached from a net through buffers, inverters, delay cells, lockup latches and the AND gates at
+# the scan_out pads, with the latches and gates passed on the way
 proc scan_successors {net} {
   set found {}
-  set stack [list [list $net 0 {}]]
+  set stack [list [list $net 0 {} {}]]
   set seen [dict create]
   while {[llength $stack] > 0} {
     set stack [lassign $stack entry]
-    lassign $entry net inversions latches
+    lassign $entry net inversions latches gates
     if {$net eq "NULL" || [dict exists $seen $net]} continue
     dict set seen $net 1
     foreach iterm [$net getITerms] {
@@ -459,15 +460,16 @@ proc scan_successors {net} {
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
-        lappend found [list $inst $inversions $latches]
+        lappend found [list $inst $inversions $latches $gates]
       } elseif {[string match sg13g2_IOPadOut* $master] && [string match u_pad_scan_out_* [$inst getName]]} {
-        lappend found [list $inst $inversions $latches]
-      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dllrq)} $master] && $pin in {A D}} {
+        lappend found [list $inst $inversions $latches $gates]
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dllrq|and2)} $master] && $pin in {A B D}} {
         set more_inversions [expr {$inversions + [string match sg13g2_inv* $master]}]
         set more_latches [expr {[string match sg13g2_dllrq* $master] ? [concat $latches [list $inst]] : $latches}]
+        set more_gates [expr {[string match sg13g2_and2* $master] ? [concat $gates [list [list $inst [expr {$pin eq "A" ? "B" : "A"}]]]] : $gates}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
-            lappend stack [list [$output getNet] $more_inversions $more_latches]
+            lappend stack [list [$output getNet] $more_inversions $more_latches $more_gates]
           }
         }
       }
@@ -490,6 +492,7 @@ if {!$stitched} {
   set chains {}
   set broken {}
   set in_chain [dict create]
+  set end_gates [dict create]
   for {set chain 0} {$chain < [dict get $specified chains]} {incr chain} {
     set pad [$block findInst u_pad_scan_in_$chain]
     set net [expr {$pad eq "NULL" ? "NULL" : [[$pad findITerm p2c] getNet]}]
@@ -501,7 +504,7 @@ if {!$stitched} {
         lappend broken "chain $chain: [llength $next] scan successors after [llength $hops] flops"
         break
       }
-      lassign [lindex $next 0] inst inversions latches
+      lassign [lindex $next 0] inst inversions latches gates
       if {$inversions % 2} {
         lappend broken "chain $chain inverts before [$inst getName]"
       }
@@ -509,8 +512,12 @@ if {!$stitched} {
         if {[$inst getName] ne "u_pad_scan_out_$chain"} {
           lappend broken "chain $chain ends at [$inst getName]"
         }
+        dict set end_gates $chain $gates
         set ended 1
         break
+      }
+      if {[llength $gates] > 0} {
+        lappend broken "chain $chain passes an AND gate before [$inst getName]"
       }
       if {[dict exists $in_chain $inst]} {
         lappend broken "chain $chain meets [$inst getName] again"
@@ -648,6 +655,29 @@ if {!$stitched} {
   }
   result [expr {[llength $faults] == 0}] "scan chain ends" \
     [expr {[llength $faults] == 0 ? "no chain ends on a synchronizer's first stage, no controller register scanned" : [join [lrange $faults 0 3] {, }]}]
+
+  # scan_out low in functional mode: each chain reaches its pad through an AND whose other input is test_mode
+  set gated 0
+  dict for {chain gates} $end_gates {
+    if {[llength $gates] != 1} continue
+    lassign [lindex $gates 0] gate pin
+    set net [[$gate findITerm $pin] getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver getName] eq "u_pad_test_mode" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver ne "" && [$driver getName] eq "u_pad_test_mode"} {
+      incr gated
+    }
+  }
+  result [expr {$gated == [dict get $specified chains]}] "scan_out gating" \
+    "$gated of [dict get $specified chains] chains reach scan_out through an AND with test_mode"
 }
 
 # routing layers

@@ -140,6 +140,10 @@ awk -v limit=$limit_pct -v idle_window="$idle_from to $idle_to ns" -v workload_w
 result=$?
 
 echo "cells: sequential, combinational and clock groups of report_power, typical corner; macros and pads are left out"
+echo "largest units by cell power (register name prefix; clock-tree buffers, clock gates and unnamed logic apart):"
+for run in $runs; do
+    grep -m 12 "^UNIT $run " "$work/${run}_power.log"
+done
 if [ $result -ne 0 ]; then
     echo "POWER FAIL"
     exit 1

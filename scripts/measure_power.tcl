@@ -67,6 +67,49 @@ try {
     $::env(LABEL) $annotated_pct [expr {1e3 * $cells}] [expr {1e3 * [dict get $figures Sequential]}] \
     [expr {1e3 * [dict get $figures Combinational]}] [expr {1e3 * [dict get $figures Clock]}] \
     [expr {1e3 * [dict get $figures Macro]}] [expr {1e3 * [dict get $figures Pad]}] [expr {1e3 * [dict get $figures Total]}]]
+
+  # Where the power goes, for reading only: each cell's total, summed by unit (the register name's first
+  # part), with clock-tree cells, clock gates and the remaining unnamed logic on lines of their own.
+  proc clock_driver {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set listing [file rootname $::env(VCD)]_instances.rpt
+  report_power -instances [get_cells *] -digits 9 > $listing
+  set sums [dict create]
+  set units [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set unit "clock gates"
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master] && [clock_driver $inst]} {
+      set unit "clock tree"
+    } elseif {[regexp {^([A-Za-z0-9_]+)[.\[]} $name -> prefix]} {
+      set unit $prefix
+    } elseif {[string match sg13g2_IOPad* $master] || [string match RM_* $master]} {
+      continue
+    } else {
+      set unit "other logic"
+    }
+    dict set units $name $unit
+  }
+  set file [open $listing r]
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 5 && [string is double -strict [lindex $words 3]] && [dict exists $units [lindex $words 4]]} {
+      dict incr sums [dict get $units [lindex $words 4]] 0
+      dict set sums [dict get $units [lindex $words 4]] [expr {[dict get $sums [dict get $units [lindex $words 4]]] + [lindex $words 3]}]
+    }
+  }
+  close $file
+  foreach {unit watts} [lsort -stride 2 -index 1 -real -decreasing $sums] {
+    puts [format "UNIT %s %-28s %9.4f mW" $::env(LABEL) $unit [expr {1e3 * $watts}]]
+  }
 } on error {message} {
   puts "cannot measure power: $message"
   exit 1

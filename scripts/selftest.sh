@@ -35,6 +35,15 @@ if [ -f "$good" ]; then
     expect_failure check_floorplan "FAIL  macro orientation" \
         env PLACE_DB=$work/rotated.odb openroad -no_init -exit scripts/check_floorplan.tcl
     fi
+    # floorplan check on a database whose chain 2 reaches scan_out past its gate
+    GOOD_DB=$good BAD_DB=$work/ungated.odb openroad -no_init -exit tests/faults/ungate_scan_out.tcl > "$work/ungate.log" 2>&1
+    if ! grep -q "^bypassing" "$work/ungate.log" || [ ! -f "$work/ungated.odb" ]; then
+        echo "FAIL  check_floorplan: the scan_out fault could not be planted, see $work/ungate.log"
+        failed=$((failed + 1))
+    else
+        expect_failure check_floorplan_scan_out "FAIL  scan_out gating" \
+            env PLACE_DB=$work/ungated.odb openroad -no_init -exit scripts/check_floorplan.tcl
+    fi
 else
     echo "FAIL  check_floorplan: no placed database at $good"
     failed=$((failed + 1))

@@ -76,3 +76,12 @@ name = ["up_clk_out"]
 modes = ["capture"]
 period_ns = 8.3167
 uncertainty_ns = [0.05, 0.2495]
+
+# The output pads drive the board's 5 pF, above their Liberty capacitance and transition limits but inside their
+# delay tables (to 15 pF); constraints/environment.tcl holds their pad pins to 6 pF and 2.5 ns instead.
+[[timing.macro_pin]]
+name = ["u_pad_up_data_0/pad", "u_pad_up_data_1/pad", "u_pad_up_data_2/pad", "u_pad_up_data_3/pad",
+        "u_pad_up_data_4/pad", "u_pad_up_data_5/pad", "u_pad_up_data_6/pad", "u_pad_up_data_7/pad",
+        "u_pad_up_clk_out/pad", "u_pad_spi_miso/pad",
+        "u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad", "u_pad_scan_out_2/pad", "u_pad_scan_out_3/pad"]
+reason = "board load of 5 pF on the output pads, inside their delay tables but above their Liberty limits"

@@ -28,7 +28,9 @@ report_tns -min
 
 set hold_slack [sta::worst_slack_cmd min]
 set setup_slack [sta::worst_slack_cmd max]
-set failing [expr {("hold" in $checks && $hold_slack < 0) || ("setup" in $checks && $setup_slack < 0)}]
+# Sign-off extracts the slow corner at maximum RC, about a tenth above these nominal parasitics, so setup is
+# mended with a margin.
+set failing [expr {("hold" in $checks && $hold_slack < 0) || ("setup" in $checks && $setup_slack < $eco_setup_margin * 1e-9)}]
 if {"design" in $checks} {
   tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   set failing [expr {$failing || [string match *VIOLATED* $electrical]}]
@@ -39,19 +41,14 @@ if {!$failing} {
   exit
 }
 
-# connections before the change
+# connections and cell sizes before the change
 set before [dict create]
 foreach net [$block getNets] {
   dict set before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
 }
-
-# Only the new cells may move, so that the rest of the routing stands.
-set locked {}
+set masters [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set masters $inst [[$inst getMaster] getName]
 }
 global_route -start_incremental
 # repair_design works on estimated parasitics only, and with none it takes every wire as free
@@ -60,34 +57,47 @@ if {"design" in $checks} {
   repair_design_all
 }
 if {"setup" in $checks} {
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose
 }
 if {"hold" in $checks} {
   repair_timing -hold -hold_margin 0 -verbose
 
-  # Hold at an output port is a path on which the clock is the data, and repair_timing leaves it, so delay
-  # cells go in front of the pad.
-  # Path objects go stale once the netlist changes, so the port names are taken first.
-  set ports {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0] {
-    set name [get_full_name [get_property $path endpoint]]
-    if {[string first / $name] < 0} {
-      lappend ports $name
-    }
+  # repair_timing leaves some endpoints, among them output ports, on whose paths the clock is the data. Delay
+  # cells go straight in front of each such pin, or of the pad that drives the port, while setup allows.
+  # Path objects go stale once the netlist changes, so the endpoints are taken first.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0] {
+    lappend endpoints [get_property $path endpoint]
   }
   set count 0
-  foreach port [lsort -unique $ports] {
-    set pad [pad_of_port [$block findBTerm $port]]
-    if {$pad eq ""} continue
-    set pin [get_pins [$pad getName]/c2p]
-    set box [[$pad findITerm c2p] getBBox]
-    for {set step 0} {$step < 4 && [get_property $pin slack_min] < 0} {incr step} {
-      insert_buffer -buffer_cell $port_delay_cell -load_pins $pin -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-        -buffer_name port_delay_${count}_ -net_name port_delay_${count}_
+  foreach endpoint [lsort -unique $endpoints] {
+    set name [get_full_name $endpoint]
+    if {[string first / $name] < 0} {
+      set pad [pad_of_port [$block findBTerm $name]]
+      if {$pad eq ""} continue
+      set pin [get_pins [$pad getName]/c2p]
+      set iterm [$pad findITerm c2p]
+    } else {
+      set pin $endpoint
+      set iterm [sta::sta_to_db_pin $pin]
+    }
+    set box [$iterm getBBox]
+    for {set step 0} {$step < 4 && [get_property $pin slack_min] < 0 && [get_property $pin slack_max] > 1.0} {incr step} {
+      insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+        -buffer_name hold_delay_${count}_ -net_name hold_delay_${count}_
       incr count
     }
   }
-  puts "$count delay cells in front of output pads"
+  puts "$count delay cells in front of the endpoints that repair_timing left"
+}
+
+# Only new and resized cells may move, so that the rest of the routing stands.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $inst] && [dict get $masters $inst] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
 foreach inst $locked {

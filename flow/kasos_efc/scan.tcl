@@ -147,6 +147,11 @@ if {$taken != [llength $core_flops]} {
 # A lockup latch, open while the launching clock is low, follows each segment that another clock's segment
 # follows, so a late capture clock still sees the old bit.
 set latches 0
+set scan_out_gate sg13g2_and2_1
+set test_mode [net_of [$block findInst u_pad_test_mode] p2c]
+if {$test_mode eq "NULL"} {
+  fatal "u_pad_test_mode drives no net"
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set pad [$block findInst u_pad_scan_in_$chain]
   set previous [output_net $pad p2c scan_in_p2c_$chain]
@@ -158,6 +163,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach flop $segment {
       [$flop findITerm SCD] connect $previous
       set previous [output_net $flop Q scan_q_[$flop getId]]
+      set last_flop $flop
     }
     lappend lengths "$clock [llength $segment]"
     if {$index == [llength $segments] - 1} continue
@@ -181,6 +187,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   # scan_out pad, freed from its tie
+  # The interface keeps scan_out low in functional mode, so the chain's end reaches the pad through an AND
+  # with test_mode.
   set output [[$block findInst u_pad_scan_out_$chain] findITerm c2p]
   set tied [$output getNet]
   $output disconnect
@@ -191,7 +199,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     odb::dbNet_destroy $tied
   }
-  $output connect $previous
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+  $gate setLocation [[$last_flop getBBox] xMin] [[$last_flop getBBox] yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode
+  set gated [odb::dbNet_create $block scan_out_c2p_$chain]
+  [$gate findITerm X] connect $gated
+  $output connect $gated
   puts "scan chain $chain: [join $lengths {, }]"
 }
 puts "$latches lockup latches"

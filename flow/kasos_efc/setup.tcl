@@ -94,7 +94,8 @@ set metal3_adjustment 0.45
 set upper_adjustment 0.10
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
-set port_delay_cell sg13g2_dlygate4sd1_1
+set hold_delay_cell sg13g2_dlygate4sd1_1
+set eco_setup_margin 0.6
 
 # final layout
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

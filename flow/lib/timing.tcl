@@ -20,7 +20,15 @@ check_constrained $mode $report_dir/${stage}_${mode}_unconstrained.rpt
 switch [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}] {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
-  extraction { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+  extraction {
+    # extract_parasitics leaves the wires of this session unannotated, so extraction runs in a session of its
+    # own (flow/lib/extract.tcl) and its SPEF is read here
+    if {![file exists $build_dir/$stage.spef] || [file mtime $build_dir/$stage.spef] < [file mtime $build_dir/$stage.odb]} {
+      exec env STAGE=$stage openroad -no_init -exit flow/lib/extract.tcl > $build_dir/${stage}_extract_$mode.log 2>@ stderr
+    }
+    read_spef $build_dir/$stage.spef
+  }
+  default { fatal "unknown PARASITICS $::env(PARASITICS)" }
 }
 
 set report $report_dir/${stage}_${mode}.rpt
