@@ -604,7 +604,7 @@ Timing targets
    * - Merge node grant
      - fill compare, grant and mux in one cycle
    * - Idle standard-cell power
-     - at most 15% of full load
+     - at most 15% of full load (bench run ``workload`` against run ``idle``)
    * - Static IR drop
      - at most 2% on each rail
    * - Starting utilization
@@ -630,7 +630,7 @@ in order, with the model.
    * - Run
      - What it covers
    * - ``workload``
-     - All lanes busy; the frame period (``frame_cycles``) and the activity for power.
+     - Full load. Every lane answers each trigger (1.3 clusters on average, 2.2 on lanes 4 and 5), and triggers come 38.75 ``clk_bc`` cycles apart on average, just below the 38 at which the uplink would fall behind, so event frames fill 96% of the frame slots. Gives the frame period (``frame_cycles``) and the full-load activity for power.
    * - ``latency``
      - A lone one-cluster fragment per lane, swept against the frame close; ``queue_latency_cycles``.
    * - ``idle``

@@ -316,9 +316,9 @@ def configure_offsets(host, offsets):
     host.write(0x02, 0x000)
 
 
-def case_workload(out):
-    rng = random.Random(101)
-    scenario = base("workload")
+def traffic_case(out, name, seed, spacing):
+    rng = random.Random(seed)
+    scenario = base(name)
     host = Sequencer(scenario, 300.0)
     offsets = [0x1000 * lane + 0x80 * rng.randrange(8) for lane in range(LANES)]
     configure_offsets(host, offsets)
@@ -335,13 +335,19 @@ def case_workload(out):
             if rng.random() < 0.03:
                 n = 15
             chips.send(lane, bc_edge(cycle) + latency[lane], bc, positions(rng, n))
-        cycle += 30 + int(rng.expovariate(1 / 45.0))
+        cycle += spacing(rng)
     last = max(p.end for p in scenario.packets)
     host.at(rx_edge(last) + 6000.0)
     for address in (0x21, 0x22, 0x23, 0x24, 0x25, 0x26, 0x27, 0x28, 0x20):
         host.read(address)
     scenario.finish(host.time + 500.0)
     return standard(out, scenario)
+
+
+def case_workload(out):
+    # full load: triggers 38.75 clk_bc cycles apart on average, a little slower than the 38 at which the uplink
+    # (1.8 frames an event at these cluster counts) would fall behind, so event frames fill 96% of the slots
+    return traffic_case(out, "workload", 101, lambda rng: 34 + int(rng.expovariate(1 / 4.5)))
 
 
 def case_idle(out):
