@@ -196,7 +196,7 @@ test:
 
 # The project's own checks of the targets that sign-off does not measure, each on the newest database of the
 # build folder. own-checks runs all four and fails if any fails.
-OWN_CHECKS := check-utilization check-clocks check-scan check-power
+OWN_CHECKS := check-utilization check-clocks check-routing-layers check-scan check-power
 .PHONY: own-checks $(OWN_CHECKS)
 
 define own_check
@@ -213,6 +213,9 @@ check-utilization:
 
 check-clocks:
 	$(call own_check,check_clocks,openroad -no_init -exit scripts/check_clocks.tcl)
+
+check-routing-layers:
+	$(call own_check,check_routing_layers,openroad -no_init -exit scripts/check_routing_layers.tcl)
 
 check-scan:
 	$(call own_check,check_scan,scripts/check_scan.sh)

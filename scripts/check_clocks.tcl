@@ -105,13 +105,29 @@ try {
     puts "[llength $unclocked] sinks without exactly one clock: [join [lrange $unclocked 0 9] {, }]"
   }
 
+  # Insertion counts from the pad: the arrival at the pad cell's bond pin is taken off, since it is the delay of
+  # the board's driver (set_driving_cell) into the pad's input, outside the chip. It is printed beside.
+  set pad_arrival [dict create]
+  foreach domain [dict keys [dict get $limits insertion_ns]] {
+    set pad_pin [get_pins -quiet u_pad_$domain/pad]
+    set value [expr {$pad_pin eq "" ? "" : [get_property $pad_pin arrival_max_rise]}]
+    if {![string is double -strict $value]} {
+      error "no arrival at the pad u_pad_$domain/pad"
+    }
+    dict set pad_arrival $domain $value
+  }
+
   # per domain
   puts ""
-  puts [format "%-14s %6s %8s %8s %8s %10s %10s  %s" domain sinks min_ns max_ns skew_ns max_limit skew_limit result]
+  puts "min_ns and max_ns from the clock's source with the board driver; insertion_ns from the pad's bond pin"
+  dict for {domain value} $pad_arrival {
+    puts [format "%s arrives at its pad at %.3f ns (board driver into the pad input)" $domain $value]
+  }
+  puts [format "%-14s %6s %8s %8s %8s %12s %10s %10s  %s" domain sinks min_ns max_ns skew_ns insertion_ns max_limit skew_limit result]
   set latest_sinks {}
   foreach domain [dict get $limits domains] {
     if {![dict exists $arrivals $domain]} {
-      puts [format "%-14s %6d %8s %8s %8s %10s %10s  %s" $domain 0 - - - - [dict get $limits skew_ns] "FAIL no sinks"]
+      puts [format "%-14s %6d %8s %8s %8s %12s %10s %10s  %s" $domain 0 - - - - - [dict get $limits skew_ns] "FAIL no sinks"]
       set ok 0
       continue
     }
@@ -121,15 +137,17 @@ try {
     set skew [expr {$high - $low}]
     set insertion_limit -
     set good [expr {$skew <= [dict get $limits skew_ns]}]
+    set insertion -
     if {[dict exists $limits insertion_ns $domain]} {
       set insertion_limit [dict get $limits insertion_ns $domain]
-      set good [expr {$good && $high <= $insertion_limit}]
+      set insertion [format %.3f [expr {$high - [dict get $pad_arrival $domain]}]]
+      set good [expr {$good && $insertion <= $insertion_limit}]
     }
     if {!$good} {
       set ok 0
     }
-    puts [format "%-14s %6d %8.3f %8.3f %8.3f %10s %10s  %s" $domain [llength $sorted] $low $high $skew \
-      $insertion_limit [dict get $limits skew_ns] [expr {$good ? "ok" : "FAIL"}]]
+    puts [format "%-14s %6d %8.3f %8.3f %8.3f %12s %10s %10s  %s" $domain [llength $sorted] $low $high $skew \
+      $insertion $insertion_limit [dict get $limits skew_ns] [expr {$good ? "ok" : "FAIL"}]]
     lappend latest_sinks [format "%-9s earliest %s, latest %s" $domain [lindex $sorted 0 1] [lindex $sorted end 1]]
   }
 
@@ -160,7 +178,7 @@ try {
   }
   if {[llength $lane_problems] > 0 || [llength $lane_arrivals] != [dict get $limits lanes]} {
     set ok 0
-    puts [format "%-14s %6d %8s %8s %8s %10s %10s  %s" "lane capture" [llength $lane_arrivals] - - - - \
+    puts [format "%-14s %6d %8s %8s %8s %12s %10s %10s  %s" "lane capture" [llength $lane_arrivals] - - - - - \
       [dict get $limits lane_skew_ns] "FAIL [join $lane_problems {, }]"]
   } else {
     set sorted [lsort -real -index 0 $lane_arrivals]
@@ -169,8 +187,8 @@ try {
     if {!$good} {
       set ok 0
     }
-    puts [format "%-14s %6d %8.3f %8.3f %8.3f %10s %10s  %s" "lane capture" [llength $sorted] [lindex $sorted 0 0] \
-      [lindex $sorted end 0] $skew - [dict get $limits lane_skew_ns] [expr {$good ? "ok" : "FAIL"}]]
+    puts [format "%-14s %6d %8.3f %8.3f %8.3f %12s %10s %10s  %s" "lane capture" [llength $sorted] [lindex $sorted 0 0] \
+      [lindex $sorted end 0] $skew - - [dict get $limits lane_skew_ns] [expr {$good ? "ok" : "FAIL"}]]
     lappend latest_sinks [format "%-9s earliest %s, latest %s" lanes [lindex $sorted 0 1] [lindex $sorted end 1]]
   }
 

@@ -122,6 +122,32 @@ else
         env BUILD_DIR=$work/late_clock STAGE=$newest openroad -no_init -exit scripts/check_clocks.tcl
 fi
 
+# routing layer check on a routed database with one TopMetal1 segment added
+mkdir -p "$work/raised"
+routed=""
+for stage in 6_final 5_eco 5_route; do
+    if [ -f "$build/$stage.odb" ]; then
+        routed=$stage
+        break
+    fi
+done
+if [ -n "$routed" ]; then
+    GOOD_DB=$build/$routed.odb BAD_DB=$work/raised/$routed.odb openroad -no_init -exit tests/faults/raise_wire.tcl \
+        > "$work/raise_wire.log" 2>&1
+    if ! grep -q "^raising" "$work/raise_wire.log" || [ ! -f "$work/raised/$routed.odb" ]; then
+        echo "FAIL  check_routing_layers: the fault could not be planted in $routed, see $work/raise_wire.log"
+        failed=$((failed + 1))
+    else
+        expect_failure check_routing_layers "shapes above Metal5" \
+            env BUILD_DIR=$work/raised openroad -no_init -exit scripts/check_routing_layers.tcl
+    fi
+elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
+    echo "FAIL  check_routing_layers: no routed database in $build"
+    failed=$((failed + 1))
+else
+    echo "NOTE  check_routing_layers: no routed database in $build, so its self-test is left to make own-checks"
+fi
+
 # The scan and power checks simulate the whole netlist, which takes about 40 minutes together, so the
 # test command leaves their self-tests to make own-checks (SELFTEST_SIMULATIONS=1).
 if [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then

@@ -85,3 +85,9 @@ name = ["u_pad_up_data_0/pad", "u_pad_up_data_1/pad", "u_pad_up_data_2/pad", "u_
         "u_pad_up_clk_out/pad", "u_pad_spi_miso/pad",
         "u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad", "u_pad_scan_out_2/pad", "u_pad_scan_out_3/pad"]
 reason = "board load of 5 pF on the output pads, inside their delay tables but above their Liberty limits"
+
+# power over the traffic of the full-load run, from its first trigger to its last event
+[power]
+workload = "workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
