@@ -102,8 +102,8 @@ try {
   while {[gets $file line] >= 0} {
     set words [regexp -all -inline {\S+} $line]
     if {[llength $words] == 5 && [string is double -strict [lindex $words 3]] && [dict exists $units [lindex $words 4]]} {
-      dict incr sums [dict get $units [lindex $words 4]] 0
-      dict set sums [dict get $units [lindex $words 4]] [expr {[dict get $sums [dict get $units [lindex $words 4]]] + [lindex $words 3]}]
+      set unit [dict get $units [lindex $words 4]]
+      dict set sums $unit [expr {([dict exists $sums $unit] ? [dict get $sums $unit] : 0.0) + [lindex $words 3]}]
     }
   }
   close $file

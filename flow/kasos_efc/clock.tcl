@@ -49,6 +49,89 @@ for {set i 0} {$i < $trunk_buffers} {incr i} {
 }
 detailed_placement
 
+# enable gates
+# Synthesis gives each register enable one clock gate, up to 241 registers behind one weak sg13g2_slgcp_1,
+# which the tree builder then buffers two or three levels deep behind the gate, so that those sinks come last
+# and set the insertion delay. Each gate with more than a cluster of sinks is copied so that every copy drives
+# at most one cluster of nearby sinks directly, and stands at the leaf level of the tree.
+proc split_by_location {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $points]
+  # halves in multiples of the cluster size where possible, so that the groups come out full
+  set clusters [expr {([llength $points] + $size - 1) / $size}]
+  set half [expr {(($clusters + 1) / 2) * $size}]
+  if {$half >= [llength $points]} {
+    set half [expr {[llength $points] / 2}]
+  }
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set split_gates 0
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master || ![string match enable_gate_* [$gate getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $points] <= $clock_cluster_size} continue
+  incr split_gates
+  set groups [split_by_location $points $clock_cluster_size]
+  foreach group $groups index [lsearch -all $groups *] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+      continue
+    }
+    set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy_$index]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$output getName]_copy_$index]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+global_connect
+detailed_placement
+puts "$split_gates enable gates with more than $clock_cluster_size sinks, $gate_copies copies added"
+
+# sinks behind a clock net, through the tree builder's buffers
+proc clock_sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clkbuf_* [$load getName]]} {
+      lappend sinks {*}[clock_sinks_of [net_of $load X]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
 # The tree builder would move the roots to its own root buffers, so they are held in place until the repair is done.
 foreach cell $root_cells {
   $cell setPlacementStatus FIRM
@@ -64,11 +147,47 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # roots
 # The switch and the rx_clk pad sit beside the cells they feed, so the buffers that the tree builder put
 # after them only add delay. The root gates are weak and get a strong buffer each.
+# The switch of controller A drives the three core gates and the up_clk mux, which the strong buffer reaches
+# with a sharper edge than the mux alone.
 remove_tree_buffers [$block findInst u_controller_a.u_switch.u_cell] X
+# (named outside the controller, whose cells the test-mode constraints address by pattern)
+buffer_clock_output [$block findInst u_controller_a.u_switch.u_cell] X sg13g2_buf_16 controller_a_drive
 remove_tree_buffers [$block findInst u_pad_rx_clk] p2c
 foreach gate {u_gate_core_ao.u_cell u_gate_core_data.u_cell u_gate_core_regs.u_cell u_gate_rx_ao.u_cell} {
   buffer_clock_output [$block findInst $gate] GCLK
 }
+# Behind an enable gate with one cluster of sinks, the builder's two levels of buffers give way to one buffer.
+set flattened 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master || ![string match enable_gate_* [$gate getName]]} continue
+  if {[llength [clock_sinks_of [net_of $gate GCLK]]] > $clock_cluster_size} continue
+  if {[remove_tree_buffers $gate GCLK] > 0} {
+    incr flattened
+  }
+  buffer_clock_output $gate GCLK $enable_gate_buffer
+}
+puts "$flattened enable gates flattened to one buffer"
+
+# Falling-edge registers are clocked through an inverter from synthesis, sized for logic and placed between
+# the tree and registers that may lie far apart. Each gets a strong inverter beside its sinks.
+set clock_inverters 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK GATE_N}} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {[llength $sinks] == 0} continue
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { [$sink getBBox] xMin }]] / double([llength $sinks]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { [$sink getBBox] yMin }]] / double([llength $sinks]))}]
+  $inst swapMaster [[ord::get_db] findMaster $clock_inverter]
+  $inst setLocation $x $y
+  incr clock_inverters
+}
+puts "$clock_inverters clock inverters resized to $clock_inverter beside their sinks"
+
 
 # propagated clocks
 # The up_clk divider is the source of up_clk, and like the controllers' own registers it is left out of the

@@ -81,6 +81,8 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
+set enable_gate_buffer sg13g2_buf_8
+set clock_inverter sg13g2_inv_8
 set clock_buffer_distance 300
 set trunk_buffers 2
 set clock_skew_window 0.55

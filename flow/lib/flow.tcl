@@ -594,12 +594,15 @@ proc remove_tree_buffers {inst pin} {
 }
 
 # a strong buffer right at a weak clock gate's output, to drive the wire to the tree's root
-proc buffer_clock_output {inst pin} {
+proc buffer_clock_output {inst pin {cell sg13g2_buf_16} {name ""}} {
   set net [net_of $inst $pin]
   set box [$inst getBBox]
+  if {$name eq ""} {
+    set name [$inst getName]_drive
+  }
   set buffer [insert_buffer -net [$net getName] \
-    -buffer_cell sg13g2_buf_16 -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-    -buffer_name [$inst getName]_drive -net_name [$inst getName]_drive]
+    -buffer_cell $cell -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+    -buffer_name $name -net_name $name]
   return $buffer
 }
 
