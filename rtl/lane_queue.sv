@@ -23,6 +23,7 @@ module lane_queue (
 
   logic [8:0]  write_gray_synced;
   logic [8:0]  write_seen;
+  logic [8:0]  fill_next;
 
   logic [8:0]  read_binary;
   logic [8:0]  read_binary_next;
@@ -66,14 +67,16 @@ module lane_queue (
   );
 
   assign write_seen = gray_to_binary(write_gray_synced);
+  assign fill_next = write_seen - read_binary;
 
   always_ff @(posedge ao_clock or negedge reset_n) begin
     if (!reset_n) begin
       fill <= 9'd0;
     end else if (lane_reset) begin
       fill <= 9'd0;
-    end else begin
-      fill <= write_seen - read_binary;
+    end else if (fill_next != fill) begin
+      // written only on a change, so that synthesis gates the clock of an idle lane's fill
+      fill <= fill_next;
     end
   end
 

@@ -204,10 +204,9 @@ module register_file #(
         counter_value[k] <= 16'd0;
       end else if (clear) begin
         counter_value[k] <= 16'd0;
-      end else if (sum[16]) begin
-        counter_value[k] <= 16'hFFFF;
-      end else begin
-        counter_value[k] <= sum[15:0];
+      end else if (counter_step[k] != 12'd0) begin
+        // the explicit enable lets synthesis gate the counter's clock, which runs on ao_clock in idle
+        counter_value[k] <= sum[16] ? 16'hFFFF : sum[15:0];
       end
     end
   end
