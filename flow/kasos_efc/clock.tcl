@@ -140,7 +140,9 @@ foreach cell $root_cells {
 # tree
 # The kit's Liberty allows a fanout of 8, on clock nets too, so leaf clusters hold 8 sinks at most.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+# Most of the idle power is clock, so the tree and its leaves take the smallest buffers that keep the edges.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
+  -sink_clustering_buffer $clock_leaf_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none
 
@@ -174,7 +176,9 @@ set clock_inverters 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
   set sinks {}
-  foreach iterm [[$inst findITerm Y] getNet] getITerms] {
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK GATE_N}} {
       lappend sinks [$iterm getInst]
     }

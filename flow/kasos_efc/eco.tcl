@@ -56,8 +56,10 @@ if {"design" in $checks} {
   estimate_parasitics -placement
   repair_design_all
 }
-if {"setup" in $checks} {
-  repair_timing -setup -setup_margin $eco_setup_margin -verbose
+# Setup repair can stop on a net whose pins share one global-route cell (RSZ-0074, seen at the spi_miso pad). The
+# round then goes on with what was mended, and the stop stays in the log.
+if {"setup" in $checks && [catch {repair_timing -setup -setup_margin $eco_setup_margin -verbose} message]} {
+  puts "setup repair stopped: $message"
 }
 if {"hold" in $checks} {
   repair_timing -hold -hold_margin 0 -verbose

@@ -79,9 +79,11 @@ set test_controls {test_mode scan_en}
 # clock tree and repair
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+set clock_tree_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set enable_gate_buffer sg13g2_buf_8
+set enable_gate_buffer sg13g2_buf_4
 set clock_inverter sg13g2_inv_8
 set clock_buffer_distance 300
 set trunk_buffers 2
