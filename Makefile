@@ -10,7 +10,7 @@ export BUILD_DIR SDC_DIR EVENTS
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place check-floorplan cts grt route eco finish gds signoff ci-flow flow-rebuild clean-flow layout-image
+.PHONY: synth floorplan place check-floorplan cts grt route eco eco-electrical finish gds signoff ci-flow flow-rebuild clean-flow layout-image
 .DELETE_ON_ERROR:
 
 # A stage runs again when the content of its inputs changes, never for a date. Each key hashes the
@@ -34,7 +34,8 @@ ROUTE_KEY := $(call key,flow/$(DESIGN)/detail_route.tcl $(SETUP) $(LIBRARY),$(GR
 ECO_ROUNDS := func:slow,fast:design capture:fast:hold func:fast:hold shift:fast:hold func:typ:hold func:slow:setup,hold \
   func:slow:setup shift:fast:hold shift:typ:hold func:fast:hold capture:fast:hold
 ECO_KEY := $(call key,flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ROUTE_KEY) $(ECO_ROUNDS))
-FINISH_KEY := $(call key,flow/$(DESIGN)/finish.tcl flow/lib/stream_gds.py flow/lib/fill_active.py $(SETUP) $(LIBRARY),$(ECO_KEY))
+ELECTRICAL_KEY := $(call key,flow/$(DESIGN)/eco_electrical.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO_KEY))
+FINISH_KEY := $(call key,flow/$(DESIGN)/finish.tcl flow/lib/stream_gds.py flow/lib/fill_active.py $(SETUP) $(LIBRARY),$(ELECTRICAL_KEY))
 
 # a stamp without its database counts for nothing
 $(if $(wildcard $(BUILD_DIR)/1_synth.v),,$(shell rm -f $(STAMPS)/synth.*))
@@ -44,6 +45,7 @@ $(if $(wildcard $(BUILD_DIR)/4_cts.odb),,$(shell rm -f $(STAMPS)/cts.*))
 $(if $(wildcard $(BUILD_DIR)/5_1_grt.odb),,$(shell rm -f $(STAMPS)/grt.*))
 $(if $(wildcard $(BUILD_DIR)/5_route.odb),,$(shell rm -f $(STAMPS)/route.*))
 $(if $(wildcard $(BUILD_DIR)/5_eco.odb),,$(shell rm -f $(STAMPS)/eco.*))
+$(if $(wildcard $(BUILD_DIR)/5_eco_electrical.odb),,$(shell rm -f $(STAMPS)/electrical.*))
 $(if $(wildcard $(BUILD_DIR)/6_final.gds),,$(shell rm -f $(STAMPS)/finish.*))
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -54,6 +56,7 @@ cts: $(STAMPS)/cts.$(CTS_KEY)
 grt: $(STAMPS)/grt.$(GRT_KEY)
 route: $(STAMPS)/route.$(ROUTE_KEY)
 eco: $(STAMPS)/eco.$(ECO_KEY)
+eco-electrical: $(STAMPS)/electrical.$(ELECTRICAL_KEY)
 finish gds: $(STAMPS)/finish.$(FINISH_KEY)
 
 # one openroad session: log name, environment, script
@@ -159,7 +162,14 @@ $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	cp $(BUILD_DIR)/$$input.odb $(BUILD_DIR)/5_eco.odb
 	touch $@
 
-$(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/eco.$(ECO_KEY)
+# slew and capacitance on the routed wires, with extracted parasitics
+$(STAMPS)/electrical.$(ELECTRICAL_KEY): | $(STAMPS)/eco.$(ECO_KEY)
+	rm -f $(STAMPS)/electrical.* $(BUILD_DIR)/5_eco_electrical.odb
+	$(call session,5_eco_electrical,,flow/$(DESIGN)/eco_electrical.tcl)
+	@grep -E "nets changed|DRT-0199" $(BUILD_DIR)/5_eco_electrical.log | tail -2
+	touch $@
+
+$(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/electrical.$(ELECTRICAL_KEY)
 	rm -f $(STAMPS)/finish.* $(BUILD_DIR)/6_*
 	$(call session,6_final,,flow/$(DESIGN)/finish.tcl)
 	$(call session,6_final_extract,STAGE=6_final,flow/lib/extract.tcl)

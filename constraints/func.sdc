@@ -48,9 +48,7 @@ set_input_delay -clock clk_core 0.0 [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports scan_in*]
 # static in this mode
 set_false_path -hold -from [get_ports scan_in*]
-# scan_out is strobed only in shift; in this mode it shows the last flop of its chain through a pad into the
-# board load, so it gets a bound of one scan_clk period and no port budget
-set_max_delay -ignore_clock_latency 40.0 -to [get_ports scan_out*]
+# scan_out is held low through an AND with test_mode in this mode, so it has no path to time
 
 # reset
 # rst_n is asynchronous, so its input delay only gives its paths a start, and each path is bounded by one period of

@@ -408,8 +408,18 @@ cells (runs r03 and r05).
 
 Even the smallest size the specification accepts places about 3,200
 cells more than planned, so ``EVENTS`` is 12. The frame rate does not
-depend on it. At 12 the core side is 1,753.92 um, the die 2,454 um square
-and each SRAM channel 64.84 um high, with a 34.84 um placement band.
+depend on it.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a3a6118. Its netlist has 30,571 synthesized
+cells (6,939 flops and 403 clock gates) and 656,111 um2 of scanned cell
+area. At the starting utilization of 52% this gives a core of 1,764.48 um
+and a die of 2,466 um square, with SRAM channels of 66.95 um and a
+36.95 um placement band. From the freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit gives
+that reason.
 
 Floorplan
 ---------
@@ -528,11 +538,13 @@ lane capture registers share one balanced branch of ``rx_ao``.
 Power grid
 ----------
 
-Metal1 rails feed the rows. Metal5 straps run across the rows and over the
-SRAMs, where they cross the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and
-``VSS!`` pins. ``VDDARRAY!`` is on VDD. TopMetal1 and TopMetal2 straps and
-a core ring on TopMetal1 and TopMetal2 join the grid to the core supply
-pads. The static IR drop must be at most 2% on each rail at full-load
+Metal1 rails feed the rows and reach upright TopMetal1 straps (4 um wide,
+75.6 um pitch) through via stacks. TopMetal2 straps (8 um) at the same
+pitch cross them, and a core ring on TopMetal1 and TopMetal2 joins the
+grid to the core supply pads. Metal5 straps (2.2 um, 25.2 um pitch) are
+kept to the SRAMs, where they cross the SRAMs' Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins, because across the rows they would cut
+the rails' via stacks. ``VDDARRAY!`` is on VDD. The static IR drop must be at most 2% on each rail at full-load
 power, fed from the supply pads only.
 
 Interfaces

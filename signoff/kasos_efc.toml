@@ -91,3 +91,52 @@ reason = "board load of 5 pF on the output pads, inside their delay tables but a
 workload = "workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# lockup latches that the scan stitching puts at each change of clock in a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between chain segments of different clocks, open while the launching clock is low; transparent only to the scan path"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge_toggle_reg", "request_toggle_reg", "command_reset_reg",
+        "u_command_fifo.u_write_pointer_sync.data_in[*]_reg",
+        "u_event_builder.g_lane[*].u_queue.read_gray[*]_reg",
+        "u_event_builder.g_lane[*].u_queue.u_write_pointer_sync.data_in[*]_reg"]
+reason = "SPI request and acknowledge toggles, the deframer soft reset, and Gray-coded FIFO pointers, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lane_reset[*]_reg"]
+modes = ["func"]
+reason = "rst_n and the lane soft resets are asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data[*]_reg"]
+to = ["u_spi_port.transmit_shift[*]_reg"]
+reason = "read data held in the core domain, loaded on the SPI clock only after the acknowledge toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write_reg", "request_data[*]_reg", "request_address[*]_reg"]
+reason = "SPI request held on the SPI clock, taken by the core domain only after the request toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_fifo.entry[*]_reg"]
+reason = "command FIFO words, read in the core domain behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "static"
+from = ["gen_lane[*].u_lane_receiver.chip_offset[*]_reg"]
+to = ["gen_lane[*].u_lane_receiver.offset[*]_reg"]
+reason = "CHIP_OFFSET may be written only while its lane is held in soft reset (interface manual, Registers), so the lane copy samples a static value"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+modes = ["capture"]
+reason = "in capture each controller passes two pulses of its functional clock while the tester holds scan_clk low, and the clk_bc and sck registers capture on a later scan_clk pulse (specification, Clock controllers), so no two domains capture in the same window"

@@ -11,8 +11,7 @@ read_mode_constraints $sdc_dir/func.sdc
 unset_propagated_clock [all_clocks]
 
 # clock roots
-# Controller A and the core gates go to the centre of the clk_core sinks, above the clk_core pad, and
-# controller B with the rx_ao gate to the west core edge beside the rx_clk pad.
+# Controller A and the core gates go to the centre of the clk_core sinks, above the clk_core pad.
 set core_sinks [clock_sinks [$block findInst u_controller_a.u_switch.u_cell]]
 set x 0.0
 set y 0.0
@@ -25,8 +24,17 @@ set core_centre [list [expr {round($x / [llength $core_sinks])}] [expr {round($y
 set root_cells [move_cluster [concat [instances_named u_controller_a.*] \
   [instances_named {u_gate_core_ao.* u_gate_core_data.* u_gate_core_regs.*}]] $core_centre]
 
+# Controller B with the rx_ao gate goes into the middle SRAM channel, level with the rx_clk pad and above
+# the mean x of the rx_clk sinks. At the west core edge (run r10) its tree crossed the SRAM column from
+# outside, and the routed root nets added 0.9 ns to the insertion delay.
+set rx_sinks [clock_sinks [$block findInst u_controller_b.u_switch.u_cell]]
+set x 0.0
+foreach sink $rx_sinks {
+  set box [$sink getBBox]
+  set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+}
 set pad_box [[$block findInst u_pad_rx_clk] getBBox]
-set rx_spot [list [expr {[[$block getCoreArea] xMin] + [dbu 2]}] [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]]
+set rx_spot [list [expr {round($x / [llength $rx_sinks])}] [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]]
 lappend root_cells {*}[move_cluster [concat [instances_named u_controller_b.*] [instances_named u_gate_rx_ao.*]] $rx_spot]
 puts [format "clk_core root at %.0f %.0f um over %d sinks, rx_clk root at %.0f %.0f um" \
   [microns [lindex $core_centre 0]] [microns [lindex $core_centre 1]] [llength $core_sinks] \
@@ -43,6 +51,21 @@ for {set i 0} {$i < $trunk_buffers} {incr i} {
   set y [expr {$trunk_start + $i * ($trunk_end - $trunk_start) / $trunk_buffers}]
   set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -location [list $trunk_x $y] \
     -buffer_name clock_trunk_${i}_ -net_name clock_trunk_${i}_]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set net [net_of $buffer X]
+  lappend root_cells $buffer
+}
+
+# rx_clk trunk
+# along the middle channel from the core edge to controller B
+set rx_start [microns [expr {[[$block getCoreArea] xMin] + [dbu 2]}]]
+set rx_end [microns [lindex $rx_spot 0]]
+set rx_y [microns [lindex $rx_spot 1]]
+set net [net_of [$block findInst u_pad_rx_clk] p2c]
+for {set i 0} {$i < $trunk_buffers} {incr i} {
+  set x [expr {$rx_start + $i * ($rx_end - $rx_start) / $trunk_buffers}]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -location [list $x $rx_y] \
+    -buffer_name clock_rx_trunk_${i}_ -net_name clock_rx_trunk_${i}_]
   set buffer [$block findInst [get_full_name $buffer]]
   set net [net_of $buffer X]
   lappend root_cells $buffer
@@ -210,6 +233,63 @@ balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_s
 # The sck tree stays short, since spi_miso leaves on the falling edge with 10 ns for the tree, the register
 # and the pad into 5 pF.
 align_clock clk_bc [$block findInst u_bc_clk_mux.u_cell] X $shift_alignment
+
+set port_register_margin 0.5
+# In shift every register runs on scan_clk, and those on port paths must stay near their mean arrival. The
+# short sck tree left the SPI input registers 1.4 ns early (run r10), so registers that capture from an input
+# port get delay cells at their clock pins up to the mean less a margin. spi_miso's register keeps its early
+# clock for the functional output budget.
+read_mode_constraints $sdc_dir/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set port_registers [dict create]
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+  -unique_paths_to_endpoint] {
+  set pin [get_property [get_property $path endpoint] full_name]
+  dict set port_registers [regsub {/[^/]+$} $pin {}] capture
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1000] {
+  set pin [get_property [get_property $path startpoint] full_name]
+  if {![dict exists $port_registers [regsub {/[^/]+$} $pin {}]]} {
+    dict set port_registers [regsub {/[^/]+$} $pin {}] launch
+  }
+}
+set arrivals [dict create]
+dict for {register role} $port_registers {
+  set clock_pin [get_pins -quiet $register/CLK]
+  if {$clock_pin ne ""} {
+    dict set arrivals $register [clock_arrival $clock_pin]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set delayed 0
+dict for {register arrival} $arrivals {
+  if {[dict get $port_registers $register] ne "capture" || $arrival > $mean - $port_register_margin} continue
+  set pin [get_pins $register/CLK]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  for {set step 0} {$step < 6 && [clock_arrival $pin] < $mean - $port_register_margin} {incr step} {
+    set need [expr {$mean - $port_register_margin - [clock_arrival $pin]}]
+    set chosen sg13g2_buf_2
+    foreach {cell delay} $clock_delay_cells {
+      if {$delay <= $need + 0.05} {
+        set chosen $cell
+        break
+      }
+    }
+    insert_buffer -buffer_cell $chosen -load_pins $pin -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+      -buffer_name clock_delay_${balance_count}_ -net_name clock_delay_${balance_count}_
+    incr balance_count
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+    -buffer_name clock_delay_${balance_count}_ -net_name clock_delay_${balance_count}_
+  incr balance_count
+  incr delayed
+}
+puts [format "shift: %d port registers, mean clock arrival %.3f ns, %d input registers delayed" \
+  [dict size $arrivals] $mean $delayed]
+read_mode_constraints $sdc_dir/func.sdc
+set_propagated_clock [all_clocks]
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

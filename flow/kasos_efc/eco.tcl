@@ -30,7 +30,10 @@ set hold_slack [sta::worst_slack_cmd min]
 set setup_slack [sta::worst_slack_cmd max]
 # Sign-off extracts the slow corner at maximum RC, about a tenth above these nominal parasitics, so setup is
 # mended with a margin.
-set failing [expr {("hold" in $checks && $hold_slack < 0) || ("setup" in $checks && $setup_slack < $eco_setup_margin * 1e-9)}]
+# Sign-off extracts afresh, and hold read up to 10 ps apart from these parasitics (run r10), so hold is mended
+# to a small margin.
+set eco_hold_margin 0.03
+set failing [expr {("hold" in $checks && $hold_slack < $eco_hold_margin * 1e-9) || ("setup" in $checks && $setup_slack < $eco_setup_margin * 1e-9)}]
 if {"design" in $checks} {
   tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   set failing [expr {$failing || [string match *VIOLATED* $electrical]}]
@@ -62,7 +65,7 @@ if {"setup" in $checks && [catch {repair_timing -setup -setup_margin $eco_setup_
   puts "setup repair stopped: $message"
 }
 if {"hold" in $checks} {
-  repair_timing -hold -hold_margin 0 -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
   # repair_timing leaves some endpoints, among them output ports, on whose paths the clock is the data. Delay
   # cells go straight in front of each such pin, or of the pad that drives the port, while setup allows.

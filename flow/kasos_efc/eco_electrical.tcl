@@ -1,0 +1,78 @@
+source flow/kasos_efc/setup.tcl
+source flow/lib/flow.tcl
+
+# Last ECO round: slew and capacitance on the routed wires. Wires that placement estimates took as short came
+# out longer once routed (a lane register driving 470 fF, run r10), so repair reads the extracted parasitics
+# here, with margins for sign-off's extraction at maximum RC.
+set stage_in 5_eco
+set stage_out 5_eco_electrical
+set electrical_margin 15
+exec env STAGE=$stage_in openroad -no_init -exit flow/lib/extract.tcl > $build_dir/${stage_in}_extract.log 2>@ stderr
+load_stage $build_dir/$stage_in.odb {slow fast}
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set ::clock_tree_built 1
+read_mode_constraints $sdc_dir/func.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$stage_in.spef
+}
+
+# the pads' own nets to the ports are the board's and stay as they are
+set_dont_touch [get_nets -of_objects [get_ports *]]
+
+puts "before repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters $inst [[$inst getMaster] getName]
+}
+global_route -start_incremental
+unset_case_analysis [get_ports $test_controls]
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set_case_analysis 0 [get_ports $test_controls]
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $inst] && [dict get $masters $inst] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "$changed nets changed"
+global_route -end_incremental -congestion_report_file $build_dir/reports/${stage_out}_congestion.rpt
+set route_options [list -output_drc $build_dir/reports/${stage_out}_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/reports/${stage_out}_antennas.rpt] > 0} {incr round} {
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build_dir/reports/${stage_out}_antennas.rpt
+global_connect
+save_stage $build_dir/$stage_out.odb
