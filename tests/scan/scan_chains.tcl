@@ -2,7 +2,7 @@ source flow/kasos_efc/setup.tcl
 source flow/lib/flow.tcl
 
 # Each chain is followed from its scan_in pad through buffers and inverters to the next scan data pin, which
-# must be the only one reached, until the scan_out pad.
+# must be the only one reached, until the scan_out pad, which the chain reaches through the AND with test_mode.
 set passing {^sg13g2_(buf|inv|dlygate)}
 set lockup_latch sg13g2_dllrq_1
 
@@ -27,7 +27,7 @@ proc next_stops {net} {
         lappend stops [list $inst latch $inverted]
       } elseif {[string match u_pad_scan_out_* [$inst getName]] && $pin eq "c2p"} {
         lappend stops [list $inst end $inverted]
-      } elseif {[regexp $passing $master]} {
+      } elseif {[regexp $passing $master] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
         set flip [expr {$inverted ^ [string match sg13g2_inv* $master]}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
