@@ -181,7 +181,7 @@ $(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/electrical.$(ELECTRICAL_KEY)
 signoff: finish
 	@test "$(BUILD_DIR)" = "build/$(DESIGN)" || { echo "make signoff needs BUILD_DIR=build/$(DESIGN)"; exit 1; }
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN)_make || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 --record --out build/signoff/$(DESIGN)_make || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	SELFTEST_SIMULATIONS=1 scripts/selftest.sh || status=1; \
 	exit $$status
