@@ -234,62 +234,6 @@ balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_s
 # and the pad into 5 pF.
 align_clock clk_bc [$block findInst u_bc_clk_mux.u_cell] X $shift_alignment
 
-set port_register_margin 0.5
-# In shift every register runs on scan_clk, and those on port paths must stay near their mean arrival. The
-# short sck tree left the SPI input registers 1.4 ns early (run r10), so registers that capture from an input
-# port get delay cells at their clock pins up to the mean less a margin. spi_miso's register keeps its early
-# clock for the functional output budget.
-read_mode_constraints $sdc_dir/shift.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set port_registers [dict create]
-foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-  -unique_paths_to_endpoint] {
-  set pin [get_property [get_property $path endpoint] full_name]
-  dict set port_registers [regsub {/[^/]+$} $pin {}] capture
-}
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1000] {
-  set pin [get_property [get_property $path startpoint] full_name]
-  if {![dict exists $port_registers [regsub {/[^/]+$} $pin {}]]} {
-    dict set port_registers [regsub {/[^/]+$} $pin {}] launch
-  }
-}
-set arrivals [dict create]
-dict for {register role} $port_registers {
-  set clock_pin [get_pins -quiet $register/CLK]
-  if {$clock_pin ne ""} {
-    dict set arrivals $register [clock_arrival $clock_pin]
-  }
-}
-set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-set delayed 0
-dict for {register arrival} $arrivals {
-  if {[dict get $port_registers $register] ne "capture" || $arrival > $mean - $port_register_margin} continue
-  set pin [get_pins $register/CLK]
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  for {set step 0} {$step < 6 && [clock_arrival $pin] < $mean - $port_register_margin} {incr step} {
-    set need [expr {$mean - $port_register_margin - [clock_arrival $pin]}]
-    set chosen sg13g2_buf_2
-    foreach {cell delay} $clock_delay_cells {
-      if {$delay <= $need + 0.05} {
-        set chosen $cell
-        break
-      }
-    }
-    insert_buffer -buffer_cell $chosen -load_pins $pin -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-      -buffer_name clock_delay_${balance_count}_ -net_name clock_delay_${balance_count}_
-    incr balance_count
-  }
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-    -buffer_name clock_delay_${balance_count}_ -net_name clock_delay_${balance_count}_
-  incr balance_count
-  incr delayed
-}
-puts [format "shift: %d port registers, mean clock arrival %.3f ns, %d input registers delayed" \
-  [dict size $arrivals] $mean $delayed]
-read_mode_constraints $sdc_dir/func.sdc
-set_propagated_clock [all_clocks]
-
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
