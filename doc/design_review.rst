@@ -8,7 +8,7 @@ requirements gave findings R2-1 to R2-5. The state column gives the
 result on the design of commit 3aa5f56 and later: the testbench runs
 through ``signoff run --only bench``, the controller testbench through
 ``scripts/check_controllers.sh``, the floorplan and chains through runs
-r07 and r09, and the scan simulation through run r08.
+r07 and r09, and the scan simulation and sign-off through run r10.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ r07 and r09, and the scan simulation through run r08.
      - serious
      - Pulse gate ahead of a plain switch that moves only while both inputs are low, by design and by the tester protocol; the pulse window opens after the switch has moved.
      - controller testbench; scan shift simulation
-     - controller testbench passes; scan shift simulation flushes chains 0 to 2, chain 3 open on the older netlist (run r08)
+     - controller testbench passes; scan shift simulation flushes all four chains at exactly their lengths on the routed netlist (run r10)
    * - DR-5
      - All lanes at N = 15 above 420 kHz of triggers: truncated fragments are still written and the fill would reach about 565 of 256 words.
      - serious
@@ -67,7 +67,7 @@ r07 and r09, and the scan simulation through run r08.
      - serious
      - 15 um halos and a placement band of at least 30 um in each channel for the pair's ``B_DOUT`` and ``A_DIN`` registers.
      - electrical check after placement and at sign-off
-     - met at placement: worst B_DOUT load 0.0074 pF against 0.064 pF (report_net on run r07, placement parasitics); sign-off electrical check not run yet
+     - met: worst B_DOUT load 0.0074 pF against 0.064 pF at placement (run r07), and no SRAM pin among the sign-off capacitance and slew misses of the routed layout (run r10)
    * - DR-9
      - With N = 3 the parity bit arrives 36 rx_clk cycles after the header word was written.
      - minor
@@ -85,7 +85,7 @@ r07 and r09, and the scan simulation through run r08.
      - minor
      - Chains grouped by clock and topped up with clk_core segments behind lockup latches, each within 10% of a quarter.
      - CI floorplan and scan check; scan shift simulation
-     - chains met at placement: 1,732 to 1,733 flops each (run r09); scan shift simulation open (run r08)
+     - met: 1,732 to 1,733 flops a chain, and every chain flushes at its length on the routed netlist (run r10)
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious

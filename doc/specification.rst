@@ -511,8 +511,19 @@ Clock placement
 
 Controller A and its root gates sit at the centre of the clk_core sinks,
 with the clk_core pad on the south side below them and one buffered trunk
-between. Controller B sits at the west edge next to the rx_clk pad. The
-lane capture registers share one balanced branch of ``rx_ao``.
+between. Controller B and the ``rx_ao`` gate sit in the middle SRAM
+channel above the mean position of the rx_clk sinks, with a trunk along
+that channel from the rx_clk pad. The lane capture registers share one
+balanced branch of ``rx_ao``.
+
+Synthesis gives each register enable one clock gate, some with over 200
+registers. Each such gate is copied so that every copy drives one cluster
+of at most eight nearby registers through a single buffer, and the gates
+stand at the leaf level of the tree. The tree uses ``sg13g2_buf_8`` with
+``sg13g2_buf_4`` at the leaves, because clock buffers are most of the
+idle power. Delay cells at the early branches then bring each domain
+within 0.55 ns, and the ``clk_bc`` tree is delayed to 3.2 ns to stay
+near the other port registers in shift.
 
 .. list-table:: clk_core insertion budget at the slow corner
    :header-rows: 1

@@ -7,3 +7,4 @@ r05,2026-12-20,36e83c2,12,place,1.19,0,-5.08,0.09,-0.68,0,,35246,636152,EVENTS 1
 r07,2026-12-20,3aa5f56,12,place,1.09,0,2.18,1.09,-0.68,0,,35262,652576,RTL fixes and up_clk test branch ahead of core_ao; clean-checkout make test
 r08,2026-12-20,1534f96 netlist,12,finish (GDS),-0.31,,,-0.31,-0.15,0,0,,,first routed layout on the netlist before the r07 RTL fixes; sign-off timing in a scratch configuration
 r09,2026-12-20,f3822be,12,place,1.07,0,2.18,1.07,,0,,,,scan chains stitched at placement; clean copy passes ci-flow and the early run
+r10,2026-12-20,ded8247,12,signoff run (GDS),0.425,0,1.478,0.581,0.004,0,13,41977,855341,first full sign-off run; timing met in every mode; crossings unlisted; electrical and clock slew misses; fill density

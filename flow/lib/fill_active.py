@@ -1,4 +1,4 @@
-"""Activ fill outside the cells, inside the seal ring.
+"""Activ and GatPoly fill outside the cells, inside the seal ring.
 
 klayout -zz -r flow/lib/fill_active.py -rd input=GDS -rd output=GDS
 
@@ -13,6 +13,9 @@ SQUARE = 3.4
 PITCH = 5.0
 KEEP_OUT = 1.6
 ACTIV_FILLER = (1, 22)
+GATPOLY_FILLER = (5, 22)
+POLY_BAR = (5.0, 1.4)
+POLY_STEP = (10.0, 5.0, 2.5)
 EDGE_SEAL = (39, 0)
 
 layout = pya.Layout()
@@ -51,6 +54,17 @@ top.fill_region(area, fill_cell.cell_index(), pya.Box(0, 0, step, step), pya.Vec
 
 count = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == fill_cell.cell_index())
 print(f"{count} Activ fill squares")
+
+# GatPoly fill over the same area, in the kit's staggered 5.0 x 1.4 um bars, which may cross the Activ fill.
+# The chip's own poly stays under the 15% global density without it.
+poly_cell = layout.create_cell("GATPOLY_FILL_BAR")
+poly_cell.shapes(layout.layer(*GATPOLY_FILLER)).insert(
+    pya.Box(0, 0, int(POLY_BAR[0] / dbu), int(POLY_BAR[1] / dbu)))
+top.fill_region(area, poly_cell.cell_index(), pya.Box(0, 0, int(POLY_BAR[0] / dbu), int(POLY_BAR[1] / dbu)),
+                pya.Vector(int(POLY_STEP[0] / dbu), 0), pya.Vector(int(POLY_STEP[1] / dbu), int(POLY_STEP[2] / dbu)),
+                pya.Point(0, 0), None, pya.Vector(0, 0), None)
+count = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == poly_cell.cell_index())
+print(f"{count} GatPoly fill bars")
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
 layout.write(output, options)  # noqa: F821
