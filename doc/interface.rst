@@ -536,7 +536,9 @@ Resets
 
 No port takes a transfer while the logic behind it is in reset: a lane in
 soft reset ignores its input, the deframer ignores ``cmd[1]``, and the SPI
-port ignores ``spi_sck`` while ``rst_n`` is low.
+port ignores ``spi_sck`` while ``rst_n`` is low. The SPI registers are
+clocked by ``spi_sck`` alone and take ``rst_n`` without a synchronizer, so
+the host must hold ``spi_cs_n`` high until ``rst_n`` has risen.
 
 Where requests meet
 -------------------

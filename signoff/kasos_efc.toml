@@ -108,6 +108,20 @@ from = ["acknowledge_toggle_reg", "request_toggle_reg", "command_reset_reg",
 reason = "SPI request and acknowledge toggles, the deframer soft reset, and Gray-coded FIFO pointers, each into a two-stage synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["request_*", "u_spi_port.*", "spi_miso_c2p_reg"]
+modes = ["func"]
+reason = "the SPI registers clock only during a transfer and take rst_n directly; the host holds spi_cs_n high, so sck still, until rst_n has risen (interface manual, Resets)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_controller_a.*", "u_controller_b.*"]
+modes = ["func"]
+reason = "in func scan_en is low, so every register of the clock controllers already holds its reset value and the release of rst_n changes none of them"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "lane_reset[*]_reg"]
 modes = ["func"]
