@@ -41,6 +41,17 @@ unset_case_analysis [get_ports $test_controls]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set_case_analysis 0 [get_ports $test_controls]
 
+# In capture rst_n passes the reset synchronizers and reaches the registers directly against a 8.3 ns up_clk,
+# a recovery check that no ECO round repairs (0.29 ns short in run r11).
+read_mode_constraints $sdc_dir/capture.sdc
+set_propagated_clock [all_clocks]
+puts "capture before repair"
+report_worst_slack -max
+if {[catch {repair_timing -setup -setup_margin 0.1 -verbose} message]} {
+  puts "capture setup repair stopped: $message"
+}
+report_worst_slack -max
+
 # only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
