@@ -7,6 +7,7 @@ source flow/lib/flow.tcl
 set stage_in 5_eco
 set stage_out 5_eco_electrical
 set electrical_margin 15
+set clock_slew_limit 0.18
 exec env STAGE=$stage_in openroad -no_init -exit flow/lib/extract.tcl > $build_dir/${stage_in}_extract.log 2>@ stderr
 load_stage $build_dir/$stage_in.odb {slow fast}
 set block [ord::get_db_block]
@@ -41,6 +42,23 @@ unset_case_analysis [get_ports $test_controls]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set_case_analysis 0 [get_ports $test_controls]
 
+# Clock slew: a leaf buffer behind an enable gate whose cluster lies along a channel drove up to 264 ps at
+# typical (limit 150 ps, run r11). Those buffers are sized up, which repair_design leaves alone on clocks.
+set resized {}
+foreach inst [$block getInsts] {
+  if {![string match enable_gate_*_drive* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} continue
+  set output [get_pins [$inst getName]/X]
+  set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+  if {$slew > $clock_slew_limit} {
+    set bigger [dict get {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16} $master]
+    replace_cell [$inst getName] $bigger
+    lappend resized $inst
+  }
+}
+puts "[llength $resized] clock buffers sized up"
+
 # In capture rst_n passes the reset synchronizers and reaches the registers directly against a 8.3 ns up_clk,
 # a recovery check that no ECO round repairs (0.29 ns short in run r11).
 read_mode_constraints $sdc_dir/capture.sdc
@@ -69,7 +87,13 @@ set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
   set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] in $resized} {
+      set moved 1
+    }
+  }
+  if {$moved || ![dict exists $before $name] || [dict get $before $name] ne $pins} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
