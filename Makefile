@@ -10,7 +10,7 @@ export BUILD_DIR SDC_DIR EVENTS
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place check-floorplan cts grt route eco eco-electrical finish gds signoff ci-flow flow-rebuild clean-flow layout-image
+.PHONY: synth floorplan place check-floorplan cts grt route eco eco-electrical finish gds signoff ci-flow flow-rebuild clean-flow layout-image layout-image-final
 .DELETE_ON_ERROR:
 
 # A stage runs again when the content of its inputs changes, never for a date. Each key hashes the
@@ -195,9 +195,12 @@ flow-rebuild: clean-flow
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
-# layout picture of the placed design for the documents
+# layout pictures for the documents, of the placed design and of the finished GDS
 layout-image: place
 	cp $(REPORTS)/3_place.png doc/layout_place.png
+
+layout-image-final: finish
+	klayout -zz -r flow/lib/gds_image.py -rd input=$(BUILD_DIR)/6_final.gds -rd output=doc/layout_final.png -rd size=1000
 
 # the test command of the README and of CI
 .PHONY: test

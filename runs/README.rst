@@ -16,3 +16,5 @@ cause and the fix of each.
 * ``r07_rtl_fixes.rst``: latency and timing fixes in the RTL, and the first clean-checkout CI run.
 * ``r08_first_layout.rst``: the first pass through clock tree, routing and finish, with scan chains.
 * ``r09_scan_at_placement.rst``: the chains stitched in the placement stage of the committed flow.
+* ``r10_first_signoff.rst``: the first full sign-off run, with the older clock tree.
+* ``r11_full_signoff.rst``: the frozen RTL with the copied enable gates and smaller clock buffers, through a full sign-off run.

@@ -8,3 +8,4 @@ r07,2026-12-20,3aa5f56,12,place,1.09,0,2.18,1.09,-0.68,0,,35262,652576,RTL fixes
 r08,2026-12-20,1534f96 netlist,12,finish (GDS),-0.31,,,-0.31,-0.15,0,0,,,first routed layout on the netlist before the r07 RTL fixes; sign-off timing in a scratch configuration
 r09,2026-12-20,f3822be,12,place,1.07,0,2.18,1.07,,0,,,,scan chains stitched at placement; clean copy passes ci-flow and the early run
 r10,2026-12-20,ded8247,12,signoff run (GDS),0.425,0,1.478,0.581,0.004,0,13,41977,855341,first full sign-off run; timing met in every mode; crossings unlisted; electrical and clock slew misses; fill density
+r11,2026-12-20,a3a6118 RTL / bcac276 tree,12,signoff run (GDS),0.581,0,1.558,-0.294,-0.012,0,14,41615,789683,frozen RTL; enable gates copied to clusters and smaller clock buffers: insertion 3.207 / 3.379 ns from the pad; IR 0.20%; idle power 26.4%
