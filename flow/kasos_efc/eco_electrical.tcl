@@ -22,7 +22,11 @@ foreach corner {slow fast} {
 }
 
 # the pads' own nets to the ports are the board's and stay as they are
-set_dont_touch [get_nets -of_objects [get_ports *]]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] ne "NULL"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 
 puts "before repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
