@@ -22,9 +22,11 @@ foreach corner {slow fast} {
 }
 
 # the pads' own nets to the ports are the board's and stay as they are
+set port_nets {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getNet] ne "NULL"} {
+  if {[$bterm getNet] ne "NULL" && [$bterm getSigType] ni {POWER GROUND}} {
     [$bterm getNet] setDoNotTouch 1
+    lappend port_nets [$bterm getNet]
   }
 }
 
@@ -113,5 +115,8 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/reports
   detailed_route {*}$route_options
 }
 check_antennas -report_file $build_dir/reports/${stage_out}_antennas.rpt
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 global_connect
 save_stage $build_dir/$stage_out.odb
