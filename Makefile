@@ -34,7 +34,8 @@ ROUTE_KEY := $(call key,flow/$(DESIGN)/detail_route.tcl $(SETUP) $(LIBRARY),$(GR
 ECO_ROUNDS := func:slow,fast:design capture:fast:hold func:fast:hold shift:fast:hold func:typ:hold func:slow:setup,hold \
   func:slow:setup shift:fast:hold shift:typ:hold func:fast:hold capture:fast:hold
 ECO_KEY := $(call key,flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ROUTE_KEY) $(ECO_ROUNDS))
-ELECTRICAL_KEY := $(call key,flow/$(DESIGN)/eco_electrical.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO_KEY))
+HOLD_ROUNDS := func:slow:hold func:fast:hold shift:slow:hold shift:fast:hold capture:fast:hold
+ELECTRICAL_KEY := $(call key,flow/$(DESIGN)/eco_electrical.tcl flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO_KEY) $(HOLD_ROUNDS))
 FINISH_KEY := $(call key,flow/$(DESIGN)/finish.tcl flow/lib/stream_gds.py flow/lib/fill_active.py $(SETUP) $(LIBRARY),$(ELECTRICAL_KEY))
 
 # a stamp without its database counts for nothing
@@ -45,7 +46,7 @@ $(if $(wildcard $(BUILD_DIR)/4_cts.odb),,$(shell rm -f $(STAMPS)/cts.*))
 $(if $(wildcard $(BUILD_DIR)/5_1_grt.odb),,$(shell rm -f $(STAMPS)/grt.*))
 $(if $(wildcard $(BUILD_DIR)/5_route.odb),,$(shell rm -f $(STAMPS)/route.*))
 $(if $(wildcard $(BUILD_DIR)/5_eco.odb),,$(shell rm -f $(STAMPS)/eco.*))
-$(if $(wildcard $(BUILD_DIR)/5_eco_electrical.odb),,$(shell rm -f $(STAMPS)/electrical.*))
+$(if $(wildcard $(BUILD_DIR)/5_eco_final.odb),,$(shell rm -f $(STAMPS)/electrical.*))
 $(if $(wildcard $(BUILD_DIR)/6_final.gds),,$(shell rm -f $(STAMPS)/finish.*))
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
@@ -162,11 +163,22 @@ $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	cp $(BUILD_DIR)/$$input.odb $(BUILD_DIR)/5_eco.odb
 	touch $@
 
-# slew and capacitance on the routed wires, with extracted parasitics
+# slew and capacitance on the routed wires, with extracted parasitics, then hold once more at the slow and
+# fast corners, since the resized clock buffers and new wires move hold (run r12)
 $(STAMPS)/electrical.$(ELECTRICAL_KEY): | $(STAMPS)/eco.$(ECO_KEY)
-	rm -f $(STAMPS)/electrical.* $(BUILD_DIR)/5_eco_electrical.odb
+	rm -f $(STAMPS)/electrical.* $(BUILD_DIR)/5_eco_electrical.odb $(BUILD_DIR)/5_eco_final.odb $(BUILD_DIR)/5_hold_*.odb
 	$(call session,5_eco_electrical,,flow/$(DESIGN)/eco_electrical.tcl)
 	@grep -E "nets changed|DRT-0199" $(BUILD_DIR)/5_eco_electrical.log | tail -2
+	@input=5_eco_electrical; index=1; \
+	for round in $(HOLD_ROUNDS); do \
+	  IFS=: read mode corner check <<< "$$round"; \
+	  output=5_hold_$$index; start=$$(date +%s); \
+	  STAGE_IN=$$input STAGE_OUT=$$output MODE=$$mode CORNER=$$corner CHECKS=$$check \
+	    openroad -no_init -exit flow/$(DESIGN)/eco.tcl > $(BUILD_DIR)/$$output.log 2>&1 || { tail -30 $(BUILD_DIR)/$$output.log; exit 1; }; \
+	  echo "$$output $$round $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$$output.time; \
+	  input=$$output; index=$$((index + 1)); \
+	done; \
+	cp $(BUILD_DIR)/$$input.odb $(BUILD_DIR)/5_eco_final.odb
 	touch $@
 
 $(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/electrical.$(ELECTRICAL_KEY)
