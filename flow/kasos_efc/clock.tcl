@@ -11,7 +11,8 @@ read_mode_constraints $sdc_dir/func.sdc
 unset_propagated_clock [all_clocks]
 
 # clock roots
-# Controller A and the core gates go to the centre of the clk_core sinks, above the clk_core pad.
+# Controller A and the core gates go to the centre of the clk_core sinks, above the clk_core pad, and
+# controller B with the rx_ao gate to the west core edge beside the rx_clk pad.
 set core_sinks [clock_sinks [$block findInst u_controller_a.u_switch.u_cell]]
 set x 0.0
 set y 0.0
@@ -24,17 +25,8 @@ set core_centre [list [expr {round($x / [llength $core_sinks])}] [expr {round($y
 set root_cells [move_cluster [concat [instances_named u_controller_a.*] \
   [instances_named {u_gate_core_ao.* u_gate_core_data.* u_gate_core_regs.*}]] $core_centre]
 
-# Controller B with the rx_ao gate goes into the middle SRAM channel, level with the rx_clk pad and above
-# the mean x of the rx_clk sinks. At the west core edge (run r10) its tree crossed the SRAM column from
-# outside, and the routed root nets added 0.9 ns to the insertion delay.
-set rx_sinks [clock_sinks [$block findInst u_controller_b.u_switch.u_cell]]
-set x 0.0
-foreach sink $rx_sinks {
-  set box [$sink getBBox]
-  set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-}
 set pad_box [[$block findInst u_pad_rx_clk] getBBox]
-set rx_spot [list [expr {round($x / [llength $rx_sinks])}] [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]]
+set rx_spot [list [expr {[[$block getCoreArea] xMin] + [dbu 2]}] [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]]
 lappend root_cells {*}[move_cluster [concat [instances_named u_controller_b.*] [instances_named u_gate_rx_ao.*]] $rx_spot]
 puts [format "clk_core root at %.0f %.0f um over %d sinks, rx_clk root at %.0f %.0f um" \
   [microns [lindex $core_centre 0]] [microns [lindex $core_centre 1]] [llength $core_sinks] \
@@ -51,21 +43,6 @@ for {set i 0} {$i < $trunk_buffers} {incr i} {
   set y [expr {$trunk_start + $i * ($trunk_end - $trunk_start) / $trunk_buffers}]
   set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -location [list $trunk_x $y] \
     -buffer_name clock_trunk_${i}_ -net_name clock_trunk_${i}_]
-  set buffer [$block findInst [get_full_name $buffer]]
-  set net [net_of $buffer X]
-  lappend root_cells $buffer
-}
-
-# rx_clk trunk
-# along the middle channel from the core edge to controller B
-set rx_start [microns [expr {[[$block getCoreArea] xMin] + [dbu 2]}]]
-set rx_end [microns [lindex $rx_spot 0]]
-set rx_y [microns [lindex $rx_spot 1]]
-set net [net_of [$block findInst u_pad_rx_clk] p2c]
-for {set i 0} {$i < $trunk_buffers} {incr i} {
-  set x [expr {$rx_start + $i * ($rx_end - $rx_start) / $trunk_buffers}]
-  set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -location [list $x $rx_y] \
-    -buffer_name clock_rx_trunk_${i}_ -net_name clock_rx_trunk_${i}_]
   set buffer [$block findInst [get_full_name $buffer]]
   set net [net_of $buffer X]
   lappend root_cells $buffer
@@ -233,7 +210,6 @@ balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_s
 # The sck tree stays short, since spi_miso leaves on the falling edge with 10 ns for the tree, the register
 # and the pad into 5 pF.
 align_clock clk_bc [$block findInst u_bc_clk_mux.u_cell] X $shift_alignment
-
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
