@@ -511,10 +511,9 @@ Clock placement
 
 Controller A and its root gates sit at the centre of the clk_core sinks,
 with the clk_core pad on the south side below them and one buffered trunk
-between. Controller B and the ``rx_ao`` gate sit in the middle SRAM
-channel above the mean position of the rx_clk sinks, with a trunk along
-that channel from the rx_clk pad. The lane capture registers share one
-balanced branch of ``rx_ao``.
+between. Controller B and the ``rx_ao`` gate sit at the west core edge
+next to the rx_clk pad. The lane capture registers share one balanced
+branch of ``rx_ao``.
 
 Synthesis gives each register enable one clock gate, some with over 200
 registers. Each such gate is copied so that every copy drives one cluster
