@@ -59,9 +59,9 @@ print(f"{count} Activ fill squares")
 # The chip's own poly stays under the 15% global density without it.
 poly_cell = layout.create_cell("GATPOLY_FILL_BAR")
 poly_cell.shapes(layout.layer(*GATPOLY_FILLER)).insert(
-    pya.Box(0, 0, int(POLY_BAR[0] / dbu), int(POLY_BAR[1] / dbu)))
-top.fill_region(area, poly_cell.cell_index(), pya.Box(0, 0, int(POLY_BAR[0] / dbu), int(POLY_BAR[1] / dbu)),
-                pya.Vector(int(POLY_STEP[0] / dbu), 0), pya.Vector(int(POLY_STEP[1] / dbu), int(POLY_STEP[2] / dbu)),
+    pya.Box(0, 0, round(POLY_BAR[0] / dbu), round(POLY_BAR[1] / dbu)))
+top.fill_region(area, poly_cell.cell_index(), pya.Box(0, 0, round(POLY_BAR[0] / dbu), round(POLY_BAR[1] / dbu)),
+                pya.Vector(round(POLY_STEP[0] / dbu), 0), pya.Vector(round(POLY_STEP[1] / dbu), round(POLY_STEP[2] / dbu)),
                 pya.Point(0, 0), None, pya.Vector(0, 0), None)
 count = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == poly_cell.cell_index())
 print(f"{count} GatPoly fill bars")
