@@ -65,3 +65,18 @@ Sign-off
 every mode (func +0.562, shift +1.578, capture +0.880 ns at the slow
 corner); hold is not. IR drop is 0.17% on VDD and 0.12% on VSS at
 26.5 mW.
+
+The DRC found the global GatPoly density met with the new fill, but every
+fill bar was 1.399 um tall, 1 nm off the 5 nm grid (67,028 markers): the
+script truncated 1.4 / 0.001 to 1399. It now rounds, and a copy of this
+run's fill made by the fixed script has every bar and square on the grid.
+Metal1 to Metal4 stay under 25% in some 800 um windows of the
+standard-cell area (13 markers, as in r11), which the kit's metal fill
+does not reach between the routes.
+
+Own checks: utilization 52.08% at the start and 56.35% at the end
+(41,550 cells); insertion from the pad clk_core 3.140 ns and rx_clk
+3.735 ns; skew clk_core 0.655, rx_clk 1.024, sck 0.781 ns, lane capture
+0.163 ns; no routed signal wire above Metal5; every scan chain flushes
+at its length; idle power 26.5% of full load (6.99 of 26.41 mW).
+``runs/excerpts/r12_own_checks.txt`` has the clock and power tables.
