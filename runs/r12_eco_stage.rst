@@ -51,8 +51,11 @@ and the capture recovery. It ran after the hold rounds, however, and its
 31 resized clock buffers and 107 rerouted nets left hold misses of up to
 0.10 ns, at the slow corner too, which no later round repaired. The flow
 now runs hold rounds at the slow and fast corners after that stage
-(commit 3f0ca10). The first of them, run by hand on this run's database,
-found five endpoints at the slow corner and mended them.
+(commit 3f0ca10). All five, run by hand on this run's database in a
+scratch folder, found hold misses before repair of 0.04, 0.01, 0.05, 0.11
+and 0 ns (func slow, func fast, shift slow, shift fast, capture fast) and
+inserted 5, 6, 1, 3 and 0 hold buffers. That database was not finished
+or signed off, so whether hold then passes sign-off is open.
 
 Controller B in the middle SRAM channel made rx_clk worse: its tree
 branches out from inside the SRAM column, and the latest sink moved from
