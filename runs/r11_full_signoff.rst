@@ -5,7 +5,7 @@ The frozen RTL of commit a3a6118 went from synthesis to GDS with the
 clock tree of commit bcac276, six threads a stage. The ECO rounds and the
 sign-off configuration were those of commit 867ba20, except that this
 run had no slew and capacitance stage yet. The ECO stage was stopped by
-an unrelated job in its eighth round, and rounds 9 to 11, the finish and
+mistake in its eighth round, after that round had saved its database, and rounds 9 to 11, the finish and
 ``signoff run`` were run by hand in the same order as ``make signoff``.
 
 Clock tree
