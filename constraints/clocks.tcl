@@ -1,6 +1,5 @@
 # pad clocks
-# clk_core is 0.2 ps short of 120.24 MHz, so that up_clk, at exactly half its rate, stays within 16.633 ns
-set core_period 8.3165
+set core_period 8.3167
 set rx_period 12.475
 set bc_period 24.95
 set sck_period 100.0

@@ -257,11 +257,11 @@ Clocks and modes
      - lane receivers, SRAM write ports
    * - ``up_clk``
      - divide-by-2 register after controller A
-     - 16.633
+     - 16.6334
      - uplink serializer
    * - ``up_clk_out``
      - output port ``up_clk_out``
-     - 16.633
+     - 16.6334
      - forwarded clock
    * - ``clk_bc``
      - pad ``clk_bc``

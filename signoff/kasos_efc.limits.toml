@@ -39,7 +39,7 @@ uncertainty_ns = [0.05, 0.3743]
 [[timing.clock]]
 name = ["up_clk", "up_clk_out"]
 modes = ["func"]
-period_ns = 16.633
+period_ns = 16.6334
 uncertainty_ns = [0.05, 0.499]
 
 [[timing.clock]]
@@ -121,3 +121,7 @@ max = 64.0
 [[goal]]
 figure = "bench_queue_latency_cycles"
 max = 12.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 6081156.0
