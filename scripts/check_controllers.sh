@@ -4,8 +4,17 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 build=${CONTROLLER_BUILD:-build/controllers}
-seeds="1 2 3 4 5 6"
 captures=300
+
+# seeds, fixed unless CONTROLLER_SEEDS gives a list or "random"
+seeds=${CONTROLLER_SEEDS:-1 2 3 4 5 6}
+if [ "$seeds" = random ]; then
+    seeds=$(for k in 1 2 3 4 5 6; do echo $(( $(od -An -N4 -tu4 /dev/urandom) % 1000000 + 1 )); done | xargs)
+fi
+for seed in $seeds; do
+    [[ $seed =~ ^[1-9][0-9]*$ ]] || { echo "seed '$seed' is not a positive number"; echo "CONTROLLERS FAIL"; exit 1; }
+done
+echo "seeds: $seeds"
 rtl=${CONTROLLER_RTL:-rtl}
 sources="$rtl/clock_gate.sv $rtl/clock_mux.sv $rtl/synchronizer.sv $rtl/reset_synchronizer.sv $rtl/clock_controller.sv"
 
@@ -68,10 +77,28 @@ for seed in $seeds; do
 done
 
 # table and figure checks
-table=$(printf '%s' "$rows" | awk -v captures=$captures '
+fields="controller seed period_ns captures pulses_min pulses_max narrowest_ns half_ns narrowest_scan_ns shift_passed
+    shift_expected shift_functional stray functional_passed functional_expected functional_mismatch phase_bins
+    shift_capture_switches shift_capture_high_ns shift_capture_scan_high_ns shift_capture_low_ns capture_shift_switches
+    capture_shift_high_ns capture_shift_scan_high_ns capture_shift_low_ns scan_half_ns errors"
+table=$(printf '%s' "$rows" | awk -v captures=$captures -v fields="$fields" '
+    function row(a, b, c, d, e, f, g, h, i, j, k) {
+        printf "%-4s %-4s %-9s %-8s %-8s %-18s %-9s %-11s %-11s %-7s %s\n", a, b, c, d, e, f, g, h, i, j, k
+    }
+    function figure(name, measured, limit, ok) {
+        printf "%-4s %-28s %-18s %-22s %s\n", controller, name, measured, limit, ok ? "ok" : "FAIL"
+        if (!ok) bad = 1
+    }
+    function narrower(a, b) {
+        return (b == "" || a + 0 < b + 0) ? a : b
+    }
+    function at_least(width, limit) {
+        return width != "" && width + 0.002 >= limit && width + 0 < 1.0e8
+    }
     BEGIN {
         bad = 0
-        printf "%-4s %-4s %-9s %-8s %-8s %-18s %-9s %-11s %-11s %-7s %s\n", "ctrl", "seed", "period_ns", "captures", "pulses", "narrowest_ns/half", "scan_ns", "shift", "functional", "phases", "result"
+        split(fields, keys, " ")
+        row("ctrl", "seed", "period_ns", "captures", "pulses", "narrowest_ns/half", "scan_ns", "shift", "functional", "phases", "result")
     }
     /^RESULT / {
         delete f
@@ -80,7 +107,6 @@ table=$(printf '%s' "$rows" | awk -v captures=$captures '
             f[kv[1]] = kv[2]
         }
         ok = 1
-        split("controller seed period_ns captures pulses_min pulses_max narrowest_ns half_ns narrowest_scan_ns shift_passed shift_expected shift_functional stray functional_passed functional_expected functional_mismatch phase_bins errors", keys, " ")
         for (k in keys) {
             if (!(keys[k] in f)) {
                 print "missing field " keys[k] " in: " $0
@@ -88,23 +114,61 @@ table=$(printf '%s' "$rows" | awk -v captures=$captures '
             }
         }
         if (f["captures"] + 0 != captures || f["pulses_min"] + 0 != 2 || f["pulses_max"] + 0 != 2) ok = 0
-        if (f["narrowest_ns"] + 0.002 < f["half_ns"] || f["narrowest_scan_ns"] + 0.002 < 20.0) ok = 0
+        if (f["narrowest_ns"] + 0.002 < f["half_ns"] || f["narrowest_scan_ns"] + 0.002 < f["scan_half_ns"]) ok = 0
         if (f["shift_passed"] + 0 != f["shift_expected"] + 0 || f["shift_expected"] + 0 == 0) ok = 0
         if (f["shift_functional"] + 0 != 0 || f["stray"] + 0 != 0 || f["errors"] + 0 != 0) ok = 0
         if (f["functional_passed"] + 0 != f["functional_expected"] + 0 || f["functional_expected"] + 0 == 0 || f["functional_mismatch"] + 0 != 0) ok = 0
         split(f["phase_bins"], bins, "/")
         if (bins[2] == "" || bins[1] + 0 != bins[2] + 0) ok = 0
         if (!ok) bad = 1
-        printf "%-4s %-4s %-9s %-8s %-8s %-18s %-9s %-11s %-11s %-7s %s\n", f["controller"], f["seed"], f["period_ns"], f["captures"], f["pulses_min"] ".." f["pulses_max"], f["narrowest_ns"] "/" f["half_ns"], f["narrowest_scan_ns"], f["shift_passed"] "/" f["shift_expected"], f["functional_passed"] "/" f["functional_expected"], f["phase_bins"], ok ? "ok" : "FAIL"
+        row(f["controller"], f["seed"], f["period_ns"], f["captures"], f["pulses_min"] ".." f["pulses_max"], f["narrowest_ns"] "/" f["half_ns"], f["narrowest_scan_ns"], f["shift_passed"] "/" f["shift_expected"], f["functional_passed"] "/" f["functional_expected"], f["phase_bins"], ok ? "ok" : "FAIL")
         rows++
+
+        # totals over the seeds
+        c = f["controller"]
+        if (!(c in runs)) {
+            order[++controllers] = c
+            pulses_min[c] = 1000
+            half[c] = f["half_ns"]
+            scan_half[c] = f["scan_half_ns"]
+        }
+        runs[c]++
+        captures_run[c] += f["captures"]
+        if (f["pulses_min"] + 0 < pulses_min[c]) pulses_min[c] = f["pulses_min"] + 0
+        if (f["pulses_max"] + 0 > pulses_max[c]) pulses_max[c] = f["pulses_max"] + 0
+        shift_functional[c] += f["shift_functional"]
+        n = split("shift_capture_high_ns shift_capture_scan_high_ns shift_capture_low_ns capture_shift_high_ns capture_shift_scan_high_ns capture_shift_low_ns", names, " ")
+        for (i = 1; i <= n; i++) {
+            narrowest[c, names[i]] = narrower(f[names[i]], narrowest[c, names[i]])
+        }
     }
     END {
         if (rows == 0) bad = 1
+        print ""
+        printf "%-4s %-28s %-18s %-22s %s\n", "ctrl", "figure, all seeds", "measured", "limit", "result"
+        for (i = 1; i <= controllers; i++) {
+            controller = order[i]
+            figure("captures run", captures_run[controller], captures " a seed", captures_run[controller] == captures * runs[controller])
+            figure("pulses per capture", pulses_min[controller] ".." pulses_max[controller], "2..2", pulses_min[controller] == 2 && pulses_max[controller] == 2)
+            figure("functional pulses in shift", shift_functional[controller], "0", shift_functional[controller] == 0)
+            for (s = 0; s < 2; s++) {
+                kind = s == 0 ? "shift_capture" : "capture_shift"
+                name = s == 0 ? "shift to capture" : "capture to shift"
+                functional = narrowest[controller, kind "_high_ns"]
+                scan = narrowest[controller, kind "_scan_high_ns"]
+                low = narrowest[controller, kind "_low_ns"]
+                figure(name ", high", functional "/" scan, half[controller] "/" scan_half[controller], \
+                    at_least(functional, half[controller]) && at_least(scan, scan_half[controller]))
+                figure(name ", low", low, scan_half[controller], at_least(low, scan_half[controller]))
+            }
+        }
         exit bad
     }')
 table_status=$?
 echo "$table" | head -n 1
-echo "$table" | tail -n +2 | sort -s -k1,1
+echo "$table" | sed -n '2,/^$/p' | sed '$d' | sort -s -k1,1
+echo
+echo "$table" | sed -n '/^$/,$p' | sed 1d
 [ $table_status -eq 0 ] || status=1
 [ "$(printf '%s' "$rows" | grep -c '^RESULT ')" -eq $((2 * $(echo $seeds | wc -w))) ] || status=1
 

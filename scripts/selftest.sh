@@ -62,6 +62,20 @@ else
         env CONTROLLER_RTL=$work/rtl CONTROLLER_BUILD=$work/controllers scripts/check_controllers.sh
 fi
 
+# controller bench on a controller whose pulse gate stays open in shift
+mkdir -p "$work/rtl_open"
+cp rtl/clock_gate.sv rtl/clock_mux.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv "$work/rtl_open/"
+# deliberate test bug: a functional clock high at the switch reaches the output as a runt pulse
+sed 's/assign functional_mode = ~test_mode;/assign functional_mode = ~test_mode | scan_enable;/' rtl/clock_controller.sv \
+    > "$work/rtl_open/clock_controller.sv"
+if cmp -s rtl/clock_controller.sv "$work/rtl_open/clock_controller.sv"; then
+    echo "FAIL  check_controllers_switch: the fault could not be planted"
+    failed=$((failed + 1))
+else
+    expect_failure check_controllers_switch "^A  *shift to capture, high .*FAIL" \
+        env CONTROLLER_RTL=$work/rtl_open CONTROLLER_BUILD=$work/controllers_open scripts/check_controllers.sh
+fi
+
 # four-state check on a framer whose slot counter is never reset
 mkdir -p "$work/rtl_x"
 cp rtl/*.sv "$work/rtl_x/"

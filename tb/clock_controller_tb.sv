@@ -8,7 +8,7 @@ module clock_controller_tb;
     localparam int ERRORS_SHOWN = 10;
     localparam real SCAN_PERIOD = 40.0;
     localparam real GUARD = SCAN_PERIOD;
-    localparam real GUARD_SPREAD = 25.0;
+    localparam real GUARD_SPREAD = SCAN_PERIOD;
     localparam real TOLERANCE = 0.002;
     localparam real WATCHDOG = 2000000.0;
 
@@ -20,11 +20,19 @@ module clock_controller_tb;
     int seed;
     int unsigned random_state;
     int total_errors;
+    real last_scan_rise = 0.0;
+
+    always @(posedge scan_clock) begin
+        last_scan_rise = $realtime;
+    end
 
     function automatic int read_seed();
         int value;
         if (!$value$plusargs("seed=%d", value)) begin
             value = 1;
+        end
+        if (value < 1) begin
+            $fatal(1, "seed %0d, must be positive", value);
         end
         return value;
     endfunction
@@ -84,7 +92,7 @@ module clock_controller_tb;
         initial begin
             real next_edge;
             functional_clock = 1'b0;
-            next_edge = real'((read_seed() * 7919 + i * 3571) % 10007) / 10007.0 * PERIOD;
+            next_edge = real'((longint'(read_seed()) * 7919 + i * 3571) % 10007) / 10007.0 * PERIOD;
             forever begin
                 #(next_edge - $realtime);
                 functional_clock = ~functional_clock;
@@ -122,7 +130,21 @@ module clock_controller_tb;
         int functional_passed = 0;
         int functional_expected = 0;
         int functional_mismatch = 0;
-        int phase_hits[PHASE_BINS] = '{default: 0};
+        int phase_hits[2][2][PHASE_BINS] = '{default: '{default: '{default: 0}}};
+
+        // pulses around the switches, index 0 shift to capture and 1 capture to shift
+        real edge_time = 0.0;
+        bit high_from_scan = 1'b0;
+        bit previous_valid = 1'b0;
+        bit previous_high;
+        bit previous_from_scan;
+        real previous_width;
+        int switch_kind;
+        int switch_pending = 0;
+        int switches[2] = '{default: 0};
+        real switch_high_functional[2] = '{default: 1.0e9};
+        real switch_high_scan[2] = '{default: 1.0e9};
+        real switch_low[2] = '{default: 1.0e9};
 
         function automatic void fail(string message);
             errors++;
@@ -130,6 +152,62 @@ module clock_controller_tb;
                 $display("ERROR controller %s at %0.3f ns: %s", NAME, $realtime, message);
             end
         endfunction
+
+        function automatic string switch_name(int kind);
+            return kind == 0 ? "shift to capture" : "capture to shift";
+        endfunction
+
+        function automatic void switch_pulse(int kind, bit high, bit from_scan, real width);
+            real limit;
+            // A low pulse at a switch lies between pulses of both clocks, so it is held to the longer
+            // half period, that of scan_clock.
+            limit = high && !from_scan ? HALF : SCAN_PERIOD / 2.0;
+            if (!high && width < switch_low[kind]) begin
+                switch_low[kind] = width;
+            end
+            if (high && from_scan && width < switch_high_scan[kind]) begin
+                switch_high_scan[kind] = width;
+            end
+            if (high && !from_scan && width < switch_high_functional[kind]) begin
+                switch_high_functional[kind] = width;
+            end
+            if (width < limit - TOLERANCE) begin
+                fail($sformatf("%s pulse of %0.3f ns at the %s switch, limit %0.3f ns", high ? "high" : "low", width,
+                    switch_name(kind), limit));
+            end
+        endfunction
+
+        // take the pulse completed before the switch, then the two that end after it
+        function automatic void open_switch(int kind);
+            automatic real since_functional = $realtime - last_functional_rise;
+            automatic real since_scan = $realtime - last_scan_rise;
+            since_scan = since_scan - SCAN_PERIOD * $floor(since_scan / SCAN_PERIOD);
+            phase_hits[kind][0][int'($floor(since_functional / PERIOD * PHASE_BINS)) % PHASE_BINS]++;
+            phase_hits[kind][1][int'($floor(since_scan / SCAN_PERIOD * PHASE_BINS)) % PHASE_BINS]++;
+            switches[kind]++;
+            if (previous_valid) begin
+                switch_pulse(kind, previous_high, previous_from_scan, previous_width);
+            end
+            switch_kind = kind;
+            switch_pending = 2;
+        endfunction
+
+        always @(clock_out) begin
+            automatic bit high = clock_out === 1'b0;
+            automatic real width = $realtime - edge_time;
+            if (switch_pending > 0) begin
+                switch_pulse(switch_kind, high, high_from_scan, width);
+                switch_pending--;
+            end
+            previous_valid = 1'b1;
+            previous_high = high;
+            previous_from_scan = high_from_scan;
+            previous_width = width;
+            edge_time = $realtime;
+            if (clock_out === 1'b1) begin
+                high_from_scan = test_mode && scan_enable;
+            end
+        end
 
         always @(posedge functional_clock) begin
             last_functional_rise = $realtime;
@@ -167,6 +245,7 @@ module clock_controller_tb;
                 end
             end
             if (owner_scan && !scan_clock) begin
+                shift_functional++;
                 fail("output rises in shift while scan_clock is low");
             end
             if (!owner_scan && !functional_clock) begin
@@ -267,7 +346,7 @@ module clock_controller_tb;
                 in_capture = 1'b1;
                 capture_pulses = 0;
                 capture_fall_time = $realtime;
-                phase_hits[int'(($realtime - last_functional_rise) / PERIOD * PHASE_BINS) % PHASE_BINS]++;
+                open_switch(0);
             end
         end
 
@@ -279,6 +358,7 @@ module clock_controller_tb;
                 in_shift = 1'b1;
                 shift_passed_now = 0;
                 shift_expected_now = 0;
+                open_switch(1);
             end
         end
 
@@ -291,8 +371,8 @@ module clock_controller_tb;
         task automatic report();
             int bins_hit;
             bins_hit = 0;
-            foreach (phase_hits[b]) begin
-                if (phase_hits[b] > 0) begin
+            foreach (phase_hits[kind, clock, bin]) begin
+                if (phase_hits[kind][clock][bin] > 0) begin
                     bins_hit++;
                 end
             end
@@ -305,13 +385,21 @@ module clock_controller_tb;
             if (functional_passed != functional_expected || functional_expected == 0) begin
                 fail($sformatf("functional mode passed %0d of %0d pulses", functional_passed, functional_expected));
             end
-            if (bins_hit != PHASE_BINS) begin
-                fail($sformatf("scan_enable fell in %0d of %0d phase bins", bins_hit, PHASE_BINS));
+            if (bins_hit != 4 * PHASE_BINS) begin
+                fail($sformatf("scan_enable moved in %0d of %0d phase bins", bins_hit, 4 * PHASE_BINS));
             end
-            $display("RESULT controller=%s seed=%0d period_ns=%0.4f captures=%0d pulses_min=%0d pulses_max=%0d spacing_ns=%0.3f..%0.3f first_pulse_ns=%0.3f..%0.3f narrowest_ns=%0.3f half_ns=%0.3f narrowest_scan_ns=%0.3f narrowest_low_ns=%0.3f shift_passed=%0d shift_expected=%0d shift_functional=%0d stray=%0d functional_passed=%0d functional_expected=%0d functional_mismatch=%0d phase_bins=%0d/%0d errors=%0d",
+            for (int kind = 0; kind < 2; kind++) begin
+                if (switches[kind] < CAPTURES || switch_low[kind] > 1.0e8 || switch_high_scan[kind] > 1.0e8
+                        || switch_high_functional[kind] > 1.0e8) begin
+                    fail($sformatf("%0d %s switches, some pulses around them not seen", switches[kind], switch_name(kind)));
+                end
+            end
+            $display("RESULT controller=%s seed=%0d period_ns=%0.4f captures=%0d pulses_min=%0d pulses_max=%0d spacing_ns=%0.3f..%0.3f first_pulse_ns=%0.3f..%0.3f narrowest_ns=%0.3f half_ns=%0.3f narrowest_scan_ns=%0.3f narrowest_low_ns=%0.3f shift_passed=%0d shift_expected=%0d shift_functional=%0d stray=%0d functional_passed=%0d functional_expected=%0d functional_mismatch=%0d phase_bins=%0d/%0d shift_capture_switches=%0d shift_capture_high_ns=%0.3f shift_capture_scan_high_ns=%0.3f shift_capture_low_ns=%0.3f capture_shift_switches=%0d capture_shift_high_ns=%0.3f capture_shift_scan_high_ns=%0.3f capture_shift_low_ns=%0.3f scan_half_ns=%0.3f errors=%0d",
                 NAME, seed, PERIOD, captures, pulses_min, pulses_max, spacing_min, spacing_max, delay_min, delay_max,
                 narrowest_functional, HALF, narrowest_scan, narrowest_low, shift_passed, shift_expected, shift_functional,
-                stray_pulses, functional_passed, functional_expected, functional_mismatch, bins_hit, PHASE_BINS, errors);
+                stray_pulses, functional_passed, functional_expected, functional_mismatch, bins_hit, 4 * PHASE_BINS,
+                switches[0], switch_high_functional[0], switch_high_scan[0], switch_low[0],
+                switches[1], switch_high_functional[1], switch_high_scan[1], switch_low[1], SCAN_PERIOD / 2.0, errors);
         endtask
     end
 
@@ -341,6 +429,7 @@ module clock_controller_tb;
     // tester
     initial begin
         seed = read_seed();
+        $display("seed %0d", seed);
         random_state = 32'h9e37_79b9 ^ seed;
         total_errors = 0;
 
