@@ -678,7 +678,8 @@ in order, with the model.
 
 The clock controllers have a testbench of their own
 (``tb/clock_controller_tb.sv``, ``scripts/check_controllers.sh``), which
-changes scan_en at random phase against each functional clock.
+changes scan_en at random phase against each functional clock and against
+scan_clk. Its figures are given in the results document (``results.rst``).
 
 Seven of the mutants that sign-off draws survive. Each was examined, and
 none changes what the ports show:
