@@ -632,6 +632,297 @@ Timing targets
    * - Starting utilization
      - 52%
 
+Timing exceptions
+-----------------
+
+Each mode has its own constraint file (``constraints/func.sdc``,
+``shift.sdc`` and ``capture.sdc``), which reads the pad clocks from
+``clocks.tcl`` and the board and derates from ``environment.tcl``. The
+exceptions are of four kinds: case analysis on the test controls, arcs
+disabled at the clock muxes in test mode, bounds on the asynchronous and
+static ports (``rst_n``, ``scan_in``, ``scan_out``), and bounds on the
+crossings between unrelated clocks. A bound is a ``set_max_delay
+-ignore_clock_latency`` of one period, for setup, and a ``set_false_path
+-hold`` between the same points. No mode has a multicycle path, a
+``set_min_delay``, a setup false path or a clock group. Each exception
+starts or ends at a port, or runs between two lists of clocks with no clock
+in common, so none can reach a path from a register to a register of the
+same clock. The sign-off configuration gives the scheme of each crossing
+(``[[crossing]]``: synchronizer, reset, qualified or static) and the
+test-mode port budgets (``[[timing.port]]``, ``[[timing.clock]]``).
+
+The counts below were measured with ``scripts/list_exceptions.tcl`` on the
+final database of run r12 (``6_final.odb``), in one OpenROAD run for each
+mode at the slow corner. Parasitics are not read, since delays do not
+change which paths exist. The script reads ``6_final.odb`` from the build
+folder, for example:
+
+.. code-block:: text
+
+   MODE=capture openroad -no_init -exit scripts/list_exceptions.tcl
+
+An endpoint counts for a command when a setup path between the command's
+points ends there. A false hold path is counted on the setup paths between
+the same points, because the timer reports no path that it cuts, and the
+script confirms that no hold path is left between them. An endpoint that
+two commands reach counts under both. Summed this way over the three
+modes, the commands cover 40,682 endpoints (1,204, 13,878 and 25,600) of
+66,340 timed (22,113, 22,110 and 22,117), the figures of r12's sign-off.
+The distinct endpoints under some path exception are 508 in func, 6,939 in
+shift and 7,348 in capture. No endpoint is unconstrained in any mode.
+
+Functional mode
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 14 36
+
+   * - Group
+     - Command
+     - Endpoints
+     - Written reason
+   * - Case analysis
+     - test_mode = 0
+     - 4 held
+     - Selects every functional clock and puts the reset synchronizers in circuit. It holds ``scan_out`` low through its AND gate.
+   * - Case analysis
+     - scan_en = 0
+     - 6,931 held
+     - Deselects the scan inputs. It holds the SCE pin of every scan flop and the first stage of both controllers' scan-enable synchronizers.
+   * - Case analysis
+     - scan_clk = 0
+     - 0
+     - scan_clk reaches only clock mux inputs that test_mode deselects.
+   * - Max delay 40 ns, false hold
+     - from ``scan_in``
+     - 12 each
+     - scan_in is ignored while scan_en is low. The endpoints are the SCD pins of the four chain heads and the bond pad and antenna diode pins on the scan_in nets.
+   * - Max delay, one period of the clock released
+     - from ``rst_n`` to clk_core, up_clk, rx_clk, clk_bc, sck
+     - 7, 2, 25, 2, 66
+     - rst_n is asynchronous and each domain releases it through its reset synchronizer. The SPI port takes rst_n directly and ignores spi_sck while it is low.
+   * - False hold
+     - from ``rst_n``
+     - 102
+     - The same reset paths.
+   * - Max delay 8.3167 ns, false hold
+     - from rx_clk, clk_bc, sck to clk_core, up_clk
+     - 124 each
+     - Write pointers and the SPI request toggle through synchronizers, and the FIFO entries and request words that they qualify.
+   * - Max delay 8.3167 ns, false hold
+     - from clk_core, up_clk to rx_clk
+     - 276 each
+     - Read pointers through synchronizers, lane soft resets through reset synchronizers, and the static chip offsets.
+   * - Max delay 8.3167 ns, false hold
+     - from clk_core, up_clk, sck to clk_bc
+     - 4 each
+     - Deframer reset through a synchronizer.
+   * - Max delay 8.3167 ns, false hold
+     - from clk_core, up_clk, clk_bc to sck
+     - 84 each
+     - Acknowledge toggle through a synchronizer, and the read data that it qualifies.
+
+Because ``rst_n`` and ``scan_in`` take their input delay from clk_core,
+the clock crossings also reach their paths, which fall under the port's
+own bound. Of the 276 rx_clk endpoints, 251 are data pins reached from
+registers and 25 are reset pins of the lane reset synchronizers and of
+controller B. The reset pins among the clk_bc (2) and sck (66) endpoints
+are reached from ``rst_n`` alone.
+
+The written reason for scan_en = 0 is that shift times the scan paths.
+The library's setup and hold checks on SCD do not depend on SCE, though,
+so in func the scan paths are also timed, at the period of each chain
+segment's clock. Of the 6,929 SCD pins, 6,921 have an ordinary check as
+their worst path, 4 are chain heads under the scan_in bound and 4 are
+under the crossing bounds.
+
+Shift
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 14 36
+
+   * - Group
+     - Command
+     - Endpoints
+     - Written reason
+   * - Case analysis
+     - test_mode = 1
+     - 0 held
+     - Both controllers, the up_clk bypass and the clk_bc and spi_sck muxes pass scan_clk to every chain.
+   * - Case analysis
+     - scan_en = 1
+     - 6,931 held
+     - Selects the scan input of every flop.
+   * - Disabled arcs
+     - A0 to X of both controllers' switches
+     - 6,838 registers
+     - The timer's clock network ignores constants and would clock these registers by clk_core or rx_clk as well as scan_clk.
+   * - Disabled arcs
+     - A0 to X of the clk_bc and spi_sck test muxes
+     - 105 registers
+     - As above, for clk_bc and sck.
+   * - Max delay, one period
+     - from ``rst_n`` to scan_clk, clk_core, rx_clk
+     - 6,929, 5, 5
+     - rst_n bypasses the reset synchronizers in test mode. Controller A stays on clk_core and controller B on rx_clk.
+   * - False hold
+     - from ``rst_n``
+     - 6,939
+     - Asynchronous reset from the tester.
+
+Capture
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 14 36
+
+   * - Group
+     - Command
+     - Endpoints
+     - Written reason
+   * - Case analysis
+     - test_mode = 1
+     - 0 held
+     - Each controller passes two pulses of its functional clock, and the clk_bc and sck registers capture on scan_clk.
+   * - Case analysis
+     - scan_en = 0
+     - 6,931 held
+     - Selects the functional input of every flop.
+   * - Disabled arcs
+     - A1 to X of both controllers' switches
+     - 6,838 registers
+     - Keeps scan_clk off the controllers' outputs, for the reason given in shift.
+   * - Disabled arcs
+     - A0 to X of the clk_bc and spi_sck test muxes
+     - 105 registers
+     - As in shift.
+   * - Max delay 40 ns, false hold
+     - from ``scan_in``
+     - 12 each
+     - Static in capture.
+   * - Max delay 40 ns
+     - to ``scan_out``
+     - 4
+     - scan_out is strobed only in shift, and here shows the last flop of its chain through a pad into the board load.
+   * - Max delay, one period
+     - from ``rst_n`` to clk_core, up_clk, rx_clk, scan_clk
+     - 5,193, 258, 1,385, 103
+     - rst_n bypasses the reset synchronizers and reaches every flop directly.
+   * - False hold
+     - from ``rst_n``
+     - 6,939
+     - Asynchronous reset from the tester.
+   * - Max delay 8.3167 ns, false hold
+     - from rx_clk, scan_clk to clk_core, up_clk
+     - 5,578 each
+     - Pointers and request toggle through synchronizers, and the words that they qualify.
+   * - Max delay 8.3167 ns, false hold
+     - from clk_core, up_clk to rx_clk
+     - 250 each
+     - Read pointers through synchronizers, and static chip offsets.
+   * - Max delay 8.3167 ns, false hold
+     - from clk_core, up_clk to scan_clk
+     - 19 each
+     - Deframer reset, SPI acknowledge toggle and read data.
+
+Here ``rst_n`` and ``scan_in`` take their input delay from scan_clk, so of
+the 5,578 endpoints of the first crossing only 124 (122 data pins and 2
+scan inputs) are reached from registers. The other 5,454 are the clk_core
+and up_clk reset pins and three chain heads, under the bounds of
+``rst_n`` and ``scan_in``. The sign-off configuration adds that in capture
+no two domains capture in the same window.
+
+In capture, up_clk follows clk_core through the divider bypass, so
+``up_clk_out`` runs at 8.3167 ns, the period that the sign-off
+configuration declares for it in this mode. The functional budget of 1.0
+and 7.5 ns belongs to a 16.6334 ns period and would leave less than 1 ns.
+``capture.sdc`` sets both output delays of ``up_data`` to 0 ns against
+up_clk_out at its pin, and the sign-off configuration holds the same
+values (``output_ns = [0.0, 0.0]``), with the written reason that up_data
+is not sampled at speed in capture. The zeros ask only that each bit
+changes after the forwarded edge that launched it and settles before the
+next edge reaches the pins, one up_clk_out period less its 0.2495 ns
+uncertainty. They are not a tester strobe. The tester protocol (Clock
+controllers) fixes the quiet scan_clk periods around each scan_en edge,
+the length of a capture and when test_mode may change, and says nothing
+about observing up_data in capture. The captured state leaves through the
+chains in the next shift. The sign-off remark that the tester drives and
+strobes on scan_clk belongs to the shift entries, where up_data,
+up_clk_out and spi_miso have 25% of the scan_clk period. A tester that
+strobes up_data during capture needs a budget that this specification
+does not give.
+
+Paths inside one clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each clock, the script lists the endpoints whose paths start at a
+register of that clock and checks that none of them is under a max delay
+or unconstrained. Every one is an ordinary setup and hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16
+
+   * - Clock
+     - func
+     - shift
+     - capture
+   * - clk_core
+     - 16,159
+     - 5
+     - 10,973
+   * - rx_clk
+     - 4,425
+     - 5
+     - 3,065
+   * - up_clk
+     - 763
+     -
+     - 507
+   * - clk_bc
+     - 110
+     - 0
+     - 0
+   * - sck
+     - 137
+     - 0
+     - 0
+   * - scan_clk
+     -
+     - 15,141
+     - 213
+
+In shift, clk_core and rx_clk reach only the controllers' own registers.
+In capture, the reset pins are reached from ``rst_n`` instead of the
+reset synchronizers, which accounts for the lower counts. The 256
+endpoints between clk_core and up_clk, which are synchronous, are
+ordinary checks in func and capture.
+
+Every data and reset pin of the 6,953 registers (flops, lockup latches and
+SRAM ports, 30,744 pins) is timed in every mode or held by a constant.
+The constants are the 6,929 SCE pins, the tied-off SRAM pins (2,480: BIST,
+bit mask, the unused read enable of port A, and the write enable and data
+of port B), the lockup latches' resets (4), the first stages of the 13
+reset synchronizers, whose D is tied high, and the first stages of the
+controllers' scan-enable synchronizers (2). These last two sample
+``scan_en``, which every mode holds, so they are never timed. They are
+covered by the controller testbench, which moves scan_en at random phase.
+
+The false hold paths whose port takes its input delay from the clock that
+captures them are the only false paths inside one clock, and none is from
+a register. In func these are ``scan_in[1]`` and ``scan_in[2]`` into the
+heads of chains 1 and 2, which SCE = 0 keeps out of the flops, and
+``rst_n`` into the clk_core reset synchronizer and controller A, whose
+registers the sign-off crossing entries give as synchronized or as already
+holding their reset value. In shift, ``rst_n`` reaches 6,929 scan flops,
+and in capture the 103 clk_bc and sck registers, all on scan_clk. For these
+the written reason is the tester, but the tester protocol does not say
+when rst_n may change in test mode, and no testbench checks it.
+
 Verification
 ------------
 
