@@ -68,7 +68,7 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [ge
 set_max_delay -ignore_clock_latency $rx_period -from [get_ports rst_n] -to [get_clocks rx_clk]
 # into the clk_bc and spi_sck flops
 set_max_delay -ignore_clock_latency $scan_period -from [get_ports rst_n] -to [get_clocks scan_clk]
-# asynchronous reset from the tester
+# the tester holds rst_n high through shift and capture, which the scan testbench asserts
 set_false_path -hold -from [get_ports rst_n]
 
 # crossings

@@ -12,7 +12,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks {up_clk up_clk_out}]
 # functional mode
 # test_mode low selects every functional clock and puts the reset synchronizers in circuit
 set_case_analysis 0 [get_ports test_mode]
-# scan_en low takes the scan paths out of this mode, since shift mode times them on the same clock tree at scan_clk
+# scan_en is held low, so the scan multiplexers select D. The kit's SCD checks do not depend on SCE, so the scan hops
+# are still timed here at the functional clocks, as in shift at scan_clk
 set_case_analysis 0 [get_ports scan_en]
 # scan_clk reaches only clock mux inputs that test_mode deselects, so it is held low here rather than left as an
 # unclocked input

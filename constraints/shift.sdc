@@ -44,5 +44,5 @@ set_max_delay -ignore_clock_latency $scan_period -from [get_ports rst_n] -to [ge
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_clocks clk_core]
 # into controller B's own registers, which stay on rx_clk
 set_max_delay -ignore_clock_latency $rx_period -from [get_ports rst_n] -to [get_clocks rx_clk]
-# asynchronous reset from the tester
+# the tester holds rst_n high through shift and capture, which the scan testbench asserts
 set_false_path -hold -from [get_ports rst_n]

@@ -40,7 +40,7 @@ ports = ["scan_out*"]
 reason = "scan chains are stitched by the flow after synthesis; the RTL ties scan_out low"
 stage = "layout"
 
-# test-mode port budgets that the specification leaves open; the tester drives and strobes on scan_clk
+# test-mode port budgets that the specification leaves open; in shift the tester drives and strobes on scan_clk
 [[timing.port]]
 name = ["lane_in*", "cmd*", "spi_mosi", "spi_cs_n"]
 modes = ["shift"]
@@ -66,6 +66,8 @@ name = ["spi_miso"]
 modes = ["capture"]
 output_pct = [0.0, 25.0]
 
+# The tester does not strobe up_data in capture. A zero budget against up_clk_out only asks each bit to settle
+# between two forwarded edges at the pins.
 [[timing.port]]
 name = ["up_data*"]
 modes = ["capture"]

@@ -46,6 +46,15 @@ module scan_tb;
     .scan_out  (scan_out)
   );
 
+  // The test-mode constraints drop the hold checks from rst_n, because the tester holds rst_n high for the
+  // whole of shift and capture. A change of rst_n in test mode stops the run.
+  always @(rst_n) begin
+    if (test_mode) begin
+      $display("SCAN_TB FAIL rst_n changed in test mode at %0t", $time);
+      $finish;
+    end
+  end
+
   // functional clocks run throughout test mode
   initial begin
     #1.3;
