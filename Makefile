@@ -10,7 +10,8 @@ export BUILD_DIR SDC_DIR EVENTS
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place check-floorplan cts grt route eco eco-electrical finish gds signoff ci-flow flow-rebuild clean-flow layout-image layout-image-final
+.PHONY: synth floorplan place check-floorplan cts grt route eco eco-electrical finish gds views check-views signoff ci-flow \
+  flow-rebuild clean-flow layout-image layout-image-final
 .DELETE_ON_ERROR:
 
 # A stage runs again when the content of its inputs changes, never for a date. Each key hashes the
@@ -38,6 +39,13 @@ HOLD_ROUNDS := func:slow:hold func:fast:hold shift:slow:hold shift:fast:hold cap
 ELECTRICAL_KEY := $(call key,flow/$(DESIGN)/eco_electrical.tcl flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO_KEY) $(HOLD_ROUNDS))
 FINISH_KEY := $(call key,flow/$(DESIGN)/finish.tcl flow/lib/stream_gds.py flow/lib/fill_active.py $(SETUP) $(LIBRARY),$(ELECTRICAL_KEY))
 
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typ fast
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _power.v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
+  $(MODES:%=_%.sdc))
+VIEWS_KEY := $(call key,flow/$(DESIGN)/views.tcl flow/$(DESIGN)/timing_model.tcl flow/$(DESIGN)/mode_sdc.tcl \
+  scripts/write_netlist.tcl scripts/stage_database.tcl scripts/check_views.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(FINISH_KEY))
+
 # a stamp without its database counts for nothing
 $(if $(wildcard $(BUILD_DIR)/1_synth.v),,$(shell rm -f $(STAMPS)/synth.*))
 $(if $(wildcard $(BUILD_DIR)/2_floorplan.odb),,$(shell rm -f $(STAMPS)/floorplan.*))
@@ -48,6 +56,7 @@ $(if $(wildcard $(BUILD_DIR)/5_route.odb),,$(shell rm -f $(STAMPS)/route.*))
 $(if $(wildcard $(BUILD_DIR)/5_eco.odb),,$(shell rm -f $(STAMPS)/eco.*))
 $(if $(wildcard $(BUILD_DIR)/5_eco_final.odb),,$(shell rm -f $(STAMPS)/electrical.*))
 $(if $(wildcard $(BUILD_DIR)/6_final.gds),,$(shell rm -f $(STAMPS)/finish.*))
+$(if $(filter-out $(wildcard $(VIEW_FILES)),$(VIEW_FILES)),$(shell rm -f $(STAMPS)/views.*))
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -59,6 +68,7 @@ route: $(STAMPS)/route.$(ROUTE_KEY)
 eco: $(STAMPS)/eco.$(ECO_KEY)
 eco-electrical: $(STAMPS)/electrical.$(ELECTRICAL_KEY)
 finish gds: $(STAMPS)/finish.$(FINISH_KEY)
+views: $(STAMPS)/views.$(VIEWS_KEY)
 
 # one openroad session: log name, environment, script
 define session
@@ -188,12 +198,51 @@ $(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/electrical.$(ELECTRICAL_KEY)
 	$(call mode_timing,6_final,extraction)
 	touch $@
 
+# Hand-off views of the finished chip. Each timing model comes from an openroad run with its corner alone,
+# because with several corners loaded the fast model takes the slow clock-to-output and hides hold. The platform's
+# extraction rules hold a single interconnect corner, so the finish stage's SPEF serves all three corners.
+$(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
+	rm -rf $(STAMPS)/views.* $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR) $(REPORTS)
+	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	$(call session,7_views,THREADS=2,flow/$(DESIGN)/views.tcl)
+	$(call session,7_views_netlist,STAGE=6_final OLDEST_STAGE=6_final NETLIST=$(VIEWS_DIR)/$(DESIGN).v,scripts/write_netlist.tcl)
+	$(call session,7_views_slow,THREADS=2 CORNER=slow,flow/$(DESIGN)/timing_model.tcl)
+	$(call session,7_views_typ,THREADS=2 CORNER=typ,flow/$(DESIGN)/timing_model.tcl)
+	$(call session,7_views_fast,THREADS=2 CORNER=fast,flow/$(DESIGN)/timing_model.tcl)
+	$(call session,7_views_func,THREADS=2 MODE=func,flow/$(DESIGN)/mode_sdc.tcl)
+	$(call session,7_views_shift,THREADS=2 MODE=shift,flow/$(DESIGN)/mode_sdc.tcl)
+	$(call session,7_views_capture,THREADS=2 MODE=capture,flow/$(DESIGN)/mode_sdc.tcl)
+	for corner in $(VIEW_CORNERS); do cp $(BUILD_DIR)/6_final.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef; done
+	set -o pipefail; $(PYTHON_EXE) scripts/check_views.py $(VIEW_FILES) | tee $(REPORTS)/check_views.rpt
+	touch $@
+
+check-views:
+	$(PYTHON_EXE) scripts/check_views.py $(VIEW_FILES)
+
+# The pad table of doc/integration.rst, measured on the final database with the constraint views. RUN names
+# the run that made the database, for the line that cites it.
+PAD_TIMINGS := func:slow func:fast shift:slow shift:fast
+PAD_FILES := $(foreach timing,$(PAD_TIMINGS),$(REPORTS)/pads_$(subst :,_,$(timing)).tsv)
+.PHONY: pad-table
+pad-table: views
+	@test -n "$(RUN)" || { echo "make pad-table needs RUN, the run that made the final database (RUN=r12)"; exit 1; }
+	@for timing in $(PAD_TIMINGS); do \
+	  IFS=: read mode corner <<< "$$timing"; \
+	  log=$(BUILD_DIR)/pad_table_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner THREADS=2 OUTPUT=$(REPORTS)/pads_$${mode}_$$corner.tsv \
+	    openroad -no_init -exit scripts/pad_table.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/pad_table.py --run $(RUN) --views $(VIEWS_DIR) --doc doc/integration.rst $(PAD_FILES)
+
 # Sign-off reads the paths in signoff/$(DESIGN).toml, so it runs on the default build folder only.
-# The own checks and their self-tests run even when sign-off fails, so that one run gives every figure.
+# The views, the own checks and their self-tests run even when sign-off fails, so that one run gives every
+# figure.
 signoff: finish
 	@test "$(BUILD_DIR)" = "build/$(DESIGN)" || { echo "make signoff needs BUILD_DIR=build/$(DESIGN)"; exit 1; }
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 --record --out build/signoff/$(DESIGN)_make || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	SELFTEST_SIMULATIONS=1 scripts/selftest.sh || status=1; \
 	exit $$status

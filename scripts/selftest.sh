@@ -148,6 +148,33 @@ else
     echo "NOTE  check_routing_layers: no routed database in $build, so its self-test is left to make own-checks"
 fi
 
+# view check on a views folder with an empty fast model, and on one whose abstract has lost the rst_n pin
+views=$build/views
+if [ -s "$views/kasos_efc.lef" ]; then
+    for fault in empty_model lost_pin; do
+        mkdir -p "$work/$fault"
+        for file in "$views"/*; do
+            ln -sf "$(cd "$views" && pwd)/$(basename "$file")" "$work/$fault/"
+        done
+    done
+    rm "$work/empty_model/kasos_efc_fast.lib"
+    : > "$work/empty_model/kasos_efc_fast.lib"
+    expect_failure check_views "kasos_efc_fast.lib: empty" ${PYTHON_EXE:-python3} scripts/check_views.py "$work"/empty_model/*
+    rm "$work/lost_pin/kasos_efc.lef"
+    sed -e 's/^  PIN rst_n$/  PIN reset_n/' -e 's/^  END rst_n$/  END reset_n/' "$views/kasos_efc.lef" > "$work/lost_pin/kasos_efc.lef"
+    if cmp -s "$views/kasos_efc.lef" "$work/lost_pin/kasos_efc.lef"; then
+        echo "FAIL  check_views: the lost pin could not be planted"
+        failed=$((failed + 1))
+    else
+        expect_failure check_views_pins "ports without a pin \['rst_n'\]" ${PYTHON_EXE:-python3} scripts/check_views.py "$work"/lost_pin/*
+    fi
+elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
+    echo "FAIL  check_views: no views in $views"
+    failed=$((failed + 1))
+else
+    echo "NOTE  check_views: no views in $views, so its self-test is left to make signoff"
+fi
+
 # The scan and power checks simulate the whole netlist, which takes about 40 minutes together, so the
 # test command leaves their self-tests to make own-checks (SELFTEST_SIMULATIONS=1).
 if [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then

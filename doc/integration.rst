@@ -1,0 +1,923 @@
+Kasos-EFC integration
+=====================
+
+Kasos-EFC is delivered as one die, 2,466 um square, with its seal ring and
+fill, framed by a ring of IHP SG13G2 I/O cells. Every port ends on a 70 um
+square bond pad on TopMetal2 outside the pad ring. In run r12 the pad
+centres are 105 um in from the die edge and at least 80 um apart. This manual is for
+placing the chip on the hybrid, bonding it, bringing it up and testing it.
+Coordinates are in um from the lower left corner of the die seen from
+above, as in the GDS. Every figure names the run that made it. The
+hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC) are listed in
+the README and come from run r12 (development).
+
+Pads
+----
+
+The west side carries the strip-chip lanes and their clock, the east side
+the uplink, the south side the core and bunch-crossing clocks, the
+commands and the reset, and the north side the SPI port and the test
+pads. Signal pads are ``sg13g2_IOPadIn`` and ``sg13g2_IOPadOut16mA``.
+
+The budget is the input or output delay that the constraints set at the
+bond pad, against the given edge of the clock at its own pad. The slack
+is what the final database keeps against that budget, the worst of the
+slow and fast corners, with extracted parasitics and propagated clocks.
+The scan pads are timed in shift mode and all others in func mode. The
+constraints drive every input from an ``sg13g2_buf_4`` and load every
+output with the board's 5 pF.
+
+.. pad table begin
+
+Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/pad_table.py``) from the final database of run r12.
+
+.. list-table:: Signal pads
+   :header-rows: 1
+   :widths: 12 6 12 16 5 12 14 14 9
+
+   * - Pad
+     - Side
+     - Centre x, y (um)
+     - Cell
+     - Dir
+     - Clock
+     - Budget (ns)
+     - Slack setup, hold (ns)
+     - Load or driver
+   * - ``lane_in[0]``
+     - west
+     - 105.0, 495.0
+     - sg13g2_IOPadIn
+     - in
+     - rx_clk rise
+     - in 1.2 to 6.2
+     - +1.964, +1.964
+     - sg13g2_buf_4
+   * - ``lane_in[1]``
+     - west
+     - 105.0, 575.0
+     - sg13g2_IOPadIn
+     - in
+     - rx_clk rise
+     - in 1.2 to 6.2
+     - +1.321, +2.114
+     - sg13g2_buf_4
+   * - ``lane_in[2]``
+     - west
+     - 105.0, 842.0
+     - sg13g2_IOPadIn
+     - in
+     - rx_clk rise
+     - in 1.2 to 6.2
+     - +1.823, +2.018
+     - sg13g2_buf_4
+   * - ``lane_in[3]``
+     - west
+     - 105.0, 922.0
+     - sg13g2_IOPadIn
+     - in
+     - rx_clk rise
+     - in 1.2 to 6.2
+     - +1.885, +1.996
+     - sg13g2_buf_4
+   * - ``lane_in[4]``
+     - west
+     - 105.0, 1153.0
+     - sg13g2_IOPadIn
+     - in
+     - rx_clk rise
+     - in 1.2 to 6.2
+     - +1.895, +1.987
+     - sg13g2_buf_4
+   * - ``rx_clk``
+     - west
+     - 105.0, 1233.0
+     - sg13g2_IOPadIn
+     - in
+     -
+     - clock, period 12.475
+     - -
+     - sg13g2_buf_4
+   * - ``lane_in[5]``
+     - west
+     - 105.0, 1313.0
+     - sg13g2_IOPadIn
+     - in
+     - rx_clk rise
+     - in 1.2 to 6.2
+     - +2.002, +1.905
+     - sg13g2_buf_4
+   * - ``lane_in[6]``
+     - west
+     - 105.0, 1544.0
+     - sg13g2_IOPadIn
+     - in
+     - rx_clk rise
+     - in 1.2 to 6.2
+     - +2.049, +1.884
+     - sg13g2_buf_4
+   * - ``lane_in[7]``
+     - west
+     - 105.0, 1624.0
+     - sg13g2_IOPadIn
+     - in
+     - rx_clk rise
+     - in 1.2 to 6.2
+     - +1.989, +1.909
+     - sg13g2_buf_4
+   * - ``lane_in[8]``
+     - west
+     - 105.0, 1895.0
+     - sg13g2_IOPadIn
+     - in
+     - rx_clk rise
+     - in 1.2 to 6.2
+     - +2.035, +1.892
+     - sg13g2_buf_4
+   * - ``lane_in[9]``
+     - west
+     - 105.0, 1975.0
+     - sg13g2_IOPadIn
+     - in
+     - rx_clk rise
+     - in 1.2 to 6.2
+     - +1.997, +1.905
+     - sg13g2_buf_4
+   * - ``scan_in[0]``
+     - north
+     - 380.0, 2361.0
+     - sg13g2_IOPadIn
+     - in
+     - scan_clk rise
+     - in 0 to 10
+     - +24.756, +0.655
+     - sg13g2_buf_4
+   * - ``scan_in[1]``
+     - north
+     - 562.0, 2361.0
+     - sg13g2_IOPadIn
+     - in
+     - scan_clk rise
+     - in 0 to 10
+     - +24.046, +0.971
+     - sg13g2_buf_4
+   * - ``scan_in[2]``
+     - north
+     - 642.0, 2361.0
+     - sg13g2_IOPadIn
+     - in
+     - scan_clk rise
+     - in 0 to 10
+     - +24.689, +0.724
+     - sg13g2_buf_4
+   * - ``scan_in[3]``
+     - north
+     - 726.0, 2361.0
+     - sg13g2_IOPadIn
+     - in
+     - scan_clk rise
+     - in 0 to 10
+     - +24.671, +0.798
+     - sg13g2_buf_4
+   * - ``scan_clk``
+     - north
+     - 906.0, 2361.0
+     - sg13g2_IOPadIn
+     - in
+     -
+     - clock, period 40
+     - -
+     - sg13g2_buf_4
+   * - ``scan_en``
+     - north
+     - 986.0, 2361.0
+     - sg13g2_IOPadIn
+     - in
+     -
+     - static at 1 in shift
+     - -
+     - sg13g2_buf_4
+   * - ``test_mode``
+     - north
+     - 1166.0, 2361.0
+     - sg13g2_IOPadIn
+     - in
+     -
+     - static at 0 in func
+     - -
+     - sg13g2_buf_4
+   * - ``scan_out[0]``
+     - north
+     - 1246.0, 2361.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - scan_clk rise
+     - out 0 to 10
+     - +19.539, +2.992
+     - 5 pF
+   * - ``scan_out[1]``
+     - north
+     - 1326.0, 2361.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - scan_clk rise
+     - out 0 to 10
+     - +20.276, +2.836
+     - 5 pF
+   * - ``scan_out[2]``
+     - north
+     - 1506.0, 2361.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - scan_clk rise
+     - out 0 to 10
+     - +20.280, +2.919
+     - 5 pF
+   * - ``scan_out[3]``
+     - north
+     - 1586.0, 2361.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - scan_clk rise
+     - out 0 to 10
+     - +19.672, +2.915
+     - 5 pF
+   * - ``spi_sck``
+     - north
+     - 1766.0, 2361.0
+     - sg13g2_IOPadIn
+     - in
+     -
+     - clock, period 100
+     - -
+     - sg13g2_buf_4
+   * - ``spi_cs_n``
+     - north
+     - 1846.0, 2361.0
+     - sg13g2_IOPadIn
+     - in
+     - sck fall
+     - in 0 to 40
+     - +3.862, +0.186
+     - sg13g2_buf_4
+   * - ``spi_mosi``
+     - north
+     - 1926.0, 2361.0
+     - sg13g2_IOPadIn
+     - in
+     - sck fall
+     - in 0 to 40
+     - +2.685, +51.073
+     - sg13g2_buf_4
+   * - ``spi_miso``
+     - north
+     - 2106.0, 2361.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - sck rise
+     - out 0 to 40
+     - +0.616, +52.074
+     - 5 pF
+   * - ``up_clk_out``
+     - east
+     - 2361.0, 1606.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - up_clk
+     - forwarded clock
+     - -
+     - 5 pF
+   * - ``up_data[7]``
+     - east
+     - 2361.0, 1426.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - up_clk_out rise
+     - out 1 to 7.5
+     - +6.644, +1.074
+     - 5 pF
+   * - ``up_data[6]``
+     - east
+     - 2361.0, 1346.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - up_clk_out rise
+     - out 1 to 7.5
+     - +6.452, +1.138
+     - 5 pF
+   * - ``up_data[5]``
+     - east
+     - 2361.0, 1266.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - up_clk_out rise
+     - out 1 to 7.5
+     - +6.538, +1.108
+     - 5 pF
+   * - ``up_data[4]``
+     - east
+     - 2361.0, 1186.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - up_clk_out rise
+     - out 1 to 7.5
+     - +6.630, +1.086
+     - 5 pF
+   * - ``up_data[3]``
+     - east
+     - 2361.0, 1106.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - up_clk_out rise
+     - out 1 to 7.5
+     - +6.675, +1.071
+     - 5 pF
+   * - ``up_data[2]``
+     - east
+     - 2361.0, 1026.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - up_clk_out rise
+     - out 1 to 7.5
+     - +6.632, +1.083
+     - 5 pF
+   * - ``up_data[1]``
+     - east
+     - 2361.0, 946.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - up_clk_out rise
+     - out 1 to 7.5
+     - +6.460, +1.142
+     - 5 pF
+   * - ``up_data[0]``
+     - east
+     - 2361.0, 866.0
+     - sg13g2_IOPadOut16mA
+     - out
+     - up_clk_out rise
+     - out 1 to 7.5
+     - +6.660, +1.004
+     - 5 pF
+   * - ``rst_n``
+     - south
+     - 1844.0, 105.0
+     - sg13g2_IOPadIn
+     - in
+     -
+     - asynchronous
+     - +6.145, -
+     - sg13g2_buf_4
+   * - ``clk_core``
+     - south
+     - 1644.0, 105.0
+     - sg13g2_IOPadIn
+     - in
+     -
+     - clock, period 8.3167
+     - -
+     - sg13g2_buf_4
+   * - ``cmd[0]``
+     - south
+     - 1504.0, 105.0
+     - sg13g2_IOPadIn
+     - in
+     - clk_bc rise
+     - in 2 to 12
+     - +8.214, +2.825
+     - sg13g2_buf_4
+   * - ``cmd[1]``
+     - south
+     - 1324.0, 105.0
+     - sg13g2_IOPadIn
+     - in
+     - clk_bc rise
+     - in 2 to 12
+     - +7.801, +2.984
+     - sg13g2_buf_4
+   * - ``clk_bc``
+     - south
+     - 1244.0, 105.0
+     - sg13g2_IOPadIn
+     - in
+     -
+     - clock, period 24.95
+     - -
+     - sg13g2_buf_4
+
+.. list-table:: Supply pads
+   :header-rows: 1
+   :widths: 24 10 20 26 20
+
+   * - Pad cell
+     - Side
+     - Centre x, y (um)
+     - Cell
+     - Net
+   * - u_pad_vdd_west_0
+     - west
+     - 105.0, 405.0
+     - sg13g2_IOPadVdd
+     - ``VDD``
+   * - u_pad_vss_west_0
+     - west
+     - 105.0, 707.0
+     - sg13g2_IOPadVss
+     - ``VSS``
+   * - u_pad_iovdd_west
+     - west
+     - 105.0, 1058.0
+     - sg13g2_IOPadIOVdd
+     - ``IOVDD``
+   * - u_pad_iovss_west
+     - west
+     - 105.0, 1409.0
+     - sg13g2_IOPadIOVss
+     - ``IOVSS``
+   * - u_pad_vdd_west_1
+     - west
+     - 105.0, 1760.0
+     - sg13g2_IOPadVdd
+     - ``VDD``
+   * - u_pad_vss_west_1
+     - west
+     - 105.0, 2065.0
+     - sg13g2_IOPadVss
+     - ``VSS``
+   * - u_pad_vdd_north_0
+     - north
+     - 472.0, 2361.0
+     - sg13g2_IOPadVdd
+     - ``VDD``
+   * - u_pad_vss_north_0
+     - north
+     - 816.0, 2361.0
+     - sg13g2_IOPadVss
+     - ``VSS``
+   * - u_pad_iovdd_north
+     - north
+     - 1076.0, 2361.0
+     - sg13g2_IOPadIOVdd
+     - ``IOVDD``
+   * - u_pad_iovss_north
+     - north
+     - 1416.0, 2361.0
+     - sg13g2_IOPadIOVss
+     - ``IOVSS``
+   * - u_pad_vdd_north_1
+     - north
+     - 1676.0, 2361.0
+     - sg13g2_IOPadVdd
+     - ``VDD``
+   * - u_pad_vss_north_1
+     - north
+     - 2016.0, 2361.0
+     - sg13g2_IOPadVss
+     - ``VSS``
+   * - u_pad_vss_east_1
+     - east
+     - 2361.0, 1993.0
+     - sg13g2_IOPadVss
+     - ``VSS``
+   * - u_pad_vdd_east_1
+     - east
+     - 2361.0, 1786.0
+     - sg13g2_IOPadVdd
+     - ``VDD``
+   * - u_pad_iovss_east
+     - east
+     - 2361.0, 1696.0
+     - sg13g2_IOPadIOVss
+     - ``IOVSS``
+   * - u_pad_iovdd_east
+     - east
+     - 2361.0, 1516.0
+     - sg13g2_IOPadIOVdd
+     - ``IOVDD``
+   * - u_pad_vss_east_0
+     - east
+     - 2361.0, 776.0
+     - sg13g2_IOPadVss
+     - ``VSS``
+   * - u_pad_vdd_east_0
+     - east
+     - 2361.0, 472.0
+     - sg13g2_IOPadVdd
+     - ``VDD``
+   * - u_pad_vss_south_1
+     - south
+     - 1993.0, 105.0
+     - sg13g2_IOPadVss
+     - ``VSS``
+   * - u_pad_vdd_south_1
+     - south
+     - 1734.0, 105.0
+     - sg13g2_IOPadVdd
+     - ``VDD``
+   * - u_pad_iovss_south
+     - south
+     - 1414.0, 105.0
+     - sg13g2_IOPadIOVss
+     - ``IOVSS``
+   * - u_pad_iovdd_south
+     - south
+     - 1080.0, 105.0
+     - sg13g2_IOPadIOVdd
+     - ``IOVDD``
+   * - u_pad_vss_south_0
+     - south
+     - 776.0, 105.0
+     - sg13g2_IOPadVss
+     - ``VSS``
+   * - u_pad_vdd_south_0
+     - south
+     - 472.0, 105.0
+     - sg13g2_IOPadVdd
+     - ``VDD``
+
+.. pad table end
+
+Supplies
+--------
+
+Each side has two core supply pairs and one I/O supply pair, with I/O
+fillers between abutting supply pads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 22 30 28
+
+   * - Net
+     - Pads
+     - Pad cell
+     - Voltage (V), typical and corners
+     - Feeds
+   * - ``VDD``
+     - 8
+     - ``sg13g2_IOPadVdd``
+     - 1.2, from 1.08 to 1.32
+     - standard cells and SRAMs
+   * - ``VSS``
+     - 8
+     - ``sg13g2_IOPadVss``
+     - 0
+     - standard cells and SRAMs
+   * - ``IOVDD``
+     - 4
+     - ``sg13g2_IOPadIOVdd``
+     - 3.3, from 3.0 to 3.6
+     - pad drivers and receivers
+   * - ``IOVSS``
+     - 4
+     - ``sg13g2_IOPadIOVss``
+     - 0
+     - pad drivers and receivers
+
+The static IR drop of run r12 (0.17% on VDD and 0.12% on VSS at full
+load) was computed with the core grid fed at its supply pads, so it holds
+only with every VDD and VSS pad bonded. The order in which VDD and IOVDD
+come up has not been specified or analysed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 12 46
+
+   * - Clock
+     - Pad
+     - Frequency (MHz)
+     - Period (ns)
+     - Use
+   * - ``clk_core``
+     - ``clk_core``
+     - 120.24
+     - 8.3167
+     - Core logic, SRAM read ports and register file.
+   * - ``rx_clk``
+     - ``rx_clk``
+     - 80.16
+     - 12.475
+     - Lane clock returned from the hybrid. ``lane_in`` is sampled on its rising edge.
+   * - ``clk_bc``
+     - ``clk_bc``
+     - 40.08
+     - 24.95
+     - Bunch-crossing clock. ``cmd`` is sampled on its rising edge.
+   * - ``sck``
+     - ``spi_sck``
+     - up to 10
+     - 100
+     - SPI port, mode 0.
+   * - ``up_clk``
+     - ``up_clk_out``
+     - 60.12
+     - 16.6334
+     - ``clk_core`` divided by 2, forwarded as ``up_clk_out``.
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 25
+     - 40
+     - Test mode only. Held low in operation.
+
+The chip treats ``clk_core``, ``rx_clk``, ``clk_bc`` and ``spi_sck`` as
+unrelated. Every crossing between them passes a synchronizer, a toggle
+handshake or a Gray-coded FIFO (``CHIP_OFFSET`` aside, see Programming),
+so their phases may drift. Only ``up_clk`` is derived, synchronous 2:1
+with ``clk_core``. ``up_data`` changes after the rising edge of
+``up_clk_out``, and the far end samples it on the next rising edge and
+aligns on the frame CRC. ``clk_core`` must run whenever the SPI port is
+used.
+
+The insertion delays below were measured by the own check ``make
+check-clocks`` on the final database of run r12, at the slow corner in
+func mode with extracted parasitics. The latest sink of a clock is counted from the clock's source
+at the board, and the insertion from the pad cell's bond pin, which the
+board driver of the constraints reaches 0.297 ns after the source. The
+check gives the pad figure for ``clk_core`` and ``rx_clk`` only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 20 14 20
+
+   * - Clock
+     - Sinks
+     - From the source, earliest and latest (ns)
+     - Insertion from the pad (ns)
+     - Skew (ns)
+     - Target
+   * - ``clk_core``
+     - 5,207
+     - 2.783, 3.437
+     - 3.140
+     - 0.655
+     - 3.5 ns insertion, 0.7 ns skew
+   * - ``rx_clk``
+     - 1,401
+     - 3.009, 4.032
+     - 3.735
+     - 1.024
+     - 3.5 ns insertion, 0.7 ns skew
+   * - ``up_clk``
+     - 259
+     - 4.603, 4.828
+     - not measured
+     - 0.225
+     - 0.7 ns skew
+   * - ``clk_bc``
+     - 38
+     - 2.975, 3.174
+     - not measured
+     - 0.199
+     - 0.7 ns skew
+   * - ``sck``
+     - 67
+     - 1.473, 2.254
+     - not measured
+     - 0.781
+     - 0.7 ns skew
+
+The ten lane capture registers lie within 0.163 ns of each other, against
+0.5 ns. Run r12 misses the ``rx_clk`` targets because its controller B sat
+in the middle SRAM channel. Run r11, whose clock tree the flow builds again,
+measured 3.379 ns and 0.660 ns. The ``sck`` skew is set by the
+falling-edge ``spi_miso`` register.
+
+Reset and power-up
+------------------
+
+#. Bring up the supplies with ``rst_n`` low and ``spi_cs_n`` high.
+   ``test_mode``, ``scan_en`` and ``scan_clk`` are held low in operation,
+   because the functional timing is signed off with all three low.
+   ``scan_in`` is ignored and ``scan_out`` stays low.
+#. Start ``clk_core``, ``rx_clk`` and ``clk_bc``. Keep ``spi_sck`` low.
+#. Release ``rst_n``. It is asynchronous, and each clock domain leaves
+   reset on its own clock two cycles after ``rst_n`` rises, so the clocks
+   must run by then. The SPI registers are clocked by ``spi_sck`` alone
+   and take ``rst_n`` without a synchronizer, so ``spi_cs_n`` must stay high
+   until ``rst_n`` has risen.
+#. Drive the lanes low. After ``rst_n`` or a lane's soft reset, a receiver
+   ignores its lane until it has seen 16 consecutive low bits.
+
+The first ``clk_bc`` cycle sampled after the release has bunch-crossing
+number 0, the first trigger gets extended tag 0, and the uplink sends a
+frame every 64 core cycles, idle frames (header 0x000F) while the event
+table is empty.
+
+Programming
+-----------
+
+Registers are written and read over SPI in 32-bit transfers, most
+significant bit first: bit 31 set for a write, the address in bits 30:24
+and the data in bits 15:0. The register map is in the interface manual
+(Registers). These rules apply:
+
+* A write takes effect within 8 core cycles after the 32nd rising edge of
+  ``spi_sck``. A transfer cut short by ``spi_cs_n`` writes nothing, and
+  ``spi_cs_n`` stays high for at least one ``spi_sck`` period between
+  transfers.
+* ``CHIP_OFFSET0`` to ``9`` (0x10 to 0x19) may only be written while the
+  lane is held in soft reset. The lane reads its offset without a
+  synchronizer, and timing sign-off takes that path as static on this
+  rule. ``LANE_RESET`` is 0 after ``rst_n``, so a lane is set in soft reset
+  first: write ``LANE_RESET`` with bit *i* set, write ``CHIP_OFFSET``\ *i*,
+  then clear the bit.
+* ``BC_OFFSET`` (0x06, bits 3:0) is added to the bunch-crossing number of
+  each trigger, modulo 16, and the result is the tag that the strip chips
+  must send for that trigger. It applies to triggers from the cycle after
+  the write. Events already in the table keep the bunch crossing they
+  opened with.
+* ``TIMEOUT``, ``TRUNC_HIGH`` and ``TRUNC_LOW`` apply from the cycle after
+  the write, also while truncation is active.
+* Any write to a counter (0x22 to 0x28) clears it, and occurrences in the
+  cycle of the write are lost.
+* ``CONTROL`` bit 1 holds the uplink at frame boundaries, from the first
+  boundary at least two core cycles after the write. ``up_clk_out`` runs on
+  and ``up_data`` stays low. Bit 0 holds the command deframer in soft reset
+  without losing triggers.
+* ``ID`` (0x00) reads 0x4B45.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocking
+   * - func
+     - 0
+     - 0
+     - Every clock at its functional period.
+   * - shift
+     - 1
+     - 1
+     - Every chain shifts on ``scan_clk`` at up to 25 MHz.
+   * - capture
+     - 1
+     - 0
+     - Each clock controller passes exactly two pulses of its functional clock (``clk_core`` and ``rx_clk``), and ``up_clk`` follows ``clk_core``. The ``clk_bc`` and ``sck`` registers capture on ``scan_clk``.
+
+The clock controllers switch between ``scan_clk`` and the functional
+clocks only while both are low, which the tester ensures with these
+rules:
+
+* ``test_mode`` changes only while ``scan_en`` is low, and ``clk_core`` and
+  ``rx_clk`` run throughout test mode.
+* ``scan_clk`` is held low for one ``scan_clk`` period before and one after
+  each edge of ``scan_en``.
+* ``scan_en`` stays low for at least 80 ns in each capture, so that both
+  pulse windows have closed before it rises.
+
+The ``clk_bc`` and ``sck`` registers capture on a ``scan_clk`` pulse given
+after the two functional pulses, so that no two domains capture in the
+same window, as the crossing check of sign-off assumes for capture. How
+long the tester waits for the functional pulses before that ``scan_clk``
+pulse is not specified beyond the quiet period. The testbench lowers
+``scan_en``, holds ``scan_clk`` low for one period, gives one ``scan_clk``
+pulse and holds ``scan_clk`` low for two more periods before ``scan_en``
+rises. Shift and capture can be counted on ``up_clk_out``, which shows one
+pulse per ``scan_clk`` pulse in shift and two per capture. A functional
+start after test mode begins with a chip reset.
+
+In shift, ``scan_in`` and ``scan_en`` change within 10 ns after the rising
+edge of ``scan_clk``, and ``scan_out`` is valid 10 ns before the next
+rising edge (the budgets of the pad table). ``scan_out`` passes an AND
+with ``test_mode``, so it is low in functional mode.
+
+There are four chains, ``scan_in[i]`` to ``scan_out[i]``. A bit takes as
+many ``scan_clk`` cycles to pass a chain as the chain has flops, since the
+lockup latches at each change of clock add none. The registers of the two
+clock controllers are not scanned. The lengths are those of ``make
+check-scan`` on the final database of run r12, which flushed every chain
+at its length with no mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 12 14 38
+
+   * - Chain
+     - Input
+     - Output
+     - Flops
+     - Lockup latches
+     - Order
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1,732
+     - 1
+     - ``rx_clk`` registers, then ``clk_core``
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1,732
+     - 0
+     - ``clk_core``
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1,732
+     - 0
+     - ``clk_core``
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 1,733
+     - 3
+     - ``up_clk``, ``clk_bc`` and ``sck`` registers, then ``clk_core``
+
+Power
+-----
+
+Power was measured by ``make check-power`` on the final database of run
+r12 at the typical corner, with extracted parasitics and the gate-level
+activity of the testbench runs ``idle`` (no trigger, idle frames) and
+``workload`` (full load, event frames in 96% of the frame slots).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 16 16 16
+
+   * - Run
+     - Standard cells (mW)
+     - Of which clock (mW)
+     - SRAMs (mW)
+     - Pads (mW)
+     - Total (mW)
+   * - ``idle``
+     - 6.986
+     - 4.042
+     - 0.002
+     - 4.990
+     - 11.98
+   * - ``workload``
+     - 26.410
+     - 15.265
+     - 0.088
+     - 10.605
+     - 37.10
+
+Idle standard-cell power is 26.5% of full load, against a target of 15%.
+Most of it is the clock tree, whose buffers run in idle.
+
+Status
+------
+
+The chip is not signed off. The last full sign-off run, r12, gives this
+state. Its records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 54 16
+
+   * - Item
+     - State
+     - Run
+   * - Function, coverage, mutants, equivalence, gate-level simulation, LVS
+     - passed
+     - r12
+   * - Setup, slow corner
+     - met in every mode (func +0.562, shift +1.578, capture +0.880 ns)
+     - r12
+   * - Hold
+     - open, misses of up to 0.10 ns at the slow and fast corners, and 0.010 ns at ``up_data[0]`` in capture
+     - r12
+   * - Slew and capacitance
+     - open, 6 pins over the slew limit and 3 over 300 fF
+     - r12
+   * - Clock edges at typical
+     - open, 7 clock pins over 150 ps (worst 168 ps)
+     - r12
+   * - Crossings, constraints, exceptions, corners
+     - passed (crossings failed only on a stale pending row, removed since)
+     - r12
+   * - Static IR drop, power grid, antennas, macros
+     - passed
+     - r12
+   * - DRC
+     - open, Metal1 to Metal4 under 25% in some 800 um windows. The GatPoly fill grid error is fixed in the flow.
+     - r12
+   * - Routing layers
+     - own check passed, no routed wire above Metal5. The sign-off item counts the TopMetal2 bond pads.
+     - r12
+   * - Clock insertion and skew
+     - ``rx_clk`` and ``sck`` missed, see Clocks
+     - r12
+   * - Idle power
+     - missed, 26.5% of full load
+     - r12
+   * - Hold after the hold rounds that now follow the last ECO stage
+     - not yet measured
+     - none
+   * - Supply sequencing, ESD and package
+     - not analysed
+     - none
+
+The hand-off Liberty models hold no timing arcs for ``up_data`` and
+``up_clk_out``, whose timing at the pads is in the pad table. The README
+gives this and the other limits of the views.
