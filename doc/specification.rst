@@ -215,7 +215,7 @@ Frames
 The framer collects the clusters of the event at the head of the table
 into 14 slots and closes a frame every 64 core cycles. It stops taking
 words once it holds 14 clusters or the event's last marker, until the
-close. An idle frame is a constant, so the frame register and its CRC run
+close. An idle frame is a constant, so the frame assembly and its CRC run
 only while there is an event, and idle frames cost the slot counter
 alone.
 
@@ -225,10 +225,20 @@ that reach the frame (marker, mismatch, missing and the 16-bit strip
 address); the other bits of the 32-bit queue word are dropped at the
 reader. The frame is handed to the serializer 32 core
 cycles after the close, at an ``up_clk`` rising edge, so the CRC and the
-hand-over fit well within the slot. The serializer sends lane *j*'s 32
+hand-over fit well within the slot. The serializer writes the frame (all low in a held slot, the constant
+idle frame when nothing is pending) into a 256-bit frame register once a
+slot, behind its own gate on ``clk_core``, on the core edge that is also
+the slot's ``up_clk`` edge. Only the output registers and the bit index
+then take data across to ``up_clk``, so the hold delay that the later
+``up_clk`` tree needs sits on 13 endpoints rather than 256. A 5-bit bit index, set to 1 at every frame
+write, selects through eight 32-to-1 multiplexers the bit that each
+output register sends, and on the write edge itself the output register
+takes bit 31 straight from the frame being written. Lane *j* sends its 32
 bits most significant first, one bit each ``up_clk`` cycle, so one frame
 takes exactly 32 ``up_clk`` cycles and the uplink carries
-8 x 60.12 = 481 Mb/s.
+8 x 60.12 = 481 Mb/s. Because the bit index restarts at every frame
+write, it is in step with the slot after ``rst_n``, after the uplink hold
+and after every frame.
 
 A frame holds at most 14 clusters, so the uplink carries at most 14
 clusters every 64 core cycles, 26.3 million clusters a second. An event
@@ -313,7 +323,9 @@ its inputs are low, which the design and the tester ensure together:
 * scan_en stays low for at least 80 ns in each capture, so that both
   pulse windows have closed before it rises;
 * test_mode changes only while scan_en is low, and the functional clocks
-  run throughout test mode.
+  run throughout test mode;
+* rst_n is set high before test_mode rises and stays high through shift
+  and capture.
 
 This tester protocol is part of the specification. When scan_en falls, a
 synchronizer on the functional clock opens the pulse gate for exactly two
@@ -326,7 +338,8 @@ Root gates
 ~~~~~~~~~~
 
 Idle standard-cell power must be at most 15% of the full-load power, so
-clock gates sit right after each controller.
+clock gates sit right after each controller, and in idle only a small
+wake-up group, the lane start detectors and the uplink output run.
 
 .. list-table::
    :header-rows: 1
@@ -336,26 +349,89 @@ clock gates sit right after each controller.
      - Feeds
      - Enabled when
    * - ``core_ao``
-     - event table intake, frame slot counter and idle frame, up_clk divider, pointer synchronizers, status counters, gate enables
+     - the wake-up group (below)
      - always
    * - ``core_data``
-     - fragment readers, SRAM read clocks, merge tree, framer assembly
-     - an event is in the table, a queue is not empty, or a frame is being handed over
+     - event table (intake, stamps, timeouts, truncation), queue fills and
+       write-pointer synchronizers, fragment readers, SRAM read clocks,
+       merge tree, framer assembly, status counters
+     - ``data_active``, below
    * - ``core_regs``
-     - configuration registers written over SPI
+     - SPI request hold, acknowledge, read data and the configuration
+       registers
      - from the SPI request until its handshake has finished
    * - ``rx_ao``
-     - lane capture registers and start detectors
+     - lane capture registers, start detectors, lane reset synchronizers,
+       lane busy registers
      - always
    * - ``rx_lane[i]``
-     - lane *i* receiver and SRAM *i* write clock
+     - the rest of lane *i*'s receiver, its read-pointer synchronizer and
+       SRAM *i* write clock
      - lane *i* is in a packet or has a write pending
+   * - ``core_frame``
+     - the uplink serializer's 256-bit frame register
+     - the edge of each slot on which the frame is handed over, and reset
+
+The wake-up group holds 54 registers: the core reset synchronizer (2),
+the ``up_clk`` divider (1), the command FIFO's read pointer and its
+write-pointer synchronizer (11), one two-stage synchronizer per lane for
+the lane's busy level (20), the SPI request synchronizer with its edge
+and access registers (4), the framer's slot counter and its idle, hold,
+load, frame-write and handover decisions (12), and ``data_active`` with
+its hold counter (4). The flow fences them in one cluster in the middle of the
+standard-cell area, with controller A beside it, and delays the short
+``core_ao`` branch with delay cells to the latency of the ``core_data``
+registers, within the 0.7 ns skew of ``clk_core``.
+
+``data_active`` is a register on ``core_ao``. It is set while any of
+these requests stands and held for four cycles after the last one falls:
+
+* a trigger waits in the command FIFO;
+* a lane is busy, as seen through its synchronizer;
+* a lane soft reset is set;
+* an SPI access is in progress;
+* an event is in the table;
+* a queue is not empty while its reader is not waiting for an event, or a
+  reader is busy (registered next to the readers);
+* a status increment has not yet been added to its counter;
+* a frame is pending hand-over.
+
+It resets to 1, so the data registers are clocked through reset.
+
+These rules make the gating safe:
+
+* A lane's busy level rises with the start bit and falls six ``rx_clk``
+  cycles after the packet's last queue write. The busy level and the
+  write pointer cross on two-stage synchronizers, so the core side holds
+  the final write pointer, and sees the queue not empty, before busy
+  falls there.
+* A Gray pointer synchronizer whose clock stops and restarts stays
+  correct, because at any sampling edge at most one pointer bit is
+  changing.
+* A stale read pointer on the write side only understates the free
+  space, and the receiver decides on room from the header, ten ``rx_clk``
+  cycles after the start bit, when the read-pointer synchronizer has
+  caught up.
+* The command FIFO is read only on an edge that the data clock passes, so
+  the FIFO read and the table intake share one strobe. A trigger after a
+  long idle is taken one core cycle later than with the clock running.
+* An event leaves the table only when its last frame (continued = 0) is
+  handed to the serializer, so an event in the table covers every word
+  in the readers, the merge nodes and the framer.
+* A reader that holds a header matching no open event waits for the next
+  trigger without holding ``core_data``, and that trigger wakes the clock
+  through the command FIFO.
+* A lane soft reset holds ``core_data`` running while it is set and for
+  four cycles after, so the core side of the queue (read pointer, fill,
+  write-pointer synchronizer) and the reader are reset on those edges.
+* An SPI access runs the data clock on its access edge, where a status
+  counter may be cleared, and the read multiplexer reads the data
+  registers as they stand.
 
 Each gate is a ``clock_gate`` (``sg13g2_slgcp_1``) whose test enable is
 ``test_mode``, so every gate is open in test mode. The enables come
-straight from registers, because a gate at the root sees its clock about
-2 ns before the registers that drive its enable. The uplink serializer
-runs in idle, since idle frames are sent.
+straight from registers, except that of ``core_regs``, which also takes
+the request edge.
 
 Resets
 ~~~~~~
@@ -420,6 +496,16 @@ and a die of 2,466 um square, with SRAM channels of 66.95 um and a
 36.95 um placement band. From the freeze on, an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit gives
 that reason.
+
+One change followed the freeze. The idle-power check of run r12 read 26.5%
+of full load against 15%, and its listing by branch and unit
+(``runs/r12_idle_power.rst``) put most of the idle figure on the
+always-on ``core_ao`` tree and the event-builder registers behind it.
+The second idle design of Root gates replaced it: the wake-up group on
+``core_ao``, the rest of the core on ``core_data``, lane busy levels on
+``rx_ao`` and the serializer's frame register behind its own gate. Its
+netlist has 30,789 synthesized cells (7,016 flops and 405 clock gates)
+and keeps the die of the freeze.
 
 Floorplan
 ---------
@@ -920,8 +1006,10 @@ heads of chains 1 and 2, which SCE = 0 keeps out of the flops, and
 registers the sign-off crossing entries give as synchronized or as already
 holding their reset value. In shift, ``rst_n`` reaches 6,929 scan flops,
 and in capture the 103 clk_bc and sck registers, all on scan_clk. For these
-the written reason is the tester, but the tester protocol does not say
-when rst_n may change in test mode, and no testbench checks it.
+the reason is the tester protocol (Clock controllers), which holds rst_n
+high through shift and capture, and the scan testbench
+(``tests/scan/scan_tb.sv``) stops with a failure if rst_n changes while
+test_mode is high.
 
 Verification
 ------------

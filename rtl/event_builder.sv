@@ -11,6 +11,7 @@ module event_builder #(
   input  logic         data_clock,
   input  logic         reset_n,
   input  logic [9:0]   lane_reset,
+  input  logic         wake_request,
 
   input  logic         trigger_valid,
   input  logic [3:0]   trigger_bc,
@@ -36,6 +37,7 @@ module event_builder #(
 
   output logic         data_active,
   output logic         frame_load,
+  output logic         frame_write,
   output logic         frame_hold,
   output logic         frame_idle,
   output logic [255:0] frame_data
@@ -55,6 +57,10 @@ module event_builder #(
   logic               overflow_valid;
   logic [3:0]         overflow_bc;
   logic               retire;
+  logic               table_trigger;
+  logic               frame_pending;
+  logic               increment_pending;
+  logic [2:0]         data_linger;
 
   logic [9:0]         reader_valid;
   logic [189:0]       reader_data;
@@ -80,6 +86,10 @@ module event_builder #(
 
   logic [10:0]        dropped_low;
   logic [10:0]        dropped_high;
+  logic               data_request;
+
+  assign data_request = wake_request | (events_in_table != 5'd0) | (lane_request != 10'd0) | increment_pending
+                        | frame_pending;
 
   // lanes
   for (genvar i = 0; i < 10; i++) begin : g_lane
@@ -89,7 +99,6 @@ module event_builder #(
       .write_enable(lane_write_enable[i]),
       .write_data(lane_write_data[32*i +: 32]),
       .free_words(lane_free_words[9*i +: 9]),
-      .ao_clock(ao_clock),
       .data_clock(data_clock),
       .reset_n(reset_n),
       .lane_reset(lane_reset[i]),
@@ -170,11 +179,10 @@ module event_builder #(
   event_table #(
     .EVENTS(EVENTS)
   ) u_table (
-    .clock(ao_clock),
+    .clock(data_clock),
     .reset_n(reset_n),
-    .trigger_valid(trigger_valid),
+    .trigger_valid(table_trigger),
     .trigger_bc(trigger_bc),
-    .trigger_ready(trigger_ready),
     .bc_offset(bc_offset),
     .timeout_cycles(timeout_cycles),
     .trunc_high(trunc_high),
@@ -206,31 +214,55 @@ module event_builder #(
     .event_truncated(event_truncated[1:0]),
     .uplink_hold(uplink_hold),
     .retire(retire),
+    .frame_pending(frame_pending),
     .frame_load(frame_load),
+    .frame_write(frame_write),
     .frame_hold(frame_hold),
     .frame_idle(frame_idle),
     .frame_data(frame_data)
   );
 
-  // data clock request
-  // any word in the tree or the framer belongs to an event in the table, so the table count
-  // covers them; the readers report what they hold besides. Each lane's request is registered
-  // next to its reader first, because the readers lie along the whole SRAM column, and the
-  // extra cycle only keeps the clock a cycle longer or starts it a cycle later
+  // data clock enable
+  // A trigger is taken from the command FIFO only on an edge that the data clock passes, so the
+  // FIFO read and the table intake share one qualified strobe. Any word in the tree or the framer
+  // belongs to an event in the table, and an event leaves the table only with its last frame.
+  // A reader waiting for an event holds nothing: the next trigger wakes the clock.
+  assign trigger_ready = data_active;
+  assign table_trigger = trigger_valid & data_active;
   assign queue_pending = queue_not_empty & ~reader_waiting;
 
-  always_ff @(posedge ao_clock or negedge reset_n) begin
+  always_ff @(posedge data_clock or negedge reset_n) begin
     if (!reset_n) begin
       lane_request <= 10'd0;
-      data_active <= 1'b0;
+      increment_pending <= 1'b0;
     end else begin
-      lane_request <= queue_pending | reader_busy | lane_reset;
-      data_active <= (events_in_table != 5'd0) | (lane_request != 10'd0);
+      lane_request <= queue_pending | reader_busy;
+      increment_pending <= (reader_mismatch != 10'd0) | (reader_missing != 10'd0) | (reader_late != 10'd0)
+                           | (reader_parity != 20'd0) | (reader_dropped != 90'd0)
+                           | (count_mismatch != 4'd0) | (count_missing != 4'd0) | (count_late != 4'd0)
+                           | (count_parity != 5'd0) | (count_dropped != 12'd0) | (dropped_low != 11'd0)
+                           | (dropped_high != 11'd0) | count_overflow | count_truncated;
+    end
+  end
+
+  // held four cycles after the last request falls; reset to running, so the data registers are
+  // clocked through reset
+  always_ff @(posedge ao_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      data_linger <= 3'd4;
+      data_active <= 1'b1;
+    end else begin
+      if (data_request) begin
+        data_linger <= 3'd4;
+      end else if (data_linger != 3'd0) begin
+        data_linger <= data_linger - 3'd1;
+      end
+      data_active <= data_request | (data_linger != 3'd0);
     end
   end
 
   // status increments, summed over the lanes
-  always_ff @(posedge ao_clock or negedge reset_n) begin
+  always_ff @(posedge data_clock or negedge reset_n) begin
     if (!reset_n) begin
       count_mismatch <= 4'd0;
       count_missing <= 4'd0;

@@ -6,7 +6,6 @@ module event_table #(
 
   input  logic                trigger_valid,
   input  logic [3:0]          trigger_bc,
-  output logic                trigger_ready,
 
   input  logic [3:0]          bc_offset,
   input  logic [15:0]         timeout_cycles,
@@ -55,9 +54,7 @@ module event_table #(
   logic        below_low;
 
   // intake
-  // a trigger is always taken, because one that finds the table full still uses up its tag
-  assign trigger_ready = 1'b1;
-
+  // every trigger offered is taken, because one that finds the table full still uses up its tag
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       intake_bc <= 4'd0;

@@ -11,8 +11,10 @@ module framer (
   input  logic [1:0]   event_truncated,
   input  logic         uplink_hold,
   output logic         retire,
+  output logic         frame_pending,
 
   output logic         frame_load,
+  output logic         frame_write,
   output logic         frame_hold,
   output logic         frame_idle,
   output logic [255:0] frame_data
@@ -30,7 +32,6 @@ module framer (
 
   logic [15:0]  frame_header;
   logic [223:0] frame_slots;
-  logic         frame_pending;
   logic         frame_last;
   logic [15:0]  crc;
   logic [3:0]   crc_step;
@@ -56,6 +57,7 @@ module framer (
     if (!reset_n) begin
       slot <= 6'd0;
       frame_load <= 1'b0;
+      frame_write <= 1'b0;
       frame_hold <= 1'b0;
       frame_idle <= 1'b1;
       handover <= 1'b0;
@@ -63,6 +65,7 @@ module framer (
     end else begin
       slot <= slot + 6'd1;
       frame_load <= (slot == 6'd30) | (slot == 6'd31);
+      frame_write <= slot == 6'd30;
       if (slot == 6'd30) begin
         frame_hold <= uplink_hold;
         frame_idle <= ~frame_pending;

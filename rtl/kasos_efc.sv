@@ -54,8 +54,12 @@ module kasos_efc #(
   logic [9:0]   lane_reset_n;
 
   logic         data_active;
-  logic         regs_active;
+  logic         regs_enable;
+  logic         wake_request;
+  logic         step_pending;
   logic [9:0]   lane_active;
+  logic [9:0]   lane_busy;
+  logic [9:0]   lane_busy_synced;
   logic [9:0]   lane_write_enable;
   logic [319:0] lane_write_data;
   logic [89:0]  lane_free_words;
@@ -95,6 +99,8 @@ module kasos_efc #(
   logic [89:0]  fill;
 
   logic         frame_load;
+  logic         frame_write;
+  logic         frame_clock;
   logic         frame_hold;
   logic         frame_idle;
   logic [255:0] frame_data;
@@ -198,7 +204,7 @@ module kasos_efc #(
 
   clock_gate u_gate_core_regs (
     .clock(core_root_clock),
-    .enable(regs_active),
+    .enable(regs_enable),
     .test_enable(test_mode_p2c),
     .gated_clock(core_regs_clock)
   );
@@ -286,10 +292,21 @@ module kasos_efc #(
       .chip_offset(chip_offset[16*i+:16]),
       .free_words(lane_free_words[9*i+:9]),
       .lane_active(lane_active[i]),
+      .busy(lane_busy[i]),
       .write_enable(lane_write_enable[i]),
       .write_data(lane_write_data[32*i+:32])
     );
   end
+
+  // lane busy levels for the core clock enable, each into a two-stage synchronizer
+  synchronizer #(
+    .WIDTH(10)
+  ) u_busy_sync (
+    .clock(core_ao_clock),
+    .reset_n(core_reset_n),
+    .data_in(lane_busy),
+    .data_out(lane_busy_synced)
+  );
 
   // command path
   clock_mux u_bc_clk_mux (
@@ -355,6 +372,7 @@ module kasos_efc #(
   ) u_register_file (
     .ao_clock(core_ao_clock),
     .regs_clock(core_regs_clock),
+    .data_clock(core_data_clock),
     .reset_n(core_reset_n),
     .request_toggle(request_toggle),
     .request_write(request_write),
@@ -362,7 +380,8 @@ module kasos_efc #(
     .request_data(request_data),
     .acknowledge_toggle(acknowledge_toggle),
     .read_data(read_data),
-    .regs_active(regs_active),
+    .regs_enable(regs_enable),
+    .increment_pending(step_pending),
     .lane_reset(lane_reset),
     .command_reset(command_reset),
     .uplink_reset(uplink_reset),
@@ -385,6 +404,10 @@ module kasos_efc #(
   );
 
   // data path
+  // requests for the data clock seen outside the event builder: a trigger waiting in the command
+  // FIFO, a lane receiving, a lane soft reset, an SPI access and a counter step not yet added
+  assign wake_request = fifo_valid | (lane_busy_synced != 10'd0) | (lane_reset != 10'd0) | regs_enable | step_pending;
+
   event_builder #(
     .EVENTS(EVENTS)
   ) u_event_builder (
@@ -397,6 +420,7 @@ module kasos_efc #(
     .data_clock(core_data_clock),
     .reset_n(core_reset_n),
     .lane_reset(lane_reset),
+    .wake_request(wake_request),
     .trigger_valid(fifo_valid),
     .trigger_bc(fifo_bc),
     .trigger_ready(fifo_ready),
@@ -418,14 +442,25 @@ module kasos_efc #(
     .fill(fill),
     .data_active(data_active),
     .frame_load(frame_load),
+    .frame_write(frame_write),
     .frame_hold(frame_hold),
     .frame_idle(frame_idle),
     .frame_data(frame_data)
   );
 
+  // the serializer's frame register, written once a slot and clocked through reset
+  clock_gate u_gate_core_frame (
+    .clock(core_root_clock),
+    .enable(frame_write | ~core_reset_n),
+    .test_enable(test_mode_p2c),
+    .gated_clock(frame_clock)
+  );
+
   uplink_serializer u_uplink_serializer (
     .clock(up_clock),
     .reset_n(up_reset_n),
+    .frame_clock(frame_clock),
+    .frame_reset_n(core_reset_n),
     .frame_load(frame_load),
     .frame_hold(frame_hold),
     .frame_idle(frame_idle),

@@ -5,7 +5,6 @@ module lane_queue (
   input  logic [31:0] write_data,
   output logic [8:0]  free_words,
 
-  input  logic        ao_clock,
   input  logic        data_clock,
   input  logic        reset_n,
   input  logic        lane_reset,
@@ -56,11 +55,13 @@ module lane_queue (
   assign read_seen = gray_to_binary(read_gray_synced);
   assign free_words = 9'd256 - (write_binary - read_seen);
 
-  // write pointer crossing and fill, on the always-on clock
+  // write pointer crossing and fill, on the data clock
+  // the lane's busy level keeps the data clock running until this synchronizer holds the final
+  // write pointer, and a Gray pointer sampled across a clock stop is still either old or new
   synchronizer #(
     .WIDTH(9)
   ) u_write_pointer_sync (
-    .clock(ao_clock),
+    .clock(data_clock),
     .reset_n(reset_n),
     .data_in(write_gray),
     .data_out(write_gray_synced)
@@ -69,13 +70,12 @@ module lane_queue (
   assign write_seen = gray_to_binary(write_gray_synced);
   assign fill_next = write_seen - read_binary;
 
-  always_ff @(posedge ao_clock or negedge reset_n) begin
+  always_ff @(posedge data_clock or negedge reset_n) begin
     if (!reset_n) begin
       fill <= 9'd0;
     end else if (lane_reset) begin
       fill <= 9'd0;
     end else if (fill_next != fill) begin
-      // written only on a change, so that synthesis gates the clock of an idle lane's fill
       fill <= fill_next;
     end
   end

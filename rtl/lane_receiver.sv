@@ -6,6 +6,7 @@ module lane_receiver (
   input  logic [15:0] chip_offset,
   input  logic [8:0]  free_words,
   output logic        lane_active,
+  output logic        busy,
   output logic        write_enable,
   output logic [31:0] write_data
 );
@@ -20,6 +21,7 @@ module lane_receiver (
   logic        armed;
   logic        start_detect;
   logic        start_pulse;
+  logic [2:0]  busy_linger;
 
   logic        receiving;
   logic [1:0]  field;
@@ -88,6 +90,23 @@ module lane_receiver (
     end else begin
       start_pulse <= start_detect;
       lane_active <= start_detect | start_pulse | receiving | write_enable;
+    end
+  end
+
+  // busy level for the core clock enable
+  // it rises with the start bit and falls six cycles after the last queue write, by when the core
+  // side has synchronized the final write pointer
+  always_ff @(posedge ao_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      busy_linger <= 3'd0;
+      busy <= 1'b0;
+    end else begin
+      if (start_detect || lane_active) begin
+        busy_linger <= 3'd5;
+      end else if (busy_linger != 3'd0) begin
+        busy_linger <= busy_linger - 3'd1;
+      end
+      busy <= start_detect | lane_active | (busy_linger != 3'd0);
     end
   end
 

@@ -3,6 +3,7 @@ module register_file #(
 ) (
   input  logic         ao_clock,
   input  logic         regs_clock,
+  input  logic         data_clock,
   input  logic         reset_n,
 
   input  logic         request_toggle,
@@ -11,7 +12,8 @@ module register_file #(
   input  logic [15:0]  request_data,
   output logic         acknowledge_toggle,
   output logic [15:0]  read_data,
-  output logic         regs_active,
+  output logic         regs_enable,
+  output logic         increment_pending,
 
   output logic [9:0]   lane_reset,
   output logic         command_reset,
@@ -55,6 +57,8 @@ module register_file #(
 
   logic              request_synced;
   logic              request_seen;
+  logic              request_new;
+  logic              regs_active;
   logic              held_write;
   logic [6:0]        held_address;
   logic [15:0]       held_data;
@@ -80,9 +84,11 @@ module register_file #(
   logic              truncated_step;
 
   // request handshake
-  // regs_active opens the core_regs gate for the single edge that performs the access. It
-  // resets to 1, so the configuration registers are clocked during reset and a two-state
-  // simulation also starts from their reset values
+  // The request is seen on the always-on clock. The core_regs gate then passes the edge that
+  // holds the request and the edge that performs the access, and the data clock runs for the
+  // second, where a counter may be cleared. regs_active resets to 1, so the configuration
+  // registers are clocked during reset and a two-state simulation also starts from their reset
+  // values
   synchronizer #(
     .WIDTH(1)
   ) u_request_sync (
@@ -92,25 +98,32 @@ module register_file #(
     .data_out(request_synced)
   );
 
+  assign request_new = request_synced ^ request_seen;
+  assign regs_enable = request_new | regs_active;
+
   always_ff @(posedge ao_clock or negedge reset_n) begin
     if (!reset_n) begin
       request_seen <= 1'b0;
       regs_active <= 1'b1;
-      held_write <= 1'b0;
-      held_address <= 7'd0;
-      held_data <= 16'd0;
     end else begin
       request_seen <= request_synced;
-      regs_active <= request_synced ^ request_seen;
-      if (request_synced ^ request_seen) begin
-        held_write <= request_write;
-        held_address <= request_address;
-        held_data <= request_data;
-      end
+      regs_active <= request_new;
     end
   end
 
-  always_ff @(posedge ao_clock or negedge reset_n) begin
+  always_ff @(posedge regs_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      held_write <= 1'b0;
+      held_address <= 7'd0;
+      held_data <= 16'd0;
+    end else if (request_new) begin
+      held_write <= request_write;
+      held_address <= request_address;
+      held_data <= request_data;
+    end
+  end
+
+  always_ff @(posedge regs_clock or negedge reset_n) begin
     if (!reset_n) begin
       acknowledge_toggle <= 1'b0;
       read_data <= 16'd0;
@@ -164,7 +177,7 @@ module register_file #(
 
   // status counters
   // the counts are registered first, so the saturating adder starts from a flop
-  always_ff @(posedge ao_clock or negedge reset_n) begin
+  always_ff @(posedge data_clock or negedge reset_n) begin
     if (!reset_n) begin
       mismatch_step <= 4'd0;
       missing_step <= 4'd0;
@@ -192,6 +205,9 @@ module register_file #(
   assign counter_step[5] = dropped_step;
   assign counter_step[6] = {11'd0, truncated_step};
 
+  assign increment_pending = (mismatch_step != 4'd0) | (missing_step != 4'd0) | (late_step != 4'd0)
+                             | (parity_step != 5'd0) | (dropped_step != 12'd0) | overflow_step | truncated_step;
+
   for (genvar k = 0; k < COUNTERS; k++) begin : gen_counter
     logic        clear;
     logic [16:0] sum;
@@ -199,13 +215,12 @@ module register_file #(
     assign clear = config_write & (held_address == ADDRESS_FIRST_COUNTER + 7'(k));
     assign sum = {1'b0, counter_value[k]} + {5'd0, counter_step[k]};
 
-    always_ff @(posedge ao_clock or negedge reset_n) begin
+    always_ff @(posedge data_clock or negedge reset_n) begin
       if (!reset_n) begin
         counter_value[k] <= 16'd0;
       end else if (clear) begin
         counter_value[k] <= 16'd0;
       end else if (counter_step[k] != 12'd0) begin
-        // the explicit enable lets synthesis gate the counter's clock, which runs on ao_clock in idle
         counter_value[k] <= sum[16] ? 16'hFFFF : sum[15:0];
       end
     end

@@ -1,6 +1,8 @@
 module uplink_serializer (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         frame_clock,
+  input  logic         frame_reset_n,
   input  logic         frame_load,
   input  logic         frame_hold,
   input  logic         frame_idle,
@@ -23,26 +25,49 @@ module uplink_serializer (
   localparam logic [255:0] IDLE_FRAME = {IDLE_CONTENT, frame_crc(IDLE_CONTENT)};
 
   logic [255:0] frame_word;
+  logic [255:0] frame;
+  logic [4:0]   bit_index;
 
-  assign frame_word = frame_idle ? IDLE_FRAME : frame_data;
+  assign frame_word = frame_hold ? 256'd0 : frame_idle ? IDLE_FRAME : frame_data;
 
-  // one shift register per uplink lane
+  // frame register, written once a slot on the core clock edge that is also the slot's up_clk edge, so that
+  // only the output registers take data across to up_clk
+  always_ff @(posedge frame_clock or negedge frame_reset_n) begin
+    if (!frame_reset_n) begin
+      frame <= 256'd0;
+    end else begin
+      frame <= frame_word;
+    end
+  end
+
+  // bit index, cleared at every frame write, so it stays in step with the slot after reset and
+  // after the uplink hold
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      bit_index <= 5'd0;
+    end else if (frame_load) begin
+      bit_index <= 5'd1;
+    end else begin
+      bit_index <= bit_index + 5'd1;
+    end
+  end
+
+  // one output register per uplink lane, most significant bit first; the first bit of a slot
+  // comes straight from the frame being written
   for (genvar j = 0; j < 8; j++) begin : gen_lane
-    logic [31:0] lane_shift;
+    logic [31:0] lane_word;
+
+    assign lane_word = frame[32*j+:32];
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
-        lane_shift <= 32'd0;
-      end else if (frame_load && frame_hold) begin
-        lane_shift <= 32'd0;
+        up_data[j] <= 1'b0;
       end else if (frame_load) begin
-        lane_shift <= frame_word[32*j+:32];
+        up_data[j] <= frame_word[32*j+31];
       end else begin
-        lane_shift <= {lane_shift[30:0], 1'b0};
+        up_data[j] <= lane_word[5'd31 - bit_index];
       end
     end
-
-    assign up_data[j] = lane_shift[31];
   end
 
 endmodule

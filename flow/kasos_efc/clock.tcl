@@ -11,19 +11,13 @@ read_mode_constraints $sdc_dir/func.sdc
 unset_propagated_clock [all_clocks]
 
 # clock roots
-# Controller A and the core gates go to the centre of the clk_core sinks, above the clk_core pad, and
-# controller B with the rx_ao gate to the west core edge beside the rx_clk pad.
+# Controller A and the core gates go beside the wake-up group's fence, in the middle of the standard-cell
+# area, and controller B with the rx_ao gate to the west core edge beside the rx_clk pad.
+set wake_box [lindex [[$block findRegion wake_group] getBoundaries] 0]
+set core_centre [list [expr {[$wake_box xMin] - [dbu 12]}] [expr {([$wake_box yMin] + [$wake_box yMax]) / 2}]]
 set core_sinks [clock_sinks [$block findInst u_controller_a.u_switch.u_cell]]
-set x 0.0
-set y 0.0
-foreach sink $core_sinks {
-  set box [$sink getBBox]
-  set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-  set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-}
-set core_centre [list [expr {round($x / [llength $core_sinks])}] [expr {round($y / [llength $core_sinks])}]]
 set root_cells [move_cluster [concat [instances_named u_controller_a.*] \
-  [instances_named {u_gate_core_ao.* u_gate_core_data.* u_gate_core_regs.*}]] $core_centre]
+  [instances_named {u_gate_core_ao.* u_gate_core_data.* u_gate_core_regs.* u_gate_core_frame.*}]] $core_centre]
 
 set pad_box [[$block findInst u_pad_rx_clk] getBBox]
 set rx_spot [list [expr {[[$block getCoreArea] xMin] + [dbu 2]}] [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]]
@@ -155,7 +149,7 @@ remove_tree_buffers [$block findInst u_controller_a.u_switch.u_cell] X
 # (named outside the controller, whose cells the test-mode constraints address by pattern)
 buffer_clock_output [$block findInst u_controller_a.u_switch.u_cell] X sg13g2_buf_16 controller_a_drive
 remove_tree_buffers [$block findInst u_pad_rx_clk] p2c
-foreach gate {u_gate_core_ao.u_cell u_gate_core_data.u_cell u_gate_core_regs.u_cell u_gate_rx_ao.u_cell} {
+foreach gate {u_gate_core_ao.u_cell u_gate_core_data.u_cell u_gate_core_regs.u_cell u_gate_core_frame.u_cell u_gate_rx_ao.u_cell} {
   buffer_clock_output [$block findInst $gate] GCLK
 }
 # Behind an enable gate with one cluster of sinks, the builder's two levels of buffers give way to one buffer.
@@ -203,6 +197,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 file mkdir $build_dir/reports
 report_clock_insertion $build_dir/reports/4_cts_clocks_built.rpt $clock_sources
+
+# always-on branch
+# The wake-up group's branch is short, so delay cells ahead of its gate bring its registers, the up_clk
+# divider among them, into the skew window of the core_data registers that they exchange data with.
+set balance_sinks [dict create]
+set balance_kept [dict create]
+set balance_subtrees [dict create]
+set balance_count 0
+set latest -1e9
+foreach sink [clock_sink_pins] {
+  if {"clk_core" in [lmap item [get_property $sink clocks] { get_name $item }]} {
+    dict set balance_sinks [sta::sta_to_db_pin $sink] $sink
+    set latest [expr {max($latest, [clock_arrival $sink])}]
+  }
+}
+set ao_pin [[$block findInst u_gate_core_ao.u_cell] findITerm CLK]
+set ao_sinks [subtree_sinks $ao_pin]
+delay_clock_pin $ao_pin $ao_sinks [expr {$latest - $clock_skew_window}] $latest
+lassign [sink_range $ao_sinks] first last
+puts [format "core_ao: %d delay cells, %d sinks at %.3f to %.3f ns, latest clk_core sink %.3f ns" \
+  $balance_count [llength $ao_sinks] $first $last $latest]
 
 # skew
 balance_clock clk_core [$block findInst u_controller_a.u_switch.u_cell] X $clock_skew_window up_clk u_up_clk_mux.u_cell

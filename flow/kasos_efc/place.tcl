@@ -34,6 +34,45 @@ foreach inst $band_registers {
 }
 puts "[llength $band_registers] channel port registers placed"
 
+# wake-up group
+# The registers that core_ao clocks form one fenced cluster in the middle of the standard-cell area, where
+# controller A is placed beside them, so that the always-on branch stays one short tree.
+proc registers_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      lappend found $inst {*}[registers_behind [net_of $inst GCLK]]
+    } elseif {[is_flop $inst]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set wake_registers [registers_behind [net_of [$block findInst u_gate_core_ao.u_cell] GCLK]]
+set wake_area 0
+foreach inst $wake_registers {
+  set master [$inst getMaster]
+  incr wake_area [expr {[$master getWidth] * [$master getHeight]}]
+}
+set column_edge [[$block getCoreArea] xMin]
+foreach sram [instances_of $sram_master] {
+  set column_edge [expr {max($column_edge, [[$sram getBBox] xMax] + [dbu $sram_halo_um])}]
+}
+set core [$block getCoreArea]
+set side [expr {round(sqrt($wake_area / $wake_density))}]
+set wake_x [expr {($column_edge + [$core xMax] - $side) / 2}]
+set wake_y [expr {([$core yMin] + [$core yMax] - $side) / 2}]
+set wake_region [odb::dbRegion_create $block wake_group]
+$wake_region setRegionType EXCLUSIVE
+odb::dbBox_create $wake_region $wake_x $wake_y [expr {$wake_x + $side}] [expr {$wake_y + $side}]
+foreach inst $wake_registers {
+  $wake_region addInst $inst
+}
+puts [format "wake-up group: %d registers in %.1f um square at %.1f %.1f um" [llength $wake_registers] \
+  [microns $side] [microns $wake_x] [microns $wake_y]]
+
 # global placement
 global_placement -routability_driven -timing_driven -density $place_density -pad_left 1 -pad_right 1
 foreach inst $band_registers {

@@ -74,6 +74,7 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 set max_supply_layer TopMetal2
 set place_density 0.60
+set wake_density 0.45
 set test_controls {test_mode scan_en}
 
 # clock tree and repair

@@ -3,7 +3,7 @@ module reset_x_tb;
   logic clk_core = 0, rx_clk = 0, clk_bc = 0;
   logic [9:0] lane_in = '0;
   logic [1:0] cmd = '0;
-  logic rst_n = 0;
+  logic rst_n = 1;
   wire [7:0] up_data;
   wire up_clk_out, spi_miso;
   wire [3:0] scan_out;
@@ -45,9 +45,12 @@ module reset_x_tb;
     if (rst_n && dut.u_event_builder.frame_load && !dut.u_event_builder.frame_idle && !dut.u_event_builder.frame_hold)
       captured = dut.u_event_builder.frame_data;
 
+  // rst_n falls shortly after time zero, so the registers that only an asynchronous reset reaches see it
   initial begin
     logic [3:0] tag;
-    #200000;
+    #1000;
+    rst_n = 0;
+    #199000;
     rst_n = 1;
     #2000000;
     known("up_data", up_data, 8);
@@ -59,6 +62,8 @@ module reset_x_tb;
     known("frame_idle", dut.u_event_builder.frame_idle, 1);
     known("frame_hold", dut.u_event_builder.frame_hold, 1);
     known("data_active", dut.data_active, 1);
+    known("regs_enable", dut.regs_enable, 1);
+    known("frame gate enable", dut.frame_write | ~dut.core_reset_n, 1);
     known("lane_active", dut.lane_active, 10);
     known("lane_write_data", dut.lane_write_data, 320);
     known("lane_write_enable", dut.lane_write_enable, 10);
