@@ -236,14 +236,17 @@ pad-table: views
 	$(PYTHON_EXE) scripts/pad_table.py --run $(RUN) --views $(VIEWS_DIR) --doc doc/integration.rst $(PAD_FILES)
 
 # Sign-off reads the paths in signoff/$(DESIGN).toml, so it runs on the default build folder only.
-# The views, the own checks and their self-tests run even when sign-off fails, so that one run gives every
-# figure.
+# The views and the own checks run beside it, and with the self-tests even when sign-off fails, so that one
+# run gives every figure.
 signoff: finish
 	@test "$(BUILD_DIR)" = "build/$(DESIGN)" || { echo "make signoff needs BUILD_DIR=build/$(DESIGN)"; exit 1; }
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 --record --out build/signoff/$(DESIGN)_make || status=1; \
+	@mkdir -p $(REPORTS); status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 --record --out build/signoff/$(DESIGN)_make > $(REPORTS)/signoff_run.log 2>&1 & \
+	job=$$!; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$job || status=1; \
+	cat $(REPORTS)/signoff_run.log; \
 	SELFTEST_SIMULATIONS=1 scripts/selftest.sh || status=1; \
 	exit $$status
 
