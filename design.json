@@ -67,16 +67,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=idle",
+      "+test=idle,wakeup",
       "+test=overload",
-      "+test=errors",
-      "+test=resets",
-      "+test=status",
+      "+test=errors,status",
+      "+test=resets,idleresets,uplink",
       "+test=flags",
-      "+test=align",
-      "+test=bcoffset",
+      "+test=align,bcoffset",
       "+test=fullqueue",
-      "+test=registers"
+      "+test=registers",
+      "+test=workload,wakeup +rx_ppm=300 +rx_phase_ns=1.3,9.8 +bc_phase_ns=19.6,3.1",
+      "+test=workload,wakeup +rx_ppm=-300 +rx_phase_ns=11.2,3.7 +bc_phase_ns=12.9,23.4"
     ]
   },
   "spec": "doc/specification.rst",

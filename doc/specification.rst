@@ -639,24 +639,25 @@ The reference model (``model/``) is written from the interface manual.
 It replays a test case on the testbench's clock grids and gives the
 expected events and register values. Where the manual leaves timing free
 (latencies, buffer depths, frame phase, handshake delays), it runs five
-settings and writes a case only when all five agree. The testbench
-(``tb/kasos_efc_tb.sv``) drives the ports from the case files in
-``tests/cases``, locks onto the uplink by an exact idle frame, checks the
-CRC and structure of every frame and compares each event lane by lane,
-in order, with the model.
+settings, and it repeats them at every clock setting with which a bench
+run plays the case. A case is written only when all of them agree. The
+testbench (``tb/kasos_efc_tb.sv``) drives the ports from the case files
+in ``tests/cases``, locks onto the uplink by an exact idle frame, checks
+the CRC and structure of every frame and compares each event lane by
+lane, in order, with the model.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 86
 
-   * - Run
+   * - Case
      - What it covers
    * - ``workload``
      - Full load. Every lane answers each trigger (1.3 clusters on average, 2.2 on lanes 4 and 5), and triggers come 38.75 ``clk_bc`` cycles apart on average, just below the 38 at which the uplink would fall behind, so event frames fill 96% of the frame slots. Gives the frame period (``frame_cycles``) and the full-load activity for power.
    * - ``latency``
      - A lone one-cluster fragment per lane, swept against the frame close; ``queue_latency_cycles``.
    * - ``idle``
-     - No trigger, idle frames only; the idle power window.
+     - The idle power window, from 5 us after the chip reset to the first SPI access at 90 us. It is quiet but for a false packet on lane 3 at 6.5 us (start bit, tag 0, count 0, both parities right), a clean header that waits with no event open (DR-15). Three triggers after the window meet that header by the alignment rules.
    * - ``overload``
      - All lanes at 15 clusters above the frame rate, truncation entry and exit (DR-5).
    * - ``errors``
@@ -666,7 +667,7 @@ in order, with the model.
    * - ``status``
      - Counters changed with no SPI access, then read (DR-1).
    * - ``flags``
-     - Flags per frame for events of 0 to 150 clusters (DR-10).
+     - Flags per frame for events of 0 to 150 clusters (DR-10). No trigger follows the 150-cluster event for 20 us, and its eleven frames must leave in consecutive frame slots (DR-14).
    * - ``align``
      - False packets, lost packets, overflow drops by tag, a dead lane, long skips (R2-1, R2-2).
    * - ``bcoffset``
@@ -675,6 +676,22 @@ in order, with the model.
      - Full queues on every lane, the dropped flag and the ``lost`` field (R2-5).
    * - ``registers``
      - The register map, thresholds of 256 and more, and a test-mode session that counts the pulses on ``up_clk_out`` per the tester protocol.
+   * - ``uplink``
+     - The uplink hold set and released 32 times in traffic. Release *i* lands in ``up_clk`` cycle *i* of the frame slot, on alternate core edges, and so does the hold before it. A trigger comes in the first cycle allowed after each release, and every frame after the release is checked (DR-12). Events have at most 14 clusters, so that a hold never splits one.
+   * - ``idleresets``
+     - Each soft reset alone, set and released during long idle and followed by an access in the first cycle allowed: for a lane a packet and a trigger, then a 15-cluster packet on that lane (DR-13), for the command receiver a BCR with triggers around it, for the uplink a trigger.
+   * - ``wakeup``
+     - Idle and wake-up. A false packet early in a long idle gap, then triggers (DR-15). Triggers alone after 5 us of idle, at eight phases of the frame slot. SPI writes and reads while nothing else runs. Each lane's soft reset pulsed during long idle, then traffic on that lane (DR-13). Then 64 steps in which one lane answers with a wrong tag (mismatch) and sends the right fragment later (late), with the late fragment one core cycle earlier against the frame slot at each step, so that a counted error meets the end of activity at every offset.
+
+A run plays one case or several in turn (``+test=idle,wakeup``), each
+from its own chip reset. ``+rx_ppm`` sets the frequency offset of
+``rx_clk``, and ``+rx_phase_ns`` and ``+bc_phase_ns`` set the first rising
+edges of ``rx_clk`` and ``clk_bc`` after the start of the case, against
+``clk_core`` at 4.0 ns. Each takes one value for every case of the run or
+one for each. ``design.json`` holds the twelve runs. Ten play the cases
+above at the nominal grids (``rx_clk`` at 6.1 ns, ``clk_bc`` at 7.3 ns),
+and two repeat ``workload`` and ``wakeup`` with ``rx_clk`` 300 ppm fast
+and 300 ppm slow, each case at its own pair of start phases.
 
 The clock controllers have a testbench of their own
 (``tb/clock_controller_tb.sv``, ``scripts/check_controllers.sh``), which
@@ -697,7 +714,15 @@ none changes what the ports show:
 * the tie-break of merge node 1 between two equally full inputs, because
   the interleaving of lanes is free.
 
-The testbench's clocks are frequency-locked at their nominal periods, so
-the crossings see only a few phase relations and no metastability. The
-overload run is held to invariants, not to exact events, because its
-outcome depends on timing that the manual leaves free.
+At the nominal periods ``rx_clk`` and ``clk_bc`` stay within 4 ppm of
+1.5 and 3 core periods, so the edges of ``rx_clk`` take two phases
+against ``clk_core`` and drift by at most 4 ns over a case. In the runs
+with ``rx_clk`` 300 ppm off, its edges slide against ``clk_core`` by
+3.7 ps a cycle and pass every phase relation within about 14 us, so the
+rx_clk crossings of ``workload`` and ``wakeup`` meet them all. Every
+other case runs at the nominal grids only. ``clk_bc`` always runs at its
+nominal period, so its crossing sees one phase relation a case, five in
+all. RTL simulation shows no metastability, and the extra cycle that a
+synchronizer can take is covered only by the model's latency settings.
+The overload case is held to invariants, not to exact events, because
+its outcome depends on timing that the manual leaves free.

@@ -1,4 +1,5 @@
 import argparse
+import json
 import multiprocessing
 import os
 import random
@@ -7,8 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from kasos_efc_model import (  # noqa: E402
-    CORE_PERIOD, CORNERS, EVENTS, LANES, Ambiguous, Corner, Model, Scenario, Window, bc_after, bc_edge, rx_after,
-    rx_edge,
+    CORE_PERIOD, CORNERS, EVENTS, FRAME_CYCLES, LANES, NOMINAL_CLOCKS, Ambiguous, Clocks, Corner, Model, Scenario,
+    Window, bc_after, bc_edge, rx_after, rx_edge, use_clocks,
 )
 
 REG_MASK = {0x01: 0x0003, 0x02: 0x03FF, 0x04: 0x01FF, 0x05: 0x01FF, 0x06: 0x000F, 0x20: 0x1F01, 0x21: 0x00FF}
@@ -169,7 +170,8 @@ def spi_record(access, expect, mask, check):
     return record(fields)
 
 
-def event_records(event, optional=False, care=(1, 1, 1), modes=None, variant=0, empty_missing=False):
+def event_records(event, optional=False, care=(1, 1, 1), modes=None, variant=0, empty_missing=False,
+                  consecutive=False):
     modes = modes or [MODE_EXACT] * LANES
     if event.get("lost_seen"):
         # the manual does not say whether a header's lost field flags its own event
@@ -184,7 +186,7 @@ def event_records(event, optional=False, care=(1, 1, 1), modes=None, variant=0, 
     fields = [(255, 248, 0x20), (247, 240, event["tag"]), (239, 239, int(optional)),
               (238, 238, int(event["truncated"])), (237, 237, int(event["mismatch"])), (236, 236, int(event["missing"])),
               (235, 235, care[0]), (234, 234, care[1]), (233, 233, care[2]), (232, 229, variant),
-              (228, 228, int(empty_missing))]
+              (228, 228, int(empty_missing)), (227, 227, int(consecutive))]
     for i in range(LANES):
         fields.append((201 + 2 * i, 200 + 2 * i, modes[i]))
         fields.append((163 + 4 * i, 160 + 4 * i, counts[i]))
@@ -200,18 +202,40 @@ def event_records(event, optional=False, care=(1, 1, 1), modes=None, variant=0, 
 
 # model runs
 
+def clock_settings(name, design=None):
+    """The clock grids of every bench run of this case in design.json, nominal first."""
+    design = design or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")
+    with open(design) as f:
+        lines = json.load(f)["bench"]["plusargs"]
+    settings = [NOMINAL_CLOCKS]
+    for line in lines:
+        args = dict(word[1:].split("=", 1) for word in line.split() if word.startswith("+") and "=" in word)
+        tests = args.get("test", "workload").split(",")
+        values = {}
+        for key, nominal in (("rx_ppm", 0.0), ("rx_phase_ns", NOMINAL_CLOCKS.rx_phase),
+                             ("bc_phase_ns", NOMINAL_CLOCKS.bc_phase)):
+            items = [float(v) for v in args[key].split(",")] if key in args else [nominal]
+            if len(items) not in (1, len(tests)):
+                raise ValueError(f"design.json: {line!r} gives {len(items)} values of {key} for {len(tests)} cases")
+            values[key] = items * len(tests) if len(items) == 1 else items
+        for p, test in enumerate(tests):
+            clocks = Clocks(values["rx_ppm"][p], values["rx_phase_ns"][p], values["bc_phase_ns"][p])
+            if test == name and clocks not in settings:
+                settings.append(clocks)
+    return settings
+
+
 def compare(name, results, ignore_events=False, scenario=None):
     reference = results[0]
     # an event cut by a reset in one corner is optional in all
+    everywhere = None
+    for result in results:
+        seen = {(e["epoch"], e["tag"]) for e in result["events"] if e["seen"]}
+        everywhere = seen if everywhere is None else everywhere & seen
+    for result in results:
+        for e in result["events"]:
+            e["seen"] = (e["epoch"], e["tag"]) in everywhere
     for other in results[1:]:
-        seen = {(e["epoch"], e["tag"]): e["seen"] for e in other["events"]}
-        for e in reference["events"]:
-            if not seen.get((e["epoch"], e["tag"]), False):
-                e["seen"] = False
-        for e in other["events"]:
-            e["seen"] = e["seen"] and any(r["epoch"] == e["epoch"] and r["tag"] == e["tag"] and r["seen"]
-                                          for r in reference["events"])
-    for corner, other in zip(CORNERS[1:], results[1:]):
         if not ignore_events:
             a = [(e["tag"], e["truncated"], e["mismatch"], e["missing"], e["clusters"], e["seen"], e["epoch"])
                  for e in reference["events"]]
@@ -220,21 +244,31 @@ def compare(name, results, ignore_events=False, scenario=None):
             if a != b:
                 for x, y in zip(a, b):
                     if x != y:
-                        raise Ambiguous(f"{name}: corner {corner.name} gives {y} where nominal gives {x}")
-                raise Ambiguous(f"{name}: corner {corner.name} gives {len(b)} events, nominal {len(a)}")
+                        raise Ambiguous(f"{name}: {other['label']} gives {y} where nominal gives {x}")
+                raise Ambiguous(f"{name}: {other['label']} gives {len(b)} events, nominal {len(a)}")
         checked = {id(access) for access in scenario.spi if access.check == "model"} if scenario is not None else None
         for key, value in reference["reads"].items():
             if checked is not None and key not in checked:
                 continue
             if other["reads"].get(key) != value and value is not None:
-                raise Ambiguous(f"{name}: corner {corner.name} reads {other['reads'].get(key)} where nominal "
+                raise Ambiguous(f"{name}: {other['label']} reads {other['reads'].get(key)} where nominal "
                                 f"reads {value}")
 
 
 def run_corners(scenario, corners=None):
+    """Every corner at every clock setting that the bench runs the case with, nominal first."""
     results = []
-    for corner in corners or CORNERS:
-        results.append(Model(scenario, corner).run().result())
+    for clocks in clock_settings(scenario.name):
+        use_clocks(clocks)
+        try:
+            for corner in corners or CORNERS:
+                result = Model(scenario, corner).run().result()
+                result["label"] = f"corner {corner.name}"
+                if clocks != NOMINAL_CLOCKS:
+                    result["label"] += f" with {clocks.name}"
+                results.append(result)
+        finally:
+            use_clocks(NOMINAL_CLOCKS)
     return results
 
 
@@ -260,8 +294,9 @@ def write_case(out, scenario, results, event_lines=None, flags=0, extra=None, st
     lines += [s[1] for s in spi_lines]
     if event_lines is None:
         event_lines = []
+        timed = {cycle for cycle, flags in getattr(scenario, "intents", []) if flags.get("consecutive")}
         for event in nominal["events"]:
-            event_lines += event_records(event, optional=not event["seen"])
+            event_lines += event_records(event, optional=not event["seen"], consecutive=event["trigger"] in timed)
     lines += event_lines
     header = record([(255, 248, 0x00), (247, 216, len(lines) + 1), (215, 184, int(round(scenario.end_time))),
                      (183, 176, flags)])
@@ -281,26 +316,27 @@ def intend(scenario, cycle, **flags):
     scenario.intents.append((cycle, flags))
 
 
-def confirm(scenario, nominal):
-    by_trigger = {e["trigger"]: e for e in nominal["events"]}
-    for cycle, flags in getattr(scenario, "intents", []):
-        event = by_trigger.get(cycle)
-        if event is None:
-            raise Ambiguous(f"{scenario.name}: the trigger at clk_bc edge {cycle} opens no event")
-        for name, value in flags.items():
-            if name == "clusters":
-                got = [len(c) for c in event["clusters"]]
-            else:
-                got = event[name]
-            if got != value:
-                raise Ambiguous(f"{scenario.name}: event {event['tag']} (clk_bc edge {cycle}) has {name} {got}, "
-                                f"the stimulus was built for {value}")
+def confirm(scenario, results):
+    for result in results:
+        by_trigger = {e["trigger"]: e for e in result["events"]}
+        for cycle, flags in getattr(scenario, "intents", []):
+            event = by_trigger.get(cycle)
+            if event is None:
+                raise Ambiguous(f"{scenario.name}: the trigger at clk_bc edge {cycle} opens no event")
+            for name, value in flags.items():
+                if name == "clusters":
+                    got = [len(c) for c in event["clusters"]]
+                else:
+                    got = event[name]
+                if got != value:
+                    raise Ambiguous(f"{scenario.name}: event {event['tag']} (clk_bc edge {cycle}) has {name} {got} "
+                                    f"in {result['label']}, the stimulus was built for {value}")
 
 
 def standard(out, scenario, flags=0):
     results = run_corners(scenario)
     compare(scenario.name, results, scenario=scenario)
-    confirm(scenario, results[0])
+    confirm(scenario, results)
     path = write_case(out, scenario, results, flags=flags)
     nominal = results[0]
     shown = sum(1 for e in nominal["events"] if e["seen"])
@@ -351,11 +387,27 @@ def case_workload(out):
 
 
 def case_idle(out):
+    rng = random.Random(19)
     scenario = base("idle")
+    chips = StripChips(scenario)
+
+    # a false packet early in the idle window, a clean header with no event open (start, tag 0, count 0)
+    false = scenario.packet(3, rx_after(6500.0), 0, [])
+    chips.idle_until(3, false.end + 1)
     host = Sequencer(scenario, 90000.0)
     host.read(0x20)
     host.read(0x21)
     host.read(0x30)
+
+    # after the window, triggers meet the waiting header
+    cycle = cycle_with_bc(bc_after(host.time + 500.0), 5)
+    for k in range(3):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=1)
+        cycle += 83
+    host.at(bc_edge(cycle) + 4000.0)
+    for address in (0x20, 0x23, 0x24, 0x25):
+        host.read(address)
     scenario.finish(host.time + 2000.0)
     return standard(out, scenario)
 
@@ -529,13 +581,13 @@ def case_overload(out):
             event = by_trigger[c]
             lines += event_records(event)
     # every corner must agree on the exact part
-    for corner, other in zip(CORNERS[1:], results[1:]):
+    for other in results[1:]:
         a = [(e["tag"], e["mismatch"], e["missing"], e["clusters"]) for e in nominal["events"]
              if e["trigger"] >= exact_from]
         b = [(e["tag"], e["mismatch"], e["missing"], e["clusters"]) for e in other["events"]
              if e["trigger"] >= exact_from]
         if a != b:
-            raise Ambiguous(f"overload: corner {corner.name} differs after the lane resets")
+            raise Ambiguous(f"overload: {other['label']} differs after the lane resets")
     path = write_case(out, scenario, results, event_lines=lines, flags=8)
     truncated = sum(1 for item in nominal["events"] if item["truncated"])
     return f"{path}: {len(trigger_order)} triggers, {len(nominal['events'])} events, {truncated} truncated (nominal)"
@@ -767,7 +819,10 @@ def case_flags(out):
                    [14, 14] + [0] * 8, [15, 14] + [0] * 8, [15, 13] + [0] * 8, [15] * 10, [1] * 10):
         scenario.trigger(cycle)
         respond(scenario, chips, cycle, rng, counts=list(counts))
-        cycle += 260
+        if sum(counts) == 150:
+            intend(scenario, cycle, consecutive=True)
+        # the 150 clusters take eleven frames, and no trigger follows for 20 us
+        cycle += 800 if sum(counts) == 150 else 260
 
     # thirty clusters on lanes 0 and 1, lane 5 answers last with a wrong tag
     scenario.trigger(cycle)
@@ -1376,6 +1431,223 @@ def case_registers(out):
     return standard(out, scenario)
 
 
+def latest(name, edge):
+    """The latest of an edge index over the clock settings that the bench runs the case with."""
+    found = []
+    for clocks in clock_settings(name):
+        use_clocks(clocks)
+        try:
+            found.append(edge())
+        finally:
+            use_clocks(NOMINAL_CLOCKS)
+    return max(found)
+
+
+def case_uplink(out):
+    rng = random.Random(127)
+    scenario = base("uplink")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    frame = FRAME_CYCLES * CORE_PERIOD
+
+    def traffic(first, until_ns, avoid):
+        c = first
+        found = []
+        while bc_edge(c) < until_ns:
+            if all(abs(c - a) > 3 for a in avoid):
+                found.append(c)
+            c += 50 + rng.randrange(30)
+        return found
+
+    # The uplink hold is set and released over and over in traffic. Release i lands in up_clk cycle i of the frame
+    # slot, on alternate core edges, and so does the hold before it.
+    start = 6000.0
+    releases = []
+    for i in range(32):
+        release_time = start + i * (13 * frame + 2 * CORE_PERIOD) + (i & 1) * CORE_PERIOD
+        host.at(release_time - 3400.0)
+        host.write(0x01, 0x0002)
+        host.time = release_time
+        release = host.write(0x01, 0x0000)
+        releases.append(release.rise(31))
+    end = host.time
+
+    # a trigger in the first cycle allowed after every release, the rest at random; one frame an event at most,
+    # so that a hold never splits an event
+    firsts = [bc_after(r + 8 * CORE_PERIOD) + 2 for r in releases]
+    cycles = sorted(set(firsts) | set(traffic(bc_after(2000.0), end - 1000.0, avoid=firsts)))
+    for c in cycles:
+        scenario.trigger(c)
+        respond(scenario, chips, c, rng, counts=[rng.randrange(2) for _ in range(LANES)])
+
+    host.at(end + 6000.0)
+    for address in (0x01, 0x20, 0x21, 0x23, 0x24):
+        host.read(address)
+    scenario.finish(host.time + 1000.0)
+    return standard(out, scenario)
+
+
+def case_idleresets(out):
+    rng = random.Random(131)
+    scenario = base("idleresets")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+
+    # traffic first, so that every queue pointer has moved
+    cycle = bc_after(1500.0)
+    for k in range(6):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=[rng.randrange(1, 8) for _ in range(LANES)])
+        cycle += 70
+
+    def quiet():
+        return max(bc_edge(cycle), rx_edge(max(chips.next_free)) + 2000.0)
+
+    # each lane alone, set and released in idle, a packet on the first edge allowed after the release, a trigger in
+    # the first cycle allowed, then a full packet on the lane
+    for lane in range(LANES):
+        host.at(quiet())
+        host.write(0x02, 1 << lane)
+        release = host.write(0x02, 0x0000)
+        r32 = release.rise(31)
+        first = rx_after(r32 + 8 * CORE_PERIOD) + 3 + 16
+        assert chips.next_free[lane] <= first
+        chips.next_free[lane] = first
+        after = bc_after(r32 + 8 * CORE_PERIOD) + 2
+        scenario.trigger(after)
+        bc = bunch_crossing(scenario, after)
+        chips.send(lane, 0.0, bc, positions(rng, 2, lane, True))
+        respond(scenario, chips, after, rng, counts=1, skip=(lane,))
+        intend(scenario, after, missing=False, mismatch=False)
+        cycle = after + 60
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=[15 if i == lane else 1 for i in range(LANES)])
+        intend(scenario, cycle, missing=False, mismatch=False, truncated=False)
+        cycle += 60
+
+    # command receiver: a BCR in the first cycle allowed after the release, triggers around it
+    host.at(quiet())
+    host.write(0x01, 0x0001)
+    release = host.write(0x01, 0x0000)
+    r32 = release.rise(31)
+    zero_cycle = scenario.bcr(bc_after(r32 + 8 * CORE_PERIOD) + 3)
+    for t in (zero_cycle - 1, zero_cycle, zero_cycle + 1, zero_cycle + 40):
+        scenario.trigger(t)
+        respond(scenario, chips, t, rng, counts=1)
+        intend(scenario, t, missing=False, mismatch=False)
+    cycle = zero_cycle + 100
+
+    # uplink hold: a trigger in the first cycle allowed after the release
+    host.at(quiet())
+    host.write(0x01, 0x0002)
+    host.read(0x01)
+    release = host.write(0x01, 0x0000)
+    r32 = release.rise(31)
+    after = bc_after(r32 + 8 * CORE_PERIOD) + 2
+    scenario.trigger(after)
+    respond(scenario, chips, after, rng, counts=2)
+    intend(scenario, after, missing=False, mismatch=False)
+    cycle = after + 200
+
+    host.at(quiet())
+    for address in (0x02, 0x01, 0x20, 0x21, 0x23, 0x24, 0x25):
+        host.read(address)
+    scenario.finish(host.time + 1000.0)
+    return standard(out, scenario)
+
+
+def case_wakeup(out):
+    rng = random.Random(113)
+    scenario = base("wakeup")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    zero = bc_zero()
+
+    # traffic, so that the queue pointers have moved
+    cycle = bc_after(1500.0)
+    for k in range(6):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=[rng.randrange(1, 8) for _ in range(LANES)])
+        cycle += 70
+
+    def quiet(after=2000.0):
+        return max(bc_edge(cycle), rx_edge(max(chips.next_free))) + after
+
+    # a false packet early in a long idle, then triggers
+    idle = quiet()
+    false = scenario.packet(3, max(chips.next_free[3], rx_after(idle + 800.0)), 0, [])
+    chips.idle_until(3, false.end + 1)
+    host.at(idle + 1500.0)
+    host.write(0x03, 0x0600)
+    host.read(0x03)
+    cycle = cycle_with_bc(bc_after(host.time + 1000.0), 6, zero)
+    for k in range(3):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=2)
+        cycle += 77
+
+    # wake-ups by a trigger alone, 280 clk_bc cycles apart so that each meets the frame slot 8 core cycles later
+    # than the one before; an SPI access falls in some of the idle gaps
+    cycle = bc_after(quiet())
+    for k in range(8):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=[rng.randrange(4) for _ in range(LANES)], latency=300.0)
+        if k % 2:
+            host.at(bc_edge(cycle) + 3000.0)
+            host.read((0x21, 0x23, 0x25, 0x20)[k // 2])
+        cycle += 280
+
+    # each lane's soft reset pulsed in long idle, then traffic on that lane; every edge and cycle here is late
+    # enough with every clock setting that the case runs with
+    for lane in range(LANES):
+        host.at(quiet())
+        host.write(0x02, 1 << lane)
+        if lane % 2 == 0:
+            host.write(0x10 + lane, 0x1000 * (lane + 1))
+        release = host.write(0x02, 0x0000)
+        r32 = release.rise(31)
+        first = latest("wakeup", lambda: rx_after(r32 + 8 * CORE_PERIOD)) + 3 + 16
+        after = latest("wakeup", lambda: bc_after(r32 + 8 * CORE_PERIOD)) + 2
+        chips.next_free[lane] = max(chips.next_free[lane], first)
+        scenario.trigger(after)
+        bc = bunch_crossing(scenario, after)
+        chips.send(lane, 0.0, bc, positions(rng, 3, lane, True))
+        respond(scenario, chips, after, rng, counts=1, skip=(lane,), latency=300.0)
+        cycle = after + 50
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=[15 if i == lane else 2 for i in range(LANES)], latency=300.0)
+        intend(scenario, cycle, missing=False, mismatch=False, truncated=False)
+        cycle += 50
+
+    # Counted errors swept across the end of activity. Each step has one lane answer with a wrong tag (mismatch)
+    # and send the right fragment later (late). The triggers are 85 clk_bc cycles apart, 255 core cycles, so the
+    # late fragment lands one core cycle earlier against the frame slot, and so against the end of the event's
+    # activity, at every step, and the 64 steps cover every offset.
+    cycle = bc_after(quiet(1000.0))
+    for step in range(64):
+        lane = step % LANES
+        scenario.trigger(cycle)
+        bc = bunch_crossing(scenario, cycle)
+        for other in range(LANES):
+            when = bc_edge(cycle) + 300.0 + 25.0 * other
+            tag = bc if other != lane else (bc + 9) & 15
+            chips.send(other, when, tag, positions(rng, 1, other, True))
+        chips.send(lane, bc_edge(cycle) + 1480.0, bc, positions(rng, step % 3, lane, True))
+        intend(scenario, cycle, mismatch=True, missing=False)
+        cycle += 85
+
+    # registers read and written while the core is idle
+    host.at(quiet())
+    for address in (0x20, 0x21, 0x23, 0x24, 0x25, 0x26):
+        host.read(address)
+    host.write(0x23, 0x0000)
+    host.read(0x23)
+    for lane in (0, 3, 9):
+        host.read(0x30 + lane)
+    scenario.finish(host.time + 1000.0)
+    return standard(out, scenario)
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1389,6 +1661,9 @@ CASES = {
     "bcoffset": case_bcoffset,
     "fullqueue": case_fullqueue,
     "registers": case_registers,
+    "uplink": case_uplink,
+    "idleresets": case_idleresets,
+    "wakeup": case_wakeup,
 }
 
 

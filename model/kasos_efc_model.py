@@ -3,11 +3,16 @@ from dataclasses import dataclass, field
 import math
 
 CORE_PERIOD = 8.3167
-RX_PERIOD = 12.475
+RX_NOMINAL = 12.475
 BC_PERIOD = 24.95
 CORE_PHASE = 4.0
-RX_PHASE = 6.1
-BC_PHASE = 7.3
+RX_NOMINAL_PHASE = 6.1
+BC_NOMINAL_PHASE = 7.3
+
+# the grids in use, changed only through use_clocks
+RX_PERIOD = RX_NOMINAL
+RX_PHASE = RX_NOMINAL_PHASE
+BC_PHASE = BC_NOMINAL_PHASE
 
 EVENTS = 12
 LANES = 10
@@ -15,6 +20,28 @@ QUEUE_WORDS = 256
 FRAME_CYCLES = 64
 FRAME_SLOTS = 14
 CHIP_ID = 0x4B45
+
+
+@dataclass(frozen=True)
+class Clocks:
+    """rx_clk frequency offset and the first edges of rx_clk and clk_bc, as the testbench's plusargs give them."""
+    rx_ppm: float = 0.0
+    rx_phase: float = RX_NOMINAL_PHASE
+    bc_phase: float = BC_NOMINAL_PHASE
+
+    @property
+    def name(self):
+        return f"rx_clk {self.rx_ppm:+g} ppm, phases {self.rx_phase:g} and {self.bc_phase:g} ns"
+
+
+NOMINAL_CLOCKS = Clocks()
+
+
+def use_clocks(clocks):
+    global RX_PERIOD, RX_PHASE, BC_PHASE
+    RX_PERIOD = RX_NOMINAL / (1.0 + clocks.rx_ppm * 1e-6)
+    RX_PHASE = clocks.rx_phase
+    BC_PHASE = clocks.bc_phase
 
 
 def core_edge(n):
@@ -1208,9 +1235,11 @@ class Model:
                 continue
             e = item["event"]
             seen = bool(e.frames) and e.frames[-1].get("last") and all(self.observed(f) for f in e.frames)
+            consecutive = all(b["close"] - a["close"] == FRAME_CYCLES for a, b in zip(e.frames, e.frames[1:]))
             events.append(dict(tag=e.tag, truncated=e.truncated, mismatch=e.mismatch, missing=e.missing,
                                clusters=[list(c) for c in e.clusters], seen=seen, epoch=e.epoch,
-                               trigger=e.trigger, frames=len(e.frames), index=e.index, lost_seen=e.lost_seen))
+                               trigger=e.trigger, frames=len(e.frames), index=e.index, lost_seen=e.lost_seen,
+                               consecutive=consecutive))
         reads = {}
         for access in self.scenario.spi:
             if not access.write:

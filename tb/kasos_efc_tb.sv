@@ -2,11 +2,12 @@
 
 module kasos_efc_tb;
 
-  localparam real RX_PERIOD = 12.475;
+  localparam real RX_NOMINAL = 12.475;
   localparam real BC_PERIOD = 24.95;
   localparam real CORE_PHASE = 4.0;
-  localparam real RX_PHASE = 6.1;
-  localparam real BC_PHASE = 7.3;
+  localparam real RX_NOMINAL_PHASE = 6.1;
+  localparam real BC_NOMINAL_PHASE = 7.3;
+  localparam real PASS_GAP = 2000.0;
   localparam int RECORDS = 32768;
   localparam int MAX_CLUSTERS = 512;
   localparam int MAX_ERRORS = 20;
@@ -27,6 +28,19 @@ module kasos_efc_tb;
   real core_period = 8.3167;
   string test = "workload";
   string case_path;
+
+  // passes: each runs one case from its own chip reset, with its own rx_clk and clk_bc grids. Times and edge
+  // indices of the case count from the pass origin.
+  string pass_tests [$];
+  real   pass_ppm [$];
+  real   pass_rx_phase [$];
+  real   pass_bc_phase [$];
+  int    pass_number = 0;
+  real   origin = 0.0;
+  real   rx_ppm = 0.0;
+  real   rx_period = RX_NOMINAL;
+  real   rx_phase = RX_NOMINAL_PHASE;
+  real   bc_phase = BC_NOMINAL_PHASE;
 
   logic [255:0] records [0:RECORDS-1];
   int record_count;
@@ -82,61 +96,135 @@ module kasos_efc_tb;
       $display("BENCH FAIL further errors not shown");
   endfunction
 
+  // a setup error ends the run at once; the delay keeps the caller from going on in the same time step
+  task automatic abort(string text);
+    $display("BENCH FAIL %s", text);
+    $finish;
+    #1;
+  endtask
+
+  // plusarg lists
+  function automatic void split_list(string text, output string parts [$]);
+    string item;
+    item = "";
+    parts = {};
+    for (int i = 0; i < text.len(); i++) begin
+      if (text.getc(i) == ",") begin
+        parts.push_back(item);
+        item = "";
+      end else
+        item = {item, text.substr(i, i)};
+    end
+    parts.push_back(item);
+  endfunction
+
+  // one value for every pass, or one for each
+  task automatic pass_values(string name, real nominal, output real values [$]);
+    string text;
+    string parts [$];
+    real value;
+    values = {};
+    if (!$value$plusargs({name, "=%s"}, text)) begin
+      for (int p = 0; p < pass_tests.size(); p++) values.push_back(nominal);
+      return;
+    end
+    split_list(text, parts);
+    if (parts.size() != 1 && parts.size() != pass_tests.size())
+      abort($sformatf("+%s gives %0d values for %0d cases", name, parts.size(), pass_tests.size()));
+    for (int p = 0; p < pass_tests.size(); p++) begin
+      if ($sscanf(parts[parts.size() == 1 ? 0 : p], "%f", value) != 1)
+        abort($sformatf("+%s=%s is not a list of numbers", name, text));
+      values.push_back(value);
+    end
+  endtask
+
   // case file
-  initial begin
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("period_ns=%f", core_period));
+  task automatic load_case();
     case_path = {"tests/cases/", test, ".hex"};
     record_count = 0;
+    records[0] = 'x;
     $readmemh(case_path, records);
-    if (records[0][255:248] !== REC_HEADER || $isunknown(records[0][247:216])) begin
-      $display("BENCH FAIL cannot read %s", case_path);
-      $finish;
-    end
+    if (records[0][255:248] !== REC_HEADER || $isunknown(records[0][247:216]))
+      abort($sformatf("cannot read %s", case_path));
     record_count = int'(records[0][247:216]);
     end_time = real'(records[0][215:184]);
     case_flags = records[0][183:176];
-    $display("case %s: %0d records, end at %0.0f ns, clk_core %0.4f ns", case_path, record_count, end_time,
-             core_period);
-  end
-
-  // clocks, each edge placed on its own absolute grid
-  initial begin
-    #1;
-    for (longint n = 0; ; n++) begin
-      #(CORE_PHASE + n * core_period - $realtime) clk_core = 1'b1;
-      #(CORE_PHASE + (n + 0.5) * core_period - $realtime) clk_core = 1'b0;
-    end
-  end
-
-  initial begin
-    #1;
-    for (longint k = 0; ; k++) begin
-      #(RX_PHASE + k * RX_PERIOD - $realtime) rx_clk = 1'b1;
-      #(RX_PHASE + (k + 0.5) * RX_PERIOD - $realtime) rx_clk = 1'b0;
-    end
-  end
-
-  initial begin
-    #1;
-    for (longint c = 0; ; c++) begin
-      #(BC_PHASE + c * BC_PERIOD - $realtime) clk_bc = 1'b1;
-      #(BC_PHASE + (c + 0.5) * BC_PERIOD - $realtime) clk_bc = 1'b0;
-    end
-  end
-
-  function automatic real rx_fall_before(longint k);
-    return RX_PHASE + (k - 0.5) * RX_PERIOD;
-  endfunction
-
-  function automatic real bc_fall_before(longint c);
-    return BC_PHASE + (c - 0.5) * BC_PERIOD;
-  endfunction
+    $display("case %s: %0d records, end at %0.0f ns, clk_core %0.4f ns, rx_clk %0.6f ns (%0.0f ppm)", case_path,
+             record_count, end_time, core_period, rx_period, rx_ppm);
+    $display("first edges at %0.2f ns (rx_clk) and %0.2f ns (clk_bc) after the start at %0.0f ns", rx_phase, bc_phase,
+             origin);
+  endtask
 
   task automatic wait_until(real t);
     if (t > $realtime)
       #(t - $realtime);
   endtask
+
+  // clocks, each edge placed on the grid of its pass; a grid stops at the first edge after the next pass is
+  // announced, whose origin lies at least PASS_GAP later
+  initial begin
+    int pass;
+    pass = 0;
+    forever begin
+      wait (pass_number > pass);
+      pass = pass_number;
+      for (longint n = 0; pass_number == pass; n++) begin
+        wait_until(origin + CORE_PHASE + n * core_period);
+        if (pass_number != pass) break;
+        clk_core = 1'b1;
+        wait_until(origin + CORE_PHASE + (n + 0.5) * core_period);
+        clk_core = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    int pass;
+    pass = 0;
+    forever begin
+      wait (pass_number > pass);
+      pass = pass_number;
+      for (longint k = 0; pass_number == pass; k++) begin
+        wait_until(origin + rx_phase + k * rx_period);
+        if (pass_number != pass) break;
+        rx_clk = 1'b1;
+        wait_until(origin + rx_phase + (k + 0.5) * rx_period);
+        rx_clk = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    int pass;
+    pass = 0;
+    forever begin
+      wait (pass_number > pass);
+      pass = pass_number;
+      for (longint c = 0; pass_number == pass; c++) begin
+        wait_until(origin + bc_phase + c * BC_PERIOD);
+        if (pass_number != pass) break;
+        clk_bc = 1'b1;
+        wait_until(origin + bc_phase + (c + 0.5) * BC_PERIOD);
+        clk_bc = 1'b0;
+      end
+    end
+  end
+
+  function automatic real rx_time(longint k);
+    return origin + rx_phase + k * rx_period;
+  endfunction
+
+  function automatic real bc_time(longint c);
+    return origin + bc_phase + c * BC_PERIOD;
+  endfunction
+
+  function automatic real rx_fall_before(longint k);
+    return rx_time(k) - 0.5 * rx_period;
+  endfunction
+
+  function automatic real bc_fall_before(longint c);
+    return bc_time(c) - 0.5 * BC_PERIOD;
+  endfunction
 
   // lane packets, each bit set up at the falling edge before its sampling edge
   task automatic send_packet(int lane, longint start, logic [3:0] tag, logic [3:0] count, logic hpar, logic cpar,
@@ -162,12 +250,17 @@ module kasos_efc_tb;
 
   for (genvar lane = 0; lane < 10; lane++) begin : g_lane
     initial begin
-      #2;
-      if (test != "latency") begin
-        for (int r = 1; r < record_count; r++) begin
-          if (records[r][255:248] == REC_PACKET && int'(records[r][215:212]) == lane)
-            send_packet(lane, longint'(records[r][247:216]), records[r][211:208], records[r][207:204],
-                        records[r][203], records[r][202], records[r][179:0]);
+      int pass;
+      pass = 0;
+      forever begin
+        wait (pass_number > pass);
+        pass = pass_number;
+        if (test != "latency") begin
+          for (int r = 1; r < record_count; r++) begin
+            if (records[r][255:248] == REC_PACKET && int'(records[r][215:212]) == lane)
+              send_packet(lane, longint'(records[r][247:216]), records[r][211:208], records[r][207:204],
+                          records[r][203], records[r][202], records[r][179:0]);
+          end
         end
       end
     end
@@ -184,33 +277,43 @@ module kasos_efc_tb;
   endtask
 
   initial begin
-    #2;
-    if (test != "latency") begin
-      for (int r = 1; r < record_count; r++)
-        if (records[r][255:248] == REC_TRIGGER) begin
-          if (first_trigger_time == 0)
-            first_trigger_time = int'(bc_fall_before(longint'(records[r][247:216])));
-          send_trigger(longint'(records[r][247:216]));
-        end
+    int pass;
+    pass = 0;
+    forever begin
+      wait (pass_number > pass);
+      pass = pass_number;
+      if (test != "latency") begin
+        for (int r = 1; r < record_count; r++)
+          if (records[r][255:248] == REC_TRIGGER) begin
+            if (first_trigger_time == 0)
+              first_trigger_time = int'(bc_fall_before(longint'(records[r][247:216])));
+            send_trigger(longint'(records[r][247:216]));
+          end
+      end
     end
   end
 
   initial begin
+    int pass;
     longint cycle;
     int length;
     logic [15:0] pattern;
-    #2;
-    for (int r = 1; r < record_count; r++) begin
-      if (records[r][255:248] == REC_COMMAND) begin
-        cycle = longint'(records[r][247:216]);
-        length = int'(records[r][215:208]);
-        pattern = records[r][207:192];
-        for (int j = 0; j < length; j++) begin
-          wait_until(bc_fall_before(cycle + j));
-          cmd_drive[1] = pattern[15 - j];
+    pass = 0;
+    forever begin
+      wait (pass_number > pass);
+      pass = pass_number;
+      for (int r = 1; r < record_count; r++) begin
+        if (records[r][255:248] == REC_COMMAND) begin
+          cycle = longint'(records[r][247:216]);
+          length = int'(records[r][215:208]);
+          pattern = records[r][207:192];
+          for (int j = 0; j < length; j++) begin
+            wait_until(bc_fall_before(cycle + j));
+            cmd_drive[1] = pattern[15 - j];
+          end
+          wait_until(bc_fall_before(cycle + length));
+          cmd_drive[1] = 1'b0;
         end
-        wait_until(bc_fall_before(cycle + length));
-        cmd_drive[1] = 1'b0;
       end
     end
   end
@@ -220,14 +323,19 @@ module kasos_efc_tb;
   bit  reset_acted = 1'b0;
 
   initial begin
-    #2;
-    for (int r = 1; r < record_count; r++) begin
-      if (records[r][255:248] == REC_RESET) begin
-        wait_until(real'(records[r][247:216]));
-        rst_n = records[r][215];
-        if (rst_n) begin
-          reset_release = $realtime;
-          reset_acted = 1'b1;
+    int pass;
+    pass = 0;
+    forever begin
+      wait (pass_number > pass);
+      pass = pass_number;
+      for (int r = 1; r < record_count; r++) begin
+        if (records[r][255:248] == REC_RESET) begin
+          wait_until(origin + real'(records[r][247:216]));
+          rst_n = records[r][215];
+          if (rst_n) begin
+            reset_release = $realtime;
+            reset_acted = 1'b1;
+          end
         end
       end
     end
@@ -255,7 +363,7 @@ module kasos_efc_tb;
   task automatic scan_run(real low, real high);
     int from;
     int shifts [3] = '{1, 7, 13};
-    wait_until(low);
+    wait_until(origin + low);
     scan_session = 1'b1;
     test_mode = 1'b1;
     #(4 * SCAN_PERIOD);
@@ -284,17 +392,22 @@ module kasos_efc_tb;
     test_mode = 1'b0;
     #(4 * SCAN_PERIOD);
     rst_n = 1'b0;
-    wait_until(high);
+    wait_until(origin + high);
     rst_n = 1'b1;
     reset_release = $realtime;
     scan_session = 1'b0;
   endtask
 
   initial begin
-    #2;
-    for (int r = 1; r < record_count; r++)
-      if (records[r][255:248] == REC_SCAN)
-        scan_run(real'(records[r][247:216]), real'(records[r][215:184]));
+    int pass;
+    pass = 0;
+    forever begin
+      wait (pass_number > pass);
+      pass = pass_number;
+      for (int r = 1; r < record_count; r++)
+        if (records[r][255:248] == REC_SCAN)
+          scan_run(real'(records[r][247:216]), real'(records[r][215:184]));
+    end
   end
 
   // SPI master, mode 0
@@ -354,16 +467,20 @@ module kasos_efc_tb;
   int stat_values [0:4];
 
   initial begin
+    int pass;
     logic [255:0] rec;
     logic [15:0] value;
     logic [15:0] data;
     logic [15:0] expect_value;
     logic [15:0] mask;
-    #2;
+    pass = 0;
+    forever begin
+    wait (pass_number > pass);
+    pass = pass_number;
     for (int r = 1; r < record_count; r++) begin
       rec = records[r];
       if (rec[255:248] == REC_SPI) begin
-        wait_until(real'(rec[247:216]));
+        wait_until(origin + real'(rec[247:216]));
         data = rec[207:192];
         if (rec[155:152] == 4'd1)
           data = variables[rec[139:136]] + rec[127:112];
@@ -406,6 +523,7 @@ module kasos_efc_tb;
         if (spi_miso !== 1'b0 && rst_n)
           fail($sformatf("spi_miso is %b after the transfer", spi_miso));
       end
+    end
     end
   end
 
@@ -451,16 +569,21 @@ module kasos_efc_tb;
   bit window_low = 1'b0;
 
   initial begin
-    #2;
-    for (int r = 1; r < record_count; r++) begin
-      if (records[r][255:248] == REC_WINDOW) begin
-        wait_until(real'(records[r][247:216]));
-        case (records[r][214:208])
-          7'd0: window_reset = records[r][215];
-          7'd1: window_uplink = records[r][215];
-          7'd2: window_low = records[r][215];
-          default: ;
-        endcase
+    int pass;
+    pass = 0;
+    forever begin
+      wait (pass_number > pass);
+      pass = pass_number;
+      for (int r = 1; r < record_count; r++) begin
+        if (records[r][255:248] == REC_WINDOW) begin
+          wait_until(origin + real'(records[r][247:216]));
+          case (records[r][214:208])
+            7'd0: window_reset = records[r][215];
+            7'd1: window_uplink = records[r][215];
+            7'd2: window_low = records[r][215];
+            default: ;
+          endcase
+        end
       end
     end
   end
@@ -483,6 +606,7 @@ module kasos_efc_tb;
   logic [15:0] event_clusters [0:MAX_CLUSTERS-1];
   int          event_cluster_count;
   int          event_frame_count;
+  real         event_first_close;
 
   // last event seen, for the latency and power window figures
   real         last_event_close = 0.0;
@@ -579,6 +703,7 @@ module kasos_efc_tb;
       event_truncated = header[6];
       event_cluster_count = 0;
       event_frame_count = 0;
+      event_first_close = close;
     end else if (header[6] != event_truncated) begin
       fail($sformatf("event 0x%02h: truncated flag changes between frames", event_tag));
     end
@@ -688,6 +813,10 @@ module kasos_efc_tb;
       fail($sformatf("event 0x%02h: mismatch %b, expected %b", tag, mismatch, e[237]));
     if (e[233] && missing != e[236])
       fail($sformatf("event 0x%02h: missing %b, expected %b", tag, missing, e[236]));
+    // frames of this event in consecutive slots, none waiting for a later wake-up
+    if (e[227] && (grid_close - event_first_close - (event_frame_count - 1) * 64 * core_period > core_period / 2))
+      fail($sformatf("event 0x%02h: %0d frames spread over %0.1f frame slots", tag, event_frame_count,
+                     (grid_close - event_first_close) / (64 * core_period) + 1.0));
     total = 0;
     for (int i = 0; i < 10; i++) begin
       mode[i] = int'(e[201 + 2 * i -: 2]);
@@ -762,8 +891,8 @@ module kasos_efc_tb;
     for (int k = 0; k < 12 && !found; k++) begin
       close = first_close + 64 * k * core_period;
       for (int j = -3; j <= 3 && !found; j++) begin
-        write_edge = longint'($floor((close - (whole + 0.5) * core_period - RX_PHASE) / RX_PERIOD)) + j;
-        write_time = RX_PHASE + write_edge * RX_PERIOD;
+        write_edge = longint'($floor((close - (whole + 0.5) * core_period - origin - rx_phase) / rx_period)) + j;
+        write_time = rx_time(write_edge);
         ahead = (close - write_time) / core_period;
         if (int'($floor(ahead)) == whole && int'(write_edge % 2) == phase) begin
           found = 1'b1;
@@ -777,9 +906,9 @@ module kasos_efc_tb;
       measured = whole;
       return;
     end
-    trigger_cycle = longint'($floor((close - 110 * core_period - BC_PHASE) / BC_PERIOD));
+    trigger_cycle = longint'($floor((close - 110 * core_period - origin - bc_phase) / BC_PERIOD));
     tag = 4'((trigger_cycle - bc_zero) % 16);
-    other_start = longint'($floor((BC_PHASE + trigger_cycle * BC_PERIOD + 120.0 - RX_PHASE) / RX_PERIOD)) + 1;
+    other_start = longint'($floor((bc_time(trigger_cycle) + 120.0 - origin - rx_phase) / rx_period)) + 1;
     lane_start = write_edge - 23;
     fork
       send_trigger(trigger_cycle);
@@ -816,7 +945,11 @@ module kasos_efc_tb;
     int low, high, middle;
     real best;
     int lane_latency;
-    #2;
+    int pass;
+    pass = 0;
+    forever begin
+    wait (pass_number > pass);
+    pass = pass_number;
     if (test == "latency") begin
       wait (locked && frames_counted > 2);
       trial = 1;
@@ -867,16 +1000,12 @@ module kasos_efc_tb;
         fail($sformatf("queue latency %0d core cycles, over 12", latency_worst));
       latency_done = 1'b1;
     end
+    end
   end
 
-  // end of the case
-  initial begin
+  // end of a pass
+  task automatic close_pass();
     int r;
-    #2;
-    if (test == "latency")
-      wait (latency_done);
-    else
-      wait_until(end_time);
     if (in_event && !window_reset)
       fail($sformatf("event 0x%02h unfinished at the end (%0d frames)", event_tag, event_frame_count));
     forever begin
@@ -892,11 +1021,77 @@ module kasos_efc_tb;
       fail("uplink never locked");
     $display("frames %0d (idle %0d, event %0d), events %0d, optional events absent %0d", frames_counted,
              idle_frames, event_frames, stat_values[0], skipped);
-    if (test == "workload" && frames_counted > 1) begin
+    if (test == "workload" && frames_counted > 1 && pass_tests.size() == 1) begin
       $display("FIGURE frame_cycles %0.3f",
                (last_frame_time - first_frame_time) / (frames_counted - 1) / core_period);
       $display("FIGURE workload_from_ns %0d", first_trigger_time);
       $display("FIGURE workload_to_ns %0d", last_event_time);
+    end
+  endtask
+
+  task automatic clear_state();
+    reset_release = 0.0;
+    reset_acted = 1'b0;
+    first_trigger_time = 0;
+    scan_session = 1'b0;
+    variant = 0;
+    cs_rise_time = origin;
+    window_reset = 1'b0;
+    window_uplink = 1'b0;
+    window_low = 1'b0;
+    locked = 1'b0;
+    bit_position = 0;
+    first_frame_time = 0.0;
+    last_frame_time = 0.0;
+    frames_counted = 0;
+    idle_frames = 0;
+    event_frames = 0;
+    grid_close = 0.0;
+    in_event = 1'b0;
+    last_event_close = 0.0;
+    last_event_time = 0;
+    expect_pointer = 1;
+    skipped = 0;
+    latency_done = 1'b0;
+    for (int i = 0; i < 10; i++) last_packet[i] = 0;
+    for (int k = 0; k < 5; k++) stat_values[k] = 0;
+    for (int j = 0; j < 8; j++) lane_shift[j] = '0;
+  endtask
+
+  // sequence of passes: +test=NAME[,NAME...], with +rx_ppm, +rx_phase_ns and +bc_phase_ns giving one value for
+  // all passes or one for each
+  initial begin
+    string text;
+    string parts [$];
+    text = "workload";
+    void'($value$plusargs("test=%s", text));
+    void'($value$plusargs("period_ns=%f", core_period));
+    split_list(text, parts);
+    foreach (parts[p]) pass_tests.push_back(parts[p]);
+    pass_values("rx_ppm", 0.0, pass_ppm);
+    pass_values("rx_phase_ns", RX_NOMINAL_PHASE, pass_rx_phase);
+    pass_values("bc_phase_ns", BC_NOMINAL_PHASE, pass_bc_phase);
+    for (int p = 0; p < pass_tests.size(); p++) begin
+      if (p > 0) begin
+        // a chip reset between passes while the clocks move to their new grids
+        rst_n = 1'b0;
+        origin = $ceil(($realtime + PASS_GAP) / 1000.0) * 1000.0;
+      end
+      test = pass_tests[p];
+      rx_ppm = pass_ppm[p];
+      rx_period = RX_NOMINAL / (1.0 + rx_ppm * 1.0e-6);
+      rx_phase = pass_rx_phase[p];
+      bc_phase = pass_bc_phase[p];
+      if (rx_phase < 0.5 || rx_phase > rx_period - 0.5 || bc_phase < 0.5 || bc_phase > BC_PERIOD - 0.5)
+        abort($sformatf("clock phases %0.2f and %0.2f ns are not inside their periods", rx_phase, bc_phase));
+      load_case();
+      clear_state();
+      pass_number = p + 1;
+      if (test == "latency")
+        wait (latency_done);
+      else
+        wait_until(origin + end_time);
+      close_pass();
     end
     if (errors == 0)
       $display("BENCH PASS");
@@ -907,10 +1102,17 @@ module kasos_efc_tb;
 
   // watchdog
   initial begin
-    #5;
-    wait_until(end_time + 50000.0);
-    $display("BENCH FAIL watchdog at %0t", $time);
-    $finish;
+    int pass;
+    pass = 0;
+    forever begin
+      wait (pass_number > pass);
+      pass = pass_number;
+      wait_until(origin + end_time + 50000.0);
+      if (pass_number == pass) begin
+        $display("BENCH FAIL watchdog at %0t", $time);
+        $finish;
+      end
+    end
   end
 
 endmodule
