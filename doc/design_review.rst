@@ -23,7 +23,7 @@ r07 and r09, and the scan simulation and sign-off through run r10.
    * - DR-1
      - A 17th trigger with the table full and no SPI access: the overflow lasts one core cycle while the core_regs gate is closed, so the counter misses it and reads 0 later.
      - serious
-     - Status counters and sticky flags on ``core_ao``; ``core_regs`` clocks only the configuration registers, from the SPI request until the handshake ends.
+     - A status increment not yet added is a term of the ``core_data`` enable, so the counters, now on ``core_data``, take every step; ``core_regs`` clocks the request hold, read data and configuration registers, from the SPI request until the handshake ends.
      - bench run ``status``
      - passes on the RTL
    * - DR-2
@@ -86,6 +86,36 @@ r07 and r09, and the scan simulation and sign-off through run r10.
      - Chains grouped by clock and topped up with clk_core segments behind lockup latches, each within 10% of a quarter.
      - CI floorplan and scan check; scan shift simulation
      - met: 1,732 to 1,733 flops a chain, and every chain flushes at its length on the routed netlist (run r10)
+   * - DR-12
+     - The uplink hold is released at cycle 10 of a 32-cycle ``up_clk`` slot and a free-running bit counter restarts there, so each lane sends bits 9 to 0 and then 31 to 10 of every later frame and no CRC matches until rst_n.
+     - serious
+     - The bit index is set to 1 at every frame-register write, which happens in every slot, held or not, so it is in step with the slot after rst_n, after the hold and after every frame.
+     - bench case ``uplink`` (release in each of the 32 ``up_clk`` cycles of the slot in traffic, every later frame's CRC and content checked); ``resets`` and ``idleresets`` also apply the hold
+     - passes on the RTL of commit 2a0ea6f; on the serializer of commit 49f1cab, a scratch copy whose counter restarts at the release failed ``uplink``, ``resets``, ``idleresets`` and ``align``
+   * - DR-13
+     - A lane soft reset written in idle resets the write side on ``rx_ao``, but the reader, read pointer and write-pointer synchronizer get no clock, so the next packet sees a fill of 313 stale words.
+     - serious
+     - A set lane soft reset is a term of the ``core_data`` enable, held four cycles after it clears, so the core side of the queue and the reader are reset on those edges.
+     - bench cases ``idleresets`` (each lane's reset in long idle, a packet in the first allowed cycle after release) and ``wakeup`` (also with rx_clk 300 ppm off both ways)
+     - passes on the RTL of commit 2a0ea6f; a scratch copy of commit 49f1cab without the lane-reset term failed ``wakeup``, ``idleresets`` and ``overload``
+   * - DR-14
+     - An event of 150 clusters needs 11 frames; were its table entry freed when the readers close it, about 80 words would still be in the tree when ``core_data`` stops, and the last frames would wait for the next trigger.
+     - serious
+     - An event leaves the table only with its last frame (continued = 0), and an event in the table and a pending frame are both enable terms.
+     - bench case ``flags`` (150-cluster event, then 20 us without a trigger; its frames must leave in consecutive slots)
+     - passes on the RTL of commit 2a0ea6f; a scratch copy of commit 49f1cab enabled only by the readers, a pending frame and the CRC spread the 11 frames over 51 slots and failed
+   * - DR-15
+     - A glitch on an idle lane queues a clean header with no event open; if a non-empty queue alone enabled ``core_data``, its tree and the SRAM read clocks would run until the next trigger.
+     - serious
+     - A queue whose reader waits for an event does not enable ``core_data``; the lane's busy level starts the clock for the packet, and the next trigger wakes it through the command FIFO.
+     - bench cases ``idle`` (false packet on lane 3 early in the idle window of the idle-power run) and ``wakeup``; the idle-power check
+     - passes on the RTL of commit 2a0ea6f; a scratch copy of commit 49f1cab that counted a waiting reader as a request passed every bench case but kept ``core_data`` running for 10,019 of the window's 10,209 cycles, which only the idle-power check shows
+   * - DR-16
+     - The wake-up group beside controller A sees its clock after about 0.35 ns of tree, ``core_data`` sinks after about 1.5 ns, so ``clk_core`` has about 1.15 ns of skew with real paths between the two.
+     - minor
+     - Delay cells ahead of the ``core_ao`` gate bring its 54 registers, the ``up_clk`` divider among them, into the skew window of the ``core_data`` registers.
+     - ``scripts/check_clocks.tcl`` (clk_core skew over all sinks at most 0.7 ns) and hold at sign-off
+     - at placement, 3 delay cells put the group at 3.19 to 3.28 ns against the latest ``clk_core`` sink at 3.68 ns, 0.57 ns of skew over all sinks; sign-off figures follow run r14
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious
