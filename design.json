@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=idle,wakeup",
+      "+test=idle,wakeup,wakecycle",
       "+test=overload",
       "+test=errors,status",
       "+test=resets,idleresets,uplink",

@@ -1061,6 +1061,8 @@ lane, in order, with the model.
      - Each soft reset alone, set and released during long idle and followed by an access in the first cycle allowed: for a lane a packet and a trigger, then a 15-cluster packet on that lane (DR-13), for the command receiver a BCR with triggers around it, for the uplink a trigger.
    * - ``wakeup``
      - Idle and wake-up. A false packet early in a long idle gap, then triggers (DR-15). Triggers alone after 5 us of idle, at eight phases of the frame slot. SPI writes and reads while nothing else runs. Each lane's soft reset pulsed during long idle, then traffic on that lane (DR-13). Then 64 steps in which one lane answers with a wrong tag (mismatch) and sends the right fragment later (late), with the late fragment one core cycle earlier against the frame slot at each step, so that a counted error meets the end of activity at every offset.
+   * - ``wakecycle``
+     - The cycle that a trigger loses when it wakes ``core_data``. Every lane answers before its trigger, so each reader holds the header when the event opens. The trigger steps one core cycle against the frame slot 64 times with the core idle, and 64 times with lane 0 receiving its answer to the next trigger, which keeps the data clock running. For each sweep the testbench finds the least lead before a frame close with which the event still leaves at that close (27 core cycles stopped, 26 running, counted from the first ``clk_core`` edge after the trigger's ``clk_bc`` edge) and requires the two to differ by exactly one.
 
 A run plays one case or several in turn (``+test=idle,wakeup``), each
 from its own chip reset. ``+rx_ppm`` sets the frequency offset of

@@ -1648,6 +1648,57 @@ def case_wakeup(out):
     return standard(out, scenario)
 
 
+def case_wakecycle(out):
+    rng = random.Random(137)
+    scenario = base("wakecycle")
+    chips = StripChips(scenario)
+    step = 107
+    trials = []
+
+    # every lane answers before the trigger, so each reader holds its header when the event opens
+    def answer(cycle, start_ns, lanes=range(LANES)):
+        bc = bunch_crossing(scenario, cycle)
+        for lane in lanes:
+            count = 4 if lane == 0 else 1
+            chips.send(lane, start_ns + 25.0 * lane, bc, positions(rng, count, lane, True))
+
+    # Triggers 107 clk_bc cycles apart, 321 core cycles, meet the frame slot one core cycle later at each step, so
+    # that 64 steps cover every offset. First with the core idle at each trigger, the answers queued 1.6 us before
+    # it and the last event gone.
+    cycle = bc_after(4000.0)
+    for k in range(64):
+        answer(cycle, bc_edge(cycle) - 1600.0)
+        scenario.trigger(cycle)
+        intend(scenario, cycle, mismatch=False, missing=False)
+        trials.append((cycle, 0))
+        cycle += step
+
+    # Then with lane 0 receiving its answer to the next trigger as each trigger comes, which keeps the data clock
+    # running. The events are made as in the first sweep.
+    answer(cycle, bc_edge(cycle) - 1600.0)
+    for k in range(64):
+        scenario.trigger(cycle)
+        intend(scenario, cycle, mismatch=False, missing=False)
+        trials.append((cycle, 1))
+        following = cycle + step
+        answer(following, bc_edge(cycle) - 400.0, lanes=[0])
+        answer(following, bc_edge(following) - 1600.0, lanes=range(1, LANES))
+        cycle = following
+    scenario.trigger(cycle)
+
+    host = Sequencer(scenario, bc_edge(cycle) + 3000.0)
+    for address in (0x20, 0x21, 0x23, 0x24, 0x25):
+        host.read(address)
+    scenario.finish(host.time + 1000.0)
+
+    results = run_corners(scenario)
+    compare(scenario.name, results, scenario=scenario)
+    confirm(scenario, results)
+    extra = [record([(255, 248, 0x31), (247, 216, cycle), (215, 215, running)]) for cycle, running in trials]
+    path = write_case(out, scenario, results, extra=extra)
+    return f"{path}: {len(results[0]['events'])} events, {len(trials)} wake-up trials"
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1664,6 +1715,7 @@ CASES = {
     "uplink": case_uplink,
     "idleresets": case_idleresets,
     "wakeup": case_wakeup,
+    "wakecycle": case_wakecycle,
 }
 
 

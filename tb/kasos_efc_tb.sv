@@ -24,6 +24,7 @@ module kasos_efc_tb;
   localparam logic [7:0] REC_EVENT = 8'h20;
   localparam logic [7:0] REC_CLUSTERS = 8'h21;
   localparam logic [7:0] REC_TRIAL = 8'h30;
+  localparam logic [7:0] REC_WAKE = 8'h31;
 
   real core_period = 8.3167;
   string test = "workload";
@@ -719,6 +720,7 @@ module kasos_efc_tb;
       in_event = 1'b0;
       last_event_close = close;
       last_event_time = int'($realtime);
+      wake_frame(event_tag, close);
       check_event(event_tag, header[6], header[5], header[4]);
     end
   endfunction
@@ -1003,6 +1005,102 @@ module kasos_efc_tb;
     end
   end
 
+  // wake-up cost. A trial's lead is counted in core cycles from the first clk_core edge after its trigger's clk_bc
+  // edge to the close of its event's frame. A sweep steps the trigger one core cycle against the frame slot, so
+  // its leads must be its least lead plus 0 to 63, each once, and the least lead with the data clock stopped must
+  // be one more than with it running. The clk_bc edges drift 0.1 ps a cycle against clk_core, and a trial whose
+  // clk_bc edge meets a clk_core edge is counted from the wrong one. From the nominal phase they stay 1.8 ns apart
+  // over the case.
+  localparam int WAKE_TRIALS = 128;
+  localparam int WAKE_STEPS = 64;
+
+  int     wake_count = 0;
+  longint wake_edge [WAKE_TRIALS];
+  bit     wake_running [WAKE_TRIALS];
+  int     wake_tag [WAKE_TRIALS];
+  int     wake_lead [WAKE_TRIALS];
+
+  // an event's extended tag counts the triggers before it since the chip reset
+  function automatic void wake_load();
+    int seen;
+    wake_count = 0;
+    for (int r = 1; r < record_count; r++) begin
+      if (records[r][255:248] == REC_WAKE && wake_count < WAKE_TRIALS) begin
+        wake_edge[wake_count] = longint'(records[r][247:216]);
+        wake_running[wake_count] = records[r][215];
+        wake_tag[wake_count] = -1;
+        wake_lead[wake_count] = -1;
+        seen = 0;
+        for (int t = 1; t < record_count; t++)
+          if (records[t][255:248] == REC_TRIGGER) begin
+            if (longint'(records[t][247:216]) == wake_edge[wake_count])
+              wake_tag[wake_count] = seen % 256;
+            seen++;
+          end
+        if (wake_tag[wake_count] < 0)
+          fail($sformatf("wake-up trial at clk_bc edge %0d has no trigger", wake_edge[wake_count]));
+        wake_count++;
+      end
+    end
+  endfunction
+
+  function automatic void wake_frame(logic [7:0] tag, real close);
+    real edge_after;
+    for (int i = 0; i < wake_count; i++)
+      if (wake_tag[i] == int'(tag) && wake_lead[i] < 0 && bc_time(wake_edge[i]) < close) begin
+        edge_after = origin + CORE_PHASE
+                     + $ceil((bc_time(wake_edge[i]) - origin - CORE_PHASE) / core_period) * core_period;
+        wake_lead[i] = int'($floor((close - edge_after) / core_period + 0.5));
+        if ((close - edge_after) / core_period - wake_lead[i] > 0.05
+            || wake_lead[i] - (close - edge_after) / core_period > 0.05)
+          fail($sformatf("wake-up trial at clk_bc edge %0d: frame close at %0.3f ns is off the clk_core grid",
+                         wake_edge[i], close));
+        return;
+      end
+  endfunction
+
+  function automatic int wake_boundary(bit running, string name);
+    int least;
+    int trials;
+    bit seen [WAKE_STEPS];
+    least = 1 << 30;
+    trials = 0;
+    for (int j = 0; j < WAKE_STEPS; j++) seen[j] = 1'b0;
+    for (int i = 0; i < wake_count; i++)
+      if (wake_running[i] == running) begin
+        trials++;
+        if (wake_lead[i] < 0)
+          fail($sformatf("wake-up trial at clk_bc edge %0d (clock %s): event 0x%02h never left", wake_edge[i], name,
+                         wake_tag[i]));
+        else if (wake_lead[i] < least)
+          least = wake_lead[i];
+      end
+    for (int i = 0; i < wake_count; i++)
+      if (wake_running[i] == running && wake_lead[i] >= 0) begin
+        if (wake_lead[i] - least >= WAKE_STEPS || seen[wake_lead[i] - least])
+          fail($sformatf("wake-up trial at clk_bc edge %0d (clock %s): lead %0d core cycles, least %0d", wake_edge[i],
+                         name, wake_lead[i], least));
+        else
+          seen[wake_lead[i] - least] = 1'b1;
+      end
+    if (trials != WAKE_STEPS)
+      fail($sformatf("wake-up sweep with the clock %s has %0d trials, not %0d", name, trials, WAKE_STEPS));
+    $display("wake-up, clock %s: %0d trials, an event makes the next frame close from a lead of %0d core cycles",
+             name, trials, least);
+    return least;
+  endfunction
+
+  task automatic wake_check();
+    int stopped;
+    int running;
+    stopped = wake_boundary(1'b0, "stopped");
+    running = wake_boundary(1'b1, "running");
+    $display("wake-up cost in core cycles: %0d", stopped - running);
+    if (stopped - running != 1)
+      fail($sformatf("wake-up cost in core cycles is %0d (least lead %0d stopped, %0d running), expected 1",
+                     stopped - running, stopped, running));
+  endtask
+
   // end of a pass
   task automatic close_pass();
     int r;
@@ -1019,6 +1117,8 @@ module kasos_efc_tb;
     end
     if (frames_counted < 2)
       fail("uplink never locked");
+    if (wake_count > 0)
+      wake_check();
     $display("frames %0d (idle %0d, event %0d), events %0d, optional events absent %0d", frames_counted,
              idle_frames, event_frames, stat_values[0], skipped);
     if (test == "workload" && frames_counted > 1 && pass_tests.size() == 1) begin
@@ -1053,6 +1153,7 @@ module kasos_efc_tb;
     expect_pointer = 1;
     skipped = 0;
     latency_done = 1'b0;
+    wake_load();
     for (int i = 0; i < 10; i++) last_packet[i] = 0;
     for (int k = 0; k < 5; k++) stat_values[k] = 0;
     for (int j = 0; j < 8; j++) lane_shift[j] = '0;
