@@ -1079,22 +1079,24 @@ The clock controllers have a testbench of their own
 changes scan_en at random phase against each functional clock and against
 scan_clk. Its figures are given in the results document (``results.rst``).
 
-Seven of the mutants that sign-off draws survive. Each was examined, and
-none changes what the ports show:
+Six of the mutants that sign-off draws survive (commit 2a57a33). Each
+was examined, and none changes what the ports show:
 
-* the lane receiver's ``start_pulse`` and ``dropped`` and the reader's
-  ``issued`` without their reset, because their inputs hold them at the
-  reset value from the first clock edge inside the reset, or the first
-  use rewrites them;
+* the lane receiver's ``start_pulse`` and the reader's ``issued``
+  without their reset, because their inputs hold them at the reset value
+  from the first clock edge inside the reset;
 * controller B's scan-enable synchronizer without its reset, which is
   cleared at the first rx_clk edge in reset, and rx_clk reaches no port
   in test mode;
 * the event table's truncated flags without their reset, since every
   entry is written when its event opens;
-* ``in_packet`` stuck at 1 in the receiver's cluster-done term, which the
-  cluster field already implies;
-* the tie-break of merge node 1 between two equally full inputs, because
-  the interleaving of lanes is free.
+* the tie-breaks of merge nodes 1 and 3 between two equally full inputs,
+  because the interleaving of lanes is free.
+
+The mutants that keep ``core_data`` running (its request stuck at 1, or a
+lane's busy level that never falls) change only the one core cycle that
+a trigger loses when it wakes the clock, which the ``wakecycle`` case
+measures at the ports.
 
 At the nominal periods ``rx_clk`` and ``clk_bc`` stay within 4 ppm of
 1.5 and 3 core periods, so the edges of ``rx_clk`` take two phases
