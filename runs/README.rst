@@ -19,3 +19,4 @@ cause and the fix of each.
 * ``r10_first_signoff.rst``: the first full sign-off run, with the older clock tree.
 * ``r11_full_signoff.rst``: the frozen RTL with the copied enable gates and smaller clock buffers, through a full sign-off run.
 * ``r12_eco_stage.rst``: the last ECO stage, GatPoly fill and the rx_clk root in the SRAM channel, through a full sign-off run.
+* ``r12_idle_power.rst``: r12's idle and full-load power by clock branch and unit, the baseline for the change of the idle clocks.

@@ -65,7 +65,7 @@ read first last < <(awk '/^ *kasos_efc dut *\(/ { first = NR } first && !last &&
     printf 'tracing_off -file "tb/kasos_efc_tb.sv" -lines 1-%d\n' $((first - 1))
     printf 'tracing_off -file "tb/kasos_efc_tb.sv" -lines %d-1000000\n' $((last + 1))
 } > "$work/trace.vlt"
-timeout 3600 verilator --binary --timing --trace --trace-underscore -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps \
+timeout 3600 verilator --binary --timing --trace --trace-underscore -j ${THREADS:-3} -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps \
     +define+FUNCTIONAL "$work/trace.vlt" $models "$work/cells.v" "$work/netlist.v" tb/kasos_efc_tb.sv \
     tests/power/power_bench.sv --top-module power_bench -Mdir "$work/obj" > "$work/build.log" 2>&1 \
     || fail "build failed, see $work/build.log"
@@ -106,6 +106,8 @@ for run in $runs; do
         scripts/measure_power.tcl > "$work/${run}_power.log" 2>&1 \
         || fail "$(grep -m1 '^cannot' "$work/${run}_power.log" || echo "power of the $run run failed, see $work/${run}_power.log")"
     grep -q "^POWER $run " "$work/${run}_power.log" || fail "no power figure in $work/${run}_power.log"
+    grep -q "^BRANCH $run  *total " "$work/${run}_power.log" || fail "no branch listing in $work/${run}_power.log"
+    grep -q "^UNIT $run  *total " "$work/${run}_power.log" || fail "no unit listing in $work/${run}_power.log"
 done
 
 grep -h '^database ' "$work/idle_power.log"
@@ -140,9 +142,13 @@ awk -v limit=$limit_pct -v idle_window="$idle_from to $idle_to ns" -v workload_w
 result=$?
 
 echo "cells: sequential, combinational and clock groups of report_power, typical corner; macros and pads are left out"
-echo "largest units by cell power (register name prefix; clock-tree buffers, clock gates and unnamed logic apart):"
+echo "clock branches: clock-tree cells and registers below each root gate, mux or controller (gated parts in the logs)"
 for run in $runs; do
-    grep -m 12 "^UNIT $run " "$work/${run}_power.log"
+    grep "^BRANCH $run " "$work/${run}_power.log"
+done
+echo "largest units by cell power (RTL hierarchy, lane and node indices folded, clock tree apart):"
+for run in $runs; do
+    grep -m 16 "^UNIT $run " "$work/${run}_power.log"
 done
 if [ $result -ne 0 ]; then
     echo "POWER FAIL"
