@@ -54,23 +54,40 @@ detailed_placement
 # which the tree builder then buffers two or three levels deep behind the gate, so that those sinks come last
 # and set the insertion delay. Each gate with more than a cluster of sinks is copied so that every copy drives
 # at most one cluster of nearby sinks directly, and stands at the leaf level of the tree.
-proc split_by_location {points size} {
-  if {[llength $points] <= $size} {
-    return [list $points]
-  }
+# A gate whose sinks lie on both sides of the SRAM column is split too, whatever their count: one buffer
+# behind the gate drove a register 774 um away, 168 ps at typical (run r12).
+set gate_group_span [dbu 150]
+proc split_by_location {points size span} {
   set xs [lmap point $points { lindex $point 1 }]
   set ys [lmap point $points { lindex $point 2 }]
   set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $points]
-  # halves in multiples of the cluster size where possible, so that the groups come out full
-  set clusters [expr {([llength $points] + $size - 1) / $size}]
-  set half [expr {(($clusters + 1) / 2) * $size}]
-  if {$half >= [llength $points]} {
-    set half [expr {[llength $points] / 2}]
+  if {[llength $points] <= $size && max($spread_x, $spread_y) <= $span} {
+    return [list $points]
   }
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_by_location [lrange $sorted $half end] $size]]
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  if {[llength $points] <= $size} {
+    # one cluster too wide: cut at the widest gap
+    set half 1
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set half $i
+      }
+    }
+  } else {
+    # halves in multiples of the cluster size where possible, so that the groups come out full
+    set clusters [expr {([llength $points] + $size - 1) / $size}]
+    set half [expr {(($clusters + 1) / 2) * $size}]
+    if {$half >= [llength $points]} {
+      set half [expr {[llength $points] / 2}]
+    }
+  }
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_by_location [lrange $sorted $half end] $size $span]]
 }
 
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
@@ -86,9 +103,9 @@ foreach gate [$block getInsts] {
       lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  if {[llength $points] <= $clock_cluster_size} continue
+  set groups [split_by_location $points $clock_cluster_size $gate_group_span]
+  if {[llength $groups] == 1} continue
   incr split_gates
-  set groups [split_by_location $points $clock_cluster_size]
   foreach group $groups index [lsearch -all $groups *] {
     set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
@@ -115,7 +132,7 @@ foreach gate [$block getInsts] {
 }
 global_connect
 detailed_placement
-puts "$split_gates enable gates with more than $clock_cluster_size sinks, $gate_copies copies added"
+puts "$split_gates enable gates split by count or span, $gate_copies copies added"
 
 # sinks behind a clock net, through the tree builder's buffers
 proc clock_sinks_of {net} {
@@ -191,6 +208,29 @@ foreach inst [$block getInsts] {
   incr clock_inverters
 }
 puts "$clock_inverters clock inverters resized to $clock_inverter beside their sinks"
+
+# sck falling-edge branch
+# The spi_sck pad passes a falling edge 0.6 ns later than a rising one at the slow corner, so spi_miso_c2p_reg
+# and its lockup latch, three tree buffers behind the sck mux, came 0.78 ns after the first rising-edge sink
+# (run r12). Their inverter is fed from the mux by a buffer of its own instead.
+set sck_root [$block findInst u_sck_mux.u_cell]
+set sck_inverters {}
+foreach sink [clock_sinks_of [net_of $sck_root X]] {
+  if {[[$sink getInst] getMaster] eq [[ord::get_db] findMaster $clock_inverter]} {
+    lappend sck_inverters [$sink getInst]
+  }
+}
+foreach inverter $sck_inverters {
+  set input [$inverter findITerm A]
+  $input disconnect
+  $input connect [net_of $sck_root X]
+}
+if {[llength $sck_inverters] > 0} {
+  set box [$sck_root getBBox]
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap inverter $sck_inverters { get_pins [$inverter getName]/A }] \
+    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name sck_falling_drive -net_name sck_falling_drive
+}
+puts "[llength $sck_inverters] sck clock inverters fed from the mux"
 
 
 # propagated clocks

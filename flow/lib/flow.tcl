@@ -550,7 +550,7 @@ proc report_clock_insertion {path {excluded {}}} {
     if {$skip} continue
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
     if {[llength $clocks] == 0} continue
-    set arrival [clock_arrival $pin]
+    set arrival [sampling_arrival $pin]
     foreach clock $clocks {
       dict lappend arrivals $clock [list $arrival $name]
     }
@@ -636,6 +636,16 @@ proc clock_sink_pins {} {
 
 proc clock_arrival {pin} {
   return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+# Behind an inverted clock a sink samples on the source's falling edge, half a period after the rising one.
+proc sampling_arrival {pin} {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {$rise <= $fall} {
+    return $rise
+  }
+  return [expr {$rise - [get_property [lindex [get_property $pin clocks] 0] period] / 2.0}]
 }
 
 proc subtree_sinks {iterm} {
