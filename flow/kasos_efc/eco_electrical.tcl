@@ -43,6 +43,57 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters $inst [[$inst getMaster] getName]
 }
+
+# drivers on extracted load
+# repair_design buffers by its own wire estimate. It put a sg13g2_buf_1 in front of 2 mm of routed wire (493 fF
+# at sign-off, limit 300 fF) and left a register driving 345 fF alone (run r12). A driver whose extracted load
+# comes within the margin of its Liberty limit is sized up first, and repair takes no sg13g2_buf_1.
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
+set_dont_use $dont_use
+set limits [dict create]
+set file [open [lindex [dict get $corner_libs slow] 0]]
+set cell ""
+while {[gets $file line] >= 0} {
+  if {[regexp {default_max_capacitance\s*:\s*([\d.]+)} $line -> default_limit]} continue
+  if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+    dict set limits $cell $default_limit
+  } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([\d.]+)} $line -> value]} {
+    dict set limits $cell $value
+  }
+}
+close $file
+set sizes [dict create]
+foreach name [dict keys $limits] {
+  if {[regexp {^(.*)_(\d+)$} $name -> base size] && $name ni $dont_use} {
+    dict lappend sizes $base $size
+  }
+}
+set headroom [expr {1 - $electrical_margin / 100.0}]
+set sized {}
+foreach net [get_nets *] {
+  set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
+  set dbnet [sta::sta_to_db_net $net]
+  if {$load < 0.1 || [$dbnet getSigType] ne "SIGNAL" || $dbnet in $port_nets} continue
+  foreach iterm [$dbnet getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $limits $master] || $load <= [dict get $limits $master] * $headroom} continue
+    if {![regexp {^(.*)_(\d+)$} $master -> base size]} continue
+    foreach bigger [lsort -integer [dict get $sizes $base]] {
+      if {$bigger > $size && $load <= [dict get $limits ${base}_$bigger] * $headroom} {
+        replace_cell [$inst getName] ${base}_$bigger
+        lappend sized [format "%s %s %.0f fF" [$inst getName] ${base}_$bigger [expr {$load * 1000}]]
+        break
+      }
+    }
+  }
+}
+puts "[llength $sized] drivers sized up on extracted load"
+foreach line $sized {
+  puts "  $line"
+}
+
 global_route -start_incremental
 unset_case_analysis [get_ports $test_controls]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
@@ -95,7 +146,8 @@ foreach net [$block getNets] {
   set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
   set moved 0
   foreach iterm [$net getITerms] {
-    if {[$iterm getInst] in $resized} {
+    set inst [$iterm getInst]
+    if {[dict exists $masters $inst] && [dict get $masters $inst] ne [[$inst getMaster] getName]} {
       set moved 1
     }
   }
