@@ -39,21 +39,57 @@ proc domain_flops {root stops} {
 }
 
 # Snake through columns from west to east, up one column and down the next, ending at the top of the last one,
-# on the side of the scan_out pads.
+# on the side of the scan_out pads. The SRAMs block Metal1 to Metal4, so a hop from one channel to the next
+# went round the end of the column (36 port register nets of 1.2 mm on average against 0.6 mm, run r12). The
+# flops between the SRAMs form one column instead, taken channel by channel and along each channel in turn.
+set sram_boxes [lmap sram [instances_of $sram_master] { $sram getBBox }]
+set sram_west [tcl::mathfunc::min {*}[lmap box $sram_boxes { $box xMin }]]
+set sram_east [tcl::mathfunc::max {*}[lmap box $sram_boxes { $box xMax }]]
+set sram_tops [lsort -integer [lmap box $sram_boxes { $box yMax }]]
+
 proc snake_order {flops column} {
-  set keyed {}
-  set last 0
+  global sram_west sram_east sram_tops
+  set placed {}
+  set channels {}
   foreach flop $flops {
     set box [$flop getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set index [expr {int($x / $column)}]
-    set last [expr {max($last, $index)}]
-    lappend keyed [list $flop $index $y $x]
+    set channel -1
+    if {$x > $sram_west && $x < $sram_east} {
+      set channel [llength [lmap top $sram_tops { if {$top <= $y} { set top } else continue }]]
+      lappend channels $channel
+    }
+    lappend placed [list $flop $x $y $channel]
   }
+  # every other channel is taken from the east, counted over the channels that hold flops
+  set turns [dict create]
+  foreach channel [lsort -integer -unique $channels] {
+    dict set turns $channel [expr {[dict size $turns] % 2}]
+  }
+  set keyed {}
+  foreach entry $placed {
+    lassign $entry flop x y channel
+    if {$channel >= 0} {
+      set index [expr {2 * int($sram_west / $column) + 1}]
+      set along [expr {[dict get $turns $channel] ? $sram_east - $x : $x - $sram_west}]
+      set height [expr {$channel * ($sram_east - $sram_west) + $along}]
+    } else {
+      set index [expr {2 * int($x / $column)}]
+      set height $y
+    }
+    lappend keyed [list $flop $index $height $x]
+  }
+  # columns by rank, so that the turns alternate across the columns that the SRAMs take
+  set ranks [dict create]
+  foreach index [lsort -integer -unique [lmap entry $keyed { lindex $entry 1 }]] {
+    dict set ranks $index [dict size $ranks]
+  }
+  set last [expr {[dict size $ranks] - 1}]
   set keyed [lmap entry $keyed {
-    lassign $entry flop index y x
-    list $flop $index [expr {($last - $index) % 2 ? -$y : $y}] $x
+    lassign $entry flop index height x
+    set rank [dict get $ranks $index]
+    list $flop $rank [expr {($last - $rank) % 2 ? -$height : $height}] $x
   }]
   return [lmap entry [lsort -integer -index 1 [lsort -real -index 2 [lsort -integer -index 3 $keyed]]] { lindex $entry 0 }]
 }
