@@ -31,8 +31,9 @@ set setup_slack [sta::worst_slack_cmd max]
 # Sign-off extracts the slow corner at maximum RC, about a tenth above these nominal parasitics, so setup is
 # mended with a margin.
 # Sign-off extracts afresh, and hold read up to 10 ps apart from these parasitics (run r10), so hold is mended
-# to a small margin.
-set eco_hold_margin 0.03
+# to a small margin. At the slow corner its maximum RC slows the lane clock gates' edges, and hold read 0.065 ns
+# worse than here (run r12), so the margin is larger there.
+set eco_hold_margin [expr {"slow" in $corners ? 0.1 : 0.03}]
 set failing [expr {("hold" in $checks && $hold_slack < $eco_hold_margin * 1e-9) || ("setup" in $checks && $setup_slack < $eco_setup_margin * 1e-9)}]
 if {"design" in $checks} {
   tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -68,10 +69,11 @@ if {"hold" in $checks} {
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
   # repair_timing leaves some endpoints, among them output ports, on whose paths the clock is the data. Delay
-  # cells go straight in front of each such pin, or of the pad that drives the port, while setup allows.
+  # cells go straight in front of each such pin, or of the pad that drives the port, while setup allows. An
+  # endpoint inside the margin counts too: up_data[0] read +0.004 ns here and -0.010 ns at sign-off (run r12).
   # Path objects go stale once the netlist changes, so the endpoints are taken first.
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $eco_hold_margin] {
     lappend endpoints [get_property $path endpoint]
   }
   set count 0
@@ -87,7 +89,7 @@ if {"hold" in $checks} {
       set iterm [sta::sta_to_db_pin $pin]
     }
     set box [$iterm getBBox]
-    for {set step 0} {$step < 4 && [get_property $pin slack_min] < 0 && [get_property $pin slack_max] > 1.0} {incr step} {
+    for {set step 0} {$step < 4 && [get_property $pin slack_min] < $eco_hold_margin && [get_property $pin slack_max] > 1.0} {incr step} {
       insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin -location [list [microns [$box xMin]] [microns [$box yMin]]] \
         -buffer_name hold_delay_${count}_ -net_name hold_delay_${count}_
       incr count
