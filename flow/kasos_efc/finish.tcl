@@ -31,10 +31,14 @@ set die [$block getDieArea]
 exec klayout -n sg13g2 -zz -r $klayout_dir/tech/scripts/sealring.py -rd width=[microns [$die dx]] \
   -rd height=[microns [$die dy]] -rd input=$build_dir/6_1_stream.gds -rd output=$build_dir/6_2_seal.gds >@ stdout 2>@ stderr
 
-# The kit's Activ and GatPoly fill does not finish on a die of this size, so those two layers get a fill of
-# their own and the kit's script fills the metals.
-exec klayout -n sg13g2 -zz -r $klayout_dir/tech/scripts/filler.py -rd output_file=$build_dir/6_3_metal_fill.gds \
-  -rd no_activ $build_dir/6_2_seal.gds >@ stdout 2>@ stderr
-exec klayout -zz -r flow/lib/fill_active.py -rd input=$build_dir/6_3_metal_fill.gds -rd def_file=$build_dir/6_final.def \
+# fill
+# The kit's script fills only TopMetal1 and TopMetal2. Its squares for Metal1 to Metal5 need free cells on a fixed
+# grid, which the channels between the routes of the standard-cell area do not offer, and its Activ and GatPoly
+# fill does not finish on a die of this size.
+exec klayout -n sg13g2 -zz -r $klayout_dir/tech/scripts/filler.py -rd output_file=$build_dir/6_3_top_fill.gds \
+  -rd no_activ -rd no_metal $build_dir/6_2_seal.gds >@ stdout 2>@ stderr
+exec klayout -zz -r flow/lib/fill_metal.py -rd input=$build_dir/6_3_top_fill.gds -rd output=$build_dir/6_4_metal_fill.gds \
+  -rd threads=$threads >@ stdout 2>@ stderr
+exec klayout -zz -r flow/lib/fill_active.py -rd input=$build_dir/6_4_metal_fill.gds -rd def_file=$build_dir/6_final.def \
   -rd top=$design -rd output=$build_dir/6_final.gds >@ stdout 2>@ stderr
 puts "wrote $build_dir/6_final.gds"
