@@ -106,8 +106,9 @@ scheme = "synchroniser"
 from = ["acknowledge_toggle_reg", "request_toggle_reg", "command_reset_reg",
         "u_command_fifo.u_write_pointer_sync.data_in[*]_reg",
         "u_event_builder.g_lane[*].u_queue.read_gray[*]_reg",
-        "u_event_builder.g_lane[*].u_queue.u_write_pointer_sync.data_in[*]_reg"]
-reason = "SPI request and acknowledge toggles, the deframer soft reset, and Gray-coded FIFO pointers, each into a two-stage synchronizer"
+        "u_event_builder.g_lane[*].u_queue.u_write_pointer_sync.data_in[*]_reg",
+        "gen_lane[*].u_lane_receiver.busy_reg"]
+reason = "SPI request and acknowledge toggles, the deframer soft reset, Gray-coded FIFO pointers and the lane busy levels, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -94,10 +94,12 @@ foreach line $sized {
   puts "  $line"
 }
 
+# Constant nets are never repaired, so the test controls and scan_clk, which func holds, are released here. The
+# scan_clk pad drove its 4 mm net to the clock switches with 1.53 ns of slew against its 1.2 ns limit (run r14).
 global_route -start_incremental
-unset_case_analysis [get_ports $test_controls]
+unset_case_analysis [get_ports "$test_controls scan_clk"]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-set_case_analysis 0 [get_ports $test_controls]
+set_case_analysis 0 [get_ports "$test_controls scan_clk"]
 
 # Clock slew: a leaf buffer behind an enable gate whose cluster lies along a channel drove up to 264 ps at
 # typical (limit 150 ps, run r11). Those buffers are sized up, which repair_design leaves alone on clocks.
