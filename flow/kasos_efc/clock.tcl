@@ -157,6 +157,38 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none
 
+# spread leaf nets
+# Tree buffers meant for the strip west of the SRAM column were legalized into a channel east of it, and each
+# drove eight lane registers up to 1.5 mm apart (194 ps at typical, run r14). A tree net that drives only sinks
+# spread over more than the gate span gets a leaf buffer beside each group of them.
+set spread_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [net_of $inst X]
+  set points {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate|mux2)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {!$leaf || [llength $points] < 2} continue
+  set groups [split_by_location $points $clock_cluster_size $gate_group_span]
+  if {[llength $groups] == 1} continue
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
+    set pins [lmap point $group { get_pins "[[[lindex $point 0] getInst] getName]/[[[lindex $point 0] getMTerm] getName]" }]
+    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $pins -location [list [microns $x] [microns $y]] \
+      -buffer_name clock_spread_${spread_buffers}_ -net_name clock_spread_${spread_buffers}_
+    incr spread_buffers
+  }
+}
+puts "$spread_buffers leaf buffers added beside spread sinks"
+
 # roots
 # The switch and the rx_clk pad sit beside the cells they feed, so the buffers that the tree builder put
 # after them only add delay. The root gates are weak and get a strong buffer each.

@@ -61,12 +61,14 @@ set srams [instances_of $sram_master]
 if {[llength $srams] != 10} {
   fatal "expected 10 $sram_master, found [llength $srams]"
 }
-set core_side [snap_up [expr {sqrt(($cell_area + $sram_area) / $utilization)}] $track_pitch_x]
+# The core keeps the size that 52% gave the netlist of the RTL freeze, so the die stays 2,466 um square.
+set core_side $core_side_um
 set die_side [snap_up [expr {$core_side + 2 * ($pad_ring_um + $bond_offset_um + $core_margin_um)}] 2.0]
 set core_x [snap_up [expr {($die_side - $core_side) / 2}] $track_pitch_x]
 set row_height [microns [[[ord::get_db] findMaster sg13g2_inv_1] getHeight]]
 set core_y [snap_up [expr {($die_side - $core_side) / 2}] $row_height]
-puts [format "cell area %.0f um2, SRAM area %.0f um2, core %.2f um, die %.2f um" $cell_area $sram_area $core_side $die_side]
+puts [format "cell area %.0f um2, SRAM area %.0f um2, core %.2f um, die %.2f um, utilization %.2f%%" $cell_area $sram_area \
+  $core_side $die_side [expr {100.0 * ($cell_area + $sram_area) / ($core_side * $core_side)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_side $die_side] \

@@ -42,6 +42,7 @@ set enable_gate_min_registers 4
 
 # floorplan
 set utilization 0.52
+set core_side_um 1764.48
 set pad_ring_um 180
 set bond_offset_um 140
 set core_margin_um 30
