@@ -118,6 +118,11 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $resized] clock buffers sized up"
 
+# rx_clk skew on the routed wires
+# Routing left the lane registers behind the lane gates 0.1 to 0.2 ns later than the tree stage saw them, so
+# rx_clk spread over 0.72 ns at sign-off (run r15). The tree's balance runs again on the extracted parasitics.
+balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window
+
 # In capture rst_n passes the reset synchronizers and reaches the registers directly against a 8.3 ns up_clk,
 # a recovery check that no ECO round repairs (0.29 ns short in run r11).
 read_mode_constraints $sdc_dir/capture.sdc
