@@ -89,7 +89,25 @@ foreach net [get_nets *] {
     }
   }
 }
-puts "[llength $sized] drivers sized up on extracted load"
+
+# SRAM inputs
+# The macro inputs allow 0.595 ns of slew, and sign-off's extraction put two write-address pins 20 ps over it
+# behind sg13g2_sdfrbpq_1 registers (run r15). Drivers of the smallest size that feed an SRAM input go one up.
+foreach sram [instances_of $sram_master] {
+  foreach pin [$sram getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+    foreach iterm [[$pin getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(.*)_1$} $master -> base] && [dict exists $limits ${base}_2] && "${base}_2" ni $dont_use} {
+        replace_cell [$inst getName] ${base}_2
+        lappend sized [format "%s %s at %s" [$inst getName] ${base}_2 [$pin getName]]
+      }
+    }
+  }
+}
+puts "[llength $sized] drivers sized up on extracted load and at SRAM inputs"
 foreach line $sized {
   puts "  $line"
 }
@@ -122,6 +140,16 @@ puts "[llength $resized] clock buffers sized up"
 # Routing left the lane registers behind the lane gates 0.1 to 0.2 ns later than the tree stage saw them, so
 # rx_clk spread over 0.72 ns at sign-off (run r15). The tree's balance runs again on the extracted parasitics.
 balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window
+
+# scan_clk into the sck mux
+# In shift the SPI registers clock on scan_clk through the short sck tree, 1.31 ns ahead of the mean of the scan
+# port registers against a 1.2 ns limit (run r15). Delay cells on the mux's scan input move them in the test
+# modes only, since func takes spi_sck through the other input.
+set box [[$block findInst u_sck_mux.u_cell] getBBox]
+foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins u_sck_mux.u_cell/A1] \
+    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name scan_sck_delay -net_name scan_sck_delay
+}
 
 # In capture rst_n passes the reset synchronizers and reaches the registers directly against a 8.3 ns up_clk,
 # a recovery check that no ECO round repairs (0.29 ns short in run r11).
