@@ -22,3 +22,4 @@ cause and the fix of each.
 * ``r12_idle_power.rst``: r12's idle and full-load power by clock branch and unit, the baseline for the change of the idle clocks.
 * ``r13_hold_rounds_stopped.rst``: the flow with the post-stage hold rounds on the frozen RTL, stopped in the ECO rounds when the RTL changed.
 * ``r14_idle_design.rst``: the second idle-power design through sign-off.
+* ``r15_electrical_clock_fixes.rst``: the electrical, scan-order, clock and fill fixes through sign-off.

@@ -12,3 +12,4 @@ r11,2026-12-20,a3a6118 RTL / bcac276 tree,12,signoff run (GDS),0.581,0,1.558,-0.
 r12,2026-12-20,e06f155,12,signoff run (GDS),0.562,0,1.578,0.880,-0.102,0,67041,41550,788780,last ECO stage (electrical and clock-edge misses mostly gone; capture recovery met) but hold misses after it; rx root in the channel worse (3.735 ns); idle 26.5%
 r13,2026-12-20,49f1cab,12,ECO round 4 (stopped),,,,,-0.25,0,,,,flow with post-stage hold rounds on the frozen RTL; stopped when the RTL changed (r14)
 r14,2026-12-20,9fb10fd,12,signoff run (GDS),-0.412,,1.480,-0.412,0.009,0,14,41220,783988,second idle-power design; idle 10.8%; hold met; die 2470 um over the goal; enable-gate setup at a buf_1 repair buffer
+r15,2026-12-20,2a38c47 / 4ee9b51,12,signoff run (GDS),0.455,0,1.246,0.455,0.014,0,0,41087,783077,electrical and clock fixes and own metal fill: slack and drc pass; 2 SRAM address slews; 13 clock slews; die 2470 um; rx skew 0.722
