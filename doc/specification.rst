@@ -595,20 +595,30 @@ abutting supply pads.
 Clock placement
 ~~~~~~~~~~~~~~~
 
-Controller A and its root gates sit at the centre of the clk_core sinks,
-with the clk_core pad on the south side below them and one buffered trunk
-between. Controller B and the ``rx_ao`` gate sit at the west core edge
-next to the rx_clk pad. The lane capture registers share one balanced
-branch of ``rx_ao``.
+Controller A and its root gates sit beside the fence of the wake-up
+group in the middle of the standard-cell area, with the clk_core pad on
+the south side and one buffered trunk between. Controller B and the
+``rx_ao`` gate sit at the west core edge next to the rx_clk pad. The lane
+capture registers share one balanced branch of ``rx_ao``.
 
 Synthesis gives each register enable one clock gate, some with over 200
 registers. Each such gate is copied so that every copy drives one cluster
-of at most eight nearby registers through a single buffer, and the gates
-stand at the leaf level of the tree. The tree uses ``sg13g2_buf_8`` with
-``sg13g2_buf_4`` at the leaves, because clock buffers are most of the
-idle power. Delay cells at the early branches then bring each domain
-within 0.55 ns, and the ``clk_bc`` tree is delayed to 3.2 ns to stay
-near the other port registers in shift.
+of at most eight nearby registers, no wider than 150 um, through a single
+buffer, and the gates stand at the leaf level of the tree. A tree net
+whose sinks spread wider than 150 um (the tree builder legalizes buffers
+meant for the strip west of the SRAM column into a channel east of it)
+gets a leaf buffer beside each group of its sinks. The tree uses
+``sg13g2_buf_8`` with ``sg13g2_buf_4`` at the leaves, because clock
+buffers are most of the idle power. Delay cells ahead of the ``core_ao``
+gate bring the wake-up group into the ``clk_core`` window, delay cells at
+the early branches then bring each domain within 0.55 ns, and the
+``clk_bc`` tree is delayed to 3.2 ns to stay near the other port
+registers in shift. After routing, the last ECO stage balances ``rx_clk``
+again on the extracted wires, and two delay cells on the sck mux's
+``scan_clk`` input bring the SPI registers near the other port registers
+in shift without touching ``spi_sck``. The falling-edge ``spi_miso``
+register and its lockup latch hang on the sck mux through an inverter
+with a buffer of its own.
 
 .. list-table:: clk_core insertion budget at the slow corner
    :header-rows: 1
