@@ -146,9 +146,10 @@ balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_s
 # port registers against a 1.2 ns limit (run r15). Delay cells on the mux's scan input move them in the test
 # modes only, since func takes spi_sck through the other input.
 set box [[$block findInst u_sck_mux.u_cell] getBBox]
-foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} {
+foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} index {0 1} {
   insert_buffer -buffer_cell $cell -load_pins [get_pins u_sck_mux.u_cell/A1] \
-    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name scan_sck_delay -net_name scan_sck_delay
+    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name scan_sck_delay_${index}_ \
+    -net_name scan_sck_delayed_${index}_
 }
 
 # In capture rst_n passes the reset synchronizers and reaches the registers directly against a 8.3 ns up_clk,
