@@ -3,13 +3,14 @@ Kasos-EFC integration
 
 Kasos-EFC is delivered as one die, 2,466 um square, with its seal ring and
 fill, framed by a ring of IHP SG13G2 I/O cells. Every port ends on a 70 um
-square bond pad on TopMetal2 outside the pad ring. In run r12 the pad
+square bond pad on TopMetal2 outside the pad ring. In run r16 the pad
 centres are 105 um in from the die edge and at least 80 um apart. This manual is for
 placing the chip on the hybrid, bonding it, bringing it up and testing it.
 Coordinates are in um from the lower left corner of the die seen from
 above, as in the GDS. Every figure names the run that made it. The
 hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC) are listed in
-the README and come from run r12 (development).
+the README. The figures here come from the final database and views of
+run r16 (development).
 
 Pads
 ----
@@ -29,7 +30,7 @@ output with the board's 5 pF.
 
 .. pad table begin
 
-Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/pad_table.py``) from the final database of run r12.
+Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/pad_table.py``) from the final database of run r16.
 
 .. list-table:: Signal pads
    :header-rows: 1
@@ -51,7 +52,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.964, +1.964
+     - +1.068, +2.328
      - sg13g2_buf_4
    * - ``lane_in[1]``
      - west
@@ -60,7 +61,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.321, +2.114
+     - +1.090, +2.321
      - sg13g2_buf_4
    * - ``lane_in[2]``
      - west
@@ -69,7 +70,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.823, +2.018
+     - +1.603, +2.128
      - sg13g2_buf_4
    * - ``lane_in[3]``
      - west
@@ -78,7 +79,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.885, +1.996
+     - +1.068, +2.324
      - sg13g2_buf_4
    * - ``lane_in[4]``
      - west
@@ -87,7 +88,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.895, +1.987
+     - +1.641, +2.111
      - sg13g2_buf_4
    * - ``rx_clk``
      - west
@@ -105,7 +106,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +2.002, +1.905
+     - +1.546, +2.159
      - sg13g2_buf_4
    * - ``lane_in[6]``
      - west
@@ -114,7 +115,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +2.049, +1.884
+     - +1.618, +2.108
      - sg13g2_buf_4
    * - ``lane_in[7]``
      - west
@@ -123,7 +124,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.989, +1.909
+     - +1.044, +2.343
      - sg13g2_buf_4
    * - ``lane_in[8]``
      - west
@@ -132,7 +133,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +2.035, +1.892
+     - +0.996, +2.363
      - sg13g2_buf_4
    * - ``lane_in[9]``
      - west
@@ -141,7 +142,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.997, +1.905
+     - +1.008, +2.359
      - sg13g2_buf_4
    * - ``scan_in[0]``
      - north
@@ -150,7 +151,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +24.756, +0.655
+     - +26.378, +0.083
      - sg13g2_buf_4
    * - ``scan_in[1]``
      - north
@@ -159,7 +160,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +24.046, +0.971
+     - +25.759, +0.434
      - sg13g2_buf_4
    * - ``scan_in[2]``
      - north
@@ -168,7 +169,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +24.689, +0.724
+     - +25.846, +0.377
      - sg13g2_buf_4
    * - ``scan_in[3]``
      - north
@@ -177,7 +178,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +24.671, +0.798
+     - +26.584, +0.195
      - sg13g2_buf_4
    * - ``scan_clk``
      - north
@@ -213,7 +214,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +19.539, +2.992
+     - +18.557, +3.226
      - 5 pF
    * - ``scan_out[1]``
      - north
@@ -222,7 +223,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +20.276, +2.836
+     - +19.307, +3.066
      - 5 pF
    * - ``scan_out[2]``
      - north
@@ -231,7 +232,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +20.280, +2.919
+     - +18.677, +3.355
      - 5 pF
    * - ``scan_out[3]``
      - north
@@ -240,7 +241,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +19.672, +2.915
+     - +19.269, +3.052
      - 5 pF
    * - ``spi_sck``
      - north
@@ -258,7 +259,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - sck fall
      - in 0 to 40
-     - +3.862, +0.186
+     - +3.987, +0.330
      - sg13g2_buf_4
    * - ``spi_mosi``
      - north
@@ -267,7 +268,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - sck fall
      - in 0 to 40
-     - +2.685, +51.073
+     - +2.876, +50.983
      - sg13g2_buf_4
    * - ``spi_miso``
      - north
@@ -276,7 +277,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - sck rise
      - out 0 to 40
-     - +0.616, +52.074
+     - +0.746, +52.030
      - 5 pF
    * - ``up_clk_out``
      - east
@@ -294,7 +295,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.644, +1.074
+     - +6.667, +1.076
      - 5 pF
    * - ``up_data[6]``
      - east
@@ -303,7 +304,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.452, +1.138
+     - +6.763, +1.053
      - 5 pF
    * - ``up_data[5]``
      - east
@@ -312,7 +313,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.538, +1.108
+     - +6.761, +1.044
      - 5 pF
    * - ``up_data[4]``
      - east
@@ -321,7 +322,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.630, +1.086
+     - +6.589, +1.102
      - 5 pF
    * - ``up_data[3]``
      - east
@@ -330,7 +331,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.675, +1.071
+     - +6.594, +1.111
      - 5 pF
    * - ``up_data[2]``
      - east
@@ -339,7 +340,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.632, +1.083
+     - +6.498, +1.124
      - 5 pF
    * - ``up_data[1]``
      - east
@@ -348,7 +349,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.460, +1.142
+     - +6.725, +1.050
      - 5 pF
    * - ``up_data[0]``
      - east
@@ -357,7 +358,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.660, +1.004
+     - +6.527, +1.105
      - 5 pF
    * - ``rst_n``
      - south
@@ -366,7 +367,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      -
      - asynchronous
-     - +6.145, -
+     - +5.999, -
      - sg13g2_buf_4
    * - ``clk_core``
      - south
@@ -384,7 +385,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - clk_bc rise
      - in 2 to 12
-     - +8.214, +2.825
+     - +8.157, +2.867
      - sg13g2_buf_4
    * - ``cmd[1]``
      - south
@@ -393,7 +394,7 @@ Written by ``make pad-table RUN=r12`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - clk_bc rise
      - in 2 to 12
-     - +7.801, +2.984
+     - +7.553, +3.092
      - sg13g2_buf_4
    * - ``clk_bc``
      - south
@@ -573,10 +574,12 @@ fillers between abutting supply pads.
      - 0
      - pad drivers and receivers
 
-The static IR drop of run r12 (0.17% on VDD and 0.12% on VSS at full
-load) was computed with the core grid fed at its supply pads, so it holds
-only with every VDD and VSS pad bonded. The order in which VDD and IOVDD
-come up has not been specified or analysed.
+The static IR drop of run r16 (0.17% on VDD and 0.11% on VSS at full
+load, from its sign-off run) was computed with the core grid fed at its
+supply pads, so it holds only with every VDD and VSS pad bonded. The
+current of the pad cells themselves is left out, and IOVDD and IOVSS were
+not analysed. The order in which VDD and IOVDD come up has not been
+specified or analysed.
 
 Clocks
 ------
@@ -630,8 +633,26 @@ with ``clk_core``. ``up_data`` changes after the rising edge of
 aligns on the frame CRC. ``clk_core`` must run whenever the SPI port is
 used.
 
+Inside the chip, ``clk_core`` and ``rx_clk`` are gated at their roots. While
+no trigger, lane packet or event is in flight and no SPI access is made,
+only a small wake-up group, the lane start detectors and the uplink output
+are clocked, and the
+idle frames go on leaving every 64 core cycles. The gating is not seen at
+the pads except in two cases:
+
+* A trigger that arrives while the data clock (event table, readers, merge
+  tree and framer) is stopped is taken into the event table one core cycle
+  later than with the clock running. It keeps the bunch crossing of the
+  ``clk_bc`` cycle in which it was sampled, so the tags that the strip
+  chips must send do not change.
+* An SPI access runs the data clock on the edge of the access, so a read
+  returns the counters and fills as they stand, and a counter write clears
+  the counter as it does with the clock running.
+
+Every root gate is open in test mode.
+
 The insertion delays below were measured by the own check ``make
-check-clocks`` on the final database of run r12, at the slow corner in
+check-clocks`` on the final database of run r16, at the slow corner in
 func mode with extracted parasitics. The latest sink of a clock is counted from the clock's source
 at the board, and the insertion from the pad cell's bond pin, which the
 board driver of the constraints reaches 0.297 ns after the source. The
@@ -648,41 +669,43 @@ check gives the pad figure for ``clk_core`` and ``rx_clk`` only.
      - Skew (ns)
      - Target
    * - ``clk_core``
-     - 5,207
-     - 2.783, 3.437
-     - 3.140
-     - 0.655
+     - 5,488
+     - 2.692, 3.234
+     - 2.936
+     - 0.542
      - 3.5 ns insertion, 0.7 ns skew
    * - ``rx_clk``
-     - 1,401
-     - 3.009, 4.032
-     - 3.735
-     - 1.024
+     - 1,441
+     - 2.687, 3.369
+     - 3.072
+     - 0.683
      - 3.5 ns insertion, 0.7 ns skew
    * - ``up_clk``
-     - 259
-     - 4.603, 4.828
+     - 16
+     - 4.858, 5.018
      - not measured
-     - 0.225
+     - 0.160
      - 0.7 ns skew
    * - ``clk_bc``
      - 38
-     - 2.975, 3.174
+     - 2.815, 3.024
      - not measured
-     - 0.199
+     - 0.208
      - 0.7 ns skew
    * - ``sck``
      - 67
-     - 1.473, 2.254
+     - 1.599, 2.121
      - not measured
-     - 0.781
+     - 0.522
      - 0.7 ns skew
 
-The ten lane capture registers lie within 0.163 ns of each other, against
-0.5 ns. Run r12 misses the ``rx_clk`` targets because its controller B sat
-in the middle SRAM channel. Run r11, whose clock tree the flow builds again,
-measured 3.379 ns and 0.660 ns. The ``sck`` skew is set by the
-falling-edge ``spi_miso`` register.
+Every clock meets its targets in run r16. The ten lane capture registers
+lie within 0.121 ns of each other, against 0.5 ns. The ``sck`` skew is set
+by the two falling-edge registers, ``spi_miso`` among them, at 2.121 ns,
+while the rising-edge sinks span 1.599 to 1.884 ns. The registers of the
+clock controllers and the ``up_clk`` divider (six on ``clk_core`` and five
+on ``rx_clk``) are listed by the check but not judged. The edge rate of the
+clock pins at the typical corner is a sign-off item (see Status).
 
 Reset and power-up
 ------------------
@@ -725,9 +748,10 @@ and the data in bits 15:0. The register map is in the interface manual
   then clear the bit.
 * ``BC_OFFSET`` (0x06, bits 3:0) is added to the bunch-crossing number of
   each trigger, modulo 16, and the result is the tag that the strip chips
-  must send for that trigger. It applies to triggers from the cycle after
-  the write. Events already in the table keep the bunch crossing they
-  opened with.
+  must send for that trigger. It is added as the trigger is taken into the
+  event table, and applies to every trigger taken from the core cycle
+  after the write. Events already in the table keep the bunch crossing
+  they opened with.
 * ``TIMEOUT``, ``TRUNC_HIGH`` and ``TRUNC_LOW`` apply from the cycle after
   the write, also while truncation is active.
 * Any write to a counter (0x22 to 0x28) clears it, and occurrences in the
@@ -793,7 +817,7 @@ There are four chains, ``scan_in[i]`` to ``scan_out[i]``. A bit takes as
 many ``scan_clk`` cycles to pass a chain as the chain has flops, since the
 lockup latches at each change of clock add none. The registers of the two
 clock controllers are not scanned. The lengths are those of ``make
-check-scan`` on the final database of run r12, which flushed every chain
+check-scan`` on the final database of run r16, which flushed every chain
 at its length with no mismatch.
 
 .. list-table::
@@ -809,25 +833,25 @@ at its length with no mismatch.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,732
+     - 1,751
      - 1
      - ``rx_clk`` registers, then ``clk_core``
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,732
+     - 1,752
      - 0
      - ``clk_core``
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 1,732
+     - 1,752
      - 0
      - ``clk_core``
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 1,733
+     - 1,752
      - 3
      - ``up_clk``, ``clk_bc`` and ``sck`` registers, then ``clk_core``
 
@@ -835,9 +859,12 @@ Power
 -----
 
 Power was measured by ``make check-power`` on the final database of run
-r12 at the typical corner, with extracted parasitics and the gate-level
+r16 at the typical corner, with extracted parasitics and the gate-level
 activity of the testbench runs ``idle`` (no trigger, idle frames) and
-``workload`` (full load, event frames in 96% of the frame slots).
+``workload`` (full load, event frames in 96% of the frame slots). The
+``idle`` run now carries a false packet on lane 3 early in its window, a
+clean header with no event open, which briefly wakes that lane and the
+data clock.
 
 .. list-table::
    :header-rows: 1
@@ -850,26 +877,34 @@ activity of the testbench runs ``idle`` (no trigger, idle frames) and
      - Pads (mW)
      - Total (mW)
    * - ``idle``
-     - 6.986
-     - 4.042
+     - 2.821
+     - 1.816
      - 0.002
-     - 4.990
-     - 11.98
+     - 4.991
+     - 7.81
    * - ``workload``
-     - 26.410
-     - 15.265
+     - 25.070
+     - 14.385
      - 0.088
-     - 10.605
-     - 37.10
+     - 10.606
+     - 35.76
 
-Idle standard-cell power is 26.5% of full load, against a target of 15%.
-Most of it is the clock tree, whose buffers run in idle.
+Idle standard-cell power is 11.3% of full load, within the 15% limit but
+above the design aim of 10%. The two branches that always run draw
+1.92 mW of it, with their registers: ``rx_ao`` (lane capture registers and
+start detectors) 1.18 mW and ``core_ao`` (the wake-up group) 0.74 mW. The
+breakdown by branch and unit is in the design results (Idle power). The
+testbench runs on the netlist without cell delays, so glitch power is not
+counted.
 
 Status
 ------
 
-The chip is not signed off. The last full sign-off run, r12, gives this
-state. Its records are in ``runs/``.
+The chip is not signed off. The sign-off run of r16 (``signoff run``
+on its final database) passed 25 checks, failed slack, clocks and
+electrical, and left routing open. The own checks of the same database
+(clocks, scan, power, routing layers, utilization and views) passed. The
+run records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -879,45 +914,55 @@ state. Its records are in ``runs/``.
      - State
      - Run
    * - Function, coverage, mutants, equivalence, gate-level simulation, LVS
-     - passed
-     - r12
+     - passed (26 of 30 mutants caught, 18 of 20 in control logic)
+     - r16
    * - Setup, slow corner
-     - met in every mode (func +0.562, shift +1.578, capture +0.880 ns)
-     - r12
+     - met in every mode (func +0.239, shift +0.069, capture +0.069 ns)
+     - r16
    * - Hold
-     - open, misses of up to 0.10 ns at the slow and fast corners, and 0.010 ns at ``up_data[0]`` in capture
-     - r12
+     - met in func at every corner (worst +0.030 ns). Open in shift and capture at the slow corner, where ``spi_mosi``, changing at the ``scan_clk`` edge, misses the SPI request address register by 0.038 ns (two endpoints)
+     - r16
    * - Slew and capacitance
-     - open, 6 pins over the slew limit and 3 over 300 fF
-     - r12
+     - open, one pin over the slew limit (``B_ADDR[0]`` of lane 7's SRAM, 0.602 ns against 0.595 ns), none over capacitance
+     - r16
    * - Clock edges at typical
-     - open, 7 clock pins over 150 ps (worst 168 ps)
-     - r12
+     - open, 13 clock pins over 150 ps (worst 202 ps, in lane 9's receiver)
+     - r16
    * - Crossings, constraints, exceptions, corners
-     - passed (crossings failed only on a stale pending row, removed since)
-     - r12
+     - passed
+     - r16
    * - Static IR drop, power grid, antennas, macros
      - passed
-     - r12
+     - r16
    * - DRC
-     - open, Metal1 to Metal4 under 25% in some 800 um windows. The GatPoly fill grid error is fixed in the flow.
-     - r12
+     - passed, no marker
+     - r16
+   * - Goals: frame period, queue latency, die area
+     - met, 64 core cycles a frame, 10 core cycles of queue latency, die 2,466 um square
+     - r16
    * - Routing layers
-     - own check passed, no routed wire above Metal5. The sign-off item counts the TopMetal2 bond pads.
-     - r12
+     - own check passed, no routed wire above Metal5. The sign-off item counts the TopMetal2 bond pads and stays open.
+     - r16
    * - Clock insertion and skew
-     - ``rx_clk`` and ``sck`` missed, see Clocks
-     - r12
+     - met, see Clocks
+     - r16
+   * - Scan shift
+     - every chain flushed at its length, see Test
+     - r16
    * - Idle power
-     - missed, 26.5% of full load
-     - r12
-   * - Hold after the hold rounds that now follow the last ECO stage
-     - not yet measured
-     - none
+     - met, 11.3% of full load
+     - r16
    * - Supply sequencing, ESD and package
      - not analysed
      - none
 
-The hand-off Liberty models hold no timing arcs for ``up_data`` and
-``up_clk_out``, whose timing at the pads is in the pad table. The README
-gives this and the other limits of the views.
+Some parts were not measured. The equivalence check compares the netlist
+with the RTL in functional mode only, and not the ``scan_out`` ports. The
+antenna check does not cover the inputs of the output pad cells, for
+which the kit's LEF gives no gate area. Glitch power is not counted, and
+the insertion of ``up_clk``, ``clk_bc`` and ``sck`` from their pads is not
+measured.
+
+The hand-off Liberty models hold no timing arcs for ``up_data``,
+``up_clk_out`` and ``scan_out``, whose timing at the pads is in the pad
+table. The README gives this and the other limits of the views.

@@ -1,9 +1,10 @@
 Kasos-EFC design results
 ========================
 
-These are the results measured on the design itself, in simulation of the
-RTL with the kit's cell models. The results of the layout runs and of
-sign-off are given in the README and in the run records.
+These are the results measured on the design itself, in simulation with
+the kit's cell models: the clock controllers on the RTL, and idle power on
+the final netlist of a layout run. The other results of the layout runs
+and of sign-off are given in the README and in the run records.
 
 Clock controllers
 -----------------
@@ -120,3 +121,165 @@ pulse window that never closes, controller A passes 9 to 37 pulses a
 capture. With a pulse gate held open in shift, the pulse counts stay at 2
 but runt pulses of down to 0.001 ns appear at the shift to capture switch,
 and 130,267 functional pulses leave the pulse gate of A in shift.
+
+Idle power
+----------
+
+Idle standard-cell power must be at most 15% of the full-load power, and
+the design aims at 10%. In run r16 it is 11.3%, 2.821 mW in idle against
+25.070 mW at full load. The figures come from ``make check-power`` on the
+final database of run r16 (``6_final.odb`` with ``6_final.spef``) at the
+typical corner. The activity is that of two gate-level runs of the
+top-level testbench on the final netlist, ``idle`` from 5,100 to 90,000 ns
+and ``workload`` from 43,108 to 155,792 ns, the windows that the runs
+print. In both, 99.3% of the nets are annotated. The netlist is
+simulated without cell delays (50 ps on every flop and latch output), so
+glitch power is not counted, and the SRAMs and pads are left out of the
+ratio.
+
+The ``idle`` run has no trigger in its window, and the uplink sends idle
+frames. Early in the window (6.5 us after the start) lane 3 receives a
+false packet, a clean header with tag 0 and no cluster while no event is
+open. Lane 3's gate and ``core_data`` open for a short time, and these two
+branches draw 0.066 mW of the idle figure.
+
+.. list-table:: Power at the typical corner, run r16 (mW)
+   :header-rows: 1
+
+   * - Group
+     - Idle
+     - Full load
+   * - Clock tree
+     - 1.816
+     - 14.385
+   * - Registers
+     - 0.850
+     - 9.633
+   * - Other logic
+     - 0.154
+     - 1.051
+   * - Standard cells
+     - 2.821
+     - 25.070
+   * - SRAMs (not counted)
+     - 0.002
+     - 0.088
+   * - Pads (not counted)
+     - 4.991
+     - 10.606
+
+A branch is the clock network below one root gate, clock mux or clock
+controller, with the clock cells and registers that it drives. The two
+branches that always run carry 1.92 mW of the idle figure. They are
+``rx_ao``, with the lane capture registers, start detectors, reset
+synchronizers and busy registers, and ``core_ao``, with the 54 registers
+of the wake-up group.
+
+.. list-table:: Power by clock branch, run r16 (mW)
+   :header-rows: 1
+   :widths: 30 12 14 14 15 15
+
+   * - Branch
+     - Registers
+     - Idle clock
+     - Idle registers
+     - Full-load clock
+     - Full-load registers
+   * - ``u_gate_core_data``
+     - 4,908
+     - 0.033
+     - 0.031
+     - 10.929
+     - 7.664
+   * - ``gen_lane[*].u_gate_rx_lane``, ten together
+     - 1,271
+     - 0.013
+     - 0.001
+     - 1.685
+     - 1.141
+   * - ``u_gate_rx_ao``
+     - 150
+     - 0.804
+     - 0.380
+     - 0.804
+     - 0.385
+   * - ``u_gate_core_ao``
+     - 54
+     - 0.469
+     - 0.268
+     - 0.469
+     - 0.238
+   * - ``u_up_clk_mux``
+     - 16
+     - 0.126
+     - 0.052
+     - 0.126
+     - 0.063
+   * - ``u_controller_b``
+     - 5
+     - 0.151
+     - 0.021
+     - 0.151
+     - 0.021
+   * - Rest: ``core_frame``, ``core_regs``, ``clk_bc`` and ``sck`` muxes, controller A, pad trunks
+     - 617
+     - 0.221
+     - 0.098
+     - 0.221
+     - 0.121
+   * - Total
+     - 7,021
+     - 1.816
+     - 0.850
+     - 14.385
+     - 9.633
+
+A unit is the first level of the RTL hierarchy, with the event builder
+split one level further and the lane and node indices folded. The top
+level holds the registers of ``kasos_efc`` itself and those named after an
+output port of their module.
+
+.. list-table:: Power by unit, run r16 (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Idle
+     - Full load
+   * - Clock tree
+     - 1.816
+     - 14.385
+   * - Fragment readers
+     - 0.022
+     - 4.363
+   * - Queues
+     - 0.006
+     - 1.876
+   * - Lane receivers
+     - 0.277
+     - 1.204
+   * - Other logic
+     - 0.154
+     - 1.051
+   * - Merge nodes
+     - 0.004
+     - 0.646
+   * - Top level
+     - 0.095
+     - 0.305
+   * - Framer
+     - 0.045
+     - 0.268
+   * - Uplink serializer
+     - 0.064
+     - 0.097
+   * - Rest: synchronizers, command FIFO, register file, controllers and others
+     - 0.336
+     - 0.874
+   * - Total
+     - 2.821
+     - 25.070
+
+Run r12, before the second idle-power design, drew 6.986 of 26.410 mW in
+idle (26.5%), with no false packet in its idle run. Most of it was in
+``core_ao``, which then clocked 994 registers and drew 4.18 mW in idle,
+against 54 registers and 0.74 mW in run r16.
