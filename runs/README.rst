@@ -23,3 +23,4 @@ cause and the fix of each.
 * ``r13_hold_rounds_stopped.rst``: the flow with the post-stage hold rounds on the frozen RTL, stopped in the ECO rounds when the RTL changed.
 * ``r14_idle_design.rst``: the second idle-power design through sign-off.
 * ``r15_electrical_clock_fixes.rst``: the electrical, scan-order, clock and fill fixes through sign-off.
+* ``r16_closure.rst``: the fixed die, leaf buffers beside spread clock sinks and the reworked last ECO stage through sign-off.
