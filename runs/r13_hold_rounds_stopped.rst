@@ -1,5 +1,5 @@
 r13: flow of commit 49f1cab, stopped in the ECO rounds
-=====================================================
+======================================================
 
 ``make signoff`` started at commit 49f1cab from an empty build folder,
 eight threads a stage, to take the flow with the post-stage hold rounds

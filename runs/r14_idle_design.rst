@@ -1,5 +1,5 @@
 r14: the second idle-power design through sign-off
-=================================================
+==================================================
 
 ``make signoff`` at commit 9fb10fd from an empty build folder, eight
 threads a stage: the RTL of the second idle-power design (wake-up group
