@@ -107,6 +107,29 @@ foreach sram [instances_of $sram_master] {
     }
   }
 }
+# drivers of other sizes one up where the SRAM pin's slew comes within the margin, as a sg13g2_buf_2 440 um
+# from B_ADDR[0] of lane 7 did (0.602 ns against 0.595 ns at sign-off, run r16)
+foreach sram [instances_of $sram_master] {
+  foreach pin [$sram getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+    set sta_pin [get_pins "[$sram getName]/[[$pin getMTerm] getName]"]
+    set slew [expr {max([get_property $sta_pin slew_max_rise], [get_property $sta_pin slew_max_fall])}]
+    if {$slew < 0.595 * $headroom} continue
+    foreach iterm [[$pin getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_(\d+)$} $master -> base size] || ![dict exists $sizes $base]} continue
+      foreach bigger [lsort -integer [dict get $sizes $base]] {
+        if {$bigger > $size} {
+          replace_cell [$inst getName] ${base}_$bigger
+          lappend sized [format "%s %s at %s, %.3f ns" [$inst getName] ${base}_$bigger [$pin getName] $slew]
+          break
+        }
+      }
+    }
+  }
+}
 puts "[llength $sized] drivers sized up on extracted load and at SRAM inputs"
 foreach line $sized {
   puts "  $line"
@@ -136,6 +159,41 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $resized] clock buffers sized up"
 
+# far leaf drivers
+# Some tree nets reach a tight group of lane registers on the west strip from a buffer legalized east of the
+# SRAM column, and their long wire gave 13 clock pins over 150 ps at typical (run r16). A register-level clock
+# net whose driver stands farther than the gate span from its sinks gets a buffer beside them.
+set far_leaves 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_|clock_spread_)} [$inst getName]]} continue
+  set net [net_of $inst X]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![is_flop [$iterm getInst]]} {
+      set sinks {}
+      break
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    lappend sinks $iterm
+  }
+  if {[llength $sinks] == 0} continue
+  set x [expr {round($x / [llength $sinks])}]
+  set y [expr {round($y / [llength $sinks])}]
+  set box [$inst getBBox]
+  if {abs([$box xMin] - $x) + abs([$box yMin] - $y) <= [dbu 300]} continue
+  insert_buffer -buffer_cell sg13g2_buf_8 -location [list [microns $x] [microns $y]] \
+    -load_pins [lmap iterm $sinks { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+    -buffer_name clock_near_${far_leaves}_ -net_name clock_near_net_${far_leaves}_
+  incr far_leaves
+}
+puts "$far_leaves leaf buffers put beside sinks far from their driver"
+
 # rx_clk skew on the routed wires
 # Routing left the lane registers behind the lane gates 0.1 to 0.2 ns later than the tree stage saw them, so
 # rx_clk spread over 0.72 ns at sign-off (run r15). The tree's balance runs again on the extracted parasitics.
@@ -151,6 +209,27 @@ foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} index {0 1} {
     -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name scan_sck_delay_${index}_ \
     -net_name scan_sck_delayed_${index}_
 }
+
+# test-mode port hold
+# In shift and capture the SPI registers clock behind the delay cells above, and sign-off's maximum RC on the
+# long scan_clk net put spi_mosi into request_address[0] 0.038 ns short at the slow corner (run r16), where the
+# hold round had read it inside its 0.1 ns margin. Paths from the SPI inputs get delay cells up to 0.2 ns.
+read_mode_constraints $sdc_dir/shift.sdc
+set_propagated_clock [all_clocks]
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -from [get_ports {spi_mosi spi_cs_n}] -group_path_count 100 -slack_max 0.2] {
+  lappend endpoints [get_property $path endpoint]
+}
+set port_holds 0
+foreach endpoint [lsort -unique $endpoints] {
+  set box [[sta::sta_to_db_pin $endpoint] getBBox]
+  for {set step 0} {$step < 3 && [get_property $endpoint slack_min] < 0.2} {incr step} {
+    insert_buffer -buffer_cell $hold_delay_cell -load_pins $endpoint -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+      -buffer_name port_hold_${port_holds}_ -net_name port_hold_net_${port_holds}_
+    incr port_holds
+  }
+}
+puts "$port_holds delay cells on paths from the SPI inputs in shift"
 
 # In capture rst_n passes the reset synchronizers and reaches the registers directly against a 8.3 ns up_clk,
 # a recovery check that no ECO round repairs (0.29 ns short in run r11).
