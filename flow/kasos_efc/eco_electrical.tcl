@@ -213,17 +213,17 @@ foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} index {0 1} {
 # test-mode port hold
 # In shift and capture the SPI registers clock behind the delay cells above, and sign-off's maximum RC on the
 # long scan_clk net put spi_mosi into request_address[0] 0.038 ns short at the slow corner (run r16), where the
-# hold round had read it inside its 0.1 ns margin. Paths from the SPI inputs get delay cells up to 0.2 ns.
+# hold round had read it 0.2 ns or more clear here. Paths from the SPI inputs get delay cells up to 0.5 ns.
 read_mode_constraints $sdc_dir/shift.sdc
 set_propagated_clock [all_clocks]
 set endpoints {}
-foreach path [find_timing_paths -path_delay min -from [get_ports {spi_mosi spi_cs_n}] -group_path_count 100 -slack_max 0.2] {
+foreach path [find_timing_paths -path_delay min -from [get_ports {spi_mosi spi_cs_n}] -group_path_count 100 -slack_max 0.5] {
   lappend endpoints [get_property $path endpoint]
 }
 set port_holds 0
 foreach endpoint [lsort -unique $endpoints] {
   set box [[sta::sta_to_db_pin $endpoint] getBBox]
-  for {set step 0} {$step < 3 && [get_property $endpoint slack_min] < 0.2} {incr step} {
+  for {set step 0} {$step < 3 && [get_property $endpoint slack_min] < 0.5} {incr step} {
     insert_buffer -buffer_cell $hold_delay_cell -load_pins $endpoint -location [list [microns [$box xMin]] [microns [$box yMin]]] \
       -buffer_name port_hold_${port_holds}_ -net_name port_hold_net_${port_holds}_
     incr port_holds
