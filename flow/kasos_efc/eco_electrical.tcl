@@ -136,8 +136,14 @@ foreach line $sized {
 }
 
 # Constant nets are never repaired, so the test controls and scan_clk, which func holds, are released here. The
-# scan_clk pad drove its 4 mm net to the clock switches with 1.53 ns of slew against its 1.2 ns limit (run r14).
+# scan_clk pad drove its 4 mm net to the clock switches with 1.53 ns of slew against its 1.2 ns limit (run r14),
+# and repair alone put two sg13g2_buf_2 on it, 1.6 ns of clock path that sign-off's maximum RC slowed by more
+# than the hold margin (run r16). A strong buffer at the core edge below the pad drives the net first.
 global_route -start_incremental
+set pad_box [[$block findInst u_pad_scan_clk] getBBox]
+insert_buffer -net [[net_of [$block findInst u_pad_scan_clk] p2c] getName] -buffer_cell sg13g2_buf_16 \
+  -location [list [microns [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]] [microns [expr {[[$block getCoreArea] yMax] - [dbu 4]}]]] \
+  -buffer_name scan_clock_drive_ -net_name scan_clock_net_
 unset_case_analysis [get_ports "$test_controls scan_clk"]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set_case_analysis 0 [get_ports "$test_controls scan_clk"]
