@@ -24,3 +24,4 @@ cause and the fix of each.
 * ``r14_idle_design.rst``: the second idle-power design through sign-off.
 * ``r15_electrical_clock_fixes.rst``: the electrical, scan-order, clock and fill fixes through sign-off.
 * ``r16_closure.rst``: the fixed die, leaf buffers beside spread clock sinks and the reworked last ECO stage through sign-off.
+* ``r18_last_eco_stage.rst``: r16's ECO database through the reworked last ECO stage.
