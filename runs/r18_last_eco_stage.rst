@@ -1,5 +1,5 @@
 r18: r16's ECO database through the reworked last ECO stage
-==========================================================
+===========================================================
 
 Run r16's build folder was taken on from its ECO rounds (commit
 aa62545) with the last ECO stage, hold rounds, finish and sign-off of
