@@ -900,10 +900,14 @@ counted.
 Status
 ------
 
-The chip is not signed off. The sign-off run of r16 (``signoff run``
-on its final database) passed 25 checks, failed slack, clocks and
-electrical, and left routing open. The own checks of the same database
-(clocks, scan, power, routing layers, utilization and views) passed. The
+The chip is not signed off. Run r18 took r16's database on from its ECO
+rounds through the reworked last ECO stage and sign-off, which passed
+every check but slack and clocks (and routing, open on a 'tool:' row);
+its electrical check failed only on a pending row that nothing fell under
+any more. The own checks of r18's database (clocks, scan, power, routing
+layers, utilization and views) passed. The rest of this manual gives
+r16's figures, which r18 changed by a few picoseconds at most except
+where this table says otherwise. The
 run records are in ``runs/``.
 
 .. list-table::
@@ -917,17 +921,17 @@ run records are in ``runs/``.
      - passed (26 of 30 mutants caught, 18 of 20 in control logic)
      - r16
    * - Setup, slow corner
-     - met in every mode (func +0.239, shift +0.069, capture +0.069 ns)
-     - r16
+     - func +0.250 ns; the ``spi_miso`` output in shift and capture misses the tester's 25% budget by 0.053 ns, behind the delay cells that bring the SPI registers into the shift port-skew window
+     - r18
    * - Hold
-     - met in func at every corner (worst +0.030 ns). Open in shift and capture at the slow corner, where ``spi_mosi``, changing at the ``scan_clk`` edge, misses the SPI request address register by 0.038 ns (two endpoints)
-     - r16
+     - met in every mode and corner (worst +0.029 ns)
+     - r18
    * - Slew and capacitance
-     - open, one pin over the slew limit (``B_ADDR[0]`` of lane 7's SRAM, 0.602 ns against 0.595 ns), none over capacitance
-     - r16
+     - met
+     - r18
    * - Clock edges at typical
-     - open, 13 clock pins over 150 ps (worst 202 ps, in lane 9's receiver)
-     - r16
+     - open, 6 clock pins over 150 ps (worst 210 ps, in lane 9's receiver)
+     - r18
    * - Crossings, constraints, exceptions, corners
      - passed
      - r16
