@@ -504,8 +504,10 @@ always-on ``core_ao`` tree and the event-builder registers behind it.
 The second idle design of Root gates replaced it: the wake-up group on
 ``core_ao``, the rest of the core on ``core_data``, lane busy levels on
 ``rx_ao`` and the serializer's frame register behind its own gate. Its
-netlist has 30,789 synthesized cells (7,016 flops and 405 clock gates)
-and keeps the die of the freeze.
+netlist has 30,772 synthesized cells (7,017 flops and 405 clock gates).
+The floorplan keeps the core of the freeze, 1,764.48 um, so the die stays
+2,466 um square and the new netlist starts at 52.29% after placement's
+first legalization (runs r16 and r18).
 
 Floorplan
 ---------
