@@ -506,8 +506,8 @@ The second idle design of Root gates replaced it: the wake-up group on
 ``rx_ao`` and the serializer's frame register behind its own gate. Its
 netlist has 30,772 synthesized cells (7,017 flops and 405 clock gates).
 The floorplan keeps the core of the freeze, 1,764.48 um, so the die stays
-2,466 um square and the new netlist starts at 52.29% after placement's
-first legalization (runs r16 and r18).
+2,466 um square, and the utilization check reads 52.29% at the start
+(runs r16 and r18).
 
 Floorplan
 ---------
