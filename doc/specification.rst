@@ -616,9 +616,11 @@ gate bring the wake-up group into the ``clk_core`` window, delay cells at
 the early branches then bring each domain within 0.55 ns, and the
 ``clk_bc`` tree is delayed to 3.2 ns to stay near the other port
 registers in shift. After routing, the last ECO stage balances ``rx_clk``
-again on the extracted wires, and two delay cells on the sck mux's
-``scan_clk`` input bring the SPI registers near the other port registers
-in shift without touching ``spi_sck``. The falling-edge ``spi_miso``
+again on the extracted wires, gives a tree net whose driver stands more
+than 300 um from its registers a buffer beside them, and one delay cell
+(``sg13g2_dlygate4sd2_1``, about 0.4 ns at the slow corner) on the sck
+mux's ``scan_clk`` input brings the SPI registers near the other port
+registers in shift without touching ``spi_sck``. The falling-edge ``spi_miso``
 register and its lockup latch hang on the sck mux through an inverter
 with a buffer of its own.
 

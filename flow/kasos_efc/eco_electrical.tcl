@@ -166,9 +166,21 @@ foreach inst [$block getInsts] {
 puts "[llength $resized] clock buffers sized up"
 
 # far leaf drivers
+proc is_dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Some tree nets reach a tight group of lane registers on the west strip from a buffer legalized east of the
 # SRAM column, and their long wire gave 13 clock pins over 150 ps at typical (run r16). A register-level clock
-# net whose driver stands farther than the gate span from its sinks gets a buffer beside them.
+# net whose driver stands farther than the gate span from its sinks gets a buffer beside them. The tree
+# builder's dummy loads (clkload*, an inverter with no output net) stay on the driver's net: one of them beside
+# the driver made this step pass over a net that ran 1 mm to six rx_ao registers of lanes 8 and 9 (210 ps at
+# typical, run r18).
 set far_leaves 0
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf_|clock_spread_)} [$inst getName]]} continue
@@ -180,6 +192,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {![is_flop [$iterm getInst]]} {
+      if {[is_dummy_load [$iterm getInst]]} continue
       set sinks {}
       break
     }
@@ -207,14 +220,15 @@ balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_s
 
 # scan_clk into the sck mux
 # In shift the SPI registers clock on scan_clk through the short sck tree, 1.31 ns ahead of the mean of the scan
-# port registers against a 1.2 ns limit (run r15). Delay cells on the mux's scan input move them in the test
-# modes only, since func takes spi_sck through the other input.
+# port registers against a 1.2 ns limit (run r15). A delay cell on the mux's scan input moves them in the test
+# modes only, since func takes spi_sck through the other input. Two cells (sg13g2_dlygate4sd3_1 and
+# sg13g2_dlygate4sd1_1, about 1 ns at the slow corner) moved the falling-edge spi_miso register as far and left
+# its output 0.053 ns short of the tester's budget (run r18); one sg13g2_dlygate4sd2_1, about 0.4 ns at the slow
+# corner, leaves about 0.3 ns to the port-skew limit and 0.5 ns to the output budget.
 set box [[$block findInst u_sck_mux.u_cell] getBBox]
-foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} index {0 1} {
-  insert_buffer -buffer_cell $cell -load_pins [get_pins u_sck_mux.u_cell/A1] \
-    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name scan_sck_delay_${index}_ \
-    -net_name scan_sck_delayed_${index}_
-}
+insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins u_sck_mux.u_cell/A1] \
+  -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name scan_sck_delay_0_ \
+  -net_name scan_sck_delayed_0_
 
 # test-mode port hold
 # In shift and capture the SPI registers clock behind the delay cells above, and sign-off's maximum RC on the
