@@ -6,7 +6,10 @@ source flow/lib/flow.tcl
 # here, with margins for sign-off's extraction at maximum RC.
 set stage_in 5_eco
 set stage_out 5_eco_electrical
-set electrical_margin 15
+# The margin covers sign-off's maximum RC (capacitance times 1.12) and the growth of nets that later rounds
+# reroute: an a21oi_1 driving 660 um read 1.99 ns of slew here at 15%, 2.28 ns on the final wires and 2.535 ns
+# at sign-off against 2.507 ns (run r19).
+set electrical_margin 25
 set clock_slew_limit 0.18
 exec env STAGE=$stage_in openroad -no_init -exit flow/lib/extract.tcl > $build_dir/${stage_in}_extract.log 2>@ stderr
 load_stage $build_dir/$stage_in.odb {slow fast}
