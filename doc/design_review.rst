@@ -115,7 +115,7 @@ r07 and r09, and the scan simulation and sign-off through run r10.
      - minor
      - Delay cells ahead of the ``core_ao`` gate bring its 54 registers, the ``up_clk`` divider among them, into the skew window of the ``core_data`` registers.
      - ``scripts/check_clocks.tcl`` (clk_core skew over all sinks at most 0.7 ns) and hold at sign-off
-     - met in run r16: clk_core skew 0.542 ns over all 5,488 sinks from the extracted database, and hold met in func at every corner (+0.030 ns); at placement 3 delay cells put the group at 3.19 to 3.28 ns against the latest sink at 3.68 ns
+     - met in run r16: clk_core skew 0.542 ns over all 5,488 sinks from the extracted database, and hold met in func at every corner (+0.030 ns); met again in the release run r20 (0.530 ns, hold +0.014 ns at the fast corner); at placement 3 delay cells put the group at 3.19 to 3.28 ns against the latest sink at 3.68 ns
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious
