@@ -752,10 +752,10 @@ same clock. The sign-off configuration gives the scheme of each crossing
 test-mode port budgets (``[[timing.port]]``, ``[[timing.clock]]``).
 
 The counts below were measured with ``scripts/list_exceptions.tcl`` on the
-final database of run r12 (``6_final.odb``), in one OpenROAD run for each
-mode at the slow corner. Parasitics are not read, since delays do not
-change which paths exist. The script reads ``6_final.odb`` from the build
-folder, for example:
+final database of the release run r20 (``6_final.odb``, commit 6475c47),
+in one OpenROAD run for each mode at the slow corner. Parasitics are not
+read, since delays do not change which paths exist. The script reads
+``6_final.odb`` from the build folder, for example:
 
 .. code-block:: text
 
@@ -766,10 +766,13 @@ points ends there. A false hold path is counted on the setup paths between
 the same points, because the timer reports no path that it cuts, and the
 script confirms that no hold path is left between them. An endpoint that
 two commands reach counts under both. Summed this way over the three
-modes, the commands cover 40,682 endpoints (1,204, 13,878 and 25,600) of
-66,340 timed (22,113, 22,110 and 22,117), the figures of r12's sign-off.
-The distinct endpoints under some path exception are 508 in func, 6,939 in
-shift and 7,348 in capture. No endpoint is unconstrained in any mode.
+modes, the commands cover 41,116 endpoints (1,224, 14,036 and 25,856) of
+67,195 timed (22,398, 22,395 and 22,402). The script counts setup
+endpoints at the slow corner without parasitics, and both totals agree
+with r20's sign-off, which gives 67,195 timed and 41,116 excepted
+endpoints over the three modes and no split by mode. The distinct
+endpoints under some path exception are 518 in func, 7,018 in shift and
+7,437 in capture. No endpoint is unconstrained in any mode.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -788,7 +791,7 @@ Functional mode
      - Selects every functional clock and puts the reset synchronizers in circuit. It holds ``scan_out`` low through its AND gate.
    * - Case analysis
      - scan_en = 0
-     - 6,931 held
+     - 7,009 held
      - Deselects the scan inputs. It holds the SCE pin of every scan flop and the first stage of both controllers' scan-enable synchronizers.
    * - Case analysis
      - scan_clk = 0
@@ -808,7 +811,7 @@ Functional mode
      - The same reset paths.
    * - Max delay 8.3167 ns, false hold
      - from rx_clk, clk_bc, sck to clk_core, up_clk
-     - 124 each
+     - 134 each
      - Write pointers and the SPI request toggle through synchronizers, and the FIFO entries and request words that they qualify.
    * - Max delay 8.3167 ns, false hold
      - from clk_core, up_clk to rx_clk
@@ -823,17 +826,21 @@ Functional mode
      - 84 each
      - Acknowledge toggle through a synchronizer, and the read data that it qualifies.
 
+The first crossing also covers the first stages of the ten lane busy
+synchronizers (``u_busy_sync``), which the written reason does not name.
 Because ``rst_n`` and ``scan_in`` take their input delay from clk_core,
 the clock crossings also reach their paths, which fall under the port's
-own bound. Of the 276 rx_clk endpoints, 251 are data pins reached from
-registers and 25 are reset pins of the lane reset synchronizers and of
-controller B. The reset pins among the clk_bc (2) and sck (66) endpoints
-are reached from ``rst_n`` alone.
+own bound. Of the 276 rx_clk endpoints, 250 are data pins reached from
+registers and one is the head of chain 0, reached from ``scan_in[0]``.
+The other 25 are reset pins. The 20 of the lane reset synchronizers have
+their worst path from the lane soft reset registers, and the 5 of
+controller B from ``rst_n``. The reset pins among the clk_bc (2) and sck
+(66) endpoints are reached from ``rst_n`` alone.
 
 The written reason for scan_en = 0 is that shift times the scan paths.
 The library's setup and hold checks on SCD do not depend on SCE, though,
 so in func the scan paths are also timed, at the period of each chain
-segment's clock. Of the 6,929 SCD pins, 6,921 have an ordinary check as
+segment's clock. Of the 7,007 SCD pins, 6,999 have an ordinary check as
 their worst path, 4 are chain heads under the scan_in bound and 4 are
 under the crossing bounds.
 
@@ -854,11 +861,11 @@ Shift
      - Both controllers, the up_clk bypass and the clk_bc and spi_sck muxes pass scan_clk to every chain.
    * - Case analysis
      - scan_en = 1
-     - 6,931 held
+     - 7,009 held
      - Selects the scan input of every flop.
    * - Disabled arcs
      - A0 to X of both controllers' switches
-     - 6,838 registers
+     - 6,916 registers
      - The timer's clock network ignores constants and would clock these registers by clk_core or rx_clk as well as scan_clk.
    * - Disabled arcs
      - A0 to X of the clk_bc and spi_sck test muxes
@@ -866,11 +873,11 @@ Shift
      - As above, for clk_bc and sck.
    * - Max delay, one period
      - from ``rst_n`` to scan_clk, clk_core, rx_clk
-     - 6,929, 5, 5
+     - 7,008, 5, 5
      - rst_n bypasses the reset synchronizers in test mode. Controller A stays on clk_core and controller B on rx_clk.
    * - False hold
      - from ``rst_n``
-     - 6,939
+     - 7,018
      - Asynchronous reset from the tester.
 
 Capture
@@ -890,11 +897,11 @@ Capture
      - Each controller passes two pulses of its functional clock, and the clk_bc and sck registers capture on scan_clk.
    * - Case analysis
      - scan_en = 0
-     - 6,931 held
+     - 7,009 held
      - Selects the functional input of every flop.
    * - Disabled arcs
      - A1 to X of both controllers' switches
-     - 6,838 registers
+     - 6,916 registers
      - Keeps scan_clk off the controllers' outputs, for the reason given in shift.
    * - Disabled arcs
      - A0 to X of the clk_bc and spi_sck test muxes
@@ -910,15 +917,15 @@ Capture
      - scan_out is strobed only in shift, and here shows the last flop of its chain through a pad into the board load.
    * - Max delay, one period
      - from ``rst_n`` to clk_core, up_clk, rx_clk, scan_clk
-     - 5,193, 258, 1,385, 103
+     - 5,475, 15, 1,425, 103
      - rst_n bypasses the reset synchronizers and reaches every flop directly.
    * - False hold
      - from ``rst_n``
-     - 6,939
+     - 7,018
      - Asynchronous reset from the tester.
    * - Max delay 8.3167 ns, false hold
      - from rx_clk, scan_clk to clk_core, up_clk
-     - 5,578 each
+     - 5,627 each
      - Pointers and request toggle through synchronizers, and the words that they qualify.
    * - Max delay 8.3167 ns, false hold
      - from clk_core, up_clk to rx_clk
@@ -929,12 +936,17 @@ Capture
      - 19 each
      - Deframer reset, SPI acknowledge toggle and read data.
 
-Here ``rst_n`` and ``scan_in`` take their input delay from scan_clk, so of
-the 5,578 endpoints of the first crossing only 124 (122 data pins and 2
-scan inputs) are reached from registers. The other 5,454 are the clk_core
-and up_clk reset pins and three chain heads, under the bounds of
-``rst_n`` and ``scan_in``. The sign-off configuration adds that in capture
-no two domains capture in the same window.
+The serializer's frame register is clocked by ``core_frame``, a branch of
+clk_core, so ``rst_n`` reaches only 15 up_clk reset pins (bit index,
+output registers and the up_clk reset synchronizer). Its clk_core
+endpoints include the enable of the ``core_frame`` clock gate, which is
+also opened in reset. Here ``rst_n`` and ``scan_in`` take their input
+delay from scan_clk, so of the 5,627 endpoints of the first crossing only
+134 (132 data pins and 2 scan inputs) are reached from registers. The
+other 5,493 are the clk_core and up_clk reset pins, the ``core_frame``
+gate enable and three chain heads, under the bounds of ``rst_n`` and
+``scan_in``. The sign-off configuration adds that in capture no two
+domains capture in the same window.
 
 In capture, up_clk follows clk_core through the divider bypass, so
 ``up_clk_out`` runs at 8.3167 ns, the period that the sign-off
@@ -972,17 +984,17 @@ or unconstrained. Every one is an ordinary setup and hold check.
      - shift
      - capture
    * - clk_core
-     - 16,159
+     - 17,021
      - 5
-     - 10,973
+     - 11,554
    * - rx_clk
-     - 4,425
+     - 4,567
      - 5
-     - 3,065
+     - 3,167
    * - up_clk
-     - 763
+     - 42
      -
-     - 507
+     - 29
    * - clk_bc
      - 110
      - 0
@@ -993,18 +1005,21 @@ or unconstrained. Every one is an ordinary setup and hold check.
      - 0
    * - scan_clk
      -
-     - 15,141
+     - 15,348
      - 213
 
 In shift, clk_core and rx_clk reach only the controllers' own registers.
 In capture, the reset pins are reached from ``rst_n`` instead of the
-reset synchronizers, which accounts for the lower counts. The 256
-endpoints between clk_core and up_clk, which are synchronous, are
-ordinary checks in func and capture.
+reset synchronizers, which accounts for the lower counts. The frame
+register is on ``core_frame``, so up_clk clocks only the serializer's bit
+index and output registers and the up_clk reset synchronizer. The 13
+endpoints from clk_core to up_clk (bit index and output registers), which
+are synchronous, are ordinary checks in func and capture, and no path
+runs from up_clk to clk_core.
 
-Every data and reset pin of the 6,953 registers (flops, lockup latches and
-SRAM ports, 30,744 pins) is timed in every mode or held by a constant.
-The constants are the 6,929 SCE pins, the tied-off SRAM pins (2,480: BIST,
+Every data and reset pin of the 7,031 registers (flops, lockup latches and
+SRAM ports, 31,056 pins) is timed in every mode or held by a constant.
+The constants are the 7,007 SCE pins, the tied-off SRAM pins (2,480: BIST,
 bit mask, the unused read enable of port A, and the write enable and data
 of port B), the lockup latches' resets (4), the first stages of the 13
 reset synchronizers, whose D is tied high, and the first stages of the
@@ -1018,8 +1033,9 @@ a register. In func these are ``scan_in[1]`` and ``scan_in[2]`` into the
 heads of chains 1 and 2, which SCE = 0 keeps out of the flops, and
 ``rst_n`` into the clk_core reset synchronizer and controller A, whose
 registers the sign-off crossing entries give as synchronized or as already
-holding their reset value. In shift, ``rst_n`` reaches 6,929 scan flops,
-and in capture the 103 clk_bc and sck registers, all on scan_clk. For these
+holding their reset value. In shift, ``rst_n`` reaches the 7,007 scan
+flops and the ``core_frame`` gate enable, and in capture the 103 clk_bc
+and sck registers, all on scan_clk. For these
 the reason is the tester protocol (Clock controllers), which holds rst_n
 high through shift and capture, and the scan testbench
 (``tests/scan/scan_tb.sv``) stops with a failure if rst_n changes while
