@@ -3,14 +3,14 @@ Kasos-EFC integration
 
 Kasos-EFC is delivered as one die, 2,466 um square, with its seal ring and
 fill, framed by a ring of IHP SG13G2 I/O cells. Every port ends on a 70 um
-square bond pad on TopMetal2 outside the pad ring. In run r16 the pad
+square bond pad on TopMetal2 outside the pad ring. In run r20 the pad
 centres are 105 um in from the die edge and at least 80 um apart. This manual is for
 placing the chip on the hybrid, bonding it, bringing it up and testing it.
 Coordinates are in um from the lower left corner of the die seen from
 above, as in the GDS. Every figure names the run that made it. The
 hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC) are listed in
 the README. The figures here come from the final database and views of
-run r16 (development).
+run r20, the run of release 1.0.
 
 Pads
 ----
@@ -30,7 +30,7 @@ output with the board's 5 pF.
 
 .. pad table begin
 
-Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/pad_table.py``) from the final database of run r16.
+Written by ``make pad-table RUN=r20`` (``scripts/pad_table.tcl`` and ``scripts/pad_table.py``) from the final database of run r20.
 
 .. list-table:: Signal pads
    :header-rows: 1
@@ -52,7 +52,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.068, +2.328
+     - +1.067, +2.319
      - sg13g2_buf_4
    * - ``lane_in[1]``
      - west
@@ -61,7 +61,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.090, +2.321
+     - +1.089, +2.312
      - sg13g2_buf_4
    * - ``lane_in[2]``
      - west
@@ -70,7 +70,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.603, +2.128
+     - +1.605, +2.124
      - sg13g2_buf_4
    * - ``lane_in[3]``
      - west
@@ -79,7 +79,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.068, +2.324
+     - +1.058, +2.326
      - sg13g2_buf_4
    * - ``lane_in[4]``
      - west
@@ -88,7 +88,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.641, +2.111
+     - +1.643, +2.108
      - sg13g2_buf_4
    * - ``rx_clk``
      - west
@@ -106,7 +106,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.546, +2.159
+     - +1.553, +2.153
      - sg13g2_buf_4
    * - ``lane_in[6]``
      - west
@@ -115,7 +115,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.618, +2.108
+     - +1.636, +2.098
      - sg13g2_buf_4
    * - ``lane_in[7]``
      - west
@@ -124,7 +124,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.044, +2.343
+     - +1.041, +2.344
      - sg13g2_buf_4
    * - ``lane_in[8]``
      - west
@@ -133,7 +133,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +0.996, +2.363
+     - +0.994, +2.363
      - sg13g2_buf_4
    * - ``lane_in[9]``
      - west
@@ -142,7 +142,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.008, +2.359
+     - +1.005, +2.359
      - sg13g2_buf_4
    * - ``scan_in[0]``
      - north
@@ -151,7 +151,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +26.378, +0.083
+     - +26.270, +0.105
      - sg13g2_buf_4
    * - ``scan_in[1]``
      - north
@@ -160,7 +160,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +25.759, +0.434
+     - +25.845, +0.341
      - sg13g2_buf_4
    * - ``scan_in[2]``
      - north
@@ -169,7 +169,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +25.846, +0.377
+     - +25.800, +0.335
      - sg13g2_buf_4
    * - ``scan_in[3]``
      - north
@@ -178,7 +178,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +26.584, +0.195
+     - +26.560, +0.147
      - sg13g2_buf_4
    * - ``scan_clk``
      - north
@@ -214,7 +214,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +18.557, +3.226
+     - +18.554, +3.279
      - 5 pF
    * - ``scan_out[1]``
      - north
@@ -223,7 +223,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +19.307, +3.066
+     - +19.305, +3.120
      - 5 pF
    * - ``scan_out[2]``
      - north
@@ -232,7 +232,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +18.677, +3.355
+     - +18.674, +3.408
      - 5 pF
    * - ``scan_out[3]``
      - north
@@ -241,7 +241,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +19.269, +3.052
+     - +19.267, +3.105
      - 5 pF
    * - ``spi_sck``
      - north
@@ -259,7 +259,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - sck fall
      - in 0 to 40
-     - +3.987, +0.330
+     - +3.989, +0.331
      - sg13g2_buf_4
    * - ``spi_mosi``
      - north
@@ -268,7 +268,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - sck fall
      - in 0 to 40
-     - +2.876, +50.983
+     - +2.877, +50.983
      - sg13g2_buf_4
    * - ``spi_miso``
      - north
@@ -277,7 +277,7 @@ Written by ``make pad-table RUN=r16`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - sck rise
      - out 0 to 40
-     - +0.746, +52.030
+     - +0.745, +52.031
      - 5 pF
    * - ``up_clk_out``
      - east
@@ -574,7 +574,7 @@ fillers between abutting supply pads.
      - 0
      - pad drivers and receivers
 
-The static IR drop of run r16 (0.17% on VDD and 0.11% on VSS at full
+The static IR drop of run r20 (0.17% on VDD and 0.11% on VSS at full
 load, from its sign-off run) was computed with the core grid fed at its
 supply pads, so it holds only with every VDD and VSS pad bonded. The
 current of the pad cells themselves is left out, and IOVDD and IOVSS were
@@ -652,7 +652,7 @@ the pads except in two cases:
 Every root gate is open in test mode.
 
 The insertion delays below were measured by the own check ``make
-check-clocks`` on the final database of run r16, at the slow corner in
+check-clocks`` on the final database of run r20, at the slow corner in
 func mode with extracted parasitics. The latest sink of a clock is counted from the clock's source
 at the board, and the insertion from the pad cell's bond pin, which the
 board driver of the constraints reaches 0.297 ns after the source. The
@@ -670,15 +670,15 @@ check gives the pad figure for ``clk_core`` and ``rx_clk`` only.
      - Target
    * - ``clk_core``
      - 5,488
-     - 2.692, 3.234
-     - 2.936
-     - 0.542
+     - 2.694, 3.224
+     - 2.926
+     - 0.530
      - 3.5 ns insertion, 0.7 ns skew
    * - ``rx_clk``
      - 1,441
-     - 2.687, 3.369
-     - 3.072
-     - 0.683
+     - 2.702, 3.321
+     - 3.023
+     - 0.619
      - 3.5 ns insertion, 0.7 ns skew
    * - ``up_clk``
      - 16
@@ -688,24 +688,24 @@ check gives the pad figure for ``clk_core`` and ``rx_clk`` only.
      - 0.7 ns skew
    * - ``clk_bc``
      - 38
-     - 2.815, 3.024
+     - 2.815, 3.023
      - not measured
      - 0.208
      - 0.7 ns skew
    * - ``sck``
      - 67
-     - 1.599, 2.121
+     - 1.600, 2.122
      - not measured
      - 0.522
      - 0.7 ns skew
 
-Every clock meets its targets in run r16. The ten lane capture registers
-lie within 0.121 ns of each other, against 0.5 ns. The ``sck`` skew is set
-by the two falling-edge registers, ``spi_miso`` among them, at 2.121 ns,
-while the rising-edge sinks span 1.599 to 1.884 ns. The registers of the
+Every clock meets its targets in run r20. The ten lane capture registers
+lie within 0.111 ns of each other, against 0.5 ns. The ``sck`` skew is set
+by the two falling-edge registers, ``spi_miso`` among them, at 2.122 ns,
+while the rising-edge sinks span 1.600 to 1.884 ns. The registers of the
 clock controllers and the ``up_clk`` divider (six on ``clk_core`` and five
-on ``rx_clk``) are listed by the check but not judged. The edge rate of the
-clock pins at the typical corner is a sign-off item (see Status).
+on ``rx_clk``) are listed by the check but not judged. Sign-off judges the
+edge rate of the clock pins at the typical corner (see Status).
 
 Reset and power-up
 ------------------
@@ -817,7 +817,7 @@ There are four chains, ``scan_in[i]`` to ``scan_out[i]``. A bit takes as
 many ``scan_clk`` cycles to pass a chain as the chain has flops, since the
 lockup latches at each change of clock add none. The registers of the two
 clock controllers are not scanned. The lengths are those of ``make
-check-scan`` on the final database of run r16, which flushed every chain
+check-scan`` on the final database of run r20, which flushed every chain
 at its length with no mismatch.
 
 .. list-table::
@@ -859,7 +859,7 @@ Power
 -----
 
 Power was measured by ``make check-power`` on the final database of run
-r16 at the typical corner, with extracted parasitics and the gate-level
+r20 at the typical corner, with extracted parasitics and the gate-level
 activity of the testbench runs ``idle`` (no trigger, idle frames) and
 ``workload`` (full load, event frames in 96% of the frame slots). The
 ``idle`` run now carries a false packet on lane 3 early in its window, a
@@ -877,22 +877,22 @@ data clock.
      - Pads (mW)
      - Total (mW)
    * - ``idle``
-     - 2.821
-     - 1.816
+     - 2.845
+     - 1.839
      - 0.002
      - 4.991
-     - 7.81
+     - 7.84
    * - ``workload``
-     - 25.070
-     - 14.385
+     - 25.137
+     - 14.451
      - 0.088
      - 10.606
-     - 35.76
+     - 35.83
 
 Idle standard-cell power is 11.3% of full load, within the 15% limit but
 above the design aim of 10%. The two branches that always run draw
-1.92 mW of it, with their registers: ``rx_ao`` (lane capture registers and
-start detectors) 1.18 mW and ``core_ao`` (the wake-up group) 0.74 mW. The
+1.95 mW of it, with their registers: ``rx_ao`` (lane capture registers and
+start detectors) 1.21 mW and ``core_ao`` (the wake-up group) 0.74 mW. The
 breakdown by branch and unit is in the design results (Idle power). The
 testbench runs on the netlist without cell delays, so glitch power is not
 counted.
@@ -900,15 +900,27 @@ counted.
 Status
 ------
 
-The chip is not signed off. Run r18 took r16's database on from its ECO
-rounds through the reworked last ECO stage and sign-off, which passed
-every check but slack and clocks (and routing, open on a 'tool:' row);
-its electrical check failed only on a pending row that nothing fell under
-any more. The own checks of r18's database (clocks, scan, power, routing
-layers, utilization and views) passed. The rest of this manual gives
-r16's figures, which r18 changed by a few picoseconds at most except
-where this table says otherwise. The
-run records are in ``runs/``.
+Release 1.0 is the layout of run r20, built by ``make signoff`` from an
+empty build folder in a clean checkout at commit 6475c47. Sign-off's
+verdict on it is OPEN (not signed off). Of its checks, 28 passed: lock,
+design, size, structure, bench, placement, antenna, equiv, crossings,
+coverage, macros, grid, parasitics, electrical, corners, slack,
+constrained, clocks, sdc, exceptions, power, lvs, ir, gatesim, rtl,
+mutants, drc and goals. The checks frozen, rebuilt, levels, faults and
+record were not applicable. Routing is the one check left open, on a
+single item.
+
+The routing check's ``top_layer`` item counts ports. With the kit's pad
+ring every signal port is a bond pad that the pad cell draws on
+TopMetal2, so the item fails on the 40 signal ports although no routed
+wire is above Metal5. Its row in ``signoff/pending`` starts with 'tool:',
+and ``scripts/check_routing_layers.tcl`` stands in. That check walks every
+routed signal and clock wire and via and fails on any above Metal5. In r20
+it found 39,943 routed nets with Metal5 as the highest level.
+
+The own checks ran in the same run on the same database. All 13
+self-tests of the project's checks passed there, each check failing as it
+should on its planted fault. The run records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -918,44 +930,53 @@ run records are in ``runs/``.
      - State
      - Run
    * - Function, coverage, mutants, equivalence, gate-level simulation, LVS
-     - passed (26 of 30 mutants caught, 18 of 20 in control logic)
-     - r16
+     - passed, 99.8% of lines and 98.8% of branches covered, 26 of 30 mutants caught (18 of 20 in control logic)
+     - r20
    * - Setup, slow corner
-     - func +0.250 ns; the ``spi_miso`` output in shift and capture misses the tester's 25% budget by 0.053 ns, behind the delay cells that bring the SPI registers into the shift port-skew window
-     - r18
+     - met in every mode, func and capture +0.258 ns, the ``spi_miso`` output in shift and capture +0.660 ns
+     - r20
    * - Hold
-     - met in every mode and corner (worst +0.029 ns)
-     - r18
-   * - Slew and capacitance
-     - met
-     - r18
+     - met in every mode and corner (worst +0.014 ns, at the fast corner)
+     - r20
+   * - Slew, capacitance and fanout
+     - met in every mode and corner
+     - r20
    * - Clock edges at typical
-     - open, 6 clock pins over 150 ps (worst 210 ps, in lane 9's receiver)
-     - r18
+     - met, worst 147 ps against 150 ps, in lane 4's receiver
+     - r20
    * - Crossings, constraints, exceptions, corners
      - passed
-     - r16
+     - r20
    * - Static IR drop, power grid, antennas, macros
-     - passed
-     - r16
+     - passed, IR drop under Supplies
+     - r20
    * - DRC
-     - passed, no marker
-     - r16
+     - passed, no marker outside the kit's pad cells and bond pads
+     - r20
    * - Goals: frame period, queue latency, die area
      - met, 64 core cycles a frame, 10 core cycles of queue latency, die 2,466 um square
-     - r16
-   * - Routing layers
-     - own check passed, no routed wire above Metal5. The sign-off item counts the TopMetal2 bond pads and stays open.
-     - r16
-   * - Clock insertion and skew
-     - met, see Clocks
-     - r16
-   * - Scan shift
-     - every chain flushed at its length, see Test
-     - r16
-   * - Idle power
-     - met, 11.3% of full load
-     - r16
+     - r20
+   * - Routing, ``top_layer``
+     - open on a 'tool:' row, the 40 bond pads on TopMetal2, see above
+     - r20
+   * - Routing layers, own check
+     - passed, no routed wire above Metal5
+     - r20
+   * - Utilization, own check
+     - passed, 52.29% at the start against 52% within one point, 56.19% at the end
+     - r20
+   * - Clock insertion and skew, own check
+     - passed, see Clocks
+     - r20
+   * - Scan shift, own check
+     - passed, every chain flushed at its length, see Test
+     - r20
+   * - Idle power, own check
+     - passed, 11.3% of full load
+     - r20
+   * - Hand-off views, own check
+     - passed, every view has data and covers every port
+     - r20
    * - Supply sequencing, ESD and package
      - not analysed
      - none

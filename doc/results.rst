@@ -126,9 +126,9 @@ Idle power
 ----------
 
 Idle standard-cell power must be at most 15% of the full-load power, and
-the design aims at 10%. In run r16 it is 11.3%, 2.821 mW in idle against
-25.070 mW at full load. The figures come from ``make check-power`` on the
-final database of run r16 (``6_final.odb`` with ``6_final.spef``) at the
+the design aims at 10%. In run r20 it is 11.3%, 2.845 mW in idle against
+25.137 mW at full load. The figures come from ``make check-power`` on the
+final database of run r20 (``6_final.odb`` with ``6_final.spef``) at the
 typical corner. The activity is that of two gate-level runs of the
 top-level testbench on the final netlist, ``idle`` from 5,100 to 90,000 ns
 and ``workload`` from 43,108 to 155,792 ns, the windows that the runs
@@ -143,24 +143,24 @@ false packet, a clean header with tag 0 and no cluster while no event is
 open. Lane 3's gate and ``core_data`` open for a short time, and these two
 branches draw 0.066 mW of the idle figure.
 
-.. list-table:: Power at the typical corner, run r16 (mW)
+.. list-table:: Power at the typical corner, run r20 (mW)
    :header-rows: 1
 
    * - Group
      - Idle
      - Full load
    * - Clock tree
-     - 1.816
-     - 14.385
+     - 1.839
+     - 14.451
    * - Registers
-     - 0.850
-     - 9.633
+     - 0.851
+     - 9.636
    * - Other logic
      - 0.154
      - 1.051
    * - Standard cells
-     - 2.821
-     - 25.070
+     - 2.845
+     - 25.137
    * - SRAMs (not counted)
      - 0.002
      - 0.088
@@ -170,12 +170,12 @@ branches draw 0.066 mW of the idle figure.
 
 A branch is the clock network below one root gate, clock mux or clock
 controller, with the clock cells and registers that it drives. The two
-branches that always run carry 1.92 mW of the idle figure. They are
+branches that always run carry 1.95 mW of the idle figure. They are
 ``rx_ao``, with the lane capture registers, start detectors, reset
 synchronizers and busy registers, and ``core_ao``, with the 54 registers
 of the wake-up group.
 
-.. list-table:: Power by clock branch, run r16 (mW)
+.. list-table:: Power by clock branch, run r20 (mW)
    :header-rows: 1
    :widths: 30 12 14 14 15 15
 
@@ -189,20 +189,20 @@ of the wake-up group.
      - 4,908
      - 0.033
      - 0.031
-     - 10.929
+     - 10.951
      - 7.664
    * - ``gen_lane[*].u_gate_rx_lane``, ten together
      - 1,271
      - 0.013
      - 0.001
-     - 1.685
-     - 1.141
+     - 1.707
+     - 1.142
    * - ``u_gate_rx_ao``
      - 150
-     - 0.804
-     - 0.380
-     - 0.804
-     - 0.385
+     - 0.828
+     - 0.381
+     - 0.828
+     - 0.386
    * - ``u_gate_core_ao``
      - 54
      - 0.469
@@ -217,9 +217,9 @@ of the wake-up group.
      - 0.063
    * - ``u_controller_b``
      - 5
-     - 0.151
+     - 0.149
      - 0.021
-     - 0.151
+     - 0.149
      - 0.021
    * - Rest: ``core_frame``, ``core_regs``, ``clk_bc`` and ``sck`` muxes, controller A, pad trunks
      - 617
@@ -229,25 +229,25 @@ of the wake-up group.
      - 0.121
    * - Total
      - 7,021
-     - 1.816
-     - 0.850
-     - 14.385
-     - 9.633
+     - 1.839
+     - 0.851
+     - 14.451
+     - 9.636
 
 A unit is the first level of the RTL hierarchy, with the event builder
 split one level further and the lane and node indices folded. The top
 level holds the registers of ``kasos_efc`` itself and those named after an
 output port of their module.
 
-.. list-table:: Power by unit, run r16 (mW)
+.. list-table:: Power by unit, run r20 (mW)
    :header-rows: 1
 
    * - Unit
      - Idle
      - Full load
    * - Clock tree
-     - 1.816
-     - 14.385
+     - 1.839
+     - 14.451
    * - Fragment readers
      - 0.022
      - 4.363
@@ -255,8 +255,8 @@ output port of their module.
      - 0.006
      - 1.876
    * - Lane receivers
-     - 0.277
-     - 1.204
+     - 0.278
+     - 1.206
    * - Other logic
      - 0.154
      - 1.051
@@ -273,13 +273,13 @@ output port of their module.
      - 0.064
      - 0.097
    * - Rest: synchronizers, command FIFO, register file, controllers and others
-     - 0.336
-     - 0.874
+     - 0.337
+     - 0.875
    * - Total
-     - 2.821
-     - 25.070
+     - 2.845
+     - 25.137
 
 Run r12, before the second idle-power design, drew 6.986 of 26.410 mW in
 idle (26.5%), with no false packet in its idle run. Most of it was in
 ``core_ao``, which then clocked 994 registers and drew 4.18 mW in idle,
-against 54 registers and 0.74 mW in run r16.
+against 54 registers and 0.74 mW in run r20.
