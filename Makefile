@@ -273,7 +273,7 @@ test:
 
 # The project's own checks of the targets that sign-off does not measure, each on the newest database of the
 # build folder. own-checks runs all four and fails if any fails.
-OWN_CHECKS := check-utilization check-clocks check-routing-layers check-scan check-power
+OWN_CHECKS := check-utilization check-clocks check-routing-layers check-scan check-power check-controllers check-reset-x
 .PHONY: own-checks $(OWN_CHECKS)
 
 define own_check
@@ -299,6 +299,12 @@ check-scan:
 
 check-power:
 	$(call own_check,check_power,scripts/check_power.sh)
+
+check-controllers:
+	$(call own_check,check_controllers,scripts/check_controllers.sh)
+
+check-reset-x:
+	$(call own_check,check_reset_x,scripts/check_reset_x.sh)
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status

@@ -35,6 +35,22 @@ Metal5. The own checks and self-tests::
     idle standard-cell power 11.3% of full load, limit 15%: ok
     selftest: 13 passed, 0 failed
 
+The controller testbench, the four-state reset check and the case check
+belong to ``make test`` and were not part of ``make signoff`` at this
+commit. They ran afterwards in the same clone at the same commit
+(``scripts/check_controllers.sh``, ``scripts/check_reset_x.sh``,
+``scripts/gen_cases.sh``)::
+
+    A    captures run                 1800               300 a seed             ok
+    A    pulses per capture           2..2               2..2                   ok
+    A    functional pulses in shift   0                  0                      ok
+    CONTROLLERS PASS
+    RESET_X PASS
+    tests/cases matches the model
+
+``make signoff`` now runs the first two among its own checks, so that a
+later release run covers them in one go.
+
 .. list-table::
    :header-rows: 1
 
