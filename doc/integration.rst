@@ -10,7 +10,10 @@ Coordinates are in um from the lower left corner of the die seen from
 above, as in the GDS. Every figure names the run that made it. The
 hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC) are listed in
 the README. The figures here come from the final database and views of
-run r20, the run of release 1.0.
+run r20 at commit 6475c47. The release run r21 (commit 1fa99e2, which
+adds the controller and reset checks to ``make signoff`` and changes no
+flow input) rebuilt the same database, with the same DEF and the same
+sign-off and own-check figures.
 
 Pads
 ----
@@ -900,15 +903,17 @@ counted.
 Status
 ------
 
-Release 1.0 is the layout of run r20, built by ``make signoff`` from an
-empty build folder in a clean checkout at commit 6475c47. Sign-off's
+Release 1.0 is the layout of run r21, built by ``make signoff`` from an
+empty build folder in a clean checkout at commit 1fa99e2. Sign-off's
 verdict on it is OPEN (not signed off). Of its checks, 28 passed: lock,
 design, size, structure, bench, placement, antenna, equiv, crossings,
 coverage, macros, grid, parasitics, electrical, corners, slack,
 constrained, clocks, sdc, exceptions, power, lvs, ir, gatesim, rtl,
 mutants, drc and goals. The checks frozen, rebuilt, levels, faults and
 record were not applicable. Routing is the one check left open, on a
-single item.
+single item. Run r20 at commit 6475c47 gave the same verdict and the same
+figures from the same database, and the table below names it where this
+manual took its figures.
 
 The routing check's ``top_layer`` item counts ports. With the kit's pad
 ring every signal port is a bond pad that the pad cell draws on
@@ -918,7 +923,8 @@ and ``scripts/check_routing_layers.tcl`` stands in. That check walks every
 routed signal and clock wire and via and fails on any above Metal5. In r20
 it found 39,943 routed nets with Metal5 as the highest level.
 
-The own checks ran in the same run on the same database. All 13
+The own checks, the controller testbench and the four-state reset check
+among them, ran in r21 on the same database. All 13
 self-tests of the project's checks passed there, each check failing as it
 should on its planted fault. The run records are in ``runs/``.
 

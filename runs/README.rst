@@ -26,4 +26,5 @@ cause and the fix of each.
 * ``r16_closure.rst``: the fixed die, leaf buffers beside spread clock sinks and the reworked last ECO stage through sign-off.
 * ``r18_last_eco_stage.rst``: r16's ECO database through the reworked last ECO stage.
 * ``r19_last_eco_fixes.rst``: one sck delay cell, far-leaf buffers past dummy loads and a 25% electrical margin, on r16's database.
-* ``r20_release.rst``: release 1.0, ``make signoff`` from an empty build folder at one commit.
+* ``r20_clean_run.rst``: the first ``make signoff`` from an empty build folder at one commit.
+* ``r21_release.rst``: release 1.0, the same run with every own check in it.

@@ -16,4 +16,5 @@ r15,2026-12-20,2a38c47 / 4ee9b51,12,signoff run (GDS),0.455,0,1.246,0.455,0.014,
 r16,2026-12-21,aa62545 / 7730a36,12,signoff run (GDS),0.239,0,0.069,0.069,-0.038,0,0,41040,783371,die at the goal; own checks all pass (idle 11.3%, rx skew 0.683); hold at an SPI port in test modes; 1 SRAM pin slew; 13 clock slews
 r18,2026-12-21,aa62545 / 37e39ea,12,signoff run (GDS),0.250,0,-0.053,-0.053,0.029,0,0,41043,783540,r16 taken on from its ECO rounds with the reworked last ECO stage: hold and electrical met; spi_miso output in test modes -0.053; 6 clock slews
 r19,2026-12-21,aa62545 / 6475c47,12,signoff run (GDS),0.258,0,0.660,0.258,0.014,0,0,41050,783912,r16's ECO database through the last ECO stage with one sck delay cell and far-leaf buffers past dummy loads (first pass at 8691ea2: one 660 um net 2.535 ns slew); margin 25%: every check passes but record; clock slew 147 ps
-r20,2026-12-21,6475c47,12,release 1.0: make signoff from an empty build folder,0.258,0,0.660,0.258,0.014,0,0,41050,783912,SIGNOFF OPEN with only the routing top_layer tool row; every own check passes (idle 11.3%, clock slew 147 ps)
+r20,2026-12-21,6475c47,12,make signoff from an empty build folder,0.258,0,0.660,0.258,0.014,0,0,41050,783912,SIGNOFF OPEN with only the routing top_layer tool row; every own check passes (idle 11.3%, clock slew 147 ps)
+r21,2026-12-21,1fa99e2,12,release 1.0: make signoff from an empty build folder,0.258,0,0.660,0.258,0.014,0,0,41050,783912,same stage keys and DEF as r20; SIGNOFF OPEN with only the routing top_layer tool row; every own check incl. controllers and reset check in the run

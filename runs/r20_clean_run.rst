@@ -1,5 +1,10 @@
-r20: release 1.0
-================
+r20: the first clean-checkout run at one commit
+===============================================
+
+This run was meant as the release run. Because ``make signoff`` at this
+commit did not yet run the controller testbench and the four-state reset
+check, the release was made by run r21, which repeated this run with
+them included and gave the same database and figures.
 
 ``make signoff`` with ``THREADS=8``, run once from an empty build folder
 in a fresh clone at commit 6475c47, took the design from synthesis to
@@ -48,8 +53,8 @@ commit. They ran afterwards in the same clone at the same commit
     RESET_X PASS
     tests/cases matches the model
 
-``make signoff`` now runs the first two among its own checks, so that a
-later release run covers them in one go.
+``make signoff`` runs the first two among its own checks from commit
+1fa99e2 on, and the release run r21 covered them in one go.
 
 .. list-table::
    :header-rows: 1
