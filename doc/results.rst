@@ -78,7 +78,8 @@ reaches the output while scan_clk is low.
 
 The table is the output of ``scripts/check_controllers.sh`` at commit
 c1fcee5 with its default seeds, 1 to 6, which gives the same figures on
-every run. The functional highs are whole clock pulses, and the low pulses
+every run. The release run r21 (``make signoff`` at commit 1fa99e2, where
+the check is one of the own checks) printed the same figures. The functional highs are whole clock pulses, and the low pulses
 are long because the tester holds scan_clk low for a scan_clk period on
 each side of a scan_en edge, and the first capture pulse comes three to
 four functional cycles after scan_en falls.
