@@ -308,3 +308,24 @@ check-reset-x:
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# Release 1.1: ECO 1 (counters read and restarted in one access) on the release 1.0 database. The frozen RTL,
+# model, bench and cases are copied to build/kasos_efc_eco1/source and patched there; the patched RTL is
+# synthesized by the same script, and that netlist is the reference for equivalence.
+ECO1_DIR := build/$(DESIGN)_eco1
+ECO1_SOURCE := $(ECO1_DIR)/source
+ECO1_PATCH := eco/counter_clear_on_read.patch
+ECO1_FROZEN := $(RTL) $(sort $(wildcard model/*.py tb/*.sv)) $(sort $(shell find tests -type f ! -name '*.pyc'))
+ECO1_SOURCE_KEY := $(call key,$(ECO1_PATCH) $(ECO1_FROZEN),eco1)
+$(if $(wildcard $(ECO1_SOURCE)/rtl/register_file.sv),,$(shell rm -f $(ECO1_DIR)/stamps/source.*))
+
+.PHONY: eco1-source
+eco1-source: $(ECO1_DIR)/stamps/source.$(ECO1_SOURCE_KEY)
+
+$(ECO1_DIR)/stamps/source.$(ECO1_SOURCE_KEY):
+	@mkdir -p $(ECO1_DIR)/stamps
+	rm -rf $(ECO1_DIR)/stamps/source.* $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl model tb tests $(ECO1_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $(ECO1_PATCH)
+	touch $@
