@@ -40,23 +40,11 @@ found no routed wire or via above Metal5, stands in. The thin margins of
 r20 are the same here: the worst clock pin at typical is 3 ps under its
 150 ps limit, and hold at the fast corner has 14 ps.
 
-Probes on r21's database after the release
-------------------------------------------
+Probe on r21's database after the release
+-----------------------------------------
 
-Both were run on the files that r21 left, with nothing rebuilt.
-
-* ``signoff run signoff/kasos_efc.toml --only routing`` (signoff 1.6d,
-  2 minutes 21 s) gave the same result as the full run: five of six items
-  pass, and ``top_layer`` fails on the same 40 signal bond pads on
-  TopMetal2. The 'tool:' row stays.
-
-* A stricter copy of the kit's antenna deck, written at run time into the
-  scratch folder and never committed, in which a net's diffusion protects
-  its gates at a metal only when a diode is joined to the net at or below
-  that metal, and the kit's exemption for any joined diode is taken out.
-  The kit's own deck counts a driver that only a higher metal joins, so it
-  can pass an antenna that this copy reports. On r21's ``6_final.gds``
-  (klayout in batch, 15 threads, 18 minutes) the report has no item in any
-  category (Ant.a to Ant.i, every metal and via). This copy was not run on
-  a layout with a planted antenna, so its power to find one here rests on
-  the deck's own rules alone.
+``signoff run signoff/kasos_efc.toml --only routing`` (signoff 1.6d,
+2 minutes 21 s) was run again on the files that r21 left, with nothing
+rebuilt. It gave the same result as the full run: five of six items pass,
+and ``top_layer`` fails on the same 40 signal bond pads on TopMetal2. The
+'tool:' row stays.

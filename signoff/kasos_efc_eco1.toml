@@ -102,7 +102,7 @@ reason = "board load of 5 pF on the output pads, inside their delay tables but a
 
 # power over the traffic of the full-load run, from its first trigger to its last event
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/kasos_efc_eco1/source/tests/cases"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
