@@ -10,6 +10,12 @@ through ``signoff run --only bench``, the controller testbench through
 ``scripts/check_controllers.sh``, the floorplan and chains through runs
 r07 and r09, and the scan simulation and sign-off through run r10.
 
+Findings DR-17 to DR-21 come from the review of the release 1.1 change
+(Kasos-EFC plan review, Review of ECO 1, counters read and restarted in
+one access). They are covered on level ``kasos_efc_eco1``: the bench
+cases by its testbench on the patched copy, the physical findings by its
+sign-off checks on the ECO database.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 26 16 10
@@ -116,6 +122,36 @@ r07 and r09, and the scan simulation and sign-off through run r10.
      - Delay cells ahead of the ``core_ao`` gate bring its 54 registers, the ``up_clk`` divider among them, into the skew window of the ``core_data`` registers.
      - ``scripts/check_clocks.tcl`` (clk_core skew over all sinks at most 0.7 ns) and hold at sign-off
      - met in run r16: clk_core skew 0.542 ns over all 5,488 sinks from the extracted database, and hold met in func at every corner (+0.030 ns); met again in the release run r20 (0.530 ns, hold +0.014 ns at the fast corner); at placement 3 delay cells put the group at 3.19 to 3.28 ns against the latest sink at 3.68 ns
+   * - DR-17
+     - ``CLEAR_ON_READ`` = 1, ``MISSING_COUNT`` = 3, no traffic. Synthesis put each counter behind clock gates enabled by a write clear or a non-zero step, so a read of 0x24 loads ``read_data`` with 3 while the counter's gates stay closed, and the next read returns 3 again. Equivalence with the patched netlist fails on every counter bit.
+     - serious
+     - The ECO drives the enable of each counter's clock gates and their copies from write clear, read restart or a non-zero step. The gate cells stay where they are.
+     - bench case ``clearidle`` (each counter read twice in long idle, its count and then 0), at gate level on the ECO netlist by the gatesim check of ``kasos_efc_eco1``; its equiv check (ECO netlist against the patched RTL's netlist)
+     - ``clearidle`` passes on the patched RTL; gatesim and equiv not yet run
+   * - DR-18
+     - The finish stage fills every free site with filler cells before it saves the final database. An ECO that starts there cannot place its flop or a hold buffer without removing filler cells, and each one removed is a start cell removed, which fails the frozen placement.
+     - serious
+     - The ECO and its ``[frozen]`` start are the release's last database before filler cells (``5_eco_final.odb``). Filler cells are placed again after the change, and the cell target counts cells added besides filler cells.
+     - frozen check of ``kasos_efc_eco1`` (placement, clock_tree) and its ``cells_added`` figure
+     - not yet run
+   * - DR-19
+     - After resynthesis the gate names differ, so copying the fan-in cones of the changed registers brings in the seven saturating adders and a slice of the read multiplexer, about 270 cells before the flop and hold buffers, against 300 allowed.
+     - serious
+     - The change is patched in at the register inputs. The release's D cones stay, one cell per counter bit selects the step on a read restart, and the restart decodes, gate enables, read-back bit and flop are added.
+     - ``cells_added`` figure of ``kasos_efc_eco1`` against its target of 300; its equiv check
+     - not yet run
+   * - DR-20
+     - The SPI port toggles its request on the 8th rising edge of ``spi_sck``. The host reads 0x25 and raises ``spi_cs_n`` just after that edge: the core takes the request and restarts ``LATE_COUNT``, the value is never shifted out, and the manual's sentence that a transfer cut short writes nothing is false.
+     - minor
+     - The interface manual states that a counter read that reaches the 8th rising edge restarts its counter even if cut short (SPI, Where requests meet), and its sentence on cut transfers covers writes. The model restarts the counter for every read of 8 bits or more.
+     - bench case ``clearidle`` (counter reads cut after the 7th, 8th and 9th rising edge, each followed by a full read)
+     - passes on the patched RTL
+   * - DR-21
+     - The pending row of the routing ``top_layer`` item is keyed to level ``kasos_efc``. The ECO level keeps the same 40 bond pads on TopMetal2, so its item fails with no row, and its verdict is FAIL, not the release's OPEN.
+     - minor
+     - A ``kasos_efc_eco1`` row in ``signoff/pending`` with the same 'tool:' reason and the same stand-in check.
+     - the verdict of ``kasos_efc_eco1``
+     - not yet run; the row is not in ``signoff/pending`` yet
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious

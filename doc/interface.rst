@@ -383,12 +383,17 @@ A transfer is 32 bits with ``spi_cs_n`` low, most significant bit first.
    * - 15:0
      - write data; ignored in a read, in which ``spi_miso`` carries the register value, bit 15 first
 
-The value read is taken between the 8th and the 16th rising edge of
-``spi_sck``. A write takes effect within 8 core cycles after the 32nd
-rising edge. A transfer cut short by ``spi_cs_n`` rising writes nothing,
-and bits after the 32nd are ignored. ``spi_cs_n`` must stay high for at
-least one ``spi_sck`` period between transfers. ``clk_core`` must run
-during a transfer.
+A read is requested on the 8th rising edge of ``spi_sck``, and the value
+read is taken between the 8th and the 16th rising edge. A write takes
+effect within 8 core cycles after the 32nd rising edge. A write cut short
+by ``spi_cs_n`` rising writes nothing, a read cut short before the 8th
+rising edge requests nothing, and bits after the 32nd are ignored. A
+counter read that reaches the 8th rising edge while ``CLEAR_ON_READ`` is
+set restarts its counter even if the host then cuts the transfer short,
+and the count is lost. A host that needs every count must therefore not
+cut a counter read short after its 8th rising edge. ``spi_cs_n`` must
+stay high for at least one ``spi_sck`` period between transfers.
+``clk_core`` must run during a transfer.
 
 Registers
 ---------
@@ -414,7 +419,7 @@ writing it has no effect.
      - ``CONTROL``
      - RW
      - 0x0000
-     - Bit 0 holds the command receiver in soft reset, bit 1 holds the uplink.
+     - Bit 0 holds the command receiver in soft reset, bit 1 holds the uplink, bit 2 (``CLEAR_ON_READ``) makes every counter read restart its counter.
    * - 0x02
      - ``LANE_RESET``
      - RW
@@ -503,9 +508,20 @@ writing it has no effect.
 
 The counters (R/C) count every occurrence, also several in one cycle, and
 stop at 0xFFFF. Any write to a counter clears it. An occurrence in the
-cycle of that write is not counted. The configuration registers take
-effect in the cycle after the write, except ``CHIP_OFFSET``, which may only
-be written while the lane is held in soft reset.
+cycle of that write is not counted.
+
+While ``CLEAR_ON_READ`` is 1, a read of a counter also restarts it. The
+value read is the count as it stands at the core cycle in which the read
+is taken, before that cycle's occurrences, and the counter restarts with
+those occurrences. The values read therefore add up to every occurrence,
+until a counter saturates. A counter read at 0xFFFF restarts in the same
+way. While ``CLEAR_ON_READ`` is 0, a read leaves the counter as it is.
+Reads of other addresses change nothing.
+
+The configuration registers take effect in the cycle after the write,
+except ``CHIP_OFFSET``, which may only be written while the lane is held
+in soft reset. ``CONTROL`` is written as a whole, so a write that sets or
+releases a soft reset or the uplink hold also writes ``CLEAR_ON_READ``.
 
 Resets
 ------
@@ -551,6 +567,12 @@ Where requests meet
      - Outcome
    * - Counter write in a cycle in which the counter counts
      - The counter is cleared, and that cycle's occurrences are lost.
+   * - Counter read with ``CLEAR_ON_READ`` set in a cycle in which the counter counts
+     - The value read leaves out that cycle's occurrences, and the counter restarts with them, so none is lost.
+   * - Counter read with ``CLEAR_ON_READ`` set, cut short after the 8th rising edge of ``spi_sck``
+     - The counter restarts, and the count is lost.
+   * - Counter read restart against a counter write
+     - A read restart keeps the occurrences of its cycle and a write drops them. One transfer is either a read or a write, so the two never fall in one cycle.
    * - Several lanes count one counter in one cycle
      - Every occurrence is counted.
    * - Trigger while the table is full

@@ -246,6 +246,44 @@ with more clusters takes several frames. A lane's marker can arrive after
 the first frames of its event have left, so mismatch and missing are
 final only in the frame with continued = 0.
 
+Registers and status counters
+-----------------------------
+
+The SPI port runs on ``spi_sck`` alone. It toggles a request on the 8th
+rising edge of a read and on the 32nd of a write, with the direction,
+address and data held beside the toggle. The register file takes the
+toggle through a two-stage synchronizer on ``core_ao``. The next core edge
+opens ``core_regs`` and holds the request, and the edge after it is the
+access edge: a write updates its register, a read loads ``read_data`` from
+the read multiplexer, and an acknowledge toggle returns to the SPI port,
+which shifts the value out in the data bits. The access edge is the
+fourth core edge after the request edge, or the fifth when the
+synchronizer takes its third cycle.
+
+The seven status counters sit on ``core_data``. The occurrences of each
+cycle are registered first as a step (up to 12 bits, for
+``DROPPED_COUNT``), and a saturating adder adds the step on the next data
+edge. A step not yet added and the SPI access are both terms of the
+``core_data`` enable (Root gates), so the data clock passes the access
+edge.
+
+``CONTROL`` holds three bits on ``core_regs``: the command receiver's soft
+reset (bit 0), the uplink hold (bit 1) and ``CLEAR_ON_READ`` (bit 2, from
+release 1.1). On the access edge of a counter read with ``CLEAR_ON_READ``
+set, ``read_data`` takes the counter as it stands and the counter loads
+its step of that cycle in place of the sum. A counter write loads 0 and
+drops that cycle's step, as in release 1.0. The next value of a counter
+is therefore, in this order: 0 on a write, the step on a read restart,
+the saturated sum when the step is not 0. The read and the restart use
+the same edge, so an occurrence is neither counted twice nor lost, and a
+counter read at 0xFFFF restarts like any other. What the host sees is
+given in the interface manual (Registers, SPI).
+
+Synthesis puts each counter behind clock gates enabled by a write clear
+or a non-zero step. With the read restart, that enable also takes the
+restart, or a counter read in idle with no step would never see the
+access edge and would return the same count twice (DR-17).
+
 Clocks and modes
 ----------------
 
@@ -425,8 +463,8 @@ These rules make the gating safe:
   four cycles after, so the core side of the queue (read pointer, fill,
   write-pointer synchronizer) and the reader are reset on those edges.
 * An SPI access runs the data clock on its access edge, where a status
-  counter may be cleared, and the read multiplexer reads the data
-  registers as they stand.
+  counter may be cleared or restarted, and the read multiplexer reads the
+  data registers as they stand.
 
 Each gate is a ``clock_gate`` (``sg13g2_slgcp_1``) whose test enable is
 ``test_mode``, so every gate is open in test mode. The enables come
@@ -508,6 +546,48 @@ netlist has 30,772 synthesized cells (7,017 flops and 405 clock gates).
 The floorplan keeps the core of the freeze, 1,764.48 um, so the die stays
 2,466 um square, and the utilization check reads 52.29% at the start
 (runs r16 and r18).
+
+Release 1.1
+-----------
+
+Release 1.0 is commit 1fa99e2, run r21. Release 1.1 adds the counter read
+with restart (``CLEAR_ON_READ``, Registers and status counters). A
+counter cleared only by a write loses every occurrence between the core
+cycle of its read and that of the clearing write, a second transfer at
+least 6.5 us later at 10 MHz, and those of the write's own cycle. A host
+that polls the error counters therefore undercounts them when errors are
+frequent. With ``CLEAR_ON_READ`` at 0, its reset value, the chip behaves
+exactly as release 1.0.
+
+Release 1.1 is made as an ECO on the database of release 1.0. The frozen
+RTL, scripts and database of release 1.0 stay as they are, so make still
+rebuilds release 1.0 exactly. The changes to the RTL, model, testbench and
+cases are one patch, ``eco/counter_clear_on_read.patch``, which
+``make eco1-source`` applies to a copy in ``build/kasos_efc_eco1/source``.
+The patched RTL is synthesized by the same script, and that netlist is the
+reference for equivalence.
+
+The ECO starts from the last database of release 1.0 before filler cells,
+because the final one has no free site (DR-18). The change is patched in
+at the register inputs. The release's D cones stay, one cell per counter
+bit selects the step on a read restart, and the seven restart decodes, the
+clock-gate enables, the ``CONTROL`` read-back bit and the new flop are
+added (DR-19). Every start cell is locked. The new flop joins the scan
+chain that holds its ``core_regs`` neighbours and the nearest
+``core_regs`` clock leaf, only the touched nets are rerouted, and filler
+cells, fill, seal ring and GDS follow as in the base flow. Release 1.1 is
+the ECO database, and its views come from it.
+
+Level ``kasos_efc_eco1`` (``signoff/kasos_efc_eco1.toml``, design file
+``eco/kasos_efc_eco1.json``) signs it off against the same locked limits.
+Its own targets are:
+
+* at most 300 cells added besides filler cells;
+* no start cell moved or removed (the ``[frozen]`` table against the
+  release's last database before filler cells);
+* the verdict of release 1.0, with its own ``top_layer`` row in
+  ``signoff/pending`` (DR-21);
+* every own check passing on the ECO database.
 
 Floorplan
 ---------
@@ -1093,6 +1173,14 @@ lane, in order, with the model.
      - Idle and wake-up. A false packet early in a long idle gap, then triggers (DR-15). Triggers alone after 5 us of idle, at eight phases of the frame slot. SPI writes and reads while nothing else runs. Each lane's soft reset pulsed during long idle, then traffic on that lane (DR-13). Then 64 steps in which one lane answers with a wrong tag (mismatch) and sends the right fragment later (late), with the late fragment one core cycle earlier against the frame slot at each step, so that a counted error meets the end of activity at every offset.
    * - ``wakecycle``
      - The cycle that a trigger loses when it wakes ``core_data``. Every lane answers before its trigger, so each reader holds the header when the event opens. The trigger steps one core cycle against the frame slot 64 times with the core idle, and 64 times with lane 0 receiving its answer to the next trigger, which keeps the data clock running. For each sweep the testbench finds the least lead before a frame close with which the event still leaves at that close (27 core cycles stopped, 26 running, counted from the first ``clk_core`` edge after the trigger's ``clk_bc`` edge) and requires the two to differ by exactly one.
+   * - ``clearread``
+     - Release 1.1. Counter reads with ``CLEAR_ON_READ`` set in traffic, whose values must add up to the model's count of every occurrence. Six rounds of bursts: 36 triggers with no answer (24 overflows, then every lane's timeout of each event, then the answers, dropped as late), 12 triggers answered on every lane with a tag of no open event (mismatch) and then with the right one (late), and 12 answered with header parity errors. Lanes answer in pairs three core cycles apart, so a counter steps in every third cycle of a burst, by two lanes in four of six. Three more rounds hold truncation raised while lanes 0 to 3 fill their queues and send 13 fragments each that are dropped, with the events of those fragments two ``clk_bc`` cycles apart. Each read's access edge lands in a burst of its counter, at six phases one core cycle apart (three for ``TRUNCATED_COUNT``), so that for every counter some read restarts it with a step of that cycle, of several lanes where the counter counts lanes.
+   * - ``clearidle``
+     - Release 1.1. The counters moved as in ``status``, then each read twice in long idle with ``CLEAR_ON_READ`` set: its count, then 0, with ``core_data`` stopped between the reads (DR-17). The bit cleared and set between reads, reads of other addresses (the counters' neighbours and their aliases on other pages), a write clear, and counter reads cut after the 7th, 8th and 9th rising edge of ``spi_sck`` (DR-20).
+   * - ``clearresets``
+     - Release 1.1. A lane soft reset (lanes 0, 4, 9) that marks its lane missing, with ``MISSING_COUNT`` read and restarted by the first access after the release. The command receiver and the uplink held and released with ``CLEAR_ON_READ`` kept. ``rst_n`` in idle, then the bit set by the first access and a restart by the second, with a trigger in the first cycle allowed. ``rst_n`` during a counter read after its 8th rising edge, after which the bit reads 0 and reads leave the counter until it is set again.
+   * - ``saturation``
+     - Release 1.1. ``OVERFLOW_COUNT`` driven to 0xFFFF by a train of triggers in every ``clk_bc`` cycle while the uplink hold keeps the table full, with 100 more after it saturates. It reads 0xFFFF, then with ``CLEAR_ON_READ`` set 0xFFFF, 0 and the count of five more triggers. The held events then leave, each missing on every lane. At 1.64 ms of traffic it is the longest case.
 
 A run plays one case or several in turn (``+test=idle,wakeup``), each
 from its own chip reset. ``+rx_ppm`` sets the frequency offset of
@@ -1103,6 +1191,17 @@ one for each. ``design.json`` holds the twelve runs. Ten play the cases
 above at the nominal grids (``rx_clk`` at 6.1 ns, ``clk_bc`` at 7.3 ns),
 and two repeat ``workload`` and ``wakeup`` with ``rx_clk`` 300 ppm fast
 and 300 ppm slow, each case at its own pair of start phases.
+
+Release 1.1 keeps the twelve runs in ``eco/kasos_efc_eco1.json``, each
+with ``+cases=`` pointing at the patched cases in
+``build/kasos_efc_eco1/source/tests/cases``. Its four cases join runs that
+play at the nominal grids: ``errors,status,clearidle``,
+``resets,idleresets,uplink,clearresets``, ``flags,saturation`` and
+``fullqueue,clearread``. A trigger train (one trigger in each ``clk_bc``
+cycle) is one record, and the testbench adds up the values of reads that
+are checked by their sum (``tests/cases/README.rst``). With
+``CLEAR_ON_READ`` at 0 the patched model writes every case of release 1.0
+as before, except that reads of ``CONTROL`` now also compare bit 2.
 
 The clock controllers have a testbench of their own
 (``tb/clock_controller_tb.sv``, ``scripts/check_controllers.sh``), which
@@ -1122,6 +1221,13 @@ was examined, and none changes what the ports show:
   entry is written when its event opens;
 * the tie-breaks of merge nodes 1 and 3 between two equally full inputs,
   because the interleaving of lanes is free.
+
+Level ``kasos_efc_eco1`` draws its mutants from the patched RTL and
+catches 26 of 30 and 18 of 20. Its six survivors are the four resets
+above, the tie-break of merge node 1, and lane receiver 3's ``in_packet``
+stuck at 1 where it enables ``cluster_done``. That term changes nothing,
+because ``field`` is ``FIELD_CLUSTER`` only while ``receiving`` is 1. The
+release 1.0 cases alone leave the same six on the patched RTL.
 
 The mutants that keep ``core_data`` running (its request stuck at 1, or a
 lane's busy level that never falls) change only the one core cycle that
