@@ -69,11 +69,11 @@
       "+test=latency +cases=build/kasos_efc_eco1/source/tests/cases",
       "+test=idle,wakeup,wakecycle +cases=build/kasos_efc_eco1/source/tests/cases",
       "+test=overload +cases=build/kasos_efc_eco1/source/tests/cases",
-      "+test=errors,status +cases=build/kasos_efc_eco1/source/tests/cases",
-      "+test=resets,idleresets,uplink +cases=build/kasos_efc_eco1/source/tests/cases",
-      "+test=flags +cases=build/kasos_efc_eco1/source/tests/cases",
+      "+test=errors,status,clearidle +cases=build/kasos_efc_eco1/source/tests/cases",
+      "+test=resets,idleresets,uplink,clearresets +cases=build/kasos_efc_eco1/source/tests/cases",
+      "+test=flags,saturation +cases=build/kasos_efc_eco1/source/tests/cases",
       "+test=align,bcoffset +cases=build/kasos_efc_eco1/source/tests/cases",
-      "+test=fullqueue +cases=build/kasos_efc_eco1/source/tests/cases",
+      "+test=fullqueue,clearread +cases=build/kasos_efc_eco1/source/tests/cases",
       "+test=registers +cases=build/kasos_efc_eco1/source/tests/cases",
       "+test=workload,wakeup +rx_ppm=300 +rx_phase_ns=1.3,9.8 +bc_phase_ns=19.6,3.1 +cases=build/kasos_efc_eco1/source/tests/cases",
       "+test=workload,wakeup +rx_ppm=-300 +rx_phase_ns=11.2,3.7 +bc_phase_ns=12.9,23.4 +cases=build/kasos_efc_eco1/source/tests/cases"
