@@ -328,7 +328,7 @@ own-checks:
 # Release 1.1: ECO 1 (counters read and restarted in one access) on the release 1.0 database. The frozen RTL,
 # model, bench and cases are copied to build/kasos_efc_eco1/source and patched there; the patched RTL is
 # synthesized by the same script, and that netlist is the reference for equivalence.
-ECO1_DIR := build/$(DESIGN)_eco1
+ECO1_DIR ?= build/$(DESIGN)_eco1
 ECO1_SOURCE := $(ECO1_DIR)/source
 ECO1_PATCH := eco/counter_clear_on_read.patch
 ECO1_FROZEN := $(RTL) $(sort $(wildcard model/*.py tb/*.sv)) $(sort $(shell find tests -type f ! -name '*.pyc'))
@@ -422,10 +422,11 @@ $(ECO1_DIR)/stamps/views.$(ECO1_VIEWS_KEY): | $(ECO1_DIR)/stamps/finish.$(ECO1_F
 	$(call write_views,$(ECO1_DIR))
 	touch $@
 
-# the own checks on the ECO database, each in a work folder of the ECO's; the reset check simulates the patched RTL
+# the own checks on the ECO database, each in a work folder of the ECO's; the reset check simulates the patched RTL,
+# and utilization starts from the release's floorplan
 eco1-own-checks:
 	@BUILD_DIR=$(ECO1_DIR) SCAN_BUILD=$(ECO1_DIR)/scan POWER_BUILD=$(ECO1_DIR)/power RESET_X_BUILD=$(ECO1_DIR)/reset_x \
-	  RESET_X_RTL=$(ECO1_SOURCE)/rtl CONTROLLER_BUILD=$(ECO1_DIR)/controllers \
+	  RESET_X_RTL=$(ECO1_SOURCE)/rtl CONTROLLER_BUILD=$(ECO1_DIR)/controllers FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb \
 	  $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) own-checks
 
 eco1-signoff: eco1

@@ -40,9 +40,11 @@ try {
   source flow/kasos_efc/setup.tcl
   source scripts/stage_database.tcl
   set final_stage [newest_stage 3_place]
-  set rows [list [list 2_floorplan {*}[utilization $build_dir/2_floorplan.odb]] \
+  # an ECO keeps the floorplan of the build it started from
+  set floorplan [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build_dir/2_floorplan.odb"}]
+  set rows [list [list 2_floorplan {*}[utilization $floorplan]] \
     [list $final_stage {*}[utilization $build_dir/$final_stage.odb]]]
-  puts "databases   $build_dir/2_floorplan.odb and $build_dir/$final_stage.odb ([stage_remark $final_stage])"
+  puts "databases   $floorplan and $build_dir/$final_stage.odb ([stage_remark $final_stage])"
   puts ""
   puts [format "%-12s %8s %12s %7s %12s %12s %8s" stage cells cell_um2 macros macro_um2 core_um2 percent]
   foreach row $rows {

@@ -16,8 +16,21 @@ gds = "build/kasos_efc_eco1/6_final.gds"
 [frozen]
 start = "build/kasos_efc/5_eco_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO 1 adds the CLEAR_ON_READ register, which joins the core_regs clock tree and a scan chain"
+except = ["u_register_file.clear_on_read_reg"]
+reason = "ECO 1 adds the CLEAR_ON_READ register (CONTROL bit 2), a new sink on a core_regs clock leaf, in the scan chain behind command_reset"
+
+# the ECO's own targets: at most 300 cells added besides filler cells, and no start cell moved or removed
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

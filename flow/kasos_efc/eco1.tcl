@@ -81,13 +81,45 @@ proc move_load {iterm net} {
   $iterm connect $net
 }
 
+# sign-off's fanout bar
+set max_fanout 8
+proc fanout {net} {
+  return [llength [lsearch -all -inline [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]]
+}
+
+# the scan data pin that a flop's output feeds directly, if any
+proc scan_successor {flop} {
+  foreach iterm [[net_of $flop Q] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ($master eq "sg13g2_dllrq_1" && $pin eq "D")} {
+      lappend found $iterm
+    }
+  }
+  return [expr {[info exists found] ? $found : {}}]
+}
+
+# the net that a chain of buffers starts from
+proc buffered_root {net} {
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [net_of [$driver getInst] A]
+  }
+  return $net
+}
+
 # sources
-set regs_active [output_net [register u_register_file.regs_active_reg] Q]
+# regs_active resets to 1, so synthesis holds it inverted in a flop that resets to 0
+set regs_active_n [output_net [register u_register_file.regs_active_reg] Q]
 set held_write [output_net [register u_register_file.held_write_reg] Q]
 set held_data [output_net [register {u_register_file.held_data[2]_reg}] Q]
 set decode_points {}
 foreach bit {0 1 2 3 4 5 6} {
   set flop [register "u_register_file.held_address\[$bit\]_reg"]
+  set address_flop($bit) $flop
   set address_q($bit) [output_net $flop Q]
   lappend decode_points [center $flop]
 }
@@ -123,23 +155,35 @@ set clear_on_read [odb::dbNet_create $block u_register_file.clear_on_read]
 $clear_on_read setSigType SIGNAL
 [$flop findITerm Q] connect $clear_on_read
 [$flop findITerm CLK] connect $leaf
-foreach pin {RESET_B SCE} {
-  [$flop findITerm $pin] connect [net_of $neighbour $pin]
-}
 $flop setLocation {*}$flop_at
 $flop setPlacementStatus PLACED
 lappend added [list u_register_file.clear_on_read_reg [$flop_master getName]]
 
+# reset and scan enable from the nearest register that has room on the same buffered net as the neighbour's
+foreach pin {RESET_B SCE} {
+  set root [buffered_root [net_of $neighbour $pin]]
+  set best ""
+  set nearest -1
+  foreach inst [$block getInsts] {
+    set net [net_of $inst $pin]
+    if {$net eq "NULL" || ![is_flop $inst] || [fanout $net] >= $max_fanout || [buffered_root $net] ne $root} continue
+    lassign [center $inst] x y
+    set distance [expr {abs($x - [lindex $flop_at 0]) + abs($y - [lindex $flop_at 1])}]
+    if {$nearest < 0 || $distance < $nearest} {
+      set nearest $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    fatal "no $pin net from [$root getName] with room"
+  }
+  [$flop findITerm $pin] connect $best
+  puts "$pin from [$best getName]"
+}
+
 # scan: the flop follows its neighbour, and the neighbour's successor now follows the flop
 set neighbour_q [output_net $neighbour Q]
-set successors {}
-foreach iterm [$neighbour_q getITerms] {
-  set master [[[$iterm getInst] getMaster] getName]
-  set pin [[$iterm getMTerm] getName]
-  if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ($master eq "sg13g2_dllrq_1" && $pin eq "D")} {
-    lappend successors $iterm
-  }
-}
+set successors [scan_successor $neighbour]
 if {[llength $successors] != 1} {
   fatal "[$neighbour getName] has [llength $successors] scan successors on its own output"
 }
@@ -150,10 +194,19 @@ move_load $successor $clear_on_read
 
 # address buffers
 # held_address[2] starts the release's worst setup path (SPI read multiplexer), so each address bit gets one buffer
-# and the decodes load that instead.
+# and the decodes load that instead. A flop already at the fanout bar hands its scan successor to the buffer.
 foreach bit {0 1 2 3 4 5 6} {
-  set address($bit) [add_cell eco1_address_$bit sg13g2_buf_1 [list A $address_q($bit) X new] [center [register "u_register_file.held_address\[$bit\]_reg"]]]
+  set address($bit) [add_cell eco1_address_$bit sg13g2_buf_1 [list A $address_q($bit) X new] [center $address_flop($bit)]]
+  if {[fanout $address_q($bit)] > $max_fanout} {
+    set successor [scan_successor $address_flop($bit)]
+    if {[llength $successor] != 1} {
+      fatal "held_address\[$bit\] is over the fanout bar and has no single scan successor"
+    }
+    move_load $successor $address($bit)
+    puts "scan successor of held_address\[$bit\] moved behind its buffer"
+  }
 }
+set regs_active [add_cell eco1_regs_active sg13g2_inv_1 [list A $regs_active_n Y new] $decode_at]
 
 # restart decodes: regs_active, no write, CLEAR_ON_READ, address 0x22 + k
 set low_zero [add_cell eco1_page_low sg13g2_nor3_1 [list A $address(6) B $address(4) C $held_write Y new] $decode_at]
@@ -166,17 +219,18 @@ set zero_10 [add_cell eco1_zero_10 sg13g2_nor2_1 [list A $address(1) B $address(
 set zero_210 [add_cell eco1_zero_210 sg13g2_nor3_1 [list A $address(2) B $address(1) C $address(0) Y new] $decode_at]
 set base_4 [add_cell eco1_counter_read_4 sg13g2_and3_1 [list A $base B $address_n(3) C $address(2) X new] $decode_at]
 set restart_inputs [list \
-  [list sg13g2_and4_2 A $base B $zero_32 C $address(1) D $address_n(0)] \
-  [list sg13g2_and4_2 A $base B $zero_32 C $address(1) D $address(0)] \
-  [list sg13g2_and2_2 A $base_4 B $zero_10] \
-  [list sg13g2_and3_2 A $base_4 B $address_n(1) C $address(0)] \
-  [list sg13g2_and3_2 A $base_4 B $address(1) C $address_n(0)] \
-  [list sg13g2_and3_2 A $base_4 B $address(1) C $address(0)] \
-  [list sg13g2_and3_2 A $base B $address(3) C $zero_210]]
+  [list sg13g2_and4_1 A $base B $zero_32 C $address(1) D $address_n(0)] \
+  [list sg13g2_and4_1 A $base B $zero_32 C $address(1) D $address(0)] \
+  [list sg13g2_and2_1 A $base_4 B $zero_10] \
+  [list sg13g2_and3_1 A $base_4 B $address_n(1) C $address(0)] \
+  [list sg13g2_and3_1 A $base_4 B $address(1) C $address_n(0)] \
+  [list sg13g2_and3_1 A $base_4 B $address(1) C $address(0)] \
+  [list sg13g2_and3_1 A $base B $address(3) C $zero_210]]
 
 # counters
-# counter_value[16 k + i] is counter k; its step is registered, one bit for overflow and truncated, 4 for mismatch,
-# missing and late, 5 for parity, 12 for dropped.
+# Counter k (address 0x22 + k) has a registered step, one bit for overflow and truncated, 4 for mismatch, missing
+# and late, 5 for parity, 12 for dropped. The flattened array counter_value holds the counters in 16-bit slices,
+# and the slice of counter k is the one whose bit 0 has bit 0 of that step in its D cone.
 set steps {
   {u_register_file.overflow_step_reg}
   {u_register_file.mismatch_step[0]_reg u_register_file.mismatch_step[1]_reg u_register_file.mismatch_step[2]_reg u_register_file.mismatch_step[3]_reg}
@@ -186,12 +240,53 @@ set steps {
   {u_register_file.dropped_step[0]_reg u_register_file.dropped_step[1]_reg u_register_file.dropped_step[2]_reg u_register_file.dropped_step[3]_reg u_register_file.dropped_step[4]_reg u_register_file.dropped_step[5]_reg u_register_file.dropped_step[6]_reg u_register_file.dropped_step[7]_reg u_register_file.dropped_step[8]_reg u_register_file.dropped_step[9]_reg u_register_file.dropped_step[10]_reg u_register_file.dropped_step[11]_reg}
   {u_register_file.truncated_step_reg}
 }
+proc in_cone {net target depth} {
+  set frontier [list $net]
+  set seen [dict create]
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq $target} {
+        return 1
+      }
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [is_flop [$driver getInst]]} continue
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+for {set counter 0} {$counter < 7} {incr counter} {
+  set step_0 [output_net [register [lindex $steps $counter 0]] Q]
+  set slices {}
+  for {set slice 0} {$slice < 7} {incr slice} {
+    set d_net [net_of [register "u_register_file.counter_value\[[expr {16 * $slice}]\]_reg"] D]
+    if {[in_cone $d_net $step_0 8]} {
+      lappend slices $slice
+    }
+  }
+  if {[llength $slices] != 1} {
+    fatal "counter $counter: bit 0 of its step reaches the slices {$slices}"
+  }
+  set slice_of($counter) [lindex $slices 0]
+  puts "counter $counter (address [format 0x%02X [expr {0x22 + $counter}]]) is counter_value\[[expr {16 * $slice_of($counter) + 15}]:[expr {16 * $slice_of($counter)}]\]"
+}
+
 set gate_count 0
 for {set counter 0} {$counter < 7} {incr counter} {
+  set slice $slice_of($counter)
   set flops {}
   set points {}
   for {set bit 0} {$bit < 16} {incr bit} {
-    set flop_inst [register "u_register_file.counter_value\[[expr {16 * $counter + $bit}]\]_reg"]
+    set flop_inst [register "u_register_file.counter_value\[[expr {16 * $slice + $bit}]\]_reg"]
     lappend flops $flop_inst
     lappend points [center $flop_inst]
   }
@@ -199,17 +294,24 @@ for {set counter 0} {$counter < 7} {incr counter} {
   set restart [add_cell eco1_restart_$counter [lindex $restart_inputs $counter 0] \
     [concat [lrange [lindex $restart_inputs $counter] 1 end] [list X new]] $restart_at]
 
+  # two buffers take eight bits each, within the fanout bar
+  foreach half {0 1} {
+    set half_points [lrange $points [expr {8 * $half}] [expr {8 * $half + 7}]]
+    set restart_half($half) [add_cell eco1_restart_${counter}_$half sg13g2_buf_2 [list A $restart X new] [mean $half_points]]
+  }
+
   # one cell a bit in front of D: the step on a restart, else the release's next value
   set step_regs [lindex $steps $counter]
   foreach flop_inst $flops bit [lsearch -all $flops *] {
     set d_pin [$flop_inst findITerm D]
     set next [$d_pin getNet]
-    set name eco1_select_[expr {16 * $counter + $bit}]
+    set name eco1_select_[expr {16 * $slice + $bit}]
     if {$bit < [llength $step_regs]} {
       set step [output_net [register [lindex $step_regs $bit]] Q]
-      set selected [add_cell $name sg13g2_mux2_1 [list A0 $next A1 $step S $restart X new] [center $flop_inst]]
+      set selected [add_cell $name sg13g2_mux2_1 [list A0 $next A1 $step S $restart_half([expr {$bit / 8}]) X new] \
+        [center $flop_inst]]
     } else {
-      set selected [add_cell $name sg13g2_nor2b_1 [list A $restart B_N $next Y new] [center $flop_inst]]
+      set selected [add_cell $name sg13g2_nor2b_1 [list A $restart_half([expr {$bit / 8}]) B_N $next Y new] [center $flop_inst]]
     }
     move_load $d_pin $selected
   }
