@@ -231,15 +231,20 @@ check-views:
 PAD_TIMINGS := func:slow func:fast shift:slow shift:fast
 PAD_FILES := $(foreach timing,$(PAD_TIMINGS),$(REPORTS)/pads_$(subst :,_,$(timing)).tsv)
 .PHONY: pad-table
-pad-table: views
+define pad_table
 	@test -n "$(RUN)" || { echo "make pad-table needs RUN, the run that made the final database (RUN=r12)"; exit 1; }
 	@for timing in $(PAD_TIMINGS); do \
 	  IFS=: read mode corner <<< "$$timing"; \
-	  log=$(BUILD_DIR)/pad_table_$${mode}_$$corner.log; \
-	  MODE=$$mode CORNER=$$corner THREADS=2 OUTPUT=$(REPORTS)/pads_$${mode}_$$corner.tsv \
+	  log=$(1)/pad_table_$${mode}_$$corner.log; \
+	  BUILD_DIR=$(1) MODE=$$mode CORNER=$$corner THREADS=2 OUTPUT=$(1)/reports/pads_$${mode}_$$corner.tsv \
 	    openroad -no_init -exit scripts/pad_table.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	done
-	$(PYTHON_EXE) scripts/pad_table.py --run $(RUN) --views $(VIEWS_DIR) --doc doc/integration.rst $(PAD_FILES)
+	$(PYTHON_EXE) scripts/pad_table.py --run $(RUN) --target $(2) --views $(1)/views --doc doc/integration.rst \
+	  $(subst $(REPORTS),$(1)/reports,$(PAD_FILES))
+endef
+
+pad-table: views
+	$(call pad_table,$(BUILD_DIR),pad-table)
 
 # Sign-off reads the paths in signoff/$(DESIGN).toml and signoff/$(DESIGN)_eco1.toml, so it runs on the default build
 # folder only. Release 1.0 is signed off first, with its views and own checks beside it, and the ECO is built
@@ -431,3 +436,11 @@ eco1-own-checks:
 
 eco1-signoff: eco1
 	signoff run signoff/$(DESIGN)_eco1.toml -j 8 --record --out build/signoff/$(DESIGN)_eco1_make
+
+# the pad table and the layout picture of release 1.1
+.PHONY: eco1-pad-table eco1-layout-image
+eco1-pad-table: eco1-views
+	$(call pad_table,$(ECO1_DIR),eco1-pad-table)
+
+eco1-layout-image: eco1
+	klayout -zz -r flow/lib/gds_image.py -rd input=$(ECO1_DIR)/6_final.gds -rd output=doc/layout_release_1_1.png -rd size=1000

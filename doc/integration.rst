@@ -759,6 +759,14 @@ and the data in bits 15:0. The register map is in the interface manual
   the write, also while truncation is active.
 * Any write to a counter (0x22 to 0x28) clears it, and occurrences in the
   cycle of the write are lost.
+* From release 1.1, ``CONTROL`` bit 2 (``CLEAR_ON_READ``, 0 after
+  ``rst_n``) makes every counter read restart its counter in the same
+  access, so the values read add up to every occurrence until a counter
+  saturates. A host that polls the counters sets the bit once after
+  reset and then only reads. A counter read that reaches the 8th rising
+  edge of ``spi_sck`` restarts the counter even if ``spi_cs_n`` cuts it
+  short, and that count is lost, so a host must not cut a counter read
+  short while the bit is set. Any write to ``CONTROL`` also writes bit 2.
 * ``CONTROL`` bit 1 holds the uplink at frame boundaries, from the first
   boundary at least two core cycles after the write. ``up_clk_out`` runs on
   and ``up_data`` stays low. Bit 0 holds the command deframer in soft reset

@@ -129,6 +129,7 @@ def list_table(title, widths, header, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True)
+    parser.add_argument("--target", default="pad-table")
     parser.add_argument("--views", required=True)
     parser.add_argument("--doc", required=True)
     parser.add_argument("measurements", nargs="+")
@@ -151,7 +152,7 @@ def main():
             signal_rows.append(signal_row(pad, mode, constraints[mode], kinds, slacks))
 
     block = [BEGIN, "",
-             f"Written by ``make pad-table RUN={arguments.run}`` (``scripts/pad_table.tcl`` and "
+             f"Written by ``make {arguments.target} RUN={arguments.run}`` (``scripts/pad_table.tcl`` and "
              f"``scripts/pad_table.py``) from the final database of run {arguments.run}.", ""]
     block += list_table("Signal pads", [12, 6, 12, 16, 5, 12, 14, 14, 9],
                         ["Pad", "Side", "Centre x, y (um)", "Cell", "Dir", "Clock", "Budget (ns)",
