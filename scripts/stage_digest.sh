@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+
+fail() {
+    echo "stage_digest: $1" >&2
+    exit 1
+}
+
+[ $# -ge 1 ] && [ $# -le 2 ] || fail "usage: stage_digest.sh BUILD_FOLDER [LAST_STAGE]"
+build=$1
+last=${2:-6_final}
+[ -d "$build" ] || fail "no build folder $build"
+command -v openroad > /dev/null || fail "openroad not found"
+
+# stage outputs in flow order
+stages="1_synth 2_floorplan 3_place 4_1_tree 4_2_setup 4_3_capture 4_4_hold 4_5_shift 4_6_capture 4_cts 5_1_grt
+  5_route $(printf '5_eco_%d ' $(seq 1 11)) 5_eco 5_eco_electrical $(printf '5_hold_%d ' $(seq 1 5)) 5_eco_final 6_final"
+wanted=()
+for stage in $stages; do
+    wanted+=("$stage")
+    [ "$stage" = "$last" ] && break
+done
+[ "${wanted[-1]}" = "$last" ] || fail "unknown stage $last"
+
+for stage in "${wanted[@]}"; do
+    file=$build/$stage.odb
+    [ "$stage" = 1_synth ] && file=$build/1_synth.v
+    [ -s "$file" ] || fail "missing database $file"
+done
+
+scratch=$(mktemp -d) || fail "cannot create a scratch folder"
+trap 'rm -rf "$scratch"' EXIT
+
+# one openroad session reads every database
+touch "$scratch/table"
+openroad -python -exit "$(dirname "$0")/stage_digest.py" "$build" "$scratch" "$scratch/table" "${wanted[@]}" \
+    > "$scratch/log" 2>&1
+status=$?
+finished=$(( $(grep -c . "$scratch/table") - 1 ))
+if [ $status -ne 0 ] || [ $finished -ne ${#wanted[@]} ]; then
+    cat "$scratch/table"
+    grep -m1 '^stage_digest:' "$scratch/log" >&2 \
+        || grep -m1 -E 'what\(\)|Error|ERROR' "$scratch/log" >&2
+    [ $finished -lt 0 ] && finished=0
+    fail "openroad stopped with exit $status at ${wanted[$finished]:-the end of the table}"
+fi
+cat "$scratch/table"
