@@ -7,6 +7,7 @@ import odb
 
 build_dir, scratch, table_path = sys.argv[1:4]
 stages = sys.argv[4:]
+eco = "5_eco1_change" in stages
 
 
 class DigestError(Exception):
@@ -149,9 +150,11 @@ def next_session(stage):
         return "5_eco_electrical"
     if stage == "5_eco_electrical":
         return "5_hold_1"
-    match = re.fullmatch(r"5_(eco|hold)_(\d+)", stage)
+    if stage == "5_eco1_change":
+        return "5_eco1_1"
+    match = re.fullmatch(r"5_(eco|hold|eco1)_(\d+)", stage)
     if match:
-        last = 11 if match.group(1) == "eco" else 5
+        last = {"eco": 11, "hold": 5, "eco1": 6}[match.group(1)]
         index = int(match.group(2))
         return f"5_{match.group(1)}_{index + 1}" if index < last else None
     return None
@@ -177,8 +180,8 @@ def figures(stage):
             raise DigestError(f"{stage}.log is missing")
         return found
     if stage == "5_eco_final":
-        return figures("5_hold_5")
-    if re.fullmatch(r"5_(eco|hold)_\d+", stage):
+        return figures("5_eco1_6" if eco else "5_hold_5")
+    if re.fullmatch(r"5_(eco|hold|eco1)_\d+", stage):
         found = routed_figures(stage)
         if found is None:
             raise DigestError(f"{stage}.log is missing")

@@ -12,9 +12,12 @@ last=${2:-6_final}
 [ -d "$build" ] || fail "no build folder $build"
 command -v openroad > /dev/null || fail "openroad not found"
 
-# stage outputs in flow order
+# stage outputs in flow order; an ECO folder (release 1.1) starts from the release's database
 stages="1_synth 2_floorplan 3_place 4_1_tree 4_2_setup 4_3_capture 4_4_hold 4_5_shift 4_6_capture 4_cts 5_1_grt
   5_route $(printf '5_eco_%d ' $(seq 1 11)) 5_eco 5_eco_electrical $(printf '5_hold_%d ' $(seq 1 5)) 5_eco_final 6_final"
+if [ -e "$build/5_eco1_change.odb" ]; then
+    stages="1_synth 5_eco1_change $(printf '5_eco1_%d ' $(seq 1 6)) 5_eco_final 6_final"
+fi
 wanted=()
 for stage in $stages; do
     wanted+=("$stage")
