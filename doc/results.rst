@@ -284,3 +284,12 @@ Run r12, before the second idle-power design, drew 6.986 of 26.410 mW in
 idle (26.5%), with no false packet in its idle run. Most of it was in
 ``core_ao``, which then clocked 994 registers and drew 4.18 mW in idle,
 against 54 registers and 0.74 mW in run r20.
+
+Release 1.1 draws the same power within 0.01 mW. ``make eco1-own-checks``
+in run r22, with the same two runs of the release 1.0 testbench on the
+final netlist of the ECO database, gave 2.846 mW in idle against
+25.140 mW at full load (11.3%). The ECO adds one register on a
+``core_regs`` clock leaf (252 registers below ``u_gate_core_regs``
+against 251) and 165 other cells, most of them one in front of each
+counter bit, and neither run sets ``CLEAR_ON_READ``.
+
