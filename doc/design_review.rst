@@ -127,31 +127,31 @@ sign-off checks on the ECO database.
      - serious
      - The ECO drives the enable of each counter's clock gates and their copies from write clear, read restart or a non-zero step. The gate cells stay where they are.
      - bench case ``clearidle`` (each counter read twice in long idle, its count and then 0), at gate level on the ECO netlist by the gatesim check of ``kasos_efc_eco1``; its equiv check (ECO netlist against the patched RTL's netlist)
-     - ``clearidle`` passes on the patched RTL; gatesim and equiv not yet run
+     - passes: ``clearidle`` on the patched RTL and, in run r22, at gate level on the ECO netlist (gatesim, 24 of 24 items); equiv proves every counter bit of the ECO netlist against the patched RTL's netlist (r22)
    * - DR-18
      - The finish stage fills every free site with filler cells before it saves the final database. An ECO that starts there cannot place its flop or a hold buffer without removing filler cells, and each one removed is a start cell removed, which fails the frozen placement.
      - serious
      - The ECO and its ``[frozen]`` start are the release's last database before filler cells (``5_eco_final.odb``). Filler cells are placed again after the change, and the cell target counts cells added besides filler cells.
      - frozen check of ``kasos_efc_eco1`` (placement, clock_tree) and its ``cells_added`` figure
-     - not yet run
+     - passes in run r22: frozen 7 of 7 items, 166 cells added besides filler cells, none removed or moved
    * - DR-19
      - After resynthesis the gate names differ, so copying the fan-in cones of the changed registers brings in the seven saturating adders and a slice of the read multiplexer, about 270 cells before the flop and hold buffers, against 300 allowed.
      - serious
      - The change is patched in at the register inputs. The release's D cones stay, one cell per counter bit selects the step on a read restart, and the restart decodes, gate enables, read-back bit and flop are added.
      - ``cells_added`` figure of ``kasos_efc_eco1`` against its target of 300; its equiv check
-     - not yet run
+     - passes in run r22: 166 cells added, equiv 6 of 6 items
    * - DR-20
      - The SPI port toggles its request on the 8th rising edge of ``spi_sck``. The host reads 0x25 and raises ``spi_cs_n`` just after that edge: the core takes the request and restarts ``LATE_COUNT``, the value is never shifted out, and the manual's sentence that a transfer cut short writes nothing is false.
      - minor
      - The interface manual states that a counter read that reaches the 8th rising edge restarts its counter even if cut short (SPI, Where requests meet), and its sentence on cut transfers covers writes. The model restarts the counter for every read of 8 bits or more.
      - bench case ``clearidle`` (counter reads cut after the 7th, 8th and 9th rising edge, each followed by a full read)
-     - passes on the patched RTL
+     - passes on the patched RTL and, in run r22, on the ECO netlist (gatesim)
    * - DR-21
      - The pending row of the routing ``top_layer`` item is keyed to level ``kasos_efc``. The ECO level keeps the same 40 bond pads on TopMetal2, so its item fails with no row, and its verdict is FAIL, not the release's OPEN.
      - minor
      - A ``kasos_efc_eco1`` row in ``signoff/pending`` with the same 'tool:' reason and the same stand-in check.
      - the verdict of ``kasos_efc_eco1``
-     - not yet run; the row is not in ``signoff/pending`` yet
+     - passes in run r22: ``SIGNOFF OPEN`` with the ``top_layer`` item alone open, on the ``kasos_efc_eco1`` 'tool:' row
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious

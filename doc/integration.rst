@@ -9,11 +9,15 @@ placing the chip on the hybrid, bonding it, bringing it up and testing it.
 Coordinates are in um from the lower left corner of the die seen from
 above, as in the GDS. Every figure names the run that made it. The
 hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC) are listed in
-the README. The figures here come from the final database and views of
-run r20 at commit 6475c47. The release run r21 (commit 1fa99e2, which
-adds the controller and reset checks to ``make signoff`` and changes no
-flow input) rebuilt the same database, with the same DEF and the same
-sign-off and own-check figures.
+the README. The pad table and Status give release 1.1, measured on the
+final database and views of run r22. The other figures are those of
+release 1.0, from the final database and views of run r20 at commit
+6475c47. The release run r21 (commit 1fa99e2, which adds the controller
+and reset checks to ``make signoff`` and changes no flow input) rebuilt
+the same database, with the same DEF and the same sign-off and own-check
+figures, and so did r22. Release 1.1 keeps release 1.0's pads, outline,
+placement and clock tree, and where its own figures differ, Status and the
+README give both.
 
 Pads
 ----
@@ -33,7 +37,7 @@ output with the board's 5 pF.
 
 .. pad table begin
 
-Written by ``make pad-table RUN=r20`` (``scripts/pad_table.tcl`` and ``scripts/pad_table.py``) from the final database of run r20.
+Written by ``make eco1-pad-table RUN=r22`` (``scripts/pad_table.tcl`` and ``scripts/pad_table.py``) from the final database of run r22.
 
 .. list-table:: Signal pads
    :header-rows: 1
@@ -163,7 +167,7 @@ Written by ``make pad-table RUN=r20`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +25.845, +0.341
+     - +25.846, +0.340
      - sg13g2_buf_4
    * - ``scan_in[2]``
      - north
@@ -172,7 +176,7 @@ Written by ``make pad-table RUN=r20`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +25.800, +0.335
+     - +25.799, +0.336
      - sg13g2_buf_4
    * - ``scan_in[3]``
      - north
@@ -181,7 +185,7 @@ Written by ``make pad-table RUN=r20`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +26.560, +0.147
+     - +26.539, +0.155
      - sg13g2_buf_4
    * - ``scan_clk``
      - north
@@ -217,7 +221,7 @@ Written by ``make pad-table RUN=r20`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +18.554, +3.279
+     - +18.553, +3.279
      - 5 pF
    * - ``scan_out[1]``
      - north
@@ -226,7 +230,7 @@ Written by ``make pad-table RUN=r20`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +19.305, +3.120
+     - +19.306, +3.119
      - 5 pF
    * - ``scan_out[2]``
      - north
@@ -235,7 +239,7 @@ Written by ``make pad-table RUN=r20`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +18.674, +3.408
+     - +18.675, +3.407
      - 5 pF
    * - ``scan_out[3]``
      - north
@@ -244,7 +248,7 @@ Written by ``make pad-table RUN=r20`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +19.267, +3.105
+     - +19.268, +3.104
      - 5 pF
    * - ``spi_sck``
      - north
@@ -262,7 +266,7 @@ Written by ``make pad-table RUN=r20`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - sck fall
      - in 0 to 40
-     - +3.989, +0.331
+     - +3.984, +0.330
      - sg13g2_buf_4
    * - ``spi_mosi``
      - north
@@ -271,7 +275,7 @@ Written by ``make pad-table RUN=r20`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - sck fall
      - in 0 to 40
-     - +2.877, +50.983
+     - +2.881, +50.982
      - sg13g2_buf_4
    * - ``spi_miso``
      - north
@@ -280,7 +284,7 @@ Written by ``make pad-table RUN=r20`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - sck rise
      - out 0 to 40
-     - +0.745, +52.031
+     - +0.744, +52.031
      - 5 pF
    * - ``up_clk_out``
      - east
@@ -370,7 +374,7 @@ Written by ``make pad-table RUN=r20`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      -
      - asynchronous
-     - +5.999, -
+     - +5.989, -
      - sg13g2_buf_4
    * - ``clk_core``
      - south
@@ -911,86 +915,100 @@ counted.
 Status
 ------
 
-Release 1.0 is the layout of run r21, built by ``make signoff`` from an
-empty build folder in a clean checkout at commit 1fa99e2. Sign-off's
-verdict on it is OPEN (not signed off). Of its checks, 28 passed: lock,
+Release 1.1 is the ECO database of run r22 (``build/kasos_efc_eco1``),
+built by ``make signoff`` from an empty build folder in a clean checkout
+at commit a18ee2c, which first rebuilt release 1.0 (commit 1fa99e2, run
+r21) and came out with the same database. Release 1.1 differs from 1.0
+only in ``CONTROL`` bit 2 and the logic behind it, 166 cells added to
+the placed and routed release 1.0 with no start cell moved. The pads,
+pins, outline, placement and clock tree of release 1.0 are kept, apart
+from the new register on a ``core_regs`` clock leaf, so what this manual
+says of pads, supplies, clocks, reset and test holds for both releases.
+The pad table above was measured on release 1.1.
+
+Sign-off's verdict on each release is OPEN (not signed off). Level
+``kasos_efc`` (release 1.0) passed 28 checks, the same as in r21 (lock,
 design, size, structure, bench, placement, antenna, equiv, crossings,
 coverage, macros, grid, parasitics, electrical, corners, slack,
 constrained, clocks, sdc, exceptions, power, lvs, ir, gatesim, rtl,
-mutants, drc and goals. The checks frozen, rebuilt, levels, faults and
-record were not applicable. Routing is the one check left open, on a
-single item. Run r20 at commit 6475c47 gave the same verdict and the same
-figures from the same database, and the table below names it where this
-manual took its figures.
+mutants, drc and goals). Level ``kasos_efc_eco1`` (release 1.1) passed
+29 checks: the 28 of release 1.0 and frozen (lock, design, size,
+structure, bench, placement, antenna, crossings, macros, coverage, grid,
+equiv, parasitics, electrical, corners, slack, frozen, exceptions,
+clocks, constrained, sdc, power, lvs, ir, gatesim, mutants, rtl, drc and
+goals). On both, routing is the one check left open, on a single item.
 
 The routing check's ``top_layer`` item counts ports. With the kit's pad
 ring every signal port is a bond pad that the pad cell draws on
 TopMetal2, so the item fails on the 40 signal ports although no routed
 wire is above Metal5. Its row in ``signoff/pending`` starts with 'tool:',
-and ``scripts/check_routing_layers.tcl`` stands in. That check walks every
-routed signal and clock wire and via and fails on any above Metal5. In r20
-it found 39,943 routed nets with Metal5 as the highest level.
+one for each level, and ``scripts/check_routing_layers.tcl`` stands in.
+That check walks every routed signal and clock wire and via and fails on
+any above Metal5. In r22 it found 40,109 routed nets of release 1.1 with
+Metal5 as the highest level.
 
 The own checks, the controller testbench and the four-state reset check
-among them, ran in r21 on the same database. All 13
-self-tests of the project's checks passed there, each check failing as it
-should on its planted fault. The run records are in ``runs/``.
+among them, ran in r22 on both databases, and all 13 self-tests of the
+project's checks passed there. The run records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 54 16
 
    * - Item
-     - State
+     - State, release 1.1
      - Run
    * - Function, coverage, mutants, equivalence, gate-level simulation, LVS
-     - passed, 99.8% of lines and 98.8% of branches covered, 26 of 30 mutants caught (18 of 20 in control logic)
-     - r20
+     - passed, 99.8% of lines and 99.1% of branches of the patched RTL covered, 26 of 30 mutants caught (18 of 20 in control logic), gate-level simulation of all twelve runs with the new cases on the ECO netlist, equivalence with the patched RTL's netlist
+     - r22
+   * - ECO targets
+     - 166 cells added besides filler cells (at most 300), none removed or moved, frozen pins, ports, outline, placement and clock tree kept
+     - r22
    * - Setup, slow corner
-     - met in every mode, func and capture +0.258 ns, the ``spi_miso`` output in shift and capture +0.660 ns
-     - r20
+     - met in every mode, worst +0.309 ns in capture (uplink serializer), func +0.691 ns (the SPI read multiplexer, +0.258 ns in release 1.0, now buffered), the ``spi_miso`` output in shift +0.659 ns
+     - r22
    * - Hold
-     - met in every mode and corner (worst +0.014 ns, at the fast corner)
-     - r20
+     - met in every mode and corner (worst +0.014 ns, at the fast corner, as in release 1.0)
+     - r22
    * - Slew, capacitance and fanout
      - met in every mode and corner
-     - r20
+     - r22
    * - Clock edges at typical
-     - met, worst 147 ps against 150 ps, in lane 4's receiver
-     - r20
+     - met, worst 147.3 ps against 150 ps, in lane 4's receiver, as in release 1.0
+     - r22
    * - Crossings, constraints, exceptions, corners
      - passed
-     - r20
+     - r22
    * - Static IR drop, power grid, antennas, macros
-     - passed, IR drop under Supplies
-     - r20
+     - passed, IR drop VDD 0.17%, VSS 0.11%
+     - r22
    * - DRC
      - passed, no marker outside the kit's pad cells and bond pads
-     - r20
+     - r22
    * - Goals: frame period, queue latency, die area
      - met, 64 core cycles a frame, 10 core cycles of queue latency, die 2,466 um square
-     - r20
+     - r22
    * - Routing, ``top_layer``
      - open on a 'tool:' row, the 40 bond pads on TopMetal2, see above
-     - r20
+     - r22
    * - Routing layers, own check
      - passed, no routed wire above Metal5
-     - r20
+     - r22
    * - Utilization, own check
-     - passed, 52.29% at the start against 52% within one point, 56.19% at the end
-     - r20
+     - passed, 52.29% at the start (release 1.0's floorplan), 56.25% at the end
+     - r22
    * - Clock insertion and skew, own check
-     - passed, see Clocks
-     - r20
+     - passed, clk_core 2.926 ns insertion and 0.529 ns skew, rx_clk 3.023 ns and 0.619 ns, sck skew 0.522 ns, lane capture 0.111 ns
+     - r22
    * - Scan shift, own check
-     - passed, every chain flushed at its length, see Test
-     - r20
+     - passed, four chains of 1,751 to 1,753 flops each flushed at its length, the new flop 808th of chain 1
+     - r22
    * - Idle power, own check
-     - passed, 11.3% of full load
-     - r20
+     - passed, 11.3% of full load (2.846 of 25.140 mW)
+     - r22
    * - Hand-off views, own check
      - passed, every view has data and covers every port
-     - r20
+     - r22
    * - Supply sequencing, ESD and package
      - not analysed
      - none

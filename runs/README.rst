@@ -28,3 +28,4 @@ cause and the fix of each.
 * ``r19_last_eco_fixes.rst``: one sck delay cell, far-leaf buffers past dummy loads and a 25% electrical margin, on r16's database.
 * ``r20_clean_run.rst``: the first ``make signoff`` from an empty build folder at one commit.
 * ``r21_release.rst``: release 1.0, the same run with every own check in it.
+* ``r22_release_1_1.rst``: release 1.1, ECO 1 on release 1.0's database, with release 1.0 rebuilt, both signed off in one ``make signoff``, and the ECO's development on a copy of r21's folder.

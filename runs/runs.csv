@@ -18,3 +18,4 @@ r18,2026-12-21,aa62545 / 37e39ea,12,signoff run (GDS),0.250,0,-0.053,-0.053,0.02
 r19,2026-12-21,aa62545 / 6475c47,12,signoff run (GDS),0.258,0,0.660,0.258,0.014,0,0,41050,783912,r16's ECO database through the last ECO stage with one sck delay cell and far-leaf buffers past dummy loads (first pass at 8691ea2: one 660 um net 2.535 ns slew); margin 25%: every check passes but record; clock slew 147 ps
 r20,2026-12-21,6475c47,12,make signoff from an empty build folder,0.258,0,0.660,0.258,0.014,0,0,41050,783912,SIGNOFF OPEN with only the routing top_layer tool row; every own check passes (idle 11.3%, clock slew 147 ps)
 r21,2026-12-21,1fa99e2,12,release 1.0: make signoff from an empty build folder,0.258,0,0.660,0.258,0.014,0,0,41050,783912,same stage keys and DEF as r20; SIGNOFF OPEN with only the routing top_layer tool row; every own check incl. controllers and reset check in the run
+r22,2026-12-21,a18ee2c,12,release 1.1: make signoff from an empty build folder (release 1.0 rebuilt and ECO 1),0.691,0,0.659,0.309,0.014,0,0,41216,785788,release 1.0 the same as r21 at every stage digest; ECO 1 added 166 cells (none moved or removed); both levels SIGNOFF OPEN with only their top_layer tool rows; every own check passes on both; clock slew 147 ps

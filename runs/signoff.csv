@@ -16,3 +16,20 @@ kasos_efc,setup_slack_ns,0.257674
 kasos_efc,synth_cells,30738
 kasos_efc,timed_endpoints,67195
 kasos_efc,wire_length_um,2.76976e+06
+kasos_efc_eco1,bench_frame_cycles,64
+kasos_efc_eco1,bench_queue_latency_cycles,10
+kasos_efc_eco1,bench_workload_from_ns,43108
+kasos_efc_eco1,bench_workload_to_ns,155792
+kasos_efc_eco1,cell_area_um2,785788
+kasos_efc_eco1,core_area_um2,3.1081e+06
+kasos_efc_eco1,die_area_um2,6.08116e+06
+kasos_efc_eco1,excepted_endpoints,41122
+kasos_efc_eco1,exceptions,45
+kasos_efc_eco1,hold_slack_ns,0.01447
+kasos_efc_eco1,max_delays_ns,202.375
+kasos_efc_eco1,period_ns,8.3167
+kasos_efc_eco1,power_mw,35.8229
+kasos_efc_eco1,setup_slack_ns,0.30879
+kasos_efc_eco1,synth_cells,31002
+kasos_efc_eco1,timed_endpoints,67204
+kasos_efc_eco1,wire_length_um,2.77875e+06
