@@ -246,28 +246,18 @@ endef
 pad-table: views
 	$(call pad_table,$(BUILD_DIR),pad-table)
 
-# Sign-off reads the paths in signoff/$(DESIGN).toml and signoff/$(DESIGN)_eco1.toml, so it runs on the default build
-# folder only. Release 1.0 is signed off first, with its views and own checks beside it, and the ECO is built
-# meanwhile; then release 1.1 the same way. Everything runs, with the self-tests, even when something fails, so
-# that one run gives every figure. The two sign-off runs do not overlap, since each records its figures in
-# runs/signoff.csv.
+# Sign-off reads the paths in signoff/$(DESIGN).toml, so it runs on the default build folder only. The views and
+# own checks run beside it. Everything runs, with the self-tests, even when something fails, so that one run gives
+# every figure.
 signoff: finish
 	@test "$(BUILD_DIR)" = "build/$(DESIGN)" || { echo "make signoff needs BUILD_DIR=build/$(DESIGN)"; exit 1; }
-	@mkdir -p $(REPORTS) $(ECO1_DIR)/reports; status=0; \
+	@mkdir -p $(REPORTS); status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 --record --out build/signoff/$(DESIGN)_make > $(REPORTS)/signoff_run.log 2>&1 & \
 	job=$$!; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1 || status=1; \
 	wait $$job || status=1; \
 	cat $(REPORTS)/signoff_run.log; \
-	signoff run signoff/$(DESIGN)_eco1.toml -j 8 --record --out build/signoff/$(DESIGN)_eco1_make \
-	  > $(ECO1_DIR)/reports/signoff_run.log 2>&1 & \
-	job=$$!; \
-	$(MAKE) --no-print-directory eco1-views || status=1; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
-	wait $$job || status=1; \
-	cat $(ECO1_DIR)/reports/signoff_run.log; \
 	SELFTEST_SIMULATIONS=1 scripts/selftest.sh || status=1; \
 	exit $$status
 
@@ -329,118 +319,3 @@ check-reset-x:
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
-
-# Release 1.1: ECO 1 (counters read and restarted in one access) on the release 1.0 database. The frozen RTL,
-# model, bench and cases are copied to build/kasos_efc_eco1/source and patched there; the patched RTL is
-# synthesized by the same script, and that netlist is the reference for equivalence.
-ECO1_DIR ?= build/$(DESIGN)_eco1
-ECO1_SOURCE := $(ECO1_DIR)/source
-ECO1_PATCH := eco/counter_clear_on_read.patch
-ECO1_FROZEN := $(RTL) $(sort $(wildcard model/*.py tb/*.sv)) $(sort $(shell find tests -type f ! -name '*.pyc'))
-ECO1_SOURCE_KEY := $(call key,$(ECO1_PATCH) $(ECO1_FROZEN),eco1)
-$(if $(wildcard $(ECO1_SOURCE)/rtl/register_file.sv),,$(shell rm -f $(ECO1_DIR)/stamps/source.*))
-
-.PHONY: eco1-source
-eco1-source: $(ECO1_DIR)/stamps/source.$(ECO1_SOURCE_KEY)
-
-$(ECO1_DIR)/stamps/source.$(ECO1_SOURCE_KEY):
-	@mkdir -p $(ECO1_DIR)/stamps
-	rm -rf $(ECO1_DIR)/stamps/source.* $(ECO1_SOURCE)
-	mkdir -p $(ECO1_SOURCE)
-	cp -r rtl model tb tests $(ECO1_SOURCE)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $(ECO1_PATCH)
-	touch $@
-
-# synthesis and the ECO follow the patch's RTL part only, so that a bench or model change reruns neither
-ECO1_RTL_PATCH := $(shell awk '/^diff /{keep = ($$3 ~ /^a\/rtl\//)} keep' $(ECO1_PATCH) 2>/dev/null | sha256sum | cut -c1-16)
-ECO1_SYNTH_KEY := $(call key,$(RTL) flow/synth.tcl $(SETUP),EVENTS=$(EVENTS) $(YOSYS_VERSION) $(ECO1_RTL_PATCH))
-ECO1_KEY := $(call key,flow/$(DESIGN)/eco1.tcl $(SETUP) $(LIBRARY),$(ECO1_SYNTH_KEY) $(ELECTRICAL_KEY))
-$(if $(wildcard $(ECO1_DIR)/1_synth.v),,$(shell rm -f $(ECO1_DIR)/stamps/synth.*))
-$(if $(wildcard $(ECO1_DIR)/5_eco1_change.odb),,$(shell rm -f $(ECO1_DIR)/stamps/change.*))
-
-.PHONY: eco1-synth eco1-change
-eco1-synth: $(ECO1_DIR)/stamps/synth.$(ECO1_SYNTH_KEY)
-eco1-change: $(ECO1_DIR)/stamps/change.$(ECO1_KEY)
-
-$(ECO1_DIR)/stamps/synth.$(ECO1_SYNTH_KEY): | $(ECO1_DIR)/stamps/source.$(ECO1_SOURCE_KEY)
-	@mkdir -p $(ECO1_DIR)/reports
-	rm -f $(ECO1_DIR)/stamps/synth.* $(ECO1_DIR)/1_synth.v
-	@start=$$(date +%s); \
-	BUILD_DIR=$(ECO1_DIR) RTL_DIR=$(ECO1_SOURCE)/rtl yosys -c flow/synth.tcl > $(ECO1_DIR)/1_synth.log 2>&1 \
-	  || { tail -30 $(ECO1_DIR)/1_synth.log; exit 1; }; \
-	echo "eco1 synth $$(( $$(date +%s) - start )) s" | tee $(ECO1_DIR)/reports/1_synth.time
-	@cat $(ECO1_DIR)/1_synth_count.rpt
-	touch $@
-
-# the change itself, on the release's last database before filler cells, with every start cell locked
-$(ECO1_DIR)/stamps/change.$(ECO1_KEY): | $(ECO1_DIR)/stamps/synth.$(ECO1_SYNTH_KEY) $(STAMPS)/electrical.$(ELECTRICAL_KEY)
-	rm -f $(ECO1_DIR)/stamps/change.* $(ECO1_DIR)/5_eco1_*
-	@start=$$(date +%s); \
-	BUILD_DIR=$(ECO1_DIR) ECO_START=$(BUILD_DIR)/5_eco_final.odb STAGE_OUT=5_eco1_change \
-	  openroad -no_init -exit flow/$(DESIGN)/eco1.tcl > $(ECO1_DIR)/5_eco1_change.log 2>&1 \
-	  || { tail -30 $(ECO1_DIR)/5_eco1_change.log; exit 1; }; \
-	echo "5_eco1_change $$(( $$(date +%s) - start )) s" | tee $(ECO1_DIR)/reports/5_eco1_change.time
-	@grep -E "^neighbour|^scan:|cells added|nets changed|DRT-0199" $(ECO1_DIR)/5_eco1_change.log
-	touch $@
-
-# Hold, slew and capacitance on what the change touched, one mode and corner a round, and the SPI read multiplexer's
-# weak drivers, which the change loads further. Then the finish of the base flow in the ECO's folder.
-ECO1_ROUNDS := func:slow:setup func:fast:hold shift:fast:hold capture:fast:hold func:slow:hold shift:slow:hold
-ECO1_REPAIR_KEY := $(call key,flow/$(DESIGN)/eco1_repair.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO1_KEY) $(ECO1_ROUNDS))
-ECO1_FINISH_KEY := $(call key,flow/$(DESIGN)/finish.tcl flow/lib/stream_gds.py flow/lib/fill_metal.py flow/lib/fill_active.py \
-  $(SETUP) $(LIBRARY),$(ECO1_REPAIR_KEY))
-ECO1_VIEWS_KEY := $(call key,flow/$(DESIGN)/views.tcl flow/$(DESIGN)/timing_model.tcl flow/$(DESIGN)/mode_sdc.tcl \
-  scripts/write_netlist.tcl scripts/stage_database.tcl scripts/check_views.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO1_FINISH_KEY))
-$(if $(wildcard $(ECO1_DIR)/5_eco_final.odb),,$(shell rm -f $(ECO1_DIR)/stamps/repair.*))
-$(if $(wildcard $(ECO1_DIR)/6_final.gds),,$(shell rm -f $(ECO1_DIR)/stamps/finish.*))
-$(if $(wildcard $(ECO1_DIR)/views/$(DESIGN).gds),,$(shell rm -f $(ECO1_DIR)/stamps/views.*))
-
-.PHONY: eco1-repair eco1 eco1-views eco1-own-checks eco1-signoff
-eco1-repair: $(ECO1_DIR)/stamps/repair.$(ECO1_REPAIR_KEY)
-eco1: $(ECO1_DIR)/stamps/finish.$(ECO1_FINISH_KEY)
-eco1-views: $(ECO1_DIR)/stamps/views.$(ECO1_VIEWS_KEY)
-
-$(ECO1_DIR)/stamps/repair.$(ECO1_REPAIR_KEY): | $(ECO1_DIR)/stamps/change.$(ECO1_KEY)
-	rm -f $(ECO1_DIR)/stamps/repair.* $(ECO1_DIR)/5_eco1_[0-9]*.* $(ECO1_DIR)/5_eco_final.odb
-	@input=5_eco1_change; index=1; \
-	for round in $(ECO1_ROUNDS); do \
-	  IFS=: read mode corner check <<< "$$round"; \
-	  output=5_eco1_$$index; start=$$(date +%s); \
-	  BUILD_DIR=$(ECO1_DIR) STAGE_IN=$$input STAGE_OUT=$$output MODE=$$mode CORNER=$$corner CHECKS=$$check \
-	    openroad -no_init -exit flow/$(DESIGN)/eco1_repair.tcl > $(ECO1_DIR)/$$output.log 2>&1 \
-	    || { tail -30 $(ECO1_DIR)/$$output.log; exit 1; }; \
-	  echo "$$output $$round $$(( $$(date +%s) - start )) s" | tee $(ECO1_DIR)/reports/$$output.time; \
-	  grep -E "^buffer behind|^hold at|cells added in this round" $(ECO1_DIR)/$$output.log; \
-	  input=$$output; index=$$((index + 1)); \
-	done; \
-	cp $(ECO1_DIR)/$$input.odb $(ECO1_DIR)/5_eco_final.odb
-	touch $@
-
-$(ECO1_DIR)/stamps/finish.$(ECO1_FINISH_KEY): | $(ECO1_DIR)/stamps/repair.$(ECO1_REPAIR_KEY)
-	rm -f $(ECO1_DIR)/stamps/finish.* $(ECO1_DIR)/6_*
-	$(call session,6_final,BUILD_DIR=$(ECO1_DIR),flow/$(DESIGN)/finish.tcl,$(ECO1_DIR))
-	$(call session,6_final_extract,BUILD_DIR=$(ECO1_DIR) STAGE=6_final,flow/lib/extract.tcl,$(ECO1_DIR))
-	$(call mode_timing,6_final,extraction,$(ECO1_DIR))
-	touch $@
-
-$(ECO1_DIR)/stamps/views.$(ECO1_VIEWS_KEY): | $(ECO1_DIR)/stamps/finish.$(ECO1_FINISH_KEY)
-	$(call write_views,$(ECO1_DIR))
-	touch $@
-
-# the own checks on the ECO database, each in a work folder of the ECO's; the reset check simulates the patched RTL,
-# and utilization starts from the release's floorplan
-eco1-own-checks:
-	@BUILD_DIR=$(ECO1_DIR) SCAN_BUILD=$(ECO1_DIR)/scan POWER_BUILD=$(ECO1_DIR)/power RESET_X_BUILD=$(ECO1_DIR)/reset_x \
-	  RESET_X_RTL=$(ECO1_SOURCE)/rtl CONTROLLER_BUILD=$(ECO1_DIR)/controllers FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb \
-	  $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) own-checks
-
-eco1-signoff: eco1
-	signoff run signoff/$(DESIGN)_eco1.toml -j 8 --record --out build/signoff/$(DESIGN)_eco1_make
-
-# the pad table and the layout picture of release 1.1
-.PHONY: eco1-pad-table eco1-layout-image
-eco1-pad-table: eco1-views
-	$(call pad_table,$(ECO1_DIR),eco1-pad-table)
-
-eco1-layout-image: eco1
-	klayout -zz -r flow/lib/gds_image.py -rd input=$(ECO1_DIR)/6_final.gds -rd output=doc/layout_release_1_1.png -rd size=1000

@@ -69,11 +69,11 @@
       "+test=latency",
       "+test=idle,wakeup,wakecycle",
       "+test=overload",
-      "+test=errors,status",
-      "+test=resets,idleresets,uplink",
-      "+test=flags",
+      "+test=errors,status,clearidle",
+      "+test=resets,idleresets,uplink,clearresets",
+      "+test=flags,saturation",
       "+test=align,bcoffset",
-      "+test=fullqueue",
+      "+test=fullqueue,clearread",
       "+test=registers",
       "+test=workload,wakeup +rx_ppm=300 +rx_phase_ns=1.3,9.8 +bc_phase_ns=19.6,3.1",
       "+test=workload,wakeup +rx_ppm=-300 +rx_phase_ns=11.2,3.7 +bc_phase_ns=12.9,23.4"

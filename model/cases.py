@@ -8,16 +8,16 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from kasos_efc_model import (  # noqa: E402
-    CORE_PERIOD, CORNERS, EVENTS, FRAME_CYCLES, LANES, NOMINAL_CLOCKS, Ambiguous, Clocks, Corner, Model, Scenario,
-    Window, bc_after, bc_edge, rx_after, rx_edge, use_clocks,
+    CORE_PERIOD, CORNERS, COUNTER_NAMES, EVENTS, FRAME_CYCLES, LANES, NOMINAL_CLOCKS, Ambiguous, Clocks, Corner, Model,
+    Scenario, Window, bc_after, bc_edge, core_after, core_edge, rx_after, rx_edge, use_clocks,
 )
 
-REG_MASK = {0x01: 0x0003, 0x02: 0x03FF, 0x04: 0x01FF, 0x05: 0x01FF, 0x06: 0x000F, 0x20: 0x1F01, 0x21: 0x00FF}
+REG_MASK = {0x01: 0x0007, 0x02: 0x03FF, 0x04: 0x01FF, 0x05: 0x01FF, 0x06: 0x000F, 0x20: 0x1F01, 0x21: 0x00FF}
 for _a in range(0x30, 0x3A):
     REG_MASK[_a] = 0x01FF
 
 CHECK_CODE = {"exact": 0, "model": 0, "range": 1, "stat": 2, "capture": 3, "none": 4, "variant": 5,
-              "linear": 6, "table": 7}
+              "linear": 6, "table": 7, "sum": 8, "total": 9}
 STAT_EVENTS, STAT_TRUNCATED, STAT_SKIPPED, STAT_MISSING, STAT_MISMATCH = range(5)
 MODE_EXACT, MODE_ANY, MODE_FREE = 0, 1, 2
 
@@ -118,8 +118,13 @@ def stimulus_records(scenario):
         for j, position in enumerate(p.clusters):
             fields.append((179 - 12 * j, 168 - 12 * j, position))
         timed.append((rx_edge(p.start), 1, record(fields)))
+    in_train = set()
+    for first, count in scenario.trains:
+        in_train.update(range(first, first + count))
+        timed.append((bc_edge(first), 2, record([(255, 248, 0x04), (247, 216, first), (215, 184, count)])))
     for c in scenario.triggers:
-        timed.append((bc_edge(c), 2, record([(255, 248, 0x02), (247, 216, c)])))
+        if c not in in_train:
+            timed.append((bc_edge(c), 2, record([(255, 248, 0x02), (247, 216, c)])))
     for c, bits in scenario.commands:
         value = 0
         for b in bits:
@@ -202,9 +207,13 @@ def event_records(event, optional=False, care=(1, 1, 1), modes=None, variant=0, 
 
 # model runs
 
+def design_file():
+    return os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "design.json")
+
+
 def clock_settings(name, design=None):
-    """The clock grids of every bench run of this case in design.json, nominal first."""
-    design = design or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")
+    """The clock grids of every bench run of this case in the design file, nominal first."""
+    design = design or design_file()
     with open(design) as f:
         lines = json.load(f)["bench"]["plusargs"]
     settings = [NOMINAL_CLOCKS]
@@ -216,7 +225,7 @@ def clock_settings(name, design=None):
                              ("bc_phase_ns", NOMINAL_CLOCKS.bc_phase)):
             items = [float(v) for v in args[key].split(",")] if key in args else [nominal]
             if len(items) not in (1, len(tests)):
-                raise ValueError(f"design.json: {line!r} gives {len(items)} values of {key} for {len(tests)} cases")
+                raise ValueError(f"{design}: {line!r} gives {len(items)} values of {key} for {len(tests)} cases")
             values[key] = items * len(tests) if len(items) == 1 else items
         for p, test in enumerate(tests):
             clocks = Clocks(values["rx_ppm"][p], values["rx_phase_ns"][p], values["bc_phase_ns"][p])
@@ -253,6 +262,31 @@ def compare(name, results, ignore_events=False, scenario=None):
             if other["reads"].get(key) != value and value is not None:
                 raise Ambiguous(f"{name}: {other['label']} reads {other['reads'].get(key)} where nominal "
                                 f"reads {value}")
+
+
+def settle_sums(scenario, results):
+    """Reads checked by their sum: each total read adds up its group since the last one, the same in every setting."""
+    reads = sorted((access for access in scenario.spi if not access.write and access.check in ("sum", "total")),
+                   key=lambda o: o.time)
+    totals = None
+    for result in results:
+        running = {}
+        found = []
+        for access in reads:
+            value = result["reads"][id(access)]
+            if value is None:
+                raise Ambiguous(f"{scenario.name}: {result['label']} has no value for the read of "
+                                f"0x{access.address:02x} at {access.time:.0f} ns")
+            running[access.stat] = running.get(access.stat, 0) + value
+            if access.check == "total":
+                found.append(running.pop(access.stat))
+        if totals is None:
+            totals = found
+        elif found != totals:
+            raise Ambiguous(f"{scenario.name}: {result['label']} gives read totals {found}, nominal {totals}")
+    for access, total in zip((a for a in reads if a.check == "total"), totals):
+        assert total <= 0xFFFF
+        access.expect = total
 
 
 def run_corners(scenario, corners=None):
@@ -337,6 +371,7 @@ def standard(out, scenario, flags=0):
     results = run_corners(scenario)
     compare(scenario.name, results, scenario=scenario)
     confirm(scenario, results)
+    settle_sums(scenario, results)
     path = write_case(out, scenario, results, flags=flags)
     nominal = results[0]
     shown = sum(1 for e in nominal["events"] if e["seen"])
@@ -718,10 +753,9 @@ def case_errors(out):
     return standard(out, scenario)
 
 
-def case_status(out):
-    rng = random.Random(41)
-    scenario = base("status")
-    chips = StripChips(scenario)
+def status_traffic(scenario, chips, rng):
+    """Every status counter moves: a full queue with dropped fragments, overflow, timeouts, late fragments, parity
+    errors and mismatches. Returns the clk_bc cycle after the last trigger."""
     zero = bc_zero()
     timeout_ns = 0x800 * CORE_PERIOD
 
@@ -793,7 +827,14 @@ def case_status(out):
         scenario.trigger(cycle)
         respond(scenario, chips, cycle, rng)
         cycle += 70
+    return cycle
 
+
+def case_status(out):
+    rng = random.Random(41)
+    scenario = base("status")
+    chips = StripChips(scenario)
+    cycle = status_traffic(scenario, chips, rng)
     host = Sequencer(scenario, bc_edge(cycle) + 10000.0)
     for address in (0x20, 0x21, 0x22, 0x23, 0x24, 0x25, 0x26, 0x27, 0x28):
         host.read(address)
@@ -1699,6 +1740,325 @@ def case_wakecycle(out):
     return f"{path}: {len(results[0]['events'])} events, {len(trials)} wake-up trials"
 
 
+def parity_errors(scenario, chips, cycle, rng, lanes, latency=600.0):
+    """A trigger whose fragments carry a header parity error on the given lanes, one PARITY_COUNT each."""
+    scenario.trigger(cycle)
+    bc = bunch_crossing(scenario, cycle)
+    for lane in range(LANES):
+        p = chips.send(lane, bc_edge(cycle) + latency, bc, positions(rng, 1, lane, True))
+        if lane in lanes:
+            p.hpar ^= 1
+    return cycle
+
+
+def case_clearidle(out):
+    rng = random.Random(151)
+    scenario = base("clearidle")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    host.write(0x01, 0x0004)
+    cycle = status_traffic(scenario, chips, rng)
+
+    # every counter read twice in long idle: the count, then 0, with the data clock stopped in between
+    host.at(bc_edge(cycle) + 10000.0)
+    for address in range(0x22, 0x29):
+        host.read(address)
+        host.read(address)
+
+    # CLEAR_ON_READ cleared, then set again
+    host.write(0x01, 0x0000)
+    host.read(0x01)
+    cycle = parity_errors(scenario, chips, bc_after(host.time + 500.0), rng, (2, 5, 7))
+    host.at(bc_edge(cycle) + 3000.0)
+    host.read(0x26)
+    host.read(0x26)
+    host.write(0x01, 0x0004)
+    host.read(0x01)
+    host.read(0x26)
+    host.read(0x26)
+
+    # other addresses, the neighbours of the counters among them, leave the counters alone
+    cycle = parity_errors(scenario, chips, bc_after(host.time + 500.0), rng, (0, 1, 3, 4, 6, 8, 9))
+    host.at(bc_edge(cycle) + 3000.0)
+    for address in (0x21, 0x21, 0x20, 0x00, 0x01, 0x02, 0x06, 0x12, 0x16, 0x29, 0x2A, 0x2E, 0x32, 0x36, 0x42, 0x46,
+                    0x62, 0x66, 0x26, 0x26):
+        host.read(address)
+
+    # a write still clears
+    cycle = parity_errors(scenario, chips, bc_after(host.time + 500.0), rng, (1, 2))
+    host.at(bc_edge(cycle) + 3000.0)
+    host.write(0x26, 0x0000)
+    host.read(0x26)
+
+    # reads cut short: before the 8th rising edge of spi_sck nothing is requested, from it on the counter restarts
+    # and the value is lost
+    cycle = parity_errors(scenario, chips, bc_after(host.time + 500.0), rng, (0, 1))
+    host.at(bc_edge(cycle) + 3000.0)
+    host.read(0x26, bits=7, check="none")
+    host.read(0x26)
+    cycle = parity_errors(scenario, chips, bc_after(host.time + 500.0), rng, (0, 1, 2))
+    host.at(bc_edge(cycle) + 3000.0)
+    host.read(0x26, bits=9, check="none")
+    cycle = parity_errors(scenario, chips, bc_after(host.time + 500.0), rng, (3, 4, 5, 6))
+    host.at(bc_edge(cycle) + 3000.0)
+    host.read(0x26)
+    cycle = parity_errors(scenario, chips, bc_after(host.time + 500.0), rng, (7, 8))
+    host.at(bc_edge(cycle) + 3000.0)
+    host.read(0x26, bits=8, check="none")
+    host.read(0x26)
+    host.read(0x01)
+    scenario.finish(host.time + 1000.0)
+    return standard(out, scenario)
+
+
+def case_clearresets(out):
+    rng = random.Random(163)
+    scenario = base("clearresets")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    host.write(0x01, 0x0004)
+
+    # a lane soft reset marks its lane missing for the open event, and the first access after the release reads
+    # and restarts MISSING_COUNT
+    for lane in (0, 4, 9):
+        cycle = bc_after(host.time + 500.0)
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=1, skip=(lane,))
+        intend(scenario, cycle, missing=True, mismatch=False)
+        host.at(bc_edge(cycle) + 2000.0)
+        host.write(0x02, 1 << lane)
+        host.write(0x02, 0x0000)
+        host.read(0x24)
+        host.read(0x24)
+
+    # the command receiver and the uplink held and released, CLEAR_ON_READ kept in the same register
+    for hold in (0x0005, 0x0006):
+        cycle = parity_errors(scenario, chips, bc_after(host.time + 500.0), rng, (1, 3, 8))
+        host.at(bc_edge(cycle) + 3000.0)
+        host.write(0x01, hold)
+        host.write(0x01, 0x0004)
+        host.read(0x26)
+        host.read(0x26)
+
+    # rst_n in idle, then CLEAR_ON_READ set by the first access and a restart by the second, with a trigger in the
+    # first cycle allowed
+    cycle = parity_errors(scenario, chips, bc_after(host.time + 500.0), rng, (2, 6))
+    host.at(bc_edge(cycle) + 3000.0)
+    low = host.time + 500.0
+    high = low + 2000.0
+    scenario.reset(low, high)
+    scenario.window(low - 10.0, high + 6000.0, 0)
+    chips = StripChips(scenario)
+    for lane in range(LANES):
+        chips.idle_until(lane, rx_after(high) + 2 + 16)
+    host.at(high + 10.0)
+    host.write(0x01, 0x0004)
+    parity_errors(scenario, chips, bc_after(high) + 2, rng, (0, 4, 5, 9), latency=2500.0)
+    host.read(0x26)
+    host.read(0x26)
+
+    # rst_n during a counter read, after its 8th rising edge of spi_sck, and held until the transfer has ended
+    cycle = parity_errors(scenario, chips, bc_after(host.time + 500.0), rng, (3, 7))
+    host.at(bc_edge(cycle) + 3000.0)
+    read = host.read(0x26, check="none")
+    low = read.rise(12)
+    high = read.end + 400.0
+    scenario.reset(low, high)
+    scenario.window(low - 10.0, high + 6000.0, 0)
+    chips = StripChips(scenario)
+    for lane in range(LANES):
+        chips.idle_until(lane, rx_after(high) + 2 + 16)
+    host.at(high + 10.0)
+    host.read(0x01)
+    host.read(0x26)
+    cycle = parity_errors(scenario, chips, bc_after(host.time + 500.0), rng, (1, 2, 3, 4, 5))
+    host.at(bc_edge(cycle) + 3000.0)
+    host.read(0x26)
+    host.read(0x26)
+    host.write(0x01, 0x0004)
+    host.read(0x26)
+    host.read(0x26)
+    host.read(0x21)
+    scenario.finish(host.time + 1000.0)
+    return standard(out, scenario)
+
+
+# Lane groups two rx_clk edges (three core cycles) apart. Packets sent back to back on every lane then reach the
+# readers in every third core cycle, and any two of those cycles in a row hold a pair of lanes.
+GROUPS = ((0, 1), (8,), (2, 3), (4, 5), (9,), (6, 7))
+
+
+def lockstep(scenario, chips, first, tags, lanes=range(LANES)):
+    """Packets without clusters, one for each tag, back to back on each lane from edge first plus its group's delay."""
+    packets = []
+    for g, group in enumerate(GROUPS):
+        for lane in group:
+            if lane not in lanes:
+                continue
+            start = first + 2 * g
+            assert start >= chips.next_free[lane]
+            for tag in tags:
+                p = scenario.packet(lane, start, tag, [])
+                packets.append(p)
+                start = p.end + 1
+            chips.next_free[lane] = start
+    return packets
+
+
+def case_clearread(out):
+    rng = random.Random(173)
+    scenario = base("clearread")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    timeout = 0x200
+    host.write(0x01, 0x0004)
+    host.write(0x03, timeout)
+    # each planned read: counter address, the span in which its counter steps, phase
+    planned = []
+
+    def train(cycle, count):
+        scenario.train(cycle, count)
+        first = bunch_crossing(scenario, cycle)
+        return [(first + k) & 15 for k in range(count)]
+
+    def span(first, tags):
+        return rx_edge(first), rx_edge(first + 12 * len(tags) + 10) + 200.0
+
+    for phase in range(6):
+        # triggers with no answer: overflows once the table is full, every lane's timeout in turn, then the answers
+        # as late fragments
+        cycle = bc_after(host.time + 2000.0)
+        tags = train(cycle, 3 * EVENTS)[:EVENTS]
+        for k in range(EVENTS):
+            intend(scenario, cycle + k, missing=True, mismatch=False)
+        planned.append((0x22, bc_edge(cycle + EVENTS), bc_edge(cycle + 3 * EVENTS) + 200.0, phase))
+        timed_out = bc_edge(cycle) + timeout * CORE_PERIOD
+        planned.append((0x24, timed_out, timed_out + 3 * EVENTS * CORE_PERIOD + 400.0, phase))
+        first = rx_after(timed_out + 3000.0)
+        lockstep(scenario, chips, first, tags)
+        planned.append((0x25, *span(first, tags), phase))
+        host.at(span(first, tags)[1] + 12000.0)
+
+        # answers with a tag of no open event, then the real ones, which the late lists drop
+        cycle = bc_after(host.time)
+        tags = train(cycle, EVENTS)
+        for k in range(EVENTS):
+            intend(scenario, cycle + k, missing=False, mismatch=True)
+        first = rx_after(bc_edge(cycle + EVENTS) + 600.0)
+        lockstep(scenario, chips, first, [(tags[0] + EVENTS) & 15] * EVENTS)
+        planned.append((0x23, *span(first, tags), phase))
+        first = rx_after(span(first, tags)[1] + 4000.0)
+        lockstep(scenario, chips, first, tags)
+        planned.append((0x25, *span(first, tags), phase))
+        host.at(span(first, tags)[1] + 10000.0)
+
+        # header parity errors on every lane
+        cycle = bc_after(host.time)
+        tags = train(cycle, EVENTS)
+        for k in range(EVENTS):
+            intend(scenario, cycle + k, missing=False, mismatch=True)
+        first = rx_after(bc_edge(cycle + EVENTS) + 600.0)
+        for p in lockstep(scenario, chips, first, tags):
+            p.hpar ^= 1
+        planned.append((0x26, *span(first, tags), phase))
+        host.at(span(first, tags)[1] + 10000.0)
+
+    for phase in range(3):
+        # Truncation held raised (TRUNC_HIGH 0, TRUNC_LOW 0) while lanes 0 to 3 fill their queues to 243 words
+        # and then send 13 fragments of 15 clusters. The words held by a waiting reader leave room for 13 to 15
+        # words, so each of those finds no room for its clusters and leaves its header with the dropped flag. A
+        # reader takes its waiting headers at its own pace, so the events of the dropped headers open two clk_bc
+        # cycles apart, slower than that.
+        host.write(0x05, 0x0000)
+        host.write(0x04, 0x0000)
+        start = bc_after(host.time + 80000.0)
+        groups = [[start + k for k in range(EVENTS)], [start + 462 + k for k in range(4)]]
+        for k in range(2):
+            groups.append([start + 866 + 500 * k + 2 * j for j in range(6)])
+        groups.append([start + 2000])
+        tags = []
+        for group in groups:
+            if len(group) > 1 and group[1] == group[0] + 1:
+                tags += train(group[0], len(group))
+            else:
+                for cycle in group:
+                    scenario.trigger(cycle)
+                    tags.append(bunch_crossing(scenario, cycle))
+        edge = rx_after(host.time + 500.0)
+        for lane in range(4):
+            begin = max(edge, chips.next_free[lane])
+            for j, size in enumerate([15] * 15 + [2] + [15] * 13):
+                p = scenario.packet(lane, begin, tags[j], positions(rng, size, lane, True))
+                begin = p.end + 1
+            chips.next_free[lane] = begin
+            assert rx_edge(begin) + 1000.0 < bc_edge(start)
+        done = 0
+        for group in groups:
+            lockstep(scenario, chips, rx_after(bc_edge(group[-1]) + 600.0), tags[done:done + len(group)],
+                     lanes=range(4, LANES))
+            done += len(group)
+        planned.append((0x28, bc_edge(groups[0][0]), bc_edge(groups[0][-1]) + 200.0, phase))
+        for k in range(2):
+            planned.append((0x27, bc_edge(groups[2 + k][0]), bc_edge(groups[2 + k][-1]) + 400.0, 2 * phase + k))
+        host.at(bc_edge(groups[-1][0]) + 12000.0)
+        host.write(0x04, 0x00C0)
+        host.write(0x05, 0x0080)
+        host.wait(3000.0)
+
+    # Each read lands in its span: the counts of the nominal setting give the cycles in which its counter steps, and
+    # the access edge goes to their middle plus the phase. The reads go between the writes.
+    scenario.finish(host.time)
+    model = Model(scenario, CORNERS[0]).run()
+    for address, low, high, phase in planned:
+        name = COUNTER_NAMES[address - 0x22]
+        steps = [cycle for cycle, counter, amount in model.counters_log
+                 if counter == name and isinstance(amount, int) and core_after(low) <= cycle <= core_after(high)]
+        assert len(steps) >= 6, (name, low, len(steps))
+        access = (steps[0] + steps[-1]) // 2 + phase
+        time = round(core_edge(access - 4) + 0.5 * CORE_PERIOD - 750.0)
+        read = scenario.read(time, address, check="sum", stat=address - 0x22)
+        for other in scenario.spi[:-1]:
+            assert other.end + SPI_GAP <= read.time or read.end + SPI_GAP <= other.time
+    host.at(max(access.end for access in scenario.spi) + 20000.0)
+    for address in range(0x22, 0x29):
+        host.read(address, check="total", stat=address - 0x22)
+    scenario.finish(host.time + 1000.0)
+    return standard(out, scenario)
+
+
+def case_saturation(out):
+    scenario = base("saturation")
+    host = Sequencer(scenario, 300.0)
+
+    # with the uplink held no event leaves the table, so a trigger in every clk_bc cycle after the first EVENTS is an
+    # overflow, and OVERFLOW_COUNT stops at 0xFFFF a hundred triggers before the train ends
+    host.write(0x01, 0x0002)
+    first = bc_after(host.time + 500.0)
+    count = EVENTS + 0xFFFF + 100
+    scenario.train(first, count)
+    host.at(bc_edge(first + count) + 2000.0)
+    host.read(0x22)
+    host.read(0x21)
+
+    # read and restarted at 0xFFFF, then counting from 0
+    host.write(0x01, 0x0006)
+    host.read(0x22)
+    host.read(0x22)
+    short = bc_after(host.time + 300.0)
+    scenario.train(short, 5)
+    host.at(bc_edge(short + 5) + 1000.0)
+    host.read(0x22)
+    host.read(0x22)
+
+    # the held events leave once the uplink runs, each missing on every lane
+    host.write(0x01, 0x0004)
+    host.wait(20000.0)
+    for address in (0x01, 0x20, 0x21, 0x24, 0x24, 0x25):
+        host.read(address)
+    scenario.finish(host.time + 1000.0)
+    return standard(out, scenario)
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1716,6 +2076,10 @@ CASES = {
     "idleresets": case_idleresets,
     "wakeup": case_wakeup,
     "wakecycle": case_wakecycle,
+    "saturation": case_saturation,
+    "clearidle": case_clearidle,
+    "clearresets": case_clearresets,
+    "clearread": case_clearread,
 }
 
 

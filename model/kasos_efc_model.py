@@ -20,6 +20,7 @@ QUEUE_WORDS = 256
 FRAME_CYCLES = 64
 FRAME_SLOTS = 14
 CHIP_ID = 0x4B45
+COUNTER_NAMES = ("overflow", "mismatch", "missing", "late", "parity", "dropped", "truncated")
 
 
 @dataclass(frozen=True)
@@ -165,6 +166,7 @@ class Scenario:
         self.resets = []
         self.scans = []
         self.spi = []
+        self.trains = []
         self.windows = []
         self.end_time = None
         self.lane_id_shift = 0
@@ -178,6 +180,10 @@ class Scenario:
 
     def trigger(self, cycle):
         self.triggers.append(cycle)
+
+    def train(self, cycle, count):
+        self.trains.append((cycle, count))
+        self.triggers.extend(range(cycle, cycle + count))
 
     def command(self, cycle, bits):
         self.commands.append((cycle, list(bits)))
@@ -321,6 +327,7 @@ class Model:
         self.notes = []
         self.counters_log = []
         self.read_results = {}
+        self.restarted = {}
         self.variables = {}
         self.frames = []
         self.all_events = []
@@ -341,8 +348,7 @@ class Model:
             "control": 0, "lane_reset": 0, "timeout": 0x0800, "trunc_high": 0x00C0,
             "trunc_low": 0x0080, "bc_offset": 0, "chip_offset": [0] * LANES,
         }
-        self.counters = {name: 0 for name in
-                         ("overflow", "mismatch", "missing", "late", "parity", "dropped", "truncated")}
+        self.counters = {name: 0 for name in COUNTER_NAMES}
         self.trigger_count = 0
         self.table = []
         self.leaving = []
@@ -376,11 +382,16 @@ class Model:
                 writes.append((effect, access))
         self.writes = sorted(writes, key=lambda w: w[0])
 
-        # reads
+        # reads, none for a read cut before the 8th rising edge of spi_sck, which sends the request
         self.reads = []
+        self.restarts = []
         for access in scenario.spi:
-            if not access.write:
-                self.reads.append((core_after(access.rise(7)), core_after(access.rise(15)) + 2, access))
+            if not access.write and access.bits >= 8:
+                request = core_after(access.rise(7))
+                self.reads.append((request, core_after(access.rise(15)) + 2, access))
+                if 0x22 <= access.address <= 0x28:
+                    self.restarts.append((request + self.corner.spi_latency - 1, access))
+        self.restarts.sort(key=lambda r: r[0])
 
         # soft reset levels over time, from literal writes
         self.control_changes = []
@@ -622,6 +633,7 @@ class Model:
         open_i = 0
         rx_i = 0
         write_i = 0
+        restart_i = 0
         read_list = sorted(self.reads, key=lambda r: r[0])
         read_values = {id(r[2]): set() for r in read_list}
         rst_i = 0
@@ -650,6 +662,13 @@ class Model:
             while write_i < len(self.writes) and self.writes[write_i][0] <= n:
                 self.apply_write(self.writes[write_i][1])
                 write_i += 1
+
+            # counter reads on their access edge
+            while restart_i < len(self.restarts) and self.restarts[restart_i][0] <= n:
+                cycle, access = self.restarts[restart_i]
+                restart_i += 1
+                if cycle == n and self.regs["control"] & 4:
+                    self.restart_counter(access)
 
             # receiver decisions and word writes before this edge
             t_now = core_edge(n)
@@ -703,6 +722,8 @@ class Model:
         if self.in_rst(access.time) or self.in_rst(access.end):
             self.read_results[id(access)] = None
             return
+        if id(access) in self.restarted:
+            values = {self.restarted[id(access)]}
         if len(values) != 1:
             if access.check not in ("model", "capture", "variant"):
                 self.read_results[id(access)] = None
@@ -759,7 +780,7 @@ class Model:
         a = access.address
         r = self.regs
         if a == 0x01:
-            r["control"] = data & 3
+            r["control"] = data & 7
         elif a == 0x02:
             r["lane_reset"] = data & 0x3FF
         elif a == 0x03:
@@ -776,9 +797,16 @@ class Model:
                 self.note(f"CHIP_OFFSET{lane} written while the lane runs")
             r["chip_offset"][lane] = data
         elif 0x22 <= a <= 0x28:
-            name = ("overflow", "mismatch", "missing", "late", "parity", "dropped", "truncated")[a - 0x22]
+            name = COUNTER_NAMES[a - 0x22]
             self.counters[name] = 0
             self.counters_log.append((self.cycle, name, "clear"))
+
+    def restart_counter(self, access):
+        # called before the cycle's counts, which then start the new count as the step of the access edge does
+        name = COUNTER_NAMES[access.address - 0x22]
+        self.restarted[id(access)] = self.counters[name]
+        self.counters[name] = 0
+        self.counters_log.append((self.cycle, name, "restart"))
 
     def register_value(self, a):
         r = self.regs
@@ -805,7 +833,7 @@ class Model:
         if a == 0x21:
             return self.trigger_count & 0xFF
         if 0x22 <= a <= 0x28:
-            return self.counters[("overflow", "mismatch", "missing", "late", "parity", "dropped", "truncated")[a - 0x22]]
+            return self.counters[COUNTER_NAMES[a - 0x22]]
         if 0x30 <= a <= 0x39:
             return self.fill(self.lanes[a - 0x30], self.cycle)
         return 0

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# The test command: function checks of release 1.0 and of the ECO level (release 1.1, on the patched copy), the flow
-# through placement, the early sign-off run on the placed database, and the project's own checks. Every step runs;
-# the run fails if any step fails.
+# The test command: the function checks (lock, design, bench, coverage and mutants), the flow through placement,
+# the early sign-off run on the placed database, and the project's own checks. Every step runs; the run fails if
+# any step fails.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,8 +26,6 @@ step() {
 }
 
 step signoff_function signoff run signoff/kasos_efc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-step eco1_source make eco1-source
-step eco1_function signoff run signoff/kasos_efc_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco1_function
 step flow make ci-flow
 step signoff_early signoff run signoff/kasos_efc.toml --early build/kasos_efc/3_place.odb -j 8 --out build/signoff/ci_early
 step controllers scripts/check_controllers.sh

@@ -17,6 +17,7 @@ module kasos_efc_tb;
   localparam logic [7:0] REC_PACKET = 8'h01;
   localparam logic [7:0] REC_TRIGGER = 8'h02;
   localparam logic [7:0] REC_COMMAND = 8'h03;
+  localparam logic [7:0] REC_TRAIN = 8'h04;
   localparam logic [7:0] REC_RESET = 8'h10;
   localparam logic [7:0] REC_SPI = 8'h11;
   localparam logic [7:0] REC_WINDOW = 8'h12;
@@ -28,6 +29,7 @@ module kasos_efc_tb;
 
   real core_period = 8.3167;
   string test = "workload";
+  string cases_dir = "tests/cases";
   string case_path;
 
   // passes: each runs one case from its own chip reset, with its own rx_clk and clk_bc grids. Times and edge
@@ -141,7 +143,7 @@ module kasos_efc_tb;
 
   // case file
   task automatic load_case();
-    case_path = {"tests/cases/", test, ".hex"};
+    case_path = {cases_dir, "/", test, ".hex"};
     record_count = 0;
     records[0] = 'x;
     $readmemh(case_path, records);
@@ -277,6 +279,14 @@ module kasos_efc_tb;
     cmd_drive[0] = 1'b0;
   endtask
 
+  // a train holds cmd[0] high for its number of cycles, one trigger in each
+  task automatic send_train(longint cycle, longint count);
+    wait_until(bc_fall_before(cycle));
+    cmd_drive[0] = 1'b1;
+    wait_until(bc_fall_before(cycle + count));
+    cmd_drive[0] = 1'b0;
+  endtask
+
   initial begin
     int pass;
     pass = 0;
@@ -285,10 +295,13 @@ module kasos_efc_tb;
       pass = pass_number;
       if (test != "latency") begin
         for (int r = 1; r < record_count; r++)
-          if (records[r][255:248] == REC_TRIGGER) begin
+          if (records[r][255:248] == REC_TRIGGER || records[r][255:248] == REC_TRAIN) begin
             if (first_trigger_time == 0)
               first_trigger_time = int'(bc_fall_before(longint'(records[r][247:216])));
-            send_trigger(longint'(records[r][247:216]));
+            if (records[r][255:248] == REC_TRAIN)
+              send_train(longint'(records[r][247:216]), longint'(records[r][215:184]));
+            else
+              send_trigger(longint'(records[r][247:216]));
           end
       end
     end
@@ -466,6 +479,7 @@ module kasos_efc_tb;
   endfunction
 
   int stat_values [0:4];
+  int read_sums [0:15];
 
   initial begin
     int pass;
@@ -518,6 +532,14 @@ module kasos_efc_tb;
           4'd7: if (value !== rec[103 - 16 * (variant - 1) -: 16])
                   fail($sformatf("read %s = %0d, expected %0d for variant %0d", register_name(rec[214:208]), value,
                                  rec[103 - 16 * (variant - 1) -: 16], variant));
+          4'd8: read_sums[rec[139:136]] += int'(value);
+          4'd9: begin
+            read_sums[rec[139:136]] += int'(value);
+            if (read_sums[rec[139:136]] != int'(rec[191:176]))
+              fail($sformatf("reads of %s add up to %0d, expected %0d", register_name(rec[214:208]),
+                             read_sums[rec[139:136]], rec[191:176]));
+            read_sums[rec[139:136]] = 0;
+          end
           default: ;
         endcase
         #20;
@@ -1036,6 +1058,8 @@ module kasos_efc_tb;
             if (longint'(records[t][247:216]) == wake_edge[wake_count])
               wake_tag[wake_count] = seen % 256;
             seen++;
+          end else if (records[t][255:248] == REC_TRAIN) begin
+            seen += int'(records[t][215:184]);
           end
         if (wake_tag[wake_count] < 0)
           fail($sformatf("wake-up trial at clk_bc edge %0d has no trigger", wake_edge[wake_count]));
@@ -1156,6 +1180,7 @@ module kasos_efc_tb;
     wake_load();
     for (int i = 0; i < 10; i++) last_packet[i] = 0;
     for (int k = 0; k < 5; k++) stat_values[k] = 0;
+    for (int k = 0; k < 16; k++) read_sums[k] = 0;
     for (int j = 0; j < 8; j++) lane_shift[j] = '0;
   endtask
 
@@ -1167,6 +1192,7 @@ module kasos_efc_tb;
     text = "workload";
     void'($value$plusargs("test=%s", text));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("cases=%s", cases_dir));
     split_list(text, parts);
     foreach (parts[p]) pass_tests.push_back(parts[p]);
     pass_values("rx_ppm", 0.0, pass_ppm);
