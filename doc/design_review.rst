@@ -12,9 +12,15 @@ r07 and r09, and the scan simulation and sign-off through run r10.
 
 Findings DR-17 to DR-21 come from the review of the release 1.1 change
 (Kasos-EFC plan review, Review of ECO 1, counters read and restarted in
-one access). They are covered on level ``kasos_efc_eco1``: the bench
-cases by its testbench on the patched copy, the physical findings by its
-sign-off checks on the ECO database.
+one access). They were covered on level ``kasos_efc_eco1`` of commit
+a18ee2c in run r22, the bench cases by its testbench on the patched copy
+and the physical findings by its sign-off checks on the ECO database.
+That level left the tree when ``CLEAR_ON_READ`` became part of the RTL,
+and its bench cases now run in the tree's own testbench.
+
+Findings DR-22 to DR-26 come from the review of release 2.0 (Kasos-EFC
+plan review, Review of release 2.0, clock-tree power recovery). All but
+DR-25 stay open until the release 2.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +158,36 @@ sign-off checks on the ECO database.
      - A ``kasos_efc_eco1`` row in ``signoff/pending`` with the same 'tool:' reason and the same stand-in check.
      - the verdict of ``kasos_efc_eco1``
      - passes in run r22: ``SIGNOFF OPEN`` with the ``top_layer`` item alone open, on the ``kasos_efc_eco1`` 'tool:' row
+   * - DR-22
+     - Each gate copy drives its eight registers through a leaf buffer that switches only while the gate is open. Every synthesized gate keeps one cell, so at most 180 of the about 580 gate cells can go, each saving its latch (14.6 fJ a cycle), its 4.98 fF pin and about 20 fF of feed wire, about 6 uW. That is 1.1 to 1.4 mW in all, against the 5.14 mW that a full load of 20.0 mW needs.
+     - serious
+     - The work rests on register power instead. About 70% of the ``core_data`` registers are gated off in an average cycle, so most of the branch's 10.95 mW of clock is spent ahead of the gates, where a first-order estimate (wire, endpoint pins, about 100 buffers, gate latches) needs about 4 mW. It starts from a breakdown of release 1.1's clock power by branch and cell kind, ahead of and behind the gates, and the changes follow from it. Each gate copy keeps a leaf buffer, because ``sg13g2_slgcp_1`` alone reaches 150 ps at typical at about 35 fF, and the insertion budget is derived again with that stage. The target stays at 20.0 mW.
+     - the breakdown table of the specification; the power check of the release 2.0 run against release 1.1's 25.14 mW
+     - open, until the release 2.0 run
+   * - DR-23
+     - Per nanosecond of delay at typical, a ``dlygate4sd3_1`` costs about 0.11 pJ a cycle, a ``buf_4`` stage 0.53 pJ and a ``buf_8`` stage 1.4 pJ. Delaying ``core_ao`` by buffer levels instead of delay cells (DR-16) adds about 0.1 mW, all of it in idle. Savings behind the root gates do not lower idle, so with idle at 2.845 mW any full load under 18.97 mW breaks the 15% limit (18.5 mW gives 15.4%).
+     - serious
+     - Balancing latency comes from levels that already switch or from delay cells, never from added buffer levels. The always-on branches (``rx_ao``, ``core_ao``) get a power budget each, and idle is aimed at 2.5 mW at most, which keeps the limit met down to 16.7 mW of full load.
+     - the idle-power check of the release 2.0 run, with its table by branch against release 1.1's
+     - open, until the release 2.0 run
+   * - DR-24
+     - A merge node's output register is enabled by the grant, a one-cycle path budgeted at 8.3167 ns less 0.25 ns with nothing for the gate. With 0.9 ns (slow corner) of balancing latency moved behind its gate, the gate's latch samples the grant 0.9 ns before the registers are clocked, and a path at release 1.1's func worst of +0.691 ns ends at -0.21 ns. Capture mode cannot show it, because the gates are forced open there.
+     - serious
+     - Balancing latency stays ahead of the gate copy wherever the enable is a one-cycle path, and the enable budget counts any lead that remains. Worst setup in every mode must be at least +0.258 ns, release 1.0's worst and the lowest the block has been signed off with, and not just zero or more.
+     - setup in func at the slow corner on the gate enable pins (clock-gating checks) in the sign-off run of release 2.0, against +0.258 ns
+     - open, until the release 2.0 run
+   * - DR-25
+     - At a18ee2c the tree keeps release 1.0's testbench and cases, and release 1.1's exist only as the patch applied to a copy. A lock taken from the tree's files fails once the patch is folded in, and one taken after the fold could lock in a hunk that the fold lost.
+     - medium
+     - The locked ``tb/*.sv`` and ``tests/cases/*.hex`` are those of the patch applied to a copy at a18ee2c, as that commit's ECO build applied it, the copy on which release 1.1's twelve bench runs passed in run r22. The fold must match it byte for byte.
+     - ``signoff lock``, and the lock check of CI on every landing
+     - passes on the tree at commit cf50fda: ``signoff lock`` finds none of the 23 locked files missing or changed, and ``rtl/``, ``tb/`` and ``tests/`` there equal the patch applied to a copy of a18ee2c
+   * - DR-26
+     - a18ee2c still orders the hold endpoints of its ECO rounds by pin handle, so a rebuild on another machine gives the same verdict but possibly another database, and views other than those delivered as release 1.1.
+     - medium
+     - The README states that a18ee2c reproduces the verdict and figures of releases 1.0 and 1.1, the same database only on the machine of r21 and r22, and that the views of release 1.1 are r22's. Release 2.0 is compared with r22's reports and takes its ordered sets in name order. The stage digest is a sha256 of the DEF written from each stage's database, not an instance count alone.
+     - the stage digest tables of the release runs; two builds of release 2.0 in different environments with the same digests
+     - open, until the release 2.0 run
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious

@@ -37,7 +37,7 @@ output with the board's 5 pF.
 
 .. pad table begin
 
-Written by ``make eco1-pad-table RUN=r22`` (``scripts/pad_table.tcl`` and ``scripts/pad_table.py``) from the final database of run r22.
+Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final database of run r22 (release 1.1).
 
 .. list-table:: Signal pads
    :header-rows: 1
@@ -744,7 +744,7 @@ and the data in bits 15:0. The register map is in the interface manual
 (Registers). These rules apply:
 
 * A write takes effect within 8 core cycles after the 32nd rising edge of
-  ``spi_sck``. A transfer cut short by ``spi_cs_n`` writes nothing, and
+  ``spi_sck``. A write cut short by ``spi_cs_n`` writes nothing, and
   ``spi_cs_n`` stays high for at least one ``spi_sck`` period between
   transfers.
 * ``CHIP_OFFSET0`` to ``9`` (0x10 to 0x19) may only be written while the
@@ -763,14 +763,15 @@ and the data in bits 15:0. The register map is in the interface manual
   the write, also while truncation is active.
 * Any write to a counter (0x22 to 0x28) clears it, and occurrences in the
   cycle of the write are lost.
-* From release 1.1, ``CONTROL`` bit 2 (``CLEAR_ON_READ``, 0 after
-  ``rst_n``) makes every counter read restart its counter in the same
-  access, so the values read add up to every occurrence until a counter
-  saturates. A host that polls the counters sets the bit once after
-  reset and then only reads. A counter read that reaches the 8th rising
-  edge of ``spi_sck`` restarts the counter even if ``spi_cs_n`` cuts it
-  short, and that count is lost, so a host must not cut a counter read
-  short while the bit is set. Any write to ``CONTROL`` also writes bit 2.
+* ``CONTROL`` bit 2 (``CLEAR_ON_READ``, 0 after ``rst_n``) makes every
+  counter read restart its counter in the same access, so the values
+  read add up to every occurrence until a counter saturates. A host that
+  polls the counters sets the bit once after reset and then only reads.
+  A counter read that reaches the 8th rising edge of ``spi_sck`` restarts
+  the counter even if ``spi_cs_n`` cuts it short, and that count is lost,
+  so a host must not cut a counter read short while the bit is set. Any
+  write to ``CONTROL`` also writes bit 2. Release 1.0 has no such bit
+  (Releases).
 * ``CONTROL`` bit 1 holds the uplink at frame boundaries, from the first
   boundary at least two core cycles after the write. ``up_clk_out`` runs on
   and ``up_data`` stays low. Bit 0 holds the command deframer in soft reset
@@ -870,6 +871,10 @@ at its length with no mismatch.
      - 3
      - ``up_clk``, ``clk_bc`` and ``sck`` registers, then ``clk_core``
 
+In release 1.1, chain 1 has 1,753 flops. The ``CLEAR_ON_READ`` flop is
+its 808th, after ``command_reset_reg``, and ``make check-scan`` in run r22
+flushed every chain at its length.
+
 Power
 -----
 
@@ -912,37 +917,49 @@ breakdown by branch and unit is in the design results (Idle power). The
 testbench runs on the netlist without cell delays, so glitch power is not
 counted.
 
+Releases
+--------
+
+Release 1.0 is commit 1fa99e2, built by run r21. It has no
+``CLEAR_ON_READ``, so ``CONTROL`` bit 2 is ignored and reads 0, and a
+counter read leaves the counter as it is.
+
+Release 1.1 is the ECO database of run r22, built by ``make signoff``
+from an empty build folder in a clean checkout at commit a18ee2c, which
+first rebuilt release 1.0 and came out with the same database. Release
+1.1 differs from 1.0 only in ``CONTROL`` bit 2 and the logic behind it,
+166 cells added to the placed and routed release 1.0 with no start cell
+moved. The pads, pins, outline, placement and clock tree of release 1.0
+are kept, apart from the new register on a ``core_regs`` clock leaf, so
+what this manual says of pads, supplies, clocks, reset and test holds
+for both releases. The hand-off views of release 1.1 are those of r22.
+Commit a18ee2c rebuilds both releases with the same verdict and figures,
+but the same database only on the machine where r21 and r22 ran (README,
+Repeatability).
+
+The tree now carries ``CLEAR_ON_READ`` in its own RTL. Its revision,
+release 2.0, re-plans the clock tree for power and is not signed off,
+and no figure in this manual comes from it.
+
 Status
 ------
 
-Release 1.1 is the ECO database of run r22 (``build/kasos_efc_eco1``),
-built by ``make signoff`` from an empty build folder in a clean checkout
-at commit a18ee2c, which first rebuilt release 1.0 (commit 1fa99e2, run
-r21) and came out with the same database. Release 1.1 differs from 1.0
-only in ``CONTROL`` bit 2 and the logic behind it, 166 cells added to
-the placed and routed release 1.0 with no start cell moved. The pads,
-pins, outline, placement and clock tree of release 1.0 are kept, apart
-from the new register on a ``core_regs`` clock leaf, so what this manual
-says of pads, supplies, clocks, reset and test holds for both releases.
-The pad table above was measured on release 1.1.
-
-Sign-off's verdict on each release is OPEN (not signed off). Level
-``kasos_efc`` (release 1.0) passed 28 checks, the same as in r21 (lock,
-design, size, structure, bench, placement, antenna, equiv, crossings,
-coverage, macros, grid, parasitics, electrical, corners, slack,
-constrained, clocks, sdc, exceptions, power, lvs, ir, gatesim, rtl,
-mutants, drc and goals). Level ``kasos_efc_eco1`` (release 1.1) passed
-29 checks: the 28 of release 1.0 and frozen (lock, design, size,
-structure, bench, placement, antenna, crossings, macros, coverage, grid,
-equiv, parasitics, electrical, corners, slack, frozen, exceptions,
-clocks, constrained, sdc, power, lvs, ir, gatesim, mutants, rtl, drc and
-goals). On both, routing is the one check left open, on a single item.
+Sign-off's verdict on each release is OPEN (not signed off). In r22,
+level ``kasos_efc`` (release 1.0) passed 28 checks, the same as in r21
+(lock, design, size, structure, bench, placement, antenna, equiv,
+crossings, coverage, macros, grid, parasitics, electrical, corners,
+slack, constrained, clocks, sdc, exceptions, power, lvs, ir, gatesim,
+rtl, mutants, drc and goals). Release 1.1 was judged as a level of its
+own, ``kasos_efc_eco1`` at commit a18ee2c, which passed 29 checks, the 28
+of release 1.0 and frozen. On both, routing is the one check left open,
+on a single item.
 
 The routing check's ``top_layer`` item counts ports. With the kit's pad
 ring every signal port is a bond pad that the pad cell draws on
 TopMetal2, so the item fails on the 40 signal ports although no routed
-wire is above Metal5. Its row in ``signoff/pending`` starts with 'tool:',
-one for each level, and ``scripts/check_routing_layers.tcl`` stands in.
+wire is above Metal5. Its row in ``signoff/pending`` starts with 'tool:'
+(at a18ee2c there is one for each level), and
+``scripts/check_routing_layers.tcl`` stands in.
 That check walks every routed signal and clock wire and via and fails on
 any above Metal5. In r22 it found 40,109 routed nets of release 1.1 with
 Metal5 as the highest level.
@@ -959,7 +976,7 @@ project's checks passed there. The run records are in ``runs/``.
      - State, release 1.1
      - Run
    * - Function, coverage, mutants, equivalence, gate-level simulation, LVS
-     - passed, 99.8% of lines and 99.1% of branches of the patched RTL covered, 26 of 30 mutants caught (18 of 20 in control logic), gate-level simulation of all twelve runs with the new cases on the ECO netlist, equivalence with the patched RTL's netlist
+     - passed, 99.8% of lines and 99.1% of branches of the RTL with ``CLEAR_ON_READ`` covered, 26 of 30 mutants caught (18 of 20 in control logic), gate-level simulation of all twelve runs with the ``CLEAR_ON_READ`` cases on the ECO netlist, equivalence with the netlist synthesized from that RTL
      - r22
    * - ECO targets
      - 166 cells added besides filler cells (at most 300), none removed or moved, frozen pins, ports, outline, placement and clock tree kept

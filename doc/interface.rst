@@ -587,3 +587,13 @@ Where requests meet
      - The new values apply from the next cycle.
    * - BCR and trigger in the same cycle
      - The trigger gets the bunch crossing of that cycle, counted before the reset.
+
+Releases
+--------
+
+Release 1.0 (commit 1fa99e2) has no ``CLEAR_ON_READ``. Its ``CONTROL``
+register ignores bit 2 on a write and reads it as 0, and a counter read
+leaves the counter as it is. Release 1.1 (run r22 at commit a18ee2c)
+added the bit as an ECO on the database of release 1.0 and changed
+nothing else that this manual describes. The RTL on the tree carries the
+bit as described here.

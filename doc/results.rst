@@ -3,8 +3,10 @@ Kasos-EFC design results
 
 These are the results measured on the design itself, in simulation with
 the kit's cell models: the clock controllers on the RTL, and idle power on
-the final netlist of a layout run. The other results of the layout runs
-and of sign-off are given in the README and in the run records.
+the final netlist of a layout run. They belong to releases 1.0 and 1.1,
+and none was measured on the release 2.0 revision now on the tree. The
+other results of the layout runs and of sign-off are given in the README
+and in the run records.
 
 Clock controllers
 -----------------
@@ -285,11 +287,12 @@ idle (26.5%), with no false packet in its idle run. Most of it was in
 ``core_ao``, which then clocked 994 registers and drew 4.18 mW in idle,
 against 54 registers and 0.74 mW in run r20.
 
-Release 1.1 draws the same power within 0.01 mW. ``make eco1-own-checks``
-in run r22, with the same two runs of the release 1.0 testbench on the
-final netlist of the ECO database, gave 2.846 mW in idle against
-25.140 mW at full load (11.3%). The ECO adds one register on a
-``core_regs`` clock leaf (252 registers below ``u_gate_core_regs``
+Release 1.1 draws the same power within 0.01 mW. Its idle-power check
+ran among the ECO level's own checks in run r22 (``make signoff`` at
+commit a18ee2c). It played the same two runs of the release 1.0
+testbench on the final netlist of the ECO database and gave 2.846 mW in
+idle against 25.140 mW at full load (11.3%). The ECO adds one register
+on a ``core_regs`` clock leaf (252 registers below ``u_gate_core_regs``
 against 251) and 165 other cells, most of them one in front of each
 counter bit, and neither run sets ``CLEAR_ON_READ``.
 

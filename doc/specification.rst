@@ -268,21 +268,22 @@ edge. A step not yet added and the SPI access are both terms of the
 edge.
 
 ``CONTROL`` holds three bits on ``core_regs``: the command receiver's soft
-reset (bit 0), the uplink hold (bit 1) and ``CLEAR_ON_READ`` (bit 2, from
-release 1.1). On the access edge of a counter read with ``CLEAR_ON_READ``
-set, ``read_data`` takes the counter as it stands and the counter loads
-its step of that cycle in place of the sum. A counter write loads 0 and
-drops that cycle's step, as in release 1.0. The next value of a counter
-is therefore, in this order: 0 on a write, the step on a read restart,
-the saturated sum when the step is not 0. The read and the restart use
-the same edge, so an occurrence is neither counted twice nor lost, and a
-counter read at 0xFFFF restarts like any other. What the host sees is
-given in the interface manual (Registers, SPI).
+reset (bit 0), the uplink hold (bit 1) and ``CLEAR_ON_READ`` (bit 2). All
+three reset to 0 and read back. On the access edge of a counter read
+with ``CLEAR_ON_READ`` set, ``read_data`` takes the counter as it stands
+and the counter loads its step of that cycle in place of the sum. A
+counter write loads 0 and drops that cycle's step. The next value of a
+counter is therefore, in this order: 0 on a write, the step on a read
+restart, the saturated sum when the step is not 0. The read and the
+restart use the same edge, so an occurrence is neither counted twice nor
+lost, and a counter read at 0xFFFF restarts like any other. With
+``CLEAR_ON_READ`` at 0 a read leaves the counter alone. What the host
+sees is given in the interface manual (Registers, SPI).
 
-Synthesis puts each counter behind clock gates enabled by a write clear
-or a non-zero step. With the read restart, that enable also takes the
-restart, or a counter read in idle with no step would never see the
-access edge and would return the same count twice (DR-17).
+Synthesis puts each counter behind clock gates whose enable is a write
+clear, a read restart or a non-zero step. Without the restart term, a
+counter read in idle with no step would never see the access edge and
+would return the same count twice (DR-17).
 
 Clocks and modes
 ----------------
@@ -547,47 +548,34 @@ The floorplan keeps the core of the freeze, 1,764.48 um, so the die stays
 2,466 um square, and the utilization check reads 52.29% at the start
 (runs r16 and r18).
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.0 is commit 1fa99e2, run r21. Release 1.1 adds the counter read
-with restart (``CLEAR_ON_READ``, Registers and status counters). A
-counter cleared only by a write loses every occurrence between the core
-cycle of its read and that of the clearing write, a second transfer at
-least 6.5 us later at 10 MHz, and those of the write's own cycle. A host
-that polls the error counters therefore undercounts them when errors are
-frequent. With ``CLEAR_ON_READ`` at 0, its reset value, the chip behaves
-exactly as release 1.0.
+Release 1.0 is commit 1fa99e2, built by run r21. It has no
+``CLEAR_ON_READ``: bit 2 of ``CONTROL`` reads 0, and a counter is cleared
+only by a write. A host that reads a counter and then clears it loses
+every occurrence between the core cycle of the read and that of the
+write, a second transfer at least 6.5 us later at 10 MHz, and those of
+the write's own cycle, so it undercounts the error counters when errors
+are frequent.
 
-Release 1.1 is made as an ECO on the database of release 1.0. The frozen
-RTL, scripts and database of release 1.0 stay as they are, so make still
-rebuilds release 1.0 exactly. The changes to the RTL, model, testbench and
-cases are one patch, ``eco/counter_clear_on_read.patch``, which
-``make eco1-source`` applies to a copy in ``build/kasos_efc_eco1/source``.
-The patched RTL is synthesized by the same script, and that netlist is the
-reference for equivalence.
+Release 1.1 added ``CLEAR_ON_READ`` as an ECO on the database of release
+1.0, whose RTL, flow and database stayed as they were. The change was
+patched in at the register inputs of the last database before filler
+cells (DR-18, DR-19), with 166 cells added and none moved or removed.
+Run r22 built both releases and ran sign-off on each in one ``make
+signoff`` at commit a18ee2c, which holds the RTL patch, the ECO stage
+scripts and the ECO's own sign-off level, ``kasos_efc_eco1``. Release 1.1
+is the ECO database of r22, and its views come from it.
 
-The ECO starts from the last database of release 1.0 before filler cells,
-because the final one has no free site (DR-18). The change is patched in
-at the register inputs. The release's D cones stay, one cell per counter
-bit selects the step on a read restart, and the seven restart decodes, the
-clock-gate enables, the ``CONTROL`` read-back bit and the new flop are
-added (DR-19). Every start cell is locked. The new flop joins the scan
-chain that holds its ``core_regs`` neighbours and the nearest
-``core_regs`` clock leaf, only the touched nets are rerouted, and filler
-cells, fill, seal ring and GDS follow as in the base flow. Release 1.1 is
-the ECO database, and its views come from it.
-
-Level ``kasos_efc_eco1`` (``signoff/kasos_efc_eco1.toml``, design file
-``eco/kasos_efc_eco1.json``) signs it off against the same locked limits.
-Its own targets are:
-
-* at most 300 cells added besides filler cells;
-* no start cell moved or removed (the ``[frozen]`` table against the
-  release's last database before filler cells);
-* the verdict of release 1.0, with its own ``top_layer`` row in
-  ``signoff/pending`` (DR-21);
-* every own check passing on the ECO database.
+Since commit cf50fda the tree carries ``CLEAR_ON_READ`` in its own RTL,
+model, testbench and cases. The RTL, testbench and cases are those that
+the patch gave at a18ee2c, byte for byte, and the model differs only in
+where it finds the design file. ``make signoff`` builds and signs off the
+one level ``kasos_efc``. This is the second RTL change after the freeze,
+and its reason is the undercount above. The revision on the tree is
+release 2.0, which keeps the function of release 1.1 and rebuilds the
+clock tree for full-load power. It is not signed off yet.
 
 Floorplan
 ---------
@@ -1174,13 +1162,13 @@ lane, in order, with the model.
    * - ``wakecycle``
      - The cycle that a trigger loses when it wakes ``core_data``. Every lane answers before its trigger, so each reader holds the header when the event opens. The trigger steps one core cycle against the frame slot 64 times with the core idle, and 64 times with lane 0 receiving its answer to the next trigger, which keeps the data clock running. For each sweep the testbench finds the least lead before a frame close with which the event still leaves at that close (27 core cycles stopped, 26 running, counted from the first ``clk_core`` edge after the trigger's ``clk_bc`` edge) and requires the two to differ by exactly one.
    * - ``clearread``
-     - Release 1.1. Counter reads with ``CLEAR_ON_READ`` set in traffic, whose values must add up to the model's count of every occurrence. Six rounds of bursts: 36 triggers with no answer (24 overflows, then every lane's timeout of each event, then the answers, dropped as late), 12 triggers answered on every lane with a tag of no open event (mismatch) and then with the right one (late), and 12 answered with header parity errors. Lanes answer in pairs three core cycles apart, so a counter steps in every third cycle of a burst, by two lanes in four of six. Three more rounds hold truncation raised while lanes 0 to 3 fill their queues and send 13 fragments each that are dropped, with the events of those fragments two ``clk_bc`` cycles apart. Each read's access edge lands in a burst of its counter, at six phases one core cycle apart (three for ``TRUNCATED_COUNT``), so that for every counter some read restarts it with a step of that cycle, of several lanes where the counter counts lanes.
+     - Counter reads with ``CLEAR_ON_READ`` set in traffic, whose values must add up to the model's count of every occurrence. Six rounds of bursts: 36 triggers with no answer (24 overflows, then every lane's timeout of each event, then the answers, dropped as late), 12 triggers answered on every lane with a tag of no open event (mismatch) and then with the right one (late), and 12 answered with header parity errors. Lanes answer in pairs three core cycles apart, so a counter steps in every third cycle of a burst, by two lanes in four of six. Three more rounds hold truncation raised while lanes 0 to 3 fill their queues and send 13 fragments each that are dropped, with the events of those fragments two ``clk_bc`` cycles apart. Each read's access edge lands in a burst of its counter, at six phases one core cycle apart (three for ``TRUNCATED_COUNT``), so that for every counter some read restarts it with a step of that cycle, of several lanes where the counter counts lanes.
    * - ``clearidle``
-     - Release 1.1. The counters moved as in ``status``, then each read twice in long idle with ``CLEAR_ON_READ`` set: its count, then 0, with ``core_data`` stopped between the reads (DR-17). The bit cleared and set between reads, reads of other addresses (the counters' neighbours and their aliases on other pages), a write clear, and counter reads cut after the 7th, 8th and 9th rising edge of ``spi_sck`` (DR-20).
+     - The counters moved as in ``status``, then each read twice in long idle with ``CLEAR_ON_READ`` set: its count, then 0, with ``core_data`` stopped between the reads (DR-17). The bit cleared and set between reads, reads of other addresses (the counters' neighbours and their aliases on other pages), a write clear, and counter reads cut after the 7th, 8th and 9th rising edge of ``spi_sck`` (DR-20).
    * - ``clearresets``
-     - Release 1.1. A lane soft reset (lanes 0, 4, 9) that marks its lane missing, with ``MISSING_COUNT`` read and restarted by the first access after the release. The command receiver and the uplink held and released with ``CLEAR_ON_READ`` kept. ``rst_n`` in idle, then the bit set by the first access and a restart by the second, with a trigger in the first cycle allowed. ``rst_n`` during a counter read after its 8th rising edge, after which the bit reads 0 and reads leave the counter until it is set again.
+     - A lane soft reset (lanes 0, 4, 9) that marks its lane missing, with ``MISSING_COUNT`` read and restarted by the first access after the release. The command receiver and the uplink held and released with ``CLEAR_ON_READ`` kept. ``rst_n`` in idle, then the bit set by the first access and a restart by the second, with a trigger in the first cycle allowed. ``rst_n`` during a counter read after its 8th rising edge, after which the bit reads 0 and reads leave the counter until it is set again.
    * - ``saturation``
-     - Release 1.1. ``OVERFLOW_COUNT`` driven to 0xFFFF by a train of triggers in every ``clk_bc`` cycle while the uplink hold keeps the table full, with 100 more after it saturates. It reads 0xFFFF, then with ``CLEAR_ON_READ`` set 0xFFFF, 0 and the count of five more triggers. The held events then leave, each missing on every lane. At 1.64 ms of traffic it is the longest case.
+     - ``OVERFLOW_COUNT`` driven to 0xFFFF by a train of triggers in every ``clk_bc`` cycle while the uplink hold keeps the table full, with 100 more after it saturates. It reads 0xFFFF, then with ``CLEAR_ON_READ`` set 0xFFFF, 0 and the count of five more triggers. The held events then leave, each missing on every lane. At 1.64 ms of traffic it is the longest case.
 
 A run plays one case or several in turn (``+test=idle,wakeup``), each
 from its own chip reset. ``+rx_ppm`` sets the frequency offset of
@@ -1192,24 +1180,23 @@ above at the nominal grids (``rx_clk`` at 6.1 ns, ``clk_bc`` at 7.3 ns),
 and two repeat ``workload`` and ``wakeup`` with ``rx_clk`` 300 ppm fast
 and 300 ppm slow, each case at its own pair of start phases.
 
-Release 1.1 keeps the twelve runs in ``eco/kasos_efc_eco1.json``, each
-with ``+cases=`` pointing at the patched cases in
-``build/kasos_efc_eco1/source/tests/cases``. Its four cases join runs that
-play at the nominal grids: ``errors,status,clearidle``,
-``resets,idleresets,uplink,clearresets``, ``flags,saturation`` and
-``fullqueue,clearread``. A trigger train (one trigger in each ``clk_bc``
-cycle) is one record, and the testbench adds up the values of reads that
-are checked by their sum (``tests/cases/README.rst``). With
-``CLEAR_ON_READ`` at 0 the patched model writes every case of release 1.0
-as before, except that reads of ``CONTROL`` now also compare bit 2.
+The four ``CLEAR_ON_READ`` cases share runs at the nominal grids:
+``errors,status,clearidle``, ``resets,idleresets,uplink,clearresets``,
+``flags,saturation`` and ``fullqueue,clearread``. A trigger train (one
+trigger in each ``clk_bc`` cycle) is one record, and the testbench adds up
+the values of reads that are checked by their sum
+(``tests/cases/README.rst``). The other cases leave ``CLEAR_ON_READ`` at 0
+and are those of release 1.0, except that reads of ``CONTROL`` compare
+bit 2 as well.
 
 The clock controllers have a testbench of their own
 (``tb/clock_controller_tb.sv``, ``scripts/check_controllers.sh``), which
 changes scan_en at random phase against each functional clock and against
 scan_clk. Its figures are given in the results document (``results.rst``).
 
-Six of the mutants that sign-off draws survive (commit 2a57a33). Each
-was examined, and none changes what the ports show:
+On the RTL of release 1.0, six of the mutants that sign-off draws
+survive (commit 2a57a33). Each was examined, and none changes what the
+ports show:
 
 * the lane receiver's ``start_pulse`` and the reader's ``issued``
   without their reset, because their inputs hold them at the reset value
@@ -1222,12 +1209,13 @@ was examined, and none changes what the ports show:
 * the tie-breaks of merge nodes 1 and 3 between two equally full inputs,
   because the interleaving of lanes is free.
 
-Level ``kasos_efc_eco1`` draws its mutants from the patched RTL and
-catches 26 of 30 and 18 of 20. Its six survivors are the four resets
-above, the tie-break of merge node 1, and lane receiver 3's ``in_packet``
-stuck at 1 where it enables ``cluster_done``. That term changes nothing,
-because ``field`` is ``FIELD_CLUSTER`` only while ``receiving`` is 1. The
-release 1.0 cases alone leave the same six on the patched RTL.
+On the RTL with ``CLEAR_ON_READ``, the sign-off run of release 1.1 (r22)
+caught 26 of 30 mutants and 18 of 20 in control logic. Its six survivors
+are the four resets above, the tie-break of merge node 1, and lane
+receiver 3's ``in_packet`` stuck at 1 where it enables ``cluster_done``.
+That term changes nothing, because ``field`` is ``FIELD_CLUSTER`` only
+while ``receiving`` is 1. The release 1.0 cases alone leave the same six
+on that RTL.
 
 The mutants that keep ``core_data`` running (its request stuck at 1, or a
 lane's busy level that never falls) change only the one core cycle that
