@@ -1,5 +1,6 @@
 source flow/kasos_efc/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/reroute.tcl
 
 # one mode at one corner on the routed database, with parasitics extracted in a session of their own
 set mode $::env(MODE)
@@ -45,15 +46,7 @@ if {!$failing} {
   exit
 }
 
-# connections and cell sizes before the change
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters $inst [[$inst getMaster] getName]
-}
+set snapshot [netlist_snapshot]
 global_route -start_incremental
 # repair_design works on estimated parasitics only, and with none it takes every wire as free
 if {"design" in $checks} {
@@ -71,14 +64,16 @@ if {"hold" in $checks} {
   # repair_timing leaves some endpoints, among them output ports, on whose paths the clock is the data. Delay
   # cells go straight in front of each such pin, or of the pad that drives the port, while setup allows. An
   # endpoint inside the margin counts too: up_data[0] read +0.004 ns here and -0.010 ns at sign-off (run r12).
-  # Path objects go stale once the netlist changes, so the endpoints are taken first.
+  # Path objects go stale once the netlist changes, so the endpoints are taken first. They are mended in name
+  # order, since the order of the pin handles follows memory and would decide the cells' names and places.
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $eco_hold_margin] {
-    lappend endpoints [get_property $path endpoint]
+    set endpoint [get_property $path endpoint]
+    lappend endpoints [list [get_full_name $endpoint] $endpoint]
   }
   set count 0
-  foreach endpoint [lsort -unique $endpoints] {
-    set name [get_full_name $endpoint]
+  foreach entry [lsort -unique -index 0 $endpoints] {
+    lassign $entry name endpoint
     if {[string first / $name] < 0} {
       set pad [pad_of_port [$block findBTerm $name]]
       if {$pad eq ""} continue
@@ -98,39 +93,7 @@ if {"hold" in $checks} {
   puts "$count delay cells in front of the endpoints that repair_timing left"
 }
 
-# Only new and resized cells may move, so that the rest of the routing stands.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $inst] && [dict get $masters $inst] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# The router keeps the old wires of a net whose pins changed, so those are taken out.
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
-puts "$changed nets changed"
-global_route -end_incremental -congestion_report_file $build_dir/reports/$::env(STAGE_OUT)_congestion.rpt
-set route_options [list -output_drc $build_dir/reports/$::env(STAGE_OUT)_drc.rpt -verbose 1]
-detailed_route {*}$route_options
-for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/reports/$::env(STAGE_OUT)_antennas.rpt] > 0} {incr round} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $build_dir/reports/$::env(STAGE_OUT)_antennas.rpt
+# legalize and reroute
+reroute_changes $snapshot $::env(STAGE_OUT)
 global_connect
 save_stage $build_dir/$::env(STAGE_OUT).odb

@@ -1,5 +1,6 @@
 source flow/kasos_efc/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/reroute.tcl
 
 # Last ECO round: slew and capacitance on the routed wires. Wires that placement estimates took as short came
 # out longer once routed (a lane register driving 470 fF, run r10), so repair reads the extracted parasitics
@@ -38,14 +39,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
 
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters $inst [[$inst getMaster] getName]
-}
+set snapshot [netlist_snapshot]
 
 # drivers on extracted load
 # repair_design buffers by its own wire estimate. It put a sg13g2_buf_1 in front of 2 mm of routed wire (493 fF
@@ -236,15 +230,18 @@ insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins u_sck_mux.u
 # test-mode port hold
 # In shift and capture the SPI registers clock behind the delay cells above, and sign-off's maximum RC on the
 # long scan_clk net put spi_mosi into request_address[0] 0.038 ns short at the slow corner (run r16), where the
-# hold round had read it 0.2 ns or more clear here. Paths from the SPI inputs get delay cells up to 0.5 ns.
+# hold round had read it 0.2 ns or more clear here. Paths from the SPI inputs get delay cells up to 0.5 ns, their
+# endpoints in name order, as in the hold rounds.
 read_mode_constraints $sdc_dir/shift.sdc
 set_propagated_clock [all_clocks]
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -from [get_ports {spi_mosi spi_cs_n}] -group_path_count 100 -slack_max 0.5] {
-  lappend endpoints [get_property $path endpoint]
+  set endpoint [get_property $path endpoint]
+  lappend endpoints [list [get_full_name $endpoint] $endpoint]
 }
 set port_holds 0
-foreach endpoint [lsort -unique $endpoints] {
+foreach entry [lsort -unique -index 0 $endpoints] {
+  set endpoint [lindex $entry 1]
   set box [[sta::sta_to_db_pin $endpoint] getBBox]
   for {set step 0} {$step < 3 && [get_property $endpoint slack_min] < 0.5} {incr step} {
     insert_buffer -buffer_cell $hold_delay_cell -load_pins $endpoint -location [list [microns [$box xMin]] [microns [$box yMin]]] \
@@ -265,46 +262,8 @@ if {[catch {repair_timing -setup -setup_margin 0.1 -verbose} message]} {
 }
 report_worst_slack -max
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $inst] && [dict get $masters $inst] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[dict exists $masters $inst] && [dict get $masters $inst] ne [[$inst getMaster] getName]} {
-      set moved 1
-    }
-  }
-  if {$moved || ![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
-puts "$changed nets changed"
-global_route -end_incremental -congestion_report_file $build_dir/reports/${stage_out}_congestion.rpt
-set route_options [list -output_drc $build_dir/reports/${stage_out}_drc.rpt -verbose 1]
-detailed_route {*}$route_options
-for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/reports/${stage_out}_antennas.rpt] > 0} {incr round} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $build_dir/reports/${stage_out}_antennas.rpt
+# legalize and reroute, with the nets of resized cells
+reroute_changes $snapshot $stage_out -resized
 foreach net $port_nets {
   $net setDoNotTouch 0
 }
