@@ -150,6 +150,16 @@ echo "largest units by cell power (RTL hierarchy, lane and node indices folded, 
 for run in $runs; do
     grep -m 16 "^UNIT $run " "$work/${run}_power.log"
 done
+
+# clock power by branch and cell kind
+echo
+python3 scripts/clock_power_table.py "$work" > "$work/clock_power.txt" 2>&1
+table=$?
+cat "$work/clock_power.txt"
+if [ $table -ne 0 ]; then
+    echo "no clock power table, see $work/clock_power.txt"
+    result=1
+fi
 if [ $result -ne 0 ]; then
     echo "POWER FAIL"
     exit 1

@@ -338,6 +338,35 @@ try {
   }
   close $members
 
+  # pin and wire capacitance of every clock net, by its driver
+  set drivers {}
+  dict for {name entry} $member {
+    lassign $entry branch kind family
+    if {$kind eq "clock"} {
+      lappend drivers $name $branch [expr {$family eq "" ? "tree" : "gated"}]
+    }
+  }
+  foreach pad $clock_pads {
+    lappend drivers [$pad getName] [$pad getName] tree
+  }
+  set scene [sta::cmd_scene]
+  set nets [open [file rootname $::env(VCD)]_clock_nets.rpt w]
+  puts $nets "branch group driver net pin_cap_f wire_cap_f activity_per_s"
+  foreach {name branch group} $drivers {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      set net [get_nets -of_objects $pin]
+      set activity [lindex [get_property $pin activity] 0]
+      if {![string is double -strict $activity]} {
+        error "no activity on [get_full_name $pin]"
+      }
+      puts $nets [format "%s %s %s %s %.6g %.6g %.6g" $branch $group [string map {\\ ""} $name] \
+        [string map {\\ ""} [get_full_name $net]] [$net pin_capacitance $scene max] [$net wire_capacitance $scene max] $activity]
+    }
+  }
+  close $nets
+
   # The branches must hold the clock and sequential groups of report_power, or the walk has missed part of a tree.
   foreach {field group} {clock_w Clock register_w Sequential} {
     set found [sum_of $branch_sums total $field]

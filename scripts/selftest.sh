@@ -189,6 +189,32 @@ else
     echo "NOTE  check_views: no views in $views, so its self-test is left to make signoff"
 fi
 
+# clock power table on the last power check's folder, with the rx_ao tree gone from the workload branch listing
+power=${POWER_BUILD:-build/power}
+if [ -f "$power/workload_branches.rpt" ]; then
+    mkdir -p "$work/lost_branch"
+    for file in "$power"/*; do
+        ln -sf "$(cd "$power" && pwd)/$(basename "$file")" "$work/lost_branch/"
+    done
+    rm "$work/lost_branch/workload_branches.rpt"
+    grep -v '^u_gate_rx_ao clock ' "$power/workload_branches.rpt" > "$work/lost_branch/workload_branches.rpt"
+    if ! ${PYTHON_EXE:-python3} scripts/clock_power_table.py "$power" > "$work/clock_power_good.log" 2>&1; then
+        echo "FAIL  clock_power_table: fails on $power itself, see $work/clock_power_good.log"
+        failed=$((failed + 1))
+    elif cmp -s "$power/workload_branches.rpt" "$work/lost_branch/workload_branches.rpt"; then
+        echo "FAIL  clock_power_table: the fault could not be planted, no rx_ao tree in $power/workload_branches.rpt"
+        failed=$((failed + 1))
+    else
+        expect_failure clock_power_table "^cannot make the clock power table: the table holds" \
+            ${PYTHON_EXE:-python3} scripts/clock_power_table.py "$work/lost_branch"
+    fi
+elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
+    echo "FAIL  clock_power_table: no power check folder at $power"
+    failed=$((failed + 1))
+else
+    echo "NOTE  clock_power_table: no power check folder at $power, so its self-test is left to make signoff"
+fi
+
 # The scan and power checks simulate the whole netlist, which takes about 40 minutes together, so the
 # test command leaves their self-tests to make own-checks (SELFTEST_SIMULATIONS=1).
 if [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
