@@ -69,7 +69,7 @@
       "+test=latency",
       "+test=idle,wakeup,wakecycle",
       "+test=overload",
-      "+test=errors,status,clearidle",
+      "+test=errors,status,clearidle,clearwrite",
       "+test=resets,idleresets,uplink,clearresets",
       "+test=flags,saturation",
       "+test=align,bcoffset",

@@ -291,11 +291,15 @@ def settle_sums(scenario, results):
 
 def run_corners(scenario, corners=None):
     """Every corner at every clock setting that the bench runs the case with, nominal first."""
+    corners = corners or CORNERS
+    # a late read changes nothing unless some read restarts its counter
+    if not any(access.write and access.address == 0x01 and access.data & 4 for access in scenario.spi):
+        corners = [corner for corner in corners if not corner.late_read]
     results = []
     for clocks in clock_settings(scenario.name):
         use_clocks(clocks)
         try:
-            for corner in corners or CORNERS:
+            for corner in corners:
                 result = Model(scenario, corner).run().result()
                 result["label"] = f"corner {corner.name}"
                 if clocks != NOMINAL_CLOCKS:
@@ -367,8 +371,8 @@ def confirm(scenario, results):
                                     f"in {result['label']}, the stimulus was built for {value}")
 
 
-def standard(out, scenario, flags=0):
-    results = run_corners(scenario)
+def standard(out, scenario, flags=0, corners=None):
+    results = run_corners(scenario, corners)
     compare(scenario.name, results, scenario=scenario)
     confirm(scenario, results)
     settle_sums(scenario, results)
@@ -2059,6 +2063,61 @@ def case_saturation(out):
     return standard(out, scenario)
 
 
+def case_clearwrite(out):
+    scenario = base("clearwrite")
+    host = Sequencer(scenario, 300.0)
+    host.write(0x01, 0x0006)
+
+    # with the uplink held, every trigger of the train after the first EVENTS is an overflow, one in every third
+    # core cycle
+    first = bc_after(host.time + 500.0)
+    count = 1200
+    scenario.train(first, count)
+    scenario.finish(bc_edge(first + count))
+    model = Model(scenario, CORNERS[0]).run()
+    steps = {cycle for cycle, counter, amount in model.counters_log if counter == "overflow" and amount == 1}
+    base_step = min(steps)
+
+    # Three pairs of a restart and a write clear of OVERFLOW_COUNT. The write drops the occurrences from the
+    # restart's cycle to its own, and with a span of a whole number of trigger periods that is the same count
+    # whatever the access latency, as long as the read and the write take the same number of core cycles from
+    # their request edges (the register file's handshake). The phases put the nominal write cycle on a step,
+    # after it and before it.
+    host.at(bc_edge(first + 3 * EVENTS) + 1000.0)
+    latency = CORNERS[0].spi_latency - 1
+
+    def first_time(time, edge, wanted):
+        while (core_after(time + edge) + latency - wanted) % 3:
+            time += 1.0
+        return time
+
+    for phase in range(3):
+        host.at(first_time(round(host.time), 750.0, base_step + phase + 1))
+        read = host.read(0x22, check="sum", stat=0)
+        restart = core_after(read.rise(7)) + latency
+        host.at(first_time(round(host.time), 3150.0, restart - 1))
+        write = host.write(0x22, 0x0000)
+        clear = core_after(write.rise(31)) + latency
+        assert (clear - restart + 1) % 3 == 0 and (clear - base_step) % 3 == phase
+        assert clear + 100 < max(steps), "train too short"
+        host.wait(1000.0)
+
+    # the sum of the reads leaves out exactly what the writes dropped
+    host.at(bc_edge(first + count) + 2000.0)
+    host.read(0x22, check="total", stat=0)
+    host.read(0x22)
+
+    # the held events leave once the uplink runs, each missing on every lane
+    host.write(0x01, 0x0004)
+    host.wait(20000.0)
+    for address in (0x20, 0x21, 0x22, 0x24, 0x24):
+        host.read(address)
+    scenario.finish(host.time + 1000.0)
+
+    # a late read breaks the equal handshake that the pairs rest on, so that corner is left out
+    return standard(out, scenario, corners=[corner for corner in CORNERS if not corner.late_read])
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -2080,6 +2139,7 @@ CASES = {
     "clearidle": case_clearidle,
     "clearresets": case_clearresets,
     "clearread": case_clearread,
+    "clearwrite": case_clearwrite,
 }
 
 

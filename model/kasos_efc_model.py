@@ -238,6 +238,7 @@ class Corner:
     rx_release: int = 2
     bc_release: int = 2
     hold_words: int = 1
+    late_read: bool = False
     name: str = "nominal"
 
 
@@ -253,6 +254,7 @@ CORNERS = [
     Corner(open_latency=4, word_latency=8, write_late=True, pointer_delay=3, lane_buffer=6, tree_latency=7,
            framer_capacity=20, frame_phase=30, handover=5, spi_latency=2, rx_release=3, bc_release=1,
            hold_words=0, name="mixed_b"),
+    Corner(late_read=True, name="late_read"),
 ]
 
 
@@ -349,6 +351,7 @@ class Model:
             "trunc_low": 0x0080, "bc_offset": 0, "chip_offset": [0] * LANES,
         }
         self.counters = {name: 0 for name in COUNTER_NAMES}
+        self.cleared = {}
         self.trigger_count = 0
         self.table = []
         self.leaving = []
@@ -357,7 +360,10 @@ class Model:
         self.lanes = [Lane(i) for i in range(LANES)]
 
     def count(self, name, amount=1):
-        if amount:
+        # a write clear drops the occurrences of its own cycle
+        if amount and self.cleared.get(name) == self.cycle:
+            self.counters_log.append((self.cycle, name, "lost"))
+        elif amount:
             self.counters[name] = min(0xFFFF, self.counters[name] + amount)
             self.counters_log.append((self.cycle, name, amount))
 
@@ -390,7 +396,11 @@ class Model:
                 request = core_after(access.rise(7))
                 self.reads.append((request, core_after(access.rise(15)) + 2, access))
                 if 0x22 <= access.address <= 0x28:
-                    self.restarts.append((request + self.corner.spi_latency - 1, access))
+                    cycle = request + self.corner.spi_latency - 1
+                    # the manual lets the counter be read as late as the 16th rising edge of spi_sck
+                    if self.corner.late_read:
+                        cycle = core_after(access.rise(15)) - 1
+                    self.restarts.append((cycle, access))
         self.restarts.sort(key=lambda r: r[0])
 
         # soft reset levels over time, from literal writes
@@ -799,6 +809,7 @@ class Model:
         elif 0x22 <= a <= 0x28:
             name = COUNTER_NAMES[a - 0x22]
             self.counters[name] = 0
+            self.cleared[name] = self.cycle
             self.counters_log.append((self.cycle, name, "clear"))
 
     def restart_counter(self, access):
