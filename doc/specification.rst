@@ -570,8 +570,11 @@ is the ECO database of r22, and its views come from it.
 
 Since commit cf50fda the tree carries ``CLEAR_ON_READ`` in its own RTL,
 model, testbench and cases. The RTL, testbench and cases are those that
-the patch gave at a18ee2c, byte for byte, and the model differs only in
-where it finds the design file. ``make signoff`` builds and signs off the
+the patch gave at a18ee2c, byte for byte. The model differs in where it
+finds the design file, in dropping a counter write's own-cycle
+occurrences as the interface manual states (it kept them, which no
+existing case could see), and in one more setting that takes each
+counter read at the latest core edge that the manual allows. ``make signoff`` builds and signs off the
 one level ``kasos_efc``. This is the second RTL change after the freeze,
 and its reason is the undercount above. The revision on the tree is
 release 2.0, which keeps the function of release 1.1 and rebuilds the
@@ -672,46 +675,155 @@ the south side and one buffered trunk between. Controller B and the
 capture registers share one balanced branch of ``rx_ao``.
 
 Synthesis gives each register enable one clock gate, some with over 200
-registers. Each such gate is copied so that every copy drives one cluster
-of at most eight nearby registers, no wider than 150 um, through a single
-buffer, and the gates stand at the leaf level of the tree. A tree net
-whose sinks spread wider than 150 um (the tree builder legalizes buffers
-meant for the strip west of the SRAM column into a channel east of it)
-gets a leaf buffer beside each group of its sinks. The tree uses
-``sg13g2_buf_8`` with ``sg13g2_buf_4`` at the leaves, because clock
-buffers are most of the idle power. Delay cells ahead of the ``core_ao``
-gate bring the wake-up group into the ``clk_core`` window, delay cells at
-the early branches then bring each domain within 0.55 ns, and the
-``clk_bc`` tree is delayed to 3.2 ns to stay near the other port
-registers in shift. After routing, the last ECO stage balances ``rx_clk``
-again on the extracted wires, gives a tree net whose driver stands more
-than 300 um from its registers a buffer beside them, and one delay cell
-(``sg13g2_dlygate4sd2_1``, about 0.4 ns at the slow corner) on the sck
-mux's ``scan_clk`` input brings the SPI registers near the other port
-registers in shift without touching ``spi_sck``. The falling-edge ``spi_miso``
-register and its lockup latch hang on the sck mux through an inverter
-with a buffer of its own.
+registers. Each such gate is copied so that every copy drives up to three
+clusters of at most eight nearby registers, no wider than 150 um in all,
+each through a leaf buffer (``sg13g2_buf_4``) placed beside the copy, so
+that the weak gate drives only short wires. The tree builder clusters the
+gates apart from the registers, eight to a leaf buffer within 300 um, and
+the registers eight to a leaf buffer within 150 um. The tree uses
+``sg13g2_buf_8`` with ``sg13g2_buf_4`` at the leaves, repeaters 500 um
+apart and no dummy loads. A tree net whose sinks spread wider than 150 um
+gets a leaf buffer beside each group of its sinks. The always-on branches
+``rx_ao`` and ``core_ao`` are built by the flow itself, level by level:
+each level groups up to eight loads whose pins and estimated wire stay
+within 80 fF at the leaves, 200 fF at the next level and 500 fF above,
+with ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` for the
+three, and enable gates join one level above the leaves. Delay cells
+ahead of the ``core_ao`` gate bring the wake-up group into the ``clk_core``
+window, delay cells at the early branches then bring each domain within
+0.55 ns, and the ``clk_bc`` tree is delayed to 3.2 ns to stay near the
+other port registers in shift. After routing, the last ECO stage
+balances ``rx_clk`` again on the extracted wires, gives a tree net whose
+driver stands more than 300 um from its registers a buffer beside them,
+and one delay cell (``sg13g2_dlygate4sd2_1``, about 0.4 ns at the slow
+corner) on the sck mux's ``scan_clk`` input brings the SPI registers near
+the other port registers in shift without touching ``spi_sck``. The
+falling-edge ``spi_miso`` register and its lockup latch hang on the sck
+mux through an inverter with a buffer of its own.
+
+Balancing latency comes from delay cells and never from added buffer
+levels, since per nanosecond a ``dlygate4sd3_1`` costs about a fifth of a
+``buf_4`` stage. The latency that balances a gated register's clock
+stays ahead of its gate, apart from the gate and the one leaf buffer
+behind it, whose delay every gated register has and which the enable
+path's timing includes.
+
+The ``clk_core`` insertion budget below is taken from the latest register
+of the clock stage's database at the slow corner, with wires estimated
+from placement (development run m6 of run record r23). Routed and
+extracted, the release's figures came out about 0.4 ns lower.
 
 .. list-table:: clk_core insertion budget at the slow corner
    :header-rows: 1
-   :widths: 60 20
+   :widths: 60 20 20
 
    * - Part
-     - ns
+     - Budget (ns)
+     - m6 (ns)
    * - Pad
-     - 0.3
-   * - Trunk
-     - 0.5
-   * - Controller
-     - 0.6
-   * - Gate
-     - 0.3
-   * - Tree to the SRAM clock pins and registers
-     - 1.5
+     - 0.15
+     - 0.14
+   * - Trunk, two ``sg13g2_buf_16``
+     - 0.35
+     - 0.34
+   * - Controller: pulse gate, switch and drive buffer
+     - 0.65
+     - 0.65
+   * - Root gate and its drive buffer
+     - 0.40
+     - 0.39
+   * - Tree, three ``sg13g2_buf_8`` levels and the leaf buffer
+     - 1.30
+     - 1.28
+   * - Enable gate copy and the leaf buffer behind it
+     - 0.55
+     - 0.51
    * - Margin
-     - 0.3
-   * - Total, against 3.5
+     - 0.10
+     - 0.20
+   * - Total from the pad, against 3.5
      - 3.5
+     - 3.30
+
+Clock power
+~~~~~~~~~~~
+
+At full load most of the standard-cell power is clock, and nearly all of
+it is spent ahead of the enable gates. Release 1.1 (run r22, workload run
+at typical, final database with its SPEF) draws 25.14 mW of standard-cell
+power: 14.45 mW in the clock group, 9.64 mW in the registers and 1.05 mW
+in other logic. ``scripts/clock_power_table.py``, which every power check
+runs, splits the clock group by branch and cell kind.
+
+.. list-table:: Clock power of release 1.1 at full load by cell kind (mW)
+   :header-rows: 1
+   :widths: 34 12 18 18
+
+   * - Kind
+     - Cells
+     - Every cycle
+     - Behind gates
+   * - Tree buffers
+     - 375
+     - 6.49
+     - 0
+   * - Leaf buffers
+     - 521
+     - 4.84
+     - 0
+   * - Dummy loads
+     - 449
+     - 0.86
+     - 0.00
+   * - Gate copies
+     - 428
+     - 0.71
+     - 0.01
+   * - Gates
+     - 388
+     - 0.61
+     - 0.01
+   * - Far-leaf buffers
+     - 65
+     - 0.29
+     - 0
+   * - Drivers (trunk, controllers, root gates, muxes)
+     - 32
+     - 0.27
+     - 0
+   * - Buffers behind gates
+     - 816
+     - 0
+     - 0.25
+   * - Delay cells
+     - 74
+     - 0.10
+     - 0
+   * - Total
+     - 3,152
+     - 14.18
+     - 0.27
+
+The gate cells count as every cycle, since their clock pins toggle
+whether the gate is open or not. By branch, ``core_data`` draws 10.92 mW,
+the ten ``rx_lane`` branches 1.68 mW, ``rx_ao`` 0.80 mW and ``core_ao``
+0.43 mW. The largest items are the ``core_data`` leaf buffers (435 cells,
+4.60 mW) and tree buffers (143 cells, 4.12 mW). The tree builder
+characterized its tree with ``sg13g2_buf_16`` and used 243 of them, and
+22 more as dummy loads. The 1,076 nets ahead of the gates switch 21.4 pF
+of pins and 34.6 pF of wire, 6.3 mW, and the cells on them take 6.5 mW
+of internal power. The gates do save register power (4,722 gated
+registers draw 1.45 mW, 2,300 ungated ones 8.19 mW), but with each gate
+copied down to eight registers they stand at the leaves of the tree, so
+the tree above them runs every cycle in full.
+
+In idle the clock group is 1.84 mW: ``rx_ao`` 0.80 mW (27 tree and 29
+far-leaf buffers for 150 registers along the SRAM column), ``core_ao``
+0.43 mW (16 tree buffers for the 54 registers of the wake-up group),
+controllers 0.21 mW, ``up_clk`` 0.13 mW, root gates 0.09 mW, ``clk_bc``
+0.08 mW and the trunk 0.06 mW. Savings behind the root gates do not
+lower idle power, so release 2.0 aims at 2.5 mW in idle, which holds the
+15% limit for any full load above 16.7 mW.
 
 Power grid
 ----------

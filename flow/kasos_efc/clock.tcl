@@ -35,19 +35,21 @@ set trunk_end [microns [lindex $core_centre 1]]
 set net [net_of [$block findInst u_pad_clk_core] p2c]
 for {set i 0} {$i < $trunk_buffers} {incr i} {
   set y [expr {$trunk_start + $i * ($trunk_end - $trunk_start) / $trunk_buffers}]
-  set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -location [list $trunk_x $y] \
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_drive_buffer -location [list $trunk_x $y] \
     -buffer_name clock_trunk_${i}_ -net_name clock_trunk_${i}_]
   set buffer [$block findInst [get_full_name $buffer]]
   set net [net_of $buffer X]
   lappend root_cells $buffer
 }
+set trunk_last $buffer
 detailed_placement
 
 # enable gates
 # Synthesis gives each register enable one clock gate, up to 241 registers behind one weak sg13g2_slgcp_1,
 # which the tree builder then buffers two or three levels deep behind the gate, so that those sinks come last
-# and set the insertion delay. Each gate with more than a cluster of sinks is copied so that every copy drives
-# at most one cluster of nearby sinks directly, and stands at the leaf level of the tree.
+# and set the insertion delay. Each gate with more sinks than its leaf buffers take is copied, so that every
+# copy drives up to three leaf buffers of nearby sinks and stands at the leaf level of the tree. Every gate cell
+# is clocked each cycle, open or not, so a copy per cluster of eight cost 1.3 mW at full load (run r22).
 # A gate whose sinks lie on both sides of the SRAM column is split too, whatever their count: one buffer
 # behind the gate drove a register 774 um away, 168 ps at typical (run r12).
 set gate_group_span [dbu 150]
@@ -97,7 +99,7 @@ foreach gate [$block getInsts] {
       lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  set groups [split_by_location $points $clock_cluster_size $gate_group_span]
+  set groups [split_by_location $points [expr {$gate_leaf_buffers * $clock_cluster_size}] $gate_group_span]
   if {[llength $groups] == 1} continue
   incr split_gates
   foreach group $groups index [lsearch -all $groups *] {
@@ -150,12 +152,27 @@ foreach cell $root_cells {
 
 # tree
 # The kit's Liberty allows a fanout of 8, on clock nets too, so leaf clusters hold 8 sinks at most.
+# With sg13g2_buf_16 in its list the builder characterized with it and used 243 of them in the tree and 22 as
+# dummy loads, and dummy loads took 0.86 mW at full load (run r22). The tree takes sg13g2_buf_8 and
+# sg13g2_buf_4 only and no dummy loads, since the skew steps below balance with delay cells. The gates, which
+# the builder clusters apart from the registers, get clusters of eight as well, within 300 um.
 estimate_parasitics -placement
-# Most of the idle power is clock, so the tree and its leaves take the smallest buffers that keep the edges.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
   -sink_clustering_buffer $clock_leaf_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none
+  -macro_clustering_size $clock_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# always-on branches
+# These run in idle too. The builder gave rx_ao 59 buffers for 150 registers strung along the SRAM column and
+# core_ao 21 for the 54 of the wake-up group (run r22), so both are rebuilt as trees of clusters sized by load
+# and distance, ahead of the steps below, which would take their leaves for the builder's.
+foreach gate {u_gate_rx_ao.u_cell u_gate_core_ao.u_cell} prefix {rx_ao_tree core_ao_tree} {
+  set cell [$block findInst $gate]
+  set removed [remove_tree_buffers $cell GCLK]
+  set added [build_cluster_tree [net_of $cell GCLK] $prefix $clock_cluster_size $own_tree_loads $own_tree_cells]
+  puts "$prefix: $removed tree buffers replaced by $added"
+}
 
 # spread leaf nets
 # Tree buffers meant for the strip west of the SRAM column were legalized into a channel east of it, and each
@@ -194,24 +211,44 @@ puts "$spread_buffers leaf buffers added beside spread sinks"
 # after them only add delay. The root gates are weak and get a strong buffer each.
 # The switch of controller A drives the three core gates and the up_clk mux, which the strong buffer reaches
 # with a sharper edge than the mux alone.
+# The builder no longer takes the trunk's sg13g2_buf_16 for a clock buffer, and put two more levels between
+# the trunk and controller A, 0.3 ns on every clk_core sink at the slow corner (run r23).
+remove_tree_buffers $trunk_last X
 remove_tree_buffers [$block findInst u_controller_a.u_switch.u_cell] X
 # (named outside the controller, whose cells the test-mode constraints address by pattern)
 buffer_clock_output [$block findInst u_controller_a.u_switch.u_cell] X sg13g2_buf_16 controller_a_drive
 remove_tree_buffers [$block findInst u_pad_rx_clk] p2c
 foreach gate {u_gate_core_ao.u_cell u_gate_core_data.u_cell u_gate_core_regs.u_cell u_gate_core_frame.u_cell u_gate_rx_ao.u_cell} {
-  buffer_clock_output [$block findInst $gate] GCLK
+  buffer_clock_output [$block findInst $gate] GCLK $clock_drive_buffer
 }
-# Behind an enable gate with one cluster of sinks, the builder's two levels of buffers give way to one buffer.
+
+# Behind an enable gate the builder's two levels of buffers give way to one leaf buffer for each cluster of
+# nearby sinks. The leaf buffers stand beside the gate, so that the weak gate drives short wires: placed at
+# their clusters they put 0.2 ns on the latest clk_core register at the slow corner (run r23).
 set flattened 0
+set gate_leaves 0
 foreach gate [$block getInsts] {
   if {[$gate getMaster] ne $gate_master || ![string match enable_gate_* [$gate getName]]} continue
-  if {[llength [clock_sinks_of [net_of $gate GCLK]]] > $clock_cluster_size} continue
+  if {[llength [clock_sinks_of [net_of $gate GCLK]]] > $gate_leaf_buffers * $clock_cluster_size} continue
   if {[remove_tree_buffers $gate GCLK] > 0} {
     incr flattened
   }
-  buffer_clock_output $gate GCLK $enable_gate_buffer
+  set points [pin_points [net_loads [net_of $gate GCLK]]]
+  set groups [split_by_location $points $clock_cluster_size [dbu $gate_leaf_span]]
+  if {[llength $groups] == 1} {
+    buffer_clock_output $gate GCLK $enable_gate_buffer
+    incr gate_leaves
+    continue
+  }
+  set box [$gate getBBox]
+  foreach group $groups {
+    set pins [lmap point $group { get_pins [pin_name [lindex $point 0]] }]
+    insert_buffer -buffer_cell $enable_gate_buffer -load_pins $pins -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+      -buffer_name [$gate getName]_leaf_${gate_leaves}_ -net_name [$gate getName]_leaf_${gate_leaves}_
+    incr gate_leaves
+  }
 }
-puts "$flattened enable gates flattened to one buffer"
+puts "$flattened enable gates flattened, $gate_leaves leaf buffers behind them"
 
 # Falling-edge registers are clocked through an inverter from synthesis, sized for logic and placed between
 # the tree and registers that may lie far apart. Each gets a strong inverter beside its sinks.
@@ -253,7 +290,7 @@ foreach inverter $sck_inverters {
 }
 if {[llength $sck_inverters] > 0} {
   set box [$sck_root getBBox]
-  insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap inverter $sck_inverters { get_pins [$inverter getName]/A }] \
+  insert_buffer -buffer_cell $clock_drive_buffer -load_pins [lmap inverter $sck_inverters { get_pins [$inverter getName]/A }] \
     -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name sck_falling_drive -net_name sck_falling_drive
 }
 puts "[llength $sck_inverters] sck clock inverters fed from the mux"

@@ -79,15 +79,22 @@ set wake_density 0.45
 set test_controls {test_mode scan_en}
 
 # clock tree and repair
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_8
 set clock_tree_buffer sg13g2_buf_8
 set clock_leaf_buffer sg13g2_buf_4
+set clock_drive_buffer sg13g2_buf_16
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+set clock_cluster_diameter 150
+set gate_cluster_diameter 300
+set gate_leaf_buffers 3
+set gate_leaf_span 80
+set own_tree_loads {0.08 0.2 0.5}
+set own_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_wire_cap 0.0002
 set enable_gate_buffer sg13g2_buf_4
 set clock_inverter sg13g2_inv_8
-set clock_buffer_distance 300
+set clock_buffer_distance 500
 set trunk_buffers 2
 set clock_skew_window 0.55
 set shift_alignment 3.2

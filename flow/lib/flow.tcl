@@ -493,7 +493,7 @@ proc clock_sinks {root} {
       }
     }
   }
-  return [lsort -unique $sinks]
+  return [lmap entry [lsort -unique -index 0 [lmap inst $sinks { list [$inst getName] $inst }]] { lindex $entry 1 }]
 }
 
 # Cells moved to one spot for the legalizer to spread, with the gates that serve only them.
@@ -570,6 +570,112 @@ proc report_clock_insertion {path {excluded {}}} {
   puts $file [join $lines "\n"]
   close $file
   puts [join $lines "\n"]
+}
+
+# input pins on a net, each with its place and pin capacitance
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_points {iterms} {
+  set points {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set port [lindex [get_lib_pins "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"] 0]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [get_property $port capacitance]]
+  }
+  return $points
+}
+
+proc centre_of {points} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / double([llength $points]))}]
+  return [list $x $y]
+}
+
+# Points split until each group has at most size members and an estimated load within limit (pF): the pins
+# plus a Steiner estimate of the wire from the bounding box and the count. A group over the count is halved in
+# multiples of size along its longer side, a group over the load at its widest gap.
+proc split_by_load {points size limit} {
+  global clock_wire_cap
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $points]
+  set wire [expr {[microns [expr {$spread_x + $spread_y}]] * max(1.0, sqrt($count) / 1.5) * $clock_wire_cap}]
+  set pins [tcl::mathop::+ {*}[lmap point $points { lindex $point 3 }]]
+  if {$count <= $size && $wire + $pins <= $limit} {
+    return [list $points]
+  }
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  if {$count <= $size} {
+    set half 1
+    set widest -1
+    for {set i 1} {$i < $count} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set half $i
+      }
+    }
+  } else {
+    set clusters [expr {($count + $size - 1) / $size}]
+    set half [expr {(($clusters + 1) / 2) * $size}]
+    if {$half >= $count} {
+      set half [expr {$count / 2}]
+    }
+  }
+  return [concat [split_by_load [lrange $sorted 0 [expr {$half - 1}]] $size $limit] \
+    [split_by_load [lrange $sorted $half end] $size $limit]]
+}
+
+# A clock tree built level by level from the sinks of a net: each level groups what the net drives by load and
+# distance and puts a buffer beside each group. Registers start at the leaves and enable gates join one level
+# up, beside the leaf buffers, so that a gate and the buffer behind it match a leaf buffer and the level above
+# it. loads and cells give the load limit and buffer of each level, the last entry for every level above.
+proc build_cluster_tree {net prefix size loads cells} {
+  global gate_master
+  set count 0
+  set level 0
+  while {1} {
+    set all [net_loads $net]
+    if {[llength $all] <= $size && $level > 0} break
+    set current {}
+    foreach iterm $all {
+      if {$level > 0 || [[$iterm getInst] getMaster] ne $gate_master} {
+        lappend current $iterm
+      }
+    }
+    if {[llength $current] == 0} {
+      incr level
+      continue
+    }
+    set limit [lindex $loads [expr {min($level, [llength $loads] - 1)}]]
+    set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+    set groups [split_by_load [pin_points $current] $size $limit]
+    foreach group $groups {
+      lassign [centre_of $group] x y
+      insert_buffer -buffer_cell $cell -load_pins [lmap point $group { get_pins [pin_name [lindex $point 0]] }] \
+        -location [list [microns $x] [microns $y]] -buffer_name ${prefix}_${level}_${count}_ -net_name ${prefix}_${level}_${count}_
+      incr count
+    }
+    puts "$prefix level $level: [llength $current] sinks in [llength $groups] groups"
+    incr level
+  }
+  return $count
 }
 
 # Buffers that the tree builder put between a driver pin and the cells it feeds, where those sit beside it.
