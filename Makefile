@@ -33,7 +33,7 @@ CTS_KEY := $(call key,flow/$(DESIGN)/clock.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS
 GRT_KEY := $(call key,flow/$(DESIGN)/route.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(CTS_KEY))
 ROUTE_KEY := $(call key,flow/$(DESIGN)/detail_route.tcl $(SETUP) $(LIBRARY),$(GRT_KEY))
 ECO_ROUNDS := func:slow,fast:design capture:fast:hold func:fast:hold shift:fast:hold func:typ:hold func:slow:setup,hold \
-  func:slow:setup shift:fast:hold shift:typ:hold func:fast:hold capture:fast:hold
+  func:slow:setup capture:slow:setup shift:fast:hold shift:typ:hold func:fast:hold capture:fast:hold
 ECO_KEY := $(call key,flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ROUTE_KEY) $(ECO_ROUNDS))
 HOLD_ROUNDS := func:slow:hold func:fast:hold shift:slow:hold shift:fast:hold capture:fast:hold
 ELECTRICAL_KEY := $(call key,flow/$(DESIGN)/eco_electrical.tcl flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO_KEY) $(HOLD_ROUNDS))
@@ -132,7 +132,8 @@ $(STAMPS)/check.$(CHECK_KEY): | $(STAMPS)/place.$(PLACE_KEY)
 
 # Clock tree, then timing repair one mode and one corner at a time, as sign-off times them: with both corners
 # loaded, up_clk takes its divider's slow latency at the fast corner too. Shift gets its own hold repair,
-# since the scan hops are timed only there.
+# since the scan hops are timed only there. Capture setup is repaired again after the hold rounds, whose delay
+# cells sit on the uplink serializer's capture paths.
 $(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
 	rm -f $(STAMPS)/cts.* $(BUILD_DIR)/4_*.odb $(REPORTS)/4_*
 	$(call session,4_1_tree,,flow/$(DESIGN)/clock.tcl)
@@ -141,7 +142,8 @@ $(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
 	$(call session,4_4_hold,STAGE_IN=4_3_capture STAGE_OUT=4_4_hold MODE=func CORNER=fast CHECKS=hold,flow/lib/repair.tcl)
 	$(call session,4_5_shift,STAGE_IN=4_4_hold STAGE_OUT=4_5_shift MODE=shift CORNER=fast CHECKS=hold,flow/lib/repair.tcl)
 	$(call session,4_6_capture,STAGE_IN=4_5_shift STAGE_OUT=4_6_capture MODE=capture CORNER=fast CHECKS=hold,flow/lib/repair.tcl)
-	$(call session,4_cts,STAGE_IN=4_6_capture STAGE_OUT=4_cts MODE=func CORNER=slow CHECKS="setup hold",flow/lib/repair.tcl)
+	$(call session,4_7_capture,STAGE_IN=4_6_capture STAGE_OUT=4_7_capture MODE=capture CORNER=slow CHECKS=setup,flow/lib/repair.tcl)
+	$(call session,4_cts,STAGE_IN=4_7_capture STAGE_OUT=4_cts MODE=func CORNER=slow CHECKS="setup hold",flow/lib/repair.tcl)
 	@cat $(REPORTS)/4_cts_clocks_tree.rpt
 	$(call mode_timing,4_cts,placement)
 	touch $@

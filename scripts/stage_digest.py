@@ -7,6 +7,7 @@ import odb
 
 build_dir, scratch, table_path = sys.argv[1:4]
 stages = sys.argv[4:]
+eco_rounds = max([int(stage[6:]) for stage in stages if re.fullmatch(r"5_eco_\d+", stage)] or [11])
 eco = "5_eco1_change" in stages
 
 
@@ -146,7 +147,7 @@ def next_session(stage):
         return "4_2_setup"
     if stage == "5_route":
         return "5_eco_1"
-    if stage in ("5_eco_11", "5_eco"):
+    if stage in (f"5_eco_{eco_rounds}", "5_eco"):
         return "5_eco_electrical"
     if stage == "5_eco_electrical":
         return "5_hold_1"
@@ -154,7 +155,7 @@ def next_session(stage):
         return "5_eco1_1"
     match = re.fullmatch(r"5_(eco|hold|eco1)_(\d+)", stage)
     if match:
-        last = {"eco": 11, "hold": 5, "eco1": 6}[match.group(1)]
+        last = {"eco": eco_rounds, "hold": 5, "eco1": 6}[match.group(1)]
         index = int(match.group(2))
         return f"5_{match.group(1)}_{index + 1}" if index < last else None
     return None
@@ -174,7 +175,7 @@ def figures(stage):
         return mode_figures(stage)
     if stage == "5_1_grt":
         return global_route_figures()
-    if re.fullmatch(r"4_[2-6]_\w+|4_cts", stage):
+    if re.fullmatch(r"4_[2-7]_\w+|4_cts", stage):
         found = repair_figures(stage, "after")
         if found is None:
             raise DigestError(f"{stage}.log is missing")

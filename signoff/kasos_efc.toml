@@ -94,6 +94,12 @@ workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
+# release 2.0: standard-cell power at full load, pads and SRAMs left out (release 1.1: 25.13 mW in run r22)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - pad_power_mw - macro_power_mw"
+max = 20.0
+
 # lockup latches that the scan stitching puts at each change of clock in a chain
 [[allow]]
 what = "latch"

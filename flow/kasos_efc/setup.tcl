@@ -99,6 +99,7 @@ set trunk_buffers 2
 set clock_skew_window 0.55
 set shift_alignment 3.2
 set setup_margin 0.05
+set capture_setup_margin 0.8
 set hold_margin 0.05
 
 # routing
