@@ -139,7 +139,7 @@ module register_file #(
 
   // configuration
   // counter_read marks the access edge of a counter read while CONTROL.CLEAR_ON_READ is set: the counter
-  // is read on that edge and restarts on it with that cycle's step (release 1.1)
+  // is read on that edge and restarts on it with that cycle's step
   assign config_write = regs_active & held_write;
   assign counter_read = regs_active & ~held_write & clear_on_read;
   assign low_address = held_address[3:0];
