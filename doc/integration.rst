@@ -8,16 +8,16 @@ centres are 105 um in from the die edge and at least 80 um apart. This manual is
 placing the chip on the hybrid, bonding it, bringing it up and testing it.
 Coordinates are in um from the lower left corner of the die seen from
 above, as in the GDS. Every figure names the run that made it. The
-hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC) are listed in
-the README. The pad table and Status give release 1.1, measured on the
-final database and views of run r22. The other figures are those of
+hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC) are listed
+under Hand-off views. The pad table and Status give release 1.1,
+measured on the final database and views of run r22. The other figures are those of
 release 1.0, from the final database and views of run r20 at commit
 6475c47. The release run r21 (commit 1fa99e2, which adds the controller
 and reset checks to ``make signoff`` and changes no flow input) rebuilt
 the same database, with the same DEF and the same sign-off and own-check
 figures, and so did r22. Release 1.1 keeps release 1.0's pads, outline,
 placement and clock tree, and where its own figures differ, Status and the
-README give both.
+design results (Releases 1.0 and 1.1) give both.
 
 Pads
 ----
@@ -917,6 +917,71 @@ breakdown by branch and unit is in the design results (Idle power). The
 testbench runs on the netlist without cell delays, so glitch power is not
 counted.
 
+Hand-off views
+--------------
+
+``make views`` writes the views below from the final database into
+``build/kasos_efc/views/``. The released set is release 1.1's, written by
+run r22 at commit a18ee2c from the ECO database. Release 1.0's set is the
+one that run r21 made at commit 1fa99e2. On main, ``make views`` writes
+the views of the revision in progress, which is not a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - View
+     - File
+     - Target
+   * - Layout with seal ring and fill, copied from the finish stage
+     - ``kasos_efc.gds``
+     - ``make views``
+   * - Abstract: outline, one pin per port on its bond pads, obstructions on every metal
+     - ``kasos_efc.lef``
+     - ``make views``
+   * - Timing models in func mode at the slow, typical and fast corners
+     - ``kasos_efc_slow.lib``, ``kasos_efc_typ.lib``, ``kasos_efc_fast.lib``
+     - ``make views``
+   * - Netlist without supply connections and without fill, bond pads and antenna diodes, for simulation
+     - ``kasos_efc.v``
+     - ``make views``
+   * - Netlist of every instance with its supply connections
+     - ``kasos_efc_power.v``
+     - ``make views``
+   * - Parasitics at the slow, typical and fast corners
+     - ``kasos_efc_slow.spef``, ``kasos_efc_typ.spef``, ``kasos_efc_fast.spef``
+     - ``make views``
+   * - Constraints of each mode as the timer reads them on the final database
+     - ``kasos_efc_func.sdc``, ``kasos_efc_shift.sdc``, ``kasos_efc_capture.sdc``
+     - ``make views``
+   * - Pad table
+     - this manual, Pads
+     - ``make pad-table``
+
+Each timing model is written by an openroad run with its corner alone,
+because with several corners loaded the fast model takes the slow
+clock-to-output and hides hold. The models are written from the func
+constraints without the board's driving cell. The model writer counts an
+input's driving cell into every arc from that port (0.1 to 0.17 ns on
+the clock-tree arcs at the fast corner, measured on run r18's database),
+and the integrator's timing adds its own driver.
+
+The models have no arcs at ``up_data`` and ``up_clk_out``, because the
+model writer starts arcs only at clocks on input ports and ``up_clk`` is
+generated inside. They give ``scan_out`` no arc either, since in func
+mode it is held low behind ``test_mode``. The timing of these ports at
+the pads is in the pad table.
+
+The platform's extraction rules hold one interconnect corner, so the
+three SPEF files are the same extraction. The extraction reads the
+routed database, and klayout draws the metal and active fill into the
+GDS after it, so the coupling of the fill shapes is in no SPEF file and
+in no timing figure of the runs.
+
+The core grid was drawn with pins on TopMetal1 and TopMetal2. The
+abstract cuts the supply pins back to the supply bond pads and leaves
+the straps as obstructions.
+
 Releases
 --------
 
@@ -932,10 +997,9 @@ first rebuilt release 1.0 and came out with the same database. Release
 moved. The pads, pins, outline, placement and clock tree of release 1.0
 are kept, apart from the new register on a ``core_regs`` clock leaf, so
 what this manual says of pads, supplies, clocks, reset and test holds
-for both releases. The hand-off views of release 1.1 are those of r22.
-Commit a18ee2c rebuilds both releases with the same verdict and figures,
-but the same database only on the machine where r21 and r22 ran (README,
-Repeatability).
+for both releases. Commit a18ee2c rebuilds both releases with the same
+verdict and figures, but the same database only on the machine where r21
+and r22 ran (design results, Repeatability).
 
 The tree now carries ``CLEAR_ON_READ`` in its own RTL. Its revision,
 release 2.0, re-plans the clock tree for power and is not signed off,
@@ -1035,8 +1099,5 @@ with the RTL in functional mode only, and not the ``scan_out`` ports. The
 antenna check does not cover the inputs of the output pad cells, for
 which the kit's LEF gives no gate area. Glitch power is not counted, and
 the insertion of ``up_clk``, ``clk_bc`` and ``sck`` from their pads is not
-measured.
-
-The hand-off Liberty models hold no timing arcs for ``up_data``,
-``up_clk_out`` and ``scan_out``, whose timing at the pads is in the pad
-table. The README gives this and the other limits of the views.
+measured. The limits of the timing models and parasitics of the hand-off
+views are given under Hand-off views.

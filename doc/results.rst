@@ -1,12 +1,87 @@
 Kasos-EFC design results
 ========================
 
-These are the results measured on the design itself, in simulation with
-the kit's cell models: the clock controllers on the RTL, and idle power on
-the final netlist of a layout run. They belong to releases 1.0 and 1.1,
-and none was measured on the release 2.0 revision now on the tree. The
-other results of the layout runs and of sign-off are given in the README
-and in the run records.
+These are the results of releases 1.0 and 1.1, from their layout and
+sign-off runs and from simulation with the kit's cell models: the
+clock controllers on the RTL, and idle power on the final netlist of a
+layout run. None was measured on the release 2.0 revision now on the
+tree. The run records give the remaining figures of each run.
+
+Releases 1.0 and 1.1
+--------------------
+
+Release 1.0 was built by run r21 and rebuilt by r22 with the same
+figures, and release 1.1 is the ECO database of r22. The limits are
+those of the README (Results).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Release 1.0 (r21, r22)
+     - Release 1.1 (r22)
+   * - Frame period (core cycles)
+     - 64.000
+     - 64.000
+   * - Queue latency, worst lane (core cycles)
+     - 10
+     - 10
+   * - Coverage, lines and branches
+     - 99.8%, 98.8%
+     - 99.8%, 99.1%
+   * - Mutants caught, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - Die, utilization
+     - 2,466 um, 52.29% at the start, 56.19% at the end
+     - 2,466 um, 56.25% at the end
+   * - Cells added by the ECO, besides filler cells
+     - \-
+     - 166, no start cell moved or removed
+   * - Setup, slow corner
+     - +0.258 ns in func and capture; ``spi_miso`` output +0.660 ns in shift and capture
+     - +0.309 ns in capture (``bit_index[0]`` to ``up_data[6]`` of the uplink serializer), +0.691 ns in func; ``spi_miso`` output +0.659 ns in shift
+   * - Hold
+     - met, worst +0.014 ns at the fast corner
+     - met, worst +0.014 ns at the fast corner, on the same path
+   * - Clock edges at typical
+     - 147.3 ps at worst (lane 4's ``write_enable_reg``)
+     - 147.3 ps at worst, at the same pin
+   * - Clock insertion from the pad, slow corner (ns)
+     - clk_core 2.926, rx_clk 3.023
+     - clk_core 2.926, rx_clk 3.023
+   * - Clock skew (ns)
+     - clk_core 0.530, rx_clk 0.619, sck 0.522; lanes 0.111
+     - clk_core 0.529, rx_clk 0.619, sck 0.522; lanes 0.111
+   * - Static IR drop
+     - VDD 0.17%, VSS 0.11%
+     - VDD 0.17%, VSS 0.11%
+   * - Idle standard-cell power
+     - 11.3% (2.85 of 25.14 mW)
+     - 11.3% (2.85 of 25.14 mW)
+   * - Scan shift through every chain
+     - four chains of 1,751 to 1,752 flops, no mismatch
+     - four chains of 1,751 to 1,753 flops, no mismatch, the new flop 808th of chain 1, after ``command_reset_reg``
+   * - Clock controllers
+     - met in 1,800 captures each, narrowest high 4.158 ns (A) and 6.237 ns (B)
+     - the same RTL and check, passed in r22
+
+Two margins are thin in both releases, and integration should know
+them. The worst clock pin at typical is within 3 ps of its 150 ps limit,
+at lane 4's ``write_enable_reg``, which the ECO does not touch. Hold at
+the fast corner has about 15 ps, on a lane's write address into its SRAM
+(lane 1's ``write_binary[5]`` in r21 and r22, lane 4's in the rebuild on
+another machine described under Repeatability).
+
+The ECO made neither margin worse. Its repair rounds found no path
+through its cells within 30 ps of a hold miss at the fast corner
+(100 ps at the slow corner). It also improved setup. The SPI read
+multiplexer, which the ECO extends, had the worst path of release 1.0
+(``held_address[2]`` to ``read_data[8]``), with an ``sg13g2_a22oi_1``
+driving 119 fF and an ``sg13g2_o21ai_1`` driving 87 fF, neither made in
+a larger size. Each of those two drivers now has a buffer beside it that
+takes its load.
 
 Clock controllers
 -----------------
@@ -296,3 +371,88 @@ on a ``core_regs`` clock leaf (252 registers below ``u_gate_core_regs``
 against 251) and 165 other cells, most of them one in front of each
 counter bit, and neither run sets ``CLEAR_ON_READ``.
 
+Repeatability
+-------------
+
+Commit a18ee2c rebuilds releases 1.0 and 1.1 with the same verdict and
+figures. It gives the same database only on the machine where r21 and
+r22 ran, because its ECO rounds order the hold endpoints by pin handle,
+which is a heap address. The views of release 1.1 are therefore r22's,
+and release 2.0 is compared with r22's reports.
+
+On that machine, runs r20, r21 and r22, each from an empty build folder
+with ``THREADS=8``, gave the same stage keys and the same digest at every
+one of the 36 stage outputs of release 1.0. The digest is the one
+``scripts/stage_digest.sh`` prints, a sha256 of the DEF written from each
+database, with its instance count and the timing its stage logs printed.
+The table is in the record of run r21.
+
+Probe rebuilds at commit 1fa99e2 changed one property of the machine at
+a time, and each matched r21's digests as far as it ran:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Property changed
+     - Matched through
+   * - Another clone path, ``HOME`` and ``TMPDIR``
+     - ``6_final``
+   * - glibc's AVX-512, AVX2 and FMA code paths masked with ``GLIBC_TUNABLES`` (the masks do change the last bits of libm results)
+     - ``6_final``
+   * - The process held to 8 CPUs with ``taskset``
+     - ``5_route``
+
+Other values of ``THREADS`` were not tried. ``THREADS`` is in no stage
+key, so a build with another count must start from an empty folder.
+
+A rebuild of 1fa99e2 on another machine of 15 cores gave the same
+verdict but not the same layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (r21, r22)
+     - Rebuild on another machine
+   * - Cell area (um2)
+     - 783,912
+     - 783,928
+   * - Cells
+     - 41,050
+     - 41,051
+   * - Hold, worst (ns)
+     - +0.014
+     - +0.021
+
+The first stage found to depend on anything outside its inputs is the
+second ECO round, ``5_eco_2``. At 1fa99e2 and a18ee2c,
+``flow/kasos_efc/eco.tcl`` sorts the hold endpoints by their pin
+handles, strings that spell heap addresses, so the order in which the
+delay cells go in follows the memory layout of the process. With one
+environment variable of 0, 100 or 3,000 bytes added to that round's
+openroad process, the round gave three different ``5_eco_2`` databases,
+one of them with 13 delay cells instead of 14. The same loop is in round
+``5_eco_11``, and ``eco_electrical.tcl`` of those commits sorts its
+endpoints the same way. A change of that size fits the other machine's
+figures, but it was not proved there. ``scripts/stage_digest.sh`` on
+that machine's build folder would show whether its rows first differ at
+``5_eco_2``.
+
+Taking the endpoints in name order removes the dependence, and three
+environments then gave one ``5_eco_2`` database. That order gives a
+database other than r21's from that round on, so it was left to release
+2.0, whose ECO rounds take their endpoints in name order. The comparison
+of two release 2.0 builds in different environments will be recorded in
+the run record of release 2.0.
+
+Release 1.1 depends on its environment in the same way. Its change stage
+took the same inputs and keys in a development build (on a copy of r21's
+folder, from a make command with another environment) and in r22, and
+the two ``5_eco1_change`` databases have the same placement but differ
+in the routes of some nets. The ECO script of a18ee2c
+(``flow/kasos_efc/eco1.tcl``) moves the enable pins of each counter's
+clock gates in the order of their handles. That is the one such sort in
+the script and the likely cause. Its repair rounds take their endpoints
+and drivers by name.
