@@ -30,7 +30,7 @@ REPORT_BRANCHES = (
 
 # The first rule whose name pattern matches decides the kind, and the master must then fit it too. Names come
 # from the tree builder (clkbuf_*, clkload*), from synthesis (enable_gate_*) and from the flow's own steps
-# (the always-on branches' own trees, *_tree_LEVEL_INDEX_, level 0 at the leaves).
+# (its own trees of the always-on and lane branches, *_tree_LEVEL_INDEX_, level 0 at the leaves).
 NAME_RULES = (
     (r"clock_trunk_\d+_\d*", r"buf_", "driver"),
     (r"enable_gate_\d+(_copy_\d+)?_(drive|leaf_\d+_)\d*", r"buf_", "gate_buffer"),
@@ -38,8 +38,8 @@ NAME_RULES = (
     (r"enable_gate_\d+", r"slgcp_", "gate"),
     (r"(controller_a_drive|sck_falling_drive|scan_clock_drive_)\d*|.+\.u_cell_drive\d*", r"buf_", "driver"),
     (r".+\.u_cell", r"(s?lgcp|mux2)_", "driver"),
-    (r"clkbuf_leaf_.+|(rx_ao|core_ao)_tree_0_\d+_\d*", r"buf_", "leaf_buffer"),
-    (r"(rx_ao|core_ao)_tree_\d+_\d+_\d*", r"buf_", "tree_buffer"),
+    (r"clkbuf_leaf_.+|(rx_ao|core_ao|lane\d)_tree_0_\d+_\d*", r"buf_", "leaf_buffer"),
+    (r"(rx_ao|core_ao|lane\d)_tree_\d+_\d+_\d*", r"buf_", "tree_buffer"),
     (r"clkbuf_.+", r"buf_", "tree_buffer"),
     (r"clkload\d+", r"(buf|inv)_", "dummy_load"),
     (r"clock_(spread|near)_\d+_\d*", r"buf_", "far_leaf"),

@@ -8,6 +8,7 @@ import odb
 build_dir, scratch, table_path = sys.argv[1:4]
 stages = sys.argv[4:]
 eco_rounds = max([int(stage[6:]) for stage in stages if re.fullmatch(r"5_eco_\d+", stage)] or [11])
+hold_rounds = max([int(stage[7:]) for stage in stages if re.fullmatch(r"5_hold_\d+", stage)] or [5])
 eco = "5_eco1_change" in stages
 
 
@@ -155,7 +156,7 @@ def next_session(stage):
         return "5_eco1_1"
     match = re.fullmatch(r"5_(eco|hold|eco1)_(\d+)", stage)
     if match:
-        last = {"eco": eco_rounds, "hold": 5, "eco1": 6}[match.group(1)]
+        last = {"eco": eco_rounds, "hold": hold_rounds, "eco1": 6}[match.group(1)]
         index = int(match.group(2))
         return f"5_{match.group(1)}_{index + 1}" if index < last else None
     return None

@@ -167,7 +167,16 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -tree
 # These run in idle too. The builder gave rx_ao 59 buffers for 150 registers strung along the SRAM column and
 # core_ao 21 for the 54 of the wake-up group (run r22), so both are rebuilt as trees of clusters sized by load
 # and distance, ahead of the steps below, which would take their leaves for the builder's.
-foreach gate {u_gate_rx_ao.u_cell u_gate_core_ao.u_cell} prefix {rx_ao_tree core_ao_tree} {
+# The lane branches behind the ten lane gates are built the same way: the builder's trees of sg13g2_buf_8 took
+# lane 7's registers to 3.745 ns at the slow corner, 0.42 ns later than release 1.1's rx_clk, and pulled the
+# rest of rx_clk after them with delay cells (run r25).
+set own_gates {u_gate_rx_ao.u_cell u_gate_core_ao.u_cell}
+set own_prefixes {rx_ao_tree core_ao_tree}
+for {set lane 0} {$lane < 10} {incr lane} {
+  lappend own_gates "gen_lane\\\[$lane\\\].u_gate_rx_lane.u_cell"
+  lappend own_prefixes lane${lane}_tree
+}
+foreach gate $own_gates prefix $own_prefixes {
   set cell [$block findInst $gate]
   set removed [remove_tree_buffers $cell GCLK]
   set added [build_cluster_tree [net_of $cell GCLK] $prefix $clock_cluster_size $own_tree_loads $own_tree_cells]
@@ -220,6 +229,10 @@ buffer_clock_output [$block findInst u_controller_a.u_switch.u_cell] X sg13g2_bu
 remove_tree_buffers [$block findInst u_pad_rx_clk] p2c
 foreach gate {u_gate_core_ao.u_cell u_gate_core_data.u_cell u_gate_core_regs.u_cell u_gate_core_frame.u_cell u_gate_rx_ao.u_cell} {
   buffer_clock_output [$block findInst $gate] GCLK $clock_drive_buffer
+}
+# A lane gate drove the top level of its own tree directly, 1.27 ns at the slow corner (run r23).
+for {set lane 0} {$lane < 10} {incr lane} {
+  buffer_clock_output [$block findInst "gen_lane\\\[$lane\\\].u_gate_rx_lane.u_cell"] GCLK $clock_tree_buffer
 }
 
 # Behind an enable gate the builder's two levels of buffers give way to one leaf buffer for each cluster of

@@ -40,6 +40,22 @@ if {"design" in $checks} {
   tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   set failing [expr {$failing || [string match *VIOLATED* $electrical]}]
 }
+
+# rx_clk skew
+# The last ECO stage balances rx_clk on its input's parasitics, and its delay cells, resized clock buffers and
+# far-leaf buffers, once routed, left rx_clk spread over 0.762 ns against 0.7 (run r25). This round balances it
+# again on the extracted wires of that stage.
+if {"skew" in $checks} {
+  set arrivals {}
+  foreach sink [clock_sink_pins] {
+    if {"rx_clk" in [lmap clock [get_property $sink clocks] { get_name $clock }]} {
+      lappend arrivals [clock_arrival $sink]
+    }
+  }
+  set rx_skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  puts [format "rx_clk skew %.3f ns" $rx_skew]
+  set failing [expr {$failing || $rx_skew > $clock_skew_window}]
+}
 if {!$failing} {
   puts "nothing to mend"
   save_stage $build_dir/$::env(STAGE_OUT).odb
@@ -57,6 +73,9 @@ if {"design" in $checks} {
 # round then goes on with what was mended, and the stop stays in the log.
 if {"setup" in $checks && [catch {repair_timing -setup -setup_margin $eco_setup_margin -verbose} message]} {
   puts "setup repair stopped: $message"
+}
+if {"skew" in $checks} {
+  balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window
 }
 if {"hold" in $checks} {
   repair_timing -hold -hold_margin $eco_hold_margin -verbose

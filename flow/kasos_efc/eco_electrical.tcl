@@ -146,10 +146,11 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set_case_analysis 0 [get_ports "$test_controls scan_clk"]
 
 # Clock slew: a leaf buffer behind an enable gate whose cluster lies along a channel drove up to 264 ps at
-# typical (limit 150 ps, run r11). Those buffers are sized up, which repair_design leaves alone on clocks.
+# typical (limit 150 ps, run r11). Those buffers are sized up, which repair_design leaves alone on clocks, and
+# so are the buffers of the flow's own trees.
 set resized {}
 foreach inst [$block getInsts] {
-  if {![string match enable_gate_*_drive* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} continue
+  if {![regexp {^(enable_gate_.*_(drive|leaf_)|clkbuf_|(rx_ao|core_ao|lane[0-9])_tree_)} [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} continue
   set output [get_pins [$inst getName]/X]
