@@ -13,9 +13,12 @@ r12,2026-12-20,e06f155,12,signoff run (GDS),0.562,0,1.578,0.880,-0.102,0,67041,4
 r13,2026-12-20,49f1cab,12,ECO round 4 (stopped),,,,,-0.25,0,,,,flow with post-stage hold rounds on the frozen RTL; stopped when the RTL changed (r14)
 r14,2026-12-20,9fb10fd,12,signoff run (GDS),-0.412,,1.480,-0.412,0.009,0,14,41220,783988,second idle-power design; idle 10.8%; hold met; die 2470 um over the goal; enable-gate setup at a buf_1 repair buffer
 r15,2026-12-20,2a38c47 / 4ee9b51,12,signoff run (GDS),0.455,0,1.246,0.455,0.014,0,0,41087,783077,electrical and clock fixes and own metal fill: slack and drc pass; 2 SRAM address slews; 13 clock slews; die 2470 um; rx skew 0.722
-r16,2026-12-21,aa62545 / 7730a36,12,signoff run (GDS),0.239,0,0.069,0.069,-0.038,0,0,41040,783371,die at the goal; own checks all pass (idle 11.3%, rx skew 0.683); hold at an SPI port in test modes; 1 SRAM pin slew; 13 clock slews
+r16,2026-12-21,aa62545 / 7730a36,12,signoff run (GDS),0.239,0,0.069,0.069,-0.038,0,0,41040,783371,"die at the goal; own checks all pass (idle 11.3%, rx skew 0.683); hold at an SPI port in test modes; 1 SRAM pin slew; 13 clock slews"
 r18,2026-12-21,aa62545 / 37e39ea,12,signoff run (GDS),0.250,0,-0.053,-0.053,0.029,0,0,41043,783540,r16 taken on from its ECO rounds with the reworked last ECO stage: hold and electrical met; spi_miso output in test modes -0.053; 6 clock slews
 r19,2026-12-21,aa62545 / 6475c47,12,signoff run (GDS),0.258,0,0.660,0.258,0.014,0,0,41050,783912,r16's ECO database through the last ECO stage with one sck delay cell and far-leaf buffers past dummy loads (first pass at 8691ea2: one 660 um net 2.535 ns slew); margin 25%: every check passes but record; clock slew 147 ps
-r20,2026-12-21,6475c47,12,make signoff from an empty build folder,0.258,0,0.660,0.258,0.014,0,0,41050,783912,SIGNOFF OPEN with only the routing top_layer tool row; every own check passes (idle 11.3%, clock slew 147 ps)
+r20,2026-12-21,6475c47,12,make signoff from an empty build folder,0.258,0,0.660,0.258,0.014,0,0,41050,783912,"SIGNOFF OPEN with only the routing top_layer tool row; every own check passes (idle 11.3%, clock slew 147 ps)"
 r21,2026-12-21,1fa99e2,12,release 1.0: make signoff from an empty build folder,0.258,0,0.660,0.258,0.014,0,0,41050,783912,same stage keys and DEF as r20; SIGNOFF OPEN with only the routing top_layer tool row; every own check incl. controllers and reset check in the run
 r22,2026-12-21,a18ee2c,12,release 1.1: make signoff from an empty build folder (release 1.0 rebuilt and ECO 1),0.691,0,0.659,0.309,0.014,0,0,41216,785788,release 1.0 the same as r21 at every stage digest; ECO 1 added 166 cells (none moved or removed); both levels SIGNOFF OPEN with only their top_layer tool rows; every own check passes on both; clock slew 147 ps
+r23,2026-12-21,cf50fda / 9aa0968,12,clock stage (development builds),,,,,,,,,,release 1.1's clock power by branch and kind; clock-stage builds from one placed database took full-load power at the clock stage from 24.95 to 19.00 mW and idle from 2.94 to 2.17 mW
+r24,2026-12-21,9aa0968,12,stopped in placement,,,,,,,,,,make signoff stopped when a development build read capture setup -0.184 ns at global route
+r25,2026-12-21,7005464,12,make signoff from an empty build folder,0.699,0,0.450,0.450,0.003,0,0,40710,770425,SIGNOFF OPEN with only the routing top_layer tool row; 19.29 mW of standard-cell power against the 20.0 mW goal; own clock check failed (rx_clk skew 0.762 ns); hold +0.0033 ns under the +0.014 ns target; r25b in another environment gave the same 34 stage digests
