@@ -684,16 +684,19 @@ the registers eight to a leaf buffer within 150 um. The tree uses
 ``sg13g2_buf_8`` with ``sg13g2_buf_4`` at the leaves, repeaters 500 um
 apart and no dummy loads. A tree net whose sinks spread wider than 150 um
 gets a leaf buffer beside each group of its sinks. The always-on branches
-``rx_ao`` and ``core_ao`` are built by the flow itself, level by level:
-each level groups up to eight loads whose pins and estimated wire stay
-within 80 fF at the leaves, 200 fF at the next level and 500 fF above,
-with ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` for the
-three, and enable gates join one level above the leaves. Delay cells
+``rx_ao`` and ``core_ao`` and the ten ``rx_lane`` branches are built by
+the flow itself, level by level: each level groups up to eight loads
+whose pins and estimated wire stay within 80 fF at the leaves, 200 fF at
+the next level and 500 fF above, with ``sg13g2_buf_4``, ``sg13g2_buf_8``
+and ``sg13g2_buf_16`` for the three, and enable gates join one level
+above the leaves. Each lane gate drives its tree through an
+``sg13g2_buf_8``. Delay cells
 ahead of the ``core_ao`` gate bring the wake-up group into the ``clk_core``
 window, delay cells at the early branches then bring each domain within
 0.55 ns, and the ``clk_bc`` tree is delayed to 3.2 ns to stay near the
 other port registers in shift. After routing, the last ECO stage
-balances ``rx_clk`` again on the extracted wires, gives a tree net whose
+balances ``rx_clk`` again on the extracted wires (and a round after it
+once more on that stage's own extracted wires), gives a tree net whose
 driver stands more than 300 um from its registers a buffer beside them,
 and one delay cell (``sg13g2_dlygate4sd2_1``, about 0.4 ns at the slow
 corner) on the sck mux's ``scan_clk`` input brings the SPI registers near

@@ -32,9 +32,10 @@ set setup_slack [sta::worst_slack_cmd max]
 # Sign-off extracts the slow corner at maximum RC, about a tenth above these nominal parasitics, so setup is
 # mended with a margin.
 # Sign-off extracts afresh, and hold read up to 10 ps apart from these parasitics (run r10), so hold is mended
-# to a small margin. At the slow corner its maximum RC slows the lane clock gates' edges, and hold read 0.065 ns
-# worse than here (run r12), so the margin is larger there.
-set eco_hold_margin [expr {"slow" in $corners ? 0.1 : 0.03}]
+# to a margin: 50 ps, since a lane's SRAM write address, mended to 30 ps here, read 3.3 ps at sign-off (run r25).
+# At the slow corner its maximum RC slows the lane clock gates' edges, and hold read 0.065 ns worse than here
+# (run r12), so the margin is larger there.
+set eco_hold_margin [expr {"slow" in $corners ? 0.1 : 0.05}]
 set failing [expr {("hold" in $checks && $hold_slack < $eco_hold_margin * 1e-9) || ("setup" in $checks && $setup_slack < $eco_setup_margin * 1e-9)}]
 if {"design" in $checks} {
   tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
