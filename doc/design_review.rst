@@ -19,8 +19,8 @@ That level left the tree when ``CLEAR_ON_READ`` became part of the RTL,
 and its bench cases now run in the tree's own testbench.
 
 Findings DR-22 to DR-26 come from the review of release 2.0 (Kasos-EFC
-plan review, Review of release 2.0, clock-tree power recovery). All but
-DR-25 stay open until the release 2.0 run.
+plan review, Review of release 2.0, clock-tree power recovery). Run r26,
+release 2.0, covers them.
 
 .. list-table::
    :header-rows: 1
@@ -163,19 +163,19 @@ DR-25 stay open until the release 2.0 run.
      - serious
      - The work rests on register power instead. About 70% of the ``core_data`` registers are gated off in an average cycle, so most of the branch's 10.95 mW of clock is spent ahead of the gates, where a first-order estimate (wire, endpoint pins, about 100 buffers, gate latches) needs about 4 mW. It starts from a breakdown of release 1.1's clock power by branch and cell kind, ahead of and behind the gates, and the changes follow from it. Each gate copy keeps a leaf buffer, because ``sg13g2_slgcp_1`` alone reaches 150 ps at typical at about 35 fF, and the insertion budget is derived again with that stage. The target stays at 20.0 mW.
      - the breakdown table of the specification; the power check of the release 2.0 run against release 1.1's 25.14 mW
-     - open, until the release 2.0 run
+     - closed by run r26: clock power 14.45 to 8.15 mW, full load 25.14 to 18.77 mW at typical, with the breakdown in the specification (Clock power) and the choice of each change in run record r23
    * - DR-23
      - Per nanosecond of delay at typical, a ``dlygate4sd3_1`` costs about 0.11 pJ a cycle, a ``buf_4`` stage 0.53 pJ and a ``buf_8`` stage 1.4 pJ. Delaying ``core_ao`` by buffer levels instead of delay cells (DR-16) adds about 0.1 mW, all of it in idle. Savings behind the root gates do not lower idle, so with idle at 2.845 mW any full load under 18.97 mW breaks the 15% limit (18.5 mW gives 15.4%).
      - serious
      - Balancing latency comes from levels that already switch or from delay cells, never from added buffer levels. The always-on branches (``rx_ao``, ``core_ao``) get a power budget each, and idle is aimed at 2.5 mW at most, which keeps the limit met down to 16.7 mW of full load.
      - the idle-power check of the release 2.0 run, with its table by branch against release 1.1's
-     - open, until the release 2.0 run
+     - closed by run r26: balancing by delay cells only, 59 delay cells in the tree (74 in release 1.1); idle 2.29 mW, 12.2% of full load, with the branch table of the power check
    * - DR-24
      - A merge node's output register is enabled by the grant, a one-cycle path budgeted at 8.3167 ns less 0.25 ns with nothing for the gate. With 0.9 ns (slow corner) of balancing latency moved behind its gate, the gate's latch samples the grant 0.9 ns before the registers are clocked, and a path at release 1.1's func worst of +0.691 ns ends at -0.21 ns. Capture mode cannot show it, because the gates are forced open there.
      - serious
      - Balancing latency stays ahead of the gate copy wherever the enable is a one-cycle path, and the enable budget counts any lead that remains. Worst setup in every mode must be at least +0.258 ns, release 1.0's worst and the lowest the block has been signed off with, and not just zero or more.
      - setup in func at the slow corner on the gate enable pins (clock-gating checks) in the sign-off run of release 2.0, against +0.258 ns
-     - open, until the release 2.0 run
+     - closed by run r26: worst setup +0.518 ns at the slow corner (``spi_miso`` output in shift and capture), func +0.654 ns, with the gate enable pins among the clock-gating endpoints; the leaf buffer behind each gate copy is the only latency below a gate
    * - DR-25
      - At a18ee2c the tree keeps release 1.0's testbench and cases, and release 1.1's exist only as the patch applied to a copy. A lock taken from the tree's files fails once the patch is folded in, and one taken after the fold could lock in a hunk that the fold lost.
      - medium
@@ -187,7 +187,7 @@ DR-25 stay open until the release 2.0 run.
      - medium
      - The README states that a18ee2c reproduces the verdict and figures of releases 1.0 and 1.1, the same database only on the machine of r21 and r22, and that the views of release 1.1 are r22's. Release 2.0 is compared with r22's reports and takes its ordered sets in name order. The stage digest is a sha256 of the DEF written from each stage's database, not an instance count alone.
      - the stage digest tables of the release runs; two builds of release 2.0 in different environments with the same digests
-     - open, until the release 2.0 run
+     - closed by runs r25 and r26: r25 and its twin in another path, HOME and TMPDIR with an added variable gave the same 34 stage digests; release 2.0's own commit was not built twice (run record r26)
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious

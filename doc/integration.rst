@@ -37,7 +37,7 @@ output with the board's 5 pF.
 
 .. pad table begin
 
-Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final database of run r22 (release 1.1).
+Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/pad_table.py``) from the final database of run r26.
 
 .. list-table:: Signal pads
    :header-rows: 1
@@ -59,7 +59,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.067, +2.319
+     - +1.695, +2.120
      - sg13g2_buf_4
    * - ``lane_in[1]``
      - west
@@ -68,7 +68,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.089, +2.312
+     - +1.690, +2.122
      - sg13g2_buf_4
    * - ``lane_in[2]``
      - west
@@ -77,7 +77,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.605, +2.124
+     - +1.542, +2.177
      - sg13g2_buf_4
    * - ``lane_in[3]``
      - west
@@ -86,7 +86,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.058, +2.326
+     - +1.703, +2.110
      - sg13g2_buf_4
    * - ``lane_in[4]``
      - west
@@ -95,7 +95,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.643, +2.108
+     - +1.622, +2.149
      - sg13g2_buf_4
    * - ``rx_clk``
      - west
@@ -113,7 +113,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.553, +2.153
+     - +1.609, +2.153
      - sg13g2_buf_4
    * - ``lane_in[6]``
      - west
@@ -122,7 +122,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.636, +2.098
+     - +1.139, +2.267
      - sg13g2_buf_4
    * - ``lane_in[7]``
      - west
@@ -131,7 +131,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.041, +2.344
+     - +1.090, +2.284
      - sg13g2_buf_4
    * - ``lane_in[8]``
      - west
@@ -140,7 +140,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +0.994, +2.363
+     - +1.206, +2.194
      - sg13g2_buf_4
    * - ``lane_in[9]``
      - west
@@ -149,7 +149,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.005, +2.359
+     - +1.047, +2.292
      - sg13g2_buf_4
    * - ``scan_in[0]``
      - north
@@ -158,7 +158,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - scan_clk rise
      - in 0 to 10
-     - +26.270, +0.105
+     - +25.324, +0.398
      - sg13g2_buf_4
    * - ``scan_in[1]``
      - north
@@ -167,7 +167,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - scan_clk rise
      - in 0 to 10
-     - +25.846, +0.340
+     - +24.799, +0.757
      - sg13g2_buf_4
    * - ``scan_in[2]``
      - north
@@ -176,7 +176,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - scan_clk rise
      - in 0 to 10
-     - +25.799, +0.336
+     - +25.779, +0.358
      - sg13g2_buf_4
    * - ``scan_in[3]``
      - north
@@ -185,7 +185,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - scan_clk rise
      - in 0 to 10
-     - +26.539, +0.155
+     - +25.927, +0.435
      - sg13g2_buf_4
    * - ``scan_clk``
      - north
@@ -221,7 +221,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - out
      - scan_clk rise
      - out 0 to 10
-     - +18.553, +3.279
+     - +18.518, +3.239
      - 5 pF
    * - ``scan_out[1]``
      - north
@@ -230,7 +230,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - out
      - scan_clk rise
      - out 0 to 10
-     - +19.306, +3.119
+     - +19.374, +3.076
      - 5 pF
    * - ``scan_out[2]``
      - north
@@ -239,7 +239,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - out
      - scan_clk rise
      - out 0 to 10
-     - +18.675, +3.407
+     - +19.049, +3.253
      - 5 pF
    * - ``scan_out[3]``
      - north
@@ -248,7 +248,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - out
      - scan_clk rise
      - out 0 to 10
-     - +19.268, +3.104
+     - +19.520, +2.997
      - 5 pF
    * - ``spi_sck``
      - north
@@ -266,7 +266,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - sck fall
      - in 0 to 40
-     - +3.984, +0.330
+     - +4.868, +0.042
      - sg13g2_buf_4
    * - ``spi_mosi``
      - north
@@ -275,7 +275,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - sck fall
      - in 0 to 40
-     - +2.881, +50.982
+     - +3.416, +50.801
      - sg13g2_buf_4
    * - ``spi_miso``
      - north
@@ -284,7 +284,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - out
      - sck rise
      - out 0 to 40
-     - +0.744, +52.031
+     - +0.724, +51.989
      - 5 pF
    * - ``up_clk_out``
      - east
@@ -302,7 +302,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.667, +1.076
+     - +6.682, +1.068
      - 5 pF
    * - ``up_data[6]``
      - east
@@ -311,7 +311,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.763, +1.053
+     - +6.753, +1.057
      - 5 pF
    * - ``up_data[5]``
      - east
@@ -320,7 +320,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.761, +1.044
+     - +6.693, +1.076
      - 5 pF
    * - ``up_data[4]``
      - east
@@ -329,7 +329,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.589, +1.102
+     - +6.644, +1.093
      - 5 pF
    * - ``up_data[3]``
      - east
@@ -338,7 +338,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.594, +1.111
+     - +6.618, +1.102
      - 5 pF
    * - ``up_data[2]``
      - east
@@ -347,7 +347,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.498, +1.124
+     - +6.356, +1.176
      - 5 pF
    * - ``up_data[1]``
      - east
@@ -356,7 +356,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.725, +1.050
+     - +6.677, +1.065
      - 5 pF
    * - ``up_data[0]``
      - east
@@ -365,7 +365,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.527, +1.105
+     - +6.507, +1.121
      - 5 pF
    * - ``rst_n``
      - south
@@ -374,7 +374,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      -
      - asynchronous
-     - +5.989, -
+     - +5.859, -
      - sg13g2_buf_4
    * - ``clk_core``
      - south
@@ -392,7 +392,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - clk_bc rise
      - in 2 to 12
-     - +8.157, +2.867
+     - +7.723, +3.030
      - sg13g2_buf_4
    * - ``cmd[1]``
      - south
@@ -401,7 +401,7 @@ Written by ``scripts/pad_table.tcl`` and ``scripts/pad_table.py`` from the final
      - in
      - clk_bc rise
      - in 2 to 12
-     - +7.553, +3.092
+     - +7.895, +2.969
      - sg13g2_buf_4
    * - ``clk_bc``
      - south
@@ -1001,14 +1001,21 @@ for both releases. Commit a18ee2c rebuilds both releases with the same
 verdict and figures, but the same database only on the machine where r21
 and r22 ran (design results, Repeatability).
 
-The tree now carries ``CLEAR_ON_READ`` in its own RTL. Its revision,
-release 2.0, re-plans the clock tree for power and is not signed off,
-and no figure in this manual comes from it.
+Release 2.0 is commit e3438a5, built by run r26 with ``make signoff``
+from an empty build folder. It carries ``CLEAR_ON_READ`` in its own RTL,
+with release 1.1's function, and has a new clock tree that draws less
+power (18.77 mW at full load against 25.14 mW). Its pads, pins, outline,
+floorplan, SRAM column, power grid, constraints and scan plan are those
+of release 1.1, so what this manual says of pads, supplies, reset and
+test holds for it. Its clock insertion and skew are in the README, and
+the pad table above is measured on its final database.
 
 Status
 ------
 
-Sign-off's verdict on each release is OPEN (not signed off). In r22,
+Sign-off's verdict on each release is OPEN (not signed off). Release
+2.0 passed the same 28 checks in r26 as release 1.0 in r21 and r22, the
+power goal among them, with routing open on the same single item. In r22,
 level ``kasos_efc`` (release 1.0) passed 28 checks, the same as in r21
 (lock, design, size, structure, bench, placement, antenna, equiv,
 crossings, coverage, macros, grid, parasitics, electrical, corners,
@@ -1029,8 +1036,8 @@ any above Metal5. In r22 it found 40,109 routed nets of release 1.1 with
 Metal5 as the highest level.
 
 The own checks, the controller testbench and the four-state reset check
-among them, ran in r22 on both databases, and all 13 self-tests of the
-project's checks passed there. The run records are in ``runs/``.
+among them, ran in r22 on both databases and in r26 on release 2.0's,
+and all passed. The run records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1

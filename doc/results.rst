@@ -1,11 +1,63 @@
 Kasos-EFC design results
 ========================
 
-These are the results of releases 1.0 and 1.1, from their layout and
-sign-off runs and from simulation with the kit's cell models: the
+These are the results of releases 1.0, 1.1 and 2.0, from their layout
+and sign-off runs and from simulation with the kit's cell models: the
 clock controllers on the RTL, and idle power on the final netlist of a
-layout run. None was measured on the release 2.0 revision now on the
-tree. The run records give the remaining figures of each run.
+layout run. The run records give the remaining figures of each run.
+
+Release 2.0
+-----------
+
+Release 2.0 (run r26, commit e3438a5) has release 1.1's function and a
+clock tree planned for power (specification, Clock placement and Clock
+power; run record r23). The power check measures both runs on the final
+database with its SPEF, at typical, over the bench's workload and idle
+windows.
+
+.. list-table:: Power by clock branch at full load (mW)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part
+     - Release 1.1 (r22)
+     - Release 2.0 (r26)
+   * - ``core_data`` clock
+     - 10.92
+     - 6.00
+   * - ``rx_lane`` clock, ten lanes
+     - 1.68
+     - 0.71
+   * - ``rx_ao`` clock
+     - 0.80
+     - 0.44
+   * - ``core_ao`` clock
+     - 0.43
+     - 0.18
+   * - Controllers, root gates, trunk, ``up_clk``, ``clk_bc``
+     - 0.62
+     - 0.82
+   * - Clock group
+     - 14.45
+     - 8.15
+   * - Registers
+     - 9.64
+     - 9.65
+   * - Other logic
+     - 1.05
+     - 0.97
+   * - Standard cells
+     - 25.14
+     - 18.77
+   * - Idle, and its share of full load
+     - 2.85, 11.3%
+     - 2.29, 12.2%
+
+The drivers' row grew because each lane gate now has a drive buffer,
+counted with the root gates, where the builder's root buffer of each lane
+tree counted under ``rx_lane``. The sign-off command's power check gave
+18.76 mW for the standard cells of release 2.0 (``power_mw`` less pad
+and macro power), against its goal of 20.0 mW.
 
 Releases 1.0 and 1.1
 --------------------

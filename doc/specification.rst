@@ -578,7 +578,9 @@ counter read at the latest core edge that the manual allows. ``make signoff`` bu
 one level ``kasos_efc``. This is the second RTL change after the freeze,
 and its reason is the undercount above. The revision on the tree is
 release 2.0, which keeps the function of release 1.1 and rebuilds the
-clock tree for full-load power. It is not signed off yet.
+clock tree for full-load power. Release 2.0 is commit e3438a5, built by
+run r26, at ``SIGNOFF OPEN`` with the routing ``top_layer`` 'tool:' row
+alone open, like releases 1.0 and 1.1.
 
 Floorplan
 ---------
@@ -758,54 +760,87 @@ power: 14.45 mW in the clock group, 9.64 mW in the registers and 1.05 mW
 in other logic. ``scripts/clock_power_table.py``, which every power check
 runs, splits the clock group by branch and cell kind.
 
-.. list-table:: Clock power of release 1.1 at full load by cell kind (mW)
+.. list-table:: Clock power at full load by cell kind (mW), release 1.1 (run r22) and release 2.0 (run r26)
    :header-rows: 1
-   :widths: 34 12 18 18
+   :widths: 28 9 12 12 9 12 12
 
    * - Kind
-     - Cells
-     - Every cycle
-     - Behind gates
+     - Cells, 1.1
+     - Every cycle, 1.1
+     - Behind gates, 1.1
+     - Cells, 2.0
+     - Every cycle, 2.0
+     - Behind gates, 2.0
    * - Tree buffers
      - 375
      - 6.49
+     - 0
+     - 176
+     - 2.61
      - 0
    * - Leaf buffers
      - 521
      - 4.84
      - 0
+     - 410
+     - 3.67
+     - 0
    * - Dummy loads
      - 449
      - 0.86
      - 0.00
+     - 0
+     - 0
+     - 0
    * - Gate copies
      - 428
      - 0.71
+     - 0.01
+     - 210
+     - 0.26
      - 0.01
    * - Gates
      - 388
      - 0.61
      - 0.01
+     - 388
+     - 0.60
+     - 0.02
    * - Far-leaf buffers
      - 65
      - 0.29
+     - 0
+     - 9
+     - 0.10
      - 0
    * - Drivers (trunk, controllers, root gates, muxes)
      - 32
      - 0.27
      - 0
+     - 42
+     - 0.48
+     - 0
    * - Buffers behind gates
      - 816
      - 0
      - 0.25
+     - 1,031
+     - 0
+     - 0.28
    * - Delay cells
      - 74
      - 0.10
+     - 0
+     - 59
+     - 0.14
      - 0
    * - Total
      - 3,152
      - 14.18
      - 0.27
+     - 2,330
+     - 7.85
+     - 0.30
 
 The gate cells count as every cycle, since their clock pins toggle
 whether the gate is open or not. By branch, ``core_data`` draws 10.92 mW,
@@ -820,13 +855,21 @@ registers draw 1.45 mW, 2,300 ungated ones 8.19 mW), but with each gate
 copied down to eight registers they stand at the leaves of the tree, so
 the tree above them runs every cycle in full.
 
-In idle the clock group is 1.84 mW: ``rx_ao`` 0.80 mW (27 tree and 29
+Release 2.0 draws 18.77 mW at full load (run r26): 8.15 mW of clock,
+9.65 mW in the registers and 0.97 mW in other logic. Its ``core_data``
+branch takes 6.00 mW of clock, the lanes 0.71 mW, ``rx_ao`` 0.44 mW and
+``core_ao`` 0.18 mW. Run record r23 shows which change saved what.
+
+In idle release 1.1's clock group is 1.84 mW: ``rx_ao`` 0.80 mW (27 tree and 29
 far-leaf buffers for 150 registers along the SRAM column), ``core_ao``
 0.43 mW (16 tree buffers for the 54 registers of the wake-up group),
 controllers 0.21 mW, ``up_clk`` 0.13 mW, root gates 0.09 mW, ``clk_bc``
 0.08 mW and the trunk 0.06 mW. Savings behind the root gates do not
 lower idle power, so release 2.0 aims at 2.5 mW in idle, which holds the
-15% limit for any full load above 16.7 mW.
+15% limit for any full load above 16.7 mW. Release 2.0 idles at 2.29 mW,
+12.2% of its full load (run r26), with 1.29 mW of clock: ``rx_ao``
+0.44 mW, controllers 0.30 mW, ``core_ao`` 0.18 mW and the root gates
+0.17 mW.
 
 Power grid
 ----------

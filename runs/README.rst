@@ -31,3 +31,4 @@ cause and the fix of each.
 * ``r22_release_1_1.rst``: release 1.1, ECO 1 on release 1.0's database, with release 1.0 rebuilt, both signed off in one ``make signoff``, and the ECO's development on a copy of r21's folder.
 * ``r23_clock_plan.rst``: the breakdown of release 1.1's clock power and the clock-stage builds that chose release 2.0's tree.
 * ``r25_tree_first_signoff.rst``: the power tree of r23 through ``make signoff``, with a second build in another environment; rx_clk skew and fast-corner hold missed their targets.
+* ``r26_release_2_0.rst``: release 2.0, the power tree with the rx_clk changes, through ``make signoff`` from an empty build folder.

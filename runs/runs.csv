@@ -22,3 +22,4 @@ r22,2026-12-21,a18ee2c,12,release 1.1: make signoff from an empty build folder (
 r23,2026-12-21,cf50fda / 9aa0968,12,clock stage (development builds),,,,,,,,,,release 1.1's clock power by branch and kind; clock-stage builds from one placed database took full-load power at the clock stage from 24.95 to 19.00 mW and idle from 2.94 to 2.17 mW
 r24,2026-12-21,9aa0968,12,stopped in placement,,,,,,,,,,make signoff stopped when a development build read capture setup -0.184 ns at global route
 r25,2026-12-21,7005464,12,make signoff from an empty build folder,0.699,0,0.450,0.450,0.003,0,0,40710,770425,SIGNOFF OPEN with only the routing top_layer tool row; 19.29 mW of standard-cell power against the 20.0 mW goal; own clock check failed (rx_clk skew 0.762 ns); hold +0.0033 ns under the +0.014 ns target; r25b in another environment gave the same 34 stage digests
+r26,2026-12-22,e3438a5,12,release 2.0: make signoff from an empty build folder,0.654,0,0.518,0.518,0.014,0,0,40274,762565,SIGNOFF OPEN with only the routing top_layer tool row; 18.77 mW at full load (sign-off 18.76 against the 20.0 mW goal) and idle 12.2%; clock pin 105.9 ps; every own check passes
