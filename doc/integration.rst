@@ -921,10 +921,11 @@ Hand-off views
 --------------
 
 ``make views`` writes the views below from the final database into
-``build/kasos_efc/views/``. The released set is release 1.1's, written by
-run r22 at commit a18ee2c from the ECO database. Release 1.0's set is the
-one that run r21 made at commit 1fa99e2. On main, ``make views`` writes
-the views of the revision in progress, which is not a release.
+``build/kasos_efc/views/``. The released set is release 2.0's, written by
+run r26 at commit e3438a5. Release 1.1's set is the one that run r22 wrote
+at commit a18ee2c from the ECO database, and release 1.0's the one that
+run r21 made at commit 1fa99e2. After e3438a5, ``make views`` on main
+writes the views of a revision that is not a release.
 
 .. list-table::
    :header-rows: 1
