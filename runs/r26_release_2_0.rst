@@ -23,6 +23,8 @@ standard-cell power passed with 18.76 mW (``power_mw`` less pad
 and macro power). Every own check passed: utilization, clocks, routing
 layers, scan shift through the four chains, idle power, the clock
 controllers and the four-state reset check, and the hand-off views.
+The self-tests of the project's checks followed, with simulations, and
+passed 14 of 14, and ``make`` exited 0.
 
 .. list-table::
    :header-rows: 1
