@@ -286,7 +286,8 @@ test:
 
 # The project's own checks of the targets that sign-off does not measure, each on the newest database of the
 # build folder. own-checks runs all four and fails if any fails.
-OWN_CHECKS := check-utilization check-clocks check-routing-layers check-scan check-power check-controllers check-reset-x
+OWN_CHECKS := check-utilization check-spares check-clocks check-routing-layers check-scan check-power check-controllers \
+  check-reset-x
 .PHONY: own-checks $(OWN_CHECKS)
 
 define own_check
@@ -300,6 +301,9 @@ endef
 
 check-utilization:
 	$(call own_check,check_utilization,openroad -no_init -exit scripts/check_utilization.tcl)
+
+check-spares:
+	$(call own_check,check_spares,openroad -no_init -exit scripts/check_spares.tcl)
 
 check-clocks:
 	$(call own_check,check_clocks,openroad -no_init -exit scripts/check_clocks.tcl)

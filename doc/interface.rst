@@ -384,7 +384,9 @@ A transfer is 32 bits with ``spi_cs_n`` low, most significant bit first.
      - write data; ignored in a read, in which ``spi_miso`` carries the register value, bit 15 first
 
 A read is requested on the 8th rising edge of ``spi_sck``, and the value
-read is taken between the 8th and the 16th rising edge. A write takes
+read is taken after that edge and before the 14th rising edge, the latest
+access that the port can acknowledge in time to shift the value out after
+the 16th. A write takes
 effect within 8 core cycles after the 32nd rising edge. A write cut short
 by ``spi_cs_n`` rising writes nothing, a read cut short before the 8th
 rising edge requests nothing, and bits after the 32nd are ignored. A

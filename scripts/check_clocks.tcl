@@ -58,9 +58,15 @@ try {
   set inverted [dict create]
   set rising_arrivals [dict create]
   set unclocked {}
+  set spare_flops 0
   foreach pin $sink_pins {
     set name [get_full_name $pin]
     set clocks [get_property $pin clocks]
+    # Spare flops have CLK tied low, so they stand off every tree and are not sinks.
+    if {[llength $clocks] == 0 && [string match {spare_g*_flop_*} [get_full_name [get_cells -of_objects $pin]]]} {
+      incr spare_flops
+      continue
+    }
     if {[llength $clocks] != 1} {
       lappend unclocked "$name ([llength $clocks] clocks)"
       continue
@@ -201,6 +207,9 @@ try {
     set rising [lsort -real [dict get $rising_arrivals $domain]]
     puts [format "sinks on the falling edge of %s, included: %d at %.3f to %.3f ns; the rising-edge sinks alone span %.3f to %.3f ns" \
       $domain [llength $values] [lindex $values 0] [lindex $values end] [lindex $rising 0] [lindex $rising end]]
+  }
+  if {$spare_flops > 0} {
+    puts "spare flops without a clock, not judged: $spare_flops"
   }
   dict for {domain values} $generators {
     set values [lsort -real $values]

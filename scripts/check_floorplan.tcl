@@ -386,13 +386,19 @@ result [expr {$supply_ok && [llength $abutting] == 0}] "supply pads" \
   "[join $supply_detail {, }] (vdd vss iovdd iovss); [expr {[llength $abutting] == 0 ? {a filler beside every supply pad} : "abutting: $abutting"}]"
 
 # scan
+# Spare flops stay plain: their clock is tied low until a metal-only change wires them in.
 set plain {}
 set scan 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^sg13g2_s?df} $master]} continue
   if {[string match sg13g2_sdf* $master]} {
     incr scan
+    continue
+  }
+  if {[string match spare_g*_flop_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set exempt 0
@@ -406,7 +412,7 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {[llength $plain] == 0 && $scan > 0}] "scan flops" \
-  [expr {[llength $plain] == 0 ? "$scan scan flops, every flop outside the controllers" : "[llength $plain] plain flops, such as [lrange $plain 0 2]"}]
+  [expr {[llength $plain] == 0 ? "$scan scan flops, every flop outside the controllers and the $spare_flops spare flops" : "[llength $plain] plain flops, such as [lrange $plain 0 2]"}]
 
 # chains, traced from the scan_in pads through SCD pins
 # A scan flop belongs to the clock root that reaches its clock pin through gates and buffers.

@@ -27,6 +27,7 @@ step() {
 
 step signoff_function signoff run signoff/kasos_efc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step flow make ci-flow
+step spares env STAGE=3_place make --no-print-directory check-spares
 step signoff_early signoff run signoff/kasos_efc.toml --early build/kasos_efc/3_place.odb -j 8 --out build/signoff/ci_early
 step controllers scripts/check_controllers.sh
 step reset_x scripts/check_reset_x.sh

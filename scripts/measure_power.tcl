@@ -87,8 +87,14 @@ try {
 
   # registers and latches by clock pin and its activity, SRAMs left out like the macro group
   set register_pins [dict create]
+  set spare_flops {}
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
+    # Spare flops have CLK tied low, so no clock branch reaches them and they are summed apart.
+    if {[string match {spare_g*_flop_*} [[$iterm getInst] getName]]} {
+      lappend spare_flops [[$iterm getInst] getName]
+      continue
+    }
     set activity [lindex [get_property $pin activity] 0]
     if {![string is double -strict $activity]} {
       error "no activity on [get_full_name $pin]"
@@ -98,6 +104,16 @@ try {
   }
   if {[dict size $register_pins] == 0} {
     error "no register clock pins"
+  }
+  set spare_w 0.0
+  foreach name $spare_flops {
+    if {![dict exists $cell_power $name]} {
+      error "no figure for $name in $listing"
+    }
+    set spare_w [expr {$spare_w + [dict get $cell_power $name]}]
+  }
+  if {[llength $spare_flops] > 0} {
+    puts [format "spare flops outside the clock branches: %d, %.4f mW" [llength $spare_flops] [expr {1e3 * $spare_w}]]
   }
 
   # units
@@ -370,6 +386,9 @@ try {
   # The branches must hold the clock and sequential groups of report_power, or the walk has missed part of a tree.
   foreach {field group} {clock_w Clock register_w Sequential} {
     set found [sum_of $branch_sums total $field]
+    if {$field eq "register_w"} {
+      set found [expr {$found + $spare_w}]
+    }
     set expected [dict get $figures $group]
     if {abs($found - $expected) > 0.01 * $expected + 1e-6} {
       error "the clock branches hold [milliwatts $found] mW of the [milliwatts $expected] mW of the $group group"

@@ -102,7 +102,7 @@ fi
 # the own checks of the targets take the newest database of the build folder
 build=${BUILD_DIR:-build/kasos_efc}
 newest=""
-for stage in 6_final 5_eco 5_route 5_1_grt 4_cts 3_place; do
+for stage in 6_final 5_eco_final 5_eco_electrical 5_eco 5_route 5_1_grt 4_cts 3_place; do
     if [ -f "$build/$stage.odb" ]; then
         newest=$stage
         break
@@ -123,17 +123,37 @@ else
 fi
 
 # clock check on a database whose lane 0 capture register is clocked three delay cells late
+# The timer finds no global route in a 5_1_grt copy written by the fault session (EST-0005), so that copy is
+# checked as 4_cts, with parasitics estimated from placement.
 mkdir -p "$work/late_clock"
+late_stage=$newest
+if [ "$newest" = 5_1_grt ]; then
+    late_stage=4_cts
+fi
 if [ -n "$newest" ]; then
-    GOOD_DB=$build/$newest.odb BAD_DB=$work/late_clock/$newest.odb openroad -no_init -exit tests/faults/delay_lane_clock.tcl \
+    GOOD_DB=$build/$newest.odb BAD_DB=$work/late_clock/$late_stage.odb openroad -no_init -exit tests/faults/delay_lane_clock.tcl \
         > "$work/delay_lane_clock.log" 2>&1
 fi
-if [ -z "$newest" ] || ! grep -q "^delaying" "$work/delay_lane_clock.log" || [ ! -f "$work/late_clock/$newest.odb" ]; then
+if [ -z "$newest" ] || ! grep -q "^delaying" "$work/delay_lane_clock.log" || [ ! -f "$work/late_clock/$late_stage.odb" ]; then
     echo "FAIL  check_clocks: the fault could not be planted in ${newest:-no database}, see $work/delay_lane_clock.log"
     failed=$((failed + 1))
 else
     expect_failure check_clocks "^lane capture .*FAIL" \
-        env BUILD_DIR=$work/late_clock STAGE=$newest openroad -no_init -exit scripts/check_clocks.tcl
+        env BUILD_DIR=$work/late_clock STAGE=$late_stage openroad -no_init -exit scripts/check_clocks.tcl
+fi
+
+# spare check on a database without the spare group whose loss leaves a cell farthest from the other groups
+mkdir -p "$work/lost_spares"
+if [ -n "$newest" ]; then
+    GOOD_DB=$build/$newest.odb BAD_DB=$work/lost_spares/$newest.odb openroad -no_init -exit tests/faults/drop_spare_group.tcl \
+        > "$work/drop_spare_group.log" 2>&1
+fi
+if [ -z "$newest" ] || ! grep -q "^removing" "$work/drop_spare_group.log" || [ ! -f "$work/lost_spares/$newest.odb" ]; then
+    echo "FAIL  check_spares: the fault could not be planted in ${newest:-no database}, see $work/drop_spare_group.log"
+    failed=$((failed + 1))
+else
+    expect_failure check_spares "^FAIL  reach" \
+        env BUILD_DIR=$work/lost_spares STAGE=$newest openroad -no_init -exit scripts/check_spares.tcl
 fi
 
 # routing layer check on a routed database with one TopMetal1 segment added

@@ -1,5 +1,6 @@
 source flow/kasos_efc/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/spares.tcl
 
 load_stage $build_dir/2_floorplan.odb
 set block [ord::get_db_block]
@@ -72,6 +73,10 @@ foreach inst $wake_registers {
 }
 puts [format "wake-up group: %d registers in %.1f um square at %.1f %.1f um" [llength $wake_registers] \
   [microns $side] [microns $wake_x] [microns $wake_y]]
+
+# spare groups
+# Placed before global placement, so that the placer's density sees them.
+set spare_groups [place_spares]
 
 # global placement
 global_placement -routability_driven -timing_driven -density $place_density -pad_left 1 -pad_right 1

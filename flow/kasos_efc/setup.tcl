@@ -78,6 +78,15 @@ set place_density 0.60
 set wake_density 0.45
 set test_controls {test_mode scan_en}
 
+# spare groups
+# A cell's origin must lie within 200 um of a group's centre. The groups are spread for 199 um, since the
+# coverage is proved on row sites sampled every 1.92 um.
+set spare_reach_um 199
+set spare_width_um 41.28
+set spare_band_groups 3
+set spare_pitch_um 196
+set spare_offset_um {171.5 0}
+
 # clock tree and repair
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_8

@@ -239,25 +239,45 @@ proc check_constrained {mode report} {
   }
   set kept {}
   set skipped 0
+  set spares 0
+  set heading ""
   foreach line [split $output "\n"] {
     if {!$stitched && [regexp {^\s+\S+/SCD$} $line]} {
       incr skipped
       continue
     }
+    # Spare flops have CLK tied low and RESET_B tied high, so they are unclocked by design.
+    if {[string match {spare_g*_flop_*} [regsub {/[^/]*$} [string trim $line] ""]]} {
+      incr spares
+      continue
+    }
     if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
       continue
     }
-    if {[string trim $line] ne ""} {
-      lappend kept $line
+    # a heading is kept only with a pin that is not left out
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins} $line]} {
+      set heading $line
+      continue
     }
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {$heading ne "" && [regexp {^\s} $line]} {
+      lappend kept $heading
+    }
+    set heading ""
+    lappend kept $line
   }
   set file [open $report w]
   puts $file [join $kept "\n"]
   if {$skipped > 0} {
     puts $file "$skipped unstitched scan data inputs left out"
   }
+  if {$spares > 0} {
+    puts $file "$spares pins of spare flops left out"
+  }
   close $file
-  puts "$mode: $skipped unstitched scan data inputs left out of the endpoint check"
+  puts "$mode: $skipped unstitched scan data inputs and $spares pins of spare flops left out of the endpoint check"
   if {[llength $kept] > 0} {
     puts [join [lrange $kept 0 20] "\n"]
     fatal "$mode: unconstrained endpoints, unclocked registers, loops or bad generated clocks (see $report)"
@@ -404,6 +424,8 @@ proc write_layout_boxes {path} {
       set kind pad
     } elseif {[[$inst getMaster] getName] eq $sram_master} {
       set kind sram
+    } elseif {[string match spare_g* [$inst getName]]} {
+      set kind spare
     } elseif {[dict exists $port_registers $inst]} {
       set kind port_register
     } elseif {[string match CORE* $type]} {

@@ -11,6 +11,7 @@ colours = {
     "sram": (0x3050a0, 0xb8c8ec),
     "cell": (0x909090, 0xc8c8c8),
     "port_register": (0xb03020, 0xe07050),
+    "spare": (0x006000, 0x20c020),
 }
 
 layout = db.Layout()
