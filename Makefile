@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place check-floorplan cts grt route eco eco-electrical finish gds views check-views signoff ci-flow \
-  flow-rebuild clean-flow layout-image layout-image-final
+  flow-rebuild clean-flow layout-image layout-image-final eco-correlation
 .DELETE_ON_ERROR:
 
 # A stage runs again when the content of its inputs changes, never for a date. Each key hashes the
@@ -260,8 +260,15 @@ signoff: finish
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	wait $$job || status=1; \
 	cat $(REPORTS)/signoff_run.log; \
+	$(MAKE) --no-print-directory eco-correlation || status=1; \
 	SELFTEST_SIMULATIONS=1 scripts/selftest.sh || status=1; \
 	exit $$status
+
+# The ECO rounds' timing of the last ECO database against sign-off's, at the worst endpoints of every mode and
+# corner. It fails where sign-off's hold is worse than the rounds' by more than their hold margin.
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)_make
+eco-correlation:
+	scripts/eco_correlation.sh $(SIGNOFF_RUN)
 
 ci-flow: check-floorplan
 	@cat $(REPORTS)/*.time

@@ -9,7 +9,7 @@ load_stage $build_dir/6_final.odb $corner
 source $platform/setRC.tcl
 read_mode_constraints $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final[expr {$corner eq "typ" ? "" : "_$corner"}].spef
 set block [ord::get_db_block]
 set file [open $output w]
 puts $file [join [list timing $mode $corner $build_dir/6_final.odb] \t]

@@ -235,6 +235,28 @@ else
     echo "NOTE  clock_power_table: no power check folder at $power, so its self-test is left to make signoff"
 fi
 
+# ECO correlation against a sign-off table of func at the fast corner with its worst hold line cut short
+signoff_run=${SIGNOFF_RUN:-build/signoff/kasos_efc_make}
+table=$signoff_run/timing/func/fast_1p32V_m40C/sta.tsv
+if [ -f "$table" ] && [ -f "$build/5_eco_final.odb" ]; then
+    mkdir -p "$work/cut_signoff/timing/func/fast_1p32V_m40C"
+    worst=$(awk -F'\t' '$1 == "slack" && $2 == "min"' "$table" | sort -t$'\t' -k5,5g | head -1)
+    awk -F'\t' -v OFS='\t' -v worst="$worst" '$0 == worst { NF = 5 } { print }' "$table" \
+        > "$work/cut_signoff/timing/func/fast_1p32V_m40C/sta.tsv"
+    if [ -z "$worst" ] || cmp -s "$table" "$work/cut_signoff/timing/func/fast_1p32V_m40C/sta.tsv"; then
+        echo "FAIL  eco_correlation: the fault could not be planted in $table"
+        failed=$((failed + 1))
+    else
+        expect_failure eco_correlation "line [0-9]* cannot be read" \
+            env MODES=func CORNERS=fast BUILD_DIR=$build REPORT_DIR=$work/cut_signoff scripts/eco_correlation.sh "$work/cut_signoff"
+    fi
+elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
+    echo "FAIL  eco_correlation: no sign-off table at $table or no $build/5_eco_final.odb"
+    failed=$((failed + 1))
+else
+    echo "NOTE  eco_correlation: no sign-off table at $table, so its self-test is left to make signoff"
+fi
+
 # The scan and power checks simulate the whole netlist, which takes about 40 minutes together, so the
 # test command leaves their self-tests to make own-checks (SELFTEST_SIMULATIONS=1).
 if [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then

@@ -26,23 +26,40 @@ proc stage_remark {stage} {
   return "not the final database"
 }
 
-# A SPEF beside the database wins. A routed database without one is extracted, and an unrouted one is estimated.
+# SPEFs beside the database win, one for each loaded corner. A routed database without them is extracted, and an
+# unrouted one is estimated.
 proc load_parasitics {stage} {
-  global build_dir platform routed_stages
+  global build_dir platform routed_stages threads
   source $platform/setRC.tcl
-  set spef $build_dir/$stage.spef
-  if {[file readable $spef]} {
-    read_spef $spef
-    return "read from $spef"
+  set suffixes {slow _slow typ "" typical "" fast _fast}
+  set corners [sta::scenes]
+  foreach corner $corners {
+    if {![dict exists $suffixes $corner]} {
+      error "no SPEF is written for the corner $corner"
+    }
   }
-  # extract_parasitics alone leaves the timer without wires, so the result goes through a SPEF
+  set spefs [lmap corner $corners { string cat $build_dir/$stage [dict get $suffixes $corner] .spef }]
+  if {[llength [lmap spef $spefs { if {[file readable $spef]} continue; set spef }]] == 0} {
+    foreach corner $corners spef $spefs {
+      read_spef -corner $corner $spef
+    }
+    return "read from [join $spefs {, }]"
+  }
+  # extract_parasitics alone leaves the timer without wires, so a separate openroad run extracts the database in a
+  # scratch folder and its SPEFs are read from there
   if {$stage in $routed_stages} {
-    set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] extracted_[pid]_$stage.spef]
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-    return "extracted with the platform's rules"
+    set folder [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] extracted_[pid]]
+    file mkdir $folder
+    file link -symbolic $folder/$stage.odb [file normalize $build_dir/$stage.odb]
+    if {[catch {exec env BUILD_DIR=$folder STAGE=$stage THREADS=$threads openroad -no_init -exit flow/lib/extract.tcl \
+      >& $folder/extract.log} message]} {
+      error "extraction of $stage failed: $message"
+    }
+    foreach corner $corners {
+      read_spef -corner $corner $folder/$stage[dict get $suffixes $corner].spef
+    }
+    file delete -force $folder
+    return "extracted as sign-off extracts"
   }
   if {$stage eq "5_1_grt"} {
     estimate_parasitics -global_routing

@@ -7,8 +7,12 @@ set mode $::env(MODE)
 set corners [split $::env(CORNER) ,]
 set checks [split $::env(CHECKS) ,]
 set stage_in $::env(STAGE_IN)
-if {![file exists $build_dir/$stage_in.spef] || [file mtime $build_dir/$stage_in.spef] < [file mtime $build_dir/$stage_in.odb]} {
-  exec env STAGE=$stage_in openroad -no_init -exit flow/lib/extract.tcl > $build_dir/${stage_in}_extract.log 2>@ stderr
+set spefs [lmap corner $corners { string cat $build_dir/$stage_in [expr {$corner eq "typ" ? "" : "_$corner"}] .spef }]
+foreach spef $spefs {
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/$stage_in.odb]} {
+    exec env STAGE=$stage_in openroad -no_init -exit flow/lib/extract.tcl > $build_dir/${stage_in}_extract.log 2>@ stderr
+    break
+  }
 }
 load_stage $build_dir/$stage_in.odb $corners
 set block [ord::get_db_block]
@@ -18,8 +22,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set ::clock_tree_built 1
 read_mode_constraints $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/$stage_in.spef
+foreach corner $corners spef $spefs {
+  read_spef -corner $corner $spef
 }
 puts "$mode at $corners, routed"
 report_worst_slack -max
@@ -29,13 +33,7 @@ report_tns -min
 
 set hold_slack [sta::worst_slack_cmd min]
 set setup_slack [sta::worst_slack_cmd max]
-# Sign-off extracts the slow corner at maximum RC, about a tenth above these nominal parasitics, so setup is
-# mended with a margin.
-# Sign-off extracts afresh, and hold read up to 10 ps apart from these parasitics (run r10), so hold is mended
-# to a margin: 50 ps, since a lane's SRAM write address, mended to 30 ps here, read 3.3 ps at sign-off (run r25).
-# At the slow corner its maximum RC slows the lane clock gates' edges, and hold read 0.065 ns worse than here
-# (run r12), so the margin is larger there.
-set eco_hold_margin [expr {"slow" in $corners ? 0.1 : 0.05}]
+set eco_hold_margin [tcl::mathfunc::max {*}[lmap corner $corners { dict get $eco_hold_margins $corner }]]
 set failing [expr {("hold" in $checks && $hold_slack < $eco_hold_margin * 1e-9) || ("setup" in $checks && $setup_slack < $eco_setup_margin * 1e-9)}]
 if {"design" in $checks} {
   tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}

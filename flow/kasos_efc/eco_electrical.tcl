@@ -4,12 +4,12 @@ source flow/lib/reroute.tcl
 
 # Last ECO round: slew and capacitance on the routed wires. Wires that placement estimates took as short came
 # out longer once routed (a lane register driving 470 fF, run r10), so repair reads the extracted parasitics
-# here, with margins for sign-off's extraction at maximum RC.
+# here, each corner at sign-off's capacitance scale.
 set stage_in 5_eco
 set stage_out 5_eco_electrical
-# The margin covers sign-off's maximum RC (capacitance times 1.12) and the growth of nets that later rounds
-# reroute: an a21oi_1 driving 660 um read 1.99 ns of slew here at 15%, 2.28 ns on the final wires and 2.535 ns
-# at sign-off against 2.507 ns (run r19).
+# The slow corner's file carries sign-off's capacitance scale, so the margin is left for the growth of nets that
+# later rounds reroute: an a21oi_1 driving 660 um read 1.99 ns of slew here and 2.28 ns on the final wires (run r19).
+# It stays at 25 because run r27 was correlated on slack only, not on slew or capacitance.
 set electrical_margin 25
 set clock_slew_limit 0.18
 exec env STAGE=$stage_in openroad -no_init -exit flow/lib/extract.tcl > $build_dir/${stage_in}_extract.log 2>@ stderr
@@ -22,7 +22,7 @@ set ::clock_tree_built 1
 read_mode_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/$stage_in.spef
+  read_spef -corner $corner $build_dir/${stage_in}_$corner.spef
 }
 
 # the pads' own nets to the ports are the board's and stay as they are
@@ -258,7 +258,9 @@ read_mode_constraints $sdc_dir/capture.sdc
 set_propagated_clock [all_clocks]
 puts "capture before repair"
 report_worst_slack -max
-if {[catch {repair_timing -setup -setup_margin 0.1 -verbose} message]} {
+# No setup round follows, so capture is repaired to the rounds' own setup margin (0.3 ns from run r27's
+# correlation) to keep the 0.258 ns target in this mode too.
+if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -verbose} message]} {
   puts "capture setup repair stopped: $message"
 }
 report_worst_slack -max

@@ -118,7 +118,17 @@ set upper_adjustment 0.10
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set hold_delay_cell sg13g2_dlygate4sd1_1
-set eco_setup_margin 0.6
+# ECO margins
+# On run r27's last ECO database the rounds' timing with the corner files read sign-off's slack to within 1e-6 ns at
+# the 20 worst setup and hold endpoints of every mode and corner, so a margin carries only the sign-off target and
+# what a round's own reroute changes.
+# Setup takes the 0.258 ns target rounded up, since r27's rounds left setup above their own margin (0.659 ns
+# against 0.6 on the nominal file that they timed then).
+set eco_setup_margin 0.3
+# Hold takes the 0.014 ns target and the 41 ps that one round lost once its hold buffers were routed: the func hold
+# round at fast, run again on r27's 5_hold_2, mended lane 1's B_ADDR[5] from -0.030 to +0.031 ns, and it read
+# -0.010 ns on the rerouted wires. Sign-off's slow hold matched the rounds' too, so slow needs no more.
+set eco_hold_margins {slow 0.055 typ 0.055 fast 0.055}
 
 # final layout
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -22,11 +22,17 @@ switch [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"
   global_routing { estimate_parasitics -global_routing }
   extraction {
     # extract_parasitics leaves the wires of this session unannotated, so extraction runs in a session of its
-    # own (flow/lib/extract.tcl) and its SPEF is read here
-    if {![file exists $build_dir/$stage.spef] || [file mtime $build_dir/$stage.spef] < [file mtime $build_dir/$stage.odb]} {
-      exec env STAGE=$stage openroad -no_init -exit flow/lib/extract.tcl > $build_dir/${stage}_extract_$mode.log 2>@ stderr
+    # own (flow/lib/extract.tcl) and each corner reads its own SPEF here
+    set spefs [lmap corner $flow_corners { string cat $build_dir/$stage [expr {$corner eq "typ" ? "" : "_$corner"}] .spef }]
+    foreach spef $spefs {
+      if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/$stage.odb]} {
+        exec env STAGE=$stage openroad -no_init -exit flow/lib/extract.tcl > $build_dir/${stage}_extract_$mode.log 2>@ stderr
+        break
+      }
     }
-    read_spef $build_dir/$stage.spef
+    foreach corner $flow_corners spef $spefs {
+      read_spef -corner $corner $spef
+    }
   }
   default { fatal "unknown PARASITICS $::env(PARASITICS)" }
 }
