@@ -41,10 +41,13 @@ FINISH_KEY := $(call key,flow/$(DESIGN)/finish.tcl flow/lib/stream_gds.py flow/l
 
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typ fast
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _power.v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
-  $(MODES:%=_%.sdc))
+VIEW_TIMINGS := $(foreach mode,$(MODES),$(VIEW_CORNERS:%=$(mode):%))
+UPLINK_MODES := func capture
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _power.v $(subst :,_,$(VIEW_TIMINGS:%=_%.lib)) \
+  $(subst :,_,$(VIEW_TIMINGS:%=_%_min.lib)) $(VIEW_CORNERS:%=_%.spef) $(MODES:%=_%.sdc) $(UPLINK_MODES:%=_%_top.sdc))
 VIEWS_KEY := $(call key,flow/$(DESIGN)/views.tcl flow/$(DESIGN)/timing_model.tcl flow/$(DESIGN)/mode_sdc.tcl \
-  scripts/write_netlist.tcl scripts/stage_database.tcl scripts/check_views.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(FINISH_KEY))
+  scripts/write_netlist.tcl scripts/stage_database.tcl scripts/check_views.py scripts/model_outputs.py \
+  scripts/check_model.tcl scripts/check_models.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(FINISH_KEY))
 
 # a stamp without its database counts for nothing
 $(if $(wildcard $(BUILD_DIR)/1_synth.v),,$(shell rm -f $(STAMPS)/synth.*))
@@ -202,23 +205,52 @@ $(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/electrical.$(ELECTRICAL_KEY)
 	$(call mode_timing,6_final,extraction)
 	touch $@
 
-# Hand-off views of the finished chip. Each timing model comes from an openroad run with its corner alone,
-# because with several corners loaded the fast model takes the slow clock-to-output and hides hold. The platform's
-# extraction rules hold a single interconnect corner, so the finish stage's SPEF serves all three corners.
+# openroad runs two at a time, two threads each, one for every mode:corner pair: log prefix, environment,
+# script, build folder, pairs
+define runs_in_pairs
+	@status=0; running=0; \
+	for timing in $(5); do \
+	  IFS=: read mode corner <<< "$$timing"; \
+	  name=$(1)_$${mode}_$$corner; \
+	  ( start=$$(date +%s); \
+	    MODE=$$mode CORNER=$$corner THREADS=2 $(2) openroad -no_init -exit $(3) > $(4)/$$name.log 2>&1 || \
+	      { tail -30 $(4)/$$name.log; exit 1; }; \
+	    echo "$$name $$(( $$(date +%s) - start )) s" | tee $(4)/reports/$$name.time ) & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge 2 ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+	exit $$status
+endef
+
+# Hand-off views of the finished chip. Each timing model comes from an openroad run with one mode at one corner
+# alone, because with several corners loaded the fast model takes the slow clock-to-output and hides hold. Each
+# model is then read into a small top with the mode's port budgets and compared, port by port, with the block's
+# own timing at that mode and corner.
 define write_views
 	rm -rf $(1)/stamps/views.* $(1)/views
 	@mkdir -p $(1)/views $(1)/reports
 	cp $(1)/6_final.gds $(1)/views/$(DESIGN).gds
+	cp $(1)/6_final_slow.spef $(1)/views/$(DESIGN)_slow.spef
+	cp $(1)/6_final.spef $(1)/views/$(DESIGN)_typ.spef
+	cp $(1)/6_final_fast.spef $(1)/views/$(DESIGN)_fast.spef
 	$(call session,7_views,BUILD_DIR=$(1) THREADS=2,flow/$(DESIGN)/views.tcl,$(1))
 	$(call session,7_views_netlist,BUILD_DIR=$(1) STAGE=6_final OLDEST_STAGE=6_final NETLIST=$(1)/views/$(DESIGN).v,scripts/write_netlist.tcl,$(1))
-	$(call session,7_views_slow,BUILD_DIR=$(1) THREADS=2 CORNER=slow,flow/$(DESIGN)/timing_model.tcl,$(1))
-	$(call session,7_views_typ,BUILD_DIR=$(1) THREADS=2 CORNER=typ,flow/$(DESIGN)/timing_model.tcl,$(1))
-	$(call session,7_views_fast,BUILD_DIR=$(1) THREADS=2 CORNER=fast,flow/$(DESIGN)/timing_model.tcl,$(1))
 	$(call session,7_views_func,BUILD_DIR=$(1) THREADS=2 MODE=func,flow/$(DESIGN)/mode_sdc.tcl,$(1))
 	$(call session,7_views_shift,BUILD_DIR=$(1) THREADS=2 MODE=shift,flow/$(DESIGN)/mode_sdc.tcl,$(1))
 	$(call session,7_views_capture,BUILD_DIR=$(1) THREADS=2 MODE=capture,flow/$(DESIGN)/mode_sdc.tcl,$(1))
-	for corner in $(VIEW_CORNERS); do cp $(1)/6_final.spef $(1)/views/$(DESIGN)_$$corner.spef; done
+	$(call runs_in_pairs,7_views,BUILD_DIR=$(1),flow/$(DESIGN)/timing_model.tcl,$(1),$(VIEW_TIMINGS))
 	set -o pipefail; $(PYTHON_EXE) scripts/check_views.py $(subst $(VIEWS_DIR),$(1)/views,$(VIEW_FILES)) | tee $(1)/reports/check_views.rpt
+	$(call check_models,$(1),$(1)/views)
+endef
+
+# The view check: the block's port slacks from the final database, and the same from each model in a small top,
+# then the table of the two.
+define check_models
+	$(call runs_in_pairs,7_views_block,BUILD_DIR=$(1) SIDE=block OUTPUT=$(1)/reports/7_views_check_$${mode}_$${corner}_block.tsv,scripts/check_model.tcl,$(1),$(VIEW_TIMINGS))
+	$(call runs_in_pairs,7_views_top,BUILD_DIR=$(1) VIEWS_DIR=$(2) SIDE=model OUTPUT=$(1)/reports/7_views_check_$${mode}_$${corner}_model.tsv,scripts/check_model.tcl,$(1),$(VIEW_TIMINGS))
+	set -o pipefail; $(PYTHON_EXE) scripts/check_models.py --reports $(1)/reports --views $(2) --modes $(MODES) \
+	  --corners $(VIEW_CORNERS) | tee $(1)/reports/check_models.rpt
 endef
 
 $(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/finish.$(FINISH_KEY)

@@ -921,11 +921,13 @@ Hand-off views
 --------------
 
 ``make views`` writes the views below from the final database into
-``build/kasos_efc/views/``. The released set is release 2.0's, written by
-run r26 at commit e3438a5. Release 1.1's set is the one that run r22 wrote
-at commit a18ee2c from the ECO database, and release 1.0's the one that
-run r21 made at commit 1fa99e2. After e3438a5, ``make views`` on main
-writes the views of a revision that is not a release.
+``build/kasos_efc/views/`` and checks them. The released set is release
+2.0's, written by run r26 at commit e3438a5. Release 1.1's set is the one
+that run r22 wrote at commit a18ee2c from the ECO database, and release
+1.0's the one that run r21 made at commit 1fa99e2. These sets hold func
+models only, named by corner (``kasos_efc_slow.lib``), and no top
+constraints. After e3438a5, ``make views`` on main writes the views of a
+revision that is not a release.
 
 .. list-table::
    :header-rows: 1
@@ -940,8 +942,11 @@ writes the views of a revision that is not a release.
    * - Abstract: outline, one pin per port on its bond pads, obstructions on every metal
      - ``kasos_efc.lef``
      - ``make views``
-   * - Timing models in func mode at the slow, typical and fast corners
-     - ``kasos_efc_slow.lib``, ``kasos_efc_typ.lib``, ``kasos_efc_fast.lib``
+   * - Timing models of each mode (func, shift, capture) at the slow, typical and fast corners, latest arcs
+     - ``kasos_efc_func_slow.lib`` to ``kasos_efc_capture_fast.lib``
+     - ``make views``
+   * - The same models with the earliest arcs
+     - ``kasos_efc_func_slow_min.lib`` to ``kasos_efc_capture_fast_min.lib``
      - ``make views``
    * - Netlist without supply connections and without fill, bond pads and antenna diodes, for simulation
      - ``kasos_efc.v``
@@ -955,29 +960,205 @@ writes the views of a revision that is not a release.
    * - Constraints of each mode as the timer reads them on the final database
      - ``kasos_efc_func.sdc``, ``kasos_efc_shift.sdc``, ``kasos_efc_capture.sdc``
      - ``make views``
+   * - Uplink constraints for the chip top in func and capture mode
+     - ``kasos_efc_func_top.sdc``, ``kasos_efc_capture_top.sdc``
+     - ``make views``
    * - Pad table
      - this manual, Pads
      - ``make pad-table``
 
-Each timing model is written by an openroad run with its corner alone,
-because with several corners loaded the fast model takes the slow
-clock-to-output and hides hold. The models are written from the func
-constraints without the board's driving cell. The model writer counts an
-input's driving cell into every arc from that port (0.1 to 0.17 ns on
-the clock-tree arcs at the fast corner, measured on run r18's database),
-and the integrator's timing adds its own driver.
+Each timing model is written by an openroad run with one mode at one
+corner alone, because with several corners loaded the fast model takes
+the slow clock-to-output and hides hold. A model comes as two libraries
+of the same cell and arcs. The first holds the latest arcs and the
+``_min`` one the earliest, and a top reads them with ``read_liberty
+-max`` and ``read_liberty -min``. The early library also gives each
+input the smaller input capacitance that the pads have for the earliest
+timing (0.195 pF against 0.244 pF at the slow corner).
 
-The models have no arcs at ``up_data`` and ``up_clk_out``, because the
-model writer starts arcs only at clocks on input ports and ``up_clk`` is
-generated inside. They give ``scan_out`` no arc either, since in func
-mode it is held low behind ``test_mode``. The timing of these ports at
-the pads is in the pad table.
+The models leave the board's driver out, because the integrator's timing
+adds its own. The model writer counts an input's driving cell into every
+arc from that port (0.1 to 0.17 ns on the clock-tree arcs at the fast
+corner, measured on run r18's database), so it runs on constraints
+without ``set_driving_cell``. The arcs themselves are measured with the
+board driver of the constraints (``sg13g2_buf_4``), so that the pads see
+its edge, and the driver's delay from the port to the pad is taken off
+each arc.
 
-The platform's extraction rules hold one interconnect corner, so the
-three SPEF files are the same extraction. The extraction reads the
-routed database, and klayout draws the metal and active fill into the
-GDS after it, so the coupling of the fill shapes is in no SPEF file and
-in no timing figure of the runs.
+The model writer gives the cell, its pins and the setup and hold arcs of
+the inputs. It gives an output one table, the latest arrival, and only
+for clocks defined on ports, and it computes the setup and hold arcs
+without the on-chip variation derates. The model run
+(``flow/kasos_efc/timing_model.tcl``) therefore measures the arcs in the
+block's own timing of the mode and corner:
+
+* An output arc is the arrival at the port, earliest and latest, at each
+  load of the table (1 to 15 pF), less the time of the launching clock
+  edge and the board driver's delay at that clock's port.
+* A setup or hold arc of the model writer is moved by the difference
+  between the worst slack of its paths at nominal delay without the
+  driver and with the derates and the driver, and by the driver's delay
+  at the data and clock ports.
+* Paths under ``set_max_delay -ignore_clock_latency`` (``rst_n``,
+  ``scan_in`` and, in capture mode, ``scan_out``) leave the clock's
+  insertion out, as the bound does. Such an input arc is the delay from
+  the pad to the register plus the register's setup or recovery time,
+  and such an output arc starts at the register's clock pin.
+
+``up_clk`` is generated inside, on the output of the clock mux
+``u_up_clk_mux``, so the model writer gives ``up_data`` and
+``up_clk_out`` no arc. Every edge of ``up_clk`` is an edge of
+``clk_core`` at the port, a rising one in func mode, where ``up_clk`` is
+``clk_core`` divided by 2, and the same edge in capture mode, where it
+follows ``clk_core`` through the divider bypass. Both ports therefore get
+their arcs from ``clk_core``. Because ``up_clk`` is propagated from
+``clk_core``, the arrival at ``up_data`` less the time of its ``up_clk``
+edge holds the whole path from the ``clk_core`` pad through the clock
+tree, the divider register and the mux to the serializer register and
+the output pad, which is what an arc from ``clk_core`` must hold. The
+same holds for ``up_clk_out``, whose arc ends at the pad through the
+forwarding buffers. ``rst_n`` and ``scan_in`` reach registers on
+``up_clk`` under the bounds above, and their arcs to ``clk_core`` take
+the worse of those paths and their own.
+
+``up_data`` is captured at ``up_clk_out``, and the two share the clock
+path from the ``clk_core`` port to the mux output. The block credits that
+path with its reconvergence pessimism (0.463 ns between the early and
+late arrival at the mux output at the slow corner in func mode, run
+r27's database), which two separate arcs cannot carry.
+Each arc launched by ``up_clk`` therefore takes the shared path, less the
+board driver, at the midpoint of its early and late delay, and the
+slack of ``up_data`` in a top equals the block's.
+
+A top that times the uplink in func mode reads
+``kasos_efc_func_top.sdc`` after its own clock on ``clk_core``. It
+creates ``up_clk_out`` at the model's pin as ``clk_core`` divided by 2.
+The model relates ``up_data`` to every rising edge of ``clk_core``,
+while only every second one launches it, so setup is checked two
+``clk_core`` periods after the launching edge, and hold at that same
+edge of ``up_clk_out``. The lines name the instance ``u_kasos_efc``:
+
+.. code-block:: tcl
+
+   create_generated_clock -name up_clk_out -source [get_pins u_kasos_efc/clk_core] -divide_by 2 \
+     [get_pins u_kasos_efc/up_clk_out]
+   set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks up_clk_out]
+   set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks up_clk_out]
+
+In capture mode ``up_clk`` follows ``clk_core``, every rising edge of
+``clk_core`` launches ``up_data`` and is captured one period later, and
+``kasos_efc_capture_top.sdc`` holds the generated clock alone. It is
+divided by 1 rather than combinational, because the model's arcs to
+``up_clk_out`` are clock-to-output arcs, which a combinational clock does
+not follow:
+
+.. code-block:: tcl
+
+   create_generated_clock -name up_clk_out -source [get_pins u_kasos_efc/clk_core] -divide_by 1 \
+     [get_pins u_kasos_efc/up_clk_out]
+
+The output delays of ``up_data`` and the uncertainty of ``up_clk_out``
+are those of the mode's constraints. Shift mode times every port against
+``scan_clk`` and needs no such lines. A top that derates cell delays must
+leave the model's instance out, because its arcs carry the block's
+derates. In func mode ``scan_out`` is held low behind ``test_mode`` and
+has no arc. The timing of the ports at the pads is in the pad table.
+
+The views stage ends with a check of every model
+(``scripts/check_model.tcl``, ``scripts/check_models.py``). Each pair of
+libraries is read into a small top, an instance of the model cell with
+every port wired to a top port, with the mode's constraints less what
+names inner pins, cells or clocks, and with the uplink constraints
+above. The worst setup and hold slack at each port is compared with the
+block's own at that port, mode and corner, timed on the final database
+with that corner's SPEF. The check prints a table
+(``reports/check_models.rpt``) and fails on a port that is timed in the
+block and has no arc, on a difference above 20 ps, and on anything it
+cannot read. Clock ports are not compared. On run r27's database the
+differences are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Ports
+     - func setup (ps)
+     - func hold (ps)
+     - shift setup (ps)
+     - shift hold (ps)
+     - capture setup (ps)
+     - capture hold (ps)
+   * - ``up_data``
+     - -0.1
+     - -0.1
+     - +0.1
+     - -0.1
+     - +0.1
+     - -0.1
+   * - ``up_clk_out``
+     - not timed
+     - not timed
+     - -11.0
+     - 0.0
+     - not timed
+     - not timed
+   * - ``spi_miso``
+     - -11.0
+     - -2.0
+     - -11.0
+     - -2.0
+     - -11.0
+     - -2.0
+   * - ``scan_out``
+     - not timed
+     - not timed
+     - +0.1
+     - 0.0
+     - -0.1
+     - not timed
+   * - ``lane_in``, ``cmd``, ``spi_mosi``, ``spi_cs_n``
+     - -11.1
+     - -13.0
+     - -11.0
+     - +0.1
+     - -11.0
+     - +0.1
+   * - ``scan_in``
+     - -11.0
+     - not timed
+     - -11.0
+     - -0.1
+     - -11.0
+     - not timed
+   * - ``rst_n``
+     - 0.0
+     - not timed
+     - 0.0
+     - not timed
+     - +0.1
+     - not timed
+
+Each figure is the difference of largest size over the three corners,
+the model's slack less the block's, from 501 slacks in all. The setup
+differences near -11 ps come from the board driver, whose latest falling
+delay into the model's pin is 11 ps above the block's at the slow corner.
+
+The setup and hold arcs of the inputs are scalars, taken at the edge of
+the board driver. A driver with a slower or faster edge changes the
+pads' delay, which the models do not follow (0.13 ns on a falling
+``lane_in`` at the slow corner between an ideal edge and the
+``sg13g2_buf_4`` edge, run r27). The arcs that ``rst_n`` and
+``scan_in`` get for registers on ``up_clk`` are related to ``clk_core``
+and so take the bound of ``clk_core`` in a top. For ``rst_n`` in func
+mode that is one ``clk_core`` period against two in the block, which is
+pessimistic where that arc is the worse one. In run r27 it is not.
+
+The extraction writes the typical SPEF and one for each of the slow and
+fast corners, whose header scales the capacitance by 1.12 and 0.88
+(``*C_UNIT``), and each model is written with its corner's file. The
+extraction reads the routed database, and klayout draws the metal and
+active fill into the GDS after it, so the coupling of the fill shapes is
+in no SPEF file and in no timing figure of the runs.
 
 The core grid was drawn with pins on TopMetal1 and TopMetal2. The
 abstract cuts the supply pins back to the supply bond pads and leaves

@@ -48,7 +48,9 @@ def liberty_pins(path):
             depth += {"{": 1, "}": -1}.get(text[position], 0)
             position += 1
         body = text[pin.end():position]
-        pins[pin.group(1)] = (re.search(r"direction\s*:\s*(\w+)", body).group(1), "timing" in body)
+        arcs = frozenset(zip(re.findall(r'related_pin\s*:\s*"([^"]+)"', body),
+                             re.findall(r"timing_type\s*:\s*(\w+)", body)))
+        pins[pin.group(1)] = (re.search(r"direction\s*:\s*(\w+)", body).group(1), "timing" in body, arcs)
     return pins
 
 
@@ -90,6 +92,7 @@ def main(paths):
         else:
             print(f"ok    {path.name}: {len(pins)} pins, one for every port of {power_netlist.name}")
 
+    models = {}
     for path in present(".lib"):
         try:
             pins = liberty_pins(path)
@@ -100,11 +103,27 @@ def main(paths):
         if missing:
             failures.append(f"{path.name}: ports without a pin {missing[:8]}")
             continue
+        models[path.name] = pins
         untimed = sorted(name for name in signal_ports if pins[name][0] == "output" and not pins[name][1])
         print(f"ok    {path.name}: every port of {netlist.name}; outputs without arcs: {', '.join(untimed) or 'none'}")
 
+    # each late model comes with an early one of the same arcs
+    for name, pins in sorted(models.items()):
+        if name.endswith("_min.lib"):
+            continue
+        early = name[:-len(".lib")] + "_min.lib"
+        if early not in models:
+            failures.append(f"{name}: no early model {early}")
+        elif {pin: arcs for pin, (_, _, arcs) in pins.items()} != {pin: arcs for pin, (_, _, arcs) in models[early].items()}:
+            failures.append(f"{name}: arcs differ from those of {early}")
+        else:
+            print(f"ok    {name}: the same arcs as {early}")
+
     for path in present(".sdc"):
-        if not re.search(r"^create_clock\b", path.read_text(), re.M):
+        if path.name.endswith("_top.sdc"):
+            if not re.search(r"^create_generated_clock -name up_clk_out\b", path.read_text(), re.M):
+                failures.append(f"{path.name}: no generated clock up_clk_out")
+        elif not re.search(r"^create_clock\b", path.read_text(), re.M):
             failures.append(f"{path.name}: no create_clock")
 
     for path in present(".spef"):

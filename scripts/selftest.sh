@@ -182,7 +182,7 @@ else
     echo "NOTE  check_routing_layers: no routed database in $build, so its self-test is left to make own-checks"
 fi
 
-# view check on a views folder with an empty fast model, and on one whose abstract has lost the rst_n pin
+# view check on a views folder with an empty func model at the fast corner, and on one whose abstract has lost the rst_n pin
 views=$build/views
 if [ -s "$views/kasos_efc.lef" ]; then
     for fault in empty_model lost_pin; do
@@ -191,9 +191,9 @@ if [ -s "$views/kasos_efc.lef" ]; then
             ln -sf "$(cd "$views" && pwd)/$(basename "$file")" "$work/$fault/"
         done
     done
-    rm "$work/empty_model/kasos_efc_fast.lib"
-    : > "$work/empty_model/kasos_efc_fast.lib"
-    expect_failure check_views "kasos_efc_fast.lib: empty" ${PYTHON_EXE:-python3} scripts/check_views.py "$work"/empty_model/*
+    rm "$work/empty_model/kasos_efc_func_fast.lib"
+    : > "$work/empty_model/kasos_efc_func_fast.lib"
+    expect_failure check_views "kasos_efc_func_fast.lib: empty" ${PYTHON_EXE:-python3} scripts/check_views.py "$work"/empty_model/*
     rm "$work/lost_pin/kasos_efc.lef"
     sed -e 's/^  PIN rst_n$/  PIN reset_n/' -e 's/^  END rst_n$/  END reset_n/' "$views/kasos_efc.lef" > "$work/lost_pin/kasos_efc.lef"
     if cmp -s "$views/kasos_efc.lef" "$work/lost_pin/kasos_efc.lef"; then
@@ -207,6 +207,39 @@ elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
     failed=$((failed + 1))
 else
     echo "NOTE  check_views: no views in $views, so its self-test is left to make signoff"
+fi
+
+# model check on a func model at the slow corner whose arc to up_data[3] is taken out
+block_slacks=$build/reports/7_views_check_func_slow_block.tsv
+if [ -s "$views/kasos_efc_func_slow.lib" ] && [ -s "$block_slacks" ]; then
+    mkdir -p "$work/lost_arc/views" "$work/lost_arc/reports"
+    for file in "$views"/*; do
+        ln -sf "$(cd "$views" && pwd)/$(basename "$file")" "$work/lost_arc/views/"
+    done
+    ln -sf "$(cd "$(dirname "$block_slacks")" && pwd)/$(basename "$block_slacks")" "$work/lost_arc/reports/"
+    for model in kasos_efc_func_slow.lib kasos_efc_func_slow_min.lib; do
+        rm "$work/lost_arc/views/$model"
+        awk '/pin\("up_data\[3\]"\)/ { pin = 1 }
+             pin && /^ *timing\(\) *\{/ { skip = 1; depth = 0 }
+             skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) { skip = 0; pin = 0 }; next }
+             { print }' "$views/$model" > "$work/lost_arc/views/$model"
+    done
+    if cmp -s "$views/kasos_efc_func_slow.lib" "$work/lost_arc/views/kasos_efc_func_slow.lib"; then
+        echo "FAIL  check_models: the lost arc could not be planted"
+        failed=$((failed + 1))
+    else
+        MODE=func CORNER=slow SIDE=model THREADS=2 VIEWS_DIR=$work/lost_arc/views \
+            OUTPUT=$work/lost_arc/reports/7_views_check_func_slow_model.tsv \
+            openroad -no_init -exit scripts/check_model.tcl > "$work/lost_arc_top.log" 2>&1
+        expect_failure check_models "up_data\[3\] func slow setup: timed in the block, no arc in the model" \
+            ${PYTHON_EXE:-python3} scripts/check_models.py --reports "$work/lost_arc/reports" \
+            --views "$work/lost_arc/views" --modes func --corners slow
+    fi
+elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
+    echo "FAIL  check_models: no func model or block slacks at the slow corner in $build"
+    failed=$((failed + 1))
+else
+    echo "NOTE  check_models: no func model or block slacks at the slow corner in $build, so its self-test is left to make signoff"
 fi
 
 # clock power table on the last power check's folder, with the rx_ao tree gone from the workload branch listing
