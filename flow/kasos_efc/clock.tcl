@@ -348,6 +348,8 @@ balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_s
 # and the pad into 5 pF.
 align_clock clk_bc [$block findInst u_bc_clk_mux.u_cell] X $shift_alignment
 set_placement_padding -global -left 1 -right 1
+# the cells of a spare group abut
+set_placement_padding -instances [get_cells spare_g*] -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
 report_clock_insertion $build_dir/reports/4_cts_clocks_balanced.rpt $clock_sources

@@ -14,6 +14,8 @@ set_propagated_clock [all_clocks]
 set diodes [protect_macro_pins $sram_master $antenna_diode]
 global_connect
 set_placement_padding -global -left 1 -right 1
+# the cells of a spare group abut
+set_placement_padding -instances [get_cells spare_g*] -left 0 -right 0
 detailed_placement
 check_placement -verbose
 puts "$diodes antenna diodes at the SRAM pins"
