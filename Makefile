@@ -290,6 +290,7 @@ signoff: finish
 	job=$$!; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory fill-bound || status=1; \
 	wait $$job || status=1; \
 	cat $(REPORTS)/signoff_run.log; \
 	$(MAKE) --no-print-directory eco-correlation || status=1; \
@@ -317,6 +318,13 @@ layout-image: place
 
 layout-image-final: finish
 	klayout -zz -r flow/lib/gds_image.py -rd input=$(BUILD_DIR)/6_final.gds -rd output=doc/layout_final.png -rd size=1000
+
+# The metal fill of the GDS is not in the database that sign-off extracts. This bound adds it to a copy of the
+# final database as grounded wires, extracts and times every mode at the slow and fast corners, and fails if a
+# timing target is broken. It reads the finish stage's outputs and writes to $(BUILD_DIR)/fill_bound.
+.PHONY: fill-bound
+fill-bound:
+	scripts/fill_bound.sh
 
 # the test command of the README and of CI
 .PHONY: test

@@ -667,6 +667,100 @@ Every side also has two core supply pairs (``sg13g2_IOPadVdd``,
 ``sg13g2_IOPadVss``) and one I/O supply pair, with I/O fillers between
 abutting supply pads.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later logic fix of some twenty gates and two flops be
+made in the metal layers alone. They are placed in groups of one mix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 10 40
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied
+   * - ``flop``
+     - ``sg13g2_dfrbp_1``
+     - 2
+     - ``D`` and ``CLK`` low, ``RESET_B`` high
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 2
+     - low
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - low
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - low
+   * - ``a21oi``, ``o21ai``, ``xor2``, ``mux2``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - 1 each
+     - low
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - low
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - none
+
+The 30 inputs of a group's 15 spare cells are tied to the group's own
+ties, the two ``RESET_B`` pins to the ``tiehi`` and the other 28 to the
+four ``tielo`` cells, at most 8 loads a tie, which is the library's
+fanout limit. Outputs are left open. A cell is named
+``spare_gNN_KIND_I`` and a tie net ``spare_gNN_low_I`` or
+``spare_gNN_high_0``, so that an ECO script finds a spare by group, kind
+and index. A group is two rows of 33.6 and 41.3 um, 20 cells and 283 um\ :sup:`2`.
+
+The groups are placed before global placement and stay ``FIRM`` to the
+end, so that no later legalization moves a spare away from the site that
+a metal-only change relies on. Gates, ties and tie nets are
+``dont_touch``, so that tie repair, buffering and buffer removal leave
+them alone. The flops are not, because a ``dont_touch`` flop stops the
+tree builder. Their clock is tied low and their reset inactive, so no
+clock tree or scan chain reaches them, and the checks that report an
+unclocked register or an unconstrained endpoint pass them by the name
+pattern ``spare_g*_flop_*`` alone.
+
+Every standard cell must have its origin within 200 um (Manhattan) of
+the centre of a complete group, the area-weighted centroid of its
+cells. The grid is derived from the rows of the floorplan: the west strip
+(104.6 um wide), the east region (926.4 um wide), the core height of
+1,761.5 um, and five channel bands of nine rows (34.0 um) that cross the
+733.4 um of the SRAM column. The groups are spread for a reach of
+199 um, since the reach is proved on row sites sampled every 1.92 um.
+
+- West strip: one column at the strip's centre, 52.3 um from its edges,
+  which leaves 146.7 um along the column, so 1,761.5 / (2 x 146.7) gives
+  7 groups.
+- Channel bands: three groups in the middle rows of each band, at a
+  sixth, a half and five sixths of its length, at most 122 um along and
+  17 um across from any site of the band: 15 groups. Two, at a quarter
+  and three quarters, would leave the middle of a band about 201 um from
+  both.
+- East region: a staggered lattice of 196 um (groups 392 um apart in a
+  row, rows 196 um apart, alternate rows offset by 196 um), offset
+  171.5 um from the region's west edge. A lattice point up to one pitch
+  outside the region is pulled inside it, by half a group's width at the
+  sides, because the cells of a region's edge are otherwise out of reach:
+  30 groups.
+
+The 52 groups hold 1,040 cells and 14,718 um\ :sup:`2`. After placement
+the farthest row site lies 198.2 um from a group, and the spares are
+2.05% of the standard-cell area (718,114 um\ :sup:`2` at placement,
+commit ad29f4b), within the 2.5% limit. ``scripts/check_spares.tcl``
+counts each group by kind, measures the reach from every standard cell,
+and checks the ties, loads, open outputs, flops, area, ``FIRM`` status
+and ``dont_touch``. It runs in CI on the placed database and in ``make
+signoff`` on the final one. The spares draw leakage only, and the power
+figures include it.
+
 Clock placement
 ~~~~~~~~~~~~~~~
 

@@ -1,14 +1,19 @@
 """Metal1 to Metal5 fill inside the seal ring.
 
-klayout -zz -r flow/lib/fill_metal.py -rd input=GDS -rd output=GDS [-rd threads=N]
+klayout -zz -r flow/lib/fill_metal.py -rd input=GDS -rd output=GDS [-rd threads=N] [-rd guard=TEXT]
 
 The kit's metal fill places a square only where a whole pitch of its fixed grid is free, so it finds almost no
 room in the routed standard-cell area, where the free space is a set of narrow channels between the wires.
 Here the free space of each layer is cut into pieces along the routing direction instead, which follows the
 channels. Each 200 um tile then keeps only as many columns of pieces as bring the layer to the target density,
 so the wide-open areas stay well under the maximum densities.
+
+The guard file lists the wires of the nets that the fill keeps clear of (clock nets and output pad nets), one
+line each with a layer name and a box in nanometres. The fill keeps GUARD_SPACE (1.0 um unless guard_space is
+given) from them on their own layer and on the metal layers directly above and below.
 """
 import multiprocessing
+import sys
 import time
 
 import pya
@@ -30,6 +35,8 @@ METALS = {"Metal1": (8, "x"), "Metal2": (10, "y"), "Metal3": (30, "x"), "Metal4"
 EDGE_SEAL = (39, 0)
 TRANS = (26, 0)
 NO_METAL_FILLER = (160, 0)
+GUARD_SPACE = float(globals().get("guard_space", 1.0))
+STACK = [*METALS, "TopMetal1"]
 
 layout = pya.Layout()
 layout.read(input)  # noqa: F821
@@ -44,6 +51,38 @@ def units(value):
 
 grid = units(GRID)
 step = units(TILE)
+
+
+# KLayout ends with status 0 on a SystemExit, so errors leave through sys.exit(1).
+def fail(message):
+    print(f"ERROR: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# guard wires, merged per filled layer
+guards = {name: pya.Region() for name in METALS}
+if globals().get("guard"):
+    scale = 1000 * dbu
+    try:
+        lines = open(guard).read().splitlines()  # noqa: F821
+    except OSError as error:
+        fail(f"cannot read the guard file: {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if len(fields) != 5 or not all(value.lstrip("-").isdigit() for value in fields[1:]):
+            fail(f"{guard} line {number}: cannot read '{line}'")  # noqa: F821
+        if fields[0] not in STACK:
+            continue
+        box = pya.Box(*(round(int(value) / scale) for value in fields[1:]))
+        at = STACK.index(fields[0])
+        for near in STACK[max(0, at - 1):at + 2]:
+            if near in guards:
+                guards[near].insert(box)
+    if not lines:
+        fail(f"{guard} is empty")  # noqa: F821
+    for name in guards:
+        guards[name] = guards[name].merged().sized(units(GUARD_SPACE))
+    print(f"guard of {GUARD_SPACE} um around {len(lines)} wires")
 
 
 def shapes(layer, datatype, box):
@@ -88,6 +127,7 @@ def fill_tile(job):
     blocked = drawn.sized(units(METAL_SPACE))
     blocked += shapes(layer, 23, halo) + shapes(layer, 24, halo) + shapes(*NO_METAL_FILLER, halo)
     blocked += shapes(*TRANS, halo).sized(units(TRANS_SPACE))
+    blocked += guards[name] & pya.Region(halo)
     edge = units(FILL_SPACE) // 2
     free = (inside & pya.Region(tile.enlarged(-edge, -edge))) - blocked
 
@@ -149,7 +189,7 @@ def fill_tile(job):
 seal = pya.Region(top.begin_shapes_rec(layout.find_layer(*EDGE_SEAL)))
 inside = seal.merged().holes()
 if inside.is_empty():
-    raise SystemExit("ERROR: the EdgeSeal shapes enclose no area")
+    fail("the EdgeSeal shapes enclose no area")
 bounds = inside.bbox()
 jobs = [(name, column, row) for name in METALS
         for row in range(bounds.bottom // step, bounds.top // step + 1)
