@@ -67,5 +67,7 @@ count = sum(instance.cell_inst.size() for instance in top.each_inst() if instanc
 print(f"{count} GatPoly fill bars")
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+# no dates in the header, so that two builds of one commit give the same file
+options.gds2_write_timestamps = False
 layout.write(output, options)  # noqa: F821
 print(f"wrote {output}")  # noqa: F821
