@@ -122,9 +122,11 @@ set hold_delay_cell sg13g2_dlygate4sd1_1
 # On run r27's last ECO database the rounds' timing with the corner files read sign-off's slack to within 1e-6 ns at
 # the 20 worst setup and hold endpoints of every mode and corner, so a margin carries only the sign-off target and
 # what a round's own reroute changes.
-# Setup takes the 0.258 ns target rounded up, since r27's rounds left setup above their own margin (0.659 ns
-# against 0.6 on the nominal file that they timed then).
-set eco_setup_margin 0.3
+# Setup takes the 0.258 ns target and what the metal fill costs, since the fill is drawn after the rounds and
+# sign-off's extraction leaves it out. In run r28, whose rounds mended setup to 0.3 ns, the fill bound took a
+# register-file read path from +0.311 to -0.101 ns (func, slow) with the fill as grounded wires, so the rounds
+# mend setup to 0.7 ns.
+set eco_setup_margin 0.7
 # Hold takes the 0.014 ns target and the 41 ps that one round lost once its hold buffers were routed: the func hold
 # round at fast, run again on r27's 5_hold_2, mended lane 1's B_ADDR[5] from -0.030 to +0.031 ns, and it read
 # -0.010 ns on the rerouted wires. Sign-off's slow hold matched the rounds' too, so slow needs no more.
