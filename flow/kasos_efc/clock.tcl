@@ -89,6 +89,7 @@ proc split_by_location {points size span} {
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set split_gates 0
 set gate_copies 0
+set moved_gates 0
 foreach gate [$block getInsts] {
   if {[$gate getMaster] ne $gate_master || ![string match enable_gate_* [$gate getName]]} continue
   set output [[$gate findITerm GCLK] getNet]
@@ -100,7 +101,18 @@ foreach gate [$block getInsts] {
     }
   }
   set groups [split_by_location $points [expr {$gate_leaf_buffers * $clock_cluster_size}] $gate_group_span]
-  if {[llength $groups] == 1} continue
+  # A gate placed far from all its registers would leave its leaf buffers, which stand beside it, on long wires:
+  # lane 0's chip_offset gate sat 1 mm east of its sixteen registers, 320 ps at typical (run r28).
+  if {[llength $groups] == 1} {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / double([llength $points]))}]
+    lassign [$gate getLocation] gate_x gate_y
+    if {abs($gate_x - $x) + abs($gate_y - $y) > $gate_group_span} {
+      $gate setLocation $x $y
+      incr moved_gates
+    }
+    continue
+  }
   incr split_gates
   foreach group $groups index [lsearch -all $groups *] {
     set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
@@ -128,7 +140,7 @@ foreach gate [$block getInsts] {
 }
 global_connect
 detailed_placement
-puts "$split_gates enable gates split by count or span, $gate_copies copies added"
+puts "$split_gates enable gates split by count or span, $gate_copies copies added, $moved_gates moved to their registers"
 
 # sinks behind a clock net, through the tree builder's buffers
 proc clock_sinks_of {net} {

@@ -221,7 +221,8 @@ proc clock_driver {port edge side} {
 #
 # The model writer gives no arc to registers on up_clk, which it cannot relate to a port. Inputs reach them only
 # under such bounds (rst_n, scan_in), so each gets a setup arc to clk_core as above, or the worse of the two
-# where clk_core has one already.
+# where clk_core has one already. The top bounds the arc as it bounds the port's clk_core paths, so an up_clk bound
+# that is longer (two core periods for rst_n in func) is taken off the arc.
 set added {}
 if {[llength [get_clocks -quiet up_clk]] > 0} {
   foreach port $inputs {
@@ -235,9 +236,22 @@ if {[llength [get_clocks -quiet up_clk]] > 0} {
       if {![$path is_path_delay]} {
         fatal "$port: a setup check on up_clk that is not under a path delay bound"
       }
+      set value [expr {([$path margin] + [$path data_arrival_time]) * 1e9}]
+      set bound [expr {([$path data_required_time] + [$path margin]) * 1e9}]
+      # a path object goes stale with the next search, so its figures are taken first
+      set core_paths [find_timing_paths -${transition}_from [get_ports $port] -to [get_clocks clk_core] -path_delay max \
+        -group_path_count 1 -sort_by_slack]
+      # without clk_core paths the port's bound names no clock (scan_in), and the top applies it to the arc alike
+      set core_bound $bound
+      if {[llength $core_paths] > 0} {
+        set core_path [lindex $core_paths 0]
+        if {![$core_path is_path_delay]} {
+          fatal "$port: a setup check on clk_core that is not under a path delay bound"
+        }
+        set core_bound [expr {([$core_path data_required_time] + [$core_path margin]) * 1e9}]
+      }
       set pad_arrival [lindex [dict get $driven $port] [expr {$transition eq "rise" ? 1 : 3}]]
-      dict set added [list $port clk_core setup rise $transition] \
-        [expr {[$path margin] * 1e9 + [$path data_arrival_time] * 1e9 - $pad_arrival}]
+      dict set added [list $port clk_core setup rise $transition] [expr {$value - $pad_arrival - ($bound - $core_bound)}]
     }
   }
 }
