@@ -145,6 +145,28 @@ unset_case_analysis [get_ports "$test_controls scan_clk"]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set_case_analysis 0 [get_ports "$test_controls scan_clk"]
 
+# scan_clk buffers
+# repair_design sizes the buffers that split the scan_clk net for slew alone: two sg13g2_buf_2 drove 341 and
+# 166 fF between the drive buffer and the clock muxes, 1.4 ns at the slow corner in the launch of spi_miso in
+# shift, whose setup fell to +0.281 ns (run r28). Every buffer between the pad and the muxes takes sg13g2_buf_8.
+set scan_clock_buffers 0
+set waiting [list [net_of [$block findInst u_pad_scan_clk] p2c]]
+while {[llength $waiting] > 0} {
+  set waiting [lassign $waiting net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} continue
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      replace_cell [$inst getName] sg13g2_buf_8
+      incr scan_clock_buffers
+    }
+    lappend waiting [net_of $inst X]
+  }
+}
+puts "$scan_clock_buffers scan_clk buffers sized up to sg13g2_buf_8"
+
 # Clock slew: a leaf buffer behind an enable gate whose cluster lies along a channel drove up to 264 ps at
 # typical (limit 150 ps, run r11). Those buffers are sized up, which repair_design leaves alone on clocks, and
 # so are the buffers of the flow's own trees.
