@@ -22,6 +22,10 @@ Findings DR-22 to DR-26 come from the review of release 2.0 (Kasos-EFC
 plan review, Review of release 2.0, clock-tree power recovery). Run r26,
 release 2.0, covers them.
 
+Findings DR-27 to DR-29 come from the review of release 2.1 (Kasos-EFC
+plan review, Review of release 2.1, spare cells and hand-off gaps).
+Run r29, release 2.1, covers them.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 26 16 10
@@ -188,6 +192,24 @@ release 2.0, covers them.
      - The README states that a18ee2c reproduces the verdict and figures of releases 1.0 and 1.1, the same database only on the machine of r21 and r22, and that the views of release 1.1 are r22's. Release 2.0 is compared with r22's reports and takes its ordered sets in name order. The stage digest is a sha256 of the DEF written from each stage's database, not an instance count alone.
      - the stage digest tables of the release runs; two builds of release 2.0 in different environments with the same digests
      - closed by runs r25 and r26: r25 and its twin in another path, HOME and TMPDIR with an added variable gave the same 34 stage digests; release 2.0's own commit was not built twice (run record r26)
+   * - DR-27
+     - A group's 30 spare inputs (the two-input gates, the mux, the delay cells, and ``D``, ``CLK`` and ``RESET_B`` of each flop) on one ``tielo`` and one ``tiehi`` put at least 15 loads on a tie net. Sign-off holds fanout to 8, so about 60 items fail and the verdict is FAIL. Left free, the ties are split by ``repair_tie_fanout`` into one tie an input, about 1,700 extra cells.
+     - serious
+     - Four ``tielo`` and one ``tiehi`` a group, at most 8 loads each, with the ties and tie nets ``dont_touch`` like the spare gates.
+     - sign-off's electrical check of the release run; ``check_spares`` (ties and loads)
+     - closed by run r29: sign-off's electrical check passed 28 of 28 items; ``check_spares`` found 260 ties, each on its own net with at most 8 loads, and ``repair_tie_fanout`` left them (679 and 1,880 ties inserted, as without spares)
+   * - DR-28
+     - On a square 200 um grid the centre of a square is 200 um from all four groups, over a 150 um rule. The channel bands across the SRAM column put their middles about 366 um from the west strip and the east region, so groups placed only where there is room leave them uncovered. A square grid meeting 150 um needs about 104 groups, 3.6% of the cell area, over the 2.5% bar.
+     - serious
+     - The rule is 200 um. A column of groups in the west strip, three groups in every band and a staggered lattice over the east region, derived from the rows and placed ``FIRM`` before global placement (specification, Spare cells): 52 groups, 2.05% of the cell area at placement.
+     - ``check_spares`` in CI on the placed database and in ``make signoff`` on the final one, and its self-test, which removes the group whose loss leaves a cell 369 um away
+     - closed by run r29: every one of 159,591 standard cells of the final database within 200 um of a complete group (farthest 197.2 um), spare cells 1.89% of the standard-cell area; the self-test failed as it should with a group removed
+   * - DR-29
+     - ``up_clk`` is a divide-by-2 generated clock on an internal mux pin that no Liberty model has. An arc from ``clk_core`` launches ``up_data`` on every core edge, so a top with port constraints alone times it in an 8.3167 ns window against the block's 16.6334 ns, and the slack differs by a whole core period.
+     - serious
+     - The views come with the constraints a chip top needs, a generated clock at the model's ``up_clk_out`` (``clk_core`` divided by 2 in func) and a multicycle from ``clk_core`` to ``up_clk_out`` for ``up_data``, with their reason in the integration manual (Hand-off views).
+     - the view check in ``make views``, which times every model in a small top with those constraints and fails on a port without an arc or more than 20 ps from the block
+     - closed by run r29: 501 port slacks of the nine models within 13.0 ps of the block's, ``up_data`` within 0.1 ps; the self-test failed as it should with the ``up_data[3]`` arc removed
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious

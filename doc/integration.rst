@@ -37,7 +37,7 @@ output with the board's 5 pF.
 
 .. pad table begin
 
-Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/pad_table.py``) from the final database of run r26.
+Written by ``make pad-table RUN=r29`` (``scripts/pad_table.tcl`` and ``scripts/pad_table.py``) from the final database of run r29.
 
 .. list-table:: Signal pads
    :header-rows: 1
@@ -59,7 +59,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.695, +2.120
+     - +1.599, +2.243
      - sg13g2_buf_4
    * - ``lane_in[1]``
      - west
@@ -68,7 +68,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.690, +2.122
+     - +1.560, +2.253
      - sg13g2_buf_4
    * - ``lane_in[2]``
      - west
@@ -77,7 +77,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.542, +2.177
+     - +1.482, +2.276
      - sg13g2_buf_4
    * - ``lane_in[3]``
      - west
@@ -86,7 +86,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.703, +2.110
+     - +1.578, +2.246
      - sg13g2_buf_4
    * - ``lane_in[4]``
      - west
@@ -95,7 +95,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.622, +2.149
+     - +1.520, +2.266
      - sg13g2_buf_4
    * - ``rx_clk``
      - west
@@ -113,7 +113,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.609, +2.153
+     - +1.097, +2.398
      - sg13g2_buf_4
    * - ``lane_in[6]``
      - west
@@ -122,7 +122,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.139, +2.267
+     - +1.133, +2.387
      - sg13g2_buf_4
    * - ``lane_in[7]``
      - west
@@ -131,7 +131,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.090, +2.284
+     - +1.222, +2.353
      - sg13g2_buf_4
    * - ``lane_in[8]``
      - west
@@ -140,7 +140,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.206, +2.194
+     - +1.161, +2.356
      - sg13g2_buf_4
    * - ``lane_in[9]``
      - west
@@ -149,7 +149,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - rx_clk rise
      - in 1.2 to 6.2
-     - +1.047, +2.292
+     - +1.137, +2.363
      - sg13g2_buf_4
    * - ``scan_in[0]``
      - north
@@ -158,7 +158,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +25.324, +0.398
+     - +24.618, +0.779
      - sg13g2_buf_4
    * - ``scan_in[1]``
      - north
@@ -167,7 +167,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +24.799, +0.757
+     - +24.542, +0.826
      - sg13g2_buf_4
    * - ``scan_in[2]``
      - north
@@ -176,7 +176,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +25.779, +0.358
+     - +24.575, +0.825
      - sg13g2_buf_4
    * - ``scan_in[3]``
      - north
@@ -185,7 +185,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - scan_clk rise
      - in 0 to 10
-     - +25.927, +0.435
+     - +25.604, +0.494
      - sg13g2_buf_4
    * - ``scan_clk``
      - north
@@ -221,7 +221,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +18.518, +3.239
+     - +19.377, +2.834
      - 5 pF
    * - ``scan_out[1]``
      - north
@@ -230,7 +230,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +19.374, +3.076
+     - +19.980, +2.758
      - 5 pF
    * - ``scan_out[2]``
      - north
@@ -239,7 +239,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +19.049, +3.253
+     - +19.471, +2.781
      - 5 pF
    * - ``scan_out[3]``
      - north
@@ -248,7 +248,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - scan_clk rise
      - out 0 to 10
-     - +19.520, +2.997
+     - +20.236, +2.639
      - 5 pF
    * - ``spi_sck``
      - north
@@ -266,7 +266,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - sck fall
      - in 0 to 40
-     - +4.868, +0.042
+     - +5.354, +0.078
      - sg13g2_buf_4
    * - ``spi_mosi``
      - north
@@ -275,7 +275,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - sck fall
      - in 0 to 40
-     - +3.416, +50.801
+     - +3.458, +50.743
      - sg13g2_buf_4
    * - ``spi_miso``
      - north
@@ -284,7 +284,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - sck rise
      - out 0 to 40
-     - +0.724, +51.989
+     - +0.712, +51.947
      - 5 pF
    * - ``up_clk_out``
      - east
@@ -302,7 +302,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.682, +1.068
+     - +6.431, +1.143
      - 5 pF
    * - ``up_data[6]``
      - east
@@ -311,7 +311,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.753, +1.057
+     - +6.527, +1.116
      - 5 pF
    * - ``up_data[5]``
      - east
@@ -320,7 +320,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.693, +1.076
+     - +6.491, +1.114
      - 5 pF
    * - ``up_data[4]``
      - east
@@ -329,7 +329,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.644, +1.093
+     - +6.543, +1.101
      - 5 pF
    * - ``up_data[3]``
      - east
@@ -338,7 +338,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.618, +1.102
+     - +6.429, +1.116
      - 5 pF
    * - ``up_data[2]``
      - east
@@ -347,7 +347,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.356, +1.176
+     - +6.568, +1.064
      - 5 pF
    * - ``up_data[1]``
      - east
@@ -356,7 +356,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.677, +1.065
+     - +6.448, +1.128
      - 5 pF
    * - ``up_data[0]``
      - east
@@ -365,7 +365,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - out
      - up_clk_out rise
      - out 1 to 7.5
-     - +6.507, +1.121
+     - +6.368, +1.133
      - 5 pF
    * - ``rst_n``
      - south
@@ -374,7 +374,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      -
      - asynchronous
-     - +5.859, -
+     - +5.488, -
      - sg13g2_buf_4
    * - ``clk_core``
      - south
@@ -392,7 +392,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - clk_bc rise
      - in 2 to 12
-     - +7.723, +3.030
+     - +7.497, +3.072
      - sg13g2_buf_4
    * - ``cmd[1]``
      - south
@@ -401,7 +401,7 @@ Written by ``make pad-table RUN=r26`` (``scripts/pad_table.tcl`` and ``scripts/p
      - in
      - clk_bc rise
      - in 2 to 12
-     - +7.895, +2.969
+     - +7.688, +3.019
      - sg13g2_buf_4
    * - ``clk_bc``
      - south
@@ -922,12 +922,14 @@ Hand-off views
 
 ``make views`` writes the views below from the final database into
 ``build/kasos_efc/views/`` and checks them. The released set is release
-2.0's, written by run r26 at commit e3438a5. Release 1.1's set is the one
+2.1's, written by run r29 at commit 89a0f13. Release 2.0's set was
+written by run r26 at commit e3438a5. Release 1.1's set is the one
 that run r22 wrote at commit a18ee2c from the ECO database, and release
-1.0's the one that run r21 made at commit 1fa99e2. These sets hold func
-models only, named by corner (``kasos_efc_slow.lib``), and no top
-constraints. After e3438a5, ``make views`` on main writes the views of a
-revision that is not a release.
+1.0's the one that run r21 made at commit 1fa99e2. Those three sets hold
+func models only, named by corner (``kasos_efc_slow.lib``), one SPEF
+copied to the three corners and no top constraints. After 89a0f13,
+``make views`` on main writes the views of a revision that is not a
+release.
 
 .. list-table::
    :header-rows: 1
@@ -1074,8 +1076,8 @@ block's own at that port, mode and corner, timed on the final database
 with that corner's SPEF. The check prints a table
 (``reports/check_models.rpt``) and fails on a port that is timed in the
 block and has no arc, on a difference above 20 ps, and on anything it
-cannot read. Clock ports are not compared. On run r27's database the
-differences are:
+cannot read. Clock ports are not compared. On release 2.1's database
+(run r29) the differences are:
 
 .. list-table::
    :header-rows: 1
@@ -1089,10 +1091,10 @@ differences are:
      - capture setup (ps)
      - capture hold (ps)
    * - ``up_data``
-     - -0.1
-     - -0.1
      - +0.1
-     - -0.1
+     - +0.1
+     - +0.1
+     - +0.1
      - +0.1
      - -0.1
    * - ``up_clk_out``
@@ -1113,27 +1115,27 @@ differences are:
      - not timed
      - not timed
      - +0.1
-     - 0.0
      - -0.1
+     - 0.0
      - not timed
    * - ``lane_in``, ``cmd``, ``spi_mosi``, ``spi_cs_n``
      - -11.1
      - -13.0
-     - -11.0
+     - -11.1
      - +0.1
-     - -11.0
+     - -11.1
      - +0.1
    * - ``scan_in``
      - -11.0
      - not timed
-     - -11.0
+     - -11.1
      - -0.1
      - -11.0
      - not timed
    * - ``rst_n``
-     - 0.0
+     - -0.1
      - not timed
-     - 0.0
+     - -0.1
      - not timed
      - +0.1
      - not timed
@@ -1149,16 +1151,80 @@ pads' delay, which the models do not follow (0.13 ns on a falling
 ``lane_in`` at the slow corner between an ideal edge and the
 ``sg13g2_buf_4`` edge, run r27). The arcs that ``rst_n`` and
 ``scan_in`` get for registers on ``up_clk`` are related to ``clk_core``
-and so take the bound of ``clk_core`` in a top. For ``rst_n`` in func
-mode that is one ``clk_core`` period against two in the block, which is
-pessimistic where that arc is the worse one. In run r27 it is not.
+and so take the bound that a top gives the port's ``clk_core`` paths.
+Where an ``up_clk`` bound is longer (two ``clk_core`` periods for
+``rst_n`` in func mode, against one), the arc is shortened by the
+difference, so that the top's slack equals the block's.
 
 The extraction writes the typical SPEF and one for each of the slow and
 fast corners, whose header scales the capacitance by 1.12 and 0.88
-(``*C_UNIT``), and each model is written with its corner's file. The
-extraction reads the routed database, and klayout draws the metal and
-active fill into the GDS after it, so the coupling of the fill shapes is
-in no SPEF file and in no timing figure of the runs.
+(``*C_UNIT``), and each model is written with its corner's file.
+
+The extraction reads the routed database, and klayout draws the metal
+and active fill into the GDS after it, so the fill is in no SPEF file
+and in no sign-off timing figure. Sign-off's extraction leaves out fill
+held in the database as fill shapes and counts it only as wiring of a
+ground net, so the fill's effect is bounded instead (``make
+fill-bound``): the Metal1 to Metal5 fill of the GDS is added to a copy of
+the final database as grounded wires, which gives more capacitance than
+floating fill, and every mode is timed at the slow and fast corners. The
+fill keeps 1.0 um from every clock net and from the nets between each
+output pad and its launching cell. On release 2.1 (run r29) the fill
+added 11.8% to the total net capacitance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Setup, fill (ns)
+     - Hold (ns)
+     - Hold, fill (ns)
+   * - func
+     - slow
+     - +0.712
+     - +0.612
+     - +0.105
+     - +0.122
+   * - func
+     - fast
+     - +3.885
+     - +3.894
+     - +0.049
+     - +0.056
+   * - shift
+     - slow
+     - +1.270
+     - +1.177
+     - +0.105
+     - +0.122
+   * - shift
+     - fast
+     - +5.718
+     - +5.687
+     - +0.030
+     - +0.052
+   * - capture
+     - slow
+     - +0.834
+     - +0.546
+     - +0.105
+     - +0.122
+   * - capture
+     - fast
+     - +3.885
+     - +3.894
+     - +0.049
+     - +0.056
+
+The worst setup change is -0.289 ns, in capture at the slow corner, and
+hold improved everywhere, by 6.5 ps at the least (func, fast corner). The
+nets that slow most are data nets, such as
+``u_event_builder.g_node[5].u_node.load_data[16]`` (+0.33 ns of stage
+delay at the slow corner). An integrator who extracts the GDS with its
+floating fill should see figures between the two columns.
 
 The core grid was drawn with pins on TopMetal1 and TopMetal2. The
 abstract cuts the supply pins back to the supply bond pads and leaves
@@ -1189,15 +1255,25 @@ with release 1.1's function, and has a new clock tree that draws less
 power (18.77 mW at full load against 25.14 mW). Its pads, pins, outline,
 floorplan, SRAM column, power grid, constraints and scan plan are those
 of release 1.1, so what this manual says of pads, supplies, reset and
-test holds for it. Its clock insertion and skew are in the README, and
-the pad table above is measured on its final database.
+test holds for it. Its clock insertion and skew are in the README.
+
+Release 2.1 is commit 89a0f13, built by run r29 with ``make signoff``
+from an empty build folder. It has release 2.0's function and adds 52
+groups of spare cells for metal-only changes (specification, Spare
+cells), which are on no chain and no clock net and whose outputs are
+open. Its pads, pins, outline, floorplan, power grid, constraints and
+scan plan are release 2.0's, and its clock tree is built the same way,
+so its insertion and skew differ a little (README). The pad table above
+is measured on its final database, and its views are the first with
+models of every mode and the uplink constraints.
 
 Status
 ------
 
-Sign-off's verdict on each release is OPEN (not signed off). Release
-2.0 passed the same 28 checks in r26 as release 1.0 in r21 and r22, the
-power goal among them, with routing open on the same single item. In r22,
+Sign-off's verdict on each release is OPEN (not signed off). Releases
+2.1 (r29) and 2.0 (r26) passed the same 28 checks as release 1.0 in r21
+and r22, the power goal among them, with routing open on the same single
+item. In r22,
 level ``kasos_efc`` (release 1.0) passed 28 checks, the same as in r21
 (lock, design, size, structure, bench, placement, antenna, equiv,
 crossings, coverage, macros, grid, parasitics, electrical, corners,
@@ -1218,8 +1294,9 @@ any above Metal5. In r22 it found 40,109 routed nets of release 1.1 with
 Metal5 as the highest level.
 
 The own checks, the controller testbench and the four-state reset check
-among them, ran in r22 on both databases and in r26 on release 2.0's,
-and all passed. The run records are in ``runs/``.
+among them, ran in r22 on both databases, in r26 on release 2.0's and in
+r29 on release 2.1's, with the spare check and the fill bound, and all
+passed. The run records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,161 @@
 Kasos-EFC design results
 ========================
 
-These are the results of releases 1.0, 1.1 and 2.0, from their layout
-and sign-off runs and from simulation with the kit's cell models: the
-clock controllers on the RTL, and idle power on the final netlist of a
-layout run. The run records give the remaining figures of each run.
+These are the results of releases 1.0, 1.1, 2.0 and 2.1, from their
+layout and sign-off runs and from simulation with the kit's cell models:
+the clock controllers on the RTL, and idle power on the final netlist of
+a layout run. The run records give the remaining figures of each run.
+
+Release 2.1
+-----------
+
+Release 2.1 (run r29, commit 89a0f13) has release 2.0's function and
+adds spare cells for metal-only fixes (specification, Spare cells). Its
+ECO rounds time every corner on parasitics extracted as sign-off
+extracts them, the metal fill keeps clear of the clock and output pad
+nets, and its hand-off views carry every timed port (integration manual,
+Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0 (r26)
+     - Release 2.1 (r29)
+   * - Standard-cell power at full load, own check (sign-off)
+     - 18.77 mW (18.76)
+     - 18.98 mW (18.97)
+   * - Clock group at full load
+     - 8.15 mW
+     - 8.32 mW
+   * - Idle, share of full load
+     - 2.29 mW, 12.2%
+     - 2.33 mW, 12.3%
+   * - Worst setup, slow corner
+     - +0.518 ns (shift and capture), func +0.654 ns
+     - +0.712 ns (func), capture +0.834 ns, shift +1.270 ns
+   * - Worst hold, fast corner
+     - +0.0140 ns
+     - +0.0298 ns (shift), func and capture +0.0491 ns
+   * - Worst clock pin at typical
+     - 105.9 ps
+     - 111.0 ps
+   * - Insertion from the pad, clk_core and rx_clk
+     - 3.016, 3.113 ns
+     - 3.052, 3.370 ns
+   * - Skew, clk_core, rx_clk, sck; lane capture registers
+     - 0.621, 0.528, 0.487; 0.083 ns
+     - 0.629, 0.628, 0.469; 0.260 ns
+   * - Placed cells, cell area, final utilization
+     - 40,274, 762,565 um2, 55.51%
+     - 41,420, 778,946 um2, 56.03%
+   * - Static IR drop
+     - VDD 0.13%, VSS 0.09%
+     - VDD 0.15%, VSS 0.09%
+
+Release 2.1 draws 0.21 mW more at full load, of which the spare cells
+draw only leakage. The clock group accounts for 0.17 mW: the tree is
+built the same way on a placement that the spare groups changed, and ten
+enable gates that global placement left far from their registers now
+stand beside them. Hold gained from the rounds' margin of 55 ps at every
+corner, on parasitics that now equal sign-off's. Every bar of release
+2.0 is kept.
+
+Spare cells
+~~~~~~~~~~~
+
+.. image:: layout_place.png
+   :width: 500
+
+The placement of release 2.1 (``make layout-image``, run r29) shows the
+52 spare groups in green: seven in a column of the west strip, three in
+the middle rows of each channel band and thirty on the staggered lattice
+of the east region. The spare check on the final database of r29 gave:
+
+::
+
+    PASS  groups               52 complete groups
+    PASS  reach                159591 standard cells within 200 um of a complete group, farthest 197.2 um from g35 at FILLER_0_2510
+    PASS  ties                 260 ties on their own nets, at most 8 loads each (limit 8)
+    PASS  inputs               1560 inputs on their group's tie nets, RESET_B high and the rest low
+    PASS  outputs              no spare output on a net
+    PASS  flops                104 sg13g2_dfrbp_1, CLK on a tie net, off every chain
+    PASS  area                 14718 um2 of 778946 um2 of standard cells, 1.89% (limit 2.5%)
+
+The spare flops passed sign-off's unclocked-register and
+unconstrained-endpoint checks without an entry, and the project's
+endpoint, floorplan, clock and power checks pass them by name alone. The
+self-test of the spare check removes the group whose loss leaves a cell
+farthest from the rest (408 um in r29) and fails as it should.
+
+ECO timing at sign-off's RC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO rounds and the last ECO stage extract each stage as sign-off
+extracts the final database and read the slow and fast copies at 1.12
+and 0.88 of its capacitance (specification, Timing targets). On run
+r29, ``make eco-correlation`` timed the last ECO database with the
+rounds' method at the 20 worst setup and 20 worst hold endpoints of
+every mode and corner by sign-off's slack, 360 endpoints, and found no
+difference above 1 ps (the largest 1e-6 ns). The same comparison with
+the nominal SPEF that the rounds read before, on run r27's database,
+read slow setup up to 0.348 ns and fast hold up to 0.017 ns optimistic.
+
+The correlation compares two timings of one database, so it cannot see
+what a round loses when its own changes are routed. The rounds' hold
+margin of 55 ps allows for that: in r29 the last shift hold round at the
+fast corner started at -0.09 ns, mended to the margin on its input's
+wires, and sign-off read +0.0298 ns on the final database, 25 ps less,
+against 41 ps in the one round measured on r27's database. The setup
+margin of 0.7 ns leaves room for the metal fill (below), which sign-off
+does not see.
+
+Metal fill
+~~~~~~~~~~
+
+Sign-off's extraction counts metal fill only as wiring of a ground net.
+Fill held as fill shapes in the database was left out of its SPEF (the
+same 428.70 pF in total on run r27's database), and fill added as
+wiring of the VSS net failed sign-off's grid check. A net of its own of
+ground type was counted (488.51 pF) and passed the grid check, but it
+would give sign-off and the SPEF a grounded fill, which overstates the
+load of a floating one, and its effect on sign-off's GDS, LVS and DRC
+checks was not tried. The fill therefore stays in the GDS alone, and
+``make fill-bound`` bounds its effect with the Metal1 to Metal5 fill of
+the GDS as grounded wires on a copy of the final database, timed at the
+slow and fast corners, hold also without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fill and margin
+     - Worst setup with fill (slow)
+     - Hold at slow, fast
+   * - r27's database, fill at 0.42 um from all metal
+     - +0.059 ns (``spi_miso`` launch, shift and capture)
+     - -0.0105 ns, +0.0410 ns
+   * - r27's database, fill 1.0 um from every clock net
+     - +0.275 ns
+     - +0.0769 ns, +0.0410 ns
+   * - r27's database, and 1.0 um from the output pad nets
+     - +0.376 ns
+     - +0.0769 ns, +0.0410 ns
+   * - r28's ``5_eco_8``, the same fill, ECO setup margin 0.3 ns
+     - -0.101 ns (register-file read, func)
+     - +0.0755 ns, -0.046 ns before the later hold rounds
+   * - release 2.1 (r29), ECO setup margin 0.7 ns
+     - +0.546 ns (capture), func +0.612 ns
+     - +0.1047 ns, +0.0298 ns
+
+The grounded fill added 11.8% to the total net capacitance of release
+2.1 and took at most 0.289 ns off setup (capture, slow corner). Hold got
+better with it at every corner. The integration manual (Hand-off views)
+has the table of every mode and corner. The bound leaves out the
+TopMetal and Activ fill and any coupling between nets through a floating
+fill shape, and the guard covers the clock network that the timer
+reports, not the divider wires of ``up_clk`` in func.
 
 Release 2.0
 -----------
@@ -425,6 +576,17 @@ counter bit, and neither run sets ``CLEAR_ON_READ``.
 
 Repeatability
 -------------
+
+Release 2.1 was built twice from an empty build folder at commit
+89a0f13, by run r29 and by run r29b in another clone path with its own
+``HOME`` and ``TMPDIR`` and the added variable ``KASOS_TWIN=1``, both
+with ``THREADS=8`` on the same machine. The 35 stage digests of
+``scripts/stage_digest.sh`` are the same, and so are the two final GDS
+files byte for byte, since the final GDS is written without header
+dates. The table is in the record of run r29. A metal-only change on
+release 2.1 can therefore be held against a database, filler cells and
+GDS that this commit rebuilds exactly on this machine. Other values of
+``THREADS`` and other machines were not tried.
 
 Commit a18ee2c rebuilds releases 1.0 and 1.1 with the same verdict and
 figures. It gives the same database only on the machine where r21 and

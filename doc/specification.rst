@@ -582,6 +582,15 @@ clock tree for full-load power. Release 2.0 is commit e3438a5, built by
 run r26, at ``SIGNOFF OPEN`` with the routing ``top_layer`` 'tool:' row
 alone open, like releases 1.0 and 1.1.
 
+Release 2.1 is a new revision with release 2.0's function. It adds the
+spare cells below, so that a later fix can be made in the metal layers
+alone, and closes timing on parasitics extracted as sign-off extracts
+them, with the metal fill kept clear of the clock and output pad nets
+(Timing targets). RTL, model, testbench and cases are unchanged. Release
+2.1 is commit 89a0f13, built by run r29 and again by run r29b in another
+environment with the same stage digests, at ``SIGNOFF OPEN`` with the
+same single row open.
+
 Floorplan
 ---------
 
@@ -1051,6 +1060,39 @@ Timing targets
      - at most 2% on each rail
    * - Starting utilization
      - 52%
+
+The ECO rounds after routing time one mode at one corner on parasitics
+extracted as sign-off extracts them: the same cut resistances, rules and
+process corner, with the typical extraction's capacitance scaled by 1.12
+for the slow corner and 0.88 for the fast one, as in sign-off's own SPEF
+headers. Their slack then equals sign-off's on the last ECO database, so
+the rounds' margins carry only what comes after them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Margin
+     - Value
+     - Derivation
+   * - Setup, every corner
+     - 0.7 ns
+     - the 0.258 ns release bar and the 0.412 ns that the metal fill, as grounded wires, took off a register-file read path (run r28)
+   * - Hold, every corner
+     - 0.055 ns
+     - the 0.014 ns release bar and the 41 ps that one hold round lost once its delay cells were routed (run r27's database)
+
+The metal fill is drawn into the GDS after the database is final, so
+neither sign-off's timing nor the SPEF sees it. The fill keeps 1.0 um
+from every clock net of the three modes and from the nets between each
+output pad and the cell that launches it, on the net's layer and the
+layers above and below, since fill beside a clock wire moves one branch
+of a tree against the next. ``make fill-bound`` adds the fill to a copy
+of the final database as grounded wires, which gives more capacitance
+than floating fill, and times every mode at the slow and fast corners.
+It must meet the setup and hold bars above, and hold at least zero at
+the slow corner, taking hold with or without the fill, whichever is
+worse.
 
 Timing exceptions
 -----------------

@@ -32,3 +32,6 @@ cause and the fix of each.
 * ``r23_clock_plan.rst``: the breakdown of release 1.1's clock power and the clock-stage builds that chose release 2.0's tree.
 * ``r25_tree_first_signoff.rst``: the power tree of r23 through ``make signoff``, with a second build in another environment; rx_clk skew and fast-corner hold missed their targets.
 * ``r26_release_2_0.rst``: release 2.0, the power tree with the rx_clk changes, through ``make signoff`` from an empty build folder.
+* ``r27_hold_margin.rst``: release 2.0's flow with a 50 ps hold margin by hand, the reference for the correlation of the rounds with sign-off and the first fill bound.
+* ``r28_spares_first_signoff.rst``: the spare groups, the ECO rounds at sign-off's RC and the new views through ``make signoff``, and the faults it showed.
+* ``r29_release_2_1.rst``: release 2.1, through ``make signoff`` from an empty build folder, with its twin r29b.

@@ -23,3 +23,6 @@ r23,2026-12-21,cf50fda / 9aa0968,12,clock stage (development builds),,,,,,,,,,re
 r24,2026-12-21,9aa0968,12,stopped in placement,,,,,,,,,,make signoff stopped when a development build read capture setup -0.184 ns at global route
 r25,2026-12-21,7005464,12,make signoff from an empty build folder,0.699,0,0.450,0.450,0.003,0,0,40710,770425,SIGNOFF OPEN with only the routing top_layer tool row; 19.29 mW of standard-cell power against the 20.0 mW goal; own clock check failed (rx_clk skew 0.762 ns); hold +0.0033 ns under the +0.014 ns target; r25b in another environment gave the same 34 stage digests
 r26,2026-12-22,e3438a5,12,release 2.0: make signoff from an empty build folder,0.654,0,0.518,0.518,0.014,0,0,40274,762565,SIGNOFF OPEN with only the routing top_layer tool row; 18.77 mW at full load (sign-off 18.76 against the 20.0 mW goal) and idle 12.2%; clock pin 105.9 ps; every own check passes
+r27,2026-12-22,aafebba,12,make signoff from an empty build folder,0.654,0,0.474,0.474,0.041,0,0,40368,764026,ECO hold margin 50 ps by hand after release 2.0; SIGNOFF OPEN with only the routing top_layer tool row; every own check passes; reference for the correlation and the first fill bound
+r28,2026-12-22,0936187 / 389c708,12,make signoff (resumed at the clock stage),0.643,0,0.281,0.281,0.046,0,0,41408,779013,"spare groups, ECO rounds at sign-off's RC and the new views; SIGNOFF FAIL on clock slew (320 ps behind a far enable gate); view check failed at rst_n; fill bound broken at the 0.3 ns setup margin"
+r29,2026-12-22,89a0f13,12,release 2.1: make signoff from an empty build folder,0.712,0,1.270,0.834,0.030,0,0,41420,778946,"SIGNOFF OPEN with only the routing top_layer tool row; 52 spare groups (farthest cell 197.2 um, 1.89%); 18.98 mW at full load, idle 12.3%; fill bound setup +0.546 ns; twin r29b gave the same 35 stage digests and GDS"
