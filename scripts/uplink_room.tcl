@@ -1,0 +1,34 @@
+source flow/kasos_efc/setup.tcl
+source flow/lib/flow.tcl
+
+# Setup and hold slack at the D pin of each uplink output register, and at the net that a change in front of the
+# register's hold delay cells would split: the room that such a change has on each lane.
+set mode $::env(MODE)
+set corner $::env(CORNER)
+load_stage $::env(DATABASE) $corner
+read_mode_constraints $sdc_dir/$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner $corner $::env(SPEF)
+
+set block [ord::get_db_block]
+set out [open $::env(OUTPUT) w]
+puts $out "lane\tsetup\thold\tsetup_start\thold_start"
+for {set lane 0} {$lane < 8} {incr lane} {
+  set pin [get_pins "u_uplink_serializer.up_data\\\[$lane\\\]_reg/D"]
+  if {[llength $pin] != 1} {
+    fatal "no D pin of up_data\[$lane\]_reg"
+  }
+  set row $lane
+  set starts {}
+  foreach side {max min} {
+    set path [find_timing_paths -to $pin -path_delay $side -group_path_count 1]
+    if {[llength $path] == 0} {
+      fatal "no $side path to up_data\[$lane\]_reg/D in $mode"
+    }
+    lappend row [format %.4f [get_property $path slack]]
+    lappend starts [get_full_name [get_property $path startpoint]]
+  }
+  puts $out [join [concat $row $starts] \t]
+}
+close $out
+puts "wrote $::env(OUTPUT)"
