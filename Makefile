@@ -372,3 +372,82 @@ check-reset-x:
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# Release 2.2: the training pattern on the held uplink, wired from release 2.1's spare cells in Metal1 to Metal5
+# alone, on its final database. The room of the uplink lanes is read first, the change stops if a lane lacks it,
+# and only the changed nets are routed, in a session of their own. Then the finish draws the fill again.
+ECO2_TIMINGS := $(VIEW_TIMINGS)
+ECO2_ROOM_KEY := $(call key,scripts/uplink_room.sh scripts/uplink_room.tcl scripts/fill_bound.tcl scripts/fill_bound.py \
+  flow/lib/fill_metal.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(FINISH_KEY))
+ECO2_CHANGE_KEY := $(call key,flow/$(DESIGN)/eco2_change.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO2_ROOM_KEY))
+ECO2_ROUTE_KEY := $(call key,flow/$(DESIGN)/eco2_route.tcl flow/$(DESIGN)/eco2_splice.tcl flow/$(DESIGN)/eco2_wires.tcl \
+  $(SETUP) $(LIBRARY),$(ECO2_CHANGE_KEY))
+ECO2_FINISH_KEY := $(call key,flow/$(DESIGN)/eco2_finish.tcl flow/$(DESIGN)/eco2_timing.tcl flow/lib/stream_gds.py \
+  flow/lib/fill_metal.py flow/lib/fill_active.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO2_ROUTE_KEY) $(ECO2_TIMINGS))
+ECO2_VIEWS_KEY := $(call key,flow/$(DESIGN)/views.tcl flow/$(DESIGN)/timing_model.tcl flow/$(DESIGN)/mode_sdc.tcl \
+  scripts/write_netlist.tcl scripts/stage_database.tcl scripts/check_views.py scripts/model_outputs.py \
+  scripts/check_model.tcl scripts/check_models.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO2_FINISH_KEY))
+$(if $(wildcard $(ECO2_DIR)/reports/uplink_room.rpt),,$(shell rm -f $(ECO2_DIR)/stamps/room.*))
+$(if $(wildcard $(ECO2_DIR)/5_eco2_change.odb),,$(shell rm -f $(ECO2_DIR)/stamps/change.*))
+$(if $(wildcard $(ECO2_DIR)/5_eco2_route.odb),,$(shell rm -f $(ECO2_DIR)/stamps/route.*))
+$(if $(wildcard $(ECO2_DIR)/6_final.gds),,$(shell rm -f $(ECO2_DIR)/stamps/finish.*))
+$(if $(wildcard $(ECO2_DIR)/views/$(DESIGN).gds),,$(shell rm -f $(ECO2_DIR)/stamps/views.*))
+
+.PHONY: eco2-room eco2-change eco2-route eco2 eco2-views eco2-own-checks eco2-fill-bound eco2-signoff
+eco2-room: $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY)
+eco2-change: $(ECO2_DIR)/stamps/change.$(ECO2_CHANGE_KEY)
+eco2-route: $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY)
+eco2: $(ECO2_DIR)/stamps/finish.$(ECO2_FINISH_KEY) eco2-synth
+eco2-views: $(ECO2_DIR)/stamps/views.$(ECO2_VIEWS_KEY)
+
+# the room table reads the release's fill bound
+$(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
+	@mkdir -p $(ECO2_DIR)/stamps $(ECO2_DIR)/reports
+	rm -f $(ECO2_DIR)/stamps/room.* $(ECO2_DIR)/reports/room_* $(ECO2_DIR)/reports/uplink_room.rpt
+	@test -s $(BUILD_DIR)/fill_bound/fill_fast.spef || $(MAKE) --no-print-directory fill-bound
+	scripts/uplink_room.sh $(BUILD_DIR) $(ECO2_DIR)
+	touch $@
+
+$(ECO2_DIR)/stamps/change.$(ECO2_CHANGE_KEY): | $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY)
+	rm -f $(ECO2_DIR)/stamps/change.* $(ECO2_DIR)/5_eco2_* $(ECO2_DIR)/eco2_*.txt
+	$(call session,5_eco2_change,BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) ECO_START=$(BUILD_DIR)/6_final.odb,flow/$(DESIGN)/eco2_change.tcl,$(ECO2_DIR))
+	@sed -n '/^lane  room/,/^saved/p' $(ECO2_DIR)/5_eco2_change.log | grep -v -e '^\[INFO' -e '^\[WARNING'
+	touch $@
+
+# The changed nets are routed with every other net held, and their wiring is replayed on the change's database.
+# Then every mode at every corner is timed on the extracted wires, one corner a session.
+$(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY): | $(ECO2_DIR)/stamps/change.$(ECO2_CHANGE_KEY)
+	rm -f $(ECO2_DIR)/stamps/route.* $(ECO2_DIR)/5_eco2_route* $(ECO2_DIR)/eco2_wires.txt
+	$(call session,5_eco2_route,BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR),flow/$(DESIGN)/eco2_route.tcl,$(ECO2_DIR))
+	$(call session,5_eco2_splice,BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR),flow/$(DESIGN)/eco2_splice.tcl,$(ECO2_DIR))
+	@grep -E "^held|^spliced|DRT-0199" $(ECO2_DIR)/5_eco2_route.log $(ECO2_DIR)/5_eco2_splice.log | tail -4
+	touch $@
+
+$(ECO2_DIR)/stamps/finish.$(ECO2_FINISH_KEY): | $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY)
+	rm -f $(ECO2_DIR)/stamps/finish.* $(ECO2_DIR)/6_* $(ECO2_DIR)/reports/6_final_*.tsv
+	$(call session,6_final,BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR),flow/$(DESIGN)/eco2_finish.tcl,$(ECO2_DIR))
+	$(call session,6_final_extract,BUILD_DIR=$(ECO2_DIR) STAGE=6_final,flow/lib/extract.tcl,$(ECO2_DIR))
+	$(call runs_in_pairs,6_final_timing,BUILD_DIR=$(ECO2_DIR) STAGE=6_final OUTPUT=$(ECO2_DIR)/reports/6_final_$${mode}_$${corner}.tsv,flow/$(DESIGN)/eco2_timing.tcl,$(ECO2_DIR),$(ECO2_TIMINGS))
+	@for timing in $(ECO2_TIMINGS); do \
+	  file=$(ECO2_DIR)/reports/6_final_$${timing/:/_}.tsv; \
+	  printf "%-14s %s\n" "$$timing" "$$(awk -F'\t' '$$1 == "worst" { printf "setup %+.4f  hold %+.4f", $$2, $$3 } $$1 == "electrical" { printf "  electrical %s", $$2 }' $$file)"; \
+	done
+	touch $@
+
+$(ECO2_DIR)/stamps/views.$(ECO2_VIEWS_KEY): | $(ECO2_DIR)/stamps/finish.$(ECO2_FINISH_KEY)
+	$(call write_views,$(ECO2_DIR))
+	touch $@
+
+eco2-fill-bound: eco2
+	BUILD_DIR=$(ECO2_DIR) scripts/fill_bound.sh
+
+eco2-signoff: eco2
+	signoff run signoff/$(DESIGN)_eco2.toml -j 8 --record --out build/signoff/$(DESIGN)_eco2_make
+
+# the picture of the uplink region of release 2.2, with the used spares and the changed nets
+ECO2_PICTURE_WINDOW ?= 1800,1250,2200,2000
+eco2-layout-image: eco2
+	BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) OUTPUT=$(ECO2_DIR)/reports/uplink_region.boxes \
+	  openroad -no_init -exit scripts/eco2_picture.tcl > $(ECO2_DIR)/eco2_picture.log 2>&1 || { tail -20 $(ECO2_DIR)/eco2_picture.log; exit 1; }
+	$(PYTHON_EXE) flow/lib/layout_image.py $(ECO2_DIR)/reports/uplink_region.boxes doc/layout_release_2_2_uplink.png 1000 \
+	  $(ECO2_PICTURE_WINDOW)

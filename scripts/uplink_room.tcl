@@ -32,3 +32,44 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 close $out
 puts "wrote $::env(OUTPUT)"
+
+# Wires of the nets that a change in front of the hold delay cells would split, for a fill drawn as the change's
+# own guard would draw it. Each lane's chain is followed back from D through its delay cells.
+if {[info exists ::env(GUARD_OUTPUT)]} {
+  set guard [open $::env(GUARD_OUTPUT) w]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set sink [[$block findInst "u_uplink_serializer.up_data\\\[$lane\\\]_reg"] findITerm D]
+    while 1 {
+      set net [$sink getNet]
+      set source ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source $iterm
+        }
+      }
+      if {$source eq ""} {
+        fatal "up_data\[$lane\]: no driver before its D pin"
+      }
+      if {![string match sg13g2_dlygate* [[[$source getInst] getMaster] getName]]} break
+      set sink [[$source getInst] findITerm A]
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      fatal "[$net getName] has no wires"
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {![$shape isVia]} {
+          puts $guard "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        }
+      }
+    }
+    puts "lane $lane splits [$net getName]"
+  }
+  close $guard
+}

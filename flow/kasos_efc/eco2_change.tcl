@@ -1,5 +1,6 @@
 source flow/kasos_efc/setup.tcl
 source flow/lib/flow.tcl
+source flow/kasos_efc/eco2_wires.tcl
 
 # Release 2.2: the training pattern on the held uplink, wired from spare cells of release 2.1's final database.
 # Every up_data output register takes its input OR (held AND bit_index[0]), the OR placed ahead of the register's
@@ -78,29 +79,40 @@ proc lane_setup {} {
   for {set lane 0} {$lane < 8} {incr lane} {
     set path [find_timing_paths -to [get_pins "u_uplink_serializer.up_data\\\[$lane\\\]_reg/D"] -path_delay max \
       -group_path_count 1]
-    lappend slacks [get_property $path slack]
+    lappend slacks [list [get_property $path slack] [get_full_name [get_property $path startpoint]]]
   }
   return $slacks
 }
 
 # room of each lane
-# The least setup slack of the lane's output register in func and capture at the slow corner, without and with
-# the metal fill, measured on release 2.1 by scripts/uplink_room.tcl, less the 0.258 ns bar.
+# The least setup slack of the lane's output register in func and capture at the slow corner, on release 2.1's
+# wires without fill and with the fill as this change draws it, less the 0.258 ns bar. The change's fill keeps
+# clear of every net it routes, so release 2.1's fill on the nets that it splits is not counted against it; the
+# table with release 2.1's own fill is printed beside it.
 set room {}
+set release_fill {}
 for {set lane 0} {$lane < 8} {incr lane} {
   dict set room $lane 1e9
+  dict set release_fill $lane 1e9
 }
-foreach file [glob $eco_dir/reports/room_*_*_slow.tsv] {
-  set input [open $file]
-  gets $input
-  while {[gets $input line] >= 0} {
-    lassign [split $line \t] lane setup
-    if {![string is double -strict $setup] || ![dict exists $room $lane]} {
-      fatal "$file: cannot read '$line'"
+foreach state {base guarded fill} {
+  foreach mode {func capture} {
+    set file $eco_dir/reports/room_${state}_${mode}_slow.tsv
+    if {![file exists $file]} {
+      fatal "$file is missing"
     }
-    dict set room $lane [expr {min([dict get $room $lane], $setup - $setup_bar)}]
+    set input [open $file]
+    gets $input
+    while {[gets $input line] >= 0} {
+      lassign [split $line \t] lane setup
+      if {![string is double -strict $setup] || ![dict exists $room $lane]} {
+        fatal "$file: cannot read '$line'"
+      }
+      set table [expr {$state eq "fill" ? "release_fill" : "room"}]
+      dict set $table $lane [expr {min([dict get [set $table] $lane], $setup - $setup_bar)}]
+    }
+    close $input
   }
-  close $input
 }
 dict for {lane value} $room {
   if {$value > 1e8} {
@@ -154,64 +166,125 @@ proc group_centre {group} {
   return [list [expr {round($x / double([llength $centres]))}] [expr {round($y / double([llength $centres]))}]]
 }
 
-# OR forms of a group, fastest first: a NOR2 and an inverter twice, the mux2 with one input tied high, and the
-# o21ai and a21oi with one input tied high (a NOR2) each ahead of a NAND2 with one input tied high (an inverter)
+# OR forms of a group, fastest first: a NOR2 and an inverter twice, and the a21oi with its AND inputs joined on
+# the pattern (a NOR2 whose data input is B1) ahead of a NAND2 with its inputs joined (an inverter). No form takes a tie, because a tie net that gains a
+# pin must be routed again among the held wires, where the pins of the unused spares beside it left the router
+# stuck, while a tie net that only loses pins keeps its wires. The mux2, which makes an OR without a tie only with
+# the data on its select (0.87 ns more on lane 5 at the slow corner), makes the group's pattern.
 set forms {
   nor_inverter_0 {nor2_0 inv_0}
   nor_inverter_1 {nor2_1 inv_1}
-  mux {mux2_0}
-  o21ai_nand {o21ai_0 nand2_0}
-  a21oi_nand {a21oi_0 nand2_1}
+  a21oi_nand {a21oi_0 nand2_0}
 }
 
-# Lane to group: each lane first takes the group that adds the least wire to its path (the detour from the
-# selecting cell through the group to the first delay cell), and where a group has more lanes than forms, the
-# lanes that lose least by moving go to their next group.
-set detours {}
-dict for {lane info} $lanes {
-  set costs {}
-  foreach group [dict keys $groups] {
-    set centre [group_centre $group]
-    set cost [expr {[distance [dict get $info source] $centre] + [distance $centre [dict get $info target]] - \
-      [distance [dict get $info source] [dict get $info target]]}]
-    lappend costs [list $group $cost]
-  }
-  dict set detours $lane [lsort -integer -index 1 $costs]
+# Lane to group, by trial: each lane is wired through the NOR2 and inverter of each of the six groups nearest its
+# first delay cell in turn, and its estimated capture slack at the slow corner read. A spare of one drive
+# strength that drives a long wire to the register costs far more than the wire's length suggests (lane 5 through
+# g49, 450 um from its register, lost 0.95 ns in the estimate against 0.26 to 0.31 for the lanes near their
+# groups). The lane with the least margin (room less need) at its best group chooses first.
+proc lane_slack {lane} {
+  estimate_parasitics -placement
+  set path [find_timing_paths -to [get_pins "u_uplink_serializer.up_data\\\[$lane\\\]_reg/D"] -path_delay max \
+    -group_path_count 1]
+  return [get_property $path slack]
 }
-set choice {}
-dict for {lane costs} $detours {
-  dict set choice $lane 0
-}
-while 1 {
-  set members {}
-  dict for {lane rank} $choice {
-    dict lappend members [lindex [dict get $detours $lane] $rank 0] $lane
-  }
-  set crowded ""
-  dict for {group list} $members {
-    if {[llength $list] > [dict size $forms]} {
-      set crowded $group
-      break
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set fixed [list $inst [$inst isDoNotTouch]]
+  foreach object [list $old $net] {
+    if {$object ne "NULL" && $object ne ""} {
+      lappend fixed $object [$object isDoNotTouch]
     }
   }
-  if {$crowded eq ""} break
-  set moves {}
-  foreach lane [dict get $members $crowded] {
-    set rank [dict get $choice $lane]
-    lappend moves [list $lane [expr {[lindex [dict get $detours $lane] [expr {$rank + 1}] 1] - \
-      [lindex [dict get $detours $lane] $rank 1]}]]
+  foreach {object flag} $fixed {
+    $object setDoNotTouch 0
   }
-  set lane [lindex [lsort -integer -index 1 $moves] 0 0]
-  dict incr choice $lane
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  if {$net ne ""} {
+    $iterm connect $net
+  }
+  foreach {object flag} $fixed {
+    $object setDoNotTouch $flag
+  }
+}
+proc trial {lane group} {
+  global lanes groups block
+  set sink [dict get $lanes $lane sink]
+  set data [dict get $lanes $lane net]
+  set nor [dict get $groups $group nor2_0]
+  set inverter [dict get $groups $group inv_0]
+  set ties [list [[$nor findITerm A] getNet] [[$inverter findITerm A] getNet]]
+  set middle [odb::dbNet_create $block eco2_trial_middle]
+  set output [odb::dbNet_create $block eco2_trial_output]
+  reconnect $sink $output
+  reconnect [$nor findITerm A] $data
+  reconnect [$nor findITerm Y] $middle
+  reconnect [$inverter findITerm A] $middle
+  reconnect [$inverter findITerm Y] $output
+  set slack [lane_slack $lane]
+  reconnect [$inverter findITerm Y] ""
+  reconnect [$nor findITerm Y] ""
+  reconnect [$inverter findITerm A] [lindex $ties 1]
+  reconnect [$nor findITerm A] [lindex $ties 0]
+  reconnect $sink $data
+  odb::dbNet_destroy $middle
+  odb::dbNet_destroy $output
+  return $slack
 }
 
-puts "lane  room ns  group  detour um"
+# estimated lane slack before the change
+set before [lane_setup]
+set needs {}
+puts "lane  group  distance um  need ns  margin ns"
+dict for {lane info} $lanes {
+  set base [lane_slack $lane]
+  set nearest [lsort -integer -index 1 [lmap group [dict keys $groups] {
+    list $group [distance [group_centre $group] [dict get $info target]] }]]
+  foreach entry [lrange $nearest 0 5] {
+    lassign $entry group d
+    set need [expr {$base - [trial $lane $group]}]
+    dict set needs $lane $group $need
+    puts [format "%4d  g%s   %11.1f  %+7.3f  %+9.3f" $lane $group [microns $d] $need [expr {[dict get $room $lane] - $need}]]
+  }
+}
+if {[lane_setup] ne $before} {
+  fatal "the trials left the netlist changed"
+}
+
 set members {}
-dict for {lane rank} $choice {
-  lassign [lindex [dict get $detours $lane] $rank] group cost
-  dict set lanes $lane group $group
+set waiting [dict keys $lanes]
+while {[llength $waiting] > 0} {
+  set pick ""
+  foreach lane $waiting {
+    set best ""
+    dict for {group need} [dict get $needs $lane] {
+      if {[dict exists $members $group] && [llength [dict get $members $group]] >= [dict size $forms]} continue
+      set margin [expr {[dict get $room $lane] - $need}]
+      if {$best eq "" || $margin > [lindex $best 1]} {
+        set best [list $group $margin]
+      }
+    }
+    if {$best eq ""} {
+      fatal "lane $lane: no group with a free form among its six nearest"
+    }
+    if {$pick eq "" || [lindex $best 1] < [lindex $pick 2]} {
+      set pick [list $lane {*}$best]
+    }
+  }
+  lassign $pick lane group margin
   dict lappend members $group $lane
-  puts [format "%4d  %+7.3f  g%s   %9.1f" $lane [dict get $room $lane] $group [microns $cost]]
+  dict set lanes $lane group $group
+  set waiting [lsearch -all -inline -not $waiting $lane]
+}
+
+puts "lane  room ns  with release 2.1's fill ns  group  need ns"
+dict for {lane info} $lanes {
+  set group [dict get $info group]
+  puts [format "%4d  %+7.3f  %+27.3f  g%s   %+7.3f" $lane [dict get $room $lane] [dict get $release_fill $lane] $group \
+    [dict get $needs $lane $group]]
 }
 
 # branches of a signal: the nets that carry it through buffers, from its source down or from its loads up
@@ -276,9 +349,9 @@ set reset_branches [branches_up [lsort -unique [lmap inst $frame_registers { net
 set hold_branches [branches_down [net_of [inst_of frame_hold_reg] Q]]
 set bit_branches [branches_down [net_of [inst_of "u_uplink_serializer.bit_index\\\[0\\\]_reg"] Q]]
 
-# held goes to the group with the most lanes, since most of the pattern's loads are there, and takes the flop
-# nearer a frame clock branch with room. The AND (the mux2 selecting bit_index[0] while held is high) goes to the
-# nearest other lane group whose mux2 is free.
+# held goes to the group with the most lanes and takes the flop nearer a frame clock branch with room. Each lane
+# group makes its own pattern with its mux2 (bit_index[0] while held is high), so that no pattern net crosses
+# the uplink.
 set held_group ""
 foreach group [lsort [dict keys $members]] {
   if {$held_group eq "" || [llength [dict get $members $group]] > [llength [dict get $members $held_group]]} {
@@ -294,27 +367,13 @@ foreach cell {flop_0 flop_1} {
   }
 }
 set held [lindex $best 0]
-set and_group ""
-foreach group [lsort [dict keys $members]] {
-  if {[llength [dict get $members $group]] >= [dict size $forms]} continue
-  set d [distance [group_centre $group] [centre_of $held]]
-  if {$and_group eq "" || $d < [lindex $and_group 1]} {
-    set and_group [list $group $d]
-  }
-}
-if {$and_group eq ""} {
-  fatal "no lane group has room for the AND"
-}
-set and_group [lindex $and_group 0]
-
-# estimated lane slack before the change
-set before [lane_setup]
 
 # connections
 set changed {}
 set used {}
+set cuts {}
 proc attach {cell pin net} {
-  global changed
+  global changed cuts
   set iterm [$cell findITerm $pin]
   if {$iterm eq "NULL"} {
     fatal "[$cell getName] has no pin $pin"
@@ -329,7 +388,14 @@ proc attach {cell pin net} {
     $object setDoNotTouch 0
   }
   if {$old ne "NULL"} {
+    if {[regexp {^spare_g\d+_(high|low)_\d+$} [$old getName]]} {
+      set box [$iterm getBBox]
+      dict lappend cuts [$old getName] [list Metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     $iterm disconnect
+  }
+  if {[regexp {^spare_g\d+_(high|low)_\d+$} [$net getName]]} {
+    fatal "[$cell getName]/$pin would join the tie net [$net getName]"
   }
   $iterm connect $net
   foreach {object flag} $fixed {
@@ -350,7 +416,6 @@ proc use {cell function {tied ""}} {
 }
 
 set held_net [new_net eco2_held]
-set pattern [new_net eco2_pattern]
 foreach {pin what branches} [list CLK clock $clock_branches RESET_B reset $reset_branches] {
   set found [tap $what $branches [centre_of $held]]
   if {$found eq ""} {
@@ -388,23 +453,21 @@ if {$found eq ""} {
 attach $held Q $held_net
 use $held "held, the frame hold on the frame register's clock and reset"
 
-set and [spare $and_group mux2_0]
-attach $and S $held_net
-set found [tap bit_index0 $bit_branches [centre_of $and]]
-if {$found eq ""} {
-  fatal "bit_index\[0\]: no branch with room"
-}
-attach $and A1 [lindex $found 0]
-attach $and X $pattern
-use $and "pattern, held AND bit_index\[0\] (A0 stays on its low tie)" A0
-
 dict for {group list} $members {
-  set high [net_named spare_g${group}_high_0]
-  set order [lsort -real -index 1 [lmap lane $list { list $lane [dict get $room $lane] }]]
-  set free [dict keys $forms]
-  if {$group eq $and_group} {
-    set free [lsearch -all -inline -not $free mux]
+  set and [spare $group mux2_0]
+  set pattern [new_net eco2_pattern_g$group]
+  attach $and S $held_net
+  set found [tap bit_index0 $bit_branches [centre_of $and]]
+  if {$found eq ""} {
+    fatal "bit_index\[0\]: no branch with room"
   }
+  attach $and A1 [lindex $found 0]
+  attach $and X $pattern
+  use $and "pattern of g$group, held AND bit_index\[0\] (A0 stays on its low tie)" A0
+
+  set order [lsort -real -index 1 [lmap lane $list {
+    list $lane [expr {[dict get $room $lane] - [dict get $needs $lane $group]}] }]]
+  set free [dict keys $forms]
   foreach entry $order form [lrange $free 0 [expr {[llength $order] - 1}]] {
     set lane [lindex $entry 0]
     set sink [dict get $lanes $lane sink]
@@ -428,36 +491,17 @@ dict for {group list} $members {
         use $first "$function, NOR2"
         use $second "$function, inverter"
       }
-      mux {
-        attach $first A0 $data
-        attach $first A1 $high
-        attach $first S $pattern
-        attach $first X $output
-        use $first "$function, mux2 selecting high" A1
-      }
-      o21ai_nand {
-        set middle [new_net eco2_lane${lane}_nor]
-        attach $first A1 $data
-        attach $first A2 $pattern
-        attach $first B1 $high
-        attach $first Y $middle
-        attach $second A $middle
-        attach $second B $high
-        attach $second Y $output
-        use $first "$function, o21ai as NOR2" B1
-        use $second "$function, NAND2 as inverter" B
-      }
       a21oi_nand {
         set middle [new_net eco2_lane${lane}_nor]
         attach $first B1 $data
         attach $first A1 $pattern
-        attach $first A2 $high
+        attach $first A2 $pattern
         attach $first Y $middle
         attach $second A $middle
-        attach $second B $high
+        attach $second B $middle
         attach $second Y $output
-        use $first "$function, a21oi as NOR2" A2
-        use $second "$function, NAND2 as inverter" B
+        use $first "$function, a21oi with A1 and A2 joined as NOR2"
+        use $second "$function, NAND2 with its inputs joined as inverter"
       }
     }
     dict set changed [$output getName] $output
@@ -482,11 +526,13 @@ if {[llength $overloaded] > 0} {
 # lane's estimated slack, which the estimate of both states shares.
 set after [lane_setup]
 set blocked {}
-puts "lane  before ns  after ns  need ns  room ns"
+puts "lane  before ns  after ns  need ns  room ns  worst start after"
 for {set lane 0} {$lane < 8} {incr lane} {
-  set need [expr {[lindex $before $lane] - [lindex $after $lane]}]
-  puts [format "%4d  %+9.3f  %+8.3f  %+7.3f  %+7.3f" $lane [lindex $before $lane] [lindex $after $lane] $need \
-    [dict get $room $lane]]
+  lassign [lindex $before $lane] slack_before
+  lassign [lindex $after $lane] slack_after start
+  set need [expr {$slack_before - $slack_after}]
+  puts [format "%4d  %+9.3f  %+8.3f  %+7.3f  %+7.3f  %s" $lane $slack_before $slack_after $need \
+    [dict get $room $lane] $start]
   if {$need > [dict get $room $lane]} {
     lappend blocked $lane
   }
@@ -495,12 +541,20 @@ if {[llength $blocked] > 0} {
   fatal "lanes $blocked have less room than the OR and its wires need: the change needs a base-layer revision"
 }
 
-# the changed nets lose their wires, to be routed again with every other wire held
-foreach net [dict values $changed] {
+# Tie nets that lost pins keep the rest of their wires; every other changed net loses its wires, to be routed
+# again with every other wire held.
+set routed {}
+dict for {name net} $changed {
+  if {[dict exists $cuts $name]} {
+    set removed [prune_wire $net [dict get $cuts $name]]
+    puts "net $name keeps its wires but $removed paths to [llength [dict get $cuts $name]] cut pins"
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  lappend routed $name
 }
 
 set file [open $eco_dir/eco2_spares.txt w]
@@ -508,6 +562,9 @@ puts $file [join $used \n]
 close $file
 set file [open $eco_dir/eco2_nets.txt w]
 puts $file [join [lsort [dict keys $changed]] \n]
+close $file
+set file [open $eco_dir/eco2_routed.txt w]
+puts $file [join [lsort $routed] \n]
 close $file
 puts "[llength $used] spares used, [dict size $changed] nets changed"
 save_stage $eco_dir/5_eco2_change.odb

@@ -12,6 +12,9 @@ colours = {
     "cell": (0x909090, 0xc8c8c8),
     "port_register": (0xb03020, 0xe07050),
     "spare": (0x006000, 0x20c020),
+    "used_spare": (0xa00000, 0xff2020),
+    "changed_wire": (0x0000c0, 0x2060ff),
+    "output_register": (0x805000, 0xffb000),
 }
 
 layout = db.Layout()
@@ -38,6 +41,9 @@ for kind, (frame, fill) in colours.items():
     node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
-view.zoom_fit()
+if len(sys.argv) > 4:
+    view.zoom_box(db.DBox(*map(float, sys.argv[4].split(","))))
+else:
+    view.zoom_fit()
 size = int(sys.argv[3]) if len(sys.argv) > 3 else 1000
 view.save_image(sys.argv[2], size, size)

@@ -1,0 +1,103 @@
+source flow/kasos_efc/setup.tcl
+source flow/lib/flow.tcl
+source flow/kasos_efc/eco2_wires.tcl
+
+# The changed nets of release 2.2 are routed in a session of their own, read from the change's DEF, in which every
+# other routed net is made special with its shapes as special wires. On the routed database itself the router also
+# moves neighbours and clock trunks, and neither FIXED wires nor dont_touch stop it.
+set eco_dir $::env(ECO_DIR)
+read_libraries slow
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_def $eco_dir/5_eco2_change.def
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+set changed {}
+set input [open $eco_dir/eco2_routed.txt]
+foreach name [split [string trim [read $input]] \n] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fatal "no net $name in the DEF"
+  }
+  if {[$net getWire] ne "NULL"} {
+    fatal "$name still has its wires"
+  }
+  dict set changed $name $net
+}
+close $input
+
+# hold every other wire
+set held 0
+set boxes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set point [$piece cget -point]
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr boxes
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "held $held nets as $boxes special shapes, routing [dict size $changed] nets"
+
+# route the change
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
+set_global_routing_layer_adjustment Metal3 $metal3_adjustment
+set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
+pin_access -min_access_points 8
+global_route -congestion_report_file $eco_dir/reports/5_eco2_congestion.rpt -verbose
+# a diode is a new cell, so antennas are repaired by jumpers alone
+repair_antennas -jumper_only
+detailed_route -output_drc $eco_dir/reports/5_eco2_drc.rpt -verbose 1 -droute_end_iter 16 -min_access_points 8
+set report [open $eco_dir/reports/5_eco2_drc.rpt]
+set text [read $report]
+close $report
+set markers [regexp -all -line {^\s*violation type} $text]
+if {$markers == 0 && [string trim $text] ne ""} {
+  fatal "cannot read reports/5_eco2_drc.rpt"
+}
+if {$markers > 0} {
+  fatal "$markers routing violations left, in reports/5_eco2_drc.rpt"
+}
+set violations [check_antennas -report_file $eco_dir/reports/5_eco2_antennas.rpt]
+puts "antenna violations after routing: $violations"
+
+# wiring of the changed nets, replayed by eco2_splice.tcl on the change's database
+set output [open $eco_dir/eco2_wires.txt w]
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    fatal "$name was not routed"
+  }
+  puts $output [list $name [wire_ops $wire] [wire_opcodes $wire]]
+}
+close $output
+if {$violations > 0} {
+  fatal "$violations antenna violations on the changed nets"
+}
+puts "wrote $eco_dir/eco2_wires.txt"

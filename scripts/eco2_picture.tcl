@@ -1,0 +1,58 @@
+source flow/kasos_efc/setup.tcl
+source flow/lib/flow.tcl
+
+# Boxes of the uplink region of release 2.2 for flow/lib/layout_image.py: cells, spare cells, the spares that the
+# change uses, the output registers and the wires of every changed net.
+set eco_dir $::env(ECO_DIR)
+read_db $eco_dir/6_final.odb
+set block [ord::get_db_block]
+
+set used {}
+set input [open $eco_dir/eco2_spares.txt]
+foreach line [split [string trim [read $input]] \n] {
+  dict set used [lindex $line 0] 1
+}
+close $input
+set changed {}
+set input [open $eco_dir/eco2_nets.txt]
+foreach name [split [string trim [read $input]] \n] {
+  dict set changed $name 1
+}
+close $input
+
+set output [open $::env(OUTPUT) w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set type [[$inst getMaster] getType]
+  if {[dict exists $used $name]} {
+    set kind used_spare
+  } elseif {[string match spare_g* $name]} {
+    set kind spare
+  } elseif {[string match {u_uplink_serializer.up_data*_reg} $name]} {
+    set kind output_register
+  } elseif {[string match CORE* $type] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    set kind cell
+  } else {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $output "$kind [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]"
+}
+set wires 0
+dict for {name flag} $changed {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    fatal "changed net $name has no wires"
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      puts $output "changed_wire [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]"
+      incr wires
+    }
+  }
+}
+close $output
+puts "[dict size $used] used spares, $wires wire shapes of [dict size $changed] nets"
