@@ -372,3 +372,42 @@ check-reset-x:
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# Release 2.2: the training pattern on the held uplink, as a metal-only ECO on release 2.1's spare cells. The RTL,
+# model, bench and cases of release 2.1 are copied to build/kasos_efc_eco2/source and patched there; the patched
+# RTL is synthesized by the same script, and that netlist is the reference for equivalence.
+ECO2_DIR ?= build/$(DESIGN)_eco2
+ECO2_SOURCE := $(ECO2_DIR)/source
+ECO2_PATCH := eco/uplink_training.patch
+ECO2_FROZEN := $(RTL) $(sort $(wildcard model/*.py tb/*.sv)) $(sort $(shell find tests -type f ! -name '*.pyc'))
+ECO2_SOURCE_KEY := $(call key,$(ECO2_PATCH) $(ECO2_FROZEN),eco2)
+$(if $(wildcard $(ECO2_SOURCE)/rtl/uplink_serializer.sv),,$(shell rm -f $(ECO2_DIR)/stamps/source.*))
+
+.PHONY: eco2-source
+eco2-source: $(ECO2_DIR)/stamps/source.$(ECO2_SOURCE_KEY)
+
+$(ECO2_DIR)/stamps/source.$(ECO2_SOURCE_KEY):
+	@mkdir -p $(ECO2_DIR)/stamps
+	rm -rf $(ECO2_DIR)/stamps/source.* $(ECO2_SOURCE)
+	mkdir -p $(ECO2_SOURCE)
+	cp -r rtl model tb tests $(ECO2_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO2_SOURCE) < $(ECO2_PATCH)
+	touch $@
+
+# synthesis follows the patch's RTL part only, so that a bench or model change does not rerun it
+ECO2_RTL_PATCH := $(shell awk '/^diff /{keep = ($$3 ~ /^a\/rtl\//)} keep' $(ECO2_PATCH) 2>/dev/null | sha256sum | cut -c1-16)
+ECO2_SYNTH_KEY := $(call key,$(RTL) flow/synth.tcl $(SETUP),EVENTS=$(EVENTS) $(YOSYS_VERSION) $(ECO2_RTL_PATCH))
+$(if $(wildcard $(ECO2_DIR)/1_synth.v),,$(shell rm -f $(ECO2_DIR)/stamps/synth.*))
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_DIR)/stamps/synth.$(ECO2_SYNTH_KEY)
+
+$(ECO2_DIR)/stamps/synth.$(ECO2_SYNTH_KEY): | $(ECO2_DIR)/stamps/source.$(ECO2_SOURCE_KEY)
+	@mkdir -p $(ECO2_DIR)/reports
+	rm -f $(ECO2_DIR)/stamps/synth.* $(ECO2_DIR)/1_synth.v
+	@start=$$(date +%s); \
+	BUILD_DIR=$(ECO2_DIR) RTL_DIR=$(ECO2_SOURCE)/rtl yosys -c flow/synth.tcl > $(ECO2_DIR)/1_synth.log 2>&1 \
+	  || { tail -30 $(ECO2_DIR)/1_synth.log; exit 1; }; \
+	echo "eco2 synth $$(( $$(date +%s) - start )) s" | tee $(ECO2_DIR)/reports/1_synth.time
+	@cat $(ECO2_DIR)/1_synth_count.rpt
+	touch $@
