@@ -53,7 +53,7 @@ fi
 mkdir -p "$work/rtl"
 cp rtl/clock_gate.sv rtl/clock_mux.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv "$work/rtl/"
 # deliberate test bug: the window's second cycle never comes
-sed 's/window_second <= window_open;/window_second <= 1'"'"'b0;/' rtl/clock_controller.sv > "$work/rtl/clock_controller.sv"
+sed 's/window_second <= window_open;/window_second <= 1'b0;/' rtl/clock_controller.sv > "$work/rtl/clock_controller.sv"
 if cmp -s rtl/clock_controller.sv "$work/rtl/clock_controller.sv"; then
     echo "FAIL  check_controllers: the fault could not be planted"
     failed=$((failed + 1))
@@ -80,7 +80,7 @@ fi
 mkdir -p "$work/rtl_x"
 cp rtl/*.sv "$work/rtl_x/"
 # deliberate test bug: the slot counter keeps its power-up value
-sed -i 's/      slot <= 6'"'"'d0;/      slot <= slot;/' "$work/rtl_x/framer.sv"
+sed -i 's/      slot <= 6'd0;/      slot <= slot;/' "$work/rtl_x/framer.sv"
 if cmp -s rtl/framer.sv "$work/rtl_x/framer.sv"; then
     echo "FAIL  check_reset_x: the fault could not be planted"
     failed=$((failed + 1))
@@ -97,6 +97,57 @@ if cmp -s tests/cases/idle.hex "$work/cases/idle.hex"; then
     failed=$((failed + 1))
 else
     expect_failure gen_cases "differs from the model" env CASES_DIR=$work/cases scripts/gen_cases.sh
+fi
+
+# The bench of release 2.2 (make eco2-source) on release 2.1's RTL, which sends held slots all low, on RTL with one
+# uplink fault planted, and on a case whose uplink hold windows are lost. Each fault is a deliberate test bug.
+eco2=${ECO2_SOURCE:-build/kasos_efc_eco2/source}
+if [ -f "$eco2/tb/kasos_efc_tb.sv" ] && [ -f "$eco2/rtl/uplink_serializer.sv" ]; then
+    eco2_bench() {
+        local name=$1 pattern=$2 rtl=$3 cases=$4
+        shift 4
+        expect_failure "$name" "$pattern" env BENCH_RTL="$rtl" BENCH_TB="$eco2/tb/kasos_efc_tb.sv" BENCH_CASES="$cases" \
+            BENCH_BUILD="$work/$name" scripts/run_bench.sh "$@"
+    }
+    eco2_fault() {
+        local name=$1 file=$2 from=$3 to=$4
+        mkdir -p "$work/rtl_$name"
+        cp "$eco2"/rtl/*.sv "$work/rtl_$name/"
+        sed -i "s/$from/$to/" "$work/rtl_$name/$file"
+        if cmp -s "$eco2/rtl/$file" "$work/rtl_$name/$file"; then
+            echo "FAIL  $name: the fault could not be planted"
+            failed=$((failed + 1))
+            return 1
+        fi
+    }
+
+    eco2_bench bench_training "held slot bit [0-9]*: up_data is 00, expected ff" rtl "$eco2/tests/cases" +test=training
+    eco2_bench bench_training_lock "in a held slot, but the uplink is not locked" rtl "$eco2/tests/cases" +test=trainingfirst
+
+    mkdir -p "$work/cases_eco2"
+    cp "$eco2"/tests/cases/*.hex "$work/cases_eco2/"
+    sed -i 's/^\(12[0-9a-f]\{8\}\)[08]1/\17f/' "$work/cases_eco2/training.hex"
+    if cmp -s "$eco2/tests/cases/training.hex" "$work/cases_eco2/training.hex"; then
+        echo "FAIL  bench_training_outside: the lost windows could not be planted"
+        failed=$((failed + 1))
+    else
+        eco2_bench bench_training_outside "training pattern outside an uplink hold" "$eco2/rtl" "$work/cases_eco2" \
+            +test=training
+    fi
+
+    if eco2_fault first_slot uplink_serializer.sv "held <= 1'b0;" "held <= 1'b1;"; then
+        eco2_bench bench_first_slot "high after the chip reset before the first slot" "$work/rtl_first_slot" \
+            "$eco2/tests/cases" +test=training
+    fi
+    if eco2_fault reset_low uplink_serializer.sv "up_data\[j\] <= 1'b0;" "up_data[j] <= 1'b1;"; then
+        eco2_bench bench_reset_low "1 ns after rst_n fell" "$work/rtl_reset_low" "$eco2/tests/cases" +test=trainingreset
+    fi
+    if eco2_fault stopped_clock kasos_efc.sv "up_divider <= ~up_divider;" "up_divider <= frame_hold ? up_divider : ~up_divider;"; then
+        eco2_bench bench_stopped_clock "up_clk_out stopped" "$work/rtl_stopped_clock" "$eco2/tests/cases" +test=training
+    fi
+else
+    echo "FAIL  bench_training: no patched copy at $eco2 (make eco2-source)"
+    failed=$((failed + 1))
 fi
 
 # the own checks of the targets take the newest database of the build folder
