@@ -417,23 +417,20 @@ $(ECO2_DIR)/stamps/synth.$(ECO2_SYNTH_KEY): | $(ECO2_DIR)/stamps/source.$(ECO2_S
 ECO2_TIMINGS := $(VIEW_TIMINGS)
 ECO2_ROOM_KEY := $(call key,scripts/uplink_room.sh scripts/uplink_room.tcl scripts/fill_bound.tcl scripts/fill_bound.py \
   flow/lib/fill_metal.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(FINISH_KEY))
-ECO2_CHANGE_KEY := $(call key,flow/$(DESIGN)/eco2_change.tcl flow/$(DESIGN)/eco2_wires.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO2_ROOM_KEY))
-ECO2_ROUTE_KEY := $(call key,flow/$(DESIGN)/eco2_route.tcl flow/$(DESIGN)/eco2_splice.tcl flow/$(DESIGN)/eco2_wires.tcl \
-  $(SETUP) $(LIBRARY),$(ECO2_CHANGE_KEY))
+ECO2_ROUTE_KEY := $(call key,flow/$(DESIGN)/eco2_change.tcl flow/$(DESIGN)/eco2_route.tcl flow/$(DESIGN)/eco2_splice.tcl \
+  flow/$(DESIGN)/eco2_wires.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO2_ROOM_KEY))
 ECO2_FINISH_KEY := $(call key,flow/$(DESIGN)/eco2_finish.tcl flow/$(DESIGN)/eco2_timing.tcl flow/lib/stream_gds.py \
   flow/lib/fill_metal.py flow/lib/fill_active.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO2_ROUTE_KEY) $(ECO2_TIMINGS))
 ECO2_VIEWS_KEY := $(call key,flow/$(DESIGN)/views.tcl flow/$(DESIGN)/timing_model.tcl flow/$(DESIGN)/mode_sdc.tcl \
   scripts/write_netlist.tcl scripts/stage_database.tcl scripts/check_views.py scripts/model_outputs.py \
   scripts/check_model.tcl scripts/check_models.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO2_FINISH_KEY))
 $(if $(wildcard $(ECO2_DIR)/reports/uplink_room.rpt),,$(shell rm -f $(ECO2_DIR)/stamps/room.*))
-$(if $(wildcard $(ECO2_DIR)/5_eco2_change.odb),,$(shell rm -f $(ECO2_DIR)/stamps/change.*))
 $(if $(wildcard $(ECO2_DIR)/5_eco2_route.odb),,$(shell rm -f $(ECO2_DIR)/stamps/route.*))
 $(if $(wildcard $(ECO2_DIR)/6_final.gds),,$(shell rm -f $(ECO2_DIR)/stamps/finish.*))
 $(if $(wildcard $(ECO2_DIR)/views/$(DESIGN).gds),,$(shell rm -f $(ECO2_DIR)/stamps/views.*))
 
-.PHONY: eco2-room eco2-change eco2-route eco2 eco2-views eco2-own-checks eco2-fill-bound eco2-signoff
+.PHONY: eco2-room eco2-route eco2 eco2-views eco2-own-checks eco2-fill-bound eco2-signoff
 eco2-room: $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY)
-eco2-change: $(ECO2_DIR)/stamps/change.$(ECO2_CHANGE_KEY)
 eco2-route: $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY)
 eco2: $(ECO2_DIR)/stamps/finish.$(ECO2_FINISH_KEY) eco2-synth
 eco2-views: $(ECO2_DIR)/stamps/views.$(ECO2_VIEWS_KEY)
@@ -446,19 +443,29 @@ $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
 	scripts/uplink_room.sh $(BUILD_DIR) $(ECO2_DIR)
 	touch $@
 
-$(ECO2_DIR)/stamps/change.$(ECO2_CHANGE_KEY): | $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY)
-	rm -f $(ECO2_DIR)/stamps/change.* $(ECO2_DIR)/5_eco2_* $(ECO2_DIR)/eco2_*.txt
-	$(call session,5_eco2_change,BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) ECO_START=$(BUILD_DIR)/6_final.odb,flow/$(DESIGN)/eco2_change.tcl,$(ECO2_DIR))
-	@sed -n '/^lane  room/,/^saved/p' $(ECO2_DIR)/5_eco2_change.log | grep -v -e '^\[INFO' -e '^\[WARNING'
-	touch $@
-
-# The changed nets are routed with every other net held, and their wiring is replayed on the change's database.
-# Then every mode at every corner is timed on the extracted wires, one corner a session.
-$(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY): | $(ECO2_DIR)/stamps/change.$(ECO2_CHANGE_KEY)
-	rm -f $(ECO2_DIR)/stamps/route.* $(ECO2_DIR)/5_eco2_route* $(ECO2_DIR)/eco2_wires.txt
-	$(call session,5_eco2_route,BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR),flow/$(DESIGN)/eco2_route.tcl,$(ECO2_DIR))
+# The change, then the routing of the changed nets alone with every other net held. A spare whose pin the held
+# wires leave without access fails the routing; the change then runs again without it, three attempts at most.
+# The wiring found is replayed on the change's database.
+$(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY): | $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY)
+	rm -f $(ECO2_DIR)/stamps/route.* $(ECO2_DIR)/5_eco2_* $(ECO2_DIR)/eco2_*.txt $(ECO2_DIR)/blocked_spares.txt
+	@for attempt in 1 2 3; do \
+	  start=$$(date +%s); \
+	  BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) ECO_START=$(BUILD_DIR)/6_final.odb \
+	    openroad -no_init -exit flow/$(DESIGN)/eco2_change.tcl > $(ECO2_DIR)/5_eco2_change_$$attempt.log 2>&1 \
+	    || { tail -30 $(ECO2_DIR)/5_eco2_change_$$attempt.log; exit 1; }; \
+	  sed -n '/^lane  room/,/^lane  before/p' $(ECO2_DIR)/5_eco2_change_$$attempt.log | grep -v -e '^\[INFO' -e '^\[WARNING'; \
+	  rm -f $(ECO2_DIR)/eco2_blocked.txt; \
+	  if BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) openroad -no_init -exit flow/$(DESIGN)/eco2_route.tcl \
+	    > $(ECO2_DIR)/5_eco2_route_$$attempt.log 2>&1; then \
+	    echo "5_eco2_route attempt $$attempt $$(( $$(date +%s) - start )) s" | tee $(ECO2_DIR)/reports/5_eco2_route.time; \
+	    break; \
+	  fi; \
+	  tail -3 $(ECO2_DIR)/5_eco2_route_$$attempt.log; \
+	  test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 3 || exit 1; \
+	  cat $(ECO2_DIR)/eco2_blocked.txt >> $(ECO2_DIR)/blocked_spares.txt; \
+	done
 	$(call session,5_eco2_splice,BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR),flow/$(DESIGN)/eco2_splice.tcl,$(ECO2_DIR))
-	@grep -E "^held|^spliced|DRT-0199" $(ECO2_DIR)/5_eco2_route.log $(ECO2_DIR)/5_eco2_splice.log | tail -4
+	@grep -E "^held|^spliced" $(ECO2_DIR)/5_eco2_route_*.log $(ECO2_DIR)/5_eco2_splice.log | tail -2
 	touch $@
 
 $(ECO2_DIR)/stamps/finish.$(ECO2_FINISH_KEY): | $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY)

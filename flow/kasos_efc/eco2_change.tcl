@@ -149,8 +149,11 @@ foreach inst [$block getInsts] {
   }
 }
 proc spare {group cell} {
-  global groups
+  global groups blocked
   set inst [dict get $groups $group $cell]
+  if {[dict exists $blocked [$inst getName]]} {
+    fatal "spare [$inst getName] was left out"
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       fatal "spare [$inst getName] is already in use"
@@ -166,15 +169,182 @@ proc group_centre {group} {
   return [list [expr {round($x / double([llength $centres]))}] [expr {round($y / double([llength $centres]))}]]
 }
 
-# OR forms of a group, fastest first: a NOR2 and an inverter twice, and the a21oi with its AND inputs joined on
-# the pattern (a NOR2 whose data input is B1) ahead of a NAND2 with its inputs joined (an inverter). No form takes a tie, because a tie net that gains a
-# pin must be routed again among the held wires, where the pins of the unused spares beside it left the router
-# stuck, while a tie net that only loses pins keeps its wires. The mux2, which makes an OR without a tie only with
-# the data on its select (0.87 ns more on lane 5 at the slow corner), makes the group's pattern.
-set forms {
-  nor_inverter_0 {nor2_0 inv_0}
-  nor_inverter_1 {nor2_1 inv_1}
-  a21oi_nand {a21oi_0 nand2_0}
+# Pin access among the held wires. The routers of release 2.1 ran wires over the pins of the unused spares, and
+# those wires stay, so a spare pin on which no single-cut Via1 can land its Metal2 pad 0.21 um clear of every other
+# net's Metal2 is left without access (g49's inv_0 output lies under two frame clock leaves with 0.28 um between
+# them). Each pin is tried at every half track and at the centre of each of its Metal1 rectangles.
+set metal2_grid {}
+set grid_step 20000
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} continue
+      } elseif {[[$shape getTechLayer] getName] ne "Metal2"} continue
+      set box [list [$net getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      for {set gx [expr {[$shape xMin] / $grid_step}]} {$gx <= [$shape xMax] / $grid_step} {incr gx} {
+        for {set gy [expr {[$shape yMin] / $grid_step}]} {$gy <= [$shape yMax] / $grid_step} {incr gy} {
+          dict lappend metal2_grid $gx,$gy $box
+        }
+      }
+    }
+  }
+}
+set via_pads {}
+foreach name {Via1_XY Via1_YX Via1_XX Via1_YY} {
+  set via [[ord::get_db_tech] findVia $name]
+  set pads {}
+  foreach box [$via getBoxes] {
+    dict set pads [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend via_pads $pads
+}
+proc pin_rects {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x0 y0
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set rects {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "Metal1"} continue
+      switch [$inst getOrient] {
+        R0 { lappend rects [list [expr {$x0 + [$box xMin]}] [expr {$y0 + [$box yMin]}] [expr {$x0 + [$box xMax]}] [expr {$y0 + [$box yMax]}]] }
+        MX { lappend rects [list [expr {$x0 + [$box xMin]}] [expr {$y0 + $height - [$box yMax]}] [expr {$x0 + [$box xMax]}] [expr {$y0 + $height - [$box yMin]}]] }
+        default { fatal "[$inst getName]: orientation [$inst getOrient]" }
+      }
+    }
+  }
+  return $rects
+}
+proc pin_reachable {iterm} {
+  global metal2_grid grid_step via_pads
+  set own [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+  foreach rect [pin_rects $iterm] {
+    lassign $rect x1 y1 x2 y2
+    set xs [list [expr {($x1 + $x2) / 2}]]
+    for {set x [expr {($x1 / 240 + 1) * 240}]} {$x < $x2} {incr x 240} {
+      lappend xs $x
+    }
+    set ys [list [expr {($y1 + $y2) / 2}]]
+    for {set y [expr {($y1 / 105 + 1) * 105}]} {$y < $y2} {incr y 105} {
+      lappend ys $y
+    }
+    foreach x $xs {
+      foreach y $ys {
+        foreach pads $via_pads {
+          lassign [dict get $pads Metal1] a1 b1 a2 b2
+          if {$x + $a1 < $x1 || $x + $a2 > $x2 || $y + $b1 < $y1 || $y + $b2 > $y2} continue
+          lassign [dict get $pads Metal2] a1 b1 a2 b2
+          set px1 [expr {$x + $a1 - 210}]
+          set py1 [expr {$y + $b1 - 210}]
+          set px2 [expr {$x + $a2 + 210}]
+          set py2 [expr {$y + $b2 + 210}]
+          set clear 1
+          for {set gx [expr {$px1 / $grid_step}]} {$clear && $gx <= $px2 / $grid_step} {incr gx} {
+            for {set gy [expr {$py1 / $grid_step}]} {$clear && $gy <= $py2 / $grid_step} {incr gy} {
+              if {![dict exists $metal2_grid $gx,$gy]} continue
+              foreach box [dict get $metal2_grid $gx,$gy] {
+                lassign $box name bx1 by1 bx2 by2
+                if {$name ne $own && $bx1 < $px2 && $px1 < $bx2 && $by1 < $py2 && $py1 < $by2} {
+                  set clear 0
+                  break
+                }
+              }
+            }
+          }
+          if {$clear} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+set reachable {}
+proc spare_reachable {inst} {
+  global reachable
+  set name [$inst getName]
+  if {![dict exists $reachable $name]} {
+    set ok 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      if {[string match *mux2* $name] && [[$iterm getMTerm] getName] eq "A0"} continue
+      if {![pin_reachable $iterm]} {
+        puts "no access: $name/[[$iterm getMTerm] getName]"
+        set ok 0
+        break
+      }
+    }
+    dict set reachable $name $ok
+  }
+  return [dict get $reachable $name]
+}
+
+# Cells of a group by role, fastest first. A NOR2 is a nor2 or the a21oi with its AND inputs joined on the
+# pattern (the data on B1); an inverter is an inv, or a nand2 or o21ai with all inputs joined. The group's pattern
+# is its mux2 (bit_index[0] while held is high), or a nand2 and an inverter where the mux2 is blocked. No role takes
+# a tie, because a tie net that gains a pin must be routed again among the held wires, where the pins of the
+# unused spares beside it left the router stuck, while a tie net that only loses pins keeps its wires. The mux2 is
+# no OR here, since without a tie it takes the data on its select (0.87 ns more on lane 5 at the slow corner).
+# Spares whose pins an earlier attempt could not reach among the held wires are left out.
+set nor_cells {nor2_0 nor2_1 a21oi_0}
+set inverter_cells {inv_0 inv_1 nand2_0 nand2_1 o21ai_0}
+set blocked {}
+if {[file exists $eco_dir/blocked_spares.txt]} {
+  set input [open $eco_dir/blocked_spares.txt]
+  foreach name [split [string trim [read $input]] \n] {
+    dict set blocked $name 1
+  }
+  close $input
+  puts "left out, without access in an earlier attempt: [lsort [dict keys $blocked]]"
+}
+proc free_cells {group kinds} {
+  global groups blocked
+  set free {}
+  foreach kind $kinds {
+    if {[dict exists $groups $group $kind] && ![dict exists $blocked [[dict get $groups $group $kind] getName]] &&
+        [spare_reachable [dict get $groups $group $kind]]} {
+      lappend free $kind
+    }
+  }
+  return $free
+}
+# the group's cells for its pattern and its ORs: {and_cells or_pairs}
+proc group_plan {group} {
+  global nor_cells inverter_cells
+  set nors [free_cells $group $nor_cells]
+  set inverters [free_cells $group $inverter_cells]
+  if {[llength [free_cells $group mux2_0]] > 0} {
+    set and_cells mux2_0
+  } else {
+    set nands [free_cells $group {nand2_0 nand2_1}]
+    if {[llength $nands] == 0} {
+      return {{} {}}
+    }
+    set nand [lindex $nands 0]
+    set inverters [lsearch -all -inline -not $inverters $nand]
+    if {[llength $inverters] == 0} {
+      return {{} {}}
+    }
+    set and_cells [list $nand [lindex $inverters end]]
+    set inverters [lrange $inverters 0 end-1]
+  }
+  set pairs [lmap nor $nors inverter [lrange $inverters 0 [expr {[llength $nors] - 1}]] {
+    if {$nor eq "" || $inverter eq ""} continue
+    list $nor $inverter
+  }]
+  return [list $and_cells $pairs]
 }
 
 # Lane to group, by trial: each lane is wired through the NOR2 and inverter of each of the six groups nearest its
@@ -214,13 +384,18 @@ proc trial {lane group} {
   global lanes groups block
   set sink [dict get $lanes $lane sink]
   set data [dict get $lanes $lane net]
-  set nor [dict get $groups $group nor2_0]
-  set inverter [dict get $groups $group inv_0]
-  set ties [list [[$nor findITerm A] getNet] [[$inverter findITerm A] getNet]]
+  lassign [lindex [group_plan $group] 1 0] nor inverter
+  if {$nor eq ""} {
+    return ""
+  }
+  set nor [dict get $groups $group $nor]
+  set inverter [dict get $groups $group $inverter]
+  set input [expr {[string match *a21oi* [$nor getName]] ? "B1" : "A"}]
+  set ties [list [[$nor findITerm $input] getNet] [[$inverter findITerm A] getNet]]
   set middle [odb::dbNet_create $block eco2_trial_middle]
   set output [odb::dbNet_create $block eco2_trial_output]
   reconnect $sink $output
-  reconnect [$nor findITerm A] $data
+  reconnect [$nor findITerm $input] $data
   reconnect [$nor findITerm Y] $middle
   reconnect [$inverter findITerm A] $middle
   reconnect [$inverter findITerm Y] $output
@@ -228,7 +403,7 @@ proc trial {lane group} {
   reconnect [$inverter findITerm Y] ""
   reconnect [$nor findITerm Y] ""
   reconnect [$inverter findITerm A] [lindex $ties 1]
-  reconnect [$nor findITerm A] [lindex $ties 0]
+  reconnect [$nor findITerm $input] [lindex $ties 0]
   reconnect $sink $data
   odb::dbNet_destroy $middle
   odb::dbNet_destroy $output
@@ -245,7 +420,9 @@ dict for {lane info} $lanes {
     list $group [distance [group_centre $group] [dict get $info target]] }]]
   foreach entry [lrange $nearest 0 5] {
     lassign $entry group d
-    set need [expr {$base - [trial $lane $group]}]
+    set slack [trial $lane $group]
+    if {$slack eq ""} continue
+    set need [expr {$base - $slack}]
     dict set needs $lane $group $need
     puts [format "%4d  g%s   %11.1f  %+7.3f  %+9.3f" $lane $group [microns $d] $need [expr {[dict get $room $lane] - $need}]]
   }
@@ -261,7 +438,8 @@ while {[llength $waiting] > 0} {
   foreach lane $waiting {
     set best ""
     dict for {group need} [dict get $needs $lane] {
-      if {[dict exists $members $group] && [llength [dict get $members $group]] >= [dict size $forms]} continue
+      set capacity [llength [lindex [group_plan $group] 1]]
+      if {[dict exists $members $group] && [llength [dict get $members $group]] >= $capacity} continue
       set margin [expr {[dict get $room $lane] - $need}]
       if {$best eq "" || $margin > [lindex $best 1]} {
         set best [list $group $margin]
@@ -359,7 +537,7 @@ foreach group [lsort [dict keys $members]] {
   }
 }
 set best ""
-foreach cell {flop_0 flop_1} {
+foreach cell [free_cells $held_group {flop_0 flop_1}] {
   set flop [spare $held_group $cell]
   set d [lindex [tap clock $clock_branches [centre_of $flop]] 1]
   if {$best eq "" || $d < [lindex $best 1]} {
@@ -415,6 +593,16 @@ proc use {cell function {tied ""}} {
   lappend used [concat [list [$cell getName]] $function [expr {$tied eq "" ? "" : "tied=[join $tied ,]"}]]
 }
 
+# an inv, or a nand2 or o21ai with every input joined
+proc invert {cell input output} {
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} {
+      attach $cell [[$iterm getMTerm] getName] $input
+    }
+  }
+  attach $cell Y $output
+}
+
 set held_net [new_net eco2_held]
 foreach {pin what branches} [list CLK clock $clock_branches RESET_B reset $reset_branches] {
   set found [tap $what $branches [centre_of $held]]
@@ -454,21 +642,34 @@ attach $held Q $held_net
 use $held "held, the frame hold on the frame register's clock and reset"
 
 dict for {group list} $members {
-  set and [spare $group mux2_0]
+  lassign [group_plan $group] and_cells pairs
   set pattern [new_net eco2_pattern_g$group]
-  attach $and S $held_net
-  set found [tap bit_index0 $bit_branches [centre_of $and]]
+  set found [tap bit_index0 $bit_branches [group_centre $group]]
   if {$found eq ""} {
     fatal "bit_index\[0\]: no branch with room"
   }
-  attach $and A1 [lindex $found 0]
-  attach $and X $pattern
-  use $and "pattern of g$group, held AND bit_index\[0\] (A0 stays on its low tie)" A0
+  if {$and_cells eq "mux2_0"} {
+    set and [spare $group mux2_0]
+    attach $and S $held_net
+    attach $and A1 [lindex $found 0]
+    attach $and X $pattern
+    use $and "pattern of g$group, held AND bit_index\[0\] (A0 stays on its low tie)" A0
+  } else {
+    lassign $and_cells nand inverter
+    set nand [spare $group $nand]
+    set inverter [spare $group $inverter]
+    set middle [new_net eco2_pattern_g${group}_n]
+    attach $nand A $held_net
+    attach $nand B [lindex $found 0]
+    attach $nand Y $middle
+    invert $inverter $middle $pattern
+    use $nand "pattern of g$group, held NAND bit_index\[0\]"
+    use $inverter "pattern of g$group, inverter"
+  }
 
   set order [lsort -real -index 1 [lmap lane $list {
     list $lane [expr {[dict get $room $lane] - [dict get $needs $lane $group]}] }]]
-  set free [dict keys $forms]
-  foreach entry $order form [lrange $free 0 [expr {[llength $order] - 1}]] {
+  foreach entry $order pair [lrange $pairs 0 [expr {[llength $order] - 1}]] {
     set lane [lindex $entry 0]
     set sink [dict get $lanes $lane sink]
     set data [dict get $lanes $lane net]
@@ -476,36 +677,25 @@ dict for {group list} $members {
     $sink disconnect
     $sink connect $output
     dict set changed [$data getName] $data
-    lassign [dict get $forms $form] first second
-    set first [spare $group $first]
-    set second [expr {$second eq "" ? "" : [spare $group $second]}]
-    set function "lane $lane OR"
-    switch $form {
-      nor_inverter_0 - nor_inverter_1 {
-        set middle [new_net eco2_lane${lane}_nor]
-        attach $first A $data
-        attach $first B $pattern
-        attach $first Y $middle
-        attach $second A $middle
-        attach $second Y $output
-        use $first "$function, NOR2"
-        use $second "$function, inverter"
-      }
-      a21oi_nand {
-        set middle [new_net eco2_lane${lane}_nor]
-        attach $first B1 $data
-        attach $first A1 $pattern
-        attach $first A2 $pattern
-        attach $first Y $middle
-        attach $second A $middle
-        attach $second B $middle
-        attach $second Y $output
-        use $first "$function, a21oi with A1 and A2 joined as NOR2"
-        use $second "$function, NAND2 with its inputs joined as inverter"
-      }
+    lassign $pair nor inverter
+    set nor [spare $group $nor]
+    set inverter [spare $group $inverter]
+    set middle [new_net eco2_lane${lane}_nor]
+    if {[string match *a21oi* [$nor getName]]} {
+      attach $nor B1 $data
+      attach $nor A1 $pattern
+      attach $nor A2 $pattern
+      use $nor "lane $lane OR, a21oi with A1 and A2 joined as NOR2"
+    } else {
+      attach $nor A $data
+      attach $nor B $pattern
+      use $nor "lane $lane OR, NOR2"
     }
+    attach $nor Y $middle
+    invert $inverter $middle $output
+    use $inverter "lane $lane OR, inverter"
     dict set changed [$output getName] $output
-    puts "lane $lane: $form in g$group, [$data getName] -> [$output getName] -> [[$sink getInst] getName]/[[$sink getMTerm] getName]"
+    puts "lane $lane: [$nor getName] and [$inverter getName], [$data getName] -> [$output getName] -> [[$sink getInst] getName]/[[$sink getMTerm] getName]"
   }
 }
 
@@ -525,7 +715,7 @@ if {[llength $overloaded] > 0} {
 # Timing room (DR-33): the change may take from each lane no more than its room. The need is the drop of the
 # lane's estimated slack, which the estimate of both states shares.
 set after [lane_setup]
-set blocked {}
+set short_lanes {}
 puts "lane  before ns  after ns  need ns  room ns  worst start after"
 for {set lane 0} {$lane < 8} {incr lane} {
   lassign [lindex $before $lane] slack_before
@@ -534,11 +724,11 @@ for {set lane 0} {$lane < 8} {incr lane} {
   puts [format "%4d  %+9.3f  %+8.3f  %+7.3f  %+7.3f  %s" $lane $slack_before $slack_after $need \
     [dict get $room $lane] $start]
   if {$need > [dict get $room $lane]} {
-    lappend blocked $lane
+    lappend short_lanes $lane
   }
 }
-if {[llength $blocked] > 0} {
-  fatal "lanes $blocked have less room than the OR and its wires need: the change needs a base-layer revision"
+if {[llength $short_lanes] > 0} {
+  fatal "lanes $short_lanes have less room than the OR and its wires need: the change needs a base-layer revision"
 }
 
 # Tie nets that lost pins keep the rest of their wires; every other changed net loses its wires, to be routed

@@ -69,11 +69,11 @@ puts "held $held nets as $boxes special shapes, routing [dict size $changed] net
 set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
-pin_access -min_access_points 8
+pin_access
 global_route -congestion_report_file $eco_dir/reports/5_eco2_congestion.rpt -verbose
 # a diode is a new cell, so antennas are repaired by jumpers alone
 repair_antennas -jumper_only
-detailed_route -output_drc $eco_dir/reports/5_eco2_drc.rpt -verbose 1 -droute_end_iter 16 -min_access_points 8
+detailed_route -output_drc $eco_dir/reports/5_eco2_drc.rpt -verbose 1 -droute_end_iter 16
 set report [open $eco_dir/reports/5_eco2_drc.rpt]
 set text [read $report]
 close $report
@@ -81,8 +81,30 @@ set markers [regexp -all -line {^\s*violation type} $text]
 if {$markers == 0 && [string trim $text] ne ""} {
   fatal "cannot read reports/5_eco2_drc.rpt"
 }
+# A violation at a spare's pin that the held wires leave without access cannot be mended by the router, so the
+# spare is named for the next attempt of the change to leave out.
 if {$markers > 0} {
-  fatal "$markers routing violations left, in reports/5_eco2_drc.rpt"
+  set blocked {}
+  foreach {- nets x1 y1 x2 y2 layer} [regexp -all -inline \
+    {srcs:([^\n]*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $text] {
+    foreach name [regexp -all -inline {net:\S+} $nets] {
+      set name [string range $name 4 end]
+      if {![dict exists $changed $name]} continue
+      set net [dict get $changed $name]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set box [$iterm getBBox]
+        if {[string match spare_g* [$inst getName]] && [$box xMin] <= [dbu $x2] + 1000 && [dbu $x1] - 1000 <= [$box xMax] &&
+            [$box yMin] <= [dbu $y2] + 1000 && [dbu $y1] - 1000 <= [$box yMax]} {
+          dict set blocked [$inst getName] 1
+        }
+      }
+    }
+  }
+  set output [open $eco_dir/eco2_blocked.txt w]
+  puts $output [join [lsort [dict keys $blocked]] \n]
+  close $output
+  fatal "$markers routing violations left, in reports/5_eco2_drc.rpt, at the pins of [lsort [dict keys $blocked]]"
 }
 set violations [check_antennas -report_file $eco_dir/reports/5_eco2_antennas.rpt]
 puts "antenna violations after routing: $violations"
