@@ -157,6 +157,150 @@ TopMetal and Activ fill and any coupling between nets through a floating
 fill shape, and the guard covers the clock network that the timer
 reports, not the divider wires of ``up_clk`` in func.
 
+Clock insertion and lane skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own clock check of r29 puts the latest ``rx_clk`` register 3.370 ns
+after the pad and the ten lane capture registers 0.260 ns apart, where
+r26 read 3.113 and 0.083 ns. To find the cause, commit e3438a5 was built
+again from an empty build folder up to ``6_final`` with ``THREADS=4``,
+and commit 89a0f13 once more from an empty folder. Both builds gave all
+35 stage digests of the run records of r26 and r29, so the databases
+below are those of the two release runs, and the clock check of e3438a5
+gave r26's released figures again. Every row was read with
+``scripts/check_clocks.tcl`` of 89a0f13 at the slow corner, with the
+parasitics the row names.
+
+.. list-table:: rx_clk insertion from the pad and lane capture skew (ns)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage and parasitics
+     - Release 2.0 (r26)
+     - Release 2.1 (r29)
+   * - ``4_cts``, wires estimated from placement
+     - 3.054, 0.237
+     - 3.050, 0.376
+   * - ``5_route``, capacitance as extracted
+     - 3.208, 0.080
+     - 3.207, 0.231
+   * - ``5_route``, sign-off's slow capacitance
+     - 3.344, 0.095
+     - 3.327, 0.250
+   * - ``5_eco_electrical``, sign-off's slow capacitance
+     - 3.185, 0.092
+     - 3.295, 0.259
+   * - ``5_hold_1``, sign-off's slow capacitance
+     - 3.237, 0.092
+     - 3.369, 0.259
+   * - ``6_final``, capacitance as extracted (release 2.0's reading)
+     - 3.113, 0.083
+     - 3.263, 0.240
+   * - ``6_final``, sign-off's slow capacitance (release 2.1's reading)
+     - 3.250, 0.092
+     - 3.370, 0.260
+
+Part of the rise is the reading. At e3438a5 the check took the flow's
+extraction as it was for the slow corner. Since commit 0936187 it reads
+the slow copy, whose capacitance unit is sign-off's 1.12 pF, and the cut
+resistances and process corner of that commit gave the same SPEF as
+before on r29's ``5_route``, so the unit is the whole difference. On one
+final database the new reading adds 0.137 ns to r26 and 0.107 ns to r29.
+Read alike, release 2.1 is later by 0.150 ns (as extracted) or 0.120 ns
+(sign-off's capacitance), and its lane capture registers are 0.157 or
+0.168 ns further apart. Of the 0.257 ns between the release figures,
+0.107 ns is therefore the reading and 0.150 ns the tree.
+
+The tree part starts at the clock stage, in the lane skew alone. Both
+releases build the ``rx_ao`` branch alike, 48 buffers in three levels.
+The low lanes hang on one level-2 buffer in the west strip (lanes 0 to 4
+in r29, 0 to 5 in r26), and the others on two level-2 buffers in
+channel bands of the SRAM column, each driving about 1 mm of wire back
+to the strip. The flow does not balance the lane capture registers as a
+group. Its skew step delays a branch whose first register arrives more
+than 0.55 ns before the latest ``rx_clk`` register, and in both releases
+the low lanes' branch stood at that edge. The clock stage was run again
+on each placement and stopped just before the step:
+
+.. list-table:: rx_clk skew step of the clock stage, slow corner, wires estimated from placement
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 2.0 (r26)
+     - Release 2.1 (r29)
+   * - Latest ``rx_clk`` register from the source (ns)
+     - 3.358, lane 9's ``quiet_count[3]``
+     - 3.317, lane 8's ``quiet_count[2]``
+   * - Lower edge of the 0.55 ns window (ns)
+     - 2.808
+     - 2.767
+   * - First register of the low lanes' branch (ns)
+     - 2.801
+     - 2.793
+   * - Delay cell on that branch
+     - one ``sg13g2_buf_2``, 0.25 ns
+     - none
+   * - Lane capture skew at ``4_cts`` (ns)
+     - 0.237
+     - 0.376
+
+In r26 the branch began 7 ps below the edge and took one buffer. In r29
+it began 26 ps inside and took none, so its lanes stayed about 0.2 ns
+ahead of the others from then on. The 41 ps between the two latest
+registers come from the placement, which the spare groups changed, since
+they are placed before global placement and nothing else of the
+placement stage differs between the commits. The enable-gate move of
+commit 7bf8366 plays no part, because the clock script of e3438a5 on
+r29's placement gave the same window and branch.
+
+The insertion parts later, in the two ``rx_clk`` balancing steps after
+the ECO rounds. With the low lanes early, ``rx_clk`` spread over 0.70 ns
+on r29's routed database against 0.56 ns on r26's (``5_route``, as
+extracted), with the latest register 3.21 ns after the pad in both. The
+step in the last ECO stage then added 10 delay cells against 4, and the
+skew round ``5_hold_1`` 13 against 2. In r26 the round put its two cells
+ahead of the ``rx_ao`` gate. In r29 most went ahead of lane gates, whose
+branches hold an early SRAM write clock and also the lane's
+``write_word`` registers, the latest of ``rx_clk``, so each cell there
+lifts the latest register too. A step times its cells on the wires of
+its input, and once routed they came out slower. In ``5_hold_1`` three
+``sg13g2_buf_2`` ahead of lane 7's gate took its ``write_word[14]`` from
+3.058 to 3.370 ns after the pad, while the round had reckoned no register
+later than 3.292 ns. That register is release 2.1's latest at sign-off.
+The same round, run again on r29's ``5_eco_electrical`` with the
+capacitance as extracted, also added 13 cells and gave the same figures,
+so the new reading does not drive the steps.
+
+The spare groups did not push the tree aside. On ``5_route`` both
+``rx_clk`` networks hold 699 cells, on 63.3 and 62.6 mm of routed wire,
+and every ``rx_ao`` buffer of r29 stands within 33 um of the centre of
+its loads (106 um at most in r26). The path from the pad is the same in
+both, through controller B and two buffers of the tree builder at x 660
+and 1,000 um in the SRAM column back to the ``rx_ao`` gate at the west
+edge, 0.73 ns from the switch's output to the gate. The lane gates and
+their delay cells stand in the channel bands where r26 has them, in r29
+within 100 um of the middle spare group of their band. At ``6_final``
+r29's network has 17 cells more than r26's, 16 of them delay cells (55
+against 39).
+
+Release 2.2 changes metal layers only, so it keeps this tree, with
+0.130 ns of room to the insertion limit and 0.240 ns to the lane limit
+at sign-off's reading. A later base-layer revision would give the ten
+lane capture registers an ``rx_ao`` branch of their own in the west
+strip, balanced among themselves, as the specification states for them
+under Clock placement and neither release builds, so that their skew no
+longer turns on where the domain's window edge falls. It would also keep
+the balancing steps after routing from lifting the latest register, for
+instance by timing each cell placed ahead of a gate on extracted wires
+before the next goes in, and taking back one that overshoots. Neither
+change was tried. Clock figures from before and after commit 0936187
+compare only when read with one extraction, as in the first table.
+
+Setup and hold on the rebuilt databases were not looked at, nor any
+mode but func or any corner but slow. The sign-off command's clock
+figures were not read.
+
 Release 2.0
 -----------
 
