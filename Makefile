@@ -317,7 +317,7 @@ layout-image: place
 	cp $(REPORTS)/3_place.png doc/layout_place.png
 
 layout-image-final: finish
-	klayout -zz -r flow/lib/gds_image.py -rd input=$(BUILD_DIR)/6_final.gds -rd output=doc/layout_final.png -rd size=1000
+	klayout -zz -r flow/lib/gds_image.py -rd input=$(BUILD_DIR)/6_final.gds -rd output=doc/layout_release_2_1.png -rd size=1000
 
 # The metal fill of the GDS is not in the database that sign-off extracts. This bound adds it to a copy of the
 # final database as grounded wires, extracts and times every mode at the slow and fast corners, and fails if a
