@@ -370,5 +370,14 @@ check-controllers:
 check-reset-x:
 	$(call own_check,check_reset_x,scripts/check_reset_x.sh)
 
+# The spare check after release 2.2's metal-only change: the spares in ECO_DIR's list must be wired in and every
+# other spare still tied. ECO_DB is the database of the change.
+ECO_DIR ?= build/$(DESIGN)_eco2
+ECO_DB ?= $(ECO_DIR)/5_eco2_change.odb
+.PHONY: check-spares-eco2
+check-spares-eco2: REPORTS := $(ECO_DIR)/reports
+check-spares-eco2:
+	$(call own_check,check_spares_eco2,env USED_SPARES=$(ECO_DIR)/eco2_spares.txt DATABASE=$(ECO_DB) openroad -no_init -exit scripts/check_spares.tcl)
+
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status

@@ -47,12 +47,27 @@ proc tie_net {group kind index} {
   return [expr {$kind eq "tielo" ? "spare_g${group}_low_$index" : "spare_g${group}_high_$index"}]
 }
 
+proc loads_on {net driver} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm getIoType] eq "INPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 try {
-  set stage [newest_stage 3_place]
-  read_db $build_dir/$stage.odb
+  if {[info exists ::env(DATABASE)] && $::env(DATABASE) ne ""} {
+    read_db $::env(DATABASE)
+    puts "database $::env(DATABASE)"
+  } else {
+    set stage [newest_stage 3_place]
+    read_db $build_dir/$stage.odb
+    puts "database $build_dir/$stage.odb ([stage_remark $stage])"
+  }
   set block [ord::get_db_block]
   set per_micron [expr {double([$block getDbUnitsPerMicron])}]
-  puts "database $build_dir/$stage.odb ([stage_remark $stage])"
 
   # spares by group
   set spares {}
@@ -75,6 +90,52 @@ try {
   result [expr {[llength $unparsed] == 0}] "names" [expr {[llength $unparsed] == 0 ? \
     "[llength $spares] spare cells named spare_gNN_KIND_I" : "[llength $unparsed] cells named spare_* off the pattern, [some $unparsed]"}]
 
+  # After a metal-only change, USED_SPARES names the list of wired spares, one a line: the cell, what it does,
+  # and last, tied=PIN,... for inputs that stay on a tie net of the cell's group.
+  set used [dict create]
+  set eco [expr {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""}]
+  if {$eco} {
+    set spare_kinds [dict create]
+    foreach entry $spares {
+      dict set spare_kinds [[lindex $entry 0] getName] [lindex $entry 2]
+    }
+    set input [open $::env(USED_SPARES)]
+    set lines [split [read $input] \n]
+    close $input
+    set list_problems {}
+    set number 0
+    foreach line $lines {
+      incr number
+      if {[string trim $line] eq ""} continue
+      regexp {\S+} $line name
+      set tied {}
+      if {[regexp {\stied=(\S*)\s*$} $line -> pins]} {
+        set tied [split $pins ,]
+      }
+      if {![dict exists $spare_kinds $name]} {
+        lappend list_problems "line $number names no spare cell ($name)"
+      } elseif {[dict get $spare_kinds $name] in {tielo tiehi}} {
+        lappend list_problems "line $number names the tie $name"
+      } elseif {[dict exists $used $name]} {
+        lappend list_problems "line $number names $name again"
+      } else {
+        set inst [$block findInst $name]
+        foreach pin $tied {
+          set iterm [$inst findITerm $pin]
+          if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+            lappend list_problems "line $number: $name has no input $pin"
+          }
+        }
+        dict set used $name $tied
+      }
+    }
+    if {[dict size $used] == 0 && [llength $list_problems] == 0} {
+      lappend list_problems "no spare listed"
+    }
+    result [expr {[llength $list_problems] == 0}] "used list" [expr {[llength $list_problems] == 0 ? \
+      "[dict size $used] spare cells listed in $::env(USED_SPARES)" : "[faults $list_problems] in $::env(USED_SPARES), [some $list_problems]"}]
+  }
+
   # kinds and masters
   set expected [dict create]
   set header [format "%-8s" group]
@@ -85,6 +146,7 @@ try {
   puts ""
   puts "$header  result"
   set complete {}
+  set partly_used {}
   set group_problems {}
   foreach group [lsort [dict keys $members]] {
     set counts [dict create]
@@ -115,7 +177,14 @@ try {
       }
     }
     set problems [lsort -unique $problems]
-    if {[llength $problems] == 0} {
+    set taken [lsort [lmap entry [dict get $members $group] {
+      if {![dict exists $used [[lindex $entry 2] getName]]} continue
+      string cat [lindex $entry 0] _ [lindex $entry 1]
+    }]]
+    if {[llength $problems] == 0 && [llength $taken] > 0} {
+      lappend partly_used $group
+      puts "$row  used [join $taken {, }]"
+    } elseif {[llength $problems] == 0} {
       lappend complete $group
       puts "$row  complete"
     } else {
@@ -129,8 +198,12 @@ try {
   }
   puts $row
   puts ""
+  set whole "[llength $complete] complete groups"
+  if {$eco} {
+    append whole ", [llength $partly_used] with used cells"
+  }
   result [expr {[llength $group_problems] == 0 && [dict size $members] > 0}] "groups" \
-    [expr {[llength $group_problems] == 0 ? "[llength $complete] complete groups" : \
+    [expr {[llength $group_problems] == 0 ? $whole : \
     "[llength $group_problems] of [dict size $members] groups incomplete, [join [lrange $group_problems 0 2] {; }]"}]
 
   # centres of the complete groups, the centroid of their cell boxes
@@ -193,10 +266,15 @@ try {
       set worst_group $nearest_group
     }
   }
+  # A change uses up the groups it draws from, and no metal-only change can bring them back, so the reach that is
+  # left is shown and not held to the limit.
   if {[llength $centres] == 0} {
     result 0 "reach" "no complete group for the $cells standard cells"
   } elseif {$cells == 0} {
     result 0 "reach" "no standard cells"
+  } elseif {$eco} {
+    puts [format "NOTE  %-20s %s" reach [format "%d of %d standard cells over %.0f um from every complete group, farthest %.1f um from g%s at %s" \
+      $beyond $cells $reach_um $worst $worst_group [string map {\\ ""} $worst_cell]]]
   } else {
     set worst_text [format "%.1f um from g%s at %s" $worst $worst_group [string map {\\ ""} $worst_cell]]
     result [expr {$beyond == 0}] "reach" [expr {$beyond == 0 ? \
@@ -254,7 +332,7 @@ try {
   set output_problems {}
   foreach entry $spares {
     lassign $entry inst group kind index
-    if {$kind in {tielo tiehi}} continue
+    if {$kind in {tielo tiehi} || [dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
       set net [$iterm getNet]
@@ -279,12 +357,50 @@ try {
   result [expr {[llength $output_problems] == 0}] "outputs" [expr {[llength $output_problems] == 0 ? \
     "no spare output on a net" : "[llength $output_problems] on nets, [some $output_problems]"}]
 
+  # used spares wired in: inputs off the tie nets but for those listed as tied, an output with a load
+  if {$eco} {
+    set used_problems {}
+    set kept_tied 0
+    foreach entry $spares {
+      lassign $entry inst group kind index
+      set name [$inst getName]
+      if {![dict exists $used $name]} continue
+      set driving 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        set on_tie [expr {$net ne "NULL" && [regexp {^spare_g\d\d_(low|high)_\d+$} [$net getName]]}]
+        if {[$iterm getIoType] eq "INPUT"} {
+          if {$net eq "NULL"} {
+            lappend used_problems "$name/$pin open"
+          } elseif {$pin in [dict get $used $name]} {
+            incr kept_tied
+            if {!$on_tie || ![string match spare_g${group}_* [$net getName]]} {
+              lappend used_problems "$name/$pin listed as tied, on [$net getName]"
+            }
+          } elseif {$on_tie} {
+            lappend used_problems "$name/$pin still on [$net getName]"
+          }
+        } elseif {$net ne "NULL" && [loads_on $net $iterm] > 0} {
+          incr driving
+        }
+      }
+      if {$driving == 0} {
+        lappend used_problems "$name drives no load"
+      }
+    }
+    result [expr {[llength $used_problems] == 0}] "used" [expr {[llength $used_problems] == 0 ? \
+      "[dict size $used] listed spares wired in, each driving a load, tied inputs as listed: $kept_tied" : \
+      "[faults $used_problems], [some $used_problems]"}]
+  }
+
   # flops off the trees and chains
   set flops 0
   set flop_problems {}
   foreach entry $spares {
     lassign $entry inst group kind index
-    if {$kind ne "flop"} continue
+    if {$kind ne "flop" || [dict exists $used [$inst getName]]} continue
     incr flops
     set name [$inst getName]
     set master [[$inst getMaster] getName]
