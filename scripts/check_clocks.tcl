@@ -62,8 +62,11 @@ try {
   foreach pin $sink_pins {
     set name [get_full_name $pin]
     set clocks [get_property $pin clocks]
-    # Spare flops have CLK tied low, so they stand off every tree and are not sinks.
-    if {[llength $clocks] == 0 && [string match {spare_g*_flop_*} [get_full_name [get_cells -of_objects $pin]]]} {
+    # A spare flop whose CLK is on its group's tie net stands off every tree and is not a sink. Once a metal-only
+    # change wires it in, it is judged like any register.
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $clocks] == 0 && [string match {spare_g*_flop_*} [get_full_name [get_cells -of_objects $pin]]] &&
+        $net ne "" && [regexp {^spare_g\d\d_(low|high)_\d+$} [get_full_name $net]]} {
       incr spare_flops
       continue
     }

@@ -386,7 +386,8 @@ result [expr {$supply_ok && [llength $abutting] == 0}] "supply pads" \
   "[join $supply_detail {, }] (vdd vss iovdd iovss); [expr {[llength $abutting] == 0 ? {a filler beside every supply pad} : "abutting: $abutting"}]"
 
 # scan
-# Spare flops stay plain: their clock is tied low until a metal-only change wires them in.
+# Spare flops stay plain: their clock is tied low until a metal-only change wires them in, and from then on they
+# count as plain flops.
 set plain {}
 set scan 0
 set spare_flops 0
@@ -397,7 +398,10 @@ foreach inst [$block getInsts] {
     incr scan
     continue
   }
-  if {[string match spare_g*_flop_* [$inst getName]]} {
+  set clock [$inst findITerm CLK]
+  set net [expr {$clock eq "NULL" ? "NULL" : [$clock getNet]}]
+  if {[string match spare_g*_flop_* [$inst getName]] && $net ne "NULL" &&
+      [regexp {^spare_g\d\d_(low|high)_\d+$} [$net getName]]} {
     incr spare_flops
     continue
   }

@@ -90,8 +90,11 @@ try {
   set spare_flops {}
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    # Spare flops have CLK tied low, so no clock branch reaches them and they are summed apart.
-    if {[string match {spare_g*_flop_*} [[$iterm getInst] getName]]} {
+    # A spare flop with CLK on its group's tie net is reached by no clock branch and is summed apart; a wired-in
+    # one is listed like any register.
+    set net [$iterm getNet]
+    if {[string match {spare_g*_flop_*} [[$iterm getInst] getName]] && $net ne "NULL" &&
+        [regexp {^spare_g\d\d_(low|high)_\d+$} [$net getName]]} {
       lappend spare_flops [[$iterm getInst] getName]
       continue
     }
