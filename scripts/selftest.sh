@@ -44,6 +44,16 @@ if [ -f "$good" ]; then
         expect_failure check_floorplan_scan_out "FAIL  scan_out gating" \
             env PLACE_DB=$work/ungated.odb openroad -no_init -exit scripts/check_floorplan.tcl
     fi
+    # floorplan check on a placed database with a spare flop wired in on frame_hold_reg's clock, a plain flop now
+    GOOD_DB=$good BAD_DB=$work/wired_place.odb USED_LIST=$work/wired_place.txt openroad -no_init -exit tests/faults/wire_spares.tcl \
+        > "$work/wire_place.log" 2>&1
+    if ! grep -q "^wiring" "$work/wire_place.log" || [ ! -f "$work/wired_place.odb" ]; then
+        echo "FAIL  check_floorplan_spare_flop: the wired spare flop could not be planted, see $work/wire_place.log"
+        failed=$((failed + 1))
+    else
+        expect_failure check_floorplan_spare_flop "^FAIL  scan flops .*plain flops, such as spare_g" \
+            env PLACE_DB=$work/wired_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+    fi
 else
     echo "FAIL  check_floorplan: no placed database at $good"
     failed=$((failed + 1))
@@ -142,6 +152,20 @@ else
         env BUILD_DIR=$work/late_clock STAGE=$late_stage openroad -no_init -exit scripts/check_clocks.tcl
 fi
 
+# clock check on a database whose spare flop is clocked by frame_hold, off its tie net and off every clock
+mkdir -p "$work/unclocked_spare"
+if [ -n "$newest" ]; then
+    GOOD_DB=$build/$newest.odb BAD_DB=$work/unclocked_spare/$late_stage.odb openroad -no_init -exit \
+        tests/faults/unclock_spare_flop.tcl > "$work/unclock_spare_flop.log" 2>&1
+fi
+if [ -z "$newest" ] || ! grep -q "^clocking" "$work/unclock_spare_flop.log" || [ ! -f "$work/unclocked_spare/$late_stage.odb" ]; then
+    echo "FAIL  check_clocks_spare_flop: the fault could not be planted in ${newest:-no database}, see $work/unclock_spare_flop.log"
+    failed=$((failed + 1))
+else
+    expect_failure check_clocks_spare_flop "sinks without exactly one clock: spare_g00_flop_0/CLK" \
+        env BUILD_DIR=$work/unclocked_spare STAGE=$late_stage openroad -no_init -exit scripts/check_clocks.tcl
+fi
+
 # spare check on a database without the spare group whose loss leaves a cell farthest from the other groups
 mkdir -p "$work/lost_spares"
 if [ -n "$newest" ]; then
@@ -154,6 +178,31 @@ if [ -z "$newest" ] || ! grep -q "^removing" "$work/drop_spare_group.log" || [ !
 else
     expect_failure check_spares "^FAIL  reach" \
         env BUILD_DIR=$work/lost_spares STAGE=$newest openroad -no_init -exit scripts/check_spares.tcl
+fi
+
+# Spare check after a metal-only change: a flop, a mux2 and a buf_4 of one group wired in and listed. The check
+# must pass with that list, and fail with a tied spare added to it or with the wired buf_4 left out of it.
+wired=$work/wired_spares
+mkdir -p "$wired"
+if [ -n "$newest" ]; then
+    GOOD_DB=$build/$newest.odb BAD_DB=$wired/$newest.odb USED_LIST=$wired/used.txt openroad -no_init -exit \
+        tests/faults/wire_spares.tcl > "$work/wire_spares.log" 2>&1
+fi
+group=$(sed -n 's/^spare_g\([0-9][0-9]\)_flop_0 .*/\1/p' "$wired/used.txt" 2> /dev/null)
+if [ -z "$newest" ] || ! grep -q "^wiring" "$work/wire_spares.log" || [ ! -f "$wired/$newest.odb" ] || [ -z "$group" ]; then
+    echo "FAIL  check_spares_eco: the change could not be planted in ${newest:-no database}, see $work/wire_spares.log"
+    failed=$((failed + 1))
+elif ! BUILD_DIR=$wired STAGE=$newest USED_SPARES=$wired/used.txt openroad -no_init -exit scripts/check_spares.tcl \
+        > "$work/check_spares_eco_good.log" 2>&1; then
+    echo "FAIL  check_spares_eco: fails on the planted change with its own list, see $work/check_spares_eco_good.log"
+    failed=$((failed + 1))
+else
+    { cat "$wired/used.txt"; echo "spare_g${group}_inv_0 listed, left on its tie"; } > "$wired/listed_tied.txt"
+    grep -v "^spare_g${group}_buf_0 " "$wired/used.txt" > "$wired/unlisted.txt"
+    expect_failure check_spares_listed_tied "^FAIL  used .*spare_g${group}_inv_0/A still on spare_g${group}_low_" \
+        env BUILD_DIR=$wired STAGE=$newest USED_SPARES=$wired/listed_tied.txt openroad -no_init -exit scripts/check_spares.tcl
+    expect_failure check_spares_unlisted "^FAIL  outputs .*spare_g${group}_buf_0/X" \
+        env BUILD_DIR=$wired STAGE=$newest USED_SPARES=$wired/unlisted.txt openroad -no_init -exit scripts/check_spares.tcl
 fi
 
 # routing layer check on a routed database with one TopMetal1 segment added
