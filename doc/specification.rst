@@ -733,9 +733,11 @@ a metal-only change relies on. Gates, ties and tie nets are
 ``dont_touch``, so that tie repair, buffering and buffer removal leave
 them alone. The flops are not, because a ``dont_touch`` flop stops the
 tree builder. Their clock is tied low and their reset inactive, so no
-clock tree or scan chain reaches them, and the checks that report an
-unclocked register or an unconstrained endpoint pass them by the name
-pattern ``spare_g*_flop_*`` alone.
+clock tree or scan chain reaches them. The flow's endpoint check passes
+them by the name pattern ``spare_g*_flop_*``. The own clock, floorplan
+and power checks pass a spare flop only while its ``CLK`` is on a spare
+tie net, so that a flop that a metal-only change wires in is timed,
+counted as a plain flop and listed by clock branch like any register.
 
 Every standard cell must have its origin within 200 um (Manhattan) of
 the centre of a complete group, the area-weighted centroid of its
@@ -769,6 +771,15 @@ and checks the ties, loads, open outputs, flops, area, ``FIRM`` status
 and ``dont_touch``. It runs in CI on the placed database and in ``make
 signoff`` on the final one. The spares draw leakage only, and the power
 figures include it.
+
+After a metal-only change the check reads the list of used spares
+(``make check-spares-eco2``). A listed spare must have every input off
+the tie nets, except the inputs that its line names as kept tied, which
+stay on a tie net of its own group, and an output that drives a load.
+Every other spare must still be tied with its outputs open. A group with
+a used cell no longer counts as complete, and the reach over the
+complete groups that are left is reported but not held to 200 um, since
+no metal-only change can restore it.
 
 Clock placement
 ~~~~~~~~~~~~~~~
