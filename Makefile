@@ -379,5 +379,13 @@ check-spares-eco2: REPORTS := $(ECO_DIR)/reports
 check-spares-eco2:
 	$(call own_check,check_spares_eco2,env USED_SPARES=$(ECO_DIR)/eco2_spares.txt DATABASE=$(ECO_DB) openroad -no_init -exit scripts/check_spares.tcl)
 
+# Release 2.2's GDS against release 2.1's: only the metal and via layers from Metal1 to Metal5 may differ
+OLD_GDS ?= $(BUILD_DIR)/6_final.gds
+NEW_GDS ?= $(ECO_DIR)/6_final.gds
+.PHONY: compare-gds
+compare-gds:
+	@mkdir -p $(ECO_DIR)/reports
+	set -o pipefail; $(PYTHON_EXE) scripts/compare_gds.py $(OLD_GDS) $(NEW_GDS) --threads 2 | tee $(ECO_DIR)/reports/compare_gds.rpt
+
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status

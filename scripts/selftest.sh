@@ -231,6 +231,28 @@ else
     echo "NOTE  check_routing_layers: no routed database in $build, so its self-test is left to make own-checks"
 fi
 
+# GDS comparison of the final GDS with itself, which must pass, and with a copy whose standard cell nearest the
+# lower left corner has moved by one site
+gds=$build/6_final.gds
+if [ -f "$gds" ]; then
+    if ! ${PYTHON_EXE:-python3} scripts/compare_gds.py "$gds" "$gds" > "$work/compare_gds_same.log" 2>&1; then
+        echo "FAIL  compare_gds: fails on $gds against itself, see $work/compare_gds_same.log"
+        failed=$((failed + 1))
+    elif ! ${PYTHON_EXE:-python3} scripts/move_gds_cell.py "$gds" "$work/moved_cell.gds" > "$work/move_gds_cell.log" 2>&1 || \
+        ! grep -q "^moving" "$work/move_gds_cell.log"; then
+        echo "FAIL  compare_gds: the moved cell could not be planted, see $work/move_gds_cell.log"
+        failed=$((failed + 1))
+    else
+        expect_failure compare_gds "^FAIL  placements" ${PYTHON_EXE:-python3} scripts/compare_gds.py "$gds" "$work/moved_cell.gds"
+    fi
+    rm -f "$work/moved_cell.gds"
+elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
+    echo "FAIL  compare_gds: no final GDS at $gds"
+    failed=$((failed + 1))
+else
+    echo "NOTE  compare_gds: no final GDS at $gds, so its self-test is left to make signoff"
+fi
+
 # view check on a views folder with an empty func model at the fast corner, and on one whose abstract has lost the rst_n pin
 views=$build/views
 if [ -s "$views/kasos_efc.lef" ]; then
