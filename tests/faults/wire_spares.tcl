@@ -1,6 +1,4 @@
-# A metal-only change for the self-tests: the spare group nearest frame_hold_reg takes a copy of frame_hold on
-# its flop, clocked and reset like the register, a mux2 with A0 left on its tie and the buf_4 behind it, which
-# takes over one load of frame_hold. USED_LIST gets the used spares in the form of eco2_change.tcl's list.
+# a metal-only change for the self-tests, its used-spare list written to USED_LIST
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 
@@ -53,6 +51,9 @@ if {$best eq ""} {
   puts "cannot plant: no spare flops"
   exit 1
 }
+
+# The nearest group's flop copies frame_hold on the register's clock and reset, its mux2 passes frame_hold while
+# the copy is high, with A0 left on its tie, and its buf_4 takes over one load of frame_hold.
 set group [lindex $best 0]
 set flop [$block findInst spare_g${group}_flop_0]
 set mux [$block findInst spare_g${group}_mux2_0]
