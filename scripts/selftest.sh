@@ -231,8 +231,8 @@ else
     echo "NOTE  check_routing_layers: no routed database in $build, so its self-test is left to make own-checks"
 fi
 
-# GDS comparison of the final GDS with itself, which must pass, and with a copy whose standard cell nearest the
-# lower left corner has moved by one site
+# GDS comparison of the final GDS with itself, which must pass, and with a copy whose lowest standard cell has moved
+# east by one site
 gds=$build/6_final.gds
 if [ -f "$gds" ]; then
     if ! ${PYTHON_EXE:-python3} scripts/compare_gds.py "$gds" "$gds" > "$work/compare_gds_same.log" 2>&1; then
