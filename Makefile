@@ -370,6 +370,23 @@ check-controllers:
 check-reset-x:
 	$(call own_check,check_reset_x,scripts/check_reset_x.sh)
 
+# The spare check after release 2.2's metal-only change: the spares in ECO_DIR's list must be wired in and every
+# other spare still tied. ECO_DB is the database of the change.
+ECO_DIR ?= build/$(DESIGN)_eco2
+ECO_DB ?= $(ECO_DIR)/5_eco2_change.odb
+.PHONY: check-spares-eco2
+check-spares-eco2: REPORTS := $(ECO_DIR)/reports
+check-spares-eco2:
+	$(call own_check,check_spares_eco2,env USED_SPARES=$(ECO_DIR)/eco2_spares.txt DATABASE=$(ECO_DB) openroad -no_init -exit scripts/check_spares.tcl)
+
+# Release 2.2's GDS against release 2.1's: only the metal and via layers from Metal1 to Metal5 may differ
+OLD_GDS ?= $(BUILD_DIR)/6_final.gds
+NEW_GDS ?= $(ECO_DIR)/6_final.gds
+.PHONY: compare-gds
+compare-gds:
+	@mkdir -p $(ECO_DIR)/reports
+	set -o pipefail; $(PYTHON_EXE) scripts/compare_gds.py $(OLD_GDS) $(NEW_GDS) --threads 2 | tee $(ECO_DIR)/reports/compare_gds.rpt
+
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
