@@ -371,9 +371,9 @@ check-reset-x:
 	$(call own_check,check_reset_x,scripts/check_reset_x.sh)
 
 # The spare check after release 2.2's metal-only change: the spares in ECO_DIR's list must be wired in and every
-# other spare still tied. ECO_DB is the database of the change.
+# other spare still tied. ECO_DB is the final database of the change.
 ECO_DIR ?= build/$(DESIGN)_eco2
-ECO_DB ?= $(ECO_DIR)/5_eco2_change.odb
+ECO_DB ?= $(ECO_DIR)/6_final.odb
 .PHONY: check-spares-eco2
 check-spares-eco2: REPORTS := $(ECO_DIR)/reports
 check-spares-eco2:

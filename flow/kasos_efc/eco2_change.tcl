@@ -695,6 +695,7 @@ dict for {group list} $members {
     invert $inverter $middle $output
     use $inverter "lane $lane OR, inverter"
     dict set changed [$output getName] $output
+    dict set lanes $lane output $output
     puts "lane $lane: [$nor getName] and [$inverter getName], [$data getName] -> [$output getName] -> [[$sink getInst] getName]/[[$sink getMTerm] getName]"
   }
 }
@@ -714,7 +715,28 @@ if {[llength $overloaded] > 0} {
 
 # Timing room (DR-33): the change may take from each lane no more than its room. The need is the drop of the
 # lane's estimated slack, which the estimate of both states shares.
+# A lane short of room whose OR drives a long wire to its register takes its group's spare buf_4 as the driver
+# of that wire, where the group's buffer is free: a spare of one drive strength spent 0.76 ns and a 0.82 ns slew
+# on lane 5's 450 um from g49 to its register.
 set after [lane_setup]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set need [expr {[lindex $before $lane 0] - [lindex $after $lane 0]}]
+  if {$need <= [dict get $room $lane]} continue
+  set group [dict get $lanes $lane group]
+  if {[llength [free_cells $group buf_0]] == 0} continue
+  set buffer [dict get $groups $group buf_0]
+  if {[[$buffer findITerm X] getNet] ne "NULL"} continue
+  set sink [dict get $lanes $lane sink]
+  set drive [new_net eco2_lane${lane}_drive]
+  $sink disconnect
+  $sink connect $drive
+  attach $buffer A [dict get $lanes $lane output]
+  attach $buffer X $drive
+  use $buffer "lane $lane OR, buffer driving the wire to [[$sink getInst] getName]"
+  puts "lane $lane: [$buffer getName] drives [[$sink getInst] getName]/[[$sink getMTerm] getName], need [format %.3f $need] ns"
+  set after [lane_setup]
+}
+
 set short_lanes {}
 puts "lane  before ns  after ns  need ns  room ns  worst start after"
 for {set lane 0} {$lane < 8} {incr lane} {
@@ -726,6 +748,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
   if {$need > [dict get $room $lane]} {
     lappend short_lanes $lane
   }
+}
+foreach lane $short_lanes {
+  report_checks -to [get_pins "u_uplink_serializer.up_data\\\[$lane\\\]_reg/D"] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3
 }
 if {[llength $short_lanes] > 0} {
   fatal "lanes $short_lanes have less room than the OR and its wires need: the change needs a base-layer revision"
