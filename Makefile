@@ -280,20 +280,32 @@ endef
 pad-table: views
 	$(call pad_table,$(BUILD_DIR),pad-table)
 
-# Sign-off reads the paths in signoff/$(DESIGN).toml, so it runs on the default build folder only. The views and
-# own checks run beside it. Everything runs, with the self-tests, even when something fails, so that one run gives
-# every figure.
+# Sign-off reads the paths in signoff/$(DESIGN).toml and signoff/$(DESIGN)_eco2.toml, so it runs on the default
+# build folder only. Release 2.1 is signed off first, with its views, own checks and fill bound beside it, and the
+# ECO of release 2.2 is built meanwhile, since its room table reads the release's fill bound; then release 2.2 the
+# same way. Everything runs, with the self-tests, even when something fails, so that one run gives every figure.
+# The two sign-off runs do not overlap, since each records its figures in runs/signoff.csv.
 signoff: finish
 	@test "$(BUILD_DIR)" = "build/$(DESIGN)" || { echo "make signoff needs BUILD_DIR=build/$(DESIGN)"; exit 1; }
-	@mkdir -p $(REPORTS); status=0; \
+	@mkdir -p $(REPORTS) $(ECO2_DIR)/reports; status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 --record --out build/signoff/$(DESIGN)_make > $(REPORTS)/signoff_run.log 2>&1 & \
 	job=$$!; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory fill-bound || status=1; \
+	$(MAKE) --no-print-directory eco2 || status=1; \
 	wait $$job || status=1; \
 	cat $(REPORTS)/signoff_run.log; \
 	$(MAKE) --no-print-directory eco-correlation || status=1; \
+	signoff run signoff/$(DESIGN)_eco2.toml -j 8 --record --out build/signoff/$(DESIGN)_eco2_make \
+	  > $(ECO2_DIR)/reports/signoff_run.log 2>&1 & \
+	job=$$!; \
+	$(MAKE) --no-print-directory eco2-views || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-fill-bound || status=1; \
+	wait $$job || status=1; \
+	cat $(ECO2_DIR)/reports/signoff_run.log; \
+	$(MAKE) --no-print-directory eco2-correlation || status=1; \
 	SELFTEST_SIMULATIONS=1 scripts/selftest.sh || status=1; \
 	exit $$status
 
@@ -446,7 +458,7 @@ $(if $(wildcard $(ECO2_DIR)/5_eco2_route.odb),,$(shell rm -f $(ECO2_DIR)/stamps/
 $(if $(wildcard $(ECO2_DIR)/6_final.gds),,$(shell rm -f $(ECO2_DIR)/stamps/finish.*))
 $(if $(wildcard $(ECO2_DIR)/views/$(DESIGN).gds),,$(shell rm -f $(ECO2_DIR)/stamps/views.*))
 
-.PHONY: eco2-room eco2-route eco2 eco2-views eco2-own-checks eco2-fill-bound eco2-signoff
+.PHONY: eco2-room eco2-route eco2 eco2-views eco2-own-checks eco2-fill-bound eco2-signoff eco2-correlation
 eco2-room: $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY)
 eco2-route: $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY)
 eco2: $(ECO2_DIR)/stamps/finish.$(ECO2_FINISH_KEY) eco2-synth
@@ -505,6 +517,23 @@ eco2-fill-bound: eco2
 
 eco2-signoff: eco2
 	signoff run signoff/$(DESIGN)_eco2.toml -j 8 --record --out build/signoff/$(DESIGN)_eco2_make
+
+# The own checks on the ECO database, each in a work folder of the ECO's: the spare check in its ECO mode in
+# place of the release's, the reset check on the patched RTL, utilization from the release's floorplan, and the
+# GDS comparison with release 2.1.
+ECO2_OWN_CHECKS := $(filter-out check-spares,$(OWN_CHECKS))
+eco2-own-checks:
+	@status=0; \
+	BUILD_DIR=$(ECO2_DIR) SCAN_BUILD=$(ECO2_DIR)/scan POWER_BUILD=$(ECO2_DIR)/power RESET_X_BUILD=$(ECO2_DIR)/reset_x \
+	  RESET_X_RTL=$(ECO2_SOURCE)/rtl CONTROLLER_BUILD=$(ECO2_DIR)/controllers FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb \
+	  $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) OWN_CHECKS="$(ECO2_OWN_CHECKS)" own-checks || status=1; \
+	$(MAKE) --no-print-directory ECO_DIR=$(ECO2_DIR) ECO_DB=$(ECO2_DIR)/6_final.odb check-spares-eco2 || status=1; \
+	$(MAKE) --no-print-directory ECO_DIR=$(ECO2_DIR) OLD_GDS=$(BUILD_DIR)/6_final.gds NEW_GDS=$(ECO2_DIR)/6_final.gds \
+	  compare-gds || status=1; \
+	exit $$status
+
+eco2-correlation:
+	BUILD_DIR=$(ECO2_DIR) STAGE=6_final scripts/eco_correlation.sh build/signoff/$(DESIGN)_eco2_make
 
 # the picture of the uplink region of release 2.2, with the used spares and the changed nets
 ECO2_PICTURE_WINDOW ?= 1800,1250,2200,2000

@@ -10,6 +10,7 @@ stages = sys.argv[4:]
 eco_rounds = max([int(stage[6:]) for stage in stages if re.fullmatch(r"5_eco_\d+", stage)] or [11])
 hold_rounds = max([int(stage[7:]) for stage in stages if re.fullmatch(r"5_hold_\d+", stage)] or [5])
 eco = "5_eco1_change" in stages
+eco2 = "5_eco2_route" in stages
 
 
 class DigestError(Exception):
@@ -171,7 +172,22 @@ def figures_before(session):
     return found[:5] if found else None
 
 
+# Release 2.2 times its final database one corner a session: setup from func at the slow corner, hold from
+# func at the fast one.
+def eco2_figures():
+    found = {}
+    for corner in ("slow", "fast"):
+        lines = read_log(os.path.join("reports", f"6_final_func_{corner}.tsv"))
+        worst = next((line.split("\t") for line in lines or [] if line.startswith("worst\t")), None)
+        if worst is None or len(worst) != 3:
+            raise DigestError(f"reports/6_final_func_{corner}.tsv: no worst line")
+        found[corner] = worst
+    return found["slow"][1], found["fast"][2], "func", "slow/fast", "reports/6_final_func_*.tsv"
+
+
 def figures(stage):
+    if eco2:
+        return eco2_figures() if stage == "6_final" else None
     if stage in ("3_place", "6_final"):
         return mode_figures(stage)
     if stage == "5_1_grt":

@@ -14,7 +14,7 @@ command -v openroad > /dev/null || fail "openroad not found"
 
 # Stage outputs in flow order. Release 2.0 has a second capture round in the clock stage, twelve ECO rounds and
 # six rounds after the last ECO stage, releases 1.0 and 1.1 eleven and five. An ECO folder (release 1.1)
-# starts from the release's database.
+# starts from the release's database, and release 2.2's from its final database.
 capture_round=
 [ -e "$build/4_7_capture.odb" ] && capture_round=4_7_capture
 rounds=$(find "$build" -maxdepth 1 -name '5_eco_*.odb' | grep -cE '/5_eco_[0-9]+\.odb$')
@@ -25,7 +25,9 @@ stages="1_synth 2_floorplan 3_place 4_1_tree 4_2_setup 4_3_capture 4_4_hold 4_5_
   5_1_grt 5_route $(printf '5_eco_%d ' $(seq 1 $rounds)) 5_eco 5_eco_electrical
   $(printf '5_hold_%d ' $(seq 1 $hold_rounds)) 5_eco_final
   6_final"
-if [ -e "$build/5_eco1_change.odb" ]; then
+if [ -e "$build/5_eco2_route.odb" ]; then
+    stages="1_synth 5_eco2_change 5_eco2_route 6_final"
+elif [ -e "$build/5_eco1_change.odb" ]; then
     stages="1_synth 5_eco1_change $(printf '5_eco1_%d ' $(seq 1 6)) 5_eco_final 6_final"
 fi
 wanted=()

@@ -172,7 +172,8 @@ proc group_centre {group} {
 # Pin access among the held wires. The routers of release 2.1 ran wires over the pins of the unused spares, and
 # those wires stay, so a spare pin on which no single-cut Via1 can land its Metal2 pad 0.21 um clear of every other
 # net's Metal2 is left without access (g49's inv_0 output lies under two frame clock leaves with 0.28 um between
-# them). Each pin is tried at every half track and at the centre of each of its Metal1 rectangles.
+# them). Each pin is tried on every Metal2 track that crosses its Metal1 rectangles, since the router took the
+# track even where a spot between tracks was clear (g48's nand2_1 output under net7744).
 set metal2_grid {}
 set grid_step 20000
 foreach net [$block getNets] {
@@ -231,8 +232,8 @@ proc pin_reachable {iterm} {
   set own [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
   foreach rect [pin_rects $iterm] {
     lassign $rect x1 y1 x2 y2
-    set xs [list [expr {($x1 + $x2) / 2}]]
-    for {set x [expr {($x1 / 240 + 1) * 240}]} {$x < $x2} {incr x 240} {
+    set xs {}
+    for {set x [expr {($x1 / 480 + 1) * 480}]} {$x < $x2} {incr x 480} {
       lappend xs $x
     }
     set ys [list [expr {($y1 + $y2) / 2}]]
