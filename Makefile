@@ -283,8 +283,9 @@ pad-table: views
 # Sign-off reads the paths in signoff/$(DESIGN).toml and signoff/$(DESIGN)_eco2.toml, so it runs on the default
 # build folder only. Release 2.1 is signed off first, with its views, own checks and fill bound beside it, and the
 # ECO of release 2.2 is built meanwhile, since its room table reads the release's fill bound; then release 2.2 the
-# same way. Everything runs, with the self-tests, even when something fails, so that one run gives every figure.
-# The two sign-off runs do not overlap, since each records its figures in runs/signoff.csv.
+# same way, where the change has not stopped for want of room. Everything runs, with the self-tests, even when
+# something fails, so that one run gives every figure. The two sign-off runs do not overlap, since each records
+# its figures in runs/signoff.csv.
 signoff: finish
 	@test "$(BUILD_DIR)" = "build/$(DESIGN)" || { echo "make signoff needs BUILD_DIR=build/$(DESIGN)"; exit 1; }
 	@mkdir -p $(REPORTS) $(ECO2_DIR)/reports; status=0; \
@@ -293,19 +294,23 @@ signoff: finish
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory fill-bound || status=1; \
-	$(MAKE) --no-print-directory eco2 || status=1; \
+	eco2=0; $(MAKE) --no-print-directory eco2 || { eco2=1; status=1; }; \
 	wait $$job || status=1; \
 	cat $(REPORTS)/signoff_run.log; \
 	$(MAKE) --no-print-directory eco-correlation || status=1; \
-	signoff run signoff/$(DESIGN)_eco2.toml -j 8 --record --out build/signoff/$(DESIGN)_eco2_make \
-	  > $(ECO2_DIR)/reports/signoff_run.log 2>&1 & \
-	job=$$!; \
-	$(MAKE) --no-print-directory eco2-views || status=1; \
-	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco2-fill-bound || status=1; \
-	wait $$job || status=1; \
-	cat $(ECO2_DIR)/reports/signoff_run.log; \
-	$(MAKE) --no-print-directory eco2-correlation || status=1; \
+	if test -f $(ECO2_DIR)/6_final.gds -a $$eco2 = 0; then \
+	  signoff run signoff/$(DESIGN)_eco2.toml -j 8 --record --out build/signoff/$(DESIGN)_eco2_make \
+	    > $(ECO2_DIR)/reports/signoff_run.log 2>&1 & \
+	  job=$$!; \
+	  $(MAKE) --no-print-directory eco2-views || status=1; \
+	  $(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	  $(MAKE) --no-print-directory eco2-fill-bound || status=1; \
+	  wait $$job || status=1; \
+	  cat $(ECO2_DIR)/reports/signoff_run.log; \
+	  $(MAKE) --no-print-directory eco2-correlation || status=1; \
+	else \
+	  echo "release 2.2 was not built, so level $(DESIGN)_eco2 is not signed off"; \
+	fi; \
 	SELFTEST_SIMULATIONS=1 scripts/selftest.sh || status=1; \
 	exit $$status
 
@@ -473,24 +478,30 @@ $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
 	touch $@
 
 # The change, then the routing of the changed nets alone with every other net held. A spare whose pin the held
-# wires leave without access fails the routing; the change then runs again without it, three attempts at most.
+# wires leave without access stops the change or fails the routing; the change then runs again without it, six
+# attempts at most, each reusing the lane trials of the attempts before.
 # The wiring found is replayed on the change's database.
 $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY): | $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY)
-	rm -f $(ECO2_DIR)/stamps/route.* $(ECO2_DIR)/5_eco2_* $(ECO2_DIR)/eco2_*.txt $(ECO2_DIR)/blocked_spares.txt
-	@for attempt in 1 2 3; do \
+	rm -f $(ECO2_DIR)/stamps/route.* $(ECO2_DIR)/5_eco2_* $(ECO2_DIR)/eco2_*.txt $(ECO2_DIR)/blocked_spares.txt \
+	  $(ECO2_DIR)/trials.txt
+	@for attempt in 1 2 3 4 5 6; do \
 	  start=$$(date +%s); \
-	  BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) ECO_START=$(BUILD_DIR)/6_final.odb \
-	    openroad -no_init -exit flow/$(DESIGN)/eco2_change.tcl > $(ECO2_DIR)/5_eco2_change_$$attempt.log 2>&1 \
-	    || { tail -30 $(ECO2_DIR)/5_eco2_change_$$attempt.log; exit 1; }; \
-	  sed -n '/^lane  room/,/^lane  before/p' $(ECO2_DIR)/5_eco2_change_$$attempt.log | grep -v -e '^\[INFO' -e '^\[WARNING'; \
 	  rm -f $(ECO2_DIR)/eco2_blocked.txt; \
+	  if ! BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) ECO_START=$(BUILD_DIR)/6_final.odb \
+	    openroad -no_init -exit flow/$(DESIGN)/eco2_change.tcl > $(ECO2_DIR)/5_eco2_change_$$attempt.log 2>&1; then \
+	    tail -3 $(ECO2_DIR)/5_eco2_change_$$attempt.log; \
+	    test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 6 || { tail -40 $(ECO2_DIR)/5_eco2_change_$$attempt.log; exit 1; }; \
+	    cat $(ECO2_DIR)/eco2_blocked.txt >> $(ECO2_DIR)/blocked_spares.txt; \
+	    continue; \
+	  fi; \
+	  sed -n '/^lane  room/,/^lane  before/p' $(ECO2_DIR)/5_eco2_change_$$attempt.log | grep -v -e '^\[INFO' -e '^\[WARNING'; \
 	  if BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) openroad -no_init -exit flow/$(DESIGN)/eco2_route.tcl \
 	    > $(ECO2_DIR)/5_eco2_route_$$attempt.log 2>&1; then \
 	    echo "5_eco2_route attempt $$attempt $$(( $$(date +%s) - start )) s" | tee $(ECO2_DIR)/reports/5_eco2_route.time; \
 	    break; \
 	  fi; \
 	  tail -3 $(ECO2_DIR)/5_eco2_route_$$attempt.log; \
-	  test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 3 || exit 1; \
+	  test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 6 || exit 1; \
 	  cat $(ECO2_DIR)/eco2_blocked.txt >> $(ECO2_DIR)/blocked_spares.txt; \
 	done
 	$(call session,5_eco2_splice,BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR),flow/$(DESIGN)/eco2_splice.tcl,$(ECO2_DIR))

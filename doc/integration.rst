@@ -774,8 +774,17 @@ and the data in bits 15:0. The register map is in the interface manual
   (Releases).
 * ``CONTROL`` bit 1 holds the uplink at frame boundaries, from the first
   boundary at least two core cycles after the write. ``up_clk_out`` runs on
-  and ``up_data`` stays low. Bit 0 holds the command deframer in soft reset
-  without losing triggers.
+  and ``up_data`` stays low in release 2.1. In release 2.2 every lane sends
+  the training pattern instead (interface manual, Training pattern). Bit 0
+  holds the command deframer in soft reset without losing triggers.
+* To train the far end on release 2.2, the host sets ``CONTROL`` bit 1
+  after ``rst_n``, lets the far end set each lane's sampling delay on the
+  pattern, and then clears the bit. The first held slot comes at the first
+  frame boundary after the write takes effect, and a hold written in the
+  first transfer after ``rst_n`` takes effect about six slots after the
+  reset, since the first slot starts before any write can complete. The
+  far end keeps rejecting held slots by their CRC, so a hold set during
+  traffic needs no notice to it.
 * ``ID`` (0x00) reads 0x4B45.
 
 Test

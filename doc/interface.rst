@@ -353,6 +353,24 @@ edge *E* is launched at the ``up_clk`` rising edge 32 core cycles after *E*.
 The far end receives on the rising edge of ``up_clk_out`` and aligns on
 the CRC.
 
+Training pattern
+~~~~~~~~~~~~~~~~
+
+In release 2.2, while ``CONTROL`` bit 1 holds the uplink, every lane sends
+the lane word 0x55555555 in each 32-bit slot, most significant bit first,
+so each lane toggles on every ``up_clk_out`` cycle and starts every slot
+with a 0. The far end sets the sampling delay of each lane against
+``up_clk_out`` on this pattern before it releases the hold. A held slot
+reads 0x5555...5555 as a 256-bit word. Its CRC over bits 255 down to 16 is
+0x06ED against 0x5555 in bits 15:0, so a far end that aligns on the CRC
+never takes a held slot as a frame.
+
+The pattern takes the place of the low lanes of release 2.1 and changes
+nothing else about the hold. The first held slot is the one that starts at
+the frame boundary where the hold takes effect, and the first slot after
+the release is a frame or an idle frame in step. After ``rst_n`` the lanes
+are low until the first slot, and ``rst_n`` also clears the hold.
+
 Queue latency
 ~~~~~~~~~~~~~
 
@@ -421,7 +439,7 @@ writing it has no effect.
      - ``CONTROL``
      - RW
      - 0x0000
-     - Bit 0 holds the command receiver in soft reset, bit 1 holds the uplink, bit 2 (``CLEAR_ON_READ``) makes every counter read restart its counter.
+     - Bit 0 holds the command receiver in soft reset, bit 1 holds the uplink (in release 2.2 with the training pattern on every lane), bit 2 (``CLEAR_ON_READ``) makes every counter read restart its counter.
    * - 0x02
      - ``LANE_RESET``
      - RW
@@ -544,7 +562,8 @@ Resets
      - The serial command deframer only. Triggers, the trigger count and
        the bunch-crossing counter are not affected, so no trigger is lost.
    * - uplink hold (``CONTROL`` bit 1)
-     - ``up_data`` is held low and no frame is handed over, so events wait
+     - ``up_data`` is held low (release 2.1) or sends the training
+       pattern (release 2.2), and no frame is handed over, so events wait
        in the table. ``up_clk_out`` runs on. The hold acts only at frame
        boundaries: a frame that has started is always sent whole, and the
        hold and its release take effect at the first frame boundary at
@@ -599,3 +618,9 @@ leaves the counter as it is. Release 1.1 (run r22 at commit a18ee2c)
 added the bit as an ECO on the database of release 1.0 and changed
 nothing else that this manual describes. The RTL on the tree carries the
 bit as described here.
+
+Release 2.2 differs from release 2.1 only in the training pattern on the
+held uplink. It is a change in the metal layers of release 2.1's chip, made
+from spare cells, and keeps the register map, the ``CONTROL`` layout and
+reset value, the pads and the timing of every port. The RTL on the tree is
+release 2.1's, and ``eco/uplink_training.patch`` holds the change.

@@ -591,6 +591,25 @@ them, with the metal fill kept clear of the clock and output pad nets
 environment with the same stage digests, at ``SIGNOFF OPEN`` with the
 same single row open.
 
+Release 2.2 adds the training pattern on the held uplink (interface
+manual, Training pattern) to release 2.1's chip in Metal1 to Metal5 and
+Via1 to Via4 alone, from its spare cells. Each output register of the
+serializer takes its present input OR (``held`` AND ``bit_index[0]``).
+``held`` is one new register, written from ``frame_hold`` on the frame
+register's clock and reset with it, so it changes exactly when the frame
+does. The bit counter is 0 at a slot's load edge and 1 to 31 over the
+slot, so the pattern starts with 0 and never touches the first bit of a
+data slot. ``held`` is a spare ``sg13g2_dfrbp_1``, which has no scan
+input, so it is a functional register outside the scan chains. The
+synthesized netlist of the patched RTL has 7,019 flops against release
+2.1's 7,018, and the layout keeps release 2.1's 7,007 scan flops in the
+same four chains. The tree's RTL, model, testbench and cases stay release
+2.1's, and ``eco/uplink_training.patch`` holds the change to all four;
+``make signoff`` applies it to a copy, builds release 2.1, then the ECO on
+release 2.1's final database, and signs off both levels (``kasos_efc``
+and ``kasos_efc_eco2``). The spare cells that the change uses are listed
+in Spare cells.
+
 Floorplan
 ---------
 

@@ -169,36 +169,43 @@ proc group_centre {group} {
   return [list [expr {round($x / double([llength $centres]))}] [expr {round($y / double([llength $centres]))}]]
 }
 
-# Pin access among the held wires. The routers of release 2.1 ran wires over the pins of the unused spares, and
-# those wires stay, so a spare pin on which no single-cut Via1 can land its Metal2 pad 0.21 um clear of every other
-# net's Metal2 is left without access (g49's inv_0 output lies under two frame clock leaves with 0.28 um between
-# them). Each pin is tried on every Metal2 track that crosses its Metal1 rectangles, since the router took the
-# track even where a spot between tracks was clear (g48's nand2_1 output under net7744).
-set metal2_grid {}
+# Pin access among the held wires. The routers of release 2.1 ran wires over the pins of the unused spares, and those
+# wires stay, so a spare pin on which no single-cut Via1 can land its Metal2 pad 0.21 um clear of every other net's
+# Metal2 is left without access (g49's inv_0 output lies under two frame clock leaves with 0.28 um between them). A
+# pin's own tie is no obstacle here, since the change takes its wires off the pins it cuts; the pins are checked
+# again once the ties have lost those wires. Each pin is tried on every Metal2 track that crosses its Metal1
+# rectangles, since the router took the track even where a spot between tracks was clear (g48's nand2_1 output under
+# net7744).
 set grid_step 20000
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [$piece cget -shape]
-      if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} continue
-      } elseif {[[$shape getTechLayer] getName] ne "Metal2"} continue
-      set box [list [$net getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      for {set gx [expr {[$shape xMin] / $grid_step}]} {$gx <= [$shape xMax] / $grid_step} {incr gx} {
-        for {set gy [expr {[$shape yMin] / $grid_step}]} {$gy <= [$shape yMax] / $grid_step} {incr gy} {
-          dict lappend metal2_grid $gx,$gy $box
+proc metal2_grid {} {
+  global grid_step
+  set grid {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} continue
+        } elseif {[[$shape getTechLayer] getName] ne "Metal2"} continue
+        set box [list [$net getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        for {set gx [expr {[$shape xMin] / $grid_step}]} {$gx <= [$shape xMax] / $grid_step} {incr gx} {
+          for {set gy [expr {[$shape yMin] / $grid_step}]} {$gy <= [$shape yMax] / $grid_step} {incr gy} {
+            dict lappend grid $gx,$gy $box
+          }
         }
       }
     }
   }
+  return $grid
 }
+set metal2_grid [metal2_grid]
 set via_pads {}
 foreach name {Via1_XY Via1_YX Via1_XX Via1_YY} {
   set via [[ord::get_db_tech] findVia $name]
@@ -256,7 +263,8 @@ proc pin_reachable {iterm} {
               if {![dict exists $metal2_grid $gx,$gy]} continue
               foreach box [dict get $metal2_grid $gx,$gy] {
                 lassign $box name bx1 by1 bx2 by2
-                if {$name ne $own && $bx1 < $px2 && $px1 < $bx2 && $by1 < $py2 && $py1 < $by2} {
+                if {$name eq $own} continue
+                if {$bx1 < $px2 && $px1 < $bx2 && $by1 < $py2 && $py1 < $by2} {
                   set clear 0
                   break
                 }
@@ -294,7 +302,7 @@ proc spare_reachable {inst} {
 
 # Cells of a group by role, fastest first. A NOR2 is a nor2 or the a21oi with its AND inputs joined on the
 # pattern (the data on B1); an inverter is an inv, or a nand2 or o21ai with all inputs joined. The group's pattern
-# is its mux2 (bit_index[0] while held is high), or a nand2 and an inverter where the mux2 is blocked. No role takes
+# is its mux2 (bit_index[0] while held is high), or another group's where its mux2 has no access. No role takes
 # a tie, because a tie net that gains a pin must be routed again among the held wires, where the pins of the
 # unused spares beside it left the router stuck, while a tie net that only loses pins keeps its wires. The mux2 is
 # no OR here, since without a tie it takes the data on its select (0.87 ns more on lane 5 at the slow corner).
@@ -321,26 +329,13 @@ proc free_cells {group kinds} {
   }
   return $free
 }
-# the group's cells for its pattern and its ORs: {and_cells or_pairs}
+# the group's cells for its pattern and its ORs: {and_cells or_pairs}; a group whose mux2 is blocked takes the
+# pattern of the nearest group that makes one, since a nand2 and an inverter for its own would cost it an OR
 proc group_plan {group} {
   global nor_cells inverter_cells
   set nors [free_cells $group $nor_cells]
   set inverters [free_cells $group $inverter_cells]
-  if {[llength [free_cells $group mux2_0]] > 0} {
-    set and_cells mux2_0
-  } else {
-    set nands [free_cells $group {nand2_0 nand2_1}]
-    if {[llength $nands] == 0} {
-      return {{} {}}
-    }
-    set nand [lindex $nands 0]
-    set inverters [lsearch -all -inline -not $inverters $nand]
-    if {[llength $inverters] == 0} {
-      return {{} {}}
-    }
-    set and_cells [list $nand [lindex $inverters end]]
-    set inverters [lrange $inverters 0 end-1]
-  }
+  set and_cells [free_cells $group mux2_0]
   set pairs [lmap nor $nors inverter [lrange $inverters 0 [expr {[llength $nors] - 1}]] {
     if {$nor eq "" || $inverter eq ""} continue
     list $nor $inverter
@@ -352,7 +347,7 @@ proc group_plan {group} {
 # first delay cell in turn, and its estimated capture slack at the slow corner read. A spare of one drive
 # strength that drives a long wire to the register costs far more than the wire's length suggests (lane 5 through
 # g49, 450 um from its register, lost 0.95 ns in the estimate against 0.26 to 0.31 for the lanes near their
-# groups). The lane with the least margin (room less need) at its best group chooses first.
+# groups).
 proc lane_slack {lane} {
   estimate_parasitics -placement
   set path [find_timing_paths -to [get_pins "u_uplink_serializer.up_data\\\[$lane\\\]_reg/D"] -path_delay max \
@@ -381,13 +376,26 @@ proc reconnect {iterm net} {
     $object setDoNotTouch $flag
   }
 }
+# trials of earlier attempts of this build, by lane, group and cells
+set trial_cache {}
+if {[file exists $eco_dir/trials.txt]} {
+  set input [open $eco_dir/trials.txt]
+  while {[gets $input line] >= 0} {
+    dict set trial_cache [lrange $line 0 end-1] [lindex $line end]
+  }
+  close $input
+}
 proc trial {lane group} {
-  global lanes groups block
+  global lanes groups block trial_cache eco_dir
   set sink [dict get $lanes $lane sink]
   set data [dict get $lanes $lane net]
   lassign [lindex [group_plan $group] 1 0] nor inverter
   if {$nor eq ""} {
     return ""
+  }
+  set key [list $lane $group $nor $inverter]
+  if {[dict exists $trial_cache $key]} {
+    return [dict get $trial_cache $key]
   }
   set nor [dict get $groups $group $nor]
   set inverter [dict get $groups $group $inverter]
@@ -408,6 +416,9 @@ proc trial {lane group} {
   reconnect $sink $data
   odb::dbNet_destroy $middle
   odb::dbNet_destroy $output
+  set file [open $eco_dir/trials.txt a]
+  puts $file [concat $key $slack]
+  close $file
   return $slack
 }
 
@@ -432,31 +443,48 @@ if {[lane_setup] ne $before} {
   fatal "the trials left the netlist changed"
 }
 
-set members {}
-set waiting [dict keys $lanes]
-while {[llength $waiting] > 0} {
-  set pick ""
-  foreach lane $waiting {
-    set best ""
-    dict for {group need} [dict get $needs $lane] {
-      set capacity [llength [lindex [group_plan $group] 1]]
-      if {[dict exists $members $group] && [llength [dict get $members $group]] >= $capacity} continue
-      set margin [expr {[dict get $room $lane] - $need}]
-      if {$best eq "" || $margin > [lindex $best 1]} {
-        set best [list $group $margin]
-      }
-    }
-    if {$best eq ""} {
-      fatal "lane $lane: no group with a free form among its six nearest"
-    }
-    if {$pick eq "" || [lindex $best 1] < [lindex $pick 2]} {
-      set pick [list $lane {*}$best]
-    }
+# The assignment with the largest least margin over all lanes, groups held to the ORs they can make, found by
+# search: a lane that takes its best group first can leave a tighter lane nothing (lane 7 has room in g48 alone).
+set capacity {}
+set options {}
+dict for {lane info} $lanes {
+  set list {}
+  dict for {group need} [dict get $needs $lane] {
+    dict set capacity $group [llength [lindex [group_plan $group] 1]]
+    lappend list [list $group [expr {[dict get $room $lane] - $need}]]
   }
-  lassign $pick lane group margin
+  dict set options $lane [lsort -real -decreasing -index 1 $list]
+}
+set order [lsort -real -index 1 [lmap lane [dict keys $options] { list $lane [lindex [dict get $options $lane] 0 1] }]]
+set order [lmap entry $order { lindex $entry 0 }]
+set best_margin -1e9
+set best_choice {}
+proc search {index choice used least} {
+  global order options capacity best_margin best_choice
+  if {$least <= $best_margin} return
+  if {$index == [llength $order]} {
+    set best_margin $least
+    set best_choice $choice
+    return
+  }
+  set lane [lindex $order $index]
+  foreach option [dict get $options $lane] {
+    lassign $option group margin
+    set count [expr {[dict exists $used $group] ? [dict get $used $group] : 0}]
+    if {$count >= [dict get $capacity $group]} continue
+    dict set used $group [expr {$count + 1}]
+    search [expr {$index + 1}] [dict replace $choice $lane $group] $used [expr {min($least, $margin)}]
+    dict set used $group $count
+  }
+}
+search 0 {} {} 1e9
+if {[dict size $best_choice] != [dict size $lanes]} {
+  fatal "no assignment of the lanes to groups with free ORs"
+}
+set members {}
+dict for {lane group} $best_choice {
   dict lappend members $group $lane
   dict set lanes $lane group $group
-  set waiting [lsearch -all -inline -not $waiting $lane]
 }
 
 puts "lane  room ns  with release 2.1's fill ns  group  need ns"
@@ -528,15 +556,18 @@ set reset_branches [branches_up [lsort -unique [lmap inst $frame_registers { net
 set hold_branches [branches_down [net_of [inst_of frame_hold_reg] Q]]
 set bit_branches [branches_down [net_of [inst_of "u_uplink_serializer.bit_index\\\[0\\\]_reg"] Q]]
 
-# held goes to the group with the most lanes and takes the flop nearer a frame clock branch with room. Each lane
-# group makes its own pattern with its mux2 (bit_index[0] while held is high), so that no pattern net crosses
-# the uplink.
+# held goes to the lane group nearest frame_hold_reg, whose buf_4 then drives the shortest frame_hold branch and
+# whose lanes need it least, and takes the flop nearer a frame clock branch with room. Each lane group with a
+# reachable mux2 makes its own pattern (bit_index[0] while held is high).
 set held_group ""
+set source [centre_of [inst_of frame_hold_reg]]
 foreach group [lsort [dict keys $members]] {
-  if {$held_group eq "" || [llength [dict get $members $group]] > [llength [dict get $members $held_group]]} {
-    set held_group $group
+  set d [distance [group_centre $group] $source]
+  if {$held_group eq "" || $d < [lindex $held_group 1]} {
+    set held_group [list $group $d]
   }
 }
+set held_group [lindex $held_group 0]
 set best ""
 foreach cell [free_cells $held_group {flop_0 flop_1}] {
   set flop [spare $held_group $cell]
@@ -642,30 +673,38 @@ if {$found eq ""} {
 attach $held Q $held_net
 use $held "held, the frame hold on the frame register's clock and reset"
 
-dict for {group list} $members {
-  lassign [group_plan $group] and_cells pairs
+set patterns {}
+foreach group [lsort [dict keys $members]] {
+  if {[lindex [group_plan $group] 0] eq ""} continue
+  set and [spare $group mux2_0]
   set pattern [new_net eco2_pattern_g$group]
   set found [tap bit_index0 $bit_branches [group_centre $group]]
   if {$found eq ""} {
     fatal "bit_index\[0\]: no branch with room"
   }
-  if {$and_cells eq "mux2_0"} {
-    set and [spare $group mux2_0]
-    attach $and S $held_net
-    attach $and A1 [lindex $found 0]
-    attach $and X $pattern
-    use $and "pattern of g$group, held AND bit_index\[0\] (A0 stays on its low tie)" A0
+  attach $and S $held_net
+  attach $and A1 [lindex $found 0]
+  attach $and X $pattern
+  use $and "pattern of g$group, held AND bit_index\[0\] (A0 stays on its low tie)" A0
+  dict set patterns $group $pattern
+}
+if {[dict size $patterns] == 0} {
+  fatal "no lane group has a mux2 with access for the pattern"
+}
+dict for {group list} $members {
+  set pairs [lindex [group_plan $group] 1]
+  if {[dict exists $patterns $group]} {
+    set pattern [dict get $patterns $group]
   } else {
-    lassign $and_cells nand inverter
-    set nand [spare $group $nand]
-    set inverter [spare $group $inverter]
-    set middle [new_net eco2_pattern_g${group}_n]
-    attach $nand A $held_net
-    attach $nand B [lindex $found 0]
-    attach $nand Y $middle
-    invert $inverter $middle $pattern
-    use $nand "pattern of g$group, held NAND bit_index\[0\]"
-    use $inverter "pattern of g$group, inverter"
+    set nearest ""
+    dict for {other net} $patterns {
+      set d [distance [group_centre $group] [group_centre $other]]
+      if {$nearest eq "" || $d < [lindex $nearest 1]} {
+        set nearest [list $net $d]
+      }
+    }
+    set pattern [lindex $nearest 0]
+    puts "g$group takes the pattern [$pattern getName]"
   }
 
   set order [lsort -real -index 1 [lmap lane $list {
@@ -716,17 +755,24 @@ if {[llength $overloaded] > 0} {
 
 # Timing room (DR-33): the change may take from each lane no more than its room. The need is the drop of the
 # lane's estimated slack, which the estimate of both states shares.
-# A lane short of room whose OR drives a long wire to its register takes its group's spare buf_4 as the driver
-# of that wire, where the group's buffer is free: a spare of one drive strength spent 0.76 ns and a 0.82 ns slew
-# on lane 5's 450 um from g49 to its register.
+# The lane furthest short of room takes its group's spare buf_4 as the driver of the wire from its OR to its
+# register, while a short lane's group has its buffer free: a spare of one drive strength spent 0.76 ns and a
+# 0.82 ns slew on lane 5's 450 um from g49 to its register.
 set after [lane_setup]
-for {set lane 0} {$lane < 8} {incr lane} {
-  set need [expr {[lindex $before $lane 0] - [lindex $after $lane 0]}]
-  if {$need <= [dict get $room $lane]} continue
-  set group [dict get $lanes $lane group]
-  if {[llength [free_cells $group buf_0]] == 0} continue
-  set buffer [dict get $groups $group buf_0]
-  if {[[$buffer findITerm X] getNet] ne "NULL"} continue
+while 1 {
+  set worst ""
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set shortfall [expr {[lindex $before $lane 0] - [lindex $after $lane 0] - [dict get $room $lane]}]
+    set group [dict get $lanes $lane group]
+    if {$shortfall <= 0 || [llength [free_cells $group buf_0]] == 0} continue
+    if {[[[dict get $groups $group buf_0] findITerm X] getNet] ne "NULL"} continue
+    if {$worst eq "" || $shortfall > [lindex $worst 1]} {
+      set worst [list $lane $shortfall]
+    }
+  }
+  if {$worst eq ""} break
+  set lane [lindex $worst 0]
+  set buffer [dict get $groups [dict get $lanes $lane group] buf_0]
   set sink [dict get $lanes $lane sink]
   set drive [new_net eco2_lane${lane}_drive]
   $sink disconnect
@@ -734,7 +780,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   attach $buffer A [dict get $lanes $lane output]
   attach $buffer X $drive
   use $buffer "lane $lane OR, buffer driving the wire to [[$sink getInst] getName]"
-  puts "lane $lane: [$buffer getName] drives [[$sink getInst] getName]/[[$sink getMTerm] getName], need [format %.3f $need] ns"
+  puts "lane $lane: [$buffer getName] drives [[$sink getInst] getName]/[[$sink getMTerm] getName], [format %.3f [lindex $worst 1]] ns short before"
   set after [lane_setup]
 }
 
@@ -772,6 +818,28 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
   lappend routed $name
+}
+
+# every wired spare pin again, now that the ties have lost their wires on the cut pins; a spare without access
+# is named for the next attempt
+set metal2_grid [metal2_grid]
+set unreachable {}
+foreach entry $used {
+  set inst [$block findInst [lindex $entry 0]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni $routed} continue
+    if {![pin_reachable $iterm]} {
+      puts "no access after the change: [$inst getName]/[[$iterm getMTerm] getName]"
+      dict set unreachable [$inst getName] 1
+    }
+  }
+}
+if {[dict size $unreachable] > 0} {
+  set file [open $eco_dir/eco2_blocked.txt w]
+  puts $file [join [lsort [dict keys $unreachable]] \n]
+  close $file
+  fatal "spares without access among the held wires: [lsort [dict keys $unreachable]]"
 }
 
 set file [open $eco_dir/eco2_spares.txt w]
