@@ -26,6 +26,11 @@ Findings DR-27 to DR-29 come from the review of release 2.1 (Kasos-EFC
 plan review, Review of release 2.1, spare cells and hand-off gaps).
 Run r29, release 2.1, covers them.
 
+Findings DR-30 to DR-33 come from the review of release 2.2 (Kasos-EFC
+plan review, Review of release 2.2, a training pattern on the held
+uplink in metal alone). Run r30 stopped the change at its room gate, so
+the findings that need a release 2.2 database stay open.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 26 16 10
@@ -210,6 +215,30 @@ Run r29, release 2.1, covers them.
      - The views come with the constraints a chip top needs, a generated clock at the model's ``up_clk_out`` (``clk_core`` divided by 2 in func) and a multicycle from ``clk_core`` to ``up_clk_out`` for ``up_data``, with their reason in the integration manual (Hand-off views).
      - the view check in ``make views``, which times every model in a small top with those constraints and fails on a port without an arc or more than 20 ps from the block
      - closed by run r29: 501 port slacks of the nine models within 13.0 ps of the block's, ``up_data`` within 0.1 ps; the self-test failed as it should with the ``up_data[3]`` arc removed
+   * - DR-30
+     - A ``[frozen]`` layers list of Metal1 to Metal5 and Via1 to Via4 with nothing under except fails on every changed net, so level ``kasos_efc_eco2`` can never reach ``SIGNOFF OPEN`` with its tool row alone.
+     - serious
+     - The layers list freezes every routing and cut layer, and exactly the change's own nets (``eco2_nets.txt`` of the change) stand under except with one reason.
+     - the frozen check of level ``kasos_efc_eco2`` in the release run
+     - open: no release 2.2 database exists (run r30 stopped before routing), so the ``[frozen]`` table, whose except list is the change's net list, has not been written or run
+   * - DR-31
+     - A tap on a full leaf or buffer branch breaks the fanout limit of 8, clock nets included.
+     - serious
+     - Each tap takes the nearest branch with at most 7 loads and the change prints each changed net's load count; with no branch of room near ``frame_hold``, the group's spare buf_4 drives the nearest ``frame_hold`` load and ``held``.
+     - the change's load report, and sign-off's electrical check of level ``kasos_efc_eco2``
+     - partly: in run r30 every changed net of the change had at most 8 loads (``frame_hold`` and the reset branch 8, the ``bit_index[0]`` branches 8, 7 and 6, the frame clock leaf 5); sign-off's electrical check has not run
+   * - DR-32
+     - A reset case that checks only the low lanes after ``rst_n`` passes on release 2.1's RTL and shows nothing of the change.
+     - medium
+     - Case ``trainingreset`` applies ``rst_n`` in the middle of a held slot and checks that slot bit by bit, then low lanes until the first slot; ``trainingfirst`` writes the hold in the first transfer allowed after ``rst_n``.
+     - the patched bench, which must fail on release 2.1's RTL
+     - closed on the RTL: on release 2.1's RTL ``trainingreset`` fails (held slot bit 13: up_data is 00, expected ff), as do ``training`` and ``trainingfirst``, and all pass on the patched RTL with 19 of 19 bench runs; the run on the ECO netlist waits for a release 2.2 database
+   * - DR-33
+     - No timing room was read for the OR on the ``up_data`` inputs, whose paths carry the crossing's hold delay cells and near the capture repair margin.
+     - medium
+     - The room of the eight paths is read first, the OR goes ahead of the delay cells, spares are chosen by measured room, and the change stops before routing where a lane lacks it.
+     - the room table of the run record, the change's gate, and sign-off's timing and fill bound of level ``kasos_efc_eco2``
+     - closed by run r30, with the change stopped: the room table was read (lane 6 least, 0.339 ns), and the gate found lane 6 needing 0.347 ns, since g48, the only group where lanes 0, 6 and 7 keep room, can make two ORs among the held wires (design results, Release 2.2)
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious

@@ -777,7 +777,8 @@ and the data in bits 15:0. The register map is in the interface manual
   and ``up_data`` stays low in release 2.1. In release 2.2 every lane sends
   the training pattern instead (interface manual, Training pattern). Bit 0
   holds the command deframer in soft reset without losing triggers.
-* To train the far end on release 2.2, the host sets ``CONTROL`` bit 1
+* Release 2.2 has not been built yet (Releases). To train the far end on
+  it, the host sets ``CONTROL`` bit 1
   after ``rst_n``, lets the far end set each lane's sampling delay on the
   pattern, and then clears the bit. The first held slot comes at the first
   frame boundary after the write takes effect, and a hold written in the
@@ -1275,6 +1276,13 @@ scan plan are release 2.0's, and its clock tree is built the same way,
 so its insertion and skew differ a little (README). The pad table above
 is measured on its final database, and its views are the first with
 models of every mode and the uplink constraints.
+
+Release 2.2 is to add the training pattern on the held uplink to release
+2.1's chip in the metal layers alone, keeping its pads, pins, outline,
+placement, clock tree and timing of every port. Its first build, run r30,
+stopped before routing for want of timing room on lane 6 (design
+results, Release 2.2), so no release 2.2 views exist and release 2.1 is
+the block to integrate.
 
 Status
 ------

@@ -4,7 +4,156 @@ Kasos-EFC design results
 These are the results of releases 1.0, 1.1, 2.0 and 2.1, from their
 layout and sign-off runs and from simulation with the kit's cell models:
 the clock controllers on the RTL, and idle power on the final netlist of
-a layout run. The run records give the remaining figures of each run.
+a layout run, and of the attempt at release 2.2. The run records give the
+remaining figures of each run.
+
+Release 2.2, stopped for want of room
+-------------------------------------
+
+Release 2.2 is to add the training pattern (interface manual, Training
+pattern) to release 2.1's final database in Metal1 to Metal5 alone. Run
+r30 built release 2.1 again with r29's 35 stage digests and GDS digest
+(``16ff0d8e8a10b4ab``), then ran the change, which stopped before routing
+because one lane has less room than its OR needs. No release 2.2
+database exists, and level ``kasos_efc_eco2`` has not been signed off.
+
+The room of a lane is its least setup slack at the output register in
+func and capture at the slow corner, less the 0.258 ns bar. It was read
+on release 2.1's wires without fill and with the fill as the change
+draws it, clear of the nets that the change splits
+(``scripts/uplink_room.sh``). Release 2.1's own fill is shown beside it.
+Hold at the fast corner is 0.058 ns or more in every mode with and
+without fill (func, lane 1 with fill), and an OR ahead of the delay cells
+can only add to it.
+
+.. list-table:: Room of the uplink lanes, run r30 (ns)
+   :header-rows: 1
+
+   * - Lane
+     - Capture, no fill
+     - Capture, change's fill
+     - Capture, release 2.1's fill
+     - Func, least
+     - Room
+   * - 0
+     - 0.936
+     - 0.704
+     - 0.695
+     - 4.128
+     - 0.446
+   * - 1
+     - 2.029
+     - 1.785
+     - 1.767
+     - 4.285
+     - 1.527
+   * - 2
+     - 1.527
+     - 1.407
+     - 1.400
+     - 3.544
+     - 1.149
+   * - 3
+     - 0.982
+     - 0.692
+     - 0.614
+     - 3.611
+     - 0.434
+   * - 4
+     - 1.169
+     - 0.913
+     - 0.854
+     - 3.899
+     - 0.655
+   * - 5
+     - 1.363
+     - 1.113
+     - 0.998
+     - 3.751
+     - 0.855
+   * - 6
+     - 0.834
+     - 0.597
+     - 0.546
+     - 3.509
+     - 0.339
+   * - 7
+     - 0.859
+     - 0.738
+     - 0.733
+     - 3.269
+     - 0.480
+
+The need of a lane is the drop of its estimated capture slack at the
+slow corner when its input passes through a spare NOR2 and inverter
+(placement parasitics, the same estimate before and after). Each lane was
+tried in the six groups nearest its first delay cell. Lanes 0, 6 and 7
+keep room only through g48, the group beside the output registers: their
+margins there are +0.190, +0.031 and +0.285 ns, and in every other group
+-0.008 ns (lane 6 in g43) or less. A spare of one drive strength that
+drives a long wire to a register costs far more than the wire length
+suggests, so the groups 250 um or more away lose 0.5 to 1.3 ns.
+
+The routers of release 2.1 ran their wires across the pins of unused
+spares, and the change must hold every wire it does not route. Of g48's
+cells, the mux2 output, one nand2 output and, once its tie loses the
+wires to the cut pins, the a21oi input A1 have no Via1 landing clear of
+the held Metal2. g48 can therefore make two ORs, for three lanes that
+need it. With lanes 0 and 7 in g48 and lane 6 in g43, the best
+assignment, the change's estimate gives lane 6 a need of 0.347 ns against
+0.339 ns of room. Every other lane keeps at least 0.15 ns.
+
+.. list-table:: The change of run r30 at the room gate (ns)
+   :header-rows: 1
+
+   * - Lane
+     - Group
+     - Need
+     - Room
+   * - 0
+     - g48
+     - 0.270
+     - 0.446
+   * - 1
+     - g42
+     - 1.013
+     - 1.527
+   * - 2
+     - g43, with the group's buf_4
+     - 0.762
+     - 1.149
+   * - 3
+     - g49
+     - 0.278
+     - 0.434
+   * - 4
+     - g49
+     - 0.417
+     - 0.655
+   * - 5
+     - g49, with the group's buf_4
+     - 0.582
+     - 0.855
+   * - 6
+     - g43
+     - 0.347
+     - 0.339
+   * - 7
+     - g48
+     - 0.194
+     - 0.480
+
+Two other ways were tried before this one. The first chose groups by
+the least added wire and stopped at lane 6 (0.384 ns against 0.288 ns,
+with release 2.1's fill as room). The second chose by trial and with the
+room of the change's own fill, and reached the router, which found the
+spare pins under held wires that the third now avoids. One arrangement
+was not tried: lane 6 through g43's slower pair with the group's buf_4
+ahead of its delay cell, and lane 2 through the fast pair.
+
+A base-layer revision would give the change what it lacks: a spare
+group beside the output registers with all its pins clear of routing, or
+the OR in the RTL. Release 2.1 stays the released block.
 
 Release 2.1
 -----------

@@ -607,8 +607,10 @@ same four chains. The tree's RTL, model, testbench and cases stay release
 2.1's, and ``eco/uplink_training.patch`` holds the change to all four;
 ``make signoff`` applies it to a copy, builds release 2.1, then the ECO on
 release 2.1's final database, and signs off both levels (``kasos_efc``
-and ``kasos_efc_eco2``). The spare cells that the change uses are listed
-in Spare cells.
+and ``kasos_efc_eco2``). Its first build, run r30, stopped before
+routing, because lane 6 keeps room only in a group that the wires held
+from release 2.1 leave with two usable ORs for three lanes (design
+results, Release 2.2). Release 2.1 stays the released block.
 
 Floorplan
 ---------
