@@ -147,9 +147,10 @@ Two other ways were tried before this one. The first chose groups by
 the least added wire and stopped at lane 6 (0.384 ns against 0.288 ns,
 with release 2.1's fill as room). The second chose by trial and with the
 room of the change's own fill, and reached the router, which found the
-spare pins under held wires that the third now avoids. One arrangement
-was not tried: lane 6 through g43's slower pair with the group's buf_4
-ahead of its delay cell, and lane 2 through the fast pair.
+spare pins under held wires that the third now avoids. A copy of the
+change script forced the one arrangement left in g43, lane 2 through the
+fast pair and lane 6 through the slower pair with the group's buf_4
+ahead of its delay cell, and lane 6 then needs 0.504 ns.
 
 A base-layer revision would give the change what it lacks: a spare
 group beside the output registers with all its pins clear of routing, or

@@ -117,6 +117,8 @@ change's database were run only on a copy of ``5_route.odb`` with three
 nets (no violations, the replay matching the routed wiring), and with the
 full change on attempts that the router then failed. Lane 6's shortfall
 is 8 ps on an estimate from placement parasitics; a routed and extracted
-result could fall either side. One arrangement was not tried: lane 6
-through g43's slower pair with the group's buf_4, lane 2 through the fast
-pair.
+result could fall either side, but the gate is set on the estimate, as
+the room rule asks before routing. A copy of the change script forced
+the one arrangement left in g43 (lane 2 through the fast pair, lane 6
+through the slower pair with the group's buf_4), and lane 6 then needs
+0.504 ns against 0.339 ns.
