@@ -44,13 +44,17 @@ dict for {name flag} $changed {
   if {$wire eq "NULL"} {
     fatal "changed net $name has no wires"
   }
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {![$shape isVia]} {
-      puts $output "changed_wire [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]"
-      incr wires
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {![$shape isVia]} {
+        puts $output "changed_wire [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]"
+        incr wires
+      }
     }
   }
 }
