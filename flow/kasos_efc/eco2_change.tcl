@@ -280,35 +280,69 @@ proc pin_reachable {iterm} {
   }
   return 0
 }
+# The pins that a cell wires in each role; an input not named stays on its tie.
+proc role_pins {kind role} {
+  set cell [lindex [split $kind _] 0]
+  switch -- $role,$cell {
+    nor,nor2 { return {A B Y} }
+    nor,a21oi { return {A1 A2 B1 Y} }
+    inverter,inv { return {A Y} }
+    inverter,nand2 { return {A B Y} }
+    inverter,o21ai { return {A1 A2 B1 Y} }
+    inverter,a21oi { return {A2 B1 Y} }
+    nand,nand2 { return {A B Y} }
+    nand,o21ai { return {A1 A2 B1 Y} }
+    pattern,mux2 { return {S A1 X} }
+    held,flop { return {D CLK RESET_B Q} }
+    buffer,buf { return {A X} }
+  }
+  fatal "no role $role for $kind"
+}
 set reachable {}
-proc spare_reachable {inst} {
-  global reachable
-  set name [$inst getName]
+proc pin_free {inst pin} {
+  global reachable blocked
+  set name [$inst getName]/$pin
+  if {[dict exists $blocked $name]} {
+    return 0
+  }
   if {![dict exists $reachable $name]} {
-    set ok 1
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-      if {[string match *mux2* $name] && [[$iterm getMTerm] getName] eq "A0"} continue
-      if {![pin_reachable $iterm]} {
-        puts "no access: $name/[[$iterm getMTerm] getName]"
-        set ok 0
-        break
-      }
+    set iterm [$inst findITerm $pin]
+    set ok [pin_reachable $iterm]
+    if {!$ok} {
+      puts "no access: $name"
     }
     dict set reachable $name $ok
   }
   return [dict get $reachable $name]
 }
+proc spare_reachable {inst role} {
+  global groups
+  regexp {^spare_g\d+_(.*)$} [$inst getName] -> kind
+  foreach pin [role_pins $kind $role] {
+    if {![pin_free $inst $pin]} {
+      return 0
+    }
+  }
+  return 1
+}
 
 # Cells of a group by role, fastest first. A NOR2 is a nor2 or the a21oi with its AND inputs joined on the
-# pattern (the data on B1); an inverter is an inv, or a nand2 or o21ai with all inputs joined. The group's pattern
-# is its mux2 (bit_index[0] while held is high), or another group's where its mux2 has no access. No role takes
-# a tie, because a tie net that gains a pin must be routed again among the held wires, where the pins of the
-# unused spares beside it left the router stuck, while a tie net that only loses pins keeps its wires. The mux2 is
-# no OR here, since without a tie it takes the data on its select (0.87 ns more on lane 5 at the slow corner).
-# Spares whose pins an earlier attempt could not reach among the held wires are left out.
+# pattern (the data on B1); an inverter is an inv, a nand2 or o21ai with all inputs joined, or the a21oi with A2
+# and B1 joined and A1 left on its low tie. The group's pattern is its mux2 (bit_index[0] while held is high), or
+# another group's where its mux2 has no access. No role takes a tie, because a tie net that gains a pin must be
+# routed again among the held wires, where the pins of the unused spares beside it left the router stuck, while a
+# tie net that only loses pins keeps its wires. The mux2 is no OR here, since without a tie it takes the data on
+# its select (0.87 ns more on lane 5 at the slow corner).
+# Once the NOR2s are paired, the cells left make ORs of the NAND form (De Morgan): an inverter on the data, then a
+# NAND2 of the inverted data and the inverted pattern (the o21ai with A1 and A2 joined, or a nand2), the inverted
+# pattern being a NAND2 of held and bit_index[0] in the nearest group with one free. Run r30 stopped at the room
+# gate because g48, the one group in reach of lanes 0, 6 and 7, had NOR2s for two ORs alone.
+# A tie net that loses pins keeps its other wires, which can leave a trunk over the pins of a cell that the change
+# wires (g48's low_2 runs over the o21ai's inputs to the a21oi); the access check after the change names such
+# pins, and the next attempt leaves them out in every role that wires them.
 set nor_cells {nor2_0 nor2_1 a21oi_0}
-set inverter_cells {inv_0 inv_1 nand2_0 nand2_1 o21ai_0}
+set inverter_cells {inv_0 inv_1 a21oi_0 nand2_0 nand2_1 o21ai_0}
+set nand_cells {o21ai_0 nand2_0 nand2_1}
 set blocked {}
 if {[file exists $eco_dir/blocked_spares.txt]} {
   set input [open $eco_dir/blocked_spares.txt]
@@ -316,35 +350,71 @@ if {[file exists $eco_dir/blocked_spares.txt]} {
     dict set blocked $name 1
   }
   close $input
-  puts "left out, without access in an earlier attempt: [lsort [dict keys $blocked]]"
+  puts "left out, cells or pins without access in an earlier attempt: [lsort [dict keys $blocked]]"
 }
-proc free_cells {group kinds} {
+proc free_cells {group kinds role} {
   global groups blocked
   set free {}
   foreach kind $kinds {
     if {[dict exists $groups $group $kind] && ![dict exists $blocked [[dict get $groups $group $kind] getName]] &&
-        [spare_reachable [dict get $groups $group $kind]]} {
+        [spare_reachable [dict get $groups $group $kind] $role]} {
       lappend free $kind
     }
   }
   return $free
 }
-# the group's cells for its pattern and its ORs: {and_cells or_pairs}; a group whose mux2 is blocked takes the
-# pattern of the nearest group that makes one, since a nand2 and an inverter for its own would cost it an OR
+# the group's cells for its pattern and its ORs: {and_cells slots}, each slot {form first second}: {nor NOR2
+# inverter} or {nand inverter NAND2}; a group whose mux2 is blocked takes the pattern of the nearest group that
+# makes one, since a nand2 and an inverter for its own would cost it an OR
 proc group_plan {group} {
-  global nor_cells inverter_cells
-  set nors [free_cells $group $nor_cells]
-  set inverters [free_cells $group $inverter_cells]
-  set and_cells [free_cells $group mux2_0]
-  set pairs [lmap nor $nors inverter [lrange $inverters 0 [expr {[llength $nors] - 1}]] {
-    if {$nor eq "" || $inverter eq ""} continue
-    list $nor $inverter
-  }]
-  return [list $and_cells $pairs]
+  global nor_cells inverter_cells nand_cells
+  set nors [free_cells $group $nor_cells nor]
+  set inverters [free_cells $group $inverter_cells inverter]
+  set nands [free_cells $group $nand_cells nand]
+  set and_cells [free_cells $group mux2_0 pattern]
+  set slots {}
+  foreach nor $nors {
+    set inverters [lsearch -all -inline -not -exact $inverters $nor]
+    set nands [lsearch -all -inline -not -exact $nands $nor]
+    if {[llength $inverters] == 0} break
+    set inverters [lassign $inverters inverter]
+    set nands [lsearch -all -inline -not -exact $nands $inverter]
+    lappend slots [list nor $nor $inverter]
+  }
+  while {[llength $nands] > 0} {
+    set nands [lassign $nands nand]
+    set rest [lsearch -all -inline -not -exact $inverters $nand]
+    if {[llength $rest] == 0} break
+    set inverter [lindex $rest 0]
+    lappend slots [list nand $inverter $nand]
+    set inverters [lsearch -all -inline -not -exact $rest $inverter]
+    set nands [lsearch -all -inline -not -exact $nands $inverter]
+  }
+  return [list $and_cells $slots]
+}
+# a NAND2's pins: {joined first inputs, second input}
+proc nand_pins {cell} {
+  if {[string match *o21ai* [$cell getName]]} {
+    return {{A1 A2} B1}
+  }
+  return {A B}
+}
+# an inverter's inputs, and those left on their tie
+proc inverter_pins {cell} {
+  if {[string match *a21oi* [$cell getName]]} {
+    return {{A2 B1} A1}
+  }
+  set inputs {}
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs [[$iterm getMTerm] getName]
+    }
+  }
+  return [list $inputs {}]
 }
 
-# Lane to group, by trial: each lane is wired through the NOR2 and inverter of each of the six groups nearest its
-# first delay cell in turn, and its estimated capture slack at the slow corner read. A spare of one drive
+# Lane to slot, by trial: each lane is wired through each OR slot of each of the six groups nearest its first
+# delay cell in turn, and its estimated capture slack at the slow corner read. A spare of one drive
 # strength that drives a long wire to the register costs far more than the wire's length suggests (lane 5 through
 # g49, 450 um from its register, lost 0.95 ns in the estimate against 0.26 to 0.31 for the lanes near their
 # groups).
@@ -385,37 +455,63 @@ if {[file exists $eco_dir/trials.txt]} {
   }
   close $input
 }
-proc trial {lane group} {
+proc trial {lane group slot} {
   global lanes groups block trial_cache eco_dir
   set sink [dict get $lanes $lane sink]
   set data [dict get $lanes $lane net]
-  lassign [lindex [group_plan $group] 1 0] nor inverter
-  if {$nor eq ""} {
+  lassign [lindex [group_plan $group] 1 $slot] form first second
+  if {$form eq ""} {
     return ""
   }
-  set key [list $lane $group $nor $inverter]
+  set key [expr {$form eq "nor" ? [list $lane $group $first $second] : [list $lane $group nand $first $second]}]
   if {[dict exists $trial_cache $key]} {
     return [dict get $trial_cache $key]
   }
-  set nor [dict get $groups $group $nor]
-  set inverter [dict get $groups $group $inverter]
-  set input [expr {[string match *a21oi* [$nor getName]] ? "B1" : "A"}]
-  set ties [list [[$nor findITerm $input] getNet] [[$inverter findITerm A] getNet]]
+  set first [dict get $groups $group $first]
+  set second [dict get $groups $group $second]
+  # pins as they were, to be put back
+  set saved {}
+  foreach cell [list $first $second] {
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        lappend saved $iterm [$iterm getNet]
+      }
+    }
+  }
   set middle [odb::dbNet_create $block eco2_trial_middle]
   set output [odb::dbNet_create $block eco2_trial_output]
+  set other [odb::dbNet_create $block eco2_trial_pattern]
   reconnect $sink $output
-  reconnect [$nor findITerm $input] $data
-  reconnect [$nor findITerm Y] $middle
-  reconnect [$inverter findITerm A] $middle
-  reconnect [$inverter findITerm Y] $output
+  if {$form eq "nor"} {
+    # the NOR2's other input stays on its low tie, and the inverter takes the middle on its every input
+    set input [expr {[string match *a21oi* [$first getName]] ? "B1" : "A"}]
+    reconnect [$first findITerm $input] $data
+    reconnect [$first findITerm Y] $middle
+    foreach pin [lindex [inverter_pins $second] 0] {
+      reconnect [$second findITerm $pin] $middle
+    }
+    reconnect [$second findITerm Y] $output
+  } else {
+    # the inverted pattern is a net without a driver, so that the NAND2 is not held at a constant
+    foreach pin [lindex [inverter_pins $first] 0] {
+      reconnect [$first findITerm $pin] $data
+    }
+    reconnect [$first findITerm Y] $middle
+    lassign [nand_pins $second] firsts b
+    foreach pin $firsts {
+      reconnect [$second findITerm $pin] $middle
+    }
+    reconnect [$second findITerm $b] $other
+    reconnect [$second findITerm Y] $output
+  }
   set slack [lane_slack $lane]
-  reconnect [$inverter findITerm Y] ""
-  reconnect [$nor findITerm Y] ""
-  reconnect [$inverter findITerm A] [lindex $ties 1]
-  reconnect [$nor findITerm $input] [lindex $ties 0]
+  foreach {iterm net} $saved {
+    reconnect $iterm [expr {$net eq "NULL" ? "" : $net}]
+  }
   reconnect $sink $data
   odb::dbNet_destroy $middle
   odb::dbNet_destroy $output
+  odb::dbNet_destroy $other
   set file [open $eco_dir/trials.txt a]
   puts $file [concat $key $slack]
   close $file
@@ -425,33 +521,37 @@ proc trial {lane group} {
 # estimated lane slack before the change
 set before [lane_setup]
 set needs {}
-puts "lane  group  distance um  need ns  margin ns"
+puts "lane  group  slot  form  distance um  need ns  margin ns"
 dict for {lane info} $lanes {
   set base [lane_slack $lane]
   set nearest [lsort -integer -index 1 [lmap group [dict keys $groups] {
     list $group [distance [group_centre $group] [dict get $info target]] }]]
   foreach entry [lrange $nearest 0 5] {
     lassign $entry group d
-    set slack [trial $lane $group]
-    if {$slack eq ""} continue
-    set need [expr {$base - $slack}]
-    dict set needs $lane $group $need
-    puts [format "%4d  g%s   %11.1f  %+7.3f  %+9.3f" $lane $group [microns $d] $need [expr {[dict get $room $lane] - $need}]]
+    set slots [lindex [group_plan $group] 1]
+    for {set slot 0} {$slot < [llength $slots]} {incr slot} {
+      set slack [trial $lane $group $slot]
+      if {$slack eq ""} continue
+      set need [expr {$base - $slack}]
+      dict set needs $lane $group,$slot $need
+      puts [format "%4d  g%s   %4d  %-4s  %11.1f  %+7.3f  %+9.3f" $lane $group $slot [lindex $slots $slot 0] \
+        [microns $d] $need [expr {[dict get $room $lane] - $need}]]
+      # a group out of reach by its first slot is not tried further
+      if {[dict get $room $lane] - $need < -0.1} break
+    }
   }
 }
 if {[lane_setup] ne $before} {
   fatal "the trials left the netlist changed"
 }
 
-# The assignment with the largest least margin over all lanes, groups held to the ORs they can make, found by
-# search: a lane that takes its best group first can leave a tighter lane nothing (lane 7 has room in g48 alone).
-set capacity {}
+# The assignment of lanes to OR slots with the largest least margin over all lanes, found by search: a lane that
+# takes its best slot first can leave a tighter lane nothing (lane 7 has room in g48 alone).
 set options {}
 dict for {lane info} $lanes {
   set list {}
-  dict for {group need} [dict get $needs $lane] {
-    dict set capacity $group [llength [lindex [group_plan $group] 1]]
-    lappend list [list $group [expr {[dict get $room $lane] - $need}]]
+  dict for {slot need} [dict get $needs $lane] {
+    lappend list [list $slot [expr {[dict get $room $lane] - $need}]]
   }
   dict set options $lane [lsort -real -decreasing -index 1 $list]
 }
@@ -460,7 +560,7 @@ set order [lmap entry $order { lindex $entry 0 }]
 set best_margin -1e9
 set best_choice {}
 proc search {index choice used least} {
-  global order options capacity best_margin best_choice
+  global order options best_margin best_choice
   if {$least <= $best_margin} return
   if {$index == [llength $order]} {
     set best_margin $least
@@ -469,29 +569,32 @@ proc search {index choice used least} {
   }
   set lane [lindex $order $index]
   foreach option [dict get $options $lane] {
-    lassign $option group margin
-    set count [expr {[dict exists $used $group] ? [dict get $used $group] : 0}]
-    if {$count >= [dict get $capacity $group]} continue
-    dict set used $group [expr {$count + 1}]
-    search [expr {$index + 1}] [dict replace $choice $lane $group] $used [expr {min($least, $margin)}]
-    dict set used $group $count
+    lassign $option slot margin
+    if {[dict exists $used $slot]} continue
+    dict set used $slot 1
+    search [expr {$index + 1}] [dict replace $choice $lane $slot] $used [expr {min($least, $margin)}]
+    dict unset used $slot
   }
 }
 search 0 {} {} 1e9
 if {[dict size $best_choice] != [dict size $lanes]} {
-  fatal "no assignment of the lanes to groups with free ORs"
+  fatal "no assignment of the lanes to free OR slots"
 }
 set members {}
-dict for {lane group} $best_choice {
+dict for {lane choice} $best_choice {
+  lassign [split $choice ,] group slot
   dict lappend members $group $lane
   dict set lanes $lane group $group
+  dict set lanes $lane slot $slot
 }
 
-puts "lane  room ns  with release 2.1's fill ns  group  need ns"
+puts "lane  room ns  with release 2.1's fill ns  group  slot  form  need ns"
 dict for {lane info} $lanes {
   set group [dict get $info group]
-  puts [format "%4d  %+7.3f  %+27.3f  g%s   %+7.3f" $lane [dict get $room $lane] [dict get $release_fill $lane] $group \
-    [dict get $needs $lane $group]]
+  set slot [dict get $info slot]
+  puts [format "%4d  %+7.3f  %+27.3f  g%s   %4d  %-4s  %+7.3f" $lane [dict get $room $lane] \
+    [dict get $release_fill $lane] $group $slot [lindex [group_plan $group] 1 $slot 0] \
+    [dict get $needs $lane $group,$slot]]
 }
 
 # branches of a signal: the nets that carry it through buffers, from its source down or from its loads up
@@ -569,7 +672,7 @@ foreach group [lsort [dict keys $members]] {
 }
 set held_group [lindex $held_group 0]
 set best ""
-foreach cell [free_cells $held_group {flop_0 flop_1}] {
+foreach cell [free_cells $held_group {flop_0 flop_1} held] {
   set flop [spare $held_group $cell]
   set d [lindex [tap clock $clock_branches [centre_of $flop]] 1]
   if {$best eq "" || $d < [lindex $best 1]} {
@@ -625,14 +728,15 @@ proc use {cell function {tied ""}} {
   lappend used [concat [list [$cell getName]] $function [expr {$tied eq "" ? "" : "tied=[join $tied ,]"}]]
 }
 
-# an inv, or a nand2 or o21ai with every input joined
+# an inv, a nand2 or o21ai with every input joined, or the a21oi with A2 and B1 joined and A1 on its low tie;
+# returns the inputs left on their tie
 proc invert {cell input output} {
-  foreach iterm [$cell getITerms] {
-    if {[$iterm isInputSignal]} {
-      attach $cell [[$iterm getMTerm] getName] $input
-    }
+  lassign [inverter_pins $cell] inputs tied
+  foreach pin $inputs {
+    attach $cell $pin $input
   }
   attach $cell Y $output
+  return $tied
 }
 
 set held_net [new_net eco2_held]
@@ -691,8 +795,60 @@ foreach group [lsort [dict keys $members]] {
 if {[dict size $patterns] == 0} {
   fatal "no lane group has a mux2 with access for the pattern"
 }
+# cells that the ORs and patterns take, so that an inverted pattern takes none of them
+set taken {}
+dict for {lane info} $lanes {
+  lassign [lindex [group_plan [dict get $info group]] 1 [dict get $info slot]] form first second
+  dict set taken [[dict get $groups [dict get $info group] $first] getName] 1
+  dict set taken [[dict get $groups [dict get $info group] $second] getName] 1
+}
+dict for {group net} $patterns {
+  dict set taken [[dict get $groups $group mux2_0] getName] 1
+}
+dict set taken [$held getName] 1
+# the inverted pattern of a group with ORs of the NAND form: a NAND2 of held and bit_index[0] in the nearest group
+# with one free and reachable
+set inverted {}
+proc inverted_pattern {group} {
+  global inverted groups taken bit_branches held_net
+  if {[dict exists $inverted $group]} {
+    return [dict get $inverted $group]
+  }
+  set best ""
+  dict for {other cells} $groups {
+    foreach kind [free_cells $other {nand2_0 nand2_1 o21ai_0} nand] {
+      set cell [dict get $cells $kind]
+      if {[dict exists $taken [$cell getName]]} continue
+      set d [distance [group_centre $other] [group_centre $group]]
+      if {$best eq "" || $d < [lindex $best 1]} {
+        set best [list $cell $d $other]
+      }
+    }
+  }
+  if {$best eq ""} {
+    fatal "g$group: no free NAND2 for the inverted pattern"
+  }
+  lassign $best cell d other
+  dict set taken [$cell getName] 1
+  set net [new_net eco2_inverted_g$group]
+  set found [tap bit_index0 $bit_branches [centre_of $cell]]
+  if {$found eq ""} {
+    fatal "bit_index\[0\]: no branch with room"
+  }
+  lassign [nand_pins $cell] firsts b
+  foreach pin $firsts {
+    attach $cell $pin $held_net
+  }
+  attach $cell $b [lindex $found 0]
+  attach $cell Y $net
+  use $cell "inverted pattern of g$group, held NAND bit_index\[0\]"
+  puts "g$group takes the inverted pattern from [$cell getName] in g$other, [format %.1f [microns $d]] um away"
+  dict set inverted $group $net
+  return $net
+}
+
 dict for {group list} $members {
-  set pairs [lindex [group_plan $group] 1]
+  set slots [lindex [group_plan $group] 1]
   if {[dict exists $patterns $group]} {
     set pattern [dict get $patterns $group]
   } else {
@@ -707,36 +863,43 @@ dict for {group list} $members {
     puts "g$group takes the pattern [$pattern getName]"
   }
 
-  set order [lsort -real -index 1 [lmap lane $list {
-    list $lane [expr {[dict get $room $lane] - [dict get $needs $lane $group]}] }]]
-  foreach entry $order pair [lrange $pairs 0 [expr {[llength $order] - 1}]] {
-    set lane [lindex $entry 0]
+  foreach lane $list {
     set sink [dict get $lanes $lane sink]
     set data [dict get $lanes $lane net]
     set output [new_net eco2_lane${lane}_or]
     $sink disconnect
     $sink connect $output
     dict set changed [$data getName] $data
-    lassign $pair nor inverter
-    set nor [spare $group $nor]
-    set inverter [spare $group $inverter]
-    set middle [new_net eco2_lane${lane}_nor]
-    if {[string match *a21oi* [$nor getName]]} {
-      attach $nor B1 $data
-      attach $nor A1 $pattern
-      attach $nor A2 $pattern
-      use $nor "lane $lane OR, a21oi with A1 and A2 joined as NOR2"
+    lassign [lindex $slots [dict get $lanes $lane slot]] form first second
+    set first [spare $group $first]
+    set second [spare $group $second]
+    set middle [new_net eco2_lane${lane}_[expr {$form eq "nor" ? "nor" : "inverted"}]]
+    if {$form eq "nor"} {
+      if {[string match *a21oi* [$first getName]]} {
+        attach $first B1 $data
+        attach $first A1 $pattern
+        attach $first A2 $pattern
+        use $first "lane $lane OR, a21oi with A1 and A2 joined as NOR2"
+      } else {
+        attach $first A $data
+        attach $first B $pattern
+        use $first "lane $lane OR, NOR2"
+      }
+      attach $first Y $middle
+      use $second "lane $lane OR, inverter" [invert $second $middle $output]
     } else {
-      attach $nor A $data
-      attach $nor B $pattern
-      use $nor "lane $lane OR, NOR2"
+      use $first "lane $lane OR, inverter of the data" [invert $first $data $middle]
+      lassign [nand_pins $second] firsts b
+      foreach pin $firsts {
+        attach $second $pin $middle
+      }
+      attach $second $b [inverted_pattern $group]
+      attach $second Y $output
+      use $second "lane $lane OR, NAND2 of the inverted data and the inverted pattern"
     }
-    attach $nor Y $middle
-    invert $inverter $middle $output
-    use $inverter "lane $lane OR, inverter"
     dict set changed [$output getName] $output
     dict set lanes $lane output $output
-    puts "lane $lane: [$nor getName] and [$inverter getName], [$data getName] -> [$output getName] -> [[$sink getInst] getName]/[[$sink getMTerm] getName]"
+    puts "lane $lane: $form form, [$first getName] and [$second getName], [$data getName] -> [$output getName] -> [[$sink getInst] getName]/[[$sink getMTerm] getName]"
   }
 }
 
@@ -764,7 +927,7 @@ while 1 {
   for {set lane 0} {$lane < 8} {incr lane} {
     set shortfall [expr {[lindex $before $lane 0] - [lindex $after $lane 0] - [dict get $room $lane]}]
     set group [dict get $lanes $lane group]
-    if {$shortfall <= 0 || [llength [free_cells $group buf_0]] == 0} continue
+    if {$shortfall <= 0 || [llength [free_cells $group buf_0 buffer]] == 0} continue
     if {[[[dict get $groups $group buf_0] findITerm X] getNet] ne "NULL"} continue
     if {$worst eq "" || $shortfall > [lindex $worst 1]} {
       set worst [list $lane $shortfall]
@@ -820,8 +983,8 @@ dict for {name net} $changed {
   lappend routed $name
 }
 
-# every wired spare pin again, now that the ties have lost their wires on the cut pins; a spare without access
-# is named for the next attempt
+# every wired spare pin again, now that the ties have lost their wires on the cut pins; a pin without access is
+# named for the next attempt, which leaves it out in every role that wires it
 set metal2_grid [metal2_grid]
 set unreachable {}
 foreach entry $used {
@@ -831,7 +994,7 @@ foreach entry $used {
     if {$net eq "NULL" || [$net getName] ni $routed} continue
     if {![pin_reachable $iterm]} {
       puts "no access after the change: [$inst getName]/[[$iterm getMTerm] getName]"
-      dict set unreachable [$inst getName] 1
+      dict set unreachable [$inst getName]/[[$iterm getMTerm] getName] 1
     }
   }
 }
