@@ -9,6 +9,50 @@ synth = "build/kasos_efc_eco2/1_synth.v"
 odb = "build/kasos_efc_eco2/6_final.odb"
 gds = "build/kasos_efc_eco2/6_final.gds"
 
+# Release 2.2 is a metal-only change on release 2.1's final database (filler cells included): every cell in its
+# place, and every wire and via on the routing and cut layers held but those of the change's own nets, which
+# flow/kasos_efc/eco2_change.tcl writes to build/kasos_efc_eco2/eco2_nets.txt (design review, DR-30)
+[frozen]
+start = "build/kasos_efc/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+          "TopVia2", "TopMetal2"]
+except = [
+  "_20910_", "_21073_", "_22060_", "_22092_", "_22470_", "_22549_", "_22645_", "_22812_",
+  "clknet_3_2__leaf_frame_clock", "eco2_frame_hold", "eco2_held", "eco2_inverted_g48", "eco2_lane0_nor",
+  "eco2_lane0_or", "eco2_lane1_nor", "eco2_lane1_or", "eco2_lane2_nor", "eco2_lane2_or", "eco2_lane3_nor",
+  "eco2_lane3_or", "eco2_lane4_nor", "eco2_lane4_or", "eco2_lane5_nor", "eco2_lane5_or", "eco2_lane6_nor",
+  "eco2_lane6_or", "eco2_lane7_inverted", "eco2_lane7_or", "eco2_pattern_g38", "eco2_pattern_g43",
+  "eco2_pattern_g47", "eco2_pattern_g49", "frame_hold", "net7929", "net7931", "net7933", "net7934", "net7935",
+  "net8859", "spare_g38_low_0", "spare_g38_low_1", "spare_g38_low_3", "spare_g43_low_0", "spare_g43_low_1",
+  "spare_g43_low_3", "spare_g47_high_0", "spare_g47_low_0", "spare_g47_low_1", "spare_g47_low_3",
+  "spare_g48_low_0", "spare_g48_low_1", "spare_g48_low_2", "spare_g49_low_0", "spare_g49_low_1", "spare_g49_low_2",
+  "spare_g49_low_3"
+]
+reason = "the nets of the training-pattern change (DR-30): the output registers' data nets and the OR nets, held, its clock leaf, reset branch and frame_hold buffer, bit_index[0] branches and patterns, and the spare groups' tie nets that lose the pins the change takes"
+
+# the change adds, removes, moves and resizes no cell, and reroutes its own nets alone
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 56
+max = 56
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

@@ -546,37 +546,61 @@ if {[lane_setup] ne $before} {
 }
 
 # The assignment of lanes to OR slots with the largest least margin over all lanes, found by search: a lane that
-# takes its best slot first can leave a tighter lane nothing (lane 7 has room in g48 alone).
+# takes its best slot first can leave a tighter lane nothing (lane 7 has room in g48 alone). Among assignments
+# with the same least margin to the picosecond, the one with the largest sum of margins, each counted up to
+# 0.15 ns, is taken, and among those the least sum of distances from the lanes' registers to their groups: the
+# estimate of a lane's need missed by up to 66 ps once the patterns were wired (lane 1 through g42), while a
+# margin beyond that buys nothing and a long changed wire costs power and antenna area (lane 2 sent 377 um to g38
+# gave a Metal3 antenna ratio of 243 against 200).
+set margin_cap 150
 set options {}
 dict for {lane info} $lanes {
   set list {}
   dict for {slot need} [dict get $needs $lane] {
-    lappend list [list $slot [expr {[dict get $room $lane] - $need}]]
+    set group [lindex [split $slot ,] 0]
+    lappend list [list $slot [expr {round(1000 * ([dict get $room $lane] - $need))}] \
+      [distance [group_centre $group] [dict get $info target]]]
   }
-  dict set options $lane [lsort -real -decreasing -index 1 $list]
+  dict set options $lane [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $list]]
 }
-set order [lsort -real -index 1 [lmap lane [dict keys $options] { list $lane [lindex [dict get $options $lane] 0 1] }]]
+set order [lsort -integer -index 1 [lmap lane [dict keys $options] { list $lane [lindex [dict get $options $lane] 0 1] }]]
 set order [lmap entry $order { lindex $entry 0 }]
-set best_margin -1e9
+set best {-1000000000 0 0}
 set best_choice {}
-proc search {index choice used least} {
-  global order options best_margin best_choice
-  if {$least <= $best_margin} return
+set nodes 0
+# 1 if {a1 a2 a3} is better than {b1 b2 b3}: larger least margin, larger capped sum, smaller distance
+proc better {a b} {
+  lassign $a a1 a2 a3
+  lassign $b b1 b2 b3
+  if {$a1 != $b1} { return [expr {$a1 > $b1}] }
+  if {$a2 != $b2} { return [expr {$a2 > $b2}] }
+  return [expr {$a3 < $b3}]
+}
+proc search {index choice used least sum length} {
+  global order options best best_choice margin_cap nodes
+  if {[incr nodes] > 5000000} {
+    fatal "the search of lane assignments did not end within 5000000 steps"
+  }
+  # bound: the least margin cannot rise, the capped sum rises at most to the cap for each lane left
+  set left [expr {[llength $order] - $index}]
+  if {![better [list $least [expr {$sum + $left * $margin_cap}] $length] $best]} return
   if {$index == [llength $order]} {
-    set best_margin $least
+    set best [list $least $sum $length]
     set best_choice $choice
     return
   }
   set lane [lindex $order $index]
   foreach option [dict get $options $lane] {
-    lassign $option slot margin
+    lassign $option slot margin d
     if {[dict exists $used $slot]} continue
     dict set used $slot 1
-    search [expr {$index + 1}] [dict replace $choice $lane $slot] $used [expr {min($least, $margin)}]
+    search [expr {$index + 1}] [dict replace $choice $lane $slot] $used [expr {min($least, $margin)}] \
+      [expr {$sum + min($margin, $margin_cap)}] [expr {$length + $d}]
     dict unset used $slot
   }
 }
-search 0 {} {} 1e9
+search 0 {} {} 1000000000 0 0
+puts "assignment: least margin [lindex $best 0] ps, capped sum [lindex $best 1] ps, [format %.1f [microns [lindex $best 2]]] um, $nodes steps"
 if {[dict size $best_choice] != [dict size $lanes]} {
   fatal "no assignment of the lanes to free OR slots"
 }

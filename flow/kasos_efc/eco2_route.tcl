@@ -71,8 +71,11 @@ set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
 pin_access
 global_route -congestion_report_file $eco_dir/reports/5_eco2_congestion.rpt -verbose
-# a diode is a new cell, so antennas are repaired by jumpers alone
-repair_antennas -jumper_only
+# A diode is a new cell, so antennas are repaired by jumpers alone, with a margin of 30%, since the detailed
+# route of a long changed net can differ from its guide. Jumper repair after the detailed route found lane 2's
+# antenna on its wire to g38 (Metal3 ratio 243 against 200) in a development run but inserted no jumper in three
+# rounds, so such a pin is left to the next attempt of the change (below).
+repair_antennas -jumper_only -ratio_margin 30 -iterations 3
 detailed_route -output_drc $eco_dir/reports/5_eco2_drc.rpt -verbose 1 -droute_end_iter 16
 set report [open $eco_dir/reports/5_eco2_drc.rpt]
 set text [read $report]
@@ -108,6 +111,21 @@ if {$markers > 0} {
 }
 set violations [check_antennas -report_file $eco_dir/reports/5_eco2_antennas.rpt]
 puts "antenna violations after routing: $violations"
+# An antenna that jumpers cannot mend is left to the next attempt of the change, which leaves out the spare pin
+# at the end of the long wire.
+if {$violations > 0} {
+  set report [open $eco_dir/reports/5_eco2_antennas.rpt]
+  set text [read $report]
+  close $report
+  set pins [lsort -unique [regexp -all -inline {spare_g\d+_[a-z0-9]+_\d+/[A-Z0-9_]+} $text]]
+  if {[llength $pins] == 0} {
+    fatal "$violations antenna violations, none at a spare pin: reports/5_eco2_antennas.rpt"
+  }
+  set output [open $eco_dir/eco2_blocked.txt w]
+  puts $output [join $pins \n]
+  close $output
+  fatal "$violations antenna violations on the changed nets, at $pins"
+}
 
 # wiring of the changed nets, replayed by eco2_splice.tcl on the change's database
 set output [open $eco_dir/eco2_wires.txt w]
@@ -119,7 +137,4 @@ dict for {name net} $changed {
   puts $output [list $name [wire_ops $wire] [wire_opcodes $wire]]
 }
 close $output
-if {$violations > 0} {
-  fatal "$violations antenna violations on the changed nets"
-}
 puts "wrote $eco_dir/eco2_wires.txt"
