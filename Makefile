@@ -477,20 +477,21 @@ $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
 	scripts/uplink_room.sh $(BUILD_DIR) $(ECO2_DIR)
 	touch $@
 
-# The change, then the routing of the changed nets alone with every other net held. A spare whose pin the held
-# wires leave without access stops the change or fails the routing; the change then runs again without it, six
-# attempts at most, each reusing the lane trials of the attempts before.
+# The change, then the routing of the changed nets alone with every other net held. A spare pin that the held
+# wires leave without access, or at the end of a wire with an antenna that jumpers cannot mend, stops the change
+# or fails the routing; the change then runs again without it, eight attempts at most (the development build of
+# r31 routed at the fifth), each reusing the lane trials of the attempts before.
 # The wiring found is replayed on the change's database.
 $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY): | $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY)
 	rm -f $(ECO2_DIR)/stamps/route.* $(ECO2_DIR)/5_eco2_* $(ECO2_DIR)/eco2_*.txt $(ECO2_DIR)/blocked_spares.txt \
 	  $(ECO2_DIR)/trials.txt
-	@for attempt in 1 2 3 4 5 6; do \
+	@for attempt in 1 2 3 4 5 6 7 8; do \
 	  start=$$(date +%s); \
 	  rm -f $(ECO2_DIR)/eco2_blocked.txt; \
 	  if ! BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) ECO_START=$(BUILD_DIR)/6_final.odb \
 	    openroad -no_init -exit flow/$(DESIGN)/eco2_change.tcl > $(ECO2_DIR)/5_eco2_change_$$attempt.log 2>&1; then \
 	    tail -3 $(ECO2_DIR)/5_eco2_change_$$attempt.log; \
-	    test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 6 || { tail -40 $(ECO2_DIR)/5_eco2_change_$$attempt.log; exit 1; }; \
+	    test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 8 || { tail -40 $(ECO2_DIR)/5_eco2_change_$$attempt.log; exit 1; }; \
 	    cat $(ECO2_DIR)/eco2_blocked.txt >> $(ECO2_DIR)/blocked_spares.txt; \
 	    continue; \
 	  fi; \
@@ -501,7 +502,7 @@ $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY): | $(ECO2_DIR)/stamps/room.$(ECO2_ROO
 	    break; \
 	  fi; \
 	  tail -3 $(ECO2_DIR)/5_eco2_route_$$attempt.log; \
-	  test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 6 || exit 1; \
+	  test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 8 || exit 1; \
 	  cat $(ECO2_DIR)/eco2_blocked.txt >> $(ECO2_DIR)/blocked_spares.txt; \
 	done
 	$(call session,5_eco2_splice,BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR),flow/$(DESIGN)/eco2_splice.tcl,$(ECO2_DIR))
@@ -547,9 +548,10 @@ eco2-correlation:
 	BUILD_DIR=$(ECO2_DIR) STAGE=6_final scripts/eco_correlation.sh build/signoff/$(DESIGN)_eco2_make
 
 # the picture of the uplink region of release 2.2, with the used spares and the changed nets
-ECO2_PICTURE_WINDOW ?= 1800,1250,2200,2000
+# (the window holds the used spares and the output registers, with 40 um around them)
 eco2-layout-image: eco2
 	BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) OUTPUT=$(ECO2_DIR)/reports/uplink_region.boxes \
+	  WINDOW=$(ECO2_DIR)/reports/uplink_region.window \
 	  openroad -no_init -exit scripts/eco2_picture.tcl > $(ECO2_DIR)/eco2_picture.log 2>&1 || { tail -20 $(ECO2_DIR)/eco2_picture.log; exit 1; }
 	$(PYTHON_EXE) flow/lib/layout_image.py $(ECO2_DIR)/reports/uplink_region.boxes doc/layout_release_2_2_uplink.png 1000 \
-	  $(ECO2_PICTURE_WINDOW)
+	  $$(cat $(ECO2_DIR)/reports/uplink_region.window)

@@ -20,6 +20,26 @@ foreach name [split [string trim [read $input]] \n] {
 }
 close $input
 
+# the window: the used spares and the output registers, with 40 um around them
+set window {}
+foreach inst [$block getInsts] {
+  if {![dict exists $used [$inst getName]] && ![string match {u_uplink_serializer.up_data*_reg} [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {$window eq ""} {
+    set window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $window x1 y1 x2 y2
+    set window [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] \
+      [expr {max($y2, [$box yMax])}]]
+  }
+}
+lassign $window x1 y1 x2 y2
+set margin [dbu 40]
+set file [open $::env(WINDOW) w]
+puts $file [join [lmap v [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {
+  microns $v }] ,]
+close $file
+
 set output [open $::env(OUTPUT) w]
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -295,6 +295,7 @@ proc role_pins {kind role} {
     pattern,mux2 { return {S A1 X} }
     held,flop { return {D CLK RESET_B Q} }
     buffer,buf { return {A X} }
+    delay,delay { return {A X} }
   }
   fatal "no role $role for $kind"
 }
@@ -798,8 +799,22 @@ if {$found eq ""} {
 } else {
   attach $held D [lindex $found 0]
 }
-attach $held Q $held_net
 use $held "held, the frame hold on the frame register's clock and reset"
+# held's Q reaches the ORs through the group's spare delay cell. Its frame clock leaf arrives about 2.3 ns before
+# the output registers' up_clk at the slow corner, which release 2.1 covers on the frame data with the crossing's
+# hold delay cells, while the held term's path to them is short: without the delay cell a development build
+# missed hold in func by 0.229 ns at slow, 0.192 at typical and 0.148 at fast (lane 7, the inverted pattern of
+# g48 one NAND2 from its o21ai), and its held paths kept 4.5 ns or more of setup at slow.
+set delay [lindex [free_cells $held_group {delay_0 delay_1} delay] 0]
+if {$delay eq ""} {
+  fatal "g$held_group: no spare delay cell for held"
+}
+set delay [spare $held_group $delay]
+set held_q [new_net eco2_held_q]
+attach $held Q $held_q
+attach $delay A $held_q
+attach $delay X $held_net
+use $delay "held's hold delay, drives held to the patterns"
 
 set patterns {}
 foreach group [lsort [dict keys $members]] {

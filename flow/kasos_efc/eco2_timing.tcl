@@ -7,6 +7,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set stage $::env(STAGE)
 load_stage $build_dir/$stage.odb $corner
+set ::clock_tree_built 1
 read_mode_constraints $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $build_dir/$stage[expr {$corner eq "typ" ? "" : "_$corner"}].spef
@@ -20,9 +21,27 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 
 set output [open $::env(OUTPUT) w]
-puts $output "worst\t[format %.4f [sta::worst_slack_cmd max]]\t[format %.4f [sta::worst_slack_cmd min]]"
+puts $output "worst\t[format %.4f [expr {[sta::worst_slack_cmd max] * 1e9}]]\t[format %.4f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
+# Electrical limits on the pins of the change's nets: the rest of the block is release 2.1's, whose pad pins and
+# clock leaves sign-off judges with its own exemptions ([[timing.macro_pin]]).
+set changed {}
+set input [open $build_dir/eco2_nets.txt]
+foreach name [split [string trim [read $input]] \n] {
+  dict set changed $name 1
+}
+close $input
 tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-puts $output "electrical\t[expr {[string match *VIOLATED* $electrical] ? "violated" : "met"}]"
+set violators {}
+set all 0
+foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $electrical] {
+  incr all
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {[llength $net] == 1 && [dict exists $changed [get_full_name $net]]} {
+    lappend violators $pin
+  }
+}
+puts "electrical violations: $all, on the change's nets: [llength $violators] [lsort -unique $violators]"
+puts $output "electrical\t[expr {[llength $violators] > 0 ? "violated [lsort -unique $violators]" : "met"}]"
 
 # up_data lanes and the new register
 set pins {}
