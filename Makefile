@@ -480,7 +480,8 @@ $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
 # The change, then the routing of the changed nets alone with every other net held. A spare pin that the held
 # wires leave without access, or at the end of a wire with an antenna that jumpers cannot mend, stops the change
 # or fails the routing; the change then runs again without it, eight attempts at most (the development build of
-# r31 routed at the fifth), each reusing the lane trials of the attempts before.
+# r31 routed at the fifth), each reusing the lane trials of the attempts before. A marker of the router's checker
+# on the spliced wiring of a routed net becomes a keep-out for the next attempt's routing.
 # The wiring found is replayed on the change's database.
 $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY): | $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY)
 	rm -f $(ECO2_DIR)/stamps/route.* $(ECO2_DIR)/5_eco2_* $(ECO2_DIR)/eco2_*.txt $(ECO2_DIR)/blocked_spares.txt \
@@ -498,15 +499,22 @@ $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY): | $(ECO2_DIR)/stamps/room.$(ECO2_ROO
 	  sed -n '/^lane  room/,/^lane  before/p' $(ECO2_DIR)/5_eco2_change_$$attempt.log | grep -v -e '^\[INFO' -e '^\[WARNING'; \
 	  if BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) openroad -no_init -exit flow/$(DESIGN)/eco2_route.tcl \
 	    > $(ECO2_DIR)/5_eco2_route_$$attempt.log 2>&1; then \
-	    echo "5_eco2_route attempt $$attempt $$(( $$(date +%s) - start )) s" | tee $(ECO2_DIR)/reports/5_eco2_route.time; \
-	    break; \
+	    rm -f $(ECO2_DIR)/eco2_keepouts_new.txt; \
+	    if BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) openroad -no_init -exit flow/$(DESIGN)/eco2_splice.tcl \
+	      > $(ECO2_DIR)/5_eco2_splice_$$attempt.log 2>&1; then \
+	      echo "5_eco2_route attempt $$attempt $$(( $$(date +%s) - start )) s" | tee $(ECO2_DIR)/reports/5_eco2_route.time; \
+	      break; \
+	    fi; \
+	    tail -3 $(ECO2_DIR)/5_eco2_splice_$$attempt.log; \
+	    test -s $(ECO2_DIR)/eco2_keepouts_new.txt -a $$attempt -lt 8 || exit 1; \
+	    cat $(ECO2_DIR)/eco2_keepouts_new.txt >> $(ECO2_DIR)/eco2_keepouts.txt; \
+	    continue; \
 	  fi; \
 	  tail -3 $(ECO2_DIR)/5_eco2_route_$$attempt.log; \
 	  test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 8 || exit 1; \
 	  cat $(ECO2_DIR)/eco2_blocked.txt >> $(ECO2_DIR)/blocked_spares.txt; \
 	done
-	$(call session,5_eco2_splice,BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR),flow/$(DESIGN)/eco2_splice.tcl,$(ECO2_DIR))
-	@grep -E "^held|^spliced" $(ECO2_DIR)/5_eco2_route_*.log $(ECO2_DIR)/5_eco2_splice.log | tail -2
+	@grep -E "^held|^spliced|^router's checker" $(ECO2_DIR)/5_eco2_route_*.log $(ECO2_DIR)/5_eco2_splice_*.log | tail -3
 	touch $@
 
 $(ECO2_DIR)/stamps/finish.$(ECO2_FINISH_KEY): | $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY)

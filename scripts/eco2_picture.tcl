@@ -20,7 +20,7 @@ foreach name [split [string trim [read $input]] \n] {
 }
 close $input
 
-# the window: the used spares and the output registers, with 40 um around them
+# the window: a square around the used spares and the output registers, with 40 um more on each side
 set window {}
 foreach inst [$block getInsts] {
   if {![dict exists $used [$inst getName]] && ![string match {u_uplink_serializer.up_data*_reg} [$inst getName]]} continue
@@ -34,6 +34,12 @@ foreach inst [$block getInsts] {
   }
 }
 lassign $window x1 y1 x2 y2
+# square, since the picture is
+set side [expr {max($x2 - $x1, $y2 - $y1)}]
+set x1 [expr {($x1 + $x2 - $side) / 2}]
+set x2 [expr {$x1 + $side}]
+set y1 [expr {($y1 + $y2 - $side) / 2}]
+set y2 [expr {$y1 + $side}]
 set margin [dbu 40]
 set file [open $::env(WINDOW) w]
 puts $file [join [lmap v [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {

@@ -679,13 +679,12 @@ foreach inst [$block getInsts] {
 if {[llength $frame_registers] != 256} {
   fatal "found [llength $frame_registers] frame register bits, not 256"
 }
-set clock_branches [branches_up [lsort -unique [lmap inst $frame_registers { net_of $inst CLK }]]]
+set clock_leaves [lsort -unique [lmap inst $frame_registers { net_of $inst CLK }]]
 set reset_branches [branches_up [lsort -unique [lmap inst $frame_registers { net_of $inst RESET_B }]]]
 set hold_branches [branches_down [net_of [inst_of frame_hold_reg] Q]]
 set bit_branches [branches_down [net_of [inst_of "u_uplink_serializer.bit_index\\\[0\\\]_reg"] Q]]
 
-# held goes to the lane group nearest frame_hold_reg, whose buf_4 then drives the shortest frame_hold branch and
-# whose lanes need it least, and takes the flop nearer a frame clock branch with room. Each lane group with a
+# held goes to the lane group nearest frame_hold_reg, and takes the flop nearer a frame clock leaf. Each lane group with a
 # reachable mux2 makes its own pattern (bit_index[0] while held is high).
 set held_group ""
 set source [centre_of [inst_of frame_hold_reg]]
@@ -699,7 +698,8 @@ set held_group [lindex $held_group 0]
 set best ""
 foreach cell [free_cells $held_group {flop_0 flop_1} held] {
   set flop [spare $held_group $cell]
-  set d [lindex [tap clock $clock_branches [centre_of $flop]] 1]
+  set d [net_distance [lindex [lsort -integer -index 1 [lmap net $clock_leaves {
+    list $net [net_distance $net [centre_of $flop]] }]] 0 0] [centre_of $flop]]
   if {$best eq "" || $d < [lindex $best 1]} {
     set best [list $flop $d]
   }
@@ -764,19 +764,67 @@ proc invert {cell input output} {
   return $tied
 }
 
-set held_net [new_net eco2_held]
-foreach {pin what branches} [list CLK clock $clock_branches RESET_B reset $reset_branches] {
-  set found [tap $what $branches [centre_of $held]]
-  if {$found eq ""} {
-    fatal "$what: no branch with room"
+# the nearest group's free spare buf_4 to a point, one that no other role has taken
+set taken_buffers {}
+proc spare_buffer {point} {
+  global groups taken_buffers
+  set best ""
+  dict for {group cells} $groups {
+    if {[llength [free_cells $group buf_0 buffer]] == 0} continue
+    set buffer [dict get $cells buf_0]
+    if {[$buffer getName] in $taken_buffers || [[$buffer findITerm X] getNet] ne "NULL"} continue
+    set d [distance [centre_of $buffer] $point]
+    if {$best eq "" || $d < [lindex $best 1]} {
+      set best [list $buffer $d]
+    }
   }
-  attach $held $pin [lindex $found 0]
+  if {$best eq ""} {
+    fatal "no free spare buf_4"
+  }
+  lappend taken_buffers [[lindex $best 0] getName]
+  return [lindex $best 0]
 }
-# frame_hold drives eight loads with no branch of room, so the group's spare buf_4 takes the place of the
+
+set held_net [new_net eco2_held]
+# held's clock: the nearest frame clock leaf (a net that drives frame register clock pins) with room within
+# 100 um, or else a spare buf_4 hung one level up, on the net that drives the nearest leaf's buffer, to drive
+# held alone; so held's clock arrives as its leaf-mates' do. A development build that tapped the nearest net of
+# the frame clock with room, whatever its level, clocked held 0.113 ns before every other clk_core sink, and
+# clk_core's skew rose from 0.629 to 0.742 ns against 0.7.
+set found [tap clock $clock_leaves [centre_of $held]]
+if {$found ne "" && [lindex $found 1] <= [dbu 100]} {
+  attach $held CLK [lindex $found 0]
+} else {
+  set leaf [lindex [lsort -integer -index 1 [lmap net $clock_leaves { list $net [net_distance $net [centre_of $held]] }]] 0 0]
+  set leaf_driver [driver_of $leaf]
+  if {$leaf_driver eq "NULL" || ![string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]]} {
+    fatal "frame clock leaf [$leaf getName] has no buffer as its driver"
+  }
+  set parent [[[$leaf_driver getInst] findITerm A] getNet]
+  if {[loads_of $parent] > 7} {
+    fatal "[$parent getName], one level above [$leaf getName], has [loads_of $parent] loads"
+  }
+  set driver_point [centre_of [$leaf_driver getInst]]
+  set buffer [spare_buffer [list [expr {([lindex $driver_point 0] + [lindex [centre_of $held] 0]) / 2}] \
+    [expr {([lindex $driver_point 1] + [lindex [centre_of $held] 1]) / 2}]]]
+  set held_clock [new_net eco2_held_clock]
+  attach $buffer A $parent
+  attach $buffer X $held_clock
+  attach $held CLK $held_clock
+  use $buffer "held's clock buffer, on [$parent getName] beside [[$leaf_driver getInst] getName]"
+  puts [format "clock: no leaf with room within 100 um; %s on %s (%d loads), beside %s" [$buffer getName] \
+    [$parent getName] [loads_of $parent] [[$leaf_driver getInst] getName]]
+}
+set found [tap reset $reset_branches [centre_of $held]]
+if {$found eq ""} {
+  fatal "reset: no branch with room"
+}
+attach $held RESET_B [lindex $found 0]
+# frame_hold drives eight loads with no branch of room, so the nearest free spare buf_4 takes the place of the
 # frame_hold load nearest it and drives that load and held
 set found [tap frame_hold $hold_branches [centre_of $held]]
 if {$found eq ""} {
-  set buffer [spare $held_group buf_0]
+  set buffer [spare_buffer [centre_of $held]]
   set source [net_of [inst_of frame_hold_reg] Q]
   set best ""
   foreach iterm [$source getITerms] {

@@ -65,6 +65,22 @@ foreach net [$block getNets] {
 }
 puts "held $held nets as $boxes special shapes, routing [dict size $changed] nets"
 
+# keep-outs from the router's checker on earlier attempts' spliced wiring (eco2_splice.tcl)
+if {[file exists $eco_dir/eco2_keepouts.txt]} {
+  set input [open $eco_dir/eco2_keepouts.txt]
+  foreach line [split [string trim [read $input]] \n] {
+    lassign $line layer x1 y1 x2 y2
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      fatal "keep-out on unknown layer $layer"
+    }
+    odb::dbObstruction_create $block $tech_layer [dbu [expr {$x1 - 0.3}]] [dbu [expr {$y1 - 0.3}]] \
+      [dbu [expr {$x2 + 0.3}]] [dbu [expr {$y2 + 0.3}]]
+    puts "keep-out on $layer at $x1 $y1 $x2 $y2 um"
+  }
+  close $input
+}
+
 # route the change
 set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 $metal3_adjustment
