@@ -479,20 +479,21 @@ $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
 
 # The change, then the routing of the changed nets alone with every other net held. A spare pin that the held
 # wires leave without access, or at the end of a wire with an antenna that jumpers cannot mend, stops the change
-# or fails the routing; the change then runs again without it, eight attempts at most (the development build of
-# r31 routed at the fifth), each reusing the lane trials of the attempts before. A marker of the router's checker
-# on the spliced wiring of a routed net becomes a keep-out for the next attempt's routing.
+# or fails the routing; the change then runs again without it, twelve attempts at most, each reusing the lane trials of the attempts
+# before. A marker of the router's checker on the spliced wiring of a routed net becomes a keep-out for the next
+# attempt's routing. The last development build routed at its eighth attempt: four for pins without access or
+# with an antenna, three for markers on eco2_frame_hold.
 # The wiring found is replayed on the change's database.
 $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY): | $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY)
 	rm -f $(ECO2_DIR)/stamps/route.* $(ECO2_DIR)/5_eco2_* $(ECO2_DIR)/eco2_*.txt $(ECO2_DIR)/blocked_spares.txt \
 	  $(ECO2_DIR)/trials.txt
-	@for attempt in 1 2 3 4 5 6 7 8; do \
+	@for attempt in 1 2 3 4 5 6 7 8 9 10 11 12; do \
 	  start=$$(date +%s); \
 	  rm -f $(ECO2_DIR)/eco2_blocked.txt; \
 	  if ! BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) ECO_START=$(BUILD_DIR)/6_final.odb \
 	    openroad -no_init -exit flow/$(DESIGN)/eco2_change.tcl > $(ECO2_DIR)/5_eco2_change_$$attempt.log 2>&1; then \
 	    tail -3 $(ECO2_DIR)/5_eco2_change_$$attempt.log; \
-	    test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 8 || { tail -40 $(ECO2_DIR)/5_eco2_change_$$attempt.log; exit 1; }; \
+	    test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 12 || { tail -40 $(ECO2_DIR)/5_eco2_change_$$attempt.log; exit 1; }; \
 	    cat $(ECO2_DIR)/eco2_blocked.txt >> $(ECO2_DIR)/blocked_spares.txt; \
 	    continue; \
 	  fi; \
@@ -506,12 +507,12 @@ $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY): | $(ECO2_DIR)/stamps/room.$(ECO2_ROO
 	      break; \
 	    fi; \
 	    tail -3 $(ECO2_DIR)/5_eco2_splice_$$attempt.log; \
-	    test -s $(ECO2_DIR)/eco2_keepouts_new.txt -a $$attempt -lt 8 || exit 1; \
+	    test -s $(ECO2_DIR)/eco2_keepouts_new.txt -a $$attempt -lt 12 || exit 1; \
 	    cat $(ECO2_DIR)/eco2_keepouts_new.txt >> $(ECO2_DIR)/eco2_keepouts.txt; \
 	    continue; \
 	  fi; \
 	  tail -3 $(ECO2_DIR)/5_eco2_route_$$attempt.log; \
-	  test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 8 || exit 1; \
+	  test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 12 || exit 1; \
 	  cat $(ECO2_DIR)/eco2_blocked.txt >> $(ECO2_DIR)/blocked_spares.txt; \
 	done
 	@grep -E "^held|^spliced|^router's checker" $(ECO2_DIR)/5_eco2_route_*.log $(ECO2_DIR)/5_eco2_splice_*.log | tail -3

@@ -19,16 +19,16 @@ layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"
           "TopVia2", "TopMetal2"]
 except = [
   "_20910_", "_21073_", "_22060_", "_22092_", "_22470_", "_22549_", "_22645_", "_22812_",
-  "clknet_3_2__leaf_frame_clock", "eco2_frame_hold", "eco2_held", "eco2_held_q", "eco2_inverted_g48",
-  "eco2_lane0_nor", "eco2_lane0_or", "eco2_lane1_nor", "eco2_lane1_or", "eco2_lane2_nor", "eco2_lane2_or",
-  "eco2_lane3_nor", "eco2_lane3_or", "eco2_lane4_nor", "eco2_lane4_or", "eco2_lane5_nor", "eco2_lane5_or",
-  "eco2_lane6_nor", "eco2_lane6_or", "eco2_lane7_inverted", "eco2_lane7_or", "eco2_pattern_g43",
+  "clknet_3_2__leaf_frame_clock", "eco2_frame_hold", "eco2_held", "eco2_held_clock", "eco2_held_q",
+  "eco2_inverted_g48", "eco2_lane0_nor", "eco2_lane0_or", "eco2_lane1_nor", "eco2_lane1_or", "eco2_lane2_nor",
+  "eco2_lane2_or", "eco2_lane3_nor", "eco2_lane3_or", "eco2_lane4_nor", "eco2_lane4_or", "eco2_lane5_nor",
+  "eco2_lane5_or", "eco2_lane6_nor", "eco2_lane6_or", "eco2_lane7_inverted", "eco2_lane7_or", "eco2_pattern_g43",
   "eco2_pattern_g47", "eco2_pattern_g49", "frame_hold", "net7929", "net7931", "net7933", "net7934", "net8859",
-  "spare_g43_low_0", "spare_g43_low_1", "spare_g43_low_3", "spare_g47_high_0", "spare_g47_low_0",
-  "spare_g47_low_1", "spare_g47_low_3", "spare_g48_low_0", "spare_g48_low_1", "spare_g48_low_2", "spare_g49_low_0",
-  "spare_g49_low_1", "spare_g49_low_2", "spare_g49_low_3"
+  "spare_g43_low_0", "spare_g43_low_1", "spare_g43_low_3", "spare_g46_low_0", "spare_g47_high_0",
+  "spare_g47_low_0", "spare_g47_low_1", "spare_g47_low_3", "spare_g48_low_0", "spare_g48_low_1", "spare_g48_low_2",
+  "spare_g49_low_0", "spare_g49_low_1", "spare_g49_low_2", "spare_g49_low_3"
 ]
-reason = "the nets of the training-pattern change (DR-30): the output registers' data nets and the OR nets, held and its delay cell, its clock leaf, reset branch and frame_hold buffer, bit_index[0] branches and patterns, and the spare groups' tie nets that lose the pins the change takes"
+reason = "the nets of the training-pattern change (DR-30): the output registers' data nets and the OR nets, held with its delay cell and its clock buffer on the frame clock one level above a leaf, its reset branch and the frame_hold buffer, bit_index[0] branches and patterns, and the spare groups' tie nets that lose the pins the change takes"
 
 # the change adds, removes, moves and resizes no cell, and reroutes its own nets alone
 [[goal]]
@@ -49,8 +49,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 52
-max = 52
+min = 54
+max = 54
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
