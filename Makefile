@@ -541,13 +541,16 @@ eco2-signoff: eco2
 
 # The own checks on the ECO database, each in a work folder of the ECO's: the spare check in its ECO mode in
 # place of the release's, the reset check on the patched RTL, utilization from the release's floorplan, and the
-# GDS comparison with release 2.1.
+# GDS comparison with release 2.1. The sub-make that runs them gets a stamp folder of its own: with the ECO's
+# build folder as BUILD_DIR it would otherwise find no release stage files there and remove the ECO's route stamp
+# (run r31 routed and finished release 2.2 a second time, identically, after these checks, while its sign-off ran).
 ECO2_OWN_CHECKS := $(filter-out check-spares,$(OWN_CHECKS))
 eco2-own-checks:
 	@status=0; \
 	BUILD_DIR=$(ECO2_DIR) SCAN_BUILD=$(ECO2_DIR)/scan POWER_BUILD=$(ECO2_DIR)/power RESET_X_BUILD=$(ECO2_DIR)/reset_x \
 	  RESET_X_RTL=$(ECO2_SOURCE)/rtl CONTROLLER_BUILD=$(ECO2_DIR)/controllers FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb \
-	  $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) OWN_CHECKS="$(ECO2_OWN_CHECKS)" own-checks || status=1; \
+	  $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) STAMPS=$(ECO2_DIR)/own_checks_stamps \
+	  OWN_CHECKS="$(ECO2_OWN_CHECKS)" own-checks || status=1; \
 	$(MAKE) --no-print-directory ECO_DIR=$(ECO2_DIR) ECO_DB=$(ECO2_DIR)/6_final.odb check-spares-eco2 || status=1; \
 	$(MAKE) --no-print-directory ECO_DIR=$(ECO2_DIR) OLD_GDS=$(BUILD_DIR)/6_final.gds NEW_GDS=$(ECO2_DIR)/6_final.gds \
 	  compare-gds || status=1; \
