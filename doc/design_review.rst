@@ -220,25 +220,25 @@ the findings that need a release 2.2 database stay open.
      - serious
      - The layers list freezes every routing and cut layer, and exactly the change's own nets (``eco2_nets.txt`` of the change) stand under except with one reason.
      - the frozen check of level ``kasos_efc_eco2`` in the release run
-     - open: no release 2.2 database exists (run r30 stopped before routing), so the ``[frozen]`` table, whose except list is the change's net list, has not been written or run
+     - closed by run r31: the ``[frozen]`` table lists the change's 54 nets under except (``eco2_nets.txt`` of the change), and the frozen check passed its 19 items with cells added, removed, moved and resized all 0 and 54 nets rerouted
    * - DR-31
      - A tap on a full leaf or buffer branch breaks the fanout limit of 8, clock nets included.
      - serious
      - Each tap takes the nearest branch with at most 7 loads and the change prints each changed net's load count; with no branch of room near ``frame_hold``, the group's spare buf_4 drives the nearest ``frame_hold`` load and ``held``.
      - the change's load report, and sign-off's electrical check of level ``kasos_efc_eco2``
-     - partly: in run r30 every changed net of the change had at most 8 loads (``frame_hold`` and the reset branch 8, the ``bit_index[0]`` branches 8, 7 and 6, the frame clock leaf 5); sign-off's electrical check has not run
+     - closed by run r31: every changed net has at most 8 loads (``frame_hold``, the reset branch and two ``bit_index[0]`` branches 8, the frame clock net one level above a leaf 5, with g47's buf_4 driving ``held`` alone, since no leaf with room lies within 100 um), and sign-off's electrical check of level ``kasos_efc_eco2`` passed its 28 items
    * - DR-32
      - A reset case that checks only the low lanes after ``rst_n`` passes on release 2.1's RTL and shows nothing of the change.
      - medium
      - Case ``trainingreset`` applies ``rst_n`` in the middle of a held slot and checks that slot bit by bit, then low lanes until the first slot; ``trainingfirst`` writes the hold in the first transfer allowed after ``rst_n``.
      - the patched bench, which must fail on release 2.1's RTL
-     - closed on the RTL: on release 2.1's RTL ``trainingreset`` fails (held slot bit 13: up_data is 00, expected ff), as do ``training`` and ``trainingfirst``, and all pass on the patched RTL with 19 of 19 bench runs; the run on the ECO netlist waits for a release 2.2 database
+     - closed: on release 2.1's RTL ``trainingreset`` fails (held slot bit 13: up_data is 00, expected ff), as do ``training`` and ``trainingfirst``; on the patched RTL the bench passes 19 of 19 runs, and on release 2.2's netlist sign-off's gate simulation passed its 24 items (run r31)
    * - DR-33
      - No timing room was read for the OR on the ``up_data`` inputs, whose paths carry the crossing's hold delay cells and near the capture repair margin.
      - medium
      - The room of the eight paths is read first, the OR goes ahead of the delay cells, spares are chosen by measured room, and the change stops before routing where a lane lacks it.
      - the room table of the run record, the change's gate, and sign-off's timing and fill bound of level ``kasos_efc_eco2``
-     - closed by run r30, with the change stopped: the room table was read (lane 6 least, 0.339 ns), and the gate found lane 6 needing 0.347 ns, since g48, the only group where lanes 0, 6 and 7 keep room, can make two ORs among the held wires (design results, Release 2.2)
+     - closed by run r31: the room table was read (lane 6 least, 0.339 ns; run r30 stopped at this gate with g48 able to make two ORs), the change made a third OR in g48 of the NAND form and passed the gate (lane 6 needing 0.308 ns by the estimate), and on the routed and extracted database the least setup slack at slow is +0.506 ns (capture, lane 7), and +0.295 ns in the fill bound (capture), against the 0.258 ns bar (design results, Release 2.2)
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious

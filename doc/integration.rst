@@ -777,8 +777,8 @@ and the data in bits 15:0. The register map is in the interface manual
   and ``up_data`` stays low in release 2.1. In release 2.2 every lane sends
   the training pattern instead (interface manual, Training pattern). Bit 0
   holds the command deframer in soft reset without losing triggers.
-* Release 2.2 has not been built yet (Releases). To train the far end on
-  it, the host sets ``CONTROL`` bit 1
+* To train the far end on release 2.2 (Releases), the host sets
+  ``CONTROL`` bit 1
   after ``rst_n``, lets the far end set each lane's sampling delay on the
   pattern, and then clears the bit. The first held slot comes at the first
   frame boundary after the write takes effect, and a hold written in the
@@ -1277,12 +1277,18 @@ so its insertion and skew differ a little (README). The pad table above
 is measured on its final database, and its views are the first with
 models of every mode and the uplink constraints.
 
-Release 2.2 is to add the training pattern on the held uplink to release
-2.1's chip in the metal layers alone, keeping its pads, pins, outline,
-placement, clock tree and timing of every port. Its first build, run r30,
-stopped before routing for want of timing room on lane 6 (design
-results, Release 2.2), so no release 2.2 views exist and release 2.1 is
-the block to integrate.
+Release 2.2 adds the training pattern on the held uplink to release
+2.1's chip in the metal layers alone, and keeps its pads, pins, outline,
+placement, every cell in its place and the clock tree but for one spare
+buffer that clocks the new register. It is the ECO database of run r31
+(commit 1c26460), whose ``make signoff`` also writes its hand-off views
+(``make eco2-views``, in ``build/kasos_efc_eco2/views``) with the same
+names, modes and corners as release 2.1's; their view check compared
+501 port slacks within 13.0 ps of the block's. Its pad table is
+release 2.1's: the change touches no port, pad or pad net, and the port
+slacks of its views differ from release 2.1's by 5.4 ps at most (``up_data[4]`` setup at slow).
+Its first build, run r30, stopped before routing for want of timing room
+on lane 6 (design results, Release 2.2).
 
 Status
 ------

@@ -623,7 +623,7 @@ Release 2.2 differs from release 2.1 only in the training pattern on the
 held uplink. It is a change in the metal layers of release 2.1's chip, made
 from spare cells, and keeps the register map, the ``CONTROL`` layout and
 reset value, the pads and the timing of every port. The RTL on the tree is
-release 2.1's, and ``eco/uplink_training.patch`` holds the change. No
-release 2.2 chip database exists yet: its first build (run r30) stopped
-before routing for want of timing room on one lane (design results,
-Release 2.2), so release 2.1 is the released block.
+release 2.1's, and ``eco/uplink_training.patch`` holds the change.
+Release 2.2 is the ECO database of run r31 (commit 1c26460); its first
+build, run r30, had stopped before routing for want of timing room on
+one lane (design results, Release 2.2).

@@ -1,32 +1,40 @@
 Kasos-EFC design results
 ========================
 
-These are the results of releases 1.0, 1.1, 2.0 and 2.1, from their
+These are the results of releases 1.0, 1.1, 2.0, 2.1 and 2.2, from their
 layout and sign-off runs and from simulation with the kit's cell models:
 the clock controllers on the RTL, and idle power on the final netlist of
-a layout run, and of the attempt at release 2.2. The run records give the
+a layout run. The run records give the
 remaining figures of each run.
 
-Release 2.2, stopped for want of room
--------------------------------------
+Release 2.2
+-----------
 
-Release 2.2 is to add the training pattern (interface manual, Training
-pattern) to release 2.1's final database in Metal1 to Metal5 alone. Run
-r30 built release 2.1 again with r29's 35 stage digests and GDS digest
-(``16ff0d8e8a10b4ab``), then ran the change, which stopped before routing
-because one lane has less room than its OR needs. No release 2.2
-database exists, and level ``kasos_efc_eco2`` has not been signed off.
+Release 2.2 adds the training pattern (interface manual, Training
+pattern) to release 2.1's final database in Metal1 to Metal5 and Via1 to
+Via4 alone, from its spare cells. Run r31 built both releases with one
+``THREADS=8 make signoff`` from an empty build folder in a fresh clone of
+commit 1c26460: release 2.1 again, with r29's 35 stage digests and GDS
+digest, then the change, its routing, finish, views and sign-off. Both
+levels, ``kasos_efc`` and ``kasos_efc_eco2``, are at ``SIGNOFF OPEN``
+with their ``top_layer`` 'tool:' row alone open, and every own check
+passes on both databases. The first build, run r30, had stopped the
+change at its room gate. ``runs/r31_release_2_2.rst`` gives the tables
+that this section leaves out.
+
+Room
+~~~~
 
 The room of a lane is its least setup slack at the output register in
-func and capture at the slow corner, less the 0.258 ns bar. It was read
+func and capture at the slow corner, less the 0.258 ns bar. It is read
 on release 2.1's wires without fill and with the fill as the change
 draws it, clear of the nets that the change splits
-(``scripts/uplink_room.sh``). Release 2.1's own fill is shown beside it.
+(``scripts/uplink_room.sh``); release 2.1's own fill is shown beside it.
 Hold at the fast corner is 0.058 ns or more in every mode with and
-without fill (func, lane 1 with fill), and an OR ahead of the delay cells
-can only add to it.
+without fill (func, lane 1 with fill). Runs r30 and r31 read the same
+table.
 
-.. list-table:: Room of the uplink lanes, run r30 (ns)
+.. list-table:: Room of the uplink lanes, runs r30 and r31 (ns)
    :header-rows: 1
 
    * - Lane
@@ -84,77 +92,298 @@ can only add to it.
      - 3.269
      - 0.480
 
+How the change found room
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The need of a lane is the drop of its estimated capture slack at the
-slow corner when its input passes through a spare NOR2 and inverter
-(placement parasitics, the same estimate before and after). Each lane was
-tried in the six groups nearest its first delay cell. Lanes 0, 6 and 7
-keep room only through g48, the group beside the output registers: their
-margins there are +0.190, +0.031 and +0.285 ns, and in every other group
--0.008 ns (lane 6 in g43) or less. A spare of one drive strength that
-drives a long wire to a register costs far more than the wire length
-suggests, so the groups 250 um or more away lose 0.5 to 1.3 ns.
+slow corner when its input passes through an OR of spare cells
+(placement parasitics, the same estimate before and after). Lanes 0, 6
+and 7 keep room only through g48, the group beside the output registers,
+and the routers of release 2.1 ran wires across the pins of its unused
+spares: its mux2 output and one nand2 output have no Via1 landing clear
+of the held Metal2, nor has the a21oi's A1 once its tie loses the wires
+to the cut pins. With ORs of a NOR2 and an inverter alone, g48 could make
+two, and run r30 stopped there (lane 6 needing 0.347 ns in g43 against
+0.339 ns).
 
-The routers of release 2.1 ran their wires across the pins of unused
-spares, and the change must hold every wire it does not route. Of g48's
-cells, the mux2 output, one nand2 output and, once its tie loses the
-wires to the cut pins, the a21oi input A1 have no Via1 landing clear of
-the held Metal2. g48 can therefore make two ORs, for three lanes that
-need it. With lanes 0 and 7 in g48 and lane 6 in g43, the best
-assignment, the change's estimate gives lane 6 a need of 0.347 ns against
-0.339 ns of room. Every other lane keeps at least 0.15 ns.
+The change now also makes ORs of the NAND form, an inverter on the data
+and then a NAND2 of the inverted data and the inverted pattern, from the
+cells a group has left once its NOR2s are paired. g48's third OR is the
+a21oi as the inverter (A2 and B1 joined, A1 left on its low tie) and the
+o21ai with A1 and A2 joined as the NAND2, and the group's nand2 makes the
+inverted pattern (``held`` NAND ``bit_index[0]``) beside them. A pin left
+without access is now left out in the roles that wire it, not the whole
+cell. The lanes go to OR slots by trial and search: the largest least
+margin, then the largest sum of margins counted up to 0.15 ns, then the
+least wire, since a long changed wire costs power and antenna area while
+margin beyond the estimate's error buys nothing.
 
-.. list-table:: The change of run r30 at the room gate (ns)
+.. list-table:: The change of run r31 at the room gate (ns)
    :header-rows: 1
 
    * - Lane
-     - Group
-     - Need
+     - OR
+     - Need (estimate)
      - Room
+     - Capture setup at slow, routed
    * - 0
-     - g48
-     - 0.270
+     - g48, nor2 and inverter
+     - 0.265
      - 0.446
+     - +0.603
    * - 1
-     - g42
-     - 1.013
+     - g47, nor2 and inverter
+     - 1.140
      - 1.527
+     - +1.155
    * - 2
-     - g43, with the group's buf_4
-     - 0.762
+     - g47, nor2 and inverter
+     - 1.112
      - 1.149
+     - +0.710
    * - 3
-     - g49
+     - g49, nor2 and inverter
      - 0.278
      - 0.434
+     - +0.723
    * - 4
-     - g49
-     - 0.417
+     - g49, nor2 and the a21oi as inverter
+     - 0.469
      - 0.655
+     - +0.771
    * - 5
-     - g49, with the group's buf_4
-     - 0.582
+     - g43, nor2 and inverter
+     - 0.684
      - 0.855
+     - +0.689
    * - 6
-     - g43
-     - 0.347
+     - g48, nor2 and inverter
+     - 0.308
      - 0.339
+     - +0.547
    * - 7
-     - g48
-     - 0.194
+     - g48, NAND form
+     - 0.366
      - 0.480
+     - +0.506
 
-Two other ways were tried before this one. The first chose groups by
-the least added wire and stopped at lane 6 (0.384 ns against 0.288 ns,
-with release 2.1's fill as room). The second chose by trial and with the
-room of the change's own fill, and reached the router, which found the
-spare pins under held wires that the third now avoids. A copy of the
-change script forced the one arrangement left in g43, lane 2 through the
-fast pair and lane 6 through the slower pair with the group's buf_4
-ahead of its delay cell, and lane 6 then needs 0.504 ns.
+The routed figure is the lane's least capture setup on the extracted
+ECO database without fill; every lane keeps at least the 0.258 ns bar,
+and with the fill as grounded wires lane 6 keeps +0.295 ns, the least
+of the block. Lane 6 lost 0.287 ns without fill and 0.302 ns with it,
+where the estimate gave 0.308 ns.
 
-A base-layer revision would give the change what it lacks: a spare
-group beside the output registers with all its pins clear of routing, or
-the OR in the RTL. Release 2.1 stays the released block.
+Three faults that the first routed development builds showed are
+mended in the change:
+
+* Hold of the held term. ``held``'s frame clock leaf arrives about
+  2.3 ns before the output registers' ``up_clk`` at the slow corner.
+  Release 2.1 covers that on the frame data with the crossing's hold
+  delay cells, which the OR stands ahead of, but the held term reaches
+  them over a short path: func hold missed by 0.229 ns at slow, 0.192 ns
+  at typical and 0.148 ns at fast (lane 7). ``held`` now drives the
+  patterns through its group's spare ``dlygate4sd3_1``; lane 7's func
+  hold at fast is +0.111 ns, and ``held``'s paths keep 4.5 ns or more of
+  setup.
+* ``held``'s clock. A tap on the nearest frame clock net with room, of
+  any level, clocked ``held`` 0.113 ns before every other ``clk_core``
+  sink and lifted ``clk_core``'s skew from 0.629 to 0.742 ns against
+  0.7. ``held`` now takes a frame clock leaf with room within 100 um, or
+  else a spare buf_4 hung one level up, beside the nearest leaf's buffer,
+  to drive it alone. No leaf with room lies within 404 um, so g47's buf_4
+  hangs on the net above ``clkbuf_leaf_28_frame_clock``, and
+  ``clk_core``'s skew is release 2.1's 0.629 ns.
+* Spacing to held wires. The scratch session's router sees the held
+  wires as special wiring and spaces to them by rules of its own:
+  sign-off's router checker found ``eco2_frame_hold`` 0.17 um from a held
+  via stack on Metal2, which the router had passed. The router's checker
+  now runs, as sign-off runs it, on the spliced wiring over the pins of
+  the routed nets and 20 um around, and a marker on a routed net becomes
+  a keep-out for the next attempt. In r31 three attempts went to
+  markers on ``eco2_frame_hold``, the one changed net that runs from g46
+  to g47 through the crowded band, and the eighth attempt was clean.
+
+24 spare cells of five groups are wired in, each in its place and with
+its name: ``held`` with its clock buffer and delay cell, the
+``frame_hold`` buffer, three mux2 patterns and one inverted pattern, and
+eight ORs. 54 nets are changed: 39 routed again with every other wire
+held, and 15 tie nets that keep their wires but those to the cut pins.
+Every changed net has at most 8 loads. The run record lists the mapping,
+the taps and the attempts.
+
+Timing of release 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Each mode and corner was timed in a session of its own on the ECO
+database's extracted wires (``flow/kasos_efc/eco2_timing.tcl``), so no
+report of the ECO mixes corners, and sign-off's figures are the same to
+the picosecond. Only capture at slow changed against release 2.1, where
+lane 7 now limits setup.
+
+.. list-table:: Worst slack by mode and corner, run r31 (ns)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Release 2.1 setup
+     - Release 2.2 setup
+     - Release 2.1 hold
+     - Release 2.2 hold
+   * - func, slow
+     - +0.712
+     - +0.712
+     - +0.105
+     - +0.105
+   * - func, typical
+     - +2.922
+     - +2.922
+     - +0.101
+     - +0.101
+   * - func, fast
+     - +3.885
+     - +3.885
+     - +0.049
+     - +0.049
+   * - shift, slow
+     - +1.270
+     - +1.270
+     - +0.105
+     - +0.105
+   * - shift, typical
+     - +4.227
+     - +4.227
+     - +0.101
+     - +0.101
+   * - shift, fast
+     - +5.718
+     - +5.718
+     - +0.030
+     - +0.030
+   * - capture, slow
+     - +0.834
+     - +0.506
+     - +0.105
+     - +0.105
+   * - capture, typical
+     - +2.922
+     - +2.922
+     - +0.101
+     - +0.101
+   * - capture, fast
+     - +3.885
+     - +3.885
+     - +0.049
+     - +0.049
+
+Release 2.2 against release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 2.2 against release 2.1, run r31
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - Setup at slow: func, capture, shift
+     - +0.712, +0.834, +1.270 ns
+     - +0.712, +0.506, +1.270 ns
+   * - Setup with the fill as grounded wires
+     - +0.546 ns
+     - +0.295 ns (capture, ``up_data[6]``)
+   * - Hold at fast, worst mode
+     - +0.030 ns (shift)
+     - +0.030 ns (shift)
+   * - Worst clock pin at typical
+     - 111.0 ps
+     - 111.0 ps
+   * - Standard-cell power at full load, own check and sign-off
+     - 18.978 and 18.966 mW
+     - 18.987 and 18.976 mW
+   * - Idle power
+     - 2.326 mW, 12.3%
+     - 2.330 mW, 12.3%
+   * - Insertion at slow: clk_core, rx_clk
+     - 3.052, 3.370 ns
+     - 3.051, 3.370 ns
+   * - Skew: clk_core, rx_clk, up_clk, clk_bc, sck, lanes
+     - 0.629, 0.628, 0.172, 0.204, 0.469, 0.260 ns
+     - the same
+   * - Static IR drop, VDD and VSS
+     - 0.154%, 0.086%
+     - 0.154%, 0.086%
+   * - Scan shift through four chains of 1,752 flops
+     - no mismatch
+     - no mismatch
+   * - Clock controllers, four-state reset check
+     - pass
+     - pass
+   * - View check, 501 port slacks
+     - within 13.0 ps
+     - within 13.0 ps; 5.4 ps at most from release 2.1's
+   * - DRC, LVS, antenna (sign-off)
+     - pass
+     - pass
+   * - Registers in the netlist
+     - 7,018
+     - 7,019
+   * - Wire length, vias
+     - 2,705.9 mm, 299,511
+     - 2,712.0 mm, 299,660
+   * - Cells added, removed, moved, resized
+     - -
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - -
+     - 54
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The room gate compares the drop of an estimate from placement
+  parasitics with room read on extracted wires. Routed and extracted,
+  lane 6 lost 0.287 ns without fill and 0.302 ns with it, against the
+  0.308 ns estimated, and with the fill it keeps +0.295 ns, 37 ps over
+  the bar. The estimate is no bound: a lane nearer its room could fall
+  short after routing.
+* ``held``'s delay cell is a fixed step of the change, chosen from the
+  hold misses that a development build measured after routing. The
+  change itself reads no hold before routing, so a change with other
+  paths could need more delay than one cell gives.
+* The loop of the change and its routing took eight of its twelve
+  attempts. Four left out spare pins (no access among the held wires, or
+  an antenna on lane 2's wire to g38 that jumper repair after routing
+  did not mend, since it inserted no jumper), and three turned markers
+  of the router's checker on ``eco2_frame_hold`` into keep-outs. Why the
+  scratch session's router passes a 0.17 um Metal2 gap to a held net,
+  which its own checker flags on the spliced database, was not found;
+  the markers all sit at a line end of a changed wire near a held via or
+  wire, and the keep-outs mend them one at a time.
+* ``held`` is a spare ``sg13g2_dfrbp_1`` outside the scan chains, so
+  scan shift and capture do not reach it, and no test coverage figure
+  for the chip with it was computed. The four chains of 1,752 flops
+  flush as in release 2.1.
+* The pad table of the integration manual was not measured again on
+  release 2.2; its views' port slacks differ from release 2.1's by
+  5.4 ps at most.
+* The stricter antenna deck that ``signoff help closing`` gives for the
+  kit was not run on either GDS; sign-off's antenna check and the
+  change's own ``check_antennas`` passed.
+* Sign-off's lock check ran in run r31 only; r31b's clone path has no
+  locked reference beside it, and sign-off judged the check not
+  applicable there.
+* Weaknesses carried from release 2.1: the specification says the lane
+  capture registers share one balanced ``rx_ao`` branch, which neither
+  release builds (Release 2.1, clock insertion); the flow's own
+  constraint check skips spare flops by name in every stage; the power
+  check's exemption by tie net has no self-test of its own.
+* Mutants on the patched RTL: sign-off drew its own mutants for level
+  ``kasos_efc_eco2``. It caught 26 of 30 of all kinds, with the four
+  survivors of release 2.1 (registers left without reset), and 17 of 20
+  of the control draw against 18 of 20 on release 2.1. The new control
+  survivor, ``gen_lane[4].u_lane_receiver.dropped`` left without reset,
+  is the same mutant that sign-off proved equivalent on release 2.1's
+  RTL; on the patched RTL it found no proof and ran it as a survivor. No
+  test was added for it, and it stays listed.
 
 Release 2.1
 -----------
@@ -436,7 +665,11 @@ against 39).
 
 Release 2.2 changes metal layers only, so it keeps this tree, with
 0.130 ns of room to the insertion limit and 0.240 ns to the lane limit
-at sign-off's reading. A later base-layer revision would give the ten
+at sign-off's reading. Its own clock check in run r31 read the same
+figures as release 2.1's: ``rx_clk`` insertion 3.370 ns and lane capture
+skew 0.260 ns. ``clk_core``'s insertion is 3.051 ns against 3.052 ns and
+its skew 0.629 ns as before: the spare buf_4 that clocks ``held`` hangs
+beside a frame clock leaf buffer, one level above the leaves. A later base-layer revision would give the ten
 lane capture registers an ``rx_ao`` branch of their own in the west
 strip, balanced among themselves, as the specification states for them
 under Clock placement and neither release builds, so that their skew no

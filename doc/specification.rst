@@ -609,8 +609,13 @@ same four chains. The tree's RTL, model, testbench and cases stay release
 release 2.1's final database, and signs off both levels (``kasos_efc``
 and ``kasos_efc_eco2``). Its first build, run r30, stopped before
 routing, because lane 6 keeps room only in a group that the wires held
-from release 2.1 leave with two usable ORs for three lanes (design
-results, Release 2.2). Release 2.1 stays the released block.
+from release 2.1 leave with two usable ORs for three lanes. Run r31
+built it at commit 1c26460, with a third OR of the NAND form in that
+group, from 24 spare cells and no other cell added, removed, moved or
+resized; 54 nets were routed again, every other wire and via held
+(design results, Release 2.2). ``held`` is clocked by a spare buf_4 hung
+on the frame clock one level above a leaf, beside that leaf's buffer,
+and drives the ORs through a spare delay cell for hold.
 
 Floorplan
 ---------
