@@ -1286,8 +1286,8 @@ buffer that clocks the new register. It is the ECO database of run r31
 names, modes and corners as release 2.1's; their view check compared
 501 port slacks within 13.0 ps of the block's. Its pad table is
 release 2.1's: the change touches no port, pad or pad net, and the port
-slacks of its views differ from release 2.1's by 5.4 ps at most (``up_data[4]`` setup at slow).
-Its first build, run r30, stopped before routing for want of timing room
+slacks of its views differ from release 2.1's by 5.4 ps at most
+(``up_data[4]`` setup at slow). Its first build, run r30, stopped before routing for want of timing room
 on lane 6 (design results, Release 2.2).
 
 Status

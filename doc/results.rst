@@ -368,9 +368,9 @@ What failed or went unchecked
 * The stricter antenna deck that ``signoff help closing`` gives for the
   kit was not run on either GDS; sign-off's antenna check and the
   change's own ``check_antennas`` passed.
-* Sign-off's lock check ran in run r31 only; r31b's clone path has no
-  locked reference beside it, and sign-off judged the check not
-  applicable there.
+* Sign-off's lock check compared the project with its locked reference
+  in run r31. Run r31a's clone path has none beside it, and there
+  sign-off judged the check not applicable.
 * Weaknesses carried from release 2.1: the specification says the lane
   capture registers share one balanced ``rx_ao`` branch, which neither
   release builds (Release 2.1, clock insertion); the flow's own

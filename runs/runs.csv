@@ -27,3 +27,5 @@ r27,2026-12-22,aafebba,12,make signoff from an empty build folder,0.654,0,0.474,
 r28,2026-12-22,0936187 / 389c708,12,make signoff (resumed at the clock stage),0.643,0,0.281,0.281,0.046,0,0,41408,779013,"spare groups, ECO rounds at sign-off's RC and the new views; SIGNOFF FAIL on clock slew (320 ps behind a far enable gate); view check failed at rst_n; fill bound broken at the 0.3 ns setup margin"
 r29,2026-12-22,89a0f13,12,release 2.1: make signoff from an empty build folder,0.712,0,1.270,0.834,0.030,0,0,41420,778946,"SIGNOFF OPEN with only the routing top_layer tool row; 52 spare groups (farthest cell 197.2 um, 1.89%); 18.98 mW at full load, idle 12.3%; fill bound setup +0.546 ns; twin r29b gave the same 35 stage digests and GDS"
 r30,2026-12-22,204f2eb / 4a1a084,12,release 2.1 rebuilt by make signoff from an empty build folder then make eco2 (release 2.2),0.712,0,1.270,0.834,0.030,0,0,41420,778946,"release 2.1 again with r29's 35 stage digests and GDS sha256, SIGNOFF OPEN with only the routing top_layer tool row; release 2.2 change stopped at its room gate before routing: lane 6 needs 0.347 ns against 0.339 ns (g48 has two ORs reachable among the held wires for lanes 0, 6 and 7)"
+r31a,2026-12-22,71a027f,12,release 2.1 and 2.2 by make signoff from an empty build folder; stopped by hand in a second release 2.2 routing after both sign-offs,0.712,0,1.270,0.506,0.030,0,0,41420,778946,"twin of r31 in another path (lock not applicable there): release 2.1 with r29's 35 stage digests and GDS, SIGNOFF OPEN; release 2.2 SIGNOFF OPEN with only its top_layer tool row (frozen 19/19, 54 nets rerouted); found the eco2 own-checks sub-make removing the ECO route stamp (fixed in 1c26460)"
+r31,2026-12-23,1c26460,12,release 2.1 and 2.2 by make signoff from an empty build folder,0.712,0,1.270,0.506,0.030,0,0,41420,778946,"release 2.2: training pattern from 24 spare cells in Metal1-Metal5 on release 2.1's database; both levels SIGNOFF OPEN with only their top_layer tool rows; frozen 19/19 (no cell added, removed, moved or resized; 54 nets rerouted), GDS equal outside Metal1-5 and Via1-4; fill bound +0.295 ns; 18.99 mW"

@@ -34,3 +34,21 @@ kasos_efc_eco1,setup_slack_ns,0.30879
 kasos_efc_eco1,synth_cells,31002
 kasos_efc_eco1,timed_endpoints,67204
 kasos_efc_eco1,wire_length_um,2.77875e+06
+kasos_efc_eco2,bench_frame_cycles,64
+kasos_efc_eco2,bench_queue_latency_cycles,10
+kasos_efc_eco2,bench_workload_from_ns,43108
+kasos_efc_eco2,bench_workload_to_ns,155792
+kasos_efc_eco2,cell_area_um2,778946
+kasos_efc_eco2,cell_power_mw,18.9762
+kasos_efc_eco2,core_area_um2,3.1081e+06
+kasos_efc_eco2,die_area_um2,6.08116e+06
+kasos_efc_eco2,excepted_endpoints,41128
+kasos_efc_eco2,exceptions,45
+kasos_efc_eco2,hold_slack_ns,0.02976
+kasos_efc_eco2,max_delays_ns,202.375
+kasos_efc_eco2,period_ns,8.3167
+kasos_efc_eco2,power_mw,29.6706
+kasos_efc_eco2,setup_slack_ns,0.50641
+kasos_efc_eco2,synth_cells,30911
+kasos_efc_eco2,timed_endpoints,66550
+kasos_efc_eco2,wire_length_um,2.712e+06
