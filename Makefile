@@ -280,37 +280,20 @@ endef
 pad-table: views
 	$(call pad_table,$(BUILD_DIR),pad-table)
 
-# Sign-off reads the paths in signoff/$(DESIGN).toml and signoff/$(DESIGN)_eco2.toml, so it runs on the default
-# build folder only. Release 2.1 is signed off first, with its views, own checks and fill bound beside it, and the
-# ECO of release 2.2 is built meanwhile, since its room table reads the release's fill bound; then release 2.2 the
-# same way, where the change has not stopped for want of room. Everything runs, with the self-tests, even when
-# something fails, so that one run gives every figure. The two sign-off runs do not overlap, since each records
-# its figures in runs/signoff.csv.
+# Sign-off reads the paths in signoff/$(DESIGN).toml, so it runs on the default build folder only. The views, own
+# checks and fill bound run beside it. Everything runs, with the self-tests, even when something fails, so that one
+# run gives every figure.
 signoff: finish
 	@test "$(BUILD_DIR)" = "build/$(DESIGN)" || { echo "make signoff needs BUILD_DIR=build/$(DESIGN)"; exit 1; }
-	@mkdir -p $(REPORTS) $(ECO2_DIR)/reports; status=0; \
+	@mkdir -p $(REPORTS); status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 --record --out build/signoff/$(DESIGN)_make > $(REPORTS)/signoff_run.log 2>&1 & \
 	job=$$!; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory fill-bound || status=1; \
-	eco2=0; $(MAKE) --no-print-directory eco2 || { eco2=1; status=1; }; \
 	wait $$job || status=1; \
 	cat $(REPORTS)/signoff_run.log; \
 	$(MAKE) --no-print-directory eco-correlation || status=1; \
-	if test -f $(ECO2_DIR)/6_final.gds -a $$eco2 = 0; then \
-	  signoff run signoff/$(DESIGN)_eco2.toml -j 8 --record --out build/signoff/$(DESIGN)_eco2_make \
-	    > $(ECO2_DIR)/reports/signoff_run.log 2>&1 & \
-	  job=$$!; \
-	  $(MAKE) --no-print-directory eco2-views || status=1; \
-	  $(MAKE) --no-print-directory eco2-own-checks || status=1; \
-	  $(MAKE) --no-print-directory eco2-fill-bound || status=1; \
-	  wait $$job || status=1; \
-	  cat $(ECO2_DIR)/reports/signoff_run.log; \
-	  $(MAKE) --no-print-directory eco2-correlation || status=1; \
-	else \
-	  echo "release 2.2 was not built, so level $(DESIGN)_eco2 is not signed off"; \
-	fi; \
 	SELFTEST_SIMULATIONS=1 scripts/selftest.sh || status=1; \
 	exit $$status
 
@@ -387,183 +370,5 @@ check-controllers:
 check-reset-x:
 	$(call own_check,check_reset_x,scripts/check_reset_x.sh)
 
-# The spare check after release 2.2's metal-only change: the spares in ECO_DIR's list must be wired in and every
-# other spare still tied. ECO_DB is the final database of the change.
-ECO_DIR ?= build/$(DESIGN)_eco2
-ECO_DB ?= $(ECO_DIR)/6_final.odb
-.PHONY: check-spares-eco2
-check-spares-eco2: REPORTS := $(ECO_DIR)/reports
-check-spares-eco2:
-	$(call own_check,check_spares_eco2,env USED_SPARES=$(ECO_DIR)/eco2_spares.txt DATABASE=$(ECO_DB) openroad -no_init -exit scripts/check_spares.tcl)
-
-# Release 2.2's GDS against release 2.1's: only the metal and via layers from Metal1 to Metal5 may differ
-OLD_GDS ?= $(BUILD_DIR)/6_final.gds
-NEW_GDS ?= $(ECO_DIR)/6_final.gds
-.PHONY: compare-gds
-compare-gds:
-	@mkdir -p $(ECO_DIR)/reports
-	set -o pipefail; $(PYTHON_EXE) scripts/compare_gds.py $(OLD_GDS) $(NEW_GDS) --threads 2 | tee $(ECO_DIR)/reports/compare_gds.rpt
-
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
-
-# Release 2.2: the training pattern on the held uplink, as a metal-only ECO on release 2.1's spare cells. The RTL,
-# model, bench and cases of release 2.1 are copied to build/kasos_efc_eco2/source and patched there; the patched
-# RTL is synthesized by the same script, and that netlist is the reference for equivalence.
-ECO2_DIR ?= build/$(DESIGN)_eco2
-ECO2_SOURCE := $(ECO2_DIR)/source
-ECO2_PATCH := eco/uplink_training.patch
-ECO2_FROZEN := $(RTL) $(sort $(wildcard model/*.py tb/*.sv)) $(sort $(shell find tests -type f ! -name '*.pyc'))
-ECO2_SOURCE_KEY := $(call key,$(ECO2_PATCH) $(ECO2_FROZEN),eco2)
-$(if $(wildcard $(ECO2_SOURCE)/rtl/uplink_serializer.sv),,$(shell rm -f $(ECO2_DIR)/stamps/source.*))
-
-.PHONY: eco2-source
-eco2-source: $(ECO2_DIR)/stamps/source.$(ECO2_SOURCE_KEY)
-
-$(ECO2_DIR)/stamps/source.$(ECO2_SOURCE_KEY):
-	@mkdir -p $(ECO2_DIR)/stamps
-	rm -rf $(ECO2_DIR)/stamps/source.* $(ECO2_SOURCE)
-	mkdir -p $(ECO2_SOURCE)
-	cp -r rtl model tb tests $(ECO2_SOURCE)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO2_SOURCE) < $(ECO2_PATCH)
-	touch $@
-
-# synthesis follows the patch's RTL part only, so that a bench or model change does not rerun it
-ECO2_RTL_PATCH := $(shell awk '/^diff /{keep = ($$3 ~ /^a\/rtl\//)} keep' $(ECO2_PATCH) 2>/dev/null | sha256sum | cut -c1-16)
-ECO2_SYNTH_KEY := $(call key,$(RTL) flow/synth.tcl $(SETUP),EVENTS=$(EVENTS) $(YOSYS_VERSION) $(ECO2_RTL_PATCH))
-$(if $(wildcard $(ECO2_DIR)/1_synth.v),,$(shell rm -f $(ECO2_DIR)/stamps/synth.*))
-
-.PHONY: eco2-synth
-eco2-synth: $(ECO2_DIR)/stamps/synth.$(ECO2_SYNTH_KEY)
-
-$(ECO2_DIR)/stamps/synth.$(ECO2_SYNTH_KEY): | $(ECO2_DIR)/stamps/source.$(ECO2_SOURCE_KEY)
-	@mkdir -p $(ECO2_DIR)/reports
-	rm -f $(ECO2_DIR)/stamps/synth.* $(ECO2_DIR)/1_synth.v
-	@start=$$(date +%s); \
-	BUILD_DIR=$(ECO2_DIR) RTL_DIR=$(ECO2_SOURCE)/rtl yosys -c flow/synth.tcl > $(ECO2_DIR)/1_synth.log 2>&1 \
-	  || { tail -30 $(ECO2_DIR)/1_synth.log; exit 1; }; \
-	echo "eco2 synth $$(( $$(date +%s) - start )) s" | tee $(ECO2_DIR)/reports/1_synth.time
-	@cat $(ECO2_DIR)/1_synth_count.rpt
-	touch $@
-
-# The change is wired from release 2.1's spare cells in Metal1 to Metal5 alone, on its final database. The room of the uplink lanes is read first, the change stops if a lane lacks it,
-# and only the changed nets are routed, in a session of their own. Then the finish draws the fill again.
-ECO2_TIMINGS := $(VIEW_TIMINGS)
-ECO2_ROOM_KEY := $(call key,scripts/uplink_room.sh scripts/uplink_room.tcl scripts/fill_bound.tcl scripts/fill_bound.py \
-  flow/lib/fill_metal.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(FINISH_KEY))
-ECO2_ROUTE_KEY := $(call key,flow/$(DESIGN)/eco2_change.tcl flow/$(DESIGN)/eco2_route.tcl flow/$(DESIGN)/eco2_splice.tcl \
-  flow/$(DESIGN)/eco2_wires.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO2_ROOM_KEY))
-ECO2_FINISH_KEY := $(call key,flow/$(DESIGN)/eco2_finish.tcl flow/$(DESIGN)/eco2_timing.tcl flow/lib/stream_gds.py \
-  flow/lib/fill_metal.py flow/lib/fill_active.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO2_ROUTE_KEY) $(ECO2_TIMINGS))
-ECO2_VIEWS_KEY := $(call key,flow/$(DESIGN)/views.tcl flow/$(DESIGN)/timing_model.tcl flow/$(DESIGN)/mode_sdc.tcl \
-  scripts/write_netlist.tcl scripts/stage_database.tcl scripts/check_views.py scripts/model_outputs.py \
-  scripts/check_model.tcl scripts/check_models.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO2_FINISH_KEY))
-$(if $(wildcard $(ECO2_DIR)/reports/uplink_room.rpt),,$(shell rm -f $(ECO2_DIR)/stamps/room.*))
-$(if $(wildcard $(ECO2_DIR)/5_eco2_route.odb),,$(shell rm -f $(ECO2_DIR)/stamps/route.*))
-$(if $(wildcard $(ECO2_DIR)/6_final.gds),,$(shell rm -f $(ECO2_DIR)/stamps/finish.*))
-$(if $(wildcard $(ECO2_DIR)/views/$(DESIGN).gds),,$(shell rm -f $(ECO2_DIR)/stamps/views.*))
-
-.PHONY: eco2-room eco2-route eco2 eco2-views eco2-own-checks eco2-fill-bound eco2-signoff eco2-correlation
-eco2-room: $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY)
-eco2-route: $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY)
-eco2: $(ECO2_DIR)/stamps/finish.$(ECO2_FINISH_KEY) eco2-synth
-eco2-views: $(ECO2_DIR)/stamps/views.$(ECO2_VIEWS_KEY)
-
-# the room table reads the release's fill bound
-$(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
-	@mkdir -p $(ECO2_DIR)/stamps $(ECO2_DIR)/reports
-	rm -f $(ECO2_DIR)/stamps/room.* $(ECO2_DIR)/reports/room_* $(ECO2_DIR)/reports/uplink_room.rpt
-	@test -s $(BUILD_DIR)/fill_bound/fill_fast.spef || $(MAKE) --no-print-directory fill-bound
-	scripts/uplink_room.sh $(BUILD_DIR) $(ECO2_DIR)
-	touch $@
-
-# The change, then the routing of the changed nets alone with every other net held. A spare pin that the held
-# wires leave without access, or at the end of a wire with an antenna that jumpers cannot mend, stops the change
-# or fails the routing; the change then runs again without it, twelve attempts at most, each reusing the lane trials of the attempts
-# before. A marker of the router's checker on the spliced wiring of a routed net becomes a keep-out for the next
-# attempt's routing. The last development build routed at its eighth attempt: four for pins without access or
-# with an antenna, three for markers on eco2_frame_hold.
-# The wiring found is replayed on the change's database.
-$(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY): | $(ECO2_DIR)/stamps/room.$(ECO2_ROOM_KEY)
-	rm -f $(ECO2_DIR)/stamps/route.* $(ECO2_DIR)/5_eco2_* $(ECO2_DIR)/eco2_*.txt $(ECO2_DIR)/blocked_spares.txt \
-	  $(ECO2_DIR)/trials.txt
-	@for attempt in 1 2 3 4 5 6 7 8 9 10 11 12; do \
-	  start=$$(date +%s); \
-	  rm -f $(ECO2_DIR)/eco2_blocked.txt; \
-	  if ! BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) ECO_START=$(BUILD_DIR)/6_final.odb \
-	    openroad -no_init -exit flow/$(DESIGN)/eco2_change.tcl > $(ECO2_DIR)/5_eco2_change_$$attempt.log 2>&1; then \
-	    tail -3 $(ECO2_DIR)/5_eco2_change_$$attempt.log; \
-	    test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 12 || { tail -40 $(ECO2_DIR)/5_eco2_change_$$attempt.log; exit 1; }; \
-	    cat $(ECO2_DIR)/eco2_blocked.txt >> $(ECO2_DIR)/blocked_spares.txt; \
-	    continue; \
-	  fi; \
-	  sed -n '/^lane  room/,/^lane  before/p' $(ECO2_DIR)/5_eco2_change_$$attempt.log | grep -v -e '^\[INFO' -e '^\[WARNING'; \
-	  if BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) openroad -no_init -exit flow/$(DESIGN)/eco2_route.tcl \
-	    > $(ECO2_DIR)/5_eco2_route_$$attempt.log 2>&1; then \
-	    rm -f $(ECO2_DIR)/eco2_keepouts_new.txt; \
-	    if BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) openroad -no_init -exit flow/$(DESIGN)/eco2_splice.tcl \
-	      > $(ECO2_DIR)/5_eco2_splice_$$attempt.log 2>&1; then \
-	      echo "5_eco2_route attempt $$attempt $$(( $$(date +%s) - start )) s" | tee $(ECO2_DIR)/reports/5_eco2_route.time; \
-	      break; \
-	    fi; \
-	    tail -3 $(ECO2_DIR)/5_eco2_splice_$$attempt.log; \
-	    test -s $(ECO2_DIR)/eco2_keepouts_new.txt -a $$attempt -lt 12 || exit 1; \
-	    cat $(ECO2_DIR)/eco2_keepouts_new.txt >> $(ECO2_DIR)/eco2_keepouts.txt; \
-	    continue; \
-	  fi; \
-	  tail -3 $(ECO2_DIR)/5_eco2_route_$$attempt.log; \
-	  test -s $(ECO2_DIR)/eco2_blocked.txt -a $$attempt -lt 12 || exit 1; \
-	  cat $(ECO2_DIR)/eco2_blocked.txt >> $(ECO2_DIR)/blocked_spares.txt; \
-	done
-	@grep -E "^held|^spliced|^router's checker" $(ECO2_DIR)/5_eco2_route_*.log $(ECO2_DIR)/5_eco2_splice_*.log | tail -3
-	touch $@
-
-$(ECO2_DIR)/stamps/finish.$(ECO2_FINISH_KEY): | $(ECO2_DIR)/stamps/route.$(ECO2_ROUTE_KEY)
-	rm -f $(ECO2_DIR)/stamps/finish.* $(ECO2_DIR)/6_* $(ECO2_DIR)/reports/6_final_*.tsv
-	$(call session,6_final,BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR),flow/$(DESIGN)/eco2_finish.tcl,$(ECO2_DIR))
-	$(call session,6_final_extract,BUILD_DIR=$(ECO2_DIR) STAGE=6_final,flow/lib/extract.tcl,$(ECO2_DIR))
-	$(call runs_in_pairs,6_final_timing,BUILD_DIR=$(ECO2_DIR) STAGE=6_final OUTPUT=$(ECO2_DIR)/reports/6_final_$${mode}_$${corner}.tsv,flow/$(DESIGN)/eco2_timing.tcl,$(ECO2_DIR),$(ECO2_TIMINGS))
-	@for timing in $(ECO2_TIMINGS); do \
-	  file=$(ECO2_DIR)/reports/6_final_$${timing/:/_}.tsv; \
-	  printf "%-14s %s\n" "$$timing" "$$(awk -F'\t' '$$1 == "worst" { printf "setup %+.4f  hold %+.4f", $$2, $$3 } $$1 == "electrical" { printf "  electrical %s", $$2 }' $$file)"; \
-	done
-	touch $@
-
-$(ECO2_DIR)/stamps/views.$(ECO2_VIEWS_KEY): | $(ECO2_DIR)/stamps/finish.$(ECO2_FINISH_KEY)
-	$(call write_views,$(ECO2_DIR))
-	touch $@
-
-eco2-fill-bound: eco2
-	BUILD_DIR=$(ECO2_DIR) scripts/fill_bound.sh
-
-eco2-signoff: eco2
-	signoff run signoff/$(DESIGN)_eco2.toml -j 8 --record --out build/signoff/$(DESIGN)_eco2_make
-
-# The own checks on the ECO database, each in a work folder of the ECO's: the spare check in its ECO mode in
-# place of the release's, the reset check on the patched RTL, utilization from the release's floorplan, and the
-# GDS comparison with release 2.1. The sub-make that runs them gets a stamp folder of its own: with the ECO's
-# build folder as BUILD_DIR it would otherwise find no release stage files there and remove the ECO's route stamp
-# (run r31 routed and finished release 2.2 a second time, identically, after these checks, while its sign-off ran).
-ECO2_OWN_CHECKS := $(filter-out check-spares,$(OWN_CHECKS))
-eco2-own-checks:
-	@status=0; \
-	BUILD_DIR=$(ECO2_DIR) SCAN_BUILD=$(ECO2_DIR)/scan POWER_BUILD=$(ECO2_DIR)/power RESET_X_BUILD=$(ECO2_DIR)/reset_x \
-	  RESET_X_RTL=$(ECO2_SOURCE)/rtl CONTROLLER_BUILD=$(ECO2_DIR)/controllers FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb \
-	  $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) STAMPS=$(ECO2_DIR)/own_checks_stamps \
-	  OWN_CHECKS="$(ECO2_OWN_CHECKS)" own-checks || status=1; \
-	$(MAKE) --no-print-directory ECO_DIR=$(ECO2_DIR) ECO_DB=$(ECO2_DIR)/6_final.odb check-spares-eco2 || status=1; \
-	$(MAKE) --no-print-directory ECO_DIR=$(ECO2_DIR) OLD_GDS=$(BUILD_DIR)/6_final.gds NEW_GDS=$(ECO2_DIR)/6_final.gds \
-	  compare-gds || status=1; \
-	exit $$status
-
-eco2-correlation:
-	BUILD_DIR=$(ECO2_DIR) STAGE=6_final scripts/eco_correlation.sh build/signoff/$(DESIGN)_eco2_make
-
-# the picture of the uplink region of release 2.2, with the used spares and the changed nets
-# (the window holds the used spares and the output registers, with 40 um around them)
-eco2-layout-image: eco2
-	BUILD_DIR=$(ECO2_DIR) ECO_DIR=$(ECO2_DIR) OUTPUT=$(ECO2_DIR)/reports/uplink_region.boxes \
-	  WINDOW=$(ECO2_DIR)/reports/uplink_region.window \
-	  openroad -no_init -exit scripts/eco2_picture.tcl > $(ECO2_DIR)/eco2_picture.log 2>&1 || { tail -20 $(ECO2_DIR)/eco2_picture.log; exit 1; }
-	$(PYTHON_EXE) flow/lib/layout_image.py $(ECO2_DIR)/reports/uplink_region.boxes doc/layout_release_2_2_uplink.png 1000 \
-	  $$(cat $(ECO2_DIR)/reports/uplink_region.window)

@@ -74,7 +74,7 @@
       "+test=flags,saturation",
       "+test=align,bcoffset",
       "+test=fullqueue,clearread",
-      "+test=registers",
+      "+test=registers,training,trainingfirst,trainingreset",
       "+test=workload,wakeup +rx_ppm=300 +rx_phase_ns=1.3,9.8 +bc_phase_ns=19.6,3.1",
       "+test=workload,wakeup +rx_ppm=-300 +rx_phase_ns=11.2,3.7 +bc_phase_ns=12.9,23.4"
     ]

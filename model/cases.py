@@ -140,20 +140,28 @@ def stimulus_records(scenario):
         if low > 0:
             timed.append((low, 4, record([(255, 248, 0x10), (247, 216, int(round(low))), (215, 215, 0)])))
         timed.append((high, 4, record([(255, 248, 0x10), (247, 216, int(round(high))), (215, 215, 1)])))
-    # every hold of the uplink serializer gets its decoder windows
+    # Every hold of the uplink gets its decoder windows: held slots are accepted from the write that sets it to the end
+    # of the last slot that the release can leave held, and each of their bits is checked where every setting holds
+    # the slot. A chip reset ends a hold at once.
     windows = list(scenario.windows)
-    held = None
-    for access in sorted(scenario.spi, key=lambda o: o.time):
+    changes = [(low, "reset") for low, high in scenario.resets if low > 0]
+    for access in scenario.spi:
         if access.write and access.address == 0x01 and access.bits >= 32 and not access.relative:
-            if access.data & 2 and held is None:
-                held = access.rise(31)
-            elif not access.data & 2 and held is not None:
-                release = access.rise(31)
-                windows.append(Window(held - 20.0, True, 1))
-                windows.append(Window(release + 118 * CORE_PERIOD, False, 1))
-                windows.append(Window(held + 76 * CORE_PERIOD + 120.0, True, 2))
-                windows.append(Window(release - 20.0, False, 2))
-                held = None
+            changes.append((access.rise(31), "hold" if access.data & 2 else "release"))
+    held = None
+    for time, change in sorted(changes):
+        if change == "hold" and held is None:
+            held = time
+        elif change != "hold" and held is not None:
+            if change == "reset":
+                windows += [Window(held - 20.0, True, 1), Window(time, False, 1)]
+                checked = (held + 76 * CORE_PERIOD + 120.0, time - 1.0)
+            else:
+                windows += [Window(held - 20.0, True, 1), Window(time + 118 * CORE_PERIOD, False, 1)]
+                checked = (held + 76 * CORE_PERIOD + 120.0, time - 20.0)
+            if checked[0] < checked[1]:
+                windows += [Window(checked[0], True, 3), Window(checked[1], False, 3)]
+            held = None
     for w in windows:
         timed.append((w.time, 5, record([(255, 248, 0x12), (247, 216, int(round(w.time))),
                                          (215, 215, int(w.begin)), (214, 208, w.kind)])))
@@ -2118,6 +2126,122 @@ def case_clearwrite(out):
     return standard(out, scenario, corners=[corner for corner in CORNERS if not corner.late_read])
 
 
+def case_training(out):
+    rng = random.Random(173)
+    scenario = base("training")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+
+    def traffic(first, until_ns):
+        c = first
+        while bc_edge(c) < until_ns:
+            scenario.trigger(c)
+            respond(scenario, chips, c, rng, counts=[rng.randrange(3) for _ in range(LANES)])
+            c += 30 + rng.randrange(20)
+        return c
+
+    # the hold set in traffic and held for some slots while events wait, then released with a trigger in the first
+    # cycle allowed after it
+    cycle = traffic(bc_after(2000.0), 8000.0)
+    for control in (0x0002, 0x0006):
+        host.at(bc_edge(cycle) - 400.0)
+        hold = host.write(0x01, control)
+        cycle = traffic(cycle, hold.end + 6000.0)
+        host.read(0x01)
+        host.at(bc_edge(cycle) + 1000.0)
+        release = host.write(0x01, 0x0000)
+        r32 = release.rise(31)
+        after = bc_after(r32 + 8 * CORE_PERIOD) + 2
+        assert bc_edge(cycle) < r32
+        cycle = traffic(after, bc_edge(after) + 6000.0)
+
+    host.at(bc_edge(cycle) + 4000.0)
+    for address in (0x01, 0x20, 0x21):
+        host.read(address)
+    scenario.finish(host.time + 1000.0)
+    return standard(out, scenario)
+
+
+def case_trainingfirst(out):
+    rng = random.Random(179)
+    scenario = base("trainingfirst")
+    chips = StripChips(scenario)
+
+    # the hold written by the first transfer allowed after rst_n, once after the power-on reset and once after a
+    # reset in traffic, each with triggers waiting in the table until the release
+    def held_start(time, control):
+        host = Sequencer(scenario, time)
+        hold = host.write(0x01, control)
+        first = bc_after(hold.rise(31) + 500.0)
+        for c in (first, first + 25, first + 50):
+            scenario.trigger(c)
+            respond(scenario, chips, c, rng, counts=[rng.randrange(3) for _ in range(LANES)])
+        host.at(bc_edge(first + 50) + 2000.0)
+        host.read(0x01)
+        release = host.write(0x01, control & 4)
+        after = bc_after(release.rise(31) + 8 * CORE_PERIOD) + 2
+        for c in range(after, after + 200, 40):
+            scenario.trigger(c)
+            respond(scenario, chips, c, rng, counts=[rng.randrange(3) for _ in range(LANES)])
+        return host.at(bc_edge(after + 200) + 3000.0)
+
+    host = held_start(RESET_HIGH + 10.0, 0x0002)
+    low = host.time
+    high = low + 2000.0
+    scenario.reset(low, high)
+    scenario.window(low - 10.0, high + 10.0, 0)
+    chips = StripChips(scenario)
+    for lane in range(LANES):
+        chips.idle_until(lane, rx_after(high) + 2 + 16)
+    host = held_start(high + 10.0, 0x0006)
+    for address in (0x01, 0x20, 0x21):
+        host.read(address)
+    scenario.finish(host.time + 1000.0)
+    return standard(out, scenario)
+
+
+def case_trainingreset(out):
+    rng = random.Random(181)
+    scenario = base("trainingreset")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+
+    def traffic(first, until_ns):
+        c = first
+        while bc_edge(c) < until_ns:
+            scenario.trigger(c)
+            respond(scenario, chips, c, rng, counts=[rng.randrange(3) for _ in range(LANES)])
+            c += 30 + rng.randrange(20)
+        return c
+
+    # rst_n in the middle of the held slots, with events waiting that the reset drops; the reset clears the hold
+    cycle = traffic(bc_after(2000.0), 6000.0)
+    host.at(bc_edge(cycle) + 500.0)
+    hold = host.write(0x01, 0x0002)
+    h32 = hold.rise(31)
+    c = bc_after(h32 + 200.0)
+    for t in (c, c + 30):
+        scenario.trigger(t)
+        respond(scenario, chips, t, rng, counts=[rng.randrange(3) for _ in range(LANES)])
+    low = h32 + 3000.0
+    high = low + 2000.0
+    assert rx_edge(max(chips.next_free)) < low - 200.0
+    scenario.reset(low, high)
+    scenario.window(low - 10.0, high + 10.0, 0)
+    chips = StripChips(scenario)
+    for lane in range(LANES):
+        chips.idle_until(lane, rx_after(high) + 2 + 16)
+
+    host.at(high + 10.0)
+    host.read(0x01)
+    cycle = traffic(bc_after(high) + 2, host.time + 6000.0)
+    host.at(bc_edge(cycle) + 4000.0)
+    for address in (0x01, 0x20, 0x21):
+        host.read(address)
+    scenario.finish(host.time + 1000.0)
+    return standard(out, scenario)
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -2140,6 +2264,9 @@ CASES = {
     "clearresets": case_clearresets,
     "clearread": case_clearread,
     "clearwrite": case_clearwrite,
+    "training": case_training,
+    "trainingfirst": case_trainingfirst,
+    "trainingreset": case_trainingreset,
 }
 
 

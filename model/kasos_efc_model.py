@@ -1244,12 +1244,15 @@ class Model:
     # results
 
     def uplink_spans(self):
+        # rst_n clears CONTROL, so a chip reset ends a hold as a release does
+        changes = [(effect, data & 2) for effect, data in self.control_changes]
+        changes += [(core_after(low), 0) for low, high in self.rst_intervals if low > 0]
         spans = []
         start = None
-        for effect, data in self.control_changes:
-            if data & 2 and start is None:
+        for effect, held in sorted(changes):
+            if held and start is None:
                 start = effect
-            elif not data & 2 and start is not None:
+            elif not held and start is not None:
                 spans.append((start, effect))
                 start = None
         if start is not None:

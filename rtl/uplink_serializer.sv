@@ -26,6 +26,7 @@ module uplink_serializer (
 
   logic [255:0] frame_word;
   logic [255:0] frame;
+  logic         held;
   logic [4:0]   bit_index;
 
   assign frame_word = frame_hold ? 256'd0 : frame_idle ? IDLE_FRAME : frame_data;
@@ -37,6 +38,15 @@ module uplink_serializer (
       frame <= 256'd0;
     end else begin
       frame <= frame_word;
+    end
+  end
+
+  // held slot, written with the frame register so that it changes only at a slot boundary
+  always_ff @(posedge frame_clock or negedge frame_reset_n) begin
+    if (!frame_reset_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= frame_hold;
     end
   end
 
@@ -54,18 +64,20 @@ module uplink_serializer (
 
   // one output register per uplink lane, most significant bit first; the first bit of a slot
   // comes straight from the frame being written
+  // in a held slot the frame is all low and the odd bits of the slot are set over it, so that every lane
+  // sends 0x55555555; the bit index is 0 on a load edge, so the first bit of a slot is never set
   for (genvar j = 0; j < 8; j++) begin : gen_lane
     logic [31:0] lane_word;
+    logic        frame_bit;
 
     assign lane_word = frame[32*j+:32];
+    assign frame_bit = frame_load ? frame_word[32*j+31] : lane_word[5'd31 - bit_index];
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         up_data[j] <= 1'b0;
-      end else if (frame_load) begin
-        up_data[j] <= frame_word[32*j+31];
       end else begin
-        up_data[j] <= lane_word[5'd31 - bit_index];
+        up_data[j] <= frame_bit | (held & bit_index[0]);
       end
     end
   end

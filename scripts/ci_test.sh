@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# The test command: the function checks (lock, design, bench, coverage and mutants) of release 2.1 and of release
-# 2.2 on its patched copy, the flow through placement, the early sign-off run on the placed database, and the
-# project's own checks. Every step runs; the run fails if any step fails.
+# The test command: the function checks (lock, design, bench, coverage and mutants), the flow through placement, the
+# early sign-off run on the placed database, and the project's own checks. Every step runs; the run fails if any
+# step fails.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,8 +26,6 @@ step() {
 }
 
 step signoff_function signoff run signoff/kasos_efc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-step eco2_source make eco2-source
-step eco2_function signoff run signoff/kasos_efc_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco2_function
 step flow make ci-flow
 step spares env STAGE=3_place make --no-print-directory check-spares
 step signoff_early signoff run signoff/kasos_efc.toml --early build/kasos_efc/3_place.odb -j 8 --out build/signoff/ci_early

@@ -109,55 +109,54 @@ else
     expect_failure gen_cases "differs from the model" env CASES_DIR=$work/cases scripts/gen_cases.sh
 fi
 
-# The bench of release 2.2 (make eco2-source) on release 2.1's RTL, which sends held slots all low, on RTL with one
-# uplink fault planted, and on a case whose uplink hold windows are lost. Each fault is a deliberate test bug.
-eco2=${ECO2_SOURCE:-build/kasos_efc_eco2/source}
-if [ -f "$eco2/tb/kasos_efc_tb.sv" ] && [ -f "$eco2/rtl/uplink_serializer.sv" ]; then
-    eco2_bench() {
-        local name=$1 pattern=$2 rtl=$3 cases=$4
-        shift 4
-        expect_failure "$name" "$pattern" env BENCH_RTL="$rtl" BENCH_TB="$eco2/tb/kasos_efc_tb.sv" BENCH_CASES="$cases" \
-            BENCH_BUILD="$work/$name" scripts/run_bench.sh "$@"
-    }
-    eco2_fault() {
-        local name=$1 file=$2 from=$3 to=$4
-        mkdir -p "$work/rtl_$name"
-        cp "$eco2"/rtl/*.sv "$work/rtl_$name/"
-        sed -i "s/$from/$to/" "$work/rtl_$name/$file"
-        if cmp -s "$eco2/rtl/$file" "$work/rtl_$name/$file"; then
-            echo "FAIL  $name: the fault could not be planted"
-            failed=$((failed + 1))
-            return 1
-        fi
-    }
-
-    eco2_bench bench_training "held slot bit [0-9]*: up_data is 00, expected ff" rtl "$eco2/tests/cases" +test=training
-    eco2_bench bench_training_lock "in a held slot, but the uplink is not locked" rtl "$eco2/tests/cases" +test=trainingfirst
-
-    mkdir -p "$work/cases_eco2"
-    cp "$eco2"/tests/cases/*.hex "$work/cases_eco2/"
-    sed -i 's/^\(12[0-9a-f]\{8\}\)[08]1/\17f/' "$work/cases_eco2/training.hex"
-    if cmp -s "$eco2/tests/cases/training.hex" "$work/cases_eco2/training.hex"; then
-        echo "FAIL  bench_training_outside: the lost windows could not be planted"
+# The top-level bench on RTL with one uplink fault planted, and on a training case whose uplink hold windows are
+# lost. Each fault is a deliberate test bug.
+bench() {
+    local name=$1 pattern=$2 rtl=$3 cases=$4
+    shift 4
+    expect_failure "$name" "$pattern" env BENCH_RTL="$rtl" BENCH_TB=tb/kasos_efc_tb.sv BENCH_CASES="$cases" \
+        BENCH_BUILD="$work/$name" scripts/run_bench.sh "$@"
+}
+rtl_fault() {
+    local name=$1 file=$2 from=$3 to=$4
+    mkdir -p "$work/rtl_$name"
+    cp rtl/*.sv "$work/rtl_$name/"
+    sed -i "s/$from/$to/" "$work/rtl_$name/$file"
+    if cmp -s "rtl/$file" "$work/rtl_$name/$file"; then
+        echo "FAIL  $name: the fault could not be planted"
         failed=$((failed + 1))
-    else
-        eco2_bench bench_training_outside "training pattern outside an uplink hold" "$eco2/rtl" "$work/cases_eco2" \
-            +test=training
+        return 1
     fi
+}
 
-    if eco2_fault first_slot uplink_serializer.sv "held <= 1'b0;" "held <= 1'b1;"; then
-        eco2_bench bench_first_slot "high after the chip reset before the first slot" "$work/rtl_first_slot" \
-            "$eco2/tests/cases" +test=training
-    fi
-    if eco2_fault reset_low uplink_serializer.sv "up_data\[j\] <= 1'b0;" "up_data[j] <= 1'b1;"; then
-        eco2_bench bench_reset_low "1 ns after rst_n fell" "$work/rtl_reset_low" "$eco2/tests/cases" +test=trainingreset
-    fi
-    if eco2_fault stopped_clock kasos_efc.sv "up_divider <= ~up_divider;" "up_divider <= frame_hold ? up_divider : ~up_divider;"; then
-        eco2_bench bench_stopped_clock "up_clk_out stopped" "$work/rtl_stopped_clock" "$eco2/tests/cases" +test=training
-    fi
-else
-    echo "FAIL  bench_training: no patched copy at $eco2 (make eco2-source)"
+# held slots sent all low, as before the training pattern
+if rtl_fault no_pattern uplink_serializer.sv "up_data\[j\] <= frame_bit | (held \& bit_index\[0\]);" \
+    "up_data[j] <= frame_bit;"; then
+    bench bench_training "held slot bit [0-9]*: up_data is 00, expected ff" "$work/rtl_no_pattern" tests/cases \
+        +test=training
+    bench bench_training_lock "in a held slot, but the uplink is not locked" "$work/rtl_no_pattern" tests/cases \
+        +test=trainingfirst
+fi
+
+mkdir -p "$work/cases_lost_windows"
+cp tests/cases/*.hex "$work/cases_lost_windows/"
+sed -i 's/^\(12[0-9a-f]\{8\}\)[08]1/\17f/' "$work/cases_lost_windows/training.hex"
+if cmp -s tests/cases/training.hex "$work/cases_lost_windows/training.hex"; then
+    echo "FAIL  bench_training_outside: the lost windows could not be planted"
     failed=$((failed + 1))
+else
+    bench bench_training_outside "training pattern outside an uplink hold" rtl "$work/cases_lost_windows" +test=training
+fi
+
+if rtl_fault first_slot uplink_serializer.sv "held <= 1'b0;" "held <= 1'b1;"; then
+    bench bench_first_slot "high after the chip reset before the first slot" "$work/rtl_first_slot" tests/cases \
+        +test=training
+fi
+if rtl_fault reset_low uplink_serializer.sv "up_data\[j\] <= 1'b0;" "up_data[j] <= 1'b1;"; then
+    bench bench_reset_low "1 ns after rst_n fell" "$work/rtl_reset_low" tests/cases +test=trainingreset
+fi
+if rtl_fault stopped_clock kasos_efc.sv "up_divider <= ~up_divider;" "up_divider <= frame_hold ? up_divider : ~up_divider;"; then
+    bench bench_stopped_clock "up_clk_out stopped" "$work/rtl_stopped_clock" tests/cases +test=training
 fi
 
 # the own checks of the targets take the newest database of the build folder
@@ -280,28 +279,6 @@ elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
     failed=$((failed + 1))
 else
     echo "NOTE  check_routing_layers: no routed database in $build, so its self-test is left to make own-checks"
-fi
-
-# GDS comparison of the final GDS with itself, which must pass, and with a copy whose lowest standard cell has moved
-# east by one site
-gds=$build/6_final.gds
-if [ -f "$gds" ]; then
-    if ! ${PYTHON_EXE:-python3} scripts/compare_gds.py "$gds" "$gds" > "$work/compare_gds_same.log" 2>&1; then
-        echo "FAIL  compare_gds: fails on $gds against itself, see $work/compare_gds_same.log"
-        failed=$((failed + 1))
-    elif ! ${PYTHON_EXE:-python3} scripts/move_gds_cell.py "$gds" "$work/moved_cell.gds" > "$work/move_gds_cell.log" 2>&1 || \
-        ! grep -q "^moving" "$work/move_gds_cell.log"; then
-        echo "FAIL  compare_gds: the moved cell could not be planted, see $work/move_gds_cell.log"
-        failed=$((failed + 1))
-    else
-        expect_failure compare_gds "^FAIL  placements" ${PYTHON_EXE:-python3} scripts/compare_gds.py "$gds" "$work/moved_cell.gds"
-    fi
-    rm -f "$work/moved_cell.gds"
-elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
-    echo "FAIL  compare_gds: no final GDS at $gds"
-    failed=$((failed + 1))
-else
-    echo "NOTE  compare_gds: no final GDS at $gds, so its self-test is left to make signoff"
 fi
 
 # view check on a views folder with an empty func model at the fast corner, and on one whose abstract has lost the rst_n pin

@@ -586,10 +586,17 @@ module kasos_efc_tb;
     idle_frame[15:0] = frame_crc(idle_frame);
   end
 
-  // uplink windows: a chip reset (kind 0), a serializer reset (kind 1), up_data held low (kind 2)
-  bit window_reset = 1'b0;
-  bit window_uplink = 1'b0;
-  bit window_low = 1'b0;
+  // a held slot: 0x55555555 on every lane, which fails the CRC (0x06ED against 0x5555)
+  localparam logic [255:0] TRAINING_SLOT = {64{4'h5}};
+
+  // uplink windows: a chip reset (kind 0), an uplink hold (kind 1), up_data held low (kind 2), every bit of the
+  // training pattern checked (kind 3)
+  bit  window_reset = 1'b0;
+  bit  window_uplink = 1'b0;
+  bit  window_low = 1'b0;
+  bit  window_training = 1'b0;
+  int  training_bits = 0;
+  real training_from = 0.0;
 
   initial begin
     int pass;
@@ -604,6 +611,15 @@ module kasos_efc_tb;
             7'd0: window_reset = records[r][215];
             7'd1: window_uplink = records[r][215];
             7'd2: window_low = records[r][215];
+            7'd3: begin
+              window_training = records[r][215];
+              if (window_training) begin
+                training_bits = 0;
+                training_from = $realtime;
+              end else if (training_bits < int'(($realtime - training_from) / (2 * core_period)) - 1)
+                fail($sformatf("%0d bits of the training pattern in %0.0f ns from %0.0f ns: up_clk_out stopped",
+                               training_bits, $realtime - training_from, training_from));
+            end
             default: ;
           endcase
         end
@@ -620,7 +636,14 @@ module kasos_efc_tb;
   int          frames_counted = 0;
   int          idle_frames = 0;
   int          event_frames = 0;
+  int          held_slots = 0;
   real         grid_close = 0.0;
+
+  // up_data stays low from a chip reset until the first slot, so the samples before the frame that the decoder
+  // first locks on must be low
+  bit          first_lock = 1'b1;
+  logic [31:0] high_history = '0;
+  bit          high_early = 1'b0;
 
   // event under assembly
   bit          in_event = 1'b0;
@@ -648,17 +671,33 @@ module kasos_efc_tb;
         lane_shift[j] = {lane_shift[j][30:0], up_data[j]};
       if (window_low && up_data !== 8'h00)
         fail($sformatf("up_data is %h while the serializer is held in reset", up_data));
+      // slot bit k is 1 for odd k, the first bit of the slot being bit 0
+      if (window_training) begin
+        training_bits++;
+        if (!locked)
+          fail($sformatf("up_data is %h in a held slot, but the uplink is not locked", up_data));
+        else if (up_data !== {8{bit_position[0]}})
+          fail($sformatf("held slot bit %0d: up_data is %h, expected %h", bit_position, up_data,
+                         {8{bit_position[0]}}));
+      end
       if (!locked) begin
+        if (first_lock) begin
+          high_early |= high_history[31];
+          high_history = {high_history[30:0], up_data !== 8'h00};
+        end
         if (assembled() === idle_frame) begin
           locked = 1'b1;
           bit_position = 0;
+          if (first_lock && high_early)
+            fail("up_data was high after the chip reset before the first slot");
+          first_lock = 1'b0;
           frame_received(assembled(), $realtime - 31 * 2 * core_period);
         end
       end else begin
         bit_position++;
         if (bit_position == 32) begin
           bit_position = 0;
-          frame_received(assembled(), $realtime - 31 * 2 * core_period);
+          slot_received(assembled(), $realtime - 31 * 2 * core_period);
         end
       end
     end else if (locked && (!rst_n || scan_session)) begin
@@ -666,6 +705,32 @@ module kasos_efc_tb;
       drop_event(scan_session ? "test mode" : "chip reset");
     end
   end
+
+  // up_clk_out stops in a chip reset, so the decoder lets go here; the output registers take rst_n at once
+  always @(negedge rst_n) begin
+    if (locked) begin
+      $display("%0t: chip reset at slot bit %0d", $time, bit_position);
+      locked = 1'b0;
+      drop_event("chip reset");
+    end
+    first_lock = 1'b1;
+    high_history = '0;
+    high_early = 1'b0;
+    #1;
+    if (reset_acted && up_data !== 8'h00)
+      fail($sformatf("up_data is %h 1 ns after rst_n fell", up_data));
+  end
+
+  // a held slot is no frame, and is sent only while the uplink is held
+  function automatic void slot_received(logic [255:0] slot, real first_sample);
+    if (slot === TRAINING_SLOT) begin
+      held_slots++;
+      if (!window_uplink)
+        fail("training pattern outside an uplink hold");
+      return;
+    end
+    frame_received(slot, first_sample);
+  endfunction
 
   function automatic void drop_event(string why);
     if (in_event)
@@ -681,10 +746,9 @@ module kasos_efc_tb;
     real close;
     close = first_sample - 33 * core_period;
     if (frame_crc(frame) !== frame[15:0] || $isunknown(frame)) begin
-      if (window_reset || window_uplink) begin
+      if (window_reset) begin
         drop_event("frame broken inside a reset window");
-        if (window_reset)
-          locked = 1'b0;
+        locked = 1'b0;
         return;
       end
       fail($sformatf("frame CRC 0x%04h, computed 0x%04h (frame %h)", frame[15:0], frame_crc(frame), frame));
@@ -1143,8 +1207,8 @@ module kasos_efc_tb;
       fail("uplink never locked");
     if (wake_count > 0)
       wake_check();
-    $display("frames %0d (idle %0d, event %0d), events %0d, optional events absent %0d", frames_counted,
-             idle_frames, event_frames, stat_values[0], skipped);
+    $display("frames %0d (idle %0d, event %0d), held slots %0d, events %0d, optional events absent %0d",
+             frames_counted, idle_frames, event_frames, held_slots, stat_values[0], skipped);
     if (test == "workload" && frames_counted > 1 && pass_tests.size() == 1) begin
       $display("FIGURE frame_cycles %0.3f",
                (last_frame_time - first_frame_time) / (frames_counted - 1) / core_period);
@@ -1163,8 +1227,14 @@ module kasos_efc_tb;
     window_reset = 1'b0;
     window_uplink = 1'b0;
     window_low = 1'b0;
+    window_training = 1'b0;
+    training_bits = 0;
     locked = 1'b0;
     bit_position = 0;
+    held_slots = 0;
+    first_lock = 1'b1;
+    high_history = '0;
+    high_early = 1'b0;
     first_frame_time = 0.0;
     last_frame_time = 0.0;
     frames_counted = 0;
