@@ -1,12 +1,14 @@
 SHELL := /bin/bash
 DESIGN := kasos_efc
 EVENTS ?= 12
-BUILD_DIR := build/$(DESIGN)
+# speed grade: 120 builds for clk_core at 120.24 MHz, 160 for 160.32 MHz in a build folder of its own
+GRADE ?= 120
+BUILD_DIR := build/$(DESIGN)$(if $(filter-out 120,$(GRADE)),_$(GRADE))
 REPORTS := $(BUILD_DIR)/reports
 STAMPS := $(BUILD_DIR)/stamps
 SDC_DIR ?= constraints
 MODES := func shift capture
-export BUILD_DIR SDC_DIR EVENTS
+export BUILD_DIR SDC_DIR EVENTS GRADE
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
 
@@ -25,7 +27,7 @@ CONSTRAINTS := $(sort $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl))
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
-SYNTH_KEY := $(call key,$(RTL) flow/synth.tcl $(SETUP),EVENTS=$(EVENTS) $(YOSYS_VERSION))
+SYNTH_KEY := $(call key,$(RTL) flow/synth.tcl $(SETUP),EVENTS=$(EVENTS) GRADE=$(GRADE) $(YOSYS_VERSION))
 FLOORPLAN_KEY := $(call key,flow/$(DESIGN)/floorplan.tcl $(SETUP) $(LIBRARY),$(SYNTH_KEY) $(OPENROAD_VERSION))
 PLACE_KEY := $(call key,flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(FLOORPLAN_KEY))
 CHECK_KEY := $(call key,scripts/check_floorplan.tcl $(SETUP),$(PLACE_KEY))

@@ -11,7 +11,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 create_generated_clock -name up_clk -source [get_ports clk_core] -combinational [get_pins u_up_clk_mux.*/X]
 # the forwarded copy, created at the pin that the far end sees
 create_generated_clock -name up_clk_out -source [get_pins u_up_clk_mux.*/X] -divide_by 1 [get_ports up_clk_out]
-set_clock_uncertainty -setup 0.2495 [get_clocks {up_clk up_clk_out}]
+# up_clk runs at the core period here
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks {up_clk up_clk_out}]
 set_clock_uncertainty -hold 0.05 [get_clocks {up_clk up_clk_out}]
 
 # capture

@@ -6,7 +6,8 @@ source constraints/clocks.tcl
 create_generated_clock -name up_clk -source [get_ports clk_core] -divide_by 2 [get_pins u_up_clk_mux.*/X]
 # the forwarded copy, created at the pin that the far end sees
 create_generated_clock -name up_clk_out -source [get_pins u_up_clk_mux.*/X] -divide_by 1 [get_ports up_clk_out]
-set_clock_uncertainty -setup 0.499 [get_clocks {up_clk up_clk_out}]
+# 3% of the divided period
+set_clock_uncertainty -setup $up_setup_uncertainty [get_clocks {up_clk up_clk_out}]
 set_clock_uncertainty -hold 0.05 [get_clocks {up_clk up_clk_out}]
 
 # functional mode

@@ -2,10 +2,11 @@ include = "signoff/kasos_efc_160.limits.toml"
 design = "design_160.json"
 patience = 4
 
+# the grade's build folder (make GRADE=160)
 [files]
-synth = "build/kasos_efc/1_synth.v"
-odb = "build/kasos_efc/6_final.odb"
-gds = "build/kasos_efc/6_final.gds"
+synth = "build/kasos_efc_160/1_synth.v"
+odb = "build/kasos_efc_160/6_final.odb"
+gds = "build/kasos_efc_160/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -25,14 +26,17 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "160" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "160" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { GRADE = "160" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -76,8 +80,8 @@ output_ns = [0.0, 0.0]
 [[timing.clock]]
 name = ["up_clk_out"]
 modes = ["capture"]
-period_ns = 8.3167
-uncertainty_ns = [0.05, 0.2495]
+period_ns = 6.2375
+uncertainty_ns = [0.05, 0.1872]
 
 # The output pads drive the board's 5 pF, above their Liberty capacitance and transition limits but inside their
 # delay tables (to 15 pF); constraints/environment.tcl holds their pad pins to 6 pF and 2.5 ns instead.
@@ -90,15 +94,16 @@ reason = "board load of 5 pF on the output pads, inside their delay tables but a
 
 # power over the traffic of the full-load run, from its first trigger to its last event
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=tests/cases_160"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
-# release 2.0: standard-cell power at full load, pads and SRAMs left out (release 1.1: 25.13 mW in run r22)
+# standard-cell power at full load on the grade's workload, pads and SRAMs left out: release 2.0's 20.0 mW scaled by
+# 160.32 / 120.24
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - pad_power_mw - macro_power_mw"
-max = 20.0
+max = 26.7
 
 # lockup latches that the scan stitching puts at each change of clock in a chain
 [[allow]]

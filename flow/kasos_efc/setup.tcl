@@ -1,5 +1,7 @@
 set design kasos_efc
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 120}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : \
+  [expr {$grade == 120 ? "build/$design" : "build/${design}_$grade"}]}]
 set events [expr {[info exists ::env(EVENTS)] ? $::env(EVENTS) : ""}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
@@ -36,7 +38,7 @@ set flow_corners {slow fast}
 # synthesis
 set synth_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
   sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_antennanp}
-set synth_period_ps 8317
+set synth_period_ps [dict get {120 8317 160 6238} $grade]
 set enable_gate sg13g2_slgcp_1
 set enable_gate_min_registers 4
 
