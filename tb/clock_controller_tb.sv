@@ -37,6 +37,19 @@ module clock_controller_tb;
         return value;
     endfunction
 
+    // The pulse window closes up to five and a half functional periods after scan_enable falls, so
+    // the shortest capture (80 ns) holds it only for periods up to 14.5 ns.
+    function automatic real read_core_period();
+        real value;
+        if (!$value$plusargs("core_period_ns=%f", value)) begin
+            value = 8.3167;
+        end
+        if (!(value > 0.0 && value <= 14.5)) begin
+            $fatal(1, "core period %0.4f ns, must be above 0 and at most 14.5 ns", value);
+        end
+        return value;
+    endfunction
+
     function automatic int unsigned next_random();
         random_state = random_state ^ (random_state << 13);
         random_state = random_state ^ (random_state >> 17);
@@ -72,8 +85,8 @@ module clock_controller_tb;
 
     // controllers and their monitors
     for (genvar i = 0; i < CONTROLLERS; i++) begin : g_controller
-        localparam real PERIOD = i == 0 ? 8.3167 : 12.475;
-        localparam real HALF = PERIOD / 2.0;
+        real period = i == 0 ? read_core_period() : 12.475;
+        real half = period / 2.0;
         localparam string NAME = i == 0 ? "A" : "B";
 
         logic functional_clock;
@@ -92,11 +105,11 @@ module clock_controller_tb;
         initial begin
             real next_edge;
             functional_clock = 1'b0;
-            next_edge = real'((longint'(read_seed()) * 7919 + i * 3571) % 10007) / 10007.0 * PERIOD;
+            next_edge = real'((longint'(read_seed()) * 7919 + i * 3571) % 10007) / 10007.0 * period;
             forever begin
                 #(next_edge - $realtime);
                 functional_clock = ~functional_clock;
-                next_edge = next_edge + HALF;
+                next_edge = next_edge + half;
             end
         end
 
@@ -161,7 +174,7 @@ module clock_controller_tb;
             real limit;
             // A low pulse at a switch lies between pulses of both clocks, so it is held to the longer
             // half period, that of scan_clock.
-            limit = high && !from_scan ? HALF : SCAN_PERIOD / 2.0;
+            limit = high && !from_scan ? half : SCAN_PERIOD / 2.0;
             if (!high && width < switch_low[kind]) begin
                 switch_low[kind] = width;
             end
@@ -182,7 +195,7 @@ module clock_controller_tb;
             automatic real since_functional = $realtime - last_functional_rise;
             automatic real since_scan = $realtime - last_scan_rise;
             since_scan = since_scan - SCAN_PERIOD * $floor(since_scan / SCAN_PERIOD);
-            phase_hits[kind][0][int'($floor(since_functional / PERIOD * PHASE_BINS)) % PHASE_BINS]++;
+            phase_hits[kind][0][int'($floor(since_functional / period * PHASE_BINS)) % PHASE_BINS]++;
             phase_hits[kind][1][int'($floor(since_scan / SCAN_PERIOD * PHASE_BINS)) % PHASE_BINS]++;
             switches[kind]++;
             if (previous_valid) begin
@@ -240,7 +253,7 @@ module clock_controller_tb;
                 if ($realtime - fall_time < narrowest_low) begin
                     narrowest_low = $realtime - fall_time;
                 end
-                if ($realtime - fall_time < HALF - TOLERANCE) begin
+                if ($realtime - fall_time < half - TOLERANCE) begin
                     fail($sformatf("output low for only %0.3f ns", $realtime - fall_time));
                 end
             end
@@ -276,7 +289,7 @@ module clock_controller_tb;
                     if ($realtime - first_pulse_time > spacing_max) begin
                         spacing_max = $realtime - first_pulse_time;
                     end
-                    if ($realtime - first_pulse_time > PERIOD + TOLERANCE || $realtime - first_pulse_time < PERIOD - TOLERANCE) begin
+                    if ($realtime - first_pulse_time > period + TOLERANCE || $realtime - first_pulse_time < period - TOLERANCE) begin
                         fail($sformatf("capture pulses %0.3f ns apart, not one period", $realtime - first_pulse_time));
                     end
                 end
@@ -303,8 +316,8 @@ module clock_controller_tb;
                 if (width < narrowest_functional) begin
                     narrowest_functional = width;
                 end
-                if (width < HALF - TOLERANCE) begin
-                    fail($sformatf("functional pulse of %0.3f ns at the output, half period %0.3f ns", width, HALF));
+                if (width < half - TOLERANCE) begin
+                    fail($sformatf("functional pulse of %0.3f ns at the output, half period %0.3f ns", width, half));
                 end
                 if (functional_clock) begin
                     fail("output falls while the functional clock is high");
@@ -395,8 +408,8 @@ module clock_controller_tb;
                 end
             end
             $display("RESULT controller=%s seed=%0d period_ns=%0.4f captures=%0d pulses_min=%0d pulses_max=%0d spacing_ns=%0.3f..%0.3f first_pulse_ns=%0.3f..%0.3f narrowest_ns=%0.3f half_ns=%0.3f narrowest_scan_ns=%0.3f narrowest_low_ns=%0.3f shift_passed=%0d shift_expected=%0d shift_functional=%0d stray=%0d functional_passed=%0d functional_expected=%0d functional_mismatch=%0d phase_bins=%0d/%0d shift_capture_switches=%0d shift_capture_high_ns=%0.3f shift_capture_scan_high_ns=%0.3f shift_capture_low_ns=%0.3f capture_shift_switches=%0d capture_shift_high_ns=%0.3f capture_shift_scan_high_ns=%0.3f capture_shift_low_ns=%0.3f scan_half_ns=%0.3f errors=%0d",
-                NAME, seed, PERIOD, captures, pulses_min, pulses_max, spacing_min, spacing_max, delay_min, delay_max,
-                narrowest_functional, HALF, narrowest_scan, narrowest_low, shift_passed, shift_expected, shift_functional,
+                NAME, seed, period, captures, pulses_min, pulses_max, spacing_min, spacing_max, delay_min, delay_max,
+                narrowest_functional, half, narrowest_scan, narrowest_low, shift_passed, shift_expected, shift_functional,
                 stray_pulses, functional_passed, functional_expected, functional_mismatch, bins_hit, 4 * PHASE_BINS,
                 switches[0], switch_high_functional[0], switch_high_scan[0], switch_low[0],
                 switches[1], switch_high_functional[1], switch_high_scan[1], switch_low[1], SCAN_PERIOD / 2.0, errors);
@@ -430,6 +443,7 @@ module clock_controller_tb;
     initial begin
         seed = read_seed();
         $display("seed %0d", seed);
+        $display("core period %0.4f ns", read_core_period());
         random_state = 32'h9e37_79b9 ^ seed;
         total_errors = 0;
 
