@@ -63,7 +63,7 @@ fi
 mkdir -p "$work/rtl"
 cp rtl/clock_gate.sv rtl/clock_mux.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv "$work/rtl/"
 # deliberate test bug: the window's second cycle never comes
-sed 's/window_second <= window_open;/window_second <= 1'b0;/' rtl/clock_controller.sv > "$work/rtl/clock_controller.sv"
+sed "s/window_second <= window_open;/window_second <= 1'b0;/" rtl/clock_controller.sv > "$work/rtl/clock_controller.sv"
 if cmp -s rtl/clock_controller.sv "$work/rtl/clock_controller.sv"; then
     echo "FAIL  check_controllers: the fault could not be planted"
     failed=$((failed + 1))
@@ -90,7 +90,7 @@ fi
 mkdir -p "$work/rtl_x"
 cp rtl/*.sv "$work/rtl_x/"
 # deliberate test bug: the slot counter keeps its power-up value
-sed -i 's/      slot <= 6'd0;/      slot <= slot;/' "$work/rtl_x/framer.sv"
+sed -i "s/      slot <= 6'd0;/      slot <= slot;/" "$work/rtl_x/framer.sv"
 if cmp -s rtl/framer.sv "$work/rtl_x/framer.sv"; then
     echo "FAIL  check_reset_x: the fault could not be planted"
     failed=$((failed + 1))
