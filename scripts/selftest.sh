@@ -70,6 +70,12 @@ if cmp -s rtl/clock_controller.sv "$work/rtl/clock_controller.sv"; then
 else
     expect_failure check_controllers "CONTROLLERS FAIL" \
         env CONTROLLER_RTL=$work/rtl CONTROLLER_BUILD=$work/controllers scripts/check_controllers.sh
+    # each clk_core grade on its own
+    for period in 8.3167 6.2375; do
+        expect_failure check_controllers_$period "^core period $period ns: FAIL" \
+            env CONTROLLER_PERIODS=$period CONTROLLER_RTL=$work/rtl CONTROLLER_BUILD=$work/controllers_$period \
+            scripts/check_controllers.sh
+    done
 fi
 
 # controller bench on a controller whose pulse gate stays open in shift
@@ -84,6 +90,12 @@ if cmp -s rtl/clock_controller.sv "$work/rtl_open/clock_controller.sv"; then
 else
     expect_failure check_controllers_switch "^A  *shift to capture, high .*FAIL" \
         env CONTROLLER_RTL=$work/rtl_open CONTROLLER_BUILD=$work/controllers_open scripts/check_controllers.sh
+    # each clk_core grade on its own
+    for period in 8.3167 6.2375; do
+        expect_failure check_controllers_switch_$period "^A  *shift to capture, high .*FAIL" \
+            env CONTROLLER_PERIODS=$period CONTROLLER_RTL=$work/rtl_open CONTROLLER_BUILD=$work/controllers_open_$period \
+            scripts/check_controllers.sh
+    done
 fi
 
 # four-state check on a framer whose slot counter is never reset
