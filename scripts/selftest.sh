@@ -63,13 +63,19 @@ fi
 mkdir -p "$work/rtl"
 cp rtl/clock_gate.sv rtl/clock_mux.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv "$work/rtl/"
 # deliberate test bug: the window's second cycle never comes
-sed 's/window_second <= window_open;/window_second <= 1'b0;/' rtl/clock_controller.sv > "$work/rtl/clock_controller.sv"
+sed "s/window_second <= window_open;/window_second <= 1'b0;/" rtl/clock_controller.sv > "$work/rtl/clock_controller.sv"
 if cmp -s rtl/clock_controller.sv "$work/rtl/clock_controller.sv"; then
     echo "FAIL  check_controllers: the fault could not be planted"
     failed=$((failed + 1))
 else
     expect_failure check_controllers "CONTROLLERS FAIL" \
         env CONTROLLER_RTL=$work/rtl CONTROLLER_BUILD=$work/controllers scripts/check_controllers.sh
+    # each clk_core grade on its own
+    for period in 8.3167 6.2375; do
+        expect_failure check_controllers_$period "^core period $period ns: FAIL" \
+            env CONTROLLER_PERIODS=$period CONTROLLER_RTL=$work/rtl CONTROLLER_BUILD=$work/controllers_$period \
+            scripts/check_controllers.sh
+    done
 fi
 
 # controller bench on a controller whose pulse gate stays open in shift
@@ -84,13 +90,19 @@ if cmp -s rtl/clock_controller.sv "$work/rtl_open/clock_controller.sv"; then
 else
     expect_failure check_controllers_switch "^A  *shift to capture, high .*FAIL" \
         env CONTROLLER_RTL=$work/rtl_open CONTROLLER_BUILD=$work/controllers_open scripts/check_controllers.sh
+    # each clk_core grade on its own
+    for period in 8.3167 6.2375; do
+        expect_failure check_controllers_switch_$period "^A  *shift to capture, high .*FAIL" \
+            env CONTROLLER_PERIODS=$period CONTROLLER_RTL=$work/rtl_open CONTROLLER_BUILD=$work/controllers_open_$period \
+            scripts/check_controllers.sh
+    done
 fi
 
 # four-state check on a framer whose slot counter is never reset
 mkdir -p "$work/rtl_x"
 cp rtl/*.sv "$work/rtl_x/"
 # deliberate test bug: the slot counter keeps its power-up value
-sed -i 's/      slot <= 6'd0;/      slot <= slot;/' "$work/rtl_x/framer.sv"
+sed -i "s/      slot <= 6'd0;/      slot <= slot;/" "$work/rtl_x/framer.sv"
 if cmp -s rtl/framer.sv "$work/rtl_x/framer.sv"; then
     echo "FAIL  check_reset_x: the fault could not be planted"
     failed=$((failed + 1))
