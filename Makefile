@@ -305,6 +305,11 @@ SIGNOFF_RUN ?= build/signoff/$(DESIGN)_make
 eco-correlation:
 	scripts/eco_correlation.sh $(SIGNOFF_RUN)
 
+# failing endpoints by class, with the worst path of each, at the placement and clock stages
+.PHONY: timing-classes
+timing-classes: cts
+	scripts/timing_classes.sh
+
 ci-flow: check-floorplan
 	@cat $(REPORTS)/*.time
 

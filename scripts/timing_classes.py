@@ -1,0 +1,80 @@
+"""Tables of failing endpoints by class from the sessions of scripts/timing_classes.sh."""
+import csv
+import glob
+import os
+import sys
+
+RUNS = [("3_place", "func", "setup"), ("3_place", "capture", "setup"), ("4_cts", "func", "setup"),
+        ("4_cts", "capture", "setup"), ("4_cts", "func", "hold"), ("4_cts", "capture", "hold"),
+        ("4_cts", "shift", "hold")]
+
+
+def read(folder):
+    rows = {}
+    for path in sorted(glob.glob(os.path.join(folder, "*.tsv"))):
+        with open(path) as f:
+            for row in csv.DictReader(f, delimiter="\t"):
+                rows[(row["stage"], row["mode"], row["check"], row["class"])] = row
+    return rows
+
+
+def cell(rows, run, name):
+    row = rows.get(run + (name,))
+    if row is None:
+        raise KeyError(f"no {name} in {run}")
+    if row["worst_slack"] == "-":
+        return "-"
+    return f"{int(row['failing'])} / {float(row['worst_slack']):+.3f}"
+
+
+def main():
+    folder = sys.argv[1]
+    rows = read(folder)
+    for run in RUNS:
+        if not any(key[:3] == run for key in rows):
+            raise SystemExit(f"cannot make the class table: no {' '.join(run)} rows in {folder}")
+    names = sorted({key[3] for key in rows if "_from_" not in key[3]}, key=lambda n: (n.startswith("other"), n))
+
+    print("failing endpoints / worst slack (ns) by class; setup at slow, hold at fast")
+    heads = ["class"] + [f"{stage} {mode} {check}" for stage, mode, check in RUNS]
+    widths = [18] + [18] * len(RUNS)
+    print("  ".join(h.ljust(w) for h, w in zip(heads, widths)))
+    for name in names:
+        values = [name] + [cell(rows, run, name) for run in RUNS]
+        print("  ".join(v.ljust(w) for v, w in zip(values, widths)))
+
+    print()
+    print("SRAM reads at the clock stage, setup at slow (ns): B_CLK arrival, B_DOUT delay with derate, wire,")
+    print("capture clock at the read_data register, library setup, slack")
+    print("lane  mode     B_CLK  B_DOUT  wire   capture  setup   slack    endpoint")
+    for lane in range(10):
+        for mode in ("func", "capture"):
+            row = rows[("4_cts", mode, "setup", f"sram_read_{lane}")]
+            print(f"{lane:<5} {mode:<8} {row['launch_clock']:>6} {row['start_delay']:>7} {row['path_delay']:>6} "
+                  f"{row['capture_clock']:>7} {row['check_time']:>7} {float(row['worst_slack']):+.3f}   {row['end']}")
+
+    print()
+    print("up_data lanes at the clock stage, setup at slow (ns): up_clk latency at the output register (capture clock of")
+    print("its input path), the input path's slack from up_clk (the bit counter) and from clk_core (the frame register)")
+    print("in each mode, and the port's slack in func")
+    print("lane  func latency  from up_clk  from clk_core  capture latency  from up_clk  from clk_core  func port")
+    for lane in range(8):
+        func = rows[("4_cts", "func", "setup", f"uplink_register_{lane}")]
+        capture = rows[("4_cts", "capture", "setup", f"uplink_register_{lane}")]
+        port = rows[("4_cts", "func", "setup", f"uplink_port_{lane}")]
+        split = [float(rows[("4_cts", mode, "setup", f"uplink_register_{lane}_from_{clock}")]["worst_slack"])
+                 for mode in ("func", "capture") for clock in ("up_clk", "clk_core")]
+        print(f"{lane:<5} {func['capture_clock']:>12} {split[0]:+12.3f} {split[1]:+14.3f} {capture['capture_clock']:>16} "
+              f"{split[2]:+12.3f} {split[3]:+14.3f} {float(port['worst_slack']):+10.3f}")
+
+    print()
+    print("worst path of each class that fails")
+    for run in RUNS:
+        for name in names:
+            row = rows[run + (name,)]
+            if row["failing"] != "0" and row["worst_slack"] != "-":
+                print(f"{' '.join(run)} {name}: {float(row['worst_slack']):+.4f} {row['start']} -> {row['end']}")
+
+
+if __name__ == "__main__":
+    main()
