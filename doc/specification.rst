@@ -814,7 +814,16 @@ Controller A and its root gates sit beside the fence of the wake-up
 group in the middle of the standard-cell area, with the clk_core pad on
 the south side and one buffered trunk between. Controller B and the
 ``rx_ao`` gate sit at the west core edge next to the rx_clk pad. The lane
-capture registers share one balanced branch of ``rx_ao``.
+capture registers are not a branch of their own. They hang on the
+``rx_ao`` tree with its other loads, 48 buffers in three levels as
+release 2.1 built it: the low lanes on one level-2 buffer in the west
+strip (lanes 0 to 4 in release 2.1) and the others on two level-2 buffers
+in channel bands of the SRAM column, each driving about 1 mm of wire back
+to the strip. The flow does not balance them as a group. The 0.5 ns lane
+capture skew limit is met by the clock stage's skew step on the whole of
+``rx_clk`` and read by the own clock check, which gave 0.260 ns in
+release 2.1 (design results, Release 2.1, Clock insertion and lane skew,
+gives the cause of the rise from release 2.0's 0.083 ns).
 
 Synthesis gives each register enable one clock gate, some with over 200
 registers. Each such gate is copied so that every copy drives up to three
