@@ -240,16 +240,26 @@ proc check_constrained {mode report} {
   set kept {}
   set skipped 0
   set spares 0
+  set wired {}
   set heading ""
   foreach line [split $output "\n"] {
     if {!$stitched && [regexp {^\s+\S+/SCD$} $line]} {
       incr skipped
       continue
     }
-    # Spare flops have CLK tied low and RESET_B tied high, so they are unclocked by design.
-    if {[string match {spare_g*_flop_*} [regsub {/[^/]*$} [string trim $line] ""]]} {
-      incr spares
-      continue
+    # A spare flop is unclocked by design only while its CLK stays on its group's tie net. Once a metal-only
+    # change wires it in, its pins are checked like those of any register.
+    set name [regsub {/[^/]*$} [string trim $line] ""]
+    if {[string match {spare_g*_flop_*} $name]} {
+      set inst [[ord::get_db_block] findInst $name]
+      set clock [expr {$inst eq "NULL" ? "NULL" : [net_of $inst CLK]}]
+      if {$clock ne "NULL" && [regexp {^spare_g\d\d_(low|high)_\d+$} [$clock getName]]} {
+        incr spares
+        continue
+      }
+      if {$name ni $wired} {
+        lappend wired $name
+      }
     }
     if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
       continue
@@ -276,8 +286,14 @@ proc check_constrained {mode report} {
   if {$spares > 0} {
     puts $file "$spares pins of spare flops left out"
   }
+  if {[llength $wired] > 0} {
+    puts $file "spare flops off their tie nets, checked as registers: [join $wired {, }]"
+  }
   close $file
   puts "$mode: $skipped unstitched scan data inputs and $spares pins of spare flops left out of the endpoint check"
+  if {[llength $wired] > 0} {
+    puts "$mode: spare flops off their tie nets, checked as registers: [join $wired {, }]"
+  }
   if {[llength $kept] > 0} {
     puts [join [lrange $kept 0 20] "\n"]
     fatal "$mode: unconstrained endpoints, unclocked registers, loops or bad generated clocks (see $report)"
