@@ -59,6 +59,24 @@ else
     failed=$((failed + 1))
 fi
 
+# constraint check at placement on a database whose spare flop is clocked by frame_hold, off its tie net and off
+# every clock
+if [ -f "$good" ]; then
+    mkdir -p "$work/unclocked_place"
+    GOOD_DB=$good BAD_DB=$work/unclocked_place/3_place.odb openroad -no_init -exit tests/faults/unclock_spare_flop.tcl \
+        > "$work/unclock_place.log" 2>&1
+    if ! grep -q "^clocking" "$work/unclock_place.log" || [ ! -f "$work/unclocked_place/3_place.odb" ]; then
+        echo "FAIL  check_constrained_spare_flop: the fault could not be planted, see $work/unclock_place.log"
+        failed=$((failed + 1))
+    else
+        expect_failure check_constrained_spare_flop "^func: spare flops off their tie nets, checked as registers: spare_g00_flop_0$" \
+            env BUILD_DIR=$work/unclocked_place STAGE=3_place MODE=func THREADS=2 openroad -no_init -exit flow/lib/timing.tcl
+    fi
+else
+    echo "FAIL  check_constrained_spare_flop: no placed database at $good"
+    failed=$((failed + 1))
+fi
+
 # controller bench on a controller whose pulse window never closes
 mkdir -p "$work/rtl"
 cp rtl/clock_gate.sv rtl/clock_mux.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv "$work/rtl/"
