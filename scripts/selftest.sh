@@ -385,6 +385,48 @@ else
     echo "NOTE  clock_power_table: no power check folder at $power, so its self-test is left to make signoff"
 fi
 
+# Power measurement of the last power check's idle window on its own database, then with a spare flop clocked by
+# frame_hold. That flop is off its tie net, so it is listed as a register and lies in no clock branch.
+if [ -f "$power/idle.vcd" ] && [ -f "$power/netlist.log" ]; then
+    power_stage=$(awk '/^stage /{print $2}' "$power/netlist.log")
+    measure_idle() {
+        env BUILD_DIR=$1 STAGE=$power_stage LABEL=idle VCD=$1/idle.vcd VCD_SCOPE=power_bench/bench/dut THREADS=3 \
+            openroad -no_init -exit scripts/measure_power.tcl
+    }
+    for side in good bad; do
+        mkdir -p "$work/spare_power_$side"
+        ln -sf "$(cd "$power" && pwd)/idle.vcd" "$work/spare_power_$side/"
+        if [ -n "$power_stage" ] && [ -f "$build/$power_stage.spef" ]; then
+            ln -sf "$(cd "$build" && pwd)/$power_stage.spef" "$work/spare_power_$side/"
+        fi
+    done
+    if [ -n "$power_stage" ] && [ -f "$build/$power_stage.odb" ]; then
+        ln -sf "$(cd "$build" && pwd)/$power_stage.odb" "$work/spare_power_good/"
+        GOOD_DB=$build/$power_stage.odb BAD_DB=$work/spare_power_bad/$power_stage.odb openroad -no_init -exit \
+            tests/faults/unclock_spare_flop.tcl > "$work/unclock_spare_power.log" 2>&1
+    fi
+    if [ -z "$power_stage" ] || [ ! -f "$build/$power_stage.odb" ]; then
+        echo "FAIL  check_power_spare_flop: no database of stage '$power_stage' named in $power/netlist.log"
+        failed=$((failed + 1))
+    elif ! grep -q "^clocking" "$work/unclock_spare_power.log" || [ ! -f "$work/spare_power_bad/$power_stage.odb" ]; then
+        echo "FAIL  check_power_spare_flop: the fault could not be planted in $power_stage, see $work/unclock_spare_power.log"
+        failed=$((failed + 1))
+    elif ! measure_idle "$work/spare_power_good" > "$work/check_power_spare_flop_good.log" 2>&1 \
+            || ! grep -q "^BRANCH idle  *total " "$work/check_power_spare_flop_good.log"; then
+        echo "FAIL  check_power_spare_flop: fails on $build/$power_stage.odb itself, see $work/check_power_spare_flop_good.log"
+        failed=$((failed + 1))
+    else
+        expect_failure check_power_spare_flop \
+            "^cannot measure power: 1 registers outside every clock branch, such as spare_g00_flop_0$" \
+            measure_idle "$work/spare_power_bad"
+    fi
+elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
+    echo "FAIL  check_power_spare_flop: no idle window or netlist log in the power check folder $power"
+    failed=$((failed + 1))
+else
+    echo "NOTE  check_power_spare_flop: no power check folder at $power, so its self-test is left to make signoff"
+fi
+
 # ECO correlation against a sign-off table of func at the fast corner with its worst hold line cut short
 signoff_run=${SIGNOFF_RUN:-build/signoff/kasos_efc_make}
 table=$signoff_run/timing/func/fast_1p32V_m40C/sta.tsv
