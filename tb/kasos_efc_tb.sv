@@ -141,6 +141,14 @@ module kasos_efc_tb;
     end
   endtask
 
+  // the latency trial and the wake-up sweep pool their results over the passes of their case
+  function automatic bit last_pass_of(int p);
+    for (int q = p + 1; q < pass_tests.size(); q++)
+      if (pass_tests[q] == pass_tests[p])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // case file
   task automatic load_case();
     case_path = {cases_dir, "/", test, ".hex"};
@@ -957,38 +965,78 @@ module kasos_efc_tb;
 
   // queue latency: the framer's take is not visible at the ports, so it is found from the frame timing. A frame
   // closed at core edge E holds every word taken at or before E, and its first bit leaves at the up_clk edge
-  // E + 32. For each lane and each of the two phases that rx_clk edges take against the core grid, a lone
-  // one-cluster fragment (the other lanes answer with empty packets well before) is written d core cycles
-  // before a frame close, and d is bisected for the smallest value at which the event still goes out in that
-  // frame. The latency is the number of core edges from that write to E.
+  // E + 32. For each lane and each phase of rx_clk against the core grid (an rx edge in the first or the second
+  // half of a core cycle), a lone one-cluster fragment (the other lanes answer with empty packets well before) is
+  // written d core cycles before a frame close, and d is bisected for the smallest value at which the event still
+  // goes out in that frame. The latency is the number of core edges from that write to E.
+  //
+  // At 8.3167 ns rx edges sit 1.5 core cycles apart, so they take both phases, and a few frame closes in a row
+  // offer every whole number of cycles for either. At 6.2375 ns they sit exactly 2 core cycles apart, so a pass
+  // has one phase and offers every other whole number. The bisection then runs over the numbers that the pass
+  // offers, and the passes of a run pool their results: for each lane and phase the least d that made its frame
+  // must follow the most that missed by one, in whichever pass they were found.
+  localparam int LATENCY_WHOLE = 32;
+  localparam int LATENCY_NONE = 1 << 30;
+
   bit  latency_done = 1'b0;
   int  latency_worst = 0;
+  int  latency_made [10][2];
+  real latency_measured [10][2];
+  int  latency_missed [10][2];
 
-  task automatic latency_trial(int lane, logic [11:0] position, int whole, int phase, longint bc_zero,
-                               output bit made, output real measured);
-    real close, first_close, write_time, ahead;
-    longint write_edge, trigger_cycle, other_start, lane_start;
-    logic [3:0] tag;
+  function automatic void latency_clear();
+    for (int i = 0; i < 10; i++)
+      for (int h = 0; h < 2; h++) begin
+        latency_made[i][h] = LATENCY_NONE;
+        latency_measured[i][h] = 99.0;
+        latency_missed[i][h] = -1;
+      end
+    latency_worst = 0;
+  endfunction
+
+  initial latency_clear();
+
+  function automatic int rx_half(longint k);
+    real cycles;
+    cycles = (rx_time(k) - origin - CORE_PHASE) / core_period;
+    return int'($floor(2.0 * (cycles - $floor(cycles))));
+  endfunction
+
+  // an rx edge whole core cycles (and a fraction) before one of the next twelve frame closes, in the given phase
+  function automatic bit latency_write(int whole, int phase, real first_close, output real close,
+                                       output longint write_edge, output real measured);
+    real write_time, ahead;
     bit found;
-    first_close = grid_close;
-    while (first_close < $realtime + 1800.0)
-      first_close += 64 * core_period;
     found = 1'b0;
-    // rx edges sit 1.5 core cycles apart, so the parity of the edge index sets the phase against the core grid,
-    // and a few frame closes in a row offer every whole number of cycles for either parity
     for (int k = 0; k < 12 && !found; k++) begin
       close = first_close + 64 * k * core_period;
       for (int j = -3; j <= 3 && !found; j++) begin
         write_edge = longint'($floor((close - (whole + 0.5) * core_period - origin - rx_phase) / rx_period)) + j;
         write_time = rx_time(write_edge);
         ahead = (close - write_time) / core_period;
-        if (int'($floor(ahead)) == whole && int'(write_edge % 2) == phase) begin
+        if (int'($floor(ahead)) == whole && rx_half(write_edge) == phase) begin
           found = 1'b1;
           measured = ahead;
         end
       end
     end
-    if (!found) begin
+    return found;
+  endfunction
+
+  function automatic real latency_first_close();
+    real first_close;
+    first_close = grid_close;
+    while (first_close < $realtime + 1800.0)
+      first_close += 64 * core_period;
+    return first_close;
+  endfunction
+
+  task automatic latency_trial(int lane, logic [11:0] position, int whole, int phase, longint bc_zero,
+                               output bit made, output real measured);
+    real close;
+    longint write_edge, trigger_cycle, other_start, lane_start;
+    logic [3:0] tag;
+    if (!latency_write(whole, phase, latency_first_close(), close, write_edge, measured)) begin
       fail($sformatf("latency: no rx edge %0d core cycles (phase %0d) before a frame close", whole, phase));
       made = 1'b0;
       measured = whole;
@@ -1023,6 +1071,36 @@ module kasos_efc_tb;
                      last_event_close, close, close + 64 * core_period));
   endtask
 
+  // pooled result of the run, after its last latency pass
+  task automatic latency_result();
+    int lane_latency;
+    for (int lane = 0; lane < 10; lane++) begin
+      lane_latency = 0;
+      for (int phase = 0; phase < 2; phase++) begin
+        if (latency_made[lane][phase] == LATENCY_NONE && latency_missed[lane][phase] < 0) begin
+          fail($sformatf("latency: lane %0d phase %0d was never tried", lane, phase));
+          lane_latency = 99;
+        end else if (latency_made[lane][phase] <= latency_missed[lane][phase]) begin
+          fail($sformatf("latency: lane %0d phase %0d makes its frame %0d core cycles ahead but misses it %0d ahead",
+                         lane, phase, latency_made[lane][phase], latency_missed[lane][phase]));
+        end else if (latency_made[lane][phase] < LATENCY_NONE && latency_made[lane][phase] > 0
+                     && latency_missed[lane][phase] != latency_made[lane][phase] - 1) begin
+          fail($sformatf("latency: lane %0d phase %0d is not resolved, a miss %0d and a make %0d core cycles ahead",
+                         lane, phase, latency_missed[lane][phase], latency_made[lane][phase]));
+        end
+        if (int'($ceil(latency_measured[lane][phase])) > lane_latency)
+          lane_latency = int'($ceil(latency_measured[lane][phase]));
+      end
+      $display("lane %0d queue latency %0d core cycles", lane, lane_latency);
+      if (lane_latency > latency_worst)
+        latency_worst = lane_latency;
+    end
+    $display("FIGURE queue_latency_cycles %0d", latency_worst);
+    if (latency_worst > 12)
+      fail($sformatf("queue latency %0d core cycles, over 12", latency_worst));
+    latency_clear();
+  endtask
+
   initial begin
     longint bc_zero;
     int trial;
@@ -1030,9 +1108,11 @@ module kasos_efc_tb;
     logic [11:0] position;
     bit made;
     real measured;
-    int low, high, middle;
+    real close;
+    longint write_edge;
+    int values [$];
+    int steps, low, high, middle;
     real best;
-    int lane_latency;
     int pass;
     pass = 0;
     forever begin
@@ -1042,12 +1122,19 @@ module kasos_efc_tb;
       wait (locked && frames_counted > 2);
       trial = 1;
       for (lane = 0; lane < 10; lane++) begin
-        lane_latency = 0;
         for (int phase = 0; phase < 2; phase++) begin
+          // the whole numbers of core cycles that this pass offers in this phase
+          values = {};
+          for (int whole = 0; whole < LATENCY_WHOLE; whole++)
+            if (latency_write(whole, phase, latency_first_close(), close, write_edge, measured))
+              values.push_back(whole);
+          if (values.size() == 0)
+            continue;
+          steps = $clog2(values.size()) + 1;
           low = 0;
-          high = 31;
+          high = values.size() - 1;
           best = 99.0;
-          for (int step = 0; step < 6; step++) begin
+          for (int step = 0; step < steps; step++) begin
             while (trial < record_count && records[trial][255:248] != REC_TRIAL) trial++;
             if (trial >= record_count || int'(records[trial][247:244]) != lane) begin
               fail("latency: trial records out of step");
@@ -1056,15 +1143,15 @@ module kasos_efc_tb;
             bc_zero = longint'(records[trial][231:200]);
             position = records[trial][243:232];
             trial++;
-            middle = (step < 5) ? (low + high) / 2 : high;
-            latency_trial(lane, position, middle, phase, bc_zero, made, measured);
+            middle = (step < steps - 1) ? (low + high) / 2 : high;
+            latency_trial(lane, position, values[middle], phase, bc_zero, made, measured);
             if (made)
               $display("lane %0d phase %0d: a word written %0.2f core cycles before a frame close makes it", lane,
                        phase, measured);
             else
               $display("lane %0d phase %0d: a word written %0.2f core cycles before a frame close misses it", lane,
                        phase, measured);
-            if (step < 5) begin
+            if (step < steps - 1) begin
               if (made) begin
                 high = middle;
                 best = measured;
@@ -1076,35 +1163,53 @@ module kasos_efc_tb;
             end else
               best = measured;
           end
-          if (int'($ceil(best)) > lane_latency)
-            lane_latency = int'($ceil(best));
+          // low rose only past a miss, so the value below it missed
+          if (best < 99.0 && values[high] < latency_made[lane][phase]) begin
+            latency_made[lane][phase] = values[high];
+            latency_measured[lane][phase] = best;
+          end else if (best >= 99.0) begin
+            latency_measured[lane][phase] = 99.0;
+          end
+          if (low > 0 && values[low - 1] > latency_missed[lane][phase])
+            latency_missed[lane][phase] = values[low - 1];
         end
-        $display("lane %0d queue latency %0d core cycles", lane, lane_latency);
-        if (lane_latency > latency_worst)
-          latency_worst = lane_latency;
       end
-      $display("FIGURE queue_latency_cycles %0d", latency_worst);
-      if (latency_worst > 12)
-        fail($sformatf("queue latency %0d core cycles, over 12", latency_worst));
+      if (last_pass_of(pass_number - 1))
+        latency_result();
       latency_done = 1'b1;
     end
     end
   end
 
   // wake-up cost. A trial's lead is counted in core cycles from the first clk_core edge after its trigger's clk_bc
-  // edge to the close of its event's frame. A sweep steps the trigger one core cycle against the frame slot, so
-  // its leads must be its least lead plus 0 to 63, each once, and the least lead with the data clock stopped must
-  // be one more than with it running. The clk_bc edges drift 0.1 ps a cycle against clk_core, and a trial whose
-  // clk_bc edge meets a clk_core edge is counted from the wrong one. From the nominal phase they stay 1.8 ns apart
-  // over the case.
+  // edge to the close of its event's frame. A sweep steps the trigger against the frame slot so that its trials
+  // meet each of the 64 core cycles of the slot once, so its leads must be its least lead plus 0 to 63, each once,
+  // and the least lead with the data clock stopped must be one more than with it running. At 8.3167 ns a step of
+  // 107 clk_bc cycles is 321 core cycles, one more than five slots, and one pass holds the sweep. At 6.2375 ns
+  // clk_bc is exactly 4 core cycles, so a pass meets every fourth cycle of the slot, and the sweep is pooled over
+  // the passes of the case in the run, each with its clk_bc start phase one core cycle later.
+  //
+  // The clk_bc edges drift 0.1 ps a cycle against clk_core at 8.3167 ns, and a trial whose clk_bc edge meets a
+  // clk_core edge is counted from the wrong one. From the nominal phase they stay 1.8 ns apart over the case. At
+  // 6.2375 ns they do not drift, and the start phases of the grade's passes keep them 2.9 ns apart.
   localparam int WAKE_TRIALS = 128;
   localparam int WAKE_STEPS = 64;
+  localparam int WAKE_POOL = 512;
 
   int     wake_count = 0;
   longint wake_edge [WAKE_TRIALS];
   bit     wake_running [WAKE_TRIALS];
   int     wake_tag [WAKE_TRIALS];
   int     wake_lead [WAKE_TRIALS];
+
+  // trials of the passes so far that play the case
+  int     pool_count = 0;
+  int     pool_passes = 0;
+  longint pool_edge [WAKE_POOL];
+  bit     pool_running [WAKE_POOL];
+  int     pool_tag [WAKE_POOL];
+  int     pool_lead [WAKE_POOL];
+  int     pool_pass [WAKE_POOL];
 
   // an event's extended tag counts the triggers before it since the chip reset
   function automatic void wake_load();
@@ -1147,6 +1252,28 @@ module kasos_efc_tb;
       end
   endfunction
 
+  function automatic void wake_pool();
+    for (int i = 0; i < wake_count; i++) begin
+      if (pool_count == WAKE_POOL) begin
+        fail($sformatf("more than %0d wake-up trials over the passes of the case", WAKE_POOL));
+        return;
+      end
+      pool_edge[pool_count] = wake_edge[i];
+      pool_running[pool_count] = wake_running[i];
+      pool_tag[pool_count] = wake_tag[i];
+      pool_lead[pool_count] = wake_lead[i];
+      pool_pass[pool_count] = pass_number;
+      pool_count++;
+    end
+    pool_passes++;
+  endfunction
+
+  function automatic string wake_trial(int i);
+    if (pool_passes > 1)
+      return $sformatf("clk_bc edge %0d of pass %0d", pool_edge[i], pool_pass[i]);
+    return $sformatf("clk_bc edge %0d", pool_edge[i]);
+  endfunction
+
   function automatic int wake_boundary(bit running, string name);
     int least;
     int trials;
@@ -1154,22 +1281,22 @@ module kasos_efc_tb;
     least = 1 << 30;
     trials = 0;
     for (int j = 0; j < WAKE_STEPS; j++) seen[j] = 1'b0;
-    for (int i = 0; i < wake_count; i++)
-      if (wake_running[i] == running) begin
+    for (int i = 0; i < pool_count; i++)
+      if (pool_running[i] == running) begin
         trials++;
-        if (wake_lead[i] < 0)
-          fail($sformatf("wake-up trial at clk_bc edge %0d (clock %s): event 0x%02h never left", wake_edge[i], name,
-                         wake_tag[i]));
-        else if (wake_lead[i] < least)
-          least = wake_lead[i];
+        if (pool_lead[i] < 0)
+          fail($sformatf("wake-up trial at %s (clock %s): event 0x%02h never left", wake_trial(i), name,
+                         pool_tag[i]));
+        else if (pool_lead[i] < least)
+          least = pool_lead[i];
       end
-    for (int i = 0; i < wake_count; i++)
-      if (wake_running[i] == running && wake_lead[i] >= 0) begin
-        if (wake_lead[i] - least >= WAKE_STEPS || seen[wake_lead[i] - least])
-          fail($sformatf("wake-up trial at clk_bc edge %0d (clock %s): lead %0d core cycles, least %0d", wake_edge[i],
-                         name, wake_lead[i], least));
+    for (int i = 0; i < pool_count; i++)
+      if (pool_running[i] == running && pool_lead[i] >= 0) begin
+        if (pool_lead[i] - least >= WAKE_STEPS || seen[pool_lead[i] - least])
+          fail($sformatf("wake-up trial at %s (clock %s): lead %0d core cycles, least %0d", wake_trial(i), name,
+                         pool_lead[i], least));
         else
-          seen[wake_lead[i] - least] = 1'b1;
+          seen[pool_lead[i] - least] = 1'b1;
       end
     if (trials != WAKE_STEPS)
       fail($sformatf("wake-up sweep with the clock %s has %0d trials, not %0d", name, trials, WAKE_STEPS));
@@ -1187,6 +1314,8 @@ module kasos_efc_tb;
     if (stopped - running != 1)
       fail($sformatf("wake-up cost in core cycles is %0d (least lead %0d stopped, %0d running), expected 1",
                      stopped - running, stopped, running));
+    pool_count = 0;
+    pool_passes = 0;
   endtask
 
   // end of a pass
@@ -1205,8 +1334,11 @@ module kasos_efc_tb;
     end
     if (frames_counted < 2)
       fail("uplink never locked");
-    if (wake_count > 0)
-      wake_check();
+    if (wake_count > 0) begin
+      wake_pool();
+      if (last_pass_of(pass_number - 1))
+        wake_check();
+    end
     $display("frames %0d (idle %0d, event %0d), held slots %0d, events %0d, optional events absent %0d",
              frames_counted, idle_frames, event_frames, held_slots, stat_values[0], skipped);
     if (test == "workload" && frames_counted > 1 && pass_tests.size() == 1) begin
