@@ -1,5 +1,8 @@
 import argparse
+from fractions import Fraction
+import functools
 import json
+import math
 import multiprocessing
 import os
 import random
@@ -8,8 +11,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from kasos_efc_model import (  # noqa: E402
-    CORE_PERIOD, CORNERS, COUNTER_NAMES, EVENTS, FRAME_CYCLES, LANES, NOMINAL_CLOCKS, Ambiguous, Clocks, Corner, Model,
-    Scenario, Window, bc_after, bc_edge, core_after, core_edge, rx_after, rx_edge, use_clocks,
+    BC_PERIOD, CORE_NOMINAL, CORNERS, COUNTER_NAMES, EVENTS, FRAME_CYCLES, LANES, RX_NOMINAL, Ambiguous, Clocks, Corner,
+    Model, Scenario, Window, bc_after, bc_edge, core_after, core_edge, core_period, rx_after, rx_edge, use_clocks,
 )
 
 REG_MASK = {0x01: 0x0007, 0x02: 0x03FF, 0x04: 0x01FF, 0x05: 0x01FF, 0x06: 0x000F, 0x20: 0x1F01, 0x21: 0x00FF}
@@ -155,10 +158,10 @@ def stimulus_records(scenario):
         elif change != "hold" and held is not None:
             if change == "reset":
                 windows += [Window(held - 20.0, True, 1), Window(time, False, 1)]
-                checked = (held + 76 * CORE_PERIOD + 120.0, time - 1.0)
+                checked = (held + 76 * core_period() + 120.0, time - 1.0)
             else:
-                windows += [Window(held - 20.0, True, 1), Window(time + 118 * CORE_PERIOD, False, 1)]
-                checked = (held + 76 * CORE_PERIOD + 120.0, time - 20.0)
+                windows += [Window(held - 20.0, True, 1), Window(time + 118 * core_period(), False, 1)]
+                checked = (held + 76 * core_period() + 120.0, time - 20.0)
             if checked[0] < checked[1]:
                 windows += [Window(checked[0], True, 3), Window(checked[1], False, 3)]
             held = None
@@ -215,28 +218,54 @@ def event_records(event, optional=False, care=(1, 1, 1), modes=None, variant=0, 
 
 # model runs
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+DESIGN = os.path.join(ROOT, "design.json")
+
+
 def design_file():
-    return os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "design.json")
+    return DESIGN
+
+
+@functools.lru_cache(maxsize=None)
+def read_design(path):
+    with open(path) as f:
+        return json.load(f)
+
+
+def nominal_clocks(design=None):
+    """The nominal grids at the speed grade of the design file, whose first clock is clk_core."""
+    design = design or design_file()
+    clock = read_design(design)["clocks"][0]
+    if clock["port"] != "clk_core":
+        raise ValueError(f"{design}: the first clock is {clock['port']}, not clk_core")
+    return Clocks(core_period=float(clock["period_ns"]))
+
+
+def use_design(path):
+    """Cases for the design file that plays them: its speed grade and the clock settings of its runs."""
+    global DESIGN
+    DESIGN = path
+    use_clocks(nominal_clocks())
 
 
 def clock_settings(name, design=None):
     """The clock grids of every bench run of this case in the design file, nominal first."""
     design = design or design_file()
-    with open(design) as f:
-        lines = json.load(f)["bench"]["plusargs"]
-    settings = [NOMINAL_CLOCKS]
+    lines = read_design(design)["bench"]["plusargs"]
+    nominal = nominal_clocks(design)
+    settings = [nominal]
     for line in lines:
         args = dict(word[1:].split("=", 1) for word in line.split() if word.startswith("+") and "=" in word)
         tests = args.get("test", "workload").split(",")
         values = {}
-        for key, nominal in (("rx_ppm", 0.0), ("rx_phase_ns", NOMINAL_CLOCKS.rx_phase),
-                             ("bc_phase_ns", NOMINAL_CLOCKS.bc_phase)):
-            items = [float(v) for v in args[key].split(",")] if key in args else [nominal]
+        for key, default in (("rx_ppm", 0.0), ("rx_phase_ns", nominal.rx_phase), ("bc_phase_ns", nominal.bc_phase)):
+            items = [float(v) for v in args[key].split(",")] if key in args else [default]
             if len(items) not in (1, len(tests)):
                 raise ValueError(f"{design}: {line!r} gives {len(items)} values of {key} for {len(tests)} cases")
             values[key] = items * len(tests) if len(items) == 1 else items
         for p, test in enumerate(tests):
-            clocks = Clocks(values["rx_ppm"][p], values["rx_phase_ns"][p], values["bc_phase_ns"][p])
+            clocks = Clocks(values["rx_ppm"][p], values["rx_phase_ns"][p], values["bc_phase_ns"][p],
+                            nominal.core_period)
             if test == name and clocks not in settings:
                 settings.append(clocks)
     return settings
@@ -310,11 +339,11 @@ def run_corners(scenario, corners=None):
             for corner in corners:
                 result = Model(scenario, corner).run().result()
                 result["label"] = f"corner {corner.name}"
-                if clocks != NOMINAL_CLOCKS:
+                if clocks != nominal_clocks():
                     result["label"] += f" with {clocks.name}"
                 results.append(result)
         finally:
-            use_clocks(NOMINAL_CLOCKS)
+            use_clocks(nominal_clocks())
     return results
 
 
@@ -323,7 +352,11 @@ def write_case(out, scenario, results, event_lines=None, flags=0, extra=None, st
     lines = stimulus_records(scenario) if stimulus else [l for l in stimulus_records(scenario) if l[:2] in ("10", "12")]
     lines += extra or []
     spi_lines = []
-    for access in sorted(scenario.spi, key=lambda o: o.time):
+    # one transfer at a time
+    ordered = sorted(scenario.spi, key=lambda o: o.time)
+    for a, b in zip(ordered, ordered[1:]):
+        assert a.end <= b.time, f"{scenario.name}: SPI transfers at {a.time:.0f} and {b.time:.0f} ns overlap"
+    for access in ordered:
         if access.write:
             spi_lines.append((access.time, spi_record(access, 0, 0, "none" if access.check == "model" else access.check)))
             continue
@@ -348,7 +381,10 @@ def write_case(out, scenario, results, event_lines=None, flags=0, extra=None, st
                      (183, 176, flags)])
     path = os.path.join(out, f"{scenario.name}.hex")
     with open(path, "w") as f:
-        f.write(f"// generated by model/cases.py ({scenario.name}); regenerate with scripts/gen_cases.sh --write\n")
+        design = os.path.basename(design_file())
+        played = "" if design == "design.json" else f" for {design}"
+        f.write(f"// generated by model/cases.py ({scenario.name}){played}; regenerate with scripts/gen_cases.sh "
+                f"--write\n")
         f.write(header + "\n")
         for line in lines:
             f.write(line + "\n")
@@ -428,9 +464,19 @@ def traffic_case(out, name, seed, spacing):
 
 
 def case_workload(out):
-    # full load: triggers 38.75 clk_bc cycles apart on average, a little slower than the 38 at which the uplink
-    # (1.8 frames an event at these cluster counts) would fall behind, so event frames fill 96% of the slots
-    return traffic_case(out, "workload", 101, lambda rng: 34 + int(rng.expovariate(1 / 4.5)))
+    # Full load: triggers 38.75 clk_bc cycles apart on average, a little slower than the 38 at which the uplink
+    # (1.8 frames an event at these cluster counts) would fall behind, so event frames fill 96% of the slots. At
+    # 160.32 MHz the same draws keep the triggers at the same core cycles, each on the clk_bc edge at or before its
+    # cycle, so they come 29.06 clk_bc cycles apart on average against 28.5.
+    period = round(BC_PERIOD / core_period())
+    cycles = [0]
+
+    def spacing(rng):
+        cycles[0] += 3 * (34 + int(rng.expovariate(1 / 4.5)))
+        step, cycles[0] = divmod(cycles[0], period)
+        return step
+
+    return traffic_case(out, "workload", 101, spacing)
 
 
 def case_idle(out):
@@ -484,6 +530,16 @@ def respond(scenario, chips, cycle, rng, counts=None, lanes=range(LANES), latenc
     return bc, sent
 
 
+def latency_trials():
+    """Trials on one lane in a pass of the testbench's latency search. For each phase that rx_clk edges take against
+    clk_core, it bisects the whole number of core cycles from the write to a frame close (0 to 31) over the values
+    that the edges of that phase offer, and ends with a trial at the value found. At 8.3167 ns rx_clk is 3/2 core
+    periods: two phases that offer every value. At 6.2375 ns it is 2/1: one phase that offers every other value."""
+    ratio = Fraction(RX_NOMINAL / core_period()).limit_denominator(8)
+    values = 32 // math.gcd(ratio.numerator, FRAME_CYCLES)
+    return ratio.denominator * (math.ceil(math.log2(values)) + 1)
+
+
 def case_latency(out):
     rng = random.Random(11)
     scenario = base("latency")
@@ -491,7 +547,7 @@ def case_latency(out):
     trials = []
     cycle = bc_after(4000.0)
     for lane in range(LANES):
-        for _ in range(12):
+        for _ in range(latency_trials()):
             position = 0x100 * lane + rng.randrange(0x100)
             trials.append((lane, position))
             scenario.trigger(cycle)
@@ -683,7 +739,7 @@ def case_errors(out):
     d = cycle_with_bc(c + 16, 2, zero)
     for k, trig in enumerate((a, b, c, d)):
         scenario.trigger(trig)
-    timeout_ns = 0x200 * CORE_PERIOD
+    timeout_ns = 0x200 * core_period()
     for k, trig in enumerate((a, b, c, d)):
         bc = bunch_crossing(scenario, trig)
         for lane in range(LANES):
@@ -769,7 +825,7 @@ def status_traffic(scenario, chips, rng):
     """Every status counter moves: a full queue with dropped fragments, overflow, timeouts, late fragments, parity
     errors and mismatches. Returns the clk_bc cycle after the last trigger."""
     zero = bc_zero()
-    timeout_ns = 0x800 * CORE_PERIOD
+    timeout_ns = 0x800 * core_period()
 
     # a queue filled before its events open: dropped fragment, truncation
     lane = 9
@@ -864,7 +920,7 @@ def case_flags(out):
     chips = StripChips(scenario)
     host = Sequencer(scenario, 300.0)
     host.write(0x03, 0x0300)
-    timeout_ns = 0x300 * CORE_PERIOD
+    timeout_ns = 0x300 * core_period()
     cycle = bc_after(host.time + 1000.0)
 
     # cluster totals around the frame size
@@ -1237,8 +1293,8 @@ def case_resets(out):
     release = host.write(0x02, 0x0000)
     r32 = release.rise(31)
     assert rx_edge(p.end) < r32
-    after = bc_after(r32 + 8 * CORE_PERIOD) + 2
-    first_start = rx_after(r32 + 8 * CORE_PERIOD) + 3 + 16
+    after = bc_after(r32 + 8 * core_period()) + 2
+    first_start = rx_after(r32 + 8 * core_period()) + 3 + 16
     chips.next_free[3] = first_start
     # the first packet after the release answers a trigger from before it and is dropped as late
     chips.send(3, 0.0, bunch_crossing(scenario, held[1]), positions(rng, 2, 3, True))
@@ -1258,9 +1314,9 @@ def case_resets(out):
         release = host.write(0x02, 0x0000)
         r32 = release.rise(31)
         assert rx_edge(chips.next_free[lane]) < r32
-        chips.next_free[lane] = rx_after(r32 + 8 * CORE_PERIOD) + 3 + 16
+        chips.next_free[lane] = rx_after(r32 + 8 * core_period()) + 3 + 16
         chips.send(lane, 0.0, bunch_crossing(scenario, held), positions(rng, 1, lane, True))
-        after = bc_after(r32 + 8 * CORE_PERIOD) + 2
+        after = bc_after(r32 + 8 * core_period()) + 2
         scenario.trigger(after)
         respond(scenario, chips, after, rng)
         cycle = traffic(after + trig_spacing, bc_edge(after) + 3000.0)
@@ -1305,7 +1361,7 @@ def case_resets(out):
     release = host.write(0x01, 0x0000)
     r32 = release.rise(31)
     assert bc_edge(c + 95) < r32 - 200.0
-    bcr_cycle = bc_after(r32 + 8 * CORE_PERIOD) + 3
+    bcr_cycle = bc_after(r32 + 8 * core_period()) + 3
     zero_cycle = scenario.bcr(bcr_cycle)
     for t in (zero_cycle - 1, zero_cycle, zero_cycle + 1, zero_cycle + 23):
         scenario.trigger(t)
@@ -1492,7 +1548,7 @@ def latest(name, edge):
         try:
             found.append(edge())
         finally:
-            use_clocks(NOMINAL_CLOCKS)
+            use_clocks(nominal_clocks())
     return max(found)
 
 
@@ -1501,7 +1557,7 @@ def case_uplink(out):
     scenario = base("uplink")
     chips = StripChips(scenario)
     host = Sequencer(scenario, 300.0)
-    frame = FRAME_CYCLES * CORE_PERIOD
+    frame = FRAME_CYCLES * core_period()
 
     def traffic(first, until_ns, avoid):
         c = first
@@ -1513,13 +1569,16 @@ def case_uplink(out):
         return found
 
     # The uplink hold is set and released over and over in traffic. Release i lands in up_clk cycle i of the frame
-    # slot, on alternate core edges, and so does the hold before it.
+    # slot, on alternate core edges, and so does the hold before it. Releases are whole frame slots apart (13, or 18
+    # at 160.32 MHz), enough for the two writes of 3.4 us each with their gaps.
     start = 6000.0
+    slots = math.ceil((2 * 3400.0 - 2 * core_period()) / frame)
     releases = []
     for i in range(32):
-        release_time = start + i * (13 * frame + 2 * CORE_PERIOD) + (i & 1) * CORE_PERIOD
+        release_time = start + i * (slots * frame + 2 * core_period()) + (i & 1) * core_period()
         host.at(release_time - 3400.0)
         host.write(0x01, 0x0002)
+        assert host.time <= release_time
         host.time = release_time
         release = host.write(0x01, 0x0000)
         releases.append(release.rise(31))
@@ -1527,7 +1586,7 @@ def case_uplink(out):
 
     # a trigger in the first cycle allowed after every release, the rest at random; one frame an event at most,
     # so that a hold never splits an event
-    firsts = [bc_after(r + 8 * CORE_PERIOD) + 2 for r in releases]
+    firsts = [bc_after(r + 8 * core_period()) + 2 for r in releases]
     cycles = sorted(set(firsts) | set(traffic(bc_after(2000.0), end - 1000.0, avoid=firsts)))
     for c in cycles:
         scenario.trigger(c)
@@ -1563,10 +1622,10 @@ def case_idleresets(out):
         host.write(0x02, 1 << lane)
         release = host.write(0x02, 0x0000)
         r32 = release.rise(31)
-        first = rx_after(r32 + 8 * CORE_PERIOD) + 3 + 16
+        first = rx_after(r32 + 8 * core_period()) + 3 + 16
         assert chips.next_free[lane] <= first
         chips.next_free[lane] = first
-        after = bc_after(r32 + 8 * CORE_PERIOD) + 2
+        after = bc_after(r32 + 8 * core_period()) + 2
         scenario.trigger(after)
         bc = bunch_crossing(scenario, after)
         chips.send(lane, 0.0, bc, positions(rng, 2, lane, True))
@@ -1583,7 +1642,7 @@ def case_idleresets(out):
     host.write(0x01, 0x0001)
     release = host.write(0x01, 0x0000)
     r32 = release.rise(31)
-    zero_cycle = scenario.bcr(bc_after(r32 + 8 * CORE_PERIOD) + 3)
+    zero_cycle = scenario.bcr(bc_after(r32 + 8 * core_period()) + 3)
     for t in (zero_cycle - 1, zero_cycle, zero_cycle + 1, zero_cycle + 40):
         scenario.trigger(t)
         respond(scenario, chips, t, rng, counts=1)
@@ -1596,7 +1655,7 @@ def case_idleresets(out):
     host.read(0x01)
     release = host.write(0x01, 0x0000)
     r32 = release.rise(31)
-    after = bc_after(r32 + 8 * CORE_PERIOD) + 2
+    after = bc_after(r32 + 8 * core_period()) + 2
     scenario.trigger(after)
     respond(scenario, chips, after, rng, counts=2)
     intend(scenario, after, missing=False, mismatch=False)
@@ -1639,8 +1698,10 @@ def case_wakeup(out):
         respond(scenario, chips, cycle, rng, counts=2)
         cycle += 77
 
-    # wake-ups by a trigger alone, 280 clk_bc cycles apart so that each meets the frame slot 8 core cycles later
-    # than the one before; an SPI access falls in some of the idle gaps
+    # wake-ups by a trigger alone, each meeting the frame slot 8 core cycles later than the one before (280 clk_bc
+    # cycles apart, 290 at 160.32 MHz); an SPI access falls in some of the idle gaps
+    period = round(BC_PERIOD / core_period())
+    gap = next(g for g in range(280, 400) if g * period % FRAME_CYCLES == 8)
     cycle = bc_after(quiet())
     for k in range(8):
         scenario.trigger(cycle)
@@ -1648,7 +1709,7 @@ def case_wakeup(out):
         if k % 2:
             host.at(bc_edge(cycle) + 3000.0)
             host.read((0x21, 0x23, 0x25, 0x20)[k // 2])
-        cycle += 280
+        cycle += gap
 
     # each lane's soft reset pulsed in long idle, then traffic on that lane; every edge and cycle here is late
     # enough with every clock setting that the case runs with
@@ -1659,8 +1720,8 @@ def case_wakeup(out):
             host.write(0x10 + lane, 0x1000 * (lane + 1))
         release = host.write(0x02, 0x0000)
         r32 = release.rise(31)
-        first = latest("wakeup", lambda: rx_after(r32 + 8 * CORE_PERIOD)) + 3 + 16
-        after = latest("wakeup", lambda: bc_after(r32 + 8 * CORE_PERIOD)) + 2
+        first = latest("wakeup", lambda: rx_after(r32 + 8 * core_period())) + 3 + 16
+        after = latest("wakeup", lambda: bc_after(r32 + 8 * core_period())) + 2
         chips.next_free[lane] = max(chips.next_free[lane], first)
         scenario.trigger(after)
         bc = bunch_crossing(scenario, after)
@@ -1675,7 +1736,8 @@ def case_wakeup(out):
     # Counted errors swept across the end of activity. Each step has one lane answer with a wrong tag (mismatch)
     # and send the right fragment later (late). The triggers are 85 clk_bc cycles apart, 255 core cycles, so the
     # late fragment lands one core cycle earlier against the frame slot, and so against the end of the event's
-    # activity, at every step, and the 64 steps cover every offset.
+    # activity, at every step, and the 64 steps cover every offset. At 160.32 MHz the step is 340 core cycles, and
+    # the steps cover every fourth offset four times.
     cycle = bc_after(quiet(1000.0))
     for step in range(64):
         lane = step % LANES
@@ -1716,10 +1778,13 @@ def case_wakecycle(out):
             chips.send(lane, start_ns + 25.0 * lane, bc, positions(rng, count, lane, True))
 
     # Triggers 107 clk_bc cycles apart, 321 core cycles, meet the frame slot one core cycle later at each step, so
-    # that 64 steps cover every offset. First with the core idle at each trigger, the answers queued 1.6 us before
-    # it and the last event gone.
+    # that 64 steps cover every offset. At 160.32 MHz a step is 428 core cycles and 16 steps cover every fourth
+    # offset; the runs of the grade play the case at four clk_bc start phases one core cycle apart, and the
+    # testbench pools their trials. First with the core idle at each trigger, the answers queued 1.6 us before it
+    # and the last event gone.
+    offsets = FRAME_CYCLES // math.gcd(step * round(BC_PERIOD / core_period()), FRAME_CYCLES)
     cycle = bc_after(4000.0)
-    for k in range(64):
+    for k in range(offsets):
         answer(cycle, bc_edge(cycle) - 1600.0)
         scenario.trigger(cycle)
         intend(scenario, cycle, mismatch=False, missing=False)
@@ -1729,7 +1794,7 @@ def case_wakecycle(out):
     # Then with lane 0 receiving its answer to the next trigger as each trigger comes, which keeps the data clock
     # running. The events are made as in the first sweep.
     answer(cycle, bc_edge(cycle) - 1600.0)
-    for k in range(64):
+    for k in range(offsets):
         scenario.trigger(cycle)
         intend(scenario, cycle, mismatch=False, missing=False)
         trials.append((cycle, 1))
@@ -1895,8 +1960,9 @@ def case_clearresets(out):
     return standard(out, scenario)
 
 
-# Lane groups two rx_clk edges (three core cycles) apart. Packets sent back to back on every lane then reach the
-# readers in every third core cycle, and any two of those cycles in a row hold a pair of lanes.
+# Lane groups two rx_clk edges (three core cycles, four at 160.32 MHz) apart. Packets sent back to back on every
+# lane then reach the readers in every third (fourth) core cycle, and any two of those cycles in a row hold a pair
+# of lanes.
 GROUPS = ((0, 1), (8,), (2, 3), (4, 5), (9,), (6, 7))
 
 
@@ -1922,7 +1988,8 @@ def case_clearread(out):
     scenario = base("clearread")
     chips = StripChips(scenario)
     host = Sequencer(scenario, 300.0)
-    timeout = 0x200
+    # the same timeout in ns at either speed grade, so that the bursts keep their spacing
+    timeout = round(0x200 * CORE_NOMINAL / core_period())
     host.write(0x01, 0x0004)
     host.write(0x03, timeout)
     # each planned read: counter address, the span in which its counter steps, phase
@@ -1944,8 +2011,8 @@ def case_clearread(out):
         for k in range(EVENTS):
             intend(scenario, cycle + k, missing=True, mismatch=False)
         planned.append((0x22, bc_edge(cycle + EVENTS), bc_edge(cycle + 3 * EVENTS) + 200.0, phase))
-        timed_out = bc_edge(cycle) + timeout * CORE_PERIOD
-        planned.append((0x24, timed_out, timed_out + 3 * EVENTS * CORE_PERIOD + 400.0, phase))
+        timed_out = bc_edge(cycle) + timeout * core_period()
+        planned.append((0x24, timed_out, timed_out + 3 * EVENTS * core_period() + 400.0, phase))
         first = rx_after(timed_out + 3000.0)
         lockstep(scenario, chips, first, tags)
         planned.append((0x25, *span(first, tags), phase))
@@ -2027,7 +2094,7 @@ def case_clearread(out):
                  if counter == name and isinstance(amount, int) and core_after(low) <= cycle <= core_after(high)]
         assert len(steps) >= 6, (name, low, len(steps))
         access = (steps[0] + steps[-1]) // 2 + phase
-        time = round(core_edge(access - 4) + 0.5 * CORE_PERIOD - 750.0)
+        time = round(core_edge(access - 4) + 0.5 * core_period() - 750.0)
         read = scenario.read(time, address, check="sum", stat=address - 0x22)
         for other in scenario.spi[:-1]:
             assert other.end + SPI_GAP <= read.time or read.end + SPI_GAP <= other.time
@@ -2076,37 +2143,38 @@ def case_clearwrite(out):
     host = Sequencer(scenario, 300.0)
     host.write(0x01, 0x0006)
 
-    # with the uplink held, every trigger of the train after the first EVENTS is an overflow, one in every third
-    # core cycle
+    # with the uplink held, every trigger of the train after the first EVENTS is an overflow, one a clk_bc cycle
+    # (three core cycles, four at 160.32 MHz)
+    period = round(BC_PERIOD / core_period())
     first = bc_after(host.time + 500.0)
-    count = 1200
+    count = 400 * period
     scenario.train(first, count)
     scenario.finish(bc_edge(first + count))
     model = Model(scenario, CORNERS[0]).run()
     steps = {cycle for cycle, counter, amount in model.counters_log if counter == "overflow" and amount == 1}
     base_step = min(steps)
 
-    # Three pairs of a restart and a write clear of OVERFLOW_COUNT. The write drops the occurrences from the
-    # restart's cycle to its own, and with a span of a whole number of trigger periods that is the same count
-    # whatever the access latency, as long as the read and the write take the same number of core cycles from
-    # their request edges (the register file's handshake). The phases put the nominal write cycle on a step,
-    # after it and before it.
+    # A pair of a restart and a write clear of OVERFLOW_COUNT at each phase of the train. The write drops the
+    # occurrences from the restart's cycle to its own, and with a span of a whole number of trigger periods that is
+    # the same count whatever the access latency, as long as the read and the write take the same number of core
+    # cycles from their request edges (the register file's handshake). The phases put the nominal write cycle on a
+    # step and on every cycle between steps.
     host.at(bc_edge(first + 3 * EVENTS) + 1000.0)
     latency = CORNERS[0].spi_latency - 1
 
     def first_time(time, edge, wanted):
-        while (core_after(time + edge) + latency - wanted) % 3:
+        while (core_after(time + edge) + latency - wanted) % period:
             time += 1.0
         return time
 
-    for phase in range(3):
+    for phase in range(period):
         host.at(first_time(round(host.time), 750.0, base_step + phase + 1))
         read = host.read(0x22, check="sum", stat=0)
         restart = core_after(read.rise(7)) + latency
         host.at(first_time(round(host.time), 3150.0, restart - 1))
         write = host.write(0x22, 0x0000)
         clear = core_after(write.rise(31)) + latency
-        assert (clear - restart + 1) % 3 == 0 and (clear - base_step) % 3 == phase
+        assert (clear - restart + 1) % period == 0 and (clear - base_step) % period == phase
         assert clear + 100 < max(steps), "train too short"
         host.wait(1000.0)
 
@@ -2151,7 +2219,7 @@ def case_training(out):
         host.at(bc_edge(cycle) + 1000.0)
         release = host.write(0x01, 0x0000)
         r32 = release.rise(31)
-        after = bc_after(r32 + 8 * CORE_PERIOD) + 2
+        after = bc_after(r32 + 8 * core_period()) + 2
         assert bc_edge(cycle) < r32
         cycle = traffic(after, bc_edge(after) + 6000.0)
 
@@ -2179,7 +2247,7 @@ def case_trainingfirst(out):
         host.at(bc_edge(first + 50) + 2000.0)
         host.read(0x01)
         release = host.write(0x01, control & 4)
-        after = bc_after(release.rise(31) + 8 * CORE_PERIOD) + 2
+        after = bc_after(release.rise(31) + 8 * core_period()) + 2
         for c in range(after, after + 200, 40):
             scenario.trigger(c)
             respond(scenario, chips, c, rng, counts=[rng.randrange(3) for _ in range(LANES)])
@@ -2270,7 +2338,8 @@ CASES = {
 }
 
 
-def build(name, out):
+def build(name, out, design):
+    use_design(design)
     try:
         return name, CASES[name](out), False
     except Ambiguous as exc:
@@ -2279,17 +2348,19 @@ def build(name, out):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
-                                                      "cases"))
+    parser.add_argument("--design", default=DESIGN, help="design file whose bench plays the cases")
+    parser.add_argument("--out", help="case folder (default: the first data folder of the design file's bench)")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
+    design = os.path.abspath(args.design)
+    out = args.out or os.path.join(ROOT, read_design(design)["bench"]["data"][0])
+    os.makedirs(out, exist_ok=True)
     names = [name for name in CASES if not args.only or name in args.only]
     # the slowest cases first, so that the pool finishes together
     names.sort(key=lambda name: name != "fullqueue")
     with multiprocessing.Pool(max(1, min(args.jobs, len(names)))) as pool:
-        results = pool.starmap(build, [(name, args.out) for name in names])
+        results = pool.starmap(build, [(name, out, design) for name in names])
     failed = False
     for name in CASES:
         for done, text, bad in results:

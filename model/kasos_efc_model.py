@@ -2,7 +2,7 @@ from collections import deque
 from dataclasses import dataclass, field
 import math
 
-CORE_PERIOD = 8.3167
+CORE_NOMINAL = 8.3167
 RX_NOMINAL = 12.475
 BC_PERIOD = 24.95
 CORE_PHASE = 4.0
@@ -10,6 +10,7 @@ RX_NOMINAL_PHASE = 6.1
 BC_NOMINAL_PHASE = 7.3
 
 # the grids in use, changed only through use_clocks
+CORE_PERIOD = CORE_NOMINAL
 RX_PERIOD = RX_NOMINAL
 RX_PHASE = RX_NOMINAL_PHASE
 BC_PHASE = BC_NOMINAL_PHASE
@@ -25,24 +26,32 @@ COUNTER_NAMES = ("overflow", "mismatch", "missing", "late", "parity", "dropped",
 
 @dataclass(frozen=True)
 class Clocks:
-    """rx_clk frequency offset and the first edges of rx_clk and clk_bc, as the testbench's plusargs give them."""
+    """rx_clk frequency offset and the first edges of rx_clk and clk_bc, as the testbench's plusargs give them, and
+    the clk_core period of the speed grade."""
     rx_ppm: float = 0.0
     rx_phase: float = RX_NOMINAL_PHASE
     bc_phase: float = BC_NOMINAL_PHASE
+    core_period: float = CORE_NOMINAL
 
     @property
     def name(self):
-        return f"rx_clk {self.rx_ppm:+g} ppm, phases {self.rx_phase:g} and {self.bc_phase:g} ns"
+        return (f"clk_core {self.core_period:g} ns, rx_clk {self.rx_ppm:+g} ppm, phases {self.rx_phase:g} and "
+                f"{self.bc_phase:g} ns")
 
 
 NOMINAL_CLOCKS = Clocks()
 
 
 def use_clocks(clocks):
-    global RX_PERIOD, RX_PHASE, BC_PHASE
+    global CORE_PERIOD, RX_PERIOD, RX_PHASE, BC_PHASE
+    CORE_PERIOD = clocks.core_period
     RX_PERIOD = RX_NOMINAL / (1.0 + clocks.rx_ppm * 1e-6)
     RX_PHASE = clocks.rx_phase
     BC_PHASE = clocks.bc_phase
+
+
+def core_period():
+    return CORE_PERIOD
 
 
 def core_edge(n):

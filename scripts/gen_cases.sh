@@ -2,33 +2,55 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-cases=${CASES_DIR:-$root/tests/cases}
 fresh=$(mktemp -d)
 trap 'rm -rf "$fresh"' EXIT
 
-PYTHONDONTWRITEBYTECODE=1 python3 "$root/model/cases.py" --out "$fresh"
+# each case folder is written for the speed grade of the design file whose bench plays it
+designs=(design.json design_160.json)
+folders=(tests/cases tests/cases_160)
+targets=("${CASES_DIR:-$root/tests/cases}" "${CASES_160_DIR:-$root/tests/cases_160}")
+
+for i in "${!designs[@]}"; do
+  mkdir -p "$fresh/$i"
+  PYTHONDONTWRITEBYTECODE=1 python3 "$root/model/cases.py" --design "$root/${designs[$i]}" --out "$fresh/$i"
+done
 
 if [ "${1:-}" = "--write" ]; then
-  mkdir -p "$root/tests/cases"
-  cp "$fresh"/*.hex "$root/tests/cases/"
+  for i in "${!designs[@]}"; do
+    mkdir -p "$root/${folders[$i]}"
+    cp "$fresh/$i"/*.hex "$root/${folders[$i]}/"
+  done
   exit 0
 fi
 
 status=0
-for file in "$fresh"/*.hex; do
-  name=$(basename "$file")
-  if ! cmp -s "$file" "$cases/$name"; then
-    echo "tests/cases/$name differs from the model's output"
+for i in "${!designs[@]}"; do
+  folder=${folders[$i]}
+  cases=${targets[$i]}
+  if [ ! -d "$cases" ]; then
+    echo "$folder is missing"
+    status=1
+    continue
+  fi
+  failed=0
+  for file in "$fresh/$i"/*.hex; do
+    name=$(basename "$file")
+    if ! cmp -s "$file" "$cases/$name"; then
+      echo "$folder/$name differs from the model's output"
+      failed=1
+    fi
+  done
+  for file in "$cases"/*.hex; do
+    [ -e "$file" ] || continue
+    if [ ! -e "$fresh/$i/$(basename "$file")" ]; then
+      echo "$folder/$(basename "$file") is not made by the model"
+      failed=1
+    fi
+  done
+  if [ $failed -eq 0 ]; then
+    echo "$folder matches the model (${designs[$i]})"
+  else
     status=1
   fi
 done
-for file in "$cases"/*.hex; do
-  if [ ! -e "$fresh/$(basename "$file")" ]; then
-    echo "tests/cases/$(basename "$file") is not made by the model"
-    status=1
-  fi
-done
-if [ $status -eq 0 ]; then
-  echo "tests/cases matches the model"
-fi
 exit $status
