@@ -117,16 +117,24 @@ bench() {
     expect_failure "$name" "$pattern" env BENCH_RTL="$rtl" BENCH_TB=tb/kasos_efc_tb.sv BENCH_CASES="$cases" \
         BENCH_BUILD="$work/$name" scripts/run_bench.sh "$@"
 }
+# each pair of arguments after the file is one substitution, and every one of them must change the copy
 rtl_fault() {
-    local name=$1 file=$2 from=$3 to=$4
+    local name=$1 file=$2
+    shift 2
     mkdir -p "$work/rtl_$name"
     cp rtl/*.sv "$work/rtl_$name/"
-    sed -i "s/$from/$to/" "$work/rtl_$name/$file"
-    if cmp -s "rtl/$file" "$work/rtl_$name/$file"; then
-        echo "FAIL  $name: the fault could not be planted"
-        failed=$((failed + 1))
-        return 1
-    fi
+    while [ $# -ge 2 ]; do
+        cp "$work/rtl_$name/$file" "$work/rtl_$name/$file.before"
+        sed -i "s/$1/$2/" "$work/rtl_$name/$file"
+        if cmp -s "$work/rtl_$name/$file.before" "$work/rtl_$name/$file"; then
+            rm -f "$work/rtl_$name/$file.before"
+            echo "FAIL  $name: the fault could not be planted"
+            failed=$((failed + 1))
+            return 1
+        fi
+        rm -f "$work/rtl_$name/$file.before"
+        shift 2
+    done
 }
 
 # held slots sent all low, as before the training pattern
@@ -158,6 +166,37 @@ fi
 if rtl_fault stopped_clock kasos_efc.sv "up_divider <= ~up_divider;" "up_divider <= frame_hold ? up_divider : ~up_divider;"; then
     bench bench_stopped_clock "up_clk_out stopped" "$work/rtl_stopped_clock" tests/cases +test=training
 fi
+
+# The latency trial and the wake-up sweep at both speed grades, the grade's runs pooled over passes as in
+# design_160.json. Each fault is a deliberate test bug.
+late_passes="+test=latency,latency,latency,latency +rx_phase_ns=2.44,5.56,8.68,11.8"
+wake_passes="+test=wakecycle,wakecycle,wakecycle,wakecycle +bc_phase_ns=1.06,7.3,13.54,19.78"
+
+# three more data clock cycles on the write pointer before its synchronizer, so 13 core cycles of queue latency
+if rtl_fault late_pointer lane_queue.sv \
+    "assign free_words = 9'd256 - (write_binary - read_seen);" \
+    "& logic [26:0] write_gray_late; always_ff @(posedge data_clock) write_gray_late <= {write_gray_late, write_gray};" \
+    ".data_in(write_gray)," ".data_in(write_gray_late[26:18]),"; then
+    bench bench_latency "queue latency 13 core cycles, over 12" "$work/rtl_late_pointer" tests/cases \
+        "+test=latency +period_ns=8.3167"
+    bench bench_latency_160 "queue latency 13 core cycles, over 12" "$work/rtl_late_pointer" tests/cases_160 \
+        "$late_passes +period_ns=6.2375"
+fi
+
+# a trigger that wakes the data clock raises data_active one cycle late
+if rtl_fault late_wake event_builder.sv "data_active <= data_request | (data_linger != 3'd0);" \
+    "data_active <= (data_request \& data_active) | (data_linger != 3'd0);"; then
+    bench bench_wake_cost "wake-up cost in core cycles is 2 (least lead 28 stopped, 26 running), expected 1" \
+        "$work/rtl_late_wake" tests/cases "+test=wakecycle +period_ns=8.3167"
+    bench bench_wake_cost_160 "wake-up cost in core cycles is 2 (least lead 29 stopped, 27 running), expected 1" \
+        "$work/rtl_late_wake" tests/cases_160 "$wake_passes +period_ns=6.2375"
+fi
+
+# the grade's latency trial and wake-up sweep in one pass each, which cannot resolve them
+bench bench_latency_one_pass "latency: lane 0 phase 0 is not resolved, a miss 8 and a make 10 core cycles ahead" rtl \
+    tests/cases_160 "+test=latency +period_ns=6.2375"
+bench bench_wake_one_pass "wake-up sweep with the clock stopped has 16 trials, not 64" rtl tests/cases_160 \
+    "+test=wakecycle +period_ns=6.2375"
 
 # the own checks of the targets take the newest database of the build folder
 build=${BUILD_DIR:-build/kasos_efc}
