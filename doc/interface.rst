@@ -356,7 +356,7 @@ the CRC.
 Training pattern
 ~~~~~~~~~~~~~~~~
 
-In release 2.2, while ``CONTROL`` bit 1 holds the uplink, every lane sends
+While ``CONTROL`` bit 1 holds the uplink, every lane sends
 the lane word 0x55555555 in each 32-bit slot, most significant bit first,
 so each lane toggles on every ``up_clk_out`` cycle and starts every slot
 with a 0. The far end sets the sampling delay of each lane against
@@ -365,7 +365,7 @@ reads 0x5555...5555 as a 256-bit word. Its CRC over bits 255 down to 16 is
 0x06ED against 0x5555 in bits 15:0, so a far end that aligns on the CRC
 never takes a held slot as a frame.
 
-The pattern takes the place of the low lanes of release 2.1 and changes
+Release 2.1 held every lane low instead. The pattern changes
 nothing else about the hold. The first held slot is the one that starts at
 the frame boundary where the hold takes effect, and the first slot after
 the release is a frame or an idle frame in step. After ``rst_n`` the lanes
@@ -439,7 +439,7 @@ writing it has no effect.
      - ``CONTROL``
      - RW
      - 0x0000
-     - Bit 0 holds the command receiver in soft reset, bit 1 holds the uplink (in release 2.2 with the training pattern on every lane), bit 2 (``CLEAR_ON_READ``) makes every counter read restart its counter.
+     - Bit 0 holds the command receiver in soft reset, bit 1 holds the uplink (with the training pattern on every lane), bit 2 (``CLEAR_ON_READ``) makes every counter read restart its counter.
    * - 0x02
      - ``LANE_RESET``
      - RW
@@ -562,8 +562,8 @@ Resets
      - The serial command deframer only. Triggers, the trigger count and
        the bunch-crossing counter are not affected, so no trigger is lost.
    * - uplink hold (``CONTROL`` bit 1)
-     - ``up_data`` is held low (release 2.1) or sends the training
-       pattern (release 2.2), and no frame is handed over, so events wait
+     - ``up_data`` sends the training pattern (release 2.1 held it
+       low), and no frame is handed over, so events wait
        in the table. ``up_clk_out`` runs on. The hold acts only at frame
        boundaries: a frame that has started is always sent whole, and the
        hold and its release take effect at the first frame boundary at
@@ -622,8 +622,18 @@ bit as described here.
 Release 2.2 differs from release 2.1 only in the training pattern on the
 held uplink. It is a change in the metal layers of release 2.1's chip, made
 from spare cells, and keeps the register map, the ``CONTROL`` layout and
-reset value, the pads and the timing of every port. The RTL on the tree is
-release 2.1's, and ``eco/uplink_training.patch`` holds the change.
-Release 2.2 is the ECO database of run r31 (commit 1c26460); its first
-build, run r30, had stopped before routing for want of timing room on
-one lane (design results, Release 2.2).
+reset value, the pads and the timing of every port. Release 2.2 is the ECO
+database of run r31 (commit 1c26460); its first build, run r30, had
+stopped before routing for want of timing room on one lane (design
+results, Release 2.2). The RTL on the tree carries the training pattern
+as described here.
+
+Release 3.0, in progress, keeps release 2.2's function and adds a speed
+grade with ``clk_core`` at 160.32 MHz (6.2375 ns). At that grade every
+rule of this manual holds with its core cycles counted at 6.2375 ns:
+frames still leave every 64 core cycles, now every 399.2 ns, on
+``up_data`` lanes of 80.16 Mb/s with ``up_clk_out`` at 80.16 MHz, and the
+queue latency is at most 12 core cycles. ``rx_clk``, ``clk_bc``,
+``spi_sck``, the port budgets and the register map are the same at both
+grades. The uplink carries at most 14 clusters a frame, 35.1 million
+clusters a second at the grade.
