@@ -599,23 +599,42 @@ serializer takes its present input OR (``held`` AND ``bit_index[0]``).
 register's clock and reset with it, so it changes exactly when the frame
 does. The bit counter is 0 at a slot's load edge and 1 to 31 over the
 slot, so the pattern starts with 0 and never touches the first bit of a
-data slot. ``held`` is a spare ``sg13g2_dfrbp_1``, which has no scan
-input, so it is a functional register outside the scan chains. The
-synthesized netlist of the patched RTL has 7,019 flops against release
-2.1's 7,018, and the layout keeps release 2.1's 7,007 scan flops in the
-same four chains. The tree's RTL, model, testbench and cases stay release
-2.1's, and ``eco/uplink_training.patch`` holds the change to all four;
-``make signoff`` applies it to a copy, builds release 2.1, then the ECO on
-release 2.1's final database, and signs off both levels (``kasos_efc``
-and ``kasos_efc_eco2``). Its first build, run r30, stopped before
-routing, because lane 6 keeps room only in a group that the wires held
-from release 2.1 leave with two usable ORs for three lanes. Run r31
-built it at commit 1c26460, with a third OR of the NAND form in that
-group, from 24 spare cells and no other cell added, removed, moved or
-resized; 54 nets were routed again, every other wire and via held
-(design results, Release 2.2). ``held`` is clocked by a spare buf_4 hung
-on the frame clock one level above a leaf, beside that leaf's buffer,
-and drives the ORs through a spare delay cell for hold.
+data slot. In release 2.2 ``held`` is a spare ``sg13g2_dfrbp_1``, which
+has no scan input, so it is a functional register outside the scan
+chains. At commit 1c26460 the tree kept release 2.1's RTL, model,
+testbench and cases with the change as a patch, and ``make signoff``
+built release 2.1, then the ECO on its final database, and signed off
+both levels (``kasos_efc`` and ``kasos_efc_eco2``). Its first build, run
+r30, stopped before routing, because lane 6 keeps room only in a group
+that the wires held from release 2.1 leave with two usable ORs for three
+lanes. Run r31 built it at commit 1c26460, with a third OR of the NAND
+form in that group, from 24 spare cells and no other cell added,
+removed, moved or resized; 54 nets were routed again, every other wire
+and via held (design results, Release 2.2). ``held`` is clocked by a
+spare buf_4 hung on the frame clock one level above a leaf, beside that
+leaf's buffer, and drives the ORs through a spare delay cell for hold.
+Release 2.2 is the released block.
+
+Since commit 422f514 the tree carries the training pattern in its own
+RTL, model, testbench and cases, the files that the patch gave at
+1c26460. This is the third RTL change after the freeze, and its reason is
+release 2.2's function. ``held`` is now an ordinary register, which the
+flow scan-replaces and stitches like any other: the netlist has 30,945
+synthesized cells (7,019 flops and 405 clock gates), and the placed
+design 7,009 scan flops in four chains of 1,752, 1,752, 1,752 and 1,753.
+
+Release 3.0, in progress, is one layout to be signed off at two grades:
+the specification's 120.24 MHz (level ``kasos_efc``) and ``clk_core`` at
+160.32 MHz, four times the bunch crossing, with ``up_clk`` at 80.16 MHz
+(level ``kasos_efc_160``), for modules whose fragments need a third more
+uplink bandwidth. Its function is release 2.2's. The grade changes only
+``clk_core`` and the clocks derived from it. The constraints take it as
+one setting, ``GRADE`` (120 or 160), which gives the periods of
+``clk_core`` and ``up_clk`` and their setup uncertainties of 3%, and the
+flow builds a grade into a build folder of its own (``make GRADE=160``,
+``build/kasos_efc_160``). Until the grade's closure the flow builds at
+120.24 MHz by default. Timing at the grade is in Timing targets and in
+the design results (Release 3.0 in progress).
 
 Floorplan
 ---------
@@ -1107,6 +1126,35 @@ Timing targets
    * - Starting utilization
      - 52%
 
+Release 3.0 is judged at two grades on one layout, each by its own
+locked limits. Every other clock, the port budgets and the targets above
+are the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Grade and level
+     - ``clk_core``, setup uncertainty
+     - ``up_clk`` in func
+     - ``up_clk`` in capture
+   * - 120.24 MHz, ``kasos_efc``
+     - 8.3167 ns, 0.2495 ns
+     - 16.6334 ns, 0.499 ns
+     - 8.3167 ns, 0.2495 ns
+   * - 160.32 MHz, ``kasos_efc_160``
+     - 6.2375 ns, 0.1872 ns
+     - 12.475 ns, 0.3743 ns
+     - 6.2375 ns, 0.1872 ns
+
+At 6.2375 ns the SRAM read of the table above leaves little. ``B_DOUT``
+is valid 5.56 to 5.59 ns after ``B_CLK`` at the slow corner with the 5%
+late derate, and the scan flop that captures it needs 0.31 ns of setup,
+so with the uncertainty about 0.15 ns remain for the skew between
+``B_CLK`` and its capture registers and for the wire (DR-36). A read of
+two core cycles would halve each reader's drain rate, which Truncation
+fixes at one word a cycle, so it is no fallback.
+
 The ECO rounds after routing time one mode at one corner on parasitics
 extracted as sign-off extracts them: the same cut resistances, rules and
 process corner, with the typical extraction's capacitance scaled by 1.12
@@ -1145,7 +1193,10 @@ Timing exceptions
 
 Each mode has its own constraint file (``constraints/func.sdc``,
 ``shift.sdc`` and ``capture.sdc``), which reads the pad clocks from
-``clocks.tcl`` and the board and derates from ``environment.tcl``. The
+``clocks.tcl`` and the board and derates from ``environment.tcl``.
+``clocks.tcl`` takes the speed grade (``GRADE``, 120 by default), which sets
+the period of ``clk_core`` and the setup uncertainties of ``clk_core`` and
+``up_clk``, so every bound of one core period below follows the grade. The
 exceptions are of four kinds: case analysis on the test controls, arcs
 disabled at the clock muxes in test mode, bounds on the asynchronous and
 static ports (``rst_n``, ``scan_in``, ``scan_out``), and bounds on the
@@ -1161,7 +1212,11 @@ test-mode port budgets (``[[timing.port]]``, ``[[timing.clock]]``).
 
 The counts below were measured with ``scripts/list_exceptions.tcl`` on the
 final database of the release run r20 (``6_final.odb``, commit 6475c47),
-in one OpenROAD run for each mode at the slow corner. Parasitics are not
+in one OpenROAD run for each mode at the slow corner. The tree's netlist
+has two scan flops more than that of r20, release 1.1's ``CLEAR_ON_READ``
+register and ``u_uplink_serializer.held`` (7,009 against 7,007), which add
+two SCD and two SCE pins and two ``clk_core`` endpoints and no exception.
+The counts were not measured again. Parasitics are not
 read, since delays do not change which paths exist. The script reads
 ``6_final.odb`` from the build folder, for example:
 
@@ -1472,7 +1527,7 @@ lane, in order, with the model.
    * - ``workload``
      - Full load. Every lane answers each trigger (1.3 clusters on average, 2.2 on lanes 4 and 5), and triggers come 38.75 ``clk_bc`` cycles apart on average, just below the 38 at which the uplink would fall behind, so event frames fill 96% of the frame slots. Gives the frame period (``frame_cycles``) and the full-load activity for power.
    * - ``latency``
-     - A lone one-cluster fragment per lane, swept against the frame close; ``queue_latency_cycles``.
+     - A lone one-cluster fragment per lane, swept against the frame close in both phases of ``rx_clk`` against the core grid (an rx edge in the first or second half of a core cycle); ``queue_latency_cycles``.
    * - ``idle``
      - The idle power window, from 5 us after the chip reset to the first SPI access at 90 us. It is quiet but for a false packet on lane 3 at 6.5 us (start bit, tag 0, count 0, both parities right), a clean header that waits with no event open (DR-15). Three triggers after the window meet that header by the alignment rules.
    * - ``overload``
@@ -1500,7 +1555,7 @@ lane, in order, with the model.
    * - ``wakeup``
      - Idle and wake-up. A false packet early in a long idle gap, then triggers (DR-15). Triggers alone after 5 us of idle, at eight phases of the frame slot. SPI writes and reads while nothing else runs. Each lane's soft reset pulsed during long idle, then traffic on that lane (DR-13). Then 64 steps in which one lane answers with a wrong tag (mismatch) and sends the right fragment later (late), with the late fragment one core cycle earlier against the frame slot at each step, so that a counted error meets the end of activity at every offset.
    * - ``wakecycle``
-     - The cycle that a trigger loses when it wakes ``core_data``. Every lane answers before its trigger, so each reader holds the header when the event opens. The trigger steps one core cycle against the frame slot 64 times with the core idle, and 64 times with lane 0 receiving its answer to the next trigger, which keeps the data clock running. For each sweep the testbench finds the least lead before a frame close with which the event still leaves at that close (27 core cycles stopped, 26 running, counted from the first ``clk_core`` edge after the trigger's ``clk_bc`` edge) and requires the two to differ by exactly one.
+     - The cycle that a trigger loses when it wakes ``core_data``. Every lane answers before its trigger, so each reader holds the header when the event opens. The trigger steps one core cycle against the frame slot 64 times with the core idle, and 64 times with lane 0 receiving its answer to the next trigger, which keeps the data clock running. For each sweep the testbench finds the least lead before a frame close with which the event still leaves at that close (27 core cycles stopped and 26 running at 8.3167 ns, 28 and 27 at 6.2375 ns, counted from the first ``clk_core`` edge after the trigger's ``clk_bc`` edge) and requires the two to differ by exactly one.
    * - ``clearread``
      - Counter reads with ``CLEAR_ON_READ`` set in traffic, whose values must add up to the model's count of every occurrence. Six rounds of bursts: 36 triggers with no answer (24 overflows, then every lane's timeout of each event, then the answers, dropped as late), 12 triggers answered on every lane with a tag of no open event (mismatch) and then with the right one (late), and 12 answered with header parity errors. Lanes answer in pairs three core cycles apart, so a counter steps in every third cycle of a burst, by two lanes in four of six. Three more rounds hold truncation raised while lanes 0 to 3 fill their queues and send 13 fragments each that are dropped, with the events of those fragments two ``clk_bc`` cycles apart. Each read's access edge lands in a burst of its counter, at six phases one core cycle apart (three for ``TRUNCATED_COUNT``), so that for every counter some read restarts it with a step of that cycle, of several lanes where the counter counts lanes.
    * - ``clearidle``
@@ -1509,6 +1564,12 @@ lane, in order, with the model.
      - A lane soft reset (lanes 0, 4, 9) that marks its lane missing, with ``MISSING_COUNT`` read and restarted by the first access after the release. The command receiver and the uplink held and released with ``CLEAR_ON_READ`` kept. ``rst_n`` in idle, then the bit set by the first access and a restart by the second, with a trigger in the first cycle allowed. ``rst_n`` during a counter read after its 8th rising edge, after which the bit reads 0 and reads leave the counter until it is set again.
    * - ``saturation``
      - ``OVERFLOW_COUNT`` driven to 0xFFFF by a train of triggers in every ``clk_bc`` cycle while the uplink hold keeps the table full, with 100 more after it saturates. It reads 0xFFFF, then with ``CLEAR_ON_READ`` set 0xFFFF, 0 and the count of five more triggers. The held events then leave, each missing on every lane. At 1.64 ms of traffic it is the longest case.
+   * - ``training``
+     - The uplink hold set in traffic and held for some slots while events wait, then released with a trigger in the first cycle allowed. Every bit of every lane in the held slots is checked against the training pattern, and every frame around the hold in step (DR-32).
+   * - ``trainingfirst``
+     - The hold written by the first transfer allowed after ``rst_n``, once after the power-on reset and once after a reset in traffic, so that the first slot after the reset is already held, with triggers waiting until the release.
+   * - ``trainingreset``
+     - ``rst_n`` in the middle of held slots, with events waiting that the reset drops. The held slot is checked bit by bit up to the reset, ``up_data`` low at once after it and low until the first slot, with the hold cleared by the reset.
 
 A run plays one case or several in turn (``+test=idle,wakeup``), each
 from its own chip reset. ``+rx_ppm`` sets the frequency offset of
@@ -1518,7 +1579,34 @@ edges of ``rx_clk`` and ``clk_bc`` after the start of the case, against
 one for each. ``design.json`` holds the twelve runs. Ten play the cases
 above at the nominal grids (``rx_clk`` at 6.1 ns, ``clk_bc`` at 7.3 ns),
 and two repeat ``workload`` and ``wakeup`` with ``rx_clk`` 300 ppm fast
-and 300 ppm slow, each case at its own pair of start phases.
+and 300 ppm slow, each case at its own pair of start phases. The training
+cases share the run of ``registers``.
+
+At the 160.32 MHz grade ``design_160.json`` plays the same twelve runs
+with ``clk_core`` at 6.2375 ns, from the grade's own case folder
+``tests/cases_160``, which the model writes for that period
+(``tests/cases/README.rst`` says which cases differ and why). The grade's
+``workload`` keeps the core cycles of the triggers of the 120.24 MHz one,
+so its triggers come 29.06 ``clk_bc`` cycles apart on average, just
+slower than the 28.5 at which the uplink at the grade falls behind; it
+gives the grade's frame period and full-load activity. There ``rx_clk``
+is exactly 2 and ``clk_bc`` exactly 4 core periods, so one pass of the
+latency trial offers one phase of ``rx_clk`` and every other whole number
+of core cycles, and one pass of the wake-up sweep meets every fourth cycle
+of the frame slot. The testbench therefore pools both over the passes of
+their case in a run. The latency trial bisects, in each pass and phase,
+over the whole numbers that the pass offers, and for each lane and phase
+the least number of core cycles that made its frame must be exactly one
+above the most that missed, whichever pass found them; both phases must
+be tried on every lane, and the limit of 12 applies to the pooled
+result. The wake-up sweep checks its 64 leads and the cost of one cycle
+over the trials of all passes. ``design_160.json`` plays the latency case
+in four passes with ``rx_clk`` starting at 2.44, 5.56, 8.68 and 11.8 ns,
+which put its edges in both halves of the core cycle, and the wake-up
+sweep in four passes with ``clk_bc`` starting one core cycle apart (1.06,
+7.3, 13.54 and 19.78 ns). At 8.3167 ns one pass covers both, and the
+twelve runs of ``design.json`` give the same ``BENCH``, ``FIGURE`` and
+``RESULT`` lines as before the pooling (run r32).
 
 The four ``CLEAR_ON_READ`` cases share runs at the nominal grids:
 ``errors,status,clearidle``, ``resets,idleresets,uplink,clearresets``,
@@ -1532,7 +1620,8 @@ bit 2 as well.
 The clock controllers have a testbench of their own
 (``tb/clock_controller_tb.sv``, ``scripts/check_controllers.sh``), which
 changes scan_en at random phase against each functional clock and against
-scan_clk. Its figures are given in the results document (``results.rst``).
+scan_clk. It takes controller A's period as ``+core_period_ns`` (8.3167 ns
+by default), and the check runs it at both grades. Its figures are given in the results document (``results.rst``).
 
 On the RTL of release 1.0, six of the mutants that sign-off draws
 survive (commit 2a57a33). Each was examined, and none changes what the
