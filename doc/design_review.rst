@@ -28,8 +28,12 @@ Run r29, release 2.1, covers them.
 
 Findings DR-30 to DR-33 come from the review of release 2.2 (Kasos-EFC
 plan review, Review of release 2.2, a training pattern on the held
-uplink in metal alone). Run r30 stopped the change at its room gate, so
-the findings that need a release 2.2 database stay open.
+uplink in metal alone). Run r31, release 2.2, covers them.
+
+Findings DR-34 to DR-38 come from the review of release 3.0 (Kasos-EFC
+plan review, Review of release 3.0, the 160.32 MHz speed grade). Run r32,
+the grade's groundwork, covers the benches and the trial. DR-35 and DR-36
+are closed only by the grade's closure.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +243,36 @@ the findings that need a release 2.2 database stay open.
      - The room of the eight paths is read first, the OR goes ahead of the delay cells, spares are chosen by measured room, and the change stops before routing where a lane lacks it.
      - the room table of the run record, the change's gate, and sign-off's timing and fill bound of level ``kasos_efc_eco2``
      - closed by run r31: the room table was read (lane 6 least, 0.339 ns; run r30 stopped at this gate with g48 able to make two ORs), the change made a third OR in g48 of the NAND form and passed the gate (lane 6 needing 0.308 ns by the estimate), and on the routed and extracted database the least setup slack at slow is +0.506 ns (capture, lane 7), and +0.295 ns in the fill bound (capture), against the 0.258 ns bar (design results, Release 2.2)
+   * - DR-34
+     - At 6.2375 ns ``rx_clk`` is exactly 2 core periods and ``clk_bc`` exactly 4. The latency trial finds an rx edge of each phase for only 16 of its 64 (cycles, phase) pairs ("no rx edge 15 core cycles (phase 0) before a frame close"), and the wake-up sweep, stepping triggers by 428 core cycles, meets 16 of the 64 slot offsets. No case mends either, so level ``kasos_efc_160`` would read no latency figure.
+     - serious
+     - Both measurements pool the passes of their case in a run: the latency trial bisects over the whole numbers each pass offers and needs, per lane and phase, a make exactly one above the largest miss; the sweep checks its 64 leads over all passes. ``design_160.json`` plays four rx and four ``clk_bc`` start phases. Release 2.2's twelve runs are unchanged at 8.3167 ns.
+     - level ``kasos_efc_160``'s bench and the comparison of release 2.2's runs at 8.3167 ns (run r32), and the bench self-tests ``bench_latency``, ``bench_wake_cost`` and their one-pass and 6.2375 ns forms
+     - closed by run r32: all twelve runs pass at 6.2375 ns with ``queue_latency_cycles`` 10 and a wake-up cost of 1; at 8.3167 ns the ``BENCH``, ``FIGURE`` and ``RESULT`` lines are unchanged; each changed check fails at both grids on a faulted copy of the RTL
+   * - DR-35
+     - ``u_up_clk_mux`` passes the divider in func and the undivided clock in test mode, so ``up_clk`` reaches the output registers 2.4 ns later in func than in capture at slow, and the crossing's hold delay, needed in func, shortens capture. Capture slack of lanes 6, 7, 0 and 3 (0.834 to 0.982 ns at 8.3167 ns) becomes about -1.0 to -1.2 ns at 6.2375 ns.
+     - serious
+     - ``up_clk`` gets the same latency in both modes, so that the capture edge follows the func edge; no exception on these paths. The trial adds that the binding capture paths start at the bit counter (``up_clk`` to ``up_clk``), which equal latencies do not move, and carry 1.5 to 3.1 ns of hold delay on the part they share with the frame bits, which must also come off them.
+     - the trial's ``up_data`` classes with ``up_clk``'s latency in both modes (run r32), then level ``kasos_efc_160``'s capture timing and fill bound
+     - open until the grade's closure. r32 at the clock stage: ``up_clk`` at 4.69 to 4.72 ns in func and 2.28 to 2.31 ns in capture; capture fails on five lanes from the bit counter (-0.51 to -0.90 ns) and on four from the frame register (-0.25 to -0.55 ns)
+   * - DR-36
+     - ``B_DOUT`` is valid 5.33 ns after ``B_CLK`` at slow, 5.60 ns derated, and ``read_data`` is a scan flop with about 0.31 ns of setup, so 6.2375 ns less 0.1872 ns leaves about 0.15 ns for skew and wire. ``B_CLK`` and 32 capture registers are 33 clock pins against the fanout limit of 8, and a two-cycle read halves each reader's drain rate.
+     - medium
+     - Budget with the scan flop's setup and at least five leaf buffers on one net; clock ``B_CLK`` ahead of its capture leaves, since the read issue has room; no two-cycle read.
+     - the trial's SRAM read classes (run r32), then level ``kasos_efc_160``'s setup at slow and the fill bound
+     - open until the grade's closure. r32 at the clock stage: ``B_DOUT`` 5.56 to 5.59 ns derated, capture registers 0.17 to 0.49 ns ahead of ``B_CLK``, slack -0.099 ns on lane 5 and +0.045 to +0.212 ns on the others; the read issue has +1.27 ns
+   * - DR-37
+     - The placement stage times with ideal clocks, so the uplink shows no mode difference in ``up_clk``'s latency, the SRAM read no ``B_CLK`` skew and the clock-gate enables none of their lead; a trial judged there misses the binding classes.
+     - medium
+     - The trial is judged after the clock stage with propagated clocks, one mode and corner a session, with the placement figure beside it, and the ``up_data`` lanes and SRAM reads are classes of their own.
+     - the trial's run record
+     - closed by run r32: at placement the SRAM reads show +0.18 ns on every lane and the capture uplink +0.25 ns or more, where the clock stage gives -0.099 ns on lane 5 and -0.51 to -0.90 ns on five lanes
+   * - DR-38
+     - The controller testbench fixes controller A's period at 8.3167 ns as a localparam, so at 6.2375 ns neither the half-period pulse check (3.119 ns) nor the two-pulse spacing is run.
+     - medium
+     - A plusarg for controller A's period, default 8.3167 ns, with release 2.2's ``RESULT`` lines unchanged at the default, and a run at 6.2375 ns.
+     - the controller check at both periods (``scripts/check_controllers.sh``) and its self-tests at each period
+     - closed by run r32: both periods pass, the twelve ``RESULT`` lines at 8.3167 ns are unchanged, and each self-test fails at each period alone
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious
