@@ -2,10 +2,117 @@ Kasos-EFC design results
 ========================
 
 These are the results of releases 1.0, 1.1, 2.0, 2.1 and 2.2, from their
-layout and sign-off runs and from simulation with the kit's cell models:
-the clock controllers on the RTL, and idle power on the final netlist of
-a layout run. The run records give the
-remaining figures of each run.
+layout and sign-off runs and from simulation with the kit's cell models
+(the clock controllers on the RTL, and idle power on the final netlist of
+a layout run), and the first timing figures of release 3.0. The run
+records give the remaining figures of each run.
+
+Release 3.0, in progress
+------------------------
+
+Release 3.0 keeps release 2.2's function, now the tree's own, and is to
+be signed off on one layout at 120.24 MHz (level ``kasos_efc``) and with
+``clk_core`` at 160.32 MHz (level ``kasos_efc_160``). Run r32 built the
+tree with the grade's constraints through the clock stage (``make cts
+GRADE=160``, no RTL change) and sorted every endpoint into classes with
+``make timing-classes``, one mode and corner a session
+(``runs/r32_grade_160_groundwork.rst`` has every class and lane). Setup
+is at the slow corner, with ideal clocks at placement and propagated
+clocks after the tree, and hold at the fast corner after the tree. Each
+cell gives the failing endpoints and the worst slack in ns. The last
+column estimates sign-off at the grade: the trial's clock-stage slack
+plus the change that release 2.1's class saw from its clock stage to its
+sign-off at 8.3167 ns (r29's databases), the worse of func and capture,
+without the metal fill.
+
+.. list-table:: Timing trial at 160.32 MHz, run r32
+   :header-rows: 1
+   :widths: 28 14 14 14 16 14
+
+   * - Class
+     - Placement, func
+     - Clock stage, func
+     - Clock stage, capture
+     - Hold, func and capture
+     - Estimate at sign-off
+   * - SRAM reads, lanes 0 to 9
+     - 0 / +0.181
+     - 1 / -0.099
+     - 1 / -0.099
+     - 0 / +1.583
+     - -0.246
+   * - SRAM read issue
+     - 0 / +1.262
+     - 0 / +1.266
+     - 0 / +1.266
+     - 0 / +0.051
+     - +1.552
+   * - up_data output registers
+     - 0 / +1.249
+     - 0 / +1.665
+     - 5 / -0.904
+     - 1 / -0.013
+     - -2.239
+   * - up_data ports
+     - 1 / -0.061
+     - 0 / +2.718
+     - 0 / +4.167
+     - 8 / -0.116
+     - +2.273
+   * - Reset recovery
+     - 0 / +1.168
+     - 0 / +1.501
+     - 0 / +1.372
+     - 0 / +0.178
+     - +0.955
+   * - Clock-gate enables
+     - 0 / +0.872
+     - 0 / +0.803
+     - 0 / +0.803
+     - 0 / +0.115
+     - +0.727
+   * - Merge nodes
+     - 0 / +0.487
+     - 0 / +0.821
+     - 0 / +0.821
+     - 0 / +0.052
+     - +1.104
+   * - Tag compare
+     - 0 / +0.314
+     - 0 / +0.821
+     - 0 / +0.821
+     - 0 / +0.051
+     - +1.285
+   * - Register file read
+     - 0 / +1.045
+     - 0 / +0.873
+     - 0 / +0.873
+     - 0 / +0.102
+     - +0.858
+   * - Other
+     - 0 / +0.252
+     - 1 / -0.100
+     - 0 / +0.800
+     - 0 / +0.050
+     - +0.410
+
+The grade's closure rests on two classes. The capture uplink fails
+because ``up_clk`` reaches the output registers 2.4 ns earlier in capture
+than in func (DR-35), while the crossing's hold delay, 1.5 to 3.1 ns at
+slow, sits on the part of each lane's path that the frame bits share
+with the bit counter. Equal latencies in both modes mend the paths from
+the frame register but not those from the bit counter, which stay at
+-0.51 to -0.90 ns, so the closure must also take the hold delay off them.
+The SRAM reads have 0.15 ns before skew (DR-36), and the tree clocks each
+band's capture registers 0.17 to 0.49 ns before its ``B_CLK``. With
+``B_CLK`` 0.2 ns ahead of its registers each lane would gain 0.37 to
+0.69 ns. The clock stage's repair lifted the other classes of
+``clk_core`` to about +0.8 ns. The hold misses are the crossing into
+``up_data[1]`` in func (-0.013 ns) and the eight ports in capture (-0.08
+to -0.12 ns), which the 120.24 MHz build misses alike at this stage and
+which release 2.1 met after its ECO rounds. Reset recovery, which the
+plan took for release 2.1's worst func path at +0.712 ns, had +3.214 ns
+there; the +0.712 ns path was ``spi_miso``.
 
 Release 2.2
 -----------
