@@ -923,8 +923,8 @@ takes its load.
 Clock controllers
 -----------------
 
-Controller A passes clk_core (8.3167 ns) and controller B passes rx_clk
-(12.475 ns), and both switch to scan_clk (40 ns) in shift. The controller
+Controller A passes clk_core (8.3167 ns, and 6.2375 ns at the grade of
+release 3.0) and controller B passes rx_clk (12.475 ns), and both switch to scan_clk (40 ns) in shift. The controller
 testbench drives both from one tester that keeps to the tester protocol of
 the specification (Clock controllers). Each seed applies 300 captures,
 each after a shift of 1 to 24 scan_clk pulses, and two thirds of the
@@ -1031,8 +1031,39 @@ moved, by less than 0.5 ns.
      - 77.493
      - 51.652
 
-The check fails on two planted faults in ``scripts/selftest.sh``. With a
-pulse window that never closes, controller A passes 9 to 37 pulses a
+Since run r32 the testbench takes controller A's period as
+``+core_period_ns`` and the check runs every seed at 8.3167 ns, as above,
+and at 6.2375 ns, the grade of release 3.0, each with its own table and
+verdict. At 8.3167 ns its lines are those of the table above. At
+6.2375 ns controller A passes with the same counts (1,800 captures,
+exactly 2 pulses each, none in shift, all 32 phase bins):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Controller A at 6.2375 ns, seeds 1 to 6
+     - Measured (ns)
+     - Limit (ns)
+   * - Shift to capture, narrowest functional high
+     - 3.118
+     - 3.119, less the 2 ps of the grid
+   * - Shift to capture, narrowest low
+     - 58.729
+     - 20.000
+   * - Capture to shift, narrowest functional high
+     - 3.118
+     - 3.119, less the 2 ps of the grid
+   * - Capture to shift, narrowest low
+     - 85.748
+     - 20.000
+
+The high pulses lie 1 ps under half the period only because the edges of
+a 6.2375 ns clock fall on the 1 ps grid. Controller B's figures are the
+same at both grades.
+
+The check fails on two planted faults in ``scripts/selftest.sh``, at each
+period on its own. With a pulse window that never closes, controller A passes 9 to 37 pulses a
 capture. With a pulse gate held open in shift, the pulse counts stay at 2
 but runt pulses of down to 0.001 ns appear at the shift to capture switch,
 and 130,267 functional pulses leave the pulse gate of A in shift.
