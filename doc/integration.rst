@@ -774,10 +774,10 @@ and the data in bits 15:0. The register map is in the interface manual
   (Releases).
 * ``CONTROL`` bit 1 holds the uplink at frame boundaries, from the first
   boundary at least two core cycles after the write. ``up_clk_out`` runs on
-  and ``up_data`` stays low in release 2.1. In release 2.2 every lane sends
-  the training pattern instead (interface manual, Training pattern). Bit 0
+  and every lane sends the training pattern (interface manual, Training
+  pattern); in release 2.1 ``up_data`` stays low instead. Bit 0
   holds the command deframer in soft reset without losing triggers.
-* To train the far end on release 2.2 (Releases), the host sets
+* To train the far end (release 2.2 and later, Releases), the host sets
   ``CONTROL`` bit 1
   after ``rst_n``, lets the far end set each lane's sampling delay on the
   pattern, and then clears the bit. The first held slot comes at the first
@@ -1288,7 +1288,18 @@ names, modes and corners as release 2.1's; their view check compared
 release 2.1's: the change touches no port, pad or pad net, and the port
 slacks of its views differ from release 2.1's by 5.4 ps at most
 (``up_data[4]`` setup at slow). Its first build, run r30, stopped before routing for want of timing room
-on lane 6 (design results, Release 2.2).
+on lane 6 (design results, Release 2.2). To rebuild releases 2.1 and 2.2
+with their views, clone commit 1c26460, make ``build/`` empty and run
+``THREADS=8 make signoff``.
+
+Release 3.0 is in progress and has no layout past the clock stage. It
+keeps release 2.2's function, pads, pins and constraints, and adds a
+speed grade with ``clk_core`` at 160.32 MHz, ``up_clk`` and
+``up_clk_out`` at 80.16 MHz, to be signed off on the same layout as the
+120.24 MHz grade. A module that runs the chip at the grade supplies
+``clk_core`` at 160.32 MHz and receives the uplink at 80.16 Mb/s a lane;
+every other clock, port budget and the register map are as above. Its
+views, pad table and status will be given per grade when it is built.
 
 Status
 ------

@@ -35,3 +35,6 @@ cause and the fix of each.
 * ``r27_hold_margin.rst``: release 2.0's flow with a 50 ps hold margin by hand, the reference for the correlation of the rounds with sign-off and the first fill bound.
 * ``r28_spares_first_signoff.rst``: the spare groups, the ECO rounds at sign-off's RC and the new views through ``make signoff``, and the faults it showed.
 * ``r29_release_2_1.rst``: release 2.1, through ``make signoff`` from an empty build folder, with its twin r29b.
+* ``r30_release_2_2_attempt.rst``: release 2.1 rebuilt, and the release 2.2 change stopped at its room gate.
+* ``r31_release_2_2.rst``: release 2.2, the training pattern in metal alone on release 2.1's database, through ``make signoff`` from an empty build folder.
+* ``r32_grade_160_groundwork.rst``: release 2.2's function in the tree, the benches and the controller check at the 160.32 MHz grade, and the grade's timing trial through the clock stage by class.
