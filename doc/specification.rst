@@ -1646,6 +1646,32 @@ That term changes nothing, because ``field`` is ``FIELD_CLUSTER`` only
 while ``receiving`` is 1. The release 1.0 cases alone leave the same six
 on that RTL.
 
+On the tree's RTL with the training pattern, sign-off's mutant check
+catches 26 of 30 mutants and 17 of 20 in control logic (run r32; release
+2.2's run r31 gave the same on the patched copy). The control draw has
+one survivor that sign-off had proved harmless on release 2.1's RTL and
+cannot decide on this one: mutant 93, lane receiver 4's ``dropped``
+without its reset (its proof stops at its limit of eight time frames).
+It cannot change a port. ``dropped`` has one reader, the dropped header
+write, which needs ``cluster_done``, and that is true only while
+``field`` is ``FIELD_CLUSTER``. ``field`` sits in the same block with the
+same clock and the same lane reset, which carries both ``rst_n`` and
+``LANE_RESET``, so every reset returns it to ``FIELD_HEADER``, and the
+only way back into ``FIELD_CLUSTER`` is the header edge that writes
+``dropped`` afresh. A stale value kept through a reset is therefore
+overwritten before it is read, and a fragment cut by a reset writes
+nothing, since its dropped header is written only after its last
+cluster. This was run as well as reasoned (run r32): a proof by
+k-induction of the lane receiver against its mutant, with both clocks,
+the reset, the lane input, the offset and the free words left free,
+passes, and fails at its first step with ``dropped`` stuck at 0 instead;
+the twelve runs with the mutant in lane 4 alone pass from zeros and from
+all ones, with the fourteen outputs equal to the unchanged RTL's at every
+250 ps; and a directed case that resets lane 4 by ``rst_n`` and by
+``LANE_RESET`` in the middle of dropped fragments shows the stale 1
+carried through both resets and cleared by the next header, with equal
+outputs. That case catches nothing, so it is not among the cases.
+
 The mutants that keep ``core_data`` running (its request stuck at 1, or a
 lane's busy level that never falls) change only the one core cycle that
 a trigger loses when it wakes the clock, which the ``wakecycle`` case
