@@ -1734,10 +1734,13 @@ def case_wakeup(out):
         cycle += 50
 
     # Counted errors swept across the end of activity. Each step has one lane answer with a wrong tag (mismatch)
-    # and send the right fragment later (late). The triggers are 85 clk_bc cycles apart, 255 core cycles, so the
-    # late fragment lands one core cycle earlier against the frame slot, and so against the end of the event's
-    # activity, at every step, and the 64 steps cover every offset. At 160.32 MHz the step is 340 core cycles, and
-    # the steps cover every fourth offset four times.
+    # and send the right fragment later (late), on the first rx_clk edge 1480 ns after the trigger. The triggers are
+    # 85 clk_bc cycles apart, 255 core cycles, so the late fragment lands one core cycle earlier against the frame
+    # slot, and so against the end of the event's activity, at every step, and the 64 steps cover every offset.
+    # At 160.32 MHz the step is 340 core cycles, which meets only every fourth offset, 16 in all. There the late
+    # fragment waits one more rx_clk cycle (two core cycles) in every other run of 16 steps, so that one pass meets
+    # every other offset, and design_160.json plays a second pass whose rx_clk edges follow the other core edges.
+    offsets = FRAME_CYCLES // math.gcd(85 * period, FRAME_CYCLES)
     cycle = bc_after(quiet(1000.0))
     for step in range(64):
         lane = step % LANES
@@ -1747,7 +1750,10 @@ def case_wakeup(out):
             when = bc_edge(cycle) + 300.0 + 25.0 * other
             tag = bc if other != lane else (bc + 9) & 15
             chips.send(other, when, tag, positions(rng, 1, other, True))
-        chips.send(lane, bc_edge(cycle) + 1480.0, bc, positions(rng, step % 3, lane, True))
+        late = rx_after(bc_edge(cycle) + 1480.0) + step // offsets % 2
+        chips.idle_until(lane, late)
+        packet = chips.send(lane, 0.0, bc, positions(rng, step % 3, lane, True))
+        assert packet.start == late, f"wakeup: late fragment {step} starts at rx_clk edge {packet.start}, not {late}"
         intend(scenario, cycle, mismatch=True, missing=False)
         cycle += 85
 
