@@ -1553,7 +1553,7 @@ lane, in order, with the model.
    * - ``idleresets``
      - Each soft reset alone, set and released during long idle and followed by an access in the first cycle allowed: for a lane a packet and a trigger, then a 15-cluster packet on that lane (DR-13), for the command receiver a BCR with triggers around it, for the uplink a trigger.
    * - ``wakeup``
-     - Idle and wake-up. A false packet early in a long idle gap, then triggers (DR-15). Triggers alone after 5 us of idle, at eight phases of the frame slot. SPI writes and reads while nothing else runs. Each lane's soft reset pulsed during long idle, then traffic on that lane (DR-13). Then 64 steps in which one lane answers with a wrong tag (mismatch) and sends the right fragment later (late), with the late fragment one core cycle earlier against the frame slot at each step, so that a counted error meets the end of activity at every offset.
+     - Idle and wake-up. A false packet early in a long idle gap, then triggers (DR-15). Triggers alone after 5 us of idle, at eight phases of the frame slot. SPI writes and reads while nothing else runs. Each lane's soft reset pulsed during long idle, then traffic on that lane (DR-13). Then 64 steps in which one lane answers with a wrong tag (mismatch) and sends the right fragment later (late), with the late fragment one core cycle earlier against the frame slot at each step, so that a counted error meets the end of activity at every offset. The offset is that of the late fragment's first ``rx_clk`` edge. The late counter steps once the header is complete, which for an empty fragment is one ``rx_clk`` cycle later (at its parity bit), so by the model the cycle of that step meets 42 offsets in the nominal run at 8.3167 ns and all 64 over the three runs that play the case.
    * - ``wakecycle``
      - The cycle that a trigger loses when it wakes ``core_data``. Every lane answers before its trigger, so each reader holds the header when the event opens. The trigger steps one core cycle against the frame slot 64 times with the core idle, and 64 times with lane 0 receiving its answer to the next trigger, which keeps the data clock running. For each sweep the testbench finds the least lead before a frame close with which the event still leaves at that close (27 core cycles stopped and 26 running at 8.3167 ns, 28 and 27 at 6.2375 ns, counted from the first ``clk_core`` edge after the trigger's ``clk_bc`` edge) and requires the two to differ by exactly one.
    * - ``clearread``
@@ -1607,6 +1607,17 @@ sweep in four passes with ``clk_bc`` starting one core cycle apart (1.06,
 7.3, 13.54 and 19.78 ns). At 8.3167 ns one pass covers both, and the
 twelve runs of ``design.json`` give the same ``BENCH``, ``FIGURE`` and
 ``RESULT`` lines as before the pooling (run r32).
+
+The counted-error steps of ``wakeup`` need no pooling, because every
+pass is checked event by event, but 340 core cycles apart they would meet
+only every fourth offset of the frame slot. At the grade the late
+fragment waits one more ``rx_clk`` cycle in steps 16 to 31 and 48 to 63,
+so that one pass meets every other offset, and the run of ``wakecycle``
+plays ``wakeup`` twice, with ``rx_clk`` starting at 6.1 and at 11.8 ns.
+The second pass takes each ``rx_clk`` edge one core edge later. By the
+model each pass meets 32 offsets and the two meet all 64, both by the
+late fragment's first edge and by the cycle of its late count. The runs
+with ``rx_clk`` 300 ppm off meet further offsets as its edges drift.
 
 The four ``CLEAR_ON_READ`` cases share runs at the nominal grids:
 ``errors,status,clearidle``, ``resets,idleresets,uplink,clearresets``,
