@@ -98,6 +98,18 @@ model's output, and fails on a changed record in either.
      - 26 of 30, 17 of 20
      - not run
 
+The counted-error steps of ``wakeup``, 340 core cycles apart at the
+grade, first met only every fourth offset of the frame slot (16 by the
+late fragment's first ``rx_clk`` edge, 32 by the cycle of its late count;
+62 and 58 over all three runs that play the case). The grade's case now
+delays the late fragment by one more ``rx_clk`` cycle in every other run
+of 16 steps, and the run of ``wakecycle`` plays ``wakeup`` a second time
+with ``rx_clk`` starting at 11.8 ns, so that each pass meets 32 offsets
+and the two meet all 64 by either count, as a script on the model showed
+(not committed; the bench checks each pass event by event and counts no
+offsets). ``tests/cases`` stayed byte for byte the same, and both levels'
+benches passed again (19 of 19).
+
 The grade's workload fills 94.5% of its frame slots, not the planned
 96%, since the strip chips' answer latency and packet length are fixed in
 nanoseconds and so take more core cycles at the grade. Its triggers come
@@ -886,6 +898,8 @@ What failed or went unchecked
   the 1 ps grid.
 * The latency fault of the self-tests adds three core cycles, since one
   more cycle gives 11 cycles, which the limit of 12 passes.
+* The offsets that the ``wakeup`` steps meet are counted by a script on
+  the model, not by the bench.
 * Coverage and mutants were run at 8.3167 ns only; level
   ``kasos_efc_160`` runs lock, design and bench.
 * The trial ends at the clock stage, as planned: no global or detailed
