@@ -93,10 +93,10 @@ model's output, and fails on a changed record in either.
      - 19 s
    * - Coverage, lines and branches
      - 99.8%, 99.1%
-     - not run
+     - 99.5%, 98.9%
    * - Mutants caught, all and control
      - 26 of 30, 17 of 20
-     - not run
+     - 26 of 30, 17 of 20
 
 The counted-error steps of ``wakeup``, 340 core cycles apart at the
 grade, first met only every fourth offset of the frame slot (16 by the
@@ -900,8 +900,10 @@ What failed or went unchecked
   more cycle gives 11 cycles, which the limit of 12 passes.
 * The offsets that the ``wakeup`` steps meet are counted by a script on
   the model, not by the bench.
-* Coverage and mutants were run at 8.3167 ns only; level
-  ``kasos_efc_160`` runs lock, design and bench.
+* Coverage and mutants at 6.2375 ns were run once by hand (``signoff run
+  signoff/kasos_efc_160.toml --only coverage,mutants``, with the same
+  seven survivors as at 8.3167 ns, mutant 93 among them); CI runs them at 8.3167 ns only, and lock, design and bench
+  at 6.2375 ns.
 * The trial ends at the clock stage, as planned: no global or detailed
   routing, no extraction, no ECO round and no fill bound at the grade.
   The estimate above rests on release 2.1's behaviour after the clock
