@@ -2200,34 +2200,36 @@ def case_clearwrite(out):
     return standard(out, scenario, corners=[corner for corner in CORNERS if not corner.late_read])
 
 
+# triggers 30 to 49 clk_bc cycles apart from first until until_ns, each answered with 0 to 2 clusters a lane
+def held_traffic(scenario, chips, rng, first, until_ns):
+    c = first
+    while bc_edge(c) < until_ns:
+        scenario.trigger(c)
+        respond(scenario, chips, c, rng, counts=[rng.randrange(3) for _ in range(LANES)])
+        c += 30 + rng.randrange(20)
+    return c
+
+
 def case_training(out):
     rng = random.Random(173)
     scenario = base("training")
     chips = StripChips(scenario)
     host = Sequencer(scenario, 300.0)
 
-    def traffic(first, until_ns):
-        c = first
-        while bc_edge(c) < until_ns:
-            scenario.trigger(c)
-            respond(scenario, chips, c, rng, counts=[rng.randrange(3) for _ in range(LANES)])
-            c += 30 + rng.randrange(20)
-        return c
-
     # the hold set in traffic and held for some slots while events wait, then released with a trigger in the first
     # cycle allowed after it
-    cycle = traffic(bc_after(2000.0), 8000.0)
+    cycle = held_traffic(scenario, chips, rng, bc_after(2000.0), 8000.0)
     for control in (0x0002, 0x0006):
         host.at(bc_edge(cycle) - 400.0)
         hold = host.write(0x01, control)
-        cycle = traffic(cycle, hold.end + 6000.0)
+        cycle = held_traffic(scenario, chips, rng, cycle, hold.end + 6000.0)
         host.read(0x01)
         host.at(bc_edge(cycle) + 1000.0)
         release = host.write(0x01, 0x0000)
         r32 = release.rise(31)
         after = bc_after(r32 + 8 * core_period()) + 2
         assert bc_edge(cycle) < r32
-        cycle = traffic(after, bc_edge(after) + 6000.0)
+        cycle = held_traffic(scenario, chips, rng, after, bc_edge(after) + 6000.0)
 
     host.at(bc_edge(cycle) + 4000.0)
     for address in (0x01, 0x20, 0x21):
@@ -2280,16 +2282,8 @@ def case_trainingreset(out):
     chips = StripChips(scenario)
     host = Sequencer(scenario, 300.0)
 
-    def traffic(first, until_ns):
-        c = first
-        while bc_edge(c) < until_ns:
-            scenario.trigger(c)
-            respond(scenario, chips, c, rng, counts=[rng.randrange(3) for _ in range(LANES)])
-            c += 30 + rng.randrange(20)
-        return c
-
     # rst_n in the middle of the held slots, with events waiting that the reset drops; the reset clears the hold
-    cycle = traffic(bc_after(2000.0), 6000.0)
+    cycle = held_traffic(scenario, chips, rng, bc_after(2000.0), 6000.0)
     host.at(bc_edge(cycle) + 500.0)
     hold = host.write(0x01, 0x0002)
     h32 = hold.rise(31)
@@ -2308,7 +2302,7 @@ def case_trainingreset(out):
 
     host.at(high + 10.0)
     host.read(0x01)
-    cycle = traffic(bc_after(high) + 2, host.time + 6000.0)
+    cycle = held_traffic(scenario, chips, rng, bc_after(high) + 2, host.time + 6000.0)
     host.at(bc_edge(cycle) + 4000.0)
     for address in (0x01, 0x20, 0x21):
         host.read(address)
