@@ -29,7 +29,7 @@ proc read_top_constraints {path top_sdc} {
     }
     regexp {^\S+} $trimmed word
     switch -- $word {
-      set {
+      set - switch {
         uplevel #0 $trimmed
       }
       source {
