@@ -96,7 +96,8 @@ without the metal fill.
      - 0 / +0.050
      - +0.410
 
-The grade's closure rests on two classes. The capture uplink fails
+The trial puts the grade's closure on two classes, and run r33 on a
+third. The capture uplink fails
 because ``up_clk`` reaches the output registers 2.4 ns earlier in capture
 than in func (DR-35), while the crossing's hold delay, 1.5 to 3.1 ns at
 slow, sits on the part of each lane's path that the frame bits share
@@ -112,7 +113,16 @@ band's capture registers 0.17 to 0.49 ns before its ``B_CLK``. With
 to -0.12 ns), which the 120.24 MHz build misses alike at this stage and
 which release 2.1 met after its ECO rounds. Reset recovery, which the
 plan took for release 2.1's worst func path at +0.712 ns, had +3.214 ns
-there; the +0.712 ns path was ``spi_miso``.
+there (the +0.712 ns path was ``spi_miso``), and the estimate from
+release 2.1 gives it +0.955 ns at the grade. But ``make signoff`` on the
+tree at 120.24 MHz (run r33, commit db963d5, ``SIGNOFF OPEN`` with the
+``top_layer`` row alone) read the recovery of the ``clk_core`` registers
+at +0.812 ns in capture, from ``rst_n`` through seven weak fanout
+buffers, and +1.802 ns in func, 1.4 ns below release 2.1, which is about
+-1.3 and -0.2 ns at the grade. The same capture path also loses 0.604 ns
+to the metal fill, which breaks r33's fill bound at 120.24 MHz (+0.120 ns
+against +0.258 ns). The reset tree of the plan's closure designs is
+therefore needed.
 
 Release 2.2
 -----------

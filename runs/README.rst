@@ -38,3 +38,4 @@ cause and the fix of each.
 * ``r30_release_2_2_attempt.rst``: release 2.1 rebuilt, and the release 2.2 change stopped at its room gate.
 * ``r31_release_2_2.rst``: release 2.2, the training pattern in metal alone on release 2.1's database, through ``make signoff`` from an empty build folder.
 * ``r32_grade_160_groundwork.rst``: release 2.2's function in the tree, the benches and the controller check at the 160.32 MHz grade, and the grade's timing trial through the clock stage by class.
+* ``r33_main_signoff.rst``: ``make signoff`` on main with the training pattern in the tree, the fill bound it missed, the view check fault of the grade setting, and the reset recovery it shows for the grade.

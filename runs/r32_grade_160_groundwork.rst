@@ -673,9 +673,12 @@ func (``u_reset_core`` into ``lane_reset[0]``) and +1.372 ns in capture
 (``rst_n`` directly). The plan's statement that release 2.1's worst func
 path is the recovery of lane 0's ``read_data[2]`` at +0.712 ns mixes two
 lines of sign-off's table: that recovery has +3.214 ns, and +0.712 ns is
-``spi_miso`` (run r29, ``timing/func/slow_1p08V_125C/sta.tsv``). Recovery
-is therefore no binding class at the grade, and the planned reset tree is
-not needed for it.
+``spi_miso`` (run r29, ``timing/func/slow_1p08V_125C/sta.tsv``). Judged
+by release 2.1 alone, recovery would be no binding class at the grade.
+Run r33, the first full build of the tree, found the same nets 1.4 ns
+slower (+0.812 ns in capture, +1.802 ns in func at 8.3167 ns), which is
+about -1.3 and -0.2 ns at the grade, so the planned reset tree is needed
+after all (``runs/r33_main_signoff.rst``).
 
 Hold at fast fails only on the uplink: ``up_data[1]``'s input from
 ``frame_load`` in func (-0.013 ns) and all eight ports in capture (-0.08 to
@@ -870,7 +873,8 @@ leaves out the metal fill.
      - +0.410
      - +0.987
 
-The estimate puts the grade's closure on two classes. Release 2.1's
+The estimate puts the grade's closure on two classes, and r33 adds the
+reset recovery of the ``clk_core`` registers as a third (above). Release 2.1's
 capture uplink lost a further 0.7 to 1.5 ns on five lanes after the clock
 stage, when its hold rounds added delay on the shared part, which gives
 the grade -0.5 to -2.2 ns on six lanes. The SRAM reads keep the clock

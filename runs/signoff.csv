@@ -3,20 +3,20 @@ kasos_efc,bench_frame_cycles,64
 kasos_efc,bench_queue_latency_cycles,10
 kasos_efc,bench_workload_from_ns,43108
 kasos_efc,bench_workload_to_ns,155792
-kasos_efc,cell_area_um2,778946
-kasos_efc,cell_power_mw,18.9664
+kasos_efc,cell_area_um2,777026
+kasos_efc,cell_power_mw,18.7726
 kasos_efc,core_area_um2,3.1081e+06
 kasos_efc,die_area_um2,6.08116e+06
-kasos_efc,excepted_endpoints,41122
+kasos_efc,excepted_endpoints,41128
 kasos_efc,exceptions,45
-kasos_efc,hold_slack_ns,0.029758
+kasos_efc,hold_slack_ns,0.03241
 kasos_efc,max_delays_ns,202.375
 kasos_efc,period_ns,8.3167
-kasos_efc,power_mw,29.6608
-kasos_efc,setup_slack_ns,0.711957
-kasos_efc,synth_cells,31002
-kasos_efc,timed_endpoints,66544
-kasos_efc,wire_length_um,2.70592e+06
+kasos_efc,power_mw,29.4678
+kasos_efc,setup_slack_ns,0.567038
+kasos_efc,synth_cells,30911
+kasos_efc,timed_endpoints,66511
+kasos_efc,wire_length_um,2.73253e+06
 kasos_efc_eco1,bench_frame_cycles,64
 kasos_efc_eco1,bench_queue_latency_cycles,10
 kasos_efc_eco1,bench_workload_from_ns,43108
