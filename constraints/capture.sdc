@@ -63,8 +63,6 @@ set_max_delay -ignore_clock_latency 40.0 -to [get_ports scan_out*]
 set_input_delay -clock scan_clk 0.0 [get_ports rst_n]
 # into the clk_core flops
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_clocks clk_core]
-# into the up_clk flops
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_clocks up_clk]
 # into the rx_clk flops
 set_max_delay -ignore_clock_latency $rx_period -from [get_ports rst_n] -to [get_clocks rx_clk]
 # into the clk_bc and spi_sck flops
@@ -79,16 +77,16 @@ set_false_path -hold -from [get_ports rst_n]
 
 # queue and command fifo write pointers and the spi request toggle through synchronizers, and the fifo entries and
 # request words that they qualify
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks {rx_clk scan_clk}] -to [get_clocks {clk_core up_clk}]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks {rx_clk scan_clk}] -to [get_clocks clk_core]
 # no hold between unrelated clocks
-set_false_path -hold -from [get_clocks {rx_clk scan_clk}] -to [get_clocks {clk_core up_clk}]
+set_false_path -hold -from [get_clocks {rx_clk scan_clk}] -to [get_clocks clk_core]
 
 # queue read pointers through synchronizers, and static chip offsets
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks {clk_core up_clk}] -to [get_clocks rx_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks rx_clk]
 # no hold between unrelated clocks
-set_false_path -hold -from [get_clocks {clk_core up_clk}] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_clk]
 
 # deframer reset, spi acknowledge toggle and read data from the core
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks {clk_core up_clk}] -to [get_clocks scan_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks scan_clk]
 # no hold between unrelated clocks
-set_false_path -hold -from [get_clocks {clk_core up_clk}] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]

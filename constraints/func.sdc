@@ -31,6 +31,11 @@ set_output_delay -clock up_clk_out -min 1.0 [get_ports up_data*]
 set_output_delay -clock up_clk_out -max 7.5 [get_ports up_data*]
 # up_clk_out is the source of its own clock and is timed through up_data; this delay only marks the port as constrained
 set_output_delay -clock up_clk 0.0 [get_ports up_clk_out]
+# The output registers take a gated clk_core that passes only the core edges on which up_clk rises (asserted in the
+# RTL and proved by make uplink-proof), so each bit has two core periods to the far end's capture edge and its hold
+# is checked against the forwarded edge that launched it. Counted at the launch clock.
+set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_ports up_data*]
+set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_ports up_data*]
 
 # south commands
 set_input_delay -clock clk_bc -min 2.0 [get_ports cmd*]
@@ -56,10 +61,8 @@ set_false_path -hold -from [get_ports scan_in*]
 # rst_n is asynchronous, so its input delay only gives its paths a start, and each path is bounded by one period of
 # the clock it releases
 set_input_delay -clock clk_core 0.0 [get_ports rst_n]
-# into the clk_core reset synchronizer
+# into the clk_core and serializer reset synchronizers
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_clocks clk_core]
-# into the up_clk reset synchronizer
-set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports rst_n] -to [get_clocks up_clk]
 # into the lane reset synchronizers
 set_max_delay -ignore_clock_latency $rx_period -from [get_ports rst_n] -to [get_clocks rx_clk]
 # into the clk_bc reset synchronizer
@@ -76,21 +79,21 @@ set_false_path -hold -from [get_ports rst_n]
 
 # queue and command fifo write pointers and the spi request toggle through synchronizers, and the fifo entries and
 # request words that they qualify
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks {rx_clk clk_bc sck}] -to [get_clocks {clk_core up_clk}]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks {rx_clk clk_bc sck}] -to [get_clocks clk_core]
 # no hold between unrelated clocks
-set_false_path -hold -from [get_clocks {rx_clk clk_bc sck}] -to [get_clocks {clk_core up_clk}]
+set_false_path -hold -from [get_clocks {rx_clk clk_bc sck}] -to [get_clocks clk_core]
 
 # queue read pointers through synchronizers, lane resets through reset synchronizers, and static chip offsets
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks {clk_core up_clk}] -to [get_clocks rx_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks rx_clk]
 # no hold between unrelated clocks
-set_false_path -hold -from [get_clocks {clk_core up_clk}] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_clk]
 
 # deframer reset from the register file through a synchronizer
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks {clk_core up_clk sck}] -to [get_clocks clk_bc]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks {clk_core sck}] -to [get_clocks clk_bc]
 # no hold between unrelated clocks
-set_false_path -hold -from [get_clocks {clk_core up_clk sck}] -to [get_clocks clk_bc]
+set_false_path -hold -from [get_clocks {clk_core sck}] -to [get_clocks clk_bc]
 
 # acknowledge toggle through a synchronizer, and the read data that it qualifies
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks {clk_core up_clk clk_bc}] -to [get_clocks sck]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks {clk_core clk_bc}] -to [get_clocks sck]
 # no hold between unrelated clocks
-set_false_path -hold -from [get_clocks {clk_core up_clk clk_bc}] -to [get_clocks sck]
+set_false_path -hold -from [get_clocks {clk_core clk_bc}] -to [get_clocks sck]

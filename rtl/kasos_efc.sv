@@ -44,13 +44,14 @@ module kasos_efc #(
   logic         rx_ao_clock;
   logic [9:0]   lane_clock;
   logic         up_clock;
+  logic         serial_clock;
   logic         bc_clock;
   logic         sck_clock;
   logic         up_divider;
 
   logic         core_reset_n;
   logic         bc_reset_n;
-  logic         up_reset_n;
+  logic         serial_reset_n;
   logic [9:0]   lane_reset_n;
 
   logic         data_active;
@@ -238,11 +239,22 @@ module kasos_efc #(
 
   assign up_clk_out_c2p = up_clock;
 
-  reset_synchronizer u_reset_up (
-    .clock(up_clock),
+  // serializer clock
+  // clk_core passed only on the core edges on which up_divider rises, so the output registers change where they
+  // would on up_clk, and every path into them is one core period that the core tree balances. In test mode the
+  // gate passes every pulse, as the up_clk bypass does
+  clock_gate u_gate_core_serial (
+    .clock(core_root_clock),
+    .enable(~up_divider),
+    .test_enable(test_mode_p2c),
+    .gated_clock(serial_clock)
+  );
+
+  reset_synchronizer u_reset_serial (
+    .clock(serial_clock),
     .reset_n(rst_n_p2c),
     .test_mode(test_mode_p2c),
-    .reset_n_out(up_reset_n)
+    .reset_n_out(serial_reset_n)
   );
 
   // lane clock root
@@ -457,8 +469,8 @@ module kasos_efc #(
   );
 
   uplink_serializer u_uplink_serializer (
-    .clock(up_clock),
-    .reset_n(up_reset_n),
+    .clock(serial_clock),
+    .reset_n(serial_reset_n),
     .frame_clock(frame_clock),
     .frame_reset_n(core_reset_n),
     .frame_load(frame_load),
@@ -467,5 +479,12 @@ module kasos_efc #(
     .frame_data(frame_data),
     .up_data(up_data_c2p)
   );
+
+  // the uplink lanes change only on core edges on which up_clk rises, checked one edge later
+  always_ff @(posedge core_root_clock) begin
+    if (core_reset_n && !test_mode_p2c && $past(up_divider)) begin
+      assert (up_data_c2p == $past(up_data_c2p));
+    end
+  end
 
 endmodule

@@ -31,8 +31,7 @@ module uplink_serializer (
 
   assign frame_word = frame_hold ? 256'd0 : frame_idle ? IDLE_FRAME : frame_data;
 
-  // frame register, written once a slot on the core clock edge that is also the slot's up_clk edge, so that
-  // only the output registers take data across to up_clk
+  // frame register, written once a slot on the core edge that is also the slot's first bit edge
   always_ff @(posedge frame_clock or negedge frame_reset_n) begin
     if (!frame_reset_n) begin
       frame <= 256'd0;
