@@ -1,8 +1,10 @@
+# up_clk drives only the up_clk_out pad, since the serializer's registers take a gated clk_core, so it is no
+# domain of its own; a register found on it or on any other clock outside the list fails the check
 set limits [dict create \
   insertion_ns {clk_core 3.5 rx_clk 3.5} \
   skew_ns 0.7 \
   lane_skew_ns 0.5 \
-  domains {clk_core rx_clk up_clk clk_bc sck} \
+  domains {clk_core rx_clk clk_bc sck} \
   lanes 10]
 
 proc finish {ok} {
@@ -158,6 +160,14 @@ try {
     puts [format "%-14s %6d %8.3f %8.3f %8.3f %12s %10s %10s  %s" $domain [llength $sorted] $low $high $skew \
       $insertion $insertion_limit [dict get $limits skew_ns] [expr {$good ? "ok" : "FAIL"}]]
     lappend latest_sinks [format "%-9s earliest %s, latest %s" $domain [lindex $sorted 0 1] [lindex $sorted end 1]]
+  }
+
+  foreach domain [dict keys $arrivals] {
+    if {$domain ni [dict get $limits domains]} {
+      set ok 0
+      puts [format "%-14s %6d %8s %8s %8s %12s %10s %10s  %s" $domain [llength [dict get $arrivals $domain]] - - - - - - \
+        "FAIL sinks on a clock that is not a domain"]
+    }
   }
 
   # lane capture registers, found as the only register each lane input reaches

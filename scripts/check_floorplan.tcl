@@ -11,7 +11,7 @@ set specified [dict create \
   scan_excluded {u_controller_a u_controller_b} \
   chains 4 \
   chain_tolerance 0.10 \
-  chain_heads {rx_clk {} {} {up_clk clk_bc sck}} \
+  chain_heads {rx_clk {} {} {clk_bc sck}} \
   clock_roots {rx_clk u_controller_b.u_switch.u_cell clk_core u_controller_a.u_switch.u_cell up_clk u_up_clk_mux.u_cell
     clk_bc u_bc_clk_mux.u_cell sck u_sck_mux.u_cell}]
 
@@ -603,7 +603,7 @@ if {!$stitched} {
   result [expr {[llength $faults] == 0}] "scan lockup latches" \
     [expr {[llength $faults] == 0 ? "$changes clock changes, each through one latch on the launching clock" : [join [lrange $faults 0 3] {, }]}]
 
-  # chain 0 opens with every rx_clk flop, chain 3 with every up_clk, clk_bc and sck flop, clk_core fills the rest
+  # chain 0 opens with every rx_clk flop, chain 3 with every clk_bc and sck flop, clk_core fills the rest
   set heads [dict get $specified chain_heads]
   set faults {}
   set chain -1
@@ -643,7 +643,7 @@ if {!$stitched} {
     }
   }
   result [expr {[llength $faults] == 0}] "scan chain grouping" \
-    [expr {[llength $faults] == 0 ? "chain 0 opens with rx_clk, chain 3 with up_clk, clk_bc and sck, clk_core fills every chain" : [join [lrange $faults 0 3] {, }]}]
+    [expr {[llength $faults] == 0 ? "chain 0 opens with rx_clk, chain 3 with clk_bc and sck, clk_core fills every chain" : [join [lrange $faults 0 3] {, }]}]
 
   # ends, and the controllers kept out
   set faults {}

@@ -285,6 +285,20 @@ else
         env BUILD_DIR=$work/unclocked_spare STAGE=$late_stage openroad -no_init -exit scripts/check_clocks.tcl
 fi
 
+# clock check on a database whose spare flop is clocked by up_clk, which is no domain
+mkdir -p "$work/up_clk_sink"
+if [ -n "$newest" ]; then
+    GOOD_DB=$build/$newest.odb BAD_DB=$work/up_clk_sink/$late_stage.odb openroad -no_init -exit \
+        tests/faults/clock_on_up_clk.tcl > "$work/clock_on_up_clk.log" 2>&1
+fi
+if [ -z "$newest" ] || ! grep -q "^clocking" "$work/clock_on_up_clk.log" || [ ! -f "$work/up_clk_sink/$late_stage.odb" ]; then
+    echo "FAIL  check_clocks_up_clk: the fault could not be planted in ${newest:-no database}, see $work/clock_on_up_clk.log"
+    failed=$((failed + 1))
+else
+    expect_failure check_clocks_up_clk "^up_clk .*FAIL sinks on a clock that is not a domain" \
+        env BUILD_DIR=$work/up_clk_sink STAGE=$late_stage openroad -no_init -exit scripts/check_clocks.tcl
+fi
+
 # spare check on a database without the spare group whose loss leaves a cell farthest from the other groups
 mkdir -p "$work/lost_spares"
 if [ -n "$newest" ]; then

@@ -54,18 +54,23 @@ def main():
                   f"{row['capture_clock']:>7} {row['check_time']:>7} {float(row['worst_slack']):+.3f}   {row['end']}")
 
     print()
-    print("up_data lanes at the clock stage, setup at slow (ns): up_clk latency at the output register (capture clock of")
-    print("its input path), the input path's slack from up_clk (the bit counter) and from clk_core (the frame register)")
-    print("in each mode, and the port's slack in func")
-    print("lane  func latency  from up_clk  from clk_core  capture latency  from up_clk  from clk_core  func port")
+    print("up_data lanes at the clock stage, setup at slow (ns): clk_core latency at the output register (capture clock")
+    print("of its input path), the input path's slack from the bit counter and from the frame register in each mode,")
+    print("and the port's slack in func")
+    print("lane  func latency  from counter  from frame  capture latency  from counter  from frame  func port")
     for lane in range(8):
         func = rows[("4_cts", "func", "setup", f"uplink_register_{lane}")]
         capture = rows[("4_cts", "capture", "setup", f"uplink_register_{lane}")]
         port = rows[("4_cts", "func", "setup", f"uplink_port_{lane}")]
-        split = [float(rows[("4_cts", mode, "setup", f"uplink_register_{lane}_from_{clock}")]["worst_slack"])
-                 for mode in ("func", "capture") for clock in ("up_clk", "clk_core")]
-        print(f"{lane:<5} {func['capture_clock']:>12} {split[0]:+12.3f} {split[1]:+14.3f} {capture['capture_clock']:>16} "
-              f"{split[2]:+12.3f} {split[3]:+14.3f} {float(port['worst_slack']):+10.3f}")
+        split = []
+        for mode in ("func", "capture"):
+            for start in ("counter", "frame"):
+                value = rows[("4_cts", mode, "setup", f"uplink_register_{lane}_from_{start}")]["worst_slack"]
+                if value == "-":
+                    raise SystemExit(f"no path from the {start} to up_data[{lane}] in {mode}")
+                split.append(float(value))
+        print(f"{lane:<5} {func['capture_clock']:>12} {split[0]:+13.3f} {split[1]:+11.3f} {capture['capture_clock']:>16} "
+              f"{split[2]:+13.3f} {split[3]:+11.3f} {float(port['worst_slack']):+10.3f}")
 
     print()
     print("worst path of each class that fails")

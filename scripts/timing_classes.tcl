@@ -152,22 +152,21 @@ foreach name [lsort -unique [lmap class $classes {lindex $class 0}]] {
     $uncertainty $crpr] "\t"]
 }
 
-# Each output register's input by launching clock: the bit counter on up_clk, and the frame register and its
-# controls on clk_core. A change of up_clk's latency moves the capture edge of both, and the launch of the first.
+# Each output register's input by its start: the bit counter, and the frame register that the counter selects from.
 foreach lane {0 1 2 3 4 5 6 7} {
-  foreach clock {up_clk clk_core} {
-    # shift has no up_clk
+  foreach {start cells} {counter u_uplink_serializer.bit_index* frame u_uplink_serializer.frame*} {
     set path_end ""
-    if {[llength [get_clocks -quiet $clock]] > 0} {
-      set path_end [lindex [find_timing_paths -path_delay $delay -from [get_clocks $clock] \
+    set registers [get_cells -quiet $cells]
+    if {[llength $registers] > 0} {
+      set path_end [lindex [find_timing_paths -path_delay $delay -from $registers \
         -to [get_pins "u_uplink_serializer.up_data\\\[$lane\\\]_reg/D"] -group_path_count 1] 0]
     }
     if {$path_end eq ""} {
-      puts $table [join [list $stage $mode $corner $check uplink_register_${lane}_from_$clock 0 0 - - - - - - - - - - -] "\t"]
+      puts $table [join [list $stage $mode $corner $check uplink_register_${lane}_from_$start 0 0 - - - - - - - - - - -] "\t"]
       continue
     }
     set slack [get_property $path_end slack]
-    puts $table [join [list $stage $mode $corner $check uplink_register_${lane}_from_$clock 1 [expr {$slack < 0}] \
+    puts $table [join [list $stage $mode $corner $check uplink_register_${lane}_from_$start 1 [expr {$slack < 0}] \
       [format %.4f $slack] [get_full_name [get_property $path_end startpoint]] \
       [get_full_name [get_property $path_end endpoint]] - - - - - - - -] "\t"]
   }

@@ -148,12 +148,15 @@ foreach flop $scan_flops {
 }
 
 # chain sizes
-# Chain 0 opens with the rx_clk flops and chain 3 with the up_clk, clk_bc and sck flops. clk_core flops, taken in
-# snake order from west to east, fill every chain to a quarter.
+# Chain 0 opens with the rx_clk flops and chain 3 with the clk_bc and sck flops. clk_core flops, taken in snake
+# order from west to east, fill every chain to a quarter. up_clk only forwards the clock and has no flops.
 set total [llength $scan_flops]
 set column [dbu $scan_column_um]
 set core_flops [snake_order [dict get $members clk_core] $column]
-set heads [list [list rx_clk] {} {} [list up_clk clk_bc sck]]
+set heads [list [list rx_clk] {} {} [list clk_bc sck]]
+if {[llength [dict get $members up_clk]] > 0} {
+  fatal "[llength [dict get $members up_clk]] flops on up_clk, which has no chain segment"
+}
 set chains {}
 set taken 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
