@@ -1,9 +1,10 @@
 SHELL := /bin/bash
 DESIGN := kasos_efc
 EVENTS ?= 12
-# speed grade: 120 builds for clk_core at 120.24 MHz, 160 for 160.32 MHz in a build folder of its own
-GRADE ?= 120
-BUILD_DIR := build/$(DESIGN)$(if $(filter-out 120,$(GRADE)),_$(GRADE))
+# speed grade: the block is built for clk_core at 160.32 MHz and signed off at both grades; GRADE=120 builds for
+# 120.24 MHz alone, in a build folder of its own
+GRADE ?= 160
+BUILD_DIR := build/$(DESIGN)$(if $(filter-out 160,$(GRADE)),_$(GRADE))
 REPORTS := $(BUILD_DIR)/reports
 STAMPS := $(BUILD_DIR)/stamps
 SDC_DIR ?= constraints

@@ -1,7 +1,7 @@
 # speed grade
-# GRADE 120 is the specification's clk_core of 120.24 MHz, GRADE 160 the faster grade of 160.32 MHz. Only clk_core
-# and the clocks derived from it change with the grade.
-set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 120}]
+# GRADE 120 is the specification's clk_core of 120.24 MHz, GRADE 160 the faster grade of 160.32 MHz, for which the
+# block is built. Only clk_core and the clocks derived from it change with the grade.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 160}]
 switch -- $grade {
   120 {
     set core_period 8.3167

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The test command: the function checks (lock, design, bench, coverage and mutants at 120.24 MHz; lock, design and
-# bench at 160.32 MHz), the flow through placement and the early sign-off run on the placed database at each grade,
+# bench at 160.32 MHz), the flow through placement, the early sign-off run of each grade on the one placed database,
 # and the project's own checks. Every step runs; the run fails if any step fails.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -30,8 +30,7 @@ step signoff_function_160 signoff run signoff/kasos_efc_160.toml --only lock,des
 step flow make ci-flow
 step spares env STAGE=3_place make --no-print-directory check-spares
 step signoff_early signoff run signoff/kasos_efc.toml --early build/kasos_efc/3_place.odb -j 8 --out build/signoff/ci_early
-step flow_160 make ci-flow GRADE=160
-step signoff_early_160 signoff run signoff/kasos_efc_160.toml --early build/kasos_efc_160/3_place.odb -j 8 --out build/signoff/ci_early_160
+step signoff_early_160 signoff run signoff/kasos_efc_160.toml --early build/kasos_efc/3_place.odb -j 8 --out build/signoff/ci_early_160
 step controllers scripts/check_controllers.sh
 step reset_x scripts/check_reset_x.sh
 step cases scripts/gen_cases.sh

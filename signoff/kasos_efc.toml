@@ -2,6 +2,7 @@ include = "signoff/kasos_efc.limits.toml"
 design = "design.json"
 patience = 4
 
+# the one database, built with the 160.32 MHz constraints and timed here with the 120.24 MHz ones
 [files]
 synth = "build/kasos_efc/1_synth.v"
 odb = "build/kasos_efc/6_final.odb"

@@ -2,11 +2,10 @@ include = "signoff/kasos_efc_160.limits.toml"
 design = "design_160.json"
 patience = 4
 
-# the grade's build folder (make GRADE=160)
 [files]
-synth = "build/kasos_efc_160/1_synth.v"
-odb = "build/kasos_efc_160/6_final.odb"
-gds = "build/kasos_efc_160/6_final.gds"
+synth = "build/kasos_efc/1_synth.v"
+odb = "build/kasos_efc/6_final.odb"
+gds = "build/kasos_efc/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,7 +1,7 @@
 set design kasos_efc
-set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 120}]
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 160}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : \
-  [expr {$grade == 120 ? "build/$design" : "build/${design}_$grade"}]}]
+  [expr {$grade == 160 ? "build/$design" : "build/${design}_$grade"}]}]
 set events [expr {[info exists ::env(EVENTS)] ? $::env(EVENTS) : ""}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
