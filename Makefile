@@ -32,7 +32,7 @@ SYNTH_KEY := $(call key,$(RTL) flow/synth.tcl $(SETUP),EVENTS=$(EVENTS) GRADE=$(
 FLOORPLAN_KEY := $(call key,flow/$(DESIGN)/floorplan.tcl $(SETUP) $(LIBRARY),$(SYNTH_KEY) $(OPENROAD_VERSION))
 PLACE_KEY := $(call key,flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(FLOORPLAN_KEY))
 CHECK_KEY := $(call key,scripts/check_floorplan.tcl $(SETUP),$(PLACE_KEY))
-CTS_KEY := $(call key,flow/$(DESIGN)/clock.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(PLACE_KEY))
+CTS_KEY := $(call key,flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/read_skew.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(PLACE_KEY))
 GRT_KEY := $(call key,flow/$(DESIGN)/route.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(CTS_KEY))
 ROUTE_KEY := $(call key,flow/$(DESIGN)/detail_route.tcl $(SETUP) $(LIBRARY),$(GRT_KEY))
 ECO_ROUNDS := func:slow,fast:design capture:fast:hold func:fast:hold shift:fast:hold func:typ:hold func:slow:setup,hold \
@@ -143,7 +143,8 @@ $(STAMPS)/check.$(CHECK_KEY): | $(STAMPS)/place.$(PLACE_KEY)
 $(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
 	rm -f $(STAMPS)/cts.* $(BUILD_DIR)/4_*.odb $(REPORTS)/4_*
 	$(call session,4_1_tree,,flow/$(DESIGN)/clock.tcl)
-	$(call session,4_2_setup,STAGE_IN=4_1_tree STAGE_OUT=4_2_setup MODE=func CORNER=slow CHECKS=setup,flow/lib/repair.tcl)
+	$(call session,4_1_read,,flow/$(DESIGN)/read_skew.tcl)
+	$(call session,4_2_setup,STAGE_IN=4_1_read STAGE_OUT=4_2_setup MODE=func CORNER=slow CHECKS=setup,flow/lib/repair.tcl)
 	$(call session,4_3_capture,STAGE_IN=4_2_setup STAGE_OUT=4_3_capture MODE=capture CORNER=slow CHECKS=setup,flow/lib/repair.tcl)
 	$(call session,4_4_hold,STAGE_IN=4_3_capture STAGE_OUT=4_4_hold MODE=func CORNER=fast CHECKS=hold,flow/lib/repair.tcl)
 	$(call session,4_5_shift,STAGE_IN=4_4_hold STAGE_OUT=4_5_shift MODE=shift CORNER=fast CHECKS=hold,flow/lib/repair.tcl)

@@ -17,7 +17,7 @@ set wake_box [lindex [[$block findRegion wake_group] getBoundaries] 0]
 set core_centre [list [expr {[$wake_box xMin] - [dbu 12]}] [expr {([$wake_box yMin] + [$wake_box yMax]) / 2}]]
 set core_sinks [clock_sinks [$block findInst u_controller_a.u_switch.u_cell]]
 set root_cells [move_cluster [concat [instances_named u_controller_a.*] \
-  [instances_named {u_gate_core_ao.* u_gate_core_data.* u_gate_core_regs.* u_gate_core_frame.*}]] $core_centre]
+  [instances_named {u_gate_core_ao.* u_gate_core_data.* u_gate_core_regs.* u_gate_core_frame.* u_gate_core_serial.*}]] $core_centre]
 
 set pad_box [[$block findInst u_pad_rx_clk] getBBox]
 set rx_spot [list [expr {[[$block getCoreArea] xMin] + [dbu 2]}] [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]]
@@ -230,7 +230,7 @@ puts "$spread_buffers leaf buffers added beside spread sinks"
 # roots
 # The switch and the rx_clk pad sit beside the cells they feed, so the buffers that the tree builder put
 # after them only add delay. The root gates are weak and get a strong buffer each.
-# The switch of controller A drives the three core gates and the up_clk mux, which the strong buffer reaches
+# The switch of controller A drives the core gates and the up_clk mux, which the strong buffer reaches
 # with a sharper edge than the mux alone.
 # The builder no longer takes the trunk's sg13g2_buf_16 for a clock buffer, and put two more levels between
 # the trunk and controller A, 0.3 ns on every clk_core sink at the slow corner (run r23).
@@ -239,7 +239,8 @@ remove_tree_buffers [$block findInst u_controller_a.u_switch.u_cell] X
 # (named outside the controller, whose cells the test-mode constraints address by pattern)
 buffer_clock_output [$block findInst u_controller_a.u_switch.u_cell] X sg13g2_buf_16 controller_a_drive
 remove_tree_buffers [$block findInst u_pad_rx_clk] p2c
-foreach gate {u_gate_core_ao.u_cell u_gate_core_data.u_cell u_gate_core_regs.u_cell u_gate_core_frame.u_cell u_gate_rx_ao.u_cell} {
+foreach gate {u_gate_core_ao.u_cell u_gate_core_data.u_cell u_gate_core_regs.u_cell u_gate_core_frame.u_cell u_gate_core_serial.u_cell
+  u_gate_rx_ao.u_cell} {
   buffer_clock_output [$block findInst $gate] GCLK $clock_drive_buffer
 }
 # A lane gate drove the top level of its own tree directly, 1.27 ns at the slow corner (run r23).
@@ -355,6 +356,7 @@ puts [format "core_ao: %d delay cells, %d sinks at %.3f to %.3f ns, latest clk_c
 
 # skew
 balance_clock clk_core [$block findInst u_controller_a.u_switch.u_cell] X $clock_skew_window up_clk u_up_clk_mux.u_cell
+
 balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window
 # The sck tree stays short, since spi_miso leaves on the falling edge with 10 ns for the tree, the register
 # and the pad into 5 pF.
