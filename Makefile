@@ -84,15 +84,24 @@ define session
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(or $(4),$(BUILD_DIR))/reports/$(1).time
 endef
 
-# a timing report of each mode, side by side with two threads each: stage, parasitics, build folder
+# A timing report of each mode at each corner, side by side with two threads each, setup at the slow corner and
+# hold at the fast one: stage, parasitics, build folder. One corner a session, because with both loaded a divided
+# clock's latency mixes them.
+TIMING_CORNERS := slow fast
 define mode_timing
-	@status=0; \
+	@status=0; running=0; \
 	for mode in $(MODES); do \
-	  BUILD_DIR=$(or $(3),$(BUILD_DIR)) STAGE=$(1) MODE=$$mode THREADS=2 CLOCKS_PROPAGATED=1 PARASITICS=$(2) \
-	    openroad -no_init -exit flow/lib/timing.tcl > $(or $(3),$(BUILD_DIR))/$(1)_$$mode.log 2>&1 & \
+	  for corner in $(TIMING_CORNERS); do \
+	    BUILD_DIR=$(or $(3),$(BUILD_DIR)) STAGE=$(1) MODE=$$mode CORNER=$$corner THREADS=2 CLOCKS_PROPAGATED=1 PARASITICS=$(2) \
+	      openroad -no_init -exit flow/lib/timing.tcl > $(or $(3),$(BUILD_DIR))/$(1)_$${mode}_$$corner.log 2>&1 & \
+	    running=$$((running + 1)); \
+	    if [ $$running -ge 6 ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	  done; \
 	done; \
-	for job in $(MODES); do wait -n || status=1; done; \
-	for mode in $(MODES); do tail -3 $(or $(3),$(BUILD_DIR))/$(1)_$$mode.log | grep -E "^$(1)|ERROR" ; done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+	for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
+	  tail -3 $(or $(3),$(BUILD_DIR))/$(1)_$${mode}_$$corner.log | grep -E "^$(1)|ERROR"; \
+	done; done; \
 	exit $$status
 endef
 
@@ -113,20 +122,27 @@ $(STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(STAMPS)/synth.$(SYNTH_KEY)
 	@grep -E "^cell area|^channel" $(BUILD_DIR)/2_floorplan.log
 	touch $@
 
-# placement, then one timing session a mode, two threads each
+# placement, then one timing session a mode and corner, two threads each
 $(STAMPS)/place.$(PLACE_KEY): | $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 	rm -f $(STAMPS)/place.* $(BUILD_DIR)/3_place.odb $(REPORTS)/3_place_*
 	@start=$$(date +%s); \
 	openroad -no_init -exit flow/$(DESIGN)/place.tcl > $(BUILD_DIR)/3_place.log 2>&1 || { tail -30 $(BUILD_DIR)/3_place.log; exit 1; }; \
 	echo "place $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/3_place.time
 	$(PYTHON_EXE) flow/lib/layout_image.py $(BUILD_DIR)/3_place.boxes $(REPORTS)/3_place.png 1000
-	@start=$$(date +%s); status=0; \
+	@start=$$(date +%s); status=0; running=0; \
 	for mode in $(MODES); do \
-	  STAGE=3_place MODE=$$mode THREADS=2 openroad -no_init -exit flow/lib/timing.tcl > $(BUILD_DIR)/3_place_$$mode.log 2>&1 & \
+	  for corner in $(TIMING_CORNERS); do \
+	    STAGE=3_place MODE=$$mode CORNER=$$corner THREADS=2 openroad -no_init -exit flow/lib/timing.tcl \
+	      > $(BUILD_DIR)/3_place_$${mode}_$$corner.log 2>&1 & \
+	    running=$$((running + 1)); \
+	    if [ $$running -ge 6 ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	  done; \
 	done; \
-	for job in $(MODES); do wait -n || status=1; done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 	echo "timing $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/3_place_timing.time; \
-	for mode in $(MODES); do tail -3 $(BUILD_DIR)/3_place_$$mode.log | grep -E "^3_place|ERROR" ; done; \
+	for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
+	  tail -3 $(BUILD_DIR)/3_place_$${mode}_$$corner.log | grep -E "^3_place|ERROR"; \
+	done; done; \
 	exit $$status
 	touch $@
 

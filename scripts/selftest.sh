@@ -70,7 +70,7 @@ if [ -f "$good" ]; then
         failed=$((failed + 1))
     else
         expect_failure check_constrained_spare_flop "^func: spare flops off their tie nets, checked as registers: spare_g00_flop_0$" \
-            env BUILD_DIR=$work/unclocked_place STAGE=3_place MODE=func THREADS=2 openroad -no_init -exit flow/lib/timing.tcl
+            env BUILD_DIR=$work/unclocked_place STAGE=3_place MODE=func CORNER=slow THREADS=2 openroad -no_init -exit flow/lib/timing.tcl
     fi
 else
     echo "FAIL  check_constrained_spare_flop: no placed database at $good"

@@ -129,8 +129,20 @@ def global_route_figures():
     return setup, hold, "func", "slow+fast", "5_1_grt.log"
 
 
-# The mode sessions print setup on their summary line and hold in their report only.
+# Each mode and corner has a timing session of its own, setup at the slow corner and hold at the fast one, with
+# the figure on its summary line. Older folders have one session a mode, with setup on its summary line and hold
+# in its report only.
 def mode_figures(stage):
+    slow = read_log(f"{stage}_func_slow.log")
+    fast = read_log(f"{stage}_func_fast.log")
+    if slow is not None or fast is not None:
+        setup = next((re.match(rf"{stage} func slow setup WNS (\S+) ns", line) for line in slow or []
+                      if line.startswith(f"{stage} func slow setup WNS")), None)
+        hold = next((re.match(rf"{stage} func fast hold WNS (\S+) ns", line) for line in fast or []
+                     if line.startswith(f"{stage} func fast hold WNS")), None)
+        if setup is None or hold is None:
+            raise DigestError(f"{stage}_func_slow.log or {stage}_func_fast.log: no WNS summary")
+        return setup.group(1), hold.group(1), "func", "slow/fast", f"{stage}_func_*.log"
     lines = read_log(f"{stage}_func.log")
     report = read_log(os.path.join("reports", f"{stage}_func.rpt"))
     if lines is None or report is None:
