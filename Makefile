@@ -323,6 +323,12 @@ SIGNOFF_RUN ?= build/signoff/$(DESIGN)_make
 eco-correlation:
 	scripts/eco_correlation.sh $(SIGNOFF_RUN)
 
+# The final stage's own timing reports against sign-off's slack items, at the worst endpoint of every mode and
+# corner, within 20 ps
+.PHONY: stage-agreement
+stage-agreement:
+	$(PYTHON_EXE) scripts/stage_agreement.py $(SIGNOFF_RUN)/report.json $(REPORTS)
+
 # failing endpoints by class, with the worst path of each, at the placement and clock stages
 .PHONY: timing-classes
 timing-classes: cts

@@ -514,6 +514,15 @@ else
     echo "NOTE  eco_correlation: no sign-off table at $table, so its self-test is left to make signoff"
 fi
 
+# stage agreement on doctored sign-off reports and stage summaries, each case with the pairs that must fail
+if ${PYTHON_EXE:-python3} scripts/stage_agreement.py --self-test > "$work/stage_agreement.log" 2>&1; then
+    echo "PASS  stage_agreement: $(tail -1 "$work/stage_agreement.log")"
+    passed=$((passed + 1))
+else
+    echo "FAIL  stage_agreement: $(tail -1 "$work/stage_agreement.log"), see $work/stage_agreement.log"
+    failed=$((failed + 1))
+fi
+
 # The scan and power checks simulate the whole netlist, which takes about 40 minutes together, so the
 # test command leaves their self-tests to make own-checks (SELFTEST_SIMULATIONS=1).
 if [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
