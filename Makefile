@@ -362,6 +362,11 @@ fill-bound:
 test:
 	scripts/ci_test.sh
 
+# formal proof that up_data changes only on the core edges on which up_clk rises (formal/uplink.sby)
+.PHONY: uplink-proof
+uplink-proof:
+	scripts/uplink_proof.sh
+
 # The project's own checks of the targets that sign-off does not measure, each on the newest database of the
 # build folder. own-checks runs all four and fails if any fails.
 OWN_CHECKS := check-utilization check-spares check-clocks check-routing-layers check-scan check-power check-controllers \
