@@ -197,6 +197,16 @@ if rtl_fault stopped_clock kasos_efc.sv "up_divider <= ~up_divider;" "up_divider
     bench bench_stopped_clock "up_clk_out stopped" "$work/rtl_stopped_clock" tests/cases +test=training
 fi
 
+# uplink proof on a serializer clock gate with its enable inverted, and on one held open
+if rtl_fault serial_gate_inverted kasos_efc.sv "\.enable(~up_divider)," ".enable(up_divider),"; then
+    expect_failure uplink_proof_inverted "^FAIL  uplink_proof.data_on_divider_rise .* fails at step" \
+        env UPLINK_RTL=$work/rtl_serial_gate_inverted UPLINK_BUILD=$work/uplink_proof_inverted scripts/uplink_proof.sh
+fi
+if rtl_fault serial_gate_open kasos_efc.sv "\.enable(~up_divider)," ".enable(1'b1),"; then
+    expect_failure uplink_proof_open "^FAIL  uplink_proof.data_on_divider_rise .* fails at step" \
+        env UPLINK_RTL=$work/rtl_serial_gate_open UPLINK_BUILD=$work/uplink_proof_open scripts/uplink_proof.sh
+fi
+
 # The latency trial and the wake-up sweep at both speed grades, the grade's runs pooled over passes as in
 # design_160.json. Each fault is a deliberate test bug.
 late_passes="+test=latency,latency,latency,latency +rx_phase_ns=2.44,5.56,8.68,11.8"
