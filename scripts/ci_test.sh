@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The test command: the function checks (lock, design, bench, coverage and mutants at 120.24 MHz; lock, design and
 # bench at 160.32 MHz), the flow through placement, the early sign-off run of each grade on the one placed database,
-# and the project's own checks. Every step runs; the run fails if any step fails.
+# the uplink proof and the project's own checks. Every step runs; the run fails if any step fails.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,6 +33,7 @@ step signoff_early signoff run signoff/kasos_efc.toml --early build/kasos_efc/3_
 step signoff_early_160 signoff run signoff/kasos_efc_160.toml --early build/kasos_efc/3_place.odb -j 8 --out build/signoff/ci_early_160
 step controllers scripts/check_controllers.sh
 step reset_x scripts/check_reset_x.sh
+step uplink_proof make --no-print-directory uplink-proof
 step cases scripts/gen_cases.sh
 step selftest env SELFTEST_SIMULATIONS=0 scripts/selftest.sh
 
