@@ -1,9 +1,12 @@
 [tasks]
 prove
+induction
 cover
 
 [options]
 prove: mode prove
+induction: mode prove
+induction: depth 8
 cover: mode cover
 cover: depth 40
 multiclock on
@@ -11,6 +14,7 @@ timeout 60
 
 [engines]
 prove: abc pdr
+induction: smtbmc yices
 cover: smtbmc yices
 
 [script]
@@ -23,6 +27,10 @@ select -assert-count 8 kasos_efc/u_controller_a kasos_efc/u_gate_core_ao kasos_e
 # away. The property bounds when up_data may change, never what it takes, so free inputs cover every builder.
 select -assert-count 1 kasos_efc/u_event_builder
 cutpoint kasos_efc/u_event_builder
+
+# The chip's own assertion looks back one core edge, and with the clocks free between edges no depth makes it
+# k-inductive, so it is left to abc pdr. The induction run proves the harness's checks alone.
+induction: chformal -remove kasos_efc
 
 # internal nets for the checks
 expose kasos_efc/core_root_clock kasos_efc/up_divider kasos_efc/up_data_c2p

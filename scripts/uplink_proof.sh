@@ -27,17 +27,18 @@ cp formal/* "$build/tree/formal/"
 cp "$rtl"/*.sv "$build/tree/rtl/"
 
 start=$(date +%s)
-( cd "$build/tree" && timeout 300 sby -f -j 2 --prefix ../uplink formal/uplink.sby ) > "$build/sby.log" 2>&1
+( cd "$build/tree" && timeout 300 sby -f -j 3 --prefix ../uplink formal/uplink.sby ) > "$build/sby.log" 2>&1
 seconds=$(( $(date +%s) - start ))
 
 # every task must end in PASS: FAIL, UNKNOWN, TIMEOUT, ERROR or no status at all fail the check
 status=0
-for task in prove cover; do
+for task in prove induction cover; do
     log=$build/uplink_$task/logfile.txt
     result=$(awk '{ print $1 }' "$build/uplink_$task/status" 2> /dev/null)
     if [ "$result" = PASS ]; then
         case $task in
             prove) echo "PASS  prove: every assertion holds for all time (abc pdr)" ;;
+            induction) echo "PASS  induction: the harness's assertions hold by k-induction (smtbmc yices, depth 8)" ;;
             cover) echo "PASS  cover: $(sed -n 's/.*summary: *reached cover statement \([^ ]*\) .* step \([0-9]*\)$/\1 at step \2/p' "$log" | head -1)" ;;
         esac
     else
