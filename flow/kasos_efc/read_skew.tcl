@@ -12,12 +12,25 @@ read_mode_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# earliest and latest clk_core sinks, the bounds of every change
+set core_first 1e9
+set core_last -1e9
+foreach sink [clock_sink_pins] {
+  if {"clk_core" in [lmap item [get_property $sink clocks] { get_name $item }]} {
+    set core_first [expr {min($core_first, [clock_arrival $sink])}]
+    set core_last [expr {max($core_last, [clock_arrival $sink])}]
+  }
+}
+
 # SRAM clock stages
 # The tree builder clusters the SRAM clock pins apart from the registers, and one sg13g2_buf_4 leaf drove the
-# spread buffers of several SRAMs along the column, 0.48 ns at the slow corner, which put lane 0's B_CLK among
-# the latest sinks with no room behind it for its registers. A buffer on a B_CLK path whose stage takes longer
-# than sram_clock_stage is made stronger. The tree's shape, and so its common path, stays as it is.
+# spread buffers of several SRAMs along the column at the end of a long wire, 0.48 ns from the buffer before it
+# at the slow corner, which put lane 0's B_CLK among the latest sinks with no room behind it for its registers. A buffer on a B_CLK path whose stage takes longer
+# than sram_clock_stage is made stronger, as long as no B_CLK it drives comes before the earliest clk_core sink.
+# The tree's shape, and so its common path, stays as it is.
+set sram_clock_stage 0.15
 set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set strobes [lmap sram [instances_of $sram_master] { get_pins [$sram getName]/B_CLK }]
 set resized 0
 foreach sram [instances_of $sram_master] {
   set iterm [$sram findITerm B_CLK]
@@ -29,7 +42,15 @@ foreach sram [instances_of $sram_master] {
     while {[dict exists $stronger [[$buffer getMaster] getName]]} {
       set stage [expr {[clock_arrival [get_pins [$buffer getName]/X]] - [clock_arrival [get_pins [$buffer getName]/A]]}]
       if {$stage <= $sram_clock_stage} break
-      $buffer swapMaster [[ord::get_db] findMaster [dict get $stronger [[$buffer getMaster] getName]]]
+      # a swap drops the estimated parasitics of the cell's nets, so they are estimated again
+      set master [$buffer getMaster]
+      $buffer swapMaster [[ord::get_db] findMaster [dict get $stronger [$master getName]]]
+      estimate_parasitics -placement
+      if {[tcl::mathfunc::min {*}[lmap strobe $strobes { clock_arrival $strobe }]] < $core_first} {
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        break
+      }
       incr resized
     }
     set iterm [$buffer findITerm A]
@@ -37,19 +58,14 @@ foreach sram [instances_of $sram_master] {
 }
 puts "$resized clock buffers on the B_CLK paths made stronger"
 
-# latest clk_core sink, the bound of every move
-set core_last -1e9
-foreach sink [clock_sink_pins] {
-  if {"clk_core" in [lmap item [get_property $sink clocks] { get_name $item }]} {
-    set core_last [expr {max($core_last, [clock_arrival $sink])}]
-  }
-}
 
 # SRAM read
 # B_DOUT settles late in the cycle after B_CLK, and the tree clocked each band's read_data registers ahead of
 # its B_CLK once derates and pessimism were counted (run r32), so the registers' leaves are moved later until the
 # band's reads reach sram_read_slack, which puts B_CLK 0.1 to 0.3 ns ahead of the registers. B_CLK is left where
 # it is, since a higher tap would widen the skew window and shorten the common path.
+set sram_read_slack 0.4
+set sram_read_overshoot 0.1
 proc read_slack {strobe pins} {
   return [get_property [lindex [find_timing_paths -path_delay max -from $strobe -to $pins -group_path_count 1] 0] slack]
 }
@@ -77,11 +93,13 @@ foreach sram [instances_of $sram_master] {
     for {set step 0} {$step < 12} {incr step} {
       set need [expr {$sram_read_slack - [read_slack $strobe $data_pins]}]
       set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins { clock_arrival $pin }]]
-      set room [expr {$core_last + $sram_read_overshoot - 0.12 - $latest}]
+      set room [expr {$core_last + $sram_read_overshoot - $latest}]
       if {$need <= 0} break
+      # a delay cell leaves room for the buffer that follows it
       set chosen ""
       foreach {cell delay} $clock_delay_cells {
-        if {$delay <= min($need + 0.05, $room)} {
+        set reserve [expr {[string match *dlygate* $cell] ? 0.12 : 0.0}]
+        if {$delay <= min($need + 0.05, $room - $reserve)} {
           set chosen $cell
           break
         }
