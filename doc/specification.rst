@@ -19,7 +19,7 @@ Data flow
 
    lane_in[9:0]  -> lane_receiver (rx_clk) -> queue SRAM port A
    queue SRAM port B (clk_core) -> fragment_reader x10 -> merge_node x9 -> framer
-   framer -> uplink_serializer (up_clk) -> up_data[7:0]
+   framer -> uplink_serializer (clk_core) -> up_data[7:0]
    cmd[1:0] (clk_bc) -> command_receiver -> command_fifo -> event_table (clk_core)
    spi_* (sck) -> spi_port -> register_file (clk_core)
 
@@ -60,7 +60,7 @@ Data flow
      - 1
      - Holds the queues, readers, tree, event table and framer.
    * - ``uplink_serializer``
-     - up_clk
+     - clk_core
      - 1
      - Eight 32-bit shift registers, one bit a lane each ``up_clk`` cycle.
    * - ``command_receiver``, ``command_fifo``
@@ -224,21 +224,32 @@ close, 16 bits a cycle. In the merge tree a word keeps only the 19 bits
 that reach the frame (marker, mismatch, missing and the 16-bit strip
 address); the other bits of the 32-bit queue word are dropped at the
 reader. The frame is handed to the serializer 32 core
-cycles after the close, at an ``up_clk`` rising edge, so the CRC and the
-hand-over fit well within the slot. The serializer writes the frame (all low in a held slot, the constant
-idle frame when nothing is pending) into a 256-bit frame register once a
-slot, behind its own gate on ``clk_core``, on the core edge that is also
-the slot's ``up_clk`` edge. Only the output registers and the bit index
-then take data across to ``up_clk``, so the hold delay that the later
-``up_clk`` tree needs sits on 13 endpoints rather than 256. A 5-bit bit index, set to 1 at every frame
-write, selects through eight 32-to-1 multiplexers the bit that each
-output register sends, and on the write edge itself the output register
-takes bit 31 straight from the frame being written. Lane *j* sends its 32
-bits most significant first, one bit each ``up_clk`` cycle, so one frame
-takes exactly 32 ``up_clk`` cycles and the uplink carries
-8 x 60.12 = 481 Mb/s. Because the bit index restarts at every frame
-write, it is in step with the slot after ``rst_n``, after the uplink hold
-and after every frame.
+cycles after the close, on a core edge on which ``up_clk`` rises, so the
+CRC and the hand-over fit well within the slot. The serializer writes the
+frame (all low in a held slot, the constant idle frame when nothing is
+pending) into a 256-bit frame register once a slot, behind the
+``core_frame`` gate, on the core edge that is also the slot's first bit
+edge. A 5-bit bit index, set to 1 at every frame write, selects through
+eight 32-to-1 multiplexers the bit that each output register sends, and
+on the write edge itself the output register takes bit 31 straight from
+the frame being written. Lane *j* sends its 32 bits most significant
+first, one bit each ``up_clk`` cycle, so one frame takes exactly 32
+``up_clk`` cycles and the uplink carries 8 x 60.12 = 481 Mb/s. Because the
+bit index restarts at every frame write, it is in step with the slot after
+``rst_n``, after the uplink hold and after every frame.
+
+The bit index and the eight output registers are clocked by
+``core_serial``, a branch of ``clk_core`` behind a clock gate whose enable
+is the inverted ``up_clk`` divider (Root gates). The gate passes exactly
+the core edges on which ``up_clk`` rises, so the registers change where
+they would on ``up_clk`` and the ports see the same bits on the same
+``up_clk_out`` edges. In test mode it passes every pulse, as the
+``up_clk`` bypass does. Every path into the output registers is a
+``clk_core`` path of one core period within the core tree, and no data
+crosses into ``up_clk``, which only forwards the clock to ``up_clk_out``.
+An assertion in the RTL checks in simulation that ``up_data`` changes only
+on core edges on which ``up_clk`` rises, and ``make uplink-proof`` proves
+the same property formally.
 
 A frame holds at most 14 clusters, so the uplink carries at most 14
 clusters every 64 core cycles, 26.3 million clusters a second. An event
@@ -299,7 +310,7 @@ Clocks and modes
    * - ``clk_core``
      - pad ``clk_core``, controller A
      - 8.3167
-     - readers, merge tree, event table, framer, register file
+     - readers, merge tree, event table, framer, register file, uplink serializer
    * - ``rx_clk``
      - pad ``rx_clk``, controller B
      - 12.475
@@ -307,7 +318,7 @@ Clocks and modes
    * - ``up_clk``
      - divide-by-2 register after controller A
      - 16.6334
-     - uplink serializer
+     - none, forwarded to ``up_clk_out``
    * - ``up_clk_out``
      - output port ``up_clk_out``
      - 16.6334
@@ -325,9 +336,13 @@ Clocks and modes
      - 40
      - every register in shift, clk_bc and sck registers in capture
 
-Every crossing is asynchronous except clk_core to up_clk, which is
-synchronous 2:1. The divider resets to 1 with the frame slot counter, so
-``up_clk`` rises at the core edges after which the slot counter is even.
+Every crossing between these clocks is asynchronous. ``up_clk`` has no
+register sinks. The divider, on ``core_ao``, drives only ``up_clk_out``
+through the clock mux ``u_up_clk_mux``, whose test-mode input bypasses
+it, and the serializer takes ``clk_core`` through the ``core_serial``
+gate. The divider resets to 1 with the frame slot counter, so ``up_clk``
+rises at the core edges after which the slot counter is even, and
+``core_serial`` passes exactly those edges.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +423,13 @@ wake-up group, the lane start detectors and the uplink output run.
        SRAM *i* write clock
      - lane *i* is in a packet or has a write pending
    * - ``core_frame``
-     - the uplink serializer's 256-bit frame register
+     - the uplink serializer's 256-bit frame register and ``held``
      - the edge of each slot on which the frame is handed over, and reset
+   * - ``core_serial``
+     - the serializer's bit index, its eight output registers and its
+       reset synchronizer
+     - the core cycle before each rising edge of ``up_clk`` (the divider
+       low)
 
 The wake-up group holds 54 registers: the core reset synchronizer (2),
 the ``up_clk`` divider (1), the command FIFO's read pointer and its
@@ -470,7 +490,8 @@ These rules make the gating safe:
 Each gate is a ``clock_gate`` (``sg13g2_slgcp_1``) whose test enable is
 ``test_mode``, so every gate is open in test mode. The enables come
 straight from registers, except that of ``core_regs``, which also takes
-the request edge.
+the request edge, and that of ``core_serial``, which is the divider
+through an inverter.
 
 Resets
 ~~~~~~
@@ -481,21 +502,60 @@ that the tester controls every reset directly. The soft resets of the
 lanes and the command deframer and the uplink hold are bits of the
 register file. The uplink hold acts at frame boundaries through the
 framer, which then hands over an all-low slot, so the serializer is reset
-by ``rst_n`` alone and is never cut inside a frame. What each reset alone does is given in the interface
-manual. The lane soft reset enters the rx domain through the lane's own
-reset synchronizer, together with ``rst_n``, so a lane is released on its
-own clock.
+by ``rst_n`` alone and is never cut inside a frame. Its bit index and
+output registers are released by their own synchronizer
+(``u_reset_serial``) on ``core_serial``, and its frame register and
+``held`` by the core reset. What each reset alone does is given in the
+interface manual.
+
+The lane soft reset enters the rx domain through the lane's own reset
+synchronizer, together with ``rst_n``, so a lane is released on its own
+clock. The synchronizer's request is ``rst_n`` AND (``test_mode`` OR NOT
+``LANE_RESET``), so in test mode only ``rst_n`` resets a lane. On the core
+side ``LANE_RESET`` is a synchronous clear of the queue's read side
+(``lane_queue``) and of the reader (``fragment_reader``). No lane soft
+reset therefore joins the asynchronous ``clk_core`` reset net, and bits of
+``LANE_RESET`` shifted through the chains cannot reset core-side scan
+flops (DR-41). The reset tree planned for release 3.0, a buffer tree on
+the net after the test-mode mux of the core reset synchronizer, joins no
+logic to that net, and its script checks that.
 
 Scan
 ----
 
 There are four chains, ``scan_in[3:0]`` to ``scan_out[3:0]``, stitched by
 location and grouped by clock. Chain 0 starts with the rx_clk registers,
-chain 3 with the up_clk, clk_bc and sck registers, and clk_core segments
+chain 3 with the clk_bc and sck registers, and clk_core segments
 fill every chain to within 10% of a quarter of the scan flops. A lockup
 latch sits at each change of clock. No chain ends on a synchronizer's
 first stage. The scan ports stand in the RTL, with the outputs tied low,
 and the flow replaces every flop but the controllers' with a scan flop.
+
+``up_clk`` has no segment, because no register is on it. The serializer's
+registers are ``clk_core`` flops and join the ``clk_core`` segments, and
+the scan stage stops if a flop is found on ``up_clk``. At placement the
+tree's 7,009 scan flops are 1,420 on rx_clk, 5,486 on clk_core, 37 on
+clk_bc and 66 on sck, in these chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Chain
+     - Segments in order (flops)
+     - Flops
+   * - 0
+     - rx_clk 1,420, clk_core 332
+     - 1,752
+   * - 1
+     - clk_core 1,752
+     - 1,752
+   * - 2
+     - clk_core 1,752
+     - 1,752
+   * - 3
+     - clk_bc 37, sck 66, clk_core 1,650
+     - 1,753
 
 Size
 ----
@@ -630,11 +690,26 @@ the specification's 120.24 MHz (level ``kasos_efc``) and ``clk_core`` at
 uplink bandwidth. Its function is release 2.2's. The grade changes only
 ``clk_core`` and the clocks derived from it. The constraints take it as
 one setting, ``GRADE`` (120 or 160), which gives the periods of
-``clk_core`` and ``up_clk`` and their setup uncertainties of 3%, and the
-flow builds a grade into a build folder of its own (``make GRADE=160``,
-``build/kasos_efc_160``). Until the grade's closure the flow builds at
-120.24 MHz by default. Timing at the grade is in Timing targets and in
-the design results (Release 3.0 in progress).
+``clk_core`` and ``up_clk`` and their setup uncertainties of 3%. The flow
+builds one database with the 160.32 MHz constraints, by default into
+``build/kasos_efc``, and both levels sign off that database, level
+``kasos_efc`` timing it with the 120.24 MHz constraints. ``make
+GRADE=120`` builds a database for 120.24 MHz alone into
+``build/kasos_efc_120`` for trials, and no release is built from it.
+Timing at the grade is in Timing targets and in the design results
+(Release 3.0 in progress).
+
+Release 3.0 also moves the serializer's bit index and output registers
+from ``up_clk`` to ``core_serial``, a gated branch of ``clk_core``
+(commit 90384a2, Frames). They change on the same core edges as before,
+and the testbenches of both levels pass unchanged. The frame register no
+longer crosses into ``up_clk``, so the crossing's hold delay, which run
+r32 found on the path that the frame bits share with the bit counter, and
+the mode difference of ``up_clk``'s latency (DR-35) no longer reach the
+output registers. This is the fourth RTL change after the freeze, and its
+reason is DR-35 with the uplink classes of run r32. The 2:1 relation moves
+to the ``up_data`` ports, which carry a multicycle in func (Timing
+exceptions, DR-39).
 
 Floorplan
 ---------
@@ -1039,6 +1114,12 @@ lower idle power, so release 2.0 aims at 2.5 mW in idle, which holds the
 0.44 mW, controllers 0.30 mW, ``core_ao`` 0.18 mW and the root gates
 0.17 mW.
 
+These figures belong to the serializer on ``up_clk``. In release 3.0 the
+``up_clk`` tree drives only the ``up_clk_out`` pad, and the bit index and
+output registers, which run in idle as before, hang on the ``clk_core``
+tree behind ``core_serial``. The idle power of that structure has not been
+measured yet.
+
 Power grid
 ----------
 
@@ -1095,8 +1176,12 @@ Inputs are driven by ``sg13g2_buf_4`` and outputs see a 5 pF board load.
 The lane interface is source-synchronous. With the capture registers 1.5
 to 3.5 ns behind the ``rx_clk`` pin, hold repair puts 2.0 to 2.6 ns of
 delay cells on each lane input at the slow corner, and setup keeps over
-4 ns. ``up_clk_out`` is forwarded in phase with ``up_clk``, and the 1.0 ns
-output hold is met with delay on the ``up_data`` paths.
+4 ns. ``up_clk_out`` is ``up_clk`` forwarded from the clock mux, and
+``up_data`` leaves from output registers on ``clk_core`` leaves. These
+are earlier against the forwarded clock than the ``up_clk`` leaves that
+launched ``up_data`` up to release 2.2, so the 1.0 ns output hold at the
+fast corner is a target of its own (Timing targets), to be met with delay
+on the ``up_data`` paths.
 
 Timing targets
 --------------
@@ -1111,6 +1196,8 @@ Timing targets
      - met, with 3% of each period as uncertainty and 5% derates
    * - Hold, all modes, slow and fast corners
      - met, with 50 ps uncertainty
+   * - Hold at the ``up_data`` ports, fast corner
+     - met against ``up_clk_out`` at its pin, with the output delays of Interfaces
    * - Insertion delay from the pad, clk_core and rx_clk
      - at most 3.5 ns, SRAM clock pins included
    * - Skew
@@ -1194,19 +1281,19 @@ Timing exceptions
 Each mode has its own constraint file (``constraints/func.sdc``,
 ``shift.sdc`` and ``capture.sdc``), which reads the pad clocks from
 ``clocks.tcl`` and the board and derates from ``environment.tcl``.
-``clocks.tcl`` takes the speed grade (``GRADE``, 120 by default), which sets
+``clocks.tcl`` takes the speed grade (``GRADE``, 160 by default), which sets
 the period of ``clk_core`` and the setup uncertainties of ``clk_core`` and
 ``up_clk``, so every bound of one core period below follows the grade. The
-exceptions are of four kinds: case analysis on the test controls, arcs
+exceptions are of five kinds: case analysis on the test controls, arcs
 disabled at the clock muxes in test mode, bounds on the asynchronous and
-static ports (``rst_n``, ``scan_in``, ``scan_out``), and bounds on the
-crossings between unrelated clocks. A bound is a ``set_max_delay
--ignore_clock_latency`` of one period, for setup, and a ``set_false_path
--hold`` between the same points. No mode has a multicycle path, a
-``set_min_delay``, a setup false path or a clock group. Each exception
-starts or ends at a port, or runs between two lists of clocks with no clock
-in common, so none can reach a path from a register to a register of the
-same clock. The sign-off configuration gives the scheme of each crossing
+static ports (``rst_n``, ``scan_in``, ``scan_out``), bounds on the
+crossings between unrelated clocks, and in func one multicycle path on
+``up_data``. A bound is a ``set_max_delay -ignore_clock_latency`` of one
+period, for setup, and a ``set_false_path -hold`` between the same points.
+No mode has another multicycle path, a ``set_min_delay``, a setup false
+path or a clock group. Each exception starts or ends at a port, or runs
+between two lists of clocks with no clock in common, so none can reach a
+path from a register to a register of the same clock. The sign-off configuration gives the scheme of each crossing
 (``[[crossing]]``: synchronizer, reset, qualified or static) and the
 test-mode port budgets (``[[timing.port]]``, ``[[timing.clock]]``).
 
@@ -1216,7 +1303,12 @@ in one OpenROAD run for each mode at the slow corner. The tree's netlist
 has two scan flops more than that of r20, release 1.1's ``CLEAR_ON_READ``
 register and ``u_uplink_serializer.held`` (7,009 against 7,007), which add
 two SCD and two SCE pins and two ``clk_core`` endpoints and no exception.
-The counts were not measured again. Parasitics are not
+In r20 the serializer's bit index, output registers and reset
+synchronizer were on ``up_clk``, which had a bound of its own from
+``rst_n`` and stood in the clock lists of the crossing bounds. On the tree
+those registers are on ``clk_core``, so their endpoints fall under the
+``clk_core`` bounds, and the multicycle on ``up_data`` is new. The counts
+were not measured again. Parasitics are not
 read, since delays do not change which paths exist. The script reads
 ``6_final.odb`` from the build folder, for example:
 
@@ -1265,29 +1357,41 @@ Functional mode
      - 12 each
      - scan_in is ignored while scan_en is low. The endpoints are the SCD pins of the four chain heads and the bond pad and antenna diode pins on the scan_in nets.
    * - Max delay, one period of the clock released
-     - from ``rst_n`` to clk_core, up_clk, rx_clk, clk_bc, sck
-     - 7, 2, 25, 2, 66
+     - from ``rst_n`` to clk_core, rx_clk, clk_bc, sck
+     - 7, 25, 2, 66
      - rst_n is asynchronous and each domain releases it through its reset synchronizer. The SPI port takes rst_n directly and ignores spi_sck while it is low.
    * - False hold
      - from ``rst_n``
      - 102
      - The same reset paths.
    * - Max delay 8.3167 ns, false hold
-     - from rx_clk, clk_bc, sck to clk_core, up_clk
+     - from rx_clk, clk_bc, sck to clk_core
      - 134 each
      - Write pointers and the SPI request toggle through synchronizers, and the FIFO entries and request words that they qualify.
    * - Max delay 8.3167 ns, false hold
-     - from clk_core, up_clk to rx_clk
+     - from clk_core to rx_clk
      - 276 each
      - Read pointers through synchronizers, lane soft resets through reset synchronizers, and the static chip offsets.
    * - Max delay 8.3167 ns, false hold
-     - from clk_core, up_clk, sck to clk_bc
+     - from clk_core, sck to clk_bc
      - 4 each
      - Deframer reset through a synchronizer.
    * - Max delay 8.3167 ns, false hold
-     - from clk_core, up_clk, clk_bc to sck
+     - from clk_core, clk_bc to sck
      - 84 each
      - Acknowledge toggle through a synchronizer, and the read data that it qualifies.
+   * - Multicycle, setup 2 and hold 1, counted at the launch clock
+     - from clk_core to ``up_data``
+     - not measured
+     - The output registers take a gated clk_core that passes only the core edges on which up_clk rises (asserted in the RTL and proved by ``make uplink-proof``), so each bit has two core periods to the far end's capture edge, and its hold is checked against the forwarded edge that launched it.
+
+In r20 the bound from ``rst_n`` into up_clk, two core periods, took 2
+more endpoints, the up_clk reset synchronizer. Without the multicycle
+the timer would take a launch of ``up_data`` on every core edge, and from
+an edge between two rises of ``up_clk_out`` only one core period remains
+to the next. Each port would then fail by about 2.0 ns at 160.32 MHz and
+0.04 ns at 120.24 MHz. ``capture.sdc`` needs no such exception, because there
+up_clk follows clk_core and every core edge launches.
 
 The first crossing also covers the first stages of the ten lane busy
 synchronizers (``u_busy_sync``), which the written reason does not name.
@@ -1379,36 +1483,36 @@ Capture
      - 4
      - scan_out is strobed only in shift, and here shows the last flop of its chain through a pad into the board load.
    * - Max delay, one period
-     - from ``rst_n`` to clk_core, up_clk, rx_clk, scan_clk
-     - 5,475, 15, 1,425, 103
+     - from ``rst_n`` to clk_core, rx_clk, scan_clk
+     - 5,475, 1,425, 103
      - rst_n bypasses the reset synchronizers and reaches every flop directly.
    * - False hold
      - from ``rst_n``
      - 7,018
      - Asynchronous reset from the tester.
    * - Max delay 8.3167 ns, false hold
-     - from rx_clk, scan_clk to clk_core, up_clk
+     - from rx_clk, scan_clk to clk_core
      - 5,627 each
      - Pointers and request toggle through synchronizers, and the words that they qualify.
    * - Max delay 8.3167 ns, false hold
-     - from clk_core, up_clk to rx_clk
+     - from clk_core to rx_clk
      - 250 each
      - Read pointers through synchronizers, and static chip offsets.
    * - Max delay 8.3167 ns, false hold
-     - from clk_core, up_clk to scan_clk
+     - from clk_core to scan_clk
      - 19 each
      - Deframer reset, SPI acknowledge toggle and read data.
 
-The serializer's frame register is clocked by ``core_frame``, a branch of
-clk_core, so ``rst_n`` reaches only 15 up_clk reset pins (bit index,
-output registers and the up_clk reset synchronizer). Its clk_core
-endpoints include the enable of the ``core_frame`` clock gate, which is
-also opened in reset. Here ``rst_n`` and ``scan_in`` take their input
-delay from scan_clk, so of the 5,627 endpoints of the first crossing only
-134 (132 data pins and 2 scan inputs) are reached from registers. The
-other 5,493 are the clk_core and up_clk reset pins, the ``core_frame``
-gate enable and three chain heads, under the bounds of ``rst_n`` and
-``scan_in``. The sign-off configuration adds that in capture no two
+In r20 ``rst_n`` reached 15 more reset pins on up_clk (bit index,
+output registers and the up_clk reset synchronizer), under a bound of
+their own. On the tree these are ``clk_core`` pins behind ``core_serial``.
+The clk_core endpoints include the enable of the ``core_frame`` clock
+gate, which is also opened in reset. Here ``rst_n`` and ``scan_in`` take
+their input delay from scan_clk, so of the 5,627 endpoints of the first
+crossing only 134 (132 data pins and 2 scan inputs) are reached from
+registers. The other 5,493 are the reset pins (those of clk_core and, in
+r20, of up_clk), the ``core_frame`` gate enable and three chain heads,
+under the bounds of ``rst_n`` and ``scan_in``. The sign-off configuration adds that in capture no two
 domains capture in the same window.
 
 In capture, up_clk follows clk_core through the divider bypass, so
@@ -1454,7 +1558,7 @@ or unconstrained. Every one is an ordinary setup and hold check.
      - 4,567
      - 5
      - 3,167
-   * - up_clk
+   * - up_clk (r20)
      - 42
      -
      - 29
@@ -1473,12 +1577,13 @@ or unconstrained. Every one is an ordinary setup and hold check.
 
 In shift, clk_core and rx_clk reach only the controllers' own registers.
 In capture, the reset pins are reached from ``rst_n`` instead of the
-reset synchronizers, which accounts for the lower counts. The frame
-register is on ``core_frame``, so up_clk clocks only the serializer's bit
-index and output registers and the up_clk reset synchronizer. The 13
-endpoints from clk_core to up_clk (bit index and output registers), which
-are synchronous, are ordinary checks in func and capture, and no path
-runs from up_clk to clk_core.
+reset synchronizers, which accounts for the lower counts. The counts are
+r20's. There up_clk clocked the serializer's bit index, output registers
+and reset synchronizer, and the 13 endpoints from clk_core to up_clk (bit
+index and output registers) were synchronous and ordinary checks in func
+and capture. On the tree these registers are on ``clk_core`` behind
+``core_serial``. up_clk then launches and captures nothing, and every path
+into the output registers is a ``clk_core`` path of one core period.
 
 Every data and reset pin of the 7,031 registers (flops, lockup latches and
 SRAM ports, 31,056 pins) is timed in every mode or held by a constant.
