@@ -624,7 +624,7 @@ Clocks
      - ``up_clk_out``
      - 60.12
      - 16.6334
-     - ``clk_core`` divided by 2, forwarded as ``up_clk_out``.
+     - ``clk_core`` divided by 2, forwarded as ``up_clk_out``. No register inside runs on it from release 3.0 on.
    * - ``scan_clk``
      - ``scan_clk``
      - 25
@@ -639,6 +639,20 @@ with ``clk_core``. ``up_data`` changes after the rising edge of
 ``up_clk_out``, and the far end samples it on the next rising edge and
 aligns on the frame CRC. ``clk_core`` must run whenever the SPI port is
 used.
+
+Up to release 2.2 the serializer's output registers ran on ``up_clk``. In
+release 3.0 they take ``clk_core`` through a clock gate that passes only
+the core edges on which ``up_clk`` rises, so ``up_data`` shows the same
+bits on the same ``up_clk_out`` edges, but it is launched from
+``clk_core`` leaves. These lie earlier against the forwarded clock than
+the ``up_clk`` leaves did, so the port hold at the fast corner is a target
+of its own. Because ``up_clk_out`` rises only on every second core edge
+in func, the block's own func constraints carry a multicycle from
+``clk_core`` to ``up_data``, 2 for setup and 1 for hold, counted at the
+launch clock (specification, Timing exceptions). The views' top
+constraints already relate ``up_data`` to ``clk_core`` with the same
+multicycle in func (Hand-off views). Capture needs none, since there
+``up_clk`` follows ``clk_core``.
 
 Inside the chip, ``clk_core`` and ``rx_clk`` are gated at their roots. While
 no trigger, lane packet or event is in flight and no SPI access is made,
@@ -711,7 +725,11 @@ lie within 0.111 ns of each other, against 0.5 ns. The ``sck`` skew is set
 by the two falling-edge registers, ``spi_miso`` among them, at 2.122 ns,
 while the rising-edge sinks span 1.600 to 1.884 ns. The registers of the
 clock controllers and the ``up_clk`` divider (six on ``clk_core`` and five
-on ``rx_clk``) are listed by the check but not judged. Sign-off judges the
+on ``rx_clk``) are listed by the check but not judged. The table is run
+r20's, when the serializer ran on ``up_clk``. From release 3.0 on the
+check judges no ``up_clk`` domain, since ``up_clk`` has no register
+sinks, and it fails if any register is found on a clock outside its list.
+Sign-off judges the
 edge rate of the clock pins at the typical corner (see Status).
 
 Reset and power-up
@@ -885,6 +903,11 @@ In release 1.1, chain 1 has 1,753 flops. The ``CLEAR_ON_READ`` flop is
 its 808th, after ``command_reset_reg``, and ``make check-scan`` in run r22
 flushed every chain at its length.
 
+In release 3.0 no register is on ``up_clk``. Chain 3 opens with the
+``clk_bc`` and ``sck`` registers, and the serializer's registers are in
+the ``clk_core`` segments. At placement the chains hold 1,752, 1,752,
+1,752 and 1,753 flops (specification, Scan).
+
 Power
 -----
 
@@ -1017,7 +1040,8 @@ block's own timing of the mode and corner:
   the pad to the register plus the register's setup or recovery time,
   and such an output arc starts at the register's clock pin.
 
-``up_clk`` is generated inside, on the output of the clock mux
+In the views up to release 2.2 the output registers run on ``up_clk``,
+which is generated inside, on the output of the clock mux
 ``u_up_clk_mux``, so the model writer gives ``up_data`` and
 ``up_clk_out`` no arc. Every edge of ``up_clk`` is an edge of
 ``clk_core`` at the port, a rising one in func mode, where ``up_clk`` is
@@ -1041,6 +1065,15 @@ r27's database), which two separate arcs cannot carry.
 Each arc launched by ``up_clk`` therefore takes the shared path, less the
 board driver, at the midpoint of its early and late delay, and the
 slack of ``up_data`` in a top equals the block's.
+
+From release 3.0 on, ``up_data`` is launched by ``clk_core`` itself, from
+the leaves behind the serializer's clock gate, and no register is on
+``up_clk``, so neither ``rst_n`` nor ``scan_in`` reaches one. Only
+``up_clk_out`` is still launched through ``up_clk``. The top constraints
+below are unchanged. They relate ``up_data`` to ``clk_core`` with a
+multicycle of 2 and 1 in func, the relation that the block's own
+``func.sdc`` now carries from ``clk_core`` to the ``up_data`` ports. The
+views of this structure have not been written or checked yet.
 
 A top that times the uplink in func mode reads
 ``kasos_efc_func_top.sdc`` after its own clock on ``clk_core``. It
@@ -1159,9 +1192,10 @@ The setup and hold arcs of the inputs are scalars, taken at the edge of
 the board driver. A driver with a slower or faster edge changes the
 pads' delay, which the models do not follow (0.13 ns on a falling
 ``lane_in`` at the slow corner between an ideal edge and the
-``sg13g2_buf_4`` edge, run r27). The arcs that ``rst_n`` and
-``scan_in`` get for registers on ``up_clk`` are related to ``clk_core``
-and so take the bound that a top gives the port's ``clk_core`` paths.
+``sg13g2_buf_4`` edge, run r27). Up to release 2.2, the arcs that
+``rst_n`` and ``scan_in`` get for registers on ``up_clk`` are related to
+``clk_core`` and so take the bound that a top gives the port's
+``clk_core`` paths.
 Where an ``up_clk`` bound is longer (two ``clk_core`` periods for
 ``rst_n`` in func mode, against one), the arc is shortened by the
 difference, so that the top's slack equals the block's.
@@ -1293,13 +1327,17 @@ with their views, clone commit 1c26460, make ``build/`` empty and run
 ``THREADS=8 make signoff``.
 
 Release 3.0 is in progress and has no layout past the clock stage. It
-keeps release 2.2's function, pads, pins and constraints, and adds a
+keeps release 2.2's function, pads, pins and port budgets, and adds a
 speed grade with ``clk_core`` at 160.32 MHz, ``up_clk`` and
-``up_clk_out`` at 80.16 MHz, to be signed off on the same layout as the
-120.24 MHz grade. A module that runs the chip at the grade supplies
-``clk_core`` at 160.32 MHz and receives the uplink at 80.16 Mb/s a lane;
-every other clock, port budget and the register map are as above. Its
-views, pad table and status will be given per grade when it is built.
+``up_clk_out`` at 80.16 MHz. Both grades are to be signed off on one database,
+built with the 160.32 MHz constraints, and level ``kasos_efc`` times that
+database at 120.24 MHz, so one chip is to serve both grades. A module that
+runs the chip at the grade supplies ``clk_core`` at 160.32 MHz and
+receives the uplink at 80.16 Mb/s a lane; every other clock, port budget
+and the register map are as above. The serializer runs on ``clk_core``,
+with the multicycle on ``up_data`` in func and the port hold at the fast
+corner as a target of its own (Clocks). Its views, pad table and status
+will be given per grade when it is built.
 
 Status
 ------

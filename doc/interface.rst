@@ -349,9 +349,10 @@ Uplink timing
 ``up_clk`` is ``clk_core`` divided by 2. Lane *j* carries frame bits
 32 *j* + 31 down to 32 *j*, most significant first, so a frame takes
 exactly 32 ``up_clk`` cycles, and the first bit of a frame closed at core
-edge *E* is launched at the ``up_clk`` rising edge 32 core cycles after *E*.
-The far end receives on the rising edge of ``up_clk_out`` and aligns on
-the CRC.
+edge *E* is launched on the core edge 32 core cycles after *E*, on which
+``up_clk`` rises. ``up_data`` changes only on core edges on which
+``up_clk`` rises. The far end receives on the rising edge of
+``up_clk_out`` and aligns on the CRC.
 
 Training pattern
 ~~~~~~~~~~~~~~~~
@@ -636,4 +637,6 @@ frames still leave every 64 core cycles, now every 399.2 ns, on
 queue latency is at most 12 core cycles. ``rx_clk``, ``clk_bc``,
 ``spi_sck``, the port budgets and the register map are the same at both
 grades. The uplink carries at most 14 clusters a frame, 35.1 million
-clusters a second at the grade.
+clusters a second at the grade. Inside, release 3.0 clocks the serializer
+from ``clk_core`` in place of ``up_clk``, and the ports see the same bits
+on the same ``up_clk_out`` edges.
