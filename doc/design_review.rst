@@ -33,7 +33,16 @@ uplink in metal alone). Run r31, release 2.2, covers them.
 Findings DR-34 to DR-38 come from the review of release 3.0 (Kasos-EFC
 plan review, Review of release 3.0, the 160.32 MHz speed grade). Run r32,
 the grade's groundwork, covers the benches and the trial. DR-35 and DR-36
-are closed only by the grade's closure.
+are closed only by the grade's closure. DR-35's fix of equal ``up_clk``
+latencies was not taken. The serializer moved to ``clk_core`` instead
+(commit 90384a2), which DR-39 follows up.
+
+Findings DR-39 to DR-43 come from the review of the release 3.0 closure
+plan (Kasos-EFC plan review, Review of the release 3.0 closure plan,
+after the groundwork's trial, runs r32 and r33). DR-41 is closed by the
+structure of the lane resets, and the scan shift simulation at sign-off
+is to confirm it. DR-39 waits for the uplink proof and the sign-off of
+both levels, and DR-40, DR-42 and DR-43 are work of the closure.
 
 .. list-table::
    :header-rows: 1
@@ -254,13 +263,13 @@ are closed only by the grade's closure.
      - serious
      - ``up_clk`` gets the same latency in both modes, so that the capture edge follows the func edge; no exception on these paths. The trial adds that the binding capture paths start at the bit counter (``up_clk`` to ``up_clk``), which equal latencies do not move, and carry 1.5 to 3.1 ns of hold delay on the part they share with the frame bits, which must also come off them.
      - the trial's ``up_data`` classes with ``up_clk``'s latency in both modes (run r32), then level ``kasos_efc_160``'s capture timing and fill bound
-     - open until the grade's closure. r32 at the clock stage: ``up_clk`` at 4.69 to 4.72 ns in func and 2.28 to 2.31 ns in capture; capture fails on five lanes from the bit counter (-0.51 to -0.90 ns) and on four from the frame register (-0.25 to -0.55 ns)
+     - open until the grade's closure. r32 at the clock stage: ``up_clk`` at 4.69 to 4.72 ns in func and 2.28 to 2.31 ns in capture; capture fails on five lanes from the bit counter (-0.51 to -0.90 ns) and on four from the frame register (-0.25 to -0.55 ns). Balancing ``up_clk``'s latency between the modes was rejected, since it leaves the bit counter's paths failing; the bit index and output registers are on a gated ``clk_core`` since commit 90384a2, so neither the mode difference nor the crossing's hold delay reaches them (DR-39), and the finding stays open until both levels' capture timing and fill bound pass at sign-off
    * - DR-36
      - ``B_DOUT`` is valid 5.33 ns after ``B_CLK`` at slow, 5.60 ns derated, and ``read_data`` is a scan flop with about 0.31 ns of setup, so 6.2375 ns less 0.1872 ns leaves about 0.15 ns for skew and wire. ``B_CLK`` and 32 capture registers are 33 clock pins against the fanout limit of 8, and a two-cycle read halves each reader's drain rate.
      - medium
      - Budget with the scan flop's setup and at least five leaf buffers on one net; clock ``B_CLK`` ahead of its capture leaves, since the read issue has room; no two-cycle read.
      - the trial's SRAM read classes (run r32), then level ``kasos_efc_160``'s setup at slow and the fill bound
-     - open until the grade's closure. r32 at the clock stage: ``B_DOUT`` 5.56 to 5.59 ns derated, capture registers 0.17 to 0.49 ns ahead of ``B_CLK``, slack -0.099 ns on lane 5 and +0.045 to +0.212 ns on the others; the read issue has +1.27 ns
+     - open until the grade's closure. r32 at the clock stage: ``B_DOUT`` 5.56 to 5.59 ns derated, capture registers 0.17 to 0.49 ns ahead of ``B_CLK``, slack -0.099 ns on lane 5 and +0.045 to +0.212 ns on the others; the read issue has +1.27 ns. DR-42 weighs where in the tree ``B_CLK`` takes its lead
    * - DR-37
      - The placement stage times with ideal clocks, so the uplink shows no mode difference in ``up_clk``'s latency, the SRAM read no ``B_CLK`` skew and the clock-gate enables none of their lead; a trial judged there misses the binding classes.
      - medium
@@ -273,6 +282,36 @@ are closed only by the grade's closure.
      - A plusarg for controller A's period, default 8.3167 ns, with release 2.2's ``RESULT`` lines unchanged at the default, and a run at 6.2375 ns.
      - the controller check at both periods (``scripts/check_controllers.sh``) and its self-tests at each period
      - closed by run r32: both periods pass, the twelve ``RESULT`` lines at 8.3167 ns are unchanged, and each self-test fails at each period alone
+   * - DR-39
+     - With the bit index and output registers on a gated ``clk_core``, ``up_data`` is launched by ``clk_core``, while in func ``up_clk_out`` rises only on every second core edge. The timer takes a launch on every core edge, and from an edge between two rises of ``up_clk_out`` a bit has one core period, so without an exception every ``up_data`` port fails by about 2.0 ns at 160.32 MHz and 0.04 ns at 120.24 MHz. An exception that gives the bit two periods holds only if the registers change on no other edge.
+     - serious
+     - ``func.sdc`` sets a multicycle from ``clk_core`` to ``up_data``, 2 for setup and 1 for hold, counted at the launch clock, with its written reason. An assertion in the RTL checks in simulation that ``up_data`` changes only on core edges on which ``up_clk`` rises, and ``make uplink-proof``, run by make and CI, proves the same property. Capture needs no exception, since ``up_clk`` follows ``clk_core`` there.
+     - the RTL assertion in both levels' benches; ``make uplink-proof``; the exceptions and slack checks of both levels at sign-off
+     - open until the proof and both levels' exceptions and slack checks pass; the multicycle and the assertion are in at commit 90384a2, where both levels' lock, design and bench pass
+   * - DR-40
+     - A guard that keeps fill only from the nets of paths within a fixed slack window leaves the fill free on paths with more slack than the window, and the fill takes more than that from some of them. It has taken 0.289 ns in capture (run r29), 0.412 ns from a register-file read (run r28) and 0.604 ns from the capture recovery of ``read_data[7]`` through the ``rst_n`` fanout buffers, whose nets the guard of clock and output pad nets does not cover (run r33, fill bound +0.120 ns against +0.258 ns).
+     - medium
+     - The window is taken from the fill's measured losses, at least the largest of them, rather than fixed, and the fill bound, which times the whole database with the fill, stays the judge.
+     - the fill bound (``make fill-bound``) of both levels
+     - open, work of the closure
+   * - DR-41
+     - In test mode ``rst_n`` bypasses the reset synchronizers and reaches every flop. A lane soft reset joined to the asynchronous ``clk_core`` reset net, for example at the planned reset tree, would let the ``LANE_RESET`` bits that pass through the chains in shift reset core-side scan flops in the middle of the shift.
+     - medium
+     - On the rx side the lane's reset request is ``rst_n`` AND (``test_mode`` OR NOT ``LANE_RESET``), so in test mode only ``rst_n`` resets a lane. On the core side ``lane_queue`` and ``fragment_reader`` take ``LANE_RESET`` as a synchronous clear, so no lane soft reset joins the asynchronous core reset net. The reset tree, a buffer tree on the net after the test-mode mux of the core reset synchronizer, joins no logic to that net, and its script checks that.
+     - the RTL's reset structure (specification, Resets); the reset tree's script; the scan shift simulation at sign-off
+     - closed by the structure; the scan shift simulation at sign-off is to confirm it
+   * - DR-42
+     - DR-36's fix clocks ``B_CLK`` ahead of its capture leaves. Taken from a higher level of the tree, ``B_CLK`` shares less of its clock path with its registers, so less reconvergence pessimism is removed (0.237 ns on lane 5 at the clock stage of run r32) and the separate branches add skew of their own, which takes back part of the 0.37 to 0.69 ns that the lead was to gain.
+     - medium
+     - The lead is made as low in the tree as it can be, where ``B_CLK`` and its registers still share most of their path, and each lane's read is judged by its slack with the pessimism credit and skew that the timer counts, not by the lead alone.
+     - the SRAM read classes of ``make timing-classes`` after the clock stage, then level ``kasos_efc_160``'s setup at slow and the fill bound
+     - open, work of the closure
+   * - DR-43
+     - The core reset net reaches about 5,500 reset pins of ``clk_core`` (5,475 from ``rst_n`` in capture, run r20). At the library's fanout limit of 8 a tree over them needs about 690 buffers at its leaves and some 100 above, so a plan for a few strong buffers understates its cells, area and wiring.
+     - low
+     - The reset tree is planned as a buffer tree with at most 8 loads a driver over every reset pin of the net, with its cells counted in the floorplan, on the net after the test-mode mux of the core reset synchronizer. Its script checks that the tree joins no logic to that net (DR-41).
+     - the reset tree's script, sign-off's electrical check, and reset recovery in both levels' timing and the fill bound
+     - open, work of the closure
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious
