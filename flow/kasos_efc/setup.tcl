@@ -108,9 +108,6 @@ set clock_inverter sg13g2_inv_8
 set clock_buffer_distance 500
 set trunk_buffers 2
 set clock_skew_window 0.55
-set sram_read_slack 0.4
-set sram_read_overshoot 0.1
-set sram_clock_stage 0.3
 set shift_alignment 3.2
 set setup_margin 0.05
 set capture_setup_margin 0.8
