@@ -289,10 +289,10 @@ both levels, and DR-40, DR-42 and DR-43 are work of the closure.
      - the RTL assertion in both levels' benches; ``make uplink-proof``; the exceptions and slack checks of both levels at sign-off
      - open until the proof and both levels' exceptions and slack checks pass; the multicycle and the assertion are in at commit 90384a2, where both levels' lock, design and bench pass
    * - DR-40
-     - A guard that keeps fill only from the nets of paths within a fixed slack window leaves the fill free on paths with more slack than the window, and the fill takes more than that from some of them. It has taken 0.289 ns in capture (run r29), 0.412 ns from a register-file read (run r28) and 0.604 ns from the capture recovery of ``read_data[7]`` through the ``rst_n`` fanout buffers, whose nets the guard of clock and output pad nets does not cover (run r33, fill bound +0.120 ns against +0.258 ns).
+     - A guard that keeps the fill off the nets of paths within a fixed slack window of their bar misses every path with more slack than the window, and the fill has taken more than such a window from single paths: 0.604 ns from the capture recovery of ``read_data[7]`` through the ``rst_n`` fanout buffers (run r33) and 0.412 ns from a register-file read (run r28). A path of rx_clk, sck or scan_clk, which gains nothing from the grade, at +0.60 ns before fill is guarded at neither grade and would end at -0.004 ns with r33's loss, below the +0.258 ns bar of 120.24 MHz.
      - medium
-     - The window is taken from the fill's measured losses, at least the largest of them, rather than fixed, and the fill bound, which times the whole database with the fill, stays the judge.
-     - the fill bound (``make fill-bound``) of both levels
+     - The guard is found in a loop: the grounded-fill copy is timed at both grades, the fill keeps off the nets of every path that falls below its bar there, and the fill and its timing are made again until no path does. The density deck must still pass.
+     - the fill bound of both grades (``make fill-bound``) and the DRC density check
      - open, work of the closure
    * - DR-41
      - In test mode ``rst_n`` bypasses the reset synchronizers and reaches every flop. A lane soft reset joined to the asynchronous ``clk_core`` reset net, for example at the planned reset tree, would let the ``LANE_RESET`` bits that pass through the chains in shift reset core-side scan flops in the middle of the shift.
@@ -301,11 +301,11 @@ both levels, and DR-40, DR-42 and DR-43 are work of the closure.
      - the RTL's reset structure (specification, Resets); the reset tree's script; the scan shift simulation at sign-off
      - closed by the structure; the scan shift simulation at sign-off is to confirm it
    * - DR-42
-     - DR-36's fix clocks ``B_CLK`` ahead of its capture leaves. Taken from a higher level of the tree, ``B_CLK`` shares less of its clock path with its registers, so less reconvergence pessimism is removed (0.237 ns on lane 5 at the clock stage of run r32) and the separate branches add skew of their own, which takes back part of the 0.37 to 0.69 ns that the lead was to gain.
+     - A lead of 0.1 to 0.3 ns as the timer counts it, with derates, needs about 0.38 to 0.58 ns between ``B_CLK`` and its registers in the late arrivals. ``clk_core``'s skew was already 0.63 of its 0.7 ns (run r31), and a tap for ``B_CLK`` higher in the tree shortens the path it shares with its registers, so less of the 0.237 ns of pessimism removed on lane 5 (run r32) comes back.
      - medium
-     - The lead is made as low in the tree as it can be, where ``B_CLK`` and its registers still share most of their path, and each lane's read is judged by its slack with the pessimism credit and skew that the timer counts, not by the lead alone.
-     - the SRAM read classes of ``make timing-classes`` after the clock stage, then level ``kasos_efc_160``'s setup at slow and the fill bound
-     - open, work of the closure
+     - The read_data leaves are moved later, not ``B_CLK`` earlier, and the move stays inside the skew window.
+     - the own clock check (skew) and the SRAM read classes of ``make timing-classes`` after the clock stage, then level ``kasos_efc_160``'s setup at slow and the fill bound
+     - open until sign-off. The skew step (``flow/kasos_efc/read_skew.tcl``) moves each band's leaves later until its reads reach +0.4 ns at the slow corner, bounded by the latest ``clk_core`` sink plus 0.1 ns. Where ``B_CLK`` itself was among the latest sinks, behind a weak leaf at the end of a long wire (lanes 0 to 3), the buffers on its path are made stronger, which leaves the tree's shape and common path as they were. At the clock stage every read has +0.340 to +0.406 ns, with ``clk_core`` skew 0.618 ns and insertion 3.271 ns (run r34, trial G).
    * - DR-43
      - The core reset net reaches about 5,500 reset pins of ``clk_core`` (5,475 from ``rst_n`` in capture, run r20). At the library's fanout limit of 8 a tree over them needs about 690 buffers at its leaves and some 100 above, so a plan for a few strong buffers understates its cells, area and wiring.
      - low
