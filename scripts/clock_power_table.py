@@ -6,11 +6,11 @@ from collections import defaultdict
 from pathlib import Path
 
 RUNS = ("workload", "idle")
-BRANCHES = ("core_data", "core_ao", "core_regs", "core_frame", "rx_ao", "rx_lane", "up_clk", "clk_bc", "sck",
+BRANCHES = ("core_data", "core_ao", "core_regs", "core_frame", "core_serial", "rx_ao", "rx_lane", "up_clk", "clk_bc", "sck",
             "pads", "trunk", "controllers", "root_gates")
 KINDS = ("driver", "tree_buffer", "dummy_load", "leaf_buffer", "gate", "gate_copy", "gate_buffer", "delay",
          "far_leaf", "inverter", "other")
-GATED_ROOTS = ("core_data", "core_ao", "core_regs", "core_frame", "rx_ao", "rx_lane")
+GATED_ROOTS = ("core_data", "core_ao", "core_regs", "core_frame", "core_serial", "rx_ao", "rx_lane")
 TOLERANCE = 0.005
 
 # branch of the power check -> table branch
@@ -19,6 +19,7 @@ REPORT_BRANCHES = (
     (r"u_gate_core_ao", "core_ao"),
     (r"u_gate_core_regs", "core_regs"),
     (r"u_gate_core_frame", "core_frame"),
+    (r"u_gate_core_serial", "core_serial"),
     (r"u_gate_rx_ao", "rx_ao"),
     (r"gen_lane\[\d+\]\.u_gate_rx_lane", "rx_lane"),
     (r"u_up_clk_mux", "up_clk"),
