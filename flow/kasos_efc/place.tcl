@@ -96,6 +96,9 @@ foreach sram [instances_of $sram_master] {
 }
 puts "$shared tie cells shared at the SRAMs"
 
+# reset trees
+source flow/kasos_efc/reset_tree.tcl
+
 # electrical repair
 # The functional constraints hold test_mode and scan_en low, and a constant net is never repaired, so they
 # are released for this step to get their buffer trees.
