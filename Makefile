@@ -30,7 +30,7 @@ OPENROAD_VERSION := $(shell openroad -version)
 
 SYNTH_KEY := $(call key,$(RTL) flow/synth.tcl $(SETUP),EVENTS=$(EVENTS) GRADE=$(GRADE) $(YOSYS_VERSION))
 FLOORPLAN_KEY := $(call key,flow/$(DESIGN)/floorplan.tcl $(SETUP) $(LIBRARY),$(SYNTH_KEY) $(OPENROAD_VERSION))
-PLACE_KEY := $(call key,flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(FLOORPLAN_KEY))
+PLACE_KEY := $(call key,flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl flow/$(DESIGN)/reset_tree.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(FLOORPLAN_KEY))
 CHECK_KEY := $(call key,scripts/check_floorplan.tcl $(SETUP),$(PLACE_KEY))
 CTS_KEY := $(call key,flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/read_skew.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(PLACE_KEY))
 GRT_KEY := $(call key,flow/$(DESIGN)/route.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(CTS_KEY))
