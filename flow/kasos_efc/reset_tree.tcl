@@ -73,10 +73,12 @@ proc reset_buffer_cell {load} {
 
 # One buffer in front of a group of load pins, its load counted with its own place. A buffer placed inside the
 # wake-up group's fence joins the group, since the legalizer would push any other cell out of it.
-proc insert_reset_buffer {points name location} {
+proc insert_reset_buffer {points name location {cell ""}} {
   global reset_tree_levels reset_tree_buffers reset_tree_level
   lassign [reset_group_load [concat $points [list [list "" {*}$location 0.0]]]] load wire
-  set cell [reset_buffer_cell $load]
+  if {$cell eq ""} {
+    set cell [reset_buffer_cell $load]
+  }
   set pins [lmap point $points { get_pins [pin_name [lindex $point 0]] }]
   insert_buffer -buffer_cell $cell -load_pins $pins -location [list [microns [lindex $location 0]] \
     [microns [lindex $location 1]]] -buffer_name $name -net_name $name
@@ -160,7 +162,7 @@ proc reset_net_of {mux_name} {
 # database), and the rest form a group of their own. Every level clusters every node of the level below, so
 # that each register sits the same number of buffers below the root, since removal at the fast corner is
 # timed on the shortest path. A small group can thus end in a buffer that drives one other.
-proc build_reset_tree {mux prefix group_prefixes side_loads} {
+proc build_reset_tree {mux prefix group_prefixes side_loads {delay_cells {}}} {
   global reset_tree_cells reset_level_loads reset_tree_fanout reset_tree_levels reset_tree_buffers reset_tree_level
   set net [net_of $mux X]
 
@@ -220,6 +222,17 @@ proc build_reset_tree {mux prefix group_prefixes side_loads} {
     fatal "the root of [$net getName] is not on it"
   }
 
+  set levels $reset_tree_level
+
+  # Delay cells go between the mux and the root, beside the root, since a delay cell is too weak for the wire
+  # from the mux (1 ns of slew over 900 um).
+  foreach cell $delay_cells {
+    set reset_tree_level delay
+    set root [lindex $loads 0]
+    set location [[$root getInst] getLocation]
+    set loads [list [insert_reset_buffer [pin_points [list $root]] ${prefix}_delay_ $location $cell]]
+  }
+
   # Supplies are joined first, since global_connect skips dont_touch cells.
   global_connect
   $net setDoNotTouch 1
@@ -230,7 +243,7 @@ proc build_reset_tree {mux prefix group_prefixes side_loads} {
 
   # summary
   puts [format "reset tree %s: %d RESET_B pins and %d side loads, %d buffers in %d levels" \
-    [$net getName] $pins [llength $kept] [llength $reset_tree_buffers] $reset_tree_level]
+    [$net getName] $pins [llength $kept] [llength $reset_tree_buffers] $levels]
   set worst_fanout 0
   set worst_wire 0
   dict for {level entries} $reset_tree_levels {
@@ -288,3 +301,18 @@ dict set core_groups table {u_event_builder.u_table}
 dict set core_groups framer {u_event_builder.u_framer u_uplink_serializer.}
 dict set core_groups registers {u_register_file.}
 set core_reset_buffers [build_reset_tree $core_reset_mux reset_core $core_groups $frame_enable]
+
+# lane, clk_bc and up_clk resets
+# Each synchronizer sits among its registers, so that the removal path is little more than its own flop and
+# mux, which left +0.18 ns of removal for clk_bc and +0.29 ns for lane 5 at the fast corner after the clock tree.
+# Each of these trees gets a delay cell in front of its root, which costs about 0.6 ns of recovery at the slow
+# corner, where those registers have 3 ns and more.
+set small_reset_delay sg13g2_dlygate4sd3_1
+foreach mux [instances_named {gen_lane*u_reset_lane.u_bypass}] {
+  reset_net_of [$mux getName]
+  build_reset_tree $mux reset_lane_[lane_of $mux] {} {} $small_reset_delay
+}
+foreach name {u_reset_bc.u_bypass u_reset_up.u_bypass} {
+  reset_net_of $name
+  build_reset_tree [$block findInst $name] [string map {u_ "" .u_bypass ""} $name] {} {} $small_reset_delay
+}
