@@ -334,6 +334,11 @@ stage-agreement:
 timing-classes: cts
 	scripts/timing_classes.sh
 
+# worst recovery and removal of every reset domain at the clock stage
+.PHONY: reset-timing
+reset-timing: cts
+	scripts/reset_timing.sh
+
 ci-flow: check-floorplan
 	@cat $(REPORTS)/*.time
 
