@@ -261,6 +261,15 @@ else
         env BUILD_DIR=$work/no_srams openroad -no_init -exit scripts/check_utilization.tcl
 fi
 
+# reset tree of the place stage on a floorplan whose core reset feeds the frame registers through a soft reset gate
+if [ -f "$build/2_floorplan.odb" ]; then
+    expect_failure reset_tree "drives soft_reset_gate/A .*logic is joined to the reset" \
+        env GOOD_DB=$build/2_floorplan.odb openroad -no_init -exit tests/faults/gate_core_reset.tcl
+else
+    echo "FAIL  reset_tree: no floorplan at $build/2_floorplan.odb"
+    failed=$((failed + 1))
+fi
+
 # clock check on a database whose lane 0 capture register is clocked three delay cells late
 # The timer finds no global route in a 5_1_grt copy written by the fault session (EST-0005), so that copy is
 # checked as 4_cts, with parasitics estimated from placement.
