@@ -71,27 +71,31 @@ proc reset_buffer_cell {load} {
   return [lindex $reset_tree_cells end-1]
 }
 
-# One buffer in front of a group of load pins, its load counted with its own place. A buffer placed inside the
-# wake-up group's fence joins the group, since the legalizer would push any other cell out of it.
+# One buffer in front of a group of load pins, its load counted with its own place. The buffers are made with odb
+# because insert_buffer updates the timing after each one once the placer has timed the design, which took the
+# trees 326 s against 4 s. A buffer placed inside the wake-up group's fence joins the group, since the
+# legalizer would push any other cell out of it.
 proc insert_reset_buffer {points name location {cell ""}} {
   global reset_tree_levels reset_tree_buffers reset_tree_level
   lassign [reset_group_load [concat $points [list [list "" {*}$location 0.0]]]] load wire
   if {$cell eq ""} {
     set cell [reset_buffer_cell $load]
   }
-  set pins [lmap point $points { get_pins [pin_name [lindex $point 0]] }]
-  insert_buffer -buffer_cell $cell -load_pins $pins -location [list [microns [lindex $location 0]] \
-    [microns [lindex $location 1]]] -buffer_name $name -net_name $name
-  set net [[lindex $points 0 0] getNet]
-  set buffer ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    }
+  set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    fatal "$name exists already"
   }
-  if {$buffer eq "" || [[$buffer getMaster] getName] ne $cell} {
-    fatal "no $cell drives [pin_name [lindex $points 0 0]] after inserting $name"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect [[lindex $points 0 0] getNet]
+  [$buffer findITerm X] connect $output
+  foreach point $points {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $output
   }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
   lassign $location x y
   foreach region [[ord::get_db_block] getRegions] {
     foreach box [$region getBoundaries] {
@@ -107,15 +111,13 @@ proc insert_reset_buffer {points name location {cell ""}} {
 
 # one level: the loads split in groups of at most eight by location and load, a buffer at the centre of each
 proc reset_level {loads prefix} {
-  global reset_level_loads reset_tree_fanout reset_tree_level
+  global reset_level_loads reset_tree_fanout reset_tree_level reset_tree_buffers
   set limit [lindex $reset_level_loads [expr {min($reset_tree_level, [llength $reset_level_loads] - 1)}]]
   set groups [split_by_load [pin_points $loads] $reset_tree_fanout $limit]
   set inputs {}
-  set index 0
   foreach group $groups {
-    lappend inputs [insert_reset_buffer $group ${prefix}_${reset_tree_level}_${index}_ \
-      [reset_buffer_spot {*}[centre_of $group]]]
-    incr index
+    set name ${prefix}_${reset_tree_level}_[llength $reset_tree_buffers]
+    lappend inputs [insert_reset_buffer $group $name [reset_buffer_spot {*}[centre_of $group]]]
   }
   return $inputs
 }
@@ -230,7 +232,7 @@ proc build_reset_tree {mux prefix group_prefixes side_loads {delay_cells {}}} {
     set reset_tree_level delay
     set root [lindex $loads 0]
     set location [[$root getInst] getLocation]
-    set loads [list [insert_reset_buffer [pin_points [list $root]] ${prefix}_delay_ $location $cell]]
+    set loads [list [insert_reset_buffer [pin_points [list $root]] ${prefix}_delay $location $cell]]
   }
 
   # Supplies are joined first, since global_connect skips dont_touch cells.
