@@ -23,7 +23,7 @@ estimate_parasitics -placement
 # reset, which spi_cs_n asserts.
 set domains [list clk_core [net_of [$block findInst u_reset_core.u_bypass] X] \
   clk_bc [net_of [$block findInst u_reset_bc.u_bypass] X] \
-  up_clk [net_of [$block findInst u_reset_up.u_bypass] X] \
+  serializer [net_of [$block findInst u_reset_serial.u_bypass] X] \
   rst_n [net_of [pad_of_port [$block findBTerm rst_n]] p2c] \
   "sck transfer" [$block findNet u_spi_port.transfer_reset_n]]
 foreach inst [instances_named {gen_lane*u_reset_lane.u_bypass}] {

@@ -304,7 +304,7 @@ dict set core_groups framer {u_event_builder.u_framer u_uplink_serializer.}
 dict set core_groups registers {u_register_file.}
 set core_reset_buffers [build_reset_tree $core_reset_mux reset_core $core_groups $frame_enable]
 
-# lane, clk_bc and up_clk resets
+# lane, clk_bc and serializer resets
 # Each synchronizer sits among its registers, so that the removal path is little more than its own flop and
 # mux, which left +0.18 ns of removal for clk_bc and +0.29 ns for lane 5 at the fast corner after the clock tree.
 # Each of these trees gets a delay cell in front of its root, which costs about 0.6 ns of recovery at the slow
@@ -314,7 +314,7 @@ foreach mux [instances_named {gen_lane*u_reset_lane.u_bypass}] {
   reset_net_of [$mux getName]
   build_reset_tree $mux reset_lane_[lane_of $mux] {} {} $small_reset_delay
 }
-foreach name {u_reset_bc.u_bypass u_reset_up.u_bypass} {
+foreach name {u_reset_bc.u_bypass u_reset_serial.u_bypass} {
   reset_net_of $name
   build_reset_tree [$block findInst $name] [string map {u_ "" .u_bypass ""} $name] {} {} $small_reset_delay
 }
