@@ -1805,3 +1805,64 @@ all. RTL simulation shows no metastability, and the extra cycle that a
 synchronizer can take is covered only by the model's latency settings.
 The overload case is held to invariants, not to exact events, because
 its outcome depends on timing that the manual leaves free.
+
+Random register starts
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every flip-flop of the RTL has an asynchronous reset, and every reset net
+is low while ``rst_n`` is low, so silicon holds each register at its reset
+value until ``rst_n`` is released. Verilator acts on an asynchronous reset
+only at its falling edge. The testbench drives ``rst_n`` low from time
+zero, so a reset net that starts low never falls, and a register whose
+clock is stopped in the reset keeps its random start. The ``clk_core``
+registers are clocked through the reset (``regs_active`` and
+``data_active`` reset to 1), but those of the table below are not. From
+random starts (``+verilator+rand+reset+2``, seeds 1 to 8) the twelve runs
+fail in 87 of 96 runs, in these groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 14 38
+
+   * - Registers
+     - Reset net, low from time zero
+     - Runs failed alone
+     - First failure (seed, run)
+   * - ``spi_port`` ``bit_count`` (``spi_port.sv``, line 46)
+     - ``transfer_reset_n``, low while ``rst_n`` is low or ``spi_cs_n`` high
+     - 28
+     - ``read ID = 0x012d, expected 0x4b45`` at 3.55 us (1, 10), the first transfer framed from the random count
+   * - ``spi_port`` ``miso`` (line 92)
+     - ``transfer_reset_n``
+     - 24
+     - ``spi_miso is 1 while spi_cs_n is high`` at 0.3 us (3 and 5, every run)
+   * - ``lane_queue`` ``write_binary``, ``write_gray`` (``lane_queue.sv``, line 35)
+     - ``lane_reset_n[i]``, when the lane's reset synchronizer starts at 0
+     - 72
+     - ``event 0x00: truncated 1, expected 0`` (1, 5) and ``read STATUS = 0x0001`` (2, 10), a false fill that raises truncation, and the latency trial's ``event went out at 0.0 ns`` (1, 2)
+   * - ``lane_receiver`` framing (``lane_receiver.sv``, line 123)
+     - ``lane_reset_n[i]``
+     - 65
+     - ``event 0x00: mismatch 1, expected 0`` (1, 2), the first packet framed from the random state
+   * - ``lane_receiver`` ``write_enable``, ``write_word``, ``lost_count`` (line 199)
+     - ``lane_reset_n[i]``
+     - 40
+     - ``read DROPPED_COUNT = 0x016a, expected 0x0000`` (1, 5), the random lost count in the first header
+
+A group fails alone when every other register of the table is set to its
+reset value at 0.3 ns in a copy of the testbench. The SPI request
+registers and the lane's read pointer synchronizer also keep their random
+starts, but change no result in these runs. With every asynchronous reset
+net of the chip held high for 0.4 ns at time zero and then released, so
+that the simulator sees the falling edge, all 96 runs pass. Letting
+``rst_n`` alone fall after time zero is not enough, because
+``transfer_reset_n`` is also held low by ``spi_cs_n`` and a lane reset
+whose synchronizer starts at 0 does not fall with it. The failures are
+therefore a simulator effect, and the RTL is unchanged. SRAM words and
+clock-gate latches keep their random starts in all of these runs.
+
+``scripts/check_random_start.sh`` runs the twelve runs from random starts
+for the seeds of ``RANDOM_START_SEEDS`` (1 to 8 by default) on a copy of
+the testbench with those reset edges, and lists every failing run. It
+takes about a minute and is a step of the test command. A register that
+no reset clears, such as ``miso`` without its reset, fails it.

@@ -34,6 +34,7 @@ step signoff_early_160 signoff run signoff/kasos_efc_160.toml --early build/kaso
 step controllers scripts/check_controllers.sh
 step reset_x scripts/check_reset_x.sh
 step uplink_proof make --no-print-directory uplink-proof
+step random_start scripts/check_random_start.sh
 step cases scripts/gen_cases.sh
 step selftest env SELFTEST_SIMULATIONS=0 scripts/selftest.sh
 

@@ -207,6 +207,14 @@ if rtl_fault serial_gate_open kasos_efc.sv "\.enable(~up_divider)," ".enable(1'b
         env UPLINK_RTL=$work/rtl_serial_gate_open UPLINK_BUILD=$work/uplink_proof_open scripts/uplink_proof.sh
 fi
 
+# random-start check on an SPI port whose miso register keeps its power-up value, a deliberate test bug; seed 3
+# starts it at 1
+if rtl_fault miso_no_reset spi_port.sv "      miso <= 1'b0;" "      miso <= miso;"; then
+    expect_failure check_random_start "spi_miso is 1 while spi_cs_n is high" \
+        env RANDOM_START_RTL=$work/rtl_miso_no_reset RANDOM_START_BUILD=$work/random_start RANDOM_START_SEEDS=3 \
+        scripts/check_random_start.sh "+test=registers,training,trainingfirst,trainingreset"
+fi
+
 # The latency trial and the wake-up sweep at both speed grades, the grade's runs pooled over passes as in
 # design_160.json. Each fault is a deliberate test bug.
 late_passes="+test=latency,latency,latency,latency +rx_phase_ns=2.44,5.56,8.68,11.8"
