@@ -110,7 +110,6 @@ set trunk_buffers 2
 set clock_skew_window 0.55
 set shift_alignment 3.2
 set setup_margin 0.05
-set capture_setup_margin 0.8
 set hold_margin 0.05
 
 # routing
@@ -124,11 +123,10 @@ set hold_delay_cell sg13g2_dlygate4sd1_1
 # On run r27's last ECO database the rounds' timing with the corner files read sign-off's slack to within 1e-6 ns at
 # the 20 worst setup and hold endpoints of every mode and corner, so a margin carries only the sign-off target and
 # what a round's own reroute changes.
-# Setup takes the 0.258 ns target and what the metal fill costs, since the fill is drawn after the rounds and
-# sign-off's extraction leaves it out. In run r28, whose rounds mended setup to 0.3 ns, the fill bound took a
-# register-file read path from +0.311 to -0.101 ns (func, slow) with the fill as grounded wires, so the rounds
-# mend setup to 0.7 ns.
-set eco_setup_margin 0.7
+# The rounds time with the grade's constraints, and setup takes the 0.258 ns bar of 120.24 MHz, which binds the
+# clocks that do not change with the grade, and what a reroute moves. The metal fill's cost is kept off the paths
+# below their bar by the fill guard (scripts/fill_guard.sh) instead of a margin.
+set eco_setup_margin 0.3
 # Hold takes the 0.014 ns target and the 41 ps that one round lost once its hold buffers were routed: the func hold
 # round at fast, run again on r27's 5_hold_2, mended lane 1's B_ADDR[5] from -0.030 to +0.031 ns, and it read
 # -0.010 ns on the rerouted wires. Sign-off's slow hold matched the rounds' too, so slow needs no more.

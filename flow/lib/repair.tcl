@@ -18,11 +18,8 @@ estimate_parasitics -placement
 puts "$mode at $corner before repair"
 report_worst_slack -max
 report_worst_slack -min
-# The uplink serializer's capture paths (bit counter through the 32-to-1 multiplexers, behind the hold delay
-# cells of the clk_core to up_clk crossing) lost 0.43 ns from the clock stage to global routing (run r23), so
-# capture setup is repaired with a wider margin.
 if {"setup" in $checks} {
-  repair_timing -setup -setup_margin [expr {$mode eq "capture" ? $capture_setup_margin : $setup_margin}] -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
 if {"hold" in $checks} {
   repair_timing -hold -hold_margin $hold_margin -verbose
