@@ -40,7 +40,8 @@ ECO_ROUNDS := func:slow,fast:design capture:fast:hold func:fast:hold shift:fast:
 ECO_KEY := $(call key,flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ROUTE_KEY) $(ECO_ROUNDS))
 HOLD_ROUNDS := func:slow:skew func:slow:hold func:fast:hold shift:slow:hold shift:fast:hold capture:fast:hold
 ELECTRICAL_KEY := $(call key,flow/$(DESIGN)/eco_electrical.tcl flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO_KEY) $(HOLD_ROUNDS))
-FINISH_KEY := $(call key,flow/$(DESIGN)/finish.tcl flow/lib/stream_gds.py flow/lib/fill_metal.py flow/lib/fill_active.py $(SETUP) $(LIBRARY),$(ELECTRICAL_KEY))
+FINISH_KEY := $(call key,flow/$(DESIGN)/finish.tcl flow/$(DESIGN)/fill.tcl scripts/fill_guard.sh scripts/fill_bound.sh \
+  scripts/fill_bound.tcl scripts/fill_bound.py $(CONSTRAINTS) flow/lib/stream_gds.py flow/lib/fill_metal.py flow/lib/fill_active.py $(SETUP) $(LIBRARY),$(ELECTRICAL_KEY))
 
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typ fast
@@ -155,7 +156,7 @@ $(STAMPS)/check.$(CHECK_KEY): | $(STAMPS)/place.$(PLACE_KEY)
 # Clock tree, then timing repair one mode and one corner at a time, as sign-off times them: with both corners
 # loaded, up_clk takes its divider's slow latency at the fast corner too. Shift gets its own hold repair,
 # since the scan hops are timed only there. Capture setup is repaired again after the hold rounds, whose delay
-# cells sit on the uplink serializer's capture paths.
+# cells can sit on its paths.
 $(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
 	rm -f $(STAMPS)/cts.* $(BUILD_DIR)/4_*.odb $(REPORTS)/4_*
 	$(call session,4_1_tree,,flow/$(DESIGN)/clock.tcl)
@@ -221,6 +222,7 @@ $(STAMPS)/electrical.$(ELECTRICAL_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 $(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/electrical.$(ELECTRICAL_KEY)
 	rm -f $(STAMPS)/finish.* $(BUILD_DIR)/6_*
 	$(call session,6_final,,flow/$(DESIGN)/finish.tcl)
+	scripts/fill_guard.sh
 	$(call session,6_final_extract,STAGE=6_final,flow/lib/extract.tcl)
 	$(call mode_timing,6_final,extraction)
 	touch $@
@@ -357,10 +359,16 @@ layout-image-final: finish
 
 # The metal fill of the GDS is not in the database that sign-off extracts. This bound adds it to a copy of the
 # final database as grounded wires, extracts and times every mode at the slow and fast corners, and fails if a
-# timing target is broken. It reads the finish stage's outputs and writes to $(BUILD_DIR)/fill_bound.
+# timing target is broken, at each grade against its own setup bar. It reads the finish stage's outputs and writes to
+# $(BUILD_DIR)/fill_bound_120 and fill_bound_160.
 .PHONY: fill-bound
 fill-bound:
-	scripts/fill_bound.sh
+	@status=0; \
+	GRADE=120 SETUP_TARGET=0.258 BOUND_DIR=$(BUILD_DIR)/fill_bound_120 BOUND_REPORT=$(REPORTS)/fill_bound_120.rpt \
+	  scripts/fill_bound.sh || status=1; \
+	GRADE=160 SETUP_TARGET=0.0 BOUND_DIR=$(BUILD_DIR)/fill_bound_160 BOUND_REPORT=$(REPORTS)/fill_bound_160.rpt \
+	  scripts/fill_bound.sh || status=1; \
+	exit $$status
 
 # the test command of the README and of CI
 .PHONY: test

@@ -4,8 +4,8 @@
 set -uo pipefail
 
 build_dir=${BUILD_DIR:-build/kasos_efc}
-bound_dir=$build_dir/fill_bound
-report=$build_dir/reports/fill_bound.rpt
+bound_dir=${BOUND_DIR:-$build_dir/fill_bound}
+report=${BOUND_REPORT:-$build_dir/reports/fill_bound.rpt}
 jobs=${THREADS:-4}
 setup_target=${SETUP_TARGET:-0.258}
 hold_target=${HOLD_TARGET:-0.014}
@@ -102,7 +102,7 @@ for state in base fill; do
   done
 done
 
-awk -v setup_target="$setup_target" -v hold_target="$hold_target" -v modes="$modes" -v corners="$corners" \
+awk -v grade="${GRADE:-160}" -v setup_target="$setup_target" -v hold_target="$hold_target" -v modes="$modes" -v corners="$corners" \
   -v directory="$bound_dir" '
   function load(file, state, mode, corner,    fields) {
     while ((getline line < file) > 0) {
@@ -158,7 +158,7 @@ awk -v setup_target="$setup_target" -v hold_target="$hold_target" -v modes="$mod
       capacitance(directory "/" state ".spef", state)
     }
 
-    printf "Metal fill bound: fill of 6_final.gds as grounded wires, extracted as sign-off does\n\n"
+    printf "Metal fill bound at grade %s: fill of 6_final.gds as grounded wires, extracted as sign-off does\n\n", grade
     printf "total net capacitance at C_UNIT 1 PF: %.1f fF without fill, %.1f fF with fill (%+.1f%%)\n\n", \
       total["base"], total["fill"], 100 * (total["fill"] / total["base"] - 1)
     printf "%-8s %-5s %12s %12s %12s %12s %12s %12s\n", "mode", "corner", "setup", "setup fill", "hold", "hold fill", \

@@ -18,75 +18,6 @@ save_stage $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
-# clock network
-# The fill keeps clear of the clock nets of every mode, because grounded fill beside a clock wire slows one branch
-# of a tree more than the next and eats into hold. The three modes are read side by side so that the timer's clock
-# network takes in all of them.
-foreach mode {func shift capture} {
-  read_sdc -mode $mode $sdc_dir/$mode.sdc
-}
-set guarded_nets {}
-foreach net [sta::find_all_clk_nets] {
-  dict set guarded_nets [$net getName] $net
-}
-
-# output pad nets
-# An output launched on the falling clock edge (spi_miso) has the least setup margin, and its long wire from the
-# core to the pad takes much of the fill's load. Each output pad's core input is followed back through buffers and
-# inverters to the cell that launches it.
-foreach inst [$block getInsts] {
-  set pin [$inst findITerm c2p]
-  if {$pin eq "NULL" || ![string match *IOPad*Out* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set waiting [list [$pin getNet]]
-  while {[llength $waiting] > 0} {
-    set waiting [lassign $waiting net]
-    if {$net eq "NULL" || [dict exists $guarded_nets [$net getName]]} {
-      continue
-    }
-    dict set guarded_nets [$net getName] $net
-    foreach driver [$net getITerms] {
-      set master [[[$driver getInst] getMaster] getName]
-      if {[$driver isOutputSignal] && [regexp {_(buf|inv|dlygate)} $master]} {
-        foreach input [[$driver getInst] getITerms] {
-          if {[$input isInputSignal]} {
-            lappend waiting [$input getNet]
-          }
-        }
-      }
-    }
-  }
-}
-
-# guard file
-set guard [open $build_dir/6_fill_guard.txt w]
-set guarded 0
-foreach net [dict values $guarded_nets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [$piece cget -shape]
-      if {![$shape isVia]} {
-        puts $guard "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-      }
-    }
-  }
-  incr guarded
-}
-close $guard
-if {$guarded == 0} {
-  fatal "no routed nets for the fill guard"
-}
-puts "fill guard around $guarded nets, [dict size $guarded_nets] found"
-
 # layout
 set klayout_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 set ::env(KLAYOUT_PATH) $klayout_dir
@@ -100,14 +31,4 @@ set die [$block getDieArea]
 exec klayout -n sg13g2 -zz -r $klayout_dir/tech/scripts/sealring.py -rd width=[microns [$die dx]] \
   -rd height=[microns [$die dy]] -rd input=$build_dir/6_1_stream.gds -rd output=$build_dir/6_2_seal.gds >@ stdout 2>@ stderr
 
-# fill
-# The kit's script fills only TopMetal1 and TopMetal2. Its squares for Metal1 to Metal5 need free cells on a fixed
-# grid, which the channels between the routes of the standard-cell area do not offer, and its Activ and GatPoly
-# fill does not finish on a die of this size.
-exec klayout -n sg13g2 -zz -r $klayout_dir/tech/scripts/filler.py -rd output_file=$build_dir/6_3_top_fill.gds \
-  -rd no_activ -rd no_metal $build_dir/6_2_seal.gds >@ stdout 2>@ stderr
-exec klayout -zz -r flow/lib/fill_metal.py -rd input=$build_dir/6_3_top_fill.gds -rd output=$build_dir/6_4_metal_fill.gds \
-  -rd threads=$threads -rd guard=$build_dir/6_fill_guard.txt >@ stdout 2>@ stderr
-exec klayout -zz -r flow/lib/fill_active.py -rd input=$build_dir/6_4_metal_fill.gds -rd def_file=$build_dir/6_final.def \
-  -rd top=$design -rd output=$build_dir/6_final.gds >@ stdout 2>@ stderr
-puts "wrote $build_dir/6_final.gds"
+source flow/kasos_efc/fill.tcl
