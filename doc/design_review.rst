@@ -41,8 +41,9 @@ Findings DR-39 to DR-43 come from the review of the release 3.0 closure
 plan (Kasos-EFC plan review, Review of the release 3.0 closure plan,
 after the groundwork's trial, runs r32 and r33). DR-41 is closed by the
 structure of the lane resets, and the scan shift simulation at sign-off
-is to confirm it. DR-39 waits for the uplink proof and the sign-off of
-both levels, and DR-40, DR-42 and DR-43 are work of the closure.
+is to confirm it. DR-39 has its proof and waits for the sign-off of both
+levels. DR-40, DR-42 and DR-43 have their fixes in the flow (run r34) and
+wait for sign-off too.
 
 .. list-table::
    :header-rows: 1
@@ -287,13 +288,13 @@ both levels, and DR-40, DR-42 and DR-43 are work of the closure.
      - serious
      - ``func.sdc`` sets a multicycle from ``clk_core`` to ``up_data``, 2 for setup and 1 for hold, counted at the launch clock, with its written reason. An assertion in the RTL checks in simulation that ``up_data`` changes only on core edges on which ``up_clk`` rises, and ``make uplink-proof``, run by make and CI, proves the same property. Capture needs no exception, since ``up_clk`` follows ``clk_core`` there.
      - the RTL assertion in both levels' benches; ``make uplink-proof``; the exceptions and slack checks of both levels at sign-off
-     - open until the proof and both levels' exceptions and slack checks pass; the multicycle and the assertion are in at commit 90384a2, where both levels' lock, design and bench pass
+     - open until both levels' exceptions and slack checks pass. The multicycle and the assertion are in at commit 90384a2, where both levels' lock, design and bench pass. ``make uplink-proof`` passes in 3 s (abc pdr on the top with the event builder cut, k-induction on its two checks, a cover that ``up_data`` changes), and fails at step 6 on copies whose gate enable is inverted or held open.
    * - DR-40
      - A guard that keeps the fill off the nets of paths within a fixed slack window of their bar misses every path with more slack than the window, and the fill has taken more than such a window from single paths: 0.604 ns from the capture recovery of ``read_data[7]`` through the ``rst_n`` fanout buffers (run r33) and 0.412 ns from a register-file read (run r28). A path of rx_clk, sck or scan_clk, which gains nothing from the grade, at +0.60 ns before fill is guarded at neither grade and would end at -0.004 ns with r33's loss, below the +0.258 ns bar of 120.24 MHz.
      - medium
      - The guard is found in a loop: the grounded-fill copy is timed at both grades, the fill keeps off the nets of every path that falls below its bar there, and the fill and its timing are made again until no path does. The density deck must still pass.
      - the fill bound of both grades (``make fill-bound``) and the DRC density check
-     - open, work of the closure
+     - open until sign-off. The finish stage runs ``scripts/fill_guard.sh``, which times the grounded-fill copy at both grades, adds the nets of every path below its bar to the guard, fills again and repeats. On run r34's routed trial it found no setup path below either bar and stopped on a hold miss at the slow corner that the guard's output pad trace had let through (mended in the trace).
    * - DR-41
      - In test mode ``rst_n`` bypasses the reset synchronizers and reaches every flop. A lane soft reset joined to the asynchronous ``clk_core`` reset net, for example at the planned reset tree, would let the ``LANE_RESET`` bits that pass through the chains in shift reset core-side scan flops in the middle of the shift.
      - medium
@@ -307,11 +308,11 @@ both levels, and DR-40, DR-42 and DR-43 are work of the closure.
      - the own clock check (skew) and the SRAM read classes of ``make timing-classes`` after the clock stage, then level ``kasos_efc_160``'s setup at slow and the fill bound
      - open until sign-off. The skew step (``flow/kasos_efc/read_skew.tcl``) moves each band's leaves later until its reads reach +0.4 ns at the slow corner, bounded by the latest ``clk_core`` sink plus 0.1 ns. Where ``B_CLK`` itself was among the latest sinks, behind a weak leaf at the end of a long wire (lanes 0 to 3), the buffers on its path are made stronger, which leaves the tree's shape and common path as they were. At the clock stage every read has +0.340 to +0.406 ns, with ``clk_core`` skew 0.618 ns and insertion 3.271 ns (run r34, trial G).
    * - DR-43
-     - The core reset net reaches about 5,500 reset pins of ``clk_core`` (5,475 from ``rst_n`` in capture, run r20). At the library's fanout limit of 8 a tree over them needs about 690 buffers at its leaves and some 100 above, so a plan for a few strong buffers understates its cells, area and wiring.
+     - About 5,000 ``clk_core`` reset pins at the library's fanout limit of 8 need about five levels and several hundred buffers, so "strong buffers at the centres of the load groups" cannot be built as written.
      - low
-     - The reset tree is planned as a buffer tree with at most 8 loads a driver over every reset pin of the net, with its cells counted in the floorplan, on the net after the test-mode mux of the core reset synchronizer. Its script checks that the tree joins no logic to that net (DR-41).
-     - the reset tree's script, sign-off's electrical check, and reset recovery in both levels' timing and the fill bound
-     - open, work of the closure
+     - A script builds the tree level by level from the load groups that the floorplan gives, each buffer at the centre of its loads.
+     - the electrical checks (fanout, slew, capacitance) and the recovery figures at the clock stage
+     - open until sign-off. ``flow/kasos_efc/reset_tree.tcl`` builds 844 buffers in six levels over the 5,469 reset pins of ``core_reset_n``, fanout at most 8, slew at most 0.497 ns at slow, dont_touch, and stops the place stage if any logic joins the net (DR-41). At the clock stage recovery is +2.287 ns in func and +2.308 ns in capture, removal +0.867 ns (run r34).
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious
