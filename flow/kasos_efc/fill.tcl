@@ -58,7 +58,11 @@ set listed 0
 if {[file exists $guard_list]} {
   set file [open $guard_list]
   foreach name [split [string trim [read $file]] "\n"] {
+    # the timer names a net with plain brackets, the database with escaped ones
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
     if {$net eq "NULL"} {
       fatal "$guard_list names $name, which is not a net"
     }
