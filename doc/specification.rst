@@ -516,9 +516,19 @@ side ``LANE_RESET`` is a synchronous clear of the queue's read side
 (``lane_queue``) and of the reader (``fragment_reader``). No lane soft
 reset therefore joins the asynchronous ``clk_core`` reset net, and bits of
 ``LANE_RESET`` shifted through the chains cannot reset core-side scan
-flops (DR-41). The reset tree planned for release 3.0, a buffer tree on
-the net after the test-mode mux of the core reset synchronizer, joins no
-logic to that net, and its script checks that.
+flops (DR-41).
+
+Each reset net after its synchronizer's test-mode mux is a buffer tree
+built at placement by ``flow/kasos_efc/reset_tree.tcl`` and kept from later
+repair. The core tree starts from the floorplan's load groups (each SRAM
+band, the receivers, the merge tree, the event table, the framer and
+serializer, the register file), clusters each level into groups of at most
+eight with each buffer at the centre of its loads, and sizes the buffer by
+its load. It has 844 buffers in six levels over 5,469 reset pins. The
+script stops the place stage if any load other than a register's reset pin
+or the frame gate's enable sits on the net, so that no logic joins it. The
+lane, ``clk_bc`` and serializer trees each start behind one delay cell,
+which keeps their removal above 0.5 ns at the fast corner.
 
 Scan
 ----
@@ -948,6 +958,19 @@ corner) on the sck mux's ``scan_clk`` input brings the SPI registers near
 the other port registers in shift without touching ``spi_sck``. The
 falling-edge ``spi_miso`` register and its lockup latch hang on the sck
 mux through an inverter with a buffer of its own.
+
+Each band's ``read_data`` registers are clocked after its ``B_CLK``,
+because ``B_DOUT`` settles late in the core cycle (5.56 to 5.59 ns at the
+slow corner with derates, against 6.2375 ns at 160.32 MHz). A session of
+its own after the tree (``flow/kasos_efc/read_skew.tcl``), timed at the
+slow corner alone, moves the registers' leaves later with delay cells until
+the band's reads have +0.4 ns, never past the latest ``clk_core`` sink plus
+0.1 ns, so that the domain's skew stays inside its limit. ``B_CLK`` keeps
+its place in the tree, since a higher tap would shorten the path it shares
+with its registers and give back less pessimism (DR-42). Where ``B_CLK``
+itself came late, behind a weak buffer at the end of a long wire, each
+buffer on its path whose stage takes more than 0.15 ns is made stronger,
+which leaves the tree's shape as it is.
 
 Balancing latency comes from delay cells and never from added buffer
 levels, since per nanosecond a ``dlygate4sd3_1`` costs about a fifth of a
