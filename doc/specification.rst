@@ -1280,8 +1280,8 @@ the rounds' margins carry only what comes after them:
      - Value
      - Derivation
    * - Setup, every corner
-     - 0.7 ns
-     - the 0.258 ns release bar and the 0.412 ns that the metal fill, as grounded wires, took off a register-file read path (run r28)
+     - 0.3 ns
+     - the 0.258 ns bar of 120.24 MHz, which binds the clocks that do not change with the grade, and what a reroute moves; the fill's cost is left to the fill guard
    * - Hold, every corner
      - 0.055 ns
      - the 0.014 ns release bar and the 41 ps that one hold round lost once its delay cells were routed (run r27's database)
@@ -1293,10 +1293,16 @@ output pad and the cell that launches it, on the net's layer and the
 layers above and below, since fill beside a clock wire moves one branch
 of a tree against the next. ``make fill-bound`` adds the fill to a copy
 of the final database as grounded wires, which gives more capacitance
-than floating fill, and times every mode at the slow and fast corners.
-It must meet the setup and hold bars above, and hold at least zero at
-the slow corner, taking hold with or without the fill, whichever is
-worse.
+than floating fill, and times every mode at the slow and fast corners,
+once with each grade's constraints. It must meet each grade's setup bar
+(+0.258 ns at 120.24 MHz, 0 at 160.32 MHz) and the hold bar, and hold at
+least zero at the slow corner, taking each figure with or without the
+fill, whichever is worse. The finish stage finds the guard in a loop
+(``scripts/fill_guard.sh``): it runs the bound at both grades, adds the
+nets of every path that falls below its bar with the fill to the guard,
+fills again and repeats. A hold miss, or a path below its bar whose nets
+are all guarded already, stops the loop, since a guard cannot mend
+either.
 
 Timing exceptions
 -----------------
