@@ -110,10 +110,34 @@ met, so it never reached the divider. The trace now passes the ``up_clk``
 mux and clock nets. The guard loop itself stops on a hold miss, since
 guarding a path's nets cannot mend its hold.
 
+Trial I, the first full build with every fix
+---------------------------------------------
+
+``make THREADS=8 finish`` at commit 6ed4a01 from an empty build folder
+(reset trees, read skew step, ECO setup margin 0.3 ns) routed and reached
+the fill guard. Its first round found capture and func setup at the grade
+at +0.3003 ns without the fill and -0.0145 ns with it, and added the 28
+nets of the paths below the bar to the guard. The refill stopped on a net
+name written by the timer with plain brackets (mended in the next commit)
+and was run again by hand on the same database, followed by
+``scripts/fill_guard.sh``:
+
+::
+
+    fill_guard: round 1, 28 nets guarded, the bound passes at both grades
+    grade 160  func slow  setup +0.3003 / +0.0053   hold +0.0699 / +0.0700
+    grade 120  func slow  setup +0.6267 / +0.5586   hold +0.0699 / +0.0700
+    both       fast       hold +0.0347 / +0.0411
+
+With the guard the bound at 160.32 MHz passes by 5 ps, so the fill still
+takes 0.295 ns from another path there. The loop stops at the first round
+that passes, and a next round's bar with a margin was not tried.
+
 What was not checked
 --------------------
 
-* No sign-off run was made on any of these databases.
+* No sign-off run was made on any of these databases, and trial I's
+  finish stage has no stamp, since its refill ran by hand.
 * The reset trees were measured at the clock stage only, on the reset-tree
   work's own build; the post-fill recovery that run r33 lost is not yet
   measured with them.
