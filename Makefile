@@ -43,12 +43,16 @@ ELECTRICAL_KEY := $(call key,flow/$(DESIGN)/eco_electrical.tcl flow/$(DESIGN)/ec
 FINISH_KEY := $(call key,flow/$(DESIGN)/finish.tcl flow/$(DESIGN)/fill.tcl scripts/fill_guard.sh scripts/fill_bound.sh \
   scripts/fill_bound.tcl scripts/fill_bound.py $(CONSTRAINTS) flow/lib/stream_gds.py flow/lib/fill_metal.py flow/lib/fill_active.py $(SETUP) $(LIBRARY),$(ELECTRICAL_KEY))
 
-VIEWS_DIR := $(BUILD_DIR)/views
+# Views of each grade in views_GRADE. The layout views do not depend on the grade, so they are written once into
+# views_layout and linked into each grade's folder.
+VIEW_GRADES := $(if $(filter 160,$(GRADE)),160 120,$(GRADE))
 VIEW_CORNERS := slow typ fast
 VIEW_TIMINGS := $(foreach mode,$(MODES),$(VIEW_CORNERS:%=$(mode):%))
 UPLINK_MODES := func capture
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _power.v $(subst :,_,$(VIEW_TIMINGS:%=_%.lib)) \
-  $(subst :,_,$(VIEW_TIMINGS:%=_%_min.lib)) $(VIEW_CORNERS:%=_%.spef) $(MODES:%=_%.sdc) $(UPLINK_MODES:%=_%_top.sdc))
+LAYOUT_VIEWS := .gds .lef .v _power.v $(VIEW_CORNERS:%=_%.spef)
+LAYOUT_VIEW_FILES := $(addprefix $(BUILD_DIR)/views_layout/$(DESIGN),$(LAYOUT_VIEWS))
+view_files = $(addprefix $(BUILD_DIR)/views_$(1)/$(DESIGN),$(LAYOUT_VIEWS) $(subst :,_,$(VIEW_TIMINGS:%=_%.lib)) \
+  $(subst :,_,$(VIEW_TIMINGS:%=_%_min.lib)) $(MODES:%=_%.sdc) $(UPLINK_MODES:%=_%_top.sdc))
 VIEWS_KEY := $(call key,flow/$(DESIGN)/views.tcl flow/$(DESIGN)/timing_model.tcl flow/$(DESIGN)/mode_sdc.tcl \
   scripts/write_netlist.tcl scripts/stage_database.tcl scripts/check_views.py scripts/model_outputs.py \
   scripts/check_model.tcl scripts/check_models.py $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(FINISH_KEY))
@@ -63,7 +67,9 @@ $(if $(wildcard $(BUILD_DIR)/5_route.odb),,$(shell rm -f $(STAMPS)/route.*))
 $(if $(wildcard $(BUILD_DIR)/5_eco.odb),,$(shell rm -f $(STAMPS)/eco.*))
 $(if $(wildcard $(BUILD_DIR)/5_eco_final.odb),,$(shell rm -f $(STAMPS)/electrical.*))
 $(if $(wildcard $(BUILD_DIR)/6_final.gds),,$(shell rm -f $(STAMPS)/finish.*))
-$(if $(filter-out $(wildcard $(VIEW_FILES)),$(VIEW_FILES)),$(shell rm -f $(STAMPS)/views.*))
+$(if $(filter-out $(wildcard $(LAYOUT_VIEW_FILES)),$(LAYOUT_VIEW_FILES)),$(shell rm -f $(STAMPS)/views_layout.*))
+$(foreach grade,$(VIEW_GRADES),$(if $(filter-out $(wildcard $(call view_files,$(grade))),$(call view_files,$(grade))),\
+  $(shell rm -f $(STAMPS)/views_$(grade).*)))
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -75,7 +81,7 @@ route: $(STAMPS)/route.$(ROUTE_KEY)
 eco: $(STAMPS)/eco.$(ECO_KEY)
 eco-electrical: $(STAMPS)/electrical.$(ELECTRICAL_KEY)
 finish gds: $(STAMPS)/finish.$(FINISH_KEY)
-views: $(STAMPS)/views.$(VIEWS_KEY)
+views: $(VIEW_GRADES:%=$(STAMPS)/views_%.$(VIEWS_KEY))
 
 # one openroad session: log name, environment, script, and the build folder where it is not BUILD_DIR (the
 # environment must then name it too)
@@ -248,39 +254,54 @@ endef
 # Hand-off views of the finished chip. Each timing model comes from an openroad run with one mode at one corner
 # alone, because with several corners loaded the fast model takes the slow clock-to-output and hides hold. Each
 # model is then read into a small top with the mode's port budgets and compared, port by port, with the block's
-# own timing at that mode and corner.
-define write_views
-	rm -rf $(1)/stamps/views.* $(1)/views
-	@mkdir -p $(1)/views $(1)/reports
-	cp $(1)/6_final.gds $(1)/views/$(DESIGN).gds
-	cp $(1)/6_final_slow.spef $(1)/views/$(DESIGN)_slow.spef
-	cp $(1)/6_final.spef $(1)/views/$(DESIGN)_typ.spef
-	cp $(1)/6_final_fast.spef $(1)/views/$(DESIGN)_fast.spef
-	$(call session,7_views,BUILD_DIR=$(1) THREADS=2,flow/$(DESIGN)/views.tcl,$(1))
-	$(call session,7_views_netlist,BUILD_DIR=$(1) STAGE=6_final OLDEST_STAGE=6_final NETLIST=$(1)/views/$(DESIGN).v,scripts/write_netlist.tcl,$(1))
-	$(call session,7_views_func,BUILD_DIR=$(1) THREADS=2 MODE=func,flow/$(DESIGN)/mode_sdc.tcl,$(1))
-	$(call session,7_views_shift,BUILD_DIR=$(1) THREADS=2 MODE=shift,flow/$(DESIGN)/mode_sdc.tcl,$(1))
-	$(call session,7_views_capture,BUILD_DIR=$(1) THREADS=2 MODE=capture,flow/$(DESIGN)/mode_sdc.tcl,$(1))
-	$(call runs_in_pairs,7_views,BUILD_DIR=$(1),flow/$(DESIGN)/timing_model.tcl,$(1),$(VIEW_TIMINGS))
-	set -o pipefail; $(PYTHON_EXE) scripts/check_views.py $(subst $(VIEWS_DIR),$(1)/views,$(VIEW_FILES)) | tee $(1)/reports/check_views.rpt
-	$(call check_models,$(1),$(1)/views)
+# own timing at that mode and corner. The constraints, models and comparison of a grade are all timed with that
+# grade's constraints (GRADE).
+define layout_views
+	rm -rf $(1)/stamps/views_layout.* $(1)/views_layout
+	@mkdir -p $(1)/views_layout $(1)/reports
+	cp $(1)/6_final.gds $(1)/views_layout/$(DESIGN).gds
+	cp $(1)/6_final_slow.spef $(1)/views_layout/$(DESIGN)_slow.spef
+	cp $(1)/6_final.spef $(1)/views_layout/$(DESIGN)_typ.spef
+	cp $(1)/6_final_fast.spef $(1)/views_layout/$(DESIGN)_fast.spef
+	$(call session,7_views,BUILD_DIR=$(1) VIEWS_DIR=$(1)/views_layout THREADS=2,flow/$(DESIGN)/views.tcl,$(1))
+	$(call session,7_views_netlist,BUILD_DIR=$(1) STAGE=6_final OLDEST_STAGE=6_final NETLIST=$(1)/views_layout/$(DESIGN).v,scripts/write_netlist.tcl,$(1))
 endef
 
-# The view check: the block's port slacks from the final database, and the same from each model in a small top,
-# then the table of the two.
+# views of one grade: build folder, grade
+define grade_views
+	rm -rf $(1)/stamps/views_$(2).* $(1)/views_$(2) $(1)/reports/views_$(2)
+	@mkdir -p $(1)/views_$(2) $(1)/reports/views_$(2)
+	cp -l $(addprefix $(1)/views_layout/$(DESIGN),$(LAYOUT_VIEWS)) $(1)/views_$(2)/
+	$(call session,7_views_$(2)_func,BUILD_DIR=$(1) VIEWS_DIR=$(1)/views_$(2) GRADE=$(2) THREADS=2 MODE=func,flow/$(DESIGN)/mode_sdc.tcl,$(1))
+	$(call session,7_views_$(2)_shift,BUILD_DIR=$(1) VIEWS_DIR=$(1)/views_$(2) GRADE=$(2) THREADS=2 MODE=shift,flow/$(DESIGN)/mode_sdc.tcl,$(1))
+	$(call session,7_views_$(2)_capture,BUILD_DIR=$(1) VIEWS_DIR=$(1)/views_$(2) GRADE=$(2) THREADS=2 MODE=capture,flow/$(DESIGN)/mode_sdc.tcl,$(1))
+	$(call runs_in_pairs,7_views_$(2),BUILD_DIR=$(1) VIEWS_DIR=$(1)/views_$(2) GRADE=$(2),flow/$(DESIGN)/timing_model.tcl,$(1),$(VIEW_TIMINGS))
+	set -o pipefail; $(PYTHON_EXE) scripts/check_views.py --grade $(2) $(subst $(BUILD_DIR)/,$(1)/,$(call view_files,$(2))) \
+	  | tee $(1)/reports/views_$(2)/check_views.rpt
+	$(call check_models,$(1),$(2))
+endef
+
+# The view check of a grade: the block's port slacks from the final database, and the same from each model in a
+# small top, then the table of the two.
 define check_models
-	$(call runs_in_pairs,7_views_block,BUILD_DIR=$(1) SIDE=block OUTPUT=$(1)/reports/7_views_check_$${mode}_$${corner}_block.tsv,scripts/check_model.tcl,$(1),$(VIEW_TIMINGS))
-	$(call runs_in_pairs,7_views_top,BUILD_DIR=$(1) VIEWS_DIR=$(2) SIDE=model OUTPUT=$(1)/reports/7_views_check_$${mode}_$${corner}_model.tsv,scripts/check_model.tcl,$(1),$(VIEW_TIMINGS))
-	set -o pipefail; $(PYTHON_EXE) scripts/check_models.py --reports $(1)/reports --views $(2) --modes $(MODES) \
-	  --corners $(VIEW_CORNERS) | tee $(1)/reports/check_models.rpt
+	$(call runs_in_pairs,7_views_$(2)_block,BUILD_DIR=$(1) GRADE=$(2) SIDE=block OUTPUT=$(1)/reports/views_$(2)/7_views_check_$${mode}_$${corner}_block.tsv,scripts/check_model.tcl,$(1),$(VIEW_TIMINGS))
+	$(call runs_in_pairs,7_views_$(2)_top,BUILD_DIR=$(1) GRADE=$(2) VIEWS_DIR=$(1)/views_$(2) SIDE=model OUTPUT=$(1)/reports/views_$(2)/7_views_check_$${mode}_$${corner}_model.tsv,scripts/check_model.tcl,$(1),$(VIEW_TIMINGS))
+	set -o pipefail; $(PYTHON_EXE) scripts/check_models.py --grade $(2) --reports $(1)/reports/views_$(2) --views $(1)/views_$(2) \
+	  --modes $(MODES) --corners $(VIEW_CORNERS) | tee $(1)/reports/views_$(2)/check_models.rpt
 endef
 
-$(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
-	$(call write_views,$(BUILD_DIR))
+$(STAMPS)/views_layout.$(VIEWS_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
+	$(call layout_views,$(BUILD_DIR))
+	touch $@
+
+$(VIEW_GRADES:%=$(STAMPS)/views_%.$(VIEWS_KEY)): $(STAMPS)/views_%.$(VIEWS_KEY): | $(STAMPS)/views_layout.$(VIEWS_KEY)
+	$(call grade_views,$(BUILD_DIR),$*)
 	touch $@
 
 check-views:
-	$(PYTHON_EXE) scripts/check_views.py $(VIEW_FILES)
+	@status=0; \
+	$(foreach grade,$(VIEW_GRADES),$(PYTHON_EXE) scripts/check_views.py --grade $(grade) $(call view_files,$(grade)) || status=1; ) \
+	exit $$status
 
 # The pad table of doc/integration.rst, measured on the final database with the constraint views. RUN names
 # the run that made the database, for the line that cites it.
@@ -295,38 +316,46 @@ define pad_table
 	  BUILD_DIR=$(1) MODE=$$mode CORNER=$$corner THREADS=2 OUTPUT=$(1)/reports/pads_$${mode}_$$corner.tsv \
 	    openroad -no_init -exit scripts/pad_table.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	done
-	$(PYTHON_EXE) scripts/pad_table.py --run $(RUN) --target $(2) --views $(1)/views --doc doc/integration.rst \
+	$(PYTHON_EXE) scripts/pad_table.py --run $(RUN) --target $(2) --views $(1)/views_160 --doc doc/integration.rst \
 	  $(subst $(REPORTS),$(1)/reports,$(PAD_FILES))
 endef
 
 pad-table: views
 	$(call pad_table,$(BUILD_DIR),pad-table)
 
-# Sign-off reads the paths in signoff/$(DESIGN).toml, so it runs on the default build folder only. The views, own
-# checks and fill bound run beside it. Everything runs, with the self-tests, even when something fails, so that one
-# run gives every figure.
+# Sign-off of the one database at both grades: level $(DESIGN) at 120.24 MHz and level $(DESIGN)_160 at 160.32 MHz.
+# Both levels' [files] name build/$(DESIGN), so sign-off runs on the default build folder only. The two levels run
+# side by side with four jobs each, because a level's run is held by a few long checks (in run r31 DRC took 1955 s
+# and 2236 s, gate-level simulation 1341 s and LVS up to 1011 s), which then overlap instead of following each other.
+# The views, own checks and fill bound run beside them. Everything runs, with the self-tests, even when something
+# fails, so that one run gives every figure.
+SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_160
 signoff: finish
 	@test "$(BUILD_DIR)" = "build/$(DESIGN)" || { echo "make signoff needs BUILD_DIR=build/$(DESIGN)"; exit 1; }
-	@mkdir -p $(REPORTS); status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 --record --out build/signoff/$(DESIGN)_make > $(REPORTS)/signoff_run.log 2>&1 & \
-	job=$$!; \
+	@mkdir -p $(REPORTS); status=0; jobs=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 --record --out build/signoff/$${level}_make > $(REPORTS)/signoff_$$level.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory fill-bound || status=1; \
-	wait $$job || status=1; \
-	cat $(REPORTS)/signoff_run.log; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do cat $(REPORTS)/signoff_$$level.log; done; \
 	$(MAKE) --no-print-directory eco-correlation || status=1; \
+	$(MAKE) --no-print-directory stage-agreement || status=1; \
 	SELFTEST_SIMULATIONS=1 scripts/selftest.sh || status=1; \
 	exit $$status
 
 # The ECO rounds' timing of the last ECO database against sign-off's, at the worst endpoints of every mode and
-# corner. It fails where sign-off's hold is worse than the rounds' by more than their hold margin.
-SIGNOFF_RUN ?= build/signoff/$(DESIGN)_make
+# corner. It fails where sign-off's hold is worse than the rounds' by more than their hold margin. The rounds time
+# with the constraints of the grade that the block is built for, so they are compared with that level's run.
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)_160_make
 eco-correlation:
 	scripts/eco_correlation.sh $(SIGNOFF_RUN)
 
-# The final stage's own timing reports against sign-off's slack items, at the worst endpoint of every mode and
-# corner, within 20 ps
+# The final stage's own timing reports against the slack items of level $(DESIGN)_160, whose grade they are timed at,
+# at the worst endpoint of every mode and corner, within 20 ps
 .PHONY: stage-agreement
 stage-agreement:
 	$(PYTHON_EXE) scripts/stage_agreement.py $(SIGNOFF_RUN)/report.json $(REPORTS)
@@ -381,7 +410,9 @@ uplink-proof:
 	scripts/uplink_proof.sh
 
 # The project's own checks of the targets that sign-off does not measure, each on the newest database of the
-# build folder. own-checks runs all four and fails if any fails.
+# build folder. own-checks runs them all and fails if any fails. The power check and the controller bench run at
+# both grades. The utilization, spare, clock, routing layer, scan and four-state reset checks do not depend on the
+# grade.
 OWN_CHECKS := check-utilization check-spares check-clocks check-routing-layers check-scan check-power check-controllers \
   check-reset-x
 .PHONY: own-checks $(OWN_CHECKS)

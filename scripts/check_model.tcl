@@ -5,7 +5,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set side $::env(SIDE)
 set output $::env(OUTPUT)
-set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views_$grade"}]
 
 # Mode constraints for the top. Port budgets, loads, drivers, clocks at ports and derates are kept as they are.
 # Inner clocks and everything that names inner pins, cells or nets are dropped. The block's up_clk_out is replaced
@@ -151,6 +151,7 @@ foreach clock [all_clocks] {
   }
 }
 set file [open $output w]
+puts $file "# speed grade $grade"
 puts $file "port\tdirection\tsetup\thold"
 foreach port [lsort [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]] {
   if {$port in $clock_ports} {
@@ -167,4 +168,4 @@ foreach port [lsort [lmap port [concat [all_inputs] [all_outputs]] { get_full_na
   puts $file [join [list $port $direction {*}$slacks] \t]
 }
 close $file
-puts "$side $mode $corner: port slacks in $output"
+puts "$side $mode $corner at speed grade $grade: port slacks in $output"

@@ -9,9 +9,13 @@ DESIGN = "kasos_efc"
 LIMIT = 0.020
 
 
-def read_slacks(path):
+def read_slacks(path, grade):
     slacks = {}
     with open(path) as table:
+        first = table.readline().strip()
+        if first != f"# speed grade {grade}":
+            found = re.fullmatch(r"# speed grade (\S+)", first)
+            raise ValueError(f"{path.name}: timed at speed grade {found.group(1) if found else 'unknown'}, not {grade}")
         reader = csv.DictReader(table, delimiter="\t")
         if reader.fieldnames != ["port", "direction", "setup", "hold"]:
             raise ValueError(f"{path}: unexpected columns {reader.fieldnames}")
@@ -36,6 +40,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--grade", required=True)
     arguments = parser.parse_args()
     reports, views = Path(arguments.reports), Path(arguments.views)
 
@@ -44,8 +49,8 @@ def main():
     for mode in arguments.modes:
         for corner in arguments.corners:
             try:
-                block = read_slacks(reports / f"7_views_check_{mode}_{corner}_block.tsv")
-                model = read_slacks(reports / f"7_views_check_{mode}_{corner}_model.tsv")
+                block = read_slacks(reports / f"7_views_check_{mode}_{corner}_block.tsv", arguments.grade)
+                model = read_slacks(reports / f"7_views_check_{mode}_{corner}_model.tsv", arguments.grade)
             except (OSError, ValueError, KeyError) as error:
                 failures.append(f"{mode} {corner}: {error}")
                 continue
@@ -85,6 +90,7 @@ def main():
     def number(value, scale=1.0, digits=4):
         return "-" if value is None else f"{value * scale:.{digits}f}"
 
+    print(f"models against the block at speed grade {arguments.grade}")
     print(f"{'port':14s} {'mode':8s} {'corner':6s} {'check':6s} {'model (ns)':>11s} {'block (ns)':>11s} "
           f"{'diff (ps)':>10s}")
     for port, mode, corner, check, model_slack, block_slack, difference, verdict in rows:

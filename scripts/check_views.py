@@ -4,6 +4,8 @@ import sys
 from pathlib import Path
 
 DESIGN = "kasos_efc"
+# clk_core period of each speed grade (constraints/clocks.tcl)
+GRADE_PERIODS = {"120": 8.3167, "160": 6.2375}
 
 
 def verilog_ports(path):
@@ -54,7 +56,18 @@ def liberty_pins(path):
     return pins
 
 
-def main(paths):
+def grade_line(path, grade):
+    with path.open() as view:
+        first = view.readline()
+    found = re.search(r"speed grade (\S+): clk_core ([0-9.]+) ns", first)
+    if not found:
+        return f"{path.name}: no speed grade in its first line"
+    if found.group(1) != grade or abs(float(found.group(2)) - GRADE_PERIODS[grade]) > 5e-5:
+        return f"{path.name}: written for speed grade {found.group(1)} (clk_core {found.group(2)} ns), not {grade}"
+    return None
+
+
+def main(grade, paths):
     failures = []
     files = [Path(name) for name in paths]
     for path in files:
@@ -119,12 +132,25 @@ def main(paths):
         else:
             print(f"ok    {name}: the same arcs as {early}")
 
+    # timing views name their grade in the first line
+    for path in present(".sdc") + present(".lib"):
+        problem = grade_line(path, grade)
+        if problem:
+            failures.append(problem)
+        else:
+            print(f"ok    {path.name}: speed grade {grade}")
+
     for path in present(".sdc"):
         if path.name.endswith("_top.sdc"):
             if not re.search(r"^create_generated_clock -name up_clk_out\b", path.read_text(), re.M):
                 failures.append(f"{path.name}: no generated clock up_clk_out")
-        elif not re.search(r"^create_clock\b", path.read_text(), re.M):
+            continue
+        if not re.search(r"^create_clock\b", path.read_text(), re.M):
             failures.append(f"{path.name}: no create_clock")
+        core = re.search(r"^create_clock -name clk_core -period (\S+)", path.read_text(), re.M)
+        if not core or abs(float(core.group(1)) - GRADE_PERIODS[grade]) > 5e-5:
+            failures.append(f"{path.name}: clk_core period {core.group(1) if core else 'not found'}, "
+                            f"not {GRADE_PERIODS[grade]} ns of speed grade {grade}")
 
     for path in present(".spef"):
         with path.open() as spef:
@@ -144,8 +170,8 @@ def main(paths):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 2:
-        print("usage: check_views.py VIEW_FILE...")
+    if len(sys.argv) < 4 or sys.argv[1] != "--grade" or sys.argv[2] not in GRADE_PERIODS:
+        print(f"usage: check_views.py --grade {{{','.join(sorted(GRADE_PERIODS))}}} VIEW_FILE...")
         print("VIEWS FAIL")
         sys.exit(1)
-    sys.exit(main(sys.argv[1:]))
+    sys.exit(main(sys.argv[2], sys.argv[3:]))

@@ -142,7 +142,7 @@ def timing_groups(entries, loads, column, indent):
     return groups
 
 
-def write_model(text, arcs, corrections, capacitances, column, library, path):
+def write_model(text, arcs, corrections, capacitances, column, library, header, path):
     loads = template_loads(text)
     pins = list(re.finditer(r'^([ \t]*)pin\("([^"]+)"\)\s*\{', text, re.M))
     found = set()
@@ -188,10 +188,12 @@ def write_model(text, arcs, corrections, capacitances, column, library, path):
     if renamed != 1:
         raise ValueError("no library group")
     with open(path, "w") as model:
+        if header:
+            model.write(f"/* {header} */\n")
         model.write(result)
 
 
-def main(raw, table, inputs, pin_loads, late_path, early_path):
+def main(raw, table, inputs, pin_loads, late_path, early_path, header=""):
     with open(raw) as model:
         text = model.read()
     loads = template_loads(text)
@@ -199,8 +201,8 @@ def main(raw, table, inputs, pin_loads, late_path, early_path):
     library = re.search(r"^library \((\S+)\)", text, re.M).group(1)
     corrections = read_corrections(inputs)
     capacitances = read_loads(pin_loads)
-    write_model(text, arcs, corrections, capacitances, 1, library, late_path)
-    write_model(text, arcs, corrections, capacitances, 0, library + "_min", early_path)
+    write_model(text, arcs, corrections, capacitances, 1, library, header, late_path)
+    write_model(text, arcs, corrections, capacitances, 0, library + "_min", header, early_path)
     for port in sorted(arcs):
         print(f"{port}: arcs from {', '.join(sorted({f'{related} {edge}' for related, edge, _ in arcs[port]}))}")
 
@@ -228,9 +230,14 @@ if __name__ == "__main__":
         except (OSError, ValueError, AttributeError) as error:
             sys.exit(f"model_outputs.py: {error}")
         sys.exit(0)
-    if len(sys.argv) != 7:
-        sys.exit("usage: model_outputs.py RAW_LIB OUTPUT_ARCS INPUT_SLACKS INPUT_LOADS LATE_LIB EARLY_LIB")
+    # the header becomes each library's first line, a comment
+    header = ""
+    arguments = sys.argv[1:]
+    if len(arguments) > 1 and arguments[0] == "--header":
+        header, arguments = arguments[1], arguments[2:]
+    if len(arguments) != 6 or "*/" in header:
+        sys.exit("usage: model_outputs.py [--header TEXT] RAW_LIB OUTPUT_ARCS INPUT_SLACKS INPUT_LOADS LATE_LIB EARLY_LIB")
     try:
-        main(*sys.argv[1:])
+        main(*arguments, header)
     except (OSError, ValueError, KeyError, AttributeError) as error:
         sys.exit(f"model_outputs.py: {error}")

@@ -391,10 +391,12 @@ else
     echo "NOTE  check_routing_layers: no routed database in $build, so its self-test is left to make own-checks"
 fi
 
-# view check on a views folder with an empty func model at the fast corner, and on one whose abstract has lost the rst_n pin
-views=$build/views
-if [ -s "$views/kasos_efc.lef" ]; then
-    for fault in empty_model lost_pin; do
+# View check on the 160.32 MHz views with an empty func model at the fast corner, with an abstract that has lost the
+# rst_n pin, and with the func constraints of the 120.24 MHz set in place of the grade's own
+views=$build/views_160
+other_views=$build/views_120
+if [ -s "$views/kasos_efc.lef" ] && [ -s "$other_views/kasos_efc_func.sdc" ]; then
+    for fault in empty_model lost_pin mixed_grades; do
         mkdir -p "$work/$fault"
         for file in "$views"/*; do
             ln -sf "$(cd "$views" && pwd)/$(basename "$file")" "$work/$fault/"
@@ -402,26 +404,33 @@ if [ -s "$views/kasos_efc.lef" ]; then
     done
     rm "$work/empty_model/kasos_efc_func_fast.lib"
     : > "$work/empty_model/kasos_efc_func_fast.lib"
-    expect_failure check_views "kasos_efc_func_fast.lib: empty" ${PYTHON_EXE:-python3} scripts/check_views.py "$work"/empty_model/*
+    expect_failure check_views "kasos_efc_func_fast.lib: empty" ${PYTHON_EXE:-python3} scripts/check_views.py --grade 160 \
+        "$work"/empty_model/*
     rm "$work/lost_pin/kasos_efc.lef"
     sed -e 's/^  PIN rst_n$/  PIN reset_n/' -e 's/^  END rst_n$/  END reset_n/' "$views/kasos_efc.lef" > "$work/lost_pin/kasos_efc.lef"
     if cmp -s "$views/kasos_efc.lef" "$work/lost_pin/kasos_efc.lef"; then
         echo "FAIL  check_views: the lost pin could not be planted"
         failed=$((failed + 1))
     else
-        expect_failure check_views_pins "ports without a pin \['rst_n'\]" ${PYTHON_EXE:-python3} scripts/check_views.py "$work"/lost_pin/*
+        expect_failure check_views_pins "ports without a pin \['rst_n'\]" ${PYTHON_EXE:-python3} scripts/check_views.py \
+            --grade 160 "$work"/lost_pin/*
     fi
+    ln -sf "$(cd "$other_views" && pwd)/kasos_efc_func.sdc" "$work/mixed_grades/"
+    expect_failure check_views_grade "kasos_efc_func.sdc: written for speed grade 120 (clk_core 8.3167 ns), not 160" \
+        ${PYTHON_EXE:-python3} scripts/check_views.py --grade 160 "$work"/mixed_grades/*
 elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
-    echo "FAIL  check_views: no views in $views"
+    echo "FAIL  check_views: no views of both grades in $views and $other_views"
     failed=$((failed + 1))
 else
-    echo "NOTE  check_views: no views in $views, so its self-test is left to make signoff"
+    echo "NOTE  check_views: no views of both grades in $views and $other_views, so its self-test is left to make signoff"
 fi
 
-# model check on a func model at the slow corner whose arc to up_data[3] is taken out
-block_slacks=$build/reports/7_views_check_func_slow_block.tsv
-if [ -s "$views/kasos_efc_func_slow.lib" ] && [ -s "$block_slacks" ]; then
-    mkdir -p "$work/lost_arc/views" "$work/lost_arc/reports"
+# Model check on a func model at the slow corner of the 160.32 MHz views whose arc to up_data[3] is taken out, and
+# on the block's slacks timed at 120.24 MHz against that grade's models
+block_slacks=$build/reports/views_160/7_views_check_func_slow_block.tsv
+other_slacks=$build/reports/views_120/7_views_check_func_slow_block.tsv
+if [ -s "$views/kasos_efc_func_slow.lib" ] && [ -s "$block_slacks" ] && [ -s "$other_slacks" ]; then
+    mkdir -p "$work/lost_arc/views" "$work/lost_arc/reports" "$work/mixed_slacks"
     for file in "$views"/*; do
         ln -sf "$(cd "$views" && pwd)/$(basename "$file")" "$work/lost_arc/views/"
     done
@@ -437,18 +446,23 @@ if [ -s "$views/kasos_efc_func_slow.lib" ] && [ -s "$block_slacks" ]; then
         echo "FAIL  check_models: the lost arc could not be planted"
         failed=$((failed + 1))
     else
-        MODE=func CORNER=slow SIDE=model THREADS=2 VIEWS_DIR=$work/lost_arc/views \
+        GRADE=160 MODE=func CORNER=slow SIDE=model THREADS=2 VIEWS_DIR=$work/lost_arc/views \
             OUTPUT=$work/lost_arc/reports/7_views_check_func_slow_model.tsv \
             openroad -no_init -exit scripts/check_model.tcl > "$work/lost_arc_top.log" 2>&1
         expect_failure check_models "up_data\[3\] func slow setup: timed in the block, no arc in the model" \
-            ${PYTHON_EXE:-python3} scripts/check_models.py --reports "$work/lost_arc/reports" \
+            ${PYTHON_EXE:-python3} scripts/check_models.py --grade 160 --reports "$work/lost_arc/reports" \
             --views "$work/lost_arc/views" --modes func --corners slow
     fi
+    ln -sf "$(cd "$(dirname "$other_slacks")" && pwd)/$(basename "$other_slacks")" "$work/mixed_slacks/"
+    ln -sf "$(cd "$(dirname "$block_slacks")" && pwd)/7_views_check_func_slow_model.tsv" "$work/mixed_slacks/"
+    expect_failure check_models_grade "7_views_check_func_slow_block.tsv: timed at speed grade 120, not 160" \
+        ${PYTHON_EXE:-python3} scripts/check_models.py --grade 160 --reports "$work/mixed_slacks" --views "$views" \
+        --modes func --corners slow
 elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
-    echo "FAIL  check_models: no func model or block slacks at the slow corner in $build"
+    echo "FAIL  check_models: no func model or block slacks of both grades at the slow corner in $build"
     failed=$((failed + 1))
 else
-    echo "NOTE  check_models: no func model or block slacks at the slow corner in $build, so its self-test is left to make signoff"
+    echo "NOTE  check_models: no func model or block slacks of both grades at the slow corner in $build, so its self-test is left to make signoff"
 fi
 
 # clock power table on the last power check's folder, with the rx_ao tree gone from the workload branch listing
@@ -520,7 +534,7 @@ else
 fi
 
 # ECO correlation against a sign-off table of func at the fast corner with its worst hold line cut short
-signoff_run=${SIGNOFF_RUN:-build/signoff/kasos_efc_make}
+signoff_run=${SIGNOFF_RUN:-build/signoff/kasos_efc_160_make}
 table=$signoff_run/timing/func/fast_1p32V_m40C/sta.tsv
 if [ -f "$table" ] && [ -f "$build/5_eco_final.odb" ]; then
     mkdir -p "$work/cut_signoff/timing/func/fast_1p32V_m40C"

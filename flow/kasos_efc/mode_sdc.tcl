@@ -2,7 +2,7 @@ source flow/kasos_efc/setup.tcl
 source flow/lib/flow.tcl
 
 set mode $::env(MODE)
-set views_dir $build_dir/views
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views_$grade"}]
 file mkdir $views_dir
 
 # one mode a run, since a second read_sdc adds to the first
@@ -10,6 +10,17 @@ load_stage $build_dir/6_final.odb slow
 read_mode_constraints $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
+
+# the grade first, so that the two sets cannot be mixed up
+set core_period [get_property [get_clocks clk_core] period]
+set title [format "speed grade %s: clk_core %.4f ns (%.2f MHz)" $grade $core_period [expr {1000.0 / $core_period}]]
+set file [open $views_dir/${design}_$mode.sdc]
+set constraints [read $file]
+close $file
+set file [open $views_dir/${design}_$mode.sdc w]
+puts $file "# $design in $mode mode, $title"
+puts -nonewline $file $constraints
+close $file
 
 # uplink constraints for the chip top, in the modes that forward up_clk
 if {[llength [get_clocks -quiet up_clk_out]] == 0} {
@@ -19,6 +30,7 @@ if {[llength [get_clocks -quiet up_clk_out]] == 0} {
 report_worst_slack -max
 set ratio [expr {[get_property [get_clocks up_clk] period] / [get_property [get_clocks clk_core] period]}]
 set file [open $views_dir/${design}_${mode}_top.sdc w]
+puts $file "# $design in $mode mode, $title"
 puts $file "# uplink of the instance u_kasos_efc in $mode mode, whose name the top may change"
 if {abs($ratio - 2.0) < 1e-6} {
   puts $file "create_generated_clock -name up_clk_out -source \[get_pins u_kasos_efc/clk_core\] -divide_by 2 \\

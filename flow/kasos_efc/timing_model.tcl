@@ -3,7 +3,7 @@ source flow/lib/flow.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set views_dir $build_dir/views
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views_$grade"}]
 file mkdir $views_dir
 
 # one mode at one corner, as sign-off times the final database
@@ -20,7 +20,7 @@ set kept [lsearch -all -inline -not -regexp $environment {^\s*set_driving_cell\M
 if {[llength $kept] != [llength $environment] - 1} {
   fatal "$sdc_dir/environment.tcl: expected one set_driving_cell line"
 }
-set model_environment $build_dir/7_views_${mode}_${corner}_environment.tcl
+set model_environment $build_dir/7_views_${grade}_${mode}_${corner}_environment.tcl
 set file [open $model_environment w]
 puts $file [join $kept \n]
 close $file
@@ -31,7 +31,7 @@ set sources [regsub -all -line {^source \S*environment\.tcl$} $constraints "sour
 if {$sources != 1} {
   fatal "$sdc_dir/$mode.sdc: expected one line sourcing environment.tcl"
 }
-set model_sdc $build_dir/7_views_${mode}_${corner}.sdc
+set model_sdc $build_dir/7_views_${grade}_${mode}_${corner}.sdc
 set file [open $model_sdc w]
 puts -nonewline $file $constraints
 close $file
@@ -52,7 +52,7 @@ report_worst_slack -min
 if {[llength [get_clocks -quiet up_clk_out]] > 0} {
   delete_generated_clock [get_clocks up_clk_out]
 }
-set raw_model $build_dir/7_views_${mode}_${corner}_raw.lib
+set raw_model $build_dir/7_views_${grade}_${mode}_${corner}_raw.lib
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $raw_model
 
 # The model writer gives outputs only their latest arrival, and only from clocks defined on ports, so up_data and
@@ -256,7 +256,7 @@ if {[llength [get_clocks -quiet up_clk]] > 0} {
   }
 }
 
-set file [open $build_dir/7_views_${mode}_${corner}_inputs.tsv w]
+set file [open $build_dir/7_views_${grade}_${mode}_${corner}_inputs.tsv w]
 puts $file "port\trelated\tcheck\tedge\ttransition\tdata_driver\tclock_driver\tcorrection\tvalue\tsource"
 foreach key $checks {
   lassign $key port related check edge transition
@@ -342,7 +342,7 @@ foreach port $outputs {
     dict set insertions "[get_full_name $port] $clock $edge" [list [expr {$early - $offset}] [expr {$late - $offset}]]
   }
 }
-set file [open $build_dir/7_views_${mode}_${corner}_outputs.tsv w]
+set file [open $build_dir/7_views_${grade}_${mode}_${corner}_outputs.tsv w]
 puts $file "port\trelated\tedge\toutput\tload\tearly\tlate\tearly_slew\tlate_slew"
 foreach load $loads {
   set_load $load $outputs
@@ -384,7 +384,7 @@ close $file
 # The pads' input capacitance is smaller for the earliest timing than for the latest, while the model writer gives
 # each input the latest only. The early library takes the early value, so that a board driver into the model is
 # as fast as into the block's own port.
-set file [open $build_dir/7_views_${mode}_${corner}_loads.tsv w]
+set file [open $build_dir/7_views_${grade}_${mode}_${corner}_loads.tsv w]
 puts $file "port\tearly\tlate"
 foreach port [all_inputs] {
   tee -variable net -quiet [list report_net -digits 6 [get_full_name $port]]
@@ -395,6 +395,10 @@ foreach port [all_inputs] {
 }
 close $file
 
-exec python3 scripts/model_outputs.py $raw_model $build_dir/7_views_${mode}_${corner}_outputs.tsv \
-  $build_dir/7_views_${mode}_${corner}_inputs.tsv $build_dir/7_views_${mode}_${corner}_loads.tsv \
+# the grade in the first line of each library, so that the two sets cannot be mixed up
+set core_period [get_property [get_clocks clk_core] period]
+set title [format "%s in %s mode at the %s corner, speed grade %s: clk_core %.4f ns (%.2f MHz)" $design $mode $corner \
+  $grade $core_period [expr {1000.0 / $core_period}]]
+exec python3 scripts/model_outputs.py --header $title $raw_model $build_dir/7_views_${grade}_${mode}_${corner}_outputs.tsv \
+  $build_dir/7_views_${grade}_${mode}_${corner}_inputs.tsv $build_dir/7_views_${grade}_${mode}_${corner}_loads.tsv \
   $views_dir/${design}_${mode}_$corner.lib $views_dir/${design}_${mode}_${corner}_min.lib >@ stdout 2>@ stderr

@@ -1,7 +1,7 @@
 source flow/kasos_efc/setup.tcl
 source flow/lib/flow.tcl
 
-set views_dir $build_dir/views
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views_layout"}]
 file mkdir $views_dir
 read_db $build_dir/6_final.odb
 set block [ord::get_db_block]
