@@ -303,21 +303,31 @@ check-views:
 	$(foreach grade,$(VIEW_GRADES),$(PYTHON_EXE) scripts/check_views.py --grade $(grade) $(call view_files,$(grade)) || status=1; ) \
 	exit $$status
 
-# The pad table of doc/integration.rst, measured on the final database with the constraint views. RUN names
-# the run that made the database, for the line that cites it.
+# The pad table of doc/integration.rst, measured on the final database with the constraint views of each grade,
+# one slack column a grade. RUN names the run that made the database, for the line that cites it, and PAD_DOC
+# another copy of the manual to write.
 PAD_TIMINGS := func:slow func:fast shift:slow shift:fast
-PAD_FILES := $(foreach timing,$(PAD_TIMINGS),$(REPORTS)/pads_$(subst :,_,$(timing)).tsv)
+PAD_DOC ?= doc/integration.rst
 .PHONY: pad-table
 define pad_table
 	@test -n "$(RUN)" || { echo "make pad-table needs RUN, the run that made the final database (RUN=r12)"; exit 1; }
-	@for timing in $(PAD_TIMINGS); do \
-	  IFS=: read mode corner <<< "$$timing"; \
-	  log=$(1)/pad_table_$${mode}_$$corner.log; \
-	  BUILD_DIR=$(1) MODE=$$mode CORNER=$$corner THREADS=2 OUTPUT=$(1)/reports/pads_$${mode}_$$corner.tsv \
-	    openroad -no_init -exit scripts/pad_table.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
-	done
-	$(PYTHON_EXE) scripts/pad_table.py --run $(RUN) --target $(2) --views $(1)/views_160 --doc doc/integration.rst \
-	  $(subst $(REPORTS),$(1)/reports,$(PAD_FILES))
+	@status=0; running=0; \
+	for grade in $(VIEW_GRADES); do \
+	  for timing in $(PAD_TIMINGS); do \
+	    IFS=: read mode corner <<< "$$timing"; \
+	    log=$(1)/pad_table_$${grade}_$${mode}_$$corner.log; \
+	    ( GRADE=$$grade BUILD_DIR=$(1) MODE=$$mode CORNER=$$corner THREADS=2 \
+	        OUTPUT=$(1)/reports/pads_$${grade}_$${mode}_$$corner.tsv \
+	        openroad -no_init -exit scripts/pad_table.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; } ) & \
+	    running=$$((running + 1)); \
+	    if [ $$running -ge 2 ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	  done; \
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+	exit $$status
+	$(PYTHON_EXE) scripts/pad_table.py --run $(RUN) --target $(2) --doc $(PAD_DOC) \
+	  $(foreach grade,$(VIEW_GRADES),--views $(grade)=$(1)/views_$(grade)) \
+	  $(foreach grade,$(VIEW_GRADES),$(foreach timing,$(PAD_TIMINGS),$(1)/reports/pads_$(grade)_$(subst :,_,$(timing)).tsv))
 endef
 
 pad-table: views
@@ -337,7 +347,7 @@ signoff: finish
 	  signoff run signoff/$$level.toml -j 4 --record --out build/signoff/$${level}_make > $(REPORTS)/signoff_$$level.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
 	done; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory -k views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory fill-bound || status=1; \
 	for job in $$jobs; do wait $$job || status=1; done; \

@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/6_final[expr {$corner eq "typ" ? "" : "_$corner"}].spef
 set block [ord::get_db_block]
 set file [open $output w]
-puts $file [join [list timing $mode $corner $build_dir/6_final.odb] \t]
+puts $file [join [list timing $mode $corner $grade $build_dir/6_final.odb] \t]
 
 # bond pads: centre, side, pad cell and net
 set die [$block getDieArea]
