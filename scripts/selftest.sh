@@ -465,8 +465,10 @@ else
     echo "NOTE  check_models: no func model or block slacks of both grades at the slow corner in $build, so its self-test is left to make signoff"
 fi
 
-# clock power table on the last power check's folder, with the rx_ao tree gone from the workload branch listing
-power=${POWER_BUILD:-build/power}
+# clock power table on the last power check's folder of the 160.32 MHz grade, with the rx_ao tree gone from the
+# workload branch listing
+power_check=${POWER_BUILD:-build/power}
+power=$power_check/160
 if [ -f "$power/workload_branches.rpt" ]; then
     mkdir -p "$work/lost_branch"
     for file in "$power"/*; do
@@ -493,10 +495,10 @@ fi
 
 # Power measurement of the last power check's idle window on its own database, then with a spare flop clocked by
 # frame_hold. That flop is off its tie net, so it is listed as a register and lies in no clock branch.
-if [ -f "$power/idle.vcd" ] && [ -f "$power/netlist.log" ]; then
-    power_stage=$(awk '/^stage /{print $2}' "$power/netlist.log")
+if [ -f "$power/idle.vcd" ] && [ -f "$power_check/netlist.log" ]; then
+    power_stage=$(awk '/^stage /{print $2}' "$power_check/netlist.log")
     measure_idle() {
-        env BUILD_DIR=$1 STAGE=$power_stage LABEL=idle VCD=$1/idle.vcd VCD_SCOPE=power_bench/bench/dut THREADS=3 \
+        env BUILD_DIR=$1 GRADE=160 STAGE=$power_stage LABEL=idle VCD=$1/idle.vcd VCD_SCOPE=power_bench/bench/dut THREADS=3 \
             openroad -no_init -exit scripts/measure_power.tcl
     }
     for side in good bad; do
@@ -512,7 +514,7 @@ if [ -f "$power/idle.vcd" ] && [ -f "$power/netlist.log" ]; then
             tests/faults/unclock_spare_flop.tcl > "$work/unclock_spare_power.log" 2>&1
     fi
     if [ -z "$power_stage" ] || [ ! -f "$build/$power_stage.odb" ]; then
-        echo "FAIL  check_power_spare_flop: no database of stage '$power_stage' named in $power/netlist.log"
+        echo "FAIL  check_power_spare_flop: no database of stage '$power_stage' named in $power_check/netlist.log"
         failed=$((failed + 1))
     elif ! grep -q "^clocking" "$work/unclock_spare_power.log" || [ ! -f "$work/spare_power_bad/$power_stage.odb" ]; then
         echo "FAIL  check_power_spare_flop: the fault could not be planted in $power_stage, see $work/unclock_spare_power.log"
@@ -527,7 +529,7 @@ if [ -f "$power/idle.vcd" ] && [ -f "$power/netlist.log" ]; then
             measure_idle "$work/spare_power_bad"
     fi
 elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
-    echo "FAIL  check_power_spare_flop: no idle window or netlist log in the power check folder $power"
+    echo "FAIL  check_power_spare_flop: no idle window in $power or no netlist log in $power_check"
     failed=$((failed + 1))
 else
     echo "NOTE  check_power_spare_flop: no power check folder at $power, so its self-test is left to make signoff"
