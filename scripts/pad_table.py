@@ -132,6 +132,8 @@ def signal_row(pad, mode, grades, constraints, kinds, slacks):
         raise ValueError(f"{port}: related to {clocks} at the grades {[grade for grade, _ in grades]}")
     if len({text for text, _ in budgets}) == 1:
         budget_cell = budgets[0][0]
+    elif all(text.startswith("clock, period ") for text, _ in budgets):
+        budget_cell = "clock, period " + ", ".join(f"{text[len('clock, period '):]} at {label}" for text, label in budgets)
     else:
         budget_cell = ", ".join(f"{text} at {label}" for text, label in budgets)
 
