@@ -953,8 +953,14 @@ counted.
 Hand-off views
 --------------
 
-``make views`` writes the views below from the final database into
-``build/kasos_efc/views/`` and checks them. The released set is release
+``make views`` writes the views below from the final database for each
+speed grade, the 160.32 MHz set into ``build/kasos_efc/views_160/`` and
+the 120.24 MHz set into ``build/kasos_efc/views_120/``, and checks them.
+Each folder is complete. The layout, netlists and parasitics do not
+depend on the grade and are the same files in both. Every constraint
+file and timing model is written with its grade's constraints and names
+the grade and the ``clk_core`` period in its first line, so that the two
+sets cannot be mixed up. The released set is release
 2.1's, written by run r29 at commit 89a0f13. Release 2.0's set was
 written by run r26 at commit e3438a5. Release 1.1's set is the one
 that run r22 wrote at commit a18ee2c from the ECO database, and release
