@@ -480,10 +480,16 @@ module kasos_efc #(
     .up_data(up_data_c2p)
   );
 
-  // the uplink lanes change only on core edges on which up_clk rises, checked one edge later
+  // the uplink lanes change only on core edges on which up_clk rises, checked one edge later from copies that
+  // only the assertion reads, since not every simulator has $past
+  logic       divider_before;
+  logic [7:0] up_data_before;
+
   always_ff @(posedge core_root_clock) begin
-    if (core_reset_n && !test_mode_p2c && $past(up_divider)) begin
-      assert (up_data_c2p == $past(up_data_c2p));
+    divider_before <= up_divider;
+    up_data_before <= up_data_c2p;
+    if (core_reset_n && !test_mode_p2c && divider_before) begin
+      assert (up_data_c2p == up_data_before);
     end
   end
 
