@@ -133,6 +133,18 @@ With the guard the bound at 160.32 MHz passes by 5 ps, so the fill still
 takes 0.295 ns from another path there. The loop stops at the first round
 that passes, and a next round's bar with a margin was not tried.
 
+Test command
+------------
+
+``scripts/ci_test.sh`` in a fresh clone of the session's main (before the
+last RTL commit) passed 11 of 12 steps in 16.5 minutes. The four-state
+reset check failed: its simulator, Icarus Verilog, has no ``$past``, which
+the uplink assertion used. The assertion now reads copies taken on the
+previous core edge. On that commit the reset check, the uplink proof, both
+levels' lock, design and bench, and level ``kasos_efc``'s coverage and
+mutants pass again. Level ``kasos_efc_160``'s coverage and mutants passed
+on the commit before it.
+
 What was not checked
 --------------------
 
