@@ -47,6 +47,54 @@ read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 
+# up_data is launched by clk_core (the serializer's gated branch) and captured at up_clk_out, whose clock comes
+# from clk_core through the divider. The block credits the clock path that the two share, from the clk_core port to
+# the point where the serializer's branch and the divider's branch part, as its reconvergence pessimism. The top
+# credits only the board driver ahead of the clk_core pin and cannot see the rest inside two arcs, so the rest is
+# shared between them at the midpoint of each arc's early and late delay: half of it is added to the early arrival
+# and taken off the late one, both on the up_clk_out arcs and on the up_data arcs launched by clk_core. The credit
+# is read from the block's own setup and hold checks at every port captured by up_clk_out, which must agree. It is
+# read here, before up_clk_out is deleted, with the environment that has no board driver, so that it is the rest
+# alone (the top adds the driver's share itself).
+proc reconvergence_credit {port check} {
+  tee -variable report -quiet [list report_checks -to [get_ports $port] -path_delay $check \
+    -format full_clock_expanded -digits 6]
+  if {![regexp {clock up_clk_out \((rise|fall) edge\)} $report]} {
+    return ""
+  }
+  if {![regexp {\n\s*(-?[0-9.]+)\s+\S+\s+clock reconvergence pessimism} $report -> value]} {
+    return 0.0
+  }
+  return [expr {abs($value)}]
+}
+set outputs_all [lmap port [all_outputs] {get_full_name $port}]
+set credit ""
+set captured {}
+if {[llength [get_clocks -quiet up_clk]] > 0} {
+  set credits {}
+  foreach port $outputs_all {
+    foreach check {max min} {
+      set value [reconvergence_credit $port $check]
+      if {$value ne ""} {
+        lappend credits $value
+        if {$port ni $captured} {
+          lappend captured $port
+        }
+      }
+    }
+  }
+  if {[llength $credits] == 0} {
+    fatal "no port is captured by up_clk_out"
+  }
+  set credits [lsort -real $credits]
+  if {[lindex $credits end] - [lindex $credits 0] > 0.002} {
+    fatal "the reconvergence credits at the up_clk_out ports differ: [lindex $credits 0] to [lindex $credits end] ns"
+  }
+  set credit [lindex $credits 0]
+  puts [format "up_clk_out ports %s: reconvergence pessimism without the board driver %.4f ns" [join $captured " "] \
+    $credit]
+}
+
 # up_clk_out is a generated clock on an output port, which the model writer would turn into an arc from the port
 # to itself. It is deleted here, and the top's own constraints create it again at the model's pin.
 if {[llength [get_clocks -quiet up_clk_out]] > 0} {
@@ -297,30 +345,6 @@ dict for {key value} $added {
 }
 close $file
 
-# up_data is captured at up_clk_out, and the block credits the clock path that the two share, from the clk_core
-# port to up_clk's own pin, with its reconvergence pessimism. The top credits only the board driver ahead of the
-# clk_core pin and cannot see the rest inside two arcs, so each arc launched by up_clk takes the rest at the
-# midpoint of its early and late delay: half of it is added to the early arrival and taken off the late one.
-set crpr {}
-if {[llength [get_clocks -quiet up_clk]] > 0} {
-  set source [lindex [get_property [get_clocks up_clk] sources] 0]
-  foreach entry [arrivals_at $source] {
-    lassign $entry clock edge rise_early rise_late fall_early fall_late
-    if {$clock ne "up_clk"} {
-      continue
-    }
-    lassign [expr {$edge eq "rise" ? [list $rise_early $rise_late] : [list $fall_early $fall_late]}] early late
-    lassign [launch_port up_clk $edge] related related_edge
-    set driver [expr {[clock_driver $related $related_edge late] - [clock_driver $related $related_edge early]}]
-    dict set crpr $edge [expr {$late - $early - $driver}]
-    puts [format "up_clk %s at %s: early %.4f, late %.4f ns, of which the board driver %.4f ns" $edge \
-      [get_full_name $source] $early $late $driver]
-  }
-  if {[dict size $crpr] != 2} {
-    fatal "no arrival of both edges of up_clk at [get_full_name $source]"
-  }
-}
-
 # Clock-to-output arcs at each load of the model's table. An output bounded only by set_max_delay
 # -ignore_clock_latency (scan_out in capture) is timed from its register's clock pin, so its arc leaves the
 # launching clock's insertion out.
@@ -353,7 +377,10 @@ foreach load $loads {
       lassign $entry clock edge rise_early rise_late fall_early fall_late
       lassign [launch_port $clock $edge] related related_edge
       set offset [edge_time $clock $edge]
-      set shift [expr {$clock eq "up_clk" ? [dict get $crpr $edge] / 2.0 : 0.0}]
+      set shift 0.0
+      if {$clock eq "up_clk" || ($clock eq "clk_core" && $name in $captured)} {
+        set shift [expr {$credit / 2.0}]
+      }
       set early_driver [clock_driver $related $related_edge early]
       set late_driver [clock_driver $related $related_edge late]
       if {[dict exists $insertions "$name $clock $edge"]} {
