@@ -1,5 +1,6 @@
 source flow/kasos_efc/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/antennas.tcl
 
 load_stage $build_dir/5_1_grt.odb
 set block [ord::get_db_block]
@@ -15,7 +16,7 @@ detailed_route {*}$route_options
 
 # Each round of antenna repair reroutes the nets it touched.
 for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/reports/5_route_antennas.rpt] > 0} {incr round} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  repair_antennas_keeping_nets $antenna_diode -iterations 1 -ratio_margin $antenna_margin
   detailed_route {*}$route_options
 }
 

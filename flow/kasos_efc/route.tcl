@@ -1,5 +1,6 @@
 source flow/kasos_efc/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/antennas.tcl
 
 load_stage $build_dir/4_cts.odb
 set block [ord::get_db_block]
@@ -44,7 +45,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt
 
 # antennas
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+repair_antennas_keeping_nets $antenna_diode -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $build_dir/reports/5_1_antennas.rpt
 
