@@ -86,6 +86,8 @@ bench=$work/obj/Vpower_bench
 declare -A run_grade bench_status
 for grade in $grades; do
     mkdir -p "$work/$grade"
+    # both grades share the netlist, which the clock power table of each grade's folder reads
+    ln -sf ../netlist.v "$work/$grade/netlist.v"
     bench_status[$grade]=0
     for run in $runs; do
         timeout 3600 "$bench" +test=$run +cases=${cases[$grade]} +period_ns=${periods[$grade]} \
