@@ -77,14 +77,27 @@ if {"skew" in $checks} {
   balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window
 }
 if {"hold" in $checks} {
+  # repair_timing puts estimated parasitics on every net it tries and undoes, and the estimate can be far from the
+  # extracted wire: u_command_fifo.read_gray[1]_reg/SCD read +0.005 ns on the SPEF and +0.080 ns after a repair
+  # that had not touched its net (its driver's load from 0.057 to 0.101 pF), so it was left below the margin. The
+  # endpoints below the margin are therefore taken on the SPEF first, and the SPEF is read again after the repair
+  # for the delay cells below.
+  set spef_endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $eco_hold_margin] {
+    set endpoint [get_property $path endpoint]
+    lappend spef_endpoints [list [get_full_name $endpoint] $endpoint]
+  }
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  foreach corner $corners spef $spefs {
+    read_spef -corner $corner $spef
+  }
 
   # repair_timing leaves some endpoints, among them output ports, on whose paths the clock is the data. Delay
   # cells go straight in front of each such pin, or of the pad that drives the port, while setup allows. An
   # endpoint inside the margin counts too: up_data[0] read +0.004 ns here and -0.010 ns at sign-off (run r12).
   # Path objects go stale once the netlist changes, so the endpoints are taken first. They are mended in name
   # order, since the order of the pin handles follows memory and would decide the cells' names and places.
-  set endpoints {}
+  set endpoints $spef_endpoints
   foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $eco_hold_margin] {
     set endpoint [get_property $path endpoint]
     lappend endpoints [list [get_full_name $endpoint] $endpoint]
@@ -92,6 +105,10 @@ if {"hold" in $checks} {
   set count 0
   foreach entry [lsort -unique -index 0 $endpoints] {
     lassign $entry name endpoint
+    # a pin object of the list taken before the repair is looked up again by name
+    if {[string first / $name] >= 0} {
+      set endpoint [get_pins $name]
+    }
     if {[string first / $name] < 0} {
       set pad [pad_of_port [$block findBTerm $name]]
       if {$pad eq ""} continue

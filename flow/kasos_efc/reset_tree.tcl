@@ -82,11 +82,15 @@ proc insert_reset_buffer {points name location {cell ""}} {
     set cell [reset_buffer_cell $load]
   }
   set block [ord::get_db_block]
-  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
-    fatal "$name exists already"
+  # The output net's name differs from the buffer's: a SPEF node is written NET:INDEX, and where NET is also an
+  # instance the reader takes it for a pin of that instance, which left the RC networks of every reset tree net
+  # partly unread (STA-1652 on each of them in run r35).
+  set net_name ${name}_net
+  if {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL" || [$block findInst $net_name] ne "NULL"} {
+    fatal "$name or $net_name exists already"
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block $net_name]
   [$buffer findITerm A] connect [[lindex $points 0 0] getNet]
   [$buffer findITerm X] connect $output
   foreach point $points {
