@@ -32,3 +32,5 @@ r31,2026-12-23,1c26460,12,release 2.1 and 2.2 by make signoff from an empty buil
 r32,2026-12-23,6f15e9b,12,clock tree at GRADE=160 (trial),-0.100,-0.199,1.061,-0.904,-0.116,,,40228,768732,"timing trial of the 160.32 MHz grade through the clock stage, one mode and corner a session: capture fails on five up_data inputs from the bit counter (-0.51 to -0.90 ns) and lane 5's SRAM read (-0.099 ns), func on lane 5's read and spi_miso; benches at the grade pass all twelve runs (latency 10 cycles); release 2.2's runs unchanged at 8.3167 ns"
 r33,2026-12-23,db963d5,12,make signoff from an empty build folder (main; 120.24 MHz),0.567,0,1.331,0.724,0.032,0,0,41259,777026,"first full build with the training pattern in the tree (held on a chain, 7009 scan flops); SIGNOFF OPEN with only the routing top_layer tool row; fill bound failed (capture +0.120 ns: rst_n test-mode reset through weak fanout buffers loses 0.604 ns to the fill); view check stopped on the grade switch of clocks.tcl (mended in 590f3df, then 501 slacks within 13.0 ps); 18.78 mW, idle 12.2%"
 r34,2026-12-23,6ed4a01,12,finish at GRADE=160 (fill guard round 1),,,,,,0,,,,"clock stage (trial G, 21c75f4): up_data registers +1.180 ns in capture, SRAM reads +0.340 to +0.406 ns, clk_core skew 0.618 ns; reset trees at the clock stage recovery +2.287/+2.308 ns, removal +0.867 ns; first full build at the grade with the trees reached the fill guard: fill bound at 160.32 MHz capture setup +0.3003 ns without fill, -0.0145 ns with it, 28 nets added; round 1 refill stopped on a net name (mended in the next commit); no sign-off run"
+r35,2026-12-23,0181a07,12,global route (stopped: ODB-0373 in antenna repair on a reset tree net),,,,,,,,,,"first make signoff at the grade from an empty build folder; repair_antennas put a diode on the dont_touch net reset_core_4_844 (mended in 18b9ad2)"
+r35a,2026-12-23,20fafec,12,finish (fill guard stopped in round 1),0.2878,,,0.2878,0.0046,0,0,,,"rebuilt from the floorplan with 18b9ad2 and 20fafec: 0 overflow, 0 DRC, 0 antenna; fill guard stopped on fast hold +0.0046 ns before fill (dropped_low[6] to read_gray[1]/SCD); grade 160 setup -0.1115 ns with fill, grade 120 +0.6202 ns; preview sign-off of kasos_efc_160 stopped on the reset tree's net names (mended in 0ca6a2e); build folder lost with the machine"
