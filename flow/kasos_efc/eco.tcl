@@ -120,8 +120,10 @@ if {"hold" in $checks} {
     }
     set box [$iterm getBBox]
     for {set step 0} {$step < 4 && [get_property $pin slack_min] < $eco_hold_margin && [get_property $pin slack_max] > 1.0} {incr step} {
+      # insert_buffer appends the block's next number to each name, and every round starts count at 0, so a net
+      # and a cell of two rounds could share a name that sign-off's netlist reader refuses: the nets get their own
       insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-        -buffer_name hold_delay_${count}_ -net_name hold_delay_${count}_
+        -buffer_name hold_delay_${count}_ -net_name hold_delay_net_${count}_
       incr count
     }
   }
