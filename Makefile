@@ -375,6 +375,13 @@ stage-agreement:
 timing-classes: cts
 	scripts/timing_classes.sh
 
+# the same classes on the finished database at both grades, on the extracted corner files (setup at slow, hold at fast,
+# every mode), into timing_classes_final_160 and timing_classes_final_120 of the build folder
+.PHONY: timing-classes-final
+timing-classes-final: finish
+	STAGES=final GRADE=160 scripts/timing_classes.sh
+	STAGES=final GRADE=120 scripts/timing_classes.sh
+
 # worst recovery and removal of every reset domain at the clock stage
 .PHONY: reset-timing
 reset-timing: cts
@@ -394,7 +401,7 @@ layout-image: place
 	cp $(REPORTS)/3_place.png doc/layout_place.png
 
 layout-image-final: finish
-	klayout -zz -r flow/lib/gds_image.py -rd input=$(BUILD_DIR)/6_final.gds -rd output=doc/layout_release_2_1.png -rd size=1000
+	klayout -zz -r flow/lib/gds_image.py -rd input=$(BUILD_DIR)/6_final.gds -rd output=doc/layout_release_3_0.png -rd size=1000
 
 # The metal fill of the GDS is not in the database that sign-off extracts. This bound adds it to a copy of the
 # final database as grounded wires, extracts and times every mode at the slow and fast corners, and fails if a

@@ -4,9 +4,15 @@ import glob
 import os
 import sys
 
-RUNS = [("3_place", "func", "setup"), ("3_place", "capture", "setup"), ("4_cts", "func", "setup"),
-        ("4_cts", "capture", "setup"), ("4_cts", "func", "hold"), ("4_cts", "capture", "hold"),
-        ("4_cts", "shift", "hold")]
+RUN_SETS = {
+    "clock": [("3_place", "func", "setup"), ("3_place", "capture", "setup"), ("4_cts", "func", "setup"),
+              ("4_cts", "capture", "setup"), ("4_cts", "func", "hold"), ("4_cts", "capture", "hold"),
+              ("4_cts", "shift", "hold")],
+    "final": [("6_final", "func", "setup"), ("6_final", "shift", "setup"), ("6_final", "capture", "setup"),
+              ("6_final", "func", "hold"), ("6_final", "shift", "hold"), ("6_final", "capture", "hold")],
+}
+# the stage of the lane tables
+DETAIL_STAGE = {"clock": "4_cts", "final": "6_final"}
 
 
 def read(folder):
@@ -28,7 +34,16 @@ def cell(rows, run, name):
 
 
 def main():
-    folder = sys.argv[1]
+    arguments = sys.argv[1:]
+    stages = "clock"
+    if arguments[:1] == ["--stages"]:
+        stages = arguments[1]
+        arguments = arguments[2:]
+    if stages not in RUN_SETS or len(arguments) != 1:
+        raise SystemExit("usage: timing_classes.py [--stages clock|final] FOLDER")
+    RUNS = RUN_SETS[stages]
+    detail = DETAIL_STAGE[stages]
+    folder = arguments[0]
     rows = read(folder)
     for run in RUNS:
         if not any(key[:3] == run for key in rows):
@@ -44,28 +59,28 @@ def main():
         print("  ".join(v.ljust(w) for v, w in zip(values, widths)))
 
     print()
-    print("SRAM reads at the clock stage, setup at slow (ns): B_CLK arrival, B_DOUT delay with derate, wire,")
+    print(f"SRAM reads at {detail}, setup at slow (ns): B_CLK arrival, B_DOUT delay with derate, wire,")
     print("capture clock at the read_data register, library setup, slack")
     print("lane  mode     B_CLK  B_DOUT  wire   capture  setup   slack    endpoint")
     for lane in range(10):
         for mode in ("func", "capture"):
-            row = rows[("4_cts", mode, "setup", f"sram_read_{lane}")]
+            row = rows[(detail, mode, "setup", f"sram_read_{lane}")]
             print(f"{lane:<5} {mode:<8} {row['launch_clock']:>6} {row['start_delay']:>7} {row['path_delay']:>6} "
                   f"{row['capture_clock']:>7} {row['check_time']:>7} {float(row['worst_slack']):+.3f}   {row['end']}")
 
     print()
-    print("up_data lanes at the clock stage, setup at slow (ns): clk_core latency at the output register (capture clock")
+    print(f"up_data lanes at {detail}, setup at slow (ns): clk_core latency at the output register (capture clock")
     print("of its input path), the input path's slack from the bit counter and from the frame register in each mode,")
     print("and the port's slack in func")
     print("lane  func latency  from counter  from frame  capture latency  from counter  from frame  func port")
     for lane in range(8):
-        func = rows[("4_cts", "func", "setup", f"uplink_register_{lane}")]
-        capture = rows[("4_cts", "capture", "setup", f"uplink_register_{lane}")]
-        port = rows[("4_cts", "func", "setup", f"uplink_port_{lane}")]
+        func = rows[(detail, "func", "setup", f"uplink_register_{lane}")]
+        capture = rows[(detail, "capture", "setup", f"uplink_register_{lane}")]
+        port = rows[(detail, "func", "setup", f"uplink_port_{lane}")]
         split = []
         for mode in ("func", "capture"):
             for start in ("counter", "frame"):
-                value = rows[("4_cts", mode, "setup", f"uplink_register_{lane}_from_{start}")]["worst_slack"]
+                value = rows[(detail, mode, "setup", f"uplink_register_{lane}_from_{start}")]["worst_slack"]
                 if value == "-":
                     raise SystemExit(f"no path from the {start} to up_data[{lane}] in {mode}")
                 split.append(float(value))

@@ -16,7 +16,19 @@ if {$::clock_tree_built} {
 } else {
   unset_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# placement estimates at the placement and clock stages; the finished database is timed on the extracted corner
+# file, as the stage reports and sign-off time it
+switch [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}] {
+  placement { estimate_parasitics -placement }
+  extraction {
+    set spef $build_dir/${stage}_$corner.spef
+    if {![file exists $spef]} {
+      fatal "no $spef, so run flow/lib/extract.tcl with STAGE=$stage first"
+    }
+    read_spef $spef
+  }
+  default { fatal "unknown PARASITICS $::env(PARASITICS)" }
+}
 
 # classes, first match wins: name, endpoint pattern, startpoint pattern
 set classes {}
