@@ -1222,7 +1222,7 @@ Timing targets
    * - Hold at the ``up_data`` ports, fast corner
      - met against ``up_clk_out`` at its pin, with the output delays of Interfaces
    * - Insertion delay from the pad, clk_core and rx_clk
-     - at most 3.5 ns, SRAM clock pins included
+     - at most 3.5 ns, SRAM clock pins included; from release 3.0 on, rx_clk at most 3.3 ns, which keeps 0.2 ns in hand for later metal changes
    * - Skew
      - at most 0.7 ns a domain, 0.5 ns at the lane capture registers
    * - SRAM read

@@ -1,7 +1,9 @@
 # up_clk drives only the up_clk_out pad, since the serializer's registers take a gated clk_core, so it is no
 # domain of its own; a register found on it or on any other clock outside the list fails the check
+# Insertion from the pad: 3.5 ns for both clocks, and rx_clk at most 3.3 ns from release 3.0 on, which keeps 0.2 ns
+# in hand for later metal changes (specification, Timing targets)
 set limits [dict create \
-  insertion_ns {clk_core 3.5 rx_clk 3.5} \
+  insertion_ns {clk_core 3.5 rx_clk 3.3} \
   skew_ns 0.7 \
   lane_skew_ns 0.5 \
   domains {clk_core rx_clk clk_bc sck} \
