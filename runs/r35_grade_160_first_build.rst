@@ -6,9 +6,11 @@ fresh clone of 0181a07 with an empty build folder (the flow builds with
 the 160.32 MHz constraints by default), mended in the clone as faults
 showed, with a preview sign-off of level ``kasos_efc_160`` on its
 finished database before the fill guard. None of its databases reached
-``SIGNOFF``; the machine was shut down during the next build (the
-release candidate at 0ca6a2e) and every build folder of this run was
-lost, so the figures below are those its logs showed while it ran.
+a verdict; the machine was shut down during the next build (the release
+candidate at 0ca6a2e) and every build folder of this run was lost, so
+the figures of attempts 1 and 2 are those their logs showed while they
+ran. The release candidate was then built again from an empty folder as
+r35b, which is recorded at the end.
 
 Attempt 1: global routing stopped (ODB-0373)
 --------------------------------------------
@@ -97,3 +99,52 @@ Twin
 A twin of the build at 20fafec in another path (own ``HOME`` and
 ``TMPDIR``, ``KASOS_TWIN=1``) was started and was lost with the machine
 before finish; it had been made obsolete by 0ca6a2e.
+
+r35b: the release candidate at 0ca6a2e
+--------------------------------------
+
+``THREADS=8 make signoff`` in a fresh clone of 0ca6a2e with an empty
+build folder, started at 18:12 and run beside a twin in another path
+(own ``HOME`` and ``TMPDIR``, ``KASOS_TWIN=1``). Both reached the same
+finish stamp (``finish.d97ff5f1ea797d2c``) at 20:34, with the same
+clock stage as attempt 2 (``clk_core`` 5,505 sinks, skew 0.534 ns at the
+tree step; ``rx_clk`` as above). Global routing had no overflow and
+detailed routing no violation or antenna fault; twelve ECO rounds, the
+electrical round (its detailed routing ended with no violation) and
+six hold rounds ran. The fill guard added 58 nets in round 1 and passed
+at both grades in round 2:
+
+::
+
+    fill bound, slow setup without / with the fill, fast hold
+    grade 160  func, capture  +0.2888 / -0.1333 (round 1)  +0.2888 / +0.0263 (round 2)
+    grade 120  func, capture  +0.6684 / +0.6510            hold +0.0552 / +0.0508
+
+The finished database's own stage timing at the grade: setup +0.2888 ns
+in func and capture (lane 8's SRAM read) and +1.4049 ns in shift, hold
++0.0552 ns at fast in every mode. Views at both grades passed their check
+(501 model slacks within 13.0 ps of the block's). Own checks: spares,
+utilization, routing layers, controllers at both periods and the reset
+check passed; the clock check passed against its 3.5 ns limits with
+``rx_clk`` at 3.310 ns from the pad, above the plan's 3.3 ns.
+
+Sign-off of both levels ran with the check of the lock not applicable
+(the clone's folder has no lock beside it) and ended at ``SIGNOFF FAIL``
+at both levels, 19 checks passed: slack (57 of 57 items), clocks (30 of
+30), electrical, corners, parasitics, antenna, DRC (3 of 3, 89 and 97
+minutes on the shared machine), LVS (24 of 24), grid, macros, placement,
+bench and coverage passed, and routing was open on its ``top_layer``
+row alone; every check that reads the routed
+netlist stopped again in Yosys, now on ``hold_delay_0_18152``: the hold
+rounds name a delay cell and its net with the same prefix, insert_buffer
+appends the block's next number, and each round counts from 0, so a net
+of one round and a cell of a later one had one name (the only such clash
+in the netlist). rtl, structure, crossings, equiv, power, ir, LVS and
+gate-level simulation of both levels, and the own scan and power checks,
+failed on it, and the goals with them, for want of the power figures.
+The ECO correlation passed (360 endpoints, sign-off equal to the rounds
+within 1 ps) and the stage agreement passed 6 of 6 within 20 ps (0.0 ps
+at every mode and corner), its first run on a real report. Commit
+4f71e1d names the nets ``hold_delay_net_N``. The
+twin was stopped at its sign-off; its build folder up to finish was
+kept for the stage digests.
