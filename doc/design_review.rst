@@ -39,11 +39,8 @@ latencies was not taken. The serializer moved to ``clk_core`` instead
 
 Findings DR-39 to DR-43 come from the review of the release 3.0 closure
 plan (Kasos-EFC plan review, Review of the release 3.0 closure plan,
-after the groundwork's trial, runs r32 and r33). DR-41 is closed by the
-structure of the lane resets, and the scan shift simulation at sign-off
-is to confirm it. DR-39 has its proof and waits for the sign-off of both
-levels. DR-40, DR-42 and DR-43 have their fixes in the flow (run r34) and
-wait for sign-off too.
+after the groundwork's trial, runs r32 and r33). Run r36, release 3.0,
+closes DR-35, DR-36, DR-39, DR-40, DR-42 and DR-43; DR-41 stays open on the scan shift simulation of chain 3.
 
 .. list-table::
    :header-rows: 1
@@ -264,13 +261,13 @@ wait for sign-off too.
      - serious
      - ``up_clk`` gets the same latency in both modes, so that the capture edge follows the func edge; no exception on these paths. The trial adds that the binding capture paths start at the bit counter (``up_clk`` to ``up_clk``), which equal latencies do not move, and carry 1.5 to 3.1 ns of hold delay on the part they share with the frame bits, which must also come off them.
      - the trial's ``up_data`` classes with ``up_clk``'s latency in both modes (run r32), then level ``kasos_efc_160``'s capture timing and fill bound
-     - open until the grade's closure. r32 at the clock stage: ``up_clk`` at 4.69 to 4.72 ns in func and 2.28 to 2.31 ns in capture; capture fails on five lanes from the bit counter (-0.51 to -0.90 ns) and on four from the frame register (-0.25 to -0.55 ns). Balancing ``up_clk``'s latency between the modes was rejected, since it leaves the bit counter's paths failing; the bit index and output registers are on a gated ``clk_core`` since commit 90384a2, so neither the mode difference nor the crossing's hold delay reaches them (DR-39), and the finding stays open until both levels' capture timing and fill bound pass at sign-off
+     - closed by run r36 (commit 5d2445f): with the serializer on a gated ``clk_core`` (DR-39) the up_data output registers have +1.330 ns in capture at 160.32 MHz and +3.346 ns at 120.24 MHz on the final database, the ports +2.830 ns in capture; level ``kasos_efc_160``'s slack check and both fill bounds pass . Balancing ``up_clk``'s latency between the modes was not taken (r32)
    * - DR-36
      - ``B_DOUT`` is valid 5.33 ns after ``B_CLK`` at slow, 5.60 ns derated, and ``read_data`` is a scan flop with about 0.31 ns of setup, so 6.2375 ns less 0.1872 ns leaves about 0.15 ns for skew and wire. ``B_CLK`` and 32 capture registers are 33 clock pins against the fanout limit of 8, and a two-cycle read halves each reader's drain rate.
      - medium
      - Budget with the scan flop's setup and at least five leaf buffers on one net; clock ``B_CLK`` ahead of its capture leaves, since the read issue has room; no two-cycle read.
      - the trial's SRAM read classes (run r32), then level ``kasos_efc_160``'s setup at slow and the fill bound
-     - open until the grade's closure. r32 at the clock stage: ``B_DOUT`` 5.56 to 5.59 ns derated, capture registers 0.17 to 0.49 ns ahead of ``B_CLK``, slack -0.099 ns on lane 5 and +0.045 to +0.212 ns on the others; the read issue has +1.27 ns. DR-42 weighs where in the tree ``B_CLK`` takes its lead
+     - closed by run r36: every SRAM read has +0.289 ns or more at 160.32 MHz on the final database (lane 8 worst, ``B_DOUT`` 5.61 ns derated), +2.306 ns at 120.24 MHz; with the fill +0.026 ns at the grade on the worst path of the bound. The read stays one cycle
    * - DR-37
      - The placement stage times with ideal clocks, so the uplink shows no mode difference in ``up_clk``'s latency, the SRAM read no ``B_CLK`` skew and the clock-gate enables none of their lead; a trial judged there misses the binding classes.
      - medium
@@ -288,31 +285,31 @@ wait for sign-off too.
      - serious
      - ``func.sdc`` sets a multicycle from ``clk_core`` to ``up_data``, 2 for setup and 1 for hold, counted at the launch clock, with its written reason. An assertion in the RTL checks in simulation that ``up_data`` changes only on core edges on which ``up_clk`` rises, and ``make uplink-proof``, run by make and CI, proves the same property. Capture needs no exception, since ``up_clk`` follows ``clk_core`` there.
      - the RTL assertion in both levels' benches; ``make uplink-proof``; the exceptions and slack checks of both levels at sign-off
-     - open until both levels' exceptions and slack checks pass. The multicycle and the assertion are in at commit 90384a2, where both levels' lock, design and bench pass. ``make uplink-proof`` passes in 3 s (abc pdr on the top with the event builder cut, k-induction on its two checks, a cover that ``up_data`` changes), and fails at step 6 on copies whose gate enable is inverted or held open.
+     - closed by run r36: ``make uplink-proof`` passes in make and CI; both levels' exceptions and slack checks pass on the final database , up_data ports at func setup +3.890 ns and hold +0.443 ns at fast at 160.32 MHz; the own clock check drops ``up_clk``, which has no register sinks, and says so in its report
    * - DR-40
      - A guard that keeps the fill off the nets of paths within a fixed slack window of their bar misses every path with more slack than the window, and the fill has taken more than such a window from single paths: 0.604 ns from the capture recovery of ``read_data[7]`` through the ``rst_n`` fanout buffers (run r33) and 0.412 ns from a register-file read (run r28). A path of rx_clk, sck or scan_clk, which gains nothing from the grade, at +0.60 ns before fill is guarded at neither grade and would end at -0.004 ns with r33's loss, below the +0.258 ns bar of 120.24 MHz.
      - medium
      - The guard is found in a loop: the grounded-fill copy is timed at both grades, the fill keeps off the nets of every path that falls below its bar there, and the fill and its timing are made again until no path does. The density deck must still pass.
      - the fill bound of both grades (``make fill-bound``) and the DRC density check
-     - open until sign-off. The finish stage runs ``scripts/fill_guard.sh``, which times the grounded-fill copy at both grades, adds the nets of every path below its bar to the guard, fills again and repeats. On run r34's routed trial it found no setup path below either bar and stopped on a hold miss at the slow corner that the guard's output pad trace had let through (mended in the trace).
+     - closed by run r36: the finish stage's loop added 58 nets in round 1 (160.32 MHz capture and func setup -0.133 ns with the fill) and passed at both grades in round 2 (+0.026 ns at 160.32 MHz, +0.651 ns at 120.24 MHz); both levels' DRC, density items included, pass . The loop stops at the first round that passes, so the 160.32 MHz bound keeps 26 ps
    * - DR-41
      - In test mode ``rst_n`` bypasses the reset synchronizers and reaches every flop. A lane soft reset joined to the asynchronous ``clk_core`` reset net, for example at the planned reset tree, would let the ``LANE_RESET`` bits that pass through the chains in shift reset core-side scan flops in the middle of the shift.
      - medium
      - On the rx side the lane's reset request is ``rst_n`` AND (``test_mode`` OR NOT ``LANE_RESET``), so in test mode only ``rst_n`` resets a lane. On the core side ``lane_queue`` and ``fragment_reader`` take ``LANE_RESET`` as a synchronous clear, so no lane soft reset joins the asynchronous core reset net. The reset tree, a buffer tree on the net after the test-mode mux of the core reset synchronizer, joins no logic to that net, and its script checks that.
      - the RTL's reset structure (specification, Resets); the reset tree's script; the scan shift simulation at sign-off
-     - closed by the structure; the scan shift simulation at sign-off is to confirm it
+     - open: the structure holds (no lane soft reset joins the core reset net) and the four-state reset check passes, but the scan shift simulation on run r36's final database fails on chain 3 (125 mismatches), cause not yet found
    * - DR-42
      - A lead of 0.1 to 0.3 ns as the timer counts it, with derates, needs about 0.38 to 0.58 ns between ``B_CLK`` and its registers in the late arrivals. ``clk_core``'s skew was already 0.63 of its 0.7 ns (run r31), and a tap for ``B_CLK`` higher in the tree shortens the path it shares with its registers, so less of the 0.237 ns of pessimism removed on lane 5 (run r32) comes back.
      - medium
      - The read_data leaves are moved later, not ``B_CLK`` earlier, and the move stays inside the skew window.
      - the own clock check (skew) and the SRAM read classes of ``make timing-classes`` after the clock stage, then level ``kasos_efc_160``'s setup at slow and the fill bound
-     - open until sign-off. The skew step (``flow/kasos_efc/read_skew.tcl``) moves each band's leaves later until its reads reach +0.4 ns at the slow corner, bounded by the latest ``clk_core`` sink plus 0.1 ns. Where ``B_CLK`` itself was among the latest sinks, behind a weak leaf at the end of a long wire (lanes 0 to 3), the buffers on its path are made stronger, which leaves the tree's shape and common path as they were. At the clock stage every read has +0.340 to +0.406 ns, with ``clk_core`` skew 0.618 ns and insertion 3.271 ns (run r34, trial G).
+     - closed by run r36: the read leaves are moved later inside the window; ``clk_core`` skew 0.626 ns and insertion 3.126 ns from the pad on the final database (own clock check and sign-off's clocks check pass ); reads as in DR-36
    * - DR-43
      - About 5,000 ``clk_core`` reset pins at the library's fanout limit of 8 need about five levels and several hundred buffers, so "strong buffers at the centres of the load groups" cannot be built as written.
      - low
      - A script builds the tree level by level from the load groups that the floorplan gives, each buffer at the centre of its loads.
      - the electrical checks (fanout, slew, capacitance) and the recovery figures at the clock stage
-     - open until sign-off. ``flow/kasos_efc/reset_tree.tcl`` builds 844 buffers in six levels over the 5,469 reset pins of ``core_reset_n``, fanout at most 8, slew at most 0.497 ns at slow, dont_touch, and stops the place stage if any logic joins the net (DR-41). At the clock stage recovery is +2.287 ns in func and +2.308 ns in capture, removal +0.867 ns (run r34).
+     - closed by run r36: the tree's nets and buffers pass both levels' electrical checks (fanout, slew, capacitance) ; on the final database recovery is +2.416 ns (capture) and +2.454 ns (func) at 160.32 MHz and removal +0.191 ns at fast. A fresh build first found the tree's nets named as their buffers (run r35, mended in 0ca6a2e) and an antenna repair on a tree net (mended in 18b9ad2)
    * - R2-1
      - A false empty packet on an idle lane (tag 0, correct parities) is taken as a mismatched fragment of the next event, and the real fragments then land one event late for good. Two lost packets leave a lane two events ahead.
      - serious

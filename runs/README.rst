@@ -41,3 +41,4 @@ cause and the fix of each.
 * ``r33_main_signoff.rst``: ``make signoff`` on main with the training pattern in the tree, the fill bound it missed, the view check fault of the grade setting, and the reset recovery it shows for the grade.
 * ``r34_grade_160_clock_stage.rst``: the grade's closure at the clock stage, serializer on ``clk_core``, the SRAM read skew step and the reset trees, with trial H through routing and its fill bound.
 * ``r35_grade_160_first_build.rst``: the first full build at the grade from an empty build folder, stopped by an antenna repair on a reset tree net, a hold miss before the fill guard and a name clash of the reset tree, with the power and view checks on r34's helper database.
+* ``r36_release_3_0.rst``: release 3.0 through ``make signoff`` from an empty build folder, with its twin r36b.

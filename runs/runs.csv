@@ -35,3 +35,4 @@ r34,2026-12-23,6ed4a01,12,finish at GRADE=160 (fill guard round 1),,,,,,0,,,,"cl
 r35,2026-12-23,0181a07,12,global route (stopped: ODB-0373 in antenna repair on a reset tree net),,,,,,,,,,"first make signoff at the grade from an empty build folder; repair_antennas put a diode on the dont_touch net reset_core_4_844 (mended in 18b9ad2)"
 r35a,2026-12-23,20fafec,12,finish (fill guard stopped in round 1),0.2878,,,0.2878,0.0046,0,0,,,"rebuilt from the floorplan with 18b9ad2 and 20fafec: 0 overflow, 0 DRC, 0 antenna; fill guard stopped on fast hold +0.0046 ns before fill (dropped_low[6] to read_gray[1]/SCD); grade 160 setup -0.1115 ns with fill, grade 120 +0.6202 ns; preview sign-off of kasos_efc_160 stopped on the reset tree's net names (mended in 0ca6a2e); build folder lost with the machine"
 r35b,2026-12-23,0ca6a2e,12,make signoff from an empty build folder (SIGNOFF FAIL at both levels),0.2888,0,1.4049,0.2888,0.0552,0,0,,,"release candidate: fill guard 58 nets in two rounds (bound at 160.32 MHz +0.0263 ns with fill, 120.24 MHz +0.6510 ns); slack, clocks, DRC, LVS and electrical passed at both levels; every netlist check failed on hold_delay_0_18152, a delay cell and a net of two hold rounds with one name (mended in 4f71e1d); rx_clk insertion 3.310 ns from the pad above the plan's 3.3 ns"
+r36,2026-12-23,5d2445f,12,make signoff from an empty build folder (SIGNOFF OPEN at both levels; own scan check failed),0.2888,0,1.4049,0.2888,0.0552,0,0,,,"release 3.0 run; twin r36b same digests and GDS; fill bound +0.0263/+0.6510 ns; 24.80/18.95 mW; rx_clk insertion 3.310 ns and scan chain 3 open"
