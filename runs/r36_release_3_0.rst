@@ -31,5 +31,5 @@ Results
   same flow but for the hold rounds' net names), in 45 minutes: no item.
   It was not run on r36's GDS.
 
-Not done: pad table re-measured, layout picture of r36, and any attempt
+Not done: pad table re-measured on this layout, and any attempt
 at the two misses.
