@@ -82,8 +82,8 @@ Lane packets
 ------------
 
 A lane idles low. A strip chip sends exactly one packet for every trigger,
-also when it has no cluster. Bits are sent most significant first, one per
-``rx_clk`` cycle:
+in trigger order, also when it has no cluster. Bits are sent most
+significant first, one per ``rx_clk`` cycle:
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +118,9 @@ address expansion of the LHCb Upstream Tracker TELL40 data processing paper
 (section III.A, Input Blocks).
 
 After ``rst_n`` or a lane's soft reset ends, the receiver ignores the lane
-until it has seen 16 consecutive low bits, so that it never starts inside a
-packet.
+until it has seen 16 consecutive low bits. A packet in flight at the release
+that still holds 16 low bits in a row is then taken from its middle, so a
+lane is released only while no such packet is in flight.
 
 Queue words
 -----------
@@ -275,8 +276,9 @@ Truncation
 Truncation follows the hysteresis of the LHCb Upstream Tracker TELL40 data
 processing paper (section III.E, Back-pressure mechanism). It is raised in
 the cycle after the fill of some queue exceeds ``TRUNC_HIGH``, and cleared
-in the cycle after the fills of all queues are below ``TRUNC_LOW``. The
-fragments of an event that opened while it was raised are read and
+in the cycle after the fills of all queues are below ``TRUNC_LOW``. While
+some fill exceeds ``TRUNC_HIGH``, truncation stays raised, also where
+``TRUNC_LOW`` is above ``TRUNC_HIGH``. The fragments of an event that opened while it was raised are read and
 dropped, and the event is sent as one frame with no clusters and the
 truncated flag. That frame also carries the lanes' final mismatch and
 missing flags. ``PARITY_COUNT`` and ``DROPPED_COUNT`` count the
@@ -370,7 +372,8 @@ Release 2.1 held every lane low instead. The pattern changes
 nothing else about the hold. The first held slot is the one that starts at
 the frame boundary where the hold takes effect, and the first slot after
 the release is a frame or an idle frame in step. After ``rst_n`` the lanes
-are low until the first slot, and ``rst_n`` also clears the hold.
+are low until the first slot, which starts 32 core cycles after the core
+domain leaves reset, and ``rst_n`` also clears the hold.
 
 Queue latency
 ~~~~~~~~~~~~~
@@ -420,7 +423,8 @@ Registers
 ---------
 
 All registers are 16 bits wide. Reading an unused address returns 0, and
-writing it has no effect.
+writing it has no effect. Bits outside a register's fields read 0, and
+writing them has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +529,7 @@ writing it has no effect.
      - ``FILL0`` to ``9``
      - R
      - 0x0000
-     - Bits 8:0, words in queue 0 to 9.
+     - Bits 8:0, words in queue 0 to 9, without those its reader has taken, such as a header that waits for an event.
 
 The counters (R/C) count every occurrence, also several in one cycle, and
 stop at 0xFFFF. Any write to a counter clears it. An occurrence in the
