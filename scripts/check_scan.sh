@@ -38,7 +38,8 @@ NETLIST=$work/netlist.v CHAIN_TABLE=$work/chains.txt CHAIN_ORDER=$work/chain ope
     tests/scan/scan_chains.tcl > "$work/chains.log" 2>&1 \
     || fail "$(grep -m1 '^cannot' "$work/chains.log" || echo "chain trace failed, see $work/chains.log")"
 [ "$(grep -c '^chain ' "$work/chains.txt")" -eq 4 ] || fail "expected four chains in $work/chains.txt"
-plusargs=$(awk '/^chain /{printf "+length%d=%d +inverted%d=%d ", $2, $4, $2, $8}' "$work/chains.txt")
+# a flop on the falling edge between rising ones takes no shift of its own, so the bench shifts by the traced count
+plusargs=$(awk '/^chain /{printf "+length%d=%d +inverted%d=%d ", $2, $16, $2, $8}' "$work/chains.txt")
 
 # Zero-delay Icarus lets a bit run through a flop whose clock arrives some deltas later behind the tree, so a copy
 # of the kit's cell models gives every flop and latch output 50 ps. Clock cells keep zero delay.
@@ -61,27 +62,28 @@ awk '
         }
         return f["chain"]
     }
-    /^chain / { flops[$2] = $4; latches[$2] = $6 }
+    /^chain / { flops[$2] = $4; latches[$2] = $6; falling[$2] = $14; shifts[$2] = $16 }
     /^FLUSH / { c = fields(); flushed[c] = 1; chain_length[c] = f["length"]; cycles[c] = f["cycles"]; mismatches[c] = f["mismatches"]; delay[c] = f["best_mismatches"] == 0 ? f["best_delay"] : "none" }
     /^CAPTURE / { c = fields(); captured[c] = 1; changed[c] = f["changed"]; unknown[c] = f["unknown"] }
     END {
         bad = 0
-        printf "%-6s %6s %8s %8s %8s %11s %9s %8s  %s\n", "chain", "flops", "latches", "cycles", "delay", "mismatches", "captured", "unknown", "result"
+        printf "%-6s %6s %8s %8s %7s %8s %8s %11s %9s %8s  %s\n", "chain", "flops", "falling", "latches", "shifts", "cycles", "delay", "mismatches", "captured", "unknown", "result"
         for (c = 0; c < 4; c++) {
             if (!((c in flops) && (c in flushed) && (c in captured))) {
                 printf "%-6d missing from the chain table or the run\n", c
                 bad = 1
                 continue
             }
-            ok = chain_length[c] == flops[c] && mismatches[c] == 0 && delay[c] == flops[c] && changed[c] > 0
+            ok = shifts[c] != "" && shifts[c] >= flops[c] - falling[c] && shifts[c] <= flops[c] && chain_length[c] == shifts[c] && mismatches[c] == 0 && delay[c] == shifts[c] && changed[c] > 0
             if (!ok) bad = 1
-            printf "%-6d %6d %8d %8d %8s %11d %9d %8d  %s\n", c, flops[c], latches[c], cycles[c], delay[c], mismatches[c], changed[c], unknown[c], ok ? "ok" : "FAIL"
+            printf "%-6d %6d %8d %8d %7d %8d %8s %11d %9d %8d  %s\n", c, flops[c], falling[c], latches[c], shifts[c], cycles[c], delay[c], mismatches[c], changed[c], unknown[c], ok ? "ok" : "FAIL"
         }
         exit bad
     }' "$work/chains.txt" "$work/run.log"
 status=$?
 
-echo "delay: the shift count after which every bit of the flush leaves its chain unchanged; mismatches are counted at the chain length"
+echo "shifts: the shift count that the chain's flops and their clock edges give, each flop on the falling edge taking half a cycle after a rising one"
+echo "delay: the shift count after which every bit of the flush leaves its chain unchanged; mismatches are counted at the shift count"
 echo "captured: flops whose unloaded bit differs from the loaded one after a capture with scan_en low"
 if [ $status -ne 0 ]; then
     echo "SCAN FAIL"

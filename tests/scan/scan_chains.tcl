@@ -40,6 +40,44 @@ proc next_stops {net} {
   return $stops
 }
 
+# The shift edge of a flop: its clock traced back through buffers, inverters and clock gates, and through the
+# scan side (A1) of every clock mux, to the scan_clk pad. Each inverter turns the edge.
+proc falling_edge {flop} {
+  set net [net_of $flop CLK]
+  set falling 0
+  for {set step 0} {$step < 200} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "the clock of [$flop getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_IOPadIn $master]} {
+      if {[$inst getName] ne "u_pad_scan_clk"} {
+        error "the shift clock of [$flop getName] comes from [$inst getName]"
+      }
+      return $falling
+    } elseif {[string match sg13g2_inv* $master]} {
+      set falling [expr {!$falling}]
+      set net [net_of $inst A]
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set net [net_of $inst A]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set net [net_of $inst CLK]
+    } elseif {[string match sg13g2_mux2* $master]} {
+      set net [net_of $inst A1]
+    } else {
+      error "the clock of [$flop getName] passes [$inst getName] ($master)"
+    }
+  }
+  error "the clock of [$flop getName] is more than 200 cells deep"
+}
+
 try {
   read_lef $tech_lef
   foreach lef $cell_lefs {
@@ -57,10 +95,12 @@ try {
     set net [net_of $pad p2c]
     set flops 0
     set latches 0
+    set falling_flops 0
     set inverted 0
     set first ""
     set last ""
     set visited [dict create]
+    set half_cycles 0
     set order {}
     while {1} {
       set stops [next_stops $net]
@@ -85,6 +125,14 @@ try {
         if {$first eq ""} {
           set first [$inst getName]
         }
+        # Capture times in half cycles from the falling edge after which the bench drives scan_in: rising edges
+        # are odd, falling edges even, so a bit takes a whole cycle between flops of one edge and half a cycle
+        # between flops of opposite edges.
+        set edge [falling_edge $inst]
+        incr falling_flops $edge
+        incr half_cycles [expr {![info exists previous_edge] ? ($edge ? 2 : 1) : ($edge == $previous_edge ? 2 : 1)}]
+        set previous_edge $edge
+        set kind [expr {$edge ? "flop falling" : "flop"}]
       } else {
         incr latches
       }
@@ -92,15 +140,23 @@ try {
       lappend order "$kind [string map {\\ ""} $last]"
       set net [net_of $inst Q]
     }
+    # the bench samples scan_out just before each rising edge
+    if {![info exists previous_edge]} {
+      error "chain $chain has no flop"
+    }
+    set shifts [expr {$previous_edge ? $half_cycles / 2 : ($half_cycles + 1) / 2}]
+    unset previous_edge
     set first [string map {\\ ""} $first]
     set last [string map {\\ ""} $last]
-    puts $table "chain $chain flops $flops latches $latches inverted $inverted first $first last $last"
+    puts $table "chain $chain flops $flops latches $latches inverted $inverted first $first last $last falling\
+      $falling_flops shifts $shifts"
     if {[info exists ::env(CHAIN_ORDER)]} {
       set file [open $::env(CHAIN_ORDER)_$chain w]
       puts $file [join $order "\n"]
       close $file
     }
-    puts "chain $chain: $flops flops, $latches lockup latches, inverted $inverted, $first to $last"
+    puts "chain $chain: $flops flops ($falling_flops on the falling edge), $latches lockup latches, inverted $inverted,\
+      $shifts shifts, $first to $last"
   }
   close $table
 } on error {message} {
