@@ -1,4 +1,6 @@
-module clock_controller (
+module clock_controller #(
+    parameter int CAPTURE_DELAY = 0
+) (
     input  logic functional_clock,
     input  logic scan_clock,
     input  logic test_mode,
@@ -24,18 +26,39 @@ module clock_controller (
         .data_out (scan_enable_synced)
     );
 
-    assign capture_start = scan_enable_previous & ~scan_enable_synced;
+    // later window
+    // Each stage moves the pulse window one functional cycle later, so that the windows of two controllers
+    // can follow one another in capture.
+    logic scan_enable_late;
+
+    if (CAPTURE_DELAY > 0) begin : g_delay
+        logic [CAPTURE_DELAY-1:0] stages;
+
+        always_ff @(posedge functional_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                stages <= '0;
+            end else begin
+                stages <= CAPTURE_DELAY'({stages, scan_enable_synced});
+            end
+        end
+
+        assign scan_enable_late = stages[CAPTURE_DELAY-1];
+    end else begin : g_direct
+        assign scan_enable_late = scan_enable_synced;
+    end
+
+    assign capture_start = scan_enable_previous & ~scan_enable_late;
 
     // two-cycle pulse window
-    // The window has closed at most five and a half functional periods after scan_enable falls,
-    // which fits the shortest capture (80 ns) for periods up to 14.5 ns.
+    // The window has closed at most five and a half functional periods plus CAPTURE_DELAY after
+    // scan_enable falls, well inside the shortest capture (180 ns).
     always_ff @(posedge functional_clock or negedge reset_n) begin
         if (!reset_n) begin
             scan_enable_previous <= 1'b0;
             window_open <= 1'b0;
             window_second <= 1'b0;
         end else begin
-            scan_enable_previous <= scan_enable_synced;
+            scan_enable_previous <= scan_enable_late;
             window_open <= capture_start | (window_open & ~window_second);
             window_second <= window_open;
         end
@@ -56,8 +79,8 @@ module clock_controller (
     // switch
     // The switch has no synchronizer, so it must move only while both inputs are low. The tester
     // holds scan_clock low from one scan_clock period before to one after every scan_enable edge,
-    // keeps scan_enable low for two scan_clock periods (80 ns) at least, and changes test_mode
-    // only while scan_enable is low. The pulse window is closed at those times.
+    // keeps scan_enable low for 180 ns at least, and changes test_mode only while scan_enable is
+    // low. The pulse window is closed at those times.
     assign scan_select = test_mode & scan_enable;
 
     clock_mux u_switch (

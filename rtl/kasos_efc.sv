@@ -258,7 +258,10 @@ module kasos_efc #(
   );
 
   // lane clock root
-  clock_controller u_controller_b (
+  // controller B takes its capture pulses two rx_clk cycles later than A, so that they follow A's at both grades
+  clock_controller #(
+    .CAPTURE_DELAY(2)
+  ) u_controller_b (
     .functional_clock(rx_clk_p2c),
     .scan_clock(scan_clk_p2c),
     .test_mode(test_mode_p2c),

@@ -20,8 +20,8 @@ echo "seeds: $seeds"
 periods=${CONTROLLER_PERIODS:-8.3167 6.2375}
 [ -n "$(echo $periods)" ] || { echo "no core period given"; echo "CONTROLLERS FAIL"; exit 1; }
 for period in $periods; do
-    if ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || ! awk -v period=$period 'BEGIN { exit !(period > 0 && period <= 14.5) }'; then
-        echo "core period '$period' is not a number above 0 and at most 14.5 ns"
+    if ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || ! awk -v period=$period 'BEGIN { exit !(period > 0 && period <= 9.8) }'; then
+        echo "core period '$period' is not a number above 0 and at most 9.8 ns"
         echo "CONTROLLERS FAIL"
         exit 1
     fi
@@ -72,6 +72,7 @@ for period in $periods; do
     echo "core period $period ns"
     period_status=0
     rows=""
+    orders=""
     for seed in $seeds; do
         log=$build/period_${period}_seed_$seed.log
         timeout 60 "$bench" +seed=$seed +core_period_ns=$period > "$log" 2>&1
@@ -89,7 +90,12 @@ for period in $periods; do
             echo "seed $seed: expected two RESULT lines, see $log"
             period_status=1
         fi
+        if [ "$(grep -c '^ORDER ' "$log")" -ne 1 ]; then
+            echo "seed $seed: expected one ORDER line, see $log"
+            period_status=1
+        fi
         rows+=$(grep '^RESULT ' "$log")$'\n'
+        orders+=$(grep '^ORDER ' "$log")$'\n'
     done
 
     # table and figure checks
@@ -191,6 +197,36 @@ for period in $periods; do
     echo
     echo "$table" | sed -n '/^$/,$p' | sed 1d
     [ $table_status -eq 0 ] || period_status=1
+
+    # window order: controller B after controller A, the scan_clk capture pulse after B
+    order=$(printf '%s' "$orders" | awk -v captures=$captures '
+        /^ORDER / {
+            delete f
+            for (i = 2; i <= NF; i++) {
+                split($i, kv, "=")
+                f[kv[1]] = kv[2]
+            }
+            runs++
+            if (f["checks"] + 0 != captures || f["scan_checks"] + 0 == 0 || f["errors"] == "" || f["errors"] + 0 != 0) bad = 1
+            if (f["gap_min_ns"] == "" || f["gap_min_ns"] + 0 <= f["gap_limit_ns"] + 0) bad = 1
+            if (f["scan_gap_min_ns"] == "" || f["scan_gap_min_ns"] + 0 <= f["scan_limit_ns"] + 0) bad = 1
+            if (gap == "" || f["gap_min_ns"] + 0 < gap + 0) gap = f["gap_min_ns"]
+            if (scan == "" || f["scan_gap_min_ns"] + 0 < scan + 0) scan = f["scan_gap_min_ns"]
+            gap_limit = f["gap_limit_ns"]
+            scan_limit = f["scan_limit_ns"]
+            checks += f["checks"]
+            errors += f["errors"]
+        }
+        END {
+            if (runs == 0) bad = 1
+            printf "%-4s %-28s %-18s %-22s %s\n", "B", "after A, ns", gap, "> " gap_limit, (gap != "" && gap + 0 > gap_limit + 0) ? "ok" : "FAIL"
+            printf "%-4s %-28s %-18s %-22s %s\n", "B", "scan_clk pulse after B, ns", scan, "> " scan_limit, (scan != "" && scan + 0 > scan_limit + 0) ? "ok" : "FAIL"
+            printf "%-4s %-28s %-18s %-22s %s\n", "B", "order errors", errors + 0, "0 in " checks " captures", errors + 0 == 0 ? "ok" : "FAIL"
+            exit bad
+        }')
+    order_status=$?
+    echo "$order"
+    [ $order_status -eq 0 ] || period_status=1
     [ "$(printf '%s' "$rows" | grep -c '^RESULT ')" -eq $((2 * $(echo $seeds | wc -w))) ] || period_status=1
 
     if [ $period_status -ne 0 ]; then

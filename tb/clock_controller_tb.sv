@@ -9,6 +9,12 @@ module clock_controller_tb;
     localparam real SCAN_PERIOD = 40.0;
     localparam real GUARD = SCAN_PERIOD;
     localparam real GUARD_SPREAD = SCAN_PERIOD;
+    localparam real CAPTURE_WAIT = 120.0;
+    localparam real CAPTURE_LOW = 180.0;
+    localparam int B_CAPTURE_DELAY = 2;
+    localparam real RX_PERIOD = 12.475;
+    localparam real CORE_INSERTION = 3.5;
+    localparam real RX_INSERTION = 3.3;
     localparam real TOLERANCE = 0.002;
     localparam real WATCHDOG = 2000000.0;
 
@@ -37,15 +43,15 @@ module clock_controller_tb;
         return value;
     endfunction
 
-    // The pulse window closes up to five and a half functional periods after scan_enable falls, so
-    // the shortest capture (80 ns) holds it only for periods up to 14.5 ns.
+    // Controller A's window must close one core period and the 3.5 ns insertion spread before B's opens, at
+    // five rx_clk periods, so the core period is at most 9.8 ns.
     function automatic real read_core_period();
         real value;
         if (!$value$plusargs("core_period_ns=%f", value)) begin
             value = 8.3167;
         end
-        if (!(value > 0.0 && value <= 14.5)) begin
-            $fatal(1, "core period %0.4f ns, must be above 0 and at most 14.5 ns", value);
+        if (!(value > 0.0 && value <= 9.8)) begin
+            $fatal(1, "core period %0.4f ns, must be above 0 and at most 9.8 ns", value);
         end
         return value;
     endfunction
@@ -85,14 +91,16 @@ module clock_controller_tb;
 
     // controllers and their monitors
     for (genvar i = 0; i < CONTROLLERS; i++) begin : g_controller
-        real period = i == 0 ? read_core_period() : 12.475;
+        real period = i == 0 ? read_core_period() : RX_PERIOD;
         real half = period / 2.0;
         localparam string NAME = i == 0 ? "A" : "B";
 
         logic functional_clock;
         logic clock_out;
 
-        clock_controller u_controller (
+        clock_controller #(
+            .CAPTURE_DELAY (i == 0 ? 0 : B_CAPTURE_DELAY)
+        ) u_controller (
             .functional_clock (functional_clock),
             .scan_clock       (scan_clock),
             .test_mode        (test_mode),
@@ -124,6 +132,7 @@ module clock_controller_tb;
         int capture_pulses;
         real capture_fall_time;
         real first_pulse_time;
+        real second_pulse_time;
         int captures = 0;
         int pulses_min = 1000;
         int pulses_max = 0;
@@ -275,6 +284,9 @@ module clock_controller_tb;
                 capture_pulses++;
                 if (capture_pulses == 1) begin
                     first_pulse_time = $realtime;
+                    if (i == 1) begin
+                        check_order();
+                    end
                     if ($realtime - capture_fall_time < delay_min) begin
                         delay_min = $realtime - capture_fall_time;
                     end
@@ -283,6 +295,7 @@ module clock_controller_tb;
                     end
                 end
                 if (capture_pulses == 2) begin
+                    second_pulse_time = $realtime;
                     if ($realtime - first_pulse_time < spacing_min) begin
                         spacing_min = $realtime - first_pulse_time;
                     end
@@ -416,6 +429,78 @@ module clock_controller_tb;
         endtask
     end
 
+    // window order in capture
+    // B's first pulse must follow A's second by more than the capture crossing bound of one core period plus the
+    // insertion spread, and a scan_clk pulse in capture must follow B's second by the bound plus rx_clk insertion.
+    int order_errors = 0;
+    int order_checks = 0;
+    int scan_checks = 0;
+    real order_gap_min = 1.0e9;
+    real scan_gap_min = 1.0e9;
+
+    function automatic void order_fail(string message);
+        order_errors++;
+        if (order_errors <= ERRORS_SHOWN) begin
+            $display("ERROR window order at %0.3f ns: %s", $realtime, message);
+        end
+    endfunction
+
+    function automatic real order_limit();
+        return g_controller[0].period + CORE_INSERTION;
+    endfunction
+
+    function automatic real scan_limit();
+        return g_controller[0].period + RX_INSERTION;
+    endfunction
+
+    function automatic void check_order();
+        automatic real gap;
+        order_checks++;
+        if (g_controller[0].capture_pulses < 2) begin
+            order_fail($sformatf("controller B pulses after %0d of controller A's capture pulses", g_controller[0].capture_pulses));
+            order_gap_min = -1.0;
+            return;
+        end
+        gap = $realtime - g_controller[0].second_pulse_time;
+        if (gap < order_gap_min) begin
+            order_gap_min = gap;
+        end
+        if (gap <= order_limit()) begin
+            order_fail($sformatf("controller B pulses %0.3f ns after controller A's last pulse, limit %0.3f ns", gap,
+                order_limit()));
+        end
+    endfunction
+
+    always @(posedge scan_clock) begin
+        automatic real gap;
+        if (test_mode && !scan_enable) begin
+            scan_checks++;
+            if (g_controller[1].capture_pulses < 2) begin
+                order_fail($sformatf("scan_clk pulse after %0d of controller B's capture pulses", g_controller[1].capture_pulses));
+                scan_gap_min = -1.0;
+            end else begin
+                gap = $realtime - g_controller[1].second_pulse_time;
+                if (gap < scan_gap_min) begin
+                    scan_gap_min = gap;
+                end
+                if (gap <= scan_limit()) begin
+                    order_fail($sformatf("scan_clk pulse %0.3f ns after controller B's last pulse, limit %0.3f ns", gap,
+                        scan_limit()));
+                end
+            end
+        end
+    end
+
+    task automatic order_report();
+        if (order_checks != CAPTURES || scan_checks == 0) begin
+            order_fail($sformatf("%0d order checks in %0d captures, %0d scan_clk pulses in capture", order_checks, CAPTURES,
+                scan_checks));
+        end
+        $display("ORDER seed=%0d period_ns=%0.4f checks=%0d gap_min_ns=%0.3f gap_limit_ns=%0.3f scan_checks=%0d scan_gap_min_ns=%0.3f scan_limit_ns=%0.3f errors=%0d",
+            seed, g_controller[0].period, order_checks, order_gap_min, order_limit(), scan_checks, scan_gap_min,
+            scan_limit(), order_errors);
+    endtask
+
     // functional mode with scan inputs moving, reset first
     task automatic functional_phase(real duration);
         real stop;
@@ -461,11 +546,12 @@ module clock_controller_tb;
             scan_pulses(1 + int'(next_random() % 24));
             #(GUARD + guard_spread());
 
+            // capture, with the scan_clk pulses no earlier than the tester rule allows
             scan_enable = 1'b0;
             if (next_random() % 3 == 0) begin
-                #(2.0 * GUARD + guard_spread());
+                #(CAPTURE_LOW + guard_spread());
             end else begin
-                #(GUARD + guard_spread());
+                #(CAPTURE_WAIT + guard_spread());
                 scan_pulses(1 + int'(next_random() % 2));
                 #(GUARD + guard_spread());
             end
@@ -478,7 +564,8 @@ module clock_controller_tb;
 
         g_controller[0].report();
         g_controller[1].report();
-        total_errors = g_controller[0].errors + g_controller[1].errors;
+        order_report();
+        total_errors = g_controller[0].errors + g_controller[1].errors + order_errors;
         if (total_errors == 0) begin
             $display("BENCH PASS");
             $finish;

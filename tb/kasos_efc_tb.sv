@@ -382,6 +382,18 @@ module kasos_efc_tb;
     #(SCAN_PERIOD / 2) scan_clk = 1'b0;
   endtask
 
+  // The scan_clk pulse for the clk_bc and sck registers rises 120 ns after scan_en falls, after the last pulse of
+  // controller B, and must not reach up_clk_out. scan_en rises one period after it, or later by extra.
+  task automatic capture(string phase, real extra);
+    int from;
+    from = up_clk_pulses;
+    scan_en = 1'b0;
+    #(2.5 * SCAN_PERIOD);
+    scan_pulse();
+    #(SCAN_PERIOD + extra);
+    expect_pulses(phase, from, 2);
+  endtask
+
   task automatic scan_run(real low, real high);
     int from;
     int shifts [3] = '{1, 7, 13};
@@ -400,13 +412,7 @@ module kasos_efc_tb;
         scan_pulse();
       #(SCAN_PERIOD);
       expect_pulses($sformatf("shift %0d", round), from, shifts[round]);
-      from = up_clk_pulses;
-      scan_en = 1'b0;
-      #(SCAN_PERIOD);
-      // a scan_clk pulse for the clk_bc and sck registers, which must not reach up_clk_out
-      scan_pulse();
-      #(2 * SCAN_PERIOD);
-      expect_pulses($sformatf("capture %0d", round), from, 2);
+      capture($sformatf("capture %0d", round), 0.0);
     end
     from = up_clk_pulses;
     #(4 * SCAN_PERIOD);

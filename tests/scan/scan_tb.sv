@@ -112,11 +112,11 @@ module scan_tb;
   task automatic capture();
     #(SCAN_PERIOD);
     scan_en = 1'b0;
-    #(SCAN_PERIOD);
-    // one scan_clk pulse for the clk_bc and sck registers, while the controllers give two functional pulses
-    #(SCAN_PERIOD / 2) scan_clk = 1'b1;
+    // one scan_clk pulse for the clk_bc and sck registers, 120 ns after scan_en falls, when both controllers
+    // have given their two functional pulses
+    #(3 * SCAN_PERIOD) scan_clk = 1'b1;
     #(SCAN_PERIOD / 2) scan_clk = 1'b0;
-    #(2 * SCAN_PERIOD);
+    #(1.5 * SCAN_PERIOD);
   endtask
 
   int flush_cycles;
