@@ -136,7 +136,8 @@ def stimulus_records(scenario):
         timed.append((bc_edge(c), 3, record([(255, 248, 0x03), (247, 216, c), (215, 208, len(bits)),
                                              (207, 192, value)])))
     for low, high in scenario.scans:
-        timed.append((low, 4, record([(255, 248, 0x13), (247, 216, int(round(low))), (215, 184, int(round(high)))])))
+        timed.append((low, 4, record([(255, 248, 0x13), (247, 216, int(round(low))), (215, 184, int(round(high))),
+                                      (183, 176, scenario.scan_sessions[(low, high)])])))
     for low, high in scenario.resets:
         if (low, high) in scenario.scans:
             continue
@@ -1540,6 +1541,41 @@ def case_registers(out):
     return standard(out, scenario)
 
 
+def case_testmode(out):
+    rng = random.Random(151)
+    scenario = base("testmode")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+
+    def traffic(first):
+        cycle = first
+        for k in range(3):
+            scenario.trigger(cycle)
+            respond(scenario, chips, cycle, rng, counts=2)
+            intend(scenario, cycle, truncated=False, mismatch=False, missing=False, clusters=[2] * LANES)
+            cycle += 80
+        return cycle
+
+    cycle = traffic(bc_after(1000.0))
+    host.at(bc_edge(cycle) + 3000.0)
+    host.read(0x21)
+
+    # six short test-mode sessions without a chip reset between them, then one chip reset
+    low = host.time + 2000.0
+    high = low + 6000.0
+    scenario.scan(low, high, sessions=6)
+    scenario.window(low - 10.0, high + 6000.0, 0)
+    host.at(high + 200.0)
+    host.read(0x00)
+    host.read(0x21)
+    chips = StripChips(scenario)
+    cycle = traffic(bc_after(host.time + 500.0))
+    host.at(bc_edge(cycle) + 6000.0)
+    host.read(0x21)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
 def latest(name, edge):
     """The latest of an edge index over the clock settings that the bench runs the case with."""
     found = []
@@ -2324,6 +2360,7 @@ CASES = {
     "fullqueue": case_fullqueue,
     "registers": case_registers,
     "uplink": case_uplink,
+    "testmode": case_testmode,
     "idleresets": case_idleresets,
     "wakeup": case_wakeup,
     "wakecycle": case_wakecycle,

@@ -174,6 +174,7 @@ class Scenario:
         self.commands = []
         self.resets = []
         self.scans = []
+        self.scan_sessions = {}
         self.spi = []
         self.trains = []
         self.windows = []
@@ -206,10 +207,12 @@ class Scenario:
     def reset(self, low, high):
         self.resets.append((low, high))
 
-    def scan(self, low, high):
-        # a test-mode session ends with a chip reset, so the model sees one reset over all of it
+    def scan(self, low, high, sessions=0):
+        # a test-mode session ends with a chip reset, so the model sees one reset over all of it; with sessions
+        # set, that many short sessions follow one another before the reset
         self.resets.append((low, high))
         self.scans.append((low, high))
+        self.scan_sessions[(low, high)] = sessions
 
     def write(self, time, address, data, **kw):
         access = Spi(time, True, address, data, **kw)

@@ -484,14 +484,17 @@ module kasos_efc #(
   );
 
   // the uplink lanes change only on core edges on which up_clk rises, checked one edge later from copies that
-  // only the assertion reads, since not every simulator has $past
+  // only the assertion reads, since not every simulator has $past. A change is judged only when the edge that made
+  // it was functional too, because on the last test-mode edge up_clk follows clk_core.
   logic       divider_before;
+  logic       test_mode_before;
   logic [7:0] up_data_before;
 
   always_ff @(posedge core_root_clock) begin
     divider_before <= up_divider;
+    test_mode_before <= test_mode_p2c;
     up_data_before <= up_data_c2p;
-    if (core_reset_n && !test_mode_p2c && divider_before) begin
+    if (core_reset_n && !test_mode_p2c && !test_mode_before && divider_before) begin
       assert (up_data_c2p == up_data_before);
     end
   end

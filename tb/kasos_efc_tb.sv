@@ -426,6 +426,32 @@ module kasos_efc_tb;
     scan_session = 1'b0;
   endtask
 
+  // short sessions back to back, test_mode falling after each capture, with no chip reset until the last
+  task automatic scan_repeat(real low, real high, int sessions);
+    int from;
+    wait_until(origin + low);
+    scan_session = 1'b1;
+    for (int session = 0; session < sessions; session++) begin
+      test_mode = 1'b1;
+      #(2 * SCAN_PERIOD);
+      from = up_clk_pulses;
+      scan_en = 1'b1;
+      #(SCAN_PERIOD);
+      for (int p = 0; p < 3 + session % 4; p++)
+        scan_pulse();
+      #(SCAN_PERIOD);
+      expect_pulses($sformatf("session %0d shift", session), from, 3 + session % 4);
+      capture($sformatf("session %0d capture", session), 1.5 * SCAN_PERIOD);
+      test_mode = 1'b0;
+      #(3 * SCAN_PERIOD);
+    end
+    rst_n = 1'b0;
+    wait_until(origin + high);
+    rst_n = 1'b1;
+    reset_release = $realtime;
+    scan_session = 1'b0;
+  endtask
+
   initial begin
     int pass;
     pass = 0;
@@ -433,8 +459,12 @@ module kasos_efc_tb;
       wait (pass_number > pass);
       pass = pass_number;
       for (int r = 1; r < record_count; r++)
-        if (records[r][255:248] == REC_SCAN)
-          scan_run(real'(records[r][247:216]), real'(records[r][215:184]));
+        if (records[r][255:248] == REC_SCAN) begin
+          if (records[r][183:176] == 0)
+            scan_run(real'(records[r][247:216]), real'(records[r][215:184]));
+          else
+            scan_repeat(real'(records[r][247:216]), real'(records[r][215:184]), int'(records[r][183:176]));
+        end
     end
   end
 
