@@ -838,19 +838,21 @@ rules:
   ``rx_clk`` run throughout test mode.
 * ``scan_clk`` is held low for one ``scan_clk`` period before and one after
   each edge of ``scan_en``.
-* ``scan_en`` stays low for at least 80 ns in each capture, so that both
+* ``scan_en`` stays low for at least 180 ns in each capture, so that both
   pulse windows have closed before it rises.
+* The ``scan_clk`` pulse of a capture rises at least 120 ns after
+  ``scan_en`` falls.
 
-The ``clk_bc`` and ``sck`` registers capture on a ``scan_clk`` pulse given
-after the two functional pulses, so that no two domains capture in the
-same window, as the crossing check of sign-off assumes for capture. How
-long the tester waits for the functional pulses before that ``scan_clk``
-pulse is not specified beyond the quiet period. The testbench lowers
-``scan_en``, holds ``scan_clk`` low for one period, gives one ``scan_clk``
-pulse and holds ``scan_clk`` low for two more periods before ``scan_en``
-rises. Shift and capture can be counted on ``up_clk_out``, which shows one
-pulse per ``scan_clk`` pulse in shift and two per capture. A functional
-start after test mode begins with a chip reset.
+In capture the clock domains take their pulses in turn, so that no two
+domains capture in the same window. The ``clk_core`` controller pulses
+first, the ``rx_clk`` controller follows at least 20 ns later, and the
+``clk_bc`` and ``sck`` registers capture on the ``scan_clk`` pulse after
+both. The specification (Clock controllers) derives the two figures above.
+The testbench lowers ``scan_en``, gives one ``scan_clk`` pulse rising
+120 ns later and holds ``scan_clk`` low for one more period before
+``scan_en`` rises. Shift and capture can be counted on ``up_clk_out``,
+which shows one pulse per ``scan_clk`` pulse in shift and two per capture.
+A functional start after test mode begins with a chip reset.
 
 In shift, ``scan_in`` and ``scan_en`` change within 10 ns after the rising
 edge of ``scan_clk``, and ``scan_out`` is valid 10 ns before the next

@@ -374,8 +374,10 @@ its inputs are low, which the design and the tester ensure together:
 * the pulse gate is closed whenever scan_en moves;
 * the tester holds scan_clk low for one scan_clk period before and one
   after each edge of scan_en, two periods around the edge in all;
-* scan_en stays low for at least 80 ns in each capture, so that both
+* scan_en stays low for at least 180 ns in each capture, so that both
   pulse windows have closed before it rises;
+* the scan_clk pulse of a capture rises at least 120 ns after scan_en
+  falls;
 * test_mode changes only while scan_en is low, and the functional clocks
   run throughout test mode;
 * rst_n is set high before test_mode rises and stays high through shift
@@ -387,6 +389,44 @@ functional cycles, after the switch has moved. In shift, scan_clk passes
 pulse for pulse, as it does through the plain test muxes of the clk_bc and
 sck registers, so every chain shifts on the same edges. The controllers'
 own registers are not scanned.
+
+In capture the domains pulse in turn, so that every register that
+captures from another domain sees that domain either still holding its
+shifted state or already stopped. Controller A (clk_core) passes its
+pulses on the 4th and 5th clk_core edges after scan_en falls. Controller
+B (rx_clk) has two more stages behind its synchronizer (``CAPTURE_DELAY``
+= 2) and passes its pulses on the 6th and 7th rx_clk edges. The scan_clk
+pulse comes last. Times are from the fall of scan_en, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pulses
+     - 120.24 MHz
+     - 160.32 MHz
+   * - clk_core, controller A
+     - 24.95 to 41.58
+     - 18.71 to 31.19
+   * - rx_clk, controller B
+     - 62.38 to 87.33
+     - 62.38 to 87.33
+   * - scan_clk, earliest rising edge
+     - 120
+     - 120
+
+Between two domains the gap must exceed the capture crossing bound of one
+core period plus the spread of clock insertion. B's first pulse comes at
+least 20.79 ns after A's last at 120.24 MHz and 31.19 ns after it at
+160.32 MHz, against 11.82 and 9.74 ns (the bound plus 3.5 ns of clk_core
+insertion). The order therefore holds for clk_core periods up to 9.8 ns.
+The scan_clk pulse must follow B's last pulse by 3.3 ns of rx_clk insertion
+plus the bound, which is 98.9 ns after the fall of scan_en at 120.24 MHz.
+The tester waits 120 ns, and the remaining 21 ns cover the route of
+scan_en to B's synchronizer. The pulse and the quiet scan_clk period after
+it make the capture at least 180 ns long, and B's window has closed 93.6
+ns after the fall. The controller testbench measures both gaps in every
+capture at both grades.
 
 Root gates
 ~~~~~~~~~~
@@ -1541,8 +1581,9 @@ their input delay from scan_clk, so of the 5,627 endpoints of the first
 crossing only 134 (132 data pins and 2 scan inputs) are reached from
 registers. The other 5,493 are the reset pins (those of clk_core and, in
 r20, of up_clk), the ``core_frame`` gate enable and three chain heads,
-under the bounds of ``rst_n`` and ``scan_in``. The sign-off configuration adds that in capture no two
-domains capture in the same window.
+under the bounds of ``rst_n`` and ``scan_in``. The sign-off configuration takes the capture crossings
+out of its crossing check, because the domains pulse in turn, each after the last pulse of the one
+before it by more than the crossing bound and the insertion spread (Clock controllers).
 
 In capture, up_clk follows clk_core through the divider bypass, so
 ``up_clk_out`` runs at 8.3167 ns, the period that the sign-off

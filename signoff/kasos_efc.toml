@@ -166,4 +166,4 @@ reason = "CHIP_OFFSET may be written only while its lane is held in soft reset (
 scheme = "other"
 from = ["*"]
 modes = ["capture"]
-reason = "in capture each controller passes two pulses of its functional clock while the tester holds scan_clk low, and the clk_bc and sck registers capture on a later scan_clk pulse (specification, Clock controllers), so no two domains capture in the same window"
+reason = "in capture the domains pulse in turn: clk_core on its 4th and 5th edges after scan_en falls, rx_clk on its 6th and 7th, at least 20.79 ns later, and the clk_bc and sck registers on a scan_clk pulse at least 120 ns after the fall, each gap more than the crossing bound of one core period plus the insertion spread (specification, Clock controllers), so no two domains capture in the same window"
