@@ -382,6 +382,18 @@ module kasos_efc_tb;
     #(SCAN_PERIOD / 2) scan_clk = 1'b0;
   endtask
 
+  // The scan_clk pulse for the clk_bc and sck registers rises 120 ns after scan_en falls, after the last pulse of
+  // controller B, and must not reach up_clk_out. scan_en rises one period after it, or later by extra.
+  task automatic capture(string phase, real extra);
+    int from;
+    from = up_clk_pulses;
+    scan_en = 1'b0;
+    #(2.5 * SCAN_PERIOD);
+    scan_pulse();
+    #(SCAN_PERIOD + extra);
+    expect_pulses(phase, from, 2);
+  endtask
+
   task automatic scan_run(real low, real high);
     int from;
     int shifts [3] = '{1, 7, 13};
@@ -400,19 +412,39 @@ module kasos_efc_tb;
         scan_pulse();
       #(SCAN_PERIOD);
       expect_pulses($sformatf("shift %0d", round), from, shifts[round]);
-      from = up_clk_pulses;
-      scan_en = 1'b0;
-      #(SCAN_PERIOD);
-      // a scan_clk pulse for the clk_bc and sck registers, which must not reach up_clk_out
-      scan_pulse();
-      #(2 * SCAN_PERIOD);
-      expect_pulses($sformatf("capture %0d", round), from, 2);
+      capture($sformatf("capture %0d", round), 0.0);
     end
     from = up_clk_pulses;
     #(4 * SCAN_PERIOD);
     expect_pulses("after the last capture", from, 0);
     test_mode = 1'b0;
     #(4 * SCAN_PERIOD);
+    rst_n = 1'b0;
+    wait_until(origin + high);
+    rst_n = 1'b1;
+    reset_release = $realtime;
+    scan_session = 1'b0;
+  endtask
+
+  // short sessions back to back, test_mode falling after each capture, with no chip reset until the last
+  task automatic scan_repeat(real low, real high, int sessions);
+    int from;
+    wait_until(origin + low);
+    scan_session = 1'b1;
+    for (int session = 0; session < sessions; session++) begin
+      test_mode = 1'b1;
+      #(2 * SCAN_PERIOD);
+      from = up_clk_pulses;
+      scan_en = 1'b1;
+      #(SCAN_PERIOD);
+      for (int p = 0; p < 3 + session % 4; p++)
+        scan_pulse();
+      #(SCAN_PERIOD);
+      expect_pulses($sformatf("session %0d shift", session), from, 3 + session % 4);
+      capture($sformatf("session %0d capture", session), 1.5 * SCAN_PERIOD);
+      test_mode = 1'b0;
+      #(3 * SCAN_PERIOD);
+    end
     rst_n = 1'b0;
     wait_until(origin + high);
     rst_n = 1'b1;
@@ -427,8 +459,12 @@ module kasos_efc_tb;
       wait (pass_number > pass);
       pass = pass_number;
       for (int r = 1; r < record_count; r++)
-        if (records[r][255:248] == REC_SCAN)
-          scan_run(real'(records[r][247:216]), real'(records[r][215:184]));
+        if (records[r][255:248] == REC_SCAN) begin
+          if (records[r][183:176] == 0)
+            scan_run(real'(records[r][247:216]), real'(records[r][215:184]));
+          else
+            scan_repeat(real'(records[r][247:216]), real'(records[r][215:184]), int'(records[r][183:176]));
+        end
     end
   end
 
