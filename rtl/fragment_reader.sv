@@ -109,6 +109,8 @@ module fragment_reader #(
   logic              pipe_out;
   logic              current_back;
   logic              target_back;
+  logic [4:0]        reset_count;
+  logic              reset_marking;
 
   logic              list_insert;
   logic [3:0]        list_bc;
@@ -323,10 +325,11 @@ module fragment_reader #(
         end
       end
 
+      // the markers may wait for room after the release, so the events of the reset are counted
       default: begin
-        if (!lane_reset) begin
+        if (!lane_reset && !reset_marking) begin
           state_next = STATE_FETCH;
-        end else if (current_valid && space && !overflow_valid) begin
+        end else if (reset_marking && space && !overflow_valid) begin
           marker = 1'b1;
           marker_missing = 1'b1;
           marker_insert = 1'b1;
@@ -363,6 +366,19 @@ module fragment_reader #(
 
   assign current_back = retire & (current != 5'd0);
   assign target_back = retire & (target != 5'd0);
+
+  // events open while the lane is in reset, one that opens in this cycle included
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reset_count <= 5'd0;
+    end else if (lane_reset) begin
+      reset_count <= event_count + {4'd0, event_open} - {4'd0, retire & (event_count != 5'd0)};
+    end else if (retire && reset_count != 5'd0) begin
+      reset_count <= reset_count - 5'd1;
+    end
+  end
+
+  assign reset_marking = current < reset_count;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
