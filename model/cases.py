@@ -2310,6 +2310,93 @@ def case_trainingreset(out):
     return standard(out, scenario)
 
 
+def case_resethold(out):
+    rng = random.Random(191)
+    scenario = base("resethold")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    reset_lane = 2
+
+    # four full events fill the merge tree behind the held uplink
+    host.write(0x03, 0xFFFF)
+    host.write(0x01, 0x0002)
+    first = bc_after(host.time + 500.0)
+    held = [first + 40 * k for k in range(4)]
+    for c in held:
+        scenario.trigger(c)
+        respond(scenario, chips, c, rng, counts=15)
+
+    # the lane reset comes once the lanes are idle, and one more event opens in it
+    host.at(rx_edge(max(chips.next_free)) + 1000.0)
+    reset_write = host.write(0x02, 1 << reset_lane)
+    inside = bc_after(reset_write.rise(31) + 300.0)
+    scenario.trigger(inside)
+    respond(scenario, chips, inside, rng, counts=15, skip=(reset_lane,))
+    host.at(reset_write.end + 2000.0)
+    host.write(0x02, 0x0000)
+    host.write(0x01, 0x0000)
+
+    # the first event after the release shares the bunch crossing of the oldest event in the table, so that a
+    # reader still left on that event would take the lane's next packet for it
+    after = cycle_with_bc(bc_after(host.time + 1000.0), bunch_crossing(scenario, first) % 16)
+    assert bunch_crossing(scenario, after) == bunch_crossing(scenario, first)
+    scenario.trigger(after)
+    respond(scenario, chips, after, rng, counts=2)
+    for c in held + [inside]:
+        intend(scenario, c, consecutive=True)
+    intend(scenario, held[-1], missing=True)
+    intend(scenario, inside, missing=True)
+
+    host.at(bc_edge(after) + 40000.0)
+    missing_read = None
+    for address in (0x20, 0x21, 0x22, 0x23, 0x24, 0x25, 0x26, 0x27, 0x28):
+        access = host.read(address)
+        if address == 0x24:
+            missing_read = access
+    scenario.finish(host.time + 500.0)
+    scenario.lane_id_shift = 8
+    scenario.strict = False
+
+    # the reset cuts the fragment that the lane was forwarding, and how much of it had left the queue
+    # depends on the timing of the tree, so that lane is free in the events it had started, and the
+    # missing flag is checked only where every setting agrees
+    missing_read.check = "range"
+    results = run_corners(scenario)
+    compare(scenario.name, results, ignore_events=True, scenario=scenario)
+    confirm(scenario, results)
+    nominal = results[0]
+    started = set()
+    for result in results:
+        for event in result["events"]:
+            if event["clusters"][reset_lane] and event["trigger"] in held:
+                started.add(event["trigger"])
+
+    unsure = {e["trigger"] for result in results for e, n in zip(result["events"], nominal["events"])
+              if e["missing"] != n["missing"]}
+    counts = [result["reads"][id(missing_read)] for result in results]
+    missing_read.expect, missing_read.mask = min(counts), max(counts)
+
+    def kept(event):
+        clusters = [[] if i == reset_lane and event["trigger"] in started else c
+                    for i, c in enumerate(event["clusters"])]
+        missing = None if event["trigger"] in unsure else event["missing"]
+        return (event["tag"], event["truncated"], event["mismatch"], missing, clusters, event["seen"])
+
+    for other in results[1:]:
+        if [kept(e) for e in other["events"]] != [kept(e) for e in nominal["events"]]:
+            raise Ambiguous(f"resethold: {other['label']} differs outside the cut fragment")
+    lines = []
+    for event in nominal["events"]:
+        modes = [MODE_EXACT] * LANES
+        if event["trigger"] in started:
+            modes[reset_lane] = MODE_FREE
+        lines += event_records(event, optional=not event["seen"], modes=modes,
+                               care=(1, 1, 0) if event["trigger"] in unsure else (1, 1, 1),
+                               consecutive=event["trigger"] in held + [inside])
+    path = write_case(out, scenario, results, event_lines=lines, flags=8)
+    return f"{path}: {len(nominal['events'])} events, lane {reset_lane} free in {len(started)}"
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -2335,6 +2422,7 @@ CASES = {
     "training": case_training,
     "trainingfirst": case_trainingfirst,
     "trainingreset": case_trainingreset,
+    "resethold": case_resethold,
 }
 
 
