@@ -287,12 +287,15 @@ Lane soft reset
 
 While bit *i* of ``LANE_RESET`` is 1, lane *i*'s receiver ignores
 ``lane_in[i]``, its queue is emptied and its reader marks lane *i* missing
-for every open event, without waiting for ``TIMEOUT``. Events marked so go
-into the late list. The late list is kept across the reset, so the first
-packets after the release that answer triggers from before it are dropped
-as late. Clusters of a fragment that the reset cut and that had already
-left the queue stay in their event, which is marked missing for the
-lane.
+for every open event, without waiting for ``TIMEOUT``. The markers wait
+for room in the merge tree, so when the tree is full (for example behind
+an uplink hold) the reader marks the events that were open during the
+reset after the release, and reads its queue again only once it has.
+Events marked so go into the late list. The late list is kept across the
+reset, so the first packets after the release that answer triggers from
+before it are dropped as late. Clusters of a fragment that the reset cut
+and that had already left the queue stay in their event, which is marked
+missing for the lane.
 
 Merge order
 ~~~~~~~~~~~

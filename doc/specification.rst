@@ -130,6 +130,13 @@ comes after its event was closed, a false packet on an idle lane, and the
 answers to overflowed triggers are dropped by it. Its depth is
 ``EVENTS``, so it covers every event that can be in flight.
 
+A lane soft reset sets a count in the lane's reader to the number of
+events in the table, one that opens in the same cycle included, for as
+long as the bit is 1. After the release the count drops with every event
+that leaves, and the reader stays in its reset state until its current
+event is past the count, so every event of the reset is marked even when
+no marker could leave while the bit was 1.
+
 A trigger that finds the table full is entered in every late list, so the
 strip chips' answers to it are dropped by tag. An earlier form of this
 plan dropped them by count, which a lost packet turned into the loss of a
@@ -1704,6 +1711,8 @@ lane, in order, with the model.
      - The hold written by the first transfer allowed after ``rst_n``, once after the power-on reset and once after a reset in traffic, so that the first slot after the reset is already held, with triggers waiting until the release.
    * - ``trainingreset``
      - ``rst_n`` in the middle of held slots, with events waiting that the reset drops. The held slot is checked bit by bit up to the reset, ``up_data`` low at once after it and low until the first slot, with the hold cleared by the reset.
+   * - ``resethold``
+     - A lane soft reset (lane 2) while four events of 150 clusters fill the merge tree behind an uplink hold, with ``TIMEOUT`` at 0xFFFF and one more event opened in the reset without lane 2. The five events must leave in consecutive frame slots after the release of the hold, with the missing flag, and a trigger after the release has the bunch crossing of the oldest of them. The model's settings disagree on how far lane 2 had got, so the lane may give any of its clusters in the events it had started, and the missing flag and ``MISSING_COUNT`` are checked only as far as the settings agree.
 
 A run plays one case or several in turn (``+test=idle,wakeup``), each
 from its own chip reset. ``+rx_ppm`` sets the frequency offset of
@@ -1714,7 +1723,8 @@ one for each. ``design.json`` holds the twelve runs. Ten play the cases
 above at the nominal grids (``rx_clk`` at 6.1 ns, ``clk_bc`` at 7.3 ns),
 and two repeat ``workload`` and ``wakeup`` with ``rx_clk`` 300 ppm fast
 and 300 ppm slow, each case at its own pair of start phases. The training
-cases share the run of ``registers``.
+cases share the run of ``registers``, and ``resethold`` that of
+``resets``.
 
 At the 160.32 MHz grade ``design_160.json`` plays the same twelve runs
 with ``clk_core`` at 6.2375 ns, from the grade's own case folder
