@@ -71,6 +71,7 @@
       "+test=overload",
       "+test=errors,status,clearidle,clearwrite",
       "+test=resets,idleresets,uplink,clearresets,testmode",
+      "+test=resethold",
       "+test=flags,saturation",
       "+test=align,bcoffset",
       "+test=fullqueue,clearread",
