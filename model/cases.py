@@ -1107,6 +1107,46 @@ def case_align(out):
     return standard(out, scenario)
 
 
+def case_overflowlate(out):
+    rng = random.Random(211)
+    scenario = base("overflowlate")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    zero = bc_zero()
+    bc = 4
+
+    # a full table waits for its answers while fifteen triggers in a row overflow, more than a late list holds,
+    # and every lane then answers all 27 triggers in order with one cluster each
+    host.write(0x03, 0xFFFF)
+    cycle = cycle_with_bc(bc_after(host.time + 1000.0), bc, zero)
+    held = [cycle + 16 * k for k in range(EVENTS)]
+    overflowed = [held[-1] + k for k in range(1, 16)]
+    for t in held + overflowed:
+        scenario.trigger(t)
+    start = bc_edge(overflowed[-1]) + 600.0
+    for t in held + overflowed:
+        respond(scenario, chips, t, rng, counts=1, latency=start - bc_edge(t))
+    for t in held:
+        intend(scenario, t, missing=False, mismatch=False, clusters=[1] * LANES)
+    host.at(rx_edge(max(chips.next_free)) + 4000.0)
+    host.read(0x22)
+    host.read(0x25)
+
+    # then events on the same bunch crossing, each answered at once
+    host.write(0x03, 2000)
+    cycle = cycle_with_bc(bc_after(host.time + 1000.0), bc, zero)
+    for k in range(4):
+        respond(scenario, chips, cycle, rng, counts=1)
+        scenario.trigger(cycle)
+        intend(scenario, cycle, missing=False, mismatch=False, clusters=[1] * LANES)
+        cycle += 96
+    host.at(bc_edge(cycle) + 8000.0)
+    for address in range(0x20, 0x29):
+        host.read(address)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
 def case_bcoffset(out):
     rng = random.Random(71)
     scenario = base("bcoffset")
@@ -2011,9 +2051,9 @@ def case_clearread(out):
 
     for phase in range(6):
         # triggers with no answer: overflows once the table is full, every lane's timeout in turn, then the answers
-        # as late fragments
+        # to all of them as late fragments
         cycle = bc_after(host.time + 2000.0)
-        tags = train(cycle, 3 * EVENTS)[:EVENTS]
+        tags = train(cycle, 3 * EVENTS)
         for k in range(EVENTS):
             intend(scenario, cycle + k, missing=True, mismatch=False)
         planned.append((0x22, bc_edge(cycle + EVENTS), bc_edge(cycle + 3 * EVENTS) + 200.0, phase))
@@ -2320,6 +2360,7 @@ CASES = {
     "status": case_status,
     "flags": case_flags,
     "align": case_align,
+    "overflowlate": case_overflowlate,
     "bcoffset": case_bcoffset,
     "fullqueue": case_fullqueue,
     "registers": case_registers,

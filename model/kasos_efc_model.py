@@ -16,6 +16,7 @@ RX_PHASE = RX_NOMINAL_PHASE
 BC_PHASE = BC_NOMINAL_PHASE
 
 EVENTS = 12
+OWED_LIMIT = 255
 LANES = 10
 QUEUE_WORDS = 256
 FRAME_CYCLES = 64
@@ -308,6 +309,7 @@ class Event:
     epoch: int = 0
     framing_done: bool = False
     lost_seen: bool = False
+    overflows_before: int = 0
 
 
 class Lane:
@@ -318,6 +320,8 @@ class Lane:
         self.written_total = 0
         self.popped_total = 0
         self.late = deque()
+        self.owed = 0
+        self.owed_through = 0
         self.cursor = 0
         self.lost = 0
         self.state = "idle"
@@ -362,6 +366,7 @@ class Model:
         self.counters = {name: 0 for name in COUNTER_NAMES}
         self.cleared = {}
         self.trigger_count = 0
+        self.overflows = 0
         self.table = []
         self.leaving = []
         self.events = []
@@ -946,11 +951,11 @@ class Model:
         full_bc = (bc + self.regs["bc_offset"]) & 15
         if len(self.table) >= EVENTS:
             self.count("overflow")
-            for lane in self.lanes:
-                self.late_add(lane, full_bc, "overflow")
+            self.overflows += 1
             self.all_events.append(dict(tag=tag, overflow=True, epoch=self.epoch, trigger=trigger_cycle))
             return
-        e = Event(len(self.events), tag, full_bc, self.trunc_active, self.cycle, trigger_cycle, epoch=self.epoch)
+        e = Event(len(self.events), tag, full_bc, self.trunc_active, self.cycle, trigger_cycle, epoch=self.epoch,
+                  overflows_before=self.overflows)
         if e.truncated:
             self.count("truncated")
         self.events.append(e)
@@ -964,6 +969,19 @@ class Model:
                 return e
             lane.cursor += 1
         return None
+
+    def owed_update(self, lane, current):
+        # answers to the overflowed triggers that the lane has passed, in trigger order
+        through = current.overflows_before if current is not None else self.overflows
+        if through > lane.owed_through:
+            lane.owed = min(OWED_LIMIT, lane.owed + through - lane.owed_through)
+            lane.owed_through = through
+
+    def drop_owed(self, lane, word):
+        # a late list entry with the tag is taken first, then an owed answer
+        if not self.late_take(lane, word.tag):
+            lane.owed -= 1
+        self.count("late")
 
     def late_add(self, lane, bc, why):
         if len(lane.late) >= EVENTS:
@@ -1037,6 +1055,7 @@ class Model:
                 self.ambiguous(f"lane {lane.index}: reader busy when tag {current.tag} times out")
             self.mark_missing(lane, current, "timeout")
             current = self.current_event(lane)
+        self.owed_update(lane, current)
 
         if lane.state == "hold":
             word = lane.header
@@ -1044,9 +1063,8 @@ class Model:
                     and self.head_visible(lane):
                 lane.held.append(self.pop(lane))
             if current is None:
-                if not word.hpar_error and any(bc == word.tag for bc, _ in lane.late):
-                    self.late_take(lane, word.tag)
-                    self.count("late")
+                if not word.hpar_error and (lane.owed or any(bc == word.tag for bc, _ in lane.late)):
+                    self.drop_owed(lane, word)
                     if not lane.header_popped:
                         self.pop(lane)
                     lane.header = None
@@ -1086,10 +1104,9 @@ class Model:
             if word.hpar_error:
                 if any(bc == word.tag for bc, _ in lane.late):
                     self.ambiguous(f"lane {lane.index}: parity-error header waits with its tag in the late list")
-            elif any(bc == word.tag for bc, _ in lane.late):
+            elif lane.owed or any(bc == word.tag for bc, _ in lane.late):
                 self.pop(lane)
-                self.late_take(lane, word.tag)
-                self.count("late")
+                self.drop_owed(lane, word)
                 self.start_drop(lane, word)
                 if lane.state == "idle":
                     lane.idle_since = n
@@ -1134,9 +1151,8 @@ class Model:
         if tag == current.bc:
             self.accept(lane, word, current)
             return
-        if any(bc == tag for bc, _ in lane.late):
-            self.late_take(lane, tag)
-            self.count("late")
+        if lane.owed or any(bc == tag for bc, _ in lane.late):
+            self.drop_owed(lane, word)
             self.start_drop(lane, word)
             return
         later = None
@@ -1156,6 +1172,8 @@ class Model:
 
     def accept(self, lane, word, e, mismatch=False):
         i = lane.index
+        lane.owed = 0
+        lane.owed_through = e.overflows_before
         if word.lost:
             e.lost_seen = True
         e.state[i] = "acc"

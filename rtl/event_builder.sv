@@ -55,7 +55,7 @@ module event_builder #(
   logic [4:0]         expired_count;
   logic               event_open;
   logic               overflow_valid;
-  logic [3:0]         overflow_bc;
+  logic [8*EVENTS-1:0] overflow_runs;
   logic               retire;
   logic               table_trigger;
   logic               frame_pending;
@@ -124,7 +124,7 @@ module event_builder #(
       .event_open(event_open),
       .retire(retire),
       .overflow_valid(overflow_valid),
-      .overflow_bc(overflow_bc),
+      .overflow_runs(overflow_runs),
       .parent_count(node_count[3*i +: 3]),
       .out_valid(reader_valid[i]),
       .out_data(reader_data[19*i +: 19]),
@@ -196,7 +196,7 @@ module event_builder #(
     .expired_count(expired_count),
     .event_open(event_open),
     .overflow_valid(overflow_valid),
-    .overflow_bc(overflow_bc),
+    .overflow_runs(overflow_runs),
     .trigger_count(trigger_count),
     .truncation_active(truncation_active),
     .count_overflow(count_overflow),

@@ -21,7 +21,7 @@ module event_table #(
   output logic [4:0]          expired_count,
   output logic                event_open,
   output logic                overflow_valid,
-  output logic [3:0]          overflow_bc,
+  output logic [8*EVENTS-1:0] overflow_runs,
 
   output logic [7:0]          trigger_count,
   output logic                truncation_active,
@@ -36,6 +36,7 @@ module event_table #(
   logic [3:0]  entry_bc [EVENTS];
   logic        entry_truncated [EVENTS];
   logic [16:0] entry_stamp [EVENTS];
+  logic [7:0]  entry_run [1:EVENTS];
 
   logic [16:0] stamp;
   logic        head_leaves;
@@ -71,8 +72,7 @@ module event_table #(
 
   // open or overflow
   // both strobes are registers, decided on the count that the table will have when the
-  // trigger is taken, because every reader's late list hangs on them
-  assign overflow_bc = intake_bc;
+  // trigger is taken, because every reader's late list and overflow count hang on them
   assign head_leaves = retire & (event_count != 5'd0);
   assign count_next = event_count + {4'd0, event_open} - {4'd0, head_leaves};
   assign write_index = event_count - {4'd0, head_leaves};
@@ -136,6 +136,32 @@ module event_table #(
   end
 
   assign head_tags = {entry_tag[1], entry_tag[0]};
+
+  // overflow runs
+  // entry e counts the overflowed triggers between events e - 1 and e, and the entry at
+  // event_count counts those after the newest event, so an event that opens finds its run in place.
+  // The head's run is not kept, because every reader has taken it. Runs stop at 255.
+  for (genvar e = 1; e <= EVENTS; e++) begin : g_run
+    logic [7:0] kept;
+    logic       step;
+
+    if (e < EVENTS) begin : g_shift
+      assign kept = head_leaves ? entry_run[e + 1] : entry_run[e];
+    end else begin : g_last
+      assign kept = head_leaves ? 8'd0 : entry_run[e];
+    end
+    assign step = overflow_valid & (write_index == 5'(e)) & (kept != 8'hFF);
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        entry_run[e] <= 8'd0;
+      end else begin
+        entry_run[e] <= kept + {7'd0, step};
+      end
+    end
+
+    assign overflow_runs[8*(e-1) +: 8] = entry_run[e];
+  end
 
   // timeout scan
   // expired events form a prefix of the table, so only the oldest unexpired entry is checked,

@@ -16,7 +16,7 @@ module fragment_reader #(
   input  logic                event_open,
   input  logic                retire,
   input  logic                overflow_valid,
-  input  logic [3:0]          overflow_bc,
+  input  logic [8*EVENTS-1:0] overflow_runs,
 
   input  logic [2:0]          parent_count,
   output logic                out_valid,
@@ -115,6 +115,16 @@ module fragment_reader #(
   logic [EVENTS-1:0] list_remove;
   logic [EVENTS-1:0] list_kept;
   logic [EVENTS-1:0] list_shift;
+
+  logic [7:0]        owed;
+  logic              owed_any;
+  logic              owed_drop;
+  logic [7:0]        run_next;
+  logic              tail_stay;
+  logic              tail_move;
+  logic [8:0]        owed_stay;
+  logic [7:0]        run_move;
+  logic [8:0]        owed_move;
 
   // queue word fields
   assign word_header = queue_data[31];
@@ -261,7 +271,7 @@ module fragment_reader #(
           end else if (checked_match) begin
             decide = 1'b1;
             accept = 1'b1;
-          end else if (late_hit) begin
+          end else if (late_hit || owed_any) begin
             if (!overflow_valid) begin
               decide = 1'b1;
               decide_late = 1'b1;
@@ -469,8 +479,8 @@ module fragment_reader #(
   // late list, newest entry at index 0
   // an insert shifts the entries up to the first free one, so the oldest entry falls out only
   // when the list is full; inserts and removals never share a cycle, and neither do two inserts
-  assign list_insert = overflow_valid | marker_insert;
-  assign list_bc = overflow_valid ? overflow_bc : current_bc;
+  assign list_insert = marker_insert;
+  assign list_bc = current_bc;
   assign list_remove = decide_late ? late_oldest : '0;
   assign list_kept = late_valid & ~list_remove;
 
@@ -502,10 +512,47 @@ module fragment_reader #(
     end
   end
 
+  // answers owed to overflowed triggers
+  // strip chips answer in trigger order, so a header that is not for the current event while answers
+  // are owed ahead of it is one of them. Moving to the next event adds that event's run, and a
+  // reader with no current event counts the overflows as they come. Accepting a fragment clears
+  // the count, because the owed answers were lost. The count stops at 255.
+  assign owed_any = owed != 8'd0;
+  assign owed_drop = decide_late & ~late_hit;
+
+  always_comb begin
+    run_next = 8'd0;
+    for (int e = 1; e <= EVENTS; e++) begin
+      if (current == 5'(e - 1)) begin
+        run_next = overflow_runs[8*(e-1) +: 8];
+      end
+    end
+  end
+
+  assign tail_stay = overflow_valid & (current == event_count);
+  assign tail_move = overflow_valid & (current + 5'd1 == event_count);
+  assign owed_stay = {1'b0, owed} + {8'd0, tail_stay};
+  assign run_move = run_next + {7'd0, tail_move & (run_next != 8'hFF)};
+  assign owed_move = {1'b0, owed} + {1'b0, run_move};
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      owed <= 8'd0;
+    end else if (accept) begin
+      owed <= 8'd0;
+    end else if (owed_drop) begin
+      owed <= owed - 8'd1;
+    end else if (marker) begin
+      owed <= owed_move[8] ? 8'hFF : owed_move[7:0];
+    end else begin
+      owed <= owed_stay[8] ? 8'hFF : owed_stay[7:0];
+    end
+  end
+
   // clock request
   // a header that waits for an event holds nothing that can change until the table does,
   // and neither do the queue words behind it
-  assign waiting = (state == STATE_CHECK) & check_ok & ~checked_valid & (header_error | ~late_hit);
+  assign waiting = (state == STATE_CHECK) & check_ok & ~checked_valid & (header_error | ~late_hit & ~owed_any);
   assign busy = ~((state == STATE_FETCH) & ~issued & ~captured) & ~waiting
               | out_valid
               | count_mismatch
