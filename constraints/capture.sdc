@@ -19,10 +19,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks {up_clk up_clk_out}]
 # test_mode high with scan_en low: each controller passes two pulses of its functional clock, the up_clk bypass
 # follows clk_core, and the clk_bc and spi_sck registers capture on scan_clk
 set_case_analysis 1 [get_ports test_mode]
-# capture selects the functional input of every flop
-set_case_analysis 0 [get_ports scan_en]
-# the case analysis above deselects these clock mux inputs, but the timer's clock network ignores constants and would
-# count every flop as clocked twice, so the arcs are disabled as well: scan_clk at the controllers' switches
+# scan_en is data here (scan ports, below), so the controllers' switches see no constant select, and the timer's
+# clock network would count every flop as clocked twice: the scan arcs are disabled, scan_clk at the controllers'
+# switches
 set_disable_timing -from A1 -to X [get_cells {u_controller_a.u_switch.* u_controller_b.u_switch.*}]
 # and clk_bc and spi_sck at their test muxes
 set_disable_timing -from A0 -to X [get_cells {u_bc_clk_mux.* u_sck_mux.*}]
@@ -47,6 +46,16 @@ set_output_delay -clock scan_clk -min 0.0 [get_ports spi_miso]
 set_output_delay -clock scan_clk -max [expr {0.25 * $scan_period}] [get_ports spi_miso]
 
 # scan ports
+# scan_en falls on the scan_clk cycle, and each controller's first pulse comes at least three periods of its clock
+# after the fall reaches its synchronizer, so scan_en must settle at every scan-enable pin and clock gate test
+# enable within three clk_core periods of the pad edge, clk_core being the fastest of the pulsed clocks
+set_input_delay -clock scan_clk 0.0 [get_ports scan_en]
+set_max_delay -ignore_clock_latency [expr {3 * $core_period}] -from [get_ports scan_en]
+# into each controller's two-stage synchronizer, to whose clock scan_en is asynchronous, one period of that clock
+set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en] -to [get_pins u_controller_a.u_scan_enable_sync.stage_1_reg/D]
+set_max_delay -ignore_clock_latency $rx_period -from [get_ports scan_en] -to [get_pins u_controller_b.u_scan_enable_sync.stage_1_reg/D]
+# no hold between scan_clk and the pulsed clocks, which are unrelated; into the scan_clk registers hold is timed
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks {clk_core rx_clk}]
 # scan_in is ignored while scan_en is low, so it only gets a start here and a bound of one scan_clk period below
 set_input_delay -clock scan_clk 0.0 [get_ports scan_in*]
 # static in capture

@@ -10,11 +10,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # test_mode and scan_en high: both controllers, the up_clk bypass and the clk_bc and spi_sck muxes pass scan_clk to
 # every chain, and clk_core and rx_clk reach only the controllers' own registers
 set_case_analysis 1 [get_ports test_mode]
-# shift selects the scan input of every flop
-set_case_analysis 1 [get_ports scan_en]
-# the case analysis above deselects the functional inputs of the clock muxes, but the timer's clock network ignores
-# constants and would count every flop as clocked twice, so the arcs are disabled as well: clk_core and rx_clk at the
-# controllers' switches
+# scan_en is data here (scan ports, below), so the controllers' switches see no constant select, and test_mode's
+# constant alone would leave the timer's clock network counting every flop as clocked twice: the functional arcs are
+# disabled, clk_core and rx_clk at the controllers' switches
 set_disable_timing -from A0 -to X [get_cells {u_controller_a.u_switch.* u_controller_b.u_switch.*}]
 # and clk_bc and spi_sck at their test muxes
 set_disable_timing -from A0 -to X [get_cells {u_bc_clk_mux.* u_sck_mux.*}]
@@ -22,8 +20,13 @@ set_disable_timing -from A0 -to X [get_cells {u_bc_clk_mux.* u_sck_mux.*}]
 source constraints/environment.tcl
 
 # scan ports
+# scan_en is timed as data, to the scan-enable pin of every flop and the test enable of every clock gate
 set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in* scan_en}]
 set_input_delay -clock scan_clk -max [expr {0.25 * $scan_period}] [get_ports {scan_in* scan_en}]
+# scan_en also enters each controller through a two-stage synchronizer on that controller's own clock, to which it
+# is asynchronous. Its rise there only keeps the pulse window shut in shift, and the arrival of its fall, which
+# places the window, is bounded in capture
+set_false_path -from [get_ports scan_en] -to [get_pins {u_controller_a.u_scan_enable_sync.stage_1_reg/D u_controller_b.u_scan_enable_sync.stage_1_reg/D}]
 set_output_delay -clock scan_clk -min 0.0 [get_ports scan_out*]
 set_output_delay -clock scan_clk -max [expr {0.25 * $scan_period}] [get_ports scan_out*]
 

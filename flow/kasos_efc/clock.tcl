@@ -357,7 +357,7 @@ puts [format "core_ao: %d delay cells, %d sinks at %.3f to %.3f ns, latest clk_c
 # skew
 balance_clock clk_core [$block findInst u_controller_a.u_switch.u_cell] X $clock_skew_window up_clk u_up_clk_mux.u_cell
 
-balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window
+balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window {} "" $rx_clock_headroom
 # The sck tree stays short, since spi_miso leaves on the falling edge with 10 ns for the tree, the register
 # and the pad into 5 pF.
 align_clock clk_bc [$block findInst u_bc_clk_mux.u_cell] X $shift_alignment

@@ -74,7 +74,7 @@ if {"setup" in $checks && [catch {repair_timing -setup -setup_margin $eco_setup_
   puts "setup repair stopped: $message"
 }
 if {"skew" in $checks} {
-  balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window
+  balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window {} "" $rx_clock_headroom
 }
 if {"hold" in $checks} {
   # repair_timing puts estimated parasitics on every net it tries and undoes, and the estimate can be far from the

@@ -236,7 +236,7 @@ puts "$far_leaves leaf buffers put beside sinks far from their driver"
 # rx_clk skew on the routed wires
 # Routing left the lane registers behind the lane gates 0.1 to 0.2 ns later than the tree stage saw them, so
 # rx_clk spread over 0.72 ns at sign-off (run r15). The tree's balance runs again on the extracted parasitics.
-balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window
+balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window {} "" $rx_clock_headroom
 
 # scan_clk into the sck mux
 # In shift the SPI registers clock on scan_clk through the short sck tree, 1.31 ns ahead of the mean of the scan

@@ -168,15 +168,15 @@ proc reset_net_of {mux_name} {
 # database), and the rest form a group of their own. Every level clusters every node of the level below, so
 # that each register sits the same number of buffers below the root, since removal at the fast corner is
 # timed on the shortest path. A small group can thus end in a buffer that drives one other.
-proc build_reset_tree {mux prefix group_prefixes side_loads {delay_cells {}}} {
+proc build_reset_tree {mux prefix group_prefixes side_loads {delay_cells {}} {load_pin RESET_B} {output_pin X}} {
   global reset_tree_cells reset_level_loads reset_tree_fanout reset_tree_levels reset_tree_buffers reset_tree_level
-  set net [net_of $mux X]
+  set net [net_of $mux $output_pin]
 
   set reset_tree_levels [dict create]
   set reset_tree_buffers {}
   set reset_tree_level 0
 
-  # every load a register's RESET_B or a cell named in side_loads
+  # every load a register's RESET_B (or the load pin given) or a cell named in side_loads
   set groups [dict create]
   set kept {}
   foreach iterm [$net getITerms] {
@@ -184,10 +184,10 @@ proc build_reset_tree {mux prefix group_prefixes side_loads {delay_cells {}}} {
     set inst [$iterm getInst]
     set name [string map {\\ ""} [$inst getName]]
     set pin [[$iterm getMTerm] getName]
-    if {$pin ne "RESET_B" || ![is_flop $inst]} {
+    if {$pin ne $load_pin || ($load_pin eq "RESET_B" && ![is_flop $inst])} {
       if {"$name/$pin" ni $side_loads} {
-        fatal "[$net getName] drives $name/$pin ([[$inst getMaster] getName]), neither a register's RESET_B nor a known\
-          side load, so logic is joined to the reset between [$mux getName] and the registers"
+        fatal "[$net getName] drives $name/$pin ([[$inst getMaster] getName]), neither a $load_pin load nor a known\
+          side load, so logic is joined to the tree between [$mux getName] and its loads"
       }
       lappend kept $iterm
       continue
@@ -232,11 +232,14 @@ proc build_reset_tree {mux prefix group_prefixes side_loads {delay_cells {}}} {
 
   # Delay cells go between the mux and the root, beside the root, since a delay cell is too weak for the wire
   # from the mux (1 ns of slew over 900 um).
+  set index 0
   foreach cell $delay_cells {
     set reset_tree_level delay
     set root [lindex $loads 0]
     set location [[$root getInst] getLocation]
-    set loads [list [insert_reset_buffer [pin_points [list $root]] ${prefix}_delay $location $cell]]
+    set name [expr {$index == 0 ? "${prefix}_delay" : "${prefix}_delay_$index"}]
+    set loads [list [insert_reset_buffer [pin_points [list $root]] $name $location $cell]]
+    incr index
   }
 
   # Supplies are joined first, since global_connect skips dont_touch cells.
@@ -248,8 +251,8 @@ proc build_reset_tree {mux prefix group_prefixes side_loads {delay_cells {}}} {
   }
 
   # summary
-  puts [format "reset tree %s: %d RESET_B pins and %d side loads, %d buffers in %d levels" \
-    [$net getName] $pins [llength $kept] [llength $reset_tree_buffers] $levels]
+  puts [format "reset tree %s: %d %s pins and %d side loads, %d buffers in %d levels" \
+    [$net getName] $pins $load_pin [llength $kept] [llength $reset_tree_buffers] $levels]
   set worst_fanout 0
   set worst_wire 0
   dict for {level entries} $reset_tree_levels {
@@ -321,4 +324,33 @@ foreach mux [instances_named {gen_lane*u_reset_lane.u_bypass}] {
 foreach name {u_reset_bc.u_bypass u_reset_serial.u_bypass} {
   reset_net_of $name
   build_reset_tree [$block findInst $name] [string map {u_ "" .u_bypass ""} $name] {} {} $small_reset_delay
+}
+
+# scan enable
+# scan_en is timed in shift and capture. Its scan-enable and test-enable pins must see it after scan_clk at the
+# fast corner (hold) and within three clk_core periods at the slow one, so it gets a tree like the resets, with
+# delay cells in front of the root for the hold. The controllers' synchronizers and switch gate, bound to one
+# period of their own clocks, stay on the pad's net ahead of the delay cells. Unlike the resets the tree is left
+# free afterwards, because the clock stage joins the copies of split enable gates to its nets and the hold rounds
+# may buffer them.
+set scan_enable_pad [$block findInst u_pad_scan_en]
+set scan_enable_side {}
+foreach iterm [[net_of $scan_enable_pad p2c] getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $scan_enable_pad || [[$iterm getMTerm] getName] eq "SCE"} continue
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    fatal "scan_en is buffered before its tree ([$inst getName])"
+  }
+  lappend scan_enable_side "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"
+}
+if {[llength $scan_enable_side] != 3} {
+  fatal "scan_en has [llength $scan_enable_side] loads besides SCE pins, expected the two synchronizers and the\
+    switch gate: $scan_enable_side"
+}
+set scan_enable_delay [lrepeat 7 sg13g2_dlygate4sd3_1]
+set scan_enable_buffers [build_reset_tree $scan_enable_pad scan_enable {} $scan_enable_side $scan_enable_delay SCE p2c]
+[net_of $scan_enable_pad p2c] setDoNotTouch 0
+foreach buffer $scan_enable_buffers {
+  $buffer setDoNotTouch 0
+  [net_of $buffer X] setDoNotTouch 0
 }

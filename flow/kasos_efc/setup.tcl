@@ -108,6 +108,9 @@ set clock_inverter sg13g2_inv_8
 set clock_buffer_distance 500
 set trunk_buffers 2
 set clock_skew_window 0.55
+# A balanced rx_clk branch ends this far below the latest register, so that balancing never sets rx_clk's
+# insertion, which is held to 3.3 ns.
+set rx_clock_headroom 0.1
 set shift_alignment 3.2
 set setup_margin 0.05
 set hold_margin 0.05

@@ -827,9 +827,24 @@ proc sink_range {sinks} {
   return [list $low $high]
 }
 
+# Balancing cells of a later session are numbered on from those already in the design, since a name given
+# twice would make insert_buffer pick its own suffix and could meet another cell's or net's name.
+proc next_balance_index {} {
+  set next 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_delay_([0-9]+)_} [$inst getName] -> index]} {
+      set next [expr {max($next, $index + 1)}]
+    }
+  }
+  return $next
+}
+
 # Delay cells have slow edges, so a register or SRAM clock pin behind them gets a buffer of its own last.
 proc delay_clock_pin {iterm sinks low high} {
   global clock_delay_cells balance_count
+  if {![info exists balance_count]} {
+    set balance_count [next_balance_index]
+  }
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set box [$iterm getBBox]
   set location [list [microns [$box xMin]] [microns [$box yMin]]]
@@ -849,13 +864,13 @@ proc delay_clock_pin {iterm sinks low high} {
     }
     if {$chosen eq ""} break
     insert_buffer -buffer_cell $chosen -load_pins $pin -location $location \
-      -buffer_name clock_delay_${balance_count}_ -net_name clock_delay_${balance_count}_
+      -buffer_name clock_delay_${balance_count}_ -net_name clock_delay_net_${balance_count}_
     incr balance_count
     set slow_edge [string match *dlygate* $chosen]
   }
   if {$sink && $slow_edge} {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
-      -buffer_name clock_delay_${balance_count}_ -net_name clock_delay_${balance_count}_
+      -buffer_name clock_delay_${balance_count}_ -net_name clock_delay_net_${balance_count}_
     incr balance_count
   }
 }
@@ -864,6 +879,9 @@ proc delay_clock_pin {iterm sinks low high} {
 # ahead of the others. Delay cells after the tree's root bring its latest register up to the target.
 proc align_clock {clock root pin target} {
   global clock_delay_cells balance_count
+  if {![info exists balance_count]} {
+    set balance_count [next_balance_index]
+  }
   set sinks {}
   foreach sink [clock_sink_pins] {
     if {$clock in [lmap item [get_property $sink clocks] { get_name $item }]} {
@@ -884,7 +902,7 @@ proc align_clock {clock root pin target} {
     }
     if {$chosen eq ""} break
     insert_buffer -net [$net getName] -buffer_cell $chosen -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-      -buffer_name clock_delay_${balance_count}_ -net_name clock_delay_${balance_count}_
+      -buffer_name clock_delay_${balance_count}_ -net_name clock_delay_net_${balance_count}_
     incr balance_count
   }
   puts [format "%s: latest register at %.3f ns" $clock [tcl::mathfunc::max {*}[lmap sink $sinks { clock_arrival $sink }]]]
@@ -917,14 +935,14 @@ proc balance_net {net low high} {
 }
 
 # Registers of the clocks in kept, derived from this one, are not delayed with it, nor is the divider that
-# feeds the derived clock's mux.
-proc balance_clock {clock root pin window {kept {}} {kept_mux ""}} {
+# feeds the derived clock's mux. A delayed branch ends at least headroom below the latest register.
+proc balance_clock {clock root pin window {kept {}} {kept_mux ""} {headroom 0.0}} {
   global balance_sinks balance_kept balance_subtrees balance_count
   set balance_sinks [dict create]
   set balance_kept [dict create]
   set balance_subtrees [dict create]
   if {![info exists balance_count]} {
-    set balance_count 0
+    set balance_count [next_balance_index]
   }
   set latest -1e9
   foreach sink [clock_sink_pins] {
@@ -962,7 +980,7 @@ proc balance_clock {clock root pin window {kept {}} {kept_mux ""}} {
     }
   }
   set before $balance_count
-  balance_net [net_of $root $pin] [expr {$latest - $window}] $latest
+  balance_net [net_of $root $pin] [expr {$latest - $window}] [expr {$latest - $headroom}]
   lassign [sink_range [dict keys $balance_sinks]] first last
   puts [format "%s: %d delay cells, sinks %.3f to %.3f ns" $clock [expr {$balance_count - $before}] $first $last]
 }
