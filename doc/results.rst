@@ -1233,11 +1233,45 @@ The high pulses lie 1 ps under half the period only because the edges of
 a 6.2375 ns clock fall on the 1 ps grid. Controller B's figures are the
 same at both grades.
 
-The check fails on two planted faults in ``scripts/selftest.sh``, at each
+The check fails on three planted faults in ``scripts/selftest.sh``, at each
 period on its own. With a pulse window that never closes, controller A passes 9 to 37 pulses a
 capture. With a pulse gate held open in shift, the pulse counts stay at 2
 but runt pulses of down to 0.001 ns appear at the shift to capture switch,
-and 130,267 functional pulses leave the pulse gate of A in shift.
+and 130,267 functional pulses leave the pulse gate of A in shift. With
+controller B's delay stages bypassed, B pulses as early as A and the
+window order fails.
+
+Since commit fe9db75 controller B takes its pulses two rx_clk cycles later
+than A, the tester gives the capture's scan_clk pulses no earlier than
+120 ns after scan_en falls, and the testbench measures the order of the
+windows in every capture. With seeds 1 to 6 the check gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Gap, narrowest over 1,800 captures
+     - 8.3167 ns
+     - Limit
+     - 6.2375 ns
+     - Limit
+   * - A's last pulse to B's first (ns)
+     - 20.867
+     - 11.817
+     - 31.735
+     - 9.738
+   * - B's last pulse to a scan_clk pulse (ns)
+     - 32.689
+     - 11.617
+     - 32.689
+     - 9.537
+
+Each limit is one core period plus the largest insertion of the clock
+that pulses first (3.5 ns for clk_core, 3.3 ns for rx_clk).
+On the RTL before that commit, with both controllers alike, B pulsed
+before A's second pulse in some captures at 8.3167 ns and 6.785 ns after
+it at 6.2375 ns, and the check failed at both periods (1,621 and 195 of
+1,800 captures out of order).
 
 Idle power
 ----------

@@ -116,6 +116,23 @@ else
     done
 fi
 
+# controller bench on a controller B that pulses as early as controller A
+mkdir -p "$work/rtl_early"
+cp rtl/clock_gate.sv rtl/clock_mux.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv "$work/rtl_early/"
+# deliberate test bug: the delay stages are bypassed, so B's window overlaps A's
+sed 's/assign scan_enable_late = stages\[CAPTURE_DELAY-1\];/assign scan_enable_late = scan_enable_synced;/' \
+    rtl/clock_controller.sv > "$work/rtl_early/clock_controller.sv"
+if cmp -s rtl/clock_controller.sv "$work/rtl_early/clock_controller.sv"; then
+    echo "FAIL  check_controllers_order: the fault could not be planted"
+    failed=$((failed + 1))
+else
+    for period in 8.3167 6.2375; do
+        expect_failure check_controllers_order_$period "^B  *after A, ns .*FAIL" \
+            env CONTROLLER_PERIODS=$period CONTROLLER_RTL=$work/rtl_early CONTROLLER_BUILD=$work/controllers_early_$period \
+            scripts/check_controllers.sh
+    done
+fi
+
 # four-state check on a framer whose slot counter is never reset
 mkdir -p "$work/rtl_x"
 cp rtl/*.sv "$work/rtl_x/"
