@@ -70,7 +70,7 @@
       "+test=idle,wakeup,wakecycle",
       "+test=overload",
       "+test=errors,status,clearidle,clearwrite",
-      "+test=resets,idleresets,uplink,clearresets,resethold",
+      "+test=resets,idleresets,uplink,clearresets,resethold,resetmarks",
       "+test=flags,saturation",
       "+test=align,bcoffset",
       "+test=fullqueue,clearread",

@@ -2348,6 +2348,54 @@ def case_resethold(out):
     intend(scenario, inside, missing=True)
 
     host.at(bc_edge(after) + 40000.0)
+    return cut_fragments(out, scenario, host, {reset_lane: held}, held + [inside])
+
+
+def case_resetmarks(out):
+    rng = random.Random(193)
+    scenario = base("resetmarks")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    host.write(0x03, 0xFFFF)
+    started = {}
+    timed = []
+
+    # every lane once, its partner in the leaf node not reset: the partner's data of each event waits for the
+    # event before it to leave, so the reset lane's markers are still waiting when the first events leave
+    for lanes in ((1, 3, 5, 7, 9), (0, 2, 4, 6, 8)):
+        host.write(0x01, 0x0002)
+        first = bc_after(host.time + 500.0)
+        held = [first + 40 * k for k in range(4)]
+        for c in held:
+            scenario.trigger(c)
+            respond(scenario, chips, c, rng, counts=15)
+        host.at(rx_edge(max(chips.next_free)) + 1000.0)
+        reset_write = host.write(0x02, sum(1 << lane for lane in lanes))
+        inside = [bc_after(reset_write.rise(31) + 300.0) + 40 * k for k in range(6)]
+        for c in inside:
+            scenario.trigger(c)
+            respond(scenario, chips, c, rng, counts=15, skip=lanes)
+        host.at(rx_edge(max(chips.next_free)) + 1000.0)
+        host.write(0x02, 0x0000)
+        host.write(0x01, 0x0000)
+        # no packet of the reset lanes comes before the events have left, so none can end the marking early
+        after = bc_after(host.time + 75000.0)
+        scenario.trigger(after)
+        respond(scenario, chips, after, rng, counts=2)
+        for c in held + inside:
+            intend(scenario, c, consecutive=True)
+        for c in inside:
+            intend(scenario, c, missing=True)
+        for lane in lanes:
+            started[lane] = held
+        timed += held + inside
+        host.at(bc_edge(after) + 10000.0)
+    return cut_fragments(out, scenario, host, started, timed)
+
+
+def cut_fragments(out, scenario, host, started_by, timed):
+    """Writes a case whose lane resets cut fragments already sent on: each reset lane is free in the events it may
+    have started, and the missing flag and MISSING_COUNT are checked as far as the model's settings agree."""
     missing_read = None
     for address in (0x20, 0x21, 0x22, 0x23, 0x24, 0x25, 0x26, 0x27, 0x28):
         access = host.read(address)
@@ -2357,9 +2405,7 @@ def case_resethold(out):
     scenario.lane_id_shift = 8
     scenario.strict = False
 
-    # the reset cuts the fragment that the lane was forwarding, and how much of it had left the queue
-    # depends on the timing of the tree, so that lane is free in the events it had started, and the
-    # missing flag is checked only where every setting agrees
+    # how much of a cut fragment had left the queue depends on the timing of the tree
     missing_read.check = "range"
     results = run_corners(scenario)
     compare(scenario.name, results, ignore_events=True, scenario=scenario)
@@ -2368,8 +2414,9 @@ def case_resethold(out):
     started = set()
     for result in results:
         for event in result["events"]:
-            if event["clusters"][reset_lane] and event["trigger"] in held:
-                started.add(event["trigger"])
+            for lane, triggers in started_by.items():
+                if event["clusters"][lane] and event["trigger"] in triggers:
+                    started.add((event["trigger"], lane))
 
     unsure = {e["trigger"] for result in results for e, n in zip(result["events"], nominal["events"])
               if e["missing"] != n["missing"]}
@@ -2377,25 +2424,21 @@ def case_resethold(out):
     missing_read.expect, missing_read.mask = min(counts), max(counts)
 
     def kept(event):
-        clusters = [[] if i == reset_lane and event["trigger"] in started else c
-                    for i, c in enumerate(event["clusters"])]
+        clusters = [[] if (event["trigger"], i) in started else c for i, c in enumerate(event["clusters"])]
         missing = None if event["trigger"] in unsure else event["missing"]
         return (event["tag"], event["truncated"], event["mismatch"], missing, clusters, event["seen"])
 
     for other in results[1:]:
         if [kept(e) for e in other["events"]] != [kept(e) for e in nominal["events"]]:
-            raise Ambiguous(f"resethold: {other['label']} differs outside the cut fragment")
+            raise Ambiguous(f"{scenario.name}: {other['label']} differs outside the cut fragments")
     lines = []
     for event in nominal["events"]:
-        modes = [MODE_EXACT] * LANES
-        if event["trigger"] in started:
-            modes[reset_lane] = MODE_FREE
+        modes = [MODE_FREE if (event["trigger"], i) in started else MODE_EXACT for i in range(LANES)]
         lines += event_records(event, optional=not event["seen"], modes=modes,
                                care=(1, 1, 0) if event["trigger"] in unsure else (1, 1, 1),
-                               consecutive=event["trigger"] in held + [inside])
+                               consecutive=event["trigger"] in timed)
     path = write_case(out, scenario, results, event_lines=lines, flags=8)
-    return f"{path}: {len(nominal['events'])} events, lane {reset_lane} free in {len(started)}"
-
+    return f"{path}: {len(nominal['events'])} events, {len(started)} fragments free, {len(unsure)} flags free"
 
 CASES = {
     "workload": case_workload,
@@ -2423,6 +2466,7 @@ CASES = {
     "trainingfirst": case_trainingfirst,
     "trainingreset": case_trainingreset,
     "resethold": case_resethold,
+    "resetmarks": case_resetmarks,
 }
 
 
