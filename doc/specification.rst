@@ -1713,6 +1713,8 @@ lane, in order, with the model.
      - ``rst_n`` in the middle of held slots, with events waiting that the reset drops. The held slot is checked bit by bit up to the reset, ``up_data`` low at once after it and low until the first slot, with the hold cleared by the reset.
    * - ``resethold``
      - A lane soft reset (lane 2) while four events of 150 clusters fill the merge tree behind an uplink hold, with ``TIMEOUT`` at 0xFFFF and one more event opened in the reset without lane 2. The five events must leave in consecutive frame slots after the release of the hold, with the missing flag, and a trigger after the release has the bunch crossing of the oldest of them. The model's settings disagree on how far lane 2 had got, so the lane may give any of its clusters in the events it had started, and the missing flag and ``MISSING_COUNT`` are checked only as far as the settings agree.
+   * - ``resetmarks``
+     - The same fill twice, with six events opened in the reset, first with the odd lanes in soft reset and then the even ones, so that the partner of each reset lane in its leaf node goes on. The partner's data of each event waits for the event before it to leave, so the reset lane still has markers to send when the first events leave. The ten events of each round must leave in consecutive frame slots, and the reset lanes get no packet until they have.
 
 A run plays one case or several in turn (``+test=idle,wakeup``), each
 from its own chip reset. ``+rx_ppm`` sets the frequency offset of
@@ -1723,8 +1725,8 @@ one for each. ``design.json`` holds the twelve runs. Ten play the cases
 above at the nominal grids (``rx_clk`` at 6.1 ns, ``clk_bc`` at 7.3 ns),
 and two repeat ``workload`` and ``wakeup`` with ``rx_clk`` 300 ppm fast
 and 300 ppm slow, each case at its own pair of start phases. The training
-cases share the run of ``registers``, and ``resethold`` that of
-``resets``.
+cases share the run of ``registers``, and ``resethold`` and
+``resetmarks`` that of ``resets``.
 
 At the 160.32 MHz grade ``design_160.json`` plays the same twelve runs
 with ``clk_core`` at 6.2375 ns, from the grade's own case folder
