@@ -70,9 +70,8 @@
       "+test=idle,wakeup,wakecycle",
       "+test=overload",
       "+test=errors,status,clearidle,clearwrite",
-      "+test=resets,idleresets,uplink,clearresets,testmode",
-      "+test=resethold",
-      "+test=flags,saturation",
+      "+test=resets,idleresets,uplink,clearresets,resethold,resetmarks",
+      "+test=flags,saturation,testmode",
       "+test=align,bcoffset,overflowlate",
       "+test=fullqueue,clearread",
       "+test=registers,training,trainingfirst,trainingreset",
