@@ -24,9 +24,11 @@ source constraints/environment.tcl
 set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in* scan_en}]
 set_input_delay -clock scan_clk -max [expr {0.25 * $scan_period}] [get_ports {scan_in* scan_en}]
 # scan_en also enters each controller through a two-stage synchronizer on that controller's own clock, to which it
-# is asynchronous. Its rise there only keeps the pulse window shut in shift, and the arrival of its fall, which
-# places the window, is bounded in capture
-set_false_path -from [get_ports scan_en] -to [get_pins {u_controller_a.u_scan_enable_sync.stage_1_reg/D u_controller_b.u_scan_enable_sync.stage_1_reg/D}]
+# is asynchronous. Its rise only has to arrive within the scan_clk period that the tester leaves quiet after each
+# scan_en edge, and the arrival of its fall, which places the pulse window, is bounded in capture
+set_max_delay -ignore_clock_latency $scan_period -from [get_ports scan_en] -to [get_pins {u_controller_a.u_scan_enable_sync.stage_1_reg/D u_controller_b.u_scan_enable_sync.stage_1_reg/D}]
+# no hold relation between scan_clk and the controllers' clocks
+set_false_path -hold -from [get_ports scan_en] -to [get_pins {u_controller_a.u_scan_enable_sync.stage_1_reg/D u_controller_b.u_scan_enable_sync.stage_1_reg/D}]
 set_output_delay -clock scan_clk -min 0.0 [get_ports scan_out*]
 set_output_delay -clock scan_clk -max [expr {0.25 * $scan_period}] [get_ports scan_out*]
 
