@@ -1143,6 +1143,36 @@ def case_overflowlate(out):
     host.at(bc_edge(cycle) + 8000.0)
     for address in range(0x20, 0x29):
         host.read(address)
+
+    # Lost answers to overflowed triggers: lane 7 sends none of its five and lane 3 loses the second, and the four
+    # events after them take their own fragments on every lane. Lane 7 then stays dead for four events, which close
+    # by the timeout, and answers the last two.
+    host.write(0x03, 0xFFFF)
+    cycle = cycle_with_bc(bc_after(host.time + 1000.0), bc, zero)
+    held = [cycle + 16 * k for k in range(EVENTS)]
+    overflowed = [held[-1] + k for k in range(1, 6)]
+    for t in held + overflowed:
+        scenario.trigger(t)
+    start = bc_edge(overflowed[-1]) + 600.0
+    for t in held:
+        respond(scenario, chips, t, rng, counts=1, latency=start - bc_edge(t))
+        intend(scenario, t, missing=False, mismatch=False, clusters=[1] * LANES)
+    for k, t in enumerate(overflowed):
+        respond(scenario, chips, t, rng, counts=1, latency=start - bc_edge(t), skip=(3, 7) if k == 1 else (7,))
+    host.at(rx_edge(max(chips.next_free)) + 4000.0)
+    host.read(0x22)
+    host.read(0x25)
+    host.write(0x03, 0x0100)
+    cycle = bc_after(host.time + 1000.0)
+    for k in range(6):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=2, skip=(7,) if k < 4 else ())
+        intend(scenario, cycle, missing=k < 4, mismatch=False, clusters=[0 if k < 4 and lane == 7 else 2
+                                                                         for lane in range(LANES)])
+        cycle += 120
+    host.at(bc_edge(cycle) + 8000.0)
+    for address in range(0x20, 0x29):
+        host.read(address)
     scenario.finish(host.time + 500.0)
     return standard(out, scenario)
 
