@@ -82,7 +82,7 @@ Lane packets
 ------------
 
 A lane idles low. A strip chip sends exactly one packet for every trigger,
-also when it has no cluster. Bits are sent most significant first, one per
+in trigger order, also when it has no cluster. Bits are sent most significant first, one per
 ``rx_clk`` cycle:
 
 .. list-table::
@@ -227,8 +227,7 @@ Each trigger that finds a free entry opens an event with:
 
 A trigger that finds the table full is an overflow. Its extended tag is
 used up all the same, so later tags stay correct, ``OVERFLOW_COUNT``
-counts it, and its bunch crossing is added to the late list of every lane
-(below), so that the strip chips' answers to it are dropped.
+counts it, and every lane owes an answer to it, which is dropped (below).
 
 An event leaves the table when its last frame is handed to the uplink.
 
@@ -238,10 +237,19 @@ Fragments
 Lane *i* takes its fragments in queue order. Its current event *k* is the
 oldest event in the table that lane *i* has not closed. Each lane keeps a
 late list of up to ``EVENTS`` bunch crossings: those of events that it
-closed as missing by rule 4, by the timeout or by a lane reset, those of
-events that it closed with a mismatch by rule 5, and those of overflowed
-triggers. When the list is full the oldest entry is overwritten. A header with tag
-*t* is handled by the first rule that applies:
+closed as missing by rule 5, by the timeout or by a lane reset, and those
+of events that it closed with a mismatch by rule 6. When the list is full
+the oldest entry is overwritten.
+
+Each lane also counts the answers that it owes to overflowed triggers
+ahead of *k*. When the lane closes an event, the overflows between that
+event and the next one in the table are added, or with no next event all
+overflows since it, and while the lane has no current event each further
+overflow is added as it happens. A fragment accepted for any event sets
+the count to 0, because the answers owed ahead of it were lost. The count
+stops at 255, and answers beyond it are handled by rules 5 to 7.
+
+A header with tag *t* is handled by the first rule that applies:
 
 #. A header with a parity error is accepted for *k*, with the mismatch
    flag. Its tag is not used for any other rule, and with no current
@@ -250,6 +258,9 @@ triggers. When the list is full the oldest entry is overwritten. A header with t
 #. *t* is in the late list. The fragment is a late fragment. It is read,
    dropped and counted in ``LATE_COUNT``, and the entry leaves the list
    (the oldest one where the tag is there twice).
+#. The lane owes answers to overflowed triggers. The fragment is one of
+   them. It is read, dropped and counted in ``LATE_COUNT``, and the count
+   falls by one.
 #. *t* equals the bunch crossing of a later event *k* + *j* in the table,
    the nearest such event first. Lane *i* is marked missing for events *k*
    to *k* + *j* - 1, which go into its late list, and the fragment is
@@ -258,7 +269,8 @@ triggers. When the list is full the oldest entry is overwritten. A header with t
    for *k* with the mismatch flag, and the bunch crossing of *k* goes into
    the late list, so that the real fragment of *k* is dropped as late
    when it comes.
-#. With no current event, the header waits until an event opens.
+#. With no current event, the header waits until an event opens or an
+   overflow makes rule 4 apply.
 
 A lane with no fragment for its current event *k* when ``TIMEOUT`` core
 cycles have passed since *k* opened is marked missing for *k*, and *k* goes
@@ -288,9 +300,9 @@ Lane soft reset
 While bit *i* of ``LANE_RESET`` is 1, lane *i*'s receiver ignores
 ``lane_in[i]``, its queue is emptied and its reader marks lane *i* missing
 for every open event, without waiting for ``TIMEOUT``. Events marked so go
-into the late list. The late list is kept across the reset, so the first
-packets after the release that answer triggers from before it are dropped
-as late. Clusters of a fragment that the reset cut and that had already
+into the late list. The late list and the count of owed answers are kept
+across the reset, so the first packets after the release that answer
+triggers from before it are dropped as late. Clusters of a fragment that the reset cut and that had already
 left the queue stay in their event, which is marked missing for the
 lane.
 
@@ -495,7 +507,7 @@ writing it has no effect.
      - ``MISMATCH_COUNT``
      - R/C
      - 0x0000
-     - Fragments accepted with a tag mismatch (rule 5).
+     - Fragments accepted with a tag mismatch (rule 6).
    * - 0x24
      - ``MISSING_COUNT``
      - R/C
@@ -505,7 +517,7 @@ writing it has no effect.
      - ``LATE_COUNT``
      - R/C
      - 0x0000
-     - Fragments dropped by the late list.
+     - Late fragments and answers to overflowed triggers, dropped by rules 3 and 4.
    * - 0x26
      - ``PARITY_COUNT``
      - R/C

@@ -42,7 +42,7 @@ Data flow
    * - ``fragment_reader``
      - clk_core
      - 10
-     - Reads the queue head, matches tags to events, keeps the late list, drops truncated and late fragments, emits markers.
+     - Reads the queue head, matches tags to events, keeps the late list and the count of owed overflow answers, drops truncated and late fragments, emits markers.
    * - ``merge_node``
      - clk_core
      - 9
@@ -50,7 +50,7 @@ Data flow
    * - ``event_table``
      - clk_core
      - 1
-     - ``EVENTS`` entries in trigger order, tag extension, timeouts, overflow, truncation hysteresis.
+     - ``EVENTS`` entries in trigger order, tag extension, timeouts, overflow runs, truncation hysteresis.
    * - ``framer``
      - clk_core
      - 1
@@ -114,7 +114,8 @@ The event table holds ``EVENTS`` entries in trigger order. An entry holds
 the extended tag (the 8-bit trigger count, as the tag extension in the
 LHCb Upstream Tracker TELL40 data processing paper, section III.A), the
 bunch crossing plus ``BC_OFFSET``, the time at which it opened for the
-missing-fragment timeout, and the truncated flag. The table gives every
+missing-fragment timeout, the truncated flag, and the run of overflowed
+triggers between the event before and this one. The table gives every
 reader the bunch crossings of all entries, and its own timeout flag for
 each entry, so that the timeout needs one comparator an entry rather than
 one a reader.
@@ -125,15 +126,31 @@ the interface manual (Events, Fragments). The reader compares the tag with
 every open entry at once and takes the nearest match, so one lost packet
 or several cost only missing marks, never a lasting shift. The late list
 keeps, for each lane, the bunch crossings of the events it closed as
-missing or with a mismatch, and of overflowed triggers. A packet that
-comes after its event was closed, a false packet on an idle lane, and the
-answers to overflowed triggers are dropped by it. Its depth is
+missing or with a mismatch. A packet that comes after its event was
+closed and a false packet on an idle lane are dropped by it. Its depth is
 ``EVENTS``, so it covers every event that can be in flight.
 
-A trigger that finds the table full is entered in every late list, so the
-strip chips' answers to it are dropped by tag. An earlier form of this
-plan dropped them by count, which a lost packet turned into the loss of a
-later good fragment, and a dead lane into a stop of all output.
+The answers to overflowed triggers are dropped by count, because the
+strip chips answer in trigger order and any number of triggers can
+overflow in a row. The table keeps the run of overflows ahead of each
+entry, and the run after the newest event in the next free entry, so an
+event that opens finds its run in place. The runs shift with the entries.
+Each reader keeps the number of answers it owes ahead of its current
+event. It adds the next event's run as it closes an event, counts each
+overflow itself while it has no current event, and clears the count when
+it accepts a fragment. A header that matches neither the current event
+nor the late list while answers are owed is dropped, and the count falls
+by one. The current event's own fragment is matched first, so a lost
+answer to an overflowed trigger costs no good fragment, and nothing waits
+for an owed answer, so a dead lane stops nothing and its events close by
+the timeout. Answers that a lane owes but never sends stay owed until it
+accepts a fragment, and until then a header for an event after its
+current one is dropped as owed rather than matched to that event.
+
+Runs and counts are 8 bits wide and stop at 255. A lane that owes more
+answers than that, or meets more than 255 overflows between two events,
+drops only 255 of them, and the rest are judged like packets that answer
+no trigger (later event or mismatch).
 
 The bunch-crossing tags are 4 bits wide, so events 16 crossings apart
 carry the same tag. The nearest match is taken, and a lane that is behind
@@ -1675,7 +1692,9 @@ lane, in order, with the model.
    * - ``flags``
      - Flags per frame for events of 0 to 150 clusters (DR-10). No trigger follows the 150-cluster event for 20 us, and its eleven frames must leave in consecutive frame slots (DR-14).
    * - ``align``
-     - False packets, lost packets, overflow drops by tag, a dead lane, long skips (R2-1, R2-2).
+     - False packets, lost packets, a lost answer to an overflowed trigger, a dead lane, long skips (R2-1, R2-2).
+   * - ``overflowlate``
+     - Twelve events on one bunch crossing wait for their answers while fifteen triggers in a row overflow, on the next fifteen bunch crossings. Every lane then answers all 27 in trigger order with one cluster each, and the 150 answers to the overflowed triggers must be dropped as late. Four events on the first bunch crossing follow, each with its own clusters and no flag. Then the table is held full again with five overflows, whose answers lane 7 never sends and lane 3 sends but one short. The next events take the own fragments of both lanes, and lane 7, dead for four events and owing five answers, leaves them to the timeout and answers the last two.
    * - ``bcoffset``
      - Strip-chip counters at every offset, BCR (R2-3).
    * - ``fullqueue``
@@ -1691,7 +1710,7 @@ lane, in order, with the model.
    * - ``wakecycle``
      - The cycle that a trigger loses when it wakes ``core_data``. Every lane answers before its trigger, so each reader holds the header when the event opens. The trigger steps one core cycle against the frame slot 64 times with the core idle, and 64 times with lane 0 receiving its answer to the next trigger, which keeps the data clock running. For each sweep the testbench finds the least lead before a frame close with which the event still leaves at that close (27 core cycles stopped and 26 running at 8.3167 ns, 28 and 27 at 6.2375 ns, counted from the first ``clk_core`` edge after the trigger's ``clk_bc`` edge) and requires the two to differ by exactly one.
    * - ``clearread``
-     - Counter reads with ``CLEAR_ON_READ`` set in traffic, whose values must add up to the model's count of every occurrence. Six rounds of bursts: 36 triggers with no answer (24 overflows, then every lane's timeout of each event, then the answers, dropped as late), 12 triggers answered on every lane with a tag of no open event (mismatch) and then with the right one (late), and 12 answered with header parity errors. Lanes answer in pairs three core cycles apart, so a counter steps in every third cycle of a burst, by two lanes in four of six. Three more rounds hold truncation raised while lanes 0 to 3 fill their queues and send 13 fragments each that are dropped, with the events of those fragments two ``clk_bc`` cycles apart. Each read's access edge lands in a burst of its counter, at six phases one core cycle apart (three for ``TRUNCATED_COUNT``), so that for every counter some read restarts it with a step of that cycle, of several lanes where the counter counts lanes.
+     - Counter reads with ``CLEAR_ON_READ`` set in traffic, whose values must add up to the model's count of every occurrence. Six rounds of bursts: 36 triggers with no answer (24 overflows, then every lane's timeout of each event, then the answers to all 36, dropped as late), 12 triggers answered on every lane with a tag of no open event (mismatch) and then with the right one (late), and 12 answered with header parity errors. Lanes answer in pairs three core cycles apart, so a counter steps in every third cycle of a burst, by two lanes in four of six. Three more rounds hold truncation raised while lanes 0 to 3 fill their queues and send 13 fragments each that are dropped, with the events of those fragments two ``clk_bc`` cycles apart. Each read's access edge lands in a burst of its counter, at six phases one core cycle apart (three for ``TRUNCATED_COUNT``), so that for every counter some read restarts it with a step of that cycle, of several lanes where the counter counts lanes.
    * - ``clearidle``
      - The counters moved as in ``status``, then each read twice in long idle with ``CLEAR_ON_READ`` set: its count, then 0, with ``core_data`` stopped between the reads (DR-17). The bit cleared and set between reads, reads of other addresses (the counters' neighbours and their aliases on other pages), a write clear, and counter reads cut after the 7th, 8th and 9th rising edge of ``spi_sck`` (DR-20).
    * - ``clearresets``
