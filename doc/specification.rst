@@ -1519,10 +1519,10 @@ Shift
      - test_mode = 1
      - 0 held
      - Both controllers, the up_clk bypass and the clk_bc and spi_sck muxes pass scan_clk to every chain.
-   * - Case analysis
-     - scan_en = 1
-     - 7,009 held
-     - Selects the scan input of every flop.
+   * - Max delay 40 ns, false hold
+     - from ``scan_en`` to the first stages of the controllers' scan-enable synchronizers
+     - 2 each
+     - scan_en is asynchronous to the controllers' clocks, and its rise must only arrive within the quiet scan_clk period after its edge. Its fall is bounded in capture.
    * - Disabled arcs
      - A0 to X of both controllers' switches
      - 6,916 registers
@@ -1555,10 +1555,18 @@ Capture
      - test_mode = 1
      - 0 held
      - Each controller passes two pulses of its functional clock, and the clk_bc and sck registers capture on scan_clk.
-   * - Case analysis
-     - scan_en = 0
-     - 7,009 held
-     - Selects the functional input of every flop.
+   * - Max delay, three clk_core periods
+     - from ``scan_en``
+     - 7,860
+     - Each controller's first pulse comes at least three periods of its clock after the fall of scan_en reaches its synchronizer, so scan_en must settle at every SCE pin (7,856 of flops and enable gates) before it.
+   * - Max delay, one period
+     - from ``scan_en`` to the first stage of controller A's and of controller B's scan-enable synchronizer
+     - 1 each
+     - Asynchronous to the controller's clock. The bound keeps the pulse window within one period of where the tester rule puts it.
+   * - False hold
+     - from ``scan_en`` to clk_core and rx_clk
+     - 7,744
+     - scan_clk, on which scan_en is driven, is unrelated to the pulsed clocks. Into the scan_clk registers hold is timed.
    * - Disabled arcs
      - A1 to X of both controllers' switches
      - 6,916 registers
@@ -1679,15 +1687,17 @@ and capture. On the tree these registers are on ``clk_core`` behind
 ``core_serial``. up_clk then launches and captures nothing, and every path
 into the output registers is a ``clk_core`` path of one core period.
 
-Every data and reset pin of the 7,031 registers (flops, lockup latches and
-SRAM ports, 31,056 pins) is timed in every mode or held by a constant.
-The constants are the 7,007 SCE pins, the tied-off SRAM pins (2,480: BIST,
-bit mask, the unused read enable of port A, and the write enable and data
-of port B), the lockup latches' resets (4), the first stages of the 13
-reset synchronizers, whose D is tied high, and the first stages of the
-controllers' scan-enable synchronizers (2). These last two sample
-``scan_en``, which every mode holds, so they are never timed. They are
-covered by the controller testbench, which moves scan_en at random phase.
+Every data and reset pin of the registers (flops, lockup latches and SRAM
+ports) is timed in every mode or held by a constant. The constants are the
+SCE pins in func, where ``scan_en`` is held low, the tied-off SRAM pins
+(BIST, bit mask, the unused read enable of port A, and the write enable
+and data of port B), the lockup latches' resets and the first stages of
+the reset synchronizers, whose D is tied high. ``scan_en`` is timed as data
+in shift, against its port budget, and in capture, under the bounds above
+(run r38's clock-stage database: 7,235 scan flops, every SCE pin timed in
+both modes). The first stages of the controllers' scan-enable
+synchronizers are held in func and bounded in shift and capture, and the
+controller testbench moves scan_en at random phase against them.
 
 The false hold paths whose port takes its input delay from the clock that
 captures them are the only false paths inside one clock, and none is from
