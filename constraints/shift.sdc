@@ -14,6 +14,8 @@ set_case_analysis 1 [get_ports test_mode]
 # constant alone would leave the timer's clock network counting every flop as clocked twice: the functional arcs are
 # disabled, clk_core and rx_clk at the controllers' switches
 set_disable_timing -from A0 -to X [get_cells {u_controller_a.u_switch.* u_controller_b.u_switch.*}]
+# the switches' selects are held as well, so that every clock tracer, not the timer alone, sees scan_clk there
+set_case_analysis 1 [get_pins {u_controller_a.u_switch.u_cell/S u_controller_b.u_switch.u_cell/S}]
 # and clk_bc and spi_sck at their test muxes
 set_disable_timing -from A0 -to X [get_cells {u_bc_clk_mux.* u_sck_mux.*}]
 

@@ -135,6 +135,12 @@ modes = ["func"]
 reason = "in func scan_en is low, so every register of the clock controllers already holds its reset value and the release of rst_n changes none of them"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode rst_n bypasses the reset synchronizers and reaches every flop directly; the tester holds rst_n high through shift and capture (integration manual, Test), which the scan testbench asserts, and each path keeps a bound of one period of the clock it releases"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "lane_reset[*]_reg"]
 modes = ["func"]
