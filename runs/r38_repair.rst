@@ -1,0 +1,73 @@
+r37 and r38: the repair of release 3.0
+======================================
+
+The repair mends five defects of release 3.0 in one layout: answers to
+more overflowed triggers than a late list holds (now counted in trigger
+order), a lane soft reset while the merge tree holds the reader (the
+reader marks the events of the reset after the release), the uplink
+assertion at the end of test mode, the overlapping capture windows of the
+two controllers at 120.24 MHz (controller B now pulses two ``rx_clk``
+cycles later), and ``scan_en``, which no mode timed (now data in shift
+and capture, with a buffer tree and seven delay cells of its own). The
+own scan check counts a falling-edge flop as taking no shift of its own,
+``rx_clk`` balancing stops 0.1 ns below the latest register, and
+balancing cells of a later session are numbered on.
+
+r37 (commit 0fe2df4) was stopped in detailed routing, 50 minutes in.
+The exception listing on its clock-stage database counted no endpoint
+under the full false path from ``scan_en`` into the controllers'
+synchronizers in shift, and sign-off's constrained check wants an
+asynchronous input to keep a bound (``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``). Commit 2915449
+gives them a bound of one ``scan_clk`` period and a false hold, and the
+early sign-off run of both levels on r37's placed database passed lock,
+exceptions, sdc and constrained with it.
+
+r38 is ``THREADS=8 make signoff`` from an empty build folder in a fresh
+clone of commit a7d3a82, started 10:55 on 2026-12-24, beside r38b, the
+same commit built with ``make finish`` in another path with its own
+``HOME``.
+
+Results
+-------
+
+The finish stage stopped in the fill guard's second round: the layout
+misses setup at 160.32 MHz without the fill, so guarding nets cannot help
+(``make`` exits there, before views and sign-off). From
+``reports/fill_bound_160.rpt`` and ``fill_bound_120.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, mode
+     - Setup, slow
+     - With the fill
+     - Hold, fast
+   * - 160.32 MHz, func and capture
+     - -0.0772 ns
+     - -0.0765 ns
+     - +0.0555 ns
+   * - 160.32 MHz, shift
+     - +1.3387 ns
+     - +1.3004 ns
+     - +0.0555 ns
+   * - 120.24 MHz, func
+     - +0.4317 ns
+     - +0.3900 ns
+     - +0.0555 ns
+
+The failing path is lane 4's SRAM read into
+``u_event_builder.g_lane[4].u_queue.read_data[12]_reg``: ``B_CLK`` of
+that SRAM is reached through two balancing cells (``clock_delay_21``,
+``clock_delay_22``) at 3.090 ns, and the register's leaf at 2.674 ns,
+0.416 ns earlier, where the clock stage meant the read leaves to come
+later than ``B_CLK``. In r36 the worst read (lane 8) had +0.289 ns. Why
+the balance moved lane 4's ``B_CLK`` was not found in this session.
+
+The own clock check fails on ``rx_clk``: insertion 3.629 ns from the pad
+(latest sink ``gen_lane[9].u_lane_receiver.write_word[23]_reg``) against
+3.3 ns, skew 0.537 ns; in r36 it was 3.310 ns. The headroom kept
+balanced branches below the latest register, but the whole tree came out
+about 0.3 ns later (earliest sink 3.390 ns from the source). The cause
+was not found; the 1,078 buffers of the new ``scan_en`` tree, placed in
+the same channels, are one candidate that was not tested.
