@@ -297,7 +297,7 @@ closes DR-35, DR-36, DR-39, DR-40, DR-42 and DR-43; DR-41 stays open on the scan
      - medium
      - On the rx side the lane's reset request is ``rst_n`` AND (``test_mode`` OR NOT ``LANE_RESET``), so in test mode only ``rst_n`` resets a lane. On the core side ``lane_queue`` and ``fragment_reader`` take ``LANE_RESET`` as a synchronous clear, so no lane soft reset joins the asynchronous core reset net. The reset tree, a buffer tree on the net after the test-mode mux of the core reset synchronizer, joins no logic to that net, and its script checks that.
      - the RTL's reset structure (specification, Resets); the reset tree's script; the scan shift simulation at sign-off
-     - open: the structure holds (no lane soft reset joins the core reset net) and the four-state reset check passes, but the scan shift simulation on run r36's final database fails on chain 3 (125 mismatches), cause not yet found
+     - closed by run r38: the structure holds (no lane soft reset joins the core reset net), and the scan shift simulation on r38's final database passes every chain. Chain 3's failure in r36 came from the check, which counted ``spi_miso_c2p_reg``, a falling-edge flop between rising ones, as a shift of its own; the check now derives each chain's shift count from its flops' clock edges
    * - DR-42
      - A lead of 0.1 to 0.3 ns as the timer counts it, with derates, needs about 0.38 to 0.58 ns between ``B_CLK`` and its registers in the late arrivals. ``clk_core``'s skew was already 0.63 of its 0.7 ns (run r31), and a tap for ``B_CLK`` higher in the tree shortens the path it shares with its registers, so less of the 0.237 ns of pessimism removed on lane 5 (run r32) comes back.
      - medium
