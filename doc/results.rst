@@ -1,11 +1,77 @@
 Kasos-EFC design results
 ========================
 
-These are the results of releases 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0, from
+These are the results of releases 1.0, 1.1, 2.0, 2.1, 2.2 and 3.0 and of the repair of 3.0, from
 their layout and sign-off runs and from simulation with the kit's cell
 models (the clock controllers on the RTL, and idle power on the final
 netlist of a layout run). The run records give the remaining figures of
 each run.
+
+Repair of release 3.0
+---------------------
+
+Each defect of release 3.0 that the repair mends has a case or check that
+fails on release 3.0's RTL (commit 5b5410a) and passes on the repair, at
+both grades (``scripts/run_bench.sh`` with the case folder of each grade,
+and ``scripts/check_controllers.sh``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case or check
+     - Release 3.0's RTL
+     - Repair
+   * - ``overflowlate``
+     - 87 errors in its first part: ``LATE_COUNT`` 0x0000 where 0x0096, the later events with the mismatch flag and stale clusters
+     - passes
+   * - ``resethold``
+     - 8 errors: events 0x01 to 0x05 never sent, ``MISSING_COUNT`` 0
+     - passes; the five events leave in consecutive slots
+   * - ``resetmarks``
+     - 22 errors (event 0x00's 9 frames spread over 145 slots)
+     - passes
+   * - ``testmode``
+     - the uplink assertion fails in the second session (120.24 MHz) and the first (160.32 MHz)
+     - passes
+   * - controller window order
+     - 1,621 of 1,800 captures out of order at 8.3167 ns, 195 at 6.2375 ns
+     - passes; controller B's first pulse at least 20.9 ns (8.3167 ns) and 31.7 ns (6.2375 ns) after A's second
+   * - ``scan_en`` timing
+     - not timed in any mode
+     - timed in shift and capture (run r38: the sign-off slack check passes in shift and capture at 120.24 MHz)
+
+``clearread`` changed with the mended rule: its first burst now answers
+all 36 triggers, as its text says, and the 24 answers to the overflowed
+ones are dropped as late. On the merged RTL every run of both design
+files passes and ``scripts/gen_cases.sh`` finds both case folders equal
+to the model. ``signoff run --only lock,design,bench,coverage,mutants``
+passed on each repair branch (coverage 99.8% of lines, 99.2% of branches;
+26 of 30 mutants caught, 17 or 18 of 20 in control). Layout results are
+in the README (Repair of release 3.0) and ``runs/r38_repair.rst``.
+
+Weaknesses found during the repair and left as they are:
+
+* A reader whose timeout marker waits for room in a full merge tree can
+  still take a header that arrives meanwhile for the expired event,
+  where the interface manual says the lane was marked missing at the
+  timeout. It shows with the uplink held once every lane times out, and
+  the model closes the event at once. No case covers it.
+* Two hand-made mutants of the overflow count (counting an overflow while
+  the reader has no current event, and the same-cycle correction when a
+  reader closes an event as an overflow comes) survive the bench, because
+  the case that reached them also met the fault above and was taken out.
+* Answers that a lane owes but never sends stay owed until it accepts a
+  fragment, so losing an owed answer and the current event's answer
+  together costs the next good fragment; counts stop at 255.
+* The reset count's part for an event that opens in the last cycle of a
+  lane reset cannot be reached by a case, since the manual leaves that
+  timing free. In ``resethold`` and ``resetmarks`` the reset lane's cut
+  fragments are checked only where the model's timing settings agree.
+* ``testmode`` fails on release 3.0's RTL only for some gaps between its
+  sessions (120 ns is used; 60, 80, 100 and 160 ns passed there at
+  120.24 MHz), because the old assertion fired only when the serializer
+  changed on the last test-mode edge.
 
 Release 3.0
 -----------
