@@ -46,8 +46,10 @@ all 36 triggers, as its text says, and the 24 answers to the overflowed
 ones are dropped as late. On the merged RTL every run of both design
 files passes and ``scripts/gen_cases.sh`` finds both case folders equal
 to the model. ``signoff run --only lock,design,bench,coverage,mutants``
-passed on each repair branch (coverage 99.8% of lines, 99.2% of branches;
-26 of 30 mutants caught, 17 or 18 of 20 in control). Layout results are
+passed on each repair branch before the merge (on the controller branch
+coverage was 99.8% of lines and 99.2% of branches; 26 of 30 mutants were
+caught on every branch, 17 or 18 of 20 in control). The merged tree is
+judged by sign-off's own function checks in r38 (below). Layout results are
 in the README (Repair of release 3.0) and ``runs/r38_repair.rst``.
 
 Weaknesses found during the repair and left as they are:
