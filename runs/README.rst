@@ -42,3 +42,4 @@ cause and the fix of each.
 * ``r34_grade_160_clock_stage.rst``: the grade's closure at the clock stage, serializer on ``clk_core``, the SRAM read skew step and the reset trees, with trial H through routing and its fill bound.
 * ``r35_grade_160_first_build.rst``: the first full build at the grade from an empty build folder, stopped by an antenna repair on a reset tree net, a hold miss before the fill guard and a name clash of the reset tree, with the power and view checks on r34's helper database.
 * ``r36_release_3_0.rst``: release 3.0 through ``make signoff`` from an empty build folder, with its twin r36b.
+* ``r38_repair.rst``: the repair of release 3.0 (five defects, ``scan_en`` timed), r37 stopped in routing for a bound, r38 through the finish stage's fill guard, where 160.32 MHz setup missed by 0.077 ns, and sign-off by hand on its final database.

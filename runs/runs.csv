@@ -36,3 +36,5 @@ r35,2026-12-23,0181a07,12,global route (stopped: ODB-0373 in antenna repair on a
 r35a,2026-12-23,20fafec,12,finish (fill guard stopped in round 1),0.2878,,,0.2878,0.0046,0,0,,,"rebuilt from the floorplan with 18b9ad2 and 20fafec: 0 overflow, 0 DRC, 0 antenna; fill guard stopped on fast hold +0.0046 ns before fill (dropped_low[6] to read_gray[1]/SCD); grade 160 setup -0.1115 ns with fill, grade 120 +0.6202 ns; preview sign-off of kasos_efc_160 stopped on the reset tree's net names (mended in 0ca6a2e); build folder lost with the machine"
 r35b,2026-12-23,0ca6a2e,12,make signoff from an empty build folder (SIGNOFF FAIL at both levels),0.2888,0,1.4049,0.2888,0.0552,0,0,,,"release candidate: fill guard 58 nets in two rounds (bound at 160.32 MHz +0.0263 ns with fill, 120.24 MHz +0.6510 ns); slack, clocks, DRC, LVS and electrical passed at both levels; every netlist check failed on hold_delay_0_18152, a delay cell and a net of two hold rounds with one name (mended in 4f71e1d); rx_clk insertion 3.310 ns from the pad above the plan's 3.3 ns"
 r36,2026-12-23,5d2445f,12,make signoff from an empty build folder (SIGNOFF OPEN at both levels; own scan check failed),0.2888,0,1.4049,0.2888,0.0552,0,0,,,"release 3.0 run; twin r36b same digests and GDS; fill bound +0.0263/+0.6510 ns; 24.80/18.95 mW; rx_clk insertion 3.310 ns and scan chain 3 open"
+r37,2026-12-24,0fe2df4,12,detailed routing (stopped),,,,,,,,,,"repair: stopped for the full false path from scan_en into the controllers' synchronizers in shift, which removed their bound (mended in 2915449)"
+r38,2026-12-24,a7d3a82,12,finish (fill guard stopped in round 2; sign-off by hand),-0.0772,,1.3387,-0.0772,0.0555,0,,,,"repair of release 3.0; twin r38b same 36 digests and GDS; 160.32 MHz setup misses on lane 4's SRAM read (B_CLK behind two balancing cells); 120.24 MHz +0.4317 ns; rx_clk insertion 3.629 ns; scan check passes"
