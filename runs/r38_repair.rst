@@ -71,3 +71,42 @@ balanced branches below the latest register, but the whole tree came out
 about 0.3 ns later (earliest sink 3.390 ns from the source). The cause
 was not found; the 1,078 buffers of the new ``scan_en`` tree, placed in
 the same channels, are one candidate that was not tested.
+
+Sign-off was run by hand on r38's final database and GDS (``signoff run
+signoff/NAME.toml -j 7`` in the clone at a7d3a82). Both levels pass
+lock, design, size, structure, bench, placement, coverage, antenna,
+equiv, grid, macros, parasitics, electrical, corners, clocks, sdc,
+constrained, exceptions, power, lvs, ir, gatesim and rtl. Slack passes
+at 120.24 MHz (57 items) and fails two items at 160.32 MHz
+(``setup/func/slow_1p08V_125C`` and ``setup/capture/slow_1p08V_125C``,
+-0.077226 ns, the SRAM read above). Routing is open on its ``top_layer``
+'tool:' row. Crossings failed one item at both levels: 7,270 shift
+crossings, because with ``scan_en`` free in shift only the timer's
+disabled arcs kept ``clk_core`` and ``rx_clk`` off the controllers'
+switches, and the crossing tracer follows constants, not disabled arcs.
+Commit 6ad186e holds the switch selects at their pins in shift and gives
+``rst_n``'s shift crossings an entry of their own. ``signoff run --only
+crossings`` on the same database at that commit passes at both levels,
+and ``--only sdc,constrained,exceptions,slack`` gives the results above.
+
+Own checks on the final database (``make own-checks``): spares,
+utilization, routing layers, scan (chains of 1,808 to 1,809 flops, each
+flushing at its shift count), controllers and the four-state reset
+check pass. The clock check fails on ``rx_clk`` (above). The power check
+fails its full-load goal at both grades: 27.206 mW at 160.32 MHz (26.7),
+20.770 mW at 120.24 MHz (20.0), with idle at 10.1% and 11.6%. r36 had
+24.80 and 18.95 mW; the rise was not analysed.
+
+r38b, built with ``make finish`` in another path, stopped at the same
+point with the same 36 stage digests (``scripts/stage_digest.sh``) and
+the same final GDS (sha256 615353d5e5b3e7d2...).
+
+CI on a clean clone of b551603 with an empty ``HOME``: the function
+sign-off of both levels, the spare check, the early sign-off of both
+levels on the placed database, the controller bench, the reset check,
+the uplink proof, the random-start bench and the case check passed; the
+flow step failed on the floorplan check's starting utilization, 53.70%
+against 52 +- 1.
+
+Not done: views and the pad table (the finish stage stopped), the
+stricter antenna deck on this GDS, and any attempt at the power rise.
