@@ -101,7 +101,7 @@ r38b, built with ``make finish`` in another path, stopped at the same
 point with the same 36 stage digests (``scripts/stage_digest.sh``) and
 the same final GDS (sha256 615353d5e5b3e7d2...).
 
-CI on a clean clone of b551603 with an empty ``HOME``: the function
+CI (.ci/run) on a clean clone of f6d5f6b with an empty ``HOME``: the function
 sign-off of both levels, the spare check, the early sign-off of both
 levels on the placed database, the controller bench, the reset check,
 the uplink proof, the random-start bench and the case check passed; the
