@@ -186,8 +186,10 @@ proc build_reset_tree {mux prefix group_prefixes side_loads {delay_cells {}} {lo
     set pin [[$iterm getMTerm] getName]
     if {$pin ne $load_pin || ($load_pin eq "RESET_B" && ![is_flop $inst])} {
       if {"$name/$pin" ni $side_loads} {
+        set joined [expr {$load_pin eq "RESET_B" ? "the reset between [$mux getName] and the registers" : \
+          "the tree between [$mux getName] and its loads"}]
         fatal "[$net getName] drives $name/$pin ([[$inst getMaster] getName]), neither a $load_pin load nor a known\
-          side load, so logic is joined to the tree between [$mux getName] and its loads"
+          side load, so logic is joined to $joined"
       }
       lappend kept $iterm
       continue
