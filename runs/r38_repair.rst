@@ -104,9 +104,12 @@ the same final GDS (sha256 615353d5e5b3e7d2...).
 CI (.ci/run) on a clean clone of f6d5f6b with an empty ``HOME``: the function
 sign-off of both levels, the spare check, the early sign-off of both
 levels on the placed database, the controller bench, the reset check,
-the uplink proof, the random-start bench and the case check passed; the
-flow step failed on the floorplan check's starting utilization, 53.70%
-against 52 +- 1.
+the uplink proof, the random-start bench and the case check passed (10
+steps); the flow step failed on the floorplan check's starting
+utilization, 53.70% against 52 +- 1, and the self-tests failed 1 of 38:
+the reset tree's message had lost the words that its self-test looks
+for. Commit d650b0c restores them, and the fault script alone on r38's
+floorplan now stops with them; CI was not run again.
 
 Not done: views and the pad table (the finish stage stopped), the
 stricter antenna deck on this GDS, and any attempt at the power rise.
