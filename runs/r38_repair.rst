@@ -113,3 +113,16 @@ floorplan now stops with them; CI was not run again.
 
 Not done: views and the pad table (the finish stage stopped), the
 stricter antenna deck on this GDS, and any attempt at the power rise.
+
+Verdicts at a7d3a82: level ``kasos_efc`` SIGNOFF FAIL, 26 checks passed,
+failed crossings (mended at 6ad186e), goals (``cell_power_mw`` 20.759 mW
+against 20.0) and record; level ``kasos_efc_160`` SIGNOFF FAIL, 25
+passed, failed crossings, slack, goals (``cell_power_mw`` 27.188 mW
+against 26.7) and record. DRC passed at both levels (3 items, 96 minutes),
+and routing is open on ``top_layer`` alone. The record check fails
+because the runs were started by hand without ``--record``, which
+``make signoff`` passes: level ``kasos_efc_160`` has no row in
+``runs/signoff.csv``, and level ``kasos_efc``'s figures differ from its
+old row (cell area, power, endpoints, exceptions). No run with
+``--record`` was made, so the record check stands unjudged for this
+layout.
