@@ -155,7 +155,7 @@ module event_table #(
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         entry_run[e] <= 8'd0;
-      end else begin
+      end else if (head_leaves || step) begin
         entry_run[e] <= kept + {7'd0, step};
       end
     end

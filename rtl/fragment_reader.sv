@@ -560,7 +560,7 @@ module fragment_reader #(
       owed <= owed - 8'd1;
     end else if (marker) begin
       owed <= owed_move[8] ? 8'hFF : owed_move[7:0];
-    end else begin
+    end else if (tail_stay) begin
       owed <= owed_stay[8] ? 8'hFF : owed_stay[7:0];
     end
   end
