@@ -979,6 +979,15 @@ proc balance_clock {clock root pin window {kept {}} {kept_mux ""} {headroom 0.0}
       }
     }
   }
+  # An SRAM read takes 5.6 of the 6.24 ns of a 160.32 MHz cycle at the slow corner, so a B_CLK pin is never
+  # delayed: two balancing buffers on the B_CLK leaf of lanes 3 and 4 cost their reads 0.35 ns (run r38).
+  global sram_master
+  foreach sink [dict keys $balance_sinks] {
+    if {[[[$sink getInst] getMaster] getName] eq $sram_master && [[$sink getMTerm] getName] eq "B_CLK"} {
+      dict unset balance_sinks $sink
+      dict set balance_kept $sink 1
+    }
+  }
   set before $balance_count
   balance_net [net_of $root $pin] [expr {$latest - $window}] [expr {$latest - $headroom}]
   lassign [sink_range [dict keys $balance_sinks]] first last
