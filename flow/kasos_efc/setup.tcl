@@ -87,7 +87,7 @@ set spare_reach_um 199
 set spare_width_um 41.28
 set spare_band_groups 3
 set spare_pitch_um 196
-set spare_offset_um {171.5 0}
+set spare_offset_um {192.6 98}
 
 # clock tree and repair
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
