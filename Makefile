@@ -39,7 +39,7 @@ ECO_ROUNDS := func:slow,fast:design capture:fast:hold func:fast:hold shift:fast:
   func:slow:setup capture:slow:setup shift:fast:hold shift:typ:hold func:fast:hold capture:fast:hold
 ECO_KEY := $(call key,flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ROUTE_KEY) $(ECO_ROUNDS))
 HOLD_ROUNDS := func:slow:skew func:slow:hold func:fast:hold shift:slow:hold shift:fast:hold capture:fast:hold
-ELECTRICAL_KEY := $(call key,flow/$(DESIGN)/eco_electrical.tcl flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO_KEY) $(HOLD_ROUNDS))
+ELECTRICAL_KEY := $(call key,flow/$(DESIGN)/eco_electrical.tcl flow/$(DESIGN)/read_eco.tcl flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO_KEY) $(HOLD_ROUNDS))
 FINISH_KEY := $(call key,flow/$(DESIGN)/finish.tcl flow/$(DESIGN)/fill.tcl scripts/fill_guard.sh scripts/fill_bound.sh \
   scripts/fill_bound.tcl scripts/fill_bound.py $(CONSTRAINTS) flow/lib/stream_gds.py flow/lib/fill_metal.py flow/lib/fill_active.py $(SETUP) $(LIBRARY),$(ELECTRICAL_KEY))
 
@@ -207,13 +207,17 @@ $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	cp $(BUILD_DIR)/$$input.odb $(BUILD_DIR)/5_eco.odb
 	touch $@
 
-# slew and capacitance on the routed wires, with extracted parasitics, then hold once more at the slow and
-# fast corners, since the resized clock buffers and new wires move hold (run r12)
+# slew and capacitance on the routed wires, with extracted parasitics, then the SRAM reads that the resized clock
+# buffers moved, then hold once more at the slow and fast corners, since the resized clock buffers and new wires
+# move hold (run r12)
 $(STAMPS)/electrical.$(ELECTRICAL_KEY): | $(STAMPS)/eco.$(ECO_KEY)
-	rm -f $(STAMPS)/electrical.* $(BUILD_DIR)/5_eco_electrical.odb $(BUILD_DIR)/5_eco_final.odb $(BUILD_DIR)/5_hold_*.odb
+	rm -f $(STAMPS)/electrical.* $(BUILD_DIR)/5_eco_electrical.odb $(BUILD_DIR)/5_read.odb $(BUILD_DIR)/5_eco_final.odb \
+	  $(BUILD_DIR)/5_hold_*.odb
 	$(call session,5_eco_electrical,,flow/$(DESIGN)/eco_electrical.tcl)
 	@grep -E "nets changed|DRT-0199" $(BUILD_DIR)/5_eco_electrical.log | tail -2
-	@input=5_eco_electrical; index=1; \
+	$(call session,5_read,STAGE_IN=5_eco_electrical STAGE_OUT=5_read,flow/$(DESIGN)/read_eco.tcl)
+	@grep -E "SRAM read registers|registers from" $(BUILD_DIR)/5_read.log
+	@input=5_read; index=1; \
 	for round in $(HOLD_ROUNDS); do \
 	  IFS=: read mode corner check <<< "$$round"; \
 	  output=5_hold_$$index; start=$$(date +%s); \

@@ -266,7 +266,7 @@ bench bench_wake_one_pass "wake-up sweep with the clock stopped has 16 trials, n
 # the own checks of the targets take the newest database of the build folder
 build=${BUILD_DIR:-build/kasos_efc}
 newest=""
-for stage in 6_final 5_eco_final 5_eco_electrical 5_eco 5_route 5_1_grt 4_cts 3_place; do
+for stage in 6_final 5_eco_final 5_read 5_eco_electrical 5_eco 5_route 5_1_grt 4_cts 3_place; do
     if [ -f "$build/$stage.odb" ]; then
         newest=$stage
         break

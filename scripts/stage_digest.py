@@ -164,6 +164,8 @@ def next_session(stage):
     if stage in (f"5_eco_{eco_rounds}", "5_eco"):
         return "5_eco_electrical"
     if stage == "5_eco_electrical":
+        return "5_read" if read_log("5_read.log") is not None else "5_hold_1"
+    if stage == "5_read":
         return "5_hold_1"
     if stage == "5_eco1_change":
         return "5_eco1_1"
@@ -211,7 +213,7 @@ def figures(stage):
         return found
     if stage == "5_eco_final":
         return figures("5_eco1_6" if eco else "5_hold_5")
-    if re.fullmatch(r"5_(eco|hold|eco1)_\d+", stage):
+    if re.fullmatch(r"5_(eco|hold|eco1)_\d+|5_read", stage):
         found = routed_figures(stage)
         if found is None:
             raise DigestError(f"{stage}.log is missing")
