@@ -677,10 +677,16 @@ always-on ``core_ao`` tree and the event-builder registers behind it.
 The second idle design of Root gates replaced it: the wake-up group on
 ``core_ao``, the rest of the core on ``core_data``, lane busy levels on
 ``rx_ao`` and the serializer's frame register behind its own gate. Its
-netlist has 30,772 synthesized cells (7,017 flops and 405 clock gates).
-The floorplan keeps the core of the freeze, 1,764.48 um, so the die stays
-2,466 um square, and the utilization check reads 52.29% at the start
-(runs r16 and r18).
+netlist has 30,772 synthesized cells (7,017 flops and 405 clock gates),
+and on the core of the freeze it read 52.29% at the start (runs r16 and
+r18).
+
+The repair of release 3.0 gives 34,644 synthesized cells (7,247 flops
+and 438 clock gates) and 707,603 um2 of scanned cell area, 53.7% of the
+freeze's core. The die stays 2,466 um square, the ceiling of the
+sign-off limits, so the core margin is 20 um in place of 30 um and the
+core ring narrower (Power grid). The core is then 1,785.6 um and the
+utilization 52.39% at the start (Floorplan).
 
 Releases
 --------
@@ -788,7 +794,7 @@ exceptions, DR-39).
 Floorplan
 ---------
 
-The die is square. The core side is
+The die is 2,466 um square. At the RTL freeze the core side was
 
 .. math::
 
@@ -796,8 +802,14 @@ The die is square. The core side is
 
 where *A*\ :sub:`cells` is the standard-cell area of the first synthesis
 with scan flops, and 96,267 um\ :sup:`2` is the area of one SRAM
-(702.83 x 136.97 um). The die adds on each side the pad ring (180 um),
-the bond pad and seal ring offset (140 um) and a 30 um core margin.
+(702.83 x 136.97 um), and the die added on each side the pad ring
+(180 um), the bond pad and seal ring offset (140 um) and a 30 um core
+margin. That die is the ceiling of the sign-off limits. The repair of
+release 3.0 grew the logic, so the core margin is now 20 um, which
+leaves 1.6 to 1.8 um between the core ring and the pads, and the core is
+1,785.6 um square. The starting utilization must be 52% +- 1, and the
+repair's netlist reads 52.39%. The channels are 71.18 um high, with
+41.18 um placement bands.
 
 .. code-block:: text
 
@@ -936,25 +948,25 @@ counted as a plain flop and listed by clock branch like any register.
 Every standard cell must have its origin within 200 um (Manhattan) of
 the centre of a complete group, the area-weighted centroid of its
 cells. The grid is derived from the rows of the floorplan: the west strip
-(104.6 um wide), the east region (926.4 um wide), the core height of
-1,761.5 um, and five channel bands of nine rows (34.0 um) that cross the
+(104.6 um wide), the east region (947.5 um wide), the row height of
+1,784.2 um, and five channel bands of ten rows (37.8 um) that cross the
 733.4 um of the SRAM column. The groups are spread for a reach of
 199 um, since the reach is proved on row sites sampled every 1.92 um.
 
 - West strip: one column at the strip's centre, 52.3 um from its edges,
-  which leaves 146.7 um along the column, so 1,761.5 / (2 x 146.7) gives
+  which leaves 146.7 um along the column, so 1,784.2 / (2 x 146.7) gives
   7 groups.
 - Channel bands: three groups in the middle rows of each band, at a
   sixth, a half and five sixths of its length, at most 122 um along and
-  17 um across from any site of the band: 15 groups. Two, at a quarter
+  19 um across from any site of the band: 15 groups. Two, at a quarter
   and three quarters, would leave the middle of a band about 201 um from
   both.
 - East region: a staggered lattice of 196 um (groups 392 um apart in a
   row, rows 196 um apart, alternate rows offset by 196 um), offset
-  171.5 um from the region's west edge. A lattice point up to one pitch
-  outside the region is pulled inside it, by half a group's width at the
-  sides, because the cells of a region's edge are otherwise out of reach:
-  30 groups.
+  192.6 um from the region's west edge and 98 um from the core's south
+  edge. A lattice point up to one pitch outside the region is pulled
+  inside it, by half a group's width at the sides, because the cells of a
+  region's edge are otherwise out of reach: 33 groups.
 
 The 52 groups hold 1,040 cells and 14,718 um\ :sup:`2`. After placement
 the farthest row site lies 198.2 um from a group, and the spares are
@@ -1013,7 +1025,8 @@ above the leaves. Each lane gate drives its tree through an
 ahead of the ``core_ao`` gate bring the wake-up group into the ``clk_core``
 window, delay cells at the early branches then bring each domain within
 0.55 ns, and the ``clk_bc`` tree is delayed to 3.2 ns to stay near the
-other port registers in shift. After routing, the last ECO stage
+other port registers in shift. No delay cell goes ahead of an SRAM's
+``B_CLK``, since a later ``B_CLK`` comes straight off the read's slack. After routing, the last ECO stage
 balances ``rx_clk`` again on the extracted wires (and a round after it
 once more on that stage's own extracted wires), gives a tree net whose
 driver stands more than 300 um from its registers a buffer beside them,
@@ -1034,7 +1047,12 @@ its place in the tree, since a higher tap would shorten the path it shares
 with its registers and give back less pessimism (DR-42). Where ``B_CLK``
 itself came late, behind a weak buffer at the end of a long wire, each
 buffer on its path whose stage takes more than 0.15 ns is made stronger,
-which leaves the tree's shape as it is.
+which leaves the tree's shape as it is. The electrical stage after
+routing sizes clock buffers up for slew, which took 0.12 ns from the reads
+of lanes 3 and 4 in run r38, so a session of its own after it
+(``flow/kasos_efc/read_eco.tcl``) times the reads on the extracted wires
+at the slow corner, and the registers of a leaf whose read is below
++0.1 ns get one or two ``sg13g2_buf_2`` ahead of their clock pins.
 
 Balancing latency comes from delay cells and never from added buffer
 levels, since per nanosecond a ``dlygate4sd3_1`` costs about a fifth of a
@@ -1213,7 +1231,9 @@ Power grid
 Metal1 rails feed the rows and reach upright TopMetal1 straps (4 um wide,
 75.6 um pitch) through via stacks. TopMetal2 straps (8 um) at the same
 pitch cross them, and a core ring on TopMetal1 and TopMetal2 joins the
-grid to the core supply pads. Metal5 straps (2.2 um, 25.2 um pitch) are
+grid to the core supply pads. Its two rings are 6.5 um wide and 3 um
+apart, from 2.5 um outside the core, so that it fits the 20 um core
+margin. Metal5 straps (2.2 um, 25.2 um pitch) are
 kept to the SRAMs, where they cross the SRAMs' Metal4 ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins, because across the rows they would cut
 the rails' via stacks. ``VDDARRAY!`` is on VDD. The static IR drop must be at most 2% on each rail at full-load
