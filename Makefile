@@ -40,7 +40,7 @@ ECO_ROUNDS := func:slow,fast:design capture:fast:hold func:fast:hold shift:fast:
 ECO_KEY := $(call key,flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ROUTE_KEY) $(ECO_ROUNDS))
 HOLD_ROUNDS := func:slow:skew func:slow:hold func:fast:hold shift:slow:hold shift:fast:hold capture:fast:hold
 ELECTRICAL_KEY := $(call key,flow/$(DESIGN)/eco_electrical.tcl flow/$(DESIGN)/read_eco.tcl flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO_KEY) $(HOLD_ROUNDS))
-FINISH_KEY := $(call key,flow/$(DESIGN)/finish.tcl flow/$(DESIGN)/fill.tcl scripts/fill_guard.sh scripts/fill_bound.sh \
+FINISH_KEY := $(call key,flow/$(DESIGN)/sck_drive.tcl flow/$(DESIGN)/finish.tcl flow/$(DESIGN)/fill.tcl scripts/fill_guard.sh scripts/fill_bound.sh \
   scripts/fill_bound.tcl scripts/fill_bound.py $(CONSTRAINTS) flow/lib/stream_gds.py flow/lib/fill_metal.py flow/lib/fill_active.py $(SETUP) $(LIBRARY),$(ELECTRICAL_KEY))
 
 # Views of each grade in views_GRADE. The layout views do not depend on the grade, so they are written once into
@@ -230,7 +230,9 @@ $(STAMPS)/electrical.$(ELECTRICAL_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 	touch $@
 
 $(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/electrical.$(ELECTRICAL_KEY)
-	rm -f $(STAMPS)/finish.* $(BUILD_DIR)/6_*
+	rm -f $(STAMPS)/finish.* $(BUILD_DIR)/5_sck.odb $(BUILD_DIR)/6_*
+	$(call session,5_sck,,flow/$(DESIGN)/sck_drive.tcl)
+	@grep -E "^sck mux" $(BUILD_DIR)/5_sck.log
 	$(call session,6_final,,flow/$(DESIGN)/finish.tcl)
 	scripts/fill_guard.sh
 	$(call session,6_final_extract,STAGE=6_final,flow/lib/extract.tcl)

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 signoff_dir=${1:?usage: scripts/eco_correlation.sh SIGNOFF_RUN_FOLDER}
 build=${BUILD_DIR:-build/kasos_efc}
-stage=${STAGE:-5_eco_final}
+stage=${STAGE:-5_sck}
 modes=${MODES:-func shift capture}
 corners=${CORNERS:-slow typ fast}
 jobs=${JOBS:-3}

@@ -3,7 +3,7 @@ source flow/lib/flow.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_eco_final"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_sck"}]
 set output $::env(OUTPUT)
 set count 20
 

@@ -266,7 +266,7 @@ bench bench_wake_one_pass "wake-up sweep with the clock stopped has 16 trials, n
 # the own checks of the targets take the newest database of the build folder
 build=${BUILD_DIR:-build/kasos_efc}
 newest=""
-for stage in 6_final 5_eco_final 5_read 5_eco_electrical 5_eco 5_route 5_1_grt 4_cts 3_place; do
+for stage in 6_final 5_sck 5_eco_final 5_read 5_eco_electrical 5_eco 5_route 5_1_grt 4_cts 3_place; do
     if [ -f "$build/$stage.odb" ]; then
         newest=$stage
         break
@@ -555,7 +555,7 @@ fi
 # ECO correlation against a sign-off table of func at the fast corner with its worst hold line cut short
 signoff_run=${SIGNOFF_RUN:-build/signoff/kasos_efc_160_make}
 table=$signoff_run/timing/func/fast_1p32V_m40C/sta.tsv
-if [ -f "$table" ] && [ -f "$build/5_eco_final.odb" ]; then
+if [ -f "$table" ] && [ -f "$build/5_sck.odb" ]; then
     mkdir -p "$work/cut_signoff/timing/func/fast_1p32V_m40C"
     worst=$(awk -F'\t' '$1 == "slack" && $2 == "min"' "$table" | sort -t$'\t' -k5,5g | head -1)
     awk -F'\t' -v OFS='\t' -v worst="$worst" '$0 == worst { NF = 5 } { print }' "$table" \
@@ -568,7 +568,7 @@ if [ -f "$table" ] && [ -f "$build/5_eco_final.odb" ]; then
             env MODES=func CORNERS=fast BUILD_DIR=$build REPORT_DIR=$work/cut_signoff scripts/eco_correlation.sh "$work/cut_signoff"
     fi
 elif [ "${SELFTEST_SIMULATIONS:-1}" = 1 ]; then
-    echo "FAIL  eco_correlation: no sign-off table at $table or no $build/5_eco_final.odb"
+    echo "FAIL  eco_correlation: no sign-off table at $table or no $build/5_sck.odb"
     failed=$((failed + 1))
 else
     echo "NOTE  eco_correlation: no sign-off table at $table, so its self-test is left to make signoff"

@@ -1,5 +1,5 @@
-set stage_order {6_final 5_eco_final 5_read 5_eco_electrical 5_eco 5_route 5_1_grt 4_cts 3_place}
-set routed_stages {6_final 5_eco_final 5_read 5_eco_electrical 5_eco 5_route}
+set stage_order {6_final 5_sck 5_eco_final 5_read 5_eco_electrical 5_eco 5_route 5_1_grt 4_cts 3_place}
+set routed_stages {6_final 5_sck 5_eco_final 5_read 5_eco_electrical 5_eco 5_route}
 
 # newest database in the build folder, or the one that STAGE names
 proc newest_stage {oldest} {

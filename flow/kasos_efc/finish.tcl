@@ -1,7 +1,7 @@
 source flow/kasos_efc/setup.tcl
 source flow/lib/flow.tcl
 
-load_stage $build_dir/5_eco_final.odb
+load_stage $build_dir/5_sck.odb
 set block [ord::get_db_block]
 
 # fill cells
