@@ -1034,7 +1034,13 @@ and one delay cell (``sg13g2_dlygate4sd2_1``, about 0.4 ns at the slow
 corner) on the sck mux's ``scan_clk`` input brings the SPI registers near
 the other port registers in shift without touching ``spi_sck``. The
 falling-edge ``spi_miso`` register and its lockup latch hang on the sck
-mux through an inverter with a buffer of its own.
+mux through an inverter with a buffer of its own. Before the finish stage,
+a second ``sg13g2_buf_16`` beside the mux takes its other loads
+(``flow/kasos_efc/sck_drive.tcl``), so that the mux drives only two
+buffers beside it wherever the placer has put it. In run r39 the mux
+stood 600 um from the rising tree's root, and the falling branch's slow
+edge left ``spi_miso`` +0.167 ns against the 0.258 ns bar at
+120.24 MHz.
 
 Each band's ``read_data`` registers are clocked after its ``B_CLK``,
 because ``B_DOUT`` settles late in the core cycle (5.56 to 5.59 ns at the
