@@ -686,7 +686,7 @@ and 438 clock gates) and 707,603 um2 of scanned cell area, 53.7% of the
 freeze's core. The die stays 2,466 um square, the ceiling of the
 sign-off limits, so the core margin is 20 um in place of 30 um and the
 core ring narrower (Power grid). The core is then 1,785.6 um and the
-utilization 52.39% at the start (Floorplan).
+utilization check reads 52.43% at the start (Floorplan).
 
 Releases
 --------
@@ -808,7 +808,7 @@ margin. That die is the ceiling of the sign-off limits. The repair of
 release 3.0 grew the logic, so the core margin is now 20 um, which
 leaves 1.6 to 1.8 um between the core ring and the pads, and the core is
 1,785.6 um square. The starting utilization must be 52% +- 1, and the
-repair's netlist reads 52.39%. The channels are 71.18 um high, with
+repair's netlist reads 52.43% on the core rows (run r39). The channels are 71.18 um high, with
 41.18 um placement bands.
 
 .. code-block:: text
