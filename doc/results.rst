@@ -39,7 +39,7 @@ and ``scripts/check_controllers.sh``):
      - passes; controller B's first pulse at least 20.9 ns (8.3167 ns) and 31.7 ns (6.2375 ns) after A's second
    * - ``scan_en`` timing
      - not timed in any mode
-     - timed in shift and capture (run r38: the sign-off slack check passes in shift and capture at 120.24 MHz)
+     - timed in shift and capture (run r39: the sign-off slack check, see the README)
 
 ``clearread`` changed with the mended rule: its first burst now answers
 all 36 triggers, as its text says, and the 24 answers to the overflowed
@@ -49,8 +49,9 @@ to the model. ``signoff run --only lock,design,bench,coverage,mutants``
 passed on each repair branch before the merge (on the controller branch
 coverage was 99.8% of lines and 99.2% of branches; 26 of 30 mutants were
 caught on every branch, 17 or 18 of 20 in control). The merged tree is
-judged by sign-off's own function checks in r38 (below). Layout results are
-in the README (Repair of release 3.0) and ``runs/r38_repair.rst``.
+judged by sign-off's own function checks in r39. Layout results are in the
+README (Repair of release 3.0) and ``runs/r39_repair_layout.rst``, and
+those of the first layout of the repair in ``runs/r38_repair.rst``.
 
 Weaknesses found during the repair and left as they are:
 
@@ -70,6 +71,13 @@ Weaknesses found during the repair and left as they are:
   lane reset cannot be reached by a case, since the manual leaves that
   timing free. In ``resethold`` and ``resetmarks`` the reset lane's cut
   fragments are checked only where the model's timing settings agree.
+* The overflow runs and owed counts, written only on a change since
+  commit f28510d to gate their clocks, were judged by the bench alone. A
+  bounded equivalence check against the earlier text ran out of time
+  and proved nothing.
+* The hand-off views' timing model does not carry ``scan_en``'s bounds
+  into the controllers' synchronizers, so ``make views`` fails on that
+  port (README, Repair of release 3.0).
 * ``testmode`` fails on release 3.0's RTL only for some gaps between its
   sessions (120 ns is used; 60, 80, 100 and 160 ns passed there at
   120.24 MHz), because the old assertion fired only when the serializer
