@@ -93,3 +93,81 @@ Tried on r39's ``5_eco_final`` with its extracted wires, it gave
 slow corner (from +1.2243), and the same hold in every mode. r39 was
 then continued at fd60ab5 from the finish stage (only the finish key
 changed), and r39b with it.
+
+Results
+-------
+
+The finish stage passed: the fill guard kept the metal fill off 174 nets
+in its first round, and in its second the bound passed at both grades
+(``reports/fill_bound_160.rpt`` and ``fill_bound_120.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, mode
+     - Setup, slow
+     - With the fill
+     - Hold, fast
+   * - 160.32 MHz, func and capture
+     - +0.0698 ns
+     - +0.0123 ns
+     - +0.0559 ns (+0.0553 ns with the fill)
+   * - 160.32 MHz, shift
+     - +1.5663 ns
+     - +1.5201 ns
+     - +0.0559 ns
+   * - 120.24 MHz, func
+     - +0.5106 ns
+     - +0.4518 ns
+     - +0.0559 ns
+   * - 120.24 MHz, shift and capture
+     - +1.5663 ns
+     - +1.5201 ns
+     - +0.0559 ns
+
+The own checks (``make own-checks`` inside ``make signoff``) passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r38
+     - r39
+   * - Starting utilization
+     - 53.70%
+     - 52.43%
+   * - clk_core insertion and skew
+     - 3.136 ns, 0.645 ns
+     - 3.019 ns, 0.631 ns
+   * - rx_clk insertion and skew
+     - 3.629 ns (limit 3.3), 0.537 ns
+     - 3.039 ns, 0.543 ns
+   * - Lane capture skew
+     - 0.118 ns
+     - 0.113 ns
+   * - Full load, 160.32 MHz and 120.24 MHz
+     - 27.206 mW, 20.770 mW
+     - 25.420 mW, 19.408 mW
+   * - Idle share, 160.32 MHz and 120.24 MHz
+     - 10.1%, 11.6%
+     - 10.5%, 11.9%
+   * - Spares
+     - 55 groups
+     - 55 groups, 1.83% of the standard-cell area, farthest row site 196.4 um
+   * - Scan, routing layers, controllers, four-state reset
+     - pass
+     - pass
+
+``make views`` failed at both grades on one port. Its model check
+compares each port's slack in the timing model with the block's, and
+``scan_en`` differs by up to 17.7 ns (shift, fast: model -11.2099 ns,
+block +6.4523 ns; capture, slow at 160.32 MHz: model +7.5028 ns, block
++4.0279 ns). The block bounds ``scan_en`` into the controllers'
+synchronizers with ``set_max_delay -ignore_clock_latency`` to their first
+stages, pins that the model's constraints cannot name, so the model
+times the arcs to ``clk_core`` and ``rx_clk`` as ordinary paths from
+``scan_clk``. The model writer was not changed.
+
+r39b (``make finish`` at the same commits, another path, its own
+``HOME``) has the same 37 stage digests as r39 (``scripts/stage_digest.sh``)
+and the same final GDS, sha256 424ddb4b58bf1f44e1bfb49f...
