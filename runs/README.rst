@@ -43,3 +43,4 @@ cause and the fix of each.
 * ``r35_grade_160_first_build.rst``: the first full build at the grade from an empty build folder, stopped by an antenna repair on a reset tree net, a hold miss before the fill guard and a name clash of the reset tree, with the power and view checks on r34's helper database.
 * ``r36_release_3_0.rst``: release 3.0 through ``make signoff`` from an empty build folder, with its twin r36b.
 * ``r38_repair.rst``: the repair of release 3.0 (five defects, ``scan_en`` timed), r37 stopped in routing for a bound, r38 through the finish stage's fill guard, where 160.32 MHz setup missed by 0.077 ns, and sign-off by hand on its final database.
+* ``r39_repair_layout.rst``: the repair laid out again, on a 1,785.6 um core in the same die, with the overflow runs and owed counts clock-gated, no balancing cell ahead of ``B_CLK``, a read stage after the electrical repair and an sck drive stage before finishing; every target met but the hand-off views on ``scan_en``, and sign-off failing only on pending rows that the run no longer needs.

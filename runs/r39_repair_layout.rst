@@ -171,3 +171,19 @@ times the arcs to ``clk_core`` and ``rx_clk`` as ordinary paths from
 r39b (``make finish`` at the same commits, another path, its own
 ``HOME``) has the same 37 stage digests as r39 (``scripts/stage_digest.sh``)
 and the same final GDS, sha256 424ddb4b58bf1f44e1bfb49f...
+
+Sign-off (``make signoff``, with ``--record``), from
+``reports/signoff_kasos_efc.log`` and ``signoff_kasos_efc_160.log``::
+
+    SIGNOFF FAIL kasos_efc (not signed off): 27 passed; failed: goals; open: routing
+    SIGNOFF FAIL kasos_efc_160 (not signed off): 26 passed; failed: slack, goals; open: routing
+
+Every measured item passed but ``routing/top_layer`` (its 'tool:' row).
+The failed items were the pending rows that r38 had left:
+``pending/cell_power_mw`` at both levels (19.394 and 25.398 mW, under
+20.0 and 26.7) and ``pending/setup/func`` and ``pending/setup/capture``
+at 160.32 MHz (setup +0.069822 ns), each with "nothing fails under the
+pending row: remove the row". Those rows and the own checks' rows that
+r39 meets left ``signoff/pending`` at c50a7e2; no whole sign-off run has
+been made with that file. The ECO correlation of ``make signoff`` passed
+(360 endpoints). CI (``.ci/run``) passed all 12 steps at c58c866.

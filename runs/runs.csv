@@ -38,3 +38,4 @@ r35b,2026-12-23,0ca6a2e,12,make signoff from an empty build folder (SIGNOFF FAIL
 r36,2026-12-23,5d2445f,12,make signoff from an empty build folder (SIGNOFF OPEN at both levels; own scan check failed),0.2888,0,1.4049,0.2888,0.0552,0,0,,,"release 3.0 run; twin r36b same digests and GDS; fill bound +0.0263/+0.6510 ns; 24.80/18.95 mW; rx_clk insertion 3.310 ns and scan chain 3 open"
 r37,2026-12-24,0fe2df4,12,detailed routing (stopped),,,,,,,,,,"repair: stopped for the full false path from scan_en into the controllers' synchronizers in shift, which removed their bound (mended in 2915449)"
 r38,2026-12-24,a7d3a82,12,finish (fill guard stopped in round 2; sign-off by hand),-0.0772,,1.3387,-0.0772,0.0555,0,,,,"repair of release 3.0; twin r38b same 36 digests and GDS; 160.32 MHz setup misses on lane 4's SRAM read (B_CLK behind two balancing cells); 120.24 MHz +0.4317 ns; rx_clk insertion 3.629 ns; scan check passes"
+r39,2026-12-24,fd60ab5,12,make signoff from an empty build folder (SIGNOFF FAIL at both levels on stale pending rows only; views failed on scan_en),0.0698,0,1.5663,0.0698,0.0559,0,0,,,"repair of release 3.0 laid out again: core 1785.6 um, 52.43% at start; twin r39b same 37 digests and GDS; fill bound +0.0123/+0.4518 ns; 25.420/19.408 mW; rx_clk insertion 3.039 ns; started at b7403cd, continued at 1b4ae50 (electrical) and fd60ab5 (finish)"
