@@ -187,3 +187,8 @@ pending row: remove the row". Those rows and the own checks' rows that
 r39 meets left ``signoff/pending`` at c50a7e2; no whole sign-off run has
 been made with that file. The ECO correlation of ``make signoff`` passed
 (360 endpoints). CI (``.ci/run``) passed all 12 steps at c58c866.
+
+After the rows left, ``signoff run signoff/kasos_efc_160.toml --only
+slack,goals`` (own ``--out``) passed slack (setup +0.069822 ns, hold
++0.055852 ns); goals could not be judged in that run, since it measures
+no power figure of its own.
