@@ -246,12 +246,20 @@ Each lane also counts the answers that it owes to overflowed triggers
 ahead of *k*. When the lane closes an event, the overflows between that
 event and the next one in the table are added, or with no next event all
 overflows since it, and while the lane has no current event each further
-overflow is added as it happens. A fragment accepted for any event sets
-the count to 0, because the answers owed ahead of it were lost. The count
-stops at 255, and answers beyond it are handled by rules 5 to 7.
+overflow is added as it happens. A fragment accepted for a later event by
+rule 5 sets the count to 0, because the answers owed ahead of it were lost
+with the fragments of the events that it marks. The count, like the runs
+of overflows that the table keeps between its events, is 16 bits wide and
+stops at 65,535.
 
 A header with tag *t* is handled by the first rule that applies:
 
+#. The lane owes answers to overflowed triggers. Strip chips answer in
+   trigger order, so the fragment is one of them whatever its tag, or a
+   late fragment among them. It is read, dropped and counted in
+   ``LATE_COUNT``. Where the header has no parity error and *t* is in the
+   late list, the entry leaves the list (the oldest one where the tag is
+   there twice), and otherwise the count falls by one.
 #. A header with a parity error is accepted for *k*, with the mismatch
    flag. Its tag is not used for any other rule, and with no current
    event it waits.
@@ -259,9 +267,6 @@ A header with tag *t* is handled by the first rule that applies:
 #. *t* is in the late list. The fragment is a late fragment. It is read,
    dropped and counted in ``LATE_COUNT``, and the entry leaves the list
    (the oldest one where the tag is there twice).
-#. The lane owes answers to overflowed triggers. The fragment is one of
-   them. It is read, dropped and counted in ``LATE_COUNT``, and the count
-   falls by one.
 #. *t* equals the bunch crossing of a later event *k* + *j* in the table,
    the nearest such event first. Lane *i* is marked missing for events *k*
    to *k* + *j* - 1, which go into its late list, and the fragment is
@@ -271,7 +276,11 @@ A header with tag *t* is handled by the first rule that applies:
    the late list, so that the real fragment of *k* is dropped as late
    when it comes.
 #. With no current event, the header waits until an event opens or an
-   overflow makes rule 4 apply.
+   overflow makes rule 1 apply.
+
+An answer to an overflowed trigger that a strip chip never sends stays
+owed, so the lane's next fragment is dropped in its place by rule 1, and
+the event of that fragment closes missing by the timeout or by rule 5.
 
 A lane with no fragment for its current event *k* when ``TIMEOUT`` core
 cycles have passed since *k* opened is marked missing for *k*, and *k* goes
@@ -524,7 +533,7 @@ writing them has no effect.
      - ``LATE_COUNT``
      - R/C
      - 0x0000
-     - Late fragments and answers to overflowed triggers, dropped by rules 3 and 4.
+     - Late fragments and answers to overflowed triggers, dropped by rules 1 and 4.
    * - 0x26
      - ``PARITY_COUNT``
      - R/C

@@ -1145,9 +1145,10 @@ def case_overflowlate(out):
     for address in range(0x20, 0x29):
         host.read(address)
 
-    # Lost answers to overflowed triggers: lane 7 sends none of its five and lane 3 loses the second, and the four
-    # events after them take their own fragments on every lane. Lane 7 then stays dead for four events, which close
-    # by the timeout, and answers the last two.
+    # Lost answers to overflowed triggers: lane 7 sends none of its five and lane 3 loses the second. Every header
+    # met while answers are owed is taken as one of them, so lane 3's fragment of the first event after them is
+    # dropped and that event closes missing by the timeout. Lane 7 stays dead for four events, which close by the
+    # timeout, and its answers to the last two are dropped as owed too, three answers short of the count.
     host.write(0x03, 0xFFFF)
     cycle = cycle_with_bc(bc_after(host.time + 1000.0), bc, zero)
     held = [cycle + 16 * k for k in range(EVENTS)]
@@ -1168,9 +1169,100 @@ def case_overflowlate(out):
     for k in range(6):
         scenario.trigger(cycle)
         respond(scenario, chips, cycle, rng, counts=2, skip=(7,) if k < 4 else ())
-        intend(scenario, cycle, missing=k < 4, mismatch=False, clusters=[0 if k < 4 and lane == 7 else 2
-                                                                         for lane in range(LANES)])
+        intend(scenario, cycle, missing=True, mismatch=False,
+               clusters=[0 if lane == 7 or (k == 0 and lane == 3) else 2 for lane in range(LANES)])
         cycle += 120
+    host.at(bc_edge(cycle) + 8000.0)
+    for address in range(0x20, 0x29):
+        host.read(address)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
+def case_overflowmatch(out):
+    rng = random.Random(223)
+    scenario = base("overflowmatch")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    zero = bc_zero()
+
+    # A full table waits while sixteen triggers in a row overflow, on the sixteen bunch crossings after its own, so
+    # that one of the owed answers carries the crossing of any event that follows. The first event is answered and
+    # leaves, the next trigger opens an event on the crossing after it, and every lane then answers the other
+    # events, the sixteen overflowed triggers and the new event in trigger order. The second round, on another
+    # crossing, adds a header parity error on lane 2 to the first owed answer and a late fragment on lane 5 ahead
+    # of the owed answers, after a fragment for the last held event whose tag answers no trigger.
+    for bc in (4, 9):
+        host.write(0x03, 0xFFFF)
+        cycle = cycle_with_bc(bc_after(host.time + 1000.0), bc, zero)
+        held = [cycle + 16 * k for k in range(EVENTS)]
+        overflowed = [held[-1] + k for k in range(1, 17)]
+        for t in held + overflowed:
+            scenario.trigger(t)
+        start = bc_edge(overflowed[-1]) + 600.0
+        respond(scenario, chips, held[0], rng, counts=1, latency=start - bc_edge(held[0]))
+        fresh = cycle_with_bc(bc_after(start + 4000.0), (bc + 1) & 15, zero)
+        scenario.trigger(fresh)
+        answers = bc_edge(fresh) + 600.0
+        second = bc == 9
+        for t in held[1:]:
+            lanes = [lane for lane in range(LANES) if not (second and t == held[-1] and lane == 5)]
+            respond(scenario, chips, t, rng, counts=1, lanes=lanes, latency=answers - bc_edge(t))
+        if second:
+            chips.send(5, answers, (bc + 8) & 15, positions(rng, 1, 5, True))
+            chips.send(5, answers, bc, positions(rng, 1, 5, True))
+        for k, t in enumerate(overflowed):
+            _, sent = respond(scenario, chips, t, rng, counts=1, latency=answers - bc_edge(t))
+            if second and k == 0:
+                sent[2].hpar ^= 1
+        respond(scenario, chips, fresh, rng, counts=1, latency=answers - bc_edge(fresh))
+        for t in held + [fresh]:
+            intend(scenario, t, missing=False, mismatch=second and t == held[-1], clusters=[1] * LANES)
+        host.at(rx_edge(max(chips.next_free)) + 4000.0)
+        for address in range(0x20, 0x29):
+            host.read(address)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
+def case_overflowrun(out):
+    rng = random.Random(227)
+    scenario = base("overflowrun")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    zero = bc_zero()
+    bc = 4
+
+    # a full table waits while 260 triggers on the other fifteen bunch crossings overflow, more than 255 in a row,
+    # and every lane answers all 272 triggers in order with one cluster each
+    host.write(0x03, 0xFFFF)
+    cycle = cycle_with_bc(bc_after(host.time + 1000.0), bc, zero)
+    held = [cycle + 16 * k for k in range(EVENTS)]
+    overflowed = []
+    t = held[-1] + 1
+    while len(overflowed) < 260:
+        if bunch_crossing(scenario, t) != bc:
+            overflowed.append(t)
+        t += 1
+    for t in held + overflowed:
+        scenario.trigger(t)
+    start = bc_edge(overflowed[-1]) + 600.0
+    for t in held + overflowed:
+        respond(scenario, chips, t, rng, counts=1, latency=start - bc_edge(t))
+    for t in held:
+        intend(scenario, t, missing=False, mismatch=False, clusters=[1] * LANES)
+    host.at(rx_edge(max(chips.next_free)) + 4000.0)
+    host.read(0x22)
+    host.read(0x25)
+
+    # then events on the same bunch crossing, each answered at once
+    host.write(0x03, 2000)
+    cycle = cycle_with_bc(bc_after(host.time + 1000.0), bc, zero)
+    for k in range(4):
+        respond(scenario, chips, cycle, rng, counts=1)
+        scenario.trigger(cycle)
+        intend(scenario, cycle, missing=False, mismatch=False, clusters=[1] * LANES)
+        cycle += 96
     host.at(bc_edge(cycle) + 8000.0)
     for address in range(0x20, 0x29):
         host.read(address)
@@ -2557,6 +2649,8 @@ CASES = {
     "flags": case_flags,
     "align": case_align,
     "overflowlate": case_overflowlate,
+    "overflowmatch": case_overflowmatch,
+    "overflowrun": case_overflowrun,
     "bcoffset": case_bcoffset,
     "fullqueue": case_fullqueue,
     "registers": case_registers,

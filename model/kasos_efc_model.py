@@ -16,7 +16,8 @@ RX_PHASE = RX_NOMINAL_PHASE
 BC_PHASE = BC_NOMINAL_PHASE
 
 EVENTS = 12
-OWED_LIMIT = 255
+RUN_BITS = 16
+OWED_LIMIT = (1 << RUN_BITS) - 1
 LANES = 10
 QUEUE_WORDS = 256
 FRAME_CYCLES = 64
@@ -980,9 +981,21 @@ class Model:
             lane.owed = min(OWED_LIMIT, lane.owed + through - lane.owed_through)
             lane.owed_through = through
 
+    def owes(self, lane, word, current=None):
+        # while answers are owed every header is one of them, or a late fragment among them
+        if lane.owed:
+            return True
+        if word.hpar_error or (current is not None and word.tag == current.bc):
+            return False
+        return any(bc == word.tag for bc, _ in lane.late)
+
     def drop_owed(self, lane, word):
-        # a late list entry with the tag is taken first, then an owed answer
-        if not self.late_take(lane, word.tag):
+        # a late list entry with the tag is taken first, then an owed answer; a header with a parity error takes
+        # no late entry, because its tag cannot be trusted
+        if word.hpar_error:
+            self.count("parity")
+            lane.owed -= 1
+        elif not self.late_take(lane, word.tag):
             lane.owed -= 1
         self.count("late")
 
@@ -1066,7 +1079,7 @@ class Model:
                     and self.head_visible(lane):
                 lane.held.append(self.pop(lane))
             if current is None:
-                if not word.hpar_error and (lane.owed or any(bc == word.tag for bc, _ in lane.late)):
+                if self.owes(lane, word):
                     self.drop_owed(lane, word)
                     if not lane.header_popped:
                         self.pop(lane)
@@ -1104,10 +1117,10 @@ class Model:
             raise AssertionError("model reader lost framing")
         self.header_read(lane, word)
         if current is None:
-            if word.hpar_error:
+            if word.hpar_error and not lane.owed:
                 if any(bc == word.tag for bc, _ in lane.late):
                     self.ambiguous(f"lane {lane.index}: parity-error header waits with its tag in the late list")
-            elif lane.owed or any(bc == word.tag for bc, _ in lane.late):
+            elif self.owes(lane, word):
                 self.pop(lane)
                 self.drop_owed(lane, word)
                 self.start_drop(lane, word)
@@ -1147,16 +1160,16 @@ class Model:
 
     def evaluate(self, lane, word, current):
         tag = word.tag
+        if self.owes(lane, word, current):
+            self.drop_owed(lane, word)
+            self.start_drop(lane, word)
+            return
         if word.hpar_error:
             self.count("parity")
             self.accept(lane, word, current, mismatch=True)
             return
         if tag == current.bc:
             self.accept(lane, word, current)
-            return
-        if lane.owed or any(bc == tag for bc, _ in lane.late):
-            self.drop_owed(lane, word)
-            self.start_drop(lane, word)
             return
         later = None
         for e in self.table:

@@ -43,6 +43,8 @@ module event_builder #(
   output logic [255:0] frame_data
 );
 
+  localparam int RUN_BITS = 16;
+
   logic [9:0]         queue_not_empty;
   logic [9:0]         queue_read;
   logic [9:0]         queue_pending;
@@ -55,7 +57,7 @@ module event_builder #(
   logic [4:0]         expired_count;
   logic               event_open;
   logic               overflow_valid;
-  logic [8*EVENTS-1:0] overflow_runs;
+  logic [RUN_BITS*EVENTS-1:0] overflow_runs;
   logic               retire;
   logic               table_trigger;
   logic               frame_pending;
@@ -109,7 +111,8 @@ module event_builder #(
     );
 
     fragment_reader #(
-      .EVENTS(EVENTS)
+      .EVENTS(EVENTS),
+      .RUN_BITS(RUN_BITS)
     ) u_reader (
       .clock(data_clock),
       .reset_n(reset_n),
@@ -177,7 +180,8 @@ module event_builder #(
 
   // event table and framer
   event_table #(
-    .EVENTS(EVENTS)
+    .EVENTS(EVENTS),
+    .RUN_BITS(RUN_BITS)
   ) u_table (
     .clock(data_clock),
     .reset_n(reset_n),

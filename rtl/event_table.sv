@@ -1,5 +1,6 @@
 module event_table #(
-  parameter int EVENTS = 16
+  parameter int EVENTS = 16,
+  parameter int RUN_BITS = 16
 ) (
   input  logic                clock,
   input  logic                reset_n,
@@ -21,7 +22,7 @@ module event_table #(
   output logic [4:0]          expired_count,
   output logic                event_open,
   output logic                overflow_valid,
-  output logic [8*EVENTS-1:0] overflow_runs,
+  output logic [RUN_BITS*EVENTS-1:0] overflow_runs,
 
   output logic [7:0]          trigger_count,
   output logic                truncation_active,
@@ -36,7 +37,8 @@ module event_table #(
   logic [3:0]  entry_bc [EVENTS];
   logic        entry_truncated [EVENTS];
   logic [16:0] entry_stamp [EVENTS];
-  logic [7:0]  entry_run [1:EVENTS];
+  logic [RUN_BITS-1:0] entry_run [1:EVENTS];
+  logic [RUN_BITS-1:0] tail_run;
 
   logic [16:0] stamp;
   logic        head_leaves;
@@ -140,27 +142,37 @@ module event_table #(
   // overflow runs
   // entry e counts the overflowed triggers between events e - 1 and e, and the entry at
   // event_count counts those after the newest event, so an event that opens finds its run in place.
-  // The head's run is not kept, because every reader has taken it. Runs stop at 255.
+  // The head's run is not kept, because every reader has taken it. A run stops at its largest value.
+  // An overflow finds the table full, so it always joins the last run, which moves down one place
+  // when the head leaves in the same cycle.
+  assign tail_run = entry_run[EVENTS] + RUN_BITS'(entry_run[EVENTS] != '1);
+
   for (genvar e = 1; e <= EVENTS; e++) begin : g_run
-    logic [7:0] kept;
-    logic       step;
+    logic [RUN_BITS-1:0] kept;
+    logic                step;
 
     if (e < EVENTS) begin : g_shift
       assign kept = head_leaves ? entry_run[e + 1] : entry_run[e];
     end else begin : g_last
-      assign kept = head_leaves ? 8'd0 : entry_run[e];
+      assign kept = head_leaves ? '0 : entry_run[e];
     end
-    assign step = overflow_valid & (write_index == 5'(e)) & (kept != 8'hFF);
+    if (e >= EVENTS - 1) begin : g_tail
+      assign step = overflow_valid & (write_index == 5'(e));
+    end else begin : g_body
+      assign step = 1'b0;
+    end
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
-        entry_run[e] <= 8'd0;
-      end else if (head_leaves || step) begin
-        entry_run[e] <= kept + {7'd0, step};
+        entry_run[e] <= '0;
+      end else if (step) begin
+        entry_run[e] <= tail_run;
+      end else if (head_leaves) begin
+        entry_run[e] <= kept;
       end
     end
 
-    assign overflow_runs[8*(e-1) +: 8] = entry_run[e];
+    assign overflow_runs[RUN_BITS*(e-1) +: RUN_BITS] = entry_run[e];
   end
 
   // timeout scan

@@ -1,5 +1,6 @@
 module fragment_reader #(
-  parameter int EVENTS = 16
+  parameter int EVENTS = 16,
+  parameter int RUN_BITS = 16
 ) (
   input  logic                clock,
   input  logic                reset_n,
@@ -16,7 +17,7 @@ module fragment_reader #(
   input  logic                event_open,
   input  logic                retire,
   input  logic                overflow_valid,
-  input  logic [8*EVENTS-1:0] overflow_runs,
+  input  logic [RUN_BITS*EVENTS-1:0] overflow_runs,
 
   input  logic [2:0]          parent_count,
   output logic                out_valid,
@@ -92,6 +93,7 @@ module fragment_reader #(
 
   logic [EVENTS-1:0] late_oldest;
   logic              late_hit;
+  logic              late_take;
   logic [4:0]        later_first;
 
   logic              marker;
@@ -118,15 +120,15 @@ module fragment_reader #(
   logic [EVENTS-1:0] list_kept;
   logic [EVENTS-1:0] list_shift;
 
-  logic [7:0]        owed;
-  logic              owed_any;
-  logic              owed_drop;
-  logic [7:0]        run_next;
-  logic              tail_stay;
-  logic              tail_move;
-  logic [8:0]        owed_stay;
-  logic [7:0]        run_move;
-  logic [8:0]        owed_move;
+  logic [RUN_BITS-1:0] owed;
+  logic                owed_any;
+  logic                owed_drop;
+  logic [RUN_BITS-1:0] run_next;
+  logic                tail_stay;
+  logic                tail_move;
+  logic [RUN_BITS-1:0] owed_step;
+  logic                owed_carry;
+  logic [RUN_BITS:0]   owed_sum;
 
   // queue word fields
   assign word_header = queue_data[31];
@@ -261,19 +263,11 @@ module fragment_reader #(
       end
 
       // a header with a parity error is never matched against the late list or later events,
-      // because its tag cannot be trusted
+      // because its tag cannot be trusted. While answers are owed, every header is one of them
+      // or a late fragment among them, whatever its tag, so the count goes ahead of the current event.
       STATE_CHECK: begin
         if (check_ok) begin
-          if (header_error) begin
-            if (checked_valid) begin
-              decide = 1'b1;
-              accept = 1'b1;
-              accept_error = 1'b1;
-            end
-          end else if (checked_match) begin
-            decide = 1'b1;
-            accept = 1'b1;
-          end else if (late_hit || owed_any) begin
+          if (owed_any || late_take && !checked_match) begin
             if (!overflow_valid) begin
               decide = 1'b1;
               decide_late = 1'b1;
@@ -283,6 +277,15 @@ module fragment_reader #(
                 state_next = STATE_FETCH;
               end
             end
+          end else if (header_error) begin
+            if (checked_valid) begin
+              decide = 1'b1;
+              accept = 1'b1;
+              accept_error = 1'b1;
+            end
+          end else if (checked_match) begin
+            decide = 1'b1;
+            accept = 1'b1;
           end else if (later_match != '0) begin
             decide = 1'b1;
             decide_skip = 1'b1;
@@ -497,7 +500,7 @@ module fragment_reader #(
   // when the list is full; inserts and removals never share a cycle, and neither do two inserts
   assign list_insert = marker_insert;
   assign list_bc = current_bc;
-  assign list_remove = decide_late ? late_oldest : '0;
+  assign list_remove = decide_late & late_take ? late_oldest : '0;
   assign list_kept = late_valid & ~list_remove;
 
   assign list_shift[0] = 1'b1;
@@ -529,46 +532,47 @@ module fragment_reader #(
   end
 
   // answers owed to overflowed triggers
-  // strip chips answer in trigger order, so a header that is not for the current event while answers
-  // are owed ahead of it is one of them. Moving to the next event adds that event's run, and a
-  // reader with no current event counts the overflows as they come. Accepting a fragment clears
-  // the count, because the owed answers were lost. The count stops at 255.
-  assign owed_any = owed != 8'd0;
-  assign owed_drop = decide_late & ~late_hit;
+  // strip chips answer in trigger order, so every header met while answers are owed ahead of the
+  // current event is one of them. Moving to the next event adds that event's run, and a reader with
+  // no current event counts the overflows as they come. An accept, which only a skip to a later
+  // event can make while answers are owed, clears the count, because the owed answers were lost.
+  // The count stops at its largest value.
+  assign late_take = late_hit & ~header_error;
+  assign owed_any = owed != '0;
+  assign owed_drop = decide_late & ~late_take;
 
   always_comb begin
-    run_next = 8'd0;
+    run_next = '0;
     for (int e = 1; e <= EVENTS; e++) begin
       if (current == 5'(e - 1)) begin
-        run_next = overflow_runs[8*(e-1) +: 8];
+        run_next = overflow_runs[RUN_BITS*(e-1) +: RUN_BITS];
       end
     end
   end
 
+  // one adder: a drop adds all ones, a move the next run and one more for an overflow that joins that
+  // run in the same cycle, and an overflow with no current event adds one. A drop never meets an
+  // overflow, and a move never happens without a current event.
   assign tail_stay = overflow_valid & (current == event_count);
   assign tail_move = overflow_valid & (current + 5'd1 == event_count);
-  assign owed_stay = {1'b0, owed} + {8'd0, tail_stay};
-  assign run_move = run_next + {7'd0, tail_move & (run_next != 8'hFF)};
-  assign owed_move = {1'b0, owed} + {1'b0, run_move};
+  assign owed_step = owed_drop ? '1 : marker ? run_next : '0;
+  assign owed_carry = ~owed_drop & (marker ? tail_move : tail_stay);
+  assign owed_sum = {1'b0, owed} + {1'b0, owed_step} + (RUN_BITS+1)'(owed_carry);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      owed <= 8'd0;
+      owed <= '0;
     end else if (accept) begin
-      owed <= 8'd0;
-    end else if (owed_drop) begin
-      owed <= owed - 8'd1;
-    end else if (marker) begin
-      owed <= owed_move[8] ? 8'hFF : owed_move[7:0];
-    end else if (tail_stay) begin
-      owed <= owed_stay[8] ? 8'hFF : owed_stay[7:0];
+      owed <= '0;
+    end else if (owed_drop || marker || tail_stay) begin
+      owed <= owed_sum[RUN_BITS] && !owed_drop ? '1 : owed_sum[RUN_BITS-1:0];
     end
   end
 
   // clock request
   // a header that waits for an event holds nothing that can change until the table does,
   // and neither do the queue words behind it
-  assign waiting = (state == STATE_CHECK) & check_ok & ~checked_valid & (header_error | ~late_hit & ~owed_any);
+  assign waiting = (state == STATE_CHECK) & check_ok & ~checked_valid & ~owed_any & (header_error | ~late_hit);
   assign busy = ~((state == STATE_FETCH) & ~issued & ~captured) & ~waiting
               | out_valid
               | count_mismatch
