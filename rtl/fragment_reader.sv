@@ -126,6 +126,7 @@ module fragment_reader #(
   logic [RUN_BITS-1:0] run_next;
   logic                tail_stay;
   logic                tail_move;
+  logic                owed_less;
   logic [RUN_BITS-1:0] owed_step;
   logic                owed_carry;
   logic [RUN_BITS:0]   owed_sum;
@@ -550,13 +551,15 @@ module fragment_reader #(
     end
   end
 
-  // one adder: a drop adds all ones, a move the next run and one more for an overflow that joins that
-  // run in the same cycle, and an overflow with no current event adds one. A drop never meets an
-  // overflow, and a move never happens without a current event.
+  // One adder, whose operands are chosen from registers alone, so that the late decisions only
+  // enable the result. A drop (all ones) is made only in STATE_CHECK and never meets an overflow, a
+  // move (the next run, and one more for an overflow that joins it in the same cycle) needs a
+  // current event, and an overflow with no current event adds one.
   assign tail_stay = overflow_valid & (current == event_count);
   assign tail_move = overflow_valid & (current + 5'd1 == event_count);
-  assign owed_step = owed_drop ? '1 : marker ? run_next : '0;
-  assign owed_carry = ~owed_drop & (marker ? tail_move : tail_stay);
+  assign owed_less = (state == STATE_CHECK) & ~overflow_valid;
+  assign owed_step = owed_less ? '1 : current_valid ? run_next : '0;
+  assign owed_carry = ~owed_less & (current_valid ? tail_move : tail_stay);
   assign owed_sum = {1'b0, owed} + {1'b0, owed_step} + (RUN_BITS+1)'(owed_carry);
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -565,7 +568,7 @@ module fragment_reader #(
     end else if (accept) begin
       owed <= '0;
     end else if (owed_drop || marker || tail_stay) begin
-      owed <= owed_sum[RUN_BITS] && !owed_drop ? '1 : owed_sum[RUN_BITS-1:0];
+      owed <= owed_sum[RUN_BITS] && !owed_less ? '1 : owed_sum[RUN_BITS-1:0];
     end
   end
 

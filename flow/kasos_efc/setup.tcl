@@ -44,10 +44,10 @@ set enable_gate_min_registers 4
 
 # floorplan
 set utilization 0.52
-set core_side_um 1785.6
+set core_side_um 1793.16
 set pad_ring_um 180
 set bond_offset_um 140
-set core_margin_um 20
+set core_margin_um 16.4
 set column_offset_um 120
 set column_end_um 10
 set back_gap_um 10
@@ -63,9 +63,9 @@ set scan_excluded {u_controller_a u_controller_b}
 set scan_chains 4
 
 # power grid
-set core_ring_width 6.5
-set core_ring_spacing 3.0
-set core_ring_offset 2.5
+set core_ring_width 5.5
+set core_ring_spacing 2.0
+set core_ring_offset 1.0
 set metal5_strap_width 2.2
 set sram_strap_pitch 25.2
 set topmetal1_strap_width 4.0
