@@ -145,19 +145,26 @@ event that opens finds its run in place. The runs shift with the entries.
 Each reader keeps the number of answers it owes ahead of its current
 event. It adds the next event's run as it closes an event, counts each
 overflow itself while it has no current event, and clears the count when
-it accepts a fragment. A header that matches neither the current event
-nor the late list while answers are owed is dropped, and the count falls
-by one. The current event's own fragment is matched first, so a lost
-answer to an overflowed trigger costs no good fragment, and nothing waits
-for an owed answer, so a dead lane stops nothing and its events close by
-the timeout. Answers that a lane owes but never sends stay owed until it
-accepts a fragment, and until then a header for an event after its
-current one is dropped as owed rather than matched to that event.
+it skips to a later event, whose fragment comes after the owed answers.
+Every header met while answers are owed is one of them, whatever its tag,
+so the count is consulted before the header parity and the current
+event's match, and only a late fragment goes ahead of it. Such a header
+is dropped, and it takes its entry from the late list, or else one from
+the count. An owed answer that a strip chip loses without the chip seeing
+it costs the lane's next fragment, whose event closes missing, but no
+event ever carries another trigger's clusters without a flag. Nothing
+waits for an owed answer, so a dead lane stops nothing and its events
+close by the timeout.
 
-Runs and counts are 8 bits wide and stop at 255. A lane that owes more
-answers than that, or meets more than 255 overflows between two events,
-drops only 255 of them, and the rest are judged like packets that answer
-no trigger (later event or mismatch).
+Runs and counts are 16 bits wide, as ``OVERFLOW_COUNT``, and stop at
+65,535. A run grows only while the table is full, and the head event
+leaves about a ``TIMEOUT`` after it opened (at most 65,535 core cycles,
+545 us at 120.24 MHz). Even with a trigger in every ``clk_bc`` cycle a run
+then stays near 22,000, and it reaches the limit only when an uplink hold
+keeps the table full for more than 1.6 ms. An overflow always
+finds the table full, so the table counts it in the run after its last
+entry with one incrementer, and each reader updates its count through one
+adder, which keeps the starting utilization within its target.
 
 The bunch-crossing tags are 4 bits wide, so events 16 crossings apart
 carry the same tag. The nearest match is taken, and a lane that is behind
@@ -1778,7 +1785,11 @@ lane, in order, with the model.
    * - ``align``
      - False packets, lost packets, a lost answer to an overflowed trigger, a dead lane, long skips (R2-1, R2-2).
    * - ``overflowlate``
-     - Twelve events on one bunch crossing wait for their answers while fifteen triggers in a row overflow, on the next fifteen bunch crossings. Every lane then answers all 27 in trigger order with one cluster each, and the 150 answers to the overflowed triggers must be dropped as late. Four events on the first bunch crossing follow, each with its own clusters and no flag. Then the table is held full again with five overflows, whose answers lane 7 never sends and lane 3 sends but one short. The next events take the own fragments of both lanes, and lane 7, dead for four events and owing five answers, leaves them to the timeout and answers the last two.
+     - Twelve events on one bunch crossing wait for their answers while fifteen triggers in a row overflow, on the next fifteen bunch crossings. Every lane then answers all 27 in trigger order with one cluster each, and the 150 answers to the overflowed triggers must be dropped as late. Four events on the first bunch crossing follow, each with its own clusters and no flag. Then the table is held full again with five overflows, whose answers lane 7 never sends and lane 3 sends but one short. Lane 3's fragment of the next event is dropped as its last owed answer and that event closes missing by the timeout. Lane 7, dead for four events, leaves them to the timeout, and its answers to the last two are dropped as owed.
+   * - ``overflowmatch``
+     - Twelve events on one bunch crossing wait while sixteen triggers in a row overflow, on the sixteen crossings after it, so that one owed answer carries the crossing of the next event. The first event is answered and leaves, the next trigger opens an event on the crossing after it, and every lane answers the other events, the sixteen overflowed triggers and the new event in trigger order. All 160 owed answers must be dropped and the new event sent with its own clusters and no flag. A second round adds a header parity error on lane 2 to the first owed answer, which is dropped and counted in ``PARITY_COUNT`` too, and a late fragment on lane 5 ahead of the owed answers, which takes its late list entry and leaves the count.
+   * - ``overflowrun``
+     - Twelve events on one bunch crossing wait while 260 triggers on the other fifteen crossings overflow, more than 255 in a row. Every lane answers all 272 in trigger order, and all 2,600 owed answers must be dropped (``LATE_COUNT`` 2,600). Four events on the first crossing follow, each with its own clusters and no flag.
    * - ``bcoffset``
      - Strip-chip counters at every offset, BCR (R2-3).
    * - ``fullqueue``
