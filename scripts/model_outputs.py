@@ -85,6 +85,17 @@ def correct_checks(port, body, corrections):
             raise ValueError(f"{port}: constraint tables other than scalar")
         edge = "rise" if check.group(2) == "rising" else "fall"
 
+        # tables of arcs that the timing model leaves out, and the group once none is left
+        def keep(table):
+            key = (port, related.group(1), check.group(1), edge, table.group(1))
+            return "" if key in corrections and corrections[key][2] == "moved" else table.group(0)
+
+        group = re.sub(r'\s*(rise|fall)_constraint\(scalar\)\s*\{\s*values\("[-0-9.eE+]+"\);\s*\}', keep, group)
+        if not re.search(r"_constraint\(", group):
+            pieces.append(re.sub(r"\n[ \t]*$", "", body[position:timing.start()]))
+            position = end + 1
+            continue
+
         def shift(table):
             key = (port, related.group(1), check.group(1), edge, table.group(1))
             if key not in corrections:

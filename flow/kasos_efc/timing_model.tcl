@@ -154,7 +154,8 @@ proc launch_port {clock edge} {
   return [list [get_full_name [lindex $sources 0]] $edge]
 }
 
-# worst slack of the paths behind each setup and hold arc: port, related clock port, check, clock edge, transition
+# worst slack of the paths behind each setup and hold arc (port, related clock port, check, clock edge, transition),
+# whether a path delay bound sets it, and its endpoint
 proc check_slacks {clocks checks} {
   set slacks {}
   foreach key $checks {
@@ -168,9 +169,7 @@ proc check_slacks {clocks checks} {
       fatal "$port: no path for the $related $check $edge $transition arc of the model"
     }
     set path [lindex $paths 0]
-    # the path end's own times are in seconds
-    dict set slacks $key [list [get_property $path slack] [$path is_path_delay] [expr {[$path margin] * 1e9}] \
-      [expr {[$path data_arrival_time] * 1e9}]]
+    dict set slacks $key [list [get_property $path slack] [$path is_path_delay] [get_property $path endpoint]]
   }
   return $slacks
 }
@@ -264,8 +263,9 @@ proc clock_driver {port edge side} {
 # two slacks and by the block's driver delays.
 #
 # Paths under set_max_delay -ignore_clock_latency (rst_n, scan_in) leave the clock's insertion out, which the
-# model writer's arc counts. Their arc is set instead to the delay from the pad to the register plus the
-# register's setup time, as the top applies the same bound to it.
+# model writer's arc counts. Their arc is set instead to the bound that the top applies, less the pad's arrival
+# and the block's slack: the delay from the pad to the register plus the register's setup time where the top
+# applies the block's own bound.
 #
 # The model writer gives no arc to registers on up_clk, which it cannot relate to a port. Inputs reach them only
 # under such bounds (rst_n, scan_in), so each gets a setup arc to clk_core as above, or the worse of the two
@@ -304,6 +304,50 @@ if {[llength [get_clocks -quiet up_clk]] > 0} {
   }
 }
 
+# A bound that names inner pins (scan_en into the controllers' synchronizers) cannot reach the top. Each bounded
+# arc is therefore timed again with the bounds from its port to its endpoint taken out, as the top times it, and
+# takes the port's own bound where one is left (three core periods in capture). Where none is (shift), the top
+# would time the arc as a crossing from scan_clk with no common period, so the arc is left out and its slack goes
+# to the launching edge's arc, which checks the arrival against the next scan_clk edge as the bound of one
+# scan_clk period does. The output arcs below use no bound from an input port.
+set top_bounds {}
+set moved {}
+set moved_slacks {}
+foreach key $checks {
+  lassign $key port related check edge transition
+  lassign [dict get $derated $key] slack path_delay endpoint
+  if {!$path_delay || $check ne "setup"} {
+    continue
+  }
+  unset_path_exceptions -setup -from [get_ports $port] -to $endpoint
+  set paths [find_timing_paths -${transition}_from [get_ports $port] -to $endpoint -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    fatal "$port: no path to [get_full_name $endpoint] once the bounds that name it are taken out"
+  }
+  set path [lindex $paths 0]
+  if {[$path is_path_delay]} {
+    dict set top_bounds $key [expr {([$path data_required_time] + [$path margin]) * 1e9}]
+    continue
+  }
+  lassign [lindex [arrivals_at [pad_pin $port]] 0] clock launch_edge
+  lassign [launch_port $clock $launch_edge] launch_related launch_related_edge
+  set target [list $port $launch_related setup $launch_related_edge $transition]
+  if {$target ni $checks} {
+    fatal "$port: the $related setup arc has no bound at the top and no $launch_related arc to go to"
+  }
+  lappend moved $key
+  if {![dict exists $moved_slacks $target] || $slack < [dict get $moved_slacks $target]} {
+    dict set moved_slacks $target $slack
+  }
+  puts [format "%s: %s setup arc (%s) left out, its slack %.4f ns goes to the %s %s arc" $port $related $transition \
+    $slack $launch_related $launch_related_edge]
+}
+foreach target [dict keys $moved_slacks] {
+  if {$target in $moved} {
+    fatal "[lindex $target 0]: the [lindex $target 1] setup arc takes the slack of another arc and is left out itself"
+  }
+}
+
 set file [open $build_dir/7_views_${grade}_${mode}_${corner}_inputs.tsv w]
 puts $file "port\trelated\tcheck\tedge\ttransition\tdata_driver\tclock_driver\tcorrection\tvalue\tsource"
 foreach key $checks {
@@ -316,14 +360,21 @@ foreach key $checks {
   set data_driver [expr {[lindex [dict get $driven $port] $column] - [lindex [dict get $ideal $port] $column]}]
   set clock_side [expr {$check eq "setup" ? "early" : "late"}]
   set clock_delay [clock_driver $related $edge $clock_side]
-  lassign [dict get $derated $key] slack path_delay margin arrival
+  if {$key in $moved} {
+    puts $file [join [concat $key 0 0 0 [list "" moved]] \t]
+    continue
+  }
+  lassign [dict get $derated $key] slack path_delay
+  if {[dict exists $moved_slacks $key]} {
+    set slack [expr {min($slack, [dict get $moved_slacks $key])}]
+  }
   set value ""
   if {$path_delay} {
     if {$check ne "setup"} {
       fatal "$port: a hold arc under a path delay bound"
     }
     set pad_arrival [lindex [dict get $driven $port] [expr {$transition eq "rise" ? 1 : 3}]]
-    set value [expr {$margin + $arrival - $pad_arrival}]
+    set value [expr {[dict get $top_bounds $key] - $slack - $pad_arrival}]
     if {[dict exists $added $key]} {
       set value [expr {max($value, [dict get $added $key])}]
       dict unset added $key
