@@ -1047,6 +1047,13 @@ block's own timing of the mode and corner:
   insertion out, as the bound does. Such an input arc is the delay from
   the pad to the register plus the register's setup or recovery time,
   and such an output arc starts at the register's clock pin.
+* A bound that names pins inside the block (``scan_en`` into the
+  controllers' synchronizers) cannot reach a top, so such an arc is timed
+  again without it, as a top times it. In capture mode it then takes the
+  port's own bound of three ``clk_core`` periods. In shift mode no bound
+  is left, so the arc is left out of the model and its slack goes to the
+  ``scan_clk`` arc of the same edge, which checks the arrival against the
+  next ``scan_clk`` edge as the block's bound of one period does.
 
 In the views up to release 2.2 the output registers run on ``up_clk``,
 which is generated inside, on the output of the clock mux

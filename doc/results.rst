@@ -41,6 +41,31 @@ and ``scripts/check_controllers.sh``):
      - not timed in any mode
      - timed in shift and capture (run r39: the sign-off slack check, see the README)
 
+Two more cases of the owed-answer defect, and the 8-bit limit of the
+overflow runs and owed counts, were mended after run r39. Their cases
+fail on r39's RTL (commit e4fd14a) and pass on the repair at both grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case
+     - r39's RTL
+     - Repair
+   * - ``overflowmatch``
+     - 285 errors: the event after the sixteen overflows carries the ten clusters of the first owed answer with no flag, and the owed answers after it go into the events that follow
+     - passes; ``LATE_COUNT`` rises by 161 in the second round (160 owed answers and lane 5's late fragment)
+   * - ``overflowrun``
+     - 83 errors: ``LATE_COUNT`` 0x09f6 (2,550) where 0x0a28 (2,600), and the four later events flagged mismatch with owed clusters
+     - passes
+   * - ``overflowlate``
+     - 13 errors in its last part, where lane 3's next fragment and lane 7's two answers are now dropped as owed
+     - passes
+
+``align`` and ``errors`` changed with the rule too, since each has a lane
+that loses an answer to an overflowed trigger: that lane's next fragment
+is now dropped as owed and its event closes missing.
+
 ``clearread`` changed with the mended rule: its first burst now answers
 all 36 triggers, as its text says, and the 24 answers to the overflowed
 ones are dropped as late. On the merged RTL every run of both design
@@ -64,9 +89,13 @@ Weaknesses found during the repair and left as they are:
   the reader has no current event, and the same-cycle correction when a
   reader closes an event as an overflow comes) survive the bench, because
   the case that reached them also met the fault above and was taken out.
-* Answers that a lane owes but never sends stay owed until it accepts a
-  fragment, so losing an owed answer and the current event's answer
-  together costs the next good fragment; counts stop at 255.
+* An owed answer that a strip chip loses without the chip seeing it costs
+  the lane's next fragment, and a lane that was dead through overflows
+  loses as many of its next fragments as it owes. The ``lost`` field of
+  a header and a lane soft reset, which the chip does see, are not used
+  to lower the count. Runs and counts stop at 65,535, which an uplink
+  hold of more than 1.6 ms with a trigger in every ``clk_bc`` cycle can
+  reach (``saturation`` does, with silent lanes).
 * The reset count's part for an event that opens in the last cycle of a
   lane reset cannot be reached by a case, since the manual leaves that
   timing free. In ``resethold`` and ``resetmarks`` the reset lane's cut
@@ -75,9 +104,10 @@ Weaknesses found during the repair and left as they are:
   commit f28510d to gate their clocks, were judged by the bench alone. A
   bounded equivalence check against the earlier text ran out of time
   and proved nothing.
-* The hand-off views' timing model does not carry ``scan_en``'s bounds
-  into the controllers' synchronizers, so ``make views`` fails on that
-  port (README, Repair of release 3.0).
+* The hand-off views' setup rows of ``scan_en`` read 11 ps below the
+  block's at the slow corner (6.9 ps typical, 3.4 ps fast), the offset
+  that nearly every port's setup row has. It is inside the check's 20 ps
+  and was not traced.
 * ``testmode`` fails on release 3.0's RTL only for some gaps between its
   sessions (120 ns is used; 60, 80, 100 and 160 ns passed there at
   120.24 MHz), because the old assertion fired only when the serializer

@@ -688,12 +688,13 @@ netlist has 30,772 synthesized cells (7,017 flops and 405 clock gates),
 and on the core of the freeze it read 52.29% at the start (runs r16 and
 r18).
 
-The repair of release 3.0 gives 34,644 synthesized cells (7,247 flops
-and 438 clock gates) and 707,603 um2 of scanned cell area, 53.7% of the
-freeze's core. The die stays 2,466 um square, the ceiling of the
-sign-off limits, so the core margin is 20 um in place of 30 um and the
-core ring narrower (Power grid). The core is then 1,785.6 um and the
-utilization check reads 52.43% at the start (Floorplan).
+The repair of release 3.0, with its 16-bit overflow runs and owed
+counts, gives 35,491 synthesized cells (7,423 flops and 429 clock gates)
+and 725,974 um2 of scanned cell area, 54.2% of the freeze's core. The die
+stays 2,466 um square, the ceiling of the sign-off limits, so the core
+margin is 16.4 um in place of 30 um and the core ring narrower (Power
+grid). The core is then 1,793.16 um and the utilization check reads
+52.57% at the start (Floorplan).
 
 Releases
 --------
@@ -812,11 +813,12 @@ with scan flops, and 96,267 um\ :sup:`2` is the area of one SRAM
 (702.83 x 136.97 um), and the die added on each side the pad ring
 (180 um), the bond pad and seal ring offset (140 um) and a 30 um core
 margin. That die is the ceiling of the sign-off limits. The repair of
-release 3.0 grew the logic, so the core margin is now 20 um, which
-leaves 1.6 to 1.8 um between the core ring and the pads, and the core is
-1,785.6 um square. The starting utilization must be 52% +- 1, and the
-repair's netlist reads 52.43% on the core rows (run r39). The channels are 71.18 um high, with
-41.18 um placement bands.
+release 3.0 grew the logic, so the core margin is now 16.4 um, which
+leaves 2.4 um between the core ring and the pads, and the core is
+1,793.16 um square, so that its edge lies a whole number of rows (89)
+from the die edge. The starting utilization must be 52% +- 1, and the
+repair's netlist reads 52.57% on the core rows (run r40). The channels
+are 72.69 um high, with 42.69 um placement bands.
 
 .. code-block:: text
 
@@ -1244,8 +1246,8 @@ Power grid
 Metal1 rails feed the rows and reach upright TopMetal1 straps (4 um wide,
 75.6 um pitch) through via stacks. TopMetal2 straps (8 um) at the same
 pitch cross them, and a core ring on TopMetal1 and TopMetal2 joins the
-grid to the core supply pads. Its two rings are 6.5 um wide and 3 um
-apart, from 2.5 um outside the core, so that it fits the 20 um core
+grid to the core supply pads. Its two rings are 5.5 um wide and 2 um
+apart, from 1 um outside the core, so that it fits the 16.4 um core
 margin. Metal5 straps (2.2 um, 25.2 um pitch) are
 kept to the SRAMs, where they cross the SRAMs' Metal4 ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins, because across the rows they would cut
