@@ -69,8 +69,10 @@ if {"design" in $checks} {
   repair_design_all
 }
 # Setup repair can stop on a net whose pins share one global-route cell (RSZ-0074, seen at the spi_miso pad). The
-# round then goes on with what was mended, and the stop stays in the log.
-if {"setup" in $checks && [catch {repair_timing -setup -setup_margin $eco_setup_margin -verbose} message]} {
+# round then goes on with what was mended, and the stop stays in the log. Buffer removal is skipped, because its
+# slack estimate crashed the tool in the sixth round of run r40 (signal 11 in Resizer::stitchTrees).
+if {"setup" in $checks && [catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -verbose} \
+  message]} {
   puts "setup repair stopped: $message"
 }
 if {"skew" in $checks} {
