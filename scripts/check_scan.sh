@@ -82,7 +82,7 @@ awk '
     }' "$work/chains.txt" "$work/run.log"
 status=$?
 
-echo "shifts: the shift count that the chain's flops and their clock edges give, each flop on the falling edge taking half a cycle after a rising one"
+echo "shifts: the shift count that the chain's flops, lockup latches and their clock edges give, each flop on the falling edge taking half a cycle after a rising one, and a lockup latch behind it half a cycle more"
 echo "delay: the shift count after which every bit of the flush leaves its chain unchanged; mismatches are counted at the shift count"
 echo "captured: flops whose unloaded bit differs from the loaded one after a capture with scan_en low"
 if [ $status -ne 0 ]; then

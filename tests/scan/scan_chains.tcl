@@ -40,10 +40,10 @@ proc next_stops {net} {
   return $stops
 }
 
-# The shift edge of a flop: its clock traced back through buffers, inverters and clock gates, and through the
-# scan side (A1) of every clock mux, to the scan_clk pad. Each inverter turns the edge.
-proc falling_edge {flop} {
-  set net [net_of $flop CLK]
+# The shift edge of a flop, or the phase of a latch's gate: its clock traced back through buffers, inverters and
+# clock gates, and through the scan side (A1) of every clock mux, to the scan_clk pad. Each inverter turns the edge.
+proc falling_edge {flop {pin CLK}} {
+  set net [net_of $flop $pin]
   set falling 0
   for {set step 0} {$step < 200} {incr step} {
     set driver ""
@@ -100,7 +100,7 @@ try {
     set first ""
     set last ""
     set visited [dict create]
-    set half_cycles 0
+    set time 0
     set order {}
     while {1} {
       set stops [next_stops $net]
@@ -125,15 +125,21 @@ try {
         if {$first eq ""} {
           set first [$inst getName]
         }
-        # Capture times in half cycles from the falling edge after which the bench drives scan_in: rising edges
-        # are odd, falling edges even, so a bit takes a whole cycle between flops of one edge and half a cycle
-        # between flops of opposite edges.
+        # The time at which each stage takes the bit, in half cycles from the falling edge after which the bench
+        # drives scan_in: rising edges are odd and falling edges even, and a flop takes the bit at the first edge
+        # of its own after the bit came.
         set edge [falling_edge $inst]
         incr falling_flops $edge
-        incr half_cycles [expr {![info exists previous_edge] ? ($edge ? 2 : 1) : ($edge == $previous_edge ? 2 : 1)}]
-        set previous_edge $edge
+        incr time [expr {($time + 1) % 2 != $edge ? 1 : 2}]
         set kind [expr {$edge ? "flop falling" : "flop"}]
       } else {
+        # A lockup latch is open while its gate is low and passes the bit at once, or at the edge that opens it.
+        # Behind a falling-edge flop, the latch on that flop's clock opens only at the next rising edge, which the
+        # next flop samples on the old bit, so the pair takes a whole shift.
+        set open_after_rising [falling_edge $inst GATE_N]
+        if {$time % 2 != $open_after_rising} {
+          incr time
+        }
         incr latches
       }
       set last [$inst getName]
@@ -141,11 +147,10 @@ try {
       set net [net_of $inst Q]
     }
     # the bench samples scan_out just before each rising edge
-    if {![info exists previous_edge]} {
+    if {$flops == 0} {
       error "chain $chain has no flop"
     }
-    set shifts [expr {$previous_edge ? $half_cycles / 2 : ($half_cycles + 1) / 2}]
-    unset previous_edge
+    set shifts [expr {($time + 1) / 2}]
     set first [string map {\\ ""} $first]
     set last [string map {\\ ""} $last]
     puts $table "chain $chain flops $flops latches $latches inverted $inverted first $first last $last falling\
