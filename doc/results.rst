@@ -104,10 +104,14 @@ Weaknesses found during the repair and left as they are:
   commit f28510d to gate their clocks, were judged by the bench alone. A
   bounded equivalence check against the earlier text ran out of time
   and proved nothing.
-* The hand-off views' setup rows of ``scan_en`` read 11 ps below the
-  block's at the slow corner (6.9 ps typical, 3.4 ps fast), the offset
-  that nearly every port's setup row has. It is inside the check's 20 ps
-  and was not traced.
+* The hand-off views' setup rows of ``scan_en`` read up to 13.0 ps below
+  the block's at the slow corner (6.9 ps typical, 4.4 ps fast, run r40),
+  the offset that nearly every port's setup row has. It is inside the
+  check's 20 ps and was not traced.
+* The own scan check's trace counted a lockup latch behind a
+  falling-edge flop as nothing until run r40, where placement first put
+  the falling-edge ``spi_miso_c2p_reg`` at the end of a segment. Chains
+  of earlier layouts had no such pair.
 * ``testmode`` fails on release 3.0's RTL only for some gaps between its
   sessions (120 ns is used; 60, 80, 100 and 160 ns passed there at
   120.24 MHz), because the old assertion fired only when the serializer
