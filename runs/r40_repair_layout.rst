@@ -205,11 +205,17 @@ on the same netlist and RTL in the same run and passed it::
 
 Equiv and gatesim passed at both levels. The item stands in
 ``signoff/pending`` as a 'tool:' row. A run of level ``kasos_efc``'s
-``rtl`` check alone was started after the run (own ``--out``); RTLRETRY
+``rtl`` check alone after the run (own ``--out``), on the same netlist
+and RTL, passed in 659 s, where the whole run's check had taken
+5,332 s::
+
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 10 of 25181 compare points rest on 20000 random cycles
 
 The ECO correlation passed (360 endpoints) and so did the stage
 agreement. The misses then entered ``signoff/pending``; no whole
 sign-off run has been made with those rows.
 
-No twin of r40 was built, and the pad table of ``doc/integration.rst``
+CI (``.ci/run``) passed all 12 steps at commit 8b1ca68. No twin of r40
+was built, and the pad table of ``doc/integration.rst``
 was not measured on r40.
