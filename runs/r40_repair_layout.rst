@@ -1,5 +1,5 @@
 r40: the repair of release 3.0 with 16-bit owed counts, laid out again
-====================================================================
+======================================================================
 
 Run r39 (``runs/r39_repair_layout.rst``) left two cases of the
 owed-answer defect, the 8-bit limit of the overflow runs and owed
@@ -7,7 +7,11 @@ counts, and the hand-off views' miss on ``scan_en``. The RTL was mended
 at commit e4e2621 (rule 1 of the interface manual's list goes ahead of
 the header parity and the current event's match, and runs and counts are
 16 bits), with the cases ``overflowmatch`` and ``overflowrun``, which
-fail on r39's RTL and pass on the mend.
+fail on r39's RTL and pass on the mend. The hand-off views' model writer
+now times each arc bounded to a pin inside the block as a top times it
+(commit 24b5714); run on r39's database, ``make views`` then passed at
+both grades, with ``scan_en`` in shift at the slow corner +2.9596 ns in
+the model against +2.9725 ns in the block (before: -12.3497 ns).
 
 The first layout trial of that RTL, in a scratch build folder, read
 -1.364 ns and TNS -76 ns at placement in func at the slow corner, on
