@@ -217,7 +217,9 @@ and RTL, passed in 659 s, where the whole run's check had taken
             note: not a full proof: 10 of 25181 compare points rest on 20000 random cycles
 
 The ECO correlation passed (360 endpoints) and so did the stage
-agreement. The misses then entered ``signoff/pending``; no whole
+agreement. The self-tests, with the simulations, passed 49 of 49, and
+``make signoff`` ended with an error for the own clock and scan checks
+and the two sign-off verdicts. The misses then entered ``signoff/pending``; no whole
 sign-off run has been made with those rows.
 
 CI (``.ci/run``) passed all 12 steps at commit 8b1ca68. No twin of r40
