@@ -220,7 +220,12 @@ The ECO correlation passed (360 endpoints) and so did the stage
 agreement. The self-tests, with the simulations, passed 49 of 49, and
 ``make signoff`` ended with an error for the own clock and scan checks
 and the two sign-off verdicts. The misses then entered ``signoff/pending``; no whole
-sign-off run has been made with those rows.
+sign-off run has been made with those rows. With them, ``signoff run
+--only clocks,routing`` on each level (own ``--out``) read both checks
+as open under their rows::
+
+    OPEN  clocks       29 of 30 items passed, 1103 s
+    SIGNOFF PARTIAL kasos_efc (not signed off): 0 passed; open: routing, clocks
 
 CI (``.ci/run``) passed all 12 steps at commit 8b1ca68. No twin of r40
 was built, and the pad table of ``doc/integration.rst``
