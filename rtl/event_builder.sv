@@ -43,7 +43,7 @@ module event_builder #(
   output logic [255:0] frame_data
 );
 
-  localparam int RUN_BITS = 16;
+  localparam int RUN_BITS = 17;
 
   logic [9:0]         queue_not_empty;
   logic [9:0]         queue_read;

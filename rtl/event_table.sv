@@ -1,6 +1,6 @@
 module event_table #(
   parameter int EVENTS = 16,
-  parameter int RUN_BITS = 16
+  parameter int RUN_BITS = 17
 ) (
   input  logic                clock,
   input  logic                reset_n,
@@ -142,7 +142,7 @@ module event_table #(
   // overflow runs
   // entry e counts the overflowed triggers between events e - 1 and e, and the entry at
   // event_count counts those after the newest event, so an event that opens finds its run in place.
-  // The head's run is not kept, because every reader has taken it. A run stops at its largest value.
+  // The head's run is not kept, because every reader has taken it. A run stops at all ones, which stands for that many or more.
   // An overflow finds the table full, so it always joins the last run, which moves down one place
   // when the head leaves in the same cycle.
   assign tail_run = entry_run[EVENTS] + RUN_BITS'(entry_run[EVENTS] != '1);

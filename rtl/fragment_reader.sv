@@ -1,6 +1,6 @@
 module fragment_reader #(
   parameter int EVENTS = 16,
-  parameter int RUN_BITS = 16
+  parameter int RUN_BITS = 17
 ) (
   input  logic                clock,
   input  logic                reset_n,
@@ -130,6 +130,7 @@ module fragment_reader #(
   logic [RUN_BITS-1:0] owed_step;
   logic                owed_carry;
   logic [RUN_BITS:0]   owed_sum;
+  logic                out_of_step;
 
   // queue word fields
   assign word_header = queue_data[31];
@@ -319,7 +320,7 @@ module fragment_reader #(
             state_next = STATE_FETCH;
           end else if (space && !(flag_insert && overflow_valid)) begin
             marker = 1'b1;
-            marker_mismatch = flag_mismatch | (captured_last & cluster_error);
+            marker_mismatch = flag_mismatch | out_of_step | (captured_last & cluster_error);
             marker_missing = flag_missing;
             marker_insert = flag_insert;
             state_next = STATE_FETCH;
@@ -332,7 +333,7 @@ module fragment_reader #(
       STATE_FINAL: begin
         if (space && !(flag_insert && overflow_valid)) begin
           marker = 1'b1;
-          marker_mismatch = flag_mismatch;
+          marker_mismatch = flag_mismatch | out_of_step;
           marker_missing = flag_missing;
           marker_insert = flag_insert;
           state_next = STATE_FETCH;
@@ -537,7 +538,7 @@ module fragment_reader #(
   // current event is one of them. Moving to the next event adds that event's run, and a reader with
   // no current event counts the overflows as they come. An accept, which only a skip to a later
   // event can make while answers are owed, clears the count, because the owed answers were lost.
-  // The count stops at its largest value.
+  // The count stops at all ones.
   assign late_take = late_hit & ~header_error;
   assign owed_any = owed != '0;
   assign owed_drop = decide_late & ~late_take;
@@ -569,6 +570,16 @@ module fragment_reader #(
       owed <= '0;
     end else if (owed_drop || marker || tail_stay) begin
       owed <= owed_sum[RUN_BITS] && !owed_less ? '1 : owed_sum[RUN_BITS-1:0];
+    end
+  end
+
+  // A count of all ones stands for that many or more, so from then on the lane cannot tell owed answers from
+  // its fragments: every fragment that it gives an event closes with the mismatch flag, until rst_n.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      out_of_step <= 1'b0;
+    end else if (owed == '1) begin
+      out_of_step <= 1'b1;
     end
   end
 
