@@ -238,6 +238,38 @@ puts "$far_leaves leaf buffers put beside sinks far from their driver"
 # rx_clk spread over 0.72 ns at sign-off (run r15). The tree's balance runs again on the extracted parasitics.
 balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window {} "" $rx_clock_headroom
 
+# clk_core skew on the routed wires
+# Balancing never delays a B_CLK pin, and routing brought lane 8's B_CLK 0.38 ns earlier than the tree stage had
+# estimated, 0.71 ns before the latest read_data register against the 0.7 ns limit (run r40). A B_CLK that lies
+# more than sram_clock_window before the latest clk_core register gets buffers on its pin, as long as its reads
+# keep sram_read_floor of slack, since each buffer delays the read by as much as the strobe.
+set sram_clock_window 0.62
+set sram_read_floor 0.2
+set core_latest -1e9
+foreach sink [clock_sink_pins] {
+  if {[string match */B_CLK [get_full_name $sink]]} continue
+  if {"clk_core" in [lmap item [get_property $sink clocks] { get_name $item }]} {
+    set core_latest [expr {max($core_latest, [clock_arrival $sink])}]
+  }
+}
+set strobe_delays 0
+foreach sram [instances_of $sram_master] {
+  set strobe [get_pins [$sram getName]/B_CLK]
+  set data [lmap entry [port_registers $sram B_DOUT] { get_pins [[lindex $entry 0] getName]/D }]
+  set box [[$sram findITerm B_CLK] getBBox]
+  set before [clock_arrival $strobe]
+  for {set step 0} {$step < 4} {incr step} {
+    set slack [get_property [lindex [find_timing_paths -path_delay max -from $strobe -to $data -group_path_count 1] 0] slack]
+    if {[clock_arrival $strobe] >= $core_latest - $sram_clock_window || $slack < $sram_read_floor + 0.1} break
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $strobe -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+      -buffer_name strobe_delay_${strobe_delays}_ -net_name strobe_delay_net_${strobe_delays}_
+    incr strobe_delays
+  }
+  puts [format "%s: B_CLK %.3f to %.3f ns, read slack %+.3f ns" [$sram getName] $before [clock_arrival $strobe] \
+    [get_property [lindex [find_timing_paths -path_delay max -from $strobe -to $data -group_path_count 1] 0] slack]]
+}
+puts [format "%d buffers on B_CLK pins, latest clk_core register %.3f ns" $strobe_delays $core_latest]
+
 # scan_clk into the sck mux
 # In shift the SPI registers clock on scan_clk through the short sck tree, 1.31 ns ahead of the mean of the scan
 # port registers against a 1.2 ns limit (run r15). A delay cell on the mux's scan input moves them in the test

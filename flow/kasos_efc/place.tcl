@@ -84,6 +84,35 @@ foreach inst $band_registers {
   $inst setPlacementStatus PLACED
 }
 
+# always-on lane registers
+# The strip west of the SRAM column fills up, and the placer put the quiet counters of the outer lanes round the
+# column's ends, up to 1 mm east of their lanes' capture registers. The always-on rx_clk branch that reached them
+# came 0.48 ns after the other lanes' and set the clock's insertion delay (run r40). An always-on lane register
+# that lies far from its lane's capture register goes back beside it, with the logic that feeds only it.
+set rx_ao_registers [registers_behind [net_of [$block findInst u_gate_rx_ao.u_cell] GCLK]]
+set lane_register_span 300
+set moved_lane_cells 0
+for {set lane 0} {$lane < 10} {incr lane} {
+  set prefix "gen_lane\\\[$lane\\\].u_lane_receiver."
+  set capture [$block findInst "${prefix}lane_capture_reg"]
+  if {$capture eq "NULL"} {
+    fatal "no capture register in lane $lane"
+  }
+  lassign [$capture getLocation] capture_x capture_y
+  set far {}
+  foreach inst $rx_ao_registers {
+    if {[string first $prefix [$inst getName]] != 0} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $capture_x) + abs($y - $capture_y) > [dbu $lane_register_span]} {
+      lappend far $inst
+    }
+  }
+  if {[llength $far] > 0} {
+    incr moved_lane_cells [llength [move_cluster $far [list $capture_x $capture_y]]]
+  }
+}
+puts "$moved_lane_cells always-on lane cells moved beside their capture registers"
+
 # scan chains by location
 source flow/kasos_efc/scan.tcl
 
