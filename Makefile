@@ -341,7 +341,7 @@ pad-table: views
 
 # Sign-off of the one database at both grades: level $(DESIGN) at 120.24 MHz and level $(DESIGN)_160 at 160.32 MHz.
 # Both levels' [files] name build/$(DESIGN), so sign-off runs on the default build folder only. The two levels run
-# side by side with four jobs each, because a level's run is held by a few long checks (in run r31 DRC took 1955 s
+# side by side with five jobs each, because a level's run is held by a few long checks (in run r31 DRC took 1955 s
 # and 2236 s, gate-level simulation 1341 s and LVS up to 1011 s), which then overlap instead of following each other.
 # The views, own checks and fill bound run beside them. Everything runs, with the self-tests, even when something
 # fails, so that one run gives every figure.
@@ -350,7 +350,7 @@ signoff: finish
 	@test "$(BUILD_DIR)" = "build/$(DESIGN)" || { echo "make signoff needs BUILD_DIR=build/$(DESIGN)"; exit 1; }
 	@mkdir -p $(REPORTS); status=0; jobs=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --record --out build/signoff/$${level}_make > $(REPORTS)/signoff_$$level.log 2>&1 & \
+	  signoff run signoff/$$level.toml -j 5 --record --out build/signoff/$${level}_make > $(REPORTS)/signoff_$$level.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
 	done; \
 	$(MAKE) --no-print-directory -k views || status=1; \
