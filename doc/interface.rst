@@ -228,7 +228,8 @@ Each trigger that finds a free entry opens an event with:
 
 A trigger that finds the table full is an overflow. Its extended tag is
 used up all the same, so later tags stay correct, ``OVERFLOW_COUNT``
-counts it, and every lane owes an answer to it, which is dropped (below).
+counts it, and every lane owes an answer to it, which never goes into an event
+without a flag (below).
 
 An event leaves the table when its last frame is handed to the uplink.
 
@@ -249,8 +250,12 @@ overflows since it, and while the lane has no current event each further
 overflow is added as it happens. A fragment accepted for a later event by
 rule 5 sets the count to 0, because the answers owed ahead of it were lost
 with the fragments of the events that it marks. The count, like the runs
-of overflows that the table keeps between its events, is 16 bits wide and
-stops at 65,535.
+of overflows that the table keeps between its events, is 17 bits wide and
+stops at 131,071, which stands for that many or more. A lane whose count
+reaches 131,071 can no longer tell owed answers from its fragments, so from
+then until ``rst_n`` every fragment that it gives an event sets the
+mismatch flag. However many triggers overflow in a row, no answer to an
+overflowed trigger goes into an event without a flag.
 
 A header with tag *t* is handled by the first rule that applies:
 

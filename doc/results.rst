@@ -62,6 +62,27 @@ fail on r39's RTL (commit e4fd14a) and pass on the repair at both grades:
      - 13 errors in its last part, where lane 3's next fragment and lane 7's two answers are now dropped as owed
      - passes
 
+The 16-bit limit of the runs and counts was mended after run r40. Runs
+and counts are 17 bits, and a lane whose count reaches its largest value
+flags every fragment that it gives an event from then until ``rst_n``
+(specification, Events). Both cases run in the ``long_cases`` step of
+the test command, and both fail on r40's RTL (commit 44f5b01) and pass on
+the mend at both grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case
+     - r40's RTL
+     - Mend
+   * - ``overflowlong``
+     - 2 errors: the event after the 65,540 overflows carries cluster 0x0fff, the answer to the 65,536th overflowed trigger, where lane 0's own cluster was expected, with no mismatch flag
+     - passes
+   * - ``overflowstep``
+     - 58 errors: lane 0 drops 65,535 answers and the next one waits with no current event while those behind it fill the queue past ``TRUNC_HIGH``, so every later event opens truncated with no cluster and no flag
+     - passes; with the out-of-step bit taken out of the reader's markers it fails with 13 errors, one for each event that lane 0 must flag
+
 ``align`` and ``errors`` changed with the rule too, since each has a lane
 that loses an answer to an overflowed trigger: that lane's next fragment
 is now dropped as owed and its event closes missing.
@@ -95,9 +116,20 @@ Weaknesses found during the repair and left as they are:
   the lane's next fragment, and a lane that was dead through overflows
   loses as many of its next fragments as it owes. The ``lost`` field of
   a header and a lane soft reset, which the chip does see, are not used
-  to lower the count. Runs and counts stop at 65,535, which an uplink
-  hold of more than 1.6 ms with a trigger in every ``clk_bc`` cycle can
-  reach (``saturation`` does, with silent lanes).
+  to lower the count.
+* Runs and counts stop at 131,071, which an uplink hold of more than
+  3.27 ms with a trigger in every ``clk_bc`` cycle reaches. Every lane
+  passes the run, so every lane then flags each fragment that it gives an
+  event until ``rst_n``, a lane soft reset included, and a lane that owed
+  exactly 131,071 answers is flagged although it is still in step.
+* The path on which a rule 5 skip adds runs that reach 131,071 is not
+  reached by any case. An idle reader's current event times out long
+  before such a run can form, so it needs a reader held behind the
+  uplink hold, where the model leaves a header that waits at a timeout
+  unsettled.
+* ``overflowlong`` and ``overflowstep`` are not among sign-off's bench
+  runs, so sign-off's coverage and mutants do not see the out-of-step
+  bit, and gate-level simulation does not play them.
 * The reset count's part for an event that opens in the last cycle of a
   lane reset cannot be reached by a case, since the manual leaves that
   timing free. In ``resethold`` and ``resetmarks`` the reset lane's cut

@@ -156,12 +156,17 @@ event ever carries another trigger's clusters without a flag. Nothing
 waits for an owed answer, so a dead lane stops nothing and its events
 close by the timeout.
 
-Runs and counts are 16 bits wide, as ``OVERFLOW_COUNT``, and stop at
-65,535. A run grows only while the table is full, and the head event
-leaves about a ``TIMEOUT`` after it opened (at most 65,535 core cycles,
-545 us at 120.24 MHz). Even with a trigger in every ``clk_bc`` cycle a run
-then stays near 22,000, and it reaches the limit only when an uplink hold
-keeps the table full for more than 1.6 ms. An overflow always
+Runs and counts are 17 bits wide and stop at 131,071, which stands for
+that many or more. A run grows only while the table is full, and the head
+event leaves about a ``TIMEOUT`` after it opened (at most 65,535 core
+cycles, 545 us at 120.24 MHz). Even with a trigger in every ``clk_bc``
+cycle a run then stays near 22,000, and it reaches the limit only when an
+uplink hold keeps the table full for more than 3.27 ms. Nothing bounds the
+hold, so a reader whose count reaches 131,071 sets a bit that only
+``rst_n`` clears. From then on the reader closes every fragment that it
+accepts with the mismatch flag, since a fragment may be an answer past the
+count. Timeout and skip markers are unchanged, and ``MISMATCH_COUNT``
+still counts rule 6 alone. An overflow always
 finds the table full, so the table counts it in the run after its last
 entry with one incrementer, and each reader updates its count through one
 adder, which keeps the starting utilization within its target.
@@ -857,7 +862,13 @@ channel, since logic there overflows global routing at the channel
 mouths.
 
 The strip west of the column holds the lane receivers, each lane's capture
-register within 100 um of its pad. Write data enters each channel from the
+register within 100 um of its pad. The strip fills up, and the placer put
+the quiet counters of the outer lanes round the column's ends, up to 1 mm
+east of their capture registers, where their ``rx_ao`` branch set
+``rx_clk``'s insertion (run r40). After global placement every ``rx_ao``
+register of a lane that lies more than 300 um from the lane's capture
+register is therefore moved beside it, with the logic that feeds only it
+(173 cells in run r41). Write data enters each channel from the
 west and read data leaves it to the east, where the fragment readers and
 the leaf node of the pair sit at the channel's mouth. The tree converges
 towards the framer in the east half, and the serializer lines the east
@@ -1035,9 +1046,13 @@ ahead of the ``core_ao`` gate bring the wake-up group into the ``clk_core``
 window, delay cells at the early branches then bring each domain within
 0.55 ns, and the ``clk_bc`` tree is delayed to 3.2 ns to stay near the
 other port registers in shift. No delay cell goes ahead of an SRAM's
-``B_CLK``, since a later ``B_CLK`` comes straight off the read's slack. After routing, the last ECO stage
+``B_CLK`` at the clock stage, since a later ``B_CLK`` comes straight off the read's slack. After routing, the last ECO stage
 balances ``rx_clk`` again on the extracted wires (and a round after it
-once more on that stage's own extracted wires), gives a tree net whose
+once more on that stage's own extracted wires), gives a ``B_CLK`` that
+lies more than 0.62 ns before the latest ``clk_core`` register up to four
+``sg13g2_buf_2`` on its pin while its reads keep 0.2 ns of slack (routing
+brought lane 8's ``B_CLK`` 0.38 ns earlier than the clock stage had
+estimated, and ``clk_core``'s skew to 0.710 ns, in run r40), gives a tree net whose
 driver stands more than 300 um from its registers a buffer beside them,
 and one delay cell (``sg13g2_dlygate4sd2_1``, about 0.4 ns at the slow
 corner) on the sck mux's ``scan_clk`` input brings the SPI registers near
@@ -1792,6 +1807,10 @@ lane, in order, with the model.
      - Twelve events on one bunch crossing wait while sixteen triggers in a row overflow, on the sixteen crossings after it, so that one owed answer carries the crossing of the next event. The first event is answered and leaves, the next trigger opens an event on the crossing after it, and every lane answers the other events, the sixteen overflowed triggers and the new event in trigger order. All 160 owed answers must be dropped and the new event sent with its own clusters and no flag. A second round adds a header parity error on lane 2 to the first owed answer, which is dropped and counted in ``PARITY_COUNT`` too, and a late fragment on lane 5 ahead of the owed answers, which takes its late list entry and leaves the count.
    * - ``overflowrun``
      - Twelve events on one bunch crossing wait while 260 triggers on the other fifteen crossings overflow, more than 255 in a row. Every lane answers all 272 in trigger order, and all 2,600 owed answers must be dropped (``LATE_COUNT`` 2,600). Four events on the first crossing follow, each with its own clusters and no flag.
+   * - ``overflowlong``
+     - Twelve events on one bunch crossing, each answered at once by every lane with an empty fragment, wait behind an uplink hold while a train of 65,540 triggers overflows, more than 65,535 in a row (``OVERFLOW_COUNT`` reads 0xFFFF). After the release lane 0 answers all 65,540 in trigger order with one cluster each, and every answer must be dropped (``LATE_COUNT`` reads 0xFFFF). One event on the bunch crossing of the 65,536th overflowed trigger follows, answered by lane 0 alone. It must carry lane 0's own cluster and no mismatch flag, and it is missing on the nine silent lanes. On the RTL with 16-bit counts it carries the answer to the 65,536th overflowed trigger instead.
+   * - ``overflowstep``
+     - The same hold with 131,080 overflows in a row. Lane 0 answers them all, the first 131,071 with empty fragments and the last nine with one cluster each. It drops 131,071 answers, as many as its count holds, and is then out of step. The nine answers must go into the next nine events, opened on their bunch crossings, with the mismatch flag. So must lane 0's own fragments of the events after them, whether accepted by their tag, by a skip to a later event or with a tag mismatch. The event that lane 0 leaves to the timeout and the one that its skip passes over are missing without the mismatch flag, and ``MISMATCH_COUNT`` reads 1, for the tag mismatch alone. The other lanes owe every answer and send none, so each event after the hold is missing on them.
    * - ``bcoffset``
      - Strip-chip counters at every offset, BCR (R2-3).
    * - ``fullqueue``
@@ -1813,7 +1832,7 @@ lane, in order, with the model.
    * - ``clearresets``
      - A lane soft reset (lanes 0, 4, 9) that marks its lane missing, with ``MISSING_COUNT`` read and restarted by the first access after the release. The command receiver and the uplink held and released with ``CLEAR_ON_READ`` kept. ``rst_n`` in idle, then the bit set by the first access and a restart by the second, with a trigger in the first cycle allowed. ``rst_n`` during a counter read after its 8th rising edge, after which the bit reads 0 and reads leave the counter until it is set again.
    * - ``saturation``
-     - ``OVERFLOW_COUNT`` driven to 0xFFFF by a train of triggers in every ``clk_bc`` cycle while the uplink hold keeps the table full, with 100 more after it saturates. It reads 0xFFFF, then with ``CLEAR_ON_READ`` set 0xFFFF, 0 and the count of five more triggers. The held events then leave, each missing on every lane. At 1.64 ms of traffic it is the longest case.
+     - ``OVERFLOW_COUNT`` driven to 0xFFFF by a train of triggers in every ``clk_bc`` cycle while the uplink hold keeps the table full, with 100 more after it saturates. It reads 0xFFFF, then with ``CLEAR_ON_READ`` set 0xFFFF, 0 and the count of five more triggers. The held events then leave, each missing on every lane. At 1.64 ms of traffic it is the longest case of sign-off's runs.
    * - ``training``
      - The uplink hold set in traffic and held for some slots while events wait, then released with a trigger in the first cycle allowed. Every bit of every lane in the held slots is checked against the training pattern, and every frame around the hold in step (DR-32).
    * - ``trainingfirst``
@@ -1831,11 +1850,17 @@ from its own chip reset. ``+rx_ppm`` sets the frequency offset of
 edges of ``rx_clk`` and ``clk_bc`` after the start of the case, against
 ``clk_core`` at 4.0 ns. Each takes one value for every case of the run or
 one for each. ``design.json`` holds the twelve runs. Ten play the cases
-above at the nominal grids (``rx_clk`` at 6.1 ns, ``clk_bc`` at 7.3 ns),
-and two repeat ``workload`` and ``wakeup`` with ``rx_clk`` 300 ppm fast
-and 300 ppm slow, each case at its own pair of start phases. The training
-cases share the run of ``registers``, and ``resethold`` and
-``resetmarks`` that of ``resets``.
+above, all but ``overflowlong`` and ``overflowstep``, at the nominal grids
+(``rx_clk`` at 6.1 ns, ``clk_bc`` at 7.3 ns), and two repeat ``workload``
+and ``wakeup`` with ``rx_clk`` 300 ppm fast and 300 ppm slow, each case at
+its own pair of start phases. The training cases share the run of
+``registers``, and ``resethold`` and ``resetmarks`` that of ``resets``.
+
+``overflowlong`` and ``overflowstep`` are not among sign-off's runs,
+because each simulates more than 20 ms of traffic and gate-level
+simulation repeats every run eight times. The ``long_cases`` step of the
+test command (``scripts/ci_test.sh``) plays both at the nominal grids of
+each grade instead, the two grades side by side.
 
 At the 160.32 MHz grade ``design_160.json`` plays the same twelve runs
 with ``clk_core`` at 6.2375 ns, from the grade's own case folder

@@ -11,8 +11,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from kasos_efc_model import (  # noqa: E402
-    BC_PERIOD, CORE_NOMINAL, CORNERS, COUNTER_NAMES, EVENTS, FRAME_CYCLES, LANES, RX_NOMINAL, Ambiguous, Clocks, Corner,
-    Model, Scenario, Window, bc_after, bc_edge, core_after, core_edge, core_period, rx_after, rx_edge, use_clocks,
+    BC_PERIOD, CORE_NOMINAL, CORNERS, COUNTER_NAMES, EVENTS, FRAME_CYCLES, LANES, OWED_LIMIT, RX_NOMINAL, Ambiguous,
+    Clocks, Corner, Model, Scenario, Window, bc_after, bc_edge, core_after, core_edge, core_period, rx_after, rx_edge,
+    use_clocks,
 )
 
 REG_MASK = {0x01: 0x0007, 0x02: 0x03FF, 0x04: 0x01FF, 0x05: 0x01FF, 0x06: 0x000F, 0x20: 0x1F01, 0x21: 0x00FF}
@@ -43,6 +44,12 @@ class StripChips:
         p = self.scenario.packet(lane, start, tag, clusters, **kw)
         self.next_free[lane] = p.end + 1
         return p
+
+    def train(self, lane, earliest_ns, tag, count, clusters=0, position=0, step=1):
+        start = max(rx_after(earliest_ns), self.next_free[lane])
+        train = self.scenario.packet_train(lane, start, tag, count, clusters, position, step)
+        self.next_free[lane] = train.packets[-1].end + 1
+        return train
 
     def idle_until(self, lane, edge):
         self.next_free[lane] = max(self.next_free[lane], edge)
@@ -115,7 +122,15 @@ def record(fields):
 def stimulus_records(scenario):
     lines = []
     timed = []
+    trained = {id(p) for train in scenario.packet_trains for p in train.packets}
+    for train in scenario.packet_trains:
+        fields = [(255, 248, 0x05), (247, 216, train.start), (215, 212, train.lane), (211, 208, train.tag),
+                  (207, 204, train.clusters), (203, 172, len(train.packets)), (171, 160, train.position),
+                  (159, 148, train.step), (147, 132, train.spacing)]
+        timed.append((rx_edge(train.start), 1, record(fields)))
     for p in scenario.packets:
+        if id(p) in trained:
+            continue
         fields = [(255, 248, 0x01), (247, 216, p.start), (215, 212, p.lane), (211, 208, p.tag),
                   (207, 204, p.count), (203, 203, p.hpar), (202, 202, p.cpar)]
         for j, position in enumerate(p.clusters):
@@ -1264,6 +1279,119 @@ def case_overflowrun(out):
         intend(scenario, cycle, missing=False, mismatch=False, clusters=[1] * LANES)
         cycle += 96
     host.at(bc_edge(cycle) + 8000.0)
+    for address in range(0x20, 0x29):
+        host.read(address)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
+def case_overflowlong(out):
+    rng = random.Random(229)
+    scenario = base("overflowlong")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    zero = bc_zero()
+    bc = 4
+    overflows = 0xFFFF + 5
+
+    # Twelve events on one bunch crossing, each answered at once by every lane, wait behind an uplink hold while a
+    # train of triggers overflows, more than 65,535 in a row. The answers are empty, because a reader that stops
+    # in a fragment behind the hold would meet the later events' timeouts with their headers queued.
+    host.write(0x03, 0xFFFF)
+    host.write(0x01, 0x0002)
+    cycle = cycle_with_bc(bc_after(host.time + 3 * FRAME_CYCLES * core_period()), bc, zero)
+    held = [cycle + 16 * k for k in range(EVENTS)]
+    for t in held:
+        scenario.trigger(t)
+        respond(scenario, chips, t, rng, counts=0)
+        intend(scenario, t, missing=False, mismatch=False, clusters=[0] * LANES)
+    first = held[-1] + 1
+    scenario.train(first, overflows)
+    host.at(bc_edge(first + overflows) + 2000.0)
+    host.read(0x22)
+    host.write(0x01, 0x0000)
+
+    # lane 0 answers every overflowed trigger in order, and all of them must be dropped
+    train = chips.train(0, host.time + 10000.0, bunch_crossing(scenario, first), overflows, clusters=1)
+    host.at(rx_edge(train.packets[-1].end) + 4000.0)
+    host.read(0x25)
+
+    # then one event on the crossing of the 65,536th overflowed trigger, with lane 0's own cluster
+    host.write(0x03, 2000)
+    cycle = cycle_with_bc(bc_after(host.time + 1000.0), bunch_crossing(scenario, first + 0xFFFF), zero)
+    scenario.trigger(cycle)
+    respond(scenario, chips, cycle, rng, counts=1, lanes=[0])
+    intend(scenario, cycle, missing=True, mismatch=False, clusters=[1] + [0] * (LANES - 1))
+    host.at(bc_edge(cycle) + 2000 * core_period() + 8000.0)
+    for address in range(0x20, 0x29):
+        host.read(address)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
+def case_overflowstep(out):
+    rng = random.Random(233)
+    scenario = base("overflowstep")
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    zero = bc_zero()
+    bc = 4
+    overflows = OWED_LIMIT + 9
+
+    # the same hold, with more overflows in a row than an owed count holds
+    host.write(0x03, 0xFFFF)
+    host.write(0x01, 0x0002)
+    cycle = cycle_with_bc(bc_after(host.time + 3 * FRAME_CYCLES * core_period()), bc, zero)
+    held = [cycle + 16 * k for k in range(EVENTS)]
+    for t in held:
+        scenario.trigger(t)
+        respond(scenario, chips, t, rng, counts=0)
+        intend(scenario, t, missing=False, mismatch=False, clusters=[0] * LANES)
+    first = held[-1] + 1
+    scenario.train(first, overflows)
+    host.at(bc_edge(first + overflows) + 2000.0)
+    host.read(0x22)
+    host.write(0x01, 0x0000)
+
+    # Lane 0 answers every overflowed trigger in order, the last nine with a cluster each. It drops as many as its
+    # count holds and is then out of step, so the nine go into the next events with the mismatch flag.
+    tag = bunch_crossing(scenario, first)
+    chips.train(0, host.time + 10000.0, tag, OWED_LIMIT)
+    train = chips.train(0, 0.0, tag + OWED_LIMIT, overflows - OWED_LIMIT, clusters=1, position=0x040)
+    host.at(rx_edge(train.packets[-1].end) + 4000.0)
+    host.read(0x25)
+    host.write(0x03, 2000)
+    cycle = bc_after(host.time + 1000.0)
+    for k in range(overflows - OWED_LIMIT):
+        cycle = cycle_with_bc(cycle, bunch_crossing(scenario, first + OWED_LIMIT + k), zero)
+        scenario.trigger(cycle)
+        intend(scenario, cycle, missing=True, mismatch=True, clusters=[1] + [0] * (LANES - 1))
+        cycle += 100
+
+    # lane 0's later fragments carry the flag too, taken by their tag, by a skip or with a tag mismatch, while its
+    # timeout and the skipped event are missing alone
+    spacing = math.ceil((2000 * core_period() + 8000.0) / BC_PERIOD)
+    cycle += spacing
+    for _ in range(3):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=1, lanes=[0])
+        intend(scenario, cycle, missing=True, mismatch=True, clusters=[1] + [0] * (LANES - 1))
+        cycle += spacing
+    scenario.trigger(cycle)
+    intend(scenario, cycle, missing=True, mismatch=False, clusters=[0] * LANES)
+    cycle += spacing
+    skipped = cycle
+    scenario.trigger(skipped)
+    cycle = cycle_with_bc(skipped + 20, (bunch_crossing(scenario, skipped) + 5) & 15, zero)
+    scenario.trigger(cycle)
+    respond(scenario, chips, cycle, rng, counts=1, lanes=[0])
+    intend(scenario, skipped, missing=True, mismatch=False, clusters=[0] * LANES)
+    intend(scenario, cycle, missing=True, mismatch=True, clusters=[1] + [0] * (LANES - 1))
+    cycle += spacing
+    scenario.trigger(cycle)
+    respond(scenario, chips, cycle, rng, counts=1, lanes=[0], tag=(bunch_crossing(scenario, cycle) + 8) & 15)
+    intend(scenario, cycle, missing=True, mismatch=True, clusters=[1] + [0] * (LANES - 1))
+    host.at(bc_edge(cycle) + spacing * BC_PERIOD)
     for address in range(0x20, 0x29):
         host.read(address)
     scenario.finish(host.time + 500.0)
@@ -2651,6 +2779,8 @@ CASES = {
     "overflowlate": case_overflowlate,
     "overflowmatch": case_overflowmatch,
     "overflowrun": case_overflowrun,
+    "overflowlong": case_overflowlong,
+    "overflowstep": case_overflowstep,
     "bcoffset": case_bcoffset,
     "fullqueue": case_fullqueue,
     "registers": case_registers,
@@ -2691,10 +2821,11 @@ def main():
     out = args.out or os.path.join(ROOT, read_design(design)["bench"]["data"][0])
     os.makedirs(out, exist_ok=True)
     names = [name for name in CASES if not args.only or name in args.only]
-    # the slowest cases first, so that the pool finishes together
-    names.sort(key=lambda name: name != "fullqueue")
+    # the slowest cases first and one case a task, so that the pool finishes together
+    slowest = ("overflowstep", "overflowlong", "fullqueue")
+    names.sort(key=lambda name: slowest.index(name) if name in slowest else len(slowest))
     with multiprocessing.Pool(max(1, min(args.jobs, len(names)))) as pool:
-        results = pool.starmap(build, [(name, out, design) for name in names])
+        results = pool.starmap(build, [(name, out, design) for name in names], chunksize=1)
     failed = False
     for name in CASES:
         for done, text, bad in results:

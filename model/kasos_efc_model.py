@@ -1,3 +1,4 @@
+import bisect
 from collections import deque
 from dataclasses import dataclass, field
 import math
@@ -16,7 +17,7 @@ RX_PHASE = RX_NOMINAL_PHASE
 BC_PHASE = BC_NOMINAL_PHASE
 
 EVENTS = 12
-RUN_BITS = 16
+RUN_BITS = 17
 OWED_LIMIT = (1 << RUN_BITS) - 1
 LANES = 10
 QUEUE_WORDS = 256
@@ -137,6 +138,18 @@ class Packet:
 
 
 @dataclass
+class PacketTrain:
+    lane: int
+    start: int
+    tag: int
+    clusters: int
+    position: int
+    step: int
+    spacing: int
+    packets: list
+
+
+@dataclass
 class Spi:
     time: float
     write: bool
@@ -179,6 +192,7 @@ class Scenario:
         self.scan_sessions = {}
         self.spi = []
         self.trains = []
+        self.packet_trains = []
         self.windows = []
         self.end_time = None
         self.lane_id_shift = 0
@@ -189,6 +203,20 @@ class Scenario:
         p = Packet(lane, start, tag & 15, list(clusters), **kw)
         self.packets.append(p)
         return p
+
+    def packet_train(self, lane, start, tag, count, clusters=0, position=0, step=1, spacing=None):
+        """Packets on one lane, each spacing rx_clk cycles after the one before (back to back by default), with
+        tags counting up from tag and cluster positions stepping on from position, modulo 4096."""
+        spacing = spacing or 12 + 12 * clusters
+        assert spacing >= 12 + 12 * clusters
+        packets = []
+        for n in range(count):
+            first = position + n * clusters * step
+            packets.append(self.packet(lane, start + n * spacing, tag + n,
+                                       [(first + j * step) % 4096 for j in range(clusters)]))
+        train = PacketTrain(lane, start, tag & 15, clusters, position % 4096, step % 4096, spacing, packets)
+        self.packet_trains.append(train)
+        return train
 
     def trigger(self, cycle):
         self.triggers.append(cycle)
@@ -326,6 +354,7 @@ class Lane:
         self.late = deque()
         self.owed = 0
         self.owed_through = 0
+        self.out_of_step = False
         self.cursor = 0
         self.lost = 0
         self.state = "idle"
@@ -518,29 +547,27 @@ class Model:
             for a, b in zip(lst, lst[1:]):
                 if b.start < a.end + 1:
                     raise ValueError(f"lane {a.lane}: packets at {a.start} and {b.start} overlap")
+        self.lane_starts = [[p.start for p in lst] for lst in self.lane_packets]
+        self.lane_bits = [[p.bits() for p in lst] for lst in self.lane_packets]
 
     def bit(self, lane, k):
-        lst = self.lane_packets[lane]
-        lo, hi = 0, len(lst)
-        while lo < hi:
-            mid = (lo + hi) // 2
-            if lst[mid].start <= k:
-                lo = mid + 1
-            else:
-                hi = mid
-        if lo == 0:
+        index = bisect.bisect_right(self.lane_starts[lane], k) - 1
+        if index < 0:
             return 0
-        p = lst[lo - 1]
+        p = self.lane_packets[lane][index]
         if k < p.end:
-            return p.bits()[k - p.start]
+            return self.lane_bits[lane][index][k - p.start]
         return 0
 
     def next_high(self, lane, k):
         lst = self.lane_packets[lane]
-        for p in lst:
+        # packets do not overlap, so none before the last to start by k is still running
+        index = max(0, bisect.bisect_right(self.lane_starts[lane], k) - 1)
+        for index in range(index, len(lst)):
+            p = lst[index]
             if p.end <= k:
                 continue
-            bits = p.bits()
+            bits = self.lane_bits[lane][index]
             for j in range(max(0, k - p.start), p.length):
                 if bits[j]:
                     return p.start + j
@@ -768,9 +795,12 @@ class Model:
             if lane.state != "idle" or lane.buffer or lane.queue:
                 busy = True
                 break
-        if busy or self.pending_writes or self.table:
-            return n + 1
         candidates = [end_cycle + 1]
+        if busy or self.pending_writes or self.table:
+            wake = self.quiet_until(n)
+            if wake is None:
+                return n + 1
+            candidates += wake
         if open_i < len(opens):
             candidates.append(opens[open_i][0])
         if rx_i < len(rx_events):
@@ -786,6 +816,30 @@ class Model:
                 candidates.append(n + 1)
         target = max(n + 1, min(candidates))
         return target
+
+    def quiet_until(self, n):
+        """The cycles that can end a stretch in which no reader has a word to take, or None when something may
+        change in the next cycle."""
+        if self.regs["lane_reset"]:
+            return None
+        wake = []
+        if self.pending_writes:
+            wake.append(core_after(min(w[0] for w in self.pending_writes)))
+        for lane in self.lanes:
+            if lane.state not in ("idle", "body") or lane.buffer or lane.held:
+                return None
+            if lane.queue:
+                wake.append(lane.queue[0].visible)
+            current = self.current_event(lane)
+            if lane.state == "idle" and current is not None:
+                wake.append(current.opened + self.regs["timeout"] + self.corner.timeout_extra)
+        if self.table:
+            wake.append(n + 1 + (self.corner.frame_phase - (n + 1 - self.frame_origin)) % FRAME_CYCLES)
+        if self.leaving:
+            wake.append(self.leaving[0][0])
+        if min(wake, default=n + 2) <= n + 1:
+            return None
+        return wake
 
     def chip_reset(self, n):
         for e in self.table:
@@ -980,6 +1034,8 @@ class Model:
         if through > lane.owed_through:
             lane.owed = min(OWED_LIMIT, lane.owed + through - lane.owed_through)
             lane.owed_through = through
+            if lane.owed == OWED_LIMIT:
+                lane.out_of_step = True
 
     def owes(self, lane, word, current=None):
         # while answers are owed every header is one of them, or a late fragment among them
@@ -1177,6 +1233,10 @@ class Model:
                 later = e
                 break
         if later is not None:
+            # the skipped events' runs are added before the accept clears the count, so a sum that reaches the
+            # limit puts the lane out of step ahead of this fragment's close
+            if lane.owed + later.overflows_before - lane.owed_through >= OWED_LIMIT:
+                lane.out_of_step = True
             for e in self.table:
                 if current.index <= e.index < later.index and e.state[lane.index] is None:
                     self.mark_missing(lane, e, "skipped")
@@ -1193,7 +1253,7 @@ class Model:
         if word.lost:
             e.lost_seen = True
         e.state[i] = "acc"
-        if mismatch:
+        if mismatch or lane.out_of_step:
             e.mismatch = True
         if word.dropped:
             e.missing = True

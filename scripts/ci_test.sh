@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The test command: the function checks (lock, design, bench, coverage and mutants at 120.24 MHz; lock, design and
 # bench at 160.32 MHz), the flow through placement, the early sign-off run of each grade on the one placed database,
-# the uplink proof and the project's own checks. Every step runs; the run fails if any step fails.
+# the uplink proof, the long overflow cases and the project's own checks. Every step runs; the run fails if any step
+# fails.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,6 +10,21 @@ export TMPDIR=/tmp
 passed=0
 failed=0
 failures=""
+
+# Each run of these cases simulates over 20 ms, too long for sign-off's bench runs, so they run here, one grade beside
+# the other.
+long_cases() {
+    local status=0
+    BENCH_BUILD=build/bench_long BENCH_CASES=tests/cases scripts/run_bench.sh \
+        "+test=overflowlong" "+test=overflowstep" &
+    local nominal=$!
+    BENCH_BUILD=build/bench_long_160 BENCH_CASES=tests/cases_160 scripts/run_bench.sh \
+        "+test=overflowlong +period_ns=6.2375" "+test=overflowstep +period_ns=6.2375" &
+    local fast=$!
+    wait $nominal || status=1
+    wait $fast || status=1
+    return $status
+}
 
 step() {
     local name=$1
@@ -36,6 +52,7 @@ step reset_x scripts/check_reset_x.sh
 step uplink_proof make --no-print-directory uplink-proof
 step random_start scripts/check_random_start.sh
 step cases scripts/gen_cases.sh
+step long_cases long_cases
 step selftest env SELFTEST_SIMULATIONS=0 scripts/selftest.sh
 
 [ -z "$failures" ] || echo "failed steps:$failures"

@@ -18,6 +18,7 @@ module kasos_efc_tb;
   localparam logic [7:0] REC_TRIGGER = 8'h02;
   localparam logic [7:0] REC_COMMAND = 8'h03;
   localparam logic [7:0] REC_TRAIN = 8'h04;
+  localparam logic [7:0] REC_PACKET_TRAIN = 8'h05;
   localparam logic [7:0] REC_RESET = 8'h10;
   localparam logic [7:0] REC_SPI = 8'h11;
   localparam logic [7:0] REC_WINDOW = 8'h12;
@@ -259,6 +260,33 @@ module kasos_efc_tb;
     lane_drive[lane] = 1'b0;
   endtask
 
+  // the packets of a train start a fixed number of rx_clk cycles apart, with the same count, tags counting up from
+  // the first and cluster positions stepping on across the train
+  task automatic send_packet_train(int lane, logic [255:0] train);
+    longint start;
+    logic [3:0] tag;
+    logic [3:0] count;
+    logic [11:0] position;
+    logic [179:0] clusters;
+    logic cpar;
+    start = longint'(train[247:216]);
+    tag = train[211:208];
+    count = train[207:204];
+    position = train[171:160];
+    for (longint n = 0; n < longint'(train[203:172]); n++) begin
+      clusters = '0;
+      cpar = 1'b0;
+      for (int j = 0; j < int'(count); j++) begin
+        clusters[179 - 12 * j -: 12] = position;
+        cpar ^= ^position;
+        position += train[159:148];
+      end
+      send_packet(lane, start, tag, count, ^{tag, count}, cpar, clusters);
+      start += longint'(train[147:132]);
+      tag++;
+    end
+  endtask
+
   for (genvar lane = 0; lane < 10; lane++) begin : g_lane
     initial begin
       int pass;
@@ -271,6 +299,8 @@ module kasos_efc_tb;
             if (records[r][255:248] == REC_PACKET && int'(records[r][215:212]) == lane)
               send_packet(lane, longint'(records[r][247:216]), records[r][211:208], records[r][207:204],
                           records[r][203], records[r][202], records[r][179:0]);
+            else if (records[r][255:248] == REC_PACKET_TRAIN && int'(records[r][215:212]) == lane)
+              send_packet_train(lane, records[r]);
           end
         end
       end
@@ -889,6 +919,7 @@ module kasos_efc_tb;
   endfunction
 
   // a cluster of an open-mode lane must belong to one whole packet of that lane
+  // packet trains are not searched, because no case gives a train to a lane that it leaves open
   function automatic int match_packet(int lane, logic [15:0] list [0:15], int n);
     for (int r = 1; r < record_count; r++) begin
       if (records[r][255:248] == REC_PACKET && int'(records[r][215:212]) == lane && r > last_packet[lane]
