@@ -24,6 +24,9 @@ foreach net [sta::find_all_clk_nets] {
 # core to the pad takes much of the fill's load. Each output pad's core input is followed back through buffers,
 # inverters and the up_clk mux to the cell that launches it. The forwarded clock's way from the divider is the far
 # end's capture clock for up_data, and the fill on it cost the port's hold at the slow corner 0.064 ns (run r34).
+# Fill two layers off still added 0.067 ns to the divider's output net, which also runs to the serializer's clock
+# gate, and took up_data's hold at the slow corner to -0.003 ns (run r41), so these nets keep every layer clear.
+set stacked_nets [dict create]
 foreach inst [$block getInsts] {
   set pin [$inst findITerm c2p]
   if {$pin eq "NULL" || ![string match *IOPad*Out* [[$inst getMaster] getName]]} {
@@ -39,6 +42,7 @@ foreach inst [$block getInsts] {
     }
     dict set traced [$net getName] 1
     dict set guarded_nets [$net getName] $net
+    dict set stacked_nets [$net getName] 1
     foreach driver [$net getITerms] {
       set master [[[$driver getInst] getMaster] getName]
       if {[$driver isOutputSignal] && [regexp {_(buf|inv|dlygate|mux2)} $master]} {
@@ -89,7 +93,11 @@ foreach net [dict values $guarded_nets] {
     while {[$paths getNextShape $piece]} {
       set shape [$piece cget -shape]
       if {![$shape isVia]} {
-        puts $guard "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        set line "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        if {[dict exists $stacked_nets [$net getName]]} {
+          append line " stack"
+        }
+        puts $guard $line
       }
     }
   }

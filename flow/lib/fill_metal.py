@@ -10,7 +10,8 @@ so the wide-open areas stay well under the maximum densities.
 
 The guard file lists the wires of the nets that the fill keeps clear of (clock nets and output pad nets), one
 line each with a layer name and a box in nanometres. The fill keeps GUARD_SPACE (1.0 um unless guard_space is
-given) from them on their own layer and on the metal layers directly above and below.
+given) from them on their own layer and on the metal layers directly above and below, and on every metal layer
+where the line ends in the word "stack".
 """
 import multiprocessing
 import sys
@@ -69,13 +70,14 @@ if globals().get("guard"):
         fail(f"cannot read the guard file: {error}")
     for number, line in enumerate(lines, 1):
         fields = line.split()
-        if len(fields) != 5 or not all(value.lstrip("-").isdigit() for value in fields[1:]):
+        stacked = len(fields) == 6 and fields[5] == "stack"
+        if len(fields) != 5 and not stacked or not all(value.lstrip("-").isdigit() for value in fields[1:5]):
             fail(f"{guard} line {number}: cannot read '{line}'")  # noqa: F821
         if fields[0] not in STACK:
             continue
-        box = pya.Box(*(round(int(value) / scale) for value in fields[1:]))
+        box = pya.Box(*(round(int(value) / scale) for value in fields[1:5]))
         at = STACK.index(fields[0])
-        for near in STACK[max(0, at - 1):at + 2]:
+        for near in STACK if stacked else STACK[max(0, at - 1):at + 2]:
             if near in guards:
                 guards[near].insert(box)
     if not lines:
