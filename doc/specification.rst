@@ -693,13 +693,13 @@ netlist has 30,772 synthesized cells (7,017 flops and 405 clock gates),
 and on the core of the freeze it read 52.29% at the start (runs r16 and
 r18).
 
-The repair of release 3.0, with its 16-bit overflow runs and owed
-counts, gives 35,491 synthesized cells (7,423 flops and 429 clock gates)
-and 725,974 um2 of scanned cell area, 54.2% of the freeze's core. The die
+The repair of release 3.0, with its 17-bit overflow runs and owed
+counts, gives 35,803 synthesized cells (7,455 flops and 429 clock gates)
+and 729,986 um2 of scanned cell area, 54.5% of the freeze's core. The die
 stays 2,466 um square, the ceiling of the sign-off limits, so the core
 margin is 16.4 um in place of 30 um and the core ring narrower (Power
 grid). The core is then 1,793.16 um and the utilization check reads
-52.57% at the start (Floorplan).
+52.69% at the start (Floorplan).
 
 Releases
 --------
@@ -822,7 +822,7 @@ release 3.0 grew the logic, so the core margin is now 16.4 um, which
 leaves 2.4 um between the core ring and the pads, and the core is
 1,793.16 um square, so that its edge lies a whole number of rows (89)
 from the die edge. The starting utilization must be 52% +- 1, and the
-repair's netlist reads 52.57% on the core rows (run r40). The channels
+repair's netlist reads 52.69% on the core rows (run r41). The channels
 are 72.69 um high, with 42.69 um placement bands.
 
 .. code-block:: text
