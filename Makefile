@@ -341,16 +341,17 @@ pad-table: views
 
 # Sign-off of the one database at both grades: level $(DESIGN) at 120.24 MHz and level $(DESIGN)_160 at 160.32 MHz.
 # Both levels' [files] name build/$(DESIGN), so sign-off runs on the default build folder only. The two levels run
-# side by side with five jobs each, because a level's run is held by a few long checks (in run r31 DRC took 1955 s
-# and 2236 s, gate-level simulation 1341 s and LVS up to 1011 s), which then overlap instead of following each other.
-# The views, own checks and fill bound run beside them. Everything runs, with the self-tests, even when something
-# fails, so that one run gives every figure.
+# side by side, because a level's run is held by a few long checks (in run r31 DRC took 1955 s and 2236 s, gate-level
+# simulation 1341 s and LVS up to 1011 s), which then overlap instead of following each other. Each takes eight jobs:
+# with four (run r40) and five (run r41), the rtl check's first reading waited behind the DRC, LVS and gate-level jobs
+# until it gave up after an hour and failed. The views, own checks and fill bound run beside them. Everything runs, with
+# the self-tests, even when something fails, so that one run gives every figure.
 SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_160
 signoff: finish
 	@test "$(BUILD_DIR)" = "build/$(DESIGN)" || { echo "make signoff needs BUILD_DIR=build/$(DESIGN)"; exit 1; }
 	@mkdir -p $(REPORTS); status=0; jobs=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j 5 --record --out build/signoff/$${level}_make > $(REPORTS)/signoff_$$level.log 2>&1 & \
+	  signoff run signoff/$$level.toml -j 8 --record --out build/signoff/$${level}_make > $(REPORTS)/signoff_$$level.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
 	done; \
 	$(MAKE) --no-print-directory -k views || status=1; \
