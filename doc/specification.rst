@@ -1402,10 +1402,13 @@ the rounds' margins carry only what comes after them:
 
 The metal fill is drawn into the GDS after the database is final, so
 neither sign-off's timing nor the SPEF sees it. The fill keeps 1.0 um
-from every clock net of the three modes and from the nets between each
-output pad and the cell that launches it, on the net's layer and the
+from every clock net of the three modes, on the net's layer and the
 layers above and below, since fill beside a clock wire moves one branch
-of a tree against the next. ``make fill-bound`` adds the fill to a copy
+of a tree against the next. From the nets between each output pad and
+the cell that launches it, the up_clk divider's output among them, it
+keeps 1.0 um on every metal layer: fill two layers off added 0.067 ns to
+that output, which also runs to the serializer's clock gate, and took
+``up_data``'s hold at the slow corner to -0.003 ns (run r41). ``make fill-bound`` adds the fill to a copy
 of the final database as grounded wires, which gives more capacitance
 than floating fill, and times every mode at the slow and fast corners,
 once with each grade's constraints. It must meet each grade's setup bar

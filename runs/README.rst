@@ -45,3 +45,4 @@ cause and the fix of each.
 * ``r38_repair.rst``: the repair of release 3.0 (five defects, ``scan_en`` timed), r37 stopped in routing for a bound, r38 through the finish stage's fill guard, where 160.32 MHz setup missed by 0.077 ns, and sign-off by hand on its final database.
 * ``r39_repair_layout.rst``: the repair laid out again, on a 1,785.6 um core in the same die, with the overflow runs and owed counts clock-gated, no balancing cell ahead of ``B_CLK``, a read stage after the electrical repair and an sck drive stage before finishing; every target met but the hand-off views on ``scan_en``, and sign-off failing only on pending rows that the run no longer needs.
 * ``r40_repair_layout.rst``: the repair with 16-bit overflow runs and owed counts and the mended rule order, on a 1,793.16 um core, with the ECO rounds' setup repair freed of a tool crash and the scan trace corrected for a lockup latch behind a falling-edge flop; setup, hold, power, views and utilization met, three clock targets missed.
+* ``r41_repair_layout.rst``: the repair with 17-bit overflow runs and the out-of-step flag, the always-on lane registers placed beside their capture registers, ``B_CLK`` buffers after routing and the fill kept off every layer over the output pad nets; every target met, and sign-off open only on the ``top_layer`` 'tool:' row at both levels once each level had eight job slots, after the rtl check failed with five.

@@ -40,3 +40,4 @@ r37,2026-12-24,0fe2df4,12,detailed routing (stopped),,,,,,,,,,"repair: stopped f
 r38,2026-12-24,a7d3a82,12,finish (fill guard stopped in round 2; sign-off by hand),-0.0772,,1.3387,-0.0772,0.0555,0,,,,"repair of release 3.0; twin r38b same 36 digests and GDS; 160.32 MHz setup misses on lane 4's SRAM read (B_CLK behind two balancing cells); 120.24 MHz +0.4317 ns; rx_clk insertion 3.629 ns; scan check passes"
 r39,2026-12-24,fd60ab5,12,make signoff from an empty build folder (SIGNOFF FAIL at both levels on stale pending rows only; views failed on scan_en),0.0698,0,1.5663,0.0698,0.0559,0,0,,,"repair of release 3.0 laid out again: core 1785.6 um, 52.43% at start; twin r39b same 37 digests and GDS; fill bound +0.0123/+0.4518 ns; 25.420/19.408 mW; rx_clk insertion 3.039 ns; started at b7403cd, continued at 1b4ae50 (electrical) and fd60ab5 (finish)"
 r40,2026-12-25,b89e3ff,12,"make signoff (SIGNOFF FAIL at both levels: scan_clk port skew in shift 1.2092 ns; rtl at kasos_efc only, proved at kasos_efc_160 on the same netlist)",0.1488,0,1.4809,0.1488,0.0551,0,0,35491,,"repair with 16-bit owed counts and the mended rule order: core 1793.16 um, 52.57% at start; ECO round 6 crashed in setup repair (buffer removal), rounds 6 to 12 rerun from round 5 at b89e3ff; fill bound +0.0222/+0.5242 ns; 25.907/19.797 mW; rx_clk insertion 3.489 ns and clk_core skew 0.710 ns missed; views pass; scan passes with the corrected trace (7dadb82)"
+r41,2026-12-25,1b77e1f,12,"make signoff (SIGNOFF FAIL at both levels on rtl with -j 5), then signoff run -j 8 at both levels (SIGNOFF OPEN at both: 28 passed, only top_layer open on its tool row)",0.0410,0,1.5315,0.0410,0.0555,0,0,35803,,"17-bit runs and the out-of-step flag; always-on lane registers beside their capture registers (173 cells), B_CLK buffers after routing, fill off every layer over output pad nets; 52.69% at start; fill bound +0.0182/+0.5681 ns; 25.807/19.681 mW; clk_core skew 0.645 ns, rx_clk insertion 2.947 ns; scan_clk port skew 1.197 ns; views pass"
