@@ -31,8 +31,8 @@ strip, a repeater and 1 mm of wire::
 
 and the gate's stage alone took 0.545 ns at the slow corner. r41's first
 placement, made before the change below, gave a tree whose latest
-``rx_clk`` sink was lane 1's ``quiet_count[1]`` at 3.788 ns. After global placement, every
-``rx_ao`` register of a lane that lies more than 300 um from the lane's
+``rx_clk`` sink was lane 1's ``quiet_count[1]`` at 3.788 ns. After
+global placement, every ``rx_ao`` register of a lane that lies more than 300 um from the lane's
 capture register now moves beside it with the logic that feeds only it
 (commit 3eee90b, 173 cells). The built tree's latest ``rx_clk`` sink
 then came at 3.240 ns (r39: 3.261 ns).
@@ -65,14 +65,15 @@ routing ended with no violation (1,344 s).
 
 The ECO rounds started from -1.31 ns (TNS -15.44 ns) at the slow corner
 on the extracted wires, on ``u_register_file.held_address[2]_reg`` to
-the gate input of ``enable_gate_115``, the path that opened r40's rounds
-too. In round 6 setup repair stopped on a global-route tree it could not
+the gate input of ``enable_gate_115``, much as r40's rounds had opened
+on ``held_address[1]_reg`` to ``enable_gate_113``. In round 6 setup repair stopped on a global-route tree it could not
 rebuild::
 
     [ERROR RSZ-0074] Failed to build tree from global routes for pin '_28297_/Y' and net '_02976_' ...
     setup repair stopped: RSZ-0074
 
-at -0.303 ns, and round 7 went on from there to above its margin. Round 8
+at -0.303 ns, and round 7 went on from there to +0.069 ns in the
+repair's own report. Round 8
 started at +0.10 ns in capture, and the hold rounds after it ended at
 +0.05 ns or better.
 
@@ -100,7 +101,9 @@ clock gate), although the fill already kept clear of it on its own
 layer and the next. The nets traced back from the output pads now keep
 the fill off every layer (commit 1b77e1f), and the finish stage ran
 again: the guard added 120 nets in its first round and the bound passed
-in the second.
+in the second. The change gave back only 6.6 ps of that hold, which is
++0.0036 ns with the fill, so the fill still loads the forwarded clock's
+path elsewhere, and that path has the least room of the bound.
 
 Results
 -------
