@@ -1,5 +1,5 @@
 r41: 17-bit overflow runs with the out-of-step flag, and the clock targets met again
-===================================================================================
+====================================================================================
 
 Run r40 (``runs/r40_repair_layout.rst``) left one case of the owed-answer
 defect and missed three clock figures that r39 had met. Past 65,535
