@@ -255,4 +255,5 @@ the slow corner (``u_spi_port.acknowledge_synced_reg`` at 2.384 ns, mean
 3.581 ns). ``make signoff`` now gives each level eight slots.
 
 The pad table of ``doc/integration.rst`` was not measured on r41, and no
-twin of r41 was built.
+twin of r41 was built. CI (``.ci/run``) passed all 13 steps at commit
+0be2f13 in 57 minutes.
