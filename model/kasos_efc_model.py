@@ -19,6 +19,7 @@ BC_PHASE = BC_NOMINAL_PHASE
 EVENTS = 12
 RUN_BITS = 17
 OWED_LIMIT = (1 << RUN_BITS) - 1
+TIMED_LIMIT = 31
 LANES = 10
 QUEUE_WORDS = 256
 FRAME_CYCLES = 64
@@ -340,7 +341,6 @@ class Event:
     left: int = None
     epoch: int = 0
     framing_done: bool = False
-    lost_seen: bool = False
     overflows_before: int = 0
 
 
@@ -355,6 +355,7 @@ class Lane:
         self.owed = 0
         self.owed_through = 0
         self.out_of_step = False
+        self.timed_out = 0
         self.cursor = 0
         self.lost = 0
         self.state = "idle"
@@ -1053,7 +1054,11 @@ class Model:
             lane.owed -= 1
         elif not self.late_take(lane, word.tag):
             lane.owed -= 1
+        else:
+            lane.timed_out = max(0, lane.timed_out - 1)
         self.count("late")
+        if word.dropped:
+            self.count("dropped")
 
     def late_add(self, lane, bc, why):
         if len(lane.late) >= EVENTS:
@@ -1068,6 +1073,8 @@ class Model:
         return False
 
     def mark_missing(self, lane, e, why):
+        if why in ("timeout", "lane reset"):
+            lane.timed_out = min(TIMED_LIMIT, lane.timed_out + 1)
         e.state[lane.index] = "miss"
         e.done[lane.index] = True
         e.done_cycle[lane.index] = self.cycle
@@ -1087,6 +1094,7 @@ class Model:
             e.missing = True
             self.count("missing")
             self.late_add(lane, e.bc, "lane reset")
+            lane.timed_out = min(TIMED_LIMIT, lane.timed_out + 1)
         lane.queue.clear()
         lane.written_total = 0
         lane.popped_total = 0
@@ -1171,7 +1179,7 @@ class Model:
         word = lane.queue[0]
         if not word.header:
             raise AssertionError("model reader lost framing")
-        self.header_read(lane, word)
+        current = self.header_read(lane, word, current)
         if current is None:
             if word.hpar_error and not lane.owed:
                 if any(bc == word.tag for bc, _ in lane.late):
@@ -1196,12 +1204,36 @@ class Model:
         if lane.state == "idle":
             lane.idle_since = n
 
-    def header_read(self, lane, word):
+    def header_read(self, lane, word, current):
         if word.counted:
-            return
+            return current
         word.counted = True
         if word.lost:
             self.count("dropped", word.lost)
+        if word.lost == 255:
+            lane.out_of_step = True
+        # the packets lost ahead of the header answered the next triggers in order: the owed answers and the events
+        # closed by the timeout or a lane reset since the lane last accepted a fragment first, then the current
+        # event, which closes missing, and the answers owed after it; lost packets that no trigger explains are
+        # passed over
+        left = word.lost
+        while left:
+            if lane.owed:
+                taken = min(left, lane.owed)
+                lane.owed -= taken
+                left -= taken
+            elif lane.timed_out:
+                taken = min(left, lane.timed_out)
+                lane.timed_out -= taken
+                left -= taken
+            elif current is not None:
+                self.mark_missing(lane, current, "lost")
+                left -= 1
+                current = self.current_event(lane)
+                self.owed_update(lane, current)
+            else:
+                break
+        return current
 
     def start_drop(self, lane, word):
         if word.cpar_error:
@@ -1249,9 +1281,8 @@ class Model:
     def accept(self, lane, word, e, mismatch=False):
         i = lane.index
         lane.owed = 0
+        lane.timed_out = 0
         lane.owed_through = e.overflows_before
-        if word.lost:
-            e.lost_seen = True
         e.state[i] = "acc"
         if mismatch or lane.out_of_step:
             e.mismatch = True
@@ -1383,7 +1414,7 @@ class Model:
             consecutive = all(b["close"] - a["close"] == FRAME_CYCLES for a, b in zip(e.frames, e.frames[1:]))
             events.append(dict(tag=e.tag, truncated=e.truncated, mismatch=e.mismatch, missing=e.missing,
                                clusters=[list(c) for c in e.clusters], seen=seen, epoch=e.epoch,
-                               trigger=e.trigger, frames=len(e.frames), index=e.index, lost_seen=e.lost_seen,
+                               trigger=e.trigger, frames=len(e.frames), index=e.index,
                                consecutive=consecutive))
         reads = {}
         for access in self.scenario.spi:

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The test command: the function checks (lock, design, bench, coverage and mutants at 120.24 MHz; lock, design and
 # bench at 160.32 MHz), the flow through placement, the early sign-off run of each grade on the one placed database,
-# the uplink proof, the long overflow cases and the project's own checks. Every step runs; the run fails if any step
+# the uplink proof, the long overflow cases, the lost-answer case and the project's own checks. Every step runs; the run fails if any step
 # fails.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -23,6 +23,18 @@ long_cases() {
     local fast=$!
     wait $nominal || status=1
     wait $fast || status=1
+    return $status
+}
+
+# The lost-answer case is not among sign-off's bench runs either: it runs at both grades with the design's table of
+# 12 events, and from its own folder with a table of 20.
+lost_cases() {
+    local status=0
+    BENCH_BUILD=build/bench_lost BENCH_CASES=tests/cases scripts/run_bench.sh "+test=overflowlost" || status=1
+    BENCH_BUILD=build/bench_lost_160 BENCH_CASES=tests/cases_160 scripts/run_bench.sh \
+        "+test=overflowlost +period_ns=6.2375" || status=1
+    BENCH_BUILD=build/bench_lost_20 BENCH_EVENTS=20 BENCH_CASES=tests/cases_events20 scripts/run_bench.sh \
+        "+test=overflowlost" || status=1
     return $status
 }
 
@@ -53,6 +65,7 @@ step uplink_proof make --no-print-directory uplink-proof
 step random_start scripts/check_random_start.sh
 step cases scripts/gen_cases.sh
 step long_cases long_cases
+step lost_cases lost_cases
 step selftest env SELFTEST_SIMULATIONS=0 scripts/selftest.sh
 
 [ -z "$failures" ] || echo "failed steps:$failures"

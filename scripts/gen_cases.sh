@@ -5,14 +5,19 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 fresh=$(mktemp -d)
 trap 'rm -rf "$fresh"' EXIT
 
-# each case folder is written for the speed grade of the design file whose bench plays it
-designs=(design.json design_160.json)
-folders=(tests/cases tests/cases_160)
-targets=("${CASES_DIR:-$root/tests/cases}" "${CASES_160_DIR:-$root/tests/cases_160}")
+# each case folder is written for the speed grade of the design file whose bench plays it; the third holds the
+# lost-answer case for a table of 20 events
+designs=(design.json design_160.json design.json)
+folders=(tests/cases tests/cases_160 tests/cases_events20)
+options=("" "" "--events 20 --only overflowlost")
+targets=("${CASES_DIR:-$root/tests/cases}" "${CASES_160_DIR:-$root/tests/cases_160}"
+         "${CASES_EVENTS20_DIR:-$root/tests/cases_events20}")
 
 for i in "${!designs[@]}"; do
   mkdir -p "$fresh/$i"
-  PYTHONDONTWRITEBYTECODE=1 python3 "$root/model/cases.py" --design "$root/${designs[$i]}" --out "$fresh/$i"
+  # shellcheck disable=SC2086
+  PYTHONDONTWRITEBYTECODE=1 python3 "$root/model/cases.py" --design "$root/${designs[$i]}" --out "$fresh/$i" \
+    ${options[$i]} || exit 1
 done
 
 if [ "${1:-}" = "--write" ]; then

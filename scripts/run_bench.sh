@@ -44,8 +44,15 @@ awk '/^[ \t]*specify/ { skip = 1 } !skip { print } /^[ \t]*endspecify/ { skip = 
     | sed -E 's/delayed_([A-Za-z0-9_]+)/\1/g' > "$work/cells.v"
 grep -q 'delayed_\|specify' "$work/cells.v" && fail "the copy of $cells still has timing checks"
 
+# BENCH_EVENTS sets the table size of the RTL, for a case folder written for it
+events=
+if [ -n "${BENCH_EVENTS:-}" ]; then
+    [[ $BENCH_EVENTS =~ ^[0-9]+$ ]] || fail "BENCH_EVENTS is not a number: $BENCH_EVENTS"
+    events=+define+BENCH_EVENTS=$BENCH_EVENTS
+fi
+
 timeout 1800 verilator --binary --timing -j ${THREADS:-2} -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps \
-    +define+FUNCTIONAL $models "$work/cells.v" $files "$bench" --top-module kasos_efc_tb -Mdir "$work/obj" \
+    +define+FUNCTIONAL $events $models "$work/cells.v" $files "$bench" --top-module kasos_efc_tb -Mdir "$work/obj" \
     > "$work/build.log" 2>&1 || fail "build failed, see $work/build.log"
 [ -x "$work/obj/Vkasos_efc_tb" ] || fail "no bench binary"
 

@@ -203,6 +203,12 @@ else
     bench bench_training_outside "training pattern outside an uplink hold" rtl "$work/cases_lost_windows" +test=training
 fi
 
+# a reader that takes no notice of the lost packets ahead of a header, as before the lost field was used
+if rtl_fault lost_ignored fragment_reader.sv "state_next = queue_data\[15:8\] != 8'd0 ? STATE_LOST : STATE_CHECK;" \
+    "state_next = STATE_CHECK;"; then
+    bench bench_lost_ignored "event 0x18: lane 0 gave 0 of 1 clusters" "$work/rtl_lost_ignored" tests/cases \
+        +test=overflowlost
+fi
 if rtl_fault first_slot uplink_serializer.sv "held <= 1'b0;" "held <= 1'b1;"; then
     bench bench_first_slot "high after the chip reset before the first slot" "$work/rtl_first_slot" tests/cases \
         +test=training

@@ -69,7 +69,12 @@ module kasos_efc_tb;
   wire         spi_miso;
   wire  [3:0]  scan_out;
 
+  // BENCH_EVENTS plays the RTL with another table size; the netlists keep the one they were built with
+`ifdef BENCH_EVENTS
+  kasos_efc #(.EVENTS(`BENCH_EVENTS)) dut (
+`else
   kasos_efc dut (
+`endif
     .lane_in   (lane_drive),
     .rx_clk    (rx_clk),
     .up_data   (up_data),
