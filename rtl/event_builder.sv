@@ -27,7 +27,7 @@ module event_builder #(
   output logic [3:0]   count_missing,
   output logic [3:0]   count_late,
   output logic [4:0]   count_parity,
-  output logic [11:0]  count_dropped,
+  output logic [3:0]   count_dropped,
   output logic         count_overflow,
   output logic         count_truncated,
   output logic         truncation_active,
@@ -72,7 +72,7 @@ module event_builder #(
   logic [9:0]         reader_missing;
   logic [9:0]         reader_late;
   logic [19:0]        reader_parity;
-  logic [89:0]        reader_dropped;
+  logic [9:0]         reader_dropped;
 
   // merge tree: leaves 0 to 4 over lane pairs, nodes 5 (leaves 0, 1), 6 (leaves 2, 3),
   // 7 (nodes 5, 6) and the root 8 (node 7, leaf 4)
@@ -86,8 +86,6 @@ module event_builder #(
   logic [341:0]       node_in_data;
   logic               framer_take;
 
-  logic [10:0]        dropped_low;
-  logic [10:0]        dropped_high;
   logic               data_request;
 
   assign data_request = wake_request | (events_in_table != 5'd0) | (lane_request != 10'd0) | increment_pending
@@ -137,7 +135,7 @@ module event_builder #(
       .count_missing(reader_missing[i]),
       .count_late(reader_late[i]),
       .count_parity(reader_parity[2*i +: 2]),
-      .count_dropped(reader_dropped[9*i +: 9])
+      .count_dropped(reader_dropped[i])
     );
   end
 
@@ -242,10 +240,9 @@ module event_builder #(
     end else begin
       lane_request <= queue_pending | reader_busy;
       increment_pending <= (reader_mismatch != 10'd0) | (reader_missing != 10'd0) | (reader_late != 10'd0)
-                           | (reader_parity != 20'd0) | (reader_dropped != 90'd0)
+                           | (reader_parity != 20'd0) | (reader_dropped != 10'd0)
                            | (count_mismatch != 4'd0) | (count_missing != 4'd0) | (count_late != 4'd0)
-                           | (count_parity != 5'd0) | (count_dropped != 12'd0) | (dropped_low != 11'd0)
-                           | (dropped_high != 11'd0) | count_overflow | count_truncated;
+                           | (count_parity != 5'd0) | (count_dropped != 4'd0) | count_overflow | count_truncated;
     end
   end
 
@@ -272,17 +269,13 @@ module event_builder #(
       count_missing <= 4'd0;
       count_late <= 4'd0;
       count_parity <= 5'd0;
-      dropped_low <= 11'd0;
-      dropped_high <= 11'd0;
-      count_dropped <= 12'd0;
+      count_dropped <= 4'd0;
     end else begin
       count_mismatch <= lane_sum(reader_mismatch);
       count_missing <= lane_sum(reader_missing);
       count_late <= lane_sum(reader_late);
       count_parity <= parity_sum(reader_parity);
-      dropped_low <= dropped_sum(reader_dropped[44:0]);
-      dropped_high <= dropped_sum(reader_dropped[89:45]);
-      count_dropped <= {1'b0, dropped_low} + {1'b0, dropped_high};
+      count_dropped <= lane_sum(reader_dropped);
     end
   end
 
@@ -300,15 +293,6 @@ module event_builder #(
     total = 5'd0;
     for (int i = 0; i < 10; i++) begin
       total = total + {3'd0, counts[2*i +: 2]};
-    end
-    return total;
-  endfunction
-
-  function automatic logic [10:0] dropped_sum(input logic [44:0] counts);
-    logic [10:0] total;
-    total = 11'd0;
-    for (int i = 0; i < 5; i++) begin
-      total = total + {2'd0, counts[9*i +: 9]};
     end
     return total;
   endfunction

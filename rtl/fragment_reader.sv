@@ -29,7 +29,7 @@ module fragment_reader #(
   output logic                count_missing,
   output logic                count_late,
   output logic [1:0]          count_parity,
-  output logic [8:0]          count_dropped
+  output logic                count_dropped
 );
 
   typedef enum logic [2:0] {
@@ -39,7 +39,8 @@ module fragment_reader #(
     STATE_SKIP,
     STATE_FORWARD,
     STATE_FINAL,
-    STATE_RESET
+    STATE_RESET,
+    STATE_LOST
   } state_t;
 
   state_t            state;
@@ -64,6 +65,10 @@ module fragment_reader #(
   logic              header_error;
   logic              header_cluster_error;
   logic [7:0]        header_lost;
+  logic              lost_owed;
+  logic              lost_step;
+  logic              lost_timed;
+  logic [4:0]        timed_out;
   logic [3:0]        header_count;
   logic              header_last;
   logic [3:0]        header_remaining;
@@ -137,7 +142,7 @@ module fragment_reader #(
   assign cluster_error = queue_data[28];
   assign word_tag = queue_data[7:4];
 
-  // header fields, held while the header is checked
+  // header fields, held while the header is checked; the lost field counts down as the lost packets are taken
   // the capture register holds the header as well, but it sits at the SRAM, so the decision
   // takes these local copies
   always_ff @(posedge clock or negedge reset_n) begin
@@ -153,6 +158,8 @@ module fragment_reader #(
       header_cluster_error <= queue_data[28];
       header_lost <= queue_data[15:8];
       header_count <= queue_data[3:0];
+    end else if (lost_step) begin
+      header_lost <= header_lost - 8'd1;
     end
   end
 
@@ -239,6 +246,8 @@ module fragment_reader #(
     accept = 1'b0;
     accept_error = 1'b0;
     accept_insert = 1'b0;
+    lost_step = 1'b0;
+    lost_timed = 1'b0;
 
     case (state)
       STATE_FETCH: begin
@@ -257,10 +266,35 @@ module fragment_reader #(
       STATE_HEADER: begin
         if (captured) begin
           if (word_header) begin
-            state_next = STATE_CHECK;
+            state_next = queue_data[15:8] != 8'd0 ? STATE_LOST : STATE_CHECK;
           end else begin
             state_next = STATE_FETCH;
           end
+        end
+      end
+
+      // The packets lost ahead of a header answered the next triggers in order: the owed answers and the
+      // events closed by the timeout or a lane reset since the lane last accepted a fragment first, then
+      // the current event, which closes missing, and the answers owed after it. Lost packets that no
+      // trigger explains are passed over. The header is judged once the count is spent, a cycle after the
+      // last marker, so that the registered tag search sees the new current event.
+      STATE_LOST: begin
+        if (header_lost == 8'd0) begin
+          state_next = STATE_CHECK;
+        end else if (owed_any) begin
+          lost_step = ~overflow_valid;
+        end else if (timed_out != 5'd0) begin
+          lost_step = 1'b1;
+          lost_timed = 1'b1;
+        end else if (current_valid) begin
+          if (space && !overflow_valid) begin
+            lost_step = 1'b1;
+            marker = 1'b1;
+            marker_missing = 1'b1;
+            marker_insert = 1'b1;
+          end
+        end else begin
+          lost_step = 1'b1;
         end
       end
 
@@ -376,6 +410,8 @@ module fragment_reader #(
       decide_late = 1'b0;
       decide_skip = 1'b0;
       accept = 1'b0;
+      lost_step = 1'b0;
+      lost_timed = 1'b0;
     end
   end
 
@@ -482,17 +518,17 @@ module fragment_reader #(
       count_missing <= 1'b0;
       count_late <= 1'b0;
       count_parity <= 2'd0;
-      count_dropped <= 9'd0;
+      count_dropped <= 1'b0;
     end else begin
       count_mismatch <= decide & accept_insert;
       count_missing <= marker & marker_missing;
       count_late <= decide_late;
+      // each lost packet is counted as it is taken, and a dropped flag as its header is judged
+      count_dropped <= lost_step | decide & header_dropped;
       if (decide) begin
         count_parity <= {1'b0, header_error} + {1'b0, header_last & header_cluster_error};
-        count_dropped <= {1'b0, header_lost} + {8'd0, header_dropped};
       end else begin
         count_parity <= {1'b0, captured_last & cluster_error & ~lane_reset};
-        count_dropped <= 9'd0;
       end
     end
   end
@@ -542,6 +578,7 @@ module fragment_reader #(
   assign late_take = late_hit & ~header_error;
   assign owed_any = owed != '0;
   assign owed_drop = decide_late & ~late_take;
+  assign lost_owed = lost_step & owed_any;
 
   always_comb begin
     run_next = '0;
@@ -553,12 +590,12 @@ module fragment_reader #(
   end
 
   // One adder, whose operands are chosen from registers alone, so that the late decisions only
-  // enable the result. A drop (all ones) is made only in STATE_CHECK and never meets an overflow, a
+  // enable the result. A drop (all ones), in STATE_CHECK or for a lost owed answer, never meets an overflow, a
   // move (the next run, and one more for an overflow that joins it in the same cycle) needs a
   // current event, and an overflow with no current event adds one.
   assign tail_stay = overflow_valid & (current == event_count);
   assign tail_move = overflow_valid & (current + 5'd1 == event_count);
-  assign owed_less = (state == STATE_CHECK) & ~overflow_valid;
+  assign owed_less = ((state == STATE_CHECK) | lost_owed) & ~overflow_valid;
   assign owed_step = owed_less ? '1 : current_valid ? run_next : '0;
   assign owed_carry = ~owed_less & (current_valid ? tail_move : tail_stay);
   assign owed_sum = {1'b0, owed} + {1'b0, owed_step} + (RUN_BITS+1)'(owed_carry);
@@ -568,17 +605,32 @@ module fragment_reader #(
       owed <= '0;
     end else if (accept) begin
       owed <= '0;
-    end else if (owed_drop || marker || tail_stay) begin
+    end else if (owed_drop || lost_owed || marker || tail_stay) begin
       owed <= owed_sum[RUN_BITS] && !owed_less ? '1 : owed_sum[RUN_BITS-1:0];
     end
   end
 
-  // A count of all ones stands for that many or more, so from then on the lane cannot tell owed answers from
-  // its fragments: every fragment that it gives an event closes with the mismatch flag, until rst_n.
+  // Events closed by the timeout or a lane reset since the lane last accepted a fragment, whose answers may
+  // still come; a late fragment takes one, and an accept passes them all. The count stops at all ones.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      timed_out <= 5'd0;
+    end else if (accept) begin
+      timed_out <= 5'd0;
+    end else if (marker && (state == STATE_FETCH || state == STATE_RESET)) begin
+      timed_out <= timed_out + {4'd0, timed_out != 5'h1F};
+    end else if (lost_timed || decide_late && late_take) begin
+      timed_out <= timed_out - {4'd0, timed_out != 5'd0};
+    end
+  end
+
+  // A count of all ones and a lost field of 255 stand for that many or more, so from then on the lane cannot
+  // tell owed answers from its fragments: every fragment that it gives an event closes with the mismatch flag,
+  // until rst_n.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       out_of_step <= 1'b0;
-    end else if (owed == '1) begin
+    end else if (owed == '1 || state == STATE_HEADER && captured && word_header && queue_data[15:8] == 8'hFF) begin
       out_of_step <= 1'b1;
     end
   end
@@ -593,6 +645,6 @@ module fragment_reader #(
               | count_missing
               | count_late
               | (count_parity != 2'd0)
-              | (count_dropped != 9'd0);
+              | count_dropped;
 
 endmodule

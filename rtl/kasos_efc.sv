@@ -91,7 +91,7 @@ module kasos_efc #(
   logic [3:0]   count_missing;
   logic [3:0]   count_late;
   logic [4:0]   count_parity;
-  logic [11:0]  count_dropped;
+  logic [3:0]   count_dropped;
   logic         count_overflow;
   logic         count_truncated;
   logic         truncation_active;

@@ -28,7 +28,7 @@ module register_file #(
   input  logic [3:0]   count_missing,
   input  logic [3:0]   count_late,
   input  logic [4:0]   count_parity,
-  input  logic [11:0]  count_dropped,
+  input  logic [3:0]   count_dropped,
   input  logic         count_overflow,
   input  logic         count_truncated,
   input  logic         truncation_active,
@@ -81,7 +81,7 @@ module register_file #(
   logic [3:0]        missing_step;
   logic [3:0]        late_step;
   logic [4:0]        parity_step;
-  logic [11:0]       dropped_step;
+  logic [3:0]        dropped_step;
   logic              overflow_step;
   logic              truncated_step;
 
@@ -190,7 +190,7 @@ module register_file #(
       missing_step <= 4'd0;
       late_step <= 4'd0;
       parity_step <= 5'd0;
-      dropped_step <= 12'd0;
+      dropped_step <= 4'd0;
       overflow_step <= 1'b0;
       truncated_step <= 1'b0;
     end else begin
@@ -209,11 +209,11 @@ module register_file #(
   assign counter_step[2] = {8'd0, missing_step};
   assign counter_step[3] = {8'd0, late_step};
   assign counter_step[4] = {7'd0, parity_step};
-  assign counter_step[5] = dropped_step;
+  assign counter_step[5] = {8'd0, dropped_step};
   assign counter_step[6] = {11'd0, truncated_step};
 
   assign increment_pending = (mismatch_step != 4'd0) | (missing_step != 4'd0) | (late_step != 4'd0)
-                             | (parity_step != 5'd0) | (dropped_step != 12'd0) | overflow_step | truncated_step;
+                             | (parity_step != 5'd0) | (dropped_step != 4'd0) | overflow_step | truncated_step;
 
   for (genvar k = 0; k < COUNTERS; k++) begin : gen_counter
     logic        clear;
