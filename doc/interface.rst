@@ -147,7 +147,7 @@ cluster parity result. For N = 0 the header word is that last word.
    * - 27:16
      - 0
    * - 15:8
-     - lost: number of packets before this one that found the queue without room for a single word, up to 255
+     - lost: number of packets before this one that found the queue without room for a single word, up to 255, which stands for that many or more
    * - 7:4
      - tag
    * - 3:0
@@ -182,7 +182,9 @@ header alone with the dropped flag. When there is not even room for the
 header, the packet is counted in the receiver, and the count is written
 into the ``lost`` field of the next header that is written. The room is
 judged on ``rx_clk`` from a delayed copy of the read pointer, so it is never
-overstated.
+overstated. The lane's reader takes the lost packets as answers to the
+triggers that come next in its order, before it judges the header
+(Events, Fragments).
 
 Commands
 --------
@@ -249,13 +251,32 @@ event and the next one in the table are added, or with no next event all
 overflows since it, and while the lane has no current event each further
 overflow is added as it happens. A fragment accepted for a later event by
 rule 5 sets the count to 0, because the answers owed ahead of it were lost
-with the fragments of the events that it marks. The count, like the runs
+with the fragments of the events that it marks. The lane also counts, up
+to 31, the events that it closed by the timeout or by a lane reset since
+it last accepted a fragment, whose answers may still come; a late
+fragment takes one from this count, and every accepted fragment sets it
+to 0. The count, like the runs
 of overflows that the table keeps between its events, is 17 bits wide and
 stops at 131,071, which stands for that many or more. A lane whose count
 reaches 131,071 can no longer tell owed answers from its fragments, so from
 then until ``rst_n`` every fragment that it gives an event sets the
 mismatch flag. However many triggers overflow in a row, no answer to an
 overflowed trigger goes into an event without a flag.
+
+A header whose ``lost`` field is not 0 follows that many packets that the
+receiver could not store. Strip chips answer in trigger order, so the lost
+packets answered the triggers that come next in the lane's order. Before
+the rules below, the lane takes them one by one: from the count of owed
+answers while it is not 0, then from the count of events closed by the
+timeout or a lane reset, and then each lost packet marks the lane missing
+for its current event *k*, which goes into the late list, and the
+overflows after *k* join the count of owed answers as for any close. Lost
+packets left when the lane has no current event and owes nothing are passed
+over. So an event whose fragment was lost closes missing, and the
+fragments after the lost ones go to their own events. A ``lost`` field of
+255 may stand for more packets than it counts, so from then until
+``rst_n`` the lane sets the mismatch flag on every fragment that it gives
+an event, as with a count of 131,071.
 
 A header with tag *t* is handled by the first rule that applies:
 
@@ -283,9 +304,16 @@ A header with tag *t* is handled by the first rule that applies:
 #. With no current event, the header waits until an event opens or an
    overflow makes rule 1 apply.
 
-An answer to an overflowed trigger that a strip chip never sends stays
-owed, so the lane's next fragment is dropped in its place by rule 1, and
-the event of that fragment closes missing by the timeout or by rule 5.
+A packet that a strip chip never sends, or that the lane loses without the
+receiver seeing it, is not counted anywhere, so the lane stays one packet
+behind. An answer to an overflowed trigger that is never sent stays owed,
+and the lane's next fragment is dropped in its place by rule 1, while its
+event *k* stays the current event. *k* closes missing by the timeout or by
+rule 5 when the next fragment carries another bunch crossing. Where the
+events after *k* carry the same bunch crossing as *k*, no tag tells their
+fragments apart: each of them takes the fragment of the event after it by
+rule 3, with no flag, until a fragment with another tag comes (rules 5 and
+6) or the timeout closes the last of them.
 
 A lane with no fragment for its current event *k* when ``TIMEOUT`` core
 cycles have passed since *k* opened is marked missing for *k*, and *k* goes
@@ -293,8 +321,8 @@ into its late list. The timeout acts only while the lane's queue is
 empty, so a header already queued is always judged by the rules first.
 A word that is not a header where a header is expected is skipped. A fragment whose header has the dropped flag is
 accepted as above, but its clusters are lost, so the lane is also marked
-missing for that event. The ``lost`` field of a header is added to
-``DROPPED_COUNT``.
+missing for that event. Each lost packet is added to ``DROPPED_COUNT`` as
+the lane takes it.
 
 Truncation
 ~~~~~~~~~~
@@ -319,9 +347,12 @@ for every open event, without waiting for ``TIMEOUT``. The markers wait
 for room in the merge tree, so when the tree is full (for example behind
 an uplink hold) the reader marks the events that were open during the
 reset after the release, and reads its queue again only once it has.
-Events marked so go into the late list. The late list and the count of
-owed answers are kept across the reset, so the first packets after the
-release that answer triggers from before it are dropped as late. Clusters
+Events marked so go into the late list and join the count of events closed
+by the timeout or a lane reset. The late list and both counts are kept
+across the reset, so the first packets after the release that answer
+triggers from before it are dropped as late. Lost packets of a header that
+the reset empties from the queue, or that the lane has not yet taken when
+the reset comes, are not added to ``DROPPED_COUNT``. Clusters
 of a fragment that the reset cut and that had already left the queue stay
 in their event, which is marked missing for the lane.
 
@@ -548,7 +579,7 @@ writing them has no effect.
      - ``DROPPED_COUNT``
      - R/C
      - 0x0000
-     - Fragments with the dropped flag, plus the ``lost`` fields.
+     - Fragments with the dropped flag, plus the packets of the ``lost`` fields as the lanes take them.
    * - 0x28
      - ``TRUNCATED_COUNT``
      - R/C

@@ -83,6 +83,37 @@ the mend at both grades:
      - 58 errors: lane 0 drops 65,535 answers and the next one waits with no current event while those behind it fill the queue past ``TRUNC_HIGH``, so every later event opens truncated with no cluster and no flag
      - passes; with the out-of-step bit taken out of the reader's markers it fails with 13 errors, one for each event that lane 0 must flag
 
+Packets that the receiver counts as lost were mended after run r41: the
+reader now takes them, before it judges the header that carries their
+count, from the owed answers, then from the events that it closed by the
+timeout or a lane reset since it last accepted a fragment, and then as its
+current events, which close missing (specification, Events). The case
+``overflowlost`` runs in the ``lost_cases`` step of the test command. It
+fails on r41's RTL (commit 15e5e93) and passes on the mend at both grades
+and with a table of 20 events:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case
+     - r41's RTL
+     - Mend
+   * - ``overflowlost``, 12 events, both grades
+     - 22 errors: events 0x18 to 0x20 carry lane 0's cluster of the trigger three later with no flag, and events 0x21 to 0x23 are never seen, since they wait for the timeout
+     - passes
+   * - ``overflowlost``, 20 events (``tests/cases_events20``)
+     - 35 errors: events 0x28 on carry lane 0's cluster of a later trigger with no flag, and the last events of the row are never seen
+     - passes
+
+The case's events do not depend on how many answers are lost, since
+every lost packet in it is an owed answer, so the model's settings agree
+on them. ``fullqueue`` loses packets whose events the timeout has closed;
+its events are unchanged, and the missing flag of the events whose
+fragment follows lost packets is now compared too, where the model left
+it free before. The self-test plants a reader that goes from the header
+straight to the rules and expects ``overflowlost`` to fail.
+
 ``align`` and ``errors`` changed with the rule too, since each has a lane
 that loses an answer to an overflowed trigger: that lane's next fragment
 is now dropped as owed and its event closes missing.
@@ -96,8 +127,8 @@ passed on each repair branch before the merge (on the controller branch
 coverage was 99.8% of lines and 99.2% of branches; 26 of 30 mutants were
 caught on every branch, 17 or 18 of 20 in control). The merged tree is
 judged by sign-off's own function checks in r39, the tree with the
-16-bit counts in r40, and the tree with the 17-bit counts in r41, where
-bench, coverage, mutants and gatesim passed at both levels. Layout
+16-bit counts in r40, the tree with the 17-bit counts in r41, and the
+tree with the lost-packet mend in r42. Layout
 results are in the README (Repair of release 3.0) and
 ``runs/r41_repair_layout.rst``, and those of the earlier layouts of the
 repair in ``runs/r38_repair.rst``, ``runs/r39_repair_layout.rst`` and
@@ -114,11 +145,30 @@ Weaknesses found during the repair and left as they are:
   the reader has no current event, and the same-cycle correction when a
   reader closes an event as an overflow comes) survive the bench, because
   the case that reached them also met the fault above and was taken out.
-* An owed answer that a strip chip loses without the chip seeing it costs
-  the lane's next fragment, and a lane that was dead through overflows
-  loses as many of its next fragments as it owes. The ``lost`` field of
-  a header and a lane soft reset, which the chip does see, are not used
-  to lower the count.
+* A packet that a strip chip loses without the chip seeing it is counted
+  nowhere. An owed answer lost so costs the lane's next fragment, and
+  where the events after it carry the same bunch crossing, each of them
+  takes the fragment of the event after it with no flag until a tag
+  differs or the timeout closes the last; the 4-bit tag cannot tell them
+  apart. A lane that was dead through overflows loses as many of its next
+  fragments as it owes, and a lane soft reset, which the chip does see,
+  is not used to lower the count.
+* The count of events closed by the timeout or a lane reset takes lost
+  packets before the current event does. Where a strip chip never sent
+  the answers of those events, a later lost answer of the current event
+  is charged to them, and the event stays current. A late fragment of an
+  event closed by rule 5 or 6 also takes one from the count. No case
+  covers either.
+* A ``lost`` field of 255 puts the lane out of step until ``rst_n``, like
+  a count of 131,071. An uplink hold that keeps a lane's queue full while
+  255 or more of its packets find no room does that, and then the lane flags
+  every fragment that it gives an event. No case reaches it.
+* The model's timing settings take 10 to 15 of lane 0's words out of its
+  queue behind an uplink hold, more than the RTL does, so in
+  ``overflowlost`` with 12 events the model loses none of lane 0's
+  answers while the RTL loses three (the failure on r41's RTL shifts
+  events by three). The case reads ``LATE_COUNT`` and
+  ``DROPPED_COUNT`` as ranges.
 * Runs and counts stop at 131,071, which an uplink hold of more than
   3.27 ms with a trigger in every ``clk_bc`` cycle reaches. Every lane
   passes the run, so every lane then flags each fragment that it gives an

@@ -123,8 +123,10 @@ one a reader.
 Each reader is at its own current event, the oldest entry that it has not
 closed. The rules by which it matches a header to an event are those of
 the interface manual (Events, Fragments). The reader compares the tag with
-every open entry at once and takes the nearest match, so one lost packet
-or several cost only missing marks, never a lasting shift. The late list
+every open entry at once and takes the nearest match, so packets that a
+strip chip loses unseen cost only missing marks wherever the events
+between carry other bunch crossings. Packets that the receiver counts as
+lost are taken by count (below), whatever the tags. The late list
 keeps, for each lane, the bunch crossings of the events it closed as
 missing or with a mismatch. A packet that comes after its event was
 closed and a false packet on an idle lane are dropped by it. Its depth is
@@ -150,11 +152,26 @@ Every header met while answers are owed is one of them, whatever its tag,
 so the count is consulted before the header parity and the current
 event's match, and only a late fragment goes ahead of it. Such a header
 is dropped, and it takes its entry from the late list, or else one from
-the count. An owed answer that a strip chip loses without the chip seeing
-it costs the lane's next fragment, whose event closes missing, but no
-event ever carries another trigger's clusters without a flag. Nothing
-waits for an owed answer, so a dead lane stops nothing and its events
-close by the timeout.
+the count. Nothing waits for an owed answer, so a dead lane stops nothing
+and its events close by the timeout.
+
+A header's ``lost`` field counts the packets that the receiver could not
+store ahead of it, and they answered the lane's next triggers in order.
+A state between reading the header and judging it takes them, at most one a cycle:
+first from the owed count, then from a 5-bit count of the events that the
+reader closed by the timeout or a lane reset since it last accepted a
+fragment, whose answers were still to come, and then each one closes the
+current event missing with a marker, which adds the next run to the owed
+count as any close does. Lost packets beyond all of these are passed over.
+The header is judged a cycle after the last marker, so that the
+registered tag search sees the new current event. Each lost packet is
+counted in ``DROPPED_COUNT`` as it is taken, so the reader's dropped count
+is one bit. A ``lost`` field of 255 stands for that many or more and sets
+the out-of-step bit (below). An answer that a strip chip loses without the
+chip seeing it is counted nowhere: it costs the lane's next fragment, and
+where the events after it share its bunch crossing, each of them takes the
+fragment of the event after it by rule 3 with no flag, since the 4-bit
+tag cannot tell them apart.
 
 Runs and counts are 17 bits wide and stop at 131,071, which stands for
 that many or more. A run grows only while the table is full, and the head
@@ -162,10 +179,10 @@ event leaves about a ``TIMEOUT`` after it opened (at most 65,535 core
 cycles, 545 us at 120.24 MHz). Even with a trigger in every ``clk_bc``
 cycle a run then stays near 22,000, and it reaches the limit only when an
 uplink hold keeps the table full for more than 3.27 ms. Nothing bounds the
-hold, so a reader whose count reaches 131,071 sets a bit that only
-``rst_n`` clears. From then on the reader closes every fragment that it
-accepts with the mismatch flag, since a fragment may be an answer past the
-count. Timeout and skip markers are unchanged, and ``MISMATCH_COUNT``
+hold, so a reader whose count reaches 131,071, or that meets a ``lost``
+field of 255, sets a bit that only ``rst_n`` clears. From then on the
+reader closes every fragment that it accepts with the mismatch flag, since
+a fragment may be an answer past the count. Timeout and skip markers are unchanged, and ``MISMATCH_COUNT``
 still counts rule 6 alone. An overflow always
 finds the table full, so the table counts it in the run after its last
 entry with one incrementer, and each reader updates its count through one
@@ -1814,6 +1831,8 @@ lane, in order, with the model.
      - Twelve events on one bunch crossing, each answered at once by every lane with an empty fragment, wait behind an uplink hold while a train of 65,540 triggers overflows, more than 65,535 in a row (``OVERFLOW_COUNT`` reads 0xFFFF). After the release lane 0 answers all 65,540 in trigger order with one cluster each, and every answer must be dropped (``LATE_COUNT`` reads 0xFFFF). One event on the bunch crossing of the 65,536th overflowed trigger follows, answered by lane 0 alone. It must carry lane 0's own cluster and no mismatch flag, and it is missing on the nine silent lanes. On the RTL with 16-bit counts it carries the answer to the 65,536th overflowed trigger instead.
    * - ``overflowstep``
      - The same hold with 131,080 overflows in a row. Lane 0 answers them all, the first 131,071 with empty fragments and the last nine with one cluster each. It drops 131,071 answers, as many as its count holds, and is then out of step. The nine answers must go into the next nine events, opened on their bunch crossings, with the mismatch flag. So must lane 0's own fragments of the events after them, whether accepted by their tag, by a skip to a later event or with a tag mismatch. The event that lane 0 leaves to the timeout and the one that its skip passes over are missing without the mismatch flag, and ``MISMATCH_COUNT`` reads 1, for the tag mismatch alone. The other lanes owe every answer and send none, so each event after the hold is missing on them.
+   * - ``overflowlost``
+     - Behind an uplink hold, with ``TIMEOUT`` 0xFFFF and a distinct ``CHIP_OFFSET`` on each lane, ``EVENTS`` events on bunch crossing 10, 16 ``clk_bc`` cycles apart, each answered at once by every lane (lane 0 with 10 clusters, or 6 with a table of 20 events, the others with one), fill the table. ``EVENTS`` triggers in consecutive ``clk_bc`` cycles then overflow, and lane 0 answers each with 15 clusters, the other lanes with empty packets, so lane 0's queue fills and its last answers are lost. After the release and once the held events have left, ``EVENTS`` events on bunch crossing 1, 16 cycles apart, are answered at once by every lane with one cluster. Every lost packet was an owed answer, so every event must carry lane 0's own cluster and no flag. ``LATE_COUNT`` and ``DROPPED_COUNT`` are read as ranges, since the number lost depends on the words that lane 0's reader holds in the merge tree.
    * - ``bcoffset``
      - Strip-chip counters at every offset, BCR (R2-3).
    * - ``fullqueue``
@@ -1853,7 +1872,7 @@ from its own chip reset. ``+rx_ppm`` sets the frequency offset of
 edges of ``rx_clk`` and ``clk_bc`` after the start of the case, against
 ``clk_core`` at 4.0 ns. Each takes one value for every case of the run or
 one for each. ``design.json`` holds the twelve runs. Ten play the cases
-above, all but ``overflowlong`` and ``overflowstep``, at the nominal grids
+above, all but ``overflowlong``, ``overflowstep`` and ``overflowlost``, at the nominal grids
 (``rx_clk`` at 6.1 ns, ``clk_bc`` at 7.3 ns), and two repeat ``workload``
 and ``wakeup`` with ``rx_clk`` 300 ppm fast and 300 ppm slow, each case at
 its own pair of start phases. The training cases share the run of
@@ -1863,7 +1882,11 @@ its own pair of start phases. The training cases share the run of
 because each simulates more than 20 ms of traffic and gate-level
 simulation repeats every run eight times. The ``long_cases`` step of the
 test command (``scripts/ci_test.sh``) plays both at the nominal grids of
-each grade instead, the two grades side by side.
+each grade instead, the two grades side by side. ``overflowlost`` is not
+among them either, since the twelve runs are all that ``design.json``
+holds; the ``lost_cases`` step plays it at both grades, and, from
+``tests/cases_events20``, on the RTL built with a table of 20 events
+(``BENCH_EVENTS=20 scripts/run_bench.sh``).
 
 At the 160.32 MHz grade ``design_160.json`` plays the same twelve runs
 with ``clk_core`` at 6.2375 ns, from the grade's own case folder
