@@ -88,7 +88,8 @@ reader now takes them, before it judges the header that carries their
 count, from the owed answers, then from the events that it closed by the
 timeout or a lane reset since it last accepted a fragment, and then as its
 current events, which close missing (specification, Events). The case
-``overflowlost`` runs in the ``lost_cases`` step of the test command. It
+``overflowlost`` plays in sign-off's bench runs at both grades, and with a
+table of 20 events in the ``lost_cases`` step of the test command. It
 fails on r41's RTL (commit 15e5e93) and passes on the mend at both grades
 and with a table of 20 events:
 
@@ -100,15 +101,23 @@ and with a table of 20 events:
      - r41's RTL
      - Mend
    * - ``overflowlost``, 12 events, both grades
-     - 22 errors: events 0x18 to 0x20 carry lane 0's cluster of the trigger three later with no flag, and events 0x21 to 0x23 are never seen, since they wait for the timeout
+     - 68 errors (67 at 160.32 MHz): in the first round events 0x18 to 0x20 carry lane 0's cluster of the trigger three later with no flag, and the rounds after it fail too
      - passes
    * - ``overflowlost``, 20 events (``tests/cases_events20``)
-     - 35 errors: events 0x28 on carry lane 0's cluster of a later trigger with no flag, and the last events of the row are never seen
+     - 97 errors: events from 0x28 on carry lane 0's cluster of a later trigger with no flag, and the rounds after it fail too
      - passes
 
-The case's events do not depend on how many answers are lost, since
-every lost packet in it is an owed answer, so the model's settings agree
-on them. ``fullqueue`` loses packets whose events the timeout has closed;
+The case's events do not depend on how many answers are lost, so the
+model's settings agree on them. Sign-off's mutants check first read 80%
+on the mend (24 of 30, at least 85% needed), with three survivors in the
+count of closed events: the count not lowered when lost packets take from
+it (two mutants, in lanes 3 and 8) and its decrement's test against 0
+inverted (lane 2). The case's second and third rounds were added for
+them; the third, where a lane's count takes some lost packets and the
+rest close its current event, fails with 24 errors on the RTL with the
+count never lowered in the lost-packet state. With them the check read
+26 of 30 (``signoff run --only lock,design,bench,coverage,mutants``);
+the inverted test still survives (below). ``fullqueue`` loses packets whose events the timeout has closed;
 its events are unchanged, and the missing flag of the events whose
 fragment follows lost packets is now compared too, where the model left
 it free before. The self-test plants a reader that goes from the header
@@ -163,6 +172,14 @@ Weaknesses found during the repair and left as they are:
   a count of 131,071. An uplink hold that keeps a lane's queue full while
   255 or more of its packets find no room does that, and then the lane flags
   every fragment that it gives an event. No case reaches it.
+* The mutant that inverts bit 3 in the count's test against 0 in its
+  decrement survives. It shows only where a late fragment meets the count
+  at 0 and lost packets then come before the lane accepts a fragment; no
+  case builds that order, since the fragments stored after a late one are
+  accepted first. Three more survivors leave a register without reset
+  (``start_pulse`` of lane 8's receiver, ``stage_2`` of controller B's
+  scan-enable synchronizer, the table's ``entry_truncated``); they were
+  not traced.
 * The model's timing settings take 10 to 15 of lane 0's words out of its
   queue behind an uplink hold, more than the RTL does, so in
   ``overflowlost`` with 12 events the model loses none of lane 0's

@@ -1832,7 +1832,7 @@ lane, in order, with the model.
    * - ``overflowstep``
      - The same hold with 131,080 overflows in a row. Lane 0 answers them all, the first 131,071 with empty fragments and the last nine with one cluster each. It drops 131,071 answers, as many as its count holds, and is then out of step. The nine answers must go into the next nine events, opened on their bunch crossings, with the mismatch flag. So must lane 0's own fragments of the events after them, whether accepted by their tag, by a skip to a later event or with a tag mismatch. The event that lane 0 leaves to the timeout and the one that its skip passes over are missing without the mismatch flag, and ``MISMATCH_COUNT`` reads 1, for the tag mismatch alone. The other lanes owe every answer and send none, so each event after the hold is missing on them.
    * - ``overflowlost``
-     - Behind an uplink hold, with ``TIMEOUT`` 0xFFFF and a distinct ``CHIP_OFFSET`` on each lane, ``EVENTS`` events on bunch crossing 10, 16 ``clk_bc`` cycles apart, each answered at once by every lane (lane 0 with 10 clusters, or 6 with a table of 20 events, the others with one), fill the table. ``EVENTS`` triggers in consecutive ``clk_bc`` cycles then overflow, and lane 0 answers each with 15 clusters, the other lanes with empty packets, so lane 0's queue fills and its last answers are lost. After the release and once the held events have left, ``EVENTS`` events on bunch crossing 1, 16 cycles apart, are answered at once by every lane with one cluster. Every lost packet was an owed answer, so every event must carry lane 0's own cluster and no flag. ``LATE_COUNT`` and ``DROPPED_COUNT`` are read as ranges, since the number lost depends on the words that lane 0's reader holds in the merge tree.
+     - Behind an uplink hold, with ``TIMEOUT`` 0xFFFF and a distinct ``CHIP_OFFSET`` on each lane, ``EVENTS`` events on bunch crossing 10, 16 ``clk_bc`` cycles apart, each answered at once by every lane (lane 0 with 10 clusters, or 6 with a table of 20 events, the others with one), fill the table. ``EVENTS`` triggers in consecutive ``clk_bc`` cycles then overflow, and lane 0 answers each with 15 clusters, the other lanes with empty packets, so lane 0's queue fills and its last answers are lost. After the release and once the held events have left, ``EVENTS`` events on bunch crossing 1, 16 cycles apart, are answered at once by every lane with one cluster. Every lost packet was an owed answer, so every event must carry lane 0's own cluster and no flag. ``LATE_COUNT`` and ``DROPPED_COUNT`` are read as ranges, since the number lost depends on the words that lane 0's reader takes out of its queue behind the hold. In a second round every lane loses the last of 32 owed answers and then its answer to an event that opened in a short release of the hold: that event must close missing on every lane, and the next row on its bunch crossing must take its own fragments. In a third round, packets sent ahead of their triggers fill every queue and the last four are lost or stored as a header alone. The first three of those events close missing by the timeout; the fourth opens just before the next event, on its bunch crossing, and is still open when the next event's answer brings the lost count. The fourth must close missing and the next event take its own fragment on every lane.
    * - ``bcoffset``
      - Strip-chip counters at every offset, BCR (R2-3).
    * - ``fullqueue``
@@ -1872,7 +1872,7 @@ from its own chip reset. ``+rx_ppm`` sets the frequency offset of
 edges of ``rx_clk`` and ``clk_bc`` after the start of the case, against
 ``clk_core`` at 4.0 ns. Each takes one value for every case of the run or
 one for each. ``design.json`` holds the twelve runs. Ten play the cases
-above, all but ``overflowlong``, ``overflowstep`` and ``overflowlost``, at the nominal grids
+above, all but ``overflowlong`` and ``overflowstep``, at the nominal grids
 (``rx_clk`` at 6.1 ns, ``clk_bc`` at 7.3 ns), and two repeat ``workload``
 and ``wakeup`` with ``rx_clk`` 300 ppm fast and 300 ppm slow, each case at
 its own pair of start phases. The training cases share the run of
@@ -1882,11 +1882,9 @@ its own pair of start phases. The training cases share the run of
 because each simulates more than 20 ms of traffic and gate-level
 simulation repeats every run eight times. The ``long_cases`` step of the
 test command (``scripts/ci_test.sh``) plays both at the nominal grids of
-each grade instead, the two grades side by side. ``overflowlost`` is not
-among them either, since the twelve runs are all that ``design.json``
-holds; the ``lost_cases`` step plays it at both grades, and, from
-``tests/cases_events20``, on the RTL built with a table of 20 events
-(``BENCH_EVENTS=20 scripts/run_bench.sh``).
+each grade instead, the two grades side by side. Its ``lost_cases`` step
+plays ``overflowlost`` from ``tests/cases_events20`` on the RTL built
+with a table of 20 events (``BENCH_EVENTS=20 scripts/run_bench.sh``).
 
 At the 160.32 MHz grade ``design_160.json`` plays the same twelve runs
 with ``clk_core`` at 6.2375 ns, from the grade's own case folder

@@ -1450,6 +1450,79 @@ def case_overflowlost(out):
         else:
             host.read(address)
     host.read(0x30)
+    for address in range(0x20, 0x29):
+        host.write(address, 0)
+
+    # Round 2, on every lane. The first of EVENTS held events is answered empty, the others with a few clusters,
+    # and 32 triggers overflow, each answered with 15 clusters. A short release lets the first events leave, so
+    # that one more event opens on bunch crossing 9 before the hold comes back; its answers come behind the
+    # overflow answers and are lost with the last of them. The lanes owe fewer answers than they lost, so the
+    # event closes missing, and the row on bunch crossing 9 that follows the release takes its own fragments.
+    host.write(0x01, 0x0002)
+    cycle = cycle_with_bc(bc_after(host.time + 3 * FRAME_CYCLES * core_period()), 5, zero)
+    held = [cycle + 16 * k for k in range(EVENTS)]
+    for k, t in enumerate(held):
+        count = 0 if k == 0 else 6
+        scenario.trigger(t)
+        respond(scenario, chips, t, rng, counts=count)
+        intend(scenario, t, missing=False, mismatch=False, clusters=[count] * LANES)
+    first = cycle_with_bc(held[-1] + 1, 6, zero)
+    for k in range(32):
+        scenario.trigger(first + k)
+        respond(scenario, chips, first + k, rng, counts=15)
+    host.at(bc_edge(first + 32) + 1000.0)
+    host.write(0x01, 0x0000)
+    host.at(host.time + 3 * FRAME_CYCLES * core_period())
+    lost_event = cycle_with_bc(bc_after(host.time), 9, zero)
+    scenario.trigger(lost_event)
+    respond(scenario, chips, lost_event, rng, counts=1)
+    intend(scenario, lost_event, missing=True, mismatch=False, clusters=[0] * LANES)
+    host.at(bc_edge(lost_event) + 100.0)
+    host.write(0x01, 0x0002)
+    host.at(rx_edge(max(chips.next_free)) + 2000.0)
+    host.write(0x01, 0x0000)
+    host.at(host.time + 8 * EVENTS * FRAME_CYCLES * core_period() + 20000.0)
+    cycle = cycle_with_bc(bc_after(host.time), 9, zero)
+    for k in range(EVENTS):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=1)
+        intend(scenario, cycle, missing=False, mismatch=False, clusters=[1] * LANES)
+        cycle += 16
+    host.at(bc_edge(cycle) + 8000.0)
+
+    # Round 3, on every lane: packets sent ahead of their triggers fill each queue, and the last four find no room
+    # or room for their header alone. TRUNC_HIGH above any fill keeps the events whole, and they come far enough
+    # apart that none overflows. The first three of those four events close missing by the timeout once the
+    # stored fragments are taken, with the queues empty. The fourth opens on the bunch crossing of the next event
+    # just before it, and the next event's answer carries the lost count: the lost packets answered the events
+    # that the timeout closed and then the fourth, which closes missing, so the next event takes its own fragment.
+    host.write(0x03, 0x0200)
+    host.write(0x04, 0x01FF)
+    start = rx_after(host.time + 500.0)
+    triggers = []
+    cycle = bc_after(host.time + 500.0 + 20 * 16 * 12 * RX_NOMINAL + 10000.0)
+    for k in range(19):
+        triggers.append(cycle)
+        cycle += 240
+    last = triggers[-1] + math.ceil((4 * 0x200 * core_period() + 10000.0) / BC_PERIOD)
+    triggers.append(last - 16)
+    for lane in range(LANES):
+        begin = start + 3 * lane
+        for t in triggers:
+            p = scenario.packet(lane, begin, bunch_crossing(scenario, t), positions(rng, 15, lane, True))
+            begin = p.end + 1
+        chips.idle_until(lane, begin)
+    for t in triggers:
+        scenario.trigger(t)
+    for t in triggers[16:]:
+        intend(scenario, t, missing=True, mismatch=False, clusters=[0] * LANES)
+    cycle = last
+    scenario.trigger(cycle)
+    respond(scenario, chips, cycle, rng, counts=1)
+    intend(scenario, cycle, missing=False, mismatch=False, clusters=[1] * LANES)
+    host.at(bc_edge(cycle) + 8000.0)
+    for address in range(0x20, 0x29):
+        host.read(address, check="none" if address in (0x25, 0x27) else "model")
     scenario.finish(host.time + 500.0)
     return standard(out, scenario)
 

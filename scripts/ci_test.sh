@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # The test command: the function checks (lock, design, bench, coverage and mutants at 120.24 MHz; lock, design and
 # bench at 160.32 MHz), the flow through placement, the early sign-off run of each grade on the one placed database,
-# the uplink proof, the long overflow cases, the lost-answer case and the project's own checks. Every step runs; the run fails if any step
-# fails.
+# the uplink proof, the long overflow cases, the lost-answer case with a table of 20 events and the project's own
+# checks. Every step runs; the run fails if any step fails.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,16 +26,11 @@ long_cases() {
     return $status
 }
 
-# The lost-answer case is not among sign-off's bench runs either: it runs at both grades with the design's table of
-# 12 events, and from its own folder with a table of 20.
+# The lost-answer case runs in sign-off's bench at both grades with the design's table of 12 events; here it runs
+# from its own folder on the RTL built with a table of 20.
 lost_cases() {
-    local status=0
-    BENCH_BUILD=build/bench_lost BENCH_CASES=tests/cases scripts/run_bench.sh "+test=overflowlost" || status=1
-    BENCH_BUILD=build/bench_lost_160 BENCH_CASES=tests/cases_160 scripts/run_bench.sh \
-        "+test=overflowlost +period_ns=6.2375" || status=1
     BENCH_BUILD=build/bench_lost_20 BENCH_EVENTS=20 BENCH_CASES=tests/cases_events20 scripts/run_bench.sh \
-        "+test=overflowlost" || status=1
-    return $status
+        "+test=overflowlost"
 }
 
 step() {
