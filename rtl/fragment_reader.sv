@@ -265,8 +265,10 @@ module fragment_reader #(
 
       STATE_HEADER: begin
         if (captured) begin
-          if (word_header) begin
-            state_next = queue_data[15:8] != 8'd0 ? STATE_LOST : STATE_CHECK;
+          if (word_header && queue_data[15:8] != 8'd0) begin
+            state_next = STATE_LOST;
+          end else if (word_header) begin
+            state_next = STATE_CHECK;
           end else begin
             state_next = STATE_FETCH;
           end

@@ -204,8 +204,7 @@ else
 fi
 
 # a reader that takes no notice of the lost packets ahead of a header, as before the lost field was used
-if rtl_fault lost_ignored fragment_reader.sv "state_next = queue_data\[15:8\] != 8'd0 ? STATE_LOST : STATE_CHECK;" \
-    "state_next = STATE_CHECK;"; then
+if rtl_fault lost_ignored fragment_reader.sv "state_next = STATE_LOST;" "state_next = STATE_CHECK;"; then
     bench bench_lost_ignored "event 0x18: lane 0 gave 0 of 1 clusters" "$work/rtl_lost_ignored" tests/cases \
         +test=overflowlost
 fi
