@@ -68,12 +68,17 @@ if {"design" in $checks} {
   estimate_parasitics -placement
   repair_design_all
 }
-# Setup repair can stop on a net whose pins share one global-route cell (RSZ-0074, seen at the spi_miso pad). The
-# round then goes on with what was mended, and the stop stays in the log. Buffer removal is skipped, because its
-# slack estimate crashed the tool in the sixth round of run r40 (signal 11 in Resizer::stitchTrees).
+# Setup repair can stop on a net whose pins share one global-route cell (RSZ-0074, seen at the spi_miso pad). It
+# then starts again without rebuffering, which is the move that builds those trees; the stops stay in the log.
+# Buffer removal is skipped, because its slack estimate crashed the tool in the sixth round of run r40 (signal 11
+# in Resizer::stitchTrees).
 if {"setup" in $checks && [catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -verbose} \
   message]} {
   puts "setup repair stopped: $message"
+  if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering -verbose} \
+    message]} {
+    puts "setup repair without rebuffering stopped: $message"
+  }
 }
 if {"skew" in $checks} {
   balance_clock rx_clk [$block findInst u_controller_b.u_switch.u_cell] X $clock_skew_window {} "" $rx_clock_headroom
