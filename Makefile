@@ -38,7 +38,7 @@ ROUTE_KEY := $(call key,flow/$(DESIGN)/detail_route.tcl $(SETUP) $(LIBRARY),$(GR
 ECO_ROUNDS := func:slow,fast:design capture:fast:hold func:fast:hold shift:fast:hold func:typ:hold func:slow:setup,hold \
   func:slow:setup capture:slow:setup shift:fast:hold shift:typ:hold func:fast:hold capture:fast:hold
 ECO_KEY := $(call key,flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ROUTE_KEY) $(ECO_ROUNDS))
-HOLD_ROUNDS := func:slow:skew func:slow:hold func:fast:hold shift:slow:hold shift:fast:hold capture:fast:hold
+HOLD_ROUNDS := func:slow:skew func:slow:setup,hold func:fast:hold shift:slow:hold shift:fast:hold capture:fast:hold
 ELECTRICAL_KEY := $(call key,flow/$(DESIGN)/eco_electrical.tcl flow/$(DESIGN)/read_eco.tcl flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO_KEY) $(HOLD_ROUNDS))
 FINISH_KEY := $(call key,flow/$(DESIGN)/sck_drive.tcl flow/$(DESIGN)/finish.tcl flow/$(DESIGN)/fill.tcl scripts/fill_guard.sh scripts/fill_bound.sh \
   scripts/fill_bound.tcl scripts/fill_bound.py $(CONSTRAINTS) flow/lib/stream_gds.py flow/lib/fill_metal.py flow/lib/fill_active.py $(SETUP) $(LIBRARY),$(ELECTRICAL_KEY))
@@ -208,8 +208,9 @@ $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	touch $@
 
 # slew and capacitance on the routed wires, with extracted parasitics, then the SRAM reads that the resized clock
-# buffers moved, then hold once more at the slow and fast corners, since the resized clock buffers and new wires
-# move hold (run r12)
+# buffers moved, then setup once more at the slow corner and hold at the slow and fast corners, since the resized
+# clock buffers and new wires move hold (run r12) and setup (run r43: +0.01 ns before the stage, -0.037 ns after,
+# on one owed adder path at 160.32 MHz)
 $(STAMPS)/electrical.$(ELECTRICAL_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/electrical.* $(BUILD_DIR)/5_eco_electrical.odb $(BUILD_DIR)/5_read.odb $(BUILD_DIR)/5_eco_final.odb \
 	  $(BUILD_DIR)/5_hold_*.odb
