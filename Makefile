@@ -233,7 +233,7 @@ $(STAMPS)/electrical.$(ELECTRICAL_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 $(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/electrical.$(ELECTRICAL_KEY)
 	rm -f $(STAMPS)/finish.* $(BUILD_DIR)/5_sck.odb $(BUILD_DIR)/6_*
 	$(call session,5_sck,,flow/$(DESIGN)/sck_drive.tcl)
-	@grep -E "^sck mux" $(BUILD_DIR)/5_sck.log
+	@grep -E "^sck mux|enable nets split" $(BUILD_DIR)/5_sck.log
 	$(call session,6_final,,flow/$(DESIGN)/finish.tcl)
 	scripts/fill_guard.sh
 	$(call session,6_final_extract,STAGE=6_final,flow/lib/extract.tcl)
