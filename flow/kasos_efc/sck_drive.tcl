@@ -43,7 +43,8 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
+    } elseif {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      # antenna diodes load the net but are no fanout
       incr inputs
       if {[[$iterm getMTerm] getName] eq "GATE" && [string match enable_gate_* [[$iterm getInst] getName]]} {
         lappend gates $iterm
