@@ -711,8 +711,9 @@ and on the core of the freeze it read 52.29% at the start (runs r16 and
 r18).
 
 The repair of release 3.0, with its 17-bit overflow runs and owed
-counts, gives 35,803 synthesized cells (7,455 flops and 429 clock gates)
-and 729,986 um2 of scanned cell area, 54.5% of the freeze's core. The die
+counts and the lost-packet state of the readers, gives 36,126 synthesized
+cells (7,397 flops and 449 clock gates) and 729,695 um2 of scanned cell
+area, 54.5% of the freeze's core (run r43). The die
 stays 2,466 um square, the ceiling of the sign-off limits, so the core
 margin is 16.4 um in place of 30 um and the core ring narrower (Power
 grid). The core is then 1,793.16 um and the utilization check reads
@@ -839,7 +840,7 @@ release 3.0 grew the logic, so the core margin is now 16.4 um, which
 leaves 2.4 um between the core ring and the pads, and the core is
 1,793.16 um square, so that its edge lies a whole number of rows (89)
 from the die edge. The starting utilization must be 52% +- 1, and the
-repair's netlist reads 52.69% on the core rows (run r41). The channels
+repair's netlist reads 52.69% on the core rows (run r43). The channels
 are 72.69 um high, with 42.69 um placement bands.
 
 .. code-block:: text
@@ -885,7 +886,7 @@ east of their capture registers, where their ``rx_ao`` branch set
 ``rx_clk``'s insertion (run r40). After global placement every ``rx_ao``
 register of a lane that lies more than 300 um from the lane's capture
 register is therefore moved beside it, with the logic that feeds only it
-(173 cells in run r41). Write data enters each channel from the
+(140 cells in run r43). Write data enters each channel from the
 west and read data leaves it to the east, where the fragment readers and
 the leaf node of the pair sit at the channel's mouth. The tree converges
 towards the framer in the east half, and the serializer lines the east
