@@ -1082,7 +1082,12 @@ a second ``sg13g2_buf_16`` beside the mux takes its other loads
 buffers beside it wherever the placer has put it. In run r39 the mux
 stood 600 um from the rising tree's root, and the falling branch's slow
 edge left ``spi_miso`` +0.167 ns against the 0.258 ns bar at
-120.24 MHz.
+120.24 MHz. The same stage gives an enable net that drives more than
+eight gates a buffer for the half of its gates farthest from the driver,
+at their centre: the clock stage gives an enable gate one copy for each
+group of its registers, and all copies share the enable net, which took
+ten copies of two lane-receiver gates past the library's fanout limit of
+8 in run r43.
 
 Each band's ``read_data`` registers are clocked after its ``B_CLK``,
 because ``B_DOUT`` settles late in the core cycle (5.56 to 5.59 ns at the

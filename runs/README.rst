@@ -5,7 +5,9 @@ Runs
 reached, setup slack per mode at the slow corner (ideal clocks before the
 clock tree), hold slack, global-route overflow, DRC count, placed
 standard cells and scanned standard-cell area. The records below give the
-cause and the fix of each.
+cause and the fix of each. ``signoff.csv`` holds the figures of the last whole sign-off
+run of each level, written from their ``report.json`` by
+``scripts/signoff_figures.py``.
 
 * ``r01_column_guard.rst``: the SRAM column does not fit a small core.
 * ``r02_power_grid.rst``: Metal5 straps in the core grid.
@@ -46,3 +48,4 @@ cause and the fix of each.
 * ``r39_repair_layout.rst``: the repair laid out again, on a 1,785.6 um core in the same die, with the overflow runs and owed counts clock-gated, no balancing cell ahead of ``B_CLK``, a read stage after the electrical repair and an sck drive stage before finishing; every target met but the hand-off views on ``scan_en``, and sign-off failing only on pending rows that the run no longer needs.
 * ``r40_repair_layout.rst``: the repair with 16-bit overflow runs and owed counts and the mended rule order, on a 1,793.16 um core, with the ECO rounds' setup repair freed of a tool crash and the scan trace corrected for a lockup latch behind a falling-edge flop; setup, hold, power, views and utilization met, three clock targets missed.
 * ``r41_repair_layout.rst``: the repair with 17-bit overflow runs and the out-of-step flag, the always-on lane registers placed beside their capture registers, ``B_CLK`` buffers after routing and the fill kept off every layer over the output pad nets; every target met, and sign-off open only on the ``top_layer`` 'tool:' row at both levels once each level had eight job slots, after the rtl check failed with five.
+* ``r43_lost_packets.rst``: the lost-packet mend laid out, with r42, whose ECO setup repair stopped on RSZ-0074 and left 160.32 MHz setup at -0.10 ns; the repair without rebuffering after such a stop, setup in the electrical stage's slow round, the split of enable nets over fanout 8, and the sign-off of r43.
