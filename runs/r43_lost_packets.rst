@@ -210,8 +210,9 @@ same run and on the same netlist and RTL, passed 7 of 7 items in
 the other folder beside it, had failed ``kasos_efc``'s rtl check in the
 same way after 3,191 s, that time after its second, optimised reading.
 The ECO correlation and the stage agreement passed; the self-tests at
-the end of ``make signoff`` were stopped to free the machine, and run
-alone afterwards (below).
+the end of ``make signoff`` were stopped to free the machine; run alone
+afterwards beside the run below (``SELFTEST_SIMULATIONS=1
+scripts/selftest.sh``, at nice 19) they passed 50 of 50.
 
 Level ``kasos_efc`` was then signed off alone, whole, with
 ``signoff run signoff/kasos_efc.toml -j 8 --record --out
