@@ -63,8 +63,11 @@ set scan_excluded {u_controller_a u_controller_b}
 set scan_chains 4
 
 # power grid
-set core_ring_width 5.5
-set core_ring_spacing 2.0
+# one value a ring layer, TopMetal1 and TopMetal2: a TopMetal2 line wider than 5 um needs 5 um of space over a run
+# of more than 50 um (the kit's rule TM2.bR), which the margin has no room for, so the TopMetal2 rings stay 4.8 um
+# wide and span the same 14 um as the TopMetal1 rings
+set core_ring_width {5.5 4.8}
+set core_ring_spacing {2.0 3.4}
 set core_ring_offset 1.0
 set metal5_strap_width 2.2
 set sram_strap_pitch 25.2
