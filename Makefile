@@ -439,7 +439,7 @@ uplink-proof:
 # both grades. The utilization, spare, clock, routing layer, scan and four-state reset checks do not depend on the
 # grade.
 OWN_CHECKS := check-utilization check-spares check-clocks check-routing-layers check-scan check-power check-controllers \
-  check-reset-x
+  check-reset-x check-topmetal2
 .PHONY: own-checks $(OWN_CHECKS)
 
 define own_check
@@ -474,6 +474,9 @@ check-controllers:
 
 check-reset-x:
 	$(call own_check,check_reset_x,scripts/check_reset_x.sh)
+
+check-topmetal2:
+	$(call own_check,check_topmetal2,scripts/check_topmetal2.sh)
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status

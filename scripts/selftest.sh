@@ -146,6 +146,16 @@ else
         env RESET_X_RTL=$work/rtl_x RESET_X_BUILD=$work/reset_x scripts/check_reset_x.sh
 fi
 
+# TopMetal2 wide-line check on a GDS with two 6 um lines 3 um apart over 100 um
+klayout -b -r tests/faults/wide_topmetal2.py -rd output=$work/wide_topmetal2.gds > "$work/wide_topmetal2_gds.log" 2>&1
+if [ ! -f "$work/wide_topmetal2.gds" ]; then
+    echo "FAIL  check_topmetal2: the fault could not be planted, see $work/wide_topmetal2_gds.log"
+    failed=$((failed + 1))
+else
+    expect_failure check_topmetal2 "^TM2.bR: 1 markers" \
+        env TM2_GDS=$work/wide_topmetal2.gds TM2_DIR=$work/topmetal2 scripts/check_topmetal2.sh
+fi
+
 # case check against a case file with one record changed
 cp -r tests/cases "$work/cases"
 sed -i '3s/^1/7/' "$work/cases/idle.hex"
