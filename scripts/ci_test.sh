@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # The test command: the function checks (lock, design, bench, coverage and mutants at 120.24 MHz; lock, design and
-# bench at 160.32 MHz), the flow through placement, the early sign-off run of each grade on the one placed database,
-# the uplink proof, the long overflow cases, the lost-answer case with a table of 20 events and the project's own
-# checks. Every step runs; the run fails if any step fails.
+# bench at 160.32 MHz), the flow through placement, the TopMetal2 wide-line rule on the placed layout, the early
+# sign-off run of each grade on the one placed database, the uplink proof, the long overflow cases, the lost-answer
+# case with a table of 20 events and the project's own checks. Every step runs; the run fails if any step fails.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -52,6 +52,7 @@ step signoff_function signoff run signoff/kasos_efc.toml --only lock,design,benc
 step signoff_function_160 signoff run signoff/kasos_efc_160.toml --only lock,design,bench -j 8 --out build/signoff/ci_function_160
 step flow make ci-flow
 step spares env STAGE=3_place make --no-print-directory check-spares
+step topmetal2 env TM2_STAGE=3_place scripts/check_topmetal2.sh
 step signoff_early signoff run signoff/kasos_efc.toml --early build/kasos_efc/3_place.odb -j 8 --out build/signoff/ci_early
 step signoff_early_160 signoff run signoff/kasos_efc_160.toml --early build/kasos_efc/3_place.odb -j 8 --out build/signoff/ci_early_160
 step controllers scripts/check_controllers.sh
