@@ -30,7 +30,9 @@ fi
 [ -f "$gds" ] || fail "no GDS at $gds"
 echo "database $gds, top cell $topcell"
 
-klayout -b -r scripts/check_topmetal2.drc -rd input="$gds" -rd topcell="$topcell" -rd report="$work/topmetal2.lyrdb" \
+# the script reads a relative report path against the GDS's folder
+report=$(cd "$work" && pwd)/topmetal2.lyrdb
+klayout -b -r scripts/check_topmetal2.drc -rd input="$gds" -rd topcell="$topcell" -rd report="$report" \
     > "$work/topmetal2.log" 2>&1 || { tail -5 "$work/topmetal2.log"; fail "the rule script stopped, see $work/topmetal2.log"; }
 [ -f "$work/topmetal2.lyrdb" ] || fail "no result database, see $work/topmetal2.log"
 grep '^TM2\.bR marker at' "$work/topmetal2.log" | head -20
