@@ -1284,9 +1284,14 @@ Power grid
 Metal1 rails feed the rows and reach upright TopMetal1 straps (4 um wide,
 75.6 um pitch) through via stacks. TopMetal2 straps (8 um) at the same
 pitch cross them, and a core ring on TopMetal1 and TopMetal2 joins the
-grid to the core supply pads. Its two rings are 5.5 um wide and 2 um
-apart, from 1 um outside the core, so that it fits the 16.4 um core
-margin. Metal5 straps (2.2 um, 25.2 um pitch) are
+grid to the core supply pads. From 1 um outside the core, its two rings
+span 14 um on both layers, so that it fits the 16.4 um core margin: on
+TopMetal1 they are 5.5 um wide and 2 um apart, and on TopMetal2 4.8 um
+wide and 3.4 um apart, since a TopMetal2 line wider than 5 um needs
+5 um of space beside it over a parallel run of more than 50 um (the
+kit's recommended rule TM2.bR), which the margin has no room for. The
+TopMetal2 rings run east and west along the north and south sides, and
+the TopMetal1 rings north and south along the others. Metal5 straps (2.2 um, 25.2 um pitch) are
 kept to the SRAMs, where they cross the SRAMs' Metal4 ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins, because across the rows they would cut
 the rails' via stacks. ``VDDARRAY!`` is on VDD. The static IR drop must be at most 2% on each rail at full-load
