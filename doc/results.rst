@@ -137,9 +137,10 @@ coverage was 99.8% of lines and 99.2% of branches; 26 of 30 mutants were
 caught on every branch, 17 or 18 of 20 in control). The merged tree is
 judged by sign-off's own function checks in r39, the tree with the
 16-bit counts in r40, the tree with the 17-bit counts in r41, and the
-tree with the lost-packet mend in r43. Layout
-results are in the README (Repair of release 3.0) and
-``runs/r43_lost_packets.rst``, and those of the earlier layouts of the
+tree with the lost-packet mend in r43 and r44. Layout
+results are in the README (Repair of release 3.0),
+``runs/r44_topmetal2_ring.rst`` (the core ring under the kit's rule
+TM2.bR) and ``runs/r43_lost_packets.rst``, and those of the earlier layouts of the
 repair in ``runs/r38_repair.rst``, ``runs/r39_repair_layout.rst``,
 ``runs/r40_repair_layout.rst`` and ``runs/r41_repair_layout.rst``.
 

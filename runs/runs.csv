@@ -43,3 +43,4 @@ r40,2026-12-25,b89e3ff,12,"make signoff (SIGNOFF FAIL at both levels: scan_clk p
 r41,2026-12-25,1b77e1f,12,"make signoff (SIGNOFF FAIL at both levels on rtl with -j 5), then signoff run -j 8 at both levels (SIGNOFF OPEN at both: 28 passed, only top_layer open on its tool row)",0.0410,0,1.5315,0.0410,0.0555,0,0,35803,,"17-bit runs and the out-of-step flag; always-on lane registers beside their capture registers (173 cells), B_CLK buffers after routing, fill off every layer over output pad nets; 52.69% at start; fill bound +0.0182/+0.5681 ns; 25.807/19.681 mW; clk_core skew 0.645 ns, rx_clk insertion 2.947 ns; scan_clk port skew 1.197 ns; views pass"
 r42,2026-12-26,a1e5703,12,"finish stage (stopped in the fill guard, with 160.32 MHz setup at -0.1005 ns; superseded by r43 for the Icarus fix)",-0.1005,,1.5506,-0.1005,0.0558,0,0,35974,,"lost-packet mend; setup repair of ECO rounds 6 to 8 stopped on RSZ-0074 each time; 160.32 MHz setup -0.1005 ns (-0.2531 ns with fill), 120.24 MHz +0.4260 ns"
 r43,2026-12-26,f3de3f8,12,"make signoff (kasos_efc_160 SIGNOFF OPEN, 28 passed, only top_layer open on its tool row; kasos_efc SIGNOFF FAIL on rtl), then signoff run -j 8 of kasos_efc alone (SIGNOFF OPEN, 28 passed, only top_layer open)",0.0226,0,1.5346,0.0226,0.0560,0,0,36126,,"lost-packet mend with the Icarus fix (48655bc); ECO setup repair again without rebuffering after RSZ-0074 (371e284); setup in the electrical stage's slow round (d8d9ffd); split enable nets over fanout 8 (f3de3f8); 52.69% at start; fill bound +0.0088/+0.3519 ns; 24.821/18.958 mW; clk_core 3.106/0.620 ns, rx_clk 3.101/0.539 ns; scan_clk port skew 1.069 ns; views pass"
+r44,2026-12-26,f76af97,12,"make signoff (SIGNOFF OPEN at both levels: 28 passed, only top_layer open on its tool row)",0.0226,0,1.5346,0.0226,0.0560,0,0,36126,,"TopMetal2 core rings 4.8 um wide and 3.4 um apart for the kit's rule TM2.bR (45f714f); own TopMetal2 check: 0 items on the final GDS (2 on r43's floorplan); timing, fill bound, clocks, power and views as r43; fill bound +0.0088/+0.3519 ns; 24.821/18.958 mW; scan_clk port skew 1.069 ns"

@@ -72,8 +72,8 @@ kasos_efc,hold_slack_shift_fast_1p32V_m40C_ns,0.056017
 kasos_efc,hold_slack_shift_slow_1p08V_125C_ns,0.113737
 kasos_efc,hold_slack_shift_typ_1p20V_25C_ns,0.110167
 kasos_efc,internal_power_mw,15.7384
-kasos_efc,ir_drop_mv,2.196
-kasos_efc,ir_drop_pct,0.183
+kasos_efc,ir_drop_mv,2.2
+kasos_efc,ir_drop_pct,0.183333
 kasos_efc,leakage_power_mw,0.0131431
 kasos_efc,lines_percent,99.3624
 kasos_efc,logic_cells,36050
@@ -94,7 +94,7 @@ kasos_efc,port_skew_ns,1.06943
 kasos_efc,power_mw,29.6393
 kasos_efc,registers,7397
 kasos_efc,router_violations,0
-kasos_efc,rtl_simulation_s,27.674
+kasos_efc,rtl_simulation_s,16.81
 kasos_efc,sequential_power_mw,9.13698
 kasos_efc,setup_slack_capture_fast_1p32V_m40C_ns,3.5802
 kasos_efc,setup_slack_capture_slow_1p08V_125C_ns,0.342157
@@ -197,8 +197,8 @@ kasos_efc_160,hold_slack_shift_fast_1p32V_m40C_ns,0.056017
 kasos_efc_160,hold_slack_shift_slow_1p08V_125C_ns,0.113737
 kasos_efc_160,hold_slack_shift_typ_1p20V_25C_ns,0.110167
 kasos_efc_160,internal_power_mw,20.6854
-kasos_efc_160,ir_drop_mv,2.898
-kasos_efc_160,ir_drop_pct,0.2415
+kasos_efc_160,ir_drop_mv,2.903
+kasos_efc_160,ir_drop_pct,0.241917
 kasos_efc_160,leakage_power_mw,0.0131472
 kasos_efc_160,lines_percent,99.3624
 kasos_efc_160,logic_cells,36050
@@ -219,7 +219,7 @@ kasos_efc_160,port_skew_ns,1.06943
 kasos_efc_160,power_mw,39.0001
 kasos_efc_160,registers,7397
 kasos_efc_160,router_violations,0
-kasos_efc_160,rtl_simulation_s,29.911
+kasos_efc_160,rtl_simulation_s,21.192
 kasos_efc_160,sequential_power_mw,12.0063
 kasos_efc_160,setup_slack_capture_fast_1p32V_m40C_ns,3.5802
 kasos_efc_160,setup_slack_capture_slow_1p08V_125C_ns,0.022575
