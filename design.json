@@ -72,7 +72,7 @@
       "+test=errors,status,clearidle,clearwrite",
       "+test=resets,idleresets,uplink,clearresets,resethold,resetmarks",
       "+test=flags,saturation,testmode",
-      "+test=align,bcoffset,overflowlate,overflowmatch,overflowrun,overflowlost",
+      "+test=align,bcoffset,overflowlate,overflowmatch,overflowrun,overflowlost,lostclose,lostcount",
       "+test=fullqueue,clearread",
       "+test=registers,training,trainingfirst,trainingreset",
       "+test=workload,wakeup +rx_ppm=300 +rx_phase_ns=1.3,9.8 +bc_phase_ns=19.6,3.1",

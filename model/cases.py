@@ -1527,6 +1527,93 @@ def case_overflowlost(out):
     return standard(out, scenario)
 
 
+def lost_charged(out, name, seed, timed):
+    """Lane 0 loses the answers to four events, which a later header's lost field charges to them: with timed set they
+    have closed missing by the timeout, and the lost packets are taken from the count of such events; otherwise they
+    are still open, and each lost packet closes the current event missing. None of the four has an answer to come, so
+    none may stay in the late list: one trigger then overflows on their bunch crossing behind an uplink hold, lane 0
+    answers it, and a row of events on one bunch crossing must each carry lane 0's own cluster with no flag."""
+    rng = random.Random(seed)
+    scenario = base(name)
+    chips = StripChips(scenario)
+    host = Sequencer(scenario, 300.0)
+    zero = bc_zero()
+    configure_offsets(host, [0x1000 * lane + 0x80 * rng.randrange(8) for lane in range(LANES)])
+    lost_bc = 3
+
+    # Lane 0 sends its answers to the next twenty triggers ahead of them, 15 clusters each: sixteen fill its queue,
+    # and the last four find no room, or room for their header alone in a setting whose waiting reader holds words.
+    # TRUNC_HIGH above any fill keeps the events whole. The four carry bunch crossing 3.
+    host.write(0x04, 0x01FF)
+    host.write(0x03, 0x0200 if timed else 0xFFFF)
+    tags = [(k + 5) & 15 for k in range(16)] + [lost_bc] * 4
+    begin = rx_after(host.time + 500.0)
+    for tag in tags:
+        p = scenario.packet(0, begin, tag, positions(rng, 15, 0, True))
+        begin = p.end + 1
+    chips.idle_until(0, begin)
+
+    # the twenty events, far enough apart that the table never overflows and, with timed set, that each of the four
+    # closes by the timeout with lane 0's queue empty; the other lanes answer each at once
+    cycle = bc_after(rx_edge(begin) + 10000.0)
+    for k, tag in enumerate(tags):
+        cycle = cycle_with_bc(cycle, tag, zero)
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=1, lanes=range(1, LANES))
+        if k >= 16:
+            intend(scenario, cycle, missing=True, mismatch=False, clusters=[0] + [1] * (LANES - 1))
+        cycle += 240
+    # the next answer carries the lost count
+    cycle = cycle_with_bc(cycle, 9, zero)
+    scenario.trigger(cycle)
+    respond(scenario, chips, cycle, rng, counts=1)
+    intend(scenario, cycle, missing=False, mismatch=False, clusters=[1] * LANES)
+    host.at(bc_edge(cycle) + 20000.0)
+    host.read(0x30)
+
+    # Behind an uplink hold EVENTS events on bunch crossing 9 fill the table, each answered at once, and one trigger
+    # on bunch crossing 3 overflows: lane 0 answers it with one cluster, the other lanes with empty packets. Lane 0
+    # closes the last held event and then owes this answer, which it drops by the count.
+    host.write(0x03, 0xFFFF)
+    host.write(0x01, 0x0002)
+    cycle = cycle_with_bc(bc_after(host.time + 3 * FRAME_CYCLES * core_period()), 9, zero)
+    held = [cycle + 16 * k for k in range(EVENTS)]
+    for t in held:
+        scenario.trigger(t)
+        respond(scenario, chips, t, rng, counts=1)
+        intend(scenario, t, missing=False, mismatch=False, clusters=[1] * LANES)
+    over = cycle_with_bc(held[-1] + 1, lost_bc, zero)
+    scenario.trigger(over)
+    respond(scenario, chips, over, rng, counts=[1] + [0] * (LANES - 1))
+    host.at(rx_edge(max(chips.next_free)) + 2000.0)
+    host.write(0x01, 0x0000)
+
+    # once the held events have left, a row of EVENTS events on bunch crossing 12, each answered at once with one
+    # cluster, and a TIMEOUT that closes a waiting event soon
+    host.at(host.time + 2 * EVENTS * FRAME_CYCLES * core_period() + 20000.0)
+    host.write(0x03, 3000)
+    cycle = cycle_with_bc(bc_after(host.time + 500.0), 12, zero)
+    for k in range(EVENTS):
+        scenario.trigger(cycle)
+        respond(scenario, chips, cycle, rng, counts=1)
+        intend(scenario, cycle, missing=False, mismatch=False, clusters=[1] * LANES)
+        cycle += 16
+    host.at(bc_edge(cycle) + 3000 * core_period() + 8000.0)
+    for address in range(0x20, 0x29):
+        host.read(address)
+    host.read(0x30)
+    scenario.finish(host.time + 500.0)
+    return standard(out, scenario)
+
+
+def case_lostclose(out):
+    return lost_charged(out, "lostclose", 251, timed=False)
+
+
+def case_lostcount(out):
+    return lost_charged(out, "lostcount", 257, timed=True)
+
+
 def case_bcoffset(out):
     rng = random.Random(71)
     scenario = base("bcoffset")
@@ -2911,6 +2998,8 @@ CASES = {
     "overflowlong": case_overflowlong,
     "overflowstep": case_overflowstep,
     "overflowlost": case_overflowlost,
+    "lostclose": case_lostclose,
+    "lostcount": case_lostcount,
     "bcoffset": case_bcoffset,
     "fullqueue": case_fullqueue,
     "registers": case_registers,

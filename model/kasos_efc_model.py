@@ -1044,7 +1044,7 @@ class Model:
             return True
         if word.hpar_error or (current is not None and word.tag == current.bc):
             return False
-        return any(bc == word.tag for bc, _ in lane.late)
+        return any(entry[0] == word.tag for entry in lane.late)
 
     def drop_owed(self, lane, word):
         # a late list entry with the tag is taken first, then an owed answer; a header with a parity error takes
@@ -1061,16 +1061,25 @@ class Model:
             self.count("dropped")
 
     def late_add(self, lane, bc, why):
+        # an entry is [bunch crossing, reason, counted]: counted while its event is one of the events closed by the
+        # timeout or a lane reset since the lane last accepted a fragment
         if len(lane.late) >= EVENTS:
             lane.late.popleft()
-        lane.late.append((bc, why))
+        lane.late.append([bc, why, why in ("timeout", "lane reset")])
 
     def late_take(self, lane, tag):
-        for j, (bc, _) in enumerate(lane.late):
-            if bc == tag:
+        for j, entry in enumerate(lane.late):
+            if entry[0] == tag:
                 del lane.late[j]
                 return True
         return False
+
+    def late_take_counted(self, lane):
+        # a lost packet taken from the count of closed events answered the oldest of them, whose answer will not come
+        for j, entry in enumerate(lane.late):
+            if entry[2]:
+                del lane.late[j]
+                return
 
     def mark_missing(self, lane, e, why):
         if why in ("timeout", "lane reset"):
@@ -1080,7 +1089,9 @@ class Model:
         e.done_cycle[lane.index] = self.cycle
         e.missing = True
         self.count("missing")
-        self.late_add(lane, e.bc, why)
+        # an event closed for a lost packet has no answer to come, so it stays out of the late list
+        if why != "lost":
+            self.late_add(lane, e.bc, why)
 
     def lane_held(self, lane):
         # soft reset: queue empty on both sides, reader marks every open event
@@ -1182,7 +1193,7 @@ class Model:
         current = self.header_read(lane, word, current)
         if current is None:
             if word.hpar_error and not lane.owed:
-                if any(bc == word.tag for bc, _ in lane.late):
+                if any(entry[0] == word.tag for entry in lane.late):
                     self.ambiguous(f"lane {lane.index}: parity-error header waits with its tag in the late list")
             elif self.owes(lane, word):
                 self.pop(lane)
@@ -1215,7 +1226,7 @@ class Model:
         # the packets lost ahead of the header answered the next triggers in order: the owed answers and the events
         # closed by the timeout or a lane reset since the lane last accepted a fragment first, then the current
         # event, which closes missing, and the answers owed after it; lost packets that no trigger explains are
-        # passed over
+        # passed over. No event that a lost packet answered keeps an entry in the late list.
         left = word.lost
         while left:
             if lane.owed:
@@ -1223,9 +1234,9 @@ class Model:
                 lane.owed -= taken
                 left -= taken
             elif lane.timed_out:
-                taken = min(left, lane.timed_out)
-                lane.timed_out -= taken
-                left -= taken
+                lane.timed_out -= 1
+                left -= 1
+                self.late_take_counted(lane)
             elif current is not None:
                 self.mark_missing(lane, current, "lost")
                 left -= 1
@@ -1282,6 +1293,8 @@ class Model:
         i = lane.index
         lane.owed = 0
         lane.timed_out = 0
+        for entry in lane.late:
+            entry[2] = False
         lane.owed_through = e.overflows_before
         e.state[i] = "acc"
         if mismatch or lane.out_of_step:

@@ -26,11 +26,11 @@ long_cases() {
     return $status
 }
 
-# The lost-answer case runs in sign-off's bench at both grades with the design's table of 12 events; here it runs
-# from its own folder on the RTL built with a table of 20.
+# The lost-answer cases run in sign-off's bench at both grades with the design's table of 12 events; here they run
+# from their own folder on the RTL built with a table of 20.
 lost_cases() {
     BENCH_BUILD=build/bench_lost_20 BENCH_EVENTS=20 BENCH_CASES=tests/cases_events20 scripts/run_bench.sh \
-        "+test=overflowlost"
+        "+test=overflowlost" "+test=lostclose" "+test=lostcount"
 }
 
 step() {

@@ -6,10 +6,10 @@ fresh=$(mktemp -d)
 trap 'rm -rf "$fresh"' EXIT
 
 # each case folder is written for the speed grade of the design file whose bench plays it; the third holds the
-# lost-answer case for a table of 20 events
+# lost-answer cases for a table of 20 events
 designs=(design.json design_160.json design.json)
 folders=(tests/cases tests/cases_160 tests/cases_events20)
-options=("" "" "--events 20 --only overflowlost")
+options=("" "" "--events 20 --only overflowlost lostclose lostcount")
 targets=("${CASES_DIR:-$root/tests/cases}" "${CASES_160_DIR:-$root/tests/cases_160}"
          "${CASES_EVENTS20_DIR:-$root/tests/cases_events20}")
 
