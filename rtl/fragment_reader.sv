@@ -84,6 +84,9 @@ module fragment_reader #(
 
   logic [3:0]        late_bc [EVENTS];
   logic [EVENTS-1:0] late_valid;
+  logic [EVENTS-1:0] late_counted;
+  logic [EVENTS-1:0] counted_oldest;
+  logic              counted_hit;
 
   logic              word_header;
   logic              cluster_error;
@@ -120,6 +123,7 @@ module fragment_reader #(
   logic              reset_marking;
 
   logic              list_insert;
+  logic              list_counted;
   logic [3:0]        list_bc;
   logic [EVENTS-1:0] list_remove;
   logic [EVENTS-1:0] list_kept;
@@ -278,8 +282,10 @@ module fragment_reader #(
       // The packets lost ahead of a header answered the next triggers in order: the owed answers and the
       // events closed by the timeout or a lane reset since the lane last accepted a fragment first, then
       // the current event, which closes missing, and the answers owed after it. Lost packets that no
-      // trigger explains are passed over. The header is judged once the count is spent, a cycle after the
-      // last marker, so that the registered tag search sees the new current event.
+      // trigger explains are passed over. An event whose answer was lost has no late fragment to come, so
+      // a closed event taken from the count leaves the late list and the current event never enters it.
+      // The header is judged once the count is spent, a cycle after the last marker, so that the
+      // registered tag search sees the new current event.
       STATE_LOST: begin
         if (header_lost == 8'd0) begin
           state_next = STATE_CHECK;
@@ -293,7 +299,6 @@ module fragment_reader #(
             lost_step = 1'b1;
             marker = 1'b1;
             marker_missing = 1'b1;
-            marker_insert = 1'b1;
           end
         end else begin
           lost_step = 1'b1;
@@ -537,10 +542,14 @@ module fragment_reader #(
 
   // late list, newest entry at index 0
   // an insert shifts the entries up to the first free one, so the oldest entry falls out only
-  // when the list is full; inserts and removals never share a cycle, and neither do two inserts
+  // when the list is full; inserts and removals never share a cycle, and neither do two inserts.
+  // An entry is counted while its event is one of those in the count of events closed by the
+  // timeout or a lane reset: a lost packet taken from the count removes the oldest counted entry,
+  // and an accept, which clears the count, clears every mark.
   assign list_insert = marker_insert;
+  assign list_counted = state == STATE_FETCH || state == STATE_RESET;
   assign list_bc = current_bc;
-  assign list_remove = decide_late & late_take ? late_oldest : '0;
+  assign list_remove = decide_late & late_take ? late_oldest : lost_timed ? counted_oldest : '0;
   assign list_kept = late_valid & ~list_remove;
 
   assign list_shift[0] = 1'b1;
@@ -549,9 +558,18 @@ module fragment_reader #(
     assign list_shift[x] = list_shift[x-1] & late_valid[x-1];
   end
 
+  always_comb begin
+    counted_hit = 1'b0;
+    for (int x = EVENTS - 1; x >= 0; x--) begin
+      counted_oldest[x] = late_valid[x] & late_counted[x] & ~counted_hit;
+      counted_hit = counted_hit | late_valid[x] & late_counted[x];
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       late_valid <= '0;
+      late_counted <= '0;
       for (int x = 0; x < EVENTS; x++) begin
         late_bc[x] <= 4'd0;
       end
@@ -559,14 +577,19 @@ module fragment_reader #(
       if (list_insert) begin
         late_bc[0] <= list_bc;
         late_valid[0] <= 1'b1;
+        late_counted[0] <= list_counted;
         for (int x = 1; x < EVENTS; x++) begin
           if (list_shift[x]) begin
             late_bc[x] <= late_bc[x-1];
             late_valid[x] <= late_valid[x-1];
+            late_counted[x] <= late_counted[x-1];
           end
         end
       end else begin
         late_valid <= list_kept;
+        if (accept) begin
+          late_counted <= '0;
+        end
       end
     end
   end

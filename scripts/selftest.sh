@@ -218,6 +218,17 @@ if rtl_fault lost_ignored fragment_reader.sv "state_next = STATE_LOST;" "state_n
     bench bench_lost_ignored "event 0x18: lane 0 gave 0 of 1 clusters" "$work/rtl_lost_ignored" tests/cases \
         +test=overflowlost
 fi
+# a lost packet that closes the current event puts its bunch crossing into the late list (every other marker with
+# the missing flag enters the list already)
+if rtl_fault lost_listed fragment_reader.sv "marker_missing = 1'b1;" "marker_missing = 1'b1; marker_insert = 1'b1;"; then
+    bench bench_lost_listed "event 0x22: lane 0 gave 0 of 1 clusters" "$work/rtl_lost_listed" tests/cases +test=lostclose
+fi
+# a lost packet taken from the count of events closed by the timeout or a lane reset leaves its event's entry in the
+# late list
+if rtl_fault lost_counted fragment_reader.sv "late_oldest : lost_timed ? counted_oldest : '0;" "late_oldest : '0;"; then
+    bench bench_lost_counted "event 0x22: lane 0 gave 0 of 1 clusters" "$work/rtl_lost_counted" tests/cases \
+        +test=lostcount
+fi
 if rtl_fault first_slot uplink_serializer.sv "held <= 1'b0;" "held <= 1'b1;"; then
     bench bench_first_slot "high after the chip reset before the first slot" "$work/rtl_first_slot" tests/cases \
         +test=training
