@@ -87,6 +87,7 @@ module fragment_reader #(
   logic [EVENTS-1:0] late_counted;
   logic [EVENTS-1:0] counted_oldest;
   logic              counted_hit;
+  logic              counted_clear;
 
   logic              word_header;
   logic              cluster_error;
@@ -545,7 +546,8 @@ module fragment_reader #(
   // when the list is full; inserts and removals never share a cycle, and neither do two inserts.
   // An entry is counted while its event is one of those in the count of events closed by the
   // timeout or a lane reset: a lost packet taken from the count removes the oldest counted entry,
-  // and an accept, which clears the count, clears every mark.
+  // and an accept, which clears the count, clears every mark a cycle later, when the reader is
+  // forwarding and neither a counted insert nor a lost packet can come.
   assign list_insert = marker_insert;
   assign list_counted = state == STATE_FETCH || state == STATE_RESET;
   assign list_bc = current_bc;
@@ -569,7 +571,6 @@ module fragment_reader #(
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       late_valid <= '0;
-      late_counted <= '0;
       for (int x = 0; x < EVENTS; x++) begin
         late_bc[x] <= 4'd0;
       end
@@ -577,18 +578,32 @@ module fragment_reader #(
       if (list_insert) begin
         late_bc[0] <= list_bc;
         late_valid[0] <= 1'b1;
-        late_counted[0] <= list_counted;
         for (int x = 1; x < EVENTS; x++) begin
           if (list_shift[x]) begin
             late_bc[x] <= late_bc[x-1];
             late_valid[x] <= late_valid[x-1];
-            late_counted[x] <= late_counted[x-1];
           end
         end
       end else begin
         late_valid <= list_kept;
-        if (accept) begin
-          late_counted <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      counted_clear <= 1'b0;
+      late_counted <= '0;
+    end else begin
+      counted_clear <= accept;
+      if (counted_clear) begin
+        late_counted <= '0;
+      end else if (list_insert) begin
+        late_counted[0] <= list_counted;
+        for (int x = 1; x < EVENTS; x++) begin
+          if (list_shift[x]) begin
+            late_counted[x] <= late_counted[x-1];
+          end
         end
       end
     end
