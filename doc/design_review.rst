@@ -319,8 +319,8 @@ closes DR-35, DR-36, DR-39, DR-40, DR-42 and DR-43; DR-41 stays open on the scan
    * - R2-2
      - Overflow drops by count: a lost packet for an overflowed trigger makes the reader drop a later good fragment, and a dead lane never delivers the fragment to drop, so the reader waits for ever and all output stops.
      - serious
-     - Answers to overflowed triggers are counted in trigger order, in 17-bit runs and counts, and every header met while answers are owed is dropped as one of them unless the late list takes it. Packets that the receiver counts as lost are taken before their header is judged, from the owed answers, then from the events closed by the timeout or a lane reset since the lane last accepted a fragment, and then as current events, which close missing, so no lost packet lets a later answer into an earlier event unflagged. An answer that a strip chip never sends costs the next fragment, and where the events after it share its bunch crossing they take each other's fragments unflagged, which the 4-bit tag cannot prevent; nothing waits for an owed answer, and the timeout closes events of a dead lane.
-     - bench runs ``align``, ``overflowlate``, ``overflowmatch``, ``overflowrun`` and ``overflowlost``, the last also with a table of 20 events in the test command's ``lost_cases`` step
+     - Answers to overflowed triggers are counted in trigger order, in 17-bit runs and counts, and every header met while answers are owed is dropped as one of them unless the late list takes it. Packets that the receiver counts as lost are taken before their header is judged, from the owed answers, then from the events closed by the timeout or a lane reset since the lane last accepted a fragment, and then as current events, which close missing; no event that a lost packet is charged to stays in the late list, since its answer will not come, so no lost packet lets a later answer into an earlier event unflagged. An answer that a strip chip never sends costs the next fragment, and where the events after it share its bunch crossing they take each other's fragments unflagged, which the 4-bit tag cannot prevent; nothing waits for an owed answer, and the timeout closes events of a dead lane.
+     - bench runs ``align``, ``overflowlate``, ``overflowmatch``, ``overflowrun``, ``overflowlost``, ``lostclose`` and ``lostcount``, the last three also with a table of 20 events in the test command's ``lost_cases`` step
      - passes on the RTL
    * - R2-3
      - Nothing aligns the bunch-crossing counter with the strip chips' counters. With an offset of 3, events 3 crossings apart take each other's fragments without a mismatch flag.

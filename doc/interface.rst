@@ -242,8 +242,9 @@ Lane *i* takes its fragments in queue order. Its current event *k* is the
 oldest event in the table that lane *i* has not closed. Each lane keeps a
 late list of up to ``EVENTS`` bunch crossings: those of events that it
 closed as missing by rule 5, by the timeout or by a lane reset, and those
-of events that it closed with a mismatch by rule 6. When the list is full
-the oldest entry is overwritten.
+of events that it closed with a mismatch by rule 6, except the events that
+lost packets are charged to (below). When the list is full the oldest
+entry is overwritten.
 
 Each lane also counts the answers that it owes to overflowed triggers
 ahead of *k*. When the lane closes an event, the overflows between that
@@ -254,8 +255,8 @@ rule 5 sets the count to 0, because the answers owed ahead of it were lost
 with the fragments of the events that it marks. The lane also counts, up
 to 31, the events that it closed by the timeout or by a lane reset since
 it last accepted a fragment, whose answers may still come; a late
-fragment takes one from this count, and every accepted fragment sets it
-to 0. The count, like the runs
+fragment or a lost packet (below) takes one from this count, and every
+accepted fragment sets it to 0. The count of owed answers, like the runs
 of overflows that the table keeps between its events, is 17 bits wide and
 stops at 131,071, which stands for that many or more. A lane whose count
 reaches 131,071 can no longer tell owed answers from its fragments, so from
@@ -269,11 +270,17 @@ packets answered the triggers that come next in the lane's order. Before
 the rules below, the lane takes them one by one: from the count of owed
 answers while it is not 0, then from the count of events closed by the
 timeout or a lane reset, and then each lost packet marks the lane missing
-for its current event *k*, which goes into the late list, and the
-overflows after *k* join the count of owed answers as for any close. Lost
-packets left when the lane has no current event and owes nothing are passed
-over. So an event whose fragment was lost closes missing, and the
-fragments after the lost ones go to their own events. A ``lost`` field of
+for its current event *k*, and the overflows after *k* join the count of
+owed answers as for any close. Lost packets left when the lane has no
+current event and owes nothing are passed over. An event that a lost
+packet is charged to has no late fragment to come, so no late list entry
+stands for it: a lost packet taken from the count of closed events removes
+the entry of the oldest of those events that is still in the list, and an
+event *k* that a lost packet closes never enters it. A later answer to an
+overflowed trigger on its bunch crossing is then one of the owed answers
+of rule 1. So an
+event whose fragment was lost closes missing, and the fragments after the
+lost ones go to their own events. A ``lost`` field of
 255 may stand for more packets than it counts, so from then until
 ``rst_n`` the lane sets the mismatch flag on every fragment that it gives
 an event, as with a count of 131,071.

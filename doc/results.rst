@@ -123,6 +123,37 @@ fragment follows lost packets is now compared too, where the model left
 it free before. The self-test plants a reader that goes from the header
 straight to the rules and expects ``overflowlost`` to fail.
 
+Lost packets charged to an event were mended after run r44: no late list
+entry stands for an event that a lost packet is charged to, whether the
+lost packet closes it as the current event or takes it from the count of
+events closed by the timeout or a lane reset (specification, Events). Each
+late list entry carries a counted bit for that. The cases ``lostclose``
+and ``lostcount`` play in sign-off's bench runs at both grades, and with a
+table of 20 events in the ``lost_cases`` step of the test command. Both
+fail on r44's RTL (commit 71a11f9) and pass on the mend, and each still
+fails on a reader that mends only the other half (27 errors each at 12
+events); the self-test plants each half of the old reader
+(``lost_listed``, ``lost_counted``) and expects its case to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case
+     - r44's RTL
+     - Mend
+   * - ``lostclose`` and ``lostcount``, 12 events, both grades
+     - 27 errors each: lane 0's answer to the overflowed trigger on bunch crossing 3 is taken as late against a stale entry, and from the row's first event, 0x22, lane 0's cluster in each event is not its own (the bench shows events 0x22 to 0x2b before it stops listing)
+     - passes
+   * - ``lostclose`` and ``lostcount``, 20 events (``tests/cases_events20``)
+     - 43 errors each, from the row's first event, 0x2a, on
+     - passes
+
+The model settings agree on both cases: the last four answers find no
+room, or room for a header alone where the waiting reader holds words, and
+either way their events close missing with no cluster from lane 0. Every
+case file that existed before is unchanged by the mended model.
+
 ``align`` and ``errors`` changed with the rule too, since each has a lane
 that loses an answer to an overflowed trigger: that lane's next fragment
 is now dropped as owed and its event closes missing.
@@ -168,7 +199,16 @@ Weaknesses found during the repair and left as they are:
   the answers of those events, a later lost answer of the current event
   is charged to them, and the event stays current. A late fragment of an
   event closed by rule 5 or 6 also takes one from the count. No case
-  covers either.
+  covers either. Where a late fragment has taken its count from an older
+  entry than the closed events', a lost packet taken from the count still
+  removes the oldest counted entry, so one counted entry may stay when the
+  count reaches 0.
+* No case charges lost packets to events closed by a lane reset. The
+  reader marks those entries counted as it does for the timeout, but a
+  case needs the reader to wait in its reset state, for room in the merge
+  tree for its markers, while its queue fills, and the model marks the
+  events of a reset in the cycle of the reset. ``lostcount`` reaches the
+  counted entries through the timeout alone.
 * A ``lost`` field of 255 puts the lane out of step until ``rst_n``, like
   a count of 131,071. An uplink hold that keeps a lane's queue full while
   255 or more of its packets find no room does that, and then the lane flags

@@ -128,7 +128,8 @@ strip chip loses unseen cost only missing marks wherever the events
 between carry other bunch crossings. Packets that the receiver counts as
 lost are taken by count (below), whatever the tags. The late list
 keeps, for each lane, the bunch crossings of the events it closed as
-missing or with a mismatch. A packet that comes after its event was
+missing or with a mismatch, except those that lost packets are charged
+to. A packet that comes after its event was
 closed and a false packet on an idle lane are dropped by it. Its depth is
 ``EVENTS``, so it covers every event that can be in flight.
 
@@ -163,7 +164,15 @@ reader closed by the timeout or a lane reset since it last accepted a
 fragment, whose answers were still to come, and then each one closes the
 current event missing with a marker, which adds the next run to the owed
 count as any close does. Lost packets beyond all of these are passed over.
-The header is judged a cycle after the last marker, so that the
+An event that a lost packet is charged to has no answer to come, so no
+late list entry may stand for it. Each entry carries a counted bit, set
+when the timeout or a lane reset closes its event (the closes that raise
+the count) and cleared on every entry in the cycle after the reader
+accepts a fragment, which clears the count (the reader is then
+forwarding, so no lost packet or counted entry can come in that cycle).
+A lost packet taken from the count removes the oldest entry whose bit is
+set, and the marker with which a lost packet closes the current event
+does not write the list. The header is judged a cycle after the last marker, so that the
 registered tag search sees the new current event. Each lost packet is
 counted in ``DROPPED_COUNT`` as it is taken, so the reader's dropped count
 is one bit. A ``lost`` field of 255 stands for that many or more and sets
@@ -1844,6 +1853,10 @@ lane, in order, with the model.
      - The same hold with 131,080 overflows in a row. Lane 0 answers them all, the first 131,071 with empty fragments and the last nine with one cluster each. It drops 131,071 answers, as many as its count holds, and is then out of step. The nine answers must go into the next nine events, opened on their bunch crossings, with the mismatch flag. So must lane 0's own fragments of the events after them, whether accepted by their tag, by a skip to a later event or with a tag mismatch. The event that lane 0 leaves to the timeout and the one that its skip passes over are missing without the mismatch flag, and ``MISMATCH_COUNT`` reads 1, for the tag mismatch alone. The other lanes owe every answer and send none, so each event after the hold is missing on them.
    * - ``overflowlost``
      - Behind an uplink hold, with ``TIMEOUT`` 0xFFFF and a distinct ``CHIP_OFFSET`` on each lane, ``EVENTS`` events on bunch crossing 10, 16 ``clk_bc`` cycles apart, each answered at once by every lane (lane 0 with 10 clusters, or 6 with a table of 20 events, the others with one), fill the table. ``EVENTS`` triggers in consecutive ``clk_bc`` cycles then overflow, and lane 0 answers each with 15 clusters, the other lanes with empty packets, so lane 0's queue fills and its last answers are lost. After the release and once the held events have left, ``EVENTS`` events on bunch crossing 1, 16 cycles apart, are answered at once by every lane with one cluster. Every lost packet was an owed answer, so every event must carry lane 0's own cluster and no flag. ``LATE_COUNT`` and ``DROPPED_COUNT`` are read as ranges, since the number lost depends on the words that lane 0's reader takes out of its queue behind the hold. In a second round every lane loses the last of 32 owed answers and then its answer to an event that opened in a short release of the hold: that event must close missing on every lane, and the next row on its bunch crossing must take its own fragments. In a third round, packets sent ahead of their triggers fill every queue and the last four are lost or stored as a header alone. The first three of those events close missing by the timeout; the fourth opens just before the next event, on its bunch crossing, and is still open when the next event's answer brings the lost count. The fourth must close missing and the next event take its own fragment on every lane.
+   * - ``lostclose``
+     - With a distinct ``CHIP_OFFSET`` on each lane, ``TRUNC_HIGH`` 0x1FF and ``TIMEOUT`` 0xFFFF, lane 0 sends its answers to the next twenty triggers ahead of them, 15 clusters each: sixteen fill its queue and the last four, on bunch crossing 3, find no room (or room for a header alone where the waiting reader holds words). The twenty events open 240 ``clk_bc`` cycles apart, the other lanes answering each at once, and the answer to the next trigger brings the lost count, which closes the four events, still open, missing. Behind an uplink hold ``EVENTS`` events on bunch crossing 9 then fill the table and one trigger on bunch crossing 3 overflows, which lane 0 answers with one cluster and the other lanes with empty packets. After the release, with ``TIMEOUT`` 3000, ``EVENTS`` events on bunch crossing 12, 16 cycles apart and answered at once with one cluster, must each carry lane 0's own cluster and no flag: no late list entry of crossing 3 may take the overflow's answer.
+   * - ``lostcount``
+     - The same with ``TIMEOUT`` 0x200 while the twenty events open, so that the four events on bunch crossing 3 close by the timeout with lane 0's queue empty, and the lost packets are taken from the count of events closed by the timeout.
    * - ``bcoffset``
      - Strip-chip counters at every offset, BCR (R2-3).
    * - ``fullqueue``
@@ -1894,8 +1907,9 @@ because each simulates more than 20 ms of traffic and gate-level
 simulation repeats every run eight times. The ``long_cases`` step of the
 test command (``scripts/ci_test.sh``) plays both at the nominal grids of
 each grade instead, the two grades side by side. Its ``lost_cases`` step
-plays ``overflowlost`` from ``tests/cases_events20`` on the RTL built
-with a table of 20 events (``BENCH_EVENTS=20 scripts/run_bench.sh``).
+plays ``overflowlost``, ``lostclose`` and ``lostcount`` from
+``tests/cases_events20`` on the RTL built with a table of 20 events
+(``BENCH_EVENTS=20 scripts/run_bench.sh``).
 
 At the 160.32 MHz grade ``design_160.json`` plays the same twelve runs
 with ``clk_core`` at 6.2375 ns, from the grade's own case folder
