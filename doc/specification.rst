@@ -726,7 +726,12 @@ area, 54.5% of the freeze's core (run r43). The die
 stays 2,466 um square, the ceiling of the sign-off limits, so the core
 margin is 16.4 um in place of 30 um and the core ring narrower (Power
 grid). The core is then 1,793.16 um and the utilization check reads
-52.69% at the start (Floorplan).
+52.69% at the start (Floorplan). The late list mend of the readers
+(Events) adds 130 flops, 36,989 synthesized cells (7,527 flops) and
+744,289 um2, and the check reads 53.14% at the start (run r45), above
+the 52% +- 1. 53.0% needs a core about 2.4 um wider, which the die's
+ceiling leaves only by taking about 1.2 um a side from the gap between
+the core ring and the pads; that was not tried.
 
 Releases
 --------
@@ -849,7 +854,8 @@ release 3.0 grew the logic, so the core margin is now 16.4 um, which
 leaves 2.4 um between the core ring and the pads, and the core is
 1,793.16 um square, so that its edge lies a whole number of rows (89)
 from the die edge. The starting utilization must be 52% +- 1, and the
-repair's netlist reads 52.69% on the core rows (run r43). The channels
+repair's netlist reads 52.69% on the core rows (run r43), the netlist
+with the late list mend 53.14% (run r45, a miss). The channels
 are 72.69 um high, with 42.69 um placement bands.
 
 .. code-block:: text

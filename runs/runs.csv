@@ -44,3 +44,6 @@ r41,2026-12-25,1b77e1f,12,"make signoff (SIGNOFF FAIL at both levels on rtl with
 r42,2026-12-26,a1e5703,12,"finish stage (stopped in the fill guard, with 160.32 MHz setup at -0.1005 ns; superseded by r43 for the Icarus fix)",-0.1005,,1.5506,-0.1005,0.0558,0,0,35974,,"lost-packet mend; setup repair of ECO rounds 6 to 8 stopped on RSZ-0074 each time; 160.32 MHz setup -0.1005 ns (-0.2531 ns with fill), 120.24 MHz +0.4260 ns"
 r43,2026-12-26,f3de3f8,12,"make signoff (kasos_efc_160 SIGNOFF OPEN, 28 passed, only top_layer open on its tool row; kasos_efc SIGNOFF FAIL on rtl), then signoff run -j 8 of kasos_efc alone (SIGNOFF OPEN, 28 passed, only top_layer open)",0.0226,0,1.5346,0.0226,0.0560,0,0,36126,,"lost-packet mend with the Icarus fix (48655bc); ECO setup repair again without rebuffering after RSZ-0074 (371e284); setup in the electrical stage's slow round (d8d9ffd); split enable nets over fanout 8 (f3de3f8); 52.69% at start; fill bound +0.0088/+0.3519 ns; 24.821/18.958 mW; clk_core 3.106/0.620 ns, rx_clk 3.101/0.539 ns; scan_clk port skew 1.069 ns; views pass"
 r44,2026-12-26,f76af97,12,"make signoff (SIGNOFF OPEN at both levels: 28 passed, only top_layer open on its tool row)",0.0226,0,1.5346,0.0226,0.0560,0,0,36126,,"TopMetal2 core rings 4.8 um wide and 3.4 um apart for the kit's rule TM2.bR (45f714f); own TopMetal2 check: 0 items on the final GDS (2 on r43's floorplan); timing, fill bound, clocks, power and views as r43; fill bound +0.0088/+0.3519 ns; 24.821/18.958 mW; scan_clk port skew 1.069 ns"
+r45a,2026-12-27,9e933a6,12,"placement (stopped: lane 8's reader led setup behind the counted bits' clear in the cycle of the accept)",-1.2545,-56.0696,0.3126,-1.2545,-0.2406,,,,,"late list mend, first form; placement with ideal clocks; replaced by the registered clear (8d65ab5)"
+r45,2026-12-27,a948dbf,12,"make signoff (SIGNOFF FAIL at both levels on clocks, kasos_efc also on the power goal; own checks fail utilization, clocks and power at 120.24 MHz)",0.0988,0,1.6003,0.0988,0.0553,0,0,36989,,"late list mend (9e933a6, 8d65ab5); 53.14% at start; rx_clk insertion 3.683 ns (lane 8's always-on gate fed over about 1,000 um); fill bound +0.0142/+0.5024 ns; 26.272/20.080 mW; sign-off: slew 161 ps at lane 8's busy_linger, scan_clk port skew 1.284 ns, cell power 20.069 mW at 120.24 MHz; rtl, gatesim, DRC, LVS pass; views pass"
+r45b,2026-12-27,a948dbf,12,"clock stage (trial in a clone, stopped after the tree)",,,,,,,,,,"always-on span 100 um in place of 300 um: 251 cells moved, lane 8's gate still fed from rx_ao_tree_0_17 through wire21406, latest built rx_clk sink 3.851 ns; not kept"
