@@ -716,7 +716,9 @@ proc build_cluster_tree {net prefix size loads cells} {
   return $count
 }
 
-# Buffers that the tree builder put between a driver pin and the cells it feeds, where those sit beside it.
+# Buffers that the tree builder put between a driver pin and the cells it feeds, where those sit beside it: its
+# tree buffers and the wire repeaters of its net repair. A repeater left on the always-on net fed lane 8's enable gate
+# from a leaf buffer 1,000 um away, and its registers set rx_clk's insertion (run r45).
 proc remove_tree_buffers {inst pin} {
   set names {}
   set queue [list [net_of $inst $pin]]
@@ -724,7 +726,7 @@ proc remove_tree_buffers {inst pin} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
       set load [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match clkbuf_* [$load getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(clkbuf_|wire[0-9]+$)} [$load getName]]} {
         lappend names [$load getName]
         lappend queue [net_of $load X]
       }
