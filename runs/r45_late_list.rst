@@ -86,6 +86,21 @@ on the late path). How the
 gate came onto a leaf buffer's net was not traced: the tree script adds
 enable gates one level above the leaves.
 
+The cause shows at the clock stage itself. With a probe of the gate's
+clock driver after each step of ``clock.tcl``, on r45's placed database:
+after the tree builder (``clock_tree_synthesis`` with
+``-repair_clock_nets``) the gate already hangs from ``wire21406``, a
+repeater of the builder's net repair at (374.1, 1589.3) um that drives
+four enable gates. ``remove_tree_buffers`` removed only the builder's
+``clkbuf_*`` buffers, so the own always-on tree took the repeater for one
+of its sinks and grouped it with the west registers under
+``rx_ao_tree_0_17``. Commit 5e1c455 removes the builder's ``wire``
+repeaters too; on the same placed database (``clock.tcl`` alone, six
+threads) lane 8's gate then hangs from ``rx_ao_tree_1_40`` at
+(1269.6, 1932.5) um and the built tree's latest rx_clk sink is
+3.287 ns (``gen_lane[9]``'s ``quiet_count[3]``) in place of 4.001 ns. No
+layout has been finished with the change in this record.
+
 A trial in a clone with the always-on span of ``place.tcl`` at 100 um in
 place of 300 um moved 251 always-on cells beside their lanes' capture
 registers, lane 8's quiet counter to (1141.9, 1939.1) um, and its gate
@@ -138,7 +153,7 @@ Own checks
 Views pass at both grades, the models' worst difference -13.0 ps
 (``scan_en``, shift, slow, setup) against 20 ps. The ECO correlation
 (360 endpoints) and the stage agreement pass. The self-tests of
-``make signoff`` pass, the two new reader faults among them
+``make signoff`` pass, 53 of 53, the two new reader faults among them
 (``bench_lost_listed``, ``bench_lost_counted``).
 
 Sign-off
@@ -178,6 +193,6 @@ The slew item is on lane 8's always-on branch. The port skew item names
 the earliest port register and the mean; the four registers over the
 limit were not read out, so its link to the late rx_clk tree is not
 shown. The utilization comes from the mend's flops. The next layout of
-the mend needs a smaller mend or cell area found elsewhere, and lane 8's
-always-on gate fed from the tree beside it.
-``make signoff`` took 2 h 56 min.
+the mend needs a smaller mend or cell area found elsewhere, and the
+clock stage of commit 5e1c455.
+``make signoff`` took 3 h 34 min from the synthesis.
