@@ -1069,7 +1069,10 @@ the registers eight to a leaf buffer within 150 um. The tree uses
 apart and no dummy loads. A tree net whose sinks spread wider than 150 um
 gets a leaf buffer beside each group of its sinks. The always-on branches
 ``rx_ao`` and ``core_ao`` and the ten ``rx_lane`` branches are built by
-the flow itself, level by level: each level groups up to eight loads
+the flow itself, level by level, once the tree builder's buffers and the
+wire repeaters of its net repair are taken off them (a repeater left on
+``rx_ao`` fed lane 8's enable gate over about 1,000 um in run r45): each
+level groups up to eight loads
 whose pins and estimated wire stay within 80 fF at the leaves, 200 fF at
 the next level and 500 fF above, with ``sg13g2_buf_4``, ``sg13g2_buf_8``
 and ``sg13g2_buf_16`` for the three, and enable gates join one level
