@@ -53,7 +53,9 @@ Own checks
   pass.
 
 Views pass at both grades, the models' worst difference -13.0 ps
-(``spi_cs_n``, func, slow, hold) against 20 ps.
+(``spi_cs_n``, func, slow, hold) against 20 ps. The ECO correlation and
+the stage agreement pass, and the self-tests of ``make signoff`` pass 53
+of 53. ``make signoff`` took 3 h 5 min from the synthesis.
 ``runs/excerpts/r46_checks.txt`` holds the utilization, clock and power
 tables and sign-off's failed items.
 
