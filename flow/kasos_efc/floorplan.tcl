@@ -62,8 +62,8 @@ if {[llength $srams] != 10} {
   fatal "expected 10 $sram_master, found [llength $srams]"
 }
 # The die stays 2,466 um square, the ceiling of the sign-off limits, and the core takes what the pad ring, the bond
-# offset and a 16.4 um margin for the core ring leave, a whole number of rows from the die edge, 52.5% of the
-# scanned netlist at the start.
+# offset and a 15.2 um margin for the core ring leave; its corner is snapped up to the rows and tracks, so the
+# margins run from 14.02 um (north) to 16.42 um (south).
 set core_side $core_side_um
 set die_side [snap_up [expr {$core_side + 2 * ($pad_ring_um + $bond_offset_um + $core_margin_um)}] 2.0]
 set core_x [snap_up [expr {($die_side - $core_side) / 2}] $track_pitch_x]

@@ -44,10 +44,10 @@ set enable_gate_min_registers 4
 
 # floorplan
 set utilization 0.52
-set core_side_um 1793.16
+set core_side_um 1795.56
 set pad_ring_um 180
 set bond_offset_um 140
-set core_margin_um 16.4
+set core_margin_um 15.2
 set column_offset_um 120
 set column_end_um 10
 set back_gap_um 10
@@ -64,10 +64,11 @@ set scan_chains 4
 
 # power grid
 # one value a ring layer, TopMetal1 and TopMetal2: a TopMetal2 line wider than 5 um needs 5 um of space over a run
-# of more than 50 um (the kit's rule TM2.bR), which the margin has no room for, so the TopMetal2 rings stay 4.8 um
-# wide and span the same 14 um as the TopMetal1 rings
-set core_ring_width {5.5 4.8}
-set core_ring_spacing {2.0 3.4}
+# of more than 50 um (the kit's rule TM2.bR), which the margin has no room for, so the TopMetal2 rings stay under
+# 5 um wide. Both pairs span 10.8 um from 1 um outside the core, which leaves at least 2.2 um to the pads on every
+# side (2.0 um is the TopMetal2 space) once the core's corner is snapped to the rows and tracks.
+set core_ring_width {4.4 4.3}
+set core_ring_spacing {2.0 2.2}
 set core_ring_offset 1.0
 set metal5_strap_width 2.2
 set sram_strap_pitch 25.2
