@@ -40,7 +40,7 @@ ECO_ROUNDS := func:slow,fast:design capture:fast:hold func:fast:hold shift:fast:
 ECO_KEY := $(call key,flow/$(DESIGN)/eco.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ROUTE_KEY) $(ECO_ROUNDS))
 HOLD_ROUNDS := func:slow:skew func:slow:setup,hold func:fast:hold shift:slow:hold shift:fast:hold capture:fast:hold
 ELECTRICAL_KEY := $(call key,flow/$(DESIGN)/eco_electrical.tcl flow/$(DESIGN)/read_eco.tcl flow/$(DESIGN)/eco.tcl \
-  flow/$(DESIGN)/sram_inputs.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO_KEY) $(HOLD_ROUNDS))
+  flow/$(DESIGN)/final_electrical.tcl $(SETUP) $(LIBRARY) $(CONSTRAINTS),$(ECO_KEY) $(HOLD_ROUNDS))
 FINISH_KEY := $(call key,flow/$(DESIGN)/sck_drive.tcl flow/$(DESIGN)/finish.tcl flow/$(DESIGN)/fill.tcl scripts/fill_guard.sh scripts/fill_bound.sh \
   scripts/fill_bound.tcl scripts/fill_bound.py $(CONSTRAINTS) flow/lib/stream_gds.py flow/lib/fill_metal.py flow/lib/fill_active.py $(SETUP) $(LIBRARY),$(ELECTRICAL_KEY))
 
@@ -211,10 +211,11 @@ $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 # slew and capacitance on the routed wires, with extracted parasitics, then the SRAM reads that the resized clock
 # buffers moved, then setup once more at the slow corner and hold at the slow and fast corners, since the resized
 # clock buffers and new wires move hold (run r12) and setup (run r43: +0.01 ns before the stage, -0.037 ns after,
-# on one owed adder path at 160.32 MHz), and last the SRAM inputs on the wires of the final hold round
+# on one owed adder path at 160.32 MHz), and last the SRAM input slews and the drivers' loads on the wires of the final
+# hold round
 $(STAMPS)/electrical.$(ELECTRICAL_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/electrical.* $(BUILD_DIR)/5_eco_electrical.odb $(BUILD_DIR)/5_read.odb $(BUILD_DIR)/5_eco_final.odb \
-	  $(BUILD_DIR)/5_hold_*.odb $(BUILD_DIR)/5_sram.odb
+	  $(BUILD_DIR)/5_hold_*.odb $(BUILD_DIR)/5_final_electrical.odb
 	$(call session,5_eco_electrical,,flow/$(DESIGN)/eco_electrical.tcl)
 	@grep -E "nets changed|DRT-0199" $(BUILD_DIR)/5_eco_electrical.log | tail -2
 	$(call session,5_read,STAGE_IN=5_eco_electrical STAGE_OUT=5_read,flow/$(DESIGN)/read_eco.tcl)
@@ -228,9 +229,9 @@ $(STAMPS)/electrical.$(ELECTRICAL_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 	  echo "$$output $$round $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/$$output.time; \
 	  input=$$output; index=$$((index + 1)); \
 	done
-	$(call session,5_sram,STAGE_IN=5_hold_$(words $(HOLD_ROUNDS)) STAGE_OUT=5_sram,flow/$(DESIGN)/sram_inputs.tcl)
-	@grep -E "^SRAM inputs|buffered$$|sized to|left$$" $(BUILD_DIR)/5_sram.log
-	cp $(BUILD_DIR)/5_sram.odb $(BUILD_DIR)/5_eco_final.odb
+	$(call session,5_final_electrical,STAGE_IN=5_hold_$(words $(HOLD_ROUNDS)) STAGE_OUT=5_final_electrical,flow/$(DESIGN)/final_electrical.tcl)
+	@grep -E "^SRAM inputs|^drivers within|buffered$$|sized to|left$$" $(BUILD_DIR)/5_final_electrical.log
+	cp $(BUILD_DIR)/5_final_electrical.odb $(BUILD_DIR)/5_eco_final.odb
 	touch $@
 
 $(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/electrical.$(ELECTRICAL_KEY)

@@ -23,13 +23,13 @@ hold_rounds=$(find "$build" -maxdepth 1 -name '5_hold_*.odb' | grep -cE '/5_hold
 [ "$hold_rounds" -gt 0 ] || hold_rounds=5
 read_stage=
 sck_stage=
-sram_stage=
+last_electrical=
 [ -e "$build/5_sck.odb" ] && sck_stage=5_sck
-[ -e "$build/5_sram.odb" ] && sram_stage=5_sram
+[ -e "$build/5_final_electrical.odb" ] && last_electrical=5_final_electrical
 [ -e "$build/5_read.odb" ] && read_stage=5_read
 stages="1_synth 2_floorplan 3_place 4_1_tree 4_2_setup 4_3_capture 4_4_hold 4_5_shift 4_6_capture $capture_round 4_cts
   5_1_grt 5_route $(printf '5_eco_%d ' $(seq 1 $rounds)) 5_eco 5_eco_electrical $read_stage
-  $(printf '5_hold_%d ' $(seq 1 $hold_rounds)) $sram_stage 5_eco_final $sck_stage
+  $(printf '5_hold_%d ' $(seq 1 $hold_rounds)) $last_electrical 5_eco_final $sck_stage
   6_final"
 if [ -e "$build/5_eco2_route.odb" ]; then
     stages="1_synth 5_eco2_change 5_eco2_route 6_final"

@@ -188,10 +188,21 @@ for {set lane 0} {$lane < 10} {incr lane} {
   lappend own_gates "gen_lane\\\[$lane\\\].u_gate_rx_lane.u_cell"
   lappend own_prefixes lane${lane}_tree
 }
+# rx_ao alone has registers on both sides of the SRAM column: the lane receivers' west of it and the queues' write
+# sides east of it. A group of both put its buffer over the column, legalized into a channel, and each of the three
+# top groups mixed them, so the west lanes' always-on registers, the lane capture registers among them, hung about
+# 2,000 um of wire from the gate, the built tree's latest rx_clk sink came to 3.511 ns and the balanced tree to
+# 3.565 ns of insertion against 3.3 ns (run r47). Its groups keep to one side of the column's centre line.
+set column_xs {}
+foreach sram [instances_of $sram_master] {
+  lappend column_xs [[$sram getBBox] xMin] [[$sram getBBox] xMax]
+}
+set column_centre [expr {([tcl::mathfunc::min {*}$column_xs] + [tcl::mathfunc::max {*}$column_xs]) / 2}]
 foreach gate $own_gates prefix $own_prefixes {
   set cell [$block findInst $gate]
   set removed [remove_tree_buffers $cell GCLK]
-  set added [build_cluster_tree [net_of $cell GCLK] $prefix $clock_cluster_size $own_tree_loads $own_tree_cells]
+  set split_x [expr {$prefix eq "rx_ao_tree" ? $column_centre : ""}]
+  set added [build_cluster_tree [net_of $cell GCLK] $prefix $clock_cluster_size $own_tree_loads $own_tree_cells $split_x]
   puts "$prefix: $removed tree buffers replaced by $added"
 }
 

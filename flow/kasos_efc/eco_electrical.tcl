@@ -275,10 +275,12 @@ puts [format "%d buffers on B_CLK pins, latest clk_core register %.3f ns" $strob
 # port registers against a 1.2 ns limit (run r15). A delay cell on the mux's scan input moves them in the test
 # modes only, since func takes spi_sck through the other input. Two cells (sg13g2_dlygate4sd3_1 and
 # sg13g2_dlygate4sd1_1, about 1 ns at the slow corner) moved the falling-edge spi_miso register as far and left
-# its output 0.053 ns short of the tester's budget (run r18); one sg13g2_dlygate4sd2_1, about 0.4 ns at the slow
-# corner, leaves about 0.3 ns to the port-skew limit and 0.5 ns to the output budget.
+# its output 0.053 ns short of the tester's budget (run r18). One sg13g2_dlygate4sd2_1, about 0.4 ns at the slow
+# corner, left the port skew at 1.194 ns in run r46 and at 1.348 ns in run r47, where the mean of the port
+# registers came 0.13 ns later with rx_clk; one sg13g2_dlygate4sd3_1, about 0.65 ns, moves the SPI registers
+# 0.25 ns further, out of the 1.65 ns that spi_miso's output kept in shift in r47.
 set box [[$block findInst u_sck_mux.u_cell] getBBox]
-insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins u_sck_mux.u_cell/A1] \
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_sck_mux.u_cell/A1] \
   -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name scan_sck_delay_0_ \
   -net_name scan_sck_delayed_0_
 

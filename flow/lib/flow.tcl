@@ -683,8 +683,9 @@ proc split_by_load {points size limit} {
 # A clock tree built level by level from the sinks of a net: each level groups what the net drives by load and
 # distance and puts a buffer beside each group. Registers start at the leaves and enable gates join one level
 # up, beside the leaf buffers, so that a gate and the buffer behind it match a leaf buffer and the level above
-# it. loads and cells give the load limit and buffer of each level, the last entry for every level above.
-proc build_cluster_tree {net prefix size loads cells} {
+# it. loads and cells give the load limit and buffer of each level, the last entry for every level above. With
+# split_x (dbu), no group takes loads from both sides of that line.
+proc build_cluster_tree {net prefix size loads cells {split_x ""}} {
   global gate_master
   set count 0
   set level 0
@@ -703,7 +704,26 @@ proc build_cluster_tree {net prefix size loads cells} {
     }
     set limit [lindex $loads [expr {min($level, [llength $loads] - 1)}]]
     set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
-    set groups [split_by_load [pin_points $current] $size $limit]
+    set points [pin_points $current]
+    if {$split_x eq ""} {
+      set groups [split_by_load $points $size $limit]
+    } else {
+      set west {}
+      set east {}
+      foreach point $points {
+        if {[lindex $point 1] < $split_x} {
+          lappend west $point
+        } else {
+          lappend east $point
+        }
+      }
+      set groups {}
+      foreach part [list $west $east] {
+        if {[llength $part] > 0} {
+          lappend groups {*}[split_by_load $part $size $limit]
+        }
+      }
+    }
     foreach group $groups {
       lassign [centre_of $group] x y
       insert_buffer -buffer_cell $cell -load_pins [lmap point $group { get_pins [pin_name [lindex $point 0]] }] \
