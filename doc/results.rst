@@ -193,6 +193,14 @@ Weaknesses found during the repair and left as they are:
   equivalent;
   no test can catch it, since the receiver is always receiving in the
   field of cluster bits.
+* Mutant 114 (in merge node 1, ``last_grant`` written when the node
+  grants nothing in place of when it grants an input) survived in r45's
+  and r46's sign-off. It changes which input wins when both hold data and
+  are equally full, so how the two inputs' clusters of one event
+  interleave, which the interface manual (Merge order) leaves free, and
+  with it when each input's buffer has room. The bench compares each
+  event lane by lane, no case showed a difference, and no assertion on
+  the node's tie-break has been written.
 
 * A reader whose timeout marker waits for room in a full merge tree can
   still take a header that arrives meanwhile for the expired event,

@@ -722,16 +722,13 @@ r18).
 The repair of release 3.0, with its 17-bit overflow runs and owed
 counts and the lost-packet state of the readers, gives 36,126 synthesized
 cells (7,397 flops and 449 clock gates) and 729,695 um2 of scanned cell
-area, 54.5% of the freeze's core (run r43). The die
-stays 2,466 um square, the ceiling of the sign-off limits, so the core
-margin is 16.4 um in place of 30 um and the core ring narrower (Power
-grid). The core is then 1,793.16 um and the utilization check reads
-52.69% at the start (Floorplan). The late list mend of the readers
-(Events) adds 130 flops, 36,989 synthesized cells (7,527 flops) and
-744,289 um2, and the check reads 53.14% at the start (run r45), above
-the 52% +- 1. 53.0% needs a core about 2.4 um wider, which the die's
-ceiling leaves only by taking about 1.2 um a side from the gap between
-the core ring and the pads; that was not tried.
+area, 54.5% of the freeze's core (run r43). The late list mend of the
+readers (Events) adds 130 flops, for 36,989 synthesized cells (7,527
+flops) and 744,289 um2 (run r45). The die stays 2,466 um square, the
+ceiling of the sign-off limits, so the core margin is 15.2 um in place of
+30 um and the core ring narrower (Power grid). The core is then
+1,795.56 um and the utilization check reads 52.96% at the start
+(Floorplan, run r47).
 
 Releases
 --------
@@ -850,13 +847,14 @@ with scan flops, and 96,267 um\ :sup:`2` is the area of one SRAM
 (702.83 x 136.97 um), and the die added on each side the pad ring
 (180 um), the bond pad and seal ring offset (140 um) and a 30 um core
 margin. That die is the ceiling of the sign-off limits. The repair of
-release 3.0 grew the logic, so the core margin is now 16.4 um, which
-leaves 2.4 um between the core ring and the pads, and the core is
-1,793.16 um square, so that its edge lies a whole number of rows (89)
-from the die edge. The starting utilization must be 52% +- 1, and the
-repair's netlist reads 52.69% on the core rows (run r43), the netlist
-with the late list mend 53.14% (run r45, a miss). The channels
-are 72.69 um high, with 42.69 um placement bands.
+release 3.0 grew the logic, so the core margin is now 15.2 um and the
+core 1,795.56 um square. Its south-west corner is snapped up to a whole
+number of rows (89) and tracks from the die edge, so the margins are
+16.42 um south, 14.02 um north, 15.52 um west and 14.92 um east, and the
+core ring (Power grid) leaves at least 2.2 um to the pads. The starting
+utilization must be 52% +- 1, and the netlist of the repair with the
+late list mend reads 52.96% on the core rows (run r47). The channels
+are 73.17 um high, with 43.17 um placement bands.
 
 .. code-block:: text
 
@@ -1303,11 +1301,12 @@ Metal1 rails feed the rows and reach upright TopMetal1 straps (4 um wide,
 75.6 um pitch) through via stacks. TopMetal2 straps (8 um) at the same
 pitch cross them, and a core ring on TopMetal1 and TopMetal2 joins the
 grid to the core supply pads. From 1 um outside the core, its two rings
-span 14 um on both layers, so that it fits the 16.4 um core margin: on
-TopMetal1 they are 5.5 um wide and 2 um apart, and on TopMetal2 4.8 um
-wide and 3.4 um apart, since a TopMetal2 line wider than 5 um needs
-5 um of space beside it over a parallel run of more than 50 um (the
-kit's recommended rule TM2.bR), which the margin has no room for. The
+span 10.8 um on both layers, so that they end at least 2.2 um from the
+pads in the narrowest (north) margin of 14.02 um: on TopMetal1 they are
+4.4 um wide and 2 um apart, and on TopMetal2 4.3 um wide and 2.2 um
+apart, since a TopMetal2 line wider than 5 um needs 5 um of space beside
+it over a parallel run of more than 50 um (the kit's recommended rule
+TM2.bR), which the margin has no room for. The
 TopMetal2 rings run east and west along the north and south sides, and
 the TopMetal1 rings north and south along the others. Metal5 straps (2.2 um, 25.2 um pitch) are
 kept to the SRAMs, where they cross the SRAMs' Metal4 ``VDD!``,
