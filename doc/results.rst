@@ -169,12 +169,14 @@ caught on every branch, 17 or 18 of 20 in control). The merged tree is
 judged by sign-off's own function checks in r39, the tree with the
 16-bit counts in r40, the tree with the 17-bit counts in r41, the
 tree with the lost-packet mend in r43 and r44, and the tree with the late
-list mend in r45 and r46, where rtl, gatesim, mutants, coverage and
-bench passed at both levels (its layout is not signed off; README, Repair of release
-3.0). Layout
+list mend in r45 to r48, where rtl, gatesim, mutants, coverage and
+bench passed at both levels; r48 is its layout signed off apart from
+the two ``top_layer`` 'tool:' rows (README, Repair of release 3.0). Layout
 results are in the README (Repair of release 3.0),
-``runs/r45_late_list.rst`` and ``runs/r46_clock_repeaters.rst`` (the
-late list mend, not signed off),
+``runs/r48_signoff.rst`` (the late list mend, signed off apart from the
+'tool:' rows),
+``runs/r45_late_list.rst``, ``runs/r46_clock_repeaters.rst`` and
+``runs/r47_wider_core.rst`` (its earlier layouts, not signed off),
 ``runs/r44_topmetal2_ring.rst`` (the core ring under the kit's rule
 TM2.bR) and ``runs/r43_lost_packets.rst``, and those of the earlier layouts of the
 repair in ``runs/r38_repair.rst``, ``runs/r39_repair_layout.rst``,
@@ -182,20 +184,14 @@ repair in ``runs/r38_repair.rst``, ``runs/r39_repair_layout.rst``,
 
 Weaknesses found during the repair and left as they are:
 
-* The late list mend's 130 scan flops put the starting utilization at
-  53.14% in r45 and r46, above 52% +- 1; a wider core would have to take
-  about 1.2 um a side from the gap between the core ring and the pads.
-  The test command's floorplan check fails on it. r46's sign-off fails
-  the electrical check on two SRAM input slews (0.6125 and 0.598 ns
-  against 0.5952 ns). The signed-off layout, r44, lacks the mend.
 * Mutant 108 (``in_packet`` stuck at 1 in lane 3's ``cluster_done``)
-  survived in r45's and r46's sign-off, where r44's RTL had it proved
+  survived in the sign-off of r45 to r48, where r44's RTL had it proved
   equivalent;
   no test can catch it, since the receiver is always receiving in the
   field of cluster bits.
 * Mutant 114 (in merge node 1, ``last_grant`` written when the node
-  grants nothing in place of when it grants an input) survived in r45's
-  and r46's sign-off. It changes which input wins when both hold data and
+  grants nothing in place of when it grants an input) survived in the
+  sign-off of r45 to r48. It changes which input wins when both hold data and
   are equally full, so how the two inputs' clusters of one event
   interleave, which the interface manual (Merge order) leaves free, and
   with it when each input's buffer has room. The bench compares each

@@ -1046,11 +1046,8 @@ group in the middle of the standard-cell area, with the clk_core pad on
 the south side and one buffered trunk between. Controller B and the
 ``rx_ao`` gate sit at the west core edge next to the rx_clk pad. The lane
 capture registers are not a branch of their own. They hang on the
-``rx_ao`` tree with its other loads, 48 buffers in three levels as
-release 2.1 built it: the low lanes on one level-2 buffer in the west
-strip (lanes 0 to 4 in release 2.1) and the others on two level-2 buffers
-in channel bands of the SRAM column, each driving about 1 mm of wire back
-to the strip. The flow does not balance them as a group. The 0.5 ns lane
+``rx_ao`` tree with its other loads, on its buffers west of the SRAM
+column. The flow does not balance them as a group. The 0.5 ns lane
 capture skew limit is met by the clock stage's skew step on the whole of
 ``rx_clk`` and read by the own clock check, which gave 0.260 ns in
 release 2.1 (design results, Release 2.1, Clock insertion and lane skew,
@@ -1074,7 +1071,14 @@ level groups up to eight loads
 whose pins and estimated wire stay within 80 fF at the leaves, 200 fF at
 the next level and 500 fF above, with ``sg13g2_buf_4``, ``sg13g2_buf_8``
 and ``sg13g2_buf_16`` for the three, and enable gates join one level
-above the leaves. Each lane gate drives its tree through an
+above the leaves. The ``rx_ao`` tree's groups keep to one side of the
+SRAM column's centre line, since its loads lie on both sides, the lane
+receivers west of the column and the queues' write sides east of it:
+where its top groups mixed the two (run r47), their buffers were
+legalized into channels, the west lanes' always-on registers hung about
+2,000 um of wire from the gate and rx_clk read 3.565 ns of insertion;
+with the split it reads 2.836 ns (run r48).
+Each lane gate drives its tree through an
 ``sg13g2_buf_8``. Delay cells
 ahead of the ``core_ao`` gate bring the wake-up group into the ``clk_core``
 window, delay cells at the early branches then bring each domain within
@@ -1088,9 +1092,12 @@ lies more than 0.62 ns before the latest ``clk_core`` register up to four
 brought lane 8's ``B_CLK`` 0.38 ns earlier than the clock stage had
 estimated, and ``clk_core``'s skew to 0.710 ns, in run r40), gives a tree net whose
 driver stands more than 300 um from its registers a buffer beside them,
-and one delay cell (``sg13g2_dlygate4sd2_1``, about 0.4 ns at the slow
+and one delay cell (``sg13g2_dlygate4sd3_1``, about 0.65 ns at the slow
 corner) on the sck mux's ``scan_clk`` input brings the SPI registers near
-the other port registers in shift without touching ``spi_sck``. The
+the other port registers in shift without touching ``spi_sck`` (with a
+``sg13g2_dlygate4sd2_1``, about 0.4 ns, ``scan_clk``'s port skew read
+1.194 ns in run r46 and 1.348 ns in run r47 against 1.2 ns, and with the
+``sg13g2_dlygate4sd3_1`` 0.899 ns in run r48). The
 falling-edge ``spi_miso`` register and its lockup latch hang on the sck
 mux through an inverter with a buffer of its own. Before the finish stage,
 a second ``sg13g2_buf_16`` beside the mux takes its other loads

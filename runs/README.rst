@@ -53,3 +53,4 @@ run of each level, written from their ``report.json`` by
 * ``r45_late_list.rst``: the late list mend laid out, with r45a, its first placement, and r45b, a trial of the always-on span; r45 finished every stage and is not signed off (utilization 53.14%, lane 8's always-on gate fed over about 1,000 um of rx_clk tree, power at 120.24 MHz over its goal). ``r45_signoff.csv`` holds the figures of its two sign-off reports, printed by ``scripts/signoff_figures.py`` as ``signoff.csv`` is.
 * ``r46_clock_repeaters.rst``: the late list mend again, with the tree builder's wire repeaters removed at the clock stage; clocks and power met, not signed off (two SRAM input slews at sign-off, utilization 53.14%). ``r46_signoff.csv`` holds the figures of its two sign-off reports.
 * ``r47_wider_core.rst``: the late list mend on a core 2.4 um wider inside narrower core rings (52.96% at the start), with an SRAM input stage after the hold rounds; not signed off (rx_clk insertion 3.565 ns, scan_clk port skew 1.3477 ns and one scan-enable load of 317.2 fF at sign-off). ``r47_signoff.csv`` holds the figures of its two sign-off reports.
+* ``r48_signoff.rst``: the late list mend with the rx_ao tree split at the SRAM column, the last electrical stage sizing drivers on extracted load and a stronger scan delay on the sck mux; signed off at both levels apart from the two ``top_layer`` 'tool:' rows. ``r48_signoff.csv`` holds the figures of its two sign-off reports, as ``signoff.csv`` does.

@@ -10,7 +10,8 @@ with two changes for r46's misses (``runs/r46_clock_repeaters.rst``):
   margin is 15.2 um and the core 1,795.56 um inside the same 2,466 um
   die. The core's corner is snapped up to the rows and tracks, so the
   margins are 16.42 um south, 14.02 um north, 15.52 um west and 14.92 um
-  east, and the rings end 2.22 um from the pads in the north;
+  east, and the rings end 2.28 um from the pad cells in the north (measured
+  on r48's final database, whose floorplan is the same);
 * a stage after the hold rounds (``flow/kasos_efc/sram_inputs.tcl`` at
   that commit) extracts the last round's database and buffers each SRAM
   input whose slew reaches 0.45 ns.

@@ -49,3 +49,4 @@ r45,2026-12-27,a948dbf,12,"make signoff (SIGNOFF FAIL at both levels on clocks, 
 r45b,2026-12-27,a948dbf,12,"clock stage (trial in a clone, stopped after the tree)",,,,,,,,,,"always-on span 100 um in place of 300 um: 251 cells moved, lane 8's gate still fed from rx_ao_tree_0_17 through wire21406, latest built rx_clk sink 3.851 ns; not kept"
 r46,2026-12-27,5e1c455,12,"make signoff (SIGNOFF FAIL at both levels on electrical: two SRAM input slews; own utilization check fails)",0.0829,0,1.6348,0.0829,0.0558,0,0,36989,,"late list mend with the builder's wire repeaters removed at the clock stage (5e1c455); 53.14% at start; rx_clk 2.961/0.565 ns, clk_core 3.083/0.686 ns; fill bound +0.0065/+0.6969 ns; 26.041/19.857 mW; scan_clk port skew 1.194 ns; sign-off: slew 0.6125 ns at lane 5's A_ADDR[3] and 0.598 ns at lane 6's B_ADDR[0] against 0.5952 ns; rtl, gatesim, DRC, LVS, clocks, power pass; views pass"
 r47,2026-12-27,9f063d1,12,"make signoff, self-tests stopped (SIGNOFF FAIL at both levels on clocks and electrical; own clock check fails on rx_clk insertion)",0.1066,0,1.5579,0.1066,0.0525,0,0,36989,,"core 1,795.56 um in a 15.2 um margin with 10.8 um rings: 52.96% at start; SRAM input stage after the hold rounds (four pins buffered, no SRAM slew miss at sign-off); rx_clk 3.565/0.596 ns (rx_ao top groups across the SRAM column), clk_core 3.060/0.647 ns; fill bound +0.0022/+0.7982 ns; 25.942/19.803 mW; sign-off: scan_clk port skew 1.3477 ns, fanout22812/X 317.2 fF against 300 fF in shift and capture; rtl, gatesim, DRC, LVS, IR, power, goals pass"
+r48,2026-12-27,c174958,12,"make signoff (SIGNOFF OPEN at both levels: 28 passed, only top_layer open on its tool row)",0.1328,0,1.3291,0.1326,0.0540,0,0,36989,,"rx_ao tree split at the SRAM column, last electrical stage with load sizing, sg13g2_dlygate4sd3_1 on the sck mux's scan input (c174958); 52.96% at start; rx_clk 2.836/0.573 ns, clk_core 3.073/0.646 ns, lanes 0.123 ns; fill bound +0.0117/+0.5596 ns; 25.767/19.630 mW; scan_clk port skew 0.899 ns; three SRAM inputs buffered, no SRAM slew or load miss at sign-off; rtl, gatesim, DRC, LVS, IR, views pass"
