@@ -98,4 +98,6 @@ of 25,463 compare points on 20,000 random cycles: ``count_parity[1]``
 and ``count_parity[2]``), gatesim, coverage, bench (the cases
 ``lostclose`` and ``lostcount`` among them), mutants (the six survivors
 of r45 to r47: 2, 17, 20, 30, 108 and 114), power and goals passed at
-both levels. The ECO correlation and the stage agreement passed.
+both levels. The ECO correlation and the stage agreement passed, the
+self-tests of ``make signoff`` passed 53 of 53, and ``make signoff``
+took 3 h 23 min from the synthesis.
