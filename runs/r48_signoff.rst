@@ -100,4 +100,4 @@ and ``count_parity[2]``), gatesim, coverage, bench (the cases
 of r45 to r47: 2, 17, 20, 30, 108 and 114), power and goals passed at
 both levels. The ECO correlation and the stage agreement passed, the
 self-tests of ``make signoff`` passed 53 of 53, and ``make signoff``
-took 3 h 23 min from the synthesis.
+took 3 h 18 min from the synthesis.
